@@ -1,0 +1,126 @@
+Interface
+=========
+
+``stereo_rerender`` has one clock, one synchronous reset, a video input and output of the same format, sixteen scan chains and an unregistered plane bus feedthrough. Every port is a scalar or a packed vector.
+
+Ports
+-----
+
+======================= ===== ===== ===== ==================================================================
+Port                    Dir   Bits  Edge  Use
+======================= ===== ===== ===== ==================================================================
+``clk``                 in    1     west  clock, 909 ps in ``func``, 10 ns in ``scan_shift``
+``rst_n``               in    1     west  synchronous reset, active low
+``vin_valid``           in    1     west  a beat is on ``vin_*`` in this cycle
+``vin_data``            in    40    west  [19:0] left pixel, [39:20] right pixel, each ``{C[9:0], Y[9:0]}``,
+                                          or the configuration packet
+``vin_frame_start``     in    1     west  first pixel beat of a frame (with ``vin_line_start``)
+``vin_line_start``      in    1     west  first pixel beat of a row
+``vin_line_end``        in    1     west  last pixel beat of a row
+``vin_config``          in    1     west  the beat is a configuration packet, not a pixel pair
+``scan_en``             in    1     west  scan shift enable
+``scan_in``             in    16    west  scan chain inputs
+``scan_out``            out   16    west  scan chain outputs
+``vout_valid``          out   1     east  a beat is on ``vout_*``
+``vout_data``           out   40    east  [19:0] view 0, [39:20] view 1, or the forwarded configuration packet
+``vout_frame_start``    out   1     east  as ``vin_frame_start``, D cycles later
+``vout_line_start``     out   1     east  as ``vin_line_start``, D cycles later
+``vout_line_end``       out   1     east  as ``vin_line_end``, D cycles later
+``vout_config``         out   1     east  as ``vin_config``, D cycles later
+``gfx_plane_in``        in    64    north graphics plane bus, enters
+``gfx_plane_out``       out   64    south equal to ``gfx_plane_in``, combinational
+======================= ===== ===== ===== ==================================================================
+
+The sideband bits count only in a cycle with ``vin_valid`` high. ``vin_config`` excludes the other three. ``vout_*`` other than ``vout_valid`` are 0 in a cycle without a beat.
+
+Timing budgets in ``func``: 364 ps of input delay on ``vin_*``, ``rst_n``, ``scan_en`` and ``scan_in``, 409 ps of output delay on ``vout_*`` and ``scan_out``, and 364 ps in and 364 ps out on the plane bus. In ``scan_shift`` every port has 4.0 ns in and 4.0 ns out of the 10 ns period. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF.
+
+Input beats
+-----------
+
+A beat is taken at the clock edge that samples ``vin_valid`` high, unless one of these holds, in which case it is discarded without any effect:
+
+* the input is in reset (Reset, below);
+* the beat follows the previous taken beat by fewer than 7 cycles;
+* it is a pixel beat and no frame has started since reset (configuration beats are taken as soon as the port opens);
+* it is a pixel beat outside a row (after ``vin_line_end`` and before the next ``vin_line_start``), or beat 1,920 or later of a row.
+
+A pixel beat with ``vin_line_start`` starts a row, and one with ``vin_frame_start`` as well starts a frame at row 0. The beat with ``vin_line_end`` is the row's last. The first row of a frame sets its width W.
+
+Configuration packet
+--------------------
+
+A configuration packet is one beat with ``vin_config`` high. Its 40 bits set all five values at once:
+
+=========== ========================= ===== ============================================================
+Bits        Value                     Reset Range and effect
+=========== ========================= ===== ============================================================
+[7:0]       baseline code B           64    0 to 128, b = B/128; a larger value is taken as 128
+[15:8]      penalty P1                8     taken as min(P1, P2) after P2 is limited
+[23:16]     penalty P2                96    taken as min(P2, 239)
+[31:24]     luma threshold            16    samples differ when abs(sL - sR) > 4 x threshold
+[39:32]     chroma threshold          16    as the luma threshold, for chroma
+=========== ========================= ===== ============================================================
+
+The values are limited when the packet is taken, so no path cost saturates. A taken packet updates the pending set. The pending set becomes the active set when a frame-start beat is taken, and every row of that frame carries the active set through all its passes. A packet therefore takes effect from the first row of the next frame, even when it arrives in mid-frame, and a later packet in the same blanking overrides an earlier one. After reset both sets hold the reset values. A packet sent between the end of reset and the first frame start is taken and applies to that first frame.
+
+Every taken packet is forwarded unchanged, D cycles later, as an output beat with ``vout_config`` high, unless the timestamp FIFO was full (Output beats, below).
+
+Output beats
+------------
+
+Every taken beat leaves D = 49,200 cycles after the edge that sampled it: ``vout_valid`` is high at the edge D cycles later, in the sense that the receiver that samples ``vout_*`` at that edge sees the beat. A pixel beat leaves with its own sideband bits and with the synthesized pair in place of its data. A configuration beat leaves unchanged.
+
+Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The FIFO takes the line-start beat of every row, every configuration beat, and every pixel beat that follows the previous taken beat by more than 9 cycles or follows a configuration beat. An event that arrives while 16 events are waiting is discarded. A discarded configuration beat is still applied to the pending set. Once one pixel event of a row is discarded, all later pixel events of that row are discarded, and the row's output stops at the beat before its first discarded event. At most 16 events within any 49,200 cycles are never discarded.
+
+A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair unchanged: view 0 is that row's left input pixel and view 1 its right input pixel. That section bounds how late the row may be for its timing to hold.
+
+Reset
+-----
+
+Let ``rst_n`` be sampled low at edges e1 to e2 and high at edge e2+1. Reset acts on the engine's registers at edges e1+3 to e2+3.
+
+* Beats sampled at edges e1+3 to e2+3 are discarded. The first beat that can be taken is the one sampled at edge e2+4.
+* ``vout_valid`` and the other ``vout_*`` bits are 0 at every sampling edge from e1+4 until the first output of a beat taken after the reset, which comes D cycles after that beat. Output beats due before edge e1+4 still leave.
+* Beats taken before edge e1+3 produce no output after the reset, and their rows are lost.
+* The pending and active configuration sets return to their reset values, the line timer stops until the next taken line start, and the engine waits for a frame start before it takes pixel beats.
+
+The block has one clock domain, so a reset always covers the whole engine. ``gfx_plane_out`` follows ``gfx_plane_in`` in reset too.
+
+Where requests meet
+-------------------
+
+================================== ==============================================================================
+Resource and requests              Outcome
+================================== ==============================================================================
+Cost store location, reverse read  The read comes first. The reverse pass reads pixel W-1-k of row n-2 in step k,
+of row n-2 and forward write of    cycles 0 and 1, and the forward pass writes pixel k of row n-1 to that
+row n-1                            location in cycle 4 or 5 of step k or later, so the read sees row n-2.
+Cost store bank, read and write    Never in the same cycle: reads use step cycles 0 and 1, writes 4 and 5.
+in one step
+Line store ring word, synthesis    The read comes first for rows that are on time, with at least 296 cycles of
+read of row n-3 and write of row n margin (Specification, section Latency). For a late row n-3 it is not
+                                   guaranteed, and that row's pixels are not specified.
+Line store macro, write, census    A fixed slot order inside the line store serves every request within a few
+reads and synthesis reads          cycles. The order between requests of different users is free, because they
+                                   never touch the same word in one period.
+Reorder memory address, write of   The read comes first, by at least 870 cycles (Specification, section Latency).
+row n-2 and read of row n-3
+Reorder memory port, write and     The write goes first and the read follows in the next cycle. The order is not
+read in the same cycle             visible outside.
+Configuration beat in mid-frame    Taken into the pending set, forwarded, used from the next frame start.
+Configuration beat and frame start The frame start makes the set active that was pending before it, so a packet
+                                   must be taken before the frame-start beat to apply to that frame.
+Input beat outside the window      The row before it leaves as the input pair unchanged; timing and sideband bits
+                                   of every beat are kept.
+================================== ==============================================================================
+
+Registers
+---------
+
+The engine has no register interface. Its only programmable state is the configuration set above, written by configuration packets. There is no read-back: a packet can be observed as it is forwarded.
+
+Plane bus
+---------
+
+``gfx_plane_out[i]`` equals ``gfx_plane_in[i]`` at all times, through two buffers and no register. The path has 151 ps at the slow corner (Specification, section Plane bus).

@@ -1,0 +1,424 @@
+Stereo baseline re-rendering engine
+===================================
+
+The engine takes a 1080p60 stereo pair as one video stream, finds the disparity of every left-eye pixel with a two-path semi-global matcher, and renders a new left and right view at a configured fraction of the camera baseline. The rendered pair leaves in the same format as the input, a constant number of cycles later. The block is ``stereo_rerender``, one flat level on ASAP7, clocked at 1.1 GHz (909 ps), with about 48,000 standard cells and 24 SRAM macros.
+
+Ports, registers and the configuration packet are in the interface document (Interface, all sections). This document covers the algorithms, the line schedule, the memories, the latency, clocking and reset, the floorplan and the power grid. Every rule that verification needs is stated once, here or in the interface document.
+
+Data flow
+---------
+
+Row r of a frame arrives in line period r. Each line start begins one schedule, and every unit keys on it. In line period n:
+
+========================================== ======================== ==============================
+Unit                                       Works on                 Reads
+========================================== ======================== ==============================
+``video_input``, ``source_line_store``     writes row n
+``census_transform``, ``forward_path``     row n-1                  rows n-2, n-1, n (line store)
+``reverse_path``, ``consistency_check``    row n-2                  forward costs of row n-2
+``disparity_reorder``                      writes row n-2,
+                                           reads row n-3
+``view_disparity``, ``view_synthesis``     row n-3                  row n-3 (line store),
+                                                                    its disparities
+``output_timing``                          row n-3 and all beats    timestamp FIFO
+========================================== ======================== ==============================
+
+The forward pass of row n-1 and the reverse pass of row n-2 run in lock step, one pixel step every 8 cycles, 64/``LANES`` cycles of which carry arithmetic. ``LANES`` is 8 (the planned and built value). A row of W pixels takes W steps.
+
+Pixel format
+------------
+
+A beat carries one left and one right pixel, ``vin_data[19:0]`` and ``vin_data[39:20]``, each ``{C[9:0], Y[9:0]}``. Chroma is 4:2:2, with Cb on even and Cr on odd pixels (pixel 0 of a row is Cb). The census and the disparity search use luma only.
+
+Algorithms
+----------
+
+All arithmetic is on unsigned integers unless a signed value is stated. The reference model in ``model/`` follows this section bit for bit.
+
+Census
+~~~~~~
+
+The census of pixel x of row m (the centre row) is a 16-bit word. Bit i is 1 when the luma of neighbour i is less than the luma of the centre pixel (row m, column x). The neighbours are:
+
+===== ========== =====================
+Bits  Row        Column offsets
+===== ========== =====================
+0-4   m-1        -4, -2, 0, +2, +4
+5-10  m          -6, -3, -1, +1, +3, +6
+11-15 m+1        -4, -2, 0, +2, +4
+===== ========== =====================
+
+Bit order follows the table from left to right (bit 0 is row m-1, offset -4). Columns outside the row take the edge pixel (column 0 or W-1). Row m-1 of the first row of a frame is the first row itself, and row m+1 of the last row is the last row itself. Each eye has its own census, cL from the left eye and cR from the right eye.
+
+Matching cost
+~~~~~~~~~~~~~
+
+For d = 0 to 63, C(x,d) = popcount(cL(x) xor cR(x-d)), a value from 0 to 16. Where x-d < 0, C(x,d) = 16.
+
+Forward path
+~~~~~~~~~~~~
+
+P1 and P2 are the row's penalties (Interface, Configuration packet), with P1 <= P2 <= 239.
+
+* L(0,d) = C(0,d).
+* For x >= 1: A(x,d) = min(L(x-1,d), L(x-1,d-1) + P1, L(x-1,d+1) + P1), where a term with d-1 < 0 or d+1 > 63 is left out, and L(x,d) = C(x,d) + min(A(x,d) - M(x-1), P2).
+* M(x) = min over d of L(x,d).
+
+L never exceeds 16 + 239 = 255, so it is held in 8 bits without saturation. The recursion never waits for the 64-way minimum: M(x) = min(U(x) - M(x-1), V(x) + P2), with U(x) = min over d of (C(x,d) + A(x,d)) and V(x) = min over d of C(x,d). Both minima are free of M(x-1) and are pipelined off the loop, so only this scalar update closes once a pixel step.
+
+Each pixel's 64 forward costs Lf(x,0..63) are written to the cost store as two 256-bit words. Word h holds Lf(x, 32h + i) in bits [8i+7:8i].
+
+Reverse path
+~~~~~~~~~~~~
+
+The reverse path reads the forward costs and rebuilds the matching cost, so it needs no source rows: C(0,d) = Lf(0,d), and for x >= 1, C(x,d) = Lf(x,d) - min(Af(x,d) - Mf(x-1), P2), where Af and Mf are computed from Lf(x-1) as in the forward path. The rebuilt cost equals the forward one exactly, because no value saturates and the row carries its own P1 and P2 to both passes.
+
+The right-to-left recursion uses the same rule: Lb(W-1,d) = C(W-1,d), and for x < W-1, Lb(x,d) = C(x,d) + min(Ab(x,d) - Mb(x+1), P2) with Ab(x,d) = min(Lb(x+1,d), Lb(x+1,d-1) + P1, Lb(x+1,d+1) + P1).
+
+The aggregated cost is S(x,d) = Lf(x,d) + Lb(x,d), 9 bits.
+
+Winner and quarter-pixel fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The winner d* is the d with the lowest S(x,d), the lowest d on ties. With a = S(x,d*-1), b = S(x,d*) and c = S(x,d*+1):
+
+* If d* is 0 or 63, or den = a + c - 2b is 0, the offset is 0.
+* Otherwise n = abs(a - c), and k is 0 when 4n < den, 1 when 4n < 3 den, and 2 otherwise. The offset is +k when a > c, -k when a < c and 0 when a = c.
+
+The left disparity is DL(x) = 4 d* + offset, in quarter pixels from 0 to 252. Code 255 marks an occluded pixel.
+
+Consistency check
+~~~~~~~~~~~~~~~~~
+
+The right-view disparity of right pixel xr is DR(xr) = the d that gives the lowest S(xr+d, d) over d = 0 to 63 with xr+d <= W-1, the lowest d on ties. Left pixel x is tested at xr = x - floor((DL(x) + 2) / 4). It is kept when xr >= 0 and abs(DL(x) - 4 DR(xr)) <= 4, and is marked occluded (code 255) otherwise.
+
+During the reverse pass DR(xr) collects its candidates in a 64-entry window of running minima. DR(xr) is final only at the step of pixel xr, so left disparities wait in a 64-deep delay line and final DR values are kept in a second 64-entry window. The last 63 checks drain after the pass, one a cycle. Checked disparities leave in descending x.
+
+Occlusion fill
+~~~~~~~~~~~~~~
+
+The fill runs in scan order. An occluded pixel takes the disparity of the last kept pixel to its left, which is its background side. Occluded pixels before the first kept pixel f of the row take DL(f) when f <= 63, and 0 when f > 63 or the row has no kept pixel. A pixel whose value came from the fill is marked filled. The filled disparity is written DF(x).
+
+View disparity
+~~~~~~~~~~~~~~
+
+The baseline code B (0 to 128, for b = B/128) places view 0 at t0 = (128 - B)/256 and view 1 at t1 = (128 + B)/256 of the way from the left camera to the right one. With Tv = 128 - B for view 0 and 128 + B for view 1, the shift of left pixel x in view v is s(x) = floor((Tv DF(x) + 512) / 1024) whole pixels, and the pixel lands at p(x) = x - s(x).
+
+Each view has a map of positions 0 to W-1. Every entry holds a disparity, a landed flag and the filled mark of the pixel that landed. The map is built in ascending x with a frontier F, the highest position assigned so far (initially -1):
+
+1. If p(x) > F, positions F+1 to p(x)-1 that are 0 or more become holes with disparity DF(x), position p(x) becomes landed with DF(x) and the filled mark of x, and F becomes p(x).
+2. If p(x) <= F and p(x) >= 0, position p(x) becomes landed with DF(x) and the filled mark of x when it is a hole, or when it is landed with a smaller disparity. An equal disparity leaves the earlier pixel in place.
+3. If p(x) < 0, nothing changes.
+
+After the last pixel, positions F+1 to W-1 become holes with the disparity of position F, or with 0 when F is -1. A hole takes the disparity of the pixel to its right, which lies behind the foreground that uncovered it. Position u is final once pixel u+63 has been mapped, so each view needs a 64-entry window of positions that are not yet final.
+
+The view disparity at output position u is dv(u), with kind hole, filled (a landed pixel whose disparity came from the occlusion fill) or normal.
+
+View synthesis
+~~~~~~~~~~~~~~
+
+Output pixel u of view v samples the left eye at PL = 16u + floor((Tv dv + 32) / 64) and the right eye at PR = 16u - floor(((256 - Tv) dv + 32) / 64), both in sixteenths of a pixel. PR may be negative, and floor rounds towards minus infinity.
+
+Each sample is a 4-tap cubic Lagrange fractional-delay interpolation in polyphase form, as in the reference article on rate conversion (sections on polyphase decomposition and fractional delay), with 16 phases. For a position P in sixteenths on a grid of samples g[i], the base is i = floor(P/16) and the phase is k = P mod 16, and the value is (sum over j = 0..3 of H[k][j] g[i-1+j] + 128) >> 8 (arithmetic shift), limited to 0 to 1023. Grid indices outside the row take the edge sample.
+
+The coefficients are round(256 h) for the outer taps and the third tap, with the second tap taking the remainder so that each phase sums to 256 (round half away from zero):
+
+===== ==== ==== ==== ====
+Phase H0   H1   H2   H3
+===== ==== ==== ==== ====
+0     0    256  0    0
+1     -5   248  16   -3
+2     -9   236  34   -5
+3     -12  224  52   -8
+4     -14  210  70   -10
+5     -15  194  89   -12
+6     -16  179  107  -14
+7     -16  161  126  -15
+8     -16  144  144  -16
+9     -15  125  162  -16
+10    -14  107  179  -16
+11    -12  88   195  -15
+12    -10  70   210  -14
+13    -8   52   224  -12
+14    -5   34   236  -9
+15    -3   17   247  -5
+===== ==== ==== ==== ====
+
+Luma uses the pixel grid, g[i] = Y(i). Chroma uses its own half-rate grid. Output pixel u carries Cb when u is even and Cr when u is odd. For Cb the grid is g[m] = C(2m), m from 0 to floor((W-1)/2), at position P' = floor(P/2). For Cr the grid is g[m] = C(2m+1), m from 0 to floor((W-2)/2), at position P' = floor((P-16)/2). With these rules the left-eye window of output pixel u runs from u-2 to u+66 and the right-eye window from u-66 to u+2.
+
+Blend
+~~~~~
+
+With sL and sR the left-eye and right-eye samples of one component, the blended value is ((256 - Tv) sL + Tv sR + 128) >> 8. The two components of an output pixel take one common choice, in this order:
+
+1. A hole takes the right-eye samples, because the uncovered background is seen by the right camera.
+2. A filled pixel takes the left-eye samples, because it was occluded in the right eye.
+3. Where abs(sL - sR) of the luma exceeds 4 times the luma threshold, or that of the chroma exceeds 4 times the chroma threshold, the pixel takes the eye nearer to the view: the left eye when Tv <= 128, else the right eye.
+4. Otherwise both components are blended.
+
+View 0 leaves on ``vout_data[19:0]`` and view 1 on ``vout_data[39:20]``, each as ``{C, Y}``.
+
+Video timing and the input window
+---------------------------------
+
+A 1080p60 line is 2,200 pixel clocks of 148.5 MHz, and 1.1 GHz is exactly 200/27 of that clock. Beats inside a line are therefore 7 or 8 cycles apart, and a line period is 16,296 or 16,297 cycles. All rows of a frame carry the same number of beats W, from 16 to 1,920.
+
+Cycle counts in this document are clock edges. A beat "arrives" at the edge that samples it. Beat x of a row arrives a(x) cycles after the row's line-start beat (beat 0).
+
+The engine produces correct pixels for a frame when all of these hold:
+
+* every line period (from one line-start beat to the next) is 16,296 or 16,297 cycles;
+* every beat follows the previous beat of any kind by 7 cycles or more;
+* every row has W beats, the first carrying ``vin_line_start`` and the last ``vin_line_end``;
+* each row is on time: for every word j (beats 6j to 6j+5), the last beat of the word arrives no later than a = 48j + 640 cycles after the line start, which is 8x + 600 for the word's last beat x = 6j+5 (the row's last beat closes a shorter last word);
+* at most 16 timestamped events (below) arrive within any 49,200 cycles;
+* the next frame starts no earlier than 5 x 16,296 cycles after the line start of the previous frame's last row (four blank line periods; 1080p60 has 45).
+
+The output timing and the latency hold for any beat spacing of 7 cycles or more and any line period of 16,296 cycles or more, within the timestamp limit, for rows that are on time or late by at most 250 cycles. A row that is not on time has these outcomes when each of its words ends no later than 48j + 890 cycles after its line start, and they are tested:
+
+* every beat of it and of every other row still leaves D cycles after it arrived, with its sideband bits;
+* the row before it leaves as the input pair unchanged (view 0 is the left input pixel, view 1 the right input pixel), because its census read the late row's words before they were written;
+* the pixel values of the late row itself are not specified;
+* all other rows are correct.
+
+A row with fewer words than the first row of its frame counts as late. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified.
+
+Line schedule
+-------------
+
+A schedule starts at each line tick. A real tick is a pixel beat with ``vin_line_start`` that is taken. After the last row of a frame an internal line timer flushes the pipeline: it issues a tick 16,300 cycles after the previous tick (real or internal) when no real line start has arrived in between, and keeps that period until a real line start comes. 16,300 is the longest legal period (16,297) plus margin, so the timer never fires one cycle before a legal line start.
+
+Schedule cycle c of a tick that arrived at edge T is the cycle between edges T+c and T+c+1. The fixed offsets are:
+
+================================================ ===================================
+Event                                            Schedule cycle
+================================================ ===================================
+``line_tick`` pulse; row tags shift              0
+Forward and reverse step k                       S + 8k to S + 8k + 7, S = 760
+Census of step k presented to the forward path   by S + 8k - 1
+Cost store reads of step k (reverse path)        S + 8k + 0 and + 1 (word 0, word 1)
+Cost store writes (forward path)                 S + 8k + 4 and + 5
+Last disparity of row n-2 written (pixel 0)      no later than S + 8W + 160
+Output pixel u of row n-3 ready for the port     by 290 + 7u
+================================================ ===================================
+
+The census reads word j of row n only after cycle 48j + 646, so the word is in the line store when its beats are on time. The first step that needs word j is k = 6j - 4, at cycle 48j + 728.
+
+Row tags
+~~~~~~~~
+
+Each row has a tag that travels with it through four stages (rows n, n-1, n-2 and n-3 in period n) and shifts at every tick. The tag holds: a valid flag (a real row), the running row number modulo 16 (its ring position and the parity of its memory addressing), the first-row flag, the row's own beat count, the five configuration values taken at its frame's start, and the late flag of the rule above. An internal tick enters an invalid tag. Every unit takes all per-row values from the row's own tag, so a stray configuration beat can never give two passes of one row different values.
+
+Memories
+--------
+
+All 24 macros are single-port and have no write mask. Each sits behind a wrapper (``sram_256x256``, ``sram_256x128``, ``sram_256x64``) with its own behavioural model for simulation.
+
+Cost store
+~~~~~~~~~~
+
+Fifteen ``fakeram7_256x256`` banks hold one row of forward costs, 3,840 words of 256 bits. The straight location of pixel p, word h is bank p mod 15, address 2 floor(p/15) + h. Pixels interleave over the banks, so a 15-pixel row already reaches every bank.
+
+Rows alternate between straight and mirrored addressing. A row whose running number is even uses the straight location of p, and an odd row uses the straight location of W-1-p. The forward write of pixel k of row n-1 therefore lands on the location that held pixel W-1-k of row n-2. The reverse pass reads pixel W-1-k in step k, and the forward pass writes pixel k no earlier than step k, so every read comes before the write to its location. In every step a bank sees at most two reads and two writes.
+
+The banks form four groups: banks 0-3, 4-7, 8-11 and 12-14. Each group has one ``cost_station`` in the channel that its banks' pins face.
+
+Cost store read latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read latency is exactly 4 cycles for every bank. The reverse path launches the address (cycle 0), the station of the bank's group takes it (1), the bank takes it (2), the station registers the read data (3) and the reverse path captures it (4). A near bank passes the same stations as a far one. Writes use the same stations, and because the address pins are shared by reads and writes, both requests merge in the core before the stations. Reads use step cycles 0 and 1 and writes step cycles 4 and 5, so they never meet.
+
+Line store
+~~~~~~~~~~
+
+Eight ``fakeram_256x128`` macros hold three source rows per eye, four macros per eye forming a ring of 1,024 words. A word holds 6 pixels (120 bits) and 8 bits of beat timing. Row r starts at word 320 (r mod 16) mod 1,024, and word j of the row is at (start + j) mod 1,024. Within an eye the ring word w is macro floor(w/256), address w mod 256. Pixel 6j+i sits in bits [20i+19:20i] of word j. The timing bits hold the 2-bit gap codes (Output timing) of the word's six beats: beats 6j to 6j+3 in bits [127:120] of the left-eye word, beats 6j+4 and 6j+5 in bits [123:120] of the right-eye word, with bits [127:124] of the right-eye word at 0.
+
+Row n overwrites row n-3 behind the synthesis read of that row. With the ring, word w of row n lands on word w-64 of row n-3, and words 256 to 319 of row n-3 are overwritten only by row n+1. Rows n-2 and n-1 are never touched. The synthesis keeps each eye's window in flip-flops, and reads every word of row n-3 before its first use. Latency, below, derives the margin.
+
+Disparity reorder
+~~~~~~~~~~~~~~~~~
+
+One ``fakeram_256x64`` holds one row of checked disparities, K = ceil(W/8) words of 8 disparities. Word g holds pixels 8g to 8g+7, pixel 8g+i in bits [8i+7:8i] (pixels past W-1 hold 0). The check writes words in descending g, and the synthesis side reads them in ascending g. An even row stores word g at address g and an odd row at address K-1-g, so the write of row n-2 lands on the address that row n-3 read at the same position of its own pass.
+
+Output timing
+-------------
+
+Every output beat leaves exactly D = 49,200 cycles after the input beat that it replaces. The output stream is the input stream delayed by D, with each pixel beat's data replaced by the synthesized pair and its sideband bits unchanged. Configuration beats are forwarded unchanged with the same delay.
+
+A pixel beat that follows the previous beat of any kind by 7, 8 or 9 cycles is stored with a 2-bit gap code (0, 1 and 2) in the line store. Every other beat is a timestamped event and goes through a 16-entry FIFO: the line-start beat of each row, every configuration beat, and a pixel beat after a longer gap or after a configuration beat (code 3). The output side replays a coded pixel at the time of the previous output beat plus its gap, and an event at its arrival plus D.
+
+The FIFO holds an event for exactly D cycles, so it holds all events when at most 16 arrive within any D cycles. Active 1080p60 lines have one event each, which leaves 12 for configuration beats. An event that arrives while the FIFO is full is discarded. A discarded configuration beat is still taken into the registers but is not forwarded. Once a pixel event of a row is discarded, every later pixel event of that row is discarded too, and the row's output stops before its first discarded pixel. Its other beats leave as usual.
+
+Latency
+~~~~~~~
+
+D must satisfy two bounds.
+
+The lower bound comes from the last row of a frame. Its reverse pass runs two internal ticks later, and its output starts in the third period, whose tick comes 3 x 16,300 = 48,900 cycles after the row's own line start. The view side takes up to 300 cycles from that tick to its first output pixel (fill look-ahead, both view maps to position 63, the source windows and the interpolation pipeline). So D >= 48,900 + 300 = 49,200. The reverse pass and drain of row n-3 end at S + 8W + 160 = 16,280 cycles after the tick of period n-1, which comes at least 16,296 cycles before the tick of period n, so the disparities are complete when the view side starts.
+
+The upper bound comes from the line store overwrite. Take a latest-legal row n-3 (beat x at 8x + 600) followed three periods later by a fast row n (beat x at 7x, line periods of 16,296). The right-eye word j of row n-3 (j <= 255) is first used by output pixel 6j-2 at 8(6j-2) + 600 + D cycles after row n-3 starts. Row n writes its word j+64 over it after beat 6j+389, at 48,888 + 7(6j+389) = 51,611 + 42j. The read must come first, so D < 51,027 - 6j, and the worst word (j = 255) gives D <= 49,496. Left-eye words are first used 64 pixels earlier and bind less. D = 49,200 leaves 296 cycles against this bound. The reorder memory's overwrite binds less: the check of row n-2 writes the address of row n-3's word g at least 870 cycles after the view side has read it, for the same rows.
+
+D = 49,200 is far below the specification's limit of four line periods (65,184 cycles).
+
+Output replay
+~~~~~~~~~~~~~
+
+Output pixel u of row n-3 leaves at 300 + a(u) + (3 x 16,300 - (T(n) - T(n-3))) cycles after the tick of period n, which is no earlier than schedule cycle 300 + 7u. The view side must have the pixel ready by cycle 290 + 7u. For a row that is on time, its last beat leaves by 300 + 15,952 = 16,252 cycles after the tick, before the next tick.
+
+Clock, reset and clock gating
+-----------------------------
+
+One clock, ``clk``, enters on the west edge and serves every register and all 24 macros.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low. It is registered at the west edge and distributed through a pipelined tree in which every leaf has the same depth R = 3. Reset acts on the registers at edge e+3 when ``rst_n`` is sampled low at edge e. The interface document gives the port behaviour. Every clock gate's enable is forced on while its local reset is asserted, so a synchronous reset reaches every register behind it. Datapath registers that are always written before they are read carry no reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated and sit on one balanced branch of the tree, so that they stay within the sign-off window around the mean clock arrival.
+
+Memories on the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock pin hangs on the register tree beside the registers that drive it, not on a separate macro tree. The SRAM models need 50 ps of hold plus 10% derate (63 ps at FF with uncertainty) on every input, and a flip-flop's clock-to-output gives only about 41 ps. Every SRAM is therefore clocked ahead of the registers that drive it, and delay cells make up the rest.
+
+Scan
+~~~~
+
+Sixteen chains of muxed-D scan flops (``SDFH``, no asynchronous reset) are stitched by location after the first global placement, each starting and ending on the west edge, with lengths within one flop of each other. In ``scan_shift`` mode ``scan_en`` is a timed input and gets a buffer tree.
+
+Floorplan
+---------
+
+The core is a strip of about 680 by 180 um, long edges east-west, squeezed between the HDR tone mapper (north) and the graphics blender (south). The outline is fixed at RTL freeze by 52% utilization (standard-cell and macro area over core area). The height stays at 180 um or more so that two 84 um macros stack in one column with a gap of at least 10 um.
+
+Macros stand in columns of two (north and south). A macro's pins all lie on its left edge, so each column is placed R0 or MY (with MX or R180 for the south copy) to face its pins towards the logic channel beside it, and column pairs face each other across a channel. Macros are never rotated.
+
+=================== ============ ================================================================
+Region (west-east)  Width (um)   Contents
+=================== ============ ================================================================
+Input, line store   about 125    input registers, configuration, reset, scan ends, four columns
+                                 of line store macros (left eye north, right eye south) facing two
+                                 channels with the census and line store control
+Cost store west     about 170    groups 0 and 1, 8 banks in 4 columns, stations 0 and 1
+Core                about 80     forward path, reverse path, winner, consistency check
+Cost store east     about 170    groups 2 and 3, 7 banks and the reorder memory (stacked with
+                                 bank 14), stations 2 and 3
+Synthesis, output   about 135    view disparity, view synthesis, output timing, output registers,
+                                 plane bus corridor
+=================== ============ ================================================================
+
+Pins: video in, ``clk``, ``rst_n`` and scan on the west edge, video out on the east edge. The graphics engine's 64-bit plane bus crosses north to south at about x = 600 um, inside the synthesis region, with each north pin above its south pin. No other pins sit on the long edges.
+
+Plane bus
+~~~~~~~~~
+
+``gfx_plane_out`` equals ``gfx_plane_in``, unregistered. With 364 ps of input and 364 ps of output delay, the crossing has 181 ps, less 30 ps of uncertainty, so 151 ps. Each bit has a strong buffer (BUFx12f class) at each edge and runs on M7 between them, with M5 only for the pin stubs. A hand estimate at SS gives about 125 to 130 ps, while M5 would take about 153 ps and a mid-height repeater adds about 13 ps, so there is none. No supply strap runs on M7 inside the 5 um corridor.
+
+Cost store buses
+~~~~~~~~~~~~~~~~
+
+The cost store's address, write and read buses run east-west on M6 over the macros from the core to the four stations. The farthest station sits about 170 um from the core, so every segment is under 200 um and has one cycle. The bus plan (Bus plan) lists every bus over 150 um with its routed slack.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M1 to M7. The macros block M1 to M4, so anything crossing them routes on M5 to M7.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails. M5 vertical and M6 horizontal straps cover the whole core (M5 reaches the macros' M4 supply stripes), and M7 vertical straps are the block's supply pins. The static drop limit is 2% per rail at the block's pins, taking 3.0 mW per 256x256, 1.6 mW per 256x128 and 0.8 mW per 256x64 macro. The chip grid's own drop adds to the block's, so the grid is sized for 1.5% and the integration notes give the measured drop with its feed points.
+
+Sizes
+-----
+
+The plan estimated about 57,000 cells at 8 lanes, against the requirements' estimate of 48,000. LANES stays at 8, the lowest value. The first synthesis count by unit is in the runs record (Runs, first synthesis), and this section is updated from it.
+
+Units and their interfaces
+--------------------------
+
+The top ``stereo_rerender`` instantiates one module per unit. The package ``sre_pkg`` holds the schedule constants and two types: ``config_t`` (baseline, penalty1, penalty2, threshold_luma, threshold_chroma, 8 bits each) and ``row_tag_t`` (valid, number[3:0], first, late, width[10:0], settings). ``number`` is the running row number modulo 16 and ``width`` the row's own beat count, final at its ``vin_line_end``. Every unit has ``clk`` and its own reset leaf ``rst_n``. Signals below are listed by the unit that drives them, with the cycle in which they are valid.
+
+=============================== ====================================================================================
+Signal (driver)                 Meaning
+=============================== ====================================================================================
+``reset_tree`` -> all           ``rst_n`` leaves, all of depth 3; the reset of the port registers also
+                                closes the input
+``video_input`` outputs:
+``line_tick``                   schedule cycle 0 of a tick (1 cycle); ``tick_real`` with it: the tick is a line start
+``schedule_count[14:0]``        schedule cycle of the current tick, 0 in the tick cycle, saturating at 16,383
+``tag_write``                   tag of row n (valid while the row is written)
+``tag_census``                  tag of row n-1
+``tag_reverse``                 tag of row n-2
+``tag_output``                  tag of row n-3
+``pixel_valid``,                one taken pixel beat for the line store (1 cycle, the cycle after the edge that
+``pixel_index[10:0]``,          sampled it); ``pixel_gap`` is the 2-bit gap code, ``pixel_last`` marks the row's
+``pixel_left[19:0]``,           last beat
+``pixel_right[19:0]``,
+``pixel_gap[1:0]``,
+``pixel_last``
+``event_valid``,                one timestamped event for the output FIFO (1 cycle, the cycle after the edge that
+``event_config``,               sampled the beat); ``event_flags`` is {frame_start, line_start, line_end};
+``event_flags[2:0]``,
+``event_data[39:0]``
+``config_valid``,               a taken configuration packet, same cycle as its event
+``config_data[39:0]``
+``frame_taken``                 a frame-start beat was taken (1 cycle): the pending set becomes active
+``config_registers`` outputs:
+``settings_active``             ``config_t``, the active set
+``source_line_store`` outputs:
+``words_done[8:0]``             words of row n completely written (reset at each real tick)
+``census_rd_ready``,            census read port: request ``census_rd_valid`` with ``census_rd_word[9:0]`` (ring
+``census_rd_data_valid``,       word) is accepted when ready is high; data returns some cycles later with
+``census_rd_left[127:0]``,      ``census_rd_data_valid``, in request order
+``census_rd_right[127:0]``
+``view_rd_ready``,              synthesis read port, same protocol with ``view_rd_valid`` and ``view_rd_word[9:0]``
+``view_rd_data_valid``,
+``view_rd_left[127:0]``,
+``view_rd_right[127:0]``
+``census_transform`` outputs:
+``census_valid``,               census of step k, valid in schedule cycle S + 8k - 1 (1 cycle), for k = 0 to W-1 of
+``census_index[10:0]``,         row n-1 (only when ``tag_census.valid``)
+``census_left[15:0]``,
+``census_right[15:0]``
+``census_late``                 row n is not on time (1 cycle): ``video_input`` sets ``late`` in ``tag_census``
+``forward_path`` outputs:
+``fwd_wr_valid``,               cost store write, only in step cycles 4 and 5
+``fwd_wr_bank[3:0]``,
+``fwd_wr_address[7:0]``,
+``fwd_wr_data[255:0]``
+``reverse_path`` outputs:
+``rev_rd_valid``,               cost store read launch (cycle 0), only in step cycles 0 and 1
+``rev_rd_bank[3:0]``,
+``rev_rd_address[7:0]``
+``cost_store`` outputs:
+``rev_rd_data[255:0]``,         read data, exactly 4 cycles after its launch
+``rev_rd_data_valid``
+``consistency_check`` outputs:
+``check_valid``,                one checked disparity (descending index, 255 for occluded), to the reorder memory
+``check_index[10:0]``,
+``check_disparity[7:0]``
+``disparity_reorder`` outputs:
+``reorder_rd_ready``,           read port for row n-3: ``reorder_rd_valid`` with ``reorder_rd_group[7:0]`` (word g,
+``reorder_rd_data_valid``,      pixels 8g to 8g+7); data returns with its valid, in request order
+``reorder_rd_data[63:0]``
+``view_disparity`` outputs:
+``map_valid``,                  view disparities of output position ``map_position`` (ascending), for view 0 and 1;
+``map_position[10:0]``,         kind 0 normal, 1 filled, 2 hole; handshake with ``map_ready``
+``map_disparity0[7:0]``,
+``map_kind0[1:0]``,
+``map_disparity1[7:0]``,
+``map_kind1[1:0]``
+``view_synthesis`` outputs:
+``synth_valid``,                output pixel pair of row n-3 in ascending position, with the beat's gap code;
+``synth_data[39:0]``,           handshake with ``synth_ready``
+``synth_gap[1:0]``
+``output_timing`` outputs:
+``vout_*``                      the output port registers
+=============================== ====================================================================================
+
+A tick restarts every unit's schedule. A unit whose row tag is invalid stays idle for that period.
