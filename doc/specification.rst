@@ -119,7 +119,7 @@ View synthesis
 
 Output pixel u of view v samples the left eye at PL = 16u + floor((Tv dv + 32) / 64) and the right eye at PR = 16u - floor(((256 - Tv) dv + 32) / 64), both in sixteenths of a pixel. PR may be negative, and floor rounds towards minus infinity.
 
-Each sample is a 4-tap cubic Lagrange fractional-delay interpolation in polyphase form, as in the reference article on rate conversion (sections on polyphase decomposition and fractional delay), with 16 phases. For a position P in sixteenths on a grid of samples g[i], the base is i = floor(P/16) and the phase is k = P mod 16, and the value is (sum over j = 0..3 of H[k][j] g[i-1+j] + 128) >> 8 (arithmetic shift), limited to 0 to 1023. Grid indices outside the row take the edge sample.
+Each sample comes from a 4-tap cubic Lagrange fractional-delay FIR in polyphase form with 16 phases, the interpolator that the article "Rate conversion" of a digital filter series compares in its sections Polyphase decomposition and Fractional delay. For a position P in sixteenths on a grid of samples g[i], the base is i = floor(P/16) and the phase is k = P mod 16, and the value is (sum over j = 0..3 of H[k][j] g[i-1+j] + 128) >> 8 (arithmetic shift), limited to 0 to 1023. Grid indices outside the row take the edge sample.
 
 The coefficients are round(256 h) for the outer taps and the third tap, with the second tap taking the remainder so that each phase sums to 256 (round half away from zero):
 
@@ -168,20 +168,20 @@ Cycle counts in this document are clock edges. A beat "arrives" at the edge that
 The engine produces correct pixels for a frame when all of these hold:
 
 * every line period (from one line-start beat to the next) is 16,296 or 16,297 cycles;
-* every beat follows the previous beat of any kind by 7 cycles or more;
+* every beat follows the previous taken beat of any kind by 7 cycles or more;
 * every row has W beats, the first carrying ``vin_line_start`` and the last ``vin_line_end``;
 * each row is on time: for every word j (beats 6j to 6j+5), the last beat of the word arrives no later than a = 48j + 640 cycles after the line start, which is 8x + 600 for the word's last beat x = 6j+5 (the row's last beat closes a shorter last word);
-* at most 16 timestamped events (below) arrive within any 49,200 cycles;
+* at most 16 timestamped events (below) arrive within any 49,200 cycles (when an event is discarded, the pixel values of its whole frame are not specified, while the timing rules below still hold);
 * the next frame starts no earlier than 5 x 16,296 cycles after the line start of the previous frame's last row (four blank line periods; 1080p60 has 45).
 
-The output timing and the latency hold for any beat spacing of 7 cycles or more and any line period of 16,296 cycles or more, within the timestamp limit, for rows that are on time or late by at most 250 cycles. A row that is not on time has these outcomes when each of its words ends no later than 48j + 890 cycles after its line start, and they are tested:
+The output timing and the latency hold for any beat spacing of 7 cycles or more and any line period from 16,296 to 16,300 cycles, within the timestamp limit, for rows that are on time or late by at most 250 cycles. A longer period lets the line timer tick inside the row, which then loses its schedule. A row that is not on time has these outcomes when each of its words ends no later than 48j + 890 cycles after its line start, and they are tested:
 
 * every beat of it and of every other row still leaves D cycles after it arrived, with its sideband bits;
 * the row before it leaves as the input pair unchanged (view 0 is the left input pixel, view 1 the right input pixel), because its census read the late row's words before they were written;
 * the pixel values of the late row itself are not specified;
 * all other rows are correct.
 
-A row with fewer words than the first row of its frame counts as late. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified.
+A row with fewer words than the first row of its frame counts as late, and the pixel values of the row after it are not specified either, because its census reads the missing words. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified.
 
 Line schedule
 -------------
@@ -193,7 +193,7 @@ Schedule cycle c of a tick that arrived at edge T is the cycle between edges T+c
 ================================================ ===================================
 Event                                            Schedule cycle
 ================================================ ===================================
-``line_tick`` pulse; row tags shift              0
+``line_tick`` pulse; row tags shift at its end   0
 Forward and reverse step k                       S + 8k to S + 8k + 7, S = 760
 Census of step k presented to the forward path   by S + 8k - 1
 Cost store reads of step k (reverse path)        S + 8k + 0 and + 1 (word 0, word 1)
@@ -231,7 +231,7 @@ The read latency is exactly 4 cycles for every bank. The reverse path launches t
 Line store
 ~~~~~~~~~~
 
-Eight ``fakeram_256x128`` macros hold three source rows per eye, four macros per eye forming a ring of 1,024 words. A word holds 6 pixels (120 bits) and 8 bits of beat timing. Row r starts at word 320 (r mod 16) mod 1,024, and word j of the row is at (start + j) mod 1,024. Within an eye the ring word w is macro floor(w/256), address w mod 256. Pixel 6j+i sits in bits [20i+19:20i] of word j. The timing bits hold the 2-bit gap codes (Output timing) of the word's six beats: beats 6j to 6j+3 in bits [127:120] of the left-eye word, beats 6j+4 and 6j+5 in bits [123:120] of the right-eye word, with bits [127:124] of the right-eye word at 0.
+Eight ``fakeram_256x128`` macros hold three source rows per eye, four macros per eye forming a ring of 1,024 words. A word holds 6 pixels (120 bits) and 8 bits of beat timing. Row r starts at word 320 (r mod 16) mod 1,024, and word j of the row is at (start + j) mod 1,024. Within an eye the ring word w is macro floor(w/256), address w mod 256. Pixel 6j+i sits in bits [20i+19:20i] of word j. The timing bits hold the 2-bit gap codes (Output timing) of the word's six beats in ascending bit order: beat 6j+i in bits [121+2i:120+2i] of the left-eye word for i = 0 to 3, beats 6j+4 and 6j+5 in bits [121:120] and [123:122] of the right-eye word, with bits [127:124] of the right-eye word at 0.
 
 Row n overwrites row n-3 behind the synthesis read of that row. With the ring, word w of row n lands on word w-64 of row n-3, and words 256 to 319 of row n-3 are overwritten only by row n+1. Rows n-2 and n-1 are never touched. The synthesis keeps each eye's window in flip-flops, and reads every word of row n-3 before its first use. Latency, below, derives the margin.
 
