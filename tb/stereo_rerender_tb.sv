@@ -1,0 +1,475 @@
+// Stereo re-rendering engine testbench
+`timescale 1ns/1ps
+
+module stereo_rerender_tb;
+
+  localparam int LATENCY = 49200;
+  localparam int RESET_CYCLES = 16;
+  localparam int ENTRIES = 65536;
+  localparam int WATCHDOG_MARGIN = 2000;
+  localparam int CYCLE_LIMIT = 2000000;
+  localparam int REPORT_LIMIT = 10;
+  localparam int PROGRESS_INTERVAL = 100000;
+
+  localparam logic [3:0] KIND_BEAT = 4'd1;
+  localparam logic [3:0] KIND_RESET = 4'd2;
+  localparam logic [3:0] KIND_UNSPECIFIED = 4'd3;
+  localparam logic [3:0] KIND_END = 4'd15;
+
+  // Run options
+  string test_name;
+  string case_directory;
+  string stimulus_path;
+  string expected_path;
+  real period_ns;
+  int cycle_limit;
+
+  // Design ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic vin_valid;
+  logic [39:0] vin_data;
+  logic vin_frame_start;
+  logic vin_line_start;
+  logic vin_line_end;
+  logic vin_config;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic vout_valid;
+  logic [39:0] vout_data;
+  logic vout_frame_start;
+  logic vout_line_start;
+  logic vout_line_end;
+  logic vout_config;
+  logic [63:0] gfx_plane_in;
+  logic [63:0] gfx_plane_out;
+
+  stereo_rerender dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .vin_valid        (vin_valid),
+    .vin_data         (vin_data),
+    .vin_frame_start  (vin_frame_start),
+    .vin_line_start   (vin_line_start),
+    .vin_line_end     (vin_line_end),
+    .vin_config       (vin_config),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .vout_valid       (vout_valid),
+    .vout_data        (vout_data),
+    .vout_frame_start (vout_frame_start),
+    .vout_line_start  (vout_line_start),
+    .vout_line_end    (vout_line_end),
+    .vout_config      (vout_config),
+    .gfx_plane_in     (gfx_plane_in),
+    .gfx_plane_out    (gfx_plane_out)
+  );
+
+  // Vector tables
+  logic [127:0] stimulus [ENTRIES];
+  logic [127:0] expected [ENTRIES];
+  int stimulus_count = 0;
+  int expected_beats = 0;
+  int end_cycle = 0;
+  int shortest_line = 0;
+  bit loaded = 1'b0;
+  string load_problem = "";
+
+  // Checker state
+  int errors = 0;
+  int reported = 0;
+  bit finished = 1'b0;
+  int expected_index = 0;
+  int beats_seen = 0;
+  int monitor_cycle = -RESET_CYCLES;
+  int latency_first = -1;
+  bit latency_constant = 1'b1;
+
+  function automatic int field_cycle(logic [127:0] word);
+    return int'(word[95:64]);
+  endfunction
+
+  function automatic int field_input_cycle(logic [127:0] word);
+    return int'(word[127:96]);
+  endfunction
+
+  function automatic logic [3:0] field_kind(logic [127:0] word);
+    return word[63:60];
+  endfunction
+
+  function automatic logic [3:0] field_flags(logic [127:0] word);
+    return word[47:44];
+  endfunction
+
+  function automatic logic [39:0] field_data(logic [127:0] word);
+    return word[39:0];
+  endfunction
+
+  function automatic string describe(logic [3:0] flags, logic [39:0] data);
+    return $sformatf("config %0b frame_start %0b line_start %0b line_end %0b data %010h",
+                     flags[3], flags[0], flags[1], flags[2], data);
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (reported < REPORT_LIMIT) begin
+      $display("ERROR: %s", message);
+      reported++;
+      if (reported == REPORT_LIMIT) begin
+        $display("ERROR: further errors are counted but not printed");
+      end
+    end
+  endtask
+
+  // Read and check both vector files
+  task automatic load_vectors(output string problem);
+    int handle;
+    int previous;
+    int previous_input;
+    int previous_line_start;
+    int stimulus_index;
+    logic [127:0] word;
+    logic [3:0] flags;
+
+    problem = "";
+    for (int i = 0; i < ENTRIES; i++) begin
+      stimulus[i] = '0;
+      expected[i] = '0;
+    end
+
+    handle = $fopen(stimulus_path, "r");
+    if (handle == 0) begin
+      problem = $sformatf("cannot open %s", stimulus_path);
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(expected_path, "r");
+    if (handle == 0) begin
+      problem = $sformatf("cannot open %s", expected_path);
+      return;
+    end
+    $fclose(handle);
+    $readmemh(stimulus_path, stimulus);
+    $readmemh(expected_path, expected);
+
+    // Walk the stimulus up to its end entry
+    stimulus_count = 0;
+    previous = -1;
+    previous_line_start = -1;
+    shortest_line = 0;
+    while (stimulus_count < ENTRIES) begin
+      word = stimulus[stimulus_count];
+      stimulus_count++;
+      if (word[127:96] != '0 || word[59:48] != '0 || word[43:40] != '0) begin
+        problem = $sformatf("stimulus entry %0d has nonzero reserved bits", stimulus_count - 1);
+        return;
+      end
+      if (field_cycle(word) < previous) begin
+        problem = $sformatf("stimulus entry %0d is out of cycle order", stimulus_count - 1);
+        return;
+      end
+      previous = field_cycle(word);
+      if (field_kind(word) == KIND_END) begin
+        break;
+      end
+      flags = field_flags(word);
+      if (field_kind(word) == KIND_BEAT) begin
+        if (flags == 4'b0010 && previous_line_start >= 0) begin
+          if (shortest_line == 0 || field_cycle(word) - previous_line_start < shortest_line) begin
+            shortest_line = field_cycle(word) - previous_line_start;
+          end
+        end
+        if (flags[1] && !flags[3]) begin
+          previous_line_start = field_cycle(word);
+        end
+      end else if (field_kind(word) != KIND_RESET) begin
+        problem = $sformatf("stimulus entry %0d has kind %0d", stimulus_count - 1, field_kind(word));
+        return;
+      end
+    end
+    if (field_kind(word) != KIND_END) begin
+      problem = "stimulus has no end entry";
+      return;
+    end
+    end_cycle = field_cycle(word);
+
+    // Walk the expected beats, matching each to its input beat
+    expected_beats = 0;
+    previous = -1;
+    previous_input = -1;
+    stimulus_index = 0;
+    while (expected_beats < ENTRIES) begin
+      word = expected[expected_beats];
+      if (field_kind(word) == KIND_END) begin
+        break;
+      end
+      if (field_kind(word) != KIND_BEAT && field_kind(word) != KIND_UNSPECIFIED) begin
+        problem = $sformatf("expected entry %0d has kind %0d", expected_beats, field_kind(word));
+        return;
+      end
+      if (word[59:48] != '0 || word[43:40] != '0) begin
+        problem = $sformatf("expected entry %0d has nonzero reserved bits", expected_beats);
+        return;
+      end
+      if (field_cycle(word) <= previous || field_input_cycle(word) <= previous_input) begin
+        problem = $sformatf("expected entry %0d is out of cycle order", expected_beats);
+        return;
+      end
+      if (field_cycle(word) > end_cycle) begin
+        problem = $sformatf("expected entry %0d leaves at cycle %0d, after the end cycle %0d",
+                        expected_beats, field_cycle(word), end_cycle);
+        return;
+      end
+      previous = field_cycle(word);
+      previous_input = field_input_cycle(word);
+
+      while (stimulus_index < stimulus_count
+             && (field_kind(stimulus[stimulus_index]) != KIND_BEAT
+                 || field_cycle(stimulus[stimulus_index]) < field_input_cycle(word))) begin
+        stimulus_index++;
+      end
+      if (stimulus_index == stimulus_count
+          || field_cycle(stimulus[stimulus_index]) != field_input_cycle(word)) begin
+        problem = $sformatf("expected entry %0d names input cycle %0d, which carries no beat",
+                        expected_beats, field_input_cycle(word));
+        return;
+      end
+      if (field_flags(stimulus[stimulus_index]) != field_flags(word)) begin
+        problem = $sformatf("expected entry %0d has other sideband bits than its input beat", expected_beats);
+        return;
+      end
+      flags = field_flags(word);
+      if (flags[3] && field_data(stimulus[stimulus_index]) != field_data(word)) begin
+        problem = $sformatf("expected entry %0d changes the data of a configuration beat", expected_beats);
+        return;
+      end
+      expected_beats++;
+    end
+    if (field_kind(word) != KIND_END) begin
+      problem = "expected beats have no end entry";
+      return;
+    end
+    if (int'(word[31:0]) != expected_beats) begin
+      problem = $sformatf("expected end entry counts %0d beats, the file holds %0d", word[31:0], expected_beats);
+      return;
+    end
+
+    $display("loaded %0d stimulus entries and %0d expected beats, end cycle %0d",
+             stimulus_count, expected_beats, end_cycle);
+  endtask
+
+  // Clock
+  initial begin
+    int period_ps;
+    int high_ps;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    $display("clock period %0d ps", period_ps);
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Stimulus state
+  int drive_cycle = -RESET_CYCLES;
+  int drive_entry = 0;
+  int reset_until = 0;
+  int rows = 0;
+  logic [63:0] pattern = 64'h9e37_79b9_7f4a_7c15;
+
+  // Set the inputs that edge cycle samples
+  task automatic drive_inputs(int cycle);
+    logic [3:0] kind;
+    logic [3:0] flags;
+    int length;
+
+    vin_valid <= 1'b0;
+    vin_data <= '0;
+    vin_frame_start <= 1'b0;
+    vin_line_start <= 1'b0;
+    vin_line_end <= 1'b0;
+    vin_config <= 1'b0;
+    while (drive_entry < stimulus_count && field_cycle(stimulus[drive_entry]) == cycle) begin
+      kind = field_kind(stimulus[drive_entry]);
+      flags = field_flags(stimulus[drive_entry]);
+      if (kind == KIND_BEAT) begin
+        vin_valid <= 1'b1;
+        {vin_config, vin_line_end, vin_line_start, vin_frame_start} <= flags;
+        vin_data <= field_data(stimulus[drive_entry]);
+        if (flags[1] && !flags[3]) begin
+          rows++;
+          if (flags[0]) begin
+            $display("cycle %0d: frame start, input row %0d", cycle, rows);
+          end else begin
+            $display("cycle %0d: input row %0d", cycle, rows);
+          end
+        end
+      end else if (kind == KIND_RESET) begin
+        length = int'(stimulus[drive_entry][31:0]);
+        if (cycle + length > reset_until) begin
+          reset_until = cycle + length;
+        end
+        $display("cycle %0d: reset for %0d cycles", cycle, length);
+      end
+      drive_entry++;
+    end
+    rst_n <= (cycle >= 0 && cycle >= reset_until);
+
+    // Step the plane bus pattern
+    pattern = pattern ^ (pattern << 13);
+    pattern = pattern ^ (pattern >> 7);
+    pattern = pattern ^ (pattern << 17);
+    gfx_plane_in <= pattern;
+  endtask
+
+  // Load the run
+  initial begin
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_directory)) begin
+      case_directory = "tests/cases";
+    end
+    stimulus_path = $sformatf("%s/%s/stimulus.hex", case_directory, test_name);
+    expected_path = $sformatf("%s/%s/expected.hex", case_directory, test_name);
+    $display("test %s", test_name);
+    load_vectors(load_problem);
+    if (load_problem == "") begin
+      if (!$value$plusargs("max_cycles=%d", cycle_limit)) begin
+        cycle_limit = end_cycle + WATCHDOG_MARGIN;
+      end
+      if (cycle_limit > CYCLE_LIMIT) begin
+        cycle_limit = CYCLE_LIMIT;
+      end
+      drive_inputs(drive_cycle);
+      loaded = 1'b1;
+    end
+  end
+
+  // Drive the next cycle after each edge
+  always @(posedge clk) begin
+    if (loaded && !finished && drive_cycle < end_cycle) begin
+      drive_cycle++;
+      drive_inputs(drive_cycle);
+    end
+  end
+
+  // Output checks
+  always @(posedge clk) begin
+    int cycle;
+    logic [127:0] word;
+    logic [3:0] seen_flags;
+    logic [3:0] flags;
+    int latency;
+
+    cycle = monitor_cycle;
+    monitor_cycle++;
+
+    if (loaded) begin
+      // Check the plane bus feedthrough
+      if (gfx_plane_out !== gfx_plane_in) begin
+        fail($sformatf("cycle %0d: gfx_plane_out %016h differs from gfx_plane_in %016h",
+                       cycle, gfx_plane_out, gfx_plane_in));
+      end
+
+      // Check the output beat, or the idle port
+      seen_flags = {vout_config, vout_line_end, vout_line_start, vout_frame_start};
+      word = expected[expected_index];
+      flags = field_flags(word);
+      if (cycle >= 4 - RESET_CYCLES) begin
+        if (expected_index < expected_beats && field_cycle(word) == cycle) begin
+          if (vout_valid !== 1'b1) begin
+            fail($sformatf("cycle %0d: missing beat of input cycle %0d, expected %s",
+                           cycle, field_input_cycle(word), describe(field_flags(word), field_data(word))));
+          end else begin
+            beats_seen++;
+            latency = cycle - field_input_cycle(word);
+            if (latency_first < 0) begin
+              latency_first = latency;
+            end else if (latency != latency_first) begin
+              latency_constant = 1'b0;
+            end
+            if (latency != LATENCY) begin
+              fail($sformatf("cycle %0d: beat of input cycle %0d has latency %0d, not %0d",
+                             cycle, field_input_cycle(word), latency, LATENCY));
+            end
+            if (seen_flags !== field_flags(word)
+                || (field_kind(word) == KIND_BEAT && vout_data !== field_data(word))
+                || (field_kind(word) == KIND_UNSPECIFIED && $isunknown(vout_data))) begin
+              fail($sformatf("cycle %0d: beat of input cycle %0d\n  expected %s\n  seen     %s",
+                             cycle, field_input_cycle(word),
+                             describe(field_flags(word), field_data(word)),
+                             describe(seen_flags, vout_data)));
+            end
+            if (flags[1] && !flags[3]) begin
+              $display("cycle %0d: output row of input cycle %0d", cycle, field_input_cycle(word));
+            end
+          end
+          expected_index++;
+        end else if (vout_valid !== 1'b0) begin
+          if (expected_index < expected_beats) begin
+            fail($sformatf("cycle %0d: unexpected beat %s, next expected beat at cycle %0d",
+                           cycle, describe(seen_flags, vout_data), field_cycle(word)));
+          end else begin
+            fail($sformatf("cycle %0d: unexpected beat %s after the last expected beat",
+                           cycle, describe(seen_flags, vout_data)));
+          end
+        end else if (seen_flags !== 4'b0000 || vout_data !== '0) begin
+          fail($sformatf("cycle %0d: idle port not zero, %s", cycle, describe(seen_flags, vout_data)));
+        end
+      end
+
+      // Report progress
+      if (cycle > 0 && cycle % PROGRESS_INTERVAL == 0) begin
+        $display("cycle %0d: %0d of %0d beats checked, %0d errors", cycle, expected_index, expected_beats, errors);
+      end
+
+      // End the run
+      if (cycle >= cycle_limit) begin
+        $display("ERROR: watchdog at cycle %0d, the run should have ended at cycle %0d", cycle, end_cycle);
+        $display("BENCH FAIL");
+        finished = 1'b1;
+        $finish;
+      end else if (cycle == end_cycle) begin
+        if (expected_index != expected_beats) begin
+          fail($sformatf("%0d expected beats were never checked", expected_beats - expected_index));
+        end
+        $display("cycle %0d: end, %0d beats seen of %0d, %0d errors", cycle, beats_seen, expected_beats, errors);
+        if (test_name == "workload" && errors == 0) begin
+          $display("FIGURE line_cycles %0d", shortest_line);
+          if (latency_constant && latency_first >= 0) begin
+            $display("FIGURE latency_cycles %0d", latency_first);
+          end
+        end
+        if (errors == 0 && beats_seen == expected_beats) begin
+          $display("BENCH PASS");
+        end else begin
+          $display("BENCH FAIL");
+        end
+        finished = 1'b1;
+        $finish;
+      end
+    end else if (load_problem != "") begin
+      $display("ERROR: %s", load_problem);
+      $display("BENCH FAIL");
+      finished = 1'b1;
+      $finish;
+    end else if (cycle >= CYCLE_LIMIT) begin
+      $display("ERROR: watchdog at cycle %0d before the vectors were loaded", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
