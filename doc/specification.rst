@@ -341,7 +341,7 @@ The plan estimated about 57,000 cells at 8 lanes, against the requirements' esti
 Units and their interfaces
 --------------------------
 
-The top ``stereo_rerender`` instantiates one module per unit. The package ``sre_pkg`` holds the schedule constants and two types: ``config_t`` (baseline, penalty1, penalty2, threshold_luma, threshold_chroma, 8 bits each) and ``row_tag_t`` (valid, number[3:0], first, late, width[10:0], settings). ``number`` is the running row number modulo 16 and ``width`` the row's own beat count, final at its ``vin_line_end``. Every unit has ``clk`` and its own reset leaf ``rst_n``. Signals below are listed by the unit that drives them, with the cycle in which they are valid.
+The top ``stereo_rerender`` instantiates one module per unit. The package ``sre_pkg`` holds the schedule constants and two types: ``config_t`` (baseline, penalty1, penalty2, threshold_luma, threshold_chroma, 8 bits each) and ``row_tag_t`` (valid, number[3:0], first, late, width[10:0], settings). ``number`` is the running row number modulo 16 and ``width`` the row's own beat count, final at its ``vin_line_end``. Every unit has ``clk`` and its own reset leaf ``rst_n``, and every unit with clock gates has ``scan_en`` for their test enable. Signals below are listed by the unit that drives them, with the cycle in which they are valid.
 
 =============================== ====================================================================================
 Signal (driver)                 Meaning
@@ -396,8 +396,8 @@ Signal (driver)                 Meaning
 ``rev_rd_bank[3:0]``,
 ``rev_rd_address[7:0]``
 ``cost_store`` outputs:
-``rev_rd_data[255:0]``,         read data, exactly 4 cycles after its launch
-``rev_rd_data_valid``
+``rev_rd_data[255:0]``,         read data at the port in cycle c+3 for a launch in cycle c, captured by the
+``rev_rd_data_valid``           reverse path at the edge that ends it, 4 cycles after the launch
 ``consistency_check`` outputs:
 ``check_valid``,                one checked disparity (descending index, 255 for occluded), to the reorder memory
 ``check_index[10:0]``,

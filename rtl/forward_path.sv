@@ -211,6 +211,7 @@ module forward_path
     end
 
     // Position j holds L(x-1, d-1) for lane j-1, so lanes take j, j+1 and j+2
+    // The first pixel takes no neighbour, because the slots still hold the previous row or are unwritten.
     for (int position = 0; position < LANES + 2; position++) begin
       previous[position] = '0;
       missing[position]  = 1'b0;
@@ -222,7 +223,7 @@ module forward_path
                              | (path_cost[group * LANES + position - 1] & {8{issue_group == GROUP_BITS'(group)}});
         end
       end
-      neighbour[position] = missing[position] ? '1 : {1'b0, previous[position]} + {1'b0, penalty1};
+      neighbour[position] = (missing[position] || pixel_first) ? '1 : {1'b0, previous[position]} + {1'b0, penalty1};
     end
     for (int lane = 0; lane < LANES; lane++) begin
       centre[lane] = pixel_first ? '0 : previous[lane + 1];

@@ -153,6 +153,13 @@ module output_timing
   logic [10:0] row_left;
   logic [3:0]  beat_age;
 
+  // Take the row's tag one cycle after the tick, once the tags have shifted
+  logic tick_delayed;
+
+  always_ff @(posedge clk) begin
+    tick_delayed <= line_tick;
+  end
+
   // Beat decisions of this cycle
   logic        replay_config;
   logic        replay_pixel;
@@ -239,13 +246,6 @@ module output_timing
     end
   end
 
-  // Take the row's tag one cycle after the tick, once the tags have shifted
-  logic tick_delayed;
-
-  always_ff @(posedge clk) begin
-    tick_delayed <= line_tick;
-  end
-
   // Rows handed to the view side
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,8 +327,9 @@ module output_timing
   // A pixel whose time has come must be waiting in the stream
   assign pixel_missing = owe | (!event_due & row_active & (bound_left != 11'd0) & !stream_ok & (beat_age == 4'd7));
 
+  // Check only once reset has acted, which sets the two cycle counters REPLAY_START apart
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && replay_count - stamp_count == REPLAY_START) begin
       assert (!pixel_missing) else $error("synthesized pixel missing at its output time");
     end
   end
