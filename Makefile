@@ -1,0 +1,120 @@
+# Build of the stereo baseline re-rendering engine
+
+TOP := stereo_rerender
+THREADS := 8
+BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FUNC_SDC := constraints/func.sdc
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export TMPDIR := /tmp
+comma := ,
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+
+# Stamps: each holds the hashes of a stage's inputs and changes only when their content does,
+# so a fresh checkout rebuilds nothing that its files did not change
+define stamp
+	@mkdir -p $(dir $@)
+	@(sha256sum $(1); echo "$(2)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/flow/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/synth.inputs: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL))
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
+	@echo "Synthesizing $(words $(RTL)) files"
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL))
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# Floorplan and placement
+LAYOUT_DIR := $(BUILD)/flow/layout
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+	flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl $(FUNC_SDC) tools/tools.mk
+PLACE_INPUTS := flow/scan_stitch.tcl flow/place_checks.tcl
+
+$(LAYOUT_DIR)/floorplan.inputs: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),)
+
+$(LAYOUT_DIR)/place.inputs: FORCE
+	$(call stamp,$(PLACE_INPUTS),)
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(NETLIST) $(LAYOUT_DIR)/floorplan.inputs
+	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,floorplan)
+	$(call write_def,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/place.inputs
+	rm -f $(LAYOUT_RESULTS)/3_*
+	$(call run_layout,place,2_floorplan.odb 2_floorplan.sdc)
+	$(call write_def,3_3_place_gp 3_4_place_resized 3_place)
+
+.PHONY: floorplan place
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_RESULTS)/3_place.odb
+
+# Checks of the placed layout
+PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
+
+.PHONY: equivalence
+equivalence: $(LAYOUT_RESULTS)/3_place.odb
+	@echo "Proving the placed netlist equal to the RTL"
+	$(call run_equivalence,$(BUILD)/flow/equivalence,$(LAYOUT_RESULTS)/3_place.odb,$(RTL),$(SYNTH_DIR)/hints)
+
+.PHONY: check-floorplan
+check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py -- $(PLACED_DEF) flow/config.mk
+
+# Sign-off's early checks (constraints, exceptions, taps) on the placed layout
+EARLY_DIR := $(BUILD)/flow/early
+
+.PHONY: early
+early: $(LAYOUT_RESULTS)/3_place.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
+
+# The floorplan check must reject a rotated macro and pins on the wrong edges
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@echo "Running the floorplan check on a layout that breaks the floorplan rules"
+	openroad -python -no_init -exit scripts/check_floorplan.py -- tests/cases/floorplan_rotated_macro.def flow/config.mk \
+		> $(BUILD)/flow/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	grep -q "has orientation R270" $(BUILD)/flow/check_floorplan_bad.log
+	grep -q "port clk is on the north edge" $(BUILD)/flow/check_floorplan_bad.log
+	@echo "The floorplan check rejected the bad layout as it should"
+
+PICTURE := $(BUILD)/flow/stereo_rerender_placed.png
+
+.PHONY: picture
+picture: $(LAYOUT_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) PICTURE=$(abspath $(PICTURE)) \
+		openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1 || { tail -20 $(BUILD)/flow/picture.log; exit 1; }
+	@test -s $(PICTURE) && echo "Picture in $(PICTURE)"
+
+# The flow part of CI: through placement, then equivalence, early sign-off and the floorplan check
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory picture

@@ -1,0 +1,59 @@
+# Layout settings for stereo_rerender on ASAP7
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = stereo_rerender
+export DESIGN_NICKNAME = stereo_rerender
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Cells: LVT is the base flavour, SLVT serves critical paths, RVT is not used
+export ASAP7_USE_VT = LVT SLVT
+
+# Memories
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64
+MACRO_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Corners: the SRAMs have a typical view only, which serves both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan: the core is 180 um high and as wide as 52% utilization needs, at least 680 um.
+# The flow draws a first outline from the utilization and aspect ratio, and floorplan.tcl replaces it.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.265
+export CORE_MARGIN = 2.16
+export CORE_HEIGHT = 180.09
+export CORE_MIN_WIDTH = 680
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/io_place.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros, keep-outs and regions
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Taps and power grid
+export POST_TAPCELL_TCL = $(FLOW_DIR)/plane_buffers.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_checks.tcl
+
+# Routing layers: the router reaches the M1 cell pins from M2, and nothing routes above M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export SKIP_REPORT_METRICS = 1

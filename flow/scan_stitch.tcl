@@ -1,0 +1,107 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set chains 16
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "scan_stitch: net [$net getName] has no driver"
+}
+
+# Collect the scan flip-flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFL* $master]} {
+        error "scan_stitch: $master [$inst getName] clocks on the falling edge and would need a lockup latch"
+    }
+    if {![string match SDFH* $master]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+}
+set count [llength $flops]
+if {$count < 2 * $chains} {
+    error "scan_stitch: only $count scan flip-flops"
+}
+
+# Pair the scan ports by height, lowest first
+set ports {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "scan_stitch: scan port of chain $chain is missing"
+    }
+    lassign [$scan_in getFirstPinLocation] valid x y
+    lappend ports [list $chain $y $scan_in $scan_out]
+}
+set ports [lsort -integer -index 1 $ports]
+
+# Cut the flops into one horizontal band a chain, with equal counts, lowest band first
+set flops [lsort -integer -index 2 $flops]
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set band [lrange $flops $first $last]
+
+    # Run east along the lower half of the band and back west along the upper half
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order [concat $outward $inward]
+
+    # Wire scan_in, each flop's output to the next flop's scan input, and the last output to scan_out
+    lassign [lindex $ports $chain] port_chain port_y scan_in scan_out
+    set previous [$scan_in getNet]
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_${port_chain}_[$inst getId]"]
+            $output connect $net
+        }
+        set previous [$output getNet]
+    }
+
+    # Feed the port's buffers from the chain's end in place of their tie cell
+    set net [$scan_out getNet]
+    set load $scan_out
+    while {![string match TIE* [[[[driver_of $net] getInst] getMaster] getName]]} {
+        set driver [[driver_of $net] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$port_chain\] is driven by [$driver getName], not by a constant"
+        }
+        set load [$driver findITerm A]
+        set net [$load getNet]
+    }
+    if {$load eq $scan_out} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port_chain"]
+        $buffer setLocation {*}[[lindex $order end 0] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        odb::dbInst_destroy [[driver_of $net] getInst]
+        [$buffer findITerm Y] connect $net
+    } else {
+        $load disconnect
+        $load connect $previous
+    }
+    lappend lengths [llength $order]
+}
+
+# Remove tie cells that drive nothing now
+foreach inst [$block getInsts] {
+    if {![string match TIE*_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+puts "Scan stitch: $count flip-flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
