@@ -6,6 +6,8 @@
     "rtl/sram_256x256.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
+    "rtl/schedule_stage.sv",
+    "rtl/signal_pipeline.sv",
     "rtl/reset_tree.sv",
     "rtl/video_input.sv",
     "rtl/config_registers.sv",
@@ -19,6 +21,7 @@
     "rtl/disparity_reorder.sv",
     "rtl/view_map.sv",
     "rtl/view_disparity.sv",
+    "rtl/view_read_bridge.sv",
     "rtl/view_synthesis.sv",
     "rtl/output_timing.sv",
     "rtl/stereo_rerender.sv"

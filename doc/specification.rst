@@ -204,6 +204,8 @@ Output pixel u of row n-3 ready for the port     by 290 + 7u
 
 The census reads word j of row n only after cycle 48j + 646, so the word is in the line store when its beats are on time. The first step that needs word j is k = 6j - 4, at cycle 48j + 728.
 
+The schedule crosses the strip through registers. The line store and the census run on the input unit's own schedule. The units of the core and of the east end receive the tick, the schedule count and the tags through two register stages (``schedule_stage``, one copy for each region), and the census reaches the forward path through two stages as well, so every offset between units in the table above holds in each unit's own schedule, two cycles after the input unit's. The events reach output timing through two stages, which it counts into D, and the view read port crosses to the line store through a bridge with two stages each way (Bus plan).
+
 Row tags
 ~~~~~~~~
 

@@ -28,11 +28,12 @@ module output_timing
 
   localparam int DEPTH = 16;
 
-  // An event is loaded into the port registers at the end of the cycle D - 2 cycles after its
-  // event_valid cycle. The due test is registered, so the replay counter runs D - 3 behind.
-  localparam logic [15:0] REPLAY_START = 16'(65536 - (LATENCY - 3));
+  // An event is loaded into the port registers at the end of the cycle D - 2 cycles after the
+  // input unit's event_valid cycle, which reaches this unit EVENT_STAGES cycles later. The due
+  // test is registered, so the replay counter runs D - 3 - EVENT_STAGES behind.
+  localparam logic [15:0] REPLAY_START = 16'(65536 - (LATENCY - 3 - EVENT_STAGES));
 
-  // A row's line start replays 298 to 310 cycles after the tick that hands the row to the
+  // A row's line start replays 296 to 308 cycles after the tick that hands the row to the
   // view side. A row still unclaimed well after that lost its line start to a full FIFO.
   localparam logic [8:0] CLAIM_LIMIT = 9'd384;
 

@@ -9,6 +9,10 @@ package sre_pkg;
   localparam int MAX_WIDTH = 1920;
   localparam int DISPARITIES = 64;
 
+  // Register stages between the input unit and the units that follow its schedule or its events
+  localparam int SCHEDULE_STAGES = 2;
+  localparam int EVENT_STAGES = 2;
+
   // Configuration set
   typedef struct packed {
     logic [7:0] baseline;

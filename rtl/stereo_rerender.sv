@@ -31,9 +31,16 @@ module stereo_rerender
 
   // Reset leaves
   logic input_rst_n;
-  logic front_rst_n;
-  logic core_rst_n;
-  logic back_rst_n;
+  logic line_store_rst_n;
+  logic census_rst_n;
+  logic forward_rst_n;
+  logic cost_store_rst_n;
+  logic reverse_rst_n;
+  logic check_rst_n;
+  logic reorder_rst_n;
+  logic view_rst_n;
+  logic synthesis_rst_n;
+  logic output_rst_n;
 
   // Schedule and row tags
   logic        line_tick;
@@ -43,6 +50,40 @@ module stereo_rerender
   row_tag_t    tag_census;
   row_tag_t    tag_reverse;
   row_tag_t    tag_output;
+
+  // Schedule copies for the core and the east end
+  logic        core_tick;
+  logic        core_tick_real;
+  logic [14:0] core_count;
+  row_tag_t    core_tag_census;
+  row_tag_t    core_tag_reverse;
+  row_tag_t    core_tag_output;
+  logic        east_tick;
+  logic        east_tick_real;
+  logic [14:0] east_count;
+  row_tag_t    east_tag_census;
+  row_tag_t    east_tag_reverse;
+  row_tag_t    east_tag_output;
+
+  // Census after its register stages
+  logic        staged_census_valid;
+  logic [10:0] staged_census_index;
+  logic [15:0] staged_census_left;
+  logic [15:0] staged_census_right;
+
+  // Events after their register stages
+  logic        staged_event_valid;
+  logic        staged_event_config;
+  logic [2:0]  staged_event_flags;
+  logic [39:0] staged_event_data;
+
+  // View read port at the line store
+  logic         store_view_valid;
+  logic [9:0]   store_view_word;
+  logic         store_view_ready;
+  logic         store_view_data_valid;
+  logic [127:0] store_view_left;
+  logic [127:0] store_view_right;
 
   // Input beats
   logic        pixel_valid;
@@ -130,12 +171,19 @@ module stereo_rerender
   logic [1:0]  synth_gap;
 
   reset_tree u_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .input_rst_n (input_rst_n),
-    .front_rst_n (front_rst_n),
-    .core_rst_n  (core_rst_n),
-    .back_rst_n  (back_rst_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .input_rst_n      (input_rst_n),
+    .line_store_rst_n (line_store_rst_n),
+    .census_rst_n     (census_rst_n),
+    .forward_rst_n    (forward_rst_n),
+    .cost_store_rst_n (cost_store_rst_n),
+    .reverse_rst_n    (reverse_rst_n),
+    .check_rst_n      (check_rst_n),
+    .reorder_rst_n    (reorder_rst_n),
+    .view_rst_n       (view_rst_n),
+    .synthesis_rst_n  (synthesis_rst_n),
+    .output_rst_n     (output_rst_n)
   );
 
   video_input u_input (
@@ -180,9 +228,45 @@ module stereo_rerender
     .settings_active (settings_active)
   );
 
+  // Carry the schedule to the core and to the east end. Every unit there runs
+  // SCHEDULE_STAGES cycles behind the input unit, so their offsets stay in step.
+  schedule_stage u_core_schedule (
+    .clk               (clk),
+    .rst_n             (forward_rst_n),
+    .line_tick_in      (line_tick),
+    .tick_real_in      (tick_real),
+    .schedule_count_in (schedule_count),
+    .tag_census_in     (tag_census),
+    .tag_reverse_in    (tag_reverse),
+    .tag_output_in     (tag_output),
+    .line_tick         (core_tick),
+    .tick_real         (core_tick_real),
+    .schedule_count    (core_count),
+    .tag_census        (core_tag_census),
+    .tag_reverse       (core_tag_reverse),
+    .tag_output        (core_tag_output)
+  );
+
+  schedule_stage u_east_schedule (
+    .clk               (clk),
+    .rst_n             (output_rst_n),
+    .line_tick_in      (line_tick),
+    .tick_real_in      (tick_real),
+    .schedule_count_in (schedule_count),
+    .tag_census_in     (tag_census),
+    .tag_reverse_in    (tag_reverse),
+    .tag_output_in     (tag_output),
+    .line_tick         (east_tick),
+    .tick_real         (east_tick_real),
+    .schedule_count    (east_count),
+    .tag_census        (east_tag_census),
+    .tag_reverse       (east_tag_reverse),
+    .tag_output        (east_tag_output)
+  );
+
   source_line_store u_line_store (
     .clk                  (clk),
-    .rst_n                (front_rst_n),
+    .rst_n                (line_store_rst_n),
     .scan_en              (scan_en),
     .line_tick            (line_tick),
     .tick_real            (tick_real),
@@ -200,17 +284,17 @@ module stereo_rerender
     .census_rd_data_valid (census_rd_data_valid),
     .census_rd_left       (census_rd_left),
     .census_rd_right      (census_rd_right),
-    .view_rd_valid        (view_rd_valid),
-    .view_rd_word         (view_rd_word),
-    .view_rd_ready        (view_rd_ready),
-    .view_rd_data_valid   (view_rd_data_valid),
-    .view_rd_left         (view_rd_left),
-    .view_rd_right        (view_rd_right)
+    .view_rd_valid        (store_view_valid),
+    .view_rd_word         (store_view_word),
+    .view_rd_ready        (store_view_ready),
+    .view_rd_data_valid   (store_view_data_valid),
+    .view_rd_left         (store_view_left),
+    .view_rd_right        (store_view_right)
   );
 
   census_transform u_census (
     .clk                  (clk),
-    .rst_n                (front_rst_n),
+    .rst_n                (census_rst_n),
     .scan_en              (scan_en),
     .line_tick            (line_tick),
     .schedule_count       (schedule_count),
@@ -231,19 +315,32 @@ module stereo_rerender
     .census_late          (census_late)
   );
 
+  // Carry the census to the core, where it arrives in the forward path's cycle S + 8k - 1
+  signal_pipeline #(
+    .WIDTH  (43),
+    .STAGES (SCHEDULE_STAGES)
+  ) u_census_stage (
+    .clk       (clk),
+    .rst_n     (forward_rst_n),
+    .in_valid  (census_valid),
+    .in_data   ({census_index, census_left, census_right}),
+    .out_valid (staged_census_valid),
+    .out_data  ({staged_census_index, staged_census_left, staged_census_right})
+  );
+
   forward_path #(
     .LANES (LANES)
   ) u_forward (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (forward_rst_n),
     .scan_en        (scan_en),
-    .line_tick      (line_tick),
-    .schedule_count (schedule_count),
-    .tag_census     (tag_census),
-    .census_valid   (census_valid),
-    .census_index   (census_index),
-    .census_left    (census_left),
-    .census_right   (census_right),
+    .line_tick      (core_tick),
+    .schedule_count (core_count),
+    .tag_census     (core_tag_census),
+    .census_valid   (staged_census_valid),
+    .census_index   (staged_census_index),
+    .census_left    (staged_census_left),
+    .census_right   (staged_census_right),
     .fwd_wr_valid   (fwd_wr_valid),
     .fwd_wr_bank    (fwd_wr_bank),
     .fwd_wr_address (fwd_wr_address),
@@ -252,7 +349,7 @@ module stereo_rerender
 
   cost_store u_cost_store (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (cost_store_rst_n),
     .scan_en           (scan_en),
     .fwd_wr_valid      (fwd_wr_valid),
     .fwd_wr_bank       (fwd_wr_bank),
@@ -269,11 +366,11 @@ module stereo_rerender
     .LANES (LANES)
   ) u_reverse (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (reverse_rst_n),
     .scan_en           (scan_en),
-    .line_tick         (line_tick),
-    .schedule_count    (schedule_count),
-    .tag_reverse       (tag_reverse),
+    .line_tick         (core_tick),
+    .schedule_count    (core_count),
+    .tag_reverse       (core_tag_reverse),
     .rev_rd_valid      (rev_rd_valid),
     .rev_rd_bank       (rev_rd_bank),
     .rev_rd_address    (rev_rd_address),
@@ -292,10 +389,10 @@ module stereo_rerender
     .LANES (LANES)
   ) u_check (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (check_rst_n),
     .scan_en         (scan_en),
-    .line_tick       (line_tick),
-    .tag_reverse     (tag_reverse),
+    .line_tick       (core_tick),
+    .tag_reverse     (core_tag_reverse),
     .sum_valid       (sum_valid),
     .sum_index       (sum_index),
     .sum_group       (sum_group),
@@ -310,10 +407,10 @@ module stereo_rerender
 
   disparity_reorder u_reorder (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
-    .line_tick             (line_tick),
-    .tag_reverse           (tag_reverse),
-    .tag_output            (tag_output),
+    .rst_n                 (reorder_rst_n),
+    .line_tick             (east_tick),
+    .tag_reverse           (east_tag_reverse),
+    .tag_output            (east_tag_output),
     .check_valid           (check_valid),
     .check_index           (check_index),
     .check_disparity       (check_disparity),
@@ -326,10 +423,10 @@ module stereo_rerender
 
   view_disparity u_view_disparity (
     .clk                   (clk),
-    .rst_n                 (back_rst_n),
+    .rst_n                 (view_rst_n),
     .scan_en               (scan_en),
-    .line_tick             (line_tick),
-    .tag_output            (tag_output),
+    .line_tick             (east_tick),
+    .tag_output            (east_tag_output),
     .reorder_rd_valid      (reorder_rd_valid),
     .reorder_rd_group      (reorder_rd_group),
     .reorder_rd_ready      (reorder_rd_ready),
@@ -344,12 +441,30 @@ module stereo_rerender
     .map_kind1             (map_kind1)
   );
 
+  // Carry the line store reads across the strip
+  view_read_bridge u_view_read (
+    .clk              (clk),
+    .rst_n            (synthesis_rst_n),
+    .request_valid    (view_rd_valid),
+    .request_word     (view_rd_word),
+    .request_ready    (view_rd_ready),
+    .return_valid     (view_rd_data_valid),
+    .return_left      (view_rd_left),
+    .return_right     (view_rd_right),
+    .store_valid      (store_view_valid),
+    .store_word       (store_view_word),
+    .store_ready      (store_view_ready),
+    .store_data_valid (store_view_data_valid),
+    .store_left       (store_view_left),
+    .store_right      (store_view_right)
+  );
+
   view_synthesis u_synthesis (
     .clk                (clk),
-    .rst_n              (back_rst_n),
+    .rst_n              (synthesis_rst_n),
     .scan_en            (scan_en),
-    .line_tick          (line_tick),
-    .tag_output         (tag_output),
+    .line_tick          (east_tick),
+    .tag_output         (east_tag_output),
     .map_valid          (map_valid),
     .map_ready          (map_ready),
     .map_position       (map_position),
@@ -369,16 +484,29 @@ module stereo_rerender
     .synth_gap          (synth_gap)
   );
 
+  // Carry the events to the east end; output timing counts their stages into D
+  signal_pipeline #(
+    .WIDTH  (44),
+    .STAGES (EVENT_STAGES)
+  ) u_event_stage (
+    .clk       (clk),
+    .rst_n     (output_rst_n),
+    .in_valid  (event_valid),
+    .in_data   ({event_config, event_flags, event_data}),
+    .out_valid (staged_event_valid),
+    .out_data  ({staged_event_config, staged_event_flags, staged_event_data})
+  );
+
   output_timing u_output (
     .clk              (clk),
-    .rst_n            (back_rst_n),
-    .line_tick        (line_tick),
-    .tick_real        (tick_real),
-    .tag_output       (tag_output),
-    .event_valid      (event_valid),
-    .event_config     (event_config),
-    .event_flags      (event_flags),
-    .event_data       (event_data),
+    .rst_n            (output_rst_n),
+    .line_tick        (east_tick),
+    .tick_real        (east_tick_real),
+    .tag_output       (east_tag_output),
+    .event_valid      (staged_event_valid),
+    .event_config     (staged_event_config),
+    .event_flags      (staged_event_flags),
+    .event_data       (staged_event_data),
     .synth_valid      (synth_valid),
     .synth_ready      (synth_ready),
     .synth_data       (synth_data),
