@@ -118,3 +118,6 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory picture
+
+include verify.mk
+include checks.mk

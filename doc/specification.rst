@@ -335,6 +335,23 @@ Power grid
 
 M1 and M2 carry the follow-pin rails. M5 vertical and M6 horizontal straps cover the whole core (M5 reaches the macros' M4 supply stripes), and M7 vertical straps are the block's supply pins. The static drop limit is 2% per rail at the block's pins, taking 3.0 mW per 256x256, 1.6 mW per 256x128 and 0.8 mW per 256x64 macro. The chip grid's own drop adds to the block's, so the grid is sized for 1.5% and the integration notes give the measured drop with its feed points.
 
+Targets
+-------
+
+======================================== ======================================================
+Target                                   Value
+======================================== ======================================================
+Clock                                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C
+Uncertainty                              30 ps setup, 8 ps hold; hold also met at FF
+Modes                                    ``func``, and ``scan_shift`` at 100 MHz with 16 chains
+Port budgets                             Interface, Ports
+SLVT cells                               at most 35% of all cells; LVT unrestricted, RVT unused
+Static IR drop                           at most 2% per rail; the block's own grid is designed for 1.5%
+Line period of the sustained workload    16,296 cycles or less, every output correct
+Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184)
+Cost store read latency                  exactly 4 cycles, every bank
+======================================== ======================================================
+
 Sizes
 -----
 

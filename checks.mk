@@ -1,0 +1,139 @@
+# Project checks: scan shift, targets and bus figures
+
+include tools/checks_tools.mk
+
+CHECKS_DIR := $(BUILD)/checks
+STITCH_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+CHECK_LEFS := $(foreach name,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(name).lef)
+
+# Check the routed design once it exists, else the placed one with estimated parasitics
+ifneq ($(wildcard $(LAYOUT_RESULTS)/6_final.odb),)
+CHECK_DB := $(LAYOUT_RESULTS)/6_final.odb
+CHECK_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+else
+CHECK_DB := $(LAYOUT_RESULTS)/3_place.odb
+CHECK_SPEF :=
+endif
+
+# Scan shift through every chain
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_MODELS := $(SCAN_DIR)/models
+SCAN_SOURCES = $(SCAN_MODELS)/*.v rtl/models/fakeram7_256x256.sv rtl/models/fakeram_256x128.sv \
+	rtl/models/fakeram_256x64.sv
+SCAN_CHAINS_ARGUMENT = +chains=$(SCAN_DIR)/chains.txt
+
+.PHONY: scan-models
+scan-models:
+	@echo "Renaming the kit's cell models to the LVT and SLVT cell names"
+	rm -rf $(SCAN_MODELS) && mkdir -p $(SCAN_MODELS)
+	for model in $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v); do \
+		for flavour in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+				> $(SCAN_MODELS)/$$(basename $$model | sed "s/_RVT_/_$${flavour}VT_/"); \
+		done; \
+	done
+	test -n "$$(ls $(SCAN_MODELS))"
+
+.PHONY: scan-chains
+scan-chains:
+	@echo "Tracing the scan chains of $(CHECK_DB)"
+	mkdir -p $(SCAN_DIR)
+	test -f $(CHECK_DB) && test -f $(STITCH_LOG)
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) STITCH_LOG=$(STITCH_LOG) CHAIN_LIST=$(SCAN_DIR)/chains.txt \
+	CHAIN_ORDER=$(SCAN_DIR)/chain_order.txt NETLIST_OUT=$(SCAN_DIR)/$(TOP).v \
+	$(call run_check_script,scripts/scan_chains.tcl,$(SCAN_DIR)/chains.log) || { tail -20 $(SCAN_DIR)/chains.log; exit 1; }
+	grep "^Scan chains" $(SCAN_DIR)/chains.log
+
+.PHONY: check-scan
+check-scan: scan-models scan-chains
+	@echo "Shifting through every chain of $(SCAN_DIR)/$(TOP).v"
+	$(call run_check_simulation,$(SCAN_SOURCES) $(SCAN_DIR)/$(TOP).v tests/scan_shift_tb.sv,scan_shift_tb,$(SCAN_CHAINS_ARGUMENT),$(SCAN_DIR)/shift.log,$(CHECKS_NETLIST_OPTIONS)) \
+		|| { tail -30 $(SCAN_DIR)/shift.log; exit 1; }
+	grep -E "^(chain|SCAN)" $(SCAN_DIR)/shift.log
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log
+
+# The shift must fail on a netlist with one flop cut out of chain 5
+.PHONY: check-scan-bad
+check-scan-bad: scan-models scan-chains
+	@echo "Shifting through a netlist with chain 5 broken"
+	LAYOUT_DB=$(CHECK_DB) CHAIN_ORDER=$(SCAN_DIR)/chain_order.txt NETLIST_OUT=$(SCAN_DIR)/broken.v \
+	$(call run_check_script,tests/cases/scan_broken_chain.tcl,$(SCAN_DIR)/broken.log) || { tail -20 $(SCAN_DIR)/broken.log; exit 1; }
+	$(call run_check_simulation,$(SCAN_SOURCES) $(SCAN_DIR)/broken.v tests/scan_shift_tb.sv,scan_shift_tb,$(SCAN_CHAINS_ARGUMENT),$(SCAN_DIR)/shift_broken.log,$(CHECKS_NETLIST_OPTIONS)); \
+		test $$? -ne 0
+	grep -E "FAIL" $(SCAN_DIR)/shift_broken.log
+	grep -q "^chain  5: FAIL" $(SCAN_DIR)/shift_broken.log
+	@echo "The scan shift rejected the broken chain as it should"
+
+# Bench logs that the target check reads
+BENCH_DIR := $(CHECKS_DIR)/bench
+COST_STORE_SOURCES := rtl/sre_pkg.sv rtl/clock_gate.sv rtl/sram_256x256.sv rtl/cost_station.sv rtl/cost_store.sv \
+	rtl/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_L.sv tests/cost_store_tb.sv
+WORKLOAD_SOURCES = $(RTL) rtl/models/fakeram7_256x256.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv \
+	tb/models/ICGx1_ASAP7_75t_L.sv tb/stereo_rerender_tb.sv
+
+.PHONY: check-benches
+check-benches:
+	@echo "Running the cost store bench and the workload run"
+	mkdir -p $(BENCH_DIR)
+	-$(call run_check_simulation,$(COST_STORE_SOURCES),cost_store_tb,+period_ns=0.909,$(BENCH_DIR)/cost_store.log,)
+	-$(call run_check_simulation,$(WORKLOAD_SOURCES),stereo_rerender_tb,+test=workload +period_ns=0.909,$(BENCH_DIR)/workload.log,)
+	grep -h "BENCH" $(BENCH_DIR)/cost_store.log $(BENCH_DIR)/workload.log
+
+# Targets that sign-off does not judge
+TARGETS_DIR := $(CHECKS_DIR)/targets
+TARGETS_ARGUMENTS = --synth-netlist $(NETLIST) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+.PHONY: target-figures
+target-figures:
+	@echo "Measuring $(CHECK_DB)"
+	mkdir -p $(TARGETS_DIR)
+	test -f $(CHECK_DB)
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) FIGURES_OUT=$(TARGETS_DIR)/figures.txt \
+	$(call run_check_script,scripts/target_figures.tcl,$(TARGETS_DIR)/figures.log) || { tail -20 $(TARGETS_DIR)/figures.log; exit 1; }
+	grep -E "^(Timing|Figures)" $(TARGETS_DIR)/figures.log
+
+.PHONY: check-targets
+check-targets: check-benches target-figures
+	python3 scripts/check_targets.py --figures $(TARGETS_DIR)/figures.txt $(TARGETS_ARGUMENTS) \
+		--cost-store-log $(BENCH_DIR)/cost_store.log --workload-log $(BENCH_DIR)/workload.log \
+		--signoff-report $(SIGNOFF_REPORT)
+
+# The target check must report a slow bank, a wrong latency and a high IR drop as misses
+.PHONY: check-targets-bad
+check-targets-bad: target-figures
+	@echo "Running the target check on bench logs and a sign-off report that miss their targets"
+	python3 scripts/check_targets.py --figures $(TARGETS_DIR)/figures.txt $(TARGETS_ARGUMENTS) \
+		--cost-store-log tests/cases/targets/cost_store_slow_bank.log --workload-log tests/cases/targets/workload_late.log \
+		--signoff-report tests/cases/targets/report_high_drop.json > $(TARGETS_DIR)/bad.log 2>&1; test $$? -eq 1
+	grep -E "^(cost store|end-to-end|static IR)" $(TARGETS_DIR)/bad.log
+	grep -q "^cost store read latency .* MISS$$" $(TARGETS_DIR)/bad.log
+	grep -q "^end-to-end latency .* MISS$$" $(TARGETS_DIR)/bad.log
+	grep -q "^static IR drop, block share .* MISS$$" $(TARGETS_DIR)/bad.log
+	@echo "The target check reported the three misses as it should"
+
+# Bus figures for the bus plan
+BUS_DIR := $(CHECKS_DIR)/buses
+
+.PHONY: bus-figures
+bus-figures:
+	@echo "Measuring the buses of $(CHECK_DB)"
+	mkdir -p $(BUS_DIR)
+	test -f $(CHECK_DB)
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) BUS_FIGURES=$(BUS_DIR)/buses.txt \
+	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/buses.log) || { grep "ERROR" $(BUS_DIR)/buses.log; tail -5 $(BUS_DIR)/buses.log; exit 1; }
+	cat $(BUS_DIR)/buses.txt
+
+# The bus figures must refuse a netlist that has no placement
+.PHONY: bus-figures-bad
+bus-figures-bad:
+	@echo "Measuring the buses of the unplaced netlist"
+	mkdir -p $(BUS_DIR)
+	test -f $(LAYOUT_RESULTS)/1_synth.odb
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/1_synth.odb BUS_FIGURES=$(BUS_DIR)/unplaced.txt \
+	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/unplaced.log); test $$? -ne 0
+	grep -m 3 "is not placed" $(BUS_DIR)/unplaced.log
+	@echo "The bus figures refused the unplaced netlist as they should"
+
+.PHONY: checks
+checks: check-scan check-scan-bad check-targets-bad bus-figures bus-figures-bad check-targets

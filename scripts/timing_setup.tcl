@@ -1,0 +1,37 @@
+# Timing session at the slow corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(LAYOUT_DB)
+
+# Load the slow-corner views of both flavours and the SRAMs
+foreach flavour {L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz] {
+            read_liberty $lib
+        }
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+}
+foreach name {fakeram7_256x256 fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$name.lib
+}
+
+# Take the extracted parasitics of a routed design, or estimate them from the placement.
+# The SPEF goes in before the constraints, because a load set earlier is timed wrongly once it is read.
+set routed [expr {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""}]
+if {$routed} {
+    if {![file exists $::env(LAYOUT_SPEF)]} {
+        error "timing_setup: parasitics file $::env(LAYOUT_SPEF) is missing"
+    }
+    read_spef $::env(LAYOUT_SPEF)
+    set parasitics "extracted ($::env(LAYOUT_SPEF))"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+}
+
+# Propagate the clock once a tree is built, as the constraints expect
+set clock_tree_built [expr {$routed || ([info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT))}]
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+puts "Timing: $::env(LAYOUT_DB) at SS, parasitics $parasitics, clock [expr {$clock_tree_built ? "propagated" : "ideal"}]"

@@ -1,0 +1,38 @@
+# Netlist with one flop cut out of scan chain 5
+
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+# Take two neighbouring flops from the middle of the chain
+set order_file [open $::env(CHAIN_ORDER)]
+set flops {}
+foreach line [split [read $order_file] "\n"] {
+    if {[lindex $line 0] eq "5"} {
+        lappend flops [lindex $line 1]
+    }
+}
+close $order_file
+set middle [expr {[llength $flops] / 2}]
+set previous [$block findInst [lindex $flops [expr {$middle - 1}]]]
+set skipped [$block findInst [lindex $flops $middle]]
+if {$previous eq "NULL" || $skipped eq "NULL"} {
+    error "scan_broken_chain: chain 5 is not in the chain order"
+}
+
+# Feed the skipped flop's successors from the flop before it
+set skipped_output [[$skipped findITerm QN] getNet]
+set previous_output [[$previous findITerm QN] getNet]
+set moved 0
+foreach iterm [$skipped_output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        $iterm disconnect
+        $iterm connect $previous_output
+        puts "scan_broken_chain: [[$iterm getInst] getName] now follows [$previous getName], skipping [$skipped getName]"
+        incr moved
+    }
+}
+if {$moved == 0} {
+    error "scan_broken_chain: no scan input sits on the output of [$skipped getName]"
+}
+
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)

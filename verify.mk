@@ -1,0 +1,61 @@
+# Verification: model, bench, unit benches and the reset check
+
+VERIFY_DIR := $(BUILD)/verify
+MODEL_FILES := $(wildcard rtl/models/*.sv)
+CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv
+
+include tools/verify_tools.mk
+
+# Model self-test, which must pass on the model and fail on each planted fault
+.PHONY: model-test
+model-test:
+	python3 tests/model_selftest.py
+	@for fault in coefficients fit rebuild fill view_map fifo; do \
+		echo "Planting fault $$fault in the model"; \
+		if python3 tests/model_selftest.py --break $$fault > $(VERIFY_DIR)/model_fault_$$fault.log 2>&1; then \
+			echo "The self-test missed the planted fault $$fault"; exit 1; fi; \
+	done; echo "The self-test caught every planted fault"
+
+$(VERIFY_DIR):
+	mkdir -p $@
+
+model-test: | $(VERIFY_DIR)
+
+# Committed cases equal what the model writes now
+.PHONY: cases-check
+cases-check:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	@echo "Committed cases match the model"
+
+# Bench, coverage and mutants through the sign-off command
+.PHONY: function
+function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Cost store unit bench: every bank reads back in exactly 4 cycles
+COST_STORE_FILES := rtl/sre_pkg.sv rtl/clock_gate.sv rtl/sram_256x256.sv rtl/cost_station.sv rtl/cost_store.sv \
+	rtl/models/fakeram7_256x256.sv $(CELL_MODELS) tests/cost_store_tb.sv
+
+.PHONY: cost-store-bench
+cost-store-bench: | $(VERIFY_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module cost_store_tb -Mdir $(VERIFY_DIR)/cost_store $(COST_STORE_FILES) \
+		> $(VERIFY_DIR)/cost_store_build.log 2>&1 || { tail -20 $(VERIFY_DIR)/cost_store_build.log; exit 1; }
+	$(VERIFY_DIR)/cost_store/Vcost_store_tb +period_ns=0.909 | tee $(VERIFY_DIR)/cost_store.log
+	grep -v '^- ' $(VERIFY_DIR)/cost_store.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# Four-state reset check on the RTL and on the synthesized netlist
+.PHONY: reset-check
+reset-check: $(NETLIST) | $(VERIFY_DIR)
+	$(call run_reset_check,$(RTL) $(MODEL_FILES) $(CELL_MODELS),$(VERIFY_DIR)/reset_rtl.log)
+	$(call run_reset_check_netlist,$(NETLIST) $(MODEL_FILES),$(VERIFY_DIR)/reset_netlist.log)
+
+# Everything that CI runs
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory cost-store-bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory reset-check
