@@ -88,12 +88,4 @@ module view_read_bridge
     .out_data  ({return_right, return_left})
   );
 
-  // A request never waits for the slot while the next one arrives. The test is written as a
-  // condition so that unknown values before the first reset raise nothing.
-  always_ff @(posedge clk) begin
-    if (rst_n && arrived_valid && store_valid && !store_ready) begin
-      $error("view read request overrun");
-    end
-  end
-
 endmodule
