@@ -45,7 +45,7 @@ synth: $(NETLIST)
 LAYOUT_DIR := $(BUILD)/flow/layout
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl \
 	flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl $(FUNC_SDC) tools/tools.mk
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_checks.tcl
 

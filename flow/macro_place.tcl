@@ -157,3 +157,6 @@ foreach {name boxes units} $regions {
     }
     puts "Region $name: $members cells"
 }
+
+# Spread the register stages between regions
+source [file join [file dirname [info script]] stage_regions.tcl]

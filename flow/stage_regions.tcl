@@ -1,0 +1,43 @@
+# Register stages along the strip
+
+# Spread each pipeline across the strip: every register stage joins the region about one
+# hop from the one before, so that no hop is longer than about 250 um.
+set stage_regions {
+    u_census_stage.valid_stage[1]        station_1
+    u_census_stage.data_stage[1]         station_1
+    u_census_stage.valid_stage[2]        core
+    u_census_stage.data_stage[2]         core
+    u_core_schedule.*_stage[1]           station_0
+    u_core_schedule.*_stage[2]           core
+    u_east_schedule.*_stage[1]           station_1
+    u_east_schedule.*_stage[2]           station_3
+    u_event_stage.*_stage[1]             station_1
+    u_event_stage.*_stage[2]             station_3
+    u_view_read.u_request.*_stage[1]     station_2
+    u_view_read.u_request.*_stage[2]     station_0
+    u_view_read.store_*                  line_store
+    u_view_read.u_return.*_stage[1]      station_1
+    u_view_read.u_return.*_stage[2]      station_3
+}
+
+set block [ord::get_db_block]
+foreach {pattern name} $stage_regions {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        error "stage_regions: no region $name"
+    }
+    set glob [string map {\[ \\[ \] \\]} $pattern]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL"} continue
+        set cell [string map {\\ {}} [$inst getName]]
+        if {[string match "$glob*" $cell] && [[$inst getMaster] isSequential]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "stage_regions: no registers match $pattern"
+    }
+    puts "Stage $pattern: $members registers in region $name"
+}

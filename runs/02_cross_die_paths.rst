@@ -1,0 +1,52 @@
+Cross-die paths at first placement
+==================================
+
+Run: ``make place`` on commit 782c251, then on dfd14f6. Placement-stage timing at the slow corner with estimated parasitics and an ideal clock, before any timing repair.
+
+Before
+------
+
+WNS -465.4 ps, TNS -130,795 ps. The failing endpoints grouped by the units at both ends of the path:
+
+======================================= ========= ===========
+Path                                    Endpoints Worst (ps)
+======================================= ========= ===========
+u_input to u_reverse (row tags)         234       -465
+u_forward to u_cost_store (write data)  48        -360
+u_cost_store to u_reverse (read data)   60        -252
+u_input to u_reorder                    16        -251
+u_census to u_forward                   10        -202
+u_input to u_check                      15        -176
+u_input to u_output (events, tags)      168       -159
+u_line_store to u_synthesis             340       -147
+======================================= ========= ===========
+
+The worst path ran from a row tag register in the input unit, about 300 um along the strip, into the reverse path's row limits::
+
+  u_input.tag_reverse[16]/QN           83.1
+  ... 15 buffers and inverters        903.0
+  u_reverse ... limit_11[39]/D       1320.1   slack -465.4
+
+Cause and fix
+-------------
+
+The tick, the schedule count and the row tags left the input unit once and fanned out across the whole strip in one cycle, and the events and the line store reads crossed it the same way. Each region now gets its own two-stage copy of the schedule and tags, the census and the events cross in two stages, the line store read port crosses through a bridge with two stages each way, and every unit has its own reset leaf. The core and east units now run two cycles behind the input unit, and output timing counts the event stages into D. All ten bench runs still match the model.
+
+After
+-----
+
+WNS -440.2 ps, TNS -22,111 ps (a sixth of before).
+
+======================================= ========= ===========
+Path                                    Endpoints Worst (ps)
+======================================= ========= ===========
+u_forward to u_cost_store (write data)  54        -440
+u_reset to u_cost_store                 6         -353
+u_cost_store to u_reverse (read data)   32        -296
+u_line_store to u_view_read             13        -194
+u_reset to u_view_disparity             9         -130
+u_reset to u_output                     44        -117
+u_input to u_census                     3         -103
+======================================= ========= ===========
+
+What is left are the cost store's single-cycle hops between the core and the four stations (about 170 um each way, fixed by the four-cycle read latency), reset leaves with wide fan-out, and register stages that placement did not spread along their path (the event and read-path stages sat near their source). These paths are long wires buffered only for slew at this stage, so the next step is timing repair after the clock tree, and regions that place each register stage along its path.
