@@ -50,3 +50,18 @@ u_input to u_census                     3         -103
 ======================================= ========= ===========
 
 What is left are the cost store's single-cycle hops between the core and the four stations (about 170 um each way, fixed by the four-cycle read latency), reset leaves with wide fan-out, and register stages that placement did not spread along their path (the event and read-path stages sat near their source). These paths are long wires buffered only for slew at this stage, so the next step is timing repair after the clock tree, and regions that place each register stage along its path.
+
+Stage regions
+-------------
+
+Run: ``make place`` on commit c6be43f. Each register stage joins the region about one hop from the stage before it (``flow/stage_regions.tcl``).
+
+=================== ============ ============
+Placement           WNS (ps)     TNS (ps)
+=================== ============ ============
+Before pipelining   -465.4       -130,795
+Pipelined           -440.2       -22,111
+Stages in regions   -291.6       -5,486
+=================== ============ ============
+
+The worst endpoints are now a hop of the core schedule copy (-292 ps, a wire from the station 0 channel into the core that placement buffered for slew only), the cost store's reset leaf to its four stations (-170 ps), a logic path inside output timing (-80 ps, read pointer to drop count), the cost store read data into the reverse path (-78 ps) and the plane bus (-16 ps on the placement estimate). None of these have had timing repair yet.
