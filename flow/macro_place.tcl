@@ -125,7 +125,7 @@ foreach item $layout {
 # the cost store is left to the placer, because held in the core it lengthens the paths to the far stations.
 # A cell joins the first region that names its unit.
 set regions {
-    input       {input}                    {u_input u_config u_reset}
+    input       {input}                    {u_input u_config}
     line_store  {census_west census_east}  {u_line_store u_census}
     station_0   {station_0}                {u_cost_store.g_station[0].u_station}
     station_1   {station_1}                {u_cost_store.g_station[1].u_station}

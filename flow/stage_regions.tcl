@@ -1,7 +1,8 @@
 # Register stages along the strip
 
 # Spread each pipeline across the strip: every register stage joins the region about one
-# hop from the one before, so that no hop is longer than about 250 um.
+# hop from the one before, so that no hop is longer than about 250 um. The reset tree's
+# leaves sit in the region of the unit that they reset.
 set stage_regions {
     u_census_stage.valid_stage[1]        station_1
     u_census_stage.data_stage[1]         station_1
@@ -18,6 +19,21 @@ set stage_regions {
     u_view_read.store_*                  line_store
     u_view_read.u_return.*_stage[1]      station_1
     u_view_read.u_return.*_stage[2]      station_3
+    u_reset.edge_rst_n                   input
+    u_reset.west_rst_n                   input
+    u_reset.core_rst_n                   input
+    u_reset.east_rst_n                   input
+    u_reset.input_rst_n                  input
+    u_reset.line_store_rst_n             line_store
+    u_reset.census_rst_n                 line_store
+    u_reset.forward_rst_n                core
+    u_reset.cost_store_rst_n             core
+    u_reset.reverse_rst_n                core
+    u_reset.check_rst_n                  core
+    u_reset.reorder_rst_n                station_3
+    u_reset.view_rst_n                   synthesis
+    u_reset.synthesis_rst_n              synthesis
+    u_reset.output_rst_n                 synthesis
 }
 
 set block [ord::get_db_block]
