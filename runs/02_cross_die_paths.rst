@@ -65,3 +65,18 @@ Stages in regions   -291.6       -5,486
 =================== ============ ============
 
 The worst endpoints are now a hop of the core schedule copy (-292 ps, a wire from the station 0 channel into the core that placement buffered for slew only), the cost store's reset leaf to its four stations (-170 ps), a logic path inside output timing (-80 ps, read pointer to drop count), the cost store read data into the reverse path (-78 ps) and the plane bus (-16 ps on the placement estimate). None of these have had timing repair yet.
+
+Reset leaves
+------------
+
+Run: ``make place`` on the commit after c6be43f. The reset tree's leaves sat with the input unit at the west edge, so the cost store's leaf reached four stations across 340 um in one cycle (-170 ps). Each leaf now joins its unit's region. A first try also spread the three branch registers along the strip, and global placement then put the cost store's unregioned merge logic far from the stations (WNS -595 ps, 586 read-data endpoints failing), so the branch registers stay at the west edge.
+
+=================== ============ ============
+Placement           WNS (ps)     TNS (ps)
+=================== ============ ============
+Stages in regions   -291.6       -5,486
+Leaves and branches -595.2       -119,634
+Leaves only         -253.2       -8,304
+=================== ============ ============
+
+A try that held the cost store's merge logic in the core region failed too (-624 ps): synthesis names the inverters of the station registers in the cost store's own scope, so the region pulled them into the core, away from the banks that they drive.
