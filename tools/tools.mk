@@ -15,11 +15,12 @@ endef
 
 # Layout through the ORFS makefile with the layout tool in OpenROAD's place: $(1) target, $(2) results
 # that the ORFS makefile must take as up to date, since it goes by dates and the checkout is new
+# (names in the results folder, or absolute paths)
 define run_layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 		WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 		SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-		$(foreach result,1_2_yosys.v 1_2_yosys.sdc $(2),-o $(abspath $(LAYOUT_RESULTS))/$(result)) $(1)
+		$(foreach result,1_2_yosys.v 1_2_yosys.sdc $(2),-o $(if $(filter /%,$(result)),$(result),$(abspath $(LAYOUT_RESULTS))/$(result))) $(1)
 endef
 
 # DEF of each named stage's database
@@ -65,4 +66,14 @@ define run_equivalence
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1; status=$$?; \
 		grep -h "Verdict" equivalence.log || tail -5 equivalence.log; \
 		if [ $$status -ne 0 ]; then echo "Equivalence check failed with exit $$status"; exit 1; fi
+endef
+
+# Hand-off views of one corner, in a session of its own: $(1) corner, $(2) Liberty files, $(3) routed database,
+# $(4) constraints without driving cells, $(5) views folder
+define write_views
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" LAYOUT_DB=$(3) VIEW_SDC=$(4) VIEWS_DIR=$(5) VIEW_TOP=$(TOP) \
+	VIEW_PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/views.tcl > $(5)/views_$(1).log 2>&1 \
+		|| { tail -20 $(5)/views_$(1).log; exit 1; }
+	grep -h "^Views:" $(5)/views_$(1).log
 endef
