@@ -72,6 +72,101 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/p
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
 
+# Clock tree, global and detailed routing
+CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl
+GRT_INPUTS := flow/global_route_prep.tcl tools/plane_bus_routing.tcl
+ROUTE_INPUTS := flow/detail_route_prep.tcl tools/plane_bus_routing.tcl
+
+$(LAYOUT_DIR)/cts.inputs: FORCE
+	$(call stamp,$(CTS_INPUTS),)
+
+$(LAYOUT_DIR)/grt.inputs: FORCE
+	$(call stamp,$(GRT_INPUTS),)
+
+$(LAYOUT_DIR)/route.inputs: FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_DIR)/cts.inputs
+	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(call run_layout,cts,3_place.odb 3_place.sdc)
+	$(call write_def,4_cts)
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_DIR)/grt.inputs
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(call run_layout,grt,4_cts.odb 4_cts.sdc)
+	$(call write_def,5_1_grt)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_DIR)/route.inputs
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route* $(LAYOUT_RESULTS)/6_*
+	$(call run_layout,route,4_cts.odb 5_1_grt.odb 5_1_grt.sdc)
+	$(call write_def,5_route)
+
+.PHONY: cts grt route
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and parasitics, then the GDS merge
+FINAL_INPUTS := flow/final_checks.tcl
+LAYOUT_LOGS := $(abspath $(LAYOUT_DIR))/logs/asap7/$(TOP)/base
+FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+FINAL_GDS := $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_DIR)/final.inputs: FORCE
+	$(call stamp,$(FINAL_INPUTS),)
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_DIR)/final.inputs
+	rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_*
+	$(call run_layout,$(LAYOUT_LOGS)/6_report.log,5_route.odb 5_route.sdc)
+	@grep -h "^Plane bus:" $(LAYOUT_LOGS)/6_report.log
+
+$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.odb
+	rm -f $(LAYOUT_RESULTS)/6_1_merged.gds $(FINAL_GDS)
+	$(call run_layout,gds,5_route.odb 5_route.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc $(LAYOUT_LOGS)/6_report.log)
+
+.PHONY: final gds
+final: $(LAYOUT_RESULTS)/6_final.odb
+gds: $(FINAL_GDS)
+
+# Hand-off views: abstract, timing model and parasitics of each corner, netlist, constraints, GDS and pin order
+VIEWS_DIR := $(BUILD)/flow/views
+VIEW_LIBS_slow := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_*.lib*))) \
+	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+VIEW_LIBS_fast := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_FF_nldm_*.lib*))) \
+	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+$(VIEWS_DIR)/views.inputs: FORCE
+	$(call stamp,flow/views.tcl flow/pin_order.py constraints/scan_shift.sdc,)
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS) $(VIEWS_DIR)/views.inputs
+	@echo "Writing the hand-off views into $(VIEWS_DIR)"
+	rm -f $(VIEWS_DIR)/$(TOP)*
+	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
+	$(call write_views,slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR))
+	$(call write_views,fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR))
+	cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	python3 flow/pin_order.py $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_pins.txt
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP).lef
+
+# Full sign-off of the routed layout; it takes over 20 minutes and up to 36 GB, so run one at a time
+SIGNOFF_DIR := $(BUILD)/signoff_full
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR)
+
+# Picture of the routed layout for the documents, about 1000 pixels wide
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.7 \
+		PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/layout_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/flow/layout_picture.log; exit 1; }
+	@test -s doc/layout.png && echo "Picture in doc/layout.png"
+
 # Checks of the placed layout
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 

@@ -57,3 +57,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: BUFx12-class SLVT buffers, clock wires priced as M5, skew bounded so that the port registers
+# stay near the mean arrival. SLVT shortens the tree, and with it the derated clock latency that every
+# port budget, the plane bus most of all, pays. Timing repair runs in POST_CTS_TCL, after the SDC is read again.
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 \
+	-sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prep.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Timing repair: setup at the slow corner, hold at the fast one, with a hold margin for the difference
+# between the flow's estimate and the extracted timing
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing: the plane bus crossings are held to M7
+export PLANE_BUS_ROUTING_TCL = $(PROJECT_ROOT)/tools/plane_bus_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prep.tcl
+
+# Detailed routing; the platform's filler and decap cells fill the rows after it
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prep.tcl
+
+# Final report: both corners read the extracted parasitics, and the plane bus slack is recorded
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_checks.tcl

@@ -1,4 +1,4 @@
-# Picture of a placed layout
+# Picture of a layout
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,8 +13,13 @@ read_def $::env(LAYOUT_DEF)
 proc draw {} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Layers/M4" visible true
-    gui::set_display_controls "Layers/M5" visible true
+    set layers {M4 M5}
+    if {[info exists ::env(PICTURE_LAYERS)]} {
+        set layers $::env(PICTURE_LAYERS)
+    }
+    foreach layer $layers {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
@@ -22,6 +27,10 @@ proc draw {} {
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
-    save_image -resolution 0.25 $::env(PICTURE)
+    set resolution 0.25
+    if {[info exists ::env(PICTURE_RESOLUTION)]} {
+        set resolution $::env(PICTURE_RESOLUTION)
+    }
+    save_image -resolution $resolution $::env(PICTURE)
 }
 gui::show draw false

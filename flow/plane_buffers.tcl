@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set buffer_width [$buffer_master getWidth]
 
 proc driver_of {net} {
@@ -73,7 +73,7 @@ proc place_in_row {inst segments x taken_name} {
     error "plane_buffers: no free site near [$inst getName]"
 }
 
-# Each bit gets a strong buffer under its north pin and one over its south pin, and no other cell between
+# Each bit gets a strong SLVT buffer under its north pin and one over its south pin, and no other cell between
 for {set bit 0} {$bit < 64} {incr bit} {
     set port_in [$block findBTerm "gfx_plane_in\[$bit\]"]
     set port_out [$block findBTerm "gfx_plane_out\[$bit\]"]

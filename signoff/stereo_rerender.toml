@@ -31,3 +31,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flip-flop for a scan flip-flop after the floorplan and stitches the chains after global placement"
+
+[[retimed]]
+registers = ["u_forward.*"]
+reason = "synthesis shares the forward path's stage-0 registers and cost slots (s0_centre, s0_outside, g_slot[*].slot_cost), which the register-by-register comparison cannot pair; the equivalence checker proves the placed netlist equal to the RTL with registers free (make equivalence)"
