@@ -155,9 +155,13 @@ views: $(VIEWS_DIR)/$(TOP).lef
 # Full sign-off of the routed layout; it takes over 20 minutes and up to 36 GB, so run one at a time
 SIGNOFF_DIR := $(BUILD)/signoff_full
 
+# The sign-off verdict is the command's last line; the project's own checks run after it either way
 .PHONY: signoff
-signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR)
+signoff: $(FINAL_GDS) views
+	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) || true
+	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench
+	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
+	python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_DIR)/report.json"))["verdict"]; print("Sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
 .PHONY: layout-picture

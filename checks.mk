@@ -4,7 +4,7 @@ include tools/checks_tools.mk
 
 CHECKS_DIR := $(BUILD)/checks
 STITCH_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff_full/report.json
 CHECK_LEFS := $(foreach name,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(name).lef)
 
 # Check the routed design once it exists, else the placed one with estimated parasitics

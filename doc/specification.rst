@@ -280,7 +280,7 @@ Reset
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated and sit on one balanced branch of the tree, so that they stay within the sign-off window around the mean clock arrival.
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps; a branch of their own was not built, and the routed port skew is 43 ps against the 45 ps window (run 05).
 
 Memories on the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +355,16 @@ Cost store read latency                  exactly 4 cycles, every bank
 Sizes
 -----
 
-The plan estimated about 57,000 cells at 8 lanes, against the requirements' estimate of 48,000. LANES stays at 8, the lowest value. The first synthesis count by unit is in the runs record (Runs, first synthesis), and this section is updated from it.
+The plan estimated about 57,000 cells at 8 lanes, against the requirements' estimate of 48,000. Synthesis at 8 lanes, the lowest value, gives 63,290 cells, so LANES stays at 8 and the planned size is corrected to these figures. The count by unit is in the runs record (first synthesis). About 15,800 of the cells are inverters that keep register polarity, because the kit's flip-flops have only an inverted output.
+
+==================================== ============= ==============
+Stage                                Cells         Area (um2)
+==================================== ============= ==============
+Synthesis                            63,290        9,680 cells, 53,833 macros
+Routed, without taps and fill        86,183        14,531 cells, 53,833 macros
+==================================== ============= ==============
+
+The routed count adds scan flops in place of the flip-flops, timing and hold repair, the clock tree and the plane bus buffers. The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area (run 05).
 
 Units and their interfaces
 --------------------------

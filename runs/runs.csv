@@ -1,4 +1,10 @@
 run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells,area um2,note
+01_first_synthesis,2026-12-22,dfd14f6,synthesis,2.0,,,,,63314,63512,synthesis estimate of the clock met with 2 ps to spare; 21979 registers
+02_cross_die_paths,2026-12-22,782c251,place,-465.4,-130795.3,,,,73554,,placement estimate before any timing repair; row tags fan out across the strip in one cycle
+02_cross_die_paths,2026-12-22,dfd14f6,place,-440.2,-22111.0,,,,,,schedule copies per region, events and line store reads in two stages, a reset leaf per unit
+02_cross_die_paths,2026-12-22,c6be43f,place,-291.6,-5486.2,,,,,,register stages held in regions along their paths
+02_cross_die_paths,2026-12-22,b0077c0,place,-595.2,-119633.6,,,,,,reset branch registers spread along the strip as well; cost store merge logic placed far from the stations
+02_cross_die_paths,2026-12-22,b0077c0,place,-253.2,-8303.5,,,,,,reset leaves in their units' regions and branch registers at the west edge (kept)
 03_clock_tree,2026-12-22,e3381f8,cts,-543.4,-4688945.6,-256.7,,,,,regions kept clock buffers out of the units: skew 336 ps and register clock slew 582 ps; scan_en setup at 909 ps included
 03_clock_tree,2026-12-22,e3381f8,cts,-82.1,-5216.9,5.5,,,,,regions released before the tree: skew 17.8 ps; SRAM clock pins on tree nets clocked up to 150 ps late
 03_clock_tree,2026-12-22,e3381f8,cts,-85.6,-5436.1,12.0,,,,,each SRAM behind its own clock buffer; only the 64 plane bus outputs fail setup
