@@ -53,3 +53,18 @@ Run            Purpose
 ============== ================================================================================
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and draws mutants over all ten runs. In run 05 the runs reach 99.1% of the RTL's lines and 98.6% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. Two mutants survive, and no test can catch either, for these reasons:
+
+* ``u_forward.path_minimum[6]`` stuck at 0 (``forward_path.sv``, the subtraction of M(x-1)). M(x) never exceeds 16: at the disparity that gave M(x-1), A(x,d) - M(x-1) is 0, so L(x,d) = C(x,d) <= 16. Bits 5 to 7 of the minimum are therefore always 0.
+* Bit 2 of the reset value of the input unit's schedule count (``video_input.sv``). The count saturates at 16,383 after reset and nothing reads it until the first line tick reloads it, so a reset value of 16,379 only shortens the climb to saturation.
+
+The sign-off command's own proof did not decide either within its time limit, so they stand as survivors.
+
+Other benches
+-------------
+
+``tests/cost_store_tb.sv`` writes every bank through the stations and reads it back, and prints the read latency of each of the 15 banks (4 cycles for each). ``tests/reset_xcheck_tb.sv`` runs the design from unknown state in a four-state simulator, applies a reset in mid-run, and checks that no control output is unknown afterwards, on the RTL and on the synthesized netlist. ``tests/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the stitched netlist. ``tests/model_selftest.py`` checks the model against worked values and fails on each of six planted faults.

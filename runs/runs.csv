@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 04_plane_bus_and_routing,2026-12-22,e3381f8,grt,-0.9,,,7,,,,SLVT tree (409 to 424 ps) and SLVT plane bus buffers; M6 adjustment 0.10
 04_plane_bus_and_routing,2026-12-22,e3381f8,grt,-1.0,,,1,,,,M2 to M4 adjustment 0.15; no overflow at the first route and one edge after repair
 05_first_signoff,2026-12-22,4d6db47,signoff,27.7,0.0,0.3,1,0,86207,68364,sign-off slack at its own extraction (flow: setup 14.7 and hold -4.5); SIGNOFF FAIL on rtl (356 registers) and record only; cells and area without fill and taps
+06_record_signoff,2026-12-22,8d124ac,signoff,27.7,0.0,0.3,1,0,86183,68364,rtl passes with u_forward retimed; rtl and record fail only on stale pending rows, since removed

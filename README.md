@@ -1,0 +1,58 @@
+# Stereo baseline re-rendering engine
+
+`stereo_rerender` takes a 1080p60 stereo pair as one valid-only video stream, finds the disparity of every left-eye pixel with a two-path semi-global matcher (16-bit census, 64 disparities, left-to-right and right-to-left path recursion, quarter-pixel fit, left-right check), and renders a new left and right view at a configured fraction of the camera baseline with 4-tap polyphase cubic interpolation and occlusion-aware blending. The output leaves in the input format exactly 49,200 cycles after the input. It is one flat block on ASAP7 at 1.1 GHz (909 ps) with 24 SRAM macros, placed as a 687 by 180 um strip.
+
+![Routed layout](doc/layout.png)
+
+## Targets and results
+
+Figures are from run 05 (`runs/05_first_signoff.rst`) on the layout built from commit 4d6db47 with the back-end hooks of commit f8ac672, whose RTL and flow settings are those of this commit. Timing is the sign-off command's, on its own extraction, in every mode and corner.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 909 ps | setup slack +27.7 ps (func), +1,878 ps (scan shift) | sign-off slack |
+| Hold, FF and SS | 8 ps uncertainty | +0.3 ps at FF | sign-off slack |
+| Port budgets in and out, plane bus 364/364 ps | met | plane bus worst bit +10.4 ps (R10) | sign-off slack, `make check-targets` |
+| SLVT share | at most 35% | 6.0% (5,190 of 86,183 cells) | `make check-targets` |
+| Static IR drop | at most 2% (block share 1.5%) | 0.84% (5.9 mV) | sign-off ir |
+| Line period of the sustained workload | at most 16,296 cycles | 16,296, every beat correct | bench, goal `bench_line_cycles` |
+| Pixel in to pixel out | constant, at most 65,184 cycles | 49,200 on every beat | bench, goal `bench_latency_cycles` |
+| Cost store read latency | equal for all banks, at most 4 | 4 cycles, all 15 banks | `make cost-store-bench` |
+| Utilization at the outline | 52% | 52.0% (55.6% routed, with taps) | `make check-targets` |
+| Cells | estimate 48,000, ceiling 96,000 | 63,290 synthesized, 86,183 routed | sign-off size |
+| Router violations, DRC, LVS | none | 0, 0, pass | sign-off routing, drc, lvs |
+| Power (workload activity) | none | 159 mW, 133 mW of it in the SRAMs | sign-off power |
+
+## Status
+
+The design is **not signed off**: no run has given SIGNOFF PASS yet. The last full run of the sign-off command (run 06, `runs/06_record_signoff.rst`) passed 27 checks, and `rtl` and `record` failed only because their rows still stood in `signoff/pending` while nothing failed under them. Both rows are removed, the pending list is empty, and `runs/signoff.csv` holds the recorded figures. The next `make signoff` is expected to pass but has not been run.
+
+Closed: the full-size RTL, its bench against the bit-exact model (ten runs, every beat), coverage (99.1% of lines, 98.6% of branches), mutants (28 of 30 and 20 of 20 in control logic; the two survivors are listed in `doc/verification.rst`), equivalence, four-state reset, scan shift through all 16 chains, every timing, layout and deck check of the sign-off command, the hand-off views and the bus plan.
+
+Open: a full sign-off run with the empty pending list; the 91 video port registers are on the common tree rather than a branch of their own (their skew passes, `doc/specification.rst`, Clock gating); the cell count is above the requirements' estimate (`runs/01_first_synthesis.rst`).
+
+RTL freeze: the RTL was last changed in commit c199e6f. The outline is derived from 52% utilization of the synthesized cell and macro area (9,680 + 53,833 um2) at a core height of 180.09 um, which gives a core of 687.4 by 180.1 um and a die of 691.7 by 184.4 um. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | everything CI runs (about 9 minutes): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases against the model, the cost store bench, synthesis and placement, equivalence, early sign-off, the floorplan check, the four-state reset check |
+| `make signoff` | rebuilds the layout to GDS and the views, runs the sign-off command in full (over an hour), then the scan shift, reset, cost store and target checks |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order in `build/flow/views/` |
+| `make bus-figures`, `make check-targets`, `make check-scan` | the project's own layout checks |
+| `python3 model/make_cases.py` | writes the bench cases in `tests/cases/` from the reference model |
+
+CI runs `.ci/run`, which calls `make ci`. `build/` may be a link to a folder elsewhere.
+
+Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence tools described in `tools/README.rst` with their versions, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, and Python 3 with NumPy.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the algorithms bit for bit, the line schedule, the memories, the latency derivation, clocking, floorplan and power grid
+- `doc/interface.rst`: ports, the configuration packet, reset, and the outcome wherever requests meet
+- `doc/design_review.rst`: review findings and the test or run that covers each
+- `doc/verification.rst`: the model, the bench runs and the vector format
+- `doc/bus_plan.rst`: every bus over 150 um with its routed slack per segment
+- `doc/integration.rst`: notes for the chip top
+- `runs/`: the runs table and a record of each deciding run
