@@ -15,8 +15,9 @@ CORRIDOR_UM = 5.0
 CHAINS = 16
 GROWTH_POINTS = 10.0
 BUFFER_REACH_UM = 20.0
+# The reset tree is left out: each of its leaves sits in the region of the unit that it resets
 REGIONS = {
-    "u_input": "input", "u_config": "input", "u_reset": "input",
+    "u_input": "input", "u_config": "input",
     "u_line_store": "line_store", "u_census": "line_store",
     "u_forward": "core", "u_reverse": "core", "u_check": "core",
     "u_cost_store.g_station[0].u_station": "station_0", "u_cost_store.g_station[1].u_station": "station_1",
