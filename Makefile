@@ -47,7 +47,7 @@ LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl \
 	flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl $(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS := flow/scan_stitch.tcl flow/place_checks.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),)

@@ -56,6 +56,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export PLACE_REPAIR_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree: BUFx12-class SLVT buffers, clock wires priced as M5, skew bounded so that the port registers

@@ -1,4 +1,6 @@
-# Placement checks
+# Setup repair on the legalized placement, then the placement checks
+
+source $::env(PLACE_REPAIR_TCL)
 
 set block [ord::get_db_block]
 
