@@ -75,7 +75,7 @@ place: $(LAYOUT_RESULTS)/3_place.odb
 # Clock tree, global and detailed routing
 CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl
 GRT_INPUTS := flow/global_route_prep.tcl tools/plane_bus_routing.tcl
-ROUTE_INPUTS := flow/detail_route_prep.tcl tools/plane_bus_routing.tcl
+ROUTE_INPUTS := flow/detail_route_prep.tcl flow/route_eco.tcl tools/plane_bus_routing.tcl
 
 $(LAYOUT_DIR)/cts.inputs: FORCE
 	$(call stamp,$(CTS_INPUTS),)

@@ -78,8 +78,10 @@ export SETUP_SLACK_MARGIN = 0
 export PLANE_BUS_ROUTING_TCL = $(PROJECT_ROOT)/tools/plane_bus_routing.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prep.tcl
 
-# Detailed routing; the platform's filler and decap cells fill the rows after it
+# Detailed routing, then an ECO that moves the cells at any violation left and routes their nets again;
+# the platform's filler and decap cells fill the rows after it
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prep.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # Final report: both corners read the extracted parasitics, and the plane bus slack is recorded
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_checks.tcl
