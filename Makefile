@@ -183,6 +183,28 @@ equivalence: $(LAYOUT_RESULTS)/3_place.odb
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py -- $(PLACED_DEF) flow/config.mk
 
+# Placed setup slack at the slow corner, after the placement repair, against the specification's target
+# (Targets: placed setup slack, 5% of the period)
+PLACED_TIMING := $(LAYOUT_REPORTS)/3_timing.rpt
+PLACED_WNS_LIMIT_PS := -45
+
+.PHONY: check-placed-timing
+check-placed-timing: $(LAYOUT_RESULTS)/3_place.odb
+	python3 scripts/check_placed_timing.py $(PLACED_TIMING) --limit-ps $(PLACED_WNS_LIMIT_PS)
+
+# The placed timing check must fail on a report that misses the limit and on one that lacks a figure
+.PHONY: check-placed-timing-bad
+check-placed-timing-bad:
+	@echo "Running the placed timing check on reports that miss the limit or lack a figure"
+	mkdir -p $(BUILD)/flow
+	python3 scripts/check_placed_timing.py tests/cases/targets/placed_timing_late.rpt --limit-ps $(PLACED_WNS_LIMIT_PS) \
+		> $(BUILD)/flow/placed_timing_late.log; test $$? -eq 1
+	grep "MISS$$" $(BUILD)/flow/placed_timing_late.log
+	python3 scripts/check_placed_timing.py tests/cases/targets/placed_timing_truncated.rpt --limit-ps $(PLACED_WNS_LIMIT_PS) \
+		> $(BUILD)/flow/placed_timing_truncated.log; test $$? -eq 1
+	grep "not one$$" $(BUILD)/flow/placed_timing_truncated.log
+	@echo "The placed timing check failed both reports as it should"
+
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 EARLY_DIR := $(BUILD)/flow/early
 
@@ -216,6 +238,8 @@ ci-flow:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-placed-timing
+	$(MAKE) --no-print-directory check-placed-timing-bad
 	$(MAKE) --no-print-directory picture
 
 include verify.mk

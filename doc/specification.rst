@@ -350,6 +350,8 @@ Static IR drop                           at most 2% per rail; the block's own gr
 Line period of the sustained workload    16,296 cycles or less, every output correct
 Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184)
 Cost store read latency                  exactly 4 cycles, every bank
+Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,
+                                         with scan flops, clock gates, derates and uncertainty, ideal clock
 ======================================== ======================================================
 
 Sizes
