@@ -78,10 +78,12 @@ export SETUP_SLACK_MARGIN = 0
 export PLANE_BUS_ROUTING_TCL = $(PROJECT_ROOT)/tools/plane_bus_routing.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prep.tcl
 
-# Detailed routing, then an ECO that moves the cells at any violation left and routes their nets again;
+# Detailed routing, then an ECO that moves the cells at any violation left and routes their nets again,
+# and repairs hold on the extracted layout to 6 ps (sign-off read 1.7 ps less than the flow at the worst pin);
 # the platform's filler and decap cells fill the rows after it
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prep.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN = 6
 
 # Final report: both corners read the extracted parasitics, and the plane bus slack is recorded
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_checks.tcl

@@ -1,10 +1,15 @@
-# Routing ECO: clear the router's last violations on the routed database
+# Routing ECO on the routed database: the router's last violations, then hold on extracted parasitics
 #
 # Where detailed routing leaves violations (an open at a cell pin that no track reaches, say), the cell that
 # owns the pin nearest each marker is moved to a free place close by, with two sites of room on each side,
 # while every other cell stays locked. The moved cells' nets lose their wires, get new guides from an
 # incremental global route and are routed again. Up to three rounds; violations that remain are left to the
 # flow's own check of unrouted nets and to sign-off.
+#
+# Hold is repaired before routing on estimated wires, which differ from the routed ones by a few ps at the
+# fast corner, most of all at the SRAM data inputs with their 50 ps hold time. So the routed layout is
+# extracted, hold is repaired to ROUTE_ECO_HOLD_MARGIN (ps) with every existing cell locked, the new cells
+# are legalized and their nets routed, and the router's violations are cleared again.
 
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDefUnits]
@@ -54,63 +59,88 @@ proc eco_cell_at {net_name x y} {
     return $best
 }
 
-set eco_report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-    set markers [eco_markers $eco_report]
-    puts "Routing ECO: round $round starts with [llength $markers] violations"
-    if {![llength $markers]} {
-        break
-    }
-
-    set moved {}
-    foreach marker $markers {
-        lassign $marker type net x y
-        set inst [eco_cell_at $net $x $y]
-        if {$inst eq "NULL"} {
-            puts "Routing ECO: no movable cell of net $net at ($x, $y) for a violation of type $type"
-            continue
+# Move the cells at the router's violations and route their nets again, up to three rounds
+proc eco_clear_violations {report prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    for {set round 1} {$round <= 3} {incr round} {
+        set markers [eco_markers $report]
+        puts "Routing ECO: $prefix round $round starts with [llength $markers] violations"
+        if {![llength $markers]} {
+            return
         }
-        if {[lsearch -exact $moved $inst] < 0} {
-            lappend moved $inst
-            puts [format "Routing ECO: %s (%s) of net %s, %s at (%.3f, %.3f)" [$inst getName] \
-                [[$inst getMaster] getName] $net $type $x $y]
-        }
-    }
-    if {![llength $moved]} {
-        break
-    }
 
-    # Move only the chosen cells: lock the rest for the legalization
+        set moved {}
+        foreach marker $markers {
+            lassign $marker type net x y
+            set inst [eco_cell_at $net $x $y]
+            if {$inst eq "NULL"} {
+                puts "Routing ECO: no movable cell of net $net at ($x, $y) for a violation of type $type"
+                continue
+            }
+            if {[lsearch -exact $moved $inst] < 0} {
+                lappend moved $inst
+                puts [format "Routing ECO: %s (%s) of net %s, %s at (%.3f, %.3f)" [$inst getName] \
+                    [[$inst getMaster] getName] $net $type $x $y]
+            }
+        }
+        if {![llength $moved]} {
+            return
+        }
+
+        # Move only the chosen cells: lock the rest for the legalization
+        set locked [eco_lock_except $moved]
+        set names {}
+        foreach inst $moved {
+            lappend names [$inst getName]
+            set location($inst) [$inst getLocation]
+        }
+        global_route -start_incremental
+        set_placement_padding -instances [get_cells $names] -left 2 -right 2
+        detailed_placement
+        set_placement_padding -instances [get_cells $names] -left 0 -right 0
+        eco_unlock $locked
+        foreach inst $moved {
+            lassign $location($inst) x0 y0
+            lassign [$inst getLocation] x1 y1
+            puts [format "Routing ECO: %s moved by (%.3f, %.3f) um" [$inst getName] \
+                [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+        }
+        eco_destroy_wires $moved
+        global_route -end_incremental
+        set report $::env(REPORTS_DIR)/5_route_eco_${prefix}_$round.rpt
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    }
+    set markers [eco_markers $report]
+    puts "Routing ECO: $prefix ends with [llength $markers] violations"
+}
+
+# Lock every placed cell but the given ones; returns the locked cells
+proc eco_lock_except {free} {
     set locked {}
-    foreach inst [$eco_block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $free $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    set names {}
-    foreach inst $moved {
-        lappend names [$inst getName]
-        set location($inst) [$inst getLocation]
-    }
-    global_route -start_incremental
-    set_placement_padding -instances [get_cells $names] -left 2 -right 2
-    detailed_placement
-    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    return $locked
+}
+
+proc eco_unlock {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
 
-    # Route the moved cells' nets again
+# Take the wires off every signal net of the given cells
+proc eco_destroy_wires {insts} {
     set nets {}
-    foreach inst $moved {
-        lassign $location($inst) x0 y0
-        lassign [$inst getLocation] x1 y1
-        puts [format "Routing ECO: %s moved by (%.3f, %.3f) um" [$inst getName] \
-            [expr {double($x1 - $x0) / $eco_dbu}] [expr {double($y1 - $y0) / $eco_dbu}]]
+    foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} \
+                    && [lsearch -exact $nets $net] < 0} {
                 lappend nets $net
             }
         }
@@ -120,7 +150,56 @@ for {set round 1} {$round <= 3} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
-    set eco_report $::env(REPORTS_DIR)/5_route_eco_$round.rpt
-    detailed_route -output_drc $eco_report -droute_end_iter 64 -verbose 1
+    return [llength $nets]
 }
+
+# Extract the routed layout and time both corners on it
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+eco_clear_violations $::env(REPORTS_DIR)/5_route_drc.rpt drc
+
+# Hold on the extracted layout
+set margin $::env(ROUTE_ECO_HOLD_MARGIN)
+eco_extract 5_route_eco_before
+puts "Routing ECO: hold on the extracted layout before the repair"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+set before {}
+foreach inst [$eco_block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set locked [eco_lock_except {}]
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -verbose
+set changed {}
+foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+detailed_placement
+eco_unlock $locked
+set nets [eco_destroy_wires $changed]
+puts "Routing ECO: hold repair added or resized [llength $changed] cells; routing their $nets nets again"
+global_route -end_incremental
+set hold_report $::env(REPORTS_DIR)/5_route_eco_hold.rpt
+detailed_route -output_drc $hold_report -droute_end_iter 64 -verbose 1
+eco_clear_violations $hold_report hold
+
+eco_extract 5_route_eco_after
+puts "Routing ECO: hold on the extracted layout after the repair"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
