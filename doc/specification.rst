@@ -280,7 +280,7 @@ Reset
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps; a branch of their own was not built, and the routed port skew is 43 ps against the 45 ps window (run 05).
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps; a branch of their own was not built, and the routed port skew is 31.1 ps against the 45 ps window (run 08).
 
 Memories on the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,10 +363,10 @@ The plan estimated about 57,000 cells at 8 lanes, against the requirements' esti
 Stage                                Cells         Area (um2)
 ==================================== ============= ==============
 Synthesis                            63,290        9,680 cells, 53,833 macros
-Routed, without taps and fill        86,183        14,531 cells, 53,833 macros
+Routed, without taps and fill        85,694        14,476 cells, 53,833 macros
 ==================================== ============= ==============
 
-The routed count adds scan flops in place of the flip-flops, timing and hold repair, the clock tree and the plane bus buffers. The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area (run 05).
+The routed count adds scan flops in place of the flip-flops, timing repair at placement and after the tree, hold repair before and after routing, the clock tree and the plane bus buffers (run 08). The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area.
 
 Units and their interfaces
 --------------------------

@@ -13,3 +13,10 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 04_plane_bus_and_routing,2026-12-22,e3381f8,grt,-1.0,,,1,,,,M2 to M4 adjustment 0.15; no overflow at the first route and one edge after repair
 05_first_signoff,2026-12-22,4d6db47,signoff,27.7,0.0,0.3,1,0,86207,68364,sign-off slack at its own extraction (flow: setup 14.7 and hold -4.5); SIGNOFF FAIL on rtl (356 registers) and record only; cells and area without fill and taps
 06_record_signoff,2026-12-22,8d124ac,signoff,27.7,0.0,0.3,1,0,86183,68364,rtl passes with u_forward retimed; rtl and record fail only on stale pending rows, since removed
+07_placement_repair,2026-12-22,3cf7381,place,-274.4,-10291.6,,,,73855,,placement estimate of the frozen RTL in a clean checkout; no timing repair at placement
+07_placement_repair,2026-12-22,6020984,place,-359.9,-41423.8,,,,,,setup repair ahead of legalization: legalizing spread its buffers (HPWL +25%); not kept
+07_placement_repair,2026-12-22,6020984,place,-4.9,-273.6,,,,,,setup repair on the legalized placement (kept); worst endpoints are plane bus outputs
+07_placement_repair,2026-12-22,6020984,cts,-65.2,-4131.8,12.0,,,,,after the tree and repair; plane bus outputs on the flow's estimate
+07_placement_repair,2026-12-22,6020984,grt,-2.1,,,4,,,,4 edges one track over their adjusted capacity; plane bus after repair
+07_placement_repair,2026-12-22,67ce87f,signoff,,,-3.3,,,,,routing ECO cleared 2 opens; flow setup 13.3 and hold -4.7; sign-off stopped after hold failed at FF on 2 line store SRAM inputs (drc had not run)
+08_route_eco_signoff,2026-12-22,8396b76,signoff,25.8,0.0,7.4,4,0,85694,68310,SIGNOFF PASS; hold repaired on the extracted routed layout (881 delay cells); figures recorded in runs/signoff.csv
