@@ -260,6 +260,10 @@ def check_plane_bus(block, north_x, um):
                 fail("the buffer %s of bit %d is not by its pin" % (plain(inst.getName()), bit))
 
 
+# Cells that repair may put into a chain: buffers, inverters and the kit's delay buffers (HB*)
+CHAIN_REPEATERS = ("BUF", "INV", "HB")
+
+
 def next_in_chain(net, seen):
     """Scan flop whose SI the net reaches through buffers, or the scan_out port."""
     for bterm in net.getBTerms():
@@ -270,7 +274,7 @@ def next_in_chain(net, seen):
             return iterm.getInst()
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
-        if iterm.isInputSignal() and master.startswith(("BUF", "INV")) and iterm.getInst() not in seen:
+        if iterm.isInputSignal() and master.startswith(CHAIN_REPEATERS) and iterm.getInst() not in seen:
             seen.add(iterm.getInst())
             found = next_in_chain(iterm.getInst().getFirstOutput().getNet(), seen)
             if found is not None:
