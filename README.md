@@ -26,7 +26,7 @@ Figures are from run 08 (`runs/08_route_eco_signoff.rst`) on the layout built fr
 
 ## Status
 
-The design is **signed off**: run 08 of the sign-off command on the layout of commit 8396b76 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench and the target check. Commits after 8396b76 change only documents, run records and `runs/signoff.csv`.
+The design is **signed off**: run 08 of the sign-off command on the layout of commit 8396b76 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench and the target check. Commits after 8396b76 change only documents, run records, `runs/signoff.csv` and the floorplan check, which now follows scan chains through the delay buffers that the placement repair puts into some of them.
 
 Closed: the full-size RTL, its bench against the bit-exact model (ten runs, every beat), coverage (99.1% of lines, 98.6% of branches), mutants (28 of 30 and 20 of 20 in control logic; the two survivors are listed in `doc/verification.rst`), equivalence, four-state reset, scan shift through all 16 chains, placed setup slack (-4.9 ps against -45 ps, after a setup repair at placement), every check of the sign-off command, the hand-off views and the bus plan.
 
