@@ -20,3 +20,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 07_placement_repair,2026-12-22,6020984,grt,-2.1,,,4,,,,4 edges one track over their adjusted capacity; plane bus after repair
 07_placement_repair,2026-12-22,67ce87f,signoff,,,-3.3,,,,,routing ECO cleared 2 opens; flow setup 13.3 and hold -4.7; sign-off stopped after hold failed at FF on 2 line store SRAM inputs (drc had not run)
 08_route_eco_signoff,2026-12-22,8396b76,signoff,25.8,0.0,7.4,4,0,85694,68310,SIGNOFF PASS; hold repaired on the extracted routed layout (881 delay cells); figures recorded in runs/signoff.csv
+09_clean_rebuild,2026-12-22,068e429,signoff,25.8,0.0,7.4,,0,85694,,clean clone: same routed DEF as run 08; SIGNOFF PASS with record compared (16 of 16); CI then failed on the floorplan check's chain tracing, fixed in 8b72b07 and passed on 6b1e277

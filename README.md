@@ -26,11 +26,11 @@ Figures are from run 08 (`runs/08_route_eco_signoff.rst`) on the layout built fr
 
 ## Status
 
-The design is **signed off**: run 08 of the sign-off command on the layout of commit 8396b76 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench and the target check. Commits after 8396b76 change only documents, run records, `runs/signoff.csv` and the floorplan check, which now follows scan chains through the delay buffers that the placement repair puts into some of them.
+The design is **signed off**: run 08 of the sign-off command on the layout of commit 8396b76 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench and the target check. Run 09 (`runs/09_clean_rebuild.rst`) rebuilt the layout in a clean clone: the same routed DEF, and SIGNOFF PASS again with the record check comparing its figures with `runs/signoff.csv` (16 of 16). CI (`.ci/run` in a clean clone, empty HOME) passed on commit 6b1e277 in about 7 minutes. Commits after 8396b76 change only documents, run records, `runs/signoff.csv` and the floorplan check, which now follows scan chains through the delay buffers that the placement repair puts into some of them.
 
 Closed: the full-size RTL, its bench against the bit-exact model (ten runs, every beat), coverage (99.1% of lines, 98.6% of branches), mutants (28 of 30 and 20 of 20 in control logic; the two survivors are listed in `doc/verification.rst`), equivalence, four-state reset, scan shift through all 16 chains, placed setup slack (-4.9 ps against -45 ps, after a setup repair at placement), every check of the sign-off command, the hand-off views and the bus plan.
 
-Open: the 91 video port registers are on the common tree rather than a branch of their own (their skew passes at 31.1 ps against 45 ps, `doc/specification.rst`, Clock gating); the cell count is above the requirements' estimate (`runs/01_first_synthesis.rst`). A sign-off run that compares its figures with the committed `runs/signoff.csv`, on a layout rebuilt from a clean checkout, has not been made yet.
+Open: the 91 video port registers are on the common tree rather than a branch of their own (their skew passes at 31.1 ps against 45 ps, `doc/specification.rst`, Clock gating); the cell count is above the requirements' estimate (`runs/01_first_synthesis.rst`).
 
 Layout flow: setup repair runs on the legalized placement (`flow/place_repair.tcl`), timing repair after the clock tree, and a scripted ECO stage after detailed routing (`flow/route_eco.tcl`) moves the cells at any router violation and routes their nets again, then repairs hold on the extracted routed layout. Run 07 (`runs/07_placement_repair.rst`) records why each was added.
 
