@@ -6,7 +6,7 @@ Run: in a fresh clone of commit 068e429 with an empty HOME, ``.ci/run`` (``make 
 Result
 ------
 
-The routed DEF (``6_final.def``) is byte for byte that of run 08 (same MD5); the two GDS files differ in their bytes, but KLayout's layout comparison (``LayoutDiff.compare``) finds their layout data identical, so the difference lies outside the cells and shapes (header data such as the write date). The sign-off run::
+The routed DEF (``6_final.def``) is byte for byte that of run 08 (same MD5); the two GDS files have the same size and differ in 1,476 bytes, the first of them in the date fields of the library header; KLayout's layout comparison (``LayoutDiff.compare``) finds their layout data identical. The sign-off run::
 
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS stereo_rerender: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
