@@ -81,3 +81,9 @@ max = 16296
 [[goal]]
 figure = "bench_latency_cycles"
 max = 65184
+
+# Outline fixed at RTL freeze: 52% utilization of the synthesized cell and macro area,
+# core 687.4 x 180.1 um, die 691.7 x 184.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 127600
