@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Derive the width from the target utilization at the fixed height, then snap it to whole sites
+# Derive the width from the utilization target at the fixed height
 set site_width 0.054
 set row_height 0.27
 set height $::env(CORE_HEIGHT)
@@ -26,9 +26,13 @@ if {$width < $::env(CORE_MIN_WIDTH)} {
     puts "Floorplan: $::env(CORE_UTILIZATION)% utilization asks for [format %.1f $width] um, below the minimum width"
     set width $::env(CORE_MIN_WIDTH)
 }
+
+# Snap the outline to whole sites and rows
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
 set margin $::env(CORE_MARGIN)
+
+# Report the utilization of the outline
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $cell_area $macro_area $width $height $utilization]
@@ -38,4 +42,6 @@ initialize_floorplan \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] \
     -site $::env(PLACE_SITE)
+
+# Add the routing tracks
 source $::env(MAKE_TRACKS)

@@ -7,12 +7,12 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 
-# Edge pins sit on tracks: M4 on the west and east edges and M5 on the long edges, both 0.048 um apart from 0.012 um
+# Snap a coordinate to the pin tracks, which are 0.048 um apart from 0.012 um on both M4 and M5
 proc on_track {value} {
     return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
 }
 
-# Stop when a port pattern matches nothing
+# List the ports that match a pattern, and stop when none does
 proc port_names {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -26,7 +26,7 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
-# Place a list of pins on a side, starting at a coordinate and stepping along the edge
+# Place pins along one edge
 proc place_side {side names start step} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDefUnits]
@@ -44,25 +44,29 @@ proc place_side {side names start step} {
     }
 }
 
-# West edge: the clock and reset at mid-height, video in above them, scan below
+# Place the clock and reset at mid-height on the west edge
 set middle [expr {$die_height / 2}]
 set pitch 1.92
 place_side west {clk} $middle 0
 place_side west {rst_n} [expr {$middle - $pitch}] 0
+
+# Place video in above them
 set video_in [concat vin_valid [port_names vin_data*] vin_frame_start vin_line_start vin_line_end vin_config]
 place_side west $video_in [expr {$middle + 2 * $pitch}] $pitch
+
+# Place scan below them
 set scan {scan_en}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_side west $scan [expr {$middle - 3 * $pitch}] [expr {-$pitch}]
 
-# East edge: video out centred
+# Centre video out on the east edge
 set video_out [concat vout_valid [port_names vout_data*] vout_frame_start vout_line_start vout_line_end vout_config]
 place_side east $video_out [expr {$middle + [llength $video_out] * $pitch / 2}] [expr {-$pitch}]
 
-# Plane bus: bit i enters on the north edge straight above where it leaves on the south edge, at
-# 16 M5 tracks (12 M7 tracks) apart, centred where x = 600 um on a 680 um core
+# Place each plane bus bit on the north edge straight above its south pin. The bits are 16 M5 tracks
+# (12 M7 tracks) apart and centred at x = 600 um of a 680 um core.
 set bus_pitch 0.768
 set bits 64
 set bus_centre [expr {$core_left + 600.0 * $core_width / 680.0}]
@@ -76,7 +80,7 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 place_side north $plane_in $bus_start $bus_pitch
 place_side south $plane_out $bus_start $bus_pitch
 
-# Every port must now be placed
+# Check that every port is placed
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         error "io_place: port [$bterm getName] has no place"

@@ -8,7 +8,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 
-# Find every SRAM by its hierarchy name; flattened names may escape the brackets
+# Find a macro by its hierarchy name, dropping the backslashes that flattening may add
 proc find_macro {name_wanted} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -36,10 +36,9 @@ proc place_inside {name x y orientation inward} {
     }
 }
 
-# West to east: spaces and columns of two macros, north first. A column named R0 has its pins on its
-# west edge, one named MY on its east edge, and the south macro is the mirrored copy (MX or R180).
-# Spaces are widths for a 680 um core, and every space but the 1 um gaps between
-# back-to-back columns grows with a wider core.
+# List the spaces and two-macro columns from west to east, north macro first. An R0 column has its pins on
+# the west edge and an MY column on the east edge, and the south macro is mirrored (MX or R180). Space widths
+# are for a 680 um core, and all but the 1 um gaps between back-to-back columns grow with a wider core.
 set line_store {u_line_store.g_macro[*].u_sram.u_macro}
 set bank {u_cost_store.g_bank[*].u_sram.u_macro}
 set layout [list \
@@ -90,7 +89,7 @@ set layout [lreplace $layout end end [list space synthesis $planned_rest]]
 set scale [expr {($core_width - $macro_width - $fixed_gap) / ($planned_space + $planned_rest)}]
 puts [format "Macro columns: %.2f um of macros, spaces scaled by %.3f" $macro_width $scale]
 
-# Every macro needs a channel of at least 10 um at its pin edge
+# Check for a channel of at least 10 um at every pin edge
 foreach item $layout {
     lassign $item kind name width
     if {$kind eq "space" && $width * $scale < 10.0} {

@@ -1,12 +1,12 @@
 # Power grid
 
-# Supply nets
+# Connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails on M1 and M2, straps on M5 and M6 over the whole core, and M7 straps that are the block's supply pins
+# Build the core grid with rails on M1 and M2, straps on M5 and M6, and M7 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,11 +20,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts at 0.08 um, because the default arrays break the V6 spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAMs: the M5 straps reach their M4 supply stripes
+# Connect the M5 straps to the M4 supply stripes of the SRAMs
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# Keep M7 straps out of the plane bus corridor: the bus extent and 5 um either side
+# Keep M7 straps out of the plane bus corridor, which is the bus extent and 5 um either side
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set bus_x {}

@@ -9,7 +9,7 @@ foreach obstruction [$block getObstructions] {
     }
 }
 
-# Every supply pin of a cell or macro must be on its net, and each net must be one piece
+# Check that every supply pin of a cell or macro is on its net
 set unconnected 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -22,5 +22,7 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
     error "pdn_checks: $unconnected supply pins are not connected"
 }
+
+# Check that each supply net is one piece
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

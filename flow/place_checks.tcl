@@ -1,5 +1,6 @@
-# Setup repair on the legalized placement, then the placement checks
+# Placement checks
 
+# Repair setup on the legalized placement
 source $::env(PLACE_REPAIR_TCL)
 
 set block [ord::get_db_block]
@@ -18,10 +19,12 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
     error "place_checks: $unconnected supply pins are not connected"
 }
+
+# Check that each supply net is one piece
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Every endpoint must be timed
+# Check that every endpoint is timed
 set report $::env(REPORTS_DIR)/3_constraints.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $report
 set lines [split [string trim [read [set channel [open $report]]]] "\n"]

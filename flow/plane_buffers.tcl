@@ -6,6 +6,7 @@ set dbu [$block getDefUnits]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set buffer_width [$buffer_master getWidth]
 
+# Find the driver of a net
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -15,13 +16,15 @@ proc driver_of {net} {
     return NULL
 }
 
-# The two rows under the north edge and the two over the south edge, with the cells already in them
+# Find the two rows under the north edge and the two over the south edge
 set rows {}
 foreach row [$block getRows] {
     dict lappend rows [lindex [$row getOrigin] 1] $row
 }
 set heights [lsort -integer [dict keys $rows]]
 set edge_rows [list north [lrange $heights end-1 end] south [lrange $heights 0 1]]
+
+# Note the cells already in them
 set taken {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
@@ -31,7 +34,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Put a buffer at the first free site of a row at or east of x, in microns; rows are cut at the macros
+# Put a buffer at the first free site at or east of x (um), in the row segment under x
 proc place_in_row {inst segments x taken_name} {
     upvar $taken_name taken
     set block [ord::get_db_block]
@@ -73,14 +76,14 @@ proc place_in_row {inst segments x taken_name} {
     error "plane_buffers: no free site near [$inst getName]"
 }
 
-# Each bit gets a strong SLVT buffer under its north pin and one over its south pin, and no other cell between
+# Give each bit a strong SLVT buffer under its north pin and one over its south pin, with no other cell between
 for {set bit 0} {$bit < 64} {incr bit} {
     set port_in [$block findBTerm "gfx_plane_in\[$bit\]"]
     set port_out [$block findBTerm "gfx_plane_out\[$bit\]"]
     set net_in [$port_in getNet]
     set net_out [$port_out getNet]
 
-    # The north buffer is the one that synthesis put between the ports, else a new one
+    # Reuse the buffer that synthesis put between the ports as the north buffer, else add one
     set driver [driver_of $net_out]
     if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && [[[$driver getInst] findITerm A] getNet] eq $net_in} {
         set north [$driver getInst]

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set chains 16
 
+# Find the driver of a net
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -104,4 +105,5 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Report the chain lengths
 puts "Scan stitch: $count flip-flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"

@@ -1,8 +1,7 @@
 # Register stages along the strip
 
-# Spread each pipeline across the strip: every register stage joins the region about one
-# hop from the one before, so that no hop is longer than about 250 um. The reset tree's
-# leaves sit in the region of the unit that they reset.
+# Put every register stage in the region about one hop from the stage before, so that no hop is
+# longer than about 250 um. Each reset tree leaf goes to the region of the unit that it resets.
 set stage_regions {
     u_census_stage.valid_stage[1]        station_1
     u_census_stage.data_stage[1]         station_1
@@ -36,6 +35,7 @@ set stage_regions {
     u_reset.output_rst_n                 synthesis
 }
 
+# Add the matching registers to each region
 set block [ord::get_db_block]
 foreach {pattern name} $stage_regions {
     set region [$block findRegion $name]

@@ -1,4 +1,4 @@
-# Write a layout database as DEF
+# Layout database as DEF
 
 read_db $::env(LAYOUT_DB)
 write_def $::env(LAYOUT_DEF)

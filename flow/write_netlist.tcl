@@ -1,4 +1,4 @@
-# Write the placed netlist for the equivalence check
+# Placed netlist for the equivalence check
 
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]

@@ -277,7 +277,7 @@ def case_frames():
         last_periods.add(cadence_line(line + 3) - cadence_line(line + 2))
         line = next_frame_line(line + 3)
 
-    # Frames must end after a 16,296 and after a 16,297 cycle period
+    # Check that the frames end after both a 16,296 and a 16,297 cycle period
     assert last_periods == {model.SHORTEST_LINE, model.LONGEST_LINE}
     return stimulus
 
@@ -306,13 +306,13 @@ def case_overflow():
     stimulus = Stimulus()
     width = 96
 
-    # Reference frame
+    # Send a reference frame
     first = Scene(41, width, 2, background=4.0)
     first.add(30, 50, 10.0)
     stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
     stimulus.frame(first, 1)
 
-    # Six packets in the blanking, then the frame whose row 1 overflows
+    # Send six packets in the blanking, then the frame whose row 1 overflows
     line = next_frame_line(2)
     for number in range(6):
         stimulus.config(stimulus.line_tick(line) - 6000 + 400 * number, baseline=10 * number)
@@ -322,7 +322,7 @@ def case_overflow():
     stimulus.frame(crowded, line, arrivals=lambda row, cadence_row: (
         spaced_arrivals(pattern) if row == 1 else cadence_arrivals(cadence_row, width)))
 
-    # Packets right after it, while the FIFO is still full; the last one sets the next frame
+    # Send packets right after it, while the FIFO is still full. The last one sets the next frame.
     last_tick = stimulus.line_tick(line + 3)
     for number in range(10):
         stimulus.config(last_tick + 2000 + 300 * number, baseline=12 * number + 5, penalty1=4 + number,
@@ -339,13 +339,13 @@ def case_config():
     stimulus = Stimulus()
     width = 64
 
-    # First packet at the first edge after the bench reset
+    # Send the first packet at the first edge after the bench reset
     stimulus.raw_config(3, model.packet_from_values(200, 255, 255, 3, 250))
     scene = Scene(51, width, 3, background=5.0)
     scene.add(20, 40, 13.0)
     line = 1
 
-    # Packet between rows 0 and 1, and one inside row 2 between beats 20 and 21
+    # Send a packet between rows 0 and 1, and one inside row 2 between beats 20 and 21
     gaps = [cadence(x + 1) - cadence(x) for x in range(width - 1)]
     gaps[20] = 16
     stimulus.frame(scene, line, arrivals=lambda row, cadence_row: (
@@ -355,13 +355,13 @@ def case_config():
     stimulus.config(row_two + spaced_arrivals(gaps)[20] + 8, baseline=100, penalty1=60, penalty2=30,
                     threshold_luma=1, threshold_chroma=2)
 
-    # Second frame runs with the mid-row packet
+    # Run the second frame with the mid-row packet
     line = next_frame_line(line + 2)
     second = Scene(52, width, 2, background=7.0)
     second.add(30, 45, 15.0)
     stimulus.frame(second, line)
 
-    # P1 above P2 in the blanking before the third frame
+    # Set P1 above P2 in the blanking before the third frame
     line = next_frame_line(line + 1)
     stimulus.config(stimulus.line_tick(line) - 3000, baseline=128, penalty1=200, penalty2=100)
     third = Scene(53, width, 2, background=3.0)
@@ -382,7 +382,7 @@ def case_reset():
     # Reset while row 4 arrives and row 1 leaves
     stimulus.reset(stimulus.line_tick(5) + 500, 10)
 
-    # Second reset in the blanking; the discarded packet at its last edge would change the settings
+    # Reset again in the blanking. The packet at its last edge is discarded, and would otherwise change the settings.
     line = 8
     reset_cycle = stimulus.line_tick(line) - 2000
     length = 5
@@ -403,14 +403,14 @@ def case_occlusion():
     stimulus = Stimulus()
     width = 384
 
-    # Wall at the left border and a foreground bar 20 pixels nearer than the background
+    # Put a wall at the left border and a foreground bar 20 pixels nearer than the background
     near = Scene(204, width, 3, background=10.0)
     near.add(-100, 140, 50.0)
     near.add(220, 270, 30.0)
     stimulus.config(stimulus.line_tick(1) - 3000, baseline=64, penalty1=1, penalty2=2)
     stimulus.frame(near, 1)
 
-    # Flat left eye against a sawtooth right eye, which no disparity explains
+    # Set a flat left eye against a sawtooth right eye, which no disparity explains
     line = next_frame_line(3)
     unmatched = Scene(400, width, 3, background=8.0)
     unmatched.add(-100, 60, 40.0)
@@ -442,7 +442,7 @@ def case_late():
     """The slowest legal row before a 7-cycle row, and a row with its last word 250 cycles late."""
     stimulus = Stimulus()
 
-    # Full rows: row 0 at 8x + 600, row 3 at 7x, three 16,296-cycle periods apart
+    # Send full rows with row 0 at 8x + 600 and row 3 at 7x, three 16,296-cycle periods apart
     line = 0
     assert cadence_line(line + 3) - cadence_line(line) == 3 * model.SHORTEST_LINE
     full = 1920
@@ -460,7 +460,7 @@ def case_late():
     stimulus.config(stimulus.line_tick(line) - 3000, baseline=80)
     stimulus.frame(wide, line, arrivals=bound_rows)
 
-    # Row 2 closes word 7 at 48 x 7 + 890
+    # Close word 7 of row 2 at 48 x 7 + 890
     line = next_frame_line(line + 3)
     width = 48
     scene = Scene(91, width, 4, background=4.0)

@@ -358,7 +358,7 @@ def view_synthesis(left_pixels, right_pixels, disparity, kind, weight, settings)
     left_y, left_c = eye_samples(left_luma, left_chroma, left_position)
     right_y, right_c = eye_samples(right_luma, right_chroma, right_position)
 
-    # Blend choice per pixel
+    # Choose between the blend and one eye per pixel
     blend_y = ((256 - weight) * left_y + weight * right_y + 128) >> 8
     blend_c = ((256 - weight) * left_c + weight * right_c + 128) >> 8
     nearer_left = weight <= 128
@@ -605,7 +605,7 @@ def take_beats(entries):
             if beat.line_end:
                 row.ended = True
 
-        # Timestamp FIFO
+        # Pass events through the timestamp FIFO
         fifo = [arrival for arrival in fifo if arrival > cycle - LATENCY]
         if not beat.config and row.stopped_at is not None:
             continue
@@ -681,7 +681,7 @@ def row_outcomes(frame):
         amount = lateness(row, width)
         late.append(amount is None or amount > 0)
 
-    # A row cut short by a reset leaves nothing that depends on it
+    # Clear the late mark of a row cut short by a reset, since nothing depends on it
     if frame.cut:
         late[-1] = False
     outcomes = []

@@ -15,7 +15,7 @@ CORRIDOR_UM = 5.0
 CHAINS = 16
 GROWTH_POINTS = 10.0
 BUFFER_REACH_UM = 20.0
-# The reset tree is left out: each of its leaves sits in the region of the unit that it resets
+# Leave out the reset tree, whose leaves sit in the region of the unit that they reset
 REGIONS = {
     "u_input": "input", "u_config": "input",
     "u_line_store": "line_store", "u_census": "line_store",
@@ -94,7 +94,7 @@ def check_macros(block, um):
             fail("%s lies outside the core" % name)
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             fail("%s is %s, not fixed" % (name, inst.getPlacementStatus()))
-        # The pin edge needs a channel: no other macro within CHANNEL_UM of it, beside it in height
+        # Check for a free channel at the pin edge against every macro beside it in height
         pins_west = orientation in PINS_WEST
         for other in macros:
             if other is inst:
@@ -131,14 +131,14 @@ def check_keepouts(block, config, um):
     if inside > 5:
         fail("%d cells in macro keep-outs in all" % inside)
 
-    # Units in their regions; a cell belongs to the longest unit name that begins its own
+    # Check the units against their regions. A cell belongs to the longest unit name that begins its own.
     regions = {region.getName(): region.getBoundaries() for region in block.getRegions()}
     for region in sorted(set(REGIONS.values()) - set(regions)):
         fail("region %s is missing" % region)
     members = dict.fromkeys(REGIONS, 0)
     outside = dict.fromkeys(REGIONS, 0)
     for inst in block.getInsts():
-        # Macros are placed by column, and tie cells sit at the pin that they tie
+        # Skip macros, which are placed by column, and tie cells, which sit at the pin that they tie
         master = inst.getMaster()
         if master.isBlock() or master.getName().startswith("TIE"):
             continue
@@ -237,7 +237,7 @@ def check_plane_bus(block, north_x, um):
     if straps:
         fail("%d M7 supply shapes in the plane bus corridor" % straps)
 
-    # Each bit: a strong buffer by each pin and one wire between them
+    # Check each bit for a strong buffer by each pin and one wire between them
     for bit in sorted(north_x):
         port_in = block.findBTerm("gfx_plane_in[%d]" % bit)
         loads = [iterm for iterm in port_in.getNet().getITerms() if iterm.isInputSignal()]
@@ -260,7 +260,7 @@ def check_plane_bus(block, north_x, um):
                 fail("the buffer %s of bit %d is not by its pin" % (plain(inst.getName()), bit))
 
 
-# Cells that repair may put into a chain: buffers, inverters and the kit's delay buffers (HB*)
+# Follow the cells that repair may put into a chain (buffers, inverters and the kit's delay buffers HB*)
 CHAIN_REPEATERS = ("BUF", "INV", "HB")
 
 

@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set chains 16
 puts "Scan chains: reading $::env(LAYOUT_DB)"
 
-# Follow a net through buffers and inverters to every scan input and scan output it reaches.
-# Each result is {kind object inversions}, where kind is flop or port.
+# Follow a net through buffers and inverters to every scan input and scan output it reaches. Each result
+# is a list of kind (flop or port), object and inversions.
 proc scan_loads {net inversions} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -129,6 +129,7 @@ if {$summary eq ""} {
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)
 puts "Scan chains: netlist in $::env(NETLIST_OUT)"
 
+# Fail on any error
 if {$errors > 0} {
     puts "Scan chains: $errors errors"
     exit 1

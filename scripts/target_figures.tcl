@@ -36,7 +36,7 @@ puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "core_width_um %.3f" [expr {double([$core dx]) / $dbu}]]
 puts $figures [format "core_area_um2 %.1f" [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
 
-# Clock arrival at every register, midway between early and late; clock gates and SRAMs are left out
+# Measure the clock arrival at every register but the clock gates and SRAMs, midway between early and late
 if {$clock_tree_built} {
     set arrivals {}
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
@@ -63,7 +63,7 @@ if {$clock_tree_built} {
     puts "Figures: no clock tree yet, so no insertion delay or skew"
 }
 
-# Worst setup slack of each plane bus bit
+# Record the worst setup slack of each plane bus bit
 for {set bit 0} {$bit < 64} {incr bit} {
     set ends [find_timing_paths -from [get_ports "gfx_plane_in\[$bit\]"] -to [get_ports "gfx_plane_out\[$bit\]"] \
         -path_delay max]

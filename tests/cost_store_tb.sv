@@ -39,7 +39,7 @@ module cost_store_tb;
     .rev_rd_data_valid (rev_rd_data_valid)
   );
 
-  // Clock
+  // Drive the clock, 909 ps unless +period_ns sets it
   initial begin
     real period_ns;
     int period_ps;
@@ -61,6 +61,7 @@ module cost_store_tb;
   logic [7:0] location_address [LOCATIONS];
   logic [255:0] contents [BANKS][256];
 
+  // Make the data word of a location for one write generation
   function automatic logic [255:0] pattern(logic [3:0] bank, logic [7:0] address, logic [3:0] generation);
     logic [255:0] word;
     logic [31:0] part;
@@ -118,6 +119,7 @@ module cost_store_tb;
   int latency_high [BANKS];
   int reads_checked [BANKS];
 
+  // Count an error and report the first few
   task automatic fail(string message);
     errors++;
     if (reported < REPORT_LIMIT) begin
@@ -203,9 +205,8 @@ module cost_store_tb;
     monitor_cycle++;
 
     if (cycle >= 0) begin
-      // Record a read launch with the data it must return
-      // The launch counts from the edge that loaded rev_rd_valid, one before this one, and the capture at the
-      // edge that samples the read data, as in the reverse path.
+      // Record each read launch with the data it must return. The launch counts from the edge that loaded
+      // rev_rd_valid, one before this one, and the capture at the edge that samples the data, as in the reverse path.
       if (rev_rd_valid) begin
         pending_cycle.push_back(cycle - 1);
         pending_bank.push_back(int'(rev_rd_bank));

@@ -24,7 +24,7 @@ def check(name, condition, detail=""):
         failures.append(name)
 
 
-# Deliberate faults, to show that the checks catch them
+# Plant faults that the checks must catch
 
 def break_coefficients():
     model.COEFFICIENTS[5, 1] += 1

@@ -12,7 +12,7 @@ module reset_xcheck_tb;
   localparam int REPORT_LIMIT = 10;
   localparam int PROGRESS_INTERVAL = 10000;
 
-  // The engine runs from its unknown start state before rst_n is sampled low at edges 21 to 24
+  // Sample rst_n low only at edges 21 to 24, so that the engine first runs from its unknown start state
   localparam int RESET_FIRST = 21;
   localparam int RESET_LAST = 24;
   localparam int ACTED = RESET_FIRST + 4;
@@ -66,13 +66,13 @@ module reset_xcheck_tb;
     .gfx_plane_out    (gfx_plane_out)
   );
 
-  // Clock of 909 ps
+  // Drive a 909 ps clock
   always begin
     #0.454 clk = 1'b1;
     #0.455 clk = 1'b0;
   end
 
-  // Beat schedule: one configuration packet, then a frame of two rows
+  // Schedule one configuration packet, then a frame of two rows
   int beat_edge [BEATS];
   logic [3:0] beat_flags [BEATS];
   logic [39:0] beat_data [BEATS];
@@ -99,6 +99,7 @@ module reset_xcheck_tb;
   int next_output = 0;
   int edge_index = 0;
 
+  // Count an error and report the first few
   task automatic fail(string message);
     errors++;
     if (reported < REPORT_LIMIT) begin
@@ -113,7 +114,7 @@ module reset_xcheck_tb;
 
     edge_index++;
 
-    // Reset and inputs
+    // Drive reset and the inputs
     rst_n <= !(edge_index >= RESET_FIRST && edge_index <= RESET_LAST);
     scan_en <= 1'b0;
     scan_in <= '0;
@@ -128,7 +129,7 @@ module reset_xcheck_tb;
       next_input++;
     end
 
-    // Progress
+    // Report progress
     if (edge_index == RESET_FIRST) begin
       $display("edge %0d: rst_n low for %0d cycles", edge_index, RESET_LAST - RESET_FIRST + 1);
     end
@@ -142,7 +143,7 @@ module reset_xcheck_tb;
       $display("edge %0d: %0d of %0d beats out, %0d errors", edge_index, next_output, BEATS, errors);
     end
 
-    // Outputs as the edge samples them
+    // Check the outputs as the edge samples them
     seen_flags = {vout_config, vout_line_end, vout_line_start, vout_frame_start};
     if (edge_index >= ACTED) begin
       if ($isunknown({vout_valid, seen_flags, scan_out})) begin
@@ -168,7 +169,7 @@ module reset_xcheck_tb;
       end
     end
 
-    // End of the run
+    // End the run
     if (edge_index == END_EDGE) begin
       if (next_output != BEATS) begin
         fail($sformatf("%0d of %0d beats came out", next_output, BEATS));

@@ -43,6 +43,7 @@ module scan_shift_tb;
     .gfx_plane_out(gfx_plane_out)
   );
 
+  // Drive the clock
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   int listed_length [CHAINS];
@@ -51,7 +52,7 @@ module scan_shift_tb;
   logic seen [CHAINS][MAX_CYCLES];
   int errors = 0;
 
-  // Next bit of a chain's own pseudo-random pattern
+  // Step the pseudo-random pattern of one chain
   function automatic logic [31:0] next_state(logic [31:0] state);
     logic [31:0] value;
     value = state;
@@ -172,6 +173,7 @@ module scan_shift_tb;
       end
     end
 
+    // Report the result
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin

@@ -35,4 +35,5 @@ if {$moved == 0} {
     error "scan_broken_chain: no scan input sits on the output of [$skipped getName]"
 }
 
+# Write the broken netlist
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)
