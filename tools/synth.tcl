@@ -1,6 +1,6 @@
 # Synthesis script
 
-# Inputs from the make include
+# Take the inputs from the make include
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set sources $::env(SYNTH_SOURCES)
@@ -42,6 +42,7 @@ set_keep_hierarchy -all -across
 # Drive a feedthrough port from a strong buffer, which the floorplan places at the north edge
 set_port_buffer BUFx12f_ASAP7_75t_L
 
+# Set the threads and read the constraints
 set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -52,7 +53,7 @@ write_hints $out/hints
 write_netlist -flat -paths $out/$top.v
 write_reference $out/reference.v
 
-# Reports
+# Write the reports
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt
