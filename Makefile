@@ -73,7 +73,7 @@ floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
 
 # Clock tree, global and detailed routing
-CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl
+CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl flow/plane_bus_budget.tcl
 GRT_INPUTS := flow/global_route_prep.tcl tools/plane_bus_routing.tcl
 ROUTE_INPUTS := flow/detail_route_prep.tcl flow/route_eco.tcl tools/plane_bus_routing.tcl
 

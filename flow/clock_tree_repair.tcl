@@ -107,6 +107,7 @@ global_connect
 # Read the constraints again, now with propagated clocks and port budgets from the mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source $::env(PLANE_BUS_BUDGET_TCL)
 
 # Free scan_en, so that repair buffers its tree and pads the shift paths for hold. Its own paths are
 # timed in scan shift mode, at 10 ns, so their setup is left out here.

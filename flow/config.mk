@@ -68,6 +68,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prep.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
+export PLANE_BUS_BUDGET_TCL = $(FLOW_DIR)/plane_bus_budget.tcl
+export PLANE_BUS_SDC = $(SDC_FILE)
 
 # Timing repair: setup at the slow corner, hold at the fast one, with a hold margin for the difference
 # between the flow's estimate and the extracted timing

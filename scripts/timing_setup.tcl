@@ -1,16 +1,23 @@
-# Timing session at the slow corner
+# Timing session at one corner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $::env(LAYOUT_DB)
 
-# Load the slow-corner views of both flavours and the SRAMs
+# Pick the corner, slow unless TIMING_CORNER names the fast one
+set timing_corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+if {![dict exists {slow SS fast FF} $timing_corner]} {
+    error "timing_setup: TIMING_CORNER must be slow or fast, not $timing_corner"
+}
+set process [dict get {slow SS fast FF} $timing_corner]
+
+# Load the corner's views of both flavours and the SRAMs
 foreach flavour {L SL} {
     foreach group {AO INVBUF OA SIMPLE} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz] {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_*.lib.gz] {
             read_liberty $lib
         }
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${process}_nldm_220123.lib
 }
 foreach name {fakeram7_256x256 fakeram_256x128 fakeram_256x64} {
     read_liberty $platform/lib/NLDM/$name.lib
@@ -34,4 +41,6 @@ if {$routed} {
 # Propagate the clock once a tree is built, as the constraints expect
 set clock_tree_built [expr {$routed || ([info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT))}]
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-puts "Timing: $::env(LAYOUT_DB) at SS, parasitics $parasitics, clock [expr {$clock_tree_built ? "propagated" : "ideal"}]"
+set ::env(PLANE_BUS_SDC) $::env(PROJECT_ROOT)/constraints/func.sdc
+source $::env(PROJECT_ROOT)/flow/plane_bus_budget.tcl
+puts "Timing: $::env(LAYOUT_DB) at $process, parasitics $parasitics, clock [expr {$clock_tree_built ? "propagated" : "ideal"}]"
