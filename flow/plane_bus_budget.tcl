@@ -1,9 +1,5 @@
-# Plane bus budgets on the ideal clock edge
+# Plane bus budgets
 
-# Both ends of each plane bus crossing count from the same reference register, so its clock arrival
-# cancels. This timer takes that arrival late at one end and early at the other, with no pessimism
-# removal between them, which took 58.6 ps of setup and of hold from every crossing at the slow corner.
-# Setting the same budgets on the ideal edge gives the crossings the slack that the sign-off timer reports.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set constraints [read [set channel [open $::env(PLANE_BUS_SDC)]]]
     close $channel
@@ -19,7 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         }
     }
 
-    # Set them without a reference pin
+    # Move them to the ideal clock edge. Both ends of a crossing count from the same reference register, so
+    # its arrival cancels, but this timer takes it late at one end and early at the other with no pessimism
+    # removal (58.6 ps of setup and of hold at SS). Sign-off's timer gives the crossings this slack.
     set clock [get_clocks clk]
     foreach side {max min} {
         set_input_delay -clock $clock -$side [dict get $budgets input $side] [get_ports {gfx_plane_in[*]}]

@@ -1,15 +1,4 @@
-# Routing ECO on the routed database: the router's last violations, then hold on extracted parasitics
-#
-# Where detailed routing leaves violations (an open at a cell pin that no track reaches, say), the cell that
-# owns the pin nearest each marker is moved to a free place close by, with two sites of room on each side,
-# while every other cell stays locked. The moved cells' nets lose their wires, get new guides from an
-# incremental global route and are routed again. Up to three rounds; violations that remain are left to the
-# flow's own check of unrouted nets and to sign-off.
-#
-# Hold is repaired before routing on estimated wires, which differ from the routed ones by a few ps at the
-# fast corner, most of all at the SRAM data inputs with their 50 ps hold time. So the routed layout is
-# extracted, hold is repaired to ROUTE_ECO_HOLD_MARGIN (ps) with every existing cell locked, the new cells
-# are legalized and their nets routed, and the router's violations are cleared again.
+# Routing ECO
 
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDefUnits]
@@ -59,7 +48,9 @@ proc eco_cell_at {net_name x y} {
     return $best
 }
 
-# Move the cells at the router's violations and route their nets again, up to three rounds
+# Move the cells at the router's violations and route their nets again, up to three rounds.
+# A violation here is most often an open at a pin that no track reaches, so the nearest cell moves to a
+# free place with two sites of room on each side. What remains after three rounds is left to sign-off.
 proc eco_clear_violations {report prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -165,7 +156,8 @@ proc eco_extract {name} {
 
 eco_clear_violations $::env(REPORTS_DIR)/5_route_drc.rpt drc
 
-# Hold on the extracted layout
+# Repair hold on the extracted layout, with every existing cell locked. The repair before routing works
+# on estimated wires, which read a few ps off at FF, most of all at the SRAM data inputs.
 set margin $::env(ROUTE_ECO_HOLD_MARGIN)
 eco_extract 5_route_eco_before
 puts "Routing ECO: hold on the extracted layout before the repair"
