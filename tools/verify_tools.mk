@@ -20,3 +20,8 @@ define run_reset_check_netlist
 		-nospecify --seed 1 --threads 4 > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 	tail -n 1 $(2) | grep -qx 'BENCH PASS'
 endef
+
+# Bank latency monitor on the whole design: $(1) sources, $(2) plusargs, $(3) log
+define run_bank_latency
+	TMPDIR=/tmp $(SIM_TOOL) sim $(1) --top bank_latency_tb --seed 1 --threads 4 --build-threads 4 $(2) > $(3) 2>&1
+endef
