@@ -44,6 +44,38 @@ cost-store-bench: | $(VERIFY_DIR)
 	$(VERIFY_DIR)/cost_store/Vcost_store_tb +period_ns=0.909 | tee $(VERIFY_DIR)/cost_store.log
 	grep -v '^- ' $(VERIFY_DIR)/cost_store.log | tail -n 1 | grep -qx 'BENCH PASS'
 
+# Cost store read latency of every bank in a short-frame run of the whole design, under the top bench's checks
+BANK_LATENCY_DIR := $(VERIFY_DIR)/bank_latency
+BANK_LATENCY_FILES := $(MODEL_FILES) $(CELL_MODELS) tb/stereo_rerender_tb.sv tests/bank_latency_tb.sv
+BANK_LATENCY_PLUSARGS := +test=frames +period_ns=0.909
+BANK_LATENCY_LINES := '^(bank |reads:|FAIL|end-to-end|BENCH|BANK)'
+
+.PHONY: bank-latency
+bank-latency:
+	mkdir -p $(BANK_LATENCY_DIR)
+	@echo "Timing every cost store read of the frames run"
+	$(call run_bank_latency,$(RTL) $(BANK_LATENCY_FILES),$(BANK_LATENCY_PLUSARGS),$(BANK_LATENCY_DIR)/frames.log); status=$$?; \
+		grep -E $(BANK_LATENCY_LINES) $(BANK_LATENCY_DIR)/frames.log || tail -20 $(BANK_LATENCY_DIR)/frames.log; \
+		test $$status -eq 0
+	grep -qx 'BENCH PASS' $(BANK_LATENCY_DIR)/frames.log
+	tail -n 1 $(BANK_LATENCY_DIR)/frames.log | grep -qx 'BANK LATENCY PASS'
+
+# The same run must fail with bank 9 one register stage slower
+BANK_LATENCY_BAD_DIR := $(BANK_LATENCY_DIR)/slow_bank
+
+.PHONY: bank-latency-bad
+bank-latency-bad:
+	mkdir -p $(BANK_LATENCY_BAD_DIR)
+	sed -f tests/bank_latency_slow_bank.sed rtl/cost_store.sv > $(BANK_LATENCY_BAD_DIR)/cost_store.sv
+	! cmp -s rtl/cost_store.sv $(BANK_LATENCY_BAD_DIR)/cost_store.sv
+	@echo "Timing every cost store read of the frames run with a slow bank 9"
+	$(call run_bank_latency,$(patsubst rtl/cost_store.sv,$(BANK_LATENCY_BAD_DIR)/cost_store.sv,$(RTL)) $(BANK_LATENCY_FILES),$(BANK_LATENCY_PLUSARGS),$(BANK_LATENCY_BAD_DIR)/frames.log); \
+		test $$? -ne 0
+	grep -E $(BANK_LATENCY_LINES) $(BANK_LATENCY_BAD_DIR)/frames.log
+	grep -qx 'FAIL: bank 9 reads take 5 cycles, not 4' $(BANK_LATENCY_BAD_DIR)/frames.log
+	tail -n 1 $(BANK_LATENCY_BAD_DIR)/frames.log | grep -qx 'BANK LATENCY FAIL'
+	@echo "The monitor rejected the slow bank as it should"
+
 # Four-state reset check on the RTL and on the synthesized netlist
 .PHONY: reset-check
 reset-check: $(NETLIST) | $(VERIFY_DIR)
@@ -57,5 +89,7 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory cost-store-bench
+	$(MAKE) --no-print-directory bank-latency
+	$(MAKE) --no-print-directory bank-latency-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory reset-check

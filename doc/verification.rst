@@ -68,3 +68,41 @@ Other benches
 -------------
 
 ``tests/cost_store_tb.sv`` writes every bank through the stations and reads it back, and prints the read latency of each of the 15 banks (4 cycles for each). ``tests/reset_xcheck_tb.sv`` runs the design from unknown state in a four-state simulator, applies a reset in mid-run, and checks that no control output is unknown afterwards, on the RTL and on the synthesized netlist. ``tests/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the stitched netlist. ``tests/model_selftest.py`` checks the model against worked values and fails on each of six planted faults.
+
+Bank read latency in the whole design
+-------------------------------------
+
+``make bank-latency`` runs the whole RTL under the top bench with its ``frames`` stimulus, inside a wrapper (``tests/bank_latency_tb.sv``) that watches every cost store read. A read starts in the cycle in which the reverse path (``u_reverse``) drives ``rev_rd_valid`` with its bank and address, and ends at the edge at which the reverse path captures ``rev_rd_data`` with ``rev_rd_data_valid``. Captures are paired with reads in launch order. Every read must take 4 cycles (Specification, Cost store read latency), and every captured word must equal the last word that the forward path wrote to that bank and address. The top bench checks every output beat as in its own runs, including the constant latency of 49,200 cycles.
+
+The run prints one line per bank, a line on the bench, and ``BANK LATENCY PASS`` last. It fails with a ``FAIL:`` line, ``BANK LATENCY FAIL`` and a nonzero exit when a bank is never read, a read takes other than 4 cycles, the banks differ, a captured word is wrong, a read is never captured, or the top bench fails. The log is ``build/verify/bank_latency/frames.log``. ``make bank-latency-bad`` runs the same on a copy of the cost store in which the reads of bank 9 pass one more register stage (``tests/bank_latency_slow_bank.sed``), and succeeds only when the run fails with ``FAIL: bank 9 reads take 5 cycles, not 4``.
+
+The wrapper reaches into the design by hierarchical names, so it runs on the RTL only and is kept out of the sign-off command's bench runs, which also run on the netlists. ``make ci`` runs it and its bad case beside the cost store bench. On the RTL of commit c199e6f (unchanged up to a9e786b), the run gave, in about 2 seconds:
+
+.. code-block:: text
+
+   bank  0: latency 4 cycles, 96 reads
+   bank  1: latency 4 cycles, 96 reads
+   bank  2: latency 4 cycles, 96 reads
+   bank  3: latency 4 cycles, 72 reads
+   bank  4: latency 4 cycles, 72 reads
+   bank  5: latency 4 cycles, 72 reads
+   bank  6: latency 4 cycles, 72 reads
+   bank  7: latency 4 cycles, 72 reads
+   bank  8: latency 4 cycles, 72 reads
+   bank  9: latency 4 cycles, 72 reads
+   bank 10: latency 4 cycles, 72 reads
+   bank 11: latency 4 cycles, 72 reads
+   bank 12: latency 4 cycles, 72 reads
+   bank 13: latency 4 cycles, 72 reads
+   bank 14: latency 4 cycles, 72 reads
+   reads: 1152 captured, 1152 compared with the word written, 0 in flight at the end
+   end-to-end latency 49200 cycles on all 579 beats, top bench passed
+   BANK LATENCY PASS
+
+Banks 0 to 2 get more reads because the rows of the ``frames`` run are 48 pixels wide.
+
+Known weaknesses of this run:
+
+- Only the ``frames`` stimulus runs in a target. The ``reset``, ``spacing``, ``overflow``, ``edges`` and ``workload`` stimuli were run through the wrapper by hand once, and all passed, but no target repeats them.
+- A hand-made fault that flipped bit 0 of the read data of banks 8 to 11 was caught by the wrapper's word comparison, while the top bench alone still passed on ``frames``. The top bench's output comparison therefore does not catch every cost store corruption on that stimulus. No target plants this fault.
+- Reads of never-written locations are counted but not compared (none occurred).
