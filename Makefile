@@ -154,14 +154,22 @@ views: $(VIEWS_DIR)/$(TOP).lef
 
 # Full sign-off of the routed layout; it takes over 20 minutes and up to 36 GB, so run one at a time
 SIGNOFF_DIR := $(BUILD)/signoff_full
+SIGNOFF_JOBS := 4
 
 # The sign-off verdict is the command's last line; the project's own checks run after it either way
 .PHONY: signoff
 signoff: $(FINAL_GDS) views
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) || true
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench
 	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
 	python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_DIR)/report.json"))["verdict"]; print("Sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
+
+# Release run: the full sign-off with the release bars, where nothing may be open
+RELEASE_DIR := $(BUILD)/signoff_release
+
+.PHONY: release
+release: $(FINAL_GDS) views
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
 .PHONY: layout-picture
@@ -170,6 +178,34 @@ layout-picture: $(LAYOUT_RESULTS)/6_final.odb
 		PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/layout_picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/flow/layout_picture.log; exit 1; }
 	@test -s doc/layout.png && echo "Picture in doc/layout.png"
+
+# Picture of the routed layout with the cells coloured by unit, the macros and the plane bus
+UNIT_PICTURE := $(or $(PYTHON_EXE),python3) scripts/unit_picture.py --lef-dir $(PLATFORM_DIR)/lef
+UNIT_PICTURE_PNG := doc/floorplan.png
+UNIT_PICTURE_DIR := $(BUILD)/picture
+
+.PHONY: unit-picture
+unit-picture:
+	$(UNIT_PICTURE) $(FINAL_DEF) $(UNIT_PICTURE_PNG)
+
+# The unit picture must refuse a missing, a truncated and an unrouted layout
+.PHONY: unit-picture-bad
+unit-picture-bad:
+	@echo "Drawing the unit picture from layouts without cells or plane bus wires"
+	mkdir -p $(UNIT_PICTURE_DIR)
+	rm -f $(UNIT_PICTURE_DIR)/missing.def $(UNIT_PICTURE_DIR)/bad.png
+	sed '/^COMPONENTS/q' $(FINAL_DEF) > $(UNIT_PICTURE_DIR)/cut_at_components.def
+	head -n 400000 $(FINAL_DEF) > $(UNIT_PICTURE_DIR)/cut_before_nets.def
+	$(UNIT_PICTURE) $(UNIT_PICTURE_DIR)/missing.def $(UNIT_PICTURE_DIR)/bad.png > $(UNIT_PICTURE_DIR)/missing.log 2>&1; test $$? -eq 1
+	grep "does not exist" $(UNIT_PICTURE_DIR)/missing.log
+	$(UNIT_PICTURE) $(UNIT_PICTURE_DIR)/cut_at_components.def $(UNIT_PICTURE_DIR)/bad.png > $(UNIT_PICTURE_DIR)/cut_at_components.log 2>&1; test $$? -eq 1
+	grep "no placed cells" $(UNIT_PICTURE_DIR)/cut_at_components.log
+	$(UNIT_PICTURE) $(UNIT_PICTURE_DIR)/cut_before_nets.def $(UNIT_PICTURE_DIR)/bad.png > $(UNIT_PICTURE_DIR)/cut_before_nets.log 2>&1; test $$? -eq 1
+	grep "ends before END DESIGN" $(UNIT_PICTURE_DIR)/cut_before_nets.log
+	$(UNIT_PICTURE) $(PLACED_DEF) $(UNIT_PICTURE_DIR)/bad.png > $(UNIT_PICTURE_DIR)/unrouted.log 2>&1; test $$? -eq 1
+	grep "no plane bus wire on M7" $(UNIT_PICTURE_DIR)/unrouted.log
+	test ! -e $(UNIT_PICTURE_DIR)/bad.png
+	@echo "The unit picture refused all four layouts as it should"
 
 # Checks of the placed layout
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def

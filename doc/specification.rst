@@ -280,12 +280,14 @@ Reset
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps; a branch of their own was not built, and the routed port skew is 31.1 ps against the 45 ps window (run 08).
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point (routed port skew 31.1 ps against the 45 ps window, run 08).
 
 Memories on the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each SRAM's clock pin hangs on the register tree beside the registers that drive it, not on a separate macro tree. The SRAM models need 50 ps of hold plus 10% derate (63 ps at FF with uncertainty) on every input, and a flip-flop's clock-to-output gives only about 41 ps. Every SRAM is therefore clocked ahead of the registers that drive it, and delay cells make up the rest.
+
+The kit characterizes the SRAMs at the typical corner only, and the same view serves the slow and fast corners with twice the cell derate. Figures that rest on that view are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the macro power given under Power grid.
 
 Scan
 ~~~~
@@ -318,7 +320,7 @@ Pins: video in, ``clk``, ``rst_n`` and scan on the west edge, video out on the e
 Plane bus
 ~~~~~~~~~
 
-``gfx_plane_out`` equals ``gfx_plane_in``, unregistered. With 364 ps of input and 364 ps of output delay, the crossing has 181 ps, less 30 ps of uncertainty, so 151 ps. Each bit has a strong buffer (BUFx12f class) at each edge and runs on M7 between them, with M5 only for the pin stubs. A hand estimate at SS gives about 125 to 130 ps, while M5 would take about 153 ps and a mid-height repeater adds about 13 ps, so there is none. No supply strap runs on M7 inside the 5 um corridor.
+``gfx_plane_out`` equals ``gfx_plane_in``, unregistered. With 364 ps of input and 364 ps of output delay, the crossing has 181 ps, less 30 ps of uncertainty, so 151 ps. Each bit has a strong buffer (BUFx12f class) at each edge and runs on M7 between them, with M5 only for the pin stubs. A hand estimate at SS gives about 125 to 130 ps, while M5 would take about 153 ps and a mid-height repeater adds about 13 ps, so there is none. The 64 pins stand 0.77 um apart (x = 584.5 to 632.9 um), and no supply strap runs on M7 between 5 um west of the first bit and 5 um east of the last.
 
 Cost store buses
 ~~~~~~~~~~~~~~~~
@@ -352,6 +354,9 @@ Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,1
 Cost store read latency                  exactly 4 cycles, every bank
 Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,
                                          with scan flops, clock gates, derates and uncertainty, ideal clock
+Outline                                  die area at most 127,600 um2: the outline fixed at RTL freeze by
+                                         52% utilization of the synthesized cell and macro area, core 687.4
+                                         by 180.1 um, die 691.7 by 184.4 um
 ======================================== ======================================================
 
 Sizes
