@@ -112,17 +112,31 @@ check-targets-bad: target-figures
 	grep -q "^static IR drop, block share .* MISS$$" $(TARGETS_DIR)/bad.log
 	@echo "The target check reported the three misses as it should"
 
-# Bus figures for the bus plan
+# Bus figures for the bus plan: every register bus with the modules that drive it, setup at SS and hold at FF
 BUS_DIR := $(CHECKS_DIR)/buses
+BUS_FIGURES_FILES := --setup $(BUS_DIR)/slow.jsonl --hold $(BUS_DIR)/fast.jsonl
+
+# One corner a session: $(1) slow or fast
+define bus_corner
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) TIMING_CORNER=$(1) BUS_FIGURES=$(BUS_DIR)/$(1).jsonl \
+	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/$(1).log) || { grep "ERROR" $(BUS_DIR)/$(1).log; tail -5 $(BUS_DIR)/$(1).log; exit 1; }
+	grep "^Bus figures" $(BUS_DIR)/$(1).log
+endef
 
 .PHONY: bus-figures
 bus-figures:
 	@echo "Measuring the buses of $(CHECK_DB)"
 	mkdir -p $(BUS_DIR)
 	test -f $(CHECK_DB)
-	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) BUS_FIGURES=$(BUS_DIR)/buses.txt \
-	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/buses.log) || { grep "ERROR" $(BUS_DIR)/buses.log; tail -5 $(BUS_DIR)/buses.log; exit 1; }
-	cat $(BUS_DIR)/buses.txt
+	$(call bus_corner,slow)
+	$(call bus_corner,fast)
+	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt
+
+# Tables of doc/bus_plan.rst from the figures
+.PHONY: bus-tables
+bus-tables: bus-figures
+	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt --rst doc/bus_tables.rst \
+		--def $(CHECK_DB:.odb=.def) --signoff-report $(SIGNOFF_REPORT)
 
 # The bus figures must refuse a netlist that has no placement
 .PHONY: bus-figures-bad
@@ -130,10 +144,22 @@ bus-figures-bad:
 	@echo "Measuring the buses of the unplaced netlist"
 	mkdir -p $(BUS_DIR)
 	test -f $(LAYOUT_RESULTS)/1_synth.odb
-	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/1_synth.odb BUS_FIGURES=$(BUS_DIR)/unplaced.txt \
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/1_synth.odb BUS_FIGURES=$(BUS_DIR)/unplaced.jsonl \
 	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/unplaced.log); test $$? -ne 0
 	grep -m 3 "is not placed" $(BUS_DIR)/unplaced.log
 	@echo "The bus figures refused the unplaced netlist as they should"
 
+# The bus tables must refuse a group over 150 um that no table takes
+.PHONY: bus-groups-bad
+bus-groups-bad: bus-figures
+	@echo "Placing the bus figures with a stray group added"
+	cat $(BUS_DIR)/slow.jsonl tests/cases/buses/stray_group.jsonl > $(BUS_DIR)/stray_slow.jsonl
+	cat $(BUS_DIR)/fast.jsonl tests/cases/buses/stray_group.jsonl > $(BUS_DIR)/stray_fast.jsonl
+	python3 scripts/bus_tables.py --setup $(BUS_DIR)/stray_slow.jsonl --hold $(BUS_DIR)/stray_fast.jsonl \
+		--summary $(BUS_DIR)/stray.txt > $(BUS_DIR)/stray.log 2>&1; test $$? -eq 1
+	grep "UNPLACED" $(BUS_DIR)/stray.log
+	grep -q "^Bus tables: UNPLACED u_check -> u_input.stray_data" $(BUS_DIR)/stray.log
+	@echo "The bus tables refused the stray group as they should"
+
 .PHONY: checks
-checks: check-scan check-scan-bad check-targets-bad bus-figures bus-figures-bad check-targets
+checks: check-scan check-scan-bad check-targets-bad bus-figures bus-figures-bad bus-groups-bad check-targets

@@ -325,7 +325,7 @@ Plane bus
 Cost store buses
 ~~~~~~~~~~~~~~~~
 
-The cost store's address, write and read buses run east-west on M6 over the macros from the core to the four stations. The farthest station sits about 170 um from the core, so every segment is under 200 um and has one cycle. The bus plan (Bus plan) lists every bus over 150 um with its routed slack.
+The cost store's address, write and read buses run east-west on M6 over the macros from the core to the four stations. The farthest station sits about 170 um from the core. Every segment has one cycle, and the longest bit, core to the group 0 station, runs 314 um from pin to pin. The bus plan (Bus plan) lists every bus over 150 um with its routed slack.
 
 Routing layers
 ~~~~~~~~~~~~~~

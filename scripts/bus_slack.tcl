@@ -3,218 +3,259 @@
 source $::env(PROJECT_ROOT)/scripts/timing_setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set long_um 150.0
+set path_delay [expr {$timing_corner eq "slow" ? "max" : "min"}]
+set check [expr {$path_delay eq "max" ? "setup" : "hold"}]
+set errors 0
 
-# Layers that a net's wires use, or its route guides before detailed routing
-proc net_layers {net} {
-    set layers {}
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set decoder [odb::new_dbWireDecoder]
-        $decoder begin $wire
-        while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-            if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_POINT]} {
-                set layer [$decoder getLayer]
-                if {$layer ne "NULL"} {
-                    dict set layers [$layer getName] 1
-                }
-            }
+proc on_macro {pin} {
+    if {[string first / [get_full_name $pin]] < 0} {
+        return 0
+    }
+    return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
+
+# Module and register bus of an endpoint or startpoint, without bit indices.
+# A macro is its own module and its pins are its buses; ports belong to the module "ports".
+proc group_of {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        return [list ports [regsub {(\[[0-9]+\])+$} $name ""]]
+    }
+    regexp {^(.*)/([^/]+)$} $name -> instance terminal
+    if {[on_macro $pin]} {
+        return [list $instance [regsub {(\[[0-9]+\])+$} $terminal ""]]
+    }
+    set instance [regsub {\$.*$} $instance ""]
+    if {![regexp {^(.*)\.([^.]+)$} $instance -> module register]} {
+        set module top
+        set register $instance
+    }
+    return [list $module [regsub {(\[[0-9]+\])+$} $register ""]]
+}
+
+# Place of a pin or port in um, or nothing when its cell is not placed
+proc place_of {pin} {
+    global block dbu
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        lassign [[$block findBTerm $name] getFirstPinLocation] valid x y
+        if {!$valid} {
+            return {}
         }
     } else {
-        foreach guide [$net getGuides] {
-            dict set layers [[$guide getLayer] getName] 1
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[$iterm getInst] isPlaced]} {
+            return {}
+        }
+        lassign [$iterm getAvgXY] valid x y
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Routed length in um on each layer of a net, from its wire paths
+proc wire_layers {net} {
+    global dbu
+    set lengths [dict create]
+    set wire [[sta::sta_to_db_net $net] getWire]
+    if {$wire eq "NULL"} {
+        return $lengths
+    }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last {}
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last {}
+        } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$code == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {[llength $last] > 0} {
+                dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$code == $::odb::dbWireDecoder_VIA || $code == $::odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$code == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
         }
     }
-    return [dict keys $layers]
+    odb::delete_dbWireDecoder $decoder
+    return [dict map {layer length} $lengths {expr {double($length) / $dbu}}]
 }
 
-# Name and place of the cell or port that a path starts or ends at
-proc cell_of {pin} {
-    set name [get_full_name $pin]
-    if {[get_ports -quiet $name] ne ""} {
-        return $name
-    }
-    return [get_full_name [get_cells -of_objects $pin]]
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
-proc place_of {name} {
-    global block
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        return [$inst getLocation]
-    }
-    lassign [[$block findBTerm $name] getFirstPinLocation] valid x y
-    return [list $x $y]
+proc json_list {items} {
+    return "\[[join [lmap item $items {json_string $item}] ", "]\]"
 }
 
-# Worst path to each endpoint of one segment, from the launching objects to the capturing objects.
-# Where one side is left open, the pattern selects the cells on that side by name.
-# The width counts the bits on the side named by counted, by default the capturing side when it is given.
-proc segment {bus name from to pattern {counted ""}} {
-    global block dbu
-    set arguments {}
-    if {[llength $from] > 0} {
-        lappend arguments -from $from
+# Collect the endpoints: register data pins, macro inputs, clock gate enables and output ports
+set endpoints {}
+foreach cell [all_registers -cells] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![get_property $pin is_register_clock]} {
+                lappend endpoints $pin
+            }
+        }
+    } elseif {[set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]] ne ""} {
+        lappend endpoints $pin
+    } else {
+        puts "Bus figures: ERROR no data pin known on [get_full_name $cell] ([get_property $cell ref_name])"
+        incr errors
     }
-    if {[llength $to] > 0} {
-        lappend arguments -to $to
+}
+set gate_enables [dict create]
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+    dict set gate_enables [get_full_name $pin] 1
+    lappend endpoints $pin
+}
+lappend endpoints {*}[all_outputs]
+
+# Group every endpoint with the startpoints of its fan-in, by driving module and receiving bus
+set groups [dict create]
+set unplaced 0
+foreach end $endpoints {
+    set end_place [place_of $end]
+    if {[llength $end_place] == 0} {
+        if {[incr unplaced] <= 10} {
+            puts "Bus figures: ERROR [get_full_name $end] is not placed"
+        }
+        continue
     }
-    if {[llength $arguments] == 0} {
-        puts "Bus figures: ERROR $bus, $name: nothing matches"
-        incr ::errors
-        return
+    lassign [group_of $end] to bus
+    set end_name [get_full_name $end]
+    foreach start [get_fanin -to $end -startpoints_only -flat] {
+        set start_name [get_full_name $start]
+        if {$start_name eq $end_name} continue
+        set start_place [place_of $start]
+        if {[llength $start_place] == 0} {
+            if {[incr unplaced] <= 10} {
+                puts "Bus figures: ERROR $start_name is not placed"
+            }
+            continue
+        }
+        set key [list [lindex [group_of $start] 0] $to $bus]
+        dict set groups $key starts $start_name $start
+        dict set groups $key ends $end_name $end
+        if {![on_macro $start]} {
+            dict set groups $key drivers $start_name 1
+        }
+
+        # Keep the longest bit of the group and the longest fan-in of each endpoint
+        set span [distance $start_place $end_place]
+        if {![dict exists $groups $key longest] || $span > [lindex [dict get $groups $key longest] 0]} {
+            dict set groups $key longest [list $span $start_name $end_name]
+        }
+        if {![dict exists $groups $key spans $end_name] || $span > [dict get $groups $key spans $end_name]} {
+            dict set groups $key spans $end_name $span
+        }
     }
-    set ends [find_timing_paths {*}$arguments -path_delay max -endpoint_path_count 1 \
-        -group_path_count 1000000 -unique_paths_to_endpoint]
-    set starts [dict create]
-    set finishes [dict create]
+}
+if {$unplaced > 0} {
+    puts "Bus figures: ERROR $unplaced pins are not placed"
+    exit 1
+}
+puts "Bus figures: [llength $endpoints] endpoints in [dict size $groups] groups"
+
+# Time each group from its own startpoints and walk the worst path to each endpoint
+set figures [open $::env(BUS_FIGURES) w]
+set fields [list design $::env(LAYOUT_DB) stage [expr {$routed ? "routed" : "placed"}] corner $process \
+    check $check parasitics $parasitics]
+puts $figures "{[join [lmap {field value} $fields {string cat [json_string $field] ": " [json_string $value]}] ", "]}"
+set measured_nets [dict create]
+dict for {key group} $groups {
+    lassign $key from to bus
+    set starts [dict values [dict get $group starts]]
+    set ends [dict values [dict get $group ends]]
+    lassign [dict get $group longest] longest longest_start longest_end
+    set paths [find_timing_paths -from $starts -to $ends -path_delay $path_delay -endpoint_path_count 1 \
+        -group_path_count [llength $ends] -unique_paths_to_endpoint]
     set worst ""
-    set longest 0.0
+    set spans [dict get $group spans]
+    set drivers [expr {[dict exists $group drivers] ? [dict get $group drivers] : {}}]
     set repeaters [dict create]
-    set layers [dict create]
     set nets [dict create]
-    foreach end $ends {
-        set start [cell_of [get_property $end startpoint]]
-        set finish [cell_of [get_property $end endpoint]]
-        set other [expr {[llength $from] > 0 ? $finish : $start}]
-        if {![llength [lmap glob $pattern {expr {[string match $glob $other] ? 1 : [continue]}}]]} continue
-        dict set starts [get_full_name [get_property $end startpoint]] 1
-        dict set finishes [get_full_name [get_property $end endpoint]] 1
-        set slack [expr {[$end slack] * 1e12}]
+    foreach path $paths {
+        set slack [expr {[$path slack] * 1e12}]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
+        set points [get_property $path points]
+        set launch [get_property [lindex $points 0] pin]
+        set capture [get_property [lindex $points end] pin]
 
-        # Measure the distance from the launching to the capturing cell
-        foreach cell [list $start $finish] {
-            set inst [$block findInst $cell]
-            if {$inst ne "NULL" && ![$inst isPlaced]} {
-                puts "Bus figures: ERROR $bus, $name: $cell is not placed"
-                incr ::errors
-                return
-            }
+        # Take a macro's data bits and distance from the pins they leave by, since its startpoint is the macro clock
+        if {[on_macro $launch]} {
+            dict set drivers [get_full_name $launch] 1
         }
-        lassign [place_of $start] x0 y0
-        lassign [place_of $finish] x1 y1
-        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-        if {$distance > $longest} {
-            set longest $distance
+        set capture_name [get_full_name $capture]
+        set span [distance [place_of $launch] [place_of $capture]]
+        if {$span > $longest} {
+            lassign [list $span [get_full_name $launch] $capture_name] longest longest_start longest_end
+        }
+        if {$span > [dict get $spans $capture_name]} {
+            dict set spans $capture_name $span
         }
 
         # Collect the buffers, inverters and nets along the path
-        foreach point [get_property $end points] {
+        foreach point $points {
             set pin [get_property $point pin]
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
-                dict set repeaters [get_full_name $cell] 1
+            if {[string first / [get_full_name $pin]] >= 0} {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                    dict set repeaters [get_full_name $cell] 1
+                }
             }
             set net [get_nets -quiet -of_objects $pin]
             if {$net ne ""} {
-                dict set nets [get_full_name $net] 1
+                dict set nets [get_full_name $net] $net
             }
         }
     }
-    if {$counted eq ""} {
-        set counted [expr {[llength $to] > 0 ? "to" : "from"}]
+    dict for {name net} $nets {
+        dict set measured_nets $name $net
     }
-    set width [dict size [expr {$counted eq "to" ? $finishes : $starts}]]
-    if {$width == 0} {
-        puts "Bus figures: ERROR $bus, $name: no timed path"
-        incr ::errors
-        return
-    }
-    foreach name_of_net [dict keys $nets] {
-        set net [$block findNet $name_of_net]
-        if {$net eq "NULL"} continue
-        foreach layer [net_layers $net] {
-            dict set layers $layer 1
+    set receivers {}
+    set gates {}
+    foreach name [dict keys [dict get $group ends]] {
+        if {[dict exists $gate_enables $name]} {
+            lappend gates $name
+        } else {
+            lappend receivers $name
         }
     }
-    set layer_list [lsort [dict keys $layers]]
-    if {[llength $layer_list] == 0} {
-        set layer_list "unrouted"
-    }
-    dict lappend ::buses $bus [list $name $width $longest [dict size $repeaters] [join $layer_list ,] $worst]
-    puts [format "Bus figures: %s, %s: %d bits, %.0f um, worst slack %.1f ps" $bus $name $width $longest $worst]
+    set fields [list \
+        from [json_string $from] to [json_string $to] bus [json_string $bus] \
+        starts [llength $starts] ends [llength $ends] timed [llength $paths] \
+        slack_ps [expr {$worst eq "" ? "null" : [format %.1f $worst]}] \
+        longest_um [format %.2f $longest] longest [json_list [list $longest_start $longest_end]] \
+        drivers [json_list [dict keys $drivers]] receivers [json_list $receivers] gates [json_list $gates] \
+        spans "{[join [lmap {name span} $spans {format "%s: %.1f" [json_string $name] $span}] ", "]}" \
+        repeaters [json_list [dict keys $repeaters]] nets [json_list [dict keys $nets]]]
+    puts $figures "{[join [lmap {field value} $fields {string cat [json_string $field] ": " $value}] ", "]}"
 }
 
-# Registers and macros by name
-proc registers {pattern} {
-    set found {}
-    foreach cell [all_registers -cells] {
-        if {[string match $pattern [get_full_name $cell]]} {
-            lappend found $cell
-        }
+# Write the routed length of every net on a setup path, layer by layer
+if {$path_delay eq "max"} {
+    dict for {name net} $measured_nets {
+        set layers [lmap {layer length} [wire_layers $net] {format "%s: %.3f" [json_string $layer] $length}]
+        puts $figures "{\"net\": [json_string $name], \"layers\": {[join $layers ", "]}}"
     }
-    return $found
-}
-
-# Data inputs of registers
-proc data_pins {cells} {
-    set found {}
-    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
-        if {[string match */D [get_full_name $pin]]} {
-            lappend found $pin
-        }
-    }
-    return $found
-}
-
-set errors 0
-set buses [dict create]
-
-# Cost store buses, one station a group
-set groups {{0 1 2 3} {4 5 6 7} {8 9 10 11} {12 13 14}}
-set core {u_reverse.* u_forward.*}
-for {set group 0} {$group < 4} {incr group} {
-    set station "u_cost_store.g_station\\\[$group\\\].u_station"
-    set macros {}
-    set address_pins {}
-    set data_pins {}
-    foreach bank [lindex $groups $group] {
-        set macro "u_cost_store.g_bank\\\[$bank\\\].u_sram.u_macro"
-        lappend macros {*}[get_cells $macro]
-        lappend address_pins {*}[get_pins "$macro/addr_in*"]
-        lappend data_pins {*}[get_pins "$macro/wd_in*"]
-    }
-    set address_registers [registers "$station.bank_address*"]
-    set data_registers [registers "$station.bank_write_data*"]
-    set read_registers [registers "$station.read_data*"]
-    segment "cost address, group $group" "core to station" {} [data_pins $address_registers] $core
-    segment "cost address, group $group" "station to bank" $address_registers $address_pins * from
-    segment "cost write data, group $group" "core to station" {} [data_pins $data_registers] $core
-    segment "cost write data, group $group" "station to bank" $data_registers $data_pins * from
-    segment "cost read data, group $group" "bank to station" $macros [data_pins $read_registers] *
-    segment "cost read data, group $group" "station to core" $read_registers {} u_reverse.*
-}
-
-# Unit to unit buses
-segment "line store to synthesis" "line store to bridge" [registers "u_line_store.read_*"] {} u_view_read.*
-segment "line store to synthesis" "within the bridge" [registers "u_view_read.*"] {} u_view_read.*
-segment "line store to synthesis" "bridge to synthesis" [registers "u_view_read.*"] {} u_synthesis.*
-segment "check to reorder" "check to reorder" [registers "u_check.*"] {} u_reorder.*
-segment "synthesis to output" "synthesis to output" [registers "u_synthesis.*"] {} u_output.*
-
-# Plane bus, port to port
-segment "plane bus" "north to south" [get_ports "gfx_plane_in*"] [get_ports "gfx_plane_out*"] *
-
-# Write one row a segment; a bus has a pipeline station between each two of its segments
-set figures [open $::env(BUS_FIGURES) w]
-puts $figures "# [expr {$routed ? "routed" : "placed"}] design $::env(LAYOUT_DB), slow corner, parasitics $parasitics"
-puts $figures [format "%-28s %-22s %5s %9s %8s %9s %-14s %8s %s" bus segment width length_um stations repeaters layers slack_ps over_150_um]
-dict for {bus rows} $buses {
-    set stations [expr {[llength $rows] - 1}]
-    set longest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
-    foreach row $rows {
-        lassign $row name width length repeaters layers worst
-        puts $figures [format "%-28s %-22s %5d %9.1f %8d %9d %-14s %8.1f %s" $bus $name $width $length $stations \
-            $repeaters $layers $worst [expr {$longest > $long_um ? "yes" : "no"}]]
-    }
+    puts "Bus figures: routed layers of [dict size $measured_nets] nets"
 }
 close $figures
-puts "Bus figures: written to $::env(BUS_FIGURES)"
+puts "Bus figures: [dict size $groups] groups timed for $check at $process, written to $::env(BUS_FIGURES)"
 if {$errors > 0} {
-    puts "Bus figures: $errors segments without figures"
+    puts "Bus figures: $errors errors"
     exit 1
 }
