@@ -69,10 +69,9 @@ define run_equivalence
 endef
 
 # Hand-off views of one corner, in a session of its own: $(1) corner, $(2) Liberty files, $(3) routed database,
-# $(4) constraints without driving cells, $(5) views folder
+# $(4) constraints without driving cells, $(5) views folder, $(6) parasitics
 define write_views
-	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" LAYOUT_DB=$(3) VIEW_SDC=$(4) VIEWS_DIR=$(5) VIEW_TOP=$(TOP) \
-	VIEW_PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" LAYOUT_DB=$(3) VIEW_SDC=$(4) VIEWS_DIR=$(5) VIEW_TOP=$(TOP) VIEW_SPEF=$(6) \
 	$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/views.tcl > $(5)/views_$(1).log 2>&1 \
 		|| { tail -20 $(5)/views_$(1).log; exit 1; }
 	grep -h "^Views:" $(5)/views_$(1).log
