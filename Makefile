@@ -75,7 +75,7 @@ place: $(LAYOUT_RESULTS)/3_place.odb
 # Clock tree, global and detailed routing
 CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl flow/plane_bus_budget.tcl
 GRT_INPUTS := flow/global_route_prep.tcl tools/plane_bus_routing.tcl
-ROUTE_INPUTS := flow/detail_route_prep.tcl flow/route_eco.tcl tools/plane_bus_routing.tcl
+ROUTE_INPUTS := flow/detail_route_prep.tcl flow/route_eco.tcl flow/extract.tcl tools/plane_bus_routing.tcl
 
 $(LAYOUT_DIR)/cts.inputs: FORCE
 	$(call stamp,$(CTS_INPUTS),)
@@ -107,7 +107,7 @@ grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 
 # Final database, DEF, netlist and parasitics, then the GDS merge
-FINAL_INPUTS := flow/final_checks.tcl
+FINAL_INPUTS := flow/final_checks.tcl flow/extract.tcl
 LAYOUT_LOGS := $(abspath $(LAYOUT_DIR))/logs/asap7/$(TOP)/base
 FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
 FINAL_GDS := $(LAYOUT_RESULTS)/6_final.gds
@@ -128,7 +128,7 @@ $(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.odb
 final: $(LAYOUT_RESULTS)/6_final.odb
 gds: $(FINAL_GDS)
 
-# Hand-off views: abstract, timing model and parasitics of each corner, netlist, constraints, GDS and pin order
+# Hand-off views: abstract, timing model of each corner, parasitics, netlist, constraints, GDS and pin order
 VIEWS_DIR := $(BUILD)/flow/views
 VIEW_LIBS_slow := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_*.lib*))) \
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
@@ -142,8 +142,9 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS) $(VIEWS_DIR)/views.inputs
 	@echo "Writing the hand-off views into $(VIEWS_DIR)"
 	rm -f $(VIEWS_DIR)/$(TOP)*
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
-	$(call write_views,slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR))
-	$(call write_views,fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR))
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	$(call write_views,slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
@@ -151,6 +152,45 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS) $(VIEWS_DIR)/views.inputs
 
 .PHONY: views
 views: $(VIEWS_DIR)/$(TOP).lef
+
+# Read-back of the views at a top level, one corner a session, against the last full sign-off run
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_RUN := $(BUILD)/signoff_full
+VIEWS_CHECK_TOLERANCE_PS := 5
+VIEWS_CHECK_REFERENCES := $(VIEWS_CHECK_DIR)/reference/SS.log $(VIEWS_CHECK_DIR)/reference/FF.log
+VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --reference-dir $(VIEWS_CHECK_DIR)/reference \
+	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance-ps $(VIEWS_CHECK_TOLERANCE_PS) \
+	--driver slow=$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(VIEW_LIBS_slow)) \
+	--driver fast=$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(VIEW_LIBS_fast))
+
+# The run's budgets count from the early and late clock arrival at one register, which its reports do not give
+$(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signoff_reference.tcl
+	@echo "Measuring the reference clock arrival of $(VIEWS_CHECK_RUN) at $*"
+	mkdir -p $(dir $@)
+	SIGNOFF_RUN=$(VIEWS_CHECK_RUN) SIGNOFF_CORNER=$* openroad -no_init -no_splash -threads 4 -exit scripts/signoff_reference.tcl \
+		> $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	grep "^Reference" $@
+
+.PHONY: views-check
+views-check: $(VIEWS_CHECK_REFERENCES)
+	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)
+
+# The read-back must fail on a slow model whose plane bus bit 5 crosses 20 ps too fast
+.PHONY: views-check-bad
+views-check-bad: $(VIEWS_CHECK_REFERENCES)
+	@echo "Reading back a slow model with one plane bus arc edited"
+	mkdir -p $(VIEWS_CHECK_DIR)/bad
+	python3 scripts/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib 'gfx_plane_out[5]' -20 $(VIEWS_CHECK_DIR)/bad/$(TOP)_slow.lib
+	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)/bad \
+		--liberty slow=$(VIEWS_CHECK_DIR)/bad/$(TOP)_slow.lib > $(VIEWS_CHECK_DIR)/bad/check.log; test $$? -eq 1
+	grep -E "^gfx_plane +hold +SS .* DIFF$$" $(VIEWS_CHECK_DIR)/bad/check.log
+	@echo "The read-back rejected the edited model as it should"
+
+# Plane bus crossing, clock arrivals and port slacks of the sign-off run, for the integration notes
+.PHONY: port-timing
+port-timing:
+	python3 scripts/port_timing.py $(VIEWS_CHECK_RUN)
 
 # Full sign-off of the routed layout; it takes over 20 minutes and up to 36 GB, so run one at a time
 SIGNOFF_DIR := $(BUILD)/signoff_full

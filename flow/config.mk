@@ -87,5 +87,15 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prep.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 export ROUTE_ECO_HOLD_MARGIN = 6
 
-# Final report: both corners read the extracted parasitics, and the plane bus slack is recorded
+# Extraction after routing, for the routing ECO, the final report and the views, by OpenROAD's extractor from the
+# DEF. The layout tool's own extraction put the clock tree 17 to 19 ps and the plane bus up to 8 ps shorter at SS
+# than sign-off's, which reads the same rules in OpenROAD; this one gives sign-off's parasitics net for net.
+export EXTRACT_TOOL = openroad
+export EXTRACT_TCL = $(FLOW_DIR)/extract.tcl
+export EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
+export EXTRACT_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export EXTRACT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Final report: the DEF is extracted again into 6_final.spef, both corners read it, and the plane bus slack is recorded
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_checks.tcl

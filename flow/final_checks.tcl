@@ -1,6 +1,16 @@
 # Final timing checks
 
-# Read the extracted parasitics into each corner, since the final report reads them once
+# Extract the final DEF again, as sign-off does, in place of the final report's own extraction
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_final.spef
+set log $::env(LOG_DIR)/6_extract.log
+if {[catch {exec $::env(EXTRACT_TOOL) -no_init -no_splash -exit $::env(EXTRACT_TCL) > $log 2>@1} message]} {
+    error "final_checks: extraction failed ($message), see $log"
+}
+puts [lindex [split [string trim [read [set channel [open $log]]]] "\n"] end]
+close $channel
+
+# Read the parasitics into each corner, since the final report reads them once
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

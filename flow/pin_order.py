@@ -12,6 +12,9 @@ def read_pins(path):
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
     pins = []
     for entry in section.split(";"):
+        # Supply pins are straps across the block, listed in the abstract, not pins on an edge
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
         name = re.search(r"-\s+(\S+)", entry)
         place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
         layer = re.search(r"\+ LAYER (\S+)", entry)

@@ -144,11 +144,19 @@ proc eco_destroy_wires {insts} {
     return [llength $nets]
 }
 
-# Extract the routed layout and time both corners on it
+# Extract the routed layout from its DEF and time both corners on it
 proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set def $::env(RESULTS_DIR)/$name.def
     set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
+    set log $::env(LOG_DIR)/5_2_extract_$name.log
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec $::env(EXTRACT_TOOL) -no_init -no_splash -exit $::env(EXTRACT_TCL) > $log 2>@1} message]} {
+        error "route_eco: extraction failed ($message), see $log"
+    }
+    puts [lindex [split [string trim [read [set channel [open $log]]]] "\n"] end]
+    close $channel
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }

@@ -8,23 +8,19 @@ foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
 read_db $::env(LAYOUT_DB)
-source $::env(VIEW_PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $folder/${top}_$corner.spef
-read_spef $folder/${top}_$corner.spef
+# Read the final extraction
+read_spef $::env(VIEW_SPEF)
 
 # Read the constraints, without driving cells, with the tree built, and the parasitics again after the loads
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
-read_spef $folder/${top}_$corner.spef
+read_spef $::env(VIEW_SPEF)
 
 # Write the timing model; the tree's own latency goes into its arcs, the source latency does not
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $folder/${top}_$corner.lib
-puts "Views: wrote ${top}_$corner.lib and ${top}_$corner.spef"
+puts "Views: wrote ${top}_$corner.lib"
 
 # Write the abstract and the netlist once
 if {$corner eq "slow"} {

@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+# Read-back of the hand-off views against sign-off
+
+import argparse
+import hashlib
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+import port_timing
+
+TOP = "stereo_rerender"
+SESSIONS = {"slow": "SS", "fast": "FF"}
+
+
+def fail(message):
+    print(f"Views check: cannot run: {message}")
+    sys.exit(2)
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def check_provenance(views, run):
+    """The views must be written from the layout and constraints that the run signed off."""
+    report = pathlib.Path(run) / "report.json"
+    if not report.is_file():
+        fail(f"no {report}")
+    inputs = json.loads(report.read_text())["inputs"]
+    signed = {pathlib.Path(name).name: value for name, value in inputs.items()}
+    pairs = ((pathlib.Path(views) / f"{TOP}.gds", "6_final.gds"), (pathlib.Path(views) / f"{TOP}_func.sdc", "func.sdc"))
+    for view, name in pairs:
+        if name not in signed:
+            fail(f"{report} records no {name}")
+        if not view.is_file():
+            fail(f"no {view}")
+        if digest(view) != signed[name]:
+            print(f"Views check: {view} is not the {name} that {run} signed off")
+            sys.exit(1)
+        print(f"Views check: {view.name} is the signed-off {name} ({signed[name][:12]})")
+
+
+def write_top(lef, netlist):
+    """A top that instantiates the block with every signal port wired to a top port of the same name."""
+    text = pathlib.Path(lef).read_text()
+    ports = {}
+    for name, direction, use in re.findall(r"PIN (\S+)\s+DIRECTION (\w+) ;\s+USE (\w+)", text):
+        if use != "SIGNAL":
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        ports.setdefault(base, (direction, []))[1].append(bit)
+    if not ports:
+        fail(f"no signal pins in {lef}")
+    lines = [f"module views_top ({', '.join(ports)});"]
+    for base, (direction, bits) in ports.items():
+        width = "" if bits == [None] else f" [{max(bits)}:{min(bits)}]"
+        lines.append(f"  {'input' if direction == 'INPUT' else 'output'}{width} {base};")
+    lines.append(f"  {TOP} u_block ({', '.join(f'.{base}({base})' for base in ports)});")
+    lines.append("endmodule")
+    pathlib.Path(netlist).write_text("\n".join(lines) + "\n")
+    print(f"Views check: top with {sum(len(bits) for _, bits in ports.values())} ports in {netlist}")
+
+
+def read_reference(log, run, corner):
+    """Early and late arrival at the reference register, from a session on the run's own files."""
+    text = pathlib.Path(log).read_text() if pathlib.Path(log).is_file() else ""
+    figures = dict(re.findall(r"^Reference (pin|mean|early|late): (\S+)$", text, re.M))
+    if set(figures) != {"pin", "mean", "early", "late"}:
+        fail(f"no reference arrivals in {log}")
+
+    # The session must find the register and mean that sign-off found
+    name, mean = port_timing.read_session(run, corner)["reference"]
+    if figures["pin"] != name or abs(float(figures["mean"]) - mean) > 0.01:
+        fail(f"{log} has {figures['pin']} at {figures['mean']} ps, sign-off {name} at {mean:.3f} ps")
+    return float(figures["early"]), float(figures["late"]), mean
+
+
+def read_back(arguments, corner, liberty, early, late, netlist):
+    slacks = pathlib.Path(arguments.work) / f"slacks_{corner}.tsv"
+    log = pathlib.Path(arguments.work) / f"readback_{corner}.log"
+    environment = {
+        "TECH_LEF": arguments.tech_lef, "VIEWS_LEF": str(pathlib.Path(arguments.views) / f"{TOP}.lef"),
+        "DRIVER_LIB": arguments.driver[corner], "VIEWS_LIB": liberty, "TOP_NETLIST": str(netlist),
+        "VIEWS_SDC": str(pathlib.Path(arguments.views) / f"{TOP}_func.sdc"),
+        "REFERENCE_EARLY": str(early), "REFERENCE_LATE": str(late), "SLACKS_OUT": str(slacks),
+    }
+    slacks.unlink(missing_ok=True)
+    with open(log, "w") as output:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/views_readback.tcl"],
+                                env=dict(os.environ) | environment,
+                                stdout=output, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not slacks.is_file():
+        print(log.read_text()[-2000:])
+        fail(f"the read-back session of {liberty} failed, see {log}")
+    print(f"Views check: read back {liberty} ({log.name})")
+
+    groups = {}
+    for line in slacks.read_text().splitlines():
+        port, direction, side, slack = line.split("\t")
+        if port.startswith("gfx_plane_in"):
+            continue
+        key = (port_timing.port_group(port), "setup" if side == "max" else "hold")
+        groups[key] = min(groups.get(key, float(slack)), float(slack))
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--reference-dir", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--driver", action="append", default=[], help="CORNER=LIBERTY with the port driver cell")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER=LIBERTY in place of the views' own")
+    parser.add_argument("--tolerance-ps", type=float, required=True)
+    arguments = parser.parse_args()
+    arguments.driver = dict(item.split("=", 1) for item in arguments.driver)
+    replaced = dict(item.split("=", 1) for item in arguments.liberty)
+    pathlib.Path(arguments.work).mkdir(parents=True, exist_ok=True)
+
+    check_provenance(arguments.views, arguments.signoff)
+    netlist = pathlib.Path(arguments.work) / "views_top.v"
+    write_top(pathlib.Path(arguments.views) / f"{TOP}.lef", netlist)
+
+    rows = []
+    for corner, session in SESSIONS.items():
+        if corner not in arguments.driver:
+            fail(f"no driver library for {corner}")
+        early, late, mean = read_reference(pathlib.Path(arguments.reference_dir) / f"{session}.log", arguments.signoff, session)
+        print(f"Views check: {session} budgets count from {early:.1f} ps (min) and {late:.1f} ps (max), mean {mean:.1f} ps")
+        liberty = replaced.get(corner, str(pathlib.Path(arguments.views) / f"{TOP}_{corner}.lib"))
+        view = read_back(arguments, corner, liberty, early, late, netlist)
+        signed = port_timing.read_session(arguments.signoff, session)["groups"]
+        for key in sorted(set(view) | set(signed)):
+            rows.append((key[0], key[1], session, view.get(key), signed.get(key)))
+
+    # Compare group by group
+    print()
+    print(f"{'group':18} {'check':6} {'corner':6} {'views ps':>9} {'sign-off ps':>12} {'diff ps':>8}  result")
+    failed = 0
+    for group, check, session, view, signed in sorted(rows, key=lambda row: (row[0], row[1] != "setup", list(SESSIONS.values()).index(row[2]))):
+        if view is None or signed is None:
+            failed += 1
+            print(f"{group:18} {check:6} {session:6} {'-' if view is None else f'{view:.1f}':>9} "
+                  f"{'-' if signed is None else f'{signed:.1f}':>12} {'':>8}  MISSING")
+            continue
+        difference = view - signed
+        result = "ok" if abs(difference) <= arguments.tolerance_ps else "DIFF"
+        failed += result != "ok"
+        print(f"{group:18} {check:6} {session:6} {view:9.1f} {signed:12.1f} {difference:8.1f}  {result}")
+    print()
+    if failed:
+        print(f"VIEWS CHECK FAIL: {failed} of {len(rows)} group slacks differ from sign-off by more than {arguments.tolerance_ps:g} ps or are missing")
+        sys.exit(1)
+    print(f"VIEWS CHECK PASS: {len(rows)} group slacks within {arguments.tolerance_ps:g} ps of sign-off")
+
+
+if __name__ == "__main__":
+    main()
