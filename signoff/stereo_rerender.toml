@@ -33,5 +33,9 @@ stage = "layout"
 reason = "the layout swaps every flip-flop for a scan flip-flop after the floorplan and stitches the chains after global placement"
 
 [[retimed]]
-registers = ["u_forward.*"]
-reason = "synthesis shares the forward path's stage-0 registers and cost slots (s0_centre, s0_outside, g_slot[*].slot_cost), which the register-by-register comparison cannot pair; the equivalence checker proves the placed netlist equal to the RTL with registers free (make equivalence)"
+registers = ["u_forward.s0_outside"]
+reason = "synthesis keeps these eight registers but names each bit by its lane (s0_outside[0] is lane 0), while the sign-off reader of the RTL counts the unpacked array from its last element (s0_outside[7] is lane 0). The register-by-register comparison then pairs each bit with another lane's. The equivalence checker proves the placed netlist equal to the RTL with registers free (make equivalence)."
+
+[[retimed]]
+registers = ["u_synthesis.fine_c[2]", "u_synthesis.fine_d[2]", "u_synthesis.tap_e[2]"]
+reason = "synthesis keeps these registers but names their bits by element and bit (fine_d[2][0], tap_e[2][0][0]), while the sign-off reader of the RTL counts over the array (fine_d[2], tap_e[2][0]). The comparison does not pair the right luma fine tap and its four taps by their logic, so the tap products behind them rest on the random runs. The equivalence checker proves the placed netlist equal to the RTL with registers free (make equivalence)."
