@@ -200,8 +200,9 @@ SIGNOFF_JOBS := 4
 .PHONY: signoff
 signoff: $(FINAL_GDS) views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
-	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench
+	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
+	$(MAKE) --no-print-directory bus-figures views-check
 	python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_DIR)/report.json"))["verdict"]; print("Sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
 
 # Release run: the full sign-off with the release bars, where nothing may be open

@@ -35,6 +35,6 @@ Setup SS (ps)   Worst setup slack at SS (0.63 V, 100 C), 909 ps with 30 ps of un
 Hold FF (ps)    Worst hold slack at FF, with 8 ps of uncertainty.
 =============== =====================================================================================================
 
-The slack is the flow's own timing session (``scripts/timing_setup.tcl``) on the flow's extracted parasitics, one corner for each session. Sign-off times every path again on its own extraction, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment.
+The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment; on the plane bus the two agree to 0.1 ps (62.7 and 62.8 ps, run 11). Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
 
 .. include:: bus_tables.rst

@@ -36,17 +36,18 @@ R9               high     Sampling with DL at the output position puts   Forward
                           foreground edges t times the disparity step    larger disparity wins, holes from the        baseline codes 0, 64 and 128)
                           off (20 pixels at b = 0 with a 40-px bar).     background side.
 R10              medium   The plane bus on M5 needs about 153 ps of 151  M7 between strong edge buffers, M5 stubs     Routed slack of every plane bus bit in the
-                          ps, and a mid repeater adds about 13 ps.       only, no repeater, no M7 strap in the        bus plan: 9.4 ps at worst (run 08)
+                          ps, and a mid repeater adds about 13 ps.       only, no repeater, no M7 strap in the        bus plan; sign-off +62.8 ps (run 11)
                                                                          corridor.
 R11              medium   Line store and reorder SRAMs had no early      Early clock for every SRAM; delay cells and  Hold at FF in sign-off; cell count by kind
-                          clock, so 1,178 inputs miss hold by about 22   tree buffers counted.                        in run 01; hold +7.4 ps at FF (run 08)
+                          clock, so 1,178 inputs miss hold by about 22   tree buffers counted.                        in run 01; hold +10.7 ps at FF (run 11)
                           ps at FF; delay cells were missing from the
                           size estimate.
-R12              medium   Gated output registers add 29 to 44 ps        The 91 video port registers are ungated. A   Sign-off clocks check at every corner:
-                          against the 30 ps port window.                branch of their own was not built; the       passes, port skew 31 ps (run 08)
-                                                                        common tree is bounded at 30 ps of skew.
+R12              medium   Gated output registers add 29 to 44 ps        The 91 video port registers are ungated and  Sign-off clocks check at every corner:
+                          against the 30 ps port window.                stay on the common tree, bounded at 30 ps    passes, port skew 12.8 ps in func (run 11)
+                                                                        of skew; no branch of their own (the
+                                                                        specification's decision, Clock gating).
 R13              medium   The block took the whole 2% drop, but the      Grid sized for 1.5%; the limit stays 2%.     Sign-off ir figure on the routed layout
-                          chip grid's drop adds to it.                                                                1.20% (run 08)
+                          chip grid's drop adds to it.                                                                1.20% (run 11)
 S1               high     The upper bound of D is near 49,496, not       D derived from a latest-legal row followed   Bench run ``late`` (slowest row, then a
                           51,500. With D = 50,200 a slow row n-3 and a   three rows later by a 7-cycle row; D =       7-cycle row three later)
                           fast row n overwrite right-eye word 255        49,200 leaves 296 cycles.

@@ -280,7 +280,7 @@ Reset
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point (routed port skew 31.1 ps against the 45 ps window, run 08).
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point: the routed port skew in ``func`` is 12.8 ps at SS against the 45 ps window (run 11).
 
 Memories on the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,10 +368,10 @@ The plan estimated about 57,000 cells at 8 lanes, against the requirements' esti
 Stage                                Cells         Area (um2)
 ==================================== ============= ==============
 Synthesis                            63,290        9,680 cells, 53,833 macros
-Routed, without taps and fill        85,694        14,476 cells, 53,833 macros
+Routed, without taps and fill        86,088        14,549 cells, 53,833 macros
 ==================================== ============= ==============
 
-The routed count adds scan flops in place of the flip-flops, timing repair at placement and after the tree, hold repair before and after routing, the clock tree and the plane bus buffers (run 08). The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area.
+The routed count adds scan flops in place of the flip-flops, timing repair at placement and after the tree, hold repair before and after routing, the clock tree and the plane bus buffers (run 11). The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area.
 
 Units and their interfaces
 --------------------------

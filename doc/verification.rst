@@ -57,7 +57,7 @@ The workload run prints ``FIGURE line_cycles N``, the shortest line period of it
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants over all ten runs. In run 08 the runs reach 99.1% of the RTL's lines and 98.6% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. Two mutants survive, and no test can catch either, for these reasons:
+The sign-off command measures coverage and draws mutants over all ten runs. In run 11 the runs reach 99.1% of the RTL's lines and 98.6% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. Two mutants survive, and no test can catch either, for these reasons:
 
 * ``u_forward.path_minimum[6]`` stuck at 0 (``forward_path.sv``, the subtraction of M(x-1)). M(x) never exceeds 16: at the disparity that gave M(x-1), A(x,d) - M(x-1) is 0, so L(x,d) = C(x,d) <= 16. Bits 5 to 7 of the minimum are therefore always 0.
 * Bit 2 of the reset value of the input unit's schedule count (``video_input.sv``). The count saturates at 16,383 after reset and nothing reads it until the first line tick reloads it, so a reset value of 16,379 only shortens the climb to saturation.

@@ -2,51 +2,69 @@
 
 `stereo_rerender` takes a 1080p60 stereo pair as one valid-only video stream, finds the disparity of every left-eye pixel with a two-path semi-global matcher (16-bit census, 64 disparities, left-to-right and right-to-left path recursion, quarter-pixel fit, left-right check), and renders a new left and right view at a configured fraction of the camera baseline with 4-tap polyphase cubic interpolation and occlusion-aware blending. The output leaves in the input format exactly 49,200 cycles after the input. It is one flat block on ASAP7 at 1.1 GHz (909 ps) with 24 SRAM macros, placed as a 687 by 180 um strip.
 
-![Routed layout](doc/layout.png)
+![Floorplan by unit: SRAM columns, unit regions and the M7 plane bus](doc/floorplan.png)
+
+The picture is drawn from the routed DEF by `make unit-picture`; `doc/layout.png` (`make layout-picture`) shows the routing of M2 to M7.
 
 ## Targets and results
 
-Figures are from run 08 (`runs/08_route_eco_signoff.rst`) on the layout built from commit 8396b76, whose RTL, constraints and flow settings are those of this commit. Timing is the sign-off command's, on its own extraction, in every mode and corner, except where the table names the flow or a project check.
+Figures are from run 11 (`runs/11_signoff_extraction.rst`), the sign-off of the layout built from the layout inputs of commit fd9d444, which are those of this commit. Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 909 ps | setup slack +25.8 ps (func), +1,880.8 ps (scan shift) | sign-off slack, run 08 |
-| Hold, FF and SS | 8 ps uncertainty | +7.4 ps at FF, +27.3 ps at SS | sign-off slack, run 08 |
-| Placed setup slack at SS | no worse than -45 ps | -4.9 ps (TNS -274 ps, plane bus outputs) | flow, placement stage; `make check-placed-timing`, run 07 |
-| Port budgets in and out, plane bus 364/364 ps | met | plane bus worst bit +9.4 ps (R10); port skew 31.1 ps of 45 ps | sign-off slack and clocks, `make check-targets`, run 08 |
-| SLVT share | at most 35% | 6.4% (5,521 of 85,694 cells) | `make check-targets`, run 08 |
-| Static IR drop | at most 2% (block share 1.5%) | 1.20% (8.4 mV) | sign-off ir, run 08 |
+| Clock, SS 0.63 V 100 C | 909 ps | setup slack +41.5 ps (func), +1,881.8 ps (scan shift) | sign-off slack, run 11 |
+| Hold, FF and SS | 8 ps uncertainty | +10.7 ps at FF, +27.2 ps at SS | sign-off slack, run 11 |
+| Placed setup slack at SS | no worse than -45 ps | -4.9 ps (TNS -274 ps, plane bus outputs) | flow, placement stage; `make check-placed-timing`, runs 07 and 11 |
+| Port budgets, plane bus 364/364 ps | met | plane bus worst bit +62.8 ps setup, +36.8 ps hold; port skew 12.8 ps of 45 ps in func | sign-off slack and clocks, run 11 |
+| Outline | die area at most 127,600 um2 | 127,564 um2 (691.7 by 184.4 um) | sign-off goal `die_area_um2`, run 11 |
+| SLVT share | at most 35% | 4.9% (4,180 of 86,088 cells) | `make check-targets`, run 11 |
+| Static IR drop | at most 2% (block share 1.5%) | 1.20% (8.4 mV), estimate | sign-off ir, run 11 |
 | Line period of the sustained workload | at most 16,296 cycles | 16,296, every beat correct | bench, goal `bench_line_cycles` |
 | Pixel in to pixel out | constant, at most 65,184 cycles | 49,200 on every beat | bench, goal `bench_latency_cycles` |
-| Cost store read latency | equal for all banks, at most 4 | 4 cycles, all 15 banks | `make cost-store-bench` |
-| Utilization at the outline | 52% | 52.0% (55.5% routed, sign-off's figure) | `make check-targets`, sign-off size, run 08 |
-| Cells | estimate 48,000, ceiling 96,000 | 63,290 synthesized, 85,694 placed and routed | sign-off size, run 08 |
-| Router violations, DRC, LVS | none | 0, 0, pass | sign-off routing, drc, lvs, run 08 |
-| Power (workload activity) | none | 159.0 mW, 132.8 mW of it in the SRAMs | sign-off power, run 08 |
+| Cost store read latency | equal for all banks, at most 4 | 4 cycles, all 15 banks, at the cost store and in the whole design | `make cost-store-bench`, `make bank-latency` |
+| Utilization at the outline | 52% | 52.0% (55.2% routed) | `make check-targets`, run 11 |
+| Cells | estimate 48,000, ceiling 96,000 | 63,290 synthesized, 86,088 placed and routed | sign-off size, `make check-targets`, run 11 |
+| Router violations, DRC, LVS | none | 0, 0, pass | sign-off routing, drc, lvs, run 11 |
+| Power (workload activity) | none | 159.0 mW, 132.8 mW of it in the SRAMs (estimate) | sign-off power, run 11 |
+| Timing models against sign-off | within a few ps | all 64 port group slacks within 5 ps (worst 4.3 ps, `vin_config` setup at SS) | `make views-check`, run 12 |
 
 ## Status
 
-The design is **signed off**: run 08 of the sign-off command on the layout of commit 8396b76 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench and the target check. Run 09 (`runs/09_clean_rebuild.rst`) rebuilt the layout in a clean clone: the same routed DEF, and SIGNOFF PASS again with the record check comparing its figures with `runs/signoff.csv` (16 of 16). CI (`.ci/run` in a clean clone, empty HOME) passed on commit 6b1e277 in about 7 minutes. Commits after 8396b76 change only documents, run records, `runs/signoff.csv` and the floorplan check, which now follows scan chains through the delay buffers that the placement repair puts into some of them.
+The design is **signed off**: run 11 of the sign-off command gave SIGNOFF PASS (27 checks passed; lock not applicable because the run sat outside the project's folder, and frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench, the target check, the bus tables and the read-back of the views. The full sign-off from a clean clone of this commit, with the lock compared, and the release run are recorded after this commit.
 
-Closed: the full-size RTL, its bench against the bit-exact model (ten runs, every beat), coverage (99.1% of lines, 98.6% of branches), mutants (28 of 30 and 20 of 20 in control logic; the two survivors are listed in `doc/verification.rst`), equivalence, four-state reset, scan shift through all 16 chains, placed setup slack (-4.9 ps against -45 ps, after a setup repair at placement), every check of the sign-off command, the hand-off views and the bus plan.
+Closed:
+- the full-size RTL and its bench against the bit-exact model (ten runs, every beat); coverage 99.1% of lines and 98.6% of branches; mutants 28 of 30 and 20 of 20 in control logic (the two survivors are listed in `doc/verification.rst`); equivalence; the four-state reset check; scan shift through all 16 chains
+- the bank read latency in a short-frame run of the whole design (`make bank-latency`, 4 cycles on every bank)
+- every check of the sign-off command, with the outline goal; the rtl check's retimed entry is narrowed to 50 registers whose array bits synthesis and the sign-off reader name differently (`signoff/stereo_rerender.toml`)
+- flow and sign-off read the same timing: the plane bus budgets are set on the ideal clock edge after the tree, and the routed layout is extracted as sign-off extracts it, so the flow's final setup and hold equal sign-off's to 0.1 ps (runs 10 and 11)
+- the video port registers on the common tree, now the specification's decision (Clock gating; review row R12)
+- the bus plan from the routed database, and the hand-off views with their integration notes, read back within 5 ps of sign-off
 
-Open: the 91 video port registers are on the common tree rather than a branch of their own (their skew passes at 31.1 ps against 45 ps, `doc/specification.rst`, Clock gating); the cell count is above the requirements' estimate (`runs/01_first_synthesis.rst`).
+Open: the cell count is above the requirements' estimate of 48,000 (63,290 synthesized at LANES = 8, its lowest value; `runs/01_first_synthesis.rst`). The video outputs are timed up to 58.6 ps more strictly in the flow than in sign-off, which errs on the safe side (`runs/10_plane_bus_correlation.rst`).
 
-Layout flow: setup repair runs on the legalized placement (`flow/place_repair.tcl`), timing repair after the clock tree, and a scripted ECO stage after detailed routing (`flow/route_eco.tcl`) moves the cells at any router violation and routes their nets again, then repairs hold on the extracted routed layout. Run 07 (`runs/07_placement_repair.rst`) records why each was added.
+Layout flow: setup repair on the legalized placement (`flow/place_repair.tcl`), timing repair after the clock tree with the plane bus budgets on the ideal edge (`flow/plane_bus_budget.tcl`), and a routing ECO stage (`flow/route_eco.tcl`) that moves the cells at any router violation and repairs hold on the extracted routed layout. Extraction after routing runs in OpenROAD (`flow/extract.tcl`); `tools/README.rst` says which tool runs each step and why.
 
 RTL freeze: the RTL was last changed in commit c199e6f. The outline is derived from 52% utilization of the synthesized cell and macro area at a core height of 180.09 um, which gives a core of 687.4 by 180.1 um and a die of 691.7 by 184.4 um. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+## Release 1.0
+
+Release 1.0 is the layout of this commit, signed off by the full sign-off command and by its release run (records follow this commit). It holds the RTL, constraints, flow, the project's checks and the documents; the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from them. Rebuild and sign it off from a clean clone with `make signoff SIGNOFF_JOBS=12` and `make release SIGNOFF_JOBS=12` (about 45 minutes each; up to 36 GB). Open at release: the cell count above the requirements' estimate, as above.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (about 9 minutes): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases against the model, the cost store bench, synthesis and placement, equivalence, early sign-off, the floorplan check, the placed setup slack check, the four-state reset check |
-| `make signoff` | rebuilds the layout to GDS and the views (about 4 minutes), runs the sign-off command in full (about 30 minutes with 12 jobs, over an hour with the 4 that it uses), then the scan shift, reset, cost store and target checks |
+| `make ci` | everything CI runs (about 9 minutes): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases against the model, the cost store bench and the bank latency run, synthesis and placement, equivalence, early sign-off, the floorplan check, the placed setup slack check, the four-state reset check |
+| `make signoff` | rebuilds the layout to GDS and the views (about 5 minutes), runs the sign-off command in full (about 36 minutes with 10 jobs; `SIGNOFF_JOBS`, default 4), then the scan shift, reset, cost store, bank latency, target, bus and views checks |
+| `make release` | the sign-off command with its release bars, into `build/signoff_release/` |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order in `build/flow/views/` |
-| `make bus-figures`, `make check-targets`, `make check-scan` | the project's own layout checks |
+| `make views-check`, `make port-timing` | the views read back at a top against the sign-off run; the plane bus crossing, clock arrivals and port margins of a sign-off run |
+| `make bus-tables` | the bus figures of the routed layout, written into `doc/bus_tables.rst` |
+| `make check-targets`, `make check-scan`, `make bank-latency` | the project's own checks |
+| `make unit-picture`, `make layout-picture` | the pictures in `doc/` |
 | `python3 model/make_cases.py` | writes the bench cases in `tests/cases/` from the reference model |
 
-CI runs `.ci/run`, which calls `make ci`. `build/` may be a link to a folder elsewhere.
+CI runs `.ci/run`, which calls `make ci`. `build/` may be a link to a folder elsewhere. Each check of the project has a `-bad` target that shows it failing on a bad input.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence tools described in `tools/README.rst` with their versions, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, and Python 3 with NumPy.
 
@@ -56,6 +74,6 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - `doc/interface.rst`: ports, the configuration packet, reset, and the outcome wherever requests meet
 - `doc/design_review.rst`: review findings and the test or run that covers each
 - `doc/verification.rst`: the model, the bench runs and the vector format
-- `doc/bus_plan.rst`: every bus over 150 um with its routed slack per segment
+- `doc/bus_plan.rst`: every bus over 150 um with its layers and its routed setup and hold slack per segment, from the routed database (`doc/bus_tables.rst` is generated)
 - `doc/integration.rst`: notes for the chip top
 - `runs/`: the runs table and a record of each deciding run
