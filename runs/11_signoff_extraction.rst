@@ -1,7 +1,7 @@
 Routed extraction as sign-off's, and sign-off of the frozen outline
 ===================================================================
 
-Run: ``make gds views`` in a fresh clone with the layout inputs of commit fd9d444 (synthesis to views in 5 minutes with 8 threads), then ``signoff run signoff/stereo_rerender.toml -j 10 --record --out build/signoff_full`` (36 minutes), then ``make check-scan check-scan-bad reset-check cost-store-bench``, ``make check-targets``, ``make bus-tables``, ``make unit-picture`` and ``make views-check`` on the same build. The clone sat outside the project's folder, so the lock check was not applicable; run 12 repeats the sign-off with the lock compared. The rtl check ran with the retimed entry of that commit (``u_forward.*``); the narrowed entry of commit 60669d1 was checked with ``--only rtl`` and runs in full in run 12.
+Run: ``make gds views`` in a fresh clone with the layout inputs of commit fd9d444 (synthesis to views in 5 minutes with 8 threads), then ``signoff run signoff/stereo_rerender.toml -j 10 --record --out build/signoff_full`` (36 minutes), then ``make check-scan check-scan-bad reset-check cost-store-bench``, ``make check-targets``, ``make bus-tables``, ``make unit-picture`` and ``make views-check`` on the same build. The clone sat outside the project's folder, so the lock check was not applicable; run 13 repeats the sign-off with the lock compared. The rtl check ran with the retimed entry of that commit (``u_forward.*``); the narrowed entry of commit 60669d1 was checked with ``--only rtl`` and runs in full in run 13.
 
 Cause
 -----
