@@ -24,3 +24,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 10_plane_bus_correlation,2026-12-22,948f0fa,signoff,41.1,0.0,4.1,,0,85923,68372,plane bus budgets on the ideal clock edge after the tree; flow final setup 37.5 and hold 8.6; SIGNOFF PASS outside the project folder (lock N/A); sign-off hold at FF 4.1 below the 6 ps repair margin (extraction)
 11_signoff_extraction,2026-12-22,fd9d444,signoff,41.5,0.0,10.7,,0,86088,68382,OpenROAD extraction for the routing ECO, final report and views; flow and sign-off agree to 0.1 ps; SIGNOFF PASS outside the project folder (lock N/A); figures recorded in runs/signoff.csv; views read back within 5 ps
 12_views_readback,2026-12-22,fd9d444,views,,,,,,,,views of run 11 read back at a top: 64 of 64 port group slacks within 5 ps of sign-off (worst 4.3 ps vin_config setup at SS); run 08 views were 15 to 27 ps off (layout tool's extraction)
+13_clean_signoff,2026-12-22,352e44d,signoff,41.5,0.0,10.7,,0,86088,68382,clean clone in the project folder: same routed DEF as run 11; SIGNOFF PASS with lock and record compared (29 passed); narrowed retimed entry passes rtl in full; own checks pass
+14_release,2026-12-22,352e44d,release,41.5,0.0,10.7,,0,86088,68382,signoff --release in the clean clone of run 13: SIGNOFF PASS (29 passed, nothing open); tagged v1.0

@@ -8,7 +8,7 @@ The picture is drawn from the routed DEF by `make unit-picture`; `doc/layout.png
 
 ## Targets and results
 
-Figures are from run 11 (`runs/11_signoff_extraction.rst`), the sign-off of the layout built from the layout inputs of commit fd9d444, which are those of this commit. Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
+Figures are from run 11 (`runs/11_signoff_extraction.rst`), the sign-off of the layout built from the layout inputs of commit fd9d444. Those inputs are unchanged in release 1.0 (commit 352e44d), whose clean rebuild gave the same routed DEF and the same figures (runs 13 and 14). Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -26,21 +26,21 @@ Figures are from run 11 (`runs/11_signoff_extraction.rst`), the sign-off of the 
 | Cells | estimate 48,000, ceiling 96,000 | 63,290 synthesized, 86,088 placed and routed | sign-off size, `make check-targets`, run 11 |
 | Router violations, DRC, LVS | none | 0, 0, pass | sign-off routing, drc, lvs, run 11 |
 | Power (workload activity) | none | 159.0 mW, 132.8 mW of it in the SRAMs (estimate) | sign-off power, run 11 |
-| Timing models against sign-off | within a few ps | all 64 port group slacks within 5 ps (worst 4.3 ps, `vin_config` setup at SS) | `make views-check`, run 12 |
+| Timing models against sign-off | within a few ps | all 64 port group slacks within 5 ps (worst 4.3 ps, `vin_config` setup at SS) | `make views-check`, runs 12 and 13 |
 
 ## Status
 
-The design is **signed off**: run 11 of the sign-off command gave SIGNOFF PASS (27 checks passed; lock not applicable because the run sat outside the project's folder, and frozen, antenna, rebuilt, levels, faults and record not applicable, record because the run wrote its figures into `runs/signoff.csv`, which is committed). The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset check, the cost store bench, the target check, the bus tables and the read-back of the views. The full sign-off from a clean clone of this commit, with the lock compared, and the release run are recorded after this commit.
+The design is **signed off** and released as **v1.0** (tag `v1.0`, commit 352e44d). From a clean clone of that commit in the project's folder, `make signoff` gave SIGNOFF PASS with the lock and the record compared (run 13, `runs/13_clean_signoff.rst`: 29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks all passed on the same build: scan shift through all 16 chains, the four-state reset check, the cost store bench, the bank latency run, the target check, the bus figures and the read-back of the views. The release run, `make release` (the sign-off command with `--release`), passed on the same build (run 14, `runs/14_release.rst`). Its routed DEF is byte for byte that of run 11, whose figures are in the table above and in `runs/signoff.csv`. Commits after 352e44d add only run records and this README.
 
 Closed:
 - the full-size RTL and its bench against the bit-exact model (ten runs, every beat); coverage 99.1% of lines and 98.6% of branches; mutants 28 of 30 and 20 of 20 in control logic (the two survivors are listed in `doc/verification.rst`); equivalence; the four-state reset check; scan shift through all 16 chains
-- the bank read latency in a short-frame run of the whole design (`make bank-latency`, 4 cycles on every bank)
-- every check of the sign-off command, with the outline goal; the rtl check's retimed entry is narrowed to 50 registers whose array bits synthesis and the sign-off reader name differently (`signoff/stereo_rerender.toml`)
+- the bank read latency in a short-frame run of the whole design: `make bank-latency` prints one line per bank (`bank  0: latency 4 cycles, 96 reads` and so on for all 15), the end-to-end line (`end-to-end latency 49200 cycles on all 579 beats, top bench passed`) and `BANK LATENCY PASS` (`doc/verification.rst`)
+- every check of the sign-off command, with the lock and the outline goal; the rtl check's retimed entry is narrowed to 50 registers whose array bits synthesis and the sign-off reader name differently (`signoff/stereo_rerender.toml`, run 13)
 - flow and sign-off read the same timing: the plane bus budgets are set on the ideal clock edge after the tree, and the routed layout is extracted as sign-off extracts it, so the flow's final setup and hold equal sign-off's to 0.1 ps (runs 10 and 11)
 - the video port registers on the common tree, now the specification's decision (Clock gating; review row R12)
 - the bus plan from the routed database, and the hand-off views with their integration notes, read back within 5 ps of sign-off
 
-Open: the cell count is above the requirements' estimate of 48,000 (63,290 synthesized at LANES = 8, its lowest value; `runs/01_first_synthesis.rst`). The video outputs are timed up to 58.6 ps more strictly in the flow than in sign-off, which errs on the safe side (`runs/10_plane_bus_correlation.rst`).
+Open: the cell count is above the requirements' estimate of 48,000 (63,290 synthesized at LANES = 8, its lowest value; `runs/01_first_synthesis.rst`). The video outputs are timed up to 58.6 ps more strictly in the flow than in sign-off, which errs on the safe side (`runs/10_plane_bus_correlation.rst`). The views are read back at SS and FF in mode `func` only: there is no typical-corner model, and scan shift is not read back (`runs/12_views_readback.rst`). Known weaknesses of the benches are listed in `doc/verification.rst`.
 
 Layout flow: setup repair on the legalized placement (`flow/place_repair.tcl`), timing repair after the clock tree with the plane bus budgets on the ideal edge (`flow/plane_bus_budget.tcl`), and a routing ECO stage (`flow/route_eco.tcl`) that moves the cells at any router violation and repairs hold on the extracted routed layout. Extraction after routing runs in OpenROAD (`flow/extract.tcl`); `tools/README.rst` says which tool runs each step and why.
 
@@ -48,7 +48,7 @@ RTL freeze: the RTL was last changed in commit c199e6f. The outline is derived f
 
 ## Release 1.0
 
-Release 1.0 is the layout of this commit, signed off by the full sign-off command and by its release run (records follow this commit). It holds the RTL, constraints, flow, the project's checks and the documents; the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from them. Rebuild and sign it off from a clean clone with `make signoff SIGNOFF_JOBS=12` and `make release SIGNOFF_JOBS=12` (about 45 minutes each; up to 36 GB). Open at release: the cell count above the requirements' estimate, as above.
+Release 1.0 is commit 352e44d, tag `v1.0`, signed off by the full sign-off command with the lock compared (run 13) and by its release run (run 14), both SIGNOFF PASS. It holds the RTL, constraints, flow, the project's checks and the documents; the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from them. Rebuild and sign it off from a clean clone with `make signoff SIGNOFF_JOBS=12` and `make release SIGNOFF_JOBS=12` (about 45 minutes each; up to 36 GB). Open at release: the cell count above the requirements' estimate, and the limits of the views' read-back, as above.
 
 ## Using the repository
 
