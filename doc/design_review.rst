@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file.
+The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4).
 
 ================ ======== ============================================= ============================================ ==========================================
 Finding          Severity Failing case                                  Fix                                          Test or run
@@ -58,4 +58,22 @@ S2               medium   A row with gaps repeating 7, 7, 10 needs 640   At most
 S3               medium   A packet sent between reset and the first      Packets are taken as soon as the port        Bench run ``config`` (packet between reset
                           frame start could be ignored while the engine  opens; only pixel beats wait for a frame     and the first frame start)
                           waits for a frame start.                       start. Reset values are stated.
+G1               medium   The plan fed each SRAM gate from release      The gate is fed three stages above the       Sign-off hold at FF on every SRAM input;
+                          1.0's buffer point and called the macro one   nearest ungated leaf (a stage is 14 to 18    hold delay cells at SRAM pins counted by
+                          tree stage early. In 1.0 the macros sat       ps at FF); the plan states the measured      the size breakdown
+                          within 8.4 ps of their input registers at     offset and that delay cells carry the
+                          FF, and the gate is 13.4 ps slower than the   margin.
+                          buffer: 22 inputs miss hold (bank 14
+                          ``wd_in[5]`` at -6.7 ps).
+G2               low      The wrapper's ``ICGx1`` gives 293 ps of       The flow sizes each SRAM gate to ``ICGx4``   Sign-off slew on the 24 SRAM clock pins;
+                          transition into the 25 fF clock pin at SS,    at the floorplan, so the placed netlist      equivalence on the placed netlist;
+                          above the views' 227 ps; only a swap at the   that the equivalence check proves holds it;  clock tree preparation stops on another
+                          tree, which the plan did not name, fixed it.  the plan names the cell.                     gate cell
+G3               low      With ``rst_n`` sampled low at edge e, an      The plan states that an access registered    Bench run ``reset``; four-state reset
+                          access registered at e+2 still clocks its     before e+3 completes at e+3 and that the     check
+                          macro at e+3, while the plan said macros      macros are unclocked from e+4.
+                          were unclocked from e+3.
+G4               low      A bank that reads and writes 512 words a      The plan gives 1.7% on the workload and      Sign-off power on the workload activity
+                          line is enabled in 3.1% of cycles, not the    3.1% on full-width rows, with the gated
+                          1.7% quoted beside it.                        pin power of each (1.2 and 2.2 mW).
 ================ ======== ============================================= ============================================ ==========================================

@@ -280,12 +280,20 @@ Reset
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly, the census windows, both path units between passes, the synthesis windows and the output registers other than the video port registers. The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point: the routed port skew in ``func`` is 12.8 ps at SS against the 45 ps window (run 11).
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly and read registers, the census windows, both path units between passes, every stage of the synthesis pipeline, the output registers other than the video port registers, and the clock of every SRAM (Memories on the clock tree). A register group gets a gate when its registers hold their value in most cycles. A gate's enable is the condition under which its registers load, so on the sustained workload the synthesis stages are clocked in about 2 of every 7 cycles.
+
+The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point: the routed port skew in ``func`` is 12.8 ps at SS against the 45 ps window (run 11).
 
 Memories on the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each SRAM's clock pin hangs on the register tree beside the registers that drive it, not on a separate macro tree. The SRAM models need 50 ps of hold plus 10% derate (63 ps at FF with uncertainty) on every input, and a flip-flop's clock-to-output gives only about 41 ps. Every SRAM is therefore clocked ahead of the registers that drive it, and delay cells make up the rest.
+Each SRAM is clocked through a clock gate of its own inside its wrapper (``sram_256x256``, ``sram_256x128``, ``sram_256x64``). The gate's enable is the macro's chip enable, the same registered signal that the macro samples at that edge, so the gated clock has a rising edge exactly in the cycles in which the macro reads or writes. The kit's SRAM view charges 1.345 pJ on every clock edge whatever the chip enable does. Without the gate the 24 clock pins draw 71 mW at 1.1 GHz, 45% of the block's power (run 11). On the sustained workload each cost store bank is enabled in 1.7% of cycles, and the line store and reorder macros in 1.0% to 2.1%, so the gated pins draw about 1.2 mW. A full-width row enables each bank 512 times in 16,296 cycles (3.1%), which gives about 2.2 mW.
+
+The chip enables come straight from registers: ``bank_enable`` of the cost store stations, the line store's ``mem_enable`` and the reorder memory's ``memory_enable``. Each is launched one cycle before the edge at which the macro takes the access, and the gate latches it while the clock is low, so the enable has a full cycle less the SRAM's early clock offset and the gate's setup. The read latency of the cost store stays 4 cycles on every bank, because the edge that the gate passes is the one at which the bank took its address in release 1.0.
+
+The SRAM gates are not forced on during reset, unlike the gates of registers. A macro holds no state that reset must clear, and every chip enable register resets to 0. With ``rst_n`` sampled low at edge e, an access whose chip enable was registered before e+3 still takes place at e+3, and its data are dropped with the rows that reset discards. From e+4 each macro is unclocked until its first access after reset. In scan shift the test enable opens every gate, as in release 1.0. In capture each SRAM gate follows the chip enable, which is what the macro itself did in release 1.0 with an ungated clock, so the macro's contents and read data are the same in every capture cycle.
+
+The gate, not the macro, hangs on the register tree beside the registers that drive the macro. The SRAM models need 50 ps of hold on every input, checked with 8 ps of uncertainty, and a flip-flop's clock-to-output gives only about 41 ps at FF. In release 1.0 a clock buffer of the macro's own, fed from the net two stages above the nearest ungated leaf buffer, clocked each macro within 8.4 ps of the mean arrival of its input registers at FF, and delay cells carried the hold margin. The gate is an ``ICGx4`` (the wrapper's ``ICGx1`` is sized up at the floorplan, because it would give about 290 ps of transition into the macro's 25 fF clock pin at SS, above the views' 227 ps limit). Into that pin it is 13.4 ps slower than the buffer at FF, and a tree stage is 14 to 18 ps there, so the gate is fed from the net three stages above the nearest ungated leaf buffer and placed 2 um outside the macro beside its clock pin. Each macro is then clocked about as early as in release 1.0, and delay cells still carry the hold margin.
 
 The kit characterizes the SRAMs at the typical corner only, and the same view serves the slow and fast corners with twice the cell derate. Figures that rest on that view are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the macro power given under Power grid.
 
