@@ -72,6 +72,7 @@ module cost_store (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sram_256x256 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (station_enable[bank / 4][bank % 4]),
       .write      (station_write[bank / 4]),
       .address    (station_address[bank / 4]),

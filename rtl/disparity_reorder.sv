@@ -4,6 +4,7 @@ module disparity_reorder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        line_tick,
   input  row_tag_t    tag_reverse,
   input  row_tag_t    tag_output,
@@ -81,6 +82,7 @@ module disparity_reorder
 
   sram_256x64 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),

@@ -205,6 +205,7 @@ module source_line_store
   for (genvar k = 0; k < 8; k++) begin : g_macro
     sram_256x128 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (mem_enable[k % 4]),
       .write      (mem_write),
       .address    (mem_address),
@@ -228,11 +229,16 @@ module source_line_store
     end
   end
 
-  // Register the read word of the addressed macro
+  // Register the read word of the addressed macro, only in the cycle a read comes out
   always_ff @(posedge clk) begin
     macro_access <= macro_issued;
-    read_left <= mem_read[{1'b0, macro_access}];
-    read_right <= mem_read[{1'b1, macro_access}];
+  end
+
+  always_ff @(posedge clk) begin
+    if (census_access || view_access) begin
+      read_left <= mem_read[{1'b0, macro_access}];
+      read_right <= mem_read[{1'b1, macro_access}];
+    end
   end
 
   // Both ports share the read register, told apart by their valid

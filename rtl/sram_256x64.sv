@@ -1,6 +1,7 @@
 // Reorder memory macro wrapper
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,12 +9,22 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in the cycles it is accessed, since its view charges every clock edge
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable)
   );
 

@@ -408,6 +408,7 @@ module stereo_rerender
   disparity_reorder u_reorder (
     .clk                   (clk),
     .rst_n                 (reorder_rst_n),
+    .scan_en               (scan_en),
     .line_tick             (east_tick),
     .tag_reverse           (east_tag_reverse),
     .tag_output            (east_tag_output),

@@ -462,9 +462,11 @@ module view_synthesis
   assign product_right_a = weight_right_a * disparity_a;
 
   always_ff @(posedge clk) begin
-    ctrl_a <= ctrl_entry;
-    offset_left_a <= product_left_a;
-    offset_right_a <= product_right_a;
+    if (entry_valid) begin
+      ctrl_a <= ctrl_entry;
+      offset_left_a <= product_left_a;
+      offset_right_a <= product_right_a;
+    end
   end
 
   // Stage b: round to sixteenths
@@ -472,9 +474,11 @@ module view_synthesis
   logic [9:0] offset_right_b;
 
   always_ff @(posedge clk) begin
-    ctrl_b <= ctrl_a;
-    offset_left_b <= 10'((offset_left_a + 17'd32) >> 6);
-    offset_right_b <= 10'((offset_right_a + 17'd32) >> 6);
+    if (valid_a) begin
+      ctrl_b <= ctrl_a;
+      offset_left_b <= 10'((offset_left_a + 17'd32) >> 6);
+      offset_right_b <= 10'((offset_right_a + 17'd32) >> 6);
+    end
   end
 
   // Stage c: split into coarse slice, fine tap and phase per eye and component.
@@ -494,19 +498,21 @@ module view_synthesis
   assign chroma_base_right = 6'd32 - chroma_steps_right;
 
   always_ff @(posedge clk) begin
-    ctrl_c <= ctrl_b;
-    coarse_luma_left_c <= offset_left_b[9:6];
-    fine_c[0] <= offset_left_b[5:4];
-    phase_c[0] <= offset_left_b[3:0];
-    coarse_chroma_left_c <= offset_left_b[9:7];
-    fine_c[1] <= offset_left_b[6:5];
-    phase_c[1] <= offset_left_b[4:1];
-    coarse_luma_right_c <= ~luma_steps_right[5:2];
-    fine_c[2] <= ~luma_steps_right[1:0];
-    phase_c[2] <= negative_right[3:0];
-    coarse_chroma_right_c <= chroma_base_right[5:2];
-    fine_c[3] <= chroma_base_right[1:0];
-    phase_c[3] <= negative_right[4:1];
+    if (valid_b) begin
+      ctrl_c <= ctrl_b;
+      coarse_luma_left_c <= offset_left_b[9:6];
+      fine_c[0] <= offset_left_b[5:4];
+      phase_c[0] <= offset_left_b[3:0];
+      coarse_chroma_left_c <= offset_left_b[9:7];
+      fine_c[1] <= offset_left_b[6:5];
+      phase_c[1] <= offset_left_b[4:1];
+      coarse_luma_right_c <= ~luma_steps_right[5:2];
+      fine_c[2] <= ~luma_steps_right[1:0];
+      phase_c[2] <= negative_right[3:0];
+      coarse_chroma_right_c <= chroma_base_right[5:2];
+      fine_c[3] <= chroma_base_right[1:0];
+      phase_c[3] <= negative_right[4:1];
+    end
   end
 
   // Stage d: coarse select of seven candidate taps per eye and component
@@ -540,13 +546,15 @@ module view_synthesis
   end
 
   always_ff @(posedge clk) begin
-    ctrl_d <= ctrl_c;
-    slice_d[0] <= luma_left_slices[coarse_luma_left_c];
-    slice_d[1] <= chroma_left_slices[coarse_chroma_left_c];
-    slice_d[2] <= luma_right_slices[coarse_luma_right_c];
-    slice_d[3] <= chroma_right_slices[(coarse_chroma_right_c > 4'd8) ? 4'd8 : coarse_chroma_right_c];
-    fine_d <= fine_c;
-    phase_d <= phase_c;
+    if (valid_c) begin
+      ctrl_d <= ctrl_c;
+      slice_d[0] <= luma_left_slices[coarse_luma_left_c];
+      slice_d[1] <= chroma_left_slices[coarse_chroma_left_c];
+      slice_d[2] <= luma_right_slices[coarse_luma_right_c];
+      slice_d[3] <= chroma_right_slices[(coarse_chroma_right_c > 4'd8) ? 4'd8 : coarse_chroma_right_c];
+      fine_d <= fine_c;
+      phase_d <= phase_c;
+    end
   end
 
   // Stage e: fine select of four taps and the phase's coefficients
@@ -579,12 +587,14 @@ module view_synthesis
   endfunction
 
   always_ff @(posedge clk) begin
-    ctrl_e <= ctrl_d;
-    for (int s = 0; s < 4; s++) begin
-      for (int j = 0; j < 4; j++) begin
-        tap_e[s][j] <= slice_d[s][{1'b0, fine_d[s]} + 3'(j)];
+    if (valid_d) begin
+      ctrl_e <= ctrl_d;
+      for (int s = 0; s < 4; s++) begin
+        for (int j = 0; j < 4; j++) begin
+          tap_e[s][j] <= slice_d[s][{1'b0, fine_d[s]} + 3'(j)];
+        end
+        {outer_first_e[s], inner_first_e[s], inner_second_e[s], outer_second_e[s]} <= coefficients(phase_d[s]);
       end
-      {outer_first_e[s], inner_first_e[s], inner_second_e[s], outer_second_e[s]} <= coefficients(phase_d[s]);
     end
   end
 
@@ -595,12 +605,14 @@ module view_synthesis
   logic [14:0] product_outer_second_f [4];
 
   always_ff @(posedge clk) begin
-    ctrl_f <= ctrl_e;
-    for (int s = 0; s < 4; s++) begin
-      product_outer_first_f[s] <= tap_e[s][0] * outer_first_e[s];
-      product_inner_first_f[s] <= tap_e[s][1] * inner_first_e[s];
-      product_inner_second_f[s] <= tap_e[s][2] * inner_second_e[s];
-      product_outer_second_f[s] <= tap_e[s][3] * outer_second_e[s];
+    if (valid_e) begin
+      ctrl_f <= ctrl_e;
+      for (int s = 0; s < 4; s++) begin
+        product_outer_first_f[s] <= tap_e[s][0] * outer_first_e[s];
+        product_inner_first_f[s] <= tap_e[s][1] * inner_first_e[s];
+        product_inner_second_f[s] <= tap_e[s][2] * inner_second_e[s];
+        product_outer_second_f[s] <= tap_e[s][3] * outer_second_e[s];
+      end
     end
   end
 
@@ -618,14 +630,16 @@ module view_synthesis
   end
 
   always_ff @(posedge clk) begin
-    ctrl_g <= ctrl_f;
-    for (int s = 0; s < 4; s++) begin
-      if (sum_g[s][20]) begin
-        sample_g[s] <= 10'd0;
-      end else if (sum_g[s][19:18] != 2'b00) begin
-        sample_g[s] <= 10'd1023;
-      end else begin
-        sample_g[s] <= sum_g[s][17:8];
+    if (valid_f) begin
+      ctrl_g <= ctrl_f;
+      for (int s = 0; s < 4; s++) begin
+        if (sum_g[s][20]) begin
+          sample_g[s] <= 10'd0;
+        end else if (sum_g[s][19:18] != 2'b00) begin
+          sample_g[s] <= 10'd1023;
+        end else begin
+          sample_g[s] <= sum_g[s][17:8];
+        end
       end
     end
   end
@@ -644,15 +658,17 @@ module view_synthesis
   assign chroma_down = {1'b0, sample_g[1]} - {1'b0, sample_g[3]};
 
   always_ff @(posedge clk) begin
-    ctrl_h <= ctrl_g;
-    luma_left_h <= sample_g[0];
-    chroma_left_h <= sample_g[1];
-    luma_right_h <= sample_g[2];
-    chroma_right_h <= sample_g[3];
-    luma_difference_h <= $signed(luma_up);
-    chroma_difference_h <= $signed(chroma_up);
-    luma_distance_h <= luma_up[10] ? luma_down[9:0] : luma_up[9:0];
-    chroma_distance_h <= chroma_up[10] ? chroma_down[9:0] : chroma_up[9:0];
+    if (valid_g) begin
+      ctrl_h <= ctrl_g;
+      luma_left_h <= sample_g[0];
+      chroma_left_h <= sample_g[1];
+      luma_right_h <= sample_g[2];
+      chroma_right_h <= sample_g[3];
+      luma_difference_h <= $signed(luma_up);
+      chroma_difference_h <= $signed(chroma_up);
+      luma_distance_h <= luma_up[10] ? luma_down[9:0] : luma_up[9:0];
+      chroma_distance_h <= chroma_up[10] ? chroma_down[9:0] : chroma_up[9:0];
+    end
   end
 
   // Stage i: threshold test and blend products, Tv (sR - sL)
@@ -666,15 +682,17 @@ module view_synthesis
   assign weight_h = ctrl_h.view ? weight_far[ctrl_h.set] : {1'b0, weight_near[ctrl_h.set]};
 
   always_ff @(posedge clk) begin
-    ctrl_i <= ctrl_h;
-    luma_left_i <= luma_left_h;
-    chroma_left_i <= chroma_left_h;
-    luma_right_i <= luma_right_h;
-    chroma_right_i <= chroma_right_h;
-    differs_i <= (luma_distance_h > limit_luma[ctrl_h.set]) | (chroma_distance_h > limit_chroma[ctrl_h.set]);
-    nearer_left_i <= !ctrl_h.view | baseline_zero[ctrl_h.set];
-    luma_product_i <= $signed({1'b0, weight_h}) * luma_difference_h;
-    chroma_product_i <= $signed({1'b0, weight_h}) * chroma_difference_h;
+    if (valid_h) begin
+      ctrl_i <= ctrl_h;
+      luma_left_i <= luma_left_h;
+      chroma_left_i <= chroma_left_h;
+      luma_right_i <= luma_right_h;
+      chroma_right_i <= chroma_right_h;
+      differs_i <= (luma_distance_h > limit_luma[ctrl_h.set]) | (chroma_distance_h > limit_chroma[ctrl_h.set]);
+      nearer_left_i <= !ctrl_h.view | baseline_zero[ctrl_h.set];
+      luma_product_i <= $signed({1'b0, weight_h}) * luma_difference_h;
+      chroma_product_i <= $signed({1'b0, weight_h}) * chroma_difference_h;
+    end
   end
 
   // Stage j: choose the eye or the blend. A late row passes the input pair, which the zero
@@ -706,15 +724,17 @@ module view_synthesis
   end
 
   always_ff @(posedge clk) begin
-    ctrl_j <= ctrl_i;
-    if (ctrl_i.filler) begin
-      result_j <= '0;
-    end else if (take_left) begin
-      result_j <= {chroma_left_i, luma_left_i};
-    end else if (take_right) begin
-      result_j <= {chroma_right_i, luma_right_i};
-    end else begin
-      result_j <= {chroma_blend[17:8], luma_blend[17:8]};
+    if (valid_i) begin
+      ctrl_j <= ctrl_i;
+      if (ctrl_i.filler) begin
+        result_j <= '0;
+      end else if (take_left) begin
+        result_j <= {chroma_left_i, luma_left_i};
+      end else if (take_right) begin
+        result_j <= {chroma_right_i, luma_right_i};
+      end else begin
+        result_j <= {chroma_blend[17:8], luma_blend[17:8]};
+      end
     end
   end
 
