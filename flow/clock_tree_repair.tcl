@@ -58,14 +58,15 @@ if {![llength $leaves]} {
     error "clock_tree_repair: the tree has no ungated leaf buffer"
 }
 
-# Clock each SRAM from a buffer of its own beside its clock pin, fed from the net two stages above the
-# nearest ungated leaf buffer. The SRAM is then clocked about one tree stage ahead of the registers around
-# it, which drive its inputs, and a far pin loads no tree net with its wire.
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# Clock each SRAM through its gate, placed beside the macro's clock pin and fed from the net
+# $::env(SRAM_CLOCK_LEVELS) stages above the nearest ungated leaf buffer. The macro is then clocked ahead of the
+# registers around it, which drive its inputs, and a far pin loads no tree net with its wire.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
 set dbu [$block getDefUnits]
-set index 0
-foreach name $::sram_macros {
+foreach entry $::sram_gates {
+    lassign $entry name gate_name
     set macro [$block findInst $name]
+    set gate [$block findInst $gate_name]
     set pin [$macro findITerm clk]
     lassign [$pin getAvgXY] valid pin_x pin_y
     set best {}
@@ -77,30 +78,26 @@ foreach name $::sram_macros {
         }
     }
     set feed [lindex $best 1]
-    set upper [driver_of $feed]
-    if {$upper ne "NULL"} {
+    for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+        set upper [driver_of $feed]
+        if {$upper eq "NULL"} break
         set feed [[[$upper getInst] findITerm A] getNet]
     }
 
-    # Stand the buffer 2 um outside the pin edge of the macro
+    # Size the gate for the macro's 25 fF clock pin and stand it 2 um outside the pin edge of the macro
+    $gate swapMaster $gate_master
     set box [$macro getBBox]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - 2 * $dbu - [$master getWidth]}]
+        set x [expr {[$box xMin] - 2 * $dbu - [$gate_master getWidth]}]
     } else {
         set x [expr {[$box xMax] + 2 * $dbu}]
     }
-    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setDoNotTouch 1
-    puts [format "Clock tree: %s from %s through sram_clock_buffer_%d, %.1f um from the leaf buffer" \
-        $name [$feed getName] $index [expr {double([lindex $best 0]) / $dbu}]]
-    incr index
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    $gate setDoNotTouch 1
+    puts [format "Clock tree: %s through %s from %s, %d levels above a leaf %.1f um away" \
+        $name $gate_name [$feed getName] $level [expr {double([lindex $best 0]) / $dbu}]]
 }
 global_connect
 

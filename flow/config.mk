@@ -65,6 +65,10 @@ export SKIP_REPORT_METRICS = 1
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 \
 	-sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prep.tcl
+# Each SRAM's clock gate is sized up for the macro's 25 fF clock pin and hangs three stages above the nearest leaf
+# buffer. Into that pin the gate is 13 ps slower than release 1.0's buffer at FF, and a tree stage is 14 to 18 ps.
+export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS = 3
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -13,7 +13,17 @@ proc driver_of {net} {
     error "scan_stitch: net [$net getName] has no driver"
 }
 
-# Collect the scan flip-flops with their places
+# Name the clock gate in front of a flop, or the flop itself where its clock is not gated
+proc clock_group {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [$inst getName]
+}
+
+# Collect the scan flip-flops with their places and clock groups
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -22,11 +32,43 @@ foreach inst [$block getInsts] {
     }
     if {![string match SDFH* $master]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [clock_group $inst]]
 }
 set count [llength $flops]
 if {$count < 2 * $chains} {
     error "scan_stitch: only $count scan flip-flops"
+}
+
+# Order flops by the mean x of their clock group, then by group and x, east or west. Tcl's lsort is
+# stable, so sorting by the last key first leaves the earlier keys in charge.
+proc group_order {flops westward} {
+    array set sum {}
+    array set members {}
+    foreach flop $flops {
+        lassign $flop inst x y group
+        if {![info exists sum($group)]} {
+            set sum($group) 0
+            set members($group) 0
+        }
+        set sum($group) [expr {$sum($group) + $x}]
+        incr members($group)
+    }
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y group
+        lappend keyed [list $flop [expr {$sum($group) / $members($group)}] $group $x]
+    }
+    set keyed [lsort -integer -index 3 $keyed]
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    if {$westward} {
+        set keyed [lreverse $keyed]
+    }
+    set order {}
+    foreach entry $keyed {
+        lappend order [lindex $entry 0]
+    }
+    return $order
 }
 
 # Pair the scan ports by height, lowest first
@@ -50,10 +92,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set band [lrange $flops $first $last]
 
-    # Run east along the lower half of the band and back west along the upper half
+    # Run east along the lower half of the band and back west along the upper half. Flops behind one clock
+    # gate follow each other, ordered by the mean place of the group, because a link between two gated
+    # branches sees their skew and needs delay cells for hold in scan shift.
     set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set outward [group_order [lrange $band 0 [expr {$half - 1}]] 0]
+    set inward [group_order [lrange $band $half end] 1]
     set order [concat $outward $inward]
 
     # Wire scan_in, each flop's output to the next flop's scan input, and the last output to scan_out
