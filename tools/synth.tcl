@@ -33,8 +33,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Gate register groups that share an enable
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Gate register groups that share an enable, but not the census request registers, whose enable is on
+# in 96% of cycles of the sustained workload, so that their gate costs more power than it saves
+set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_census/census_rd_word u_census/request_row}
 
 # Optimize across the units but name every cell after its unit, so that the floorplan can hold units to regions
 set_keep_hierarchy -all -across
