@@ -192,6 +192,24 @@ views-check-bad: $(VIEWS_CHECK_REFERENCES)
 port-timing:
 	python3 scripts/port_timing.py $(VIEWS_CHECK_RUN)
 
+# Power by unit and class, clock gating coverage and SRAM clock activity of the sign-off run
+POWER_TABLE_DIR := $(BUILD)/power_table
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py $(VIEWS_CHECK_RUN)
+
+# The power table must refuse a run whose power report lost instances
+.PHONY: power-table-bad
+power-table-bad:
+	@echo "Reading a sign-off run whose power report is cut short"
+	rm -rf $(POWER_TABLE_DIR)/cut && mkdir -p $(POWER_TABLE_DIR)/cut/power
+	ln -s $(abspath $(VIEWS_CHECK_RUN))/layout $(abspath $(VIEWS_CHECK_RUN))/activity $(POWER_TABLE_DIR)/cut/
+	head -n 200000 $(VIEWS_CHECK_RUN)/power/instances.tsv > $(POWER_TABLE_DIR)/cut/power/instances.tsv
+	python3 scripts/power_table.py $(POWER_TABLE_DIR)/cut > $(POWER_TABLE_DIR)/cut.log 2>&1; test $$? -eq 1
+	grep "of the netlist's" $(POWER_TABLE_DIR)/cut.log
+	@echo "The power table refused the cut report as it should"
+
 # Full sign-off of the routed layout; it takes over 20 minutes and up to 36 GB, so run one at a time
 SIGNOFF_DIR := $(BUILD)/signoff_full
 SIGNOFF_JOBS := 4
