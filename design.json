@@ -60,7 +60,8 @@
       "+test=occlusion",
       "+test=subpixel",
       "+test=late",
-      "+test=edges"
+      "+test=edges",
+      "+test=lowbits"
     ]
   },
   "spec": "doc/specification.rst",
@@ -84,7 +85,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Rate conversion (article #11 of a digital filter series), sections Polyphase decomposition and Fractional delay"
+      "Rate conversion, an article of a digital filter series, sections Polyphase decomposition and Fractional delay"
     ]
   }
 }

@@ -76,6 +76,45 @@ bank-latency-bad:
 	tail -n 1 $(BANK_LATENCY_BAD_DIR)/frames.log | grep -qx 'BANK LATENCY FAIL'
 	@echo "The monitor rejected the slow bank as it should"
 
+# The same run with bit 0 of the read data of banks 8 to 11 flipped. The word comparison must catch
+# it, while the top bench alone passes on the frames stimulus.
+BANK_LATENCY_FLIP_DIR := $(BANK_LATENCY_DIR)/flip_bit
+BANK_LATENCY_FLIP_RTL := $(patsubst rtl/cost_station.sv,$(BANK_LATENCY_FLIP_DIR)/cost_station.sv,$(RTL))
+BANK_LATENCY_FLIP_LINES := '^(planted|bank |reads:|FAIL|end-to-end|cycle [0-9]+: end|BENCH|BANK)'
+
+$(BANK_LATENCY_FLIP_DIR)/cost_station.sv: rtl/cost_station.sv tests/bank_latency_flip_bit.sed
+	mkdir -p $(@D)
+	sed -f tests/bank_latency_flip_bit.sed rtl/cost_station.sv > $@.new
+	@grep -qF "read_merged ^ 256'(flip_read)" $@.new && grep -qF 'station_path = ' $@.new || { \
+		echo "FAIL: rtl/cost_station.sv has no read data register or port list that the fault fits"; exit 1; }
+	mv $@.new $@
+
+.PHONY: bank-latency-flip-bad
+bank-latency-flip-bad: $(BANK_LATENCY_FLIP_DIR)/cost_station.sv
+	@echo "Comparing every cost store word of the frames run with bit 0 of banks 8 to 11 flipped"
+	$(call run_bank_latency,$(BANK_LATENCY_FLIP_RTL) $(BANK_LATENCY_FILES),$(BANK_LATENCY_PLUSARGS),$(BANK_LATENCY_FLIP_DIR)/frames.log); \
+		test $$? -ne 0
+	grep -E $(BANK_LATENCY_FLIP_LINES) $(BANK_LATENCY_FLIP_DIR)/frames.log
+	test "$$(grep -c '^planted fault: ' $(BANK_LATENCY_FLIP_DIR)/frames.log)" -eq 1
+	test "$$(grep -oE '^FAIL: bank [0-9]+ captured another word' $(BANK_LATENCY_FLIP_DIR)/frames.log | cut -d' ' -f3 | xargs)" = "8 9 10 11"
+	tail -n 1 $(BANK_LATENCY_FLIP_DIR)/frames.log | grep -qx 'BANK LATENCY FAIL'
+	@echo "The word comparison caught the flipped bit in banks 8 to 11 as it should"
+
+# The top bench alone must catch the same fault at the outputs of the lowbits stimulus
+BANK_LATENCY_LOWBITS_PLUSARGS := +test=lowbits +period_ns=0.909
+
+.PHONY: bank-latency-lowbits-bad
+bank-latency-lowbits-bad: $(BANK_LATENCY_FLIP_DIR)/cost_station.sv
+	@echo "Running the lowbits stimulus with bit 0 of banks 8 to 11 flipped"
+	$(call run_bank_latency,$(BANK_LATENCY_FLIP_RTL) $(BANK_LATENCY_FILES),$(BANK_LATENCY_LOWBITS_PLUSARGS),$(BANK_LATENCY_FLIP_DIR)/lowbits.log); \
+		test $$? -ne 0
+	grep -E $(BANK_LATENCY_FLIP_LINES) $(BANK_LATENCY_FLIP_DIR)/lowbits.log
+	grep -E -A2 '^ERROR: cycle [0-9]+: beat of input cycle [0-9]+$$' $(BANK_LATENCY_FLIP_DIR)/lowbits.log | head -n 6
+	test "$$(grep -c '^planted fault: ' $(BANK_LATENCY_FLIP_DIR)/lowbits.log)" -eq 1
+	grep -qE '^ERROR: cycle [0-9]+: beat of input cycle [0-9]+$$' $(BANK_LATENCY_FLIP_DIR)/lowbits.log
+	grep -qx 'BENCH FAIL' $(BANK_LATENCY_FLIP_DIR)/lowbits.log
+	@echo "The top bench rejected the flipped bit at the outputs as it should"
+
 # Four-state reset check on the RTL and on the synthesized netlist
 .PHONY: reset-check
 reset-check: $(NETLIST) | $(VERIFY_DIR)
@@ -91,5 +130,7 @@ ci:
 	$(MAKE) --no-print-directory cost-store-bench
 	$(MAKE) --no-print-directory bank-latency
 	$(MAKE) --no-print-directory bank-latency-bad
+	$(MAKE) --no-print-directory bank-latency-flip-bad
+	$(MAKE) --no-print-directory bank-latency-lowbits-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory reset-check

@@ -50,6 +50,8 @@ Run            Purpose
 ``subpixel``   small disparities at even and odd pixels
 ``late``       a late row, and a slowest row followed three rows later by a fastest one
 ``edges``      the smallest width, one-row and two-row frames
+``lowbits``    a background at 32.5 pixels, so most winners fall on 32 and 33 and the fit reads
+               S(x,32), whose forward cost is the lowest byte of cost store word 1
 ============== ================================================================================
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
@@ -57,12 +59,14 @@ The workload run prints ``FIGURE line_cycles N``, the shortest line period of it
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants over all ten runs. In run 11 the runs reach 99.1% of the RTL's lines and 98.6% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. Two mutants survive, and no test can catch either, for these reasons:
+The sign-off command measures coverage and draws mutants over all the runs. In run 11, before ``lowbits`` was added, the runs reach 99.1% of the RTL's lines and 98.6% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. Two mutants survive, and no test can catch either, for these reasons:
 
 * ``u_forward.path_minimum[6]`` stuck at 0 (``forward_path.sv``, the subtraction of M(x-1)). M(x) never exceeds 16: at the disparity that gave M(x-1), A(x,d) - M(x-1) is 0, so L(x,d) = C(x,d) <= 16. Bits 5 to 7 of the minimum are therefore always 0.
 * Bit 2 of the reset value of the input unit's schedule count (``video_input.sv``). The count saturates at 16,383 after reset and nothing reads it until the first line tick reloads it, so a reset value of 16,379 only shortens the climb to saturation.
 
 The sign-off command's own proof did not decide either within its time limit, so they stand as survivors.
+
+With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,coverage`` passed all eleven runs at the same 99.1% of lines and 98.6% of branches. ``lowbits`` also passed on the synthesized and the final netlist from the four starts of the sign-off command's netlist check (three random and all ones). These eight runs were made by hand with the netlist benches that the full sign-off run in ``build/signoff_full/gatesim/`` had built, as its ``.cmd`` files give them but with ``+test=lowbits``, and took 20 s each on the synthesized and 74 s each on the final netlist. The mutants have not been drawn again with ``lowbits``.
 
 Other benches
 -------------
@@ -104,5 +108,72 @@ Banks 0 to 2 get more reads because the rows of the ``frames`` run are 48 pixels
 Known weaknesses of this run:
 
 - Only the ``frames`` stimulus runs in a target. The ``reset``, ``spacing``, ``overflow``, ``edges`` and ``workload`` stimuli were run through the wrapper by hand once, and all passed, but no target repeats them.
-- A hand-made fault that flipped bit 0 of the read data of banks 8 to 11 was caught by the wrapper's word comparison, while the top bench alone still passed on ``frames``. The top bench's output comparison therefore does not catch every cost store corruption on that stimulus. No target plants this fault.
+- The top bench alone passes on ``frames`` with bit 0 of the read data of banks 8 to 11 flipped. The next section covers this fault.
 - Reads of never-written locations are counted but not compared (none occurred).
+
+Flipped read bit
+----------------
+
+``make bank-latency-flip-bad`` plants a fault in a copy of the cost station (``tests/bank_latency_flip_bit.sed``). The station of banks 8 to 11 flips bit 0 of every word that it registers from its banks. All stations of four banks are the same module, so the copy finds its group in its own instance path, and the faulty station prints ``planted fault: read data bit 0 flipped in`` with that path once. The target stops with a ``FAIL:`` line when the sed finds no read data register in ``rtl/cost_station.sv``. It then runs the ``frames`` stimulus in the wrapper as ``make bank-latency`` does, and succeeds only when exactly one station was planted and the word comparison fails for banks 8, 9, 10 and 11 and no other.
+
+Bit 0 of word 0 is the lowest bit of Lf(x,0), and bit 0 of word 1 that of Lf(x,32) (Specification, Forward path). Pixel p of an even row is read from bank p mod 15 and pixel p of an odd row from bank (W-1-p) mod 15 (Specification, Cost store), so 4 of every 15 pixels are read with the fault. The flip changes S(x,0) and S(x,32) of those pixels. The reverse path rebuilds the matching cost from the words it reads, so the flip also changes the rebuilt cost at those disparities and at the next pixel, whose rebuild reads them, and Lb through the recursion. The fit reads S around the winner exactly, so an output changes when the winner is at 1 or at 31 to 33 and the low bits decide k, or when the flip moves the winner.
+
+``make bank-latency-lowbits-bad`` runs the ``lowbits`` stimulus on the same copy, and succeeds only when the top bench reports a mismatched beat and ``BENCH FAIL``. ``lowbits`` is one frame of three rows of 96 pixels with its background at 32.5 pixels, P1 = 4 and P2 = 24, and takes 0.6 s in the sign-off command's bench (all eleven runs 9.4 s of the 40 s allowed, ``signoff run signoff/stereo_rerender.toml --only bench``). ``make ci`` runs both targets after ``bank-latency-bad``, each in a few seconds.
+
+On the RTL of commit c199e6f (unchanged up to 2e1b2e3), ``make bank-latency-flip-bad`` printed:
+
+.. code-block:: text
+
+   planted fault: read data bit 0 flipped in bank_latency_tb.bench.dut.u_cost_store.g_station[2].u_station
+   cycle 379538: end, 579 beats seen of 579, 0 errors
+   BENCH PASS
+   ...
+   reads: 1152 captured, 1152 compared with the word written, 0 in flight at the end
+   FAIL: bank 8 captured another word than the one read in 72 of 72 reads
+   FAIL: bank 9 captured another word than the one read in 72 of 72 reads
+   FAIL: bank 10 captured another word than the one read in 72 of 72 reads
+   FAIL: bank 11 captured another word than the one read in 72 of 72 reads
+   end-to-end latency 49200 cycles on all 579 beats, top bench passed
+   BANK LATENCY FAIL
+   The word comparison caught the flipped bit in banks 8 to 11 as it should
+
+and ``make bank-latency-lowbits-bad`` printed:
+
+.. code-block:: text
+
+   planted fault: read data bit 0 flipped in bank_latency_tb.bench.dut.u_cost_store.g_station[2].u_station
+   cycle 102856: end, 289 beats seen of 289, 63 errors
+   BENCH FAIL
+   ...
+   FAIL: bank 8 captured another word than the one read in 36 of 36 reads
+   FAIL: bank 9 captured another word than the one read in 36 of 36 reads
+   FAIL: bank 10 captured another word than the one read in 36 of 36 reads
+   FAIL: bank 11 captured another word than the one read in 36 of 36 reads
+   FAIL: the top bench did not pass, 63 errors, 289 of 289 beats seen
+   BANK LATENCY FAIL
+   ERROR: cycle 69622: beat of input cycle 20422
+     expected config 0 frame_start 0 line_start 0 line_end 0 data 765c380d5e
+     seen     config 0 frame_start 0 line_start 0 line_end 0 data 805cc80d5e
+   The top bench rejected the flipped bit at the outputs as it should
+
+On the design, ``lowbits`` passes in the sign-off command's bench, and in the wrapper (``make bank-latency BANK_LATENCY_PLUSARGS='+test=lowbits +period_ns=0.909'`` with ``BANK_LATENCY_DIR`` set to a folder of its own) with all 15 banks at 4 cycles, 576 reads compared and ``BANK LATENCY PASS``.
+
+``python3 tests/flip_bit_model.py NAME`` replays a committed stimulus through the model with the bit flipped where the reverse path reads it, and prints the output beats that change. It keeps the rebuilt cost to 5 bits as the reverse path does, so a rebuilt cost of -1 reads as 31. It does not keep the path terms to 8 bits, which such a cost overflows only with P2 above 224, and it marks those rows as not exact. Every run of the bench was also run through ``make bank-latency-lowbits-bad`` by hand, with ``BANK_LATENCY_LOWBITS_PLUSARGS`` set to the run's plusargs and ``BANK_LATENCY_DIR`` to a folder of its own. The errors that the top bench counted equal the model's changed beats on every run except ``config``, whose first frame has P2 = 239:
+
+============== ======= ================================ ===============================
+Run            Beats   Changed beats (model)            Top bench errors (simulator)
+============== ======= ================================ ===============================
+``workload``   9,601   23                               23
+``frames``     579     0                                0, BENCH PASS
+``spacing``    481     39                               39
+``overflow``   616     13                               13
+``config``     452     0 (3 rows not exact)             5
+``reset``      411     0                                0, BENCH PASS
+``occlusion``  2,306   216                              216
+``subpixel``   386     2                                2
+``late``       7,874   16                               16
+``edges``      97      3                                3
+``lowbits``    289     63                               63
+============== ======= ================================ ===============================
+
+The top bench therefore catches this fault on nine of its eleven runs. In ``frames`` the flip moves the left disparity of four pixels, all among the first 11 pixels of their rows, where the consistency check marks them occluded and the fill replaces them. No output beat of ``frames`` or ``reset`` changes.

@@ -491,6 +491,15 @@ def case_edges():
     return stimulus
 
 
+def case_lowbits():
+    """A background at 32.5 pixels, so that the winners sit at 32 and 33 and the fit reads S(x,32)."""
+    stimulus = Stimulus()
+    scene = Scene(111, 96, 3, background=32.5)
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64, penalty1=4, penalty2=24)
+    stimulus.frame(scene, 1)
+    return stimulus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "frames": case_frames,
@@ -502,6 +511,7 @@ CASE_BUILDERS = {
     "subpixel": case_subpixel,
     "late": case_late,
     "edges": case_edges,
+    "lowbits": case_lowbits,
 }
 
 
