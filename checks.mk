@@ -163,3 +163,33 @@ bus-groups-bad: bus-figures
 
 .PHONY: checks
 checks: check-scan check-scan-bad check-targets-bad bus-figures bus-figures-bad bus-groups-bad check-targets
+
+# Cell count by unit and kind after synthesis, and what the layout added by cause
+SIZE_DIR := $(CHECKS_DIR)/size
+SIZE_LOGS := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
+SIZE_STAGES := $(LAYOUT_RESULTS)
+SIZE_ARGUMENTS = --netlist $(NETLIST) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --stages $(SIZE_STAGES)
+
+.PHONY: size-breakdown
+size-breakdown:
+	@echo "Counting the cells of $(NETLIST) and $(FINAL_DEF)"
+	mkdir -p $(SIZE_DIR)
+	test -f $(NETLIST) && test -f $(FINAL_DEF)
+	python3 scripts/size_breakdown.py $(SIZE_ARGUMENTS) --def $(FINAL_DEF) --logs $(SIZE_LOGS) \
+		--out $(SIZE_DIR)/size_breakdown.txt
+
+# The breakdown must refuse a DEF cut inside its components and a cell that no row takes
+.PHONY: size-breakdown-bad
+size-breakdown-bad:
+	@echo "Counting the cells of a cut DEF and of one with a stray cell name"
+	mkdir -p $(SIZE_DIR)
+	test -f $(NETLIST) && test -f $(FINAL_DEF)
+	head -n 200000 $(FINAL_DEF) > $(SIZE_DIR)/cut.def
+	python3 scripts/size_breakdown.py $(SIZE_ARGUMENTS) --def $(SIZE_DIR)/cut.def > $(SIZE_DIR)/cut.log 2>&1; test $$? -eq 1
+	sed -e '0,/^    - hold[0-9]* /s//    - spare_cell /' -e '/^END COMPONENTS/q' $(FINAL_DEF) > $(SIZE_DIR)/stray.def
+	python3 scripts/size_breakdown.py $(SIZE_ARGUMENTS) --def $(SIZE_DIR)/stray.def > $(SIZE_DIR)/stray.log 2>&1; test $$? -eq 1
+	grep -h "FAIL" $(SIZE_DIR)/cut.log $(SIZE_DIR)/stray.log
+	grep -q "components and [0-9]* were read, without END COMPONENTS" $(SIZE_DIR)/cut.log
+	grep -q "1 of the DEF.s cells fit no row, such as spare_cell" $(SIZE_DIR)/stray.log
+	rm -f $(SIZE_DIR)/cut.def $(SIZE_DIR)/stray.def
+	@echo "The size breakdown refused the cut DEF and the stray cell as it should"

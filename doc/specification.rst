@@ -362,16 +362,69 @@ Outline                                  die area at most 127,600 um2: the outli
 Sizes
 -----
 
-The plan estimated about 57,000 cells at 8 lanes, against the requirements' estimate of 48,000. Synthesis at 8 lanes, the lowest value, gives 63,290 cells, so LANES stays at 8 and the planned size is corrected to these figures. The count by unit is in the runs record (first synthesis). About 15,800 of the cells are inverters that keep register polarity, because the kit's flip-flops have only an inverted output.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,290 standard cells of 10,538 um2, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Areas are the LEF sizes of the cells and macros. The figures are those of run 11, whose netlist has the same count as the first synthesis (run 01), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
-==================================== ============= ==============
-Stage                                Cells         Area (um2)
-==================================== ============= ==============
-Synthesis                            63,290        9,680 cells, 53,833 macros
-Routed, without taps and fill        86,088        14,549 cells, 53,833 macros
-==================================== ============= ==============
+Planned size
+~~~~~~~~~~~~
 
-The routed count adds scan flops in place of the flip-flops, timing repair at placement and after the tree, hold repair before and after routing, the clock tree and the plane bus buffers (run 11). The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area.
+Every flip-flop that synthesis may use has only an inverted output (QN), so a register that keeps its polarity needs an inverter. An inverter is counted as a polarity inverter when a register's QN drives its input, or when its output drives register D pins and nothing else. 13,715 inverters meet the rule, 7,186 of them both ways because they sit between two registers. Clock gates are the ICG cells. Logic is everything else, including buffers, ties and the other 2,401 inverters. A unit is the top-level instance that a cell's name begins with, and cells named by synthesis without a unit form the top's own row. The SRAMs, in ``u_line_store`` (8), ``u_cost_store`` (15) and ``u_reorder`` (1), are not in the cell counts.
+
+==================== ======= ========= ========== ====== ======= ==========
+Unit                 Cells   Registers Polarity   Clock  Logic   Area (um2)
+                                       inverters  gates
+==================== ======= ========= ========== ====== ======= ==========
+``u_synthesis``      16,542  5,072     4,626      148    6,696   2,584.9
+``u_reverse``        13,279  4,175     2,920      259    5,925   2,136.2
+``u_forward``        7,496   2,651     1,709      24     3,112   1,249.9
+``u_cost_store``     5,344   2,118     1,354      8      1,864   930.3
+``u_check``          5,255   2,143     586        387    2,139   990.9
+``u_view_disparity`` 4,761   1,507     122        35     3,097   765.4
+``u_output``         2,686   1,132     131        155    1,268   527.3
+``u_census``         2,683   1,141     637        28     877     473.3
+``u_line_store``     1,451   548       281        9      613     252.0
+``u_view_read``      1,046   541       410        78     17      198.1
+``u_input``          626     284       15         30     297     118.2
+``u_reorder``        401     140       155        26     80      63.7
+``u_core_schedule``  244     146       88         0      10      47.3
+``u_east_schedule``  204     108       94         0      2       35.8
+``u_census_stage``   192     88        88         14     2       33.4
+``u_config``         190     80        1          12     97      35.6
+``u_event_stage``    154     90        47         14     3       32.3
+``u_reset``          19      15        4          0      0       4.5
+top's own cells      717     0         447        0      270     59.1
+Total                63,290  21,979    13,715     1,227  26,369  10,538.0
+Area (um2)                   6,409.4   602.2      322.0  3,204.4
+==================== ======= ========= ========== ====== ======= ==========
+
+What placement and routing add
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of run 11 has 86,088 cells of 14,549 um2. Each added cell is sorted by the name that the flow gives it and by the first stage database that holds it. A synthesized cell keeps its name through the layout, even where it is resized or swapped for a scan flip-flop.
+
+=============================================== ======== ==========
+Cause                                           Cells    Area (um2)
+=============================================== ======== ==========
+Synthesized                                     63,290   10,538
+Scan: flip-flops swapped for scan flip-flops    0        1,602
+Scan: scan-out buffers                          16       1
+Ports: input and output buffers                 84       6
+Ports: plane bus edge buffers                   64       17
+Constants: a tie cell per load                  30       1
+Timing-driven placement: setup and limits       5,335    495
+Slew repair                                     1,232    178
+Capacitance, fanout and long-wire repair        0        0
+Setup repair: buffers and inverters             2,697    281
+Setup repair: logic rebuilt                     494      44
+Hold: delay cells                               12,060   942
+Clock tree, with the 24 SRAM clock buffers      2,047    543
+Synthesized cells removed by the repairs        -1,261   -92
+Sizing of the synthesized cells kept            0        -7
+Routed                                          86,088   14,549
+=============================================== ======== ==========
+
+Global placement runs timing-driven and keeps the buffers and inverters that it inserts for the clock period and for the slew, capacitance and fanout limits at once, so their names do not tell these causes apart. Of the later slew repair's buffers, 656 remain from placement, 548 from after the clock tree and 28 from after global routing. No cell of the routed layout carries the name of a capacitance, fanout or long-wire repair. Hold delay cells are the largest addition: 8,232 from the repair after the clock tree, 2,664 after global routing, 1,139 on the extracted routed layout and 25 at placement. Of the synthesized cells, 515 are gone after global placement (465 polarity inverters, and the 46 buffers of synthesis, which the flow removes before it buffers the ports), 541 after the setup repair at placement (472 of them logic), 196 after the clock tree and 9 elsewhere. 13,007 polarity inverters remain in the routed layout.
+
+The routed count leaves out 11,232 endcaps and 3,220 taps (421 um2), 244,993 fill and decap cells, and the SRAMs. Sign-off's placed count leaves out the same cells and reads 86,088 for run 11. The 85,694 that it read in runs 08 and 09 belongs to the layout of run 08, built before the flow changes of runs 10 and 11. It has 452 fewer hold delay cells and 58 more of the others. The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area.
 
 Units and their interfaces
 --------------------------
