@@ -128,23 +128,33 @@ $(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.odb
 final: $(LAYOUT_RESULTS)/6_final.odb
 gds: $(FINAL_GDS)
 
-# Hand-off views: abstract, timing model of each corner, parasitics, netlist, constraints, GDS and pin order
+# Hand-off views: abstract, timing models by corner and mode, parasitics, netlist, constraints, GDS and pin order
 VIEWS_DIR := $(BUILD)/flow/views
 VIEW_LIBS_slow := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_*.lib*))) \
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 VIEW_LIBS_fast := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_FF_nldm_*.lib*))) \
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+VIEW_LIBS_typical := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_TT_nldm_*.lib*))) \
+	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+VIEWS_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+
+# The stamp names the models as well, so that views written before a model was added are written again
+VIEW_MODELS := slow typical fast scan_shift_slow scan_shift_fast
 
 $(VIEWS_DIR)/views.inputs: FORCE
-	$(call stamp,flow/views.tcl flow/pin_order.py constraints/scan_shift.sdc,)
+	$(call stamp,flow/views.tcl flow/pin_order.py constraints/scan_shift.sdc,$(VIEW_MODELS))
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS) $(VIEWS_DIR)/views.inputs
 	@echo "Writing the hand-off views into $(VIEWS_DIR)"
 	rm -f $(VIEWS_DIR)/$(TOP)*
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	grep -v "set_driving_cell" constraints/scan_shift.sdc > $(VIEWS_DIR)/views_scan_shift.sdc
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
 	$(call write_views,slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,typical,$(VIEW_LIBS_typical),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,scan_shift_slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,scan_shift_fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
@@ -153,21 +163,23 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS) $(VIEWS_DIR)/views.inputs
 .PHONY: views
 views: $(VIEWS_DIR)/$(TOP).lef
 
-# Read-back of the views at a top level, one corner a session, against the last full sign-off run
+# Read-back of the views at a top level, one model a session, against the last full sign-off run
 VIEWS_CHECK_DIR := $(BUILD)/views_check
 VIEWS_CHECK_RUN := $(BUILD)/signoff_full
 VIEWS_CHECK_TOLERANCE_PS := 5
-VIEWS_CHECK_REFERENCES := $(VIEWS_CHECK_DIR)/reference/SS.log $(VIEWS_CHECK_DIR)/reference/FF.log
+VIEWS_CHECK_REFERENCES := $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
 VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --reference-dir $(VIEWS_CHECK_DIR)/reference \
 	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance-ps $(VIEWS_CHECK_TOLERANCE_PS) \
-	--driver slow=$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(VIEW_LIBS_slow)) \
-	--driver fast=$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(VIEW_LIBS_fast))
+	--driver SS=$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(VIEW_LIBS_slow)) \
+	--driver TT=$(filter %INVBUF_LVT_TT_nldm_220122.lib.gz,$(VIEW_LIBS_typical)) \
+	--driver FF=$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(VIEW_LIBS_fast))
 
 # The run's budgets count from the early and late clock arrival at one register, which its reports do not give
 $(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signoff_reference.tcl
-	@echo "Measuring the reference clock arrival of $(VIEWS_CHECK_RUN) at $*"
+	@echo "Measuring the reference clock arrival of $(VIEWS_CHECK_RUN) in $(subst /, at ,$*)"
 	mkdir -p $(dir $@)
-	SIGNOFF_RUN=$(VIEWS_CHECK_RUN) SIGNOFF_CORNER=$* openroad -no_init -no_splash -threads 4 -exit scripts/signoff_reference.tcl \
+	SIGNOFF_RUN=$(VIEWS_CHECK_RUN) SIGNOFF_MODE=$(patsubst %/,%,$(dir $*)) SIGNOFF_CORNER=$(notdir $*) \
+		openroad -no_init -no_splash -threads 4 -exit scripts/signoff_reference.tcl \
 		> $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 	grep "^Reference" $@
@@ -176,16 +188,28 @@ $(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signo
 views-check: $(VIEWS_CHECK_REFERENCES)
 	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)
 
-# The read-back must fail on a slow model whose plane bus bit 5 crosses 20 ps too fast
+# The read-back must fail on models with arcs 20 ps too fast: plane bus bit 5 in the slow and typical models,
+# and every scan output in the slow scan shift model
+VIEWS_CHECK_BAD := $(VIEWS_CHECK_DIR)/bad
+
 .PHONY: views-check-bad
 views-check-bad: $(VIEWS_CHECK_REFERENCES)
-	@echo "Reading back a slow model with one plane bus arc edited"
-	mkdir -p $(VIEWS_CHECK_DIR)/bad
-	python3 scripts/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib 'gfx_plane_out[5]' -20 $(VIEWS_CHECK_DIR)/bad/$(TOP)_slow.lib
-	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)/bad \
-		--liberty slow=$(VIEWS_CHECK_DIR)/bad/$(TOP)_slow.lib > $(VIEWS_CHECK_DIR)/bad/check.log; test $$? -eq 1
-	grep -E "^gfx_plane +hold +SS .* DIFF$$" $(VIEWS_CHECK_DIR)/bad/check.log
-	@echo "The read-back rejected the edited model as it should"
+	@echo "Reading back slow, typical and scan shift models with arcs edited"
+	mkdir -p $(VIEWS_CHECK_BAD)
+	python3 scripts/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib 'gfx_plane_out[5]' -20 $(VIEWS_CHECK_BAD)/$(TOP)_slow.lib
+	python3 scripts/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_typical.lib 'gfx_plane_out[5]' -20 $(VIEWS_CHECK_BAD)/$(TOP)_typical.lib
+	cp $(VIEWS_DIR)/$(TOP)_scan_shift_slow.lib $(VIEWS_CHECK_BAD)/$(TOP)_scan_shift_slow.lib
+	for bit in $$(seq 0 15); do \
+		python3 scripts/shift_liberty_arc.py $(VIEWS_CHECK_BAD)/$(TOP)_scan_shift_slow.lib "scan_out[$$bit]" -20 \
+			$(VIEWS_CHECK_BAD)/$(TOP)_scan_shift_slow.lib || exit 1; \
+	done
+	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_BAD) \
+		$(foreach model,slow typical scan_shift_slow,--liberty $(model)=$(VIEWS_CHECK_BAD)/$(TOP)_$(model).lib) \
+		> $(VIEWS_CHECK_BAD)/check.log; test $$? -eq 1
+	grep -E "^gfx_plane +hold +func +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
+	grep -E "^gfx_plane +hold +func +TT .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
+	grep -E "^scan_out +hold +scan_shift +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
+	@echo "The read-back rejected all three edited models as it should"
 
 # Plane bus crossing, clock arrivals and port slacks of the sign-off run, for the integration notes
 .PHONY: port-timing

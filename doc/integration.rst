@@ -1,33 +1,36 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. Sign-off figures are from sign-off run 11 (``build/signoff_full``), and read-back figures are from run 12, the run record *Read-back of the hand-off views*, on the views of the same layout.
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. Sign-off figures are from sign-off run 11 (``build/signoff_full``), and read-back figures are from run 12, the run record *Read-back of the hand-off views*, on the views of the same layout. The typical and scan shift models were added after release 1.0, written from the release layout and read back in run 15 (run record *Typical and scan shift views*).
 
 Views
 -----
 
 ``make views`` writes the hand-off set into ``build/flow/views/`` from the routed layout:
 
-=================================== ================================================================ ===============
-File                                Content                                                          Corner
-=================================== ================================================================ ===============
-``stereo_rerender.gds``             routed layout with cells and macros as instances, a copy of the  all
-                                    merged GDS that sign-off checks
-``stereo_rerender.lef``             abstract: size, signal pins on M4 and M5, supply straps on M7,   all
-                                    obstructions on M1 to M7
-``stereo_rerender_slow.lib``        timing model, cell ``stereo_rerender``                           SS, 0.63 V, 100 C
-``stereo_rerender_fast.lib``        timing model, cell ``stereo_rerender``                           FF, 0.77 V, 0 C
-``stereo_rerender.v``               routed netlist without tap and filler cells (the decap cells     all
-                                    that fill the rows stay in it)
-``stereo_rerender.spef``            parasitics of the final extraction, which both models were       all
-                                    written from
-``stereo_rerender_func.sdc``        constraints of mode ``func``, as committed                       all
-``stereo_rerender_scan_shift.sdc``  constraints of mode ``scan_shift``, as committed                 all
-``stereo_rerender_pins.txt``        the 253 signal pins by edge and position, with layer and x, y    all
-                                    in um
-=================================== ================================================================ ===============
+======================================== ================================================================ ===============
+File                                     Content                                                          Corner
+======================================== ================================================================ ===============
+``stereo_rerender.gds``                  routed layout with cells and macros as instances, a copy of the  all
+                                         merged GDS that sign-off checks
+``stereo_rerender.lef``                  abstract: size, signal pins on M4 and M5, supply straps on M7,   all
+                                         obstructions on M1 to M7
+``stereo_rerender_slow.lib``             timing model of mode ``func``, cell ``stereo_rerender``          SS, 0.63 V, 100 C
+``stereo_rerender_typical.lib``          timing model of mode ``func``, cell ``stereo_rerender``          TT, 0.70 V, 25 C
+``stereo_rerender_fast.lib``             timing model of mode ``func``, cell ``stereo_rerender``          FF, 0.77 V, 0 C
+``stereo_rerender_scan_shift_slow.lib``  timing model of mode ``scan_shift``, cell ``stereo_rerender``    SS, 0.63 V, 100 C
+``stereo_rerender_scan_shift_fast.lib``  timing model of mode ``scan_shift``, cell ``stereo_rerender``    FF, 0.77 V, 0 C
+``stereo_rerender.v``                    routed netlist without tap and filler cells (the decap cells     all
+                                         that fill the rows stay in it)
+``stereo_rerender.spef``                 parasitics of the final extraction, which every model was        all
+                                         written from
+``stereo_rerender_func.sdc``             constraints of mode ``func``, as committed                       all
+``stereo_rerender_scan_shift.sdc``       constraints of mode ``scan_shift``, as committed                 all
+``stereo_rerender_pins.txt``             the 253 signal pins by edge and position, with layer and x, y    all
+                                         in um
+======================================== ================================================================ ===============
 
-There is no typical-corner model. The kit has one set of extraction rules, so one SPEF file serves every corner. It is OpenROAD's extraction of the routed layout, and in run 11 it was equal to sign-off's own extraction except for its date line. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the two sessions' logs, ``views.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and in run 11 it was equal to sign-off's own extraction except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the five sessions' logs, ``views.sdc`` and ``views_scan_shift.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
 
 The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back of run 12 derates the block instance in this way (run record *Read-back of the hand-off views*).
 
@@ -42,11 +45,11 @@ The insertion delay from the ``clk`` pin, with the specification's port driver a
 Corner Earliest register Mean (budget origin)  Latest register   Origin, early and late  Model, tree paths
 ====== ================= ===================== ================= ======================= ===================
 SS     382.6 ps          395.5 ps              425.4 ps          364.0 and 426.9 ps      366.0 to 426.2 ps
-TT     308.5 ps          319.7 ps              349.5 ps          295.1 and 344.2 ps      no model
+TT     308.5 ps          319.7 ps              349.5 ps          295.1 and 344.2 ps      296.6 to 350.5 ps
 FF     269.4 ps          280.0 ps              310.5 ps          260.6 and 299.4 ps      260.0 to 312.2 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each register, midway between early and late (``make port-timing`` on run 11). The origin is the register that the port budgets count from (``u_reverse.cost_new[6]`` at SS, ``u_check.right_final[2][29]`` at TT, ``u_input.tag_reverse[26]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer.
+The register columns are sign-off's arrival at each register, midway between early and late (``make port-timing`` on run 11). The origin is the register that the port budgets count from (``u_reverse.cost_new[6]`` at SS, ``u_check.right_final[2][29]`` at TT, ``u_input.tag_reverse[26]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner (run 15).
 
 The port budgets (*Interface*, *Ports*) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS that is ``set_input_delay -max`` 364 + 426.9 ps and ``-min`` 0 + 364.0 ps, ``set_output_delay -max`` 409 − 426.9 ps (364 − 426.9 ps on the plane bus) and ``-min`` 0 − 364.0 ps. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 19 ps at FF from sign-off's.
 
@@ -107,6 +110,8 @@ VDD and VSS are 49 vertical M7 straps each in the abstract, 0.544 um wide and 12
 
 The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the specification's power (3.0 mW per 256x256, 1.6 mW per 256x128, 0.8 mW per 256x64). Sign-off run 11 measured 8.38 mV (1.20%) on VDD and 6.71 mV (0.96%) on VSS with ideal supplies on all 49 straps of each net. The chip grid's own drop adds to it, and the two together must stay within the specification's 2%.
 
+The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure: 159.0 mW on the workload activity in mode ``func`` at TT (sign-off run 11), of which 132.8 mW is in the SRAMs. The SRAM share rests on their typical-only views and the specification's macro power, so it is an estimate. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+
 Scan
 ----
 
@@ -121,6 +126,8 @@ Chains                                  Flops        Data
 
 That is 21,979 flops in all (``build/checks/scan/chains.log`` of run 11). The shift passed through all 16 chains on the same layout.
 
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 15 every other port group had the same hold slack in both modes, and its setup slack moved by exactly the change of period and budgets. There is no scan shift model at TT. The slow and fast models bound setup and hold, and scan shift had +1,881.8 ps of setup slack at SS in sign-off run 11.
+
 Hold in a flat top
 ------------------
 
@@ -129,8 +136,22 @@ A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in t
 Timing model against sign-off
 -----------------------------
 
-``make views-check`` reads the views back as a top would, one corner per session. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' ``func`` constraints at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with sign-off's, and fails if one differs by more than 5 ps. It also fails unless the views' GDS and ``func`` constraints are the ones that sign-off checked (by SHA-256 against the run's report). ``make views-check-bad`` shows it failing on a slow model with one plane bus arc 20 ps too fast.
+``make views-check`` reads the views back as a top would, one model per session: ``func`` at SS, TT and FF, and ``scan_shift`` at SS and FF. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so the typical model is read back against sign-off's own TT figures like the others. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. ``make views-check-bad`` shows it failing on three edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow scan shift model with every scan output 20 ps too fast.
 
 On the views of run 11 the check passes, with all 64 group slacks within 5 ps of sign-off's (run record *Read-back of the hand-off views*). The largest difference is ``vin_config`` setup at SS, which the model reads 4.3 ps worse than sign-off. ``vin_line_end`` and ``vin_line_start`` come next at up to 4.2 ps, and every other group is within 2.4 ps, the plane bus within 0.3 ps. These three inputs drive 12 to 15 fF of wire inside the block, and the model gives that wire's delay as seen from an ideal source, while sign-off drives it from the port driver (``BUFx4``). With these views you can time the block from the models and expect sign-off's port slacks to within those differences.
+
+Run 15 wrote the typical and scan shift models from the release 1.0 layout and read all five models back against sign-off run 13 of the same layout. All 164 group slacks were within 5 ps:
+
+============== ====== ==================== ========================================
+Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
+============== ====== ==================== ========================================
+``func``       SS     32 of 32             −4.3 ps, ``vin_config`` setup
+``func``       TT     32 of 32             −3.9 ps, ``vin_config`` setup
+``func``       FF     32 of 32             −3.6 ps, ``vin_line_end`` setup
+``scan_shift`` SS     34 of 34             −4.3 ps, ``vin_config`` setup
+``scan_shift`` FF     34 of 34             −3.6 ps, ``vin_line_end`` setup
+============== ====== ==================== ========================================
+
+``scan_en``, the group that only scan shift times, read 1.3 ps (SS) and 2.4 ps (FF) worse in setup and 1.2 and 1.5 ps better in hold than sign-off. ``make views-check-bad`` rejected the three edited models on the same views (plane bus hold 16.3 ps worse at SS and 16.6 ps at TT, ``scan_out`` hold 18.8 ps worse in scan shift at SS).
 
 The views of run 08 failed this check, with every port group but the plane bus 15 to 27 ps off. Their models had been written from the layout tool's extraction, which read the clock tree 17 to 21 ps shorter than sign-off's, so the flow now extracts with OpenROAD as sign-off does.

@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 12_views_readback,2026-12-22,fd9d444,views,,,,,,,,views of run 11 read back at a top: 64 of 64 port group slacks within 5 ps of sign-off (worst 4.3 ps vin_config setup at SS); run 08 views were 15 to 27 ps off (layout tool's extraction)
 13_clean_signoff,2026-12-22,352e44d,signoff,41.5,0.0,10.7,,0,86088,68382,clean clone in the project folder: same routed DEF as run 11; SIGNOFF PASS with lock and record compared (29 passed); narrowed retimed entry passes rtl in full; own checks pass
 14_release,2026-12-22,352e44d,release,41.5,0.0,10.7,,0,86088,68382,signoff --release in the clean clone of run 13: SIGNOFF PASS (29 passed, nothing open); tagged v1.0
+15_views_typical_scan,2026-12-23,352e44d,views,,,,,,,,release 1.0 layout: TT and scan_shift models written and read back; 164 of 164 group slacks within 5 ps of sign-off run 13 (worst 4.3 ps vin_config setup at SS)

@@ -2,7 +2,8 @@
 
 set run $::env(SIGNOFF_RUN)
 set corner $::env(SIGNOFF_CORNER)
-set session $run/timing/func/$corner
+set mode $::env(SIGNOFF_MODE)
+set session $run/timing/$mode/$corner
 
 # Take the Liberty files and constraints from the sign-off session's own script, since it reads edited copies of some libraries
 set listing [open $session/sta.tcl]

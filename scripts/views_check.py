@@ -13,7 +13,12 @@ import sys
 import port_timing
 
 TOP = "stereo_rerender"
-SESSIONS = {"slow": "SS", "fast": "FF"}
+
+# Each model is read back in a session of its own: model name, mode and sign-off corner
+SESSIONS = (("slow", "func", "SS"), ("typical", "func", "TT"), ("fast", "func", "FF"),
+            ("scan_shift_slow", "scan_shift", "SS"), ("scan_shift_fast", "scan_shift", "FF"))
+MODES = ("func", "scan_shift")
+CORNERS = ("SS", "TT", "FF")
 
 
 def fail(message):
@@ -36,7 +41,8 @@ def check_provenance(views, run):
         fail(f"no {report}")
     inputs = json.loads(report.read_text())["inputs"]
     signed = {pathlib.Path(name).name: value for name, value in inputs.items()}
-    pairs = ((pathlib.Path(views) / f"{TOP}.gds", "6_final.gds"), (pathlib.Path(views) / f"{TOP}_func.sdc", "func.sdc"))
+    pairs = [(pathlib.Path(views) / f"{TOP}.gds", "6_final.gds")]
+    pairs += [(pathlib.Path(views) / f"{TOP}_{mode}.sdc", f"{mode}.sdc") for mode in MODES]
     for view, name in pairs:
         if name not in signed:
             fail(f"{report} records no {name}")
@@ -70,7 +76,7 @@ def write_top(lef, netlist):
     print(f"Views check: top with {sum(len(bits) for _, bits in ports.values())} ports in {netlist}")
 
 
-def read_reference(log, run, corner):
+def read_reference(log, run, mode, corner):
     """Early and late arrival at the reference register, from a session on the run's own files."""
     text = pathlib.Path(log).read_text() if pathlib.Path(log).is_file() else ""
     figures = dict(re.findall(r"^Reference (pin|mean|early|late): (\S+)$", text, re.M))
@@ -78,19 +84,19 @@ def read_reference(log, run, corner):
         fail(f"no reference arrivals in {log}")
 
     # The session must find the register and mean that sign-off found
-    name, mean = port_timing.read_session(run, corner)["reference"]
+    name, mean = port_timing.read_session(run, corner, mode)["reference"]
     if figures["pin"] != name or abs(float(figures["mean"]) - mean) > 0.01:
         fail(f"{log} has {figures['pin']} at {figures['mean']} ps, sign-off {name} at {mean:.3f} ps")
     return float(figures["early"]), float(figures["late"]), mean
 
 
-def read_back(arguments, corner, liberty, early, late, netlist):
-    slacks = pathlib.Path(arguments.work) / f"slacks_{corner}.tsv"
-    log = pathlib.Path(arguments.work) / f"readback_{corner}.log"
+def read_back(arguments, model, mode, corner, liberty, early, late, netlist):
+    slacks = pathlib.Path(arguments.work) / f"slacks_{model}.tsv"
+    log = pathlib.Path(arguments.work) / f"readback_{model}.log"
     environment = {
         "TECH_LEF": arguments.tech_lef, "VIEWS_LEF": str(pathlib.Path(arguments.views) / f"{TOP}.lef"),
         "DRIVER_LIB": arguments.driver[corner], "VIEWS_LIB": liberty, "TOP_NETLIST": str(netlist),
-        "VIEWS_SDC": str(pathlib.Path(arguments.views) / f"{TOP}_func.sdc"),
+        "VIEWS_SDC": str(pathlib.Path(arguments.views) / f"{TOP}_{mode}.sdc"),
         "REFERENCE_EARLY": str(early), "REFERENCE_LATE": str(late), "SLACKS_OUT": str(slacks),
     }
     slacks.unlink(missing_ok=True)
@@ -121,7 +127,7 @@ def main():
     parser.add_argument("--reference-dir", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--driver", action="append", default=[], help="CORNER=LIBERTY with the port driver cell")
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER=LIBERTY in place of the views' own")
+    parser.add_argument("--liberty", action="append", default=[], help="MODEL=LIBERTY in place of the views' own")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     arguments = parser.parse_args()
     arguments.driver = dict(item.split("=", 1) for item in arguments.driver)
@@ -132,32 +138,43 @@ def main():
     netlist = pathlib.Path(arguments.work) / "views_top.v"
     write_top(pathlib.Path(arguments.views) / f"{TOP}.lef", netlist)
 
+    unknown = set(replaced) - {model for model, _, _ in SESSIONS}
+    if unknown:
+        fail(f"no model named {', '.join(sorted(unknown))}")
+
+    models = {model: replaced.get(model, str(pathlib.Path(arguments.views) / f"{TOP}_{model}.lib")) for model, _, _ in SESSIONS}
+    for liberty in models.values():
+        if not pathlib.Path(liberty).is_file():
+            fail(f"no model {liberty}")
+
     rows = []
-    for corner, session in SESSIONS.items():
+    for model, mode, corner in SESSIONS:
         if corner not in arguments.driver:
             fail(f"no driver library for {corner}")
-        early, late, mean = read_reference(pathlib.Path(arguments.reference_dir) / f"{session}.log", arguments.signoff, session)
-        print(f"Views check: {session} budgets count from {early:.1f} ps (min) and {late:.1f} ps (max), mean {mean:.1f} ps")
-        liberty = replaced.get(corner, str(pathlib.Path(arguments.views) / f"{TOP}_{corner}.lib"))
-        view = read_back(arguments, corner, liberty, early, late, netlist)
-        signed = port_timing.read_session(arguments.signoff, session)["groups"]
+        log = pathlib.Path(arguments.reference_dir) / mode / f"{corner}.log"
+        early, late, mean = read_reference(log, arguments.signoff, mode, corner)
+        print(f"Views check: {mode} at {corner} budgets count from {early:.1f} ps (min) and {late:.1f} ps (max), mean {mean:.1f} ps")
+        view = read_back(arguments, model, mode, corner, models[model], early, late, netlist)
+        signed = port_timing.read_session(arguments.signoff, corner, mode)["groups"]
         for key in sorted(set(view) | set(signed)):
-            rows.append((key[0], key[1], session, view.get(key), signed.get(key)))
+            rows.append((key[0], key[1], mode, corner, view.get(key), signed.get(key)))
 
-    # Compare group by group
-    print()
-    print(f"{'group':18} {'check':6} {'corner':6} {'views ps':>9} {'sign-off ps':>12} {'diff ps':>8}  result")
+    # Compare group by group, each mode apart
     failed = 0
-    for group, check, session, view, signed in sorted(rows, key=lambda row: (row[0], row[1] != "setup", list(SESSIONS.values()).index(row[2]))):
-        if view is None or signed is None:
-            failed += 1
-            print(f"{group:18} {check:6} {session:6} {'-' if view is None else f'{view:.1f}':>9} "
-                  f"{'-' if signed is None else f'{signed:.1f}':>12} {'':>8}  MISSING")
-            continue
-        difference = view - signed
-        result = "ok" if abs(difference) <= arguments.tolerance_ps else "DIFF"
-        failed += result != "ok"
-        print(f"{group:18} {check:6} {session:6} {view:9.1f} {signed:12.1f} {difference:8.1f}  {result}")
+    for mode in MODES:
+        print()
+        print(f"{'group':18} {'check':6} {'mode':11} {'corner':6} {'views ps':>9} {'sign-off ps':>12} {'diff ps':>8}  result")
+        ordered = sorted((row for row in rows if row[2] == mode), key=lambda row: (row[0], row[1] != "setup", CORNERS.index(row[3])))
+        for group, check, _, corner, view, signed in ordered:
+            if view is None or signed is None:
+                failed += 1
+                print(f"{group:18} {check:6} {mode:11} {corner:6} {'-' if view is None else f'{view:.1f}':>9} "
+                      f"{'-' if signed is None else f'{signed:.1f}':>12} {'':>8}  MISSING")
+                continue
+            difference = view - signed
+            result = "ok" if abs(difference) <= arguments.tolerance_ps else "DIFF"
+            failed += result != "ok"
+            print(f"{group:18} {check:6} {mode:11} {corner:6} {view:9.1f} {signed:12.1f} {difference:8.1f}  {result}")
     print()
     if failed:
         print(f"VIEWS CHECK FAIL: {failed} of {len(rows)} group slacks differ from sign-off by more than {arguments.tolerance_ps:g} ps or are missing")

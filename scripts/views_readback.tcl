@@ -25,7 +25,7 @@ foreach command {create_clock set_clock_uncertainty set_propagated_clock set_tim
 foreach {command kind} {get_ports port get_clocks clock get_lib_cells lib_cell} {
     interp alias $recorder $command {} apply {{kind patterns} { lmap pattern $patterns { string cat $kind: $pattern } }} $kind
 }
-interp alias $recorder all_inputs {} list inputs:
+interp alias $recorder all_inputs {} apply {{args} { expr {"-no_clocks" in $args ? "data_inputs:" : "inputs:"} }}
 interp alias $recorder all_outputs {} list outputs:
 interp alias $recorder at_mean_arrival {} apply {{clock} { list -clock $clock -reference_pin reference: }}
 interp alias $recorder unknown {} apply {{command args} { error "the views' constraints use $command, which the read-back does not take" }}
@@ -47,6 +47,7 @@ proc objects {tokens} {
             clock { lappend found {*}[get_clocks $pattern] }
             lib_cell { lappend found {*}[get_lib_cells -quiet $pattern] }
             inputs { lappend found {*}[all_inputs] }
+            data_inputs { lappend found {*}[all_inputs -no_clocks] }
             outputs { lappend found {*}[all_outputs] }
         }
     }
