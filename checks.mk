@@ -99,18 +99,19 @@ check-targets: check-benches target-figures
 		--cost-store-log $(BENCH_DIR)/cost_store.log --workload-log $(BENCH_DIR)/workload.log \
 		--signoff-report $(SIGNOFF_REPORT)
 
-# The target check must report a slow bank, a wrong latency and a high IR drop as misses
+# The target check must report a slow bank, a wrong latency, a high IR drop and high cell power as misses
 .PHONY: check-targets-bad
 check-targets-bad: target-figures
 	@echo "Running the target check on bench logs and a sign-off report that miss their targets"
 	python3 scripts/check_targets.py --figures $(TARGETS_DIR)/figures.txt $(TARGETS_ARGUMENTS) \
 		--cost-store-log tests/cases/targets/cost_store_slow_bank.log --workload-log tests/cases/targets/workload_late.log \
 		--signoff-report tests/cases/targets/report_high_drop.json > $(TARGETS_DIR)/bad.log 2>&1; test $$? -eq 1
-	grep -E "^(cost store|end-to-end|static IR)" $(TARGETS_DIR)/bad.log
+	grep -E "^(cost store|end-to-end|static IR|standard cell)" $(TARGETS_DIR)/bad.log
 	grep -q "^cost store read latency .* MISS$$" $(TARGETS_DIR)/bad.log
 	grep -q "^end-to-end latency .* MISS$$" $(TARGETS_DIR)/bad.log
 	grep -q "^static IR drop, block share .* MISS$$" $(TARGETS_DIR)/bad.log
-	@echo "The target check reported the three misses as it should"
+	grep -q "^standard cell power .* MISS$$" $(TARGETS_DIR)/bad.log
+	@echo "The target check reported the four misses as it should"
 
 # Bus figures for the bus plan: every register bus with the modules that drive it, setup at SS and hold at FF
 BUS_DIR := $(CHECKS_DIR)/buses

@@ -15,6 +15,7 @@ LATENCY_D = 49200
 LATENCY_MAX = 65184
 PLANE_BITS = 64
 IR_DROP_SHARE = 1.5
+CELL_POWER_MAX_MW = 23.5
 
 rows = []
 
@@ -183,6 +184,21 @@ def check_ir_drop(path):
            "met" if figure <= IR_DROP_SHARE else "MISS")
 
 
+def check_cell_power(path):
+    figures = {}
+    if os.path.exists(path):
+        with open(path) as text:
+            figures = json.load(text).get("figures", {})
+    if "power_mw" not in figures or "macro_power_mw" not in figures:
+        report("standard cell power", "<= %.1f mW" % CELL_POWER_MAX_MW,
+               "no power_mw or macro_power_mw in %s" % path, "MISSING")
+        return
+    power = figures["power_mw"] - figures["macro_power_mw"]
+    report("standard cell power", "<= %.1f mW" % CELL_POWER_MAX_MW,
+           "%.2f mW (%.1f less %.1f mW of macros)" % (power, figures["power_mw"], figures["macro_power_mw"]),
+           "met" if power <= CELL_POWER_MAX_MW else "MISS")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", required=True)
@@ -205,6 +221,7 @@ def main():
     check_latency(arguments.workload_log)
     check_plane_bus(figures)
     check_ir_drop(arguments.signoff_report)
+    check_cell_power(arguments.signoff_report)
 
     print()
     print("%-34s %-22s %-58s %s" % ("Target", "Limit", "Measured", "Status"))
