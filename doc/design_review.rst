@@ -65,10 +65,10 @@ G1               medium   The plan fed each SRAM gate from release      The gate
                           FF, and the gate is 13.4 ps slower than the   margin.
                           buffer: 22 inputs miss hold (bank 14
                           ``wd_in[5]`` at -6.7 ps).
-G2               low      The wrapper's ``ICGx1`` gives 293 ps of       The flow sizes each SRAM gate to ``ICGx4``   Sign-off slew on the 24 SRAM clock pins;
-                          transition into the 25 fF clock pin at SS,    at the floorplan, so the placed netlist      equivalence on the placed netlist;
-                          above the views' 227 ps; only a swap at the   that the equivalence check proves holds it;  clock tree preparation stops on another
-                          tree, which the plan did not name, fixed it.  the plan names the cell.                     gate cell
+G2               low      The wrapper's ``ICGx1`` gives 293 ps of       The plan names the ``ICGx4`` and its sizing  Sign-off slew on the 24 SRAM clock pins
+                          transition into the 25 fF clock pin at SS,    after the tree. Sizing at the floorplan      and sign-off equivalence on the routed
+                          above the views' 227 ps; only a swap at the   changed the placement and cost 200 um2 of    netlist (run 20); run 19
+                          tree, which the plan did not name, fixed it.  cells (run 19), so the swap stays there.
 G3               low      With ``rst_n`` sampled low at edge e, an      The plan states that an access registered    Bench run ``reset``; four-state reset
                           access registered at e+2 still clocks its     before e+3 completes at e+3 and that the     check
                           macro at e+3, while the plan said macros      macros are unclocked from e+4.

@@ -293,14 +293,14 @@ The chip enables come straight from registers: ``bank_enable`` of the cost store
 
 The SRAM gates are not forced on during reset, unlike the gates of registers. A macro holds no state that reset must clear, and every chip enable register resets to 0. With ``rst_n`` sampled low at edge e, an access whose chip enable was registered before e+3 still takes place at e+3, and its data are dropped with the rows that reset discards. From e+4 each macro is unclocked until its first access after reset. In scan shift the test enable opens every gate, as in release 1.0. In capture each SRAM gate follows the chip enable, which is what the macro itself did in release 1.0 with an ungated clock, so the macro's contents and read data are the same in every capture cycle.
 
-The gate, not the macro, hangs on the register tree beside the registers that drive the macro. The SRAM models need 50 ps of hold on every input, checked with 8 ps of uncertainty, and a flip-flop's clock-to-output gives only about 41 ps at FF. In release 1.0 a clock buffer of the macro's own, fed from the net two stages above the nearest ungated leaf buffer, clocked each macro within 8.4 ps of the mean arrival of its input registers at FF, and delay cells carried the hold margin. The gate is an ``ICGx4`` (the wrapper's ``ICGx1`` is sized up at the floorplan, because it would give about 290 ps of transition into the macro's 25 fF clock pin at SS, above the views' 227 ps limit). Into that pin it is 13.4 ps slower than the buffer at FF, and a tree stage is 14 to 18 ps there, so the gate is fed from the net three stages above the nearest ungated leaf buffer and placed 2 um outside the macro beside its clock pin. Each macro is then clocked about as early as in release 1.0, and delay cells still carry the hold margin.
+The gate, not the macro, hangs on the register tree beside the registers that drive the macro. The SRAM models need 50 ps of hold on every input, checked with 8 ps of uncertainty, and a flip-flop's clock-to-output gives only about 41 ps at FF. In release 1.0 a clock buffer of the macro's own, fed from the net two stages above the nearest ungated leaf buffer, clocked each macro within 8.4 ps of the mean arrival of its input registers at FF, and delay cells carried the hold margin. The gate is an ``ICGx4``. The flow sizes the wrapper's ``ICGx1`` up when it hangs the gate on the tree, because the ``ICGx1`` would give about 290 ps of transition into the macro's 25 fF clock pin at SS, above the views' 227 ps limit. Into that pin it is 13.4 ps slower than the buffer at FF, and a tree stage is 14 to 18 ps there, so the gate is fed from the net three stages above the nearest ungated leaf buffer and placed 2 um outside the macro beside its clock pin. Each macro is then clocked about as early as in release 1.0, and delay cells still carry the hold margin.
 
 The kit characterizes the SRAMs at the typical corner only, and the same view serves the slow and fast corners with twice the cell derate. Figures that rest on that view are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the macro power given under Power grid.
 
 Scan
 ~~~~
 
-Sixteen chains of muxed-D scan flops (``SDFH``, no asynchronous reset) are stitched by location after the first global placement, each starting and ending on the west edge, with lengths within one flop of each other. In ``scan_shift`` mode ``scan_en`` is a timed input and gets a buffer tree.
+Sixteen chains of muxed-D scan flops (``SDFH``, no asynchronous reset) are stitched by location after the first global placement, each starting and ending on the west edge, with lengths within one flop of each other. Each chain serves a horizontal band of the core. In each half band the flops behind one clock gate follow each other, ordered by the mean place of their group, so that only the links between groups see the skew between gated branches. In ``scan_shift`` mode ``scan_en`` is a timed input and gets a buffer tree.
 
 Floorplan
 ---------
@@ -370,69 +370,64 @@ Outline                                  die area at most 127,600 um2: the outli
 Sizes
 -----
 
-The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,290 standard cells of 10,538 um2, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Areas are the LEF sizes of the cells and macros. The figures are those of run 11, whose netlist has the same count as the first synthesis (run 01), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,659 standard cells of 10,598 um2 in release 1.1, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The figures are those of run 18, and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
 Planned size
 ~~~~~~~~~~~~
 
-Every flip-flop that synthesis may use has only an inverted output (QN), so a register that keeps its polarity needs an inverter. An inverter is counted as a polarity inverter when a register's QN drives its input, or when its output drives register D pins and nothing else. 13,715 inverters meet the rule, 7,186 of them both ways because they sit between two registers. Clock gates are the ICG cells. Logic is everything else, including buffers, ties and the other 2,401 inverters. A unit is the top-level instance that a cell's name begins with, and cells named by synthesis without a unit form the top's own row. The SRAMs, in ``u_line_store`` (8), ``u_cost_store`` (15) and ``u_reorder`` (1), are not in the cell counts.
+Every flip-flop that synthesis may use has only an inverted output (QN), so a register that keeps its polarity needs an inverter. An inverter is counted as a polarity inverter when a register's QN drives its input, or when its output drives register D pins and nothing else. Clock gates are the ICG cells. Logic is everything else, including buffers, ties and the other inverters. A unit is the top-level instance that a cell's name begins with, and cells named by synthesis without a unit form the top's own row. The SRAMs, in ``u_line_store`` (8), ``u_cost_store`` (15) and ``u_reorder`` (1), are not in the cell counts.
 
 ==================== ======= ========= ========== ====== ======= ==========
 Unit                 Cells   Registers Polarity   Clock  Logic   Area (um2)
                                        inverters  gates
 ==================== ======= ========= ========== ====== ======= ==========
-``u_synthesis``      16,542  5,072     4,626      148    6,696   2,584.9
-``u_reverse``        13,279  4,175     2,920      259    5,925   2,136.2
-``u_forward``        7,496   2,651     1,709      24     3,112   1,249.9
-``u_cost_store``     5,344   2,118     1,354      8      1,864   930.3
-``u_check``          5,255   2,143     586        387    2,139   990.9
-``u_view_disparity`` 4,761   1,507     122        35     3,097   765.4
-``u_output``         2,686   1,132     131        155    1,268   527.3
-``u_census``         2,683   1,141     637        28     877     473.3
-``u_line_store``     1,451   548       281        9      613     252.0
+``u_synthesis``      16,737  5,072     4,664      324    6,677   2,627.6
+``u_reverse``        13,305  4,175     2,938      259    5,933   2,136.6
+``u_forward``        7,514   2,651     1,714      24     3,125   1,252.2
+``u_cost_store``     5,359   2,118     1,350      23     1,868   934.2
+``u_check``          5,289   2,143     635        387    2,124   990.5
+``u_view_disparity`` 4,765   1,507     120        35     3,103   762.9
+``u_output``         2,703   1,132     130        155    1,286   528.0
+``u_census``         2,697   1,141     637        26     893     474.0
+``u_line_store``     1,491   548       280        53     610     263.3
 ``u_view_read``      1,046   541       410        78     17      198.1
-``u_input``          626     284       15         30     297     118.2
-``u_reorder``        401     140       155        26     80      63.7
-``u_core_schedule``  244     146       88         0      10      47.3
+``u_input``          624     284       18         30     292     118.0
+``u_reorder``        402     140       155        27     80      63.9
+``u_core_schedule``  245     146       88         0      11      47.4
 ``u_east_schedule``  204     108       94         0      2       35.8
+``u_config``         194     80        1          12     101     35.8
 ``u_census_stage``   192     88        88         14     2       33.4
-``u_config``         190     80        1          12     97      35.6
 ``u_event_stage``    154     90        47         14     3       32.3
 ``u_reset``          19      15        4          0      0       4.5
-top's own cells      717     0         447        0      270     59.1
-Total                63,290  21,979    13,715     1,227  26,369  10,538.0
-Area (um2)                   6,409.4   602.2      322.0  3,204.4
+top's own cells      719     0         448        0      271     59.2
+Total                63,659  21,979    13,821     1,461  26,398  10,597.6
 ==================== ======= ========= ========== ====== ======= ==========
 
 What placement and routing add
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed layout of run 11 has 86,088 cells of 14,549 um2. Each added cell is sorted by the name that the flow gives it and by the first stage database that holds it. A synthesized cell keeps its name through the layout, even where it is resized or swapped for a scan flip-flop.
+Each added cell is sorted by the name that the flow gives it and by the first stage database that holds it. A synthesized cell keeps its name through the layout, even where it is resized or swapped for a scan flip-flop. Release 1.0 is run 11, release 1.1 run 18.
 
-=============================================== ======== ==========
-Cause                                           Cells    Area (um2)
-=============================================== ======== ==========
-Synthesized                                     63,290   10,538
-Scan: flip-flops swapped for scan flip-flops    0        1,602
-Scan: scan-out buffers                          16       1
-Ports: input and output buffers                 84       6
-Ports: plane bus edge buffers                   64       17
-Constants: a tie cell per load                  30       1
-Timing-driven placement: setup and limits       5,335    495
-Slew repair                                     1,232    178
-Capacitance, fanout and long-wire repair        0        0
-Setup repair: buffers and inverters             2,697    281
-Setup repair: logic rebuilt                     494      44
-Hold: delay cells                               12,060   942
-Clock tree, with the 24 SRAM clock buffers      2,047    543
-Synthesized cells removed by the repairs        -1,261   -92
-Sizing of the synthesized cells kept            0        -7
-Routed                                          86,088   14,549
-=============================================== ======== ==========
+=============================================== ================ ================
+Cause                                           1.0 cells (um2)  1.1 cells (um2)
+=============================================== ================ ================
+Synthesized                                     63,290 (10,538)  63,659 (10,598)
+Scan: flip-flops swapped for scan flip-flops    0 (1,602)        0 (1,602)
+Scan: scan-out buffers                          16 (1)           16 (1)
+Ports: input and output buffers                 84 (6)           75 (5)
+Ports: plane bus edge buffers                   64 (17)          64 (17)
+Constants: a tie cell per load                  30 (1)           30 (1)
+Timing-driven placement: setup and limits       5,335 (495)      3,847 (334)
+Slew repair                                     1,232 (178)      1,593 (215)
+Setup repair: buffers and inverters             2,697 (281)      3,342 (341)
+Setup repair: logic rebuilt                     494 (44)         65 (7)
+Hold: delay cells                               12,060 (942)     9,988 (798)
+Clock tree, with 1.0's 24 SRAM clock buffers    2,047 (543)      2,280 (609)
+Synthesized cells removed and resized           -1,261 (-99)     -564 (6)
+Routed                                          86,088 (14,549)  84,395 (14,533)
+=============================================== ================ ================
 
-Global placement runs timing-driven and keeps the buffers and inverters that it inserts for the clock period and for the slew, capacitance and fanout limits at once, so their names do not tell these causes apart. Of the later slew repair's buffers, 656 remain from placement, 548 from after the clock tree and 28 from after global routing. No cell of the routed layout carries the name of a capacitance, fanout or long-wire repair. Hold delay cells are the largest addition: 8,232 from the repair after the clock tree, 2,664 after global routing, 1,139 on the extracted routed layout and 25 at placement. Of the synthesized cells, 515 are gone after global placement (465 polarity inverters, and the 46 buffers of synthesis, which the flow removes before it buffers the ports), 541 after the setup repair at placement (472 of them logic), 196 after the clock tree and 9 elsewhere. 13,007 polarity inverters remain in the routed layout.
-
-The routed count leaves out 11,232 endcaps and 3,220 taps (421 um2), 244,993 fill and decap cells, and the SRAMs. Sign-off's placed count leaves out the same cells and reads 86,088 for run 11. The 85,694 that it read in runs 08 and 09 belongs to the layout of run 08, built before the flow changes of runs 10 and 11. It has 452 fewer hold delay cells and 58 more of the others. The routed core is 687.4 by 180.1 um, set by 52% utilization of the synthesized cell and macro area.
+Global placement runs timing-driven and keeps the buffers and inverters that it inserts for the clock period and for the slew, capacitance and fanout limits at once, so their names do not tell these causes apart. No cell of either layout carries the name of a capacitance, fanout or long-wire repair. Hold delay cells are the largest addition. In release 1.0, 9,046 of them drove scan inputs, because the chains ran through each band in order of place and most neighbours sat behind different clock gates. Release 1.1 stitches the flops of each gate next to each other (Scan), and 4,547 remain on scan inputs. The clock tree grew by 233 buffers for the new gates' branches. The routed count leaves out 11,232 endcaps and 3,220 taps (421 um2), the fill and decap cells, and the SRAMs, as sign-off's placed count does. The routed core is 687.4 by 180.1 um, set at RTL freeze by 52% utilization of release 1.0's synthesized cell and macro area.
 
 Units and their interfaces
 --------------------------
