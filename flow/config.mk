@@ -25,13 +25,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# Floorplan: the core is 180 um high and as wide as 52% utilization needs, at least 680 um.
-# The flow draws a first outline from the utilization and aspect ratio, and floorplan.tcl replaces it.
+# Floorplan: the core is 180 um high, and its width was frozen at RTL freeze at what 52% utilization of the
+# synthesized cell and macro area needed then (687.42 um, release 1.0). The flow draws a first outline from the
+# utilization and aspect ratio, and floorplan.tcl replaces it.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.265
 export CORE_MARGIN = 2.16
 export CORE_HEIGHT = 180.09
-export CORE_MIN_WIDTH = 680
+export CORE_WIDTH = 687.42
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/io_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -75,9 +76,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export PLANE_BUS_BUDGET_TCL = $(FLOW_DIR)/plane_bus_budget.tcl
 export PLANE_BUS_SDC = $(SDC_FILE)
 
-# Timing repair: setup at the slow corner, hold at the fast one, with a hold margin for the difference
-# between the flow's estimate and the extracted timing
-export HOLD_SLACK_MARGIN = 12
+# Timing repair: setup at the slow corner, hold at the fast one, with the routing ECO's hold margin. The ECO
+# repairs hold on the extracted layout, which reads sign-off's slack to 0.1 ps, so a larger margin before
+# routing only added delay cells (700 more with 12 ps, run 21).
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # Global routing: the plane bus crossings are held to M7

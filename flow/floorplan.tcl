@@ -16,19 +16,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Derive the width from the utilization target at the fixed height
+# Take the core width frozen at RTL freeze. It was derived there from the utilization target at the fixed
+# height, and a later netlist must not move the outline.
 set site_width 0.054
 set row_height 0.27
 set height $::env(CORE_HEIGHT)
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set width [expr {($cell_area + $macro_area) / $target / $height}]
-if {$width < $::env(CORE_MIN_WIDTH)} {
-    puts "Floorplan: $::env(CORE_UTILIZATION)% utilization asks for [format %.1f $width] um, below the minimum width"
-    set width $::env(CORE_MIN_WIDTH)
-}
+set width $::env(CORE_WIDTH)
 
 # Snap the outline to whole sites and rows
-set width [expr {ceil($width / $site_width) * $site_width}]
+set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
 set margin $::env(CORE_MARGIN)
 
