@@ -370,7 +370,7 @@ Outline                                  die area at most 127,600 um2: the outli
 Sizes
 -----
 
-The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,659 standard cells of 10,598 um2 in release 1.1, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The figures are those of run 18, and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,659 standard cells of 10,598 um2 in release 1.1, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The figures are those of run 21, and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
 Planned size
 ~~~~~~~~~~~~
@@ -406,7 +406,7 @@ Total                63,659  21,979    13,821     1,461  26,398  10,597.6
 What placement and routing add
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each added cell is sorted by the name that the flow gives it and by the first stage database that holds it. A synthesized cell keeps its name through the layout, even where it is resized or swapped for a scan flip-flop. Release 1.0 is run 11, release 1.1 run 18.
+Each added cell is sorted by the name that the flow gives it and by the first stage database that holds it. A synthesized cell keeps its name through the layout, even where it is resized or swapped for a scan flip-flop. Release 1.0 is run 11, release 1.1 run 21.
 
 =============================================== ================ ================
 Cause                                           1.0 cells (um2)  1.1 cells (um2)
@@ -414,20 +414,20 @@ Cause                                           1.0 cells (um2)  1.1 cells (um2)
 Synthesized                                     63,290 (10,538)  63,659 (10,598)
 Scan: flip-flops swapped for scan flip-flops    0 (1,602)        0 (1,602)
 Scan: scan-out buffers                          16 (1)           16 (1)
-Ports: input and output buffers                 84 (6)           75 (5)
+Ports: input and output buffers                 84 (6)           76 (5)
 Ports: plane bus edge buffers                   64 (17)          64 (17)
 Constants: a tie cell per load                  30 (1)           30 (1)
-Timing-driven placement: setup and limits       5,335 (495)      3,847 (334)
-Slew repair                                     1,232 (178)      1,593 (215)
-Setup repair: buffers and inverters             2,697 (281)      3,342 (341)
-Setup repair: logic rebuilt                     494 (44)         65 (7)
-Hold: delay cells                               12,060 (942)     9,988 (798)
-Clock tree, with 1.0's 24 SRAM clock buffers    2,047 (543)      2,280 (609)
-Synthesized cells removed and resized           -1,261 (-99)     -564 (6)
-Routed                                          86,088 (14,549)  84,395 (14,533)
+Timing-driven placement: setup and limits       5,335 (495)      3,782 (341)
+Slew repair                                     1,232 (178)      1,567 (228)
+Setup repair: buffers and inverters             2,697 (281)      3,044 (332)
+Setup repair: logic rebuilt                     494 (44)         62 (7)
+Hold: delay cells                               12,060 (942)     8,198 (644)
+Clock tree, with 1.0's 24 SRAM clock buffers    2,047 (543)      2,282 (610)
+Synthesized cells removed and resized           -1,261 (-99)     -542 (5)
+Routed                                          86,088 (14,549)  82,238 (14,390)
 =============================================== ================ ================
 
-Global placement runs timing-driven and keeps the buffers and inverters that it inserts for the clock period and for the slew, capacitance and fanout limits at once, so their names do not tell these causes apart. No cell of either layout carries the name of a capacitance, fanout or long-wire repair. Hold delay cells are the largest addition. In release 1.0, 9,046 of them drove scan inputs, because the chains ran through each band in order of place and most neighbours sat behind different clock gates. Release 1.1 stitches the flops of each gate next to each other (Scan), and 4,547 remain on scan inputs. The clock tree grew by 233 buffers for the new gates' branches. The routed count leaves out 11,232 endcaps and 3,220 taps (421 um2), the fill and decap cells, and the SRAMs, as sign-off's placed count does. The routed core is 687.4 by 180.1 um, set at RTL freeze by 52% utilization of release 1.0's synthesized cell and macro area.
+Global placement runs timing-driven and keeps the buffers and inverters that it inserts for the clock period and for the slew, capacitance and fanout limits at once, so their names do not tell these causes apart. No cell of either layout carries the name of a capacitance, fanout or long-wire repair. Hold delay cells are the largest addition. In release 1.0, 9,046 of them drove scan inputs, because the chains ran through each band in order of place and most neighbours sat behind different clock gates. Release 1.1 stitches the flops of each gate next to each other (Scan), and 4,160 remain on scan inputs. Its hold repair before routing also takes the routing ECO's 6 ps margin in place of 12 ps (run 21). The clock tree grew by 235 buffers for the new gates' branches. The routed count leaves out 11,232 endcaps and 3,220 taps (421 um2), the fill and decap cells, and the SRAMs, as sign-off's placed count does. The routed core is 687.4 by 180.1 um, frozen at RTL freeze by 52% utilization of release 1.0's synthesized cell and macro area. Release 1.1's netlist fills it to 52.0%.
 
 Units and their interfaces
 --------------------------
