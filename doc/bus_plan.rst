@@ -14,7 +14,7 @@ The plane bus has no register and no repeater between its two edge buffers, so i
 Figures
 -------
 
-You regenerate the tables with ``make bus-tables``. It runs ``make bus-figures`` on the layout in ``build/`` and writes ``doc/bus_tables.rst``, which is included below and names the routed layout that the figures come from.
+You regenerate the tables with ``make bus-tables``. It runs ``make bus-figures`` on the layout in ``build/`` and writes ``doc/bus_tables.rst``, which is included below and names the routed layout that the figures come from. The tables below are of release 1.1's layout, the one that sign-off run 22 signed off.
 
 ``make bus-figures`` finds the buses in the routed database itself, with one layout tool session for each corner (``scripts/bus_slack.tcl``). It traces every register data pin, macro input, clock gate enable and output port back to the registers, macros and ports that launch into it, and groups the connections by driving module and receiving bus (a register name without its bit indices, a macro's pin bus or a port bus). ``scripts/bus_tables.py`` then places each group in a row of the tables by its rules. A group with a bit over 150 um that no rule places is printed as ``UNPLACED`` and fails the target, so a new bus cannot go missing from the tables. Groups that stay inside one unit and match no rule go to Inside units. ``make bus-groups-bad`` shows the failure on a made-up group, and ``make bus-figures-bad`` shows that the figures refuse an unplaced netlist.
 
@@ -35,6 +35,6 @@ Setup SS (ps)   Worst setup slack at SS (0.63 V, 100 C), 909 ps with 30 ps of un
 Hold FF (ps)    Worst hold slack at FF, with 8 ps of uncertainty.
 =============== =====================================================================================================
 
-The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment; on the plane bus the two agree to 0.1 ps (62.7 and 62.8 ps, run 11). Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
+The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment. On the plane bus the two agree to 0.1 ps, with 60.7 ps of setup slack at SS and 37.5 ps of hold slack at FF in both the tables and sign-off run 22. Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
 
 .. include:: bus_tables.rst

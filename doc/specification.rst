@@ -282,7 +282,7 @@ Clock gating
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Gated groups include the line store word assembly and read registers, the census windows, both path units between passes, every stage of the synthesis pipeline, the output registers other than the video port registers, and the clock of every SRAM (Memories on the clock tree). A register group gets a gate when its registers hold their value in most cycles. A gate's enable is the condition under which its registers load, so on the sustained workload the synthesis stages are clocked in about 2 of every 7 cycles.
 
-The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point: the routed port skew in ``func`` is 12.8 ps at SS against the 45 ps window (run 11).
+The 91 port registers of ``vin_*`` and ``vout_*`` are not gated, so that they stay within the sign-off window around the mean clock arrival (5% of the period or 30 ps). They sit on the common tree, whose skew is bounded at 30 ps, and have no branch of their own. That is the design's choice. The port budgets count from the mean arrival over all registers, so a separate branch would have to be balanced to the common tree at every corner, and it would still end on the same leaf buffer stages. The common tree keeps them inside the window without that second balance point: the routed port skew in ``func`` is 17.7 ps at SS against the 45 ps window in release 1.1 (run 22), and was 12.8 ps in release 1.0 (run 11).
 
 Memories on the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +345,22 @@ Power grid
 
 M1 and M2 carry the follow-pin rails. M5 vertical and M6 horizontal straps cover the whole core (M5 reaches the macros' M4 supply stripes), and M7 vertical straps are the block's supply pins. The static drop limit is 2% per rail at the block's pins, taking 3.0 mW per 256x256, 1.6 mW per 256x128 and 0.8 mW per 256x64 macro. The chip grid's own drop adds to the block's, so the grid is sized for 1.5% and the integration notes give the measured drop with its feed points.
 
+Power
+-----
+
+Sign-off estimates power on the sustained workload at TT, in mode ``func``, from the activity of a zero-delay run of the final netlist. Its total is the instances' own power plus the macro power that the limits give for the static drop (3.0, 1.6 and 0.8 mW per 256x256, 256x128 and 256x64 macro, 58.6 mW for the 24), which it adds to each macro. Its macro figure is the SRAM views' own power plus the same 58.6 mW. The standard cells' power is the total less the macro figure. ``make power-table`` prints this split by class and unit from a sign-off run, with the share of flip-flops behind a clock gate and each unit's enable duty.
+
+================================ =========== ===========
+Part (mW)                        Release 1.0 Release 1.1
+================================ =========== ===========
+Total                            159.0       85.7
+Macro power added by the limits  58.6        58.6
+SRAM views' own                  74.2        4.4
+Standard cells                   26.2        22.7
+================================ =========== ===========
+
+Release 1.0 is sign-off run 13 and release 1.1 run 22. The SRAM clock gates take the SRAMs' clock-pin power from 71.0 to about 1.3 mW, and 3.1 mW of their own remains as leakage. 96% of the flip-flops are behind a gate, against 90%. The SRAM share rests on the kit's typical-only SRAM views and the specification's macro power, so every figure here is an estimate.
+
 Targets
 -------
 
@@ -362,6 +378,8 @@ Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,1
 Cost store read latency                  exactly 4 cycles, every bank
 Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,
                                          with scan flops, clock gates, derates and uncertainty, ideal clock
+Power on the sustained workload at TT    at most 120 mW, of it at most 23.5 mW in the standard cells (release 1.1)
+Standard cell area                       no larger than release 1.0's 14,549 um2 (release 1.1)
 Outline                                  die area at most 127,600 um2: the outline fixed at RTL freeze by
                                          52% utilization of the synthesized cell and macro area, core 687.4
                                          by 180.1 um, die 691.7 by 184.4 um

@@ -59,14 +59,14 @@ The workload run prints ``FIGURE line_cycles N``, the shortest line period of it
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants over all the runs. In run 11, before ``lowbits`` was added, the runs reach 99.1% of the RTL's lines and 98.6% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. Two mutants survive, and no test can catch either, for these reasons:
+The sign-off command measures coverage and draws mutants over all the runs. In run 22, on the RTL of release 1.1 and with all eleven runs, they reach 99.1% of the RTL's lines and 98.7% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. In run 11, on release 1.0's RTL and before ``lowbits`` was added, the figures were 99.1%, 98.6%, 28 of 30 and 20 of 20. Two mutants survive, and no test can catch either, for these reasons:
 
 * ``u_forward.path_minimum[6]`` stuck at 0 (``forward_path.sv``, the subtraction of M(x-1)). M(x) never exceeds 16: at the disparity that gave M(x-1), A(x,d) - M(x-1) is 0, so L(x,d) = C(x,d) <= 16. Bits 5 to 7 of the minimum are therefore always 0.
 * Bit 2 of the reset value of the input unit's schedule count (``video_input.sv``). The count saturates at 16,383 after reset and nothing reads it until the first line tick reloads it, so a reset value of 16,379 only shortens the climb to saturation.
 
 The sign-off command's own proof did not decide either within its time limit, so they stand as survivors.
 
-With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,coverage`` passed all eleven runs at the same 99.1% of lines and 98.6% of branches. ``lowbits`` also passed on the synthesized and the final netlist from the four starts of the sign-off command's netlist check (three random and all ones). These eight runs were made by hand with the netlist benches that the full sign-off run in ``build/signoff_full/gatesim/`` had built, as its ``.cmd`` files give them but with ``+test=lowbits``, and took 20 s each on the synthesized and 74 s each on the final netlist. The mutants have not been drawn again with ``lowbits``.
+With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,coverage`` passed all eleven runs at the same 99.1% of lines and 98.6% of branches. ``lowbits`` also passed on the synthesized and the final netlist from the four starts of the sign-off command's netlist check (three random and all ones). These eight runs were made by hand with the netlist benches that the full sign-off run in ``build/signoff_full/gatesim/`` had built, as its ``.cmd`` files give them but with ``+test=lowbits``, and took 20 s each on the synthesized and 74 s each on the final netlist. Run 22 drew the mutants again with ``lowbits`` among the runs.
 
 Other benches
 -------------

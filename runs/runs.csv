@@ -27,3 +27,10 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 13_clean_signoff,2026-12-22,352e44d,signoff,41.5,0.0,10.7,,0,86088,68382,clean clone in the project folder: same routed DEF as run 11; SIGNOFF PASS with lock and record compared (29 passed); narrowed retimed entry passes rtl in full; own checks pass
 14_release,2026-12-22,352e44d,release,41.5,0.0,10.7,,0,86088,68382,signoff --release in the clean clone of run 13: SIGNOFF PASS (29 passed, nothing open); tagged v1.0
 15_views_typical_scan,2026-12-23,352e44d,views,,,,,,,,release 1.0 layout: TT and scan_shift models written and read back; 164 of 164 group slacks within 5 ps of sign-off run 13 (worst 4.3 ps vin_config setup at SS)
+16_power_split,2026-12-23,352e44d,signoff,,,,,,,,power of sign-off run 13 by class and unit: 159.0 mW = 100.4 instances + 58.6 macro power of the limits; SRAM clock pins 71.0 mW at 1.0-2.1% chip enable duty; 90% of flops gated
+17_sram_clock_gates,2026-12-23,1334760,signoff --only,63,0.0,11,,,88510,,SRAM clocks gated by chip enable; synthesis stages and line store read registers gated: 85.7 mW (standard cells 22.8 mW); 14158 hold cells (9340 on scan inputs)
+18_scan_by_gate,2026-12-23,7ef5b3c,signoff --only,63.8,0.0,10.3,,,84395,68366,scan chains stitched by clock gate: hold cells 9988 (4547 on scan inputs); 85.9 mW (standard cells 22.97 mW)
+19_rejected_layouts,2026-12-23,7ef5b3c,route,53.8,0.0,8.6,,,87945,68567,SRAM gates sized at the floorplan changed placement (+1600 placement buffers); with BUFx6f in the tree list 89214 cells; not taken
+20_signoff_outline_miss,2026-12-23,56844f0,signoff,63.8,0.0,10.3,,0,84395,68366,SIGNOFF FAIL on goals only: floorplan widened the core for the larger netlist (die 127680 um2 over 127600)
+21_frozen_outline,2026-12-23,1442897,route,60.7,0.0,8.4,,,82238,68223,core width frozen at 687.42 um; hold margin before routing 6 ps (12 ps gave 82932 cells)
+22_signoff,2026-12-23,1442897,signoff,60.7,0.0,7.6,,0,82238,68223,SIGNOFF PASS (27 passed; lock not compared outside the project folder); 85.7 mW (standard cells 22.75 mW); port skew in func 17.7 ps; views read-back misses 5 ps on 7 vin_* slacks

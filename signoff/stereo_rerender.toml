@@ -41,11 +41,11 @@ registers = ["u_synthesis.fine_c[2]", "u_synthesis.fine_d[2]", "u_synthesis.tap_
 reason = "synthesis keeps these registers but names their bits by element and bit (fine_d[2][0], tap_e[2][0][0]), while the sign-off reader of the RTL counts over the array (fine_d[2], tap_e[2][0]). The comparison does not pair the right luma fine tap and its four taps by their logic, so the tap products behind them rest on the random runs. The equivalence checker proves the placed netlist equal to the RTL with registers free (make equivalence)."
 
 # Release 1.1 goals: power on the sustained workload at TT, an estimate while the SRAM share rests on their
-# typical-only views, and cell area no larger than release 1.0's (14,549 um2 of cells and 53,833 um2 of SRAMs)
+# typical-only views, and standard cell area no larger than release 1.0's 14,549 um2
 [[goal]]
 figure = "power_mw"
 max = 120
 
 [[goal]]
 figure = "cell_area_um2"
-max = 68382
+max = 14549

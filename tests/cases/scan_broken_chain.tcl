@@ -19,17 +19,33 @@ if {$previous eq "NULL" || $skipped eq "NULL"} {
     error "scan_broken_chain: chain 5 is not in the chain order"
 }
 
+# Find the scan inputs that a flop's output reaches, through the buffers and delay cells of hold repair
+proc scan_inputs {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        } elseif {$depth < 20 && [regexp {^(BUF|HB)} [$master getName]]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[scan_inputs $next [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
 # Feed the skipped flop's successors from the flop before it
 set skipped_output [[$skipped findITerm QN] getNet]
 set previous_output [[$previous findITerm QN] getNet]
 set moved 0
-foreach iterm [$skipped_output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
-        $iterm connect $previous_output
-        puts "scan_broken_chain: [[$iterm getInst] getName] now follows [$previous getName], skipping [$skipped getName]"
-        incr moved
-    }
+foreach iterm [scan_inputs $skipped_output 0] {
+    $iterm disconnect
+    $iterm connect $previous_output
+    puts "scan_broken_chain: [[$iterm getInst] getName] now follows [$previous getName], skipping [$skipped getName]"
+    incr moved
 }
 if {$moved == 0} {
     error "scan_broken_chain: no scan input sits on the output of [$skipped getName]"
