@@ -34,3 +34,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 20_signoff_outline_miss,2026-12-23,56844f0,signoff,63.8,0.0,10.3,,0,84395,68366,SIGNOFF FAIL on goals only: floorplan widened the core for the larger netlist (die 127680 um2 over 127600)
 21_frozen_outline,2026-12-23,1442897,route,60.7,0.0,8.4,,,82238,68223,core width frozen at 687.42 um; hold margin before routing 6 ps (12 ps gave 82932 cells)
 22_signoff,2026-12-23,1442897,signoff,60.7,0.0,7.6,,0,82238,68223,SIGNOFF PASS (27 passed; lock not compared outside the project folder); 85.7 mW (standard cells 22.75 mW); port skew in func 17.7 ps; views read-back misses 5 ps on 7 vin_* slacks
+23_clean_signoff,2026-12-23,68fec21,signoff,60.7,0.0,7.6,,0,82238,68223,clean clone in the project folder: same routed DEF as run 22; SIGNOFF PASS with lock and record compared (29 passed); own checks pass but the views read-back (7 of 164 beyond 5 ps; pending)
+24_release,2026-12-23,68fec21,release,60.7,0.0,7.6,,0,82238,68223,signoff --release in the clean clone of run 23: SIGNOFF PASS (29 passed, lock and record compared)

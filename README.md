@@ -8,7 +8,7 @@ The picture is drawn from the routed DEF by `make unit-picture`; `doc/layout.png
 
 ## Targets and results
 
-Release 1.1 figures are from sign-off run 22 (`runs/22_signoff.rst`) on the layout built from the layout inputs of commit 1442897, and release 1.0 figures from run 11, whose layout release 1.0 (commit 352e44d) rebuilds byte for byte (runs 13 and 14). Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
+Release 1.1 figures are from sign-off run 22 (`runs/22_signoff.rst`) on the layout built from the layout inputs of commit 1442897, which release 1.1 (commit 68fec21) rebuilds byte for byte (runs 23 and 24), and release 1.0 figures from run 11, whose layout release 1.0 (commit 352e44d) rebuilds byte for byte (runs 13 and 14). Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
 
 | Target | Limit | Release 1.0 (run 11) | Release 1.1 (run 22) | Source |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ Release 1.1 figures are from sign-off run 22 (`runs/22_signoff.rst`) on the layo
 
 ## Status
 
-Release 1.1 is the commit that adds this README section. Its layout passed the full sign-off command (run 22, outside the project folder, so without the lock), and the project's own checks on the same build passed, but for the read-back of the views (below): scan shift through all 16 chains, the four-state reset check, the cost store bench, the bank latency run, the target check and the bus figures. The sign-off from a clean clone in the project's folder with the lock and the record compared, and the release run, follow as runs 23 and 24.
+The design is **signed off** as release 1.1, commit 68fec21. From a clean clone of that commit in the project's folder, `make signoff` gave SIGNOFF PASS with the lock and the record compared (run 23, `runs/23_clean_signoff.rst`: 29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and `make release` passed on the same build (run 24). Its routed DEF is byte for byte that of run 22, whose figures are in the table above and in `runs/signoff.csv`. The project's own checks passed on that build, except the read-back of the views (Open, below): scan shift through all 16 chains, the four-state reset check, the cost store bench, the bank latency run, the target check and the bus figures. Commits after 68fec21 add only run records and this README.
 
 Release 1.1 recovers power at the outline and with the function of release 1.0:
 - every SRAM is clocked through a clock gate on its own chip enable (71 mW of clock-pin power in 1.0, now about 1.3 mW), after a review of the changed clocking (`doc/design_review.rst`, G1 to G4)
@@ -66,13 +66,13 @@ RTL freeze: the outline was fixed at release 1.0's RTL freeze by 52% utilization
 | Version | Commit | Signed off by | Open at release |
 |---|---|---|---|
 | 1.0 | 352e44d | runs 13 (`make signoff`, lock and record compared) and 14 (`make release`), SIGNOFF PASS | cell count above the requirements' estimate (since replaced by the planned size); views read back in `func` at SS and FF only |
-| 1.1 | this commit | run 22; runs 23 (`make signoff`, lock and record compared) and 24 (`make release`) follow | the views' read-back misses 5 ps on 7 `vin_*` slacks (worst 5.9 ps); flow stricter than sign-off on the video outputs; no scan shift model at TT |
+| 1.1 | 68fec21 | runs 23 (`make signoff`, lock and record compared) and 24 (`make release`), SIGNOFF PASS | the views' read-back misses 5 ps on 7 `vin_*` slacks (worst 5.9 ps); flow stricter than sign-off on the video outputs; no scan shift model at TT |
 
 A release is named by its commit. Each holds the RTL, constraints, flow, the project's checks and the documents; the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from them. To rebuild and sign off a release, clone the repository into the project's folder, check out its commit and run the sign-off, with `build/` empty or a link to an empty folder:
 
 ```
 git clone REPOSITORY stereo_rerender && cd stereo_rerender
-git checkout 352e44d            # release 1.0, or the commit of 1.1
+git checkout 68fec21            # release 1.1, or 352e44d for release 1.0
 make signoff SIGNOFF_JOBS=12    # about 45 minutes, up to 36 GB
 make release SIGNOFF_JOBS=12    # about 45 minutes
 ```
