@@ -363,3 +363,4 @@ ci-flow:
 
 include verify.mk
 include checks.mk
+include eco.mk
