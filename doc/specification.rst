@@ -33,7 +33,7 @@ A beat carries one left and one right pixel, ``vin_data[19:0]`` and ``vin_data[3
 Algorithms
 ----------
 
-All arithmetic is on unsigned integers unless a signed value is stated. The reference model in ``model/`` follows this section bit for bit.
+All arithmetic is on unsigned integers unless a signed value is stated. The reference model follows this section bit for bit. For release 1.2 that is the model of the patched copy that ``make eco-src`` writes into ``build/eco/src/``, while ``model/`` still holds release 1.1's.
 
 Census
 ~~~~~~
@@ -119,7 +119,9 @@ View synthesis
 
 Output pixel u of view v samples the left eye at PL = 16u + floor((Tv dv + 32) / 64) and the right eye at PR = 16u - floor(((256 - Tv) dv + 32) / 64), both in sixteenths of a pixel. PR may be negative, and floor rounds towards minus infinity.
 
-Each sample comes from a 4-tap cubic Lagrange fractional-delay FIR in polyphase form with 16 phases, the interpolator that the article "Rate conversion" of a digital filter series compares in its sections Polyphase decomposition and Fractional delay. For a position P in sixteenths on a grid of samples g[i], the base is i = floor(P/16) and the phase is k = P mod 16, and the value is (sum over j = 0..3 of H[k][j] g[i-1+j] + 128) >> 8 (arithmetic shift), limited to 0 to 1023. Grid indices outside the row take the edge sample.
+Each sample comes from a 4-tap cubic Lagrange fractional-delay FIR in polyphase form with 16 phases, the interpolator that the article "Rate conversion" of a digital filter series compares in its sections Polyphase decomposition and Fractional delay. For a position P in sixteenths on a grid of samples g[i], the base is i = floor(P/16) and the phase is k = P mod 16, and the value is (sum over j = 0..3 of H[k][j] g[i-1+j] + 128) >> 8 (arithmetic shift), limited to 4 to 1,019. Grid indices outside the row take the edge sample.
+
+The limit applies to every sample of both eyes, luma and chroma, in both views, and keeps them clear of codes 0 to 3 and 1,020 to 1,023, which the display link reserves. Release 1.1 limited each sample to 0 to 1,023.
 
 The coefficients are round(256 h) for the outer taps and the third tap, with the second tap taking the remainder so that each phase sums to 256 (round half away from zero):
 
@@ -149,7 +151,7 @@ Luma uses the pixel grid, g[i] = Y(i). Chroma uses its own half-rate grid. Outpu
 Blend
 ~~~~~
 
-With sL and sR the left-eye and right-eye samples of one component, the blended value is ((256 - Tv) sL + Tv sR + 128) >> 8. The two components of an output pixel take one common choice, in this order:
+With sL and sR the left-eye and right-eye samples of one component, both limited as above, the blended value is ((256 - Tv) sL + Tv sR + 128) >> 8, which stays within 4 to 1,019. The threshold test below also compares the limited samples. The two components of an output pixel take one common choice, in this order:
 
 1. A hole takes the right-eye samples, because the uncovered background is seen by the right camera.
 2. A filled pixel takes the left-eye samples, because it was occluded in the right eye.
@@ -177,9 +179,11 @@ The engine produces correct pixels for a frame when all of these hold:
 The output timing and the latency hold for any beat spacing of 7 cycles or more and any line period from 16,296 to 16,300 cycles, within the timestamp limit, for rows that are on time or late by at most 250 cycles. A longer period lets the line timer tick inside the row, which then loses its schedule. A row that is not on time has these outcomes when each of its words ends no later than 48j + 890 cycles after its line start, and they are tested:
 
 * every beat of it and of every other row still leaves D cycles after it arrived, with its sideband bits;
-* the row before it leaves as the input pair unchanged (view 0 is the left input pixel, view 1 the right input pixel), because its census read the late row's words before they were written;
+* the row before it leaves as the input pair (view 0 is the left input pixel, view 1 the right input pixel) with each 10-bit component limited to 4 to 1,019, because its census read the late row's words before they were written;
 * the pixel values of the late row itself are not specified;
 * all other rows are correct.
+
+The view side takes the input pair at phase 0 through the same limit as every interpolated sample (View synthesis), so a component below 4 leaves as 4 and one above 1,019 leaves as 1,019. Release 1.1 passed the input pair unchanged.
 
 A row with fewer words than the first row of its frame counts as late, and the pixel values of the row after it are not specified either, because its census reads the missing words. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified.
 

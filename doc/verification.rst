@@ -52,6 +52,9 @@ Run            Purpose
 ``edges``      the smallest width, one-row and two-row frames
 ``lowbits``    a background at 32.5 pixels, so most winners fall on 32 and 33 and the fit reads
                S(x,32), whose forward cost is the lowest byte of cost store word 1
+``limits``     release 1.2, in the patched copy only (Release 1.2 cases, below): sharp edges
+               between 4 and 1,019 at a fractional disparity, so that samples pass both limits
+               in both views and in blends, and a late row after a row with reserved codes
 ============== ================================================================================
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
@@ -177,3 +180,87 @@ Run            Beats   Changed beats (model)            Top bench errors (simula
 ============== ======= ================================ ===============================
 
 The top bench therefore catches this fault on nine of its eleven runs. In ``frames`` the flip moves the left disparity of four pixels, all among the first 11 pixels of their rows, where the consistency check marks them occluded and the fill replaces them. No output beat of ``frames`` or ``reset`` changes.
+
+Release 1.2 cases
+-----------------
+
+Release 1.2 limits every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases exist as patches on release 1.1. ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/`` and ``tests/cases/`` to ``build/eco/src/``, applies the patches in name order and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and adds ``+cases=build/eco/src/tests/cases`` to every run.
+
+=================================== =============================================================
+Patch                               Contents
+=================================== =============================================================
+``eco/01_rtl_sample_limit.patch``   the limit in stage g of ``view_synthesis``
+``eco/02_model_sample_limit.patch`` the limit in the model's ``interpolate`` and on the
+                                    pass-through, the ``limits`` case, ``--out`` for the case
+                                    generator, and the twelfth run in the design file
+``eco/03_cases_sample_limit.patch`` the ``limits`` case and the eleven other cases as the patched
+                                    model writes them
+=================================== =============================================================
+
+The files in the worktree stay release 1.1's, so ``make cases-check`` and the model self-test still check release 1.1. The self-test's scalar view synthesis limits samples to 0 to 1,023 and was not changed.
+
+The ``limits`` case
+~~~~~~~~~~~~~~~~~~~
+
+Every pixel is 4 or 1,019, in runs with edges at fractional columns, and one plane lies at 10.25 pixels, with B = 64 and both thresholds at 32. A first frame of two rows of 1,920 pixels is followed by a frame of four rows of 96 pixels. In the second frame, row 1 carries codes 0 to 5 and 1,018 to 1,023 in place of 4 and 1,019, and the last word of row 2 closes 250 cycles late, so row 1 leaves through the pass-through. The first frame writes the line store word that the census of row 1 reads before the late row's last word arrives (ring word 271). Without it, a four-state simulator reads that word as unknown and loses the output of row 1 onwards, on either RTL. Verilator passed the case without the first frame as well, from its default start, from all ones and from three random starts.
+
+The case generator prints what the case reaches, over the rendered rows of both frames. A sample counts when the output pixel uses it, and a blended component counts when one of its samples was limited:
+
+=================================== ========== ==========
+Count                               View 0     View 1
+=================================== ========== ==========
+Pixels rendered                     4,032      4,032
+Luma samples raised to 4            1,725      1,684
+Luma samples lowered to 1,019       1,707      1,668
+Chroma samples raised to 4          1,766      1,779
+Chroma samples lowered to 1,019     1,827      1,782
+Blended pixels                      2,961      2,890
+Blended components at 4             1,626      1,599
+Blended components at 1,019         1,662      1,588
+=================================== ========== ==========
+
+Of the 384 components of the pass-through row, 124 are raised to 4 and 141 lowered to 1,019.
+
+Checks and results
+~~~~~~~~~~~~~~~~~~
+
+=============================== ==================================================================
+Target                          Succeeds when
+=============================== ==================================================================
+``make eco-cases-check``        the copy's model writes each of the twelve cases exactly as the
+                                copy holds it (``build/eco/cases/written/``)
+``make eco-cases-check-bad``    the same comparison fails on a copy of the cases with one
+                                expected word of ``limits`` edited, and on that file alone
+``make eco-bench``              the bench, built in Verilator as the sign-off command builds it,
+                                passes all twelve runs of ``build/eco/design.json`` on the copy's
+                                RTL
+``make eco-bench-bad``          the same runs all fail on release 1.1's RTL
+``make eco-limits``             the ``limits`` run passes in the simulator on the copy's RTL
+``make eco-limits-bad``         the ``limits`` run in the simulator on release 1.1's RTL reports
+                                mismatched beats, every beat leaves and the run ends with
+                                ``BENCH FAIL``
+=============================== ==================================================================
+
+Every one of the eleven earlier cases changes, because the scene generator rounds its texture into 0 to 1,023, so each stimulus holds codes 0 and 1,023, and the cubic taps overshoot next to sharp edges. Each changed word has a sample, or a pass-through component, outside 4 to 1,019, and no other word changed. Most changed words held a reserved code in release 1.1, and the rest changed through a blend or a threshold test that a limited sample moved. This was checked once by replaying every stimulus through both models, and no target repeats it. Release 1.1's RTL counts exactly one error per changed word. The figures below are from ``make eco-bench-bad`` and ``make eco-limits-bad`` on commit 7c0a402 with the three patches:
+
+============== ========= ============== ======================================
+Run            Beats     Changed words  Errors on release 1.1's RTL
+============== ========= ============== ======================================
+``workload``   9,601     73             73
+``frames``     579       11             11
+``spacing``    481       2              2
+``overflow``   616       14             14
+``config``     452       14             14
+``reset``      411       3              3
+``occlusion``  2,306     16             16
+``subpixel``   386       6              6
+``late``       7,874     9              9 (4 of them in the pass-through row)
+``edges``      97        2              2
+``lowbits``    289       2              2
+``limits``     4,225     3,775          3,775 (95 in the pass-through row),
+                                        the same in the simulator
+============== ========= ============== ======================================
+
+On the same build ``make eco-bench`` passed all twelve runs, and ``make eco-limits`` passed. Timed by hand over three repetitions in Verilator, on a machine shared with other work, the twelve runs took 9.2 to 10.0 s (``limits`` 0.72 to 0.74 s), against 7.9 to 9.2 s for release 1.1's eleven runs on its own RTL and cases. The limit allowed for all runs together is 40 s.
+
+The sign-off command's bench, coverage, mutant and netlist checks were not run on the copy, because they read the project's ``design.json``, and neither was the model self-test.
