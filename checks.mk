@@ -72,12 +72,14 @@ COST_STORE_SOURCES := rtl/sre_pkg.sv rtl/clock_gate.sv rtl/sram_256x256.sv rtl/c
 WORKLOAD_SOURCES = $(RTL) rtl/models/fakeram7_256x256.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv \
 	tb/models/ICGx1_ASAP7_75t_L.sv tb/stereo_rerender_tb.sv
 
+WORKLOAD_PLUSARGS := +test=workload +period_ns=0.909
+
 .PHONY: check-benches
 check-benches:
 	@echo "Running the cost store bench and the workload run"
 	mkdir -p $(BENCH_DIR)
 	-$(call run_check_simulation,$(COST_STORE_SOURCES),cost_store_tb,+period_ns=0.909,$(BENCH_DIR)/cost_store.log,)
-	-$(call run_check_simulation,$(WORKLOAD_SOURCES),stereo_rerender_tb,+test=workload +period_ns=0.909,$(BENCH_DIR)/workload.log,)
+	-$(call run_check_simulation,$(WORKLOAD_SOURCES),stereo_rerender_tb,$(WORKLOAD_PLUSARGS),$(BENCH_DIR)/workload.log,)
 	grep -h "BENCH" $(BENCH_DIR)/cost_store.log $(BENCH_DIR)/workload.log
 
 # Targets that sign-off does not judge

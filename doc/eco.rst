@@ -1,0 +1,78 @@
+Release 1.2 ECO
+===============
+
+Release 1.2 limits every interpolated sample to the display link's video codes, 4 to 1,019 (Specification, *View synthesis*). Release 1.1 limited them to 0 to 1,023, and the link reads the codes 0 to 3 and 1,020 to 1,023 as timing references. Release 1.1's layout has been handed to chip integration, so the change is made as an ECO on its routed database. The RTL, constraints and testbench of release 1.1 stay as they are, and ``make`` still rebuilds release 1.1's database byte for byte. The ECO's RTL and test changes are patches in ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+
+Where the new limit goes
+------------------------
+
+The samples are rounded, shifted and limited in stage g of ``u_synthesis`` and held in the 40 registers ``sample_g[0..3][9:0]`` (luma and chroma of the left and right eye). Stage h takes them into the eye differences, the eye distances of the threshold test and the pipeline registers of both eyes. Release 1.1's sign-off extraction (run 22) gives these slacks, read by the ECO stage on the start database:
+
+===================================== ============== =============
+Paths                                 Setup at SS    Hold at FF
+===================================== ============== =============
+Into the sample registers (stage g)   +91.1 ps       +41.1 ps
+Out of them (stage h)                 +137.2 ps      +12.1 ps
+===================================== ============== =============
+
+The hold figure out of the registers is the scan path to the next flop of the chain. The functional paths of stage h hold by more than 40 ps.
+
+A limit in stage g sits behind the four-term sum and the old limit, at the end of stage g's longest paths. The first trial put it there (run 26). The limit logic and the extra load on the weak drivers of the data pins took stage g to -21.8 ps at SS, because those drivers are AOI21xp33 cells that had driven the data pin alone. The limit is therefore placed between the sample registers and stage h. The registers keep release 1.1's limit to 0 to 1,023, and the new limit is taken of their outputs. Because 4 to 1,019 lies inside 0 to 1,023, limiting the limited value gives the same result as limiting the sum, so the output of the block is exactly the specified function. No flip-flop is added.
+
+Logic
+-----
+
+Only bits 2 to 0 of a limited sample differ from its input. A value of 0 to 3 has bits 9 to 2 all 0 and becomes 4 (bits 2 to 0 = 100), and a value of 1,020 to 1,023 has bits 9 to 2 all 1 and becomes 1,019 (bits 2 to 0 = 011). Bits 9 to 3 are unchanged in both cases. For each sample s, with q the register value:
+
+* low = (q[9:2] = 0), high = (q[9:2] = 255);
+* q'[2] = (q[2] and not high) or low;
+* q'[1] = (q[1] and not low) or high, and the same for q'[0].
+
+The registers are SDFHx1 cells with only a QN output, so the logic takes and gives the inverted value. Per sample it has three levels, all SLVT cells:
+
+========================= ======= =========================================================
+Level                     Cells   Function
+========================= ======= =========================================================
+Output buffer             8       BUFx2 on QN of bits 9 to 2, so that the pair gates do not
+                                  load the register's own output net
+Pairs of bits             8       NAND2 and NOR2 of bits (9, 8), (7, 6), (5, 4), (3, 2)
+Halves                    8       NOR2, OR2, AND2, NAND2 of the pairs of bits 9 to 6 and 5 to 2
+Changed bits              3       OA222 for each of bits 2, 1 and 0
+========================= ======= =========================================================
+
+That is 27 cells per sample and 108 in all. The functional loads of QN of bits 2 to 0 (the stage h cells that read them) move to the OA222 outputs. The scan path stays on QN, so the chains still shift the registers' own bits. A load counts as scan path when it is a scan input, or a buffer that feeds only scan inputs.
+
+Stage h then has three more cell levels at the start of its longest paths, the carry chains of the eye differences. The estimate before the layout was about 100 ps of the 137 ps.
+
+Layout procedure
+----------------
+
+``eco/sample_limit.tcl`` runs on release 1.1's ``6_final.odb`` (``make eco-layout``):
+
+1. It reads both corners, the functional constraints and release 1.1's extraction, and times the paths above.
+2. It finds the 40 sample registers by name and the nets at their outputs.
+3. It locks every cell of the start database.
+4. It adds the 108 cells and moves the loads. Each cell goes into the run of fill cells nearest to the registers it serves, and only those fill cells are taken out. The buffers and OA222 cells go beside their register, and the pair and half gates at the middle of their bits' registers. No start cell moves.
+5. It fills the gaps that the new cells left, with the platform's filler and decap cells named ``ECO_FILLER_*``, and connects the supplies.
+6. It takes the wires off the touched nets and reroutes them incrementally: the 40 register output nets, whose loads changed, and the 108 new nets. A net that the router leaves with a violation loses its wires and is routed again, up to three rounds.
+7. It extracts the routed DEF as sign-off does and times both corners.
+8. It repairs setup at SS and hold at FF, with the routing ECO's 6 ps hold margin, on the new cells alone. Every start cell and start net is held by ``set_dont_touch``.
+
+The stage writes ``results/.../eco/5_route.odb`` and a list of the changes (``eco_changes.txt``). ``make eco-gds`` then runs the flow's final report and GDS merge on it, in the flow variant ``eco``, and ``make eco-views`` writes the hand-off views from it. The stage stamps go by content, so a change to the script or its inputs reruns it.
+
+Sign-off
+--------
+
+``signoff/stereo_rerender_eco.toml`` includes the same locked limits as release 1.1. Its design file is the patched copy's (``build/eco/design.json``, written by ``scripts/eco_design.py``), whose bench runs read the copy's cases. ``files.synth`` is the synthesized netlist of the patched RTL (``make eco-synth``), so the equivalence check compares the ECO layout with the new function. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps its ports, pins, pin order, outline, clock tree and placement. Logic and netlist cannot be kept, because the ECO adds logic cells and moves the loads of 12 register outputs.
+
+The goals of the ECO configuration are:
+
+* no start cell moved;
+* cells added no more than the 108 cells of the limit, with the fill that refills their gaps, and cells resized none;
+* nets rerouted no more than the cone's nets and those that the router must route again, as measured;
+* release 1.1's goals: power on the workload at most 120 mW and cell area at most 14,549 um2.
+
+Tests
+-----
+
+The model limits its samples to 4 to 1,019, and limits the pass-through of a late row's preceding row in the same way. All twelve bench cases are written again by the patched model. The new case ``limits`` has sharp luma and chroma edges between 4 and 1,019 at fractional disparities, so that the cubic interpolator overshoots both limits in both views and in blends, and its late row passes input codes below 4 and above 1,019 (*Verification*, *Release 1.2 cases*). ``make eco-limits-bad`` runs it on release 1.1's RTL and must fail. Sign-off's bench, netlist simulation, coverage and mutants run on the patched copy.
