@@ -136,29 +136,32 @@ VIEW_LIBS_fast := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLA
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 VIEW_LIBS_typical := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_TT_nldm_*.lib*))) \
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-VIEWS_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+# The layout that the views come from; the ECO's views name its own
+VIEWS_LAYOUT := $(LAYOUT_RESULTS)
+VIEWS_SPEF := $(VIEWS_LAYOUT)/6_final.spef
 
 # The stamp names the models as well, so that views written before a model was added are written again
-VIEW_MODELS := slow typical fast scan_shift_slow scan_shift_fast
+VIEW_MODELS := slow typical fast scan_shift_slow scan_shift_typical scan_shift_fast
 
 $(VIEWS_DIR)/views.inputs: FORCE
 	$(call stamp,flow/views.tcl flow/pin_order.py constraints/scan_shift.sdc,$(VIEW_MODELS))
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS) $(VIEWS_DIR)/views.inputs
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/views.inputs
 	@echo "Writing the hand-off views into $(VIEWS_DIR)"
 	rm -f $(VIEWS_DIR)/$(TOP)*
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
 	grep -v "set_driving_cell" constraints/scan_shift.sdc > $(VIEWS_DIR)/views_scan_shift.sdc
 	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
-	$(call write_views,slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	$(call write_views,typical,$(VIEW_LIBS_typical),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	$(call write_views,fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	$(call write_views,scan_shift_slow,$(VIEW_LIBS_slow),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	$(call write_views,scan_shift_fast,$(VIEW_LIBS_fast),$(LAYOUT_RESULTS)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,slow,$(VIEW_LIBS_slow),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,typical,$(VIEW_LIBS_typical),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,fast,$(VIEW_LIBS_fast),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,scan_shift_slow,$(VIEW_LIBS_slow),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,scan_shift_typical,$(VIEW_LIBS_typical),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
+	$(call write_views,scan_shift_fast,$(VIEW_LIBS_fast),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
-	python3 flow/pin_order.py $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_pins.txt
+	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	python3 flow/pin_order.py $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/$(TOP)_pins.txt
 
 .PHONY: views
 views: $(VIEWS_DIR)/$(TOP).lef
@@ -167,7 +170,7 @@ views: $(VIEWS_DIR)/$(TOP).lef
 VIEWS_CHECK_DIR := $(BUILD)/views_check
 VIEWS_CHECK_RUN := $(BUILD)/signoff_full
 VIEWS_CHECK_TOLERANCE_PS := 5
-VIEWS_CHECK_REFERENCES := $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
+VIEWS_CHECK_REFERENCES := $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/TT scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
 VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --reference-dir $(VIEWS_CHECK_DIR)/reference \
 	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance-ps $(VIEWS_CHECK_TOLERANCE_PS) \
 	--driver SS=$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(VIEW_LIBS_slow)) \
@@ -175,7 +178,7 @@ VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --refe
 	--driver FF=$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(VIEW_LIBS_fast))
 
 # The run's budgets count from the early and late clock arrival at one register, which its reports do not give
-$(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signoff_reference.tcl
+$(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signoff_reference.tcl scripts/signoff_session.tcl
 	@echo "Measuring the reference clock arrival of $(VIEWS_CHECK_RUN) in $(subst /, at ,$*)"
 	mkdir -p $(dir $@)
 	SIGNOFF_RUN=$(VIEWS_CHECK_RUN) SIGNOFF_MODE=$(patsubst %/,%,$(dir $*)) SIGNOFF_CORNER=$(notdir $*) \
@@ -189,7 +192,7 @@ views-check: $(VIEWS_CHECK_REFERENCES)
 	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)
 
 # The read-back must fail on models with arcs 20 ps too fast: plane bus bit 5 in the slow and typical models,
-# and every scan output in the slow scan shift model
+# and every scan output in the slow and typical scan shift models
 VIEWS_CHECK_BAD := $(VIEWS_CHECK_DIR)/bad
 
 .PHONY: views-check-bad
@@ -198,18 +201,37 @@ views-check-bad: $(VIEWS_CHECK_REFERENCES)
 	mkdir -p $(VIEWS_CHECK_BAD)
 	python3 scripts/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib 'gfx_plane_out[5]' -20 $(VIEWS_CHECK_BAD)/$(TOP)_slow.lib
 	python3 scripts/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_typical.lib 'gfx_plane_out[5]' -20 $(VIEWS_CHECK_BAD)/$(TOP)_typical.lib
-	cp $(VIEWS_DIR)/$(TOP)_scan_shift_slow.lib $(VIEWS_CHECK_BAD)/$(TOP)_scan_shift_slow.lib
-	for bit in $$(seq 0 15); do \
-		python3 scripts/shift_liberty_arc.py $(VIEWS_CHECK_BAD)/$(TOP)_scan_shift_slow.lib "scan_out[$$bit]" -20 \
-			$(VIEWS_CHECK_BAD)/$(TOP)_scan_shift_slow.lib || exit 1; \
+	for model in scan_shift_slow scan_shift_typical; do \
+		cp $(VIEWS_DIR)/$(TOP)_$$model.lib $(VIEWS_CHECK_BAD)/$(TOP)_$$model.lib; \
+		for bit in $$(seq 0 15); do \
+			python3 scripts/shift_liberty_arc.py $(VIEWS_CHECK_BAD)/$(TOP)_$$model.lib "scan_out[$$bit]" -20 \
+				$(VIEWS_CHECK_BAD)/$(TOP)_$$model.lib || exit 1; \
+		done; \
 	done
 	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_BAD) \
-		$(foreach model,slow typical scan_shift_slow,--liberty $(model)=$(VIEWS_CHECK_BAD)/$(TOP)_$(model).lib) \
+		$(foreach model,slow typical scan_shift_slow scan_shift_typical,--liberty $(model)=$(VIEWS_CHECK_BAD)/$(TOP)_$(model).lib) \
 		> $(VIEWS_CHECK_BAD)/check.log; test $$? -eq 1
 	grep -E "^gfx_plane +hold +func +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
 	grep -E "^gfx_plane +hold +func +TT .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
 	grep -E "^scan_out +hold +scan_shift +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
-	@echo "The read-back rejected all three edited models as it should"
+	grep -E "^scan_out +hold +scan_shift +TT .* DIFF$$" $(VIEWS_CHECK_BAD)/check.log
+	@echo "The read-back rejected all four edited models as it should"
+
+# Wire behind each input pin of the sign-off run's layout, beside the read-back's difference from sign-off
+.PHONY: views-ports
+views-ports:
+	python3 scripts/port_wires.py --signoff $(VIEWS_CHECK_RUN) --work $(VIEWS_CHECK_DIR)
+
+# Clock arrival at the registers and macros of the sign-off run at each corner, in the models' terms
+.PHONY: views-clock-sinks
+views-clock-sinks:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in SS TT FF; do \
+		SIGNOFF_RUN=$(VIEWS_CHECK_RUN) SIGNOFF_CORNER=$$corner VIEWS_SDC=$(VIEWS_DIR)/views.sdc \
+			openroad -no_init -no_splash -threads 4 -exit scripts/clock_sinks.tcl > $(VIEWS_CHECK_DIR)/clock_sinks_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_CHECK_DIR)/clock_sinks_$$corner.log; exit 1; }; \
+		echo "$$corner:"; grep -E "^(Clock sinks|Latest sink):" $(VIEWS_CHECK_DIR)/clock_sinks_$$corner.log; \
+	done
 
 # Plane bus crossing, clock arrivals and port slacks of the sign-off run, for the integration notes
 .PHONY: port-timing

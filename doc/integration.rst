@@ -1,36 +1,37 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. They are release 1.1's, from sign-off run 22 (run record *Sign-off of release 1.1*, ``build/signoff_full``) of the layout at the frozen outline (run record *Layouts at the frozen outline*). The read-back of the views of that layout (``make views-check``) is part of run 22. Release 1.1 clocks each SRAM through a clock gate of its own and gates the synthesis stages and the line store read registers, and its scan chains keep the flops behind one gate together. Release 1.0's figures are kept only where a sentence compares them (sign-off run 11).
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. They are release 1.1's, from sign-off run 22 (run record *Sign-off of release 1.1*, ``build/signoff_full``) of the layout at the frozen outline (run record *Layouts at the frozen outline*). The read-back of the views of that layout (``make views-check``) is part of run 22, and run 25 (run record *Read-back of the release 1.1 views*) repeats it with a scan shift model at TT and traces what it misses. Release 1.1 clocks each SRAM through a clock gate of its own and gates the synthesis stages and the line store read registers, and its scan chains keep the flops behind one gate together. Release 1.0's figures are kept only where a sentence compares them (sign-off run 11).
 
 Views
 -----
 
 ``make views`` writes the hand-off set into ``build/flow/views/`` from the routed layout:
 
-======================================== ================================================================ ===============
-File                                     Content                                                          Corner
-======================================== ================================================================ ===============
-``stereo_rerender.gds``                  routed layout with cells and macros as instances, a copy of the  all
-                                         merged GDS that sign-off checks
-``stereo_rerender.lef``                  abstract: size, signal pins on M4 and M5, supply straps on M7,   all
-                                         obstructions on M1 to M7
-``stereo_rerender_slow.lib``             timing model of mode ``func``, cell ``stereo_rerender``          SS, 0.63 V, 100 C
-``stereo_rerender_typical.lib``          timing model of mode ``func``, cell ``stereo_rerender``          TT, 0.70 V, 25 C
-``stereo_rerender_fast.lib``             timing model of mode ``func``, cell ``stereo_rerender``          FF, 0.77 V, 0 C
-``stereo_rerender_scan_shift_slow.lib``  timing model of mode ``scan_shift``, cell ``stereo_rerender``    SS, 0.63 V, 100 C
-``stereo_rerender_scan_shift_fast.lib``  timing model of mode ``scan_shift``, cell ``stereo_rerender``    FF, 0.77 V, 0 C
-``stereo_rerender.v``                    routed netlist without tap and filler cells (the decap cells     all
-                                         that fill the rows stay in it)
-``stereo_rerender.spef``                 parasitics of the final extraction, which every model was        all
-                                         written from
-``stereo_rerender_func.sdc``             constraints of mode ``func``, as committed                       all
-``stereo_rerender_scan_shift.sdc``       constraints of mode ``scan_shift``, as committed                 all
-``stereo_rerender_pins.txt``             the 253 signal pins by edge and position, with layer and x, y    all
-                                         in um
-======================================== ================================================================ ===============
+========================================== ================================================================ ===============
+File                                       Content                                                          Corner
+========================================== ================================================================ ===============
+``stereo_rerender.gds``                    routed layout with cells and macros as instances, a copy of the  all
+                                           merged GDS that sign-off checks
+``stereo_rerender.lef``                    abstract: size, signal pins on M4 and M5, supply straps on M7,   all
+                                           obstructions on M1 to M7
+``stereo_rerender_slow.lib``               timing model of mode ``func``, cell ``stereo_rerender``          SS, 0.63 V, 100 C
+``stereo_rerender_typical.lib``            timing model of mode ``func``, cell ``stereo_rerender``          TT, 0.70 V, 25 C
+``stereo_rerender_fast.lib``               timing model of mode ``func``, cell ``stereo_rerender``          FF, 0.77 V, 0 C
+``stereo_rerender_scan_shift_slow.lib``    timing model of mode ``scan_shift``, cell ``stereo_rerender``    SS, 0.63 V, 100 C
+``stereo_rerender_scan_shift_typical.lib`` timing model of mode ``scan_shift``, cell ``stereo_rerender``    TT, 0.70 V, 25 C
+``stereo_rerender_scan_shift_fast.lib``    timing model of mode ``scan_shift``, cell ``stereo_rerender``    FF, 0.77 V, 0 C
+``stereo_rerender.v``                      routed netlist without tap and filler cells (the decap cells     all
+                                           that fill the rows stay in it)
+``stereo_rerender.spef``                   parasitics of the final extraction, which every model was        all
+                                           written from
+``stereo_rerender_func.sdc``               constraints of mode ``func``, as committed                       all
+``stereo_rerender_scan_shift.sdc``         constraints of mode ``scan_shift``, as committed                 all
+``stereo_rerender_pins.txt``               the 253 signal pins by edge and position, with layer and x, y    all
+                                           in um
+========================================== ================================================================ ===============
 
-The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and in run 22 it is equal to sign-off's own extraction except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the five sessions' logs, ``views.sdc`` and ``views_scan_shift.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and in run 22 it is equal to sign-off's own extraction except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. On the data inputs the line makes no difference, since a slow model written with it kept there was byte for byte the delivered one (run 25). The folder also holds the six sessions' logs, ``views.sdc`` and ``views_scan_shift.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
 
 The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back of run 12 derates the block instance in this way (run record *Read-back of the hand-off views*).
 
@@ -49,9 +50,23 @@ TT     315.4 ps          325.0 ps              359.2 ps          300.6 and 349.3
 FF     272.4 ps          282.5 ps              314.9 ps          263.1 and 301.8 ps      258.8 to 326.3 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each register, midway between early and late (``make port-timing`` on run 22). The origin is the register that the port budgets count from (``u_reverse.cost_new[305]`` at SS, ``u_reverse.cost_new[475]`` at TT, ``u_synthesis.right_window[2][11]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner (run 22). The 123 port registers in ``func`` arrive within 17.7 ps (SS), 16.9 ps (TT) and 17.1 ps (FF) of the mean, against sign-off's window of 45.5 ps. Sign-off's ``port_skew_ns`` of 40.9 ps is the ``scan_shift`` figure over all 21,979 registers, whose window is 500 ps.
+The register columns are sign-off's arrival at each register, midway between early and late (``make port-timing`` on run 22). The origin is the register that the port budgets count from (``u_reverse.cost_new[305]`` at SS, ``u_reverse.cost_new[475]`` at TT, ``u_synthesis.right_window[2][11]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner (run 25). The 123 port registers in ``func`` arrive within 17.7 ps (SS), 16.9 ps (TT) and 17.1 ps (FF) of the mean, against sign-off's window of 45.5 ps. Sign-off's ``port_skew_ns`` of 40.9 ps is the ``scan_shift`` figure over all 21,979 registers, whose window is 500 ps.
 
 The port budgets (*Interface*, *Ports*) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS that is ``set_input_delay -max`` 364 + 438.0 ps and ``-min`` 0 + 374.1 ps, ``set_output_delay -max`` 409 − 438.0 ps (364 − 438.0 ps on the plane bus) and ``-min`` 0 − 374.1 ps. If you count from the mean instead, your port slacks move by up to 32 ps at SS and 19 ps at FF from sign-off's.
+
+Both ends of the models' tree paths are SRAM clock pins at every corner, the earliest that of cost store bank 5 and the latest that of bank 8 (bank 10 is within 0.2 ps of it). Each SRAM is clocked through a clock gate of its own that hangs early on the register tree, and the branch through bank 8's gate reaches the SRAM 4.8 ps after the latest register at SS. ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (run 25):
+
+====== ================= ================= ====================== =================
+Corner Registers         SRAMs             Sign-off's registers   Tree builder
+====== ================= ================= ====================== =================
+SS     377.4 to 449.3 ps 374.2 to 454.1 ps 393.1 to 447.0 ps      467.9 ps
+TT     303.9 to 360.0 ps 298.5 to 370.4 ps 315.4 to 359.2 ps      384.9 ps
+FF     262.7 to 317.5 ps 258.8 to 326.4 ps 272.4 to 314.9 ps      340.3 ps
+====== ================= ================= ====================== =================
+
+Sign-off's figures count the 21,979 flip-flops only, with the port driver and the midpoint of the derates, which puts sign-off's latest register 0.8 to 2.6 ps before the models' latest register. The models' longest tree path is therefore 7.1 ps (SS), 11.1 ps (TT) and 11.4 ps (FF) after sign-off's latest register. In release 1.0 the SRAMs hung on the register tree without gates, and the longest path was a register's. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
+
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 406.0 ps at SS, 325.0 ps at TT and 282.5 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers about 60 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
@@ -126,7 +141,7 @@ Chains                                  Flops        Data
 
 That is 21,979 flops in all (``build/checks/scan/chains.log`` of the run 22 layout). The shift passed through all 16 chains on the same layout.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 22 every other port group had the same hold slack in both modes, and its setup slack moved by exactly the change of period and budgets. There is no scan shift model at TT. The slow and fast models bound setup and hold, and scan shift had +1,879.7 ps of setup slack at SS in sign-off run 22.
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 25 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,879.7 ps of setup slack at SS in sign-off run 22.
 
 Hold in a flat top
 ------------------
@@ -136,9 +151,9 @@ A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in t
 Timing model against sign-off
 -----------------------------
 
-``make views-check`` reads the views back as a top would, one model per session: ``func`` at SS, TT and FF, and ``scan_shift`` at SS and FF. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so the typical model is read back against sign-off's own TT figures like the others. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. ``make views-check-bad`` shows it failing on three edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow scan shift model with every scan output 20 ps too fast.
+``make views-check`` reads the views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. ``make views-check-bad`` shows it failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast.
 
-On the views of run 22 the check fails: 157 of the 164 group slacks are within 5 ps of sign-off's, and 7 are not. ``vin_line_start`` and ``vin_frame_start`` at SS read up to 5.9 ps off in both modes, and ``vin_line_start`` setup at TT 5.1 ps. Every other group is within 5 ps, the groups other than the ``vin_*`` inputs within 1.1 ps, and the plane bus within 0.3 ps:
+On the views of run 22 the check fails (run 25): 190 of the 198 group slacks are within 5 ps of sign-off's, and 8 are not, all of them on ``vin_line_start`` and ``vin_frame_start`` at SS and TT and the same in both modes. The groups other than the ``vin_*`` inputs are within 1.1 ps, and the plane bus within 0.3 ps:
 
 ============== ====== ==================== ========================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
@@ -147,27 +162,29 @@ Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-
 ``func``       TT     31 of 32             −5.1 ps, ``vin_line_start`` setup
 ``func``       FF     32 of 32             −4.4 ps, ``vin_line_start`` setup
 ``scan_shift`` SS     31 of 34             −5.9 ps, ``vin_line_start`` setup
+``scan_shift`` TT     33 of 34             −5.1 ps, ``vin_line_start`` setup
 ``scan_shift`` FF     34 of 34             −4.4 ps, ``vin_line_start`` setup
 ============== ====== ==================== ========================================
 
-The seven groups outside 5 ps:
+The difference comes from the wire behind the input pins. The port buffers of all 63 inputs sit in one patch beside the video input registers (x = 22 to 24 um, y = 89 to 96 um), while the pins are spread along the west edge. ``vin_line_start`` and ``vin_frame_start`` enter at y = 176.7 and 174.8 um, so each pin drives about 107 um of wire, 79 to 86 um of it on M7, with 1.5 kohm, 14 to 16 fF and an Elmore delay of 15 ps. A Liberty pin can carry such a wire only as capacitance at the pin and as delay from an ideal source inside the arcs. Your driver then sees the whole capacitance at the pin, and the arcs count the wire's delay and slew behind it once more, while sign-off drives the wire's resistance and capacitance together. For ``vin_line_start`` at SS, sign-off's port driver reaches the first cell in 27.4 ps with a 61 ps slew. At the top it takes 20.1 ps into the 14.5 fF pin, and the model adds 11.0 ps of wire with a 73 ps slew, so the model's path to the first register is 6.0 ps longer for setup and 5.3 ps longer for hold. Every input shows this in proportion to its wire (``make views-ports``), from 0.3 ps or less on short wires (``rst_n``, ``scan_in[11]`` to ``scan_in[14]``) to the two above. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-=================== ====== ============== ====== ====================
-Group               Check  Mode           Corner Views minus sign-off
-=================== ====== ============== ====== ====================
-``vin_line_start``  setup  ``func``       SS     −5.9 ps
-``vin_line_start``  setup  ``scan_shift`` SS     −5.9 ps
-``vin_frame_start`` setup  ``func``       SS     −5.5 ps
-``vin_frame_start`` setup  ``scan_shift`` SS     −5.5 ps
-``vin_line_start``  hold   ``func``       SS     +5.3 ps
-``vin_line_start``  hold   ``scan_shift`` SS     +5.3 ps
-``vin_line_start``  setup  ``func``       TT     −5.1 ps
-=================== ====== ============== ====== ====================
+The release 1.2 layout will place each input's port buffer at its pin, so that the long wire lies behind a cell and the models carry it as an inner delay. Until then, the models read the hold of the inputs below better than sign-off by the figures in the table, so close hold at the top on these inputs with at least that much slack to spare. Their setup reads worse by about as much, which errs on the safe side. Every other input reads hold at most 3.2 ps better than sign-off (``vin_data[23]``).
 
-The model reads these inputs' setup worse and their hold better than sign-off. In release 1.0 the largest difference was also on a ``vin_*`` input (``vin_config`` setup, −4.3 ps). These control inputs drive wire inside the block, and the model gives that wire's delay as seen from an ideal source, while sign-off drives it from the port driver (``BUFx4``). The cause of the larger difference in release 1.1 was not examined, and the views of run 22 are not within the 5 ps that the check asks for. When you time ``vin_line_start`` and ``vin_frame_start`` from the models, allow for up to 5.9 ps of difference from sign-off. The other groups match sign-off's port slacks to within the differences above.
+==================== ============== ======== ==================== ====================
+Input                Wire to first  Pin cap  Hold, views minus    Setup, views minus
+                     cell           at SS    sign-off at SS,      sign-off at SS,
+                                             TT, FF               TT, FF
+==================== ============== ======== ==================== ====================
+``vin_line_start``   109.6 um       14.5 fF  +5.3 / +4.5 / +3.8   −5.9 / −5.1 / −4.4
+``vin_frame_start``  106.5 um       16.1 fF  +4.9 / +4.4 / +3.8   −5.5 / −5.0 / −4.3
+``vin_line_end``     108.5 um       13.6 fF  +4.0 / +3.5 / +3.1   −4.5 / −4.0 / −3.5
+``vin_config``       112.0 um       13.4 fF  +3.9 / +3.4 / +3.0   −4.4 / −4.0 / −3.4
+``vin_data[30]``     86.8 um        11.3 fF  +3.8 / +3.4 / +3.0   −4.6 / −3.9 / −3.5
+``scan_in[1]``       98.3 um        11.2 fF  +3.0 / +3.1 / +2.9   −3.8 / −3.6 / −3.4
+==================== ============== ======== ==================== ====================
 
-``scan_en``, the group that only scan shift times, read 0.4 ps (SS) and 1.1 ps (FF) worse in setup and 0.3 and 0.4 ps better in hold than sign-off. Every other port group had the same hold slack in both modes. ``make views-check-bad`` rejected the three edited models on the same views (plane bus hold 17.1 ps worse at SS and 17.2 ps at TT, ``scan_out`` hold 19.0 ps worse in scan shift at SS).
+In release 1.0 the port buffers sat in the same place, and the largest difference was 4.3 ps (``vin_config`` setup at SS, run 15 against sign-off run 13). In release 1.1 the M7 run of ``vin_line_start`` lies beside those of ``vin_data[39]`` and ``scan_in[1]``, and that of ``vin_frame_start`` beside ``vin_data[23]``. Their coupling of 8.4 and 8.9 fF raised the two wires' Elmore delays from 9.4 and 7.1 ps in release 1.0 to 14.7 and 15.1 ps.
 
-In release 1.0 the check passed, with all 164 group slacks within 5 ps (run 15 against sign-off run 13, worst −4.3 ps ``vin_config`` setup at SS).
+``scan_en``, the group that only scan shift times, read 0.4 ps (SS), 1.0 ps (TT) and 1.1 ps (FF) worse in setup and 0.3 to 0.4 ps better in hold than sign-off. Every other port group had the same hold slack in both modes at each corner.
 
 The views of run 08 failed this check, with every port group but the plane bus 15 to 27 ps off. Their models had been written from the layout tool's extraction, which read the clock tree 17 to 21 ps shorter than sign-off's, so the flow now extracts with OpenROAD as sign-off does.

@@ -36,3 +36,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 22_signoff,2026-12-23,1442897,signoff,60.7,0.0,7.6,,0,82238,68223,SIGNOFF PASS (27 passed; lock not compared outside the project folder); 85.7 mW (standard cells 22.75 mW); port skew in func 17.7 ps; views read-back misses 5 ps on 7 vin_* slacks
 23_clean_signoff,2026-12-23,68fec21,signoff,60.7,0.0,7.6,,0,82238,68223,clean clone in the project folder: same routed DEF as run 22; SIGNOFF PASS with lock and record compared (29 passed); own checks pass but the views read-back (7 of 164 beyond 5 ps; pending)
 24_release,2026-12-23,68fec21,release,60.7,0.0,7.6,,0,82238,68223,signoff --release in the clean clone of run 23: SIGNOFF PASS (29 passed, lock and record compared)
+25_views_readback_11,2026-12-23,68fec21,views,,,,,,,,release 1.1 views with a scan shift model at TT: 190 of 198 group slacks within 5 ps of sign-off run 22; 8 on vin_line_start and vin_frame_start (worst 5.9 ps) whose port buffers sit 107 um of wire from their pins; longest model tree path is the SRAM clock pin of cost store bank 8

@@ -3,17 +3,11 @@
 set run $::env(SIGNOFF_RUN)
 set corner $::env(SIGNOFF_CORNER)
 set mode $::env(SIGNOFF_MODE)
-set session $run/timing/$mode/$corner
 
 # Take the Liberty files and constraints from the sign-off session's own script, since it reads edited copies of some libraries
-set listing [open $session/sta.tcl]
-set script [read $listing]
-close $listing
-if {![regexp {set ::so::libs \[list ([^\]]*)\]} $script -> libraries]
-    || ![regexp {set ::so::sdc \[list ([^\]]*)\]} $script -> constraints]} {
-    error "no Liberty or constraints list in $session/sta.tcl"
-}
-foreach library $libraries {
+source [file join [file dirname [info script]] signoff_session.tcl]
+set files [signoff_session_files $run $mode $corner]
+foreach library [dict get $files libraries] {
     read_liberty $library
 }
 read_db $run/layout/final.odb
@@ -21,7 +15,7 @@ read_spef $run/parasitics/$corner.spef
 
 # Constrain as sign-off does: tree built, clocks propagated, on-chip variation
 set ::clock_tree_built 1
-foreach file $constraints {
+foreach file [dict get $files constraints] {
     source $file
 }
 set_propagated_clock [all_clocks]

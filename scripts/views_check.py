@@ -16,7 +16,8 @@ TOP = "stereo_rerender"
 
 # Each model is read back in a session of its own: model name, mode and sign-off corner
 SESSIONS = (("slow", "func", "SS"), ("typical", "func", "TT"), ("fast", "func", "FF"),
-            ("scan_shift_slow", "scan_shift", "SS"), ("scan_shift_fast", "scan_shift", "FF"))
+            ("scan_shift_slow", "scan_shift", "SS"), ("scan_shift_typical", "scan_shift", "TT"),
+            ("scan_shift_fast", "scan_shift", "FF"))
 MODES = ("func", "scan_shift")
 CORNERS = ("SS", "TT", "FF")
 
@@ -90,6 +91,18 @@ def read_reference(log, run, mode, corner):
     return float(figures["early"]), float(figures["late"]), mean
 
 
+def tree_paths(liberty):
+    """The model's shortest and longest rising clock tree path at a 0 ps clock transition."""
+    text = pathlib.Path(liberty).read_text()
+    paths = {}
+    for side in ("min", "max"):
+        match = re.search(rf"timing_type : {side}_clock_tree_path;\s*cell_rise\(\w+\) \{{\s*values\(\"(-?[\d.]+)", text)
+        if not match:
+            fail(f"no {side}_clock_tree_path in {liberty}")
+        paths[side] = float(match.group(1))
+    return paths["min"], paths["max"]
+
+
 def read_back(arguments, model, mode, corner, liberty, early, late, netlist):
     slacks = pathlib.Path(arguments.work) / f"slacks_{model}.tsv"
     log = pathlib.Path(arguments.work) / f"readback_{model}.log"
@@ -155,7 +168,11 @@ def main():
         early, late, mean = read_reference(log, arguments.signoff, mode, corner)
         print(f"Views check: {mode} at {corner} budgets count from {early:.1f} ps (min) and {late:.1f} ps (max), mean {mean:.1f} ps")
         view = read_back(arguments, model, mode, corner, models[model], early, late, netlist)
-        signed = port_timing.read_session(arguments.signoff, corner, mode)["groups"]
+        session = port_timing.read_session(arguments.signoff, corner, mode)
+        shortest, longest = tree_paths(models[model])
+        print(f"Views check: {model} clock tree paths {shortest:.1f} to {longest:.1f} ps at 0 ps clock transition, "
+              f"sign-off's registers {min(session['sinks']):.1f} to {max(session['sinks']):.1f} ps")
+        signed = session["groups"]
         for key in sorted(set(view) | set(signed)):
             rows.append((key[0], key[1], mode, corner, view.get(key), signed.get(key)))
 
