@@ -3,7 +3,8 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := design.json $(RTL) $(wildcard rtl/models/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f | sort)
+ECO_COPIED := design.json $(RTL) $(wildcard rtl/models/*.sv) $(wildcard model/*.py) tests/model_selftest.py \
+	$(shell find tests/cases -type f | sort)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
@@ -15,7 +16,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.inputs
 	@echo "Applying $(words $(ECO_PATCHES)) patches to a copy in $(ECO_SRC)"
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r design.json rtl model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r tests/cases tests/model_selftest.py $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 		echo "Applying $$patch"; \
 		patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
@@ -48,23 +49,24 @@ ECO_LOGS := $(abspath $(LAYOUT_DIR))/logs/asap7/$(TOP)/eco
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
 ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 ECO_HOLD_MARGIN := 6
-ECO_LAYOUT_INPUTS := eco/sample_limit.tcl flow/extract.tcl flow/plane_bus_budget.tcl flow/global_route_prep.tcl \
+ECO_SETUP_MARGIN := 0
+ECO_LAYOUT_INPUTS := eco/release12.tcl eco/sample_limit.tcl eco/input_buffers.tcl flow/extract.tcl flow/plane_bus_budget.tcl flow/global_route_prep.tcl \
 	tools/plane_bus_routing.tcl tools/eco_tools.mk $(FUNC_SDC)
 
 $(ECO_DIR)/layout.inputs: FORCE
-	$(call stamp,$(ECO_LAYOUT_INPUTS),$(ECO_HOLD_MARGIN))
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/6_final.odb $(ECO_DIR)/layout.inputs
-	@echo "Changing the sample limits on $(LAYOUT_RESULTS)/6_final.odb"
+	@echo "Making the release 1.2 changes on $(LAYOUT_RESULTS)/6_final.odb"
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(LAYOUT_RESULTS)/6_final.odb \
 	ECO_START_SPEF=$(LAYOUT_RESULTS)/6_final.spef ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PLANE_BUS_SDC=$(CURDIR)/$(FUNC_SDC) PLANE_BUS_ROUTING_TCL=$(CURDIR)/tools/plane_bus_routing.tcl \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PLANE_BUS_SDC=$(CURDIR)/$(FUNC_SDC) PLANE_BUS_ROUTING_TCL=$(CURDIR)/tools/plane_bus_routing.tcl \
 	EXTRACT_TOOL=openroad EXTRACT_TCL=$(CURDIR)/flow/extract.tcl EXTRACT_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	EXTRACT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach lef,$(CHECK_LEFS),$(lef))" \
-	$(call run_eco_layout,eco/sample_limit.tcl,$(ECO_LOGS)/5_eco.log)
+	$(call run_eco_layout,eco/release12.tcl,$(ECO_LOGS)/5_eco.log)
 	grep "^ECO:" $(ECO_LOGS)/5_eco.log | grep -v " at (" 
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
@@ -82,6 +84,20 @@ eco-layout: $(ECO_RESULTS)/5_route.odb
 eco-final: $(ECO_RESULTS)/6_final.odb
 eco-gds: $(ECO_FINAL_GDS)
 
+# Hand-off views of the ECO layout and their read-back against the ECO's sign-off run
+ECO_VIEWS := VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_DIR)/views
+ECO_VIEWS_CHECK := VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_RUN=$(BUILD)/signoff_eco VIEWS_CHECK_DIR=$(ECO_DIR)/views_check
+
+.PHONY: eco-views eco-views-check eco-views-check-bad
+eco-views: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_CHECK)
+
+eco-views-check-bad:
+	$(MAKE) --no-print-directory views-check-bad $(ECO_VIEWS_CHECK)
+
 # Project checks on the ECO layout and the patched RTL, in a make of their own that points the checks at them.
 # Nothing there depends on release 1.1's synthesis stamp, which the patched sources must never rewrite.
 ECO_SIGNOFF_DIR := $(BUILD)/signoff_eco
@@ -98,6 +114,7 @@ eco-checks: $(ECO_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-targets $(ECO_CHECKS) RTL="$(ECO_RTL)" \
 		WORKLOAD_PLUSARGS="+test=workload $(ECO_CASES_ARGUMENT) +period_ns=0.909"
 	$(MAKE) --no-print-directory bus-figures $(ECO_CHECKS)
+	$(MAKE) --no-print-directory eco-views-check
 
 # Four-state reset check on the patched RTL and its synthesized netlist
 ECO_VERIFY_DIR := $(ECO_DIR)/verify

@@ -17,7 +17,7 @@ Out of them (stage h)                 +137.2 ps      +12.1 ps
 
 The hold figure out of the registers is the scan path to the next flop of the chain. The functional paths of stage h hold by more than 40 ps.
 
-A limit in stage g sits behind the four-term sum and the old limit, at the end of stage g's longest paths. The first trial put it there (run 26). The limit logic and the extra load on the weak drivers of the data pins took stage g to -21.8 ps at SS, because those drivers are AOI21xp33 cells that had driven the data pin alone. The limit is therefore placed between the sample registers and stage h. The registers keep release 1.1's limit to 0 to 1,023, and the new limit is taken of their outputs. Because 4 to 1,019 lies inside 0 to 1,023, limiting the limited value gives the same result as limiting the sum, so the output of the block is exactly the specified function. No flip-flop is added.
+A limit in stage g sits behind the four-term sum and the old limit, at the end of stage g's longest paths. The first trial put it there (run 26). The limit logic and the extra load on the weak drivers of the data pins took stage g to -21.8 ps at SS, because those drivers are AOI21xp33 cells that had driven the data pin alone. The limit is therefore placed between the sample registers and stage h, in the RTL patch as in the layout. The registers keep release 1.1's limit to 0 to 1,023 in stage g, and stage h takes ``limited_g``, the new limit of their outputs, into the eye differences, the eye distances and its pipeline registers. Because 4 to 1,019 lies inside 0 to 1,023, limiting the limited value gives the same result as limiting the sum, so the block gives exactly the specified function. The sample registers keep their next-state function, and stage h's registers get the new one in the patched RTL and in the ECO layout alike, so sign-off's equivalence check can pair them by name. No flip-flop is added.
 
 Logic
 -----
@@ -28,21 +28,21 @@ Only bits 2 to 0 of a limited sample differ from its input. A value of 0 to 3 ha
 * q'[2] = (q[2] and not high) or low;
 * q'[1] = (q[1] and not low) or high, and the same for q'[0].
 
-The registers are SDFHx1 cells with only a QN output, so the logic takes and gives the inverted value. Per sample it has three levels, all SLVT cells:
+The registers are SDFHx1 cells with only a QN output. Synthesis keeps every register in the polarity of the RTL, so QN carries the inverted value and the logic takes and gives the inverted sample. The logic is also correct in the true polarity, because the complement maps 4 to 1,019 onto itself, but not for a sample whose bits differ in polarity. Sign-off's equivalence check of the stage h registers against the patched RTL covers this. Per sample the logic has four levels, all SLVT cells:
 
 ========================= ======= =========================================================
 Level                     Cells   Function
 ========================= ======= =========================================================
 Output buffer             8       BUFx2 on QN of bits 9 to 2, so that the pair gates do not
-                                  load the register's own output net
+                                  load the register's own output net, which is already long
 Pairs of bits             8       NAND2 and NOR2 of bits (9, 8), (7, 6), (5, 4), (3, 2)
 Halves                    8       NOR2, OR2, AND2, NAND2 of the pairs of bits 9 to 6 and 5 to 2
 Changed bits              3       OA222 for each of bits 2, 1 and 0
 ========================= ======= =========================================================
 
-That is 27 cells per sample and 108 in all. The functional loads of QN of bits 2 to 0 (the stage h cells that read them) move to the OA222 outputs. The scan path stays on QN, so the chains still shift the registers' own bits. A load counts as scan path when it is a scan input, or a buffer that feeds only scan inputs.
+That is 27 cells per sample and 108 in all. The functional loads of QN of bits 2 to 0 (the stage h cells that read them, 20 pins) move to the OA222 outputs. The scan path stays on QN, so the chains still shift the registers' own bits. A load counts as scan path when it is a scan input, or a buffer or delay cell that feeds only scan inputs, through any number of them. The ECO stage stops on a buffer that feeds both scan inputs and logic, and release 1.1 has none on these nets.
 
-Stage h then has three more cell levels at the start of its longest paths, the carry chains of the eye differences. The estimate before the layout was about 100 ps of the 137 ps.
+The limit sits at the start of stage h's longest paths, the carry chains of the eye differences, whose input is bit 0. It adds four cell levels and the wire to them: about 30 ps for the buffer behind the slow QN net and 90 ps for the rest at SS, which leaves stage h 8.2 ps of its 137 ps in sign-off (run 27). In the trials of run 26 the layout tool read 4.7 ps without the buffers, where the pair gates slow the long QN nets, and 7.7 ps with them.
 
 Layout procedure
 ----------------
@@ -56,7 +56,7 @@ Layout procedure
 5. It fills the gaps that the new cells left, with the platform's filler and decap cells named ``ECO_FILLER_*``, and connects the supplies.
 6. It takes the wires off the touched nets and reroutes them incrementally: the 40 register output nets, whose loads changed, and the 108 new nets. A net that the router leaves with a violation loses its wires and is routed again, up to three rounds.
 7. It extracts the routed DEF as sign-off does and times both corners.
-8. It repairs setup at SS and hold at FF, with the routing ECO's 6 ps hold margin, on the new cells alone. Every start cell and start net is held by ``set_dont_touch``.
+8. It repairs setup at SS and hold at FF, with the routing ECO's 6 ps hold margin, on the new cells alone. Every start cell and start net is held by ``set_dont_touch``. Cells that the repair adds or resizes go into fill sites like the others, and the stage then fills, routes, extracts and times again, whether or not the repair changed anything.
 
 The stage writes ``results/.../eco/5_route.odb`` and a list of the changes (``eco_changes.txt``). ``make eco-gds`` then runs the flow's final report and GDS merge on it, in the flow variant ``eco``, and ``make eco-views`` writes the hand-off views from it. The stage stamps go by content, so a change to the script or its inputs reruns it.
 
@@ -65,14 +65,18 @@ Sign-off
 
 ``signoff/stereo_rerender_eco.toml`` includes the same locked limits as release 1.1. Its design file is the patched copy's (``build/eco/design.json``, written by ``scripts/eco_design.py``), whose bench runs read the copy's cases. ``files.synth`` is the synthesized netlist of the patched RTL (``make eco-synth``), so the equivalence check compares the ECO layout with the new function. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps its ports, pins, pin order, outline, clock tree and placement. Logic and netlist cannot be kept, because the ECO adds logic cells and moves the loads of 12 register outputs.
 
-The goals of the ECO configuration are:
+Sign-off's frozen placement item compares the cells of the start database with the final one and leaves fill and decap cells out, so the 150 fill cells that the new cells replace and the ``ECO_FILLER_*`` cells that refill the gaps need no entry under ``except`` (run 27).
 
-* no start cell moved;
-* cells added no more than the 108 cells of the limit, with the fill that refills their gaps, and cells resized none;
-* nets rerouted no more than the cone's nets and those that the router must route again, as measured;
-* release 1.1's goals: power on the workload at most 120 mW and cell area at most 14,549 um2.
+The goals of the ECO configuration are derived from the cone:
+
+* no start cell moved, removed or resized (``cells_moved``, ``cells_removed``, ``cells_resized`` at most 0);
+* ``cells_added`` at most 108, the cells of the limit, so a cell that the repair adds fails the goal and must be planned;
+* ``nets_rerouted`` at most 200: the 148 nets of the cone (40 register outputs and 108 new nets) and up to a third as many again that the router moves to make way or routes again after a violation;
+* release 1.1's goals: power on the workload at most 120 mW, standard cell power (power less macro power) at most 23.5 mW, and cell area at most 14,549 um2.
+
+Scan patterns of release 1.1 do not hold for release 1.2: the chains and their order are unchanged, but a captured value of stage h now follows the new limit. Generate the patterns again from the release 1.2 netlist.
 
 Tests
 -----
 
-The model limits its samples to 4 to 1,019, and limits the pass-through of a late row's preceding row in the same way. All twelve bench cases are written again by the patched model. The new case ``limits`` has sharp luma and chroma edges between 4 and 1,019 at fractional disparities, so that the cubic interpolator overshoots both limits in both views and in blends, and its late row passes input codes below 4 and above 1,019 (*Verification*, *Release 1.2 cases*). ``make eco-limits-bad`` runs it on release 1.1's RTL and must fail. Sign-off's bench, netlist simulation, coverage and mutants run on the patched copy.
+The model limits its samples to 4 to 1,019, and limits the pass-through of the row before a late row in the same way. All twelve bench cases are written again by the patched model. The new case ``limits`` has sharp luma and chroma edges between 4 and 1,019 at fractional disparities, so that the cubic interpolator overshoots both limits in both views and in blends. Its row before a late row carries every code from 0 to 5 and 1,018 to 1,023, so the pass-through passes them limited. Small edges put interpolated samples on 1 to 3 and 1,020 to 1,022 before the limit, and pixels whose eye difference exceeds the threshold only before the limit must blend (*Verification*, *Release 1.2 cases*). ``make eco-limits-bad`` runs it on release 1.1's RTL and must fail, and ``make eco-model-test`` runs the patched model's self-test with two more planted faults. Sign-off's bench, netlist simulation, coverage and mutants run on the patched copy, and ``make eco-checks`` runs the scan shift through all chains of the ECO netlist.

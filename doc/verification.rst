@@ -53,8 +53,9 @@ Run            Purpose
 ``lowbits``    a background at 32.5 pixels, so most winners fall on 32 and 33 and the fit reads
                S(x,32), whose forward cost is the lowest byte of cost store word 1
 ``limits``     release 1.2, in the patched copy only (Release 1.2 cases, below): sharp edges
-               between 4 and 1,019 at a fractional disparity, so that samples pass both limits
-               in both views and in blends, and a late row after a row with reserved codes
+               between 4 and 1,019, so that samples pass both limits in both views and in
+               blends, a late row after a row with reserved codes, samples that land on 1 to 3
+               and 1,020 to 1,022, and pixels whose threshold test the limit turns
 ============== ================================================================================
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
@@ -184,42 +185,79 @@ The top bench therefore catches this fault on nine of its eleven runs. In ``fram
 Release 1.2 cases
 -----------------
 
-Release 1.2 limits every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases exist as patches on release 1.1. ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/`` and ``tests/cases/`` to ``build/eco/src/``, applies the patches in name order and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and adds ``+cases=build/eco/src/tests/cases`` to every run.
+Release 1.2 limits every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases exist as patches on release 1.1. ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` to ``build/eco/src/``, applies the patches in name order and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and adds ``+cases=build/eco/src/tests/cases`` to every run.
 
-=================================== =============================================================
-Patch                               Contents
-=================================== =============================================================
-``eco/01_rtl_sample_limit.patch``   the limit in stage g of ``view_synthesis``
-``eco/02_model_sample_limit.patch`` the limit in the model's ``interpolate`` and on the
-                                    pass-through, the ``limits`` case, ``--out`` for the case
-                                    generator, and the twelfth run in the design file
-``eco/03_cases_sample_limit.patch`` the ``limits`` case and the eleven other cases as the patched
-                                    model writes them
-=================================== =============================================================
+======================================== ========================================================
+Patch                                    Contents
+======================================== ========================================================
+``eco/01_rtl_sample_limit.patch``        the limit in stage g of ``view_synthesis``
+``eco/02_model_sample_limit.patch``      the limit in the model's ``interpolate`` and on the
+                                         pass-through, the ``limits`` case and its counts,
+                                         ``--out`` for the case generator, and the twelfth run in
+                                         the design file
+``eco/03_cases_sample_limit.patch``      the ``limits`` case and the eleven other cases as the
+                                         patched model writes them
+``eco/04_model_selftest_limit.patch``    the self-test's checks of the new limit and two planted
+                                         faults
+======================================== ========================================================
 
-The files in the worktree stay release 1.1's, so ``make cases-check`` and the model self-test still check release 1.1. The self-test's scalar view synthesis limits samples to 0 to 1,023 and was not changed.
+The files in the worktree stay release 1.1's, so ``make cases-check`` and ``make model-test`` still check release 1.1. ``make eco-model-test`` checks the copy's model (Model self-test of the copy, below).
 
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
 
-Every pixel is 4 or 1,019, in runs with edges at fractional columns, and one plane lies at 10.25 pixels, with B = 64 and both thresholds at 32. A first frame of two rows of 1,920 pixels is followed by a frame of four rows of 96 pixels. In the second frame, row 1 carries codes 0 to 5 and 1,018 to 1,023 in place of 4 and 1,019, and the last word of row 2 closes 250 cycles late, so row 1 leaves through the pass-through. The first frame writes the line store word that the census of row 1 reads before the late row's last word arrives (ring word 271). Without it, a four-state simulator reads that word as unknown and loses the output of row 1 onwards, on either RTL. Verilator passed the case without the first frame as well, from its default start, from all ones and from three random starts.
+The case has four frames at B = 64:
 
-The case generator prints what the case reaches, over the rendered rows of both frames. A sample counts when the output pixel uses it, and a blended component counts when one of its samples was limited:
+======= ================== ============ ===========================================================
+Frame   Rows               Thresholds   Contents
+======= ================== ============ ===========================================================
+0       2 of 1,920 pixels  32 and 32    runs at 4 and 1,019 with edges at fractional columns, one
+                                        plane at 10.25 pixels
+1       4 of 96 pixels     32 and 32    the same, with codes 0 to 5 and 1,018 to 1,023 in row 1
+                                        and the last word of row 2 250 cycles late
+2       3 of 384 pixels    32 and 32    runs of 7 to 10 codes at 4 and 1,019 with one other code
+                                        in the middle of each run, one plane at 10 pixels
+3       4 of 384 pixels    1 and 1      the same runs with two other codes in each, and other
+                                        codes in the right eye, one plane at 10 pixels
+======= ================== ============ ===========================================================
+
+Row 1 of frame 1 leaves through the pass-through. Frame 0 writes the line store word that the census of that row reads before the late row's last word arrives (ring word 271). Without it, a four-state simulator reads that word as unknown and loses the output of row 1 onwards, on either RTL. Before frames 2 and 3 were added, Verilator passed the case without frame 0 as well, from its default start, from all ones and from three random starts.
+
+Between 4 and 1,019, every overshoot of the taps is 11 codes or more, so frames 0 and 1 give samples of 0 and 1,023 before the limit but never 1 to 3 or 1,020 to 1,022. Frames 2 and 3 add these. At a disparity of exactly 10 pixels both eyes sample the same point of the scene at the same phase, which is 8 for luma and 4 (view 0) or 12 (view 1) for chroma. The matcher gives 10 pixels to about three pixels in four of these frames, and the quarter-pixel fit moves most of the rest by a quarter pixel, so they sample at other phases.
+
+In frame 2, the code in the middle of each run is an outer tap of the samples on both sides of it, whose other three taps are at the run's level. The generator works it out from the model's coefficient table so that these samples land on 3, 2 and 1 in turn in runs at 4, and on 1,020, 1,021 and 1,022 in runs at 1,019. For luma, 21 beside three codes at 4 gives (-16 x 21 + 272 x 4 + 128) >> 8 = 3. Both eyes carry the same scene, so a normal pixel blends two equal samples, and its output is the limited sample.
+
+Frame 3 turns the threshold test at threshold code 1 (test value 4). Two codes of 24 or 1,003 on the outer taps of two codes at 4 or 1,019 give left-eye samples of 2 and 1,021. The right eye takes 7, 10, 1,014 and 1,016 in place of 4, 24, 1,003 and 1,019 and gives 7 and 1,016. Release 1.1 finds the eyes 5 apart and takes the nearer eye, while release 1.2 finds the limited samples 3 apart and blends. The blend differs from the nearer eye's limited sample (at the top, 1,018 against 1,019 in view 0 and 1,017 against 1,016 in view 1), so an RTL that limits after the choice, or tests the distance of unlimited samples, fails. The right eye's codes keep the order of the left eye's, so both eyes give the same census words. Even rows carry these codes in luma over chroma at 512, and odd rows in chroma over plain luma runs, so that only one component's test turns.
+
+The case generator prints what the case reaches over the rendered rows of all four frames. A sample counts when the output pixel uses it, and a blended component counts when one of its samples was limited. A flip counts when release 1.1's samples fail the threshold test of one component and pass that of the other, the limited samples pass both, and the blend differs from the nearer eye's limited pixel. The figures are from ``build/eco/cases/written.log`` of ``make eco-cases-check`` on commit 5def970 with the four patches:
 
 =================================== ========== ==========
 Count                               View 0     View 1
 =================================== ========== ==========
-Pixels rendered                     4,032      4,032
-Luma samples raised to 4            1,725      1,684
-Luma samples lowered to 1,019       1,707      1,668
-Chroma samples raised to 4          1,766      1,779
-Chroma samples lowered to 1,019     1,827      1,782
-Blended pixels                      2,961      2,890
-Blended components at 4             1,626      1,599
-Blended components at 1,019         1,662      1,588
+Pixels rendered                     6,720      6,720
+Luma samples raised to 4            2,660      2,613
+Luma samples lowered to 1,019       2,661      2,610
+Chroma samples raised to 4          2,497      2,509
+Chroma samples lowered to 1,019     2,571      2,522
+Blended pixels                      4,844      4,745
+Blended components at 4             2,358      2,329
+Blended components at 1,019         2,415      2,314
+Luma flips                          87         87
+Chroma flips                        84         83
 =================================== ========== ==========
 
-Of the 384 components of the pass-through row, 124 are raised to 4 and 141 lowered to 1,019.
+Used samples at 1, 2, 3, 1,020, 1,021 and 1,022 before the limit, in that order:
+
+=============== ========================== ==========================
+Samples         View 0                     View 1
+=============== ========================== ==========================
+Left luma       46/90/63/74/92/42          45/91/63/73/91/42
+Left chroma     17/104/53/59/100/19        20/98/52/70/94/19
+Right luma      23/70/42/44/49/42          46/48/42/44/48/46
+Right chroma    18/61/50/50/66/18          26/67/40/44/62/31
+=============== ========================== ==========================
+
+All of them come from frames 2 and 3. The left eye has more samples at 2 and 1,021 because frame 3 adds its own. Of the 384 components of the pass-through row, 124 are raised to 4 and 141 lowered to 1,019. The row carries each of the codes 0 to 5 and 1,018 to 1,023 in luma, in Cb (even columns) and in Cr (odd columns) of both eyes.
 
 Checks and results
 ~~~~~~~~~~~~~~~~~~
@@ -231,17 +269,18 @@ Target                          Succeeds when
                                 copy holds it (``build/eco/cases/written/``)
 ``make eco-cases-check-bad``    the same comparison fails on a copy of the cases with one
                                 expected word of ``limits`` edited, and on that file alone
-``make eco-bench``              the bench, built in Verilator as the sign-off command builds it,
-                                passes all twelve runs of ``build/eco/design.json`` on the copy's
+``make eco-function``           the sign-off command's lock, design and bench checks pass on
+                                ``build/eco/design.json``, that is all twelve runs on the copy's
                                 RTL
-``make eco-bench-bad``          the same runs all fail on release 1.1's RTL
 ``make eco-limits``             the ``limits`` run passes in the simulator on the copy's RTL
 ``make eco-limits-bad``         the ``limits`` run in the simulator on release 1.1's RTL reports
                                 mismatched beats, every beat leaves and the run ends with
                                 ``BENCH FAIL``
+``make eco-model-test``         the copy's model self-test passes, and fails on each of its eight
+                                planted faults
 =============================== ==================================================================
 
-Every one of the eleven earlier cases changes, because the scene generator rounds its texture into 0 to 1,023, so each stimulus holds codes 0 and 1,023, and the cubic taps overshoot next to sharp edges. Each changed word has a sample, or a pass-through component, outside 4 to 1,019, and no other word changed. Most changed words held a reserved code in release 1.1, and the rest changed through a blend or a threshold test that a limited sample moved. This was checked once by replaying every stimulus through both models, and no target repeats it. Release 1.1's RTL counts exactly one error per changed word. The figures below are from ``make eco-bench-bad`` and ``make eco-limits-bad`` on commit 7c0a402 with the three patches:
+Every one of the eleven earlier cases changes, because the scene generator rounds its texture into 0 to 1,023, so each stimulus holds codes 0 and 1,023, and the cubic taps overshoot next to sharp edges. Each changed word has a sample, or a pass-through component, outside 4 to 1,019, and no other word changed. Most changed words held a reserved code in release 1.1, and the rest changed through a blend or a threshold test that a limited sample moved. This was checked once by replaying every stimulus through both models, and no target repeats it. Release 1.1's RTL counts exactly one error per changed word. The eleven earlier cases are the same as before frames 2 and 3 were added. The figures below are from the twelve runs made by hand on release 1.1's RTL, built in Verilator as the sign-off command builds its bench, and from ``make eco-limits-bad``, on commit 5def970 with the four patches:
 
 ============== ========= ============== ======================================
 Run            Beats     Changed words  Errors on release 1.1's RTL
@@ -257,10 +296,65 @@ Run            Beats     Changed words  Errors on release 1.1's RTL
 ``late``       7,874     9              9 (4 of them in the pass-through row)
 ``edges``      97        2              2
 ``lowbits``    289       2              2
-``limits``     4,225     3,775          3,775 (95 in the pass-through row),
+``limits``     6,914     5,860          5,860 (95 in the pass-through row),
                                         the same in the simulator
 ============== ========= ============== ======================================
 
-On the same build ``make eco-bench`` passed all twelve runs, and ``make eco-limits`` passed. Timed by hand over three repetitions in Verilator, on a machine shared with other work, the twelve runs took 9.2 to 10.0 s (``limits`` 0.72 to 0.74 s), against 7.9 to 9.2 s for release 1.1's eleven runs on its own RTL and cases. The limit allowed for all runs together is 40 s.
+On the same build ``make eco-cases-check``, ``make eco-cases-check-bad``, ``make eco-limits`` and ``make eco-model-test`` passed. ``make eco-function THREADS=4`` passed all twelve runs, with 16.0 s of simulation at four runs at a time. Run one after another on the sign-off command's bench build, three times over on a machine shared with other work, the twelve runs took 11.9 to 12.3 s, ``limits`` alone 1.74 to 1.87 s, and the previous ``limits`` case without frames 2 and 3 took 0.85 to 0.91 s. The limit allowed for all runs together is 40 s.
 
-The sign-off command's bench, coverage, mutant and netlist checks were not run on the copy, because they read the project's ``design.json``, and neither was the model self-test.
+Planted RTL faults
+~~~~~~~~~~~~~~~~~~
+
+To see what frames 2 and 3 add, the ``limits`` run was made by hand in Verilator on a copy of the patched ``view_synthesis.sv`` in which a plusarg selects one fault. A second plusarg keeps the right limit on the pass-through row, so that only the interpolated samples can show the fault. The table gives the errors of the previous ``limits`` case and of the present one:
+
+=================================================== ============= ============= ============= =============
+Fault                                               Previous      Previous,     Present       Present,
+                                                                  interpolated                interpolated
+=================================================== ============= ============= ============= =============
+Distances of unlimited samples, luma and chroma     6             6             341           341
+Distance of unlimited luma samples                  0             0             174           174
+Distance of unlimited chroma samples                6             6             167           167
+Limit after the choice                              220           220           634           634
+Value 1 left unlimited                              29            0             164           135
+Value 2 left unlimited                              27            0             414           387
+Value 3 left unlimited                              28            0             221           193
+Value 1,020 left unlimited                          26            0             251           225
+Value 1,021 left unlimited                          25            0             419           394
+Value 1,022 left unlimited                          27            0             166           139
+Left luma register limits only 0 and 1,023          49            0             659           610
+Left chroma register limits only 0 and 1,023        52            0             579           527
+Right luma register limits only 0 and 1,023         48            0             414           366
+Right chroma register limits only 0 and 1,023       47            0             440           393
+=================================================== ============= ============= ============= =============
+
+The previous case caught the values 1 to 3 and 1,020 to 1,022 only in the pass-through row, and a threshold test of unlimited samples only at the six chroma flips that frame 0 happens to hold in view 1. Copies of the model with the same faults, replayed on both stimuli, gave the same counts as the interpolated columns. The faulty copy of the RTL is not part of the project, and no target repeats these runs.
+
+Model self-test of the copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's self-test fails on the patched model, because its scalar view synthesis limits samples to 0 to 1,023 (12 of its 24 synthesis cross-checks fail). Its planted faults would then show nothing. ``eco/04_model_selftest_limit.patch`` makes the copy's self-test check release 1.2:
+
+* the scalar view synthesis limits samples to 4 to 1,019;
+* worked samples at both limits, among them 30, 4, 4, 4 at phase 1 (3, limited to 4) and 993, 1,019, 1,019, 1,019 at phase 1 (1,020, limited to 1,019);
+* the threshold test on limited samples: at threshold code 1, luma 1,021 and 1,016 blend to 1,018, and chroma 3 and 8 to 5, where release 1.1 took the nearer eye;
+* a frame of three rows whose last word of row 2 closes 100 cycles late, so that row 1, with codes 0 to 5 and 1,018 to 1,023 in every component, leaves as its input pair limited to 4 to 1,019.
+
+The patch adds two planted faults, ``limit`` (samples limited to 0 to 1,023 as in release 1.1) and ``pass_through`` (the pass-through left unlimited). ``make eco-model-test`` runs the copy's self-test and then each of the eight faults from the copy, and succeeds only when the self-test passes and every fault run ends on ``MODEL SELFTEST FAIL``. A copy without patch 04 would reject the two new fault names in its argument parser, which also exits nonzero, so the last line is checked too. The fault logs are in ``build/eco/model_test/``.
+
+=============== ============== ==================================================================
+Fault           Checks failed  Failing checks
+=============== ============== ==================================================================
+coefficients    2              the coefficient table
+fit             3              worked values of the quarter-pixel fit
+rebuild         7              the rebuilt cost and the six scalar cross-checks of the rows
+fill            2              worked values of the occlusion fill
+view_map        3              worked values of the view disparity map
+fifo            1              the timestamp FIFO rule
+limit           19             seven worked samples and blends, and 12 of the 24 synthesis
+                               cross-checks
+pass_through    1              the pass-through row
+=============== ============== ==================================================================
+
+The six faults of release 1.1 fail the same checks as release 1.1's self-test does on release 1.1's model.
+
+The sign-off command's coverage, mutant and netlist checks were not run on the copy.

@@ -93,3 +93,21 @@ eco-limits-bad: $(ECO_DESIGN)
 	! grep -qx 'BENCH PASS' $(ECO_LIMITS_DIR)/release11.log
 	tail -n 1 $(ECO_LIMITS_DIR)/release11.log | grep -qx 'BENCH FAIL'
 	@echo "Release 1.1's RTL failed the limits case as it should"
+
+# Model self-test of the copy, which must pass on the patched model and fail on each planted fault.
+# A fault run must end on the self-test's own verdict, so that a copy without the limit faults, whose
+# argument parser rejects their names, does not count as caught.
+ECO_MODEL_TEST_DIR = $(ECO_DIR)/model_test
+ECO_MODEL_FAULTS := coefficients fit rebuild fill view_map fifo limit pass_through
+
+.PHONY: eco-model-test
+eco-model-test: $(ECO_DESIGN)
+	mkdir -p $(ECO_MODEL_TEST_DIR)
+	python3 $(ECO_SRC)/tests/model_selftest.py
+	@for fault in $(ECO_MODEL_FAULTS); do \
+		echo "Planting fault $$fault in the copy's model"; \
+		log=$(ECO_MODEL_TEST_DIR)/fault_$$fault.log; \
+		if python3 $(ECO_SRC)/tests/model_selftest.py --break $$fault > $$log 2>&1; then \
+			echo "The self-test missed the planted fault $$fault"; exit 1; fi; \
+		tail -n 1 $$log | grep '^MODEL SELFTEST FAIL' || { tail -n 5 $$log; exit 1; }; \
+	done; echo "The copy's self-test caught every planted fault"

@@ -47,10 +47,39 @@ reason = "synthesis keeps these registers but names their bits by element and bi
 start = "build/flow/layout/results/asap7/stereo_rerender/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Release 1.1's goals
+# The ECO's bounds, from doc/eco.rst: no start cell moved, removed or resized, the 108 cells of the new limit and
+# the 60 input buffers, and their 268 nets with up to a third as many again that the router moves or routes anew
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 168
+
+[[goal]]
+figure = "nets_rerouted"
+max = 357
+
+# Release 1.1's goals: power on the sustained workload at TT, an estimate while the SRAM share rests on their
+# typical-only views, the standard cells' share of it (the total less the macro power), and standard cell area
+# no larger than release 1.0's
 [[goal]]
 figure = "power_mw"
 max = 120
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.5
 
 [[goal]]
 figure = "cell_area_um2"
