@@ -260,9 +260,10 @@ power-table-bad:
 SIGNOFF_DIR := $(BUILD)/signoff_full
 SIGNOFF_JOBS := 4
 
-# The sign-off verdict is the command's last line; the project's own checks run after it either way
-.PHONY: signoff
-signoff: $(FINAL_GDS) views
+# Release 1.1's sign-off, kept as it was; make signoff (eco.mk) signs off the release 1.2 ECO built on it.
+# The sign-off verdict is the command's last line; the project's own checks run after it either way.
+.PHONY: signoff-release11
+signoff-release11: $(FINAL_GDS) views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
@@ -272,8 +273,8 @@ signoff: $(FINAL_GDS) views
 # Release run: the full sign-off with the release bars, where nothing may be open
 RELEASE_DIR := $(BUILD)/signoff_release
 
-.PHONY: release
-release: $(FINAL_GDS) views
+.PHONY: release-release11
+release-release11: $(FINAL_GDS) views
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide

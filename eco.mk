@@ -125,10 +125,20 @@ eco-reset-check: $(ECO_NETLIST)
 	$(call run_reset_check,$(ECO_RTL) $(MODEL_FILES) $(CELL_MODELS),$(ECO_VERIFY_DIR)/reset_rtl.log)
 	$(call run_reset_check_netlist,$(ECO_NETLIST) $(MODEL_FILES),$(ECO_VERIFY_DIR)/reset_netlist.log)
 
-# Sign-off of the ECO; release 1.1's own configuration stays buildable as signoff-release11
-.PHONY: eco-signoff
-eco-signoff: $(ECO_FINAL_GDS) $(ECO_NETLIST) eco-views
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR)
+# Sign-off of release 1.2: release 1.1's database and views, the ECO on it, the sign-off command on the ECO's
+# configuration, then the project's checks on the ECO layout. The verdict is the command's last line.
+.PHONY: signoff
+signoff: $(FINAL_GDS) views $(ECO_DESIGN) $(ECO_NETLIST) eco-views
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) || true
+	$(MAKE) --no-print-directory eco-checks
+	python3 -c 'import json, sys; verdict = json.load(open("$(ECO_SIGNOFF_DIR)/report.json"))["verdict"]; print("Sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
+
+# Release run of release 1.2: the full sign-off with the release bars, where nothing may be open
+ECO_RELEASE_DIR := $(BUILD)/signoff_eco_release
+
+.PHONY: release
+release: $(ECO_DESIGN) $(ECO_NETLIST) eco-views
+	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_DIR)
 
 include eco/cases.mk
 
@@ -136,3 +146,13 @@ include eco/cases.mk
 .PHONY: eco-function
 eco-function: $(ECO_DESIGN)
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_function
+
+# Pictures of the ECO layout: the whole die, the sample limit beside the stage g registers and the west edge's
+# input buffers, with the ECO's cells highlighted
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL_DEF) PICTURE_DIR=$(abspath doc) \
+		PICTURE_AREAS="sample_limit {585 85 640 127} input_buffers {0 20 30 186}" \
+		openroad -no_init -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@test -s doc/eco_layout.png && test -s doc/eco_sample_limit.png && test -s doc/eco_input_buffers.png \
+		&& echo "Pictures in doc/eco_layout.png, doc/eco_sample_limit.png and doc/eco_input_buffers.png"

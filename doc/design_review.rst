@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4).
+The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO (*Release 1.2 ECO*) was reviewed from the specification and the ECO plan alone (E1 to E11).
 
 ================ ======== ============================================= ============================================ ==========================================
 Finding          Severity Failing case                                  Fix                                          Test or run
@@ -76,4 +76,45 @@ G3               low      With ``rst_n`` sampled low at edge e, an      The plan
 G4               low      A bank that reads and writes 512 words a      The plan gives 1.7% on the workload and      Sign-off power on the workload activity
                           line is enabled in 3.1% of cycles, not the    3.1% on full-width rows, with the gated
                           1.7% quoted beside it.                        pin power of each (1.2 and 2.2 mW).
+E1               high     The plan did not say where the RTL patch      The plan states that the patch takes the     Sign-off equiv on the ECO layout against
+                          takes the limit. A patch in stage g gives     limit of the ``sample_g`` outputs and keeps  the patched netlist (run 28)
+                          the patched netlist ``sample_g`` = 4 for a    stage g's 0 to 1,023, as the layout does,
+                          sum of 2 and the ECO layout 2, so register    so every register pairs by name.
+                          equivalence fails on 12 register inputs.
+E2               medium   The plan said the late row passes the codes   The plan names the row before the late row.  Bench run ``limits`` (its pass-through
+                          below 4 and above 1,019. The late row's own   The case already put every code from 0 to 5  row, counted by the generator);
+                          values are open; the row before it passes     and 1,018 to 1,023 there.                    ``make eco-limits-bad``
+                          through, so codes there would go unchecked.
+E3               medium   Edges between 4 and 1,019 overshoot by 11     The case adds small edges whose samples      Bench run ``limits`` (counts in
+                          codes or more, so samples never reach 1 to    land on 1 to 3 and 1,020 to 1,022, and       *Verification*); ``make eco-model-test``
+                          3 or 1,020 to 1,022 before the limit, and no  pixels at threshold code 1 whose eye
+                          pixel flips from the nearer eye to a blend    difference exceeds 4 only before the limit,
+                          (sL 1,021, sR 1,016 at threshold code 1).     in luma and chroma and both views.
+E4               medium   A scan link QN, delay cell, delay cell, SI,   The rule follows buffers and delay cells     ``make eco-checks`` (scan shift through
+                          or a buffer feeding both SI and logic, would  through any number of them, and the stage    all 16 chains of the ECO netlist)
+                          move the scan path onto the limit, and a      stops on a buffer that feeds both. The plan
+                          flush of all 0 or all 1 would fail.           says so; release 1.1 has no mixed buffer.
+E5               medium   A repair after routing left new cells         After any repair the stage places the        ECO stage log (run 27): the repair
+                          unrouted and untimed in the written           cells in fill, fills, routes, extracts and   changed nothing, and the route after it
+                          database, and the goals did not count them.   times again; ``cells_added`` is bounded by   found no violation
+                                                                        the planned cells, so a repair cell fails.
+E6               medium   The 40 register nets are rerouted, scan       Sign-off times hold in ``scan_shift`` on     Sign-off slack, ``scan_shift`` hold at
+                          branches too, while the scan hold from them   the ECO layout; the stage reports the hold   SS, TT and FF (run 28)
+                          was 12.1 ps and every start net is held.      out of the registers (12.5 ps after).
+E7               low      The plan took a QN-only flop to mean an       The plan states that synthesis keeps every   Sign-off equiv of the stage h registers
+                          inverted value, without checking that all     register's polarity and that the logic is    (run 28)
+                          ten bits of a sample share one polarity;      correct for one shared polarity; the
+                          mixed polarity corrupts 16 values.            equivalence check covers a mixed one.
+E8               low      The worst path has four cell levels with the  The plan counts four levels and gives the    Sign-off setup at SS (run 28)
+                          buffer, not three, so the estimate of about   measured stage h slack.
+                          100 ps of 137 ps was low.
+E9               low      The goals left out the 23.5 mW standard cell  Goal ``cell_power_mw`` (power less macro     Sign-off goals (run 28)
+                          limit, and "nets rerouted as measured" can    power) at most 23.5; ``nets_rerouted`` at
+                          never fail.                                   most a third over the planned nets.
+E10              low      Scan capture responses of release 1.1 do not  The plan and the integration notes say       Not testable here; stated for the top
+                          hold: with ``sample_g[0]`` = 0 stage h        that patterns must be generated again from
+                          captures the function of 4.                   the release 1.2 netlist.
+E11              low      The plan locks and then deletes fill cells    Sign-off's frozen placement leaves fill      Sign-off frozen, placement 0 changes
+                          that the frozen placement keeps.              cells out, so none needs an entry; the plan  (runs 27 and 28)
+                                                                        says so.
 ================ ======== ============================================= ============================================ ==========================================

@@ -1,7 +1,7 @@
 Release 1.2 ECO
 ===============
 
-Release 1.2 limits every interpolated sample to the display link's video codes, 4 to 1,019 (Specification, *View synthesis*). Release 1.1 limited them to 0 to 1,023, and the link reads the codes 0 to 3 and 1,020 to 1,023 as timing references. Release 1.1's layout has been handed to chip integration, so the change is made as an ECO on its routed database. The RTL, constraints and testbench of release 1.1 stay as they are, and ``make`` still rebuilds release 1.1's database byte for byte. The ECO's RTL and test changes are patches in ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+Release 1.2 limits every interpolated sample to the display link's video codes, 4 to 1,019 (Specification, *View synthesis*). Release 1.1 limited them to 0 to 1,023, and the link reads the codes 0 to 3 and 1,020 to 1,023 as timing references. Release 1.2 also puts a buffer at the pin of each input whose port buffer lies far from it, so that the hand-off timing models match sign-off on those inputs (Input buffers at the pins, below). Release 1.1's layout has been handed to chip integration, so the change is made as an ECO on its routed database. The RTL, constraints and testbench of release 1.1 stay as they are, and ``make`` still rebuilds release 1.1's database byte for byte. The ECO's RTL and test changes are patches in ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
 
 Where the new limit goes
 ------------------------
@@ -44,6 +44,11 @@ That is 27 cells per sample and 108 in all. The functional loads of QN of bits 2
 
 The limit sits at the start of stage h's longest paths, the carry chains of the eye differences, whose input is bit 0. It adds four cell levels and the wire to them: about 30 ps for the buffer behind the slow QN net and 90 ps for the rest at SS, which leaves stage h 8.2 ps of its 137 ps in sign-off (run 27). In the trials of run 26 the layout tool read 4.7 ps without the buffers, where the pair gates slow the long QN nets, and 7.7 ps with them.
 
+Input buffers at the pins
+-------------------------
+
+In release 1.1 the flow placed the port buffers of the west edge's inputs beside the input registers, at x = 22 to 24 um, so an input such as ``vin_line_start`` drives 107 um of wire, 79 to 86 um of it on M7, before its first cell. A timing model can carry that wire only as pin capacitance and delay from an ideal source, and the read-back of release 1.1's views missed its 5 ps tolerance on ``vin_line_start`` and ``vin_frame_start`` (run 25). The ECO adds a BUFx4 at the pin of every input whose nearest load lies more than 20 um away. The new buffer drives the wire from inside the block, so the model's pin is the buffer's input. That gives 60 buffers: 40 on ``vin_data``, the four sideband inputs and ``vin_valid``, ``rst_n``, ``scan_en`` and 13 of the 16 ``scan_in``. The old port buffers stay where they are, since moving them would move start cells. Each input path gains one buffer, about 15 ps at SS, against the input budgets' slack (*Integration notes*, *Port and plane bus margins*).
+
 Layout procedure
 ----------------
 
@@ -52,9 +57,9 @@ Layout procedure
 1. It reads both corners, the functional constraints and release 1.1's extraction, and times the paths above.
 2. It finds the 40 sample registers by name and the nets at their outputs.
 3. It locks every cell of the start database.
-4. It adds the 108 cells and moves the loads. Each cell goes into the run of fill cells nearest to the registers it serves, and only those fill cells are taken out. The buffers and OA222 cells go beside their register, and the pair and half gates at the middle of their bits' registers. No start cell moves.
+4. It adds the 108 cells of the limit and moves the loads, then the 60 input buffers, each with the loads of its port behind it. Each cell goes into the run of fill cells nearest to the registers it serves, and only those fill cells are taken out. The buffers and OA222 cells go beside their register, and the pair and half gates at the middle of their bits' registers. No start cell moves.
 5. It fills the gaps that the new cells left, with the platform's filler and decap cells named ``ECO_FILLER_*``, and connects the supplies.
-6. It takes the wires off the touched nets and reroutes them incrementally: the 40 register output nets, whose loads changed, and the 108 new nets. A net that the router leaves with a violation loses its wires and is routed again, up to three rounds.
+6. It takes the wires off the touched nets and reroutes them incrementally: the 40 register output nets, whose loads changed, the 108 new nets of the limit, and the 60 port nets with the 60 new nets behind their buffers, 268 in all. A net that the router leaves with a violation loses its wires and is routed again, up to three rounds.
 7. It extracts the routed DEF as sign-off does and times both corners.
 8. It repairs setup at SS and hold at FF, with the routing ECO's 6 ps hold margin, on the new cells alone. Every start cell and start net is held by ``set_dont_touch``. Cells that the repair adds or resizes go into fill sites like the others, and the stage then fills, routes, extracts and times again, whether or not the repair changed anything.
 
@@ -65,13 +70,13 @@ Sign-off
 
 ``signoff/stereo_rerender_eco.toml`` includes the same locked limits as release 1.1. Its design file is the patched copy's (``build/eco/design.json``, written by ``scripts/eco_design.py``), whose bench runs read the copy's cases. ``files.synth`` is the synthesized netlist of the patched RTL (``make eco-synth``), so the equivalence check compares the ECO layout with the new function. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps its ports, pins, pin order, outline, clock tree and placement. Logic and netlist cannot be kept, because the ECO adds logic cells and moves the loads of 12 register outputs.
 
-Sign-off's frozen placement item compares the cells of the start database with the final one and leaves fill and decap cells out, so the 150 fill cells that the new cells replace and the ``ECO_FILLER_*`` cells that refill the gaps need no entry under ``except`` (run 27).
+Sign-off's frozen placement item compares the cells of the start database with the final one and leaves fill and decap cells out, so the 210 fill cells that the new cells replace and the ``ECO_FILLER_*`` cells that refill the gaps need no entry under ``except`` (run 27).
 
 The goals of the ECO configuration are derived from the cone:
 
 * no start cell moved, removed or resized (``cells_moved``, ``cells_removed``, ``cells_resized`` at most 0);
-* ``cells_added`` at most 108, the cells of the limit, so a cell that the repair adds fails the goal and must be planned;
-* ``nets_rerouted`` at most 200: the 148 nets of the cone (40 register outputs and 108 new nets) and up to a third as many again that the router moves to make way or routes again after a violation;
+* ``cells_added`` at most 168, the 108 cells of the limit and the 60 input buffers, so a cell that the repair adds fails the goal and must be planned;
+* ``nets_rerouted`` at most 357: the 268 touched nets and up to a third as many again that the router moves to make way or routes again after a violation;
 * release 1.1's goals: power on the workload at most 120 mW, standard cell power (power less macro power) at most 23.5 mW, and cell area at most 14,549 um2.
 
 Scan patterns of release 1.1 do not hold for release 1.2: the chains and their order are unchanged, but a captured value of stage h now follows the new limit. Generate the patterns again from the release 1.2 netlist.

@@ -3,6 +3,8 @@ Integration notes
 
 ``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. They are release 1.1's, from sign-off run 22 (run record *Sign-off of release 1.1*, ``build/signoff_full``) of the layout at the frozen outline (run record *Layouts at the frozen outline*). The read-back of the views of that layout (``make views-check``) is part of run 22, and run 25 (run record *Read-back of the release 1.1 views*) repeats it with a scan shift model at TT and traces what it misses. Release 1.1 clocks each SRAM through a clock gate of its own and gates the synthesis stages and the line store read registers, and its scan chains keep the flops behind one gate together. Release 1.0's figures are kept only where a sentence compares them (sign-off run 11).
 
+Release 1.2 is an ECO on release 1.1's layout (*Release 1.2 ECO*). Its outline, abstract, pins, pin order, power straps, clock tree and placement are release 1.1's, so every figure below holds for it unless a paragraph gives release 1.2's own from its sign-off run 28 (``build/signoff_eco``). For the top it changes three things. Every output pixel component lies within 4 to 1,019. The 60 inputs whose first cell lay over 20 um from the pin now have a ``BUFx4`` at the pin, so their models match sign-off (Timing model against sign-off) and their port slacks moved (Port and plane bus margins). And stage h captures the new limit, so scan patterns of release 1.1 must be generated again from the release 1.2 netlist. ``make signoff`` writes release 1.2's views into ``build/eco/views/``, with the same files as below.
+
 Views
 -----
 
@@ -71,28 +73,30 @@ Balance the block's ``clk`` pin for its registers, not for the tree paths. The p
 Port and plane bus margins
 --------------------------
 
-Worst setup and hold slack by port group in mode ``func`` (``make port-timing`` on run 22):
+Worst setup and hold slack by port group in mode ``func`` in release 1.2 (``make port-timing VIEWS_CHECK_RUN=build/signoff_eco`` on run 28):
 
 ==================== =============== =============== ===============
 Group                SS setup/hold   TT setup/hold   FF setup/hold
 ==================== =============== =============== ===============
 ``gfx_plane``        60.7 / 53.5     73.7 / 43.1     81.1 / 37.5
-``rst_n``            264.2 / 71.0    342.2 / 42.2    382.5 / 20.8
-``scan_in``          242.3 / 46.6    324.3 / 24.1    369.7 / 12.1
-``scan_out``         256.5 / 110.2   319.3 / 75.4    352.2 / 54.7
-``vin_config``       255.6 / 84.8    332.6 / 50.0    373.6 / 29.1
-``vin_data``         237.0 / 62.5    321.0 / 32.6    365.7 / 13.9
-``vin_frame_start``  266.4 / 74.6    339.7 / 43.1    378.9 / 24.0
-``vin_line_end``     266.7 / 74.4    340.3 / 43.2    379.6 / 23.4
-``vin_line_start``   276.9 / 66.2    342.0 / 37.7    382.4 / 23.1
-``vin_valid``        241.3 / 92.8    325.9 / 54.7    369.9 / 30.5
-``vout_config``      273.6 / 161.4   329.9 / 115.0   360.7 / 86.9
-``vout_data``        258.9 / 101.6   319.6 / 75.7    352.0 / 59.1
-``vout_frame_start`` 298.0 / 136.7   346.0 / 99.5    371.2 / 76.9
-``vout_line_end``    313.3 / 125.1   356.0 / 91.5    377.9 / 71.3
-``vout_line_start``  298.5 / 136.9   348.2 / 98.2    373.9 / 75.1
-``vout_valid``       268.7 / 168.6   320.9 / 122.5   349.0 / 95.1
+``rst_n``            237.0 / 96.3    321.8 / 60.4    367.5 / 34.2
+``scan_in``          211.8 / 49.4    301.3 / 24.0    352.3 / 12.0
+``scan_out``         254.1 / 107.6   318.9 / 75.6    351.9 / 54.9
+``vin_config``       220.7 / 118.4   304.6 / 75.0    351.0 / 49.1
+``vin_data``         210.6 / 90.6    300.1 / 53.1    347.0 / 29.4
+``vin_frame_start``  242.2 / 99.0    320.1 / 60.4    363.5 / 37.5
+``vin_line_end``     226.1 / 114.4   306.9 / 73.0    352.0 / 48.0
+``vin_line_start``   255.9 / 87.1    325.8 / 52.0    370.4 / 33.6
+``vin_valid``        212.0 / 120.1   303.8 / 74.4    354.0 / 45.1
+``vout_config``      270.6 / 158.7   329.8 / 115.2   360.7 / 87.2
+``vout_data``        255.5 / 98.1    319.0 / 76.0    351.7 / 59.5
+``vout_frame_start`` 295.2 / 133.9   346.1 / 99.5    371.4 / 77.1
+``vout_line_end``    310.5 / 122.4   356.0 / 91.6    378.0 / 71.5
+``vout_line_start``  293.7 / 135.7   346.6 / 99.7    372.7 / 76.5
+``vout_valid``       266.0 / 165.8   321.0 / 122.5   349.2 / 95.2
 ==================== =============== =============== ===============
+
+Against release 1.1 (run 22), the buffered inputs lost 20 to 35 ps of setup and gained 20 to 35 ps of hold at SS, one ``BUFx4`` and the wire that it now drives. The output groups moved by up to 3 ps, because release 1.2's budgets count from another reference register (``make views-check`` prints its arrivals: 376.5 and 434.8 ps at SS).
 
 All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path.
 
@@ -168,7 +172,7 @@ Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-
 
 The difference comes from the wire behind the input pins. The port buffers of all 63 inputs sit in one patch beside the video input registers (x = 22 to 24 um, y = 89 to 96 um), while the pins are spread along the west edge. ``vin_line_start`` and ``vin_frame_start`` enter at y = 176.7 and 174.8 um, so each pin drives about 107 um of wire, 79 to 86 um of it on M7, with 1.5 kohm, 14 to 16 fF and an Elmore delay of 15 ps. A Liberty pin can carry such a wire only as capacitance at the pin and as delay from an ideal source inside the arcs. Your driver then sees the whole capacitance at the pin, and the arcs count the wire's delay and slew behind it once more, while sign-off drives the wire's resistance and capacitance together. For ``vin_line_start`` at SS, sign-off's port driver reaches the first cell in 27.4 ps with a 61 ps slew. At the top it takes 20.1 ps into the 14.5 fF pin, and the model adds 11.0 ps of wire with a 73 ps slew, so the model's path to the first register is 6.0 ps longer for setup and 5.3 ps longer for hold. Every input shows this in proportion to its wire (``make views-ports``), from 0.3 ps or less on short wires (``rst_n``, ``scan_in[11]`` to ``scan_in[14]``) to the two above. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-The release 1.2 layout will place each input's port buffer at its pin, so that the long wire lies behind a cell and the models carry it as an inner delay. Until then, the models read the hold of the inputs below better than sign-off by the figures in the table, so close hold at the top on these inputs with at least that much slack to spare. Their setup reads worse by about as much, which errs on the safe side. Every other input reads hold at most 3.2 ps better than sign-off (``vin_data[23]``).
+Until release 1.2, the models read the hold of the inputs below better than sign-off by the figures in the table, so close hold at the top on release 1.1's inputs with at least that much slack to spare. Their setup reads worse by about as much, which errs on the safe side. Every other input reads hold at most 3.2 ps better than sign-off (``vin_data[23]``).
 
 ==================== ============== ======== ==================== ====================
 Input                Wire to first  Pin cap  Hold, views minus    Setup, views minus
@@ -182,6 +186,8 @@ Input                Wire to first  Pin cap  Hold, views minus    Setup, views m
 ``vin_data[30]``     86.8 um        11.3 fF  +3.8 / +3.4 / +3.0   −4.6 / −3.9 / −3.5
 ``scan_in[1]``       98.3 um        11.2 fF  +3.0 / +3.1 / +2.9   −3.8 / −3.6 / −3.4
 ==================== ============== ======== ==================== ====================
+
+Release 1.2 puts a ``BUFx4`` at the pin of each of these inputs, so the pin's capacitance is the buffer's input and the long wire lies behind a cell, where the models carry it as an inner delay. On release 1.2's views all 198 group slacks are within 0.6 ps of sign-off run 28, the largest difference being ``vout_frame_start`` setup at SS, and every input group within 0.2 ps (``make eco-views-check``, run 28).
 
 In release 1.0 the port buffers sat in the same place, and the largest difference was 4.3 ps (``vin_config`` setup at SS, run 15 against sign-off run 13). In release 1.1 the M7 run of ``vin_line_start`` lies beside those of ``vin_data[39]`` and ``scan_in[1]``, and that of ``vin_frame_start`` beside ``vin_data[23]``. Their coupling of 8.4 and 8.9 fF raised the two wires' Elmore delays from 9.4 and 7.1 ps in release 1.0 to 14.7 and 15.1 ps.
 

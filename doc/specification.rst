@@ -394,6 +394,8 @@ Sizes
 
 The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,659 standard cells of 10,598 um2 in release 1.1, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The figures are those of run 21, and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
+Release 1.2 is an ECO on release 1.1's routed layout (*Release 1.2 ECO*), so its planned size stays release 1.1's. The ECO adds 168 cells to the routed layout and removes none: 108 cells of the sample limit in ``u_synthesis`` (``u_synthesis.sample_limit_*``, 27 for each of the four samples) and 60 input buffers at the pins (``*_pin_buffer``, BUFx4). Its routed count is 82,406 (run 28). The patched RTL synthesized alone gives 63,641 cells (sign-off size, run 28), and that netlist serves only as the reference of the ECO's equivalence check.
+
 Planned size
 ~~~~~~~~~~~~
 

@@ -70,6 +70,8 @@ The sign-off command measures coverage and draws mutants over all the runs. In r
 
 The sign-off command's own proof did not decide either within its time limit, so they stand as survivors.
 
+On release 1.2's patched RTL, with its twelve runs, sign-off run 28 measured 99.1% of lines and 98.7% of branches and caught 28 of 30 drawn mutants and 20 of 20 in control logic. The same two mutants survive, for the same reasons.
+
 With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,coverage`` passed all eleven runs at the same 99.1% of lines and 98.6% of branches. ``lowbits`` also passed on the synthesized and the final netlist from the four starts of the sign-off command's netlist check (three random and all ones). These eight runs were made by hand with the netlist benches that the full sign-off run in ``build/signoff_full/gatesim/`` had built, as its ``.cmd`` files give them but with ``+test=lowbits``, and took 20 s each on the synthesized and 74 s each on the final netlist. Run 22 drew the mutants again with ``lowbits`` among the runs.
 
 Other benches
@@ -190,7 +192,8 @@ Release 1.2 limits every interpolated sample, and the pass-through of the row be
 ======================================== ========================================================
 Patch                                    Contents
 ======================================== ========================================================
-``eco/01_rtl_sample_limit.patch``        the limit in stage g of ``view_synthesis``
+``eco/01_rtl_sample_limit.patch``        the limit of the stage g sample registers'
+                                         outputs ahead of stage h in ``view_synthesis``
 ``eco/02_model_sample_limit.patch``      the limit in the model's ``interpolate`` and on the
                                          pass-through, the ``limits`` case and its counts,
                                          ``--out`` for the case generator, and the twelfth run in
@@ -201,7 +204,7 @@ Patch                                    Contents
                                          faults
 ======================================== ========================================================
 
-The files in the worktree stay release 1.1's, so ``make cases-check`` and ``make model-test`` still check release 1.1. ``make eco-model-test`` checks the copy's model (Model self-test of the copy, below).
+The files of the checkout stay release 1.1's, so ``make cases-check`` and ``make model-test`` still check release 1.1. ``make eco-model-test`` checks the copy's model (Model self-test of the copy, below).
 
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
