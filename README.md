@@ -34,7 +34,7 @@ Release 1.2 figures are from sign-off run 28 (`runs/28_eco_signoff.rst`) on the 
 
 ## Status
 
-The design is **signed off** as release 1.2, commit RELEASE12, an ECO on release 1.1's routed layout. From a clean clone of that commit in the project's folder, `make signoff` rebuilt release 1.1's database byte for byte (routed DEF SHA-256 9e70172a178d..., that of run 22), applied the ECO and gave SIGNOFF PASS on the ECO's configuration with the lock and the record compared (run 29, `runs/29_clean_signoff_12.rst`), and `make release` passed on the same build (run 30). The project's checks passed on the ECO layout: scan shift through all 16 chains, the four-state reset check on the patched RTL and netlist, the cost store bench, the bank latency run, the target check, the bus figures and the read-back of the views. Commits after RELEASE12 add only run records and this README.
+Release 1.2 is an ECO on release 1.1's routed layout, and it is **not yet signed off**: its full sign-off in the working build (run 28) passed every check but the record, which had no rows for the ECO's configuration yet, and the run that writes them and the clean-clone runs are still to come. Release 1.1 (commit 68fec21) stays signed off by runs 23 and 24.
 
 Release 1.2 changes the function and the hand-off views, and keeps release 1.1's layout:
 - every interpolated sample is limited to 4 to 1,019, the display link's video codes, and so is the pass-through of the row before a late row (specification, View synthesis); the limit is taken of the stage g sample registers' outputs ahead of stage h, because stage g had too little setup slack for it (run 26)
