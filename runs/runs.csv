@@ -37,3 +37,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 23_clean_signoff,2026-12-23,68fec21,signoff,60.7,0.0,7.6,,0,82238,68223,clean clone in the project folder: same routed DEF as run 22; SIGNOFF PASS with lock and record compared (29 passed); own checks pass but the views read-back (7 of 164 beyond 5 ps; pending)
 24_release,2026-12-23,68fec21,release,60.7,0.0,7.6,,0,82238,68223,signoff --release in the clean clone of run 23: SIGNOFF PASS (29 passed, lock and record compared)
 25_views_readback_11,2026-12-23,68fec21,views,,,,,,,,release 1.1 views with a scan shift model at TT: 190 of 198 group slacks within 5 ps of sign-off run 22; 8 on vin_line_start and vin_frame_start (worst 5.9 ps) whose port buffers sit 107 um of wire from their pins; longest model tree path is the SRAM clock pin of cost store bank 8
+26_eco_trials,2026-12-23,5def970,eco route,7.7,,,,0,82346,,six placings of the sample limit on release 1.1's database: stage g -21.4 and -27.3 ps (weak data pin drivers); stage h -11.4 to +7.7 ps; buffers at QN and SLVT kept
+27_eco_layout,2026-12-23,45b1d1c,eco gds,7.0,0.0,0.8,,0,82406,,release 1.2 ECO: 108 limit cells and 60 input buffers in fill sites; 272 nets routed again; first sign-off of the limit alone passed frozen placement routing slack electrical clocks
+28_eco_signoff,2026-12-23,45b1d1c,signoff,7.5,0.0,7.6,,0,82406,68239,ECO sign-off in the working build: 29 passed and record failed for want of rows; with --record SIGNOFF PASS; project checks pass; views 198 of 198 within 0.6 ps
