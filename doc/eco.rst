@@ -40,7 +40,7 @@ Halves                    8       NOR2, OR2, AND2, NAND2 of the pairs of bits 9 
 Changed bits              3       OA222 for each of bits 2, 1 and 0
 ========================= ======= =========================================================
 
-That is 27 cells per sample and 108 in all. The functional loads of QN of bits 2 to 0 (the stage h cells that read them, 20 pins) move to the OA222 outputs. The scan path stays on QN, so the chains still shift the registers' own bits. A load counts as scan path when it is a scan input, or a buffer or delay cell that feeds only scan inputs, through any number of them. The ECO stage stops on a buffer that feeds both scan inputs and logic, and release 1.1 has none on these nets.
+That is 27 cells per sample and 108 in all. No cell of the old limit is removed: its output is the input of the new one, and every cell of stage g still serves. The cells are not copied from the synthesized netlist of the patched RTL, whose stage g and h logic synthesis has laid out afresh under other names. That netlist is the reference against which sign-off's equivalence check proves the ECO layout, register by register. The functional loads of QN of bits 2 to 0 (the stage h cells that read them, 20 pins) move to the OA222 outputs. The scan path stays on QN, so the chains still shift the registers' own bits. A load counts as scan path when it is a scan input, or a buffer or delay cell that feeds only scan inputs, through any number of them. The ECO stage stops on a buffer that feeds both scan inputs and logic, and release 1.1 has none on these nets.
 
 The limit sits at the start of stage h's longest paths, the carry chains of the eye differences, whose input is bit 0. It adds four cell levels and the wire to them: about 30 ps for the buffer behind the slow QN net and 90 ps for the rest at SS, which leaves stage h 7.5 ps of its 137 ps in sign-off (run 28; 8.2 ps in the first sign-off of the limit alone, run 27). In the trials of run 26 the layout tool read 4.7 ps without the buffers, where the pair gates slow the long QN nets, and 7.7 ps with them.
 
