@@ -40,3 +40,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 26_eco_trials,2026-12-23,5def970,eco route,7.7,,,,0,82346,,six placings of the sample limit on release 1.1's database: stage g -21.4 and -27.3 ps (weak data pin drivers); stage h -11.4 to +7.7 ps; buffers at QN and SLVT kept
 27_eco_layout,2026-12-23,45b1d1c,eco gds,7.0,0.0,0.8,,0,82406,,release 1.2 ECO: 108 limit cells and 60 input buffers in fill sites; 272 nets routed again; first sign-off of the limit alone passed frozen placement routing slack electrical clocks
 28_eco_signoff,2026-12-23,45b1d1c,signoff,7.5,0.0,7.6,,0,82406,68239,ECO sign-off in the working build: 29 passed and record failed for want of rows; with --record SIGNOFF PASS; project checks pass; views 198 of 198 within 0.6 ps
+29_clean_signoff_12,2026-12-23,cbe3fe9,signoff,7.5,0.0,7.6,,0,82406,68239,clean clone in the project folder: release 1.1 DEF as run 22 and ECO DEF as run 28; SIGNOFF PASS with lock and record compared (30 passed); project checks pass on the ECO layout
+30_release_12,2026-12-23,cbe3fe9,release,7.5,0.0,7.6,,0,82406,68239,signoff --release in the clean clone of run 29: SIGNOFF PASS (30 passed, lock and record compared)

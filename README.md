@@ -8,7 +8,7 @@ The picture is drawn from release 1.1's routed DEF by `make unit-picture`; `doc/
 
 ## Targets and results
 
-Release 1.2 figures are from sign-off run 28 (`runs/28_eco_signoff.rst`) on the ECO layout built from commit RELEASE12 (runs 29 and 30 rebuild it from a clean clone), release 1.1 figures from run 22 on the layout that release 1.1 (commit 68fec21) rebuilds byte for byte, and release 1.0 figures from run 11, whose layout release 1.0 (commit 352e44d) rebuilds byte for byte. Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
+Release 1.2 figures are from sign-off run 28 (`runs/28_eco_signoff.rst`) on the ECO layout built from commit cbe3fe9 (runs 29 and 30 rebuild it from a clean clone), release 1.1 figures from run 22 on the layout that release 1.1 (commit 68fec21) rebuilds byte for byte, and release 1.0 figures from run 11, whose layout release 1.0 (commit 352e44d) rebuilds byte for byte. Timing is the sign-off command's, in every mode and corner, except where the table names the flow or a project check. Figures that rest on the SRAMs' typical-only views are estimates: slack on paths into and out of the SRAMs, the SRAMs' share of power, and the static drop, which takes the specification's macro power.
 
 | Target | Limit | Release 1.0 (run 11) | Release 1.1 (run 22) | Release 1.2 (run 28) | Source |
 |---|---|---|---|---|---|
@@ -34,7 +34,7 @@ Release 1.2 figures are from sign-off run 28 (`runs/28_eco_signoff.rst`) on the 
 
 ## Status
 
-Release 1.2 is an ECO on release 1.1's routed layout, and it is **not yet signed off**: its full sign-off in the working build (run 28) passed every check but the record, which had no rows for the ECO's configuration yet, and the run that writes them and the clean-clone runs are still to come. Release 1.1 (commit 68fec21) stays signed off by runs 23 and 24.
+The design is **signed off** as release 1.2, commit cbe3fe9, an ECO on release 1.1's routed layout. From a clean clone of that commit in the project's folder, `make signoff` rebuilt release 1.1's database byte for byte (routed DEF SHA-256 9e70172a178d..., that of run 22), applied the ECO (routed DEF 2a3a73e9b97e..., that of run 28) and gave SIGNOFF PASS on the ECO's configuration with the lock and the record compared (run 29, `runs/29_clean_signoff_12.rst`: 30 checks passed; antenna, rebuilt, levels and faults not applicable), and `make release` passed on the same build (run 30). The project's checks passed on the ECO layout in the same run: scan shift through all 16 chains, the four-state reset check on the patched RTL and netlist, the cost store bench, the bank latency run, the target check, the bus figures and the read-back of the views. Commits after cbe3fe9 add only run records, this README and a sentence of the ECO plan.
 
 Release 1.2 changes the function and the hand-off views, and keeps release 1.1's layout:
 - every interpolated sample is limited to 4 to 1,019, the display link's video codes, and so is the pass-through of the row before a late row (specification, View synthesis); the limit is taken of the stage g sample registers' outputs ahead of stage h, because stage g had too little setup slack for it (run 26)
@@ -71,14 +71,14 @@ RTL freeze: release 1.2 keeps release 1.1's RTL, constraints and testbench, and 
 |---|---|---|---|
 | 1.0 | 352e44d | runs 13 (`make signoff`, lock and record compared) and 14 (`make release`), SIGNOFF PASS | cell count above the requirements' estimate (since replaced by the planned size); views read back in `func` at SS and FF only |
 | 1.1 | 68fec21 | runs 23 (`make signoff`, lock and record compared) and 24 (`make release`), SIGNOFF PASS | the views' read-back misses 5 ps on 7 `vin_*` slacks (worst 5.9 ps); flow stricter than sign-off on the video outputs; no scan shift model at TT |
-| 1.2 | RELEASE12 | runs 29 (`make signoff`, lock and record compared) and 30 (`make release`), SIGNOFF PASS | stage h setup +7.5 ps behind the new limit; filler beats of a cut-off row leave as 0; release 1.1's scan patterns must be generated again; flow stricter than sign-off on the video outputs |
+| 1.2 | cbe3fe9 | runs 29 (`make signoff`, lock and record compared) and 30 (`make release`), SIGNOFF PASS | stage h setup +7.5 ps behind the new limit; filler beats of a cut-off row leave as 0; release 1.1's scan patterns must be generated again; flow stricter than sign-off on the video outputs |
 
 A release is named by its commit. Each holds the RTL, constraints, flow, the project's checks and the documents; the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from them. To rebuild and sign off a release, clone the repository into the project's folder, check out its commit and run the sign-off, with `build/` empty or a link to an empty folder:
 
 ```
 git clone REPOSITORY stereo_rerender && cd stereo_rerender
-git checkout RELEASE12          # release 1.2; 68fec21 for release 1.1, 352e44d for release 1.0
-make signoff SIGNOFF_JOBS=12    # about 60 minutes, up to 36 GB
+git checkout cbe3fe9            # release 1.2; 68fec21 for release 1.1, 352e44d for release 1.0
+make signoff SIGNOFF_JOBS=12    # about 75 minutes, up to 36 GB
 make release SIGNOFF_JOBS=12    # about 45 minutes
 ```
 
