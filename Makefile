@@ -136,7 +136,7 @@ VIEW_LIBS_fast := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLA
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 VIEW_LIBS_typical := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_TT_nldm_*.lib*))) \
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-# The layout that the views come from; the ECO's views name its own
+# The layout that the views come from
 VIEWS_LAYOUT := $(LAYOUT_RESULTS)
 VIEWS_SPEF := $(VIEWS_LAYOUT)/6_final.spef
 
@@ -260,10 +260,9 @@ power-table-bad:
 SIGNOFF_DIR := $(BUILD)/signoff_full
 SIGNOFF_JOBS := 4
 
-# Release 1.1's sign-off, kept as it was; make signoff (eco.mk) signs off the release 1.2 ECO built on it.
-# The sign-off verdict is the command's last line; the project's own checks run after it either way.
-.PHONY: signoff-release11
-signoff-release11: $(FINAL_GDS) views
+# The sign-off verdict is the command's last line; the project's own checks run after it either way
+.PHONY: signoff
+signoff: $(FINAL_GDS) views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
@@ -273,8 +272,8 @@ signoff-release11: $(FINAL_GDS) views
 # Release run: the full sign-off with the release bars, where nothing may be open
 RELEASE_DIR := $(BUILD)/signoff_release
 
-.PHONY: release-release11
-release-release11: $(FINAL_GDS) views
+.PHONY: release
+release: $(FINAL_GDS) views
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
@@ -386,4 +385,3 @@ ci-flow:
 
 include verify.mk
 include checks.mk
-include eco.mk

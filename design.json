@@ -61,7 +61,8 @@
       "+test=subpixel",
       "+test=late",
       "+test=edges",
-      "+test=lowbits"
+      "+test=lowbits",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

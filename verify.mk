@@ -134,8 +134,3 @@ ci:
 	$(MAKE) --no-print-directory bank-latency-lowbits-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory reset-check
-	$(MAKE) --no-print-directory eco-function
-	$(MAKE) --no-print-directory eco-cases-check
-	$(MAKE) --no-print-directory eco-cases-check-bad
-	$(MAKE) --no-print-directory eco-model-test
-	$(MAKE) --no-print-directory eco-limits-bad

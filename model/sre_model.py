@@ -16,6 +16,10 @@ LONGEST_LINE = 16297
 ON_TIME_SLACK = 640
 LATE_LIMIT = 250
 
+# Sample range, clear of the codes 0-3 and 1020-1023 that the display link reserves
+SAMPLE_LOW = 4
+SAMPLE_HIGH = 1019
+
 KIND_NORMAL = 0
 KIND_FILLED = 1
 KIND_HOLE = 2
@@ -85,6 +89,15 @@ def split_pixel(pixels):
 
 def join_pixel(luma, chroma):
     return (np.asarray(chroma, dtype=np.int64) << 10) | np.asarray(luma, dtype=np.int64)
+
+
+def limit_pair(data):
+    """A 40-bit pixel pair with each 10-bit component limited to the sample range."""
+    result = 0
+    for shift in range(0, 40, 10):
+        component = (data >> shift) & 0x3FF
+        result |= min(max(component, SAMPLE_LOW), SAMPLE_HIGH) << shift
+    return result
 
 
 # Census
@@ -323,8 +336,8 @@ def view_map(filled_disparity, filled, weight):
 
 # View synthesis
 
-def interpolate(grid, position):
-    """4-tap polyphase sample of a grid at positions given in sixteenths."""
+def interpolate(grid, position, limits=(SAMPLE_LOW, SAMPLE_HIGH)):
+    """4-tap polyphase sample of a grid at positions given in sixteenths, limited to the sample range."""
     grid = np.asarray(grid, dtype=np.int64)
     position = np.asarray(position, dtype=np.int64)
     base = position // 16
@@ -333,16 +346,16 @@ def interpolate(grid, position):
     for tap in range(4):
         index = np.clip(base - 1 + tap, 0, len(grid) - 1)
         total += COEFFICIENTS[phase, tap] * grid[index]
-    return np.clip((total + 128) >> 8, 0, 1023)
+    return np.clip((total + 128) >> 8, *limits)
 
 
-def eye_samples(luma, chroma, position):
+def eye_samples(luma, chroma, position, limits=(SAMPLE_LOW, SAMPLE_HIGH)):
     """Luma and chroma samples of one eye for output pixels u at positions P (sixteenths)."""
     width = len(luma)
     columns = np.arange(width)
-    luma_sample = interpolate(luma, position)
-    blue = interpolate(chroma[0::2], position // 2)
-    red = interpolate(chroma[1::2], (position - 16) // 2)
+    luma_sample = interpolate(luma, position, limits)
+    blue = interpolate(chroma[0::2], position // 2, limits)
+    red = interpolate(chroma[1::2], (position - 16) // 2, limits)
     chroma_sample = np.where(columns % 2 == 0, blue, red)
     return luma_sample, chroma_sample
 
@@ -745,7 +758,7 @@ def run_stream(entries, progress=None):
             output.data = int(row.stages.output[output.position])
         elif row.outcome == "input":
             output.kind = 1
-            output.data = output.beat.data
+            output.data = limit_pair(output.beat.data)
         else:
             output.kind = 3
             output.data = 0

@@ -41,6 +41,6 @@ Nets routed again by the stage               272: 40 register outputs, 108 limit
 Pictures
 --------
 
-``make eco-picture`` draws ``doc/eco_layout.png`` (the whole ECO layout, M2 to M5), ``doc/eco_sample_limit.png`` (x = 585 to 640 um, y = 85 to 127 um: the four samples' limit cells highlighted among the cells of stage g and h, with the OA222 cells between their registers and the stage h cells they took over) and ``doc/eco_input_buffers.png`` (x = 0 to 30 um along the west edge, the 60 buffers highlighted at the pins).
+``make eco-picture`` (release 1.2, commit cbe3fe9) drew ``doc/eco_layout.png`` (the whole ECO layout, M2 to M5), ``doc/eco_sample_limit.png`` (x = 585 to 640 um, y = 85 to 127 um: the four samples' limit cells highlighted among the cells of stage g and h, with the OA222 cells between their registers and the stage h cells they took over) and ``doc/eco_input_buffers.png`` (x = 0 to 30 um along the west edge, the 60 buffers highlighted at the pins). Release 1.3 keeps the three pictures beside this record as ``27_eco_layout.png``, ``27_eco_sample_limit.png`` and ``27_eco_input_buffers.png``.
 
 Not checked here: sign-off as a whole (run 28), and the views (run 28).
