@@ -25,3 +25,22 @@ endef
 define run_bank_latency
 	TMPDIR=/tmp $(SIM_TOOL) sim $(1) --top bank_latency_tb --seed 1 --threads 4 --build-threads 4 $(2) > $(3) 2>&1
 endef
+
+# Top bench on the RTL in four states. A failed assertion ends the run with exit 1, so the caller
+# judges the log: $(1) sources, $(2) plusargs, $(3) log
+define run_bench_four_state
+	$(SIM_TOOL) sim $(1) --top stereo_rerender_tb --seed 1 --threads 4 $(2) > $(3) 2>&1 || echo "The simulator exited with $$?"
+endef
+
+# Top bench with the design in two states, once from each start of $(4) (0, 1 or random:SEED):
+# $(1) sources, $(2) plusargs, $(3) log prefix
+define run_bench_two_state
+	for start in $(4); do \
+		log=$(3)_$$(echo $$start | tr : _).log; \
+		echo "Two-state run from start $$start"; \
+		$(SIM_TOOL) sim $(1) --top stereo_rerender_tb --seed 1 --threads 4 --two-state=$$start --two-state-module $(TOP) $(2) \
+			> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -E '^cycle [0-9]+: end' $$log; \
+		tail -n 1 $$log | grep -qx 'BENCH PASS' || exit 1; \
+	done
+endef
