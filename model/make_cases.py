@@ -624,8 +624,9 @@ def case_limits():
     stimulus.config(stimulus.line_tick(1) - 3000, baseline=64, threshold_luma=32, threshold_chroma=32)
 
     # Send two full rows first. The census of the row before the late row reads the late row's last
-    # word before it is written, so that line store word (ring word 271 of running row 4) must hold
-    # an earlier row's pixels, or a four-state simulator reads it as unknown and the row's output is lost.
+    # word before it is written, so that line store word (ring word 847 of running row 9) must hold
+    # an earlier row's pixels, or a four-state simulator reads it as unknown and loses the output
+    # from that row on.
     wide = StepScene(120, 1920, 2, 10.25)
     stimulus.frame(wide, 1)
 
@@ -811,10 +812,24 @@ CASE_COUNTS = {
 }
 
 
-def build(name, cases=CASES, progress=print):
+def drop_first_frame(stimulus):
+    """Take the pixel beats of the first frame out of a stimulus, keeping its configuration beats and resets."""
+    starts = [entry.cycle for entry in stimulus.ordered() if isinstance(entry, model.Beat) and entry.frame_start]
+    if not starts:
+        return
+    end = starts[1] if len(starts) > 1 else None
+    stimulus.entries = [entry for entry in stimulus.entries
+                        if not (isinstance(entry, model.Beat) and not entry.config
+                                and entry.cycle >= starts[0] and (end is None or entry.cycle < end))]
+
+
+def build(name, cases=CASES, progress=print, without_first_frame=False):
     started = time.time()
     progress("case %s: building the stimulus" % name)
     stimulus = CASE_BUILDERS[name]()
+    if without_first_frame:
+        progress("case %s: leaving out the pixel beats of the first frame" % name)
+        drop_first_frame(stimulus)
     progress("case %s: running the model on %d entries" % (name, len(stimulus.entries)))
     stream = model.run_stream(stimulus.ordered(), progress=lambda text: progress("case %s: %s" % (name, text)))
     end_cycle = write_case(cases, name, stimulus, stream)
@@ -834,9 +849,13 @@ def main():
     parser.add_argument("--case", action="append", choices=sorted(CASE_BUILDERS),
                         help="build only this case (repeatable)")
     parser.add_argument("--out", default=CASES, help="folder to write the cases into, tests/cases by default")
+    parser.add_argument("--without-first-frame", action="store_true",
+                        help="leave out the pixel beats of each case's first frame (only with --out)")
     arguments = parser.parse_args()
+    if arguments.without_first_frame and os.path.abspath(arguments.out) == os.path.abspath(CASES):
+        parser.error("--without-first-frame writes variants, which need an --out folder of their own")
     for name in arguments.case or list(CASE_BUILDERS):
-        build(name, arguments.out)
+        build(name, arguments.out, without_first_frame=arguments.without_first_frame)
     print("done")
 
 
