@@ -42,3 +42,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 28_eco_signoff,2026-12-23,45b1d1c,signoff,7.5,0.0,7.6,,0,82406,68239,ECO sign-off in the working build: 29 passed and record failed for want of rows; with --record SIGNOFF PASS; project checks pass; views 198 of 198 within 0.6 ps
 29_clean_signoff_12,2026-12-23,cbe3fe9,signoff,7.5,0.0,7.6,,0,82406,68239,clean clone in the project folder: release 1.1 DEF as run 22 and ECO DEF as run 28; SIGNOFF PASS with lock and record compared (30 passed); project checks pass on the ECO layout
 30_release_12,2026-12-23,cbe3fe9,release,7.5,0.0,7.6,,0,82406,68239,signoff --release in the clean clone of run 29: SIGNOFF PASS (30 passed, lock and record compared)
+31_four_state_trace,2026-12-23,6dd71d4,bench,,,,,,,,limits without its first frame in four states: row 1 onwards lost (3062 errors in 3074 beats); the fill of view_disparity stalls on an unknown kept-pixel test and output timing never gets back into step; data only; two-state runs and Verilator pass from 5 starts; RTL unchanged
