@@ -329,6 +329,57 @@ Synthesis, output   about 135    view disparity, view synthesis, output timing, 
 
 Pins: video in, ``clk``, ``rst_n`` and scan on the west edge, video out on the east edge. The graphics engine's 64-bit plane bus crosses north to south at about x = 600 um, inside the synthesis region, with each north pin above its south pin. No other pins sit on the long edges.
 
+Pin contract
+~~~~~~~~~~~~
+
+From release 1.3 the pins and the outline are those of release 1.1, so that the chip top takes a new layout without change. ``flow/pin_contract.def`` holds them: the die area, the rows that define the core, and every port with its layer, shape and place. It is written by ``scripts/pin_contract.py`` from release 1.1's routed DEF, and the file names the SHA-256 of that DEF. The floorplan places every pin from the contract and stops if a port of the netlist is missing from it or the contract names a port that the netlist lacks. The sign-off configuration's frozen table compares the final layout's ports, pin shapes, pin order and outline with the contract.
+
+Port buffers
+~~~~~~~~~~~~
+
+Each input port drives one buffer placed at its pin, and each output port is driven by one buffer placed at its pin, so that the wire between a pin and the logic lies inside the block and the timing models carry it. Release 1.1 left its input buffers beside the input registers, up to 107 um of wire from their pins, and its models then read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS (run 25). Release 1.2 added buffers at 60 pins by ECO. The flow places the port buffers at their pins after global placement and before legalization. ``make check-port-buffers`` reads the routed DEF and fails when a port's buffer lies further from its pin than the check's stated distance. ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers (Plane bus).
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a later fix can be made in the metal layers alone. A spare group is a small fixed set of cells placed together, enough for a small function: a two-input gate or two, an inversion, an enable or select term, a bypass, a compare bit, a repowered or delayed net, and one register stage.
+
+========================= ====== ==============================================================
+Cell (LVT)                Count  Use in a metal-only change
+========================= ====== ==============================================================
+``NAND2xp5``              2      two-input functions, with the inverters any of AND, OR, NAND, NOR
+``NOR2xp33``              2      two-input functions
+``INVx1``                 2      inversions, and the select of the mux
+``AO21x1``                1      an enable or set term ahead of a register
+``OA21x2``                1      a gating or clear term
+``AO22x1``                1      a 2:1 mux with one inverter on its select (the kit has no mux cell)
+``XOR2xp5``               1      a compare bit or a polarity change
+``BUFx2``                 2      a repowered net, or hold delay on a new path
+``DFFHQNx1``              1      one register stage, clocked from the register tree
+``TIELOx1``               1      holds every input of the group low
+========================= ====== ==============================================================
+
+Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. A metal-only change cuts an input from the tie net and joins it to its new net, and joins an output to its load. The gates and the tie cell are set dont_touch, so that timing repair, resizing and buffer removal keep off them. The flip-flop is not, because the clock tree builder stops at a dont_touch flip-flop. Its clock pin is joined to the register clock net before the tree is built, so that it becomes a leaf of the register tree: a metal-only change cannot add clock wiring in the base layers, and a clock pin that the tree reached at build time needs none. A flip-flop without scan stays out of the 16 chains, which keeps the chains and their test patterns unchanged by spares. Spares are named ``spare_<region>_<group>_<cell>``.
+
+Groups go where late changes are likeliest. These are the units with configuration, sequencing and format decisions, and the places where a fix to the output codes or to a memory's timing would land:
+
+=========================================== ====== =====================================================
+Region                                      Groups Why
+=========================================== ====== =====================================================
+Configuration registers (``u_config``)      4      packet fields, defaults and their decode
+Line schedule (the schedule stages)         4      schedule offsets and row tag handling
+Output timing control (``u_output``)        6      event FIFO, cut-off rows, sideband bits
+View synthesis stages g and h              12      sample limit and the eye differences, three for each
+                                                   of the four samples
+Video input (``u_input``)                   6      input window, row and frame rules, line timer
+Cost store stations (``u_cost_store``)     15      one for each bank's station: enables, latency
+Census, both paths, consistency check and  11      spread in proportion to their cell counts
+view map
+Total                                      58      812 cells
+=========================================== ====== =====================================================
+
+A script runs after the first global placement and the scan stitching. It finds each region by querying the database for the instances of its unit (by hierarchical name, and for stages g and h by register name), picks free places among them spread over the unit's area, and places the groups there. The detailed placement then legalizes them with the rest. ``make spare-table`` writes ``doc/spare_cells.rst`` from the routed DEF: every spare with its cell, its place and the unit of its nearest neighbour. ``make spare-picture`` draws their map (``doc/spare_map.png``).
+
 Plane bus
 ~~~~~~~~~
 
@@ -373,6 +424,9 @@ Target                                   Value
 ======================================== ======================================================
 Clock                                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C
 Uncertainty                              30 ps setup, 8 ps hold; hold also met at FF
+Setup margin (release 1.3)               at least +40 ps at SS in ``func``
+Hold margin (release 1.3)                no worse than release 1.1's +7.6 ps at FF
+Pins and outline (release 1.3)           release 1.1's, as the pin contract gives them (Floorplan)
 Modes                                    ``func``, and ``scan_shift`` at 100 MHz with 16 chains
 Port budgets                             Interface, Ports
 SLVT cells                               at most 35% of all cells; LVT unrestricted, RVT unused
@@ -383,7 +437,8 @@ Cost store read latency                  exactly 4 cycles, every bank
 Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,
                                          with scan flops, clock gates, derates and uncertainty, ideal clock
 Power on the sustained workload at TT    at most 120 mW, of it at most 23.5 mW in the standard cells (release 1.1)
-Standard cell area                       no larger than release 1.0's 14,549 um2 (release 1.1)
+Standard cell area                       no larger than release 1.0's 14,549 um2 (release 1.1), spare
+                                         cells included (release 1.3)
 Outline                                  die area at most 127,600 um2: the outline fixed at RTL freeze by
                                          52% utilization of the synthesized cell and macro area, core 687.4
                                          by 180.1 um, die 691.7 by 184.4 um
@@ -452,6 +507,15 @@ Routed                                          86,088 (14,549)  82,238 (14,390)
 =============================================== ================ ================
 
 Global placement runs timing-driven and keeps the buffers and inverters that it inserts for the clock period and for the slew, capacitance and fanout limits at once, so their names do not tell these causes apart. No cell of either layout carries the name of a capacitance, fanout or long-wire repair. Hold delay cells are the largest addition. In release 1.0, 9,046 of them drove scan inputs, because the chains ran through each band in order of place and most neighbours sat behind different clock gates. Release 1.1 stitches the flops of each gate next to each other (Scan), and 4,160 remain on scan inputs. Its hold repair before routing also takes the routing ECO's 6 ps margin in place of 12 ps (run 21). The clock tree grew by 235 buffers for the new gates' branches. The routed count leaves out 11,232 endcaps and 3,220 taps (421 um2), the fill and decap cells, and the SRAMs, as sign-off's placed count does. The routed core is 687.4 by 180.1 um, frozen at RTL freeze by 52% utilization of release 1.0's synthesized cell and macro area. Release 1.1's netlist fills it to 52.0%.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. The 4 to 1,019 limit moves into stage g in place of its 0 to 1,023 limit, so one limit serves every interpolated sample and the pass-through, and stage h reads the sample registers again. Release 1.2 took the limit of the stage g registers' outputs ahead of stage h only because its ECO could not resize stage g's cells (run 26). Filler pixels of a cut-off row leave as black, luma 64 and chroma 512, in place of 0, which costs a constant in place of another at stage j. The planned size of release 1.3 is its synthesized count.
+
+Spare cells stand outside the planned size and outside the layout's additions, and the README counts them apart. The count follows the usual rule of about 1% of the routed cells: 1% of release 1.1's 82,238 is 822, which gives 58 groups of 14 cells, 812 cells. The mix is the smallest set from which each likely fix can be built: one gate level of a two-input function, with inversion, an AND-OR or OR-AND term, a mux, an XOR, two buffers, and one register, with a tie cell for the group's inputs. By their LEF sizes a group takes 1.25 um2 and the 58 groups 73 um2, and the flip-flops on the tree a few more clock buffers.
+
+The standard cell area target of release 1.1 holds with the spares included: at most 14,549 um2. Release 1.1 routed to 14,390 um2, so the spares leave about 86 um2 for the function changes, the port buffers at their pins and the layout's variation. The standard cells' power target of 23.5 mW holds too. Release 1.1 drew 22.7 mW. The 58 spare flip-flops are clocked every cycle and draw about 0.1 mW at TT (their clock pin takes about 1.5 fJ a cycle), their tree buffers about as much, and the tied gates leak only.
 
 Units and their interfaces
 --------------------------
