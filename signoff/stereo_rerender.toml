@@ -40,12 +40,28 @@ reason = "synthesis keeps these eight registers but names each bit by its lane (
 registers = ["u_synthesis.fine_c[2]", "u_synthesis.fine_d[2]", "u_synthesis.tap_e[2]"]
 reason = "synthesis keeps these registers but names their bits by element and bit (fine_d[2][0], tap_e[2][0][0]), while the sign-off reader of the RTL counts over the array (fine_d[2], tap_e[2][0]). The comparison does not pair the right luma fine tap and its four taps by their logic, so the tap products behind them rest on the random runs. The equivalence checker proves the placed netlist equal to the RTL with registers free (make equivalence)."
 
-# Release 1.1 goals: power on the sustained workload at TT, an estimate while the SRAM share rests on their
-# typical-only views, and standard cell area no larger than release 1.0's 14,549 um2
+# Release 1.1 goals, held in release 1.3: power on the sustained workload at TT (an estimate while the SRAM
+# share rests on their typical-only views), the standard cells' share of it (the total less the macro power),
+# and standard cell area, spare cells included, no larger than release 1.0's 14,549 um2
 [[goal]]
 figure = "power_mw"
 max = 120
 
 [[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.5
+
+[[goal]]
 figure = "cell_area_um2"
 max = 14549
+
+# Release 1.3 margins: setup at SS in func at least 40 ps, and hold at FF no worse than release 1.1's
+# (run 22, 7.565 ps)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.007565
