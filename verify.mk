@@ -136,56 +136,50 @@ ci:
 	$(MAKE) --no-print-directory reset-check
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
-# late row's last word before any row has written it. The four-state run loses row 1 and every later
-# row, while two-state runs pass (Specification, Video timing and the input window).
+# late row's last word before any row has written it, so the run shows whether the view side's control
+# takes a value from that word (Specification, Video timing and the input window).
 FOUR_STATE_DIR := $(VERIFY_DIR)/four_state
-FOUR_STATE_FILES := $(RTL) $(MODEL_FILES) $(CELL_MODELS) tb/stereo_rerender_tb.sv
+FOUR_STATE_SOURCES := $(MODEL_FILES) $(CELL_MODELS) tb/stereo_rerender_tb.sv
 FOUR_STATE_STARTS := 0 1 random:1 random:2 random:3
 FOUR_STATE_CASES := $(FOUR_STATE_DIR)/cases
-FOUR_STATE_LOG := $(FOUR_STATE_DIR)/limits.log
+FOUR_STATE_PLUSARGS := +test=limits +cases=$(FOUR_STATE_CASES)
 
-# Counts of the four-state run on the RTL of run 31
-FOUR_STATE_END := 111 beats seen of 3074, 3062 errors
+$(FOUR_STATE_CASES)/limits/expected.hex: model/make_cases.py model/sre_model.py | $(VERIFY_DIR)
+	mkdir -p $(FOUR_STATE_DIR)
+	python3 model/make_cases.py --case limits --without-first-frame --out $(FOUR_STATE_CASES) > $(FOUR_STATE_DIR)/cases.log \
+		|| { tail -20 $(FOUR_STATE_DIR)/cases.log; exit 1; }
 
-# Check a four-state log: row 0 leaves correct, the first error is the first beat of row 1, which the
-# bench calls input row 2, and the run ends with the recorded counts
-define check_four_state_loss
+# Check that a four-state log passed with every beat: $(1) log
+define check_four_state_pass
 	@grep -E '^(cycle [0-9]+: end|BENCH)' $(1) || tail -20 $(1)
-	@row_one=$$(sed -n 's/^cycle \([0-9]*\): input row 2$$/\1/p' $(1)); \
-	first_error=$$(grep -m 1 '^ERROR: cycle' $(1)); \
-	echo "First error: $${first_error:-none}"; \
-	echo "$$first_error" | grep -qE "beat of input cycle $$row_one( |$$)" || { \
-		echo "FAIL: the first error is not at the first beat of row 1 (input cycle $${row_one:-unknown})"; exit 1; }; \
-	grep -qE '^cycle [0-9]+: end, $(FOUR_STATE_END)$$' $(1) || { \
-		echo "FAIL: the four-state run did not end with $(FOUR_STATE_END)"; exit 1; }
-	tail -n 1 $(1) | grep -qx 'BENCH FAIL'
+	@grep -m 1 '^ERROR: cycle' $(1) || true
+	@tail -n 1 $(1) | grep -qx 'BENCH PASS' || { echo "FAIL: the four-state run lost beats"; exit 1; }
 endef
 
 .PHONY: four-state-limits
-four-state-limits: | $(VERIFY_DIR)
-	mkdir -p $(FOUR_STATE_DIR)
-	python3 model/make_cases.py --case limits --without-first-frame --out $(FOUR_STATE_CASES) > $(FOUR_STATE_DIR)/cases.log
+four-state-limits: $(FOUR_STATE_CASES)/limits/expected.hex
 	@echo "Running the limits case without its first frame in four states"
-	$(call run_bench_four_state,$(FOUR_STATE_FILES),+test=limits +cases=$(FOUR_STATE_CASES),$(FOUR_STATE_LOG))
-	$(call check_four_state_loss,$(FOUR_STATE_LOG))
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),$(FOUR_STATE_PLUSARGS),$(FOUR_STATE_DIR)/limits.log)
+	$(call check_four_state_pass,$(FOUR_STATE_DIR)/limits.log)
 	@echo "Running the same case in two states"
-	$(call run_bench_two_state,$(FOUR_STATE_FILES),+test=limits +cases=$(FOUR_STATE_CASES),$(FOUR_STATE_DIR)/limits_two_state,$(FOUR_STATE_STARTS))
-	@echo "The four-state run lost row 1 onwards and the two-state runs passed, as recorded"
+	$(call run_bench_two_state,$(RTL) $(FOUR_STATE_SOURCES),$(FOUR_STATE_PLUSARGS),$(FOUR_STATE_DIR)/limits_two_state,$(FOUR_STATE_STARTS))
+	@echo "The case passed in four states and in two states from every start"
 
-# The loss check must reject the committed limits case, whose first frame fills the word
-FOUR_STATE_BAD_LOG := $(FOUR_STATE_DIR)/limits_committed.log
+# The check must fail on a view side whose occlusion fill reads a pass-through row's disparities
+FOUR_STATE_BAD_DIR := $(FOUR_STATE_DIR)/unguarded
+FOUR_STATE_BAD_RTL := $(patsubst rtl/view_disparity.sv,$(FOUR_STATE_BAD_DIR)/view_disparity.sv,$(RTL))
 
 .PHONY: four-state-limits-bad
-four-state-limits-bad: | $(VERIFY_DIR)
-	mkdir -p $(FOUR_STATE_DIR)
-	@echo "Running the committed limits case in four states"
-	$(call run_bench_four_state,$(FOUR_STATE_FILES),+test=limits,$(FOUR_STATE_BAD_LOG))
-	tail -n 1 $(FOUR_STATE_BAD_LOG) | grep -qx 'BENCH PASS'
-	! $(MAKE) --no-print-directory four-state-loss-check FOUR_STATE_CHECKED=$(FOUR_STATE_BAD_LOG) > $(FOUR_STATE_DIR)/loss_check_bad.log 2>&1
-	grep -E '^(First error|FAIL)' $(FOUR_STATE_DIR)/loss_check_bad.log
-	grep -q '^FAIL: the first error is not at the first beat of row 1' $(FOUR_STATE_DIR)/loss_check_bad.log
-	@echo "The loss check rejected a four-state run that lost nothing, as it should"
+four-state-limits-bad: $(FOUR_STATE_CASES)/limits/expected.hex
+	@echo "Running the limits case without its first frame on a view side without the pass-through guard"
+	mkdir -p $(FOUR_STATE_BAD_DIR)
+	sed 's/head <= late ? .0 : reorder_rd_data;/head <= reorder_rd_data;/' rtl/view_disparity.sv > $(FOUR_STATE_BAD_DIR)/view_disparity.sv
+	! cmp -s rtl/view_disparity.sv $(FOUR_STATE_BAD_DIR)/view_disparity.sv
+	$(call run_bench_four_state,$(FOUR_STATE_BAD_RTL) $(FOUR_STATE_SOURCES),$(FOUR_STATE_PLUSARGS),$(FOUR_STATE_BAD_DIR)/limits.log)
+	! $(MAKE) --no-print-directory four-state-pass-check FOUR_STATE_CHECKED=$(FOUR_STATE_BAD_DIR)/limits.log > $(FOUR_STATE_BAD_DIR)/check.log 2>&1
+	grep -E '^(cycle [0-9]+: end|FAIL)' $(FOUR_STATE_BAD_DIR)/check.log
+	@echo "The four-state check failed on the unguarded view side as it should"
 
-.PHONY: four-state-loss-check
-four-state-loss-check:
-	$(call check_four_state_loss,$(FOUR_STATE_CHECKED))
+.PHONY: four-state-pass-check
+four-state-pass-check:
+	$(call check_four_state_pass,$(FOUR_STATE_CHECKED))
