@@ -187,9 +187,9 @@ The view side takes the input pair at phase 0 through the same limit as every in
 
 A row with fewer words than the first row of its frame counts as late, and the pixel values of the row after it are not specified either, because its census reads the missing words. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified.
 
-The late row's words that the census reads early hold whatever an earlier row left in their ring positions, or nothing defined when no row has written there since power-up. Either way that content reaches only the census, costs and disparities of the row before the late row and, through the occlusion fill and the view maps, the time at which the view side gets that row's map. It reaches no output, because the row leaves as its limited input pair, and every unit starts the next row afresh from its tag. A two-state simulation therefore passes whatever the start state.
+The late row's words that the census reads early hold whatever an earlier row left in their ring positions, or nothing defined when no row has written there since power-up. That content reaches only the census, costs and disparities of the row before the late row, which leaves as its limited input pair. No control state may take a value from it: the view side takes the row tag's ``late`` bit at the row's start and loads that row's disparity groups as zeros, so its occlusion fill takes every pixel as kept at disparity 0 and sends the row's map at fixed times. Release 1.2 let the fill's control follow the unwritten word. A circuit then still gave the specified output, but a four-state simulation, which reads such a word as unknown, lost that row and every later row up to the next reset (run 31).
 
-A four-state simulation reads a word that was never written as unknown, and then loses that row and every later output row up to the next reset, across frames too. The unknown disparities make the fill's test for a kept pixel in a group unknown. Each ``if`` on that test in ``view_disparity`` takes its ``else`` branch, so the scan neither takes a kept pixel nor releases the group, and the fill waits for a group that it never requests. A circuit takes one of the two ways, and both give the specified output. The view side sends none of the row's pixels, and the fillers that stand in for them at the next tick hold the following rows' pixels back past the times that their gap codes give. Output timing stops a row whose pixels miss those times after its line start. It keeps the row's unsent count (``bound_left``) up to the next real line start and discards that many pixels there, and once a blank tick has dropped the stopped row's fillers, those are the new row's pixels, so no later row gets back into step. The committed ``late`` and ``limits`` cases send a frame of full rows first, which fills those words, and all twelve committed cases pass in four states (run 31). ``make four-state-limits`` runs the ``limits`` case without its first frame both ways (Verification, The ``limits`` case).
+The row after a short row is not covered by this guard. Its census reads the words that the short row left out, and its fill still takes its control from them. Its pixels are not specified, and no case has a short row.
 
 Line schedule
 -------------

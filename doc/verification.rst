@@ -224,7 +224,7 @@ Frame   Rows               Thresholds   Contents
                                         codes in the right eye, one plane at 10 pixels
 ======= ================== ============ ===========================================================
 
-Row 1 of frame 1 leaves through the pass-through. Its census reads the late row's last word (ring word 847, running row 9) 173 cycles before the late row writes it, and frame 0 has filled that word. Without frame 0 no row has written it. The simulator in two states and Verilator pass that variant from all zeros, from all ones and from three random starts. A four-state run loses row 1 and every later row, with 3,062 errors in 3,074 beats (run 31). The unknown word reaches only row 1's census, costs and disparities, and the occlusion fill in ``view_disparity`` stalls on row 1's first group. The group's kept-pixel test is unknown, each ``if`` on it takes the ``else`` branch, and the fill neither takes a kept pixel nor releases the group. No pixel of row 1 reaches output timing, whose ``bound_left`` then carries the row's unsent count to later line starts, so the stream never gets back into step, across frames too. With that group forced to all kept or to all occluded in a copy of ``view_disparity``, the four-state run passes, so no state of a later row depends on the word (Specification, Video timing and the input window). ``make four-state-limits`` writes the variant with ``model/make_cases.py --without-first-frame`` into ``build/verify/four_state/``, checks that the four-state run fails first at the first beat of row 1 and ends with 111 beats seen of 3,074 and 3,062 errors, and runs the five two-state starts, each of which must pass. ``make four-state-limits-bad`` shows the loss check rejecting the committed case, which passes in four states.
+Row 1 of frame 1 leaves through the pass-through. Its census reads the late row's last word (ring word 847, running row 9) 173 cycles before the late row writes it, and frame 0 has filled that word. Without frame 0 no row has written it. In release 1.2 a four-state run of that variant lost row 1 and every later row, with 3,062 errors in 3,074 beats, while two-state runs passed from every start (run 31). The unknown word reached the occlusion fill's test for a kept pixel in ``view_disparity``, each ``if`` on it took the ``else`` branch, and the fill stalled on row 1's first group, so no pixel of row 1 reached output timing and the stream never got back into step. Release 1.3 loads a pass-through row's disparity groups as zeros (Specification, Video timing and the input window). ``make four-state-limits`` writes the variant with ``model/make_cases.py --without-first-frame`` into ``build/verify/four_state/`` and requires it to pass with every beat in four states and in two states from all zeros, all ones and three random starts. It failed on release 1.2's RTL before the fix. ``make four-state-limits-bad`` runs it on a copy of ``view_disparity`` without the guard and sees it fail.
 
 Between 4 and 1,019, every overshoot of the taps is 11 codes or more, so frames 0 and 1 give samples of 0 and 1,023 before the limit but never 1 to 3 or 1,020 to 1,022. Frames 2 and 3 add these. At a disparity of exactly 10 pixels both eyes sample the same point of the scene at the same phase, which is 8 for luma and 4 (view 0) or 12 (view 1) for chroma. The matcher gives 10 pixels to about three pixels in four of these frames, and the quarter-pixel fit moves most of the rest by a quarter pixel, so they sample at other phases.
 

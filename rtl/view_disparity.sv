@@ -29,6 +29,7 @@ module view_disparity
   logic        started;
   logic [10:0] width_last;
   logic [7:0]  baseline;
+  logic        late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,6 +43,7 @@ module view_disparity
     if (started) begin
       width_last <= tag_output.width - 11'd1;
       baseline <= tag_output.settings.baseline;
+      late <= tag_output.late;
     end
   end
 
@@ -100,9 +102,11 @@ module view_disparity
     end
   end
 
+  // A pass-through row's census read words that the late row had not yet written, so its fill takes
+  // every pixel as kept at disparity 0 and no control state depends on those words
   always_ff @(posedge clk) begin
     if (reorder_rd_data_valid) begin
-      head <= reorder_rd_data;
+      head <= late ? '0 : reorder_rd_data;
     end
   end
 

@@ -101,9 +101,26 @@ The unknown reaches one control decision, the occlusion fill's test for a kept p
 
 The loss then outlives row 1 through output timing's ``bound_left`` and the view side's output queue and filler count, all of which hold known values. Output timing has no path back into step once a row's pixels have missed their times, short of a reset, and the specification asks none of it, because the view side has every pixel ready by 290 + 7u.
 
-Finding: data only. In a circuit the word holds some value, and row 1's census, costs, disparities, fill and view maps follow it, but row 1 leaves as its limited input pair and every unit starts row 2 from its tag. No state of a later row depends on the word. The RTL is unchanged. The specification (Video timing and the input window) and the verification document (The ``limits`` case) now say which outputs the word reaches and why the four-state run loses later rows, and ``make four-state-limits`` checks what the four-state run shows.
+The trace above was first read as data only: in a circuit the test is 0 or 1, both ways give the specified output, and two-state runs pass from every start. It is not data only. The fill's control registers (``scanning``, ``group_owed``, ``head_valid``) and the time at which the view side gets the row's map take their next values from a line store word that the specification leaves unwritten. No control state may depend on such a word, so this is a defect, fixed in the RTL.
 
-``make four-state-limits`` gave::
+Failing test and fix
+--------------------
+
+``make four-state-limits`` now requires the variant to pass in four states with every beat, and in two states from the five starts. On the RTL above it failed (commit eccc955)::
+
+  cycle 463508: end, 111 beats seen of 3074, 3062 errors
+  BENCH FAIL
+  ERROR: cycle 183570: beat of input cycle 134370
+  FAIL: the four-state run lost beats
+
+The fix is in ``rtl/view_disparity.sv``. The view side takes the row tag's ``late`` bit at the row's start, and for a pass-through row it loads every group as zeros, so the fill takes each pixel as kept at disparity 0. The row leaves as its limited input pair either way, so no output changes, and no control state of the view side depends on the unwritten words any more. After it the target passed: the four-state run with 3,074 of 3,074 beats and 0 errors, and each two-state start likewise. ``make four-state-limits-bad`` runs the variant on a copy of ``view_disparity`` without the guard and sees the check fail with 3,062 errors. The ``late`` case without its first frame, which had failed with 180 errors, passed in four states with 194 of 194 beats. The twelve committed cases passed the sign-off bench.
+
+The guard covers the pass-through row, the row whose census reads the late row's words early. A short row leaves out words that the census of the row after it reads, and those hold an earlier row's words, or nothing defined when no row has written them since power-up. That row's pixels are not specified, and its fill still takes its control from those words. No case has a short row, so this was not run in four states. It is listed as open.
+
+The first trace
+---------------
+
+The loss check of the first commit of this record (6dd71d4) required the recorded loss, and its output was::
 
   cycle 463508: end, 111 beats seen of 3074, 3062 errors
   BENCH FAIL
@@ -125,11 +142,6 @@ Ring word of the committed case
 -------------------------------
 
 The verification document named ring word 271. The running row number also advances at blank ticks, so in the committed case the late row is running row 9 and its last word is ring word 847. Frame 0's second row (running row 2) writes it at cycle 45,832, the census of row 1 reads it at 152,108 and the late row writes it at 152,281. The document and the case generator's comment now name word 847.
-
-A change that was tried
------------------------
-
-In a copy of ``view_disparity``, a ``late`` flag taken from the tag at the row's start and ``head <= late ? '0 : reorder_rd_data`` make the fill of a pass-through row ignore its disparities. The variant and the committed ``limits`` case then pass in four states. It was not committed, because it changes no output of a circuit and it covers the pass-through row only, not the row after a short row, whose census also reads words that were never written.
 
 Not checked
 -----------
