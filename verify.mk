@@ -134,6 +134,8 @@ ci:
 	$(MAKE) --no-print-directory bank-latency-lowbits-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory four-state-limits
+	$(MAKE) --no-print-directory four-state-limits-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
