@@ -556,7 +556,8 @@ def case_subpixel():
 
 
 def case_late():
-    """The slowest legal row before a 7-cycle row, and a row with its last word 250 cycles late."""
+    """The slowest legal row before a 7-cycle row, a row with its last word 250 cycles late, and full rows that
+    the next tick cuts off."""
     stimulus = Stimulus()
 
     # Send full rows with row 0 at 8x + 600 and row 3 at 7x, three 16,296-cycle periods apart
@@ -592,6 +593,29 @@ def case_late():
 
     stimulus.config(stimulus.line_tick(line) - 3000, baseline=64)
     stimulus.frame(scene, line, arrivals=late_row)
+
+    # Send full rows 0 and 4 late, so that the tick that ends their view period cuts them off. Beat 1,895 of
+    # row 0 leaves at the last edge at which the view side still issues after the real tick of row 4, so pixel
+    # 1,899 is the last issued. Beat 1,895 of row 4 leaves one edge later after an internal tick, so pixel
+    # 1,899 is the first filler.
+    line = next_frame_line(line + 3)
+    boundary = 1895
+    cut_tick = {0: cadence_line(line + 4) - cadence_line(line), 4: 4 * model.LINE_TIMEOUT + 1}
+    cut_scene = Scene(93, full, 5, background=6.0)
+    cut_scene.add(200, 330, 18.0)
+    cut_scene.add(1780, 1900, 30.5)
+
+    def cut_off(row, line):
+        if row not in cut_tick:
+            return cadence_arrivals(line, full)
+        at_stop = cut_tick[row] + model.ISSUE_STOP - model.LATENCY
+        arrivals = [0] + [at_stop + 8 * (x - boundary) for x in range(1, full)]
+        assert 0 < max(arrivals[6 * word + 5] - 48 * word - model.ON_TIME_SLACK
+                       for word in range(full // 6)) <= model.LATE_LIMIT
+        return arrivals
+
+    stimulus.config(stimulus.line_tick(line) - 3000, baseline=112, threshold_luma=24)
+    stimulus.frame(cut_scene, line, arrivals=cut_off)
     return stimulus
 
 
@@ -821,6 +845,10 @@ def build(name, cases=CASES, progress=print):
     kinds = [output.kind for output in stream.outputs]
     progress("case %s: %d output beats (%d unspecified), %d discarded inputs, end cycle %d, %.1f s"
              % (name, len(kinds), kinds.count(3), len(stream.discarded), end_cycle, time.time() - started))
+    fillers = [output for output in stream.outputs if output.filler]
+    if fillers:
+        progress("case %s: %d filler beats, black in both views, in %d cut rows"
+                 % (name, len(fillers), len({id(output.row) for output in fillers})))
     if name in CASE_COUNTS:
         for group, counts in CASE_COUNTS[name](stream).items():
             progress("case %s: %s: %s" % (name, group, ", ".join(

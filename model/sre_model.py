@@ -20,6 +20,14 @@ LATE_LIMIT = 250
 SAMPLE_LOW = 4
 SAMPLE_HIGH = 1019
 
+# Black, the value of each pixel that the view side had not issued when the next tick cut its row off
+BLACK_LUMA = 64
+BLACK_CHROMA = 512
+
+# View side: pixels issued ahead of the output port, and the last edge after a tick at which it still issues
+ISSUE_AHEAD = 4
+ISSUE_STOP = 3
+
 KIND_NORMAL = 0
 KIND_FILLED = 1
 KIND_HOLE = 2
@@ -89,6 +97,12 @@ def split_pixel(pixels):
 
 def join_pixel(luma, chroma):
     return (np.asarray(chroma, dtype=np.int64) << 10) | np.asarray(luma, dtype=np.int64)
+
+
+def black_pair():
+    """A 40-bit pixel pair with both views black."""
+    pixel = BLACK_CHROMA << 10 | BLACK_LUMA
+    return pixel << 20 | pixel
 
 
 def limit_pair(data):
@@ -477,6 +491,7 @@ class Row:
     stopped_at: int = None
     outcome: str = "open"
     stages: object = None
+    issued: int = None
 
     @property
     def width(self):
@@ -504,6 +519,7 @@ class Output:
     position: int = 0
     kind: int = 1
     data: int = 0
+    filler: bool = False
 
     @property
     def output_cycle(self):
@@ -716,6 +732,34 @@ def row_outcomes(frame):
     return outcomes
 
 
+def issued_pixels(row, cut_tick):
+    """Pixels of a row that the view side issues before the tick that ends its period. It stops at the tick
+    and runs at most ISSUE_AHEAD pixels ahead of the port, so pixel x needs pixel x-4 out by the tick + 3."""
+    for x in range(ISSUE_AHEAD, row.width):
+        if row.cycles[x - ISSUE_AHEAD] + LATENCY > cut_tick + ISSUE_STOP:
+            return x
+    return row.width
+
+
+def cut_rows(stream):
+    """Set row.issued for every row that is on time or late by at most LATE_LIMIT, in frames without problems."""
+    rows = [row for frame in stream.frames if not frame.problems for row in frame.rows]
+    if not rows:
+        return
+    ticks = line_ticks(stream, max(row.tick for row in rows) + 5 * LINE_TIMEOUT)
+    for row in rows:
+        width = row.frame.rows[0].width
+        amount = lateness(row, width)
+        if amount is None or amount > LATE_LIMIT:
+            continue
+
+        # Take the tick that ends the row's view period, three ticks after the one that starts it
+        index = ticks.index(("real", row.tick))
+        following = ticks[index + 1:index + 5]
+        if len(following) == 4 and all(kind != "reset" for kind, _ in following):
+            row.issued = issued_pixels(row, following[3][1])
+
+
 def render_frame(frame, rows_wanted=None):
     """RowStages of the rows of a frame that carry rendered pixels."""
     left_rows = [np.array([pixel & 0xFFFFF for pixel in row.pixels], dtype=np.int64) for row in frame.rows]
@@ -747,13 +791,18 @@ def run_stream(entries, progress=None):
         for row, outcome in zip(frame.rows, outcomes):
             row.outcome = outcome
             row.stages = stages.get(row.index)
+    cut_rows(stream)
     for output in stream.outputs:
         if output.beat.config:
             output.kind = 1
             output.data = output.beat.data
             continue
         row = output.row
-        if row.outcome == "render":
+        if row.issued is not None and output.position >= row.issued:
+            output.kind = 1
+            output.data = black_pair()
+            output.filler = True
+        elif row.outcome == "render":
             output.kind = 1
             output.data = int(row.stages.output[output.position])
         elif row.outcome == "input":

@@ -34,6 +34,7 @@ module view_synthesis
   localparam int OUTPUT_DEPTH = 4;
   localparam logic [1:0] KIND_FILLED = 2'd1;
   localparam logic [1:0] KIND_HOLE = 2'd2;
+  localparam logic [19:0] BLACK = {10'd512, 10'd64};
 
   // Control bits that travel with each view through the pipeline
   typedef struct packed {
@@ -402,7 +403,7 @@ module view_synthesis
     right_window[SLOTS - 1] <= right_incoming;
   end
 
-  // Issue a pixel once its window is in place, or a filler for a row cut off by the tick
+  // Issue a pixel once its window is in place, or a black filler for a row cut off by the tick
   assign issue_free = !(entry_valid & !entry_phase) & (credits != 3'd0);
   assign issue_filler = issue_free & (tail_count != 11'd0);
   assign issue_pixel = issue_free & (tail_count == 11'd0) & row_active & !switch_pending
@@ -727,7 +728,7 @@ module view_synthesis
     if (valid_i) begin
       ctrl_j <= ctrl_i;
       if (ctrl_i.filler) begin
-        result_j <= '0;
+        result_j <= BLACK;
       end else if (take_left) begin
         result_j <= {chroma_left_i, luma_left_i};
       end else if (take_right) begin
