@@ -70,6 +70,10 @@ def break_pass_through():
     model.limit_pair = lambda data: data
 
 
+def break_filler():
+    model.black_pair = lambda: 0
+
+
 FAULTS = {
     "coefficients": break_coefficients,
     "fit": break_fit,
@@ -79,6 +83,7 @@ FAULTS = {
     "fifo": break_fifo,
     "limit": break_limit,
     "pass_through": break_pass_through,
+    "filler": break_filler,
 }
 
 
@@ -433,6 +438,33 @@ def test_stream():
           and wrong == 0, "%d of %d beats wrong" % (wrong, len(passed)))
 
 
+def test_fillers():
+    print("rows cut off by the next tick")
+
+    # Send one-row frames of 1,920 beats, beat x at 8x + 850 (late by 250 cycles) and at 8x + 600 (on time)
+    width = 1920
+    beats = []
+    ticks = []
+    for number, offset in enumerate((850, 600)):
+        tick = 1000 + number * 6 * model.LINE_TIMEOUT
+        ticks.append(tick)
+        for x in range(width):
+            beats.append(model.Beat(tick + (8 * x + offset if x else 0), 0x2AA55AA55 + x, frame_start=x == 0,
+                                    line_start=x == 0, line_end=x == width - 1))
+    stream = model.run_stream(beats)
+
+    # The internal tick 65,200 cycles after the late row's line start cuts it off. Pixel 1,898 is issued,
+    # because beat 1,894 leaves 65,202 cycles after the line start, and the next 21 leave black.
+    black = (512 << 10 | 64) << 20 | 512 << 10 | 64
+    late, on_time = ([output for output in stream.outputs if output.row is not None and output.row.tick == tick]
+                     for tick in ticks)
+    check("the late row leaves pixels 1899 to 1919 black (luma 64, chroma 512) and the rest unspecified",
+          [(output.kind, output.data) for output in late] == [(3, 0)] * 1899 + [(1, black)] * 21,
+          "black at %d positions" % sum(output.data == black for output in late))
+    check("the on-time row leaves no black pixel",
+          len(on_time) == width and all(output.kind == 1 and output.data != black for output in on_time))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model against worked values.")
     parser.add_argument("--break", dest="fault", choices=sorted(FAULTS),
@@ -453,6 +485,7 @@ def main():
     test_scalar_cross_check()
     test_synthesis_cross_check()
     test_stream()
+    test_fillers()
 
     if failures:
         print("MODEL SELFTEST FAIL: %d checks failed (%s)" % (len(failures), ", ".join(failures)))
