@@ -71,11 +71,25 @@ Output beats
 
 Every taken beat leaves D = 49,200 cycles after the edge that sampled it: ``vout_valid`` is high at the edge D cycles later, in the sense that the receiver that samples ``vout_*`` at that edge sees the beat. A pixel beat leaves with its own sideband bits and with the synthesized pair in place of its data. A configuration beat leaves unchanged.
 
-Input pixels may carry any code from 0 to 1,023. Every 10-bit component of an output pixel lies within 4 to 1,019, because the display link reserves codes 0 to 3 and 1,020 to 1,023 (Specification, section View synthesis). Release 1.1 sent components from 0 to 1,023. The range holds for every beat whose pixel values are specified. A beat whose values are not specified can carry any code, and the view side sends 0 for each pixel of a row that it had not issued when the next line tick came.
+Input pixels may carry any code from 0 to 1,023. Every 10-bit component of an output pixel lies within 4 to 1,019, because the display link reserves codes 0 to 3 and 1,020 to 1,023 (Specification, section View synthesis). Release 1.1 sent components from 0 to 1,023. The range holds for every beat whose pixel values are specified. A beat whose values are not specified can carry any code.
+
+The next line tick can cut off a row that is late, before the view side has issued all of its pixels. Each pixel that it had not issued leaves as black in both views, luma 64 and chroma 512, on its own beat (Specification, section Cut-off rows). These beats are specified, also in a late row whose other pixels are not. Release 1.2 sent 0 in every component of such a pixel, and its value was not specified.
+
+=========================================== ==================================================================
+Beat                                        ``vout_data``
+=========================================== ==================================================================
+Configuration beat                          the packet as it was taken
+Pixel beat of a rendered row                the synthesized pair, every component 4 to 1,019
+Pixel beat of the row before a late row     the input pair, every component limited to 4 to 1,019
+Pixel beat that a line tick cut off         black in both views, ``80040_80040`` in hexadecimal
+Pixel beat whose values are not specified   any code (Specification, section Video timing and the input
+                                            window, says which rows these are)
+No beat                                     0
+=========================================== ==================================================================
 
 Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The FIFO takes the line-start beat of every row, every configuration beat, and every pixel beat that follows the previous taken beat by more than 9 cycles or follows a configuration beat. An event that arrives while 16 events are waiting is discarded. A discarded configuration beat is still applied to the pending set. Once one pixel event of a row is discarded, all later pixel events of that row are discarded, and the row's output stops at the beat before its first discarded event. At most 16 events within any 49,200 cycles are never discarded.
 
-A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair, with view 0 that row's left input pixel and view 1 its right input pixel. Each 10-bit component below 4 leaves as 4 and each one above 1,019 as 1,019, as for every other output pixel. Release 1.1 passed the pair unchanged. That section bounds how late the row may be for its timing to hold.
+A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair, with view 0 that row's left input pixel and view 1 its right input pixel. Each 10-bit component below 4 leaves as 4 and each one above 1,019 as 1,019, as for every other output pixel. Release 1.1 passed the pair unchanged. That section bounds how late the row may be for its timing to hold. The late row's own pixels are not specified, except those that the next line tick cuts off, which leave black.
 
 Reset
 -----
@@ -115,6 +129,8 @@ Configuration beat and frame start The frame start makes the set active that was
                                    must be taken before the frame-start beat to apply to that frame.
 Input beat outside the window      The row before it leaves as the input pair, each component limited to 4 to
                                    1,019. Timing and sideband bits of every beat are kept.
+Line tick and a row still leaving  The tick ends the view side's work on row n-3. The pixels of the row that it
+                                   has not issued leave black on their own beats. Release 1.2 sent 0.
 ================================== ==============================================================================
 
 Registers

@@ -33,7 +33,7 @@ A beat carries one left and one right pixel, ``vin_data[19:0]`` and ``vin_data[3
 Algorithms
 ----------
 
-All arithmetic is on unsigned integers unless a signed value is stated. The reference model follows this section bit for bit. For release 1.2 that is the model of the patched copy that ``make eco-src`` writes into ``build/eco/src/``, while ``model/`` still holds release 1.1's.
+All arithmetic is on unsigned integers unless a signed value is stated. The reference model (``model/sre_model.py``) follows this section bit for bit. Release 1.2 held its rules in a patched copy of the model, while ``model/`` kept release 1.1's.
 
 Census
 ~~~~~~
@@ -123,6 +123,8 @@ Each sample comes from a 4-tap cubic Lagrange fractional-delay FIR in polyphase 
 
 The limit applies to every sample of both eyes, luma and chroma, in both views, and keeps them clear of codes 0 to 3 and 1,020 to 1,023, which the display link reserves. Release 1.1 limited each sample to 0 to 1,023.
 
+The RTL takes the limit once, in the sample registers of stage g of ``view_synthesis``, where it replaces release 1.1's limit of 0 to 1,023. Release 1.2 was an ECO that could not resize the cells of stage g, so it kept that limit and limited the registers' outputs a second time, to 4 to 1,019, ahead of stage h. Both give the same samples, because 4 to 1,019 lies inside 0 to 1,023.
+
 The coefficients are round(256 h) for the outer taps and the third tap, with the second tap taking the remainder so that each phase sums to 256 (round half away from zero):
 
 ===== ==== ==== ==== ====
@@ -180,7 +182,7 @@ The output timing and the latency hold for any beat spacing of 7 cycles or more 
 
 * every beat of it and of every other row still leaves D cycles after it arrived, with its sideband bits;
 * the row before it leaves as the input pair (view 0 is the left input pixel, view 1 the right input pixel) with each 10-bit component limited to 4 to 1,019, because its census read the late row's words before they were written;
-* the pixel values of the late row itself are not specified;
+* the pixel values of the late row itself are not specified, except for the pixels that the next tick cuts off, which leave black (Output timing, Cut-off rows);
 * all other rows are correct.
 
 The view side takes the input pair at phase 0 through the same limit as every interpolated sample (View synthesis), so a component below 4 leaves as 4 and one above 1,019 leaves as 1,019. Release 1.1 passed the input pair unchanged.
@@ -270,6 +272,13 @@ Output replay
 ~~~~~~~~~~~~~
 
 Output pixel u of row n-3 leaves at 300 + a(u) + (3 x 16,300 - (T(n) - T(n-3))) cycles after the tick of period n, which is no earlier than schedule cycle 300 + 7u. The view side must have the pixel ready by cycle 290 + 7u. For a row that is on time, its last beat leaves by 300 + 15,952 = 16,252 cycles after the tick, before the next tick.
+
+Cut-off rows
+~~~~~~~~~~~~
+
+The view side works on row n-3 from the tick of period n to the tick of period n+1, real or internal. Let T be the edge of that second tick (the edge that sampled the line start, or the edge of the internal tick). The view side issues no pixel of the row after edge T+3, and it runs at most 4 pixels ahead of the output port, because its output queue holds 4 pixels. Pixel x of the row has therefore been issued when x < 4, or when the beat of pixel x-4 leaves at edge T+3 or earlier. Every later pixel of the row is a filler. It leaves at its own time with its own sideband bits, and both views carry black, luma 64 and chroma 512 (``vout_data`` = 80040_80040 in hexadecimal). Release 1.2 sent 0 in every component of a filler, a code that the display link reserves, and its value was not specified.
+
+A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified.
 
 Clock, reset and clock gating
 -----------------------------

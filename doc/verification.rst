@@ -48,14 +48,15 @@ Run            Purpose
 ``reset``      reset in mid-traffic, a frame start in the first cycle after reset
 ``occlusion``  occlusions at the left border, runs over 64 pixels, a foreground edge
 ``subpixel``   small disparities at even and odd pixels
-``late``       a late row, and a slowest row followed three rows later by a fastest one
+``late``       a late row, a slowest row followed three rows later by a fastest one, and two
+               full rows that the next tick cuts off, one at a real and one at an internal tick
 ``edges``      the smallest width, one-row and two-row frames
 ``lowbits``    a background at 32.5 pixels, so most winners fall on 32 and 33 and the fit reads
                S(x,32), whose forward cost is the lowest byte of cost store word 1
-``limits``     release 1.2, in the patched copy only (Release 1.2 cases, below): sharp edges
-               between 4 and 1,019, so that samples pass both limits in both views and in
-               blends, a late row after a row with reserved codes, samples that land on 1 to 3
-               and 1,020 to 1,022, and pixels whose threshold test the limit turns
+``limits``     the sample limit of release 1.2 (Model and cases, below): sharp edges between 4
+               and 1,019, so that samples pass both limits in both views and in blends, a late
+               row after a row with reserved codes, samples that land on 1 to 3 and 1,020 to
+               1,022, and pixels whose threshold test the limit turns
 ============== ================================================================================
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
@@ -77,7 +78,7 @@ With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,
 Other benches
 -------------
 
-``tests/cost_store_tb.sv`` writes every bank through the stations and reads it back, and prints the read latency of each of the 15 banks (4 cycles for each). ``tests/reset_xcheck_tb.sv`` runs the design from unknown state in a four-state simulator, applies a reset in mid-run, and checks that no control output is unknown afterwards, on the RTL and on the synthesized netlist. ``tests/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the stitched netlist. ``tests/model_selftest.py`` checks the model against worked values and fails on each of six planted faults.
+``tests/cost_store_tb.sv`` writes every bank through the stations and reads it back, and prints the read latency of each of the 15 banks (4 cycles for each). ``tests/reset_xcheck_tb.sv`` runs the design from unknown state in a four-state simulator, applies a reset in mid-run, and checks that no control output is unknown afterwards, on the RTL and on the synthesized netlist. ``tests/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the stitched netlist. ``tests/model_selftest.py`` checks the model against worked values and fails on each of nine planted faults (Model self-test, below).
 
 Bank read latency in the whole design
 -------------------------------------
@@ -184,27 +185,10 @@ Run            Beats   Changed beats (model)            Top bench errors (simula
 
 The top bench therefore catches this fault on nine of its eleven runs. In ``frames`` the flip moves the left disparity of four pixels, all among the first 11 pixels of their rows, where the consistency check marks them occluded and the fill replaces them. No output beat of ``frames`` or ``reset`` changes.
 
-Release 1.2 cases
------------------
+Model and cases
+---------------
 
-Release 1.2 limits every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases exist as patches on release 1.1. ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` to ``build/eco/src/``, applies the patches in name order and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and adds ``+cases=build/eco/src/tests/cases`` to every run.
-
-======================================== ========================================================
-Patch                                    Contents
-======================================== ========================================================
-``eco/01_rtl_sample_limit.patch``        the limit of the stage g sample registers'
-                                         outputs ahead of stage h in ``view_synthesis``
-``eco/02_model_sample_limit.patch``      the limit in the model's ``interpolate`` and on the
-                                         pass-through, the ``limits`` case and its counts,
-                                         ``--out`` for the case generator, and the twelfth run in
-                                         the design file
-``eco/03_cases_sample_limit.patch``      the ``limits`` case and the eleven other cases as the
-                                         patched model writes them
-``eco/04_model_selftest_limit.patch``    the self-test's checks of the new limit and two planted
-                                         faults
-======================================== ========================================================
-
-The files of the checkout stay release 1.1's, so ``make cases-check`` and ``make model-test`` still check release 1.1. ``make eco-model-test`` checks the copy's model (Model self-test of the copy, below).
+Release 1.2 limited every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases were patches on release 1.1, applied to a copy under ``build/eco/``. Release 1.3 holds that function in ``rtl/``, ``model/`` and ``tests/cases/``, and sends black for the pixels of a row that the next tick cuts off (Specification, section Cut-off rows), where release 1.2 sent 0 and left them unspecified. ``make cases-check`` and ``make model-test`` check the checkout's own model and cases.
 
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
@@ -232,7 +216,7 @@ In frame 2, the code in the middle of each run is an outer tap of the samples on
 
 Frame 3 turns the threshold test at threshold code 1 (test value 4). Two codes of 24 or 1,003 on the outer taps of two codes at 4 or 1,019 give left-eye samples of 2 and 1,021. The right eye takes 7, 10, 1,014 and 1,016 in place of 4, 24, 1,003 and 1,019 and gives 7 and 1,016. Release 1.1 finds the eyes 5 apart and takes the nearer eye, while release 1.2 finds the limited samples 3 apart and blends. The blend differs from the nearer eye's limited sample (at the top, 1,018 against 1,019 in view 0 and 1,017 against 1,016 in view 1), so an RTL that limits after the choice, or tests the distance of unlimited samples, fails. The right eye's codes keep the order of the left eye's, so both eyes give the same census words. Even rows carry these codes in luma over chroma at 512, and odd rows in chroma over plain luma runs, so that only one component's test turns.
 
-The case generator prints what the case reaches over the rendered rows of all four frames. A sample counts when the output pixel uses it, and a blended component counts when one of its samples was limited. A flip counts when release 1.1's samples fail the threshold test of one component and pass that of the other, the limited samples pass both, and the blend differs from the nearer eye's limited pixel. The figures are from ``build/eco/cases/written.log`` of ``make eco-cases-check`` on commit 5def970 with the four patches:
+The case generator prints what the case reaches over the rendered rows of all four frames. A sample counts when the output pixel uses it, and a blended component counts when one of its samples was limited. A flip counts when release 1.1's samples fail the threshold test of one component and pass that of the other, the limited samples pass both, and the blend differs from the nearer eye's limited pixel. The figures are those that ``python3 model/make_cases.py`` printed on commit 5def970 with release 1.2's four patches, and they are the same on commit eab219f:
 
 =================================== ========== ==========
 Count                               View 0     View 1
@@ -262,28 +246,43 @@ Right chroma    18/61/50/50/66/18          26/67/40/44/62/31
 
 All of them come from frames 2 and 3. The left eye has more samples at 2 and 1,021 because frame 3 adds its own. Of the 384 components of the pass-through row, 124 are raised to 4 and 141 lowered to 1,019. The row carries each of the codes 0 to 5 and 1,018 to 1,023 in luma, in Cb (even columns) and in Cr (odd columns) of both eyes.
 
+Cut-off rows
+~~~~~~~~~~~~
+
+Only a late row can be cut off by the next tick, and only at a width of about 1,900 or more, because its last beats must leave after that tick (Specification, section Cut-off rows). No run did so before release 1.3, so the ``late`` run gains a third frame of five rows of 1,920 pixels at B = 112. Rows 0 and 4 are late, with beat x (x of 1 or more) 8x + k cycles after the line start and every word late by the same amount. The generator chooses k so that beat 1,895 leaves at the boundary of the rule, where T is the tick that ends the row's view period:
+
+===== ========== =================== ================================ =================== ============
+Row   Late by    Tick that cuts it   Beat 1,895 leaves                Last pixel issued   Fillers
+===== ========== =================== ================================ =================== ============
+0     228        real (row 4)        at edge T+3, the last that       1,899               20
+                                     issues
+4     244        internal            at edge T+4, one after it        1,898               21
+===== ========== =================== ================================ =================== ============
+
+Rows 1 and 2 are rendered behind the fillers of row 0, and row 3 leaves as the input pair. The case generator prints the fillers of each case, and only ``late`` has any: 41 filler beats in 2 cut rows, so 41 black pixels in view 0 and 41 in view 1. The other eleven runs cut off no row. A probe around the top bench counted the view side's filler issues in the simulator and found 41 in ``late`` and none in the other runs, and no other pixel beat left with 0 or black in view 0. With fillers at 0, as in release 1.2, the ``late`` run fails on exactly these 41 beats and passes on every other beat. These runs were made by hand on the RTL of commit eab219f, and with fillers at 0 on that of commit f3244c7, and no target repeats them.
+
+The extension changes the ``late`` run from 7,874 beats (48 unspecified) to 17,475 beats (3,847 unspecified, the late rows' other pixels) and its last cycle from 232,871 to 395,385. The other eleven cases are unchanged.
+
 Checks and results
 ~~~~~~~~~~~~~~~~~~
 
-=============================== ==================================================================
-Target                          Succeeds when
-=============================== ==================================================================
-``make eco-cases-check``        the copy's model writes each of the twelve cases exactly as the
-                                copy holds it (``build/eco/cases/written/``)
-``make eco-cases-check-bad``    the same comparison fails on a copy of the cases with one
-                                expected word of ``limits`` edited, and on that file alone
-``make eco-function``           the sign-off command's lock, design and bench checks pass on
-                                ``build/eco/design.json``, that is all twelve runs on the copy's
-                                RTL
-``make eco-limits``             the ``limits`` run passes in the simulator on the copy's RTL
-``make eco-limits-bad``         the ``limits`` run in the simulator on release 1.1's RTL reports
-                                mismatched beats, every beat leaves and the run ends with
-                                ``BENCH FAIL``
-``make eco-model-test``         the copy's model self-test passes, and fails on each of its eight
-                                planted faults
-=============================== ==================================================================
+=============================================== ======================================================
+Check                                           Succeeds when
+=============================================== ======================================================
+``make cases-check``                            the model writes each of the twelve cases exactly as
+                                                committed in ``tests/cases/``
+``make model-test``                             the self-test passes, and fails on each of its nine
+                                                planted faults
+``signoff run signoff/stereo_rerender.toml``    all twelve runs pass on the RTL
+``--only lock,design,bench``
+=============================================== ======================================================
 
-Every one of the eleven earlier cases changes, because the scene generator rounds its texture into 0 to 1,023, so each stimulus holds codes 0 and 1,023, and the cubic taps overshoot next to sharp edges. Each changed word has a sample, or a pass-through component, outside 4 to 1,019, and no other word changed. Most changed words held a reserved code in release 1.1, and the rest changed through a blend or a threshold test that a limited sample moved. This was checked once by replaying every stimulus through both models, and no target repeats it. Release 1.1's RTL counts exactly one error per changed word. The eleven earlier cases are the same as before frames 2 and 3 were added. The figures below are from the twelve runs made by hand on release 1.1's RTL, built in Verilator as the sign-off command builds its bench, and from ``make eco-limits-bad``, on commit 5def970 with the four patches:
+On commit f2b9126, ``make model-test cases-check`` passed, and the sign-off command's lock, design and bench checks passed all twelve runs with 11.7 s of simulation (``rtl_simulation_s``), ``late`` taking 1.6 s and ``limits`` 1.7 s. The limit allowed for all runs together is 40 s. The sign-off command's coverage and mutant checks over the same twelve runs measured 99.6% of the RTL's lines (1,681 of 1,688) and 99.4% of its branches (683 of 687), against 99.1% and 98.7% in run 28, and caught 28 of 30 drawn mutants and 20 of 20 in control logic. The two survivors are those of Coverage and mutants, above.
+
+Release 1.2 cases
+~~~~~~~~~~~~~~~~~
+
+When release 1.2 added the limit, every one of the eleven earlier cases changed, because the scene generator rounds its texture into 0 to 1,023, so each stimulus holds codes 0 and 1,023, and the cubic taps overshoot next to sharp edges. Each changed word has a sample, or a pass-through component, outside 4 to 1,019, and no other word changed. Most changed words held a reserved code in release 1.1, and the rest changed through a blend or a threshold test that a limited sample moved. This was checked once by replaying every stimulus through both models, and no target repeats it. Release 1.1's RTL counts exactly one error per changed word. The eleven earlier cases are the same as before frames 2 and 3 were added. The figures below are from the twelve runs made by hand on release 1.1's RTL, built in Verilator as the sign-off command builds its bench, on commit 5def970 with release 1.2's four patches, before ``late`` gained its third frame:
 
 ============== ========= ============== ======================================
 Run            Beats     Changed words  Errors on release 1.1's RTL
@@ -303,7 +302,7 @@ Run            Beats     Changed words  Errors on release 1.1's RTL
                                         the same in the simulator
 ============== ========= ============== ======================================
 
-On the same build ``make eco-cases-check``, ``make eco-cases-check-bad``, ``make eco-limits`` and ``make eco-model-test`` passed. ``make eco-function THREADS=4`` passed all twelve runs, with 16.0 s of simulation at four runs at a time. Run one after another on the sign-off command's bench build, three times over on a machine shared with other work, the twelve runs took 11.9 to 12.3 s, ``limits`` alone 1.74 to 1.87 s, and the previous ``limits`` case without frames 2 and 3 took 0.85 to 0.91 s. The limit allowed for all runs together is 40 s.
+On the same build the release 1.2 targets of the patched copy passed, among them all twelve runs of the copy's RTL through the sign-off command. Run one after another on the sign-off command's bench build, the twelve runs took 11.9 to 12.3 s, ``limits`` alone 1.74 to 1.87 s, and the previous ``limits`` case without frames 2 and 3 took 0.85 to 0.91 s.
 
 Planted RTL faults
 ~~~~~~~~~~~~~~~~~~
@@ -332,17 +331,18 @@ Right chroma register limits only 0 and 1,023       47            0             
 
 The previous case caught the values 1 to 3 and 1,020 to 1,022 only in the pass-through row, and a threshold test of unlimited samples only at the six chroma flips that frame 0 happens to hold in view 1. Copies of the model with the same faults, replayed on both stimuli, gave the same counts as the interpolated columns. The faulty copy of the RTL is not part of the project, and no target repeats these runs.
 
-Model self-test of the copy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Model self-test
+~~~~~~~~~~~~~~~
 
-Release 1.1's self-test fails on the patched model, because its scalar view synthesis limits samples to 0 to 1,023 (12 of its 24 synthesis cross-checks fail). Its planted faults would then show nothing. ``eco/04_model_selftest_limit.patch`` makes the copy's self-test check release 1.2:
+The self-test checks the model against worked values and a scalar recomputation. Release 1.2's patched copy added the checks of the sample limit, and release 1.3 adds the fillers:
 
 * the scalar view synthesis limits samples to 4 to 1,019;
 * worked samples at both limits, among them 30, 4, 4, 4 at phase 1 (3, limited to 4) and 993, 1,019, 1,019, 1,019 at phase 1 (1,020, limited to 1,019);
 * the threshold test on limited samples: at threshold code 1, luma 1,021 and 1,016 blend to 1,018, and chroma 3 and 8 to 5, where release 1.1 took the nearer eye;
-* a frame of three rows whose last word of row 2 closes 100 cycles late, so that row 1, with codes 0 to 5 and 1,018 to 1,023 in every component, leaves as its input pair limited to 4 to 1,019.
+* a frame of three rows whose last word of row 2 closes 100 cycles late, so that row 1, with codes 0 to 5 and 1,018 to 1,023 in every component, leaves as its input pair limited to 4 to 1,019;
+* a one-row frame of 1,920 beats at 8x + 850 cycles, late by 250, which the internal tick 65,200 cycles on cuts off. Beat 1,894 leaves 65,202 cycles after the line start, so pixel 1,898 is the last issued, and pixels 1,899 to 1,919 leave black (luma 64, chroma 512) while the rest stay unspecified. The same row at 8x + 600, on time, leaves no black pixel.
 
-The patch adds two planted faults, ``limit`` (samples limited to 0 to 1,023 as in release 1.1) and ``pass_through`` (the pass-through left unlimited). ``make eco-model-test`` runs the copy's self-test and then each of the eight faults from the copy, and succeeds only when the self-test passes and every fault run ends on ``MODEL SELFTEST FAIL``. A copy without patch 04 would reject the two new fault names in its argument parser, which also exits nonzero, so the last line is checked too. The fault logs are in ``build/eco/model_test/``.
+``make model-test`` runs the self-test and then each planted fault, and succeeds only when the self-test passes and every fault run exits nonzero. The fault logs are ``build/verify/model_fault_NAME.log``. Release 1.2 ran only the first six faults in ``make model-test``, and ``limit`` and ``pass_through`` only in its patched copy. The figures are from ``make model-test`` on commit f2b9126:
 
 =============== ============== ==================================================================
 Fault           Checks failed  Failing checks
@@ -354,10 +354,7 @@ fill            2              worked values of the occlusion fill
 view_map        3              worked values of the view disparity map
 fifo            1              the timestamp FIFO rule
 limit           19             seven worked samples and blends, and 12 of the 24 synthesis
-                               cross-checks
-pass_through    1              the pass-through row
+                               cross-checks (samples limited to 0 to 1,023, as in release 1.1)
+pass_through    1              the pass-through row (left unlimited)
+filler          1              the cut-off row (fillers at 0, as in release 1.2)
 =============== ============== ==================================================================
-
-The six faults of release 1.1 fail the same checks as release 1.1's self-test does on release 1.1's model.
-
-The sign-off command's coverage, mutant and netlist checks were not run on the copy.
