@@ -34,6 +34,7 @@ module view_synthesis
   localparam int OUTPUT_DEPTH = 4;
   localparam logic [1:0] KIND_FILLED = 2'd1;
   localparam logic [1:0] KIND_HOLE = 2'd2;
+  localparam logic [19:0] BLACK = {10'd512, 10'd64};
 
   // Control bits that travel with each view through the pipeline
   typedef struct packed {
@@ -402,7 +403,7 @@ module view_synthesis
     right_window[SLOTS - 1] <= right_incoming;
   end
 
-  // Issue a pixel once its window is in place, or a filler for a row cut off by the tick
+  // Issue a pixel once its window is in place, or a black filler for a row cut off by the tick
   assign issue_free = !(entry_valid & !entry_phase) & (credits != 3'd0);
   assign issue_filler = issue_free & (tail_count != 11'd0);
   assign issue_pixel = issue_free & (tail_count == 11'd0) & row_active & !switch_pending
@@ -616,7 +617,7 @@ module view_synthesis
     end
   end
 
-  // Stage g: round, shift and limit each sample to 0-1023
+  // Stage g: round, shift and limit each sample to 4-1019
   logic signed [20:0] sum_g [4];
   logic [9:0]         sample_g [4];
 
@@ -633,29 +634,13 @@ module view_synthesis
     if (valid_f) begin
       ctrl_g <= ctrl_f;
       for (int s = 0; s < 4; s++) begin
-        if (sum_g[s][20]) begin
-          sample_g[s] <= 10'd0;
-        end else if (sum_g[s][19:18] != 2'b00) begin
-          sample_g[s] <= 10'd1023;
+        if (sum_g[s][20] || sum_g[s][19:10] == 10'h000) begin
+          sample_g[s] <= 10'd4;
+        end else if (sum_g[s][19:18] != 2'b00 || sum_g[s][17:10] == 8'hFF) begin
+          sample_g[s] <= 10'd1019;
         end else begin
           sample_g[s] <= sum_g[s][17:8];
         end
-      end
-    end
-  end
-
-  // Limit each sample to 4-1019 ahead of stage h. The limit lies inside stage g's 0-1023, so applied to
-  // stage g's sample it gives the limit of the sum. Stage g has too little setup slack to take it.
-  logic [9:0]         limited_g [4];
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      if (sample_g[s][9:2] == 8'h00) begin
-        limited_g[s] = 10'd4;
-      end else if (sample_g[s][9:2] == 8'hFF) begin
-        limited_g[s] = 10'd1019;
-      end else begin
-        limited_g[s] = sample_g[s];
       end
     end
   end
@@ -668,18 +653,18 @@ module view_synthesis
   logic [9:0]         chroma_distance_h;
   logic [10:0]        luma_up, luma_down, chroma_up, chroma_down;
 
-  assign luma_up = {1'b0, limited_g[2]} - {1'b0, limited_g[0]};
-  assign luma_down = {1'b0, limited_g[0]} - {1'b0, limited_g[2]};
-  assign chroma_up = {1'b0, limited_g[3]} - {1'b0, limited_g[1]};
-  assign chroma_down = {1'b0, limited_g[1]} - {1'b0, limited_g[3]};
+  assign luma_up = {1'b0, sample_g[2]} - {1'b0, sample_g[0]};
+  assign luma_down = {1'b0, sample_g[0]} - {1'b0, sample_g[2]};
+  assign chroma_up = {1'b0, sample_g[3]} - {1'b0, sample_g[1]};
+  assign chroma_down = {1'b0, sample_g[1]} - {1'b0, sample_g[3]};
 
   always_ff @(posedge clk) begin
     if (valid_g) begin
       ctrl_h <= ctrl_g;
-      luma_left_h <= limited_g[0];
-      chroma_left_h <= limited_g[1];
-      luma_right_h <= limited_g[2];
-      chroma_right_h <= limited_g[3];
+      luma_left_h <= sample_g[0];
+      chroma_left_h <= sample_g[1];
+      luma_right_h <= sample_g[2];
+      chroma_right_h <= sample_g[3];
       luma_difference_h <= $signed(luma_up);
       chroma_difference_h <= $signed(chroma_up);
       luma_distance_h <= luma_up[10] ? luma_down[9:0] : luma_up[9:0];
@@ -743,7 +728,7 @@ module view_synthesis
     if (valid_i) begin
       ctrl_j <= ctrl_i;
       if (ctrl_i.filler) begin
-        result_j <= '0;
+        result_j <= BLACK;
       end else if (take_left) begin
         result_j <= {chroma_left_i, luma_left_i};
       end else if (take_right) begin
