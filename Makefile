@@ -45,8 +45,10 @@ synth: $(NETLIST)
 LAYOUT_DIR := $(BUILD)/flow/layout
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl \
-	flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl $(FUNC_SDC) tools/tools.mk
+PIN_CONTRACT := flow/pin_contract.def
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/pin_contract.tcl $(PIN_CONTRACT) \
+	flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl \
+	$(FUNC_SDC) tools/tools.mk
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
@@ -71,6 +73,33 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/p
 .PHONY: floorplan place
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
+
+# Pin contract with the chip top: the outline and pins of release 1.1's routed layout, which the floorplan takes
+PIN_CONTRACT_DIR := $(BUILD)/flow/pin_contract
+
+.PHONY: pin-contract
+pin-contract:
+	@test -n "$(PIN_CONTRACT_SOURCE)" || { echo "Name the routed DEF of the contract as PIN_CONTRACT_SOURCE"; exit 1; }
+	python3 scripts/pin_contract.py $(PIN_CONTRACT_SOURCE) $(PIN_CONTRACT)
+
+# The pin placement must refuse a contract without vin_valid and one with a port that the netlist lacks
+.PHONY: pin-contract-bad
+pin-contract-bad: $(LAYOUT_RESULTS)/2_floorplan.odb
+	@echo "Placing the pins from contracts that miss a port or name one too many"
+	mkdir -p $(PIN_CONTRACT_DIR)
+	sed '/^    - vin_valid /,/;$$/d' $(PIN_CONTRACT) \
+		| awk '/^PINS /{$$2 = $$2 - 1} {print}' > $(PIN_CONTRACT_DIR)/missing.def
+	awk '/^PINS /{$$2 = $$2 + 1} {print} /^PINS /{print "    - vin_spare + NET vin_spare + DIRECTION INPUT + USE SIGNAL"; \
+		print "      + PORT"; print "        + LAYER M4 ( -96 -12 ) ( 96 12 )"; print "        + FIXED ( 0 1212 ) N ;"}' \
+		$(PIN_CONTRACT) > $(PIN_CONTRACT_DIR)/extra.def
+	for contract in missing extra; do \
+		PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/2_floorplan.odb PIN_CONTRACT=$(PIN_CONTRACT_DIR)/$$contract.def \
+		$(call run_check_script,scripts/check_pin_contract.tcl,$(PIN_CONTRACT_DIR)/$$contract.log); test $$? -ne 0 || exit 1; \
+	done
+	grep -h "io_place:" $(PIN_CONTRACT_DIR)/missing.log $(PIN_CONTRACT_DIR)/extra.log
+	grep -q "1 ports of the netlist are not in the pin contract: vin_valid" $(PIN_CONTRACT_DIR)/missing.log
+	grep -q "the pin contract names 1 ports that the netlist lacks: vin_spare" $(PIN_CONTRACT_DIR)/extra.log
+	@echo "The pin placement refused both contracts as it should"
 
 # Clock tree, global and detailed routing
 CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl flow/plane_bus_budget.tcl

@@ -35,6 +35,7 @@ export CORE_HEIGHT = 180.09
 export CORE_WIDTH = 687.42
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/io_place.tcl
+export PIN_CONTRACT = $(FLOW_DIR)/pin_contract.def
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Macros, keep-outs and regions

@@ -1,88 +1,59 @@
-# Pin placement
+# Pin placement from the pin contract
 
+source [file join [file dirname [info script]] pin_contract.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
+set contract [read_pin_contract $::env(PIN_CONTRACT)]
 
-# Snap a coordinate to the pin tracks, which are 0.048 um apart from 0.012 um on both M4 and M5
-proc on_track {value} {
-    return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
-}
-
-# List the ports that match a pattern, and stop when none does
-proc port_names {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
-        }
-    }
-    if {![llength $names]} {
-        error "io_place: no port matches $pattern"
-    }
-    return [lsort -dictionary $names]
-}
-
-# Place pins along one edge
-proc place_side {side names start step} {
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_block] getDefUnits]
-    set die_width [expr {double([$die dx]) / $dbu}]
-    set die_height [expr {double([$die dy]) / $dbu}]
-    set position $start
-    foreach name $names {
-        switch $side {
-            west  { place_pin -pin_name $name -layer M4 -location [list 0 [on_track $position]] -pin_size {0.192 0.024} }
-            east  { place_pin -pin_name $name -layer M4 -location [list $die_width [on_track $position]] -pin_size {0.192 0.024} }
-            north { place_pin -pin_name $name -layer M5 -location [list [on_track $position] $die_height] -pin_size {0.024 0.192} }
-            south { place_pin -pin_name $name -layer M5 -location [list [on_track $position] 0] -pin_size {0.024 0.192} }
-        }
-        set position [expr {$position + $step}]
-    }
-}
-
-# Place the clock and reset at mid-height on the west edge
-set middle [expr {$die_height / 2}]
-set pitch 1.92
-place_side west {clk} $middle 0
-place_side west {rst_n} [expr {$middle - $pitch}] 0
-
-# Place video in above them
-set video_in [concat vin_valid [port_names vin_data*] vin_frame_start vin_line_start vin_line_end vin_config]
-place_side west $video_in [expr {$middle + 2 * $pitch}] $pitch
-
-# Place scan below them
-set scan {scan_en}
-for {set chain 0} {$chain < 16} {incr chain} {
-    lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-place_side west $scan [expr {$middle - 3 * $pitch}] [expr {-$pitch}]
-
-# Centre video out on the east edge
-set video_out [concat vout_valid [port_names vout_data*] vout_frame_start vout_line_start vout_line_end vout_config]
-place_side east $video_out [expr {$middle + [llength $video_out] * $pitch / 2}] [expr {-$pitch}]
-
-# Place each plane bus bit on the north edge straight above its south pin. The bits are 16 M5 tracks
-# (12 M7 tracks) apart and centred at x = 600 um of a 680 um core.
-set bus_pitch 0.768
-set bits 64
-set bus_centre [expr {$core_left + 600.0 * $core_width / 680.0}]
-set bus_start [expr {$bus_centre - ($bits - 1) * $bus_pitch / 2}]
-set plane_in {}
-set plane_out {}
-for {set bit 0} {$bit < $bits} {incr bit} {
-    lappend plane_in "gfx_plane_in\[$bit\]"
-    lappend plane_out "gfx_plane_out\[$bit\]"
-}
-place_side north $plane_in $bus_start $bus_pitch
-place_side south $plane_out $bus_start $bus_pitch
-
-# Check that every port is placed
+# Match the netlist's ports with the contract's signal pins, name and direction
+set ports {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        error "io_place: port [$bterm getName] has no place"
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        dict set ports [$bterm getName] $bterm
     }
 }
+set signals [dict filter $contract script {name entry} {expr {[lindex $entry 1] ni {POWER GROUND}}}]
+set missing {}
+foreach name [dict keys $ports] {
+    if {![dict exists $signals $name]} {
+        lappend missing $name
+    }
+}
+set extra {}
+foreach name [dict keys $signals] {
+    if {![dict exists $ports $name]} {
+        lappend extra $name
+    }
+}
+if {[llength $missing]} {
+    error "io_place: [llength $missing] ports of the netlist are not in the pin contract: [lrange [lsort -dictionary $missing] 0 9]"
+}
+if {[llength $extra]} {
+    error "io_place: the pin contract names [llength $extra] ports that the netlist lacks: [lrange [lsort -dictionary $extra] 0 9]"
+}
+dict for {name bterm} $ports {
+    set direction [lindex [dict get $signals $name] 0]
+    if {[$bterm getIoType] ne $direction} {
+        error "io_place: port $name is [$bterm getIoType] in the netlist and $direction in the pin contract"
+    }
+}
+
+# Place each pin with the contract's layer, centre and size
+dict for {name bterm} $ports {
+    set shapes [lindex [dict get $signals $name] 2]
+    if {[llength $shapes] != 1} {
+        error "io_place: port $name has [llength $shapes] shapes in the pin contract"
+    }
+    lassign [lindex $shapes 0] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+        -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+}
+
+# Check that every pin landed exactly on its contract shape
+dict for {name bterm} $ports {
+    if {[port_shapes $bterm] ne [lindex [dict get $signals $name] 2]} {
+        error "io_place: port $name is at [port_shapes $bterm], the pin contract has [lindex [dict get $signals $name] 2]"
+    }
+}
+puts "Pins: [dict size $ports] ports placed from the pin contract"
