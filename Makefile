@@ -49,7 +49,8 @@ PIN_CONTRACT := flow/pin_contract.def
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/pin_contract.tcl $(PIN_CONTRACT) \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl \
 	$(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+PLACE_INPUTS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+	flow/place_repair.tcl flow/place_checks.tcl
 
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),)
@@ -340,6 +341,29 @@ unit-picture-bad:
 	grep "no plane bus wire on M7" $(UNIT_PICTURE_DIR)/unrouted.log
 	test ! -e $(UNIT_PICTURE_DIR)/bad.png
 	@echo "The unit picture refused all four layouts as it should"
+
+# Port buffers: each port's first or last cell within 5 um of its pin in the routed layout
+PORT_BUFFER_LIMIT_UM := 5
+LAYOUT_CHECKS_DIR := $(BUILD)/flow/layout_checks
+LAYOUT_CHECK_LEFS := $(foreach name,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256 \
+	fakeram_256x128 fakeram_256x64,--lef $(PLATFORM_DIR)/lef/$(name).lef)
+
+.PHONY: check-port-buffers
+check-port-buffers: $(LAYOUT_RESULTS)/6_final.odb
+	python3 scripts/check_port_buffers.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS) --limit-um $(PORT_BUFFER_LIMIT_UM)
+
+# The check must fail on the routed DEF with the scan_out[7] buffer moved 345 um into the block
+.PHONY: check-port-buffers-bad
+check-port-buffers-bad: $(LAYOUT_RESULTS)/6_final.odb
+	@echo "Checking a routed DEF with one port buffer moved away from its pin"
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	sed -E '/^ +- scan_out_buffer_7 /s/\( -?[0-9]+ -?[0-9]+ \)/( 345006 90180 )/' $(FINAL_DEF) > $(LAYOUT_CHECKS_DIR)/moved_buffer.def
+	python3 scripts/check_port_buffers.py $(LAYOUT_CHECKS_DIR)/moved_buffer.def $(LAYOUT_CHECK_LEFS) \
+		--limit-um $(PORT_BUFFER_LIMIT_UM) > $(LAYOUT_CHECKS_DIR)/moved_buffer.log; test $$? -eq 1
+	grep "FAIL" $(LAYOUT_CHECKS_DIR)/moved_buffer.log
+	grep -q "^Port buffers: worst port scan_out\[7\], scan_out_buffer_7 at" $(LAYOUT_CHECKS_DIR)/moved_buffer.log
+	rm -f $(LAYOUT_CHECKS_DIR)/moved_buffer.def
+	@echo "The port buffer check failed the moved buffer as it should"
 
 # Checks of the placed layout
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def

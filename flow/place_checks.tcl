@@ -1,9 +1,24 @@
 # Placement checks
 
+set block [ord::get_db_block]
+
+# Fix the port buffers where legalization left them, at their pins, before the repair. Its cell moves along
+# late paths took output buffers up to 47 um back towards their drivers, dont_touch or not.
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+            [$iterm getInst] setPlacementStatus FIRM
+            incr held
+        }
+    }
+}
+puts "Placement checks: $held port buffers fixed at their pins"
+
 # Repair setup on the legalized placement
 source $::env(PLACE_REPAIR_TCL)
-
-set block [ord::get_db_block]
 
 # Connect the supply pins of cells that the repairs added, and stop on any that stay open
 global_connect
