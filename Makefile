@@ -49,7 +49,7 @@ PIN_CONTRACT := flow/pin_contract.def
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/pin_contract.tcl $(PIN_CONTRACT) \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl \
 	$(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+PLACE_INPUTS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl \
 	flow/place_repair.tcl flow/place_checks.tcl
 
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
@@ -364,6 +364,38 @@ check-port-buffers-bad: $(LAYOUT_RESULTS)/6_final.odb
 	grep -q "^Port buffers: worst port scan_out\[7\], scan_out_buffer_7 at" $(LAYOUT_CHECKS_DIR)/moved_buffer.log
 	rm -f $(LAYOUT_CHECKS_DIR)/moved_buffer.def
 	@echo "The port buffer check failed the moved buffer as it should"
+
+# Spare cells: all 58 groups through routing, inputs tied, outputs open, flops on the register clock tree
+.PHONY: check-spares
+check-spares: $(LAYOUT_RESULTS)/6_final.odb
+	python3 scripts/check_spares.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS)
+
+# The check must fail on a routed DEF with a spare resized, one removed and one output tied to its group's net
+.PHONY: check-spares-bad
+check-spares-bad: $(LAYOUT_RESULTS)/6_final.odb
+	@echo "Checking a routed DEF with three spare cells edited"
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	sed -e '/^ *- spare_config_1_nand2_0 /s/NAND2xp5_ASAP7_75t_L/NAND2x1_ASAP7_75t_L/' \
+		-e '/^ *- spare_station_7_flop /d' \
+		-e 's/^\( *- spare_input_2_tie \)(/\1( spare_input_2_inv_0 Y ) (/' $(FINAL_DEF) > $(LAYOUT_CHECKS_DIR)/edited_spares.def
+	python3 scripts/check_spares.py $(LAYOUT_CHECKS_DIR)/edited_spares.def $(LAYOUT_CHECK_LEFS) \
+		> $(LAYOUT_CHECKS_DIR)/edited_spares.log; test $$? -eq 1
+	grep "FAIL" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_config_1_nand2_0 is NAND2x1_ASAP7_75t_L, not NAND2xp5_ASAP7_75t_L" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_station_7_flop is missing" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_input_2_inv_0/Y drives net spare_input_2_tie" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	rm -f $(LAYOUT_CHECKS_DIR)/edited_spares.def
+	@echo "The spare check failed all three edits as it should"
+
+# Table and map of the spare cells in the documents
+SPARE_TABLE := $(or $(PYTHON_EXE),python3) scripts/spare_table.py $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef
+
+.PHONY: spare-table spare-map
+spare-table: $(LAYOUT_RESULTS)/6_final.odb
+	$(SPARE_TABLE) --table doc/spare_cells.rst
+
+spare-map: $(LAYOUT_RESULTS)/6_final.odb
+	$(SPARE_TABLE) --picture doc/spare_map.png
 
 # Checks of the placed layout
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def

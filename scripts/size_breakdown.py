@@ -27,7 +27,7 @@ FINAL = "final"
 ADDED = (
     ("scan-out buffers", "scan", r"scan_out_buffer_\d+", r"BUF", None),
     ("tie cells per load", "constants", r".+_\d+", r"TIE(HI|LO)", None),
-    ("port buffers", "ports", r"(input|output)\d+", r"(BUF|HB)", None),
+    ("port buffers", "ports", r"(input|output)\d+|\w+_pin_buffer", r"(BUF|HB)", None),
     ("plane bus edge buffers", "ports", r"gfx_plane_(north|south)_buffer_\d+", r"BUF", None),
     ("timing-driven placement", "setup and limits", r"rebuffer\d+", r"(BUF|HB|INV|CKINV)", ("3_3_place_gp",)),
     ("slew repair", "slew", r"load_slew\d+", r"(BUF|HB|INV)", None),
@@ -40,6 +40,12 @@ ADDED = (
     ("hold delay", "hold", r"hold\d+", r"(BUF|HB)", None),
     ("clock tree", "clock tree", r"clkbuf_\w+|clkload\d+", r"(BUF|CKINV|INV)", None),
     ("SRAM clock buffers", "clock tree", r"sram_clock_buffer_\d+", r"BUF", None),
+)
+# Spare cells stand apart from the planned size and from what the layout adds for timing and test
+SPARES = (
+    ("spare gates", "spares", r"spare_[a-z]+_\d+_(?!flop$|tie$)\w+", r"(NAND|NOR|INV|AO|OA|XOR|BUF)", None),
+    ("spare flip-flops", "spares", r"spare_[a-z]+_\d+_flop", r"DFF", None),
+    ("spare tie cells", "spares", r"spare_[a-z]+_\d+_tie", r"TIELO", None),
 )
 PHYSICAL = (
     ("endcaps", "taps", r"PHY_EDGE_ROW_\w+", r"TAPCELL", None),
@@ -192,7 +198,7 @@ def unit_of(name):
 
 
 def classify_added(name, master, stage):
-    return [(row, cause) for row, cause, name_pattern, master_pattern, stages in ADDED + PHYSICAL
+    return [(row, cause) for row, cause, name_pattern, master_pattern, stages in ADDED + SPARES + PHYSICAL
             if re.fullmatch(name_pattern, name) and re.match(master_pattern, master) and (stages is None or stage in stages)]
 
 
@@ -394,11 +400,16 @@ def main():
         rows.append([row, cause, figure(added[(row, cause)]), area(added_area[(row, cause)])])
     routed = kept_cells + sum(added[(row, cause)] for row, cause, _, _, _ in ADDED)
     routed_area = kept_cells_area + sum(added_area[(row, cause)] for row, cause, _, _, _ in ADDED)
-    rows.append(["Routed cells", "", figure(routed), area(routed_area)])
+    rows.append(["Routed cells without spares", "", figure(routed), area(routed_area)])
+    for row, cause, _, _, _ in SPARES:
+        rows.append([row, cause, figure(added[(row, cause)]), area(added_area[(row, cause)])])
+    spares = sum(added[(row, cause)] for row, cause, _, _, _ in SPARES)
+    spares_area = sum(added_area[(row, cause)] for row, cause, _, _, _ in SPARES)
+    rows.append(["Routed cells", "", figure(routed + spares), area(routed_area + spares_area)])
     for row, cause, _, _, _ in PHYSICAL:
         rows.append([row, cause, figure(added[(row, cause)]), area(added_area[(row, cause)])])
     rows.append(["SRAM macros", "", figure(kept["SRAM macros"]), area(kept_area["SRAM macros"])])
-    listed = routed + kept["SRAM macros"] + sum(added[(row, cause)] for row, cause, _, _, _ in PHYSICAL)
+    listed = routed + spares + kept["SRAM macros"] + sum(added[(row, cause)] for row, cause, _, _, _ in PHYSICAL)
     rows.append(["DEF components", "", figure(listed), ""])
     table("Routed layout by cause (%s)" % arguments.def_path, ["Row", "Cause", "Cells", "Area um2"], rows, out)
     if listed + len(unclassified) != len(components) or (declared is not None and listed != declared):
@@ -435,9 +446,9 @@ def main():
         table("Repair steps in the layout logs (%s)" % arguments.logs, ["Stage", "Step", "Cells"], rows, out)
 
     # Sum up
-    summary = "Size breakdown: %s synthesized cells, %s routed cells (%s%s), %s cells and macros in the DEF" % (
-        figure(standard_cells), figure(routed), "+" if routed >= standard_cells else "", figure(routed - standard_cells),
-        figure(listed))
+    summary = ("Size breakdown: %s synthesized cells, %s routed cells (%s%s) and %s spare cells, %s cells and macros "
+               "in the DEF" % (figure(standard_cells), figure(routed), "+" if routed >= standard_cells else "",
+                               figure(routed - standard_cells), figure(spares), figure(listed)))
     print("\n" + summary)
     out.append("\n" + summary)
     if arguments.out:
