@@ -49,3 +49,8 @@ max = 120
 [[goal]]
 figure = "cell_area_um2"
 max = 14549
+
+# Release 1.3 keeps release 1.1's ports, pins and outline, which the pin contract with the chip top holds
+[frozen]
+start = "flow/pin_contract.def"
+keep = ["ports", "pins", "pin_order", "outline"]
