@@ -88,11 +88,12 @@ export PLANE_BUS_ROUTING_TCL = $(PROJECT_ROOT)/tools/plane_bus_routing.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prep.tcl
 
 # Detailed routing, then an ECO that moves the cells at any violation left and routes their nets again,
-# and repairs hold on the extracted layout to 6 ps (sign-off read 1.7 ps less than the flow at the worst pin);
-# the platform's filler and decap cells fill the rows after it
+# and repairs hold on the extracted layout; the platform's filler and decap cells fill the rows after it.
+# Release 1.3 must keep release 1.1's 7.6 ps of hold at FF. With 6 ps here the ECO left 6.9 ps on a line store
+# SRAM data input, which sign-off read the same (6.87 ps), so the margin is 8 ps.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prep.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
-export ROUTE_ECO_HOLD_MARGIN = 6
+export ROUTE_ECO_HOLD_MARGIN = 8
 
 # Extraction after routing, for the routing ECO, the final report and the views, by OpenROAD's extractor from the
 # DEF. The layout tool's own extraction put the clock tree 17 to 19 ps and the plane bus up to 8 ps shorter at SS
