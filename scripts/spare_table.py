@@ -130,7 +130,8 @@ def write_table(path, def_path, sha, layout, spares, masters, units_beside):
         "clock tree and is in no scan chain.",
         "",
         "A cell is named ``spare_<region>_<group>_<cell>``. The unit beside a spare is the unit of the nearest cell "
-        "that carries a unit in its name. The cost store stations have one group for each bank, numbered by the bank.",
+        "that carries a unit in its name. The cost store stations have one group for each bank, numbered by the bank. "
+        "``make spare-map`` draws the groups over the units in ``doc/spare_map.png``.",
         "",
         "Regions",
         "-------",
