@@ -45,9 +45,12 @@ synth: $(NETLIST)
 LAYOUT_DIR := $(BUILD)/flow/layout
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl \
-	flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl $(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+PIN_CONTRACT := flow/pin_contract.def
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/pin_contract.tcl $(PIN_CONTRACT) \
+	flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl \
+	$(FUNC_SDC) tools/tools.mk
+PLACE_INPUTS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl \
+	flow/place_repair.tcl flow/place_checks.tcl
 
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),)
@@ -71,6 +74,68 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/p
 .PHONY: floorplan place
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
+
+# Pin contract with the chip top: the outline and pins of release 1.1's routed layout, which the floorplan takes
+PIN_CONTRACT_DIR := $(BUILD)/flow/pin_contract
+
+.PHONY: pin-contract
+pin-contract:
+	@test -n "$(PIN_CONTRACT_SOURCE)" || { echo "Name the routed DEF of the contract as PIN_CONTRACT_SOURCE"; exit 1; }
+	python3 scripts/pin_contract.py $(PIN_CONTRACT_SOURCE) $(PIN_CONTRACT)
+
+# Release 1.1's routed layout, rebuilt from its commit, is the start of sign-off's frozen table and the source of
+# the pin contract
+RELEASE11_COMMIT := 68fec21
+RELEASE11_DIR := $(BUILD)/release11
+RELEASE11_DEF := $(RELEASE11_DIR)/build/flow/layout/results/asap7/$(TOP)/base/6_final.def
+RELEASE11_DEF_SHA256 := 9e70172a178d25d3
+
+$(RELEASE11_DEF):
+	@echo "Rebuilding release 1.1 (commit $(RELEASE11_COMMIT)) in $(RELEASE11_DIR)"
+	rm -rf $(RELEASE11_DIR) && mkdir -p $(RELEASE11_DIR)
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE11_DIR) gds THREADS=$(THREADS) > $(RELEASE11_DIR).log 2>&1 \
+		|| { tail -30 $(RELEASE11_DIR).log; exit 1; }
+	sha256sum $@ | grep -q "^$(RELEASE11_DEF_SHA256)" || { echo "FAIL: release 1.1's DEF differs from run 22's"; sha256sum $@; exit 1; }
+
+.PHONY: release11-layout
+release11-layout: $(RELEASE11_DEF)
+
+# The committed contract must be what the generator writes from release 1.1's rebuilt DEF
+.PHONY: pin-contract-check
+pin-contract-check: $(RELEASE11_DEF)
+	mkdir -p $(PIN_CONTRACT_DIR)
+	python3 scripts/pin_contract.py $(RELEASE11_DEF) $(PIN_CONTRACT_DIR)/written.def
+	cmp $(PIN_CONTRACT_DIR)/written.def $(PIN_CONTRACT) && echo "The pin contract is release 1.1's"
+
+# The contract check must fail on a contract with one pin moved
+.PHONY: pin-contract-check-bad
+pin-contract-check-bad: $(RELEASE11_DEF)
+	mkdir -p $(PIN_CONTRACT_DIR)
+	python3 scripts/pin_contract.py $(RELEASE11_DEF) $(PIN_CONTRACT_DIR)/written.def
+	sed '/^    - vin_valid /,/;$$/s/FIXED ( 0 /FIXED ( 0 4/' $(PIN_CONTRACT) > $(PIN_CONTRACT_DIR)/moved.def
+	! cmp -s $(PIN_CONTRACT) $(PIN_CONTRACT_DIR)/moved.def
+	! cmp $(PIN_CONTRACT_DIR)/written.def $(PIN_CONTRACT_DIR)/moved.def
+	@echo "The contract check failed on a moved pin as it should"
+
+# The pin placement must refuse a contract without vin_valid and one with a port that the netlist lacks
+.PHONY: pin-contract-bad
+pin-contract-bad: $(LAYOUT_RESULTS)/2_floorplan.odb
+	@echo "Placing the pins from contracts that miss a port or name one too many"
+	mkdir -p $(PIN_CONTRACT_DIR)
+	sed '/^    - vin_valid /,/;$$/d' $(PIN_CONTRACT) \
+		| awk '/^PINS /{$$2 = $$2 - 1} {print}' > $(PIN_CONTRACT_DIR)/missing.def
+	awk '/^PINS /{$$2 = $$2 + 1} {print} /^PINS /{print "    - vin_spare + NET vin_spare + DIRECTION INPUT + USE SIGNAL"; \
+		print "      + PORT"; print "        + LAYER M4 ( -96 -12 ) ( 96 12 )"; print "        + FIXED ( 0 1212 ) N ;"}' \
+		$(PIN_CONTRACT) > $(PIN_CONTRACT_DIR)/extra.def
+	for contract in missing extra; do \
+		PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/2_floorplan.odb PIN_CONTRACT=$(PIN_CONTRACT_DIR)/$$contract.def \
+		$(call run_check_script,scripts/check_pin_contract.tcl,$(PIN_CONTRACT_DIR)/$$contract.log); test $$? -ne 0 || exit 1; \
+	done
+	grep -h "io_place:" $(PIN_CONTRACT_DIR)/missing.log $(PIN_CONTRACT_DIR)/extra.log
+	grep -q "1 ports of the netlist are not in the pin contract: vin_valid" $(PIN_CONTRACT_DIR)/missing.log
+	grep -q "the pin contract names 1 ports that the netlist lacks: vin_spare" $(PIN_CONTRACT_DIR)/extra.log
+	@echo "The pin placement refused both contracts as it should"
 
 # Clock tree, global and detailed routing
 CTS_INPUTS := flow/clock_tree_prep.tcl flow/clock_tree_repair.tcl flow/plane_bus_budget.tcl
@@ -311,6 +376,61 @@ unit-picture-bad:
 	grep "no plane bus wire on M7" $(UNIT_PICTURE_DIR)/unrouted.log
 	test ! -e $(UNIT_PICTURE_DIR)/bad.png
 	@echo "The unit picture refused all four layouts as it should"
+
+# Port buffers: each port's first or last cell within 5 um of its pin in the routed layout
+PORT_BUFFER_LIMIT_UM := 5
+LAYOUT_CHECKS_DIR := $(BUILD)/flow/layout_checks
+LAYOUT_CHECK_LEFS := $(foreach name,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256 \
+	fakeram_256x128 fakeram_256x64,--lef $(PLATFORM_DIR)/lef/$(name).lef)
+
+.PHONY: check-port-buffers
+check-port-buffers: $(LAYOUT_RESULTS)/6_final.odb
+	python3 scripts/check_port_buffers.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS) --limit-um $(PORT_BUFFER_LIMIT_UM)
+
+# The check must fail on the routed DEF with the scan_out[7] buffer moved 345 um into the block
+.PHONY: check-port-buffers-bad
+check-port-buffers-bad: $(LAYOUT_RESULTS)/6_final.odb
+	@echo "Checking a routed DEF with one port buffer moved away from its pin"
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	sed -E '/^ +- scan_out_buffer_7 /s/\( -?[0-9]+ -?[0-9]+ \)/( 345006 90180 )/' $(FINAL_DEF) > $(LAYOUT_CHECKS_DIR)/moved_buffer.def
+	python3 scripts/check_port_buffers.py $(LAYOUT_CHECKS_DIR)/moved_buffer.def $(LAYOUT_CHECK_LEFS) \
+		--limit-um $(PORT_BUFFER_LIMIT_UM) > $(LAYOUT_CHECKS_DIR)/moved_buffer.log; test $$? -eq 1
+	grep "FAIL" $(LAYOUT_CHECKS_DIR)/moved_buffer.log
+	grep -q "^Port buffers: worst port scan_out\[7\], scan_out_buffer_7 at" $(LAYOUT_CHECKS_DIR)/moved_buffer.log
+	rm -f $(LAYOUT_CHECKS_DIR)/moved_buffer.def
+	@echo "The port buffer check failed the moved buffer as it should"
+
+# Spare cells: all 58 groups through routing, inputs tied, outputs open, flops on the register clock tree
+.PHONY: check-spares
+check-spares: $(LAYOUT_RESULTS)/6_final.odb
+	python3 scripts/check_spares.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS)
+
+# The check must fail on a routed DEF with a spare resized, one removed and one output tied to its group's net
+.PHONY: check-spares-bad
+check-spares-bad: $(LAYOUT_RESULTS)/6_final.odb
+	@echo "Checking a routed DEF with three spare cells edited"
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	sed -e '/^ *- spare_config_1_nand2_0 /s/NAND2xp5_ASAP7_75t_L/NAND2x1_ASAP7_75t_L/' \
+		-e '/^ *- spare_station_7_flop /d' \
+		-e 's/^\( *- spare_input_2_tie \)(/\1( spare_input_2_inv_0 Y ) (/' $(FINAL_DEF) > $(LAYOUT_CHECKS_DIR)/edited_spares.def
+	python3 scripts/check_spares.py $(LAYOUT_CHECKS_DIR)/edited_spares.def $(LAYOUT_CHECK_LEFS) \
+		> $(LAYOUT_CHECKS_DIR)/edited_spares.log; test $$? -eq 1
+	grep "FAIL" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_config_1_nand2_0 is NAND2x1_ASAP7_75t_L, not NAND2xp5_ASAP7_75t_L" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_station_7_flop is missing" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_input_2_inv_0/Y drives net spare_input_2_tie" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	rm -f $(LAYOUT_CHECKS_DIR)/edited_spares.def
+	@echo "The spare check failed all three edits as it should"
+
+# Table and map of the spare cells in the documents
+SPARE_TABLE := $(or $(PYTHON_EXE),python3) scripts/spare_table.py $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef
+
+.PHONY: spare-table spare-map
+spare-table: $(LAYOUT_RESULTS)/6_final.odb
+	$(SPARE_TABLE) --table doc/spare_cells.rst
+
+spare-map: $(LAYOUT_RESULTS)/6_final.odb
+	$(SPARE_TABLE) --picture doc/spare_map.png
 
 # Checks of the placed layout
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def

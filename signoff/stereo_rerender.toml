@@ -65,3 +65,9 @@ min = 0.040
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.007565
+
+# Release 1.3 keeps release 1.1's ports, pin shapes, pin order and outline. The start is release 1.1's routed
+# layout, rebuilt from its commit by make release11-layout, from which the pin contract was written.
+[frozen]
+start = "build/release11/build/flow/layout/results/asap7/stereo_rerender/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
