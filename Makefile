@@ -327,9 +327,11 @@ SIGNOFF_JOBS := 4
 
 # The sign-off verdict is the command's last line; the project's own checks run after it either way
 .PHONY: signoff
-signoff: $(FINAL_GDS) views
+signoff: $(FINAL_GDS) views $(RELEASE11_DEF)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
+	$(MAKE) --no-print-directory pin-contract-check pin-contract-check-bad check-port-buffers check-port-buffers-bad
+	$(MAKE) --no-print-directory check-spares check-spares-bad size-breakdown four-state-limits
 	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory bus-figures views-check
 	python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_DIR)/report.json"))["verdict"]; print("Sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
@@ -338,7 +340,7 @@ signoff: $(FINAL_GDS) views
 RELEASE_DIR := $(BUILD)/signoff_release
 
 .PHONY: release
-release: $(FINAL_GDS) views
+release: $(FINAL_GDS) views $(RELEASE11_DEF)
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide

@@ -345,12 +345,12 @@ Pins: video in, ``clk``, ``rst_n`` and scan on the west edge, video out on the e
 Pin contract
 ~~~~~~~~~~~~
 
-From release 1.3 the pins and the outline are those of release 1.1, so that the chip top takes a new layout without change. ``flow/pin_contract.def`` holds them: the die area, the rows that define the core, and every port with its layer, shape and place. It is written by ``scripts/pin_contract.py`` from release 1.1's routed DEF, and the file names the SHA-256 of that DEF. The floorplan places every pin from the contract and stops if a port of the netlist is missing from it or the contract names a port that the netlist lacks. The sign-off configuration's frozen table compares the final layout's ports, pin shapes, pin order and outline with the contract.
+From release 1.3 the pins and the outline are those of release 1.1, so that the chip top takes a new layout without change. ``flow/pin_contract.def`` holds them: the die area, the rows that define the core, and every port with its layer, shape and place. It is written by ``scripts/pin_contract.py`` from release 1.1's routed DEF, and the file names the SHA-256 of that DEF. The floorplan places every pin from the contract and stops if a port of the netlist is missing from it or the contract names a port that the netlist lacks. The sign-off configuration's frozen table compares the final layout's ports, pin shapes, pin order and outline with release 1.1's routed DEF, which ``make release11-layout`` rebuilds from its commit, because the sign-off command cannot take a start without cells. ``make pin-contract-check`` shows that the committed contract is what the generator writes from that DEF.
 
 Port buffers
 ~~~~~~~~~~~~
 
-Each input port drives one buffer placed at its pin, and each output port is driven by one buffer placed at its pin, so that the wire between a pin and the logic lies inside the block and the timing models carry it. Release 1.1 left its input buffers beside the input registers, up to 107 um of wire from their pins, and its models then read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS (run 25). Release 1.2 added buffers at 60 pins by ECO. The flow places the port buffers at their pins after global placement and before legalization. ``make check-port-buffers`` reads the routed DEF and fails when a port's buffer lies further from its pin than the check's stated distance. ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers (Plane bus).
+Each input port drives one buffer placed at its pin, and each output port is driven by one buffer placed at its pin, so that the wire between a pin and the logic lies inside the block and the timing models carry it. Release 1.1 left its input buffers beside the input registers, up to 107 um of wire from their pins, and its models then read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS (run 25). Release 1.2 added buffers at 60 pins by ECO. The flow places the port buffers at their pins after global placement and before legalization. Each input buffer is a ``BUFx4`` and each output buffer a ``BUFx2``, both dont_touch together with the pin's net, and each is fixed in its place once legalized, because setup repair was seen to move output buffers up to 47 um back towards their drivers. ``make check-port-buffers`` reads the routed DEF and fails when a port's buffer lies more than 5 um from its pin. ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers (Plane bus).
 
 Spare cells
 ~~~~~~~~~~~
@@ -372,7 +372,9 @@ Cell (LVT)                Count  Use in a metal-only change
 ``TIELOx1``               1      holds every input of the group low
 ========================= ====== ==============================================================
 
-Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. A metal-only change cuts an input from the tie net and joins it to its new net, and joins an output to its load. The gates and the tie cell are set dont_touch, so that timing repair, resizing and buffer removal keep off them. The flip-flop is not, because the clock tree builder stops at a dont_touch flip-flop. Its clock pin is joined to the register clock net before the tree is built, so that it becomes a leaf of the register tree: a metal-only change cannot add clock wiring in the base layers, and a clock pin that the tree reached at build time needs none. A flip-flop without scan stays out of the 16 chains, which keeps the chains and their test patterns unchanged by spares. Spares are named ``spare_<region>_<group>_<cell>``.
+Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. A metal-only change cuts an input from the tie net and joins it to its new net, and joins an output to its load. The gates and the tie cell are set dont_touch, so that timing repair, resizing and buffer removal keep off them. The flip-flop is not, because the clock tree builder stops at a dont_touch flip-flop. Its clock pin is joined to the register clock net before the tree is built, so that it becomes a leaf of the register tree: a metal-only change cannot add clock wiring in the base layers, and a clock pin that the tree reached at build time needs none. A flip-flop without scan stays out of the 16 chains, which keeps the chains and their test patterns unchanged by spares. Spares are named ``spare_<region>_<group>_<cell>``. The flow sets each flip-flop dont_touch once the tree is built.
+
+A metal-only change keeps the base layers: every cell and fill cell in its place, as sign-off's frozen table checks with ``base_layers``. The router uses M2 to M7 only (Routing layers), and the cells' pins are on M1, so every connection to a spare pin, the tie connections included, reaches it through a V1 via from M2 or above, and can be cut and rerouted in the metal layers. The mix has its limits, which a change must allow for: one register stage per group (a wider register takes the flip-flops of neighbouring groups), LVT cells of x1 and x2 drive only (a long new net needs one of the group's buffers), no tie-high cell (a NAND2 or NOR2 with both inputs joined inverts), and the flip-flop has no reset and no scan (a reset term goes through the AO21 or OA21 ahead of D, and after a change that uses a flip-flop, the test patterns are generated again with it outside the chains).
 
 Groups go where late changes are likeliest. These are the units with configuration, sequencing and format decisions, and the places where a fix to the output codes or to a memory's timing would land:
 
@@ -381,12 +383,16 @@ Region                                      Groups Why
 =========================================== ====== =====================================================
 Configuration registers (``u_config``)      4      packet fields, defaults and their decode
 Line schedule (the schedule stages)         4      schedule offsets and row tag handling
-Output timing control (``u_output``)        6      event FIFO, cut-off rows, sideband bits
-View synthesis stages g and h              12      sample limit and the eye differences, three for each
-                                                   of the four samples
+Output timing control (``u_output``)        6      event FIFO, cut-off rows and their fillers, sideband
+View synthesis stages g and h              12      sample limit, eye differences and stage j's choice,
+                                                   three for each of the four samples
 Video input (``u_input``)                   6      input window, row and frame rules, line timer
-Cost store stations (``u_cost_store``)     15      one for each bank's station: enables, latency
-Census, both paths, consistency check and  11      spread in proportion to their cell counts
+Cost store stations (``u_cost_store``)     15      one for each bank, among its station's cells on the
+                                                   side that faces the bank: enables, latency
+Line store control (``u_line_store``)       2      word assembly, read registers and chip enables
+Reorder memory control (``u_reorder``)      1      its chip enable and addressing
+View read bridge (``u_view_read``)          1      the view side's source reads
+Census, both paths, consistency check and   7      spread in proportion to their cell counts
 view map
 Total                                      58      812 cells
 =========================================== ====== =====================================================
@@ -526,7 +532,7 @@ Release 1.3
 
 Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. The 4 to 1,019 limit moves into stage g in place of its 0 to 1,023 limit, so one limit serves every interpolated sample and the pass-through, and stage h reads the sample registers again. Release 1.2 took the limit of the stage g registers' outputs ahead of stage h only because its ECO could not resize stage g's cells (run 26). Filler pixels of a cut-off row leave as black, luma 64 and chroma 512, in place of 0, which costs a constant in place of another at stage j. The planned size of release 1.3 is its synthesized count.
 
-Spare cells stand outside the planned size and outside the layout's additions, and the README counts them apart. The count follows the usual rule of about 1% of the routed cells: 1% of release 1.1's 82,238 is 822, which gives 58 groups of 14 cells, 812 cells. The mix is the smallest set from which each likely fix can be built: one gate level of a two-input function, with inversion, an AND-OR or OR-AND term, a mux, an XOR, two buffers, and one register, with a tie cell for the group's inputs. By their LEF sizes a group takes 1.25 um2 and the 58 groups 73 um2, and the flip-flops on the tree a few more clock buffers.
+Spare cells stand outside the planned size and outside the layout's additions, and the README counts them apart. The count follows the usual rule of about 1% of the routed cells: 1% of release 1.1's 82,238 is 822, which gives 58 groups of 14 cells, 812 cells. The regions take 51 of them by their likely changes, and the other units share 7 (Spare cells). The mix is the smallest set from which each likely fix can be built: one gate level of a two-input function, with inversion, an AND-OR or OR-AND term, a mux, an XOR, two buffers, and one register, with a tie cell for the group's inputs. By their LEF sizes a group takes 1.25 um2 and the 58 groups 73 um2, and the flip-flops on the tree a few more clock buffers.
 
 The standard cell area target of release 1.1 holds with the spares included: at most 14,549 um2. Release 1.1 routed to 14,390 um2, so the spares leave about 86 um2 for the function changes, the port buffers at their pins and the layout's variation. The standard cells' power target of 23.5 mW holds too. Release 1.1 drew 22.7 mW. The 58 spare flip-flops are clocked every cycle and draw about 0.1 mW at TT (their clock pin takes about 1.5 fJ a cycle), their tree buffers about as much, and the tied gates leak only.
 

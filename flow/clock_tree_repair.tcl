@@ -101,6 +101,16 @@ foreach entry $::sram_gates {
 }
 global_connect
 
+# Keep repair off the spare flip-flops now that the tree has taken them as leaves
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "Spare flip-flops kept from repair: $spare_flops"
+
 # Read the constraints again, now with propagated clocks and port budgets from the mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

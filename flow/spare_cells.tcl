@@ -36,6 +36,9 @@ set units {
     reverse   {^u_reverse\.}
     check     {^u_check\.}
     map       {^u_view_disparity\.u_view[01]\.}
+    line      {^u_line_store\.}
+    reorder   {^u_reorder\.}
+    read      {^u_view_read\.}
 }
 foreach {unit pattern} $units {
     set members($unit) {}
@@ -77,7 +80,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Share the eleven groups of the core units by their cell counts, largest remainder first
+# Share the seven groups of the core units by their cell counts, largest remainder first
 set shared {census forward reverse check map}
 set total 0
 foreach unit $shared {
@@ -86,15 +89,15 @@ foreach unit $shared {
 set given 0
 set remainders {}
 foreach unit $shared {
-    set exact [expr {11.0 * [llength $members($unit)] / $total}]
+    set exact [expr {7.0 * [llength $members($unit)] / $total}]
     set groups($unit) [expr {int($exact)}]
     incr given $groups($unit)
     lappend remainders [list $unit [expr {$exact - int($exact)}]]
 }
-foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {10 - $given}]] {
+foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {6 - $given}]] {
     incr groups([lindex $entry 0])
 }
-array set groups {config 4 schedule 4 output 6 synthesis 12 input 6}
+array set groups {config 4 schedule 4 output 6 synthesis 12 input 6 line 2 reorder 1 read 1}
 
 # Cut a population into slices of equal count along its longer extent; returns each slice's cells
 proc slices {cells count} {
@@ -157,7 +160,7 @@ proc facing_cells {cells macro} {
 
 # Plan the groups: region name, group number and the cells around its spot
 set plan {}
-foreach unit {config schedule output synthesis input census forward reverse check map} {
+foreach unit {config schedule output synthesis input line reorder read census forward reverse check map} {
     set number 0
     foreach slice [slices $members($unit) $groups($unit)] {
         lappend plan [list $unit $number $slice]

@@ -285,7 +285,12 @@ def next_in_chain(net, seen):
 def check_scan(block):
     print("Scan chains")
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    plain_flops = [inst for inst in block.getInsts() if re.match(r"^(DFF|ASYNC_DFF)", inst.getMaster().getName())]
+    # Spare flip-flops stay out of the chains (Specification, Spare cells); make check-spares checks them
+    plain_flops = [inst for inst in block.getInsts() if re.match(r"^(DFF|ASYNC_DFF)", inst.getMaster().getName())
+                   and not inst.getName().startswith("spare_")]
+    spare_flops = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")
+                   and re.match(r"^(DFF|SDF)", inst.getMaster().getName())]
+    print("  %d spare flip-flops left out of the chains" % len(spare_flops))
     if plain_flops:
         fail("%d flip-flops are not scan flip-flops" % len(plain_flops))
     stitched = set()

@@ -12,10 +12,11 @@ GROUP = (("nand2_0", "NAND2xp5"), ("nand2_1", "NAND2xp5"), ("nor2_0", "NOR2xp33"
          ("inv_0", "INVx1"), ("inv_1", "INVx1"), ("ao21", "AO21x1"), ("oa21", "OA21x2"), ("ao22", "AO22x1"),
          ("xor2", "XOR2xp5"), ("buf_0", "BUFx2"), ("buf_1", "BUFx2"), ("flop", "DFFHQNx1"), ("tie", "TIELOx1"))
 FLAVOUR = "_ASAP7_75t_L"
-# Groups of each region; the core units share eleven by their cell counts
-REGIONS = {"config": 4, "schedule": 4, "output": 6, "synthesis": 12, "input": 6, "station": 15}
+# Groups of each region; the core units share seven by their cell counts
+REGIONS = {"config": 4, "schedule": 4, "output": 6, "synthesis": 12, "input": 6, "station": 15, "line": 2, "reorder": 1,
+           "read": 1}
 SHARED = ("census", "forward", "reverse", "check", "map")
-SHARED_GROUPS = 11
+SHARED_GROUPS = 7
 SPARE = re.compile(r"spare_([a-z]+)_(\d+)_(\w+)$")
 TREE_CELLS = ("BUF", "INV", "CKINV")
 

@@ -12,18 +12,19 @@ import sys
 import layout_def
 
 SPARE = re.compile(r"spare_([a-z]+)_(\d+)_(\w+)$")
-REGION_ORDER = ("input", "config", "schedule", "census", "station", "forward", "reverse", "check", "map",
-                "synthesis", "output")
+REGION_ORDER = ("input", "config", "schedule", "line", "census", "station", "forward", "reverse", "check", "reorder",
+                "map", "read", "synthesis", "output")
 REGION_TEXT = {
     "input": "video input", "config": "configuration registers", "schedule": "line schedule",
     "census": "census", "station": "cost store stations", "forward": "forward path", "reverse": "reverse path",
     "check": "consistency check", "map": "view map", "synthesis": "view synthesis stages g and h",
-    "output": "output timing control",
+    "output": "output timing control", "line": "line store control", "reorder": "reorder memory control",
+    "read": "view read bridge",
 }
 REGION_COLOURS = {
     "input": 0xE6194B, "config": 0x911EB4, "schedule": 0x000075, "census": 0xF58231, "station": 0x3CB44B,
     "forward": 0x800000, "reverse": 0x4363D8, "check": 0x008080, "map": 0xF032E6, "synthesis": 0x9A6324,
-    "output": 0x000000,
+    "output": 0x000000, "line": 0xBFEF45, "reorder": 0x469990, "read": 0xDCBEFF,
 }
 BIN_UM = 10
 
