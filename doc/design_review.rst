@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO (*Release 1.2 ECO*) was reviewed from the specification and the ECO plan alone (E1 to E11).
+The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO was reviewed from the specification and the ECO plan alone (E1 to E11; the plan is in commit cbe3fe9). The plan of release 1.3, in the specification's Floorplan and Sizes sections, was reviewed from the specification alone (P1 to P14).
 
 ================ ======== ============================================= ============================================ ==========================================
 Finding          Severity Failing case                                  Fix                                          Test or run
@@ -117,4 +117,58 @@ E10              low      Scan capture responses of release 1.1 do not  The plan
 E11              low      The plan locks and then deletes fill cells    Sign-off's frozen placement leaves fill      Sign-off frozen, placement 0 changes
                           that the frozen placement keeps.              cells out, so none needs an entry; the plan  (runs 27 and 28)
                                                                         says so.
+P1               high     A limit moved ahead of the stage g registers  The pass-through row runs through the same   Bench run limits (pass-through codes 0 to
+                          might let a value reach stage h unlimited     taps at phase 0 and the same stage g limit;  5 and 1,018 to 1,023 in both eyes, luma
+                          through a pass-through or bypass, so the      the sample registers have no reset or        and chroma); the bench's range check on
+                          single limit might not equal release 1.2's.   bypass. The specification says so (View      every beat; sign-off faults
+                                                                        synthesis).                                  pass_through_unlimited and
+                                                                                                                     samples_full_range
+P2               high     Filler pixels were not defined, and beats of  The specification defines which pixels of a  Bench run late (41 filler beats in each
+                          a cut-off row that output timing sends could  cut-off row are fillers and gives each the   view, compared beat by beat); sign-off
+                          still carry 0.                                black pixel in both views (Output timing,    fault filler_zero; model self-test fault
+                                                                        Cut-off rows); the interface lists the codes filler
+                                                                        of every beat.
+P3               high     No frozen layer set was named, and a tie      The base layers are the cells and fill, as   Routing layers of the flow (M2 to M7);
+                          connection on M1 could not be cut in a metal- sign-off's frozen base_layers keeps them;    make check-spares on the routed DEF. A
+                          only change.                                  signals route on M2 to M7, so every spare    trial ECO was not run in release 1.3 and
+                                                                        pin is reached through V1.                   is open
+P4               high     A spare flip-flop without scan or reset       Kept outside the chains as the plan          make check-spares (no spare in a chain);
+                          becomes an unscanned register once an ECO     requires, so the chains and patterns of      make check-scan (16 chains); integration
+                          uses it.                                      release 1.3 do not depend on spares; the     notes, Scan
+                                                                        mix's limits (reset term through AO21 or
+                                                                        OA21, patterns generated again after a
+                                                                        change) are stated.
+P5               high     The pin contract left out the M7 supply       The contract holds VDD and VSS with their    Floorplan stage power grid check; sign-off
+                          straps that are the block's supply pins.      shapes, and the power grid check of the      frozen ports, pins, pin order and outline
+                                                                        floorplan compares the supply pins with it.  against release 1.1's DEF
+P6               medium   Repair could remove or change a spare flip-   Each tie net is dont_touch from placement,   make check-spares (812 cells with their
+                          flop, or buffer a tie net of 25 loads.        and each spare flip-flop is set dont_touch   masters, each tie net on its own group's
+                                                                        once the tree is built.                      inputs only)
+P7               medium   Spare flip-flops add ungated leaves that      The flip-flops are leaves of the register    Sign-off clocks (port skew), hold at FF on
+                          could shift the SRAM gates' feed, the port    tree like any register; nothing else changes every SRAM input and power goals (run 33)
+                          registers' window and power.                  in the tree rules.
+P8               medium   No groups stood at the line store and reorder Line store control 2, reorder 1 and view     doc/spare_cells.rst (make spare-table) and
+                          control, the view read bridge or stage j, and read bridge 1 groups; stage j is in the      doc/spare_map.png
+                          15 cost store groups met four stations.       stages g and h region; one cost store group
+                                                                        for each bank among its station's cells
+                                                                        facing the bank.
+P9               medium   The mix is weak: LVT, x1 drive, no tie-high,  Kept for area; the specification states      Not testable before an ECO; stated in the
+                          no hold cell, one register per group.         which changes the mix cannot build in one    specification (Spare cells)
+                                                                        group and how neighbouring groups serve
+                                                                        them.
+P10              medium   The port buffer distance and the rules for    Every port but clk and the plane bus has one make check-port-buffers and check-port-
+                          scan_en, scan outputs and rst_n were not      buffer at its pin, BUFx4 for inputs and      buffers-bad
+                          given.                                        BUFx2 for outputs, dont_touch and fixed,
+                                                                        within 5 um.
+P11              medium   Moving buffers to the pins brings the pin-to- The budgets are timed on the routed layout   Sign-off slack on every port group; make
+                          register wire into the port budgets.          with that wire.                              views-check (run 33)
+P12              medium   The area and power margins are small (86 um2, The sign-off goals hold both with spares     Sign-off goals cell_area_um2 and
+                          0.8 mW).                                      included.                                    cell_power_mw (run 33); make size-
+                                                                                                                     breakdown
+P13              low      Spare regions found on an unlegalized         The placement script stops when a region's   make check-spares (58 groups by region)
+                          placement could come out empty without an     query finds no cell.
+                          error.
+P14              low      The plan did not say how sign-off treats      Sign-off takes unloaded spares without an    Sign-off equiv, rtl, slack and lvs (run
+                          spares in equivalence, timing and LVS.        entry; the project's equivalence check keeps 33); make equivalence
+                                                                        them in the placed netlist.
 ================ ======== ============================================= ============================================ ==========================================

@@ -392,8 +392,8 @@ Cost store stations (``u_cost_store``)     15      one for each bank, among its 
 Line store control (``u_line_store``)       2      word assembly, read registers and chip enables
 Reorder memory control (``u_reorder``)      1      its chip enable and addressing
 View read bridge (``u_view_read``)          1      the view side's source reads
-Census, both paths, consistency check and   7      spread in proportion to their cell counts
-view map
+Census, both paths, consistency check and   7      census 1, forward path 2, reverse path 2,
+view map                                           consistency check 1, view map 1
 Total                                      58      812 cells
 =========================================== ====== =====================================================
 

@@ -81,7 +81,9 @@ export PLANE_BUS_SDC = $(SDC_FILE)
 # repairs hold on the extracted layout, which reads sign-off's slack to 0.1 ps, so a larger margin before
 # routing only added delay cells (700 more with 12 ps, run 21).
 export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 45 ps, since release 1.3 must keep 40 ps at SS after routing; with no margin the first
+# layout of its RTL routed to +32 ps (output timing's drop count and stage f's tap products, run 32)
+export SETUP_SLACK_MARGIN = 45
 
 # Global routing: the plane bus crossings are held to M7
 export PLANE_BUS_ROUTING_TCL = $(PROJECT_ROOT)/tools/plane_bus_routing.tcl

@@ -80,24 +80,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Share the seven groups of the core units by their cell counts, largest remainder first
-set shared {census forward reverse check map}
-set total 0
-foreach unit $shared {
-    incr total [llength $members($unit)]
-}
-set given 0
-set remainders {}
-foreach unit $shared {
-    set exact [expr {7.0 * [llength $members($unit)] / $total}]
-    set groups($unit) [expr {int($exact)}]
-    incr given $groups($unit)
-    lappend remainders [list $unit [expr {$exact - int($exact)}]]
-}
-foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {6 - $given}]] {
-    incr groups([lindex $entry 0])
-}
-array set groups {config 4 schedule 4 output 6 synthesis 12 input 6 line 2 reorder 1 read 1}
+array set groups {config 4 schedule 4 output 6 synthesis 12 input 6 line 2 reorder 1 read 1
+    census 1 forward 2 reverse 2 check 1 map 1}
 
 # Cut a population into slices of equal count along its longer extent; returns each slice's cells
 proc slices {cells count} {
