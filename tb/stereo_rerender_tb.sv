@@ -16,6 +16,10 @@ module stereo_rerender_tb;
   localparam logic [3:0] KIND_UNSPECIFIED = 4'd3;
   localparam logic [3:0] KIND_END = 4'd15;
 
+  // Display link video codes
+  localparam logic [9:0] CODE_LOWEST = 10'd4;
+  localparam logic [9:0] CODE_HIGHEST = 10'd1019;
+
   // Run options
   string test_name;
   string case_directory;
@@ -86,6 +90,9 @@ module stereo_rerender_tb;
   int monitor_cycle = -RESET_CYCLES;
   int latency_first = -1;
   bit latency_constant = 1'b1;
+  int range_beats = 0;
+  int range_unspecified = 0;
+  int range_errors = 0;
 
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
@@ -119,6 +126,39 @@ module stereo_rerender_tb;
       reported++;
       if (reported == REPORT_LIMIT) begin
         $display("ERROR: further errors are counted but not printed");
+      end
+    end
+  endtask
+
+  // Check that every component of a pixel beat is a video code. Its errors have their own report
+  // limit, so that they show beside the comparison's errors on the same beats.
+  task automatic check_range(int cycle, logic [127:0] word, logic [39:0] data);
+    string beat;
+    string part;
+    logic [9:0] component;
+
+    beat = "pixel";
+    range_beats++;
+    if (field_kind(word) == KIND_UNSPECIFIED) begin
+      beat = "unspecified";
+      range_unspecified++;
+    end
+    for (int index = 0; index < 4; index++) begin
+      component = data[10 * index +: 10];
+      if (component < CODE_LOWEST || component > CODE_HIGHEST) begin
+        part = "luma";
+        if (index % 2 == 1) begin
+          part = "chroma";
+        end
+        errors++;
+        range_errors++;
+        if (range_errors <= REPORT_LIMIT) begin
+          $display("ERROR: cycle %0d: %s beat of input cycle %0d, view %0d %s %0d outside %0d to %0d",
+                   cycle, beat, field_input_cycle(word), index / 2, part, component, CODE_LOWEST, CODE_HIGHEST);
+          if (range_errors == REPORT_LIMIT) begin
+            $display("ERROR: further components out of range are counted but not printed");
+          end
+        end
       end
     end
   endtask
@@ -412,6 +452,9 @@ module stereo_rerender_tb;
                              describe(field_flags(word), field_data(word)),
                              describe(seen_flags, vout_data)));
             end
+            if (!flags[3]) begin
+              check_range(cycle, word, vout_data);
+            end
             if (flags[1] && !flags[3]) begin
               $display("cycle %0d: output row of input cycle %0d", cycle, field_input_cycle(word));
             end
@@ -446,6 +489,8 @@ module stereo_rerender_tb;
           fail($sformatf("%0d expected beats were never checked", expected_beats - expected_index));
         end
         $display("cycle %0d: end, %0d beats seen of %0d, %0d errors", cycle, beats_seen, expected_beats, errors);
+        $display("range: %0d pixel beats checked, %0d of them unspecified, %0d components outside %0d to %0d",
+                 range_beats, range_unspecified, range_errors, CODE_LOWEST, CODE_HIGHEST);
         if (test_name == "workload" && errors == 0) begin
           $display("FIGURE line_cycles %0d", shortest_line);
           if (latency_constant && latency_first >= 0) begin
