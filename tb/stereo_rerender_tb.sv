@@ -20,6 +20,9 @@ module stereo_rerender_tb;
   localparam logic [9:0] CODE_LOWEST = 10'd4;
   localparam logic [9:0] CODE_HIGHEST = 10'd1019;
 
+  // A black pixel in both views, the value of every filler pixel of a cut-off row
+  localparam logic [39:0] BLACK_PAIR = {10'd512, 10'd64, 10'd512, 10'd64};
+
   // Run options
   string test_name;
   string case_directory;
@@ -93,6 +96,7 @@ module stereo_rerender_tb;
   int range_beats = 0;
   int range_unspecified = 0;
   int range_errors = 0;
+  int black_compared = 0;
 
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
@@ -452,9 +456,17 @@ module stereo_rerender_tb;
                              describe(field_flags(word), field_data(word)),
                              describe(seen_flags, vout_data)));
             end
+
+            // Check the codes of every pixel beat, specified or not
             if (!flags[3]) begin
               check_range(cycle, word, vout_data);
             end
+
+            // Count black beats. The vectors do not mark filler beats, so rendered black pairs count too.
+            if (!flags[3] && field_kind(word) == KIND_BEAT && field_data(word) == BLACK_PAIR) begin
+              black_compared++;
+            end
+
             if (flags[1] && !flags[3]) begin
               $display("cycle %0d: output row of input cycle %0d", cycle, field_input_cycle(word));
             end
@@ -491,6 +503,8 @@ module stereo_rerender_tb;
         $display("cycle %0d: end, %0d beats seen of %0d, %0d errors", cycle, beats_seen, expected_beats, errors);
         $display("range: %0d pixel beats checked, %0d of them unspecified, %0d components outside %0d to %0d",
                  range_beats, range_unspecified, range_errors, CODE_LOWEST, CODE_HIGHEST);
+        $display("black: %0d pixel beats compared with black in both views, filler beats not told apart",
+                 black_compared);
         if (test_name == "workload" && errors == 0) begin
           $display("FIGURE line_cycles %0d", shortest_line);
           if (latency_constant && latency_first >= 0) begin
