@@ -20,7 +20,11 @@ module stereo_rerender_tb;
   localparam logic [9:0] CODE_LOWEST = 10'd4;
   localparam logic [9:0] CODE_HIGHEST = 10'd1019;
 
-  // A black pixel in both views, the value of every filler pixel of a cut-off row
+  // Cut-off rows: line timer, reset depth, and how far the view side issues ahead and after a tick
+  localparam int LINE_TIMER = 16300;
+  localparam int RESET_DEPTH = 3;
+  localparam int ISSUE_AHEAD = 4;
+  localparam int ISSUE_STOP = 3;
   localparam logic [39:0] BLACK_PAIR = {10'd512, 10'd64, 10'd512, 10'd64};
 
   // Run options
@@ -96,7 +100,15 @@ module stereo_rerender_tb;
   int range_beats = 0;
   int range_unspecified = 0;
   int range_errors = 0;
-  int black_compared = 0;
+  int range_unspecified_errors = 0;
+  bit filler [ENTRIES];
+  int tick_cycle [ENTRIES];
+  bit tick_reset [ENTRIES];
+  int tick_count = 0;
+  int row_tick [ENTRIES];
+  int cut_rows = 0;
+  int filler_compared = 0;
+  int filler_black = 0;
 
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
@@ -156,6 +168,9 @@ module stereo_rerender_tb;
         end
         errors++;
         range_errors++;
+        if (field_kind(word) == KIND_UNSPECIFIED) begin
+          range_unspecified_errors++;
+        end
         if (range_errors <= REPORT_LIMIT) begin
           $display("ERROR: cycle %0d: %s beat of input cycle %0d, view %0d %s %0d outside %0d to %0d",
                    cycle, beat, field_input_cycle(word), index / 2, part, component, CODE_LOWEST, CODE_HIGHEST);
@@ -304,6 +319,107 @@ module stereo_rerender_tb;
              stimulus_count, expected_beats, end_cycle);
   endtask
 
+  // Append a line tick, or a reset that stops the line timer, after the timer's own ticks before it
+  task automatic add_tick(int cycle, bit is_reset, inout int running);
+    while (running >= 0 && running + LINE_TIMER < cycle && tick_count < ENTRIES) begin
+      running += LINE_TIMER;
+      tick_cycle[tick_count] = running;
+      tick_reset[tick_count] = 1'b0;
+      tick_count++;
+    end
+    if (tick_count < ENTRIES) begin
+      tick_cycle[tick_count] = cycle;
+      tick_reset[tick_count] = is_reset;
+      tick_count++;
+    end
+    running = is_reset ? -1 : cycle;
+  endtask
+
+  // Mark the expected beats that the next tick cuts off (Specification, Cut-off rows). A row's view
+  // period ends at the fourth tick after its own line start. Real ticks are taken from the expected
+  // line starts, so a line start that never leaves (timestamp FIFO overflow, reset) is missed. That
+  // only moves the end of a period later, so no issued pixel is marked.
+  task automatic mark_fillers();
+    int running;
+    int stimulus_index;
+    int last_cycles [ISSUE_AHEAD];
+    int period_end;
+    int position;
+    bit usable;
+    bit marked;
+    logic [3:0] flags;
+
+    // Merge the expected line starts and the resets into the list of ticks
+    running = -1;
+    stimulus_index = 0;
+    for (int index = 0; index < expected_beats; index++) begin
+      filler[index] = 1'b0;
+      flags = field_flags(expected[index]);
+      if (flags[1] && !flags[3]) begin
+        while (stimulus_index < stimulus_count
+               && (field_kind(stimulus[stimulus_index]) != KIND_RESET
+                   || field_cycle(stimulus[stimulus_index]) + RESET_DEPTH <= field_input_cycle(expected[index]))) begin
+          if (field_kind(stimulus[stimulus_index]) == KIND_RESET) begin
+            add_tick(field_cycle(stimulus[stimulus_index]) + RESET_DEPTH, 1'b1, running);
+          end
+          stimulus_index++;
+        end
+        add_tick(field_input_cycle(expected[index]), 1'b0, running);
+        row_tick[index] = tick_count - 1;
+      end
+    end
+    while (stimulus_index < stimulus_count) begin
+      if (field_kind(stimulus[stimulus_index]) == KIND_RESET) begin
+        add_tick(field_cycle(stimulus[stimulus_index]) + RESET_DEPTH, 1'b1, running);
+      end
+      stimulus_index++;
+    end
+
+    // Close the list with the timer's ticks up to the end of the run
+    add_tick(end_cycle + 1, 1'b1, running);
+
+    // Walk each row: pixel x is a filler when x >= 4 and pixel x-4 leaves after edge T+3
+    for (int index = 0; index < expected_beats; index++) begin
+      flags = field_flags(expected[index]);
+      if (!flags[1] || flags[3] || row_tick[index] + 4 >= tick_count) begin
+        continue;
+      end
+      usable = 1'b1;
+      for (int step = 1; step <= 4; step++) begin
+        if (tick_reset[row_tick[index] + step]) begin
+          usable = 1'b0;
+        end
+      end
+      if (!usable) begin
+        continue;
+      end
+      period_end = tick_cycle[row_tick[index] + 4];
+      position = 0;
+      marked = 1'b0;
+      for (int beat = index; beat < expected_beats; beat++) begin
+        flags = field_flags(expected[beat]);
+        if (flags[3]) begin
+          continue;
+        end
+        if (beat != index && flags[1]) begin
+          break;
+        end
+        if (position >= ISSUE_AHEAD && last_cycles[position % ISSUE_AHEAD] > period_end + ISSUE_STOP) begin
+          filler[beat] = 1'b1;
+          marked |= field_kind(expected[beat]) == KIND_BEAT;
+        end
+        last_cycles[position % ISSUE_AHEAD] = field_cycle(expected[beat]);
+        position++;
+        if (flags[2]) begin
+          break;
+        end
+      end
+      if (marked) begin
+        cut_rows++;
+      end
+    end
+  endtask
+
   // Clock
   initial begin
     int period_ps;
@@ -390,6 +506,7 @@ module stereo_rerender_tb;
     $display("test %s", test_name);
     load_vectors(load_problem);
     if (load_problem == "") begin
+      mark_fillers();
       if (!$value$plusargs("max_cycles=%d", cycle_limit)) begin
         cycle_limit = end_cycle + WATCHDOG_MARGIN;
       end
@@ -462,9 +579,12 @@ module stereo_rerender_tb;
               check_range(cycle, word, vout_data);
             end
 
-            // Count black beats. The vectors do not mark filler beats, so rendered black pairs count too.
-            if (!flags[3] && field_kind(word) == KIND_BEAT && field_data(word) == BLACK_PAIR) begin
-              black_compared++;
+            // Count the compared filler beats of cut-off rows
+            if (filler[expected_index] && field_kind(word) == KIND_BEAT) begin
+              filler_compared++;
+              if (field_data(word) == BLACK_PAIR) begin
+                filler_black++;
+              end
             end
 
             if (flags[1] && !flags[3]) begin
@@ -501,10 +621,11 @@ module stereo_rerender_tb;
           fail($sformatf("%0d expected beats were never checked", expected_beats - expected_index));
         end
         $display("cycle %0d: end, %0d beats seen of %0d, %0d errors", cycle, beats_seen, expected_beats, errors);
-        $display("range: %0d pixel beats checked, %0d of them unspecified, %0d components outside %0d to %0d",
-                 range_beats, range_unspecified, range_errors, CODE_LOWEST, CODE_HIGHEST);
-        $display("black: %0d pixel beats compared with black in both views, filler beats not told apart",
-                 black_compared);
+        $write("range: %0d pixel beats checked, %0d of them unspecified, ", range_beats, range_unspecified);
+        $display("%0d components outside %0d to %0d (%0d in unspecified beats)",
+                 range_errors, CODE_LOWEST, CODE_HIGHEST, range_unspecified_errors);
+        $display("cut-off: %0d filler beats of %0d cut-off rows compared, %0d of them expected black",
+                 filler_compared, cut_rows, filler_black);
         if (test_name == "workload" && errors == 0) begin
           $display("FIGURE line_cycles %0d", shortest_line);
           if (latency_constant && latency_first >= 0) begin
