@@ -65,3 +65,17 @@ min = 0.040
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.007565
+
+# Bench faults: each breaks the output codes of release 1.3, which the bench's range check and comparison
+# must reject
+[[fault]]
+patch = "tests/faults/filler_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_through_unlimited.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/samples_full_range.patch"
+fails = "bench"
