@@ -33,6 +33,78 @@ Bits       Field
 
 All other bits are 0. Between beats the bench drives ``vin_valid`` and the other inputs to 0. The bench fails on a missing, extra or late beat, on a flag or data mismatch, on any ``vout_*`` bit other than ``vout_valid`` that is 1 without a beat, on an output cycle that is not the input cycle plus D, and on ``gfx_plane_out`` differing from ``gfx_plane_in``.
 
+Output codes and cut-off rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench also checks the codes of every pixel beat that leaves. Each 10-bit component, luma and chroma of view 0 in ``vout_data[19:0]`` and of view 1 in ``vout_data[39:20]``, must lie within the display link's video codes 4 to 1,019 (Interface, Output beats). The check covers the beats of kind 3 as well, whose data the comparison otherwise checks only for unknown bits. Configuration beats carry forwarded data, so they are compared and not range-checked. An unknown component is left to the comparison and the unknown check, which already fail on it. Every component outside the codes counts as one error, and the first 10 are printed under a report limit of their own, so that they show beside the comparison's errors on the same beats:
+
+.. code-block:: text
+
+   ERROR: cycle 329968: pixel beat of input cycle 280768, view 0 luma 0 outside 4 to 1019
+
+The filler beats of a row that the next tick cuts off are specified, and the model writes them as kind 1 with black in both views, so the comparison checks them beat by beat. The vectors do not mark them, and the bench finds them by the rule of Specification, Cut-off rows. It lists the line ticks from the expected line starts, the timer's ticks 16,300 cycles after the previous tick, and the resets, which stop the timer 3 edges after ``rst_n`` is first sampled low. The fourth tick after a row's own is T, and pixel x of the row is a filler when x is 4 or more and pixel x-4 leaves after edge T+3. A row whose period holds a reset is skipped. A line start that never leaves (timestamp FIFO overflow, reset) is missed, which can only move T later, so an issued pixel is never counted as a filler. The count fails no run.
+
+After its end line each run prints both counts, here those of ``late``:
+
+.. code-block:: text
+
+   range: 17472 pixel beats checked, 3847 of them unspecified, 0 components outside 4 to 1019 (0 in unspecified beats)
+   cut-off: 41 filler beats of 2 cut-off rows compared, 41 of them expected black
+
+``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4 --out build/signoff/bench`` on commit 0b15e42 passed all twelve runs with 12.1 s of simulation (``rtl_simulation_s``) of the 40 s allowed:
+
+============== ============= =========== ==================== ===============
+Run            Pixel beats   Of them     Components outside   Filler beats
+               checked       unspecified 4 to 1,019           compared
+============== ============= =========== ==================== ===============
+``workload``   9,600         0           0                    0
+``frames``     576           0           0                    0
+``spacing``    480           0           0                    0
+``overflow``   603           219         0                    0
+``config``     448           0           0                    0
+``reset``      410           0           0                    0
+``occlusion``  2,304         0           0                    0
+``subpixel``   384           0           0                    0
+``late``       17,472        3,847       0                    41 in 2 rows, all black
+``edges``      94            0           0                    0
+``lowbits``    288           0           0                    0
+``limits``     6,912         96          0                    0
+============== ============= =========== ==================== ===============
+
+The 41 beats that the bench counts in ``late`` are the model's 41 filler beats, one for one. This was compared once by hand, with a copy of the bench that printed each marked beat, and no target repeats it.
+
+``make function THREADS=4`` passed on the same commit, with 99.6% of the RTL's lines (1,682 of 1,689) and 99.4% of its branches (685 of 689), and 28 of 30 drawn mutants and 20 of 20 in control logic caught. The sign-off command's netlist runs (gatesim) were not made with these checks, because the netlists were not built.
+
+The three faults ``tests/faults/NAME.patch`` show the checks failing. Each patches ``rtl/view_synthesis.sv``, and the sign-off command's faults check plants it in a copy of the project and requires the bench to fail. ``signoff run signoff/stereo_rerender.toml --only lock,design,bench,faults -j 4 --out build/signoff/faults`` on commit 0b15e42 caught all three. The errors of a run count one for each mismatched beat and one for each component out of range:
+
+========================== ================================== ============== ========== ==============================
+Fault                      Change                             Failing runs   Errors     Components outside 4 to 1,019
+                                                                                        (in unspecified beats)
+========================== ================================== ============== ========== ==============================
+``filler_zero``            fillers leave as 0, as in          ``late``       205        164 (0)
+                           release 1.2
+``pass_through_unlimited`` stage g passes the raw input       ``late``,      181, 360   91 (0), 265 (0)
+                           codes of the row before a late     ``limits``
+                           row
+``samples_full_range``     stage g limits the interpolated    all twelve     95 in      59 (28) in ``late``,
+                           samples to 0 to 1,023, as in                      ``late``,  11,743 (185) in ``limits``,
+                           release 1.1                                       17,508 in  16 (4) in ``overflow``
+                                                                             ``limits``
+========================== ================================== ============== ========== ==============================
+
+With ``filler_zero``, ``late`` prints ``cut-off: 41 filler beats of 2 cut-off rows compared``, and its 41 mismatched beats are these fillers, each with four components at 0:
+
+.. code-block:: text
+
+   ERROR: cycle 329968: beat of input cycle 280768
+     expected config 0 frame_start 0 line_start 0 line_end 0 data 8004080040
+     seen     config 0 frame_start 0 line_start 0 line_end 0 data 0000000000
+   ERROR: cycle 329968: pixel beat of input cycle 280768, view 0 luma 0 outside 4 to 1019
+
+With ``samples_full_range``, the components out of range in unspecified beats are seen by the range check alone, for example ``ERROR: cycle 315136: unspecified beat of input cycle 265936, view 1 luma 1023 outside 4 to 1019`` in ``late``.
+
+Before release 1.3's function was in the RTL, the range check was run by hand on release 1.2's RTL with a frame of four rows of 1,920 pixels whose row 2 closes its last word 250 cycles late, written into the build folder with the case generator's classes. No committed case cut off a row then. The next tick cut off the last 2 pixels, which the model left unspecified, and the run failed on their 8 components at 0, 2 of 1,920 unspecified beats. The stimulus is not part of the project, because the ``late`` case now holds cut-off rows.
+
 Runs
 ----
 
