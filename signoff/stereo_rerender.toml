@@ -71,3 +71,17 @@ min = 0.007565
 [frozen]
 start = "build/release11/build/flow/layout/results/asap7/stereo_rerender/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Bench faults: each breaks the output codes of release 1.3, which the bench's range check and comparison
+# must reject
+[[fault]]
+patch = "tests/faults/filler_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_through_unlimited.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/samples_full_range.patch"
+fails = "bench"
