@@ -19,6 +19,7 @@ endef
 define run_layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 		WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+		REPAIR_OPTIONS_TCL=$(abspath tools/repair_options.tcl) \
 		SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 		$(foreach result,1_2_yosys.v 1_2_yosys.sdc $(2),-o $(if $(filter /%,$(result)),$(result),$(abspath $(LAYOUT_RESULTS))/$(result))) $(1)
 endef
