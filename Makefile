@@ -49,7 +49,7 @@ PIN_CONTRACT := flow/pin_contract.def
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/io_place.tcl flow/pin_contract.tcl $(PIN_CONTRACT) \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/stage_regions.tcl flow/plane_buffers.tcl flow/pdn.tcl flow/pdn_checks.tcl \
 	$(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl \
+PLACE_INPUTS := tools/repair_options.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl \
 	flow/place_repair.tcl flow/place_checks.tcl
 
 $(LAYOUT_DIR)/floorplan.inputs: FORCE

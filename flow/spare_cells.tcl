@@ -175,7 +175,7 @@ foreach entry $plan {
     set origin_y [expr {max($row * $bin, [$core yMin])}]
 
     set prefix spare_${unit}_$number
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set region NULL
     foreach candidate [$block getRegions] {
         foreach box [$candidate getBoundaries] {
