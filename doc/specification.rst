@@ -530,7 +530,7 @@ Global placement runs timing-driven and keeps the buffers and inverters that it 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. The 4 to 1,019 limit moves into stage g in place of its 0 to 1,023 limit, so one limit serves every interpolated sample and the pass-through, and stage h reads the sample registers again. Release 1.2 took the limit of the stage g registers' outputs ahead of stage h only because its ECO could not resize stage g's cells (run 26). Filler pixels of a cut-off row leave as black, luma 64 and chroma 512, in place of 0, which costs a constant in place of another at stage j. The planned size of release 1.3 is its synthesized count.
+Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. The 4 to 1,019 limit moves into stage g in place of its 0 to 1,023 limit, so one limit serves every interpolated sample and the pass-through, and stage h reads the sample registers again. Release 1.2 took the limit of the stage g registers' outputs ahead of stage h only because its ECO could not resize stage g's cells (run 26). Filler pixels of a cut-off row leave as black, luma 64 and chroma 512, in place of 0, which costs a constant in place of another at stage j. The planned size of release 1.3 is its synthesized count: 63,657 cells of 10,609 um2 (``make size-breakdown`` on run 32's layout E), 2 fewer than release 1.1's, with 21,980 registers. The layout adds 20,443 cells, among them 8,695 hold delay cells (2,740 of them in the routing ECO at its 8 ps margin), 2,277 clock tree buffers and the setup repair's buffers at its 45 ps margin, and the spares bring the placed count to 84,912.
 
 Spare cells stand outside the planned size and outside the layout's additions, and the README counts them apart. The count follows the usual rule of about 1% of the routed cells: 1% of release 1.1's 82,238 is 822, which gives 58 groups of 14 cells, 812 cells. The regions take 51 of them by their likely changes, and the other units share 7 (Spare cells). The mix is the smallest set from which each likely fix can be built: one gate level of a two-input function, with inversion, an AND-OR or OR-AND term, a mux, an XOR, two buffers, and one register, with a tie cell for the group's inputs. By their LEF sizes a group takes 1.25 um2 and the 58 groups 73 um2, and the flip-flops on the tree a few more clock buffers.
 
