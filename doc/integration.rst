@@ -1,9 +1,15 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. They are release 1.1's, from sign-off run 22 (run record *Sign-off of release 1.1*, ``build/signoff_full``) of the layout at the frozen outline (run record *Layouts at the frozen outline*). The read-back of the views of that layout (``make views-check``) is part of run 22, and run 25 (run record *Read-back of the release 1.1 views*) repeats it with a scan shift model at TT and traces what it misses. Release 1.1 clocks each SRAM through a clock gate of its own and gates the synthesis stages and the line store read registers, and its scan chains keep the flops behind one gate together. Release 1.0's figures are kept only where a sentence compares them (sign-off run 11).
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. Release 1.3's figures come mostly from sign-off run 33 (``build/signoff_full``, SIGNOFF PASS with 30 checks passed and antenna, rebuilt, levels and record not applicable) of the routed layout whose DEF has the SHA-256 0c4f31bc8740..., layout E of the run record *Layouts of release 1.3*. The rest come from the views of that layout in ``build/flow/views/`` and from the project's checks on both. Release 1.1 figures (sign-off run 22) and release 1.2 figures (run 28) are kept only where a sentence compares them.
 
-Release 1.2 is an ECO on release 1.1's layout (*Release 1.2 ECO*). Its outline, abstract, pins, pin order, power straps, clock tree and placement are release 1.1's, so every figure below holds for it unless a paragraph gives release 1.2's own from its sign-off run 28 (``build/signoff_eco``). For the top it changes three things. Every output pixel component lies within 4 to 1,019. The 60 inputs whose first cell lay over 20 um from the pin now have a ``BUFx4`` at the pin, so their models match sign-off (Timing model against sign-off) and their port slacks moved (Port and plane bus margins). And stage h captures the new limit, so scan patterns of release 1.1 must be generated again from the release 1.2 netlist. ``make signoff`` writes release 1.2's views into ``build/eco/views/``, with the same files as below.
+Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. Nothing changes at the block's boundary. The pins, pin order, outline and supply straps are release 1.1's, taken from its routed DEF by the pin contract (*Specification*, Pin contract). In run 33, sign-off's frozen table compared the final layout's ports, pin shapes, pin order and outline with release 1.1's routed DEF and found 0 changes in each. That table leaves the supply pins out. The floorplan's power grid step compares the VDD and VSS straps with the contract instead ("supply pins as in the pin contract" in this layout's floorplan log). The views' abstract ``stereo_rerender.lef`` has the same SHA-256 as release 1.1's (9cc0f91d715d...), straps and obstructions included, and ``stereo_rerender_pins.txt`` is identical to release 1.1's too. A top that was built for release 1.1 or 1.2 therefore takes the block without any change to its floorplan, routing or grid. For the top, release 1.3 changes these things:
+
+- a buffer sits at every signal pin, a ``BUFx4`` behind each input and a ``BUFx2`` ahead of each output, so the port slacks moved against release 1.1 (Port and plane bus margins) and the models read back within 0.8 ps of sign-off (Timing model against sign-off)
+- the layout holds 812 spare cells in 58 groups, which have no function until a metal-only change uses them (Spare cells)
+- the clock tree is new, and the models' tree paths now end on registers rather than SRAM clock pins (Clock)
+- the netlist and its scan chains are new, so scan patterns must be generated again (Scan)
+- filler pixels of a row that the next line tick cuts off leave as black (luma 64, chroma 512) in place of 0 (*Interface*, Output beats)
 
 Views
 -----
@@ -24,7 +30,7 @@ File                                       Content                              
 ``stereo_rerender_scan_shift_typical.lib`` timing model of mode ``scan_shift``, cell ``stereo_rerender``    TT, 0.70 V, 25 C
 ``stereo_rerender_scan_shift_fast.lib``    timing model of mode ``scan_shift``, cell ``stereo_rerender``    FF, 0.77 V, 0 C
 ``stereo_rerender.v``                      routed netlist without tap and filler cells (the decap cells     all
-                                           that fill the rows stay in it)
+                                           that fill the rows and the 812 spare cells stay in it)
 ``stereo_rerender.spef``                   parasitics of the final extraction, which every model was        all
                                            written from
 ``stereo_rerender_func.sdc``               constraints of mode ``func``, as committed                       all
@@ -33,9 +39,9 @@ File                                       Content                              
                                            in um
 ========================================== ================================================================ ===============
 
-The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and in run 22 it is equal to sign-off's own extraction except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. On the data inputs the line makes no difference, since a slow model written with it kept there was byte for byte the delivered one (run 25). The folder also holds the six sessions' logs, ``views.sdc`` and ``views_scan_shift.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to run 33's own extraction except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs, ``views.sdc`` and ``views_scan_shift.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
 
-The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back of run 12 derates the block instance in this way (run record *Read-back of the hand-off views*).
+The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way.
 
 Clock
 -----
@@ -47,75 +53,77 @@ The insertion delay from the ``clk`` pin, with the specification's port driver a
 ====== ================= ===================== ================= ======================= ===================
 Corner Earliest register Mean (budget origin)  Latest register   Origin, early and late  Model, tree paths
 ====== ================= ===================== ================= ======================= ===================
-SS     393.1 ps          406.0 ps              447.0 ps          374.1 and 438.0 ps      374.3 to 454.1 ps
-TT     315.4 ps          325.0 ps              359.2 ps          300.6 and 349.3 ps      298.6 to 370.3 ps
-FF     272.4 ps          282.5 ps              314.9 ps          263.1 and 301.8 ps      258.8 to 326.3 ps
+SS     391.6 ps          404.2 ps              428.2 ps          375.1 and 433.3 ps      374.1 to 428.6 ps
+TT     311.7 ps          324.5 ps              348.9 ps          302.3 and 346.7 ps      299.1 to 349.8 ps
+FF     269.2 ps          282.8 ps              307.6 ps          263.5 and 302.0 ps      259.5 to 308.8 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each register, midway between early and late (``make port-timing`` on run 22). The origin is the register that the port budgets count from (``u_reverse.cost_new[305]`` at SS, ``u_reverse.cost_new[475]`` at TT, ``u_synthesis.right_window[2][11]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner (run 25). The 123 port registers in ``func`` arrive within 17.7 ps (SS), 16.9 ps (TT) and 17.1 ps (FF) of the mean, against sign-off's window of 45.5 ps. Sign-off's ``port_skew_ns`` of 40.9 ps is the ``scan_shift`` figure over all 21,979 registers, whose window is 500 ps.
+The register columns are sign-off's arrival at each of the 22,038 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on run 33). The origin is the register that the port budgets count from (``u_synthesis.right_window[28][11]`` at SS, ``u_census.window_mid[1][10][1]`` at TT, ``u_census.word_down[1][1][3]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner (``make views-check`` on run 33). The 118 port registers in ``func`` arrive within 10.6 ps (SS), 8.9 ps (TT) and 9.0 ps (FF) of the mean, against sign-off's window of 45.5 ps. In release 1.1 that figure was 17.7 ps at SS (run 22). Sign-off's ``port_skew_ns`` of 24.9 ps is the ``scan_shift`` figure over all 21,980 chain registers, whose window is 500 ps.
 
-The port budgets (*Interface*, *Ports*) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS that is ``set_input_delay -max`` 364 + 438.0 ps and ``-min`` 0 + 374.1 ps, ``set_output_delay -max`` 409 − 438.0 ps (364 − 438.0 ps on the plane bus) and ``-min`` 0 − 374.1 ps. If you count from the mean instead, your port slacks move by up to 32 ps at SS and 19 ps at FF from sign-off's.
+The port budgets (*Interface*, Ports) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS that is ``set_input_delay -max`` 364 + 433.3 ps and ``-min`` 0 + 375.1 ps, ``set_output_delay -max`` 409 − 433.3 ps (364 − 433.3 ps on the plane bus) and ``-min`` 0 − 375.1 ps. If you count from the mean instead, your port slacks move by up to 29 ps at SS and 19 ps at FF from sign-off's.
 
-Both ends of the models' tree paths are SRAM clock pins at every corner, the earliest that of cost store bank 5 and the latest that of bank 8 (bank 10 is within 0.2 ps of it). Each SRAM is clocked through a clock gate of its own that hangs early on the register tree, and the branch through bank 8's gate reaches the SRAM 4.8 ps after the latest register at SS. ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (run 25):
+Both ends of the models' tree paths are register clock pins at every corner, the earliest that of ``u_check.window_disparity[6][10]`` and the latest that of ``u_cost_store.g_station[2].u_station.bank_write_data[106]``. The SRAMs lie inside that range, each behind a clock gate of its own that hangs early on the register tree. The latest SRAM clock pin (line store macro 3 at SS and TT, cost store bank 12 at FF) is 11.7 ps before the latest register at SS. In release 1.1, the SRAM of cost store bank 8 was the latest tree path, 4.8 ps after the latest register at SS (run 25). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (run 33):
 
 ====== ================= ================= ====================== =================
 Corner Registers         SRAMs             Sign-off's registers   Tree builder
 ====== ================= ================= ====================== =================
-SS     377.4 to 449.3 ps 374.2 to 454.1 ps 393.1 to 447.0 ps      467.9 ps
-TT     303.9 to 360.0 ps 298.5 to 370.4 ps 315.4 to 359.2 ps      384.9 ps
-FF     262.7 to 317.5 ps 258.8 to 326.4 ps 272.4 to 314.9 ps      340.3 ps
+SS     374.1 to 428.5 ps 374.9 to 416.8 ps 391.6 to 428.2 ps      444.0 ps
+TT     299.0 to 349.7 ps 300.4 to 337.3 ps 311.7 to 348.9 ps      364.7 ps
+FF     259.5 to 308.8 ps 260.9 to 295.7 ps 269.2 to 307.6 ps      322.6 ps
 ====== ================= ================= ====================== =================
 
-Sign-off's figures count the 21,979 flip-flops only, with the port driver and the midpoint of the derates, which puts sign-off's latest register 0.8 to 2.6 ps before the models' latest register. The models' longest tree path is therefore 7.1 ps (SS), 11.1 ps (TT) and 11.4 ps (FF) after sign-off's latest register. In release 1.0 the SRAMs hung on the register tree without gates, and the longest path was a register's. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
+Both register columns count the 22,038 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.3 to 1.2 ps before the models' latest register. The models' longest tree path is therefore 0.4 ps (SS), 0.9 ps (TT) and 1.2 ps (FF) after sign-off's latest register, against 7.1 to 11.4 ps in release 1.1 (run 25). The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
 
-Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 406.0 ps at SS, 325.0 ps at TT and 282.5 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers about 60 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 404.2 ps at SS, 324.5 ps at TT and 282.8 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers about 40 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
 
-Worst setup and hold slack by port group in mode ``func`` in release 1.2 (``make port-timing VIEWS_CHECK_RUN=build/signoff_eco`` on run 28):
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (run 33's timing sessions name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. In run 32, ``make check-port-buffers`` found every buffer of this DEF within the specification's 5 um of its pin, the farthest being that of ``vout_data[5]`` at 3.80 um. It was not run again on run 33.
 
-==================== =============== =============== ===============
-Group                SS setup/hold   TT setup/hold   FF setup/hold
-==================== =============== =============== ===============
-``gfx_plane``        60.7 / 53.5     73.7 / 43.1     81.1 / 37.5
-``rst_n``            237.0 / 96.3    321.8 / 60.4    367.5 / 34.2
-``scan_in``          211.8 / 49.4    301.3 / 24.0    352.3 / 12.0
-``scan_out``         254.1 / 107.6   318.9 / 75.6    351.9 / 54.9
-``vin_config``       220.7 / 118.4   304.6 / 75.0    351.0 / 49.1
-``vin_data``         210.6 / 90.6    300.1 / 53.1    347.0 / 29.4
-``vin_frame_start``  242.2 / 99.0    320.1 / 60.4    363.5 / 37.5
-``vin_line_end``     226.1 / 114.4   306.9 / 73.0    352.0 / 48.0
-``vin_line_start``   255.9 / 87.1    325.8 / 52.0    370.4 / 33.6
-``vin_valid``        212.0 / 120.1   303.8 / 74.4    354.0 / 45.1
-``vout_config``      270.6 / 158.7   329.8 / 115.2   360.7 / 87.2
-``vout_data``        255.5 / 98.1    319.0 / 76.0    351.7 / 59.5
-``vout_frame_start`` 295.2 / 133.9   346.1 / 99.5    371.4 / 77.1
-``vout_line_end``    310.5 / 122.4   356.0 / 91.6    378.0 / 71.5
-``vout_line_start``  293.7 / 135.7   346.6 / 99.7    372.7 / 76.5
-``vout_valid``       266.0 / 165.8   321.0 / 122.5   349.2 / 95.2
-==================== =============== =============== ===============
+Worst setup and hold slack by port group in mode ``func`` (``make port-timing`` on run 33), with the change at SS against release 1.1 (run 22):
 
-Against release 1.1 (run 22), the buffered inputs lost 20 to 35 ps of setup and gained 20 to 35 ps of hold at SS, one ``BUFx4`` and the wire that it now drives. The output groups moved by up to 3 ps, because release 1.2's budgets count from another reference register (``make views-check`` prints its arrivals: 376.5 and 434.8 ps at SS).
+==================== =============== =============== =============== ==================
+Group                SS setup/hold   TT setup/hold   FF setup/hold   SS change from 1.1
+==================== =============== =============== =============== ==================
+``gfx_plane``        59.8 / 52.6     72.7 / 42.4     80.1 / 36.8     −0.9 / −0.9
+``rst_n``            223.0 / 111.9   314.5 / 71.8    361.0 / 41.2    −41.2 / +40.9
+``scan_in``          217.7 / 69.5    307.9 / 41.7    356.2 / 25.9    −24.6 / +22.9
+``scan_out``         281.3 / 103.0   331.9 / 68.4    361.5 / 49.2    +24.8 / −7.2
+``vin_config``       232.0 / 107.5   317.2 / 69.9    361.0 / 41.3    −23.6 / +22.7
+``vin_data``         208.6 / 89.6    301.4 / 56.8    348.9 / 32.3    −28.4 / +27.1
+``vin_frame_start``  226.6 / 113.4   310.6 / 76.2    353.5 / 48.9    −39.8 / +38.8
+``vin_line_end``     230.2 / 110.3   316.5 / 70.2    360.8 / 41.5    −36.5 / +35.9
+``vin_line_start``   298.4 / 56.5    357.0 / 30.9    392.0 / 17.1    +21.5 / −9.7
+``vin_valid``        224.3 / 111.0   315.7 / 70.4    361.8 / 39.5    −17.0 / +18.2
+``vout_config``      278.7 / 158.5   330.4 / 114.4   359.5 / 88.2    +5.1 / −2.9
+``vout_data``        265.4 / 111.4   317.6 / 81.4    347.2 / 65.1    +6.5 / +9.8
+``vout_frame_start`` 275.6 / 162.3   326.9 / 117.8   355.9 / 91.8    −22.4 / +25.6
+``vout_line_end``    277.4 / 161.7   328.0 / 116.5   357.5 / 90.6    −35.9 / +36.6
+``vout_line_start``  268.4 / 170.0   321.0 / 122.7   352.2 / 95.2    −30.1 / +33.1
+``vout_valid``       269.6 / 166.6   318.7 / 121.7   348.6 / 95.4    +0.9 / −2.0
+==================== =============== =============== =============== ==================
 
-All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path.
+All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path. The change is run 33 less the table of run 22 (release 1.1's integration notes, commit 68fec21).
+
+Against release 1.1, most inputs lost 17 to 41 ps of setup at SS and gained about as much hold, because the wire from the pin now runs behind a ``BUFx4`` at the pin to the first register. Release 1.2's 60 buffers at the pins had moved the same inputs by 20 to 35 ps (run 28). ``vin_line_start`` went the other way, by +21.5 ps of setup and −9.7 ps of hold at SS. Its 17.1 ps of hold at FF is the least of any port, and more than release 1.1's worst port hold at FF, 12.1 ps on ``scan_in`` (run 22). Three of the sideband outputs lost 22 to 36 ps of setup and gained as much hold, because their wire now runs ahead of the ``BUFx2`` at the pin. The other outputs moved by up to 10 ps, except ``scan_out``, which gained 24.8 ps of setup. The plane bus moved by under 1 ps. Up to 5 ps of each change comes from the reference arrivals, which moved from 374.1 and 438.0 ps at SS in run 22 to 375.1 and 433.3 ps. Apart from the plane bus, the worst port setup is 208.6 ps at SS (``vin_data``), against 237.0 ps in release 1.1.
 
 Plane bus
 ---------
 
 ``gfx_plane_in[i]`` is on the north edge and ``gfx_plane_out[i]`` on the south edge at the same x = 584.508 + 0.768·i um (i = 0 to 63, so 584.508 to 632.892 um), both on M5 (``stereo_rerender_pins.txt``). Route the top's wires to these pins straight from the north and south neighbours. The crossing has no register. Buffers at both ends carry it on M7 through a corridor without supply straps.
 
-The crossing delay as sign-off run 22 measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated:
+The crossing delay as sign-off run 33 measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated:
 
 ====== ================== ==================
 Corner Longest (bit)      Shortest (bit)
 ====== ================== ==================
-SS     90.3 ps (60)       61.5 ps (61)
-TT     77.3 ps (60)       51.1 ps (61)
-FF     69.9 ps (60)       45.5 ps (61)
+SS     91.2 ps (4)        60.6 ps (10)
+TT     78.3 ps (4)        50.4 ps (10)
+FF     70.9 ps (4)        44.8 ps (18)
 ====== ================== ==================
 
-``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is 909 − 30 − 364 − 364 ps less the setup slack, and the shortest is the hold slack plus 8 ps. The full path reports of bit 60 (late) and bit 61 (early) that ``scripts/signoff_reference.tcl`` writes from sign-off's own files give 90.264 and 61.514 ps at SS, as the formula does.
+``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is 909 − 30 − 364 − 364 ps less the setup slack, and the shortest is the hold slack plus 8 ps. The full path reports of bit 4 (late) and bit 10 (early) that ``scripts/signoff_reference.tcl`` writes from sign-off's own files give 91.158 and 60.629 ps at SS, as the formula does. In release 1.1 the longest crossing at SS was 90.3 ps (run 22).
 
 Abstract and routing over the block
 -----------------------------------
@@ -127,70 +135,77 @@ Power
 
 VDD and VSS are 49 vertical M7 straps each in the abstract, 0.544 um wide and 12.8 um apart, from y = 2.151 to 182.259 um (``flow/pdn.tcl`` sets the width, pitch and corridor). The VSS straps lie 6.4 um west of the VDD straps, from x = 5.088 um (VSS) and 11.488 um (VDD) to 683.488 um (VSS). Between x = 575.232 and 638.688 um there are no straps, because the plane bus crosses there on M7. Connect your M8 grid to the straps with V7 vias.
 
-The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the specification's power (3.0 mW per 256x256, 1.6 mW per 256x128, 0.8 mW per 256x64). Sign-off run 22 measured 7.91 mV (1.13%) on VDD and 6.53 mV (0.93%) on VSS with ideal supplies on all 49 straps of each net, both at the clock buffer ``clkbuf_leaf_21_clk`` (x = 554.1, y = 98.0 um). The drop rests on the specification's macro power, because the SRAMs have typical-only views. The chip grid's own drop adds to it, and the two together must stay within the specification's 2%.
+The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the specification's power (3.0 mW per 256x256, 1.6 mW per 256x128, 0.8 mW per 256x64). Sign-off run 33 measured 7.05 mV (1.01%) on VSS at the clock buffer ``clkbuf_9_9__f_clk`` (x = 95.8, y = 122.6 um) and 5.45 mV (0.78%) on VDD at ``clkbuf_leaf_20_clk`` (x = 56.0, y = 147.2 um), with ideal supplies on all 49 straps of each net. Release 1.1's worst was 7.91 mV (1.13%) on VDD (run 22). ``make check-targets`` reads the block's share as 1.01% against its 1.5%. The drop rests on the specification's macro power, because the SRAMs have typical-only views. The chip grid's own drop adds to it, and the two together must stay within the specification's 2%.
 
-The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure: 85.7 mW on the workload activity in mode ``func`` at TT (sign-off run 22), of which 63.0 mW is in the SRAMs and 22.7 mW in the standard cells. The SRAM clocks are gated in release 1.1, so the SRAMs' own views draw only 4.4 mW (3.1 mW of it leakage), and the other 58.6 mW is the specification's macro power, which sign-off adds whatever the activity. The SRAM share rests on their typical-only views and the specification's macro power, so it is an estimate. ``make power-table`` prints how the figures compose. Release 1.0 drew 159.0 mW, of which 132.8 mW was in the SRAMs (run 11). Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure: 86.1 mW on the workload activity in mode ``func`` at TT (run 33), of which 63.0 mW is in the SRAMs and 23.1 mW in the standard cells (release 1.1: 85.7 and 22.7 mW, run 22). The SRAMs' own views draw only 4.4 mW (3.1 mW of it leakage), and the other 58.6 mW is the specification's macro power, which sign-off adds whatever the activity. The SRAM share rests on their typical-only views and the specification's macro power, so it is an estimate. ``make power-table`` prints how the figures compose, and ``make check-targets`` reads 23.12 mW of standard cell power against the specification's 23.5 mW. Of the 84,912 placed cells, 6,446 (7.6%) are SLVT (``make check-targets``, limit 35%). Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+
+Spare cells
+-----------
+
+The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from this layout's DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``.
+
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power table of run 33 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.08 mW at TT in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.06 mW. ``make check-spares`` passed on this DEF in run 32, with every input on its group's tie net, the outputs open, the flip-flops on the tree and none in a chain. It was not run again on run 33.
+
+A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
 Scan
 ----
 
-In ``scan_shift`` mode the clock runs at 100 MHz, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make check-scan`` traced these chains in the routed layout:
+In ``scan_shift`` mode the clock runs at 100 MHz, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make check-scan`` traced these chains in the routed layout of run 33 (``build/checks/scan/chains.log``):
 
-======================================= ============ ===========
-Chains                                  Flops        Data
-======================================= ============ ===========
-0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14     1374 each    not inverted
-3, 6, 9, 12, 15                         1373 each    inverted
-======================================= ============ ===========
+=============================================== ============ ============
+Chains                                          Flops        Data
+=============================================== ============ ============
+0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14          1374 each    not inverted
+3, 7, 11, 15                                    1373 each    inverted
+=============================================== ============ ============
 
-That is 21,979 flops in all (``build/checks/scan/chains.log`` of the run 22 layout). The shift passed through all 16 chains on the same layout.
+That is 21,980 flops in all, and no spare flip-flop is among them. The shift passed through all 16 chains on the same layout (``build/checks/scan/shift.log``). ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 25 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,879.7 ps of setup slack at SS in sign-off run 22.
+Generate your scan patterns again for release 1.3 from its netlist view. The netlist is new, synthesized from the release 1.3 RTL, and the chains were stitched again in the new placement, so neither their order nor their inversion is release 1.1's or 1.2's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
+
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 33 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,878.8 ps of setup slack at SS in sign-off run 33.
 
 Hold in a flat top
 ------------------
 
-A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are sign-off run 22's hold slacks of every endpoint (``timing/func/*/sta.tsv``). At FF the block's worst inner hold slack is 7.6 ps (an SRAM write data input, ``u_cost_store.g_bank[8].u_sram.u_macro/wd_in[155]``), so at least 1.6 ps remain. That slack rests on the SRAM's typical-only view. The worst scan data input is 8.8 ps (``u_synthesis.inner_first_e[2][0]$_DFFE_PP_/SI``). No inner endpoint is below 6 ps, 3 are below 10 ps, and 3,906 are below 15 ps (3,891 of them scan data inputs and 10 SRAM inputs). At SS and TT the worst inner hold slacks are 24.8 and 15.0 ps. The worst port hold at FF is 12.1 ps (``scan_in``), and the plane bus has 37.5 ps. Release 1.0 had 10.7 ps of inner hold at FF (run 11). Release 1.1 repairs hold before routing with the routing ECO's 6 ps margin in place of 12 ps (run record *Layouts at the frozen outline*), so less of the margin is left for a flat top.
+A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are sign-off run 33's hold slacks of every endpoint (``timing/func/*/sta.tsv``). At FF the block's worst inner hold slack is 10.4 ps (an SRAM write data input, ``u_line_store.g_macro[5].u_sram.u_macro/wd_in[15]``), so at least 4.4 ps remain. That slack rests on the SRAM's typical-only view. The worst scan data input is 11.2 ps (``u_cost_store.g_station[1].u_station.read_data[74]$_DFF_P_/SI``). No inner endpoint is below 10 ps, and 3,131 are below 15 ps (3,118 of them scan data inputs, 12 SRAM inputs and one register data input). At SS and TT the worst inner hold slacks are 27.4 and 17.2 ps. The worst port hold at FF is 17.1 ps (``vin_line_start``), and the plane bus has 36.8 ps. Release 1.1 had 7.6 ps of inner hold at FF, which left 1.6 ps (run 22). With release 1.1's 6 ps margin, the routing ECO had left 6.9 ps on the first layout of release 1.3, so it now repairs hold to 8 ps (run record *Layouts of release 1.3*).
 
 Timing model against sign-off
 -----------------------------
 
-``make views-check`` reads the views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. ``make views-check-bad`` shows it failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast.
+``make views-check`` reads the views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of run 22 the check fails (run 25): 190 of the 198 group slacks are within 5 ps of sign-off's, and 8 are not, all of them on ``vin_line_start`` and ``vin_frame_start`` at SS and TT and the same in both modes. The groups other than the ``vin_*`` inputs are within 1.1 ps, and the plane bus within 0.3 ps:
+On the views of run 33 the check passes: all 198 group slacks are within 0.8 ps of sign-off's.
 
-============== ====== ==================== ========================================
+============== ====== ==================== ================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
-============== ====== ==================== ========================================
-``func``       SS     29 of 32             −5.9 ps, ``vin_line_start`` setup
-``func``       TT     31 of 32             −5.1 ps, ``vin_line_start`` setup
-``func``       FF     32 of 32             −4.4 ps, ``vin_line_start`` setup
-``scan_shift`` SS     31 of 34             −5.9 ps, ``vin_line_start`` setup
-``scan_shift`` TT     33 of 34             −5.1 ps, ``vin_line_start`` setup
-``scan_shift`` FF     34 of 34             −4.4 ps, ``vin_line_start`` setup
-============== ====== ==================== ========================================
+============== ====== ==================== ================================================
+``func``       SS     32 of 32             −0.8 ps, ``vout_valid`` and ``scan_out`` setup
+``func``       TT     32 of 32             −0.7 ps, ``vout_valid`` setup
+``func``       FF     32 of 32             −0.5 ps, ``vout_valid`` setup
+``scan_shift`` SS     34 of 34             −0.8 ps, ``vout_valid`` and ``scan_out`` setup
+``scan_shift`` TT     34 of 34             −0.7 ps, ``vout_valid`` setup
+``scan_shift`` FF     34 of 34             −0.5 ps, ``vout_valid`` setup
+============== ====== ==================== ================================================
 
-The difference comes from the wire behind the input pins. The port buffers of all 63 inputs sit in one patch beside the video input registers (x = 22 to 24 um, y = 89 to 96 um), while the pins are spread along the west edge. ``vin_line_start`` and ``vin_frame_start`` enter at y = 176.7 and 174.8 um, so each pin drives about 107 um of wire, 79 to 86 um of it on M7, with 1.5 kohm, 14 to 16 fF and an Elmore delay of 15 ps. A Liberty pin can carry such a wire only as capacitance at the pin and as delay from an ideal source inside the arcs. Your driver then sees the whole capacitance at the pin, and the arcs count the wire's delay and slew behind it once more, while sign-off drives the wire's resistance and capacitance together. For ``vin_line_start`` at SS, sign-off's port driver reaches the first cell in 27.4 ps with a 61 ps slew. At the top it takes 20.1 ps into the 14.5 fF pin, and the model adds 11.0 ps of wire with a 73 ps slew, so the model's path to the first register is 6.0 ps longer for setup and 5.3 ps longer for hold. Every input shows this in proportion to its wire (``make views-ports``), from 0.3 ps or less on short wires (``rst_n``, ``scan_in[11]`` to ``scan_in[14]``) to the two above. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
+Every input group is within 0.4 ps and the plane bus within 0.2 ps. The output groups read up to 0.8 ps less setup than sign-off, which errs on the safe side. No group reads more than 0.3 ps more setup (``vin_line_end`` in scan shift at SS) or 0.1 ps more hold (the plane bus in scan shift at TT) than sign-off. ``scan_en``, the group that only scan shift times, reads 0.0 ps (SS), 0.4 ps (TT) and 0.2 ps (FF) less setup and 0.1 to 0.4 ps less hold than sign-off.
 
-Until release 1.2, the models read the hold of the inputs below better than sign-off by the figures in the table, so close hold at the top on release 1.1's inputs with at least that much slack to spare. Their setup reads worse by about as much, which errs on the safe side. Every other input reads hold at most 3.2 ps better than sign-off (``vin_data[23]``).
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On run 33 it rejected all four, with 6 of 198 group slacks off by 17.0 to 20.5 ps (``gfx_plane`` hold in ``func`` at SS and TT, ``scan_out`` setup and hold in ``scan_shift`` at SS and TT).
 
-==================== ============== ======== ==================== ====================
-Input                Wire to first  Pin cap  Hold, views minus    Setup, views minus
-                     cell           at SS    sign-off at SS,      sign-off at SS,
-                                             TT, FF               TT, FF
-==================== ============== ======== ==================== ====================
-``vin_line_start``   109.6 um       14.5 fF  +5.3 / +4.5 / +3.8   −5.9 / −5.1 / −4.4
-``vin_frame_start``  106.5 um       16.1 fF  +4.9 / +4.4 / +3.8   −5.5 / −5.0 / −4.3
-``vin_line_end``     108.5 um       13.6 fF  +4.0 / +3.5 / +3.1   −4.5 / −4.0 / −3.5
-``vin_config``       112.0 um       13.4 fF  +3.9 / +3.4 / +3.0   −4.4 / −4.0 / −3.4
-``vin_data[30]``     86.8 um        11.3 fF  +3.8 / +3.4 / +3.0   −4.6 / −3.9 / −3.5
-``scan_in[1]``       98.3 um        11.2 fF  +3.0 / +3.1 / +2.9   −3.8 / −3.6 / −3.4
-==================== ============== ======== ==================== ====================
-
-Release 1.2 puts a ``BUFx4`` at the pin of each of these inputs, so the pin's capacitance is the buffer's input and the long wire lies behind a cell, where the models carry it as an inner delay. On release 1.2's views all 198 group slacks are within 0.6 ps of sign-off run 28, the largest difference being ``vout_frame_start`` setup at SS, and every input group within 0.2 ps (``make eco-views-check``, run 28).
-
-In release 1.0 the port buffers sat in the same place, and the largest difference was 4.3 ps (``vin_config`` setup at SS, run 15 against sign-off run 13). In release 1.1 the M7 run of ``vin_line_start`` lies beside those of ``vin_data[39]`` and ``scan_in[1]``, and that of ``vin_frame_start`` beside ``vin_data[23]``. Their coupling of 8.4 and 8.9 fF raised the two wires' Elmore delays from 9.4 and 7.1 ps in release 1.0 to 14.7 and 15.1 ps.
-
-``scan_en``, the group that only scan shift times, read 0.4 ps (SS), 1.0 ps (TT) and 1.1 ps (FF) worse in setup and 0.3 to 0.4 ps better in hold than sign-off. Every other port group had the same hold slack in both modes at each corner.
+The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). Release 1.2's ECO buffers at 60 pins brought every group within 0.6 ps (run 28). Release 1.3 has a buffer at every signal pin, inputs and outputs alike.
 
 The views of run 08 failed this check, with every port group but the plane bus 15 to 27 ps off. Their models had been written from the layout tool's extraction, which read the clock tree 17 to 21 ps shorter than sign-off's, so the flow now extracts with OpenROAD as sign-off does.
+
+Not run
+-------
+
+These notes rest on sign-off run 33, which was not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.3's layout:
+
+- scan patterns, whether generated or simulated; ``make check-scan`` only shifts through the chains
+- flat top-level timing, for which the 6 ps hold allowance above is a planning figure
+- ``make views-ports``, the wire behind each input pin, on run 33
+- ``make check-port-buffers`` and ``make check-spares`` on run 33 (both passed on the same DEF in run 32)
+- a trial metal-only change that uses the spares
+- the ``-bad`` targets of ``make check-scan``, ``make check-targets`` and ``make power-table``
+- a top-level power or drop analysis, for which the models carry no data
