@@ -414,13 +414,13 @@ check-spares-bad: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(LAYOUT_CHECKS_DIR)
 	sed -e '/^ *- spare_config_1_nand2_0 /s/NAND2xp5_ASAP7_75t_L/NAND2x1_ASAP7_75t_L/' \
 		-e '/^ *- spare_station_7_flop /d' \
-		-e 's/^\( *- spare_input_2_tie \)(/\1( spare_input_2_inv_0 Y ) (/' $(FINAL_DEF) > $(LAYOUT_CHECKS_DIR)/edited_spares.def
+		-e 's/^\( *- spare_input_2_low \)(/\1( spare_input_2_inv_0 Y ) (/' $(FINAL_DEF) > $(LAYOUT_CHECKS_DIR)/edited_spares.def
 	python3 scripts/check_spares.py $(LAYOUT_CHECKS_DIR)/edited_spares.def $(LAYOUT_CHECK_LEFS) \
 		> $(LAYOUT_CHECKS_DIR)/edited_spares.log; test $$? -eq 1
 	grep "FAIL" $(LAYOUT_CHECKS_DIR)/edited_spares.log
 	grep -q "spare_config_1_nand2_0 is NAND2x1_ASAP7_75t_L, not NAND2xp5_ASAP7_75t_L" $(LAYOUT_CHECKS_DIR)/edited_spares.log
 	grep -q "spare_station_7_flop is missing" $(LAYOUT_CHECKS_DIR)/edited_spares.log
-	grep -q "spare_input_2_inv_0/Y drives net spare_input_2_tie" $(LAYOUT_CHECKS_DIR)/edited_spares.log
+	grep -q "spare_input_2_inv_0/Y drives net spare_input_2_low" $(LAYOUT_CHECKS_DIR)/edited_spares.log
 	rm -f $(LAYOUT_CHECKS_DIR)/edited_spares.def
 	@echo "The spare check failed all three edits as it should"
 
