@@ -45,3 +45,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 31_four_state_trace,2026-12-23,6dd71d4,bench,,,,,,,,limits without its first frame in four states: row 1 onwards lost (3062 errors in 3074 beats); the fill of view_disparity stalls on an unknown kept-pixel test and output timing never gets back into step; data only; two-state runs and Verilator pass from 5 starts; RTL unchanged
 32_layouts_13,2026-12-23,8081aef,gds,59.8,0.0,10.4,,0,84912,,release 1.3 layouts: hold margin 8 ps (6.9 ps with 6), setup margin 45 ps (+32.0 ps without), placement repair that gave up at -65.4 ps went on to -4.9 ps; spare tie nets renamed
 33_signoff_13,2026-12-23,8081aef,signoff,59.8,0.0,10.4,,0,84912,,SIGNOFF PASS with --record (30 passed; frozen 0 changes against release 1.1; 3 faults caught); 86.1 mW (standard cells 23.12 mW); 14389 um2 with 812 spares; views 198 of 198 within 0.8 ps
+34_clean_signoff_13,2026-12-23,a1a6178,signoff,59.8,0.0,10.4,,0,84912,,clean clone: same DEF as run 33 and release 1.1 DEF as run 22; SIGNOFF PASS with lock and record compared (31 passed); project checks pass but check-spares-bad (stale net name; fixed in c54b93f) and bus-figures (STA-2200 at FF; open)
