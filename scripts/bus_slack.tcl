@@ -52,6 +52,16 @@ proc place_of {pin} {
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# Database net of a pin or port, or NULL when nothing is connected to it
+proc net_of {pin} {
+    global block
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        return [[$block findBTerm $name] getNet]
+    }
+    return [[sta::sta_to_db_pin $pin] getNet]
+}
+
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -60,7 +70,7 @@ proc distance {a b} {
 proc wire_layers {net} {
     global dbu
     set lengths [dict create]
-    set wire [[sta::sta_to_db_net $net] getWire]
+    set wire [$net getWire]
     if {$wire eq "NULL"} {
         return $lengths
     }
@@ -121,51 +131,105 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 lappend endpoints {*}[all_outputs]
 
-# Group every endpoint with the startpoints of its fan-in, by driving module and receiving bus
+# Add one startpoint and endpoint to a group, keeping its longest bit and the longest fan-in of each endpoint
+proc add_pair {key start start_place end end_place} {
+    global groups
+    set start_name [get_full_name $start]
+    set end_name [get_full_name $end]
+    dict set groups $key starts $start_name $start
+    dict set groups $key ends $end_name $end
+    if {![on_macro $start]} {
+        dict set groups $key drivers $start_name 1
+    }
+    set span [distance $start_place $end_place]
+    if {![dict exists $groups $key longest] || $span > [lindex [dict get $groups $key longest] 0]} {
+        dict set groups $key longest [list $span $start_name $end_name]
+    }
+    if {![dict exists $groups $key spans $end_name] || $span > [dict get $groups $key spans $end_name]} {
+        dict set groups $key spans $end_name $span
+    }
+}
+
+proc placed {pin} {
+    global unplaced
+    set place [place_of $pin]
+    if {[llength $place] == 0 && [incr unplaced] <= 10} {
+        puts "Bus figures: ERROR [get_full_name $pin] is not placed"
+    }
+    return $place
+}
+
+# Pins and ports of a segment list's entry; a name that matches nothing is an error of the segment
+proc segment_pins {segment names} {
+    global errors
+    set pins {}
+    foreach name $names {
+        set found [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+        if {[llength $found] == 0} {
+            puts "Bus figures: ERROR segment $segment names $name, which the layout lacks"
+            incr errors
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
 set groups [dict create]
 set unplaced 0
-foreach end $endpoints {
-    set end_place [place_of $end]
-    if {[llength $end_place] == 0} {
-        if {[incr unplaced] <= 10} {
-            puts "Bus figures: ERROR [get_full_name $end] is not placed"
-        }
-        continue
-    }
-    lassign [group_of $end] to bus
-    set end_name [get_full_name $end]
-    foreach start [get_fanin -to $end -startpoints_only -flat] {
-        set start_name [get_full_name $start]
-        if {$start_name eq $end_name} continue
-        set start_place [place_of $start]
-        if {[llength $start_place] == 0} {
-            if {[incr unplaced] <= 10} {
-                puts "Bus figures: ERROR $start_name is not placed"
-            }
+if {[info exists ::env(BUS_SEGMENTS)] && $::env(BUS_SEGMENTS) ne ""} {
+
+    # Time the segments of the list in place of the groups: a name, its startpoints and its endpoints a line
+    set list_file [open $::env(BUS_SEGMENTS)]
+    set number 0
+    foreach line [split [read $list_file] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[catch {llength $line} count] || $count != 3} {
+            puts "Bus figures: ERROR $::env(BUS_SEGMENTS):$number is not a segment, its startpoints and its endpoints"
+            incr errors
             continue
         }
-        set key [list [lindex [group_of $start] 0] $to $bus]
-        dict set groups $key starts $start_name $start
-        dict set groups $key ends $end_name $end
-        if {![on_macro $start]} {
-            dict set groups $key drivers $start_name 1
-        }
-
-        # Keep the longest bit of the group and the longest fan-in of each endpoint
-        set span [distance $start_place $end_place]
-        if {![dict exists $groups $key longest] || $span > [lindex [dict get $groups $key longest] 0]} {
-            dict set groups $key longest [list $span $start_name $end_name]
-        }
-        if {![dict exists $groups $key spans $end_name] || $span > [dict get $groups $key spans $end_name]} {
-            dict set groups $key spans $end_name $span
+        lassign $line segment start_names end_names
+        set starts [segment_pins $segment $start_names]
+        set ends [segment_pins $segment $end_names]
+        if {[llength $starts] == 0 || [llength $ends] == 0} continue
+        set key [list [lindex [group_of [lindex $starts 0]] 0] {*}[group_of [lindex $ends 0]] $segment]
+        set start_places [lmap start $starts {placed $start}]
+        foreach end $ends {
+            set end_place [placed $end]
+            foreach start $starts start_place $start_places {
+                if {[llength $end_place] > 0 && [llength $start_place] > 0} {
+                    add_pair $key $start $start_place $end $end_place
+                }
+            }
         }
     }
+    close $list_file
+    set measured "segments of $::env(BUS_SEGMENTS)"
+} else {
+
+    # Group every endpoint with the startpoints of its fan-in, by driving module and receiving bus
+    foreach end $endpoints {
+        set end_place [placed $end]
+        if {[llength $end_place] == 0} continue
+        lassign [group_of $end] to bus
+        set end_name [get_full_name $end]
+        foreach start [get_fanin -to $end -startpoints_only -flat] {
+            if {[get_full_name $start] eq $end_name} continue
+            set start_place [placed $start]
+            if {[llength $start_place] > 0} {
+                add_pair [list [lindex [group_of $start] 0] $to $bus] $start $start_place $end $end_place
+            }
+        }
+    }
+    set measured "[llength $endpoints] endpoints"
 }
 if {$unplaced > 0} {
     puts "Bus figures: ERROR $unplaced pins are not placed"
     exit 1
 }
-puts "Bus figures: [llength $endpoints] endpoints in [dict size $groups] groups"
+puts "Bus figures: $measured in [dict size $groups] groups"
 
 # Time each group from its own startpoints and walk the worst path to each endpoint
 set figures [open $::env(BUS_FIGURES) w]
@@ -173,13 +237,19 @@ set fields [list design $::env(LAYOUT_DB) stage [expr {$routed ? "routed" : "pla
     check $check parasitics $parasitics]
 puts $figures "{[join [lmap {field value} $fields {string cat [json_string $field] ": " [json_string $value]}] ", "]}"
 set measured_nets [dict create]
+set bare_points [dict create]
 dict for {key group} $groups {
-    lassign $key from to bus
+    lassign $key from to bus segment
+    set label [expr {$segment ne "" ? "segment $segment" : "group $from -> $to.$bus"}]
     set starts [dict values [dict get $group starts]]
     set ends [dict values [dict get $group ends]]
     lassign [dict get $group longest] longest longest_start longest_end
     set paths [find_timing_paths -from $starts -to $ends -path_delay $path_delay -endpoint_path_count 1 \
         -group_path_count [llength $ends] -unique_paths_to_endpoint]
+    if {[llength $paths] < [llength $ends]} {
+        puts "Bus figures: ERROR $label finds [llength $paths] paths to its [llength $ends] endpoints"
+        incr errors
+    }
     set worst ""
     set spans [dict get $group spans]
     set drivers [expr {[dict exists $group drivers] ? [dict get $group drivers] : {}}]
@@ -207,7 +277,10 @@ dict for {key group} $groups {
             dict set spans $capture_name $span
         }
 
-        # Collect the buffers, inverters and nets along the path
+        # Collect the buffers, inverters and the nets that the path crosses from a driver to a load.
+        # A full adder's path to its sum passes its carry output, whose net is not on the path, and
+        # where that output drives nothing it has no net at all.
+        set previous NULL
         foreach point $points {
             set pin [get_property $point pin]
             if {[string first / [get_full_name $pin]] >= 0} {
@@ -216,10 +289,13 @@ dict for {key group} $groups {
                     dict set repeaters [get_full_name $cell] 1
                 }
             }
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
-                dict set nets [get_full_name $net] $net
+            set net [net_of $pin]
+            if {$net eq "NULL"} {
+                dict set bare_points [get_full_name $pin] 1
+            } elseif {$net eq $previous} {
+                dict set nets [$net getName] $net
             }
+            set previous $net
         }
     }
     dict for {name net} $nets {
@@ -236,6 +312,7 @@ dict for {key group} $groups {
     }
     set fields [list \
         from [json_string $from] to [json_string $to] bus [json_string $bus] \
+        {*}[expr {$segment ne "" ? [list segment [json_string $segment]] : {}}] \
         starts [llength $starts] ends [llength $ends] timed [llength $paths] \
         slack_ps [expr {$worst eq "" ? "null" : [format %.1f $worst]}] \
         longest_um [format %.2f $longest] longest [json_list [list $longest_start $longest_end]] \
@@ -243,6 +320,11 @@ dict for {key group} $groups {
         spans "{[join [lmap {name span} $spans {format "%s: %.1f" [json_string $name] $span}] ", "]}" \
         repeaters [json_list [dict keys $repeaters]] nets [json_list [dict keys $nets]]]
     puts $figures "{[join [lmap {field value} $fields {string cat [json_string $field] ": " $value}] ", "]}"
+}
+
+# Name the path points without a net
+if {[dict size $bare_points] > 0} {
+    puts "Bus figures: [dict size $bare_points] path points on pins without a net, such as [lindex [dict keys $bare_points] 0]"
 }
 
 # Write the routed length of every net on a setup path, layer by layer
