@@ -135,11 +135,13 @@ bus-figures:
 	$(call bus_corner,fast)
 	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt
 
-# Tables of doc/bus_plan.rst from the figures
+# Tables of doc/bus_plan.rst from the figures, naming the layout by the hash of its DEF
+BUS_DEF = $(CHECK_DB:.odb=.def)
+
 .PHONY: bus-tables
 bus-tables: bus-figures
 	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt --rst doc/bus_tables.rst \
-		--def $(CHECK_DB:.odb=.def) --signoff-report $(SIGNOFF_REPORT)
+		--def $(BUS_DEF) --signoff-report $(SIGNOFF_REPORT)
 
 # The bus figures must refuse a netlist that has no placement
 .PHONY: bus-figures-bad
@@ -151,6 +153,21 @@ bus-figures-bad:
 	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/unplaced.log); test $$? -ne 0
 	grep -m 3 "is not placed" $(BUS_DIR)/unplaced.log
 	@echo "The bus figures refused the unplaced netlist as they should"
+
+# The bus figures must fail, naming the segment, on a pin that the layout lacks and on a segment without a path
+.PHONY: bus-segment-bad
+bus-segment-bad:
+	@echo "Timing a segment list with a missing pin and a segment without a path on $(CHECK_DB)"
+	mkdir -p $(BUS_DIR)
+	test -f $(CHECK_DB)
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) BUS_SEGMENTS=tests/cases/buses/missing_segment.txt \
+	BUS_FIGURES=$(BUS_DIR)/missing_segment.jsonl \
+	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/missing_segment.log); test $$? -ne 0
+	grep "^Bus figures: ERROR" $(BUS_DIR)/missing_segment.log
+	grep -q "^Bus figures: ERROR segment ghost_register names u_output.ghost_count.0.\$$_DFF_P_/D, which the layout lacks" \
+		$(BUS_DIR)/missing_segment.log
+	grep -q "^Bus figures: ERROR segment plane_to_video_valid finds 0 paths to its 1 endpoints" $(BUS_DIR)/missing_segment.log
+	@echo "The bus figures failed on both segments by name as they should"
 
 # The bus tables must refuse a group over 150 um that no table takes
 .PHONY: bus-groups-bad
@@ -165,7 +182,7 @@ bus-groups-bad: bus-figures
 	@echo "The bus tables refused the stray group as they should"
 
 .PHONY: checks
-checks: check-scan check-scan-bad check-targets-bad bus-figures bus-figures-bad bus-groups-bad check-targets
+checks: check-scan check-scan-bad check-targets-bad bus-figures bus-figures-bad bus-segment-bad bus-groups-bad check-targets
 
 # Cell count by unit and kind after synthesis, and what the layout added by cause
 SIZE_DIR := $(CHECKS_DIR)/size
