@@ -47,3 +47,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 33_signoff_13,2026-12-23,8081aef,signoff,59.8,0.0,10.4,,0,84912,,SIGNOFF PASS with --record (30 passed; frozen 0 changes against release 1.1; 3 faults caught); 86.1 mW (standard cells 23.12 mW); 14389 um2 with 812 spares; views 198 of 198 within 0.8 ps
 34_clean_signoff_13,2026-12-23,a1a6178,signoff,59.8,0.0,10.4,,0,84912,,clean clone: same DEF as run 33 and release 1.1 DEF as run 22; SIGNOFF PASS with lock and record compared (31 passed); project checks pass but check-spares-bad (stale net name; fixed in c54b93f) and bus-figures (STA-2200 at FF; open)
 35_release_13,2026-12-23,a1a6178,release,59.8,0.0,10.4,,0,84912,,signoff --release in the clean clone of run 34 (updated to c54b93f while it ran): SIGNOFF PASS (31 passed, lock and record compared)
+36_bus_figures_13,2026-12-23,bfcfdde,bus figures,59.8,,10.4,,,,,bus figures and tables of release 1.3 (DEF 0c4f31bc8740...): FF pass had stopped on a full adder carry output without a net (u_output._3367_/CON); nets now taken from the database and a group or segment without a path fails by name (bus-segment-bad); 80 rows; release 1.1 tables unchanged
