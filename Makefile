@@ -326,8 +326,8 @@ SIGNOFF_DIR := $(BUILD)/signoff_full
 SIGNOFF_JOBS := 4
 
 # The sign-off verdict is the command's last line; the project's own checks run after it either way
-.PHONY: signoff
-signoff: $(FINAL_GDS) views $(RELEASE11_DEF)
+.PHONY: signoff-13
+signoff-13: $(FINAL_GDS) views $(RELEASE11_DEF)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory pin-contract-check pin-contract-check-bad check-port-buffers check-port-buffers-bad
@@ -339,8 +339,8 @@ signoff: $(FINAL_GDS) views $(RELEASE11_DEF)
 # Release run: the full sign-off with the release bars, where nothing may be open
 RELEASE_DIR := $(BUILD)/signoff_release
 
-.PHONY: release
-release: $(FINAL_GDS) views $(RELEASE11_DEF)
+.PHONY: release-13
+release-13: $(FINAL_GDS) views $(RELEASE11_DEF)
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
@@ -405,7 +405,7 @@ check-port-buffers-bad: $(LAYOUT_RESULTS)/6_final.odb
 # Spare cells: all 58 groups through routing, inputs tied, outputs open, flops on the register clock tree
 .PHONY: check-spares
 check-spares: $(LAYOUT_RESULTS)/6_final.odb
-	python3 scripts/check_spares.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS)
+	python3 scripts/check_spares.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The check must fail on a routed DEF with a spare resized, one removed and one output tied to its group's net
 .PHONY: check-spares-bad
@@ -425,7 +425,8 @@ check-spares-bad: $(LAYOUT_RESULTS)/6_final.odb
 	@echo "The spare check failed all three edits as it should"
 
 # Table and map of the spare cells in the documents
-SPARE_TABLE := $(or $(PYTHON_EXE),python3) scripts/spare_table.py $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef
+SPARE_TABLE = $(or $(PYTHON_EXE),python3) scripts/spare_table.py $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef \
+	$(if $(SPARES_USED),--used $(SPARES_USED))
 
 .PHONY: spare-table spare-map
 spare-table: $(LAYOUT_RESULTS)/6_final.odb
@@ -507,3 +508,4 @@ ci-flow:
 
 include verify.mk
 include checks.mk
+include eco.mk

@@ -25,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a routed DEF.")
     parser.add_argument("def_file", help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell pins, repeated")
+    parser.add_argument("--used", help="change list of an ECO, whose 'used' lines name the spares it joined")
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.def_file):
         print(f"Spares: FAIL: {arguments.def_file} does not exist")
@@ -42,6 +43,25 @@ def main():
         for connection in connections:
             net_of[connection] = net
     problems = []
+
+    # Read the spares that an ECO joined to its logic
+    used = {}
+    if arguments.used:
+        if not os.path.isfile(arguments.used):
+            print(f"Spares: FAIL: {arguments.used} does not exist")
+            return 1
+        with open(arguments.used) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0] == "used":
+                    if len(fields) != 7 or fields[5] != "drives":
+                        print(f"Spares: FAIL: {arguments.used} has a line that does not parse: {line.strip()}")
+                        return 1
+                    used[fields[1]] = fields[6]
+        if not used:
+            print(f"Spares: FAIL: {arguments.used} names no used spare")
+            return 1
+        print(f"Spares: {len(used)} spares used by the ECO in {arguments.used}")
 
     # Expect every group of the plan, complete and with its own masters
     found = collections.defaultdict(dict)
@@ -85,6 +105,9 @@ def main():
             problems.append(f"{tie} ties cells outside its group")
         for cell, master in cells.items():
             name = f"spare_{region}_{number}_{cell}"
+            if name in used:
+                problems += used_problems(name, master, used[name], tie_net, layout, masters, drivers, net_of)
+                continue
             for pin, direction in masters.get(master, {"pins": {}})["pins"].items():
                 if pin in ("VDD", "VSS") or (cell == "tie" and direction == "OUTPUT"):
                     continue
@@ -105,13 +128,44 @@ def main():
     problems += [f"{name} is a scan flip-flop" for name in scan]
     print(f"Spares: {flops_clocked} flops clocked from the tree")
 
+    for name in sorted(set(used) - {f"spare_{region}_{number}_{cell}" for (region, number), cells in found.items() for cell in cells}):
+        problems.append(f"{name} is listed as used but is not a spare of the layout")
+    if used:
+        free = collections.Counter()
+        for (region, number), cells in found.items():
+            free[region] += sum(1 for cell in cells if cell != "tie" and f"spare_{region}_{number}_{cell}" not in used)
+        print("Spares: free after the ECO, " + ", ".join(f"{region} {free[region]}" for region in list(REGIONS) + list(SHARED)))
+
     for problem in problems[:40]:
         print(f"Spares: FAIL {problem}")
     if problems:
         print(f"Spares: FAIL, {len(problems)} problems")
         return 1
+    if used:
+        print(f"Spares: PASS, {present} cells in {len(found)} groups, {len(used)} used by the ECO and driving their nets, "
+              "the others with inputs tied and outputs open, flops on the tree")
+        return 0
     print(f"Spares: PASS, {present} cells in {len(found)} groups, inputs tied, outputs open, flops on the tree")
     return 0
+
+
+def used_problems(name, master, net_driven, tie_net, layout, masters, drivers, net_of):
+    """A used spare drives the listed net, which has loads, and takes every input from a driven net off its tie."""
+    problems = []
+    for pin, direction in masters.get(master, {"pins": {}})["pins"].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        net = net_of.get((name, pin))
+        if direction == "OUTPUT":
+            if net != net_driven:
+                problems.append(f"{name}/{pin} drives net {net}, not {net_driven} as the ECO lists")
+            elif len(layout.nets[net]) < 2:
+                problems.append(f"{name}/{pin} drives net {net}, which has no load")
+        elif net is None or net == tie_net:
+            problems.append(f"{name}/{pin} is on net {net}, still tied, though the ECO uses the cell")
+        elif len(drivers.get(net, [])) != 1:
+            problems.append(f"{name}/{pin} is on net {net}, which has {len(drivers.get(net, []))} drivers")
+    return problems
 
 
 def clocked_by_tree(net, layout, drivers, net_of):
