@@ -69,6 +69,10 @@ proc late_slack {label} {
     set hold [get_property [find_timing_paths -to $data -path_delay min -corner fast] slack]
     set design_setup [get_property [find_timing_paths -path_delay max -corner slow] slack]
     set design_hold [get_property [find_timing_paths -path_delay min -corner fast] slack]
+    set ::late_setup $setup
+    set ::late_hold $hold
+    set ::design_setup $design_setup
+    set ::design_hold $design_hold
     set widths [get_pins -of_objects [get_cells {u_view_disparity.width_last*}] -filter "lib_pin_name == D"]
     set width_setup [get_property [find_timing_paths -to $widths -path_delay max -corner slow] slack]
     puts [format "ECO: %s, into the width registers setup %.1f ps at SS" $label $width_setup]
@@ -76,6 +80,8 @@ proc late_slack {label} {
         $label $setup $hold $design_setup $design_hold]
 }
 late_slack "before"
+set start_design_setup $::design_setup
+set start_design_hold $::design_hold
 
 # Nets of the cone, each by query on the start netlist. Bits 4, 6 and 8 of the next width reach their
 # flops through a small inverter, which the extra wire would slow, so the cone takes the inverter's input.
@@ -264,6 +270,14 @@ proc extract_and_time {name label} {
     report_checks -path_delay min -corner fast -digits 1 >> $reports/$name.timing.rpt
 }
 extract_and_time eco_routed "after routing"
+
+# Stop on a cone that misses the release's margins, or that takes more than 1 ps from the design's slack
+if {$::design_setup < $start_design_setup - 1.0 || $::design_hold < $start_design_hold - 1.0} {
+    error "short_row: the design's slack fell from $start_design_setup and $start_design_hold ps to $::design_setup and $::design_hold ps"
+}
+if {$::late_setup < $::env(ECO_SETUP_MARGIN) || $::late_hold < $::env(ECO_HOLD_MARGIN)} {
+    error "short_row: the late register misses its margins ($::late_setup ps setup, $::late_hold ps hold)"
+}
 write_db $results/5_route.odb
 
 # List what the ECO changed
