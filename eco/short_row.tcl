@@ -86,7 +86,7 @@ set start_design_hold $::design_hold
 # Nets of the cone, each by query on the start netlist. Bits 4, 6 and 8 of the next width reach their
 # flops through a small inverter, which the extra wire would slow, so the cone takes the inverter's input.
 set nets [dict create late_data [pin_net $late_flop D]]
-for {set bit 0} {$bit <= 10} {incr bit} {
+for {set bit 1} {$bit <= 10} {incr bit} {
     dict set nets next$bit [pin_net [width_flop $bit] D]
     dict set nets last_n$bit [pin_net [width_flop $bit] QN]
 }
@@ -108,18 +108,16 @@ set start_nets [dict values $nets]
 # The cone, cell by cell: spare group, cell, output net, then input pins and their nets.
 # The flops give QN, so bit i of the width is equal when next_i differs from last_ni, an XOR.
 # A group has one XOR2, so every other bit takes the AO22 with two inverters, as XOR or XNOR.
+# Bit 0 is not compared, since last indices that differ in bit 0 alone give rows of as many words.
 set cone {
-    reorder_0 xor2    equal0     {A next0 B last_n0}
-    reorder_0 inv_0   next_n1    {A next1}
-    reorder_0 inv_1   last1      {A last_n1}
-    reorder_0 ao22    equal1     {A1 next1 A2 last1 B1 next_n1 B2 last_n1}
-    reorder_0 nand2_0 differ01   {A equal0 B equal1}
+    reorder_0 inv_0   last1      {A last_n1}
+    reorder_0 xor2    differ1    {A next1 B last1}
     output_0  xor2    equal2     {A next2 B last_n2}
     output_0  inv_0   next_n3    {A next3}
     output_0  inv_1   last3      {A last_n3}
     output_0  ao22    equal3     {A1 next3 A2 last3 B1 next_n3 B2 last_n3}
     output_0  nand2_0 differ23   {A equal2 B equal3}
-    output_0  nor2_0  equal0to3  {A differ01 B differ23}
+    output_0  nor2_0  equal1to3  {A differ1 B differ23}
     output_1  xor2    equal5     {A next5 B last_n5}
     output_1  inv_0   next4      {A next_n4}
     output_1  inv_1   last4      {A last_n4}
@@ -131,7 +129,7 @@ set cone {
     output_2  ao22    equal6     {A1 next_n6 A2 last_n6 B1 next6 B2 last6}
     output_2  nand2_0 differ67   {A equal6 B equal7}
     output_1  nor2_0  equal4to7  {A differ45 B differ67}
-    output_1  nand2_1 differ0to7 {A equal0to3 B equal4to7}
+    output_1  nand2_1 differ1to7 {A equal1to3 B equal4to7}
     output_3  xor2    equal9     {A next9 B last_n9}
     output_3  inv_0   next8      {A next_n8}
     output_3  inv_1   last8      {A last_n8}
@@ -141,8 +139,8 @@ set cone {
     reorder_0 nor2_1  full_high  {A last_n9 B last_n10}
     reorder_0 nand2_1 last_real  {A full_low B full_high}
     output_4  xor2    equal10    {A next10 B last_n10}
-    output_4  nor2_0  equal0to9  {A differ0to7 B differ89}
-    output_4  nand2_0 differ     {A equal0to9 B equal10}
+    output_4  nor2_0  equal1to9  {A differ1to7 B differ89}
+    output_4  nand2_0 differ     {A equal1to9 B equal10}
     output_4  ao21    late_guard {A1 differ A2 last_real B late_data}
     output_4  buf_0   late_next  {A late_guard}
 }

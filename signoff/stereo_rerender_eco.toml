@@ -51,7 +51,7 @@ start = "build/flow/layout/results/asap7/stereo_rerender/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # The ECO's bounds, from the ECO document (Routing): no cell added, removed, moved or resized, and the cone's
-# 65 nets with a third as many again that the router may move
+# 60 nets with a third as many again that the router may move
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -70,7 +70,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 87
+max = 80
 
 # Release 1.3's goals: power on the sustained workload at TT, an estimate while the SRAM share rests on their
 # typical-only views, the standard cells' share of it, standard cell area with the spares, and the margins
