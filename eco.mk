@@ -157,3 +157,8 @@ eco-picture: $(ECO_FINAL_GDS)
 		PICTURE=$(abspath $(ECO_PICTURE)) PICTURE_AREA="495 0 625 95" \
 		openroad -no_init -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	@test -s $(ECO_PICTURE) && echo "Picture in $(ECO_PICTURE)"
+
+# Bench of the patched copy through the sign-off command, for CI
+.PHONY: eco-function
+eco-function: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_function
