@@ -47,3 +47,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 33_signoff_13,2026-12-23,8081aef,signoff,59.8,0.0,10.4,,0,84912,,SIGNOFF PASS with --record (30 passed; frozen 0 changes against release 1.1; 3 faults caught); 86.1 mW (standard cells 23.12 mW); 14389 um2 with 812 spares; views 198 of 198 within 0.8 ps
 34_clean_signoff_13,2026-12-23,a1a6178,signoff,59.8,0.0,10.4,,0,84912,,clean clone: same DEF as run 33 and release 1.1 DEF as run 22; SIGNOFF PASS with lock and record compared (31 passed); project checks pass but check-spares-bad (stale net name; fixed in c54b93f) and bus-figures (STA-2200 at FF; open)
 35_release_13,2026-12-23,a1a6178,release,59.8,0.0,10.4,,0,84912,,signoff --release in the clean clone of run 34 (updated to c54b93f while it ran): SIGNOFF PASS (31 passed, lock and record compared)
+38_eco_trials_14,2026-12-23,bf2c16f,eco route,59.8,,10.4,,0,84912,,release 1.4 ECO on release 1.3 DB: 33 spares in 6 groups, 60 nets rerouted, late register +200.5 ps setup SS / +92.3 ps hold FF (trial 3 of 3); frozen 7/7, equiv, rtl, structure pass (--only)
