@@ -714,6 +714,33 @@ def case_limits():
     return stimulus
 
 
+def case_short():
+    """A short row in the first frame after power-up, whose left-out words no row has written, then a frame
+    of full rows."""
+    stimulus = Stimulus()
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
+
+    # Send row 2 with 45 of 96 beats, so 8 of 16 words. Its words 8 to 15 (ring words 968 to 975 of running
+    # row 3) stay unwritten, and the census of row 3 reads them as its row above.
+    width = 96
+    short = 45
+    scene = Scene(131, width, 5, background=6.0)
+    scene.add(30, 60, 12.0)
+    for row in range(scene.rows):
+        line = 1 + row
+        data = scene.beats(row)
+        if row == 2:
+            data = data[:short]
+        stimulus.row(stimulus.line_tick(line), data, cadence_arrivals(line, width), frame_start=row == 0)
+
+    # Send a frame of full rows, which must all leave correct
+    line = next_frame_line(line)
+    second = Scene(132, width, 3, background=5.0)
+    second.add(40, 64, 9.5)
+    stimulus.frame(second, line)
+    return stimulus
+
+
 NEAR_LIMITS = (1, 2, 3, 1020, 1021, 1022)
 RESERVED_NEIGHBOURS = set(range(0, 6)) | set(range(1018, 1024))
 
@@ -828,6 +855,7 @@ CASE_BUILDERS = {
     "edges": case_edges,
     "lowbits": case_lowbits,
     "limits": case_limits,
+    "short": case_short,
 }
 
 # Counts that show what a case reaches
