@@ -185,3 +185,37 @@ four-state-limits-bad: $(FOUR_STATE_CASES)/limits/expected.hex
 .PHONY: four-state-pass-check
 four-state-pass-check:
 	$(call check_four_state_pass,$(FOUR_STATE_CHECKED))
+
+# The short case in four states and in two, on the RTL that RTL names. The census of the row after its
+# short row reads line store words that no row has written since power-up (Specification, Video timing
+# and the input window). The four-state log is judged last, so that a failing run still shows the two-state runs.
+SHORT_ROW_DIR := $(FOUR_STATE_DIR)/short_row
+SHORT_ROW_CASES := tests/cases
+SHORT_ROW_PLUSARGS = +test=short +cases=$(SHORT_ROW_CASES)
+
+.PHONY: four-state-short-row
+four-state-short-row:
+	mkdir -p $(SHORT_ROW_DIR)
+	@echo "Running the short case in four states on $(words $(RTL)) RTL files"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),$(SHORT_ROW_PLUSARGS),$(SHORT_ROW_DIR)/short.log)
+	@echo "Running the same case in two states"
+	$(call run_bench_two_state,$(RTL) $(FOUR_STATE_SOURCES),$(SHORT_ROW_PLUSARGS),$(SHORT_ROW_DIR)/short_two_state,$(FOUR_STATE_STARTS))
+	@echo "Judging the four-state run"
+	$(call check_four_state_pass,$(SHORT_ROW_DIR)/short.log)
+	@echo "The short case passed in four states and in two states from every start"
+
+# The check must fail on release 1.3's RTL, whose view side guards the pass-through row only. The two-state
+# runs must pass there, so that only the four-state loss counts.
+SHORT_ROW_BAD_DIR := $(SHORT_ROW_DIR)/release13
+SHORT_ROW_BAD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: four-state-short-row-bad
+four-state-short-row-bad:
+	@echo "Running the short-row check on release 1.3's RTL"
+	mkdir -p $(SHORT_ROW_BAD_DIR)
+	! $(MAKE) --no-print-directory four-state-short-row RTL="$(SHORT_ROW_BAD_RTL)" SHORT_ROW_DIR=$(SHORT_ROW_BAD_DIR) \
+		> $(SHORT_ROW_BAD_DIR)/check.log 2>&1
+	grep -E '^(Two-state run|cycle [0-9]+: end|ERROR: cycle|FAIL)' $(SHORT_ROW_BAD_DIR)/check.log
+	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SHORT_ROW_BAD_DIR)/check.log)" -eq $(words $(FOUR_STATE_STARTS))
+	grep -qx 'FAIL: the four-state run lost beats' $(SHORT_ROW_BAD_DIR)/check.log
+	@echo "The short-row check failed on release 1.3's RTL as it should"
