@@ -505,5 +505,6 @@ ci-flow:
 	$(MAKE) --no-print-directory check-placed-timing-bad
 	$(MAKE) --no-print-directory picture
 
+include eco/source.mk
 include verify.mk
 include checks.mk
