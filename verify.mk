@@ -136,6 +136,11 @@ ci:
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory four-state-limits
 	$(MAKE) --no-print-directory four-state-limits-bad
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-bench-bad
+	$(MAKE) --no-print-directory eco-four-state-short-row
+	$(MAKE) --no-print-directory four-state-short-row-bad
+	$(MAKE) --no-print-directory eco-four-state-limits
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -219,3 +224,47 @@ four-state-short-row-bad:
 	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SHORT_ROW_BAD_DIR)/check.log)" -eq $(words $(FOUR_STATE_STARTS))
 	grep -qx 'FAIL: the four-state run lost beats' $(SHORT_ROW_BAD_DIR)/check.log
 	@echo "The short-row check failed on release 1.3's RTL as it should"
+
+# Every bench run of release 1.4's design file on the patched copy, in four states. ECO_BENCH_RTL
+# can name other RTL, for the bad case below.
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_BENCH_RTL = $(ECO_RTL)
+
+.PHONY: eco-bench
+eco-bench: $(ECO_DESIGN)
+	mkdir -p $(ECO_BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_BENCH_DIR)/runs.txt
+	@echo "Running the $$(wc -l < $(ECO_BENCH_DIR)/runs.txt) bench runs of $(ECO_DESIGN) in four states"
+	@rm -f $(ECO_BENCH_DIR)/failed.txt; \
+	while read -r plusargs; do \
+		name=$${plusargs%% *}; name=$${name#+test=}; log=$(ECO_BENCH_DIR)/$$name.log; \
+		$(call run_bench_four_state,$(ECO_BENCH_RTL) $(FOUR_STATE_SOURCES),$$plusargs,$$log); \
+		echo "$$name: $$(grep -E '^cycle [0-9]+: end' $$log || echo 'no end line') $$(tail -n 1 $$log)"; \
+		tail -n 1 $$log | grep -qx 'BENCH PASS' || echo $$name >> $(ECO_BENCH_DIR)/failed.txt; \
+	done < $(ECO_BENCH_DIR)/runs.txt
+	@test -s $(ECO_BENCH_DIR)/runs.txt || { echo "FAIL: the design file has no bench runs"; exit 1; }
+	@test ! -e $(ECO_BENCH_DIR)/failed.txt || { echo "FAIL: bench runs failed: $$(cat $(ECO_BENCH_DIR)/failed.txt | xargs)"; exit 1; }
+	@echo "Every bench run passed on the patched copy"
+
+# The same runs on release 1.3's RTL, where exactly the short run must fail
+ECO_BENCH_BAD_DIR := $(ECO_DIR)/bench_release13
+
+.PHONY: eco-bench-bad
+eco-bench-bad: $(ECO_DESIGN)
+	@echo "Running the bench runs of $(ECO_DESIGN) on release 1.3's RTL"
+	mkdir -p $(ECO_BENCH_BAD_DIR)
+	! $(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL="$(SHORT_ROW_BAD_RTL)" ECO_BENCH_DIR=$(ECO_BENCH_BAD_DIR) \
+		> $(ECO_BENCH_BAD_DIR)/check.log 2>&1
+	grep -E '^[a-z]+: |^FAIL' $(ECO_BENCH_BAD_DIR)/check.log
+	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(ECO_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(ECO_BENCH_BAD_DIR)/runs.txt) - 1))
+	grep -qx 'FAIL: bench runs failed: short' $(ECO_BENCH_BAD_DIR)/check.log
+	@echo "Release 1.3's RTL failed the short run alone, as it should"
+
+# The four-state checks on the patched copy
+.PHONY: eco-four-state-short-row eco-four-state-limits
+eco-four-state-short-row: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory four-state-short-row RTL="$(ECO_RTL)" FOUR_STATE_DIR=$(ECO_DIR)/four_state \
+		SHORT_ROW_CASES=$(ECO_SRC)/tests/cases
+
+eco-four-state-limits: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory four-state-limits RTL="$(ECO_RTL)" FOUR_STATE_DIR=$(ECO_DIR)/four_state
