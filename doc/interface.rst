@@ -91,6 +91,8 @@ Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The 
 
 A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair, with view 0 that row's left input pixel and view 1 its right input pixel. Each 10-bit component below 4 leaves as 4 and each one above 1,019 as 1,019, as for every other output pixel. Release 1.1 passed the pair unchanged. That section bounds how late the row may be for its timing to hold. The late row's own pixels are not specified, except those that the next line tick cuts off, which leave black.
 
+A row with fewer words than the first row of its frame counts as late, and the pixels of the row after it are not specified either, because its census reads the words that the short row left out. Release 1.3 loads the disparities of the row before a late row as zeros, so that its control never depends on words not yet written, but it left the row after a short row open. Its fill followed the left-out words, and a simulation that reads a word never written as unknown lost that row and every later row up to the next reset. Release 1.4 loads that row's disparities as zeros too, so every later row leaves correct. The row's own pixels stay unspecified.
+
 Reset
 -----
 

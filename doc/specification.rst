@@ -191,7 +191,7 @@ A row with fewer words than the first row of its frame counts as late, and the p
 
 The late row's words that the census reads early hold whatever an earlier row left in their ring positions, or nothing defined when no row has written there since power-up. That content reaches only the census, costs and disparities of the row before the late row, which leaves as its limited input pair. No control state may take a value from it: the view side takes the row tag's ``late`` bit at the row's start and loads that row's disparity groups as zeros, so its occlusion fill takes every pixel as kept at disparity 0 and sends the row's map at fixed times. Release 1.2 let the fill's control follow the unwritten word. A circuit then still gave the specified output, but a four-state simulation, which reads such a word as unknown, lost that row and every later row up to the next reset (run 31).
 
-The row after a short row is not covered by this guard. Its census reads the words that the short row left out, and its fill still takes its control from them. Its pixels are not specified, and no case has a short row.
+The census of the row after a short row reads the words that the short row left out. Release 1.3 left this row open: its guard covers the pass-through row only, so the row's fill took its control from those words, and a four-state simulation of the ``short`` case lost that row and every later row (run 37). Release 1.4 guards it as well. At each row's start the view side compares the row's last index W - 1 with that of the row before it, and loads the row's disparity groups as zeros when the row before is a real row and the two indices differ in bits 10 to 1. Bit 0 is left out because two indices that differ in it alone belong to the widths 2m + 1 and 2m + 2, which have the same number of words, so the row reads no word that the row before it left out. A tick without a row (an internal tick, or the first ticks after reset) has width 0 and leaves the index at 2,047, above the 1,919 of the widest real row, so a row that follows it is never guarded. In a frame that meets the rules every row has W beats, and the first row follows at least four internal ticks, because the next frame starts no earlier than 5 x 16,296 cycles after the previous frame's last row and the timer ticks every 16,300. The guard therefore takes only rows whose pixels are not specified: the row after a short row, the short row itself, and rows of a frame that breaks the rules.
 
 Line schedule
 -------------

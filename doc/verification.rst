@@ -129,7 +129,11 @@ Run            Purpose
                and 1,019, so that samples pass both limits in both views and in blends, a late
                row after a row with reserved codes, samples that land on 1 to 3 and 1,020 to
                1,022, and pixels whose threshold test the limit turns
+``short``      a short row in the first frame after power-up, whose left-out words no row has
+               written, then a frame of full rows (release 1.4, The ``short`` case, below)
 ============== ================================================================================
+
+The ``short`` run belongs to release 1.4. ``design.json`` keeps release 1.3's twelve runs, and the design file of the patched copy adds it (Model and cases, below).
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
 
@@ -262,6 +266,8 @@ Model and cases
 
 Release 1.2 limited every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases were patches on release 1.1, applied to a copy under ``build/eco/``. Release 1.3 holds that function in ``rtl/``, ``model/`` and ``tests/cases/``, and sends black for the pixels of a row that the next tick cuts off (Specification, section Cut-off rows), where release 1.2 sent 0 and left them unspecified. ``make cases-check`` and ``make model-test`` check the checkout's own model and cases.
 
+Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and adds the ``short`` run. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new case is committed in ``tests/cases/``, where ``make cases-check`` checks it.
+
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
 
@@ -318,6 +324,42 @@ Right chroma    18/61/50/50/66/18          26/67/40/44/62/31
 
 All of them come from frames 2 and 3. The left eye has more samples at 2 and 1,021 because frame 3 adds its own. Of the 384 components of the pass-through row, 124 are raised to 4 and 141 lowered to 1,019. The row carries each of the codes 0 to 5 and 1,018 to 1,023 in luma, in Cb (even columns) and in Cr (odd columns) of both eyes.
 
+The ``short`` case
+~~~~~~~~~~~~~~~~~~
+
+The case has two frames of 96-pixel rows at B = 64. Row 2 of frame 0 carries 45 beats, so 8 of the frame's 16 words, and closes with ``vin_line_end``. The running rows of frame 0 are 1 to 5, so row 2 is running row 3, whose left-out words 8 to 15 are ring words 968 to 975, and no row writes them before the end of the run. The census of row 1 reads them as its row below, and that of row 3 as its row above. The model gives each row the outcome of Specification, Video timing and the input window:
+
+======= ====== ======= =================================
+Frame   Row    Beats   Outcome
+======= ====== ======= =================================
+0       0      96      rendered
+0       1      96      input pair limited to 4 to 1,019
+0       2      45      not specified (the short row)
+0       3      96      not specified (after the short row)
+0       4      96      rendered
+1       0-2    96      rendered
+======= ====== ======= =================================
+
+No row is cut off, so the case has no filler beats. It has 718 output beats, 141 of them not specified, and ends at cycle 249,523.
+
+======================================== ==============================================================
+Target                                   Succeeds when
+======================================== ==============================================================
+``make four-state-short-row``            the case passes with every beat in four states, and in two
+                                         states from all zeros, all ones and random starts 1 to 3, on
+                                         the RTL that ``RTL`` names (release 1.3's by default, where
+                                         it fails)
+``make four-state-short-row-bad``        that target fails on release 1.3's RTL in four states alone,
+                                         with all five two-state runs passing
+``make eco-bench``                       the thirteen runs of ``build/eco/design.json`` pass in four
+                                         states on the patched copy
+``make eco-bench-bad``                   the same runs on release 1.3's RTL fail in ``short`` alone
+``make eco-four-state-short-row``,       ``four-state-short-row`` and ``four-state-limits`` pass on the
+``make eco-four-state-limits``           patched copy
+======================================== ==============================================================
+
+``make ci`` runs all of them except ``four-state-short-row`` on release 1.3's RTL. In run 37, release 1.3's RTL lost the row after the short row and every later row in four states (243 of 718 beats seen, 499 errors), while the two-state runs passed. On the patched copy every target above passed, and the guard took rows 2 and 3 of frame 0 and no row of the twelve other runs.
+
 Cut-off rows
 ~~~~~~~~~~~~
 
@@ -341,7 +383,7 @@ Checks and results
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the twelve cases exactly as
+``make cases-check``                            the model writes each of the thirteen cases exactly as
                                                 committed in ``tests/cases/``
 ``make model-test``                             the self-test passes, and fails on each of its nine
                                                 planted faults
