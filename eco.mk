@@ -1,7 +1,6 @@
 # Release 1.4: metal-only ECO on release 1.3's routed database
 
-ECO_DIR := $(BUILD)/eco
-include eco/source.mk
+
 
 # Synthesis of the patched RTL, the reference of the ECO's equivalence check
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
