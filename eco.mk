@@ -1,7 +1,5 @@
 # Release 1.4: metal-only ECO on release 1.3's routed database
 
-
-
 # Synthesis of the patched RTL, the reference of the ECO's equivalence check
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
