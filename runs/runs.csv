@@ -48,3 +48,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 34_clean_signoff_13,2026-12-23,a1a6178,signoff,59.8,0.0,10.4,,0,84912,,clean clone: same DEF as run 33 and release 1.1 DEF as run 22; SIGNOFF PASS with lock and record compared (31 passed); project checks pass but check-spares-bad (stale net name; fixed in c54b93f) and bus-figures (STA-2200 at FF; open)
 35_release_13,2026-12-23,a1a6178,release,59.8,0.0,10.4,,0,84912,,signoff --release in the clean clone of run 34 (updated to c54b93f while it ran): SIGNOFF PASS (31 passed, lock and record compared)
 36_bus_figures_13,2026-12-23,bfcfdde,bus figures,59.8,,10.4,,,,,bus figures and tables of release 1.3 (DEF 0c4f31bc8740...): FF pass had stopped on a full adder carry output without a net (u_output._3367_/CON); nets now taken from the database and a group or segment without a path fails by name (bus-segment-bad); 80 rows; release 1.1 tables unchanged
+37_short_row_trace,2026-12-23,fbbd3e8,bench,,,,,,,,short case in four states on release 1.3's RTL: the row after the short row and every later row lost (243 of 718 beats seen; 499 errors) while two-state runs pass from 5 starts; the fill of view_disparity stalls on unwritten line store words; release 1.4 patch guards rows after a real row of another width (bits 10 to 1): 718 of 718 in four states and every run passes
+38_eco_trials_14,2026-12-23,bf2c16f,eco route,59.8,,10.4,,0,84912,,release 1.4 ECO on release 1.3 DB: 33 spares in 6 groups, 60 nets rerouted, late register +200.5 ps setup SS / +92.3 ps hold FF (trial 3 of 3); frozen 7/7, equiv, rtl, structure pass (--only)
