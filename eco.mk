@@ -96,6 +96,8 @@ eco-checks: $(ECO_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-port-buffers check-port-buffers-bad $(ECO_CHECKS)
 	$(MAKE) --no-print-directory check-spares $(ECO_CHECKS) SPARES_USED=$(ECO_REPORTS)/eco_changes.txt
 	$(MAKE) --no-print-directory check-spares-bad check-spares-eco-bad
+	$(MAKE) --no-print-directory size-breakdown $(ECO_CHECKS)
+	$(MAKE) --no-print-directory eco-four-state-short-row four-state-short-row-bad eco-four-state-limits
 	$(MAKE) --no-print-directory check-targets $(ECO_CHECKS) RTL="$(ECO_RTL)"
 	$(MAKE) --no-print-directory bus-figures $(ECO_CHECKS)
 	$(MAKE) --no-print-directory eco-views-check
