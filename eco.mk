@@ -85,8 +85,10 @@ eco-views-check-bad:
 	$(MAKE) --no-print-directory views-check-bad $(ECO_VIEWS_CHECK)
 
 # Project checks on the ECO layout and the patched RTL, in a make of their own that points the checks at them
+# The patched netlist goes only to the checks that read it: given to the others, make would rebuild release
+# 1.3's layout from it, since the floorplan depends on the netlist
 ECO_CHECKS := CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_DEF=$(ECO_FINAL_DEF) \
-	CHECKS_DIR=$(ECO_DIR)/checks NETLIST=$(ECO_NETLIST) SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
+	CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
 
 .PHONY: eco-checks
 eco-checks: $(ECO_FINAL_GDS) $(ECO_NETLIST)
@@ -96,9 +98,9 @@ eco-checks: $(ECO_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-port-buffers check-port-buffers-bad $(ECO_CHECKS)
 	$(MAKE) --no-print-directory check-spares $(ECO_CHECKS) SPARES_USED=$(ECO_REPORTS)/eco_changes.txt
 	$(MAKE) --no-print-directory check-spares-bad check-spares-eco-bad
-	$(MAKE) --no-print-directory size-breakdown $(ECO_CHECKS)
+	$(MAKE) --no-print-directory size-breakdown $(ECO_CHECKS) NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-four-state-short-row four-state-short-row-bad eco-four-state-limits
-	$(MAKE) --no-print-directory check-targets $(ECO_CHECKS) RTL="$(ECO_RTL)"
+	$(MAKE) --no-print-directory check-targets $(ECO_CHECKS) NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)"
 	$(MAKE) --no-print-directory bus-figures $(ECO_CHECKS)
 	$(MAKE) --no-print-directory eco-views-check
 
