@@ -141,6 +141,7 @@ ci:
 	$(MAKE) --no-print-directory eco-four-state-short-row
 	$(MAKE) --no-print-directory four-state-short-row-bad
 	$(MAKE) --no-print-directory eco-four-state-limits
+	$(MAKE) --no-print-directory late-short-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -224,6 +225,21 @@ four-state-short-row-bad:
 	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SHORT_ROW_BAD_DIR)/check.log)" -eq $(words $(FOUR_STATE_STARTS))
 	grep -qx 'FAIL: the four-state run lost beats' $(SHORT_ROW_BAD_DIR)/check.log
 	@echo "The short-row check failed on release 1.3's RTL as it should"
+
+# The comparison of late_short's parts with short and late must fail on a late part that starts one line
+# after the short part's last row, too early for a frame and off the cadence period
+LATE_SHORT_BAD_DIR := $(VERIFY_DIR)/late_short_bad
+
+.PHONY: late-short-bad
+late-short-bad: | $(VERIFY_DIR)
+	@echo "Building late_short with its late part at line 13"
+	! python3 model/make_cases.py --case late_short --late-short-line 13 --out $(LATE_SHORT_BAD_DIR) \
+		> $(LATE_SHORT_BAD_DIR).log 2>&1
+	grep 'late_short: FAIL' $(LATE_SHORT_BAD_DIR).log
+	grep -q "^case late_short: FAIL: the late part's row outcomes differ from the late case's$$" $(LATE_SHORT_BAD_DIR).log
+	grep -q "^case late_short: FAIL: the late part starts at line 13, not after a whole number of 27-line cadence periods$$" \
+		$(LATE_SHORT_BAD_DIR).log
+	@echo "The comparison of late_short with its own cases failed as it should"
 
 # Every bench run of release 1.4's design file on the patched copy, in four states. ECO_BENCH_RTL
 # can name other RTL, for the bad case below.

@@ -2,6 +2,7 @@
 """Bench case generator"""
 
 import argparse
+import dataclasses
 import os
 import sys
 import time
@@ -25,6 +26,9 @@ ENTRY_END = 15
 LINE_CLOCKS = 2200
 RATIO_NUMERATOR = 200
 RATIO_DENOMINATOR = 27
+
+# Lines of one cadence period, which start exactly 440,000 cycles apart
+CADENCE_LINES = 27
 
 
 # Scenes
@@ -741,6 +745,64 @@ def case_short():
     return stimulus
 
 
+# Cadence line of the late part's first row in late_short
+LATE_SHORT_LINE = CADENCE_LINES
+
+
+def case_late_short(late_line=LATE_SHORT_LINE):
+    """The short case, then the whole late case from cadence line late_line on, so that one bench run
+    carries both."""
+    stimulus = case_short()
+
+    # Shift every entry of the late case by the same number of cycles, so each arrival keeps its place on
+    # the cadence. No reset goes between the parts: the model takes a reset as the end of the frame before
+    # it and would leave the last row of short unspecified. The late part's first line start restarts the
+    # line timer, so the internal ticks after short's last row do not reach the late part.
+    shift = cadence_line(late_line) - cadence_line(0)
+    for entry in case_late().entries:
+        stimulus.entries.append(dataclasses.replace(entry, cycle=entry.cycle + shift))
+    return stimulus
+
+
+def stream_part(stream, start, end):
+    """Frame outcomes and output beats with inputs from cycle start to end-1, their cycles made relative to start."""
+    outcomes = [[row.outcome for row in frame.rows] for frame in stream.frames
+                if frame.rows and start <= frame.rows[0].tick < end]
+    beats = [(output.input_cycle - start, output.kind, output.beat.flags, output.data, output.filler)
+             for output in stream.outputs if start <= output.input_cycle < end]
+    return outcomes, beats
+
+
+def check_late_short(stream, progress=print, late_line=LATE_SHORT_LINE):
+    """Require that each part of late_short gives the outcomes and output beats of its own case."""
+    failures = []
+    if late_line % CADENCE_LINES:
+        failures.append("the late part starts at line %d, not after a whole number of %d-line cadence periods"
+                        % (late_line, CADENCE_LINES))
+    shift = cadence_line(late_line) - cadence_line(0)
+    for name, start, end in (("short", 0, shift), ("late", shift, None)):
+        alone = model.run_stream(CASE_BUILDERS[name]().ordered())
+        outcomes, beats = stream_part(alone, 0, 1 << 40)
+        part_outcomes, part_beats = stream_part(stream, start, end or 1 << 40)
+        fillers = sum(beat[-1] for beat in part_beats)
+        progress("case late_short: %s part: %d output beats from input cycle %d, %d filler beats, rows %s"
+                 % (name, len(part_beats), start, fillers, " | ".join(" ".join(row) for row in part_outcomes)))
+        if part_outcomes != outcomes:
+            failures.append("the %s part's row outcomes differ from the %s case's" % (name, name))
+        if part_beats != beats:
+            differing = sum(a != b for a, b in zip(part_beats, beats)) + abs(len(part_beats) - len(beats))
+            failures.append("%d of %d output beats of the %s part differ from the %s case's"
+                            % (differing, len(beats), name, name))
+        if fillers != sum(beat[-1] for beat in beats):
+            failures.append("the %s part has %d filler beats, the %s case %d"
+                            % (name, fillers, name, sum(beat[-1] for beat in beats)))
+    for failure in failures:
+        progress("case late_short: FAIL: %s" % failure)
+    if failures:
+        sys.exit(1)
+    progress("case late_short: both parts give the outcomes and output beats of their own cases")
+
+
 NEAR_LIMITS = (1, 2, 3, 1020, 1021, 1022)
 RESERVED_NEIGHBOURS = set(range(0, 6)) | set(range(1018, 1024))
 
@@ -856,6 +918,7 @@ CASE_BUILDERS = {
     "lowbits": case_lowbits,
     "limits": case_limits,
     "short": case_short,
+    "late_short": case_late_short,
 }
 
 # Counts that show what a case reaches
@@ -875,10 +938,10 @@ def drop_first_frame(stimulus):
                                 and entry.cycle >= starts[0] and (end is None or entry.cycle < end))]
 
 
-def build(name, cases=CASES, progress=print, without_first_frame=False):
+def build(name, cases=CASES, progress=print, without_first_frame=False, late_line=LATE_SHORT_LINE):
     started = time.time()
     progress("case %s: building the stimulus" % name)
-    stimulus = CASE_BUILDERS[name]()
+    stimulus = CASE_BUILDERS[name](late_line) if name == "late_short" else CASE_BUILDERS[name]()
     if without_first_frame:
         progress("case %s: leaving out the pixel beats of the first frame" % name)
         drop_first_frame(stimulus)
@@ -897,6 +960,8 @@ def build(name, cases=CASES, progress=print, without_first_frame=False):
             progress("case %s: %s: %s" % (name, group, ", ".join(
                 "%s %s" % (key, "/".join(map(str, value)) if isinstance(value, list) else value)
                 for key, value in counts.items())))
+    if name == "late_short" and not without_first_frame:
+        check_late_short(stream, progress, late_line)
     return stream
 
 
@@ -907,11 +972,16 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder to write the cases into, tests/cases by default")
     parser.add_argument("--without-first-frame", action="store_true",
                         help="leave out the pixel beats of each case's first frame (only with --out)")
+    parser.add_argument("--late-short-line", type=int, default=LATE_SHORT_LINE,
+                        help="cadence line of the late part's first row in late_short (only with --out)")
     arguments = parser.parse_args()
-    if arguments.without_first_frame and os.path.abspath(arguments.out) == os.path.abspath(CASES):
-        parser.error("--without-first-frame writes variants, which need an --out folder of their own")
+    variant = arguments.without_first_frame or arguments.late_short_line != LATE_SHORT_LINE
+    if variant and os.path.abspath(arguments.out) == os.path.abspath(CASES):
+        parser.error("--without-first-frame and --late-short-line write variants, which need an --out folder "
+                     "of their own")
     for name in arguments.case or list(CASE_BUILDERS):
-        build(name, arguments.out, without_first_frame=arguments.without_first_frame)
+        build(name, arguments.out, without_first_frame=arguments.without_first_frame,
+              late_line=arguments.late_short_line)
     print("done")
 
 
