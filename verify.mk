@@ -142,6 +142,7 @@ ci:
 	$(MAKE) --no-print-directory four-state-short-row-bad
 	$(MAKE) --no-print-directory eco-four-state-limits
 	$(MAKE) --no-print-directory late-short-bad
+	$(MAKE) --no-print-directory eco-design-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -262,7 +263,7 @@ eco-bench: $(ECO_DESIGN)
 	@test ! -e $(ECO_BENCH_DIR)/failed.txt || { echo "FAIL: bench runs failed: $$(cat $(ECO_BENCH_DIR)/failed.txt | xargs)"; exit 1; }
 	@echo "Every bench run passed on the patched copy"
 
-# The same runs on release 1.3's RTL, where exactly the short run must fail
+# The same runs on release 1.3's RTL, where exactly the late_short run must fail
 ECO_BENCH_BAD_DIR := $(ECO_DIR)/bench_release13
 
 .PHONY: eco-bench-bad
@@ -271,10 +272,10 @@ eco-bench-bad: $(ECO_DESIGN)
 	mkdir -p $(ECO_BENCH_BAD_DIR)
 	! $(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL="$(SHORT_ROW_BAD_RTL)" ECO_BENCH_DIR=$(ECO_BENCH_BAD_DIR) \
 		> $(ECO_BENCH_BAD_DIR)/check.log 2>&1
-	grep -E '^[a-z]+: |^FAIL' $(ECO_BENCH_BAD_DIR)/check.log
+	grep -E '^[a-z_]+: |^FAIL' $(ECO_BENCH_BAD_DIR)/check.log
 	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(ECO_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(ECO_BENCH_BAD_DIR)/runs.txt) - 1))
-	grep -qx 'FAIL: bench runs failed: short' $(ECO_BENCH_BAD_DIR)/check.log
-	@echo "Release 1.3's RTL failed the short run alone, as it should"
+	grep -qx 'FAIL: bench runs failed: late_short' $(ECO_BENCH_BAD_DIR)/check.log
+	@echo "Release 1.3's RTL failed the late_short run alone, as it should"
 
 # The four-state checks on the patched copy
 .PHONY: eco-four-state-short-row eco-four-state-limits
