@@ -129,11 +129,12 @@ Run            Purpose
                and 1,019, so that samples pass both limits in both views and in blends, a late
                row after a row with reserved codes, samples that land on 1 to 3 and 1,020 to
                1,022, and pixels whose threshold test the limit turns
-``short``      a short row in the first frame after power-up, whose left-out words no row has
-               written, then a frame of full rows (release 1.4, The ``short`` case, below)
+``late_short`` the ``short`` case, whose first frame after power-up has a short row with left-out
+               words that no row has written, then the whole ``late`` case 27 lines later
+               (release 1.4, The ``short`` case, below)
 ============== ================================================================================
 
-The ``short`` run belongs to release 1.4. ``design.json`` keeps release 1.3's twelve runs, and the design file of the patched copy adds it (Model and cases, below).
+The ``late_short`` run belongs to release 1.4. ``design.json`` keeps release 1.3's twelve runs. The design file of the patched copy runs ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release (Model and cases, below). ``late_short`` carries every frame of ``late``, so the patched copy's twelve runs still reach every beat that release 1.3's reach.
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
 
@@ -266,7 +267,7 @@ Model and cases
 
 Release 1.2 limited every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases were patches on release 1.1, applied to a copy under ``build/eco/``. Release 1.3 holds that function in ``rtl/``, ``model/`` and ``tests/cases/``, and sends black for the pixels of a row that the next tick cuts off (Specification, section Cut-off rows), where release 1.2 sent 0 and left them unspecified. ``make cases-check`` and ``make model-test`` check the checkout's own model and cases.
 
-Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and adds the ``short`` run. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new case is committed in ``tests/cases/``, where ``make cases-check`` checks it.
+Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and runs ``late_short`` in place of ``late``. ``scripts/eco_design.py`` fails when the result has more than twelve runs, and ``make eco-design-bad`` sees it refuse thirteen. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new case is committed in ``tests/cases/``, where ``make cases-check`` checks it.
 
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
@@ -340,7 +341,21 @@ Frame   Row    Beats   Outcome
 1       0-2    96      rendered
 ======= ====== ======= =================================
 
-No row is cut off, so the case has no filler beats. It has 718 output beats, 141 of them not specified, and ends at cycle 249,523.
+No row is cut off, so the case has no filler beats. It has 718 output beats, 141 of them not specified, and ends at cycle 249,523. The standalone case serves the four-state targets below.
+
+The release 1.4 bench carries the case inside ``late_short``, whose stimulus is that of ``short``, then that of ``late`` with every entry 440,000 cycles later. The late part starts at line 27, a whole cadence period of 27 lines on, so every arrival keeps its place on the 1080p60 cadence, and 14 blank lines separate the parts. The short row stays in the first frame after power-up, so its left-out words are still unwritten when the row after it reads them. No reset goes between the parts, because the model takes a reset as the end of the frame before it and would leave the last row of ``short`` unspecified. The internal ticks that run after the short part's last row stop at the late part's first line start, which restarts the line timer, so they do not reach the late part.
+
+When the generator writes ``late_short``, it runs the model on ``short`` and ``late`` alone and requires each part to give its case's row outcomes, output beats and filler count, with cycles taken from the part's start:
+
+============ =============== ============= ======================================================
+Part         Output beats    Filler beats  Row outcomes by frame
+============ =============== ============= ======================================================
+``short``    718             0             as ``short``, above
+``late``     17,475          41            rendered 4; rendered, input, open, rendered; open,
+                                           rendered, rendered, input, open
+============ =============== ============= ======================================================
+
+The case has 18,193 output beats, 3,988 of them not specified, and ends at cycle 835,385. ``make late-short-bad`` builds it with the late part at line 13, one line after the short part's last row, and sees the comparison fail on both parts' outcomes and on the cadence period.
 
 ======================================== ==============================================================
 Target                                   Succeeds when
@@ -351,14 +366,15 @@ Target                                   Succeeds when
                                          it fails)
 ``make four-state-short-row-bad``        that target fails on release 1.3's RTL in four states alone,
                                          with all five two-state runs passing
-``make eco-bench``                       the thirteen runs of ``build/eco/design.json`` pass in four
+``make eco-bench``                       the twelve runs of ``build/eco/design.json`` pass in four
                                          states on the patched copy
-``make eco-bench-bad``                   the same runs on release 1.3's RTL fail in ``short`` alone
+``make eco-bench-bad``                   the same runs on release 1.3's RTL fail in ``late_short``
+                                         alone
 ``make eco-four-state-short-row``,       ``four-state-short-row`` and ``four-state-limits`` pass on the
 ``make eco-four-state-limits``           patched copy
 ======================================== ==============================================================
 
-``make ci`` runs all of them except ``four-state-short-row`` on release 1.3's RTL. In run 37, release 1.3's RTL lost the row after the short row and every later row in four states (243 of 718 beats seen, 499 errors), while the two-state runs passed. On the patched copy every target above passed, and the guard took rows 2 and 3 of frame 0 and no row of the twelve other runs.
+``make ci`` runs all of them except ``four-state-short-row`` on release 1.3's RTL, and ``make late-short-bad`` and ``make eco-design-bad``. In run 37, release 1.3's RTL lost the row after the short row and every later row in four states (``short``: 243 of 718 beats seen, 499 errors; ``late_short``: 2,090 of 18,193 seen), while the two-state runs passed. On the patched copy every target above passed, and the guard took rows 2 and 3 of frame 0 and no row of the twelve other runs. The sign-off command's lock, design and bench checks on the release 1.4 configuration passed all twelve runs of the patched copy in two states, ``late_short`` with every beat and its 41 filler beats.
 
 Cut-off rows
 ~~~~~~~~~~~~
@@ -383,7 +399,7 @@ Checks and results
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the thirteen cases exactly as
+``make cases-check``                            the model writes each of the fourteen cases exactly as
                                                 committed in ``tests/cases/``
 ``make model-test``                             the self-test passes, and fails on each of its nine
                                                 planted faults
