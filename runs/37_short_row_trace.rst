@@ -113,9 +113,48 @@ On the patched copy (``make eco-four-state-short-row``)::
   BENCH PASS
   The short case passed in four states and in two states from every start
 
-``make four-state-short-row-bad`` requires the first result, with all five two-state runs passing, and ``make eco-bench-bad`` requires exactly the ``short`` run to fail among the thirteen on release 1.3's RTL. Both passed in ``make ci``, which passed in 14 min 4 s with 4 threads. The new targets took about 40 s of it.
+``make four-state-short-row-bad`` requires the first result, with all five two-state runs passing, and ``make eco-bench-bad`` required exactly the ``short`` run to fail among the thirteen on release 1.3's RTL. Both passed in ``make ci``, which passed in 14 min 4 s with 4 threads. The new targets took about 40 s of it.
+
+Twelve runs
+-----------
+
+The sign-off command allows at most twelve bench runs and counts no extra bench at a release, so the design file of the patched copy with ``short`` added failed its design check::
+
+  FAIL  design       13 of 14 items passed
+          fail bench/runs: 13 runs (at most 12)
+
+The case generator now also writes ``late_short``: the stimulus of ``short``, then that of ``late`` with every entry 440,000 cycles (27 cadence lines) later, with no reset between the parts, since the model would take a reset as the end of short's last frame and leave its last row unspecified. The late part's first line start restarts the line timer, so the internal ticks after the short part's last row do not reach it. The generator runs the model on both cases alone and requires each part of ``late_short`` to give the same row outcomes, output beats and filler count, with cycles from the part's start::
+
+  case late_short: 18193 output beats (3988 unspecified), 0 discarded inputs, end cycle 835385, 0.6 s
+  case late_short: 41 filler beats, black in both views, in 2 cut rows
+  case late_short: short part: 718 output beats from input cycle 0, 0 filler beats, rows render input open open render | render render render
+  case late_short: late part: 17475 output beats from input cycle 440000, 41 filler beats, rows render render render render | render input open render | open render render input open
+  case late_short: both parts give the outcomes and output beats of their own cases
+
+``scripts/eco_design.py`` runs ``late_short`` in place of ``late`` (``ECO_RUNS_REPLACED`` in ``eco/source.mk``) and fails above twelve runs. The twelve committed cases and ``short`` came out byte for byte. These ran on commit d261a50, with the release 1.4 sign-off configuration copied beside the project's own for the sign-off command's run and not committed:
+
+================================================================= =================================== ===================================
+Run                                                               Release 1.3's RTL                   Patched copy (release 1.4)
+================================================================= =================================== ===================================
+design check of ``build/eco/design.json``                         not run                             PASS, 14 of 14, 12 runs
+``late_short``, four states (``make eco-bench``)                  BENCH FAIL, 2,090 of 18,193 beats   BENCH PASS, 18,193 of 18,193
+                                                                  seen, 18,037 errors
+the eleven other runs, four states                                BENCH PASS each                     BENCH PASS each
+the twelve runs under the sign-off bench (lock, design, bench,    not run                             PASS, 15 of 15 bench items,
+two states)                                                                                           17.3 s of simulation
+``late_short`` filler beats compared                              0 of 2 cut-off rows                 41 of 2 cut-off rows, all black
+================================================================= =================================== ===================================
+
+The sign-off command on the patched copy::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  bench        15 of 15 items passed, 18 s
+  figures: bench_line_cycles=16296 bench_latency_cycles=49200
+
+``late_short`` took 3.8 s of the 17.3 s that the twelve runs' logs give, within the 40 s that the sign-off bench allows for all runs together. On release 1.3's RTL the four-state run of ``late_short`` lost the short part's row 3 as ``short`` does, at the same cycle (``ERROR: cycle 118385: unspecified beat of input cycle 69185``), and the output never got back into step, so the late part was lost too. ``make eco-bench-bad`` now requires exactly ``late_short`` to fail. ``make late-short-bad`` builds the case with the late part at line 13, one line after the short part's last row, and sees the comparison fail on both parts and on the cadence period. ``make eco-design-bad`` sees the design script refuse thirteen runs. ``make cases-check``, ``model-test``, ``eco-bench``, ``eco-bench-bad``, ``eco-four-state-short-row``, ``four-state-short-row-bad``, ``eco-four-state-limits``, ``late-short-bad`` and ``eco-design-bad`` passed, in 1 min 0 s with 4 threads.
 
 Not checked
 -----------
 
-The patched RTL's synthesized netlist, its equivalence, the four-state reset check on that netlist, coverage and mutants, and the sign-off command's bench on the thirteen runs, since no sign-off configuration of release 1.4 exists yet. The Verilator runs above were made by hand with the sign-off command's bench options, and no target repeats them. A short row that the next tick cuts off, which the model leaves unspecified in full. A short row whose left-out words hold an earlier row's pixels in four states, where they are known. The model self-test has no check of its own for a short row: the model gave the case the specification's outcomes, and ``make cases-check`` holds it there. The spare cells of the metal-only change.
+The patched RTL's synthesized netlist, its equivalence, the four-state reset check on that netlist, and the sign-off command's coverage and mutants on the twelve runs of the patched copy. ``make ci`` was not run in full after ``late_short`` replaced ``late``. The simulator's two-state runs of ``late_short`` from five starts, and any two-state run of it on release 1.3's RTL. The Verilator runs above were made by hand with the sign-off command's bench options, and no target repeats them. A short row that the next tick cuts off, which the model leaves unspecified in full. A short row whose left-out words hold an earlier row's pixels in four states, where they are known. The model self-test has no check of its own for a short row: the model gave the case the specification's outcomes, and ``make cases-check`` holds it there. The spare cells of the metal-only change.

@@ -47,4 +47,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 33_signoff_13,2026-12-23,8081aef,signoff,59.8,0.0,10.4,,0,84912,,SIGNOFF PASS with --record (30 passed; frozen 0 changes against release 1.1; 3 faults caught); 86.1 mW (standard cells 23.12 mW); 14389 um2 with 812 spares; views 198 of 198 within 0.8 ps
 34_clean_signoff_13,2026-12-23,a1a6178,signoff,59.8,0.0,10.4,,0,84912,,clean clone: same DEF as run 33 and release 1.1 DEF as run 22; SIGNOFF PASS with lock and record compared (31 passed); project checks pass but check-spares-bad (stale net name; fixed in c54b93f) and bus-figures (STA-2200 at FF; open)
 35_release_13,2026-12-23,a1a6178,release,59.8,0.0,10.4,,0,84912,,signoff --release in the clean clone of run 34 (updated to c54b93f while it ran): SIGNOFF PASS (31 passed, lock and record compared)
-37_short_row_trace,2026-12-23,fbbd3e8,bench,,,,,,,,short case in four states on release 1.3's RTL: the row after the short row and every later row lost (243 of 718 beats seen; 499 errors) while two-state runs pass from 5 starts; the fill of view_disparity stalls on unwritten line store words; release 1.4 patch guards rows after a real row of another width (bits 10 to 1): 718 of 718 in four states and every run passes
+37_short_row_trace,2026-12-23,fbbd3e8,bench,,,,,,,,short case in four states on release 1.3's RTL: the row after the short row and every later row lost (243 of 718 beats seen; 499 errors) while two-state runs pass from 5 starts; the fill of view_disparity stalls on unwritten line store words; release 1.4 patch guards rows after a real row of another width (bits 10 to 1): 718 of 718 in four states and every run passes; late_short (short then late 27 lines later) replaces late in the ECO design file for the 12-run limit: 18193 of 18193 in four states and sign-off lock/design/bench PASS on the patched copy; 2090 of 18193 in four states on release 1.3's RTL
