@@ -267,7 +267,7 @@ Model and cases
 
 Release 1.2 limited every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases were patches on release 1.1, applied to a copy under ``build/eco/``. Release 1.3 holds that function in ``rtl/``, ``model/`` and ``tests/cases/``, and sends black for the pixels of a row that the next tick cuts off (Specification, section Cut-off rows), where release 1.2 sent 0 and left them unspecified. ``make cases-check`` and ``make model-test`` check the checkout's own model and cases.
 
-Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and runs ``late_short`` in place of ``late``. ``scripts/eco_design.py`` fails when the result has more than twelve runs, and ``make eco-design-bad`` sees it refuse thirteen. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new case is committed in ``tests/cases/``, where ``make cases-check`` checks it.
+Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and runs ``late_short`` in place of ``late``. ``scripts/eco_design.py`` fails when the result has more than twelve runs, and ``make eco-design-bad`` sees it refuse thirteen. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new cases ``short`` and ``late_short`` are committed in ``tests/cases/``, where ``make cases-check`` checks them.
 
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
