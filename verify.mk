@@ -141,6 +141,8 @@ ci:
 	$(MAKE) --no-print-directory eco-four-state-short-row
 	$(MAKE) --no-print-directory four-state-short-row-bad
 	$(MAKE) --no-print-directory eco-four-state-limits
+	$(MAKE) --no-print-directory late-short-bad
+	$(MAKE) --no-print-directory eco-design-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -225,6 +227,21 @@ four-state-short-row-bad:
 	grep -qx 'FAIL: the four-state run lost beats' $(SHORT_ROW_BAD_DIR)/check.log
 	@echo "The short-row check failed on release 1.3's RTL as it should"
 
+# The comparison of late_short's parts with short and late must fail on a late part that starts one line
+# after the short part's last row, too early for a frame and off the cadence period
+LATE_SHORT_BAD_DIR := $(VERIFY_DIR)/late_short_bad
+
+.PHONY: late-short-bad
+late-short-bad: | $(VERIFY_DIR)
+	@echo "Building late_short with its late part at line 13"
+	! python3 model/make_cases.py --case late_short --late-short-line 13 --out $(LATE_SHORT_BAD_DIR) \
+		> $(LATE_SHORT_BAD_DIR).log 2>&1
+	grep 'late_short: FAIL' $(LATE_SHORT_BAD_DIR).log
+	grep -q "^case late_short: FAIL: the late part's row outcomes differ from the late case's$$" $(LATE_SHORT_BAD_DIR).log
+	grep -q "^case late_short: FAIL: the late part starts at line 13, not after a whole number of 27-line cadence periods$$" \
+		$(LATE_SHORT_BAD_DIR).log
+	@echo "The comparison of late_short with its own cases failed as it should"
+
 # Every bench run of release 1.4's design file on the patched copy, in four states. ECO_BENCH_RTL
 # can name other RTL, for the bad case below.
 ECO_BENCH_DIR := $(ECO_DIR)/bench
@@ -246,7 +263,7 @@ eco-bench: $(ECO_DESIGN)
 	@test ! -e $(ECO_BENCH_DIR)/failed.txt || { echo "FAIL: bench runs failed: $$(cat $(ECO_BENCH_DIR)/failed.txt | xargs)"; exit 1; }
 	@echo "Every bench run passed on the patched copy"
 
-# The same runs on release 1.3's RTL, where exactly the short run must fail
+# The same runs on release 1.3's RTL, where exactly the late_short run must fail
 ECO_BENCH_BAD_DIR := $(ECO_DIR)/bench_release13
 
 .PHONY: eco-bench-bad
@@ -255,10 +272,10 @@ eco-bench-bad: $(ECO_DESIGN)
 	mkdir -p $(ECO_BENCH_BAD_DIR)
 	! $(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL="$(SHORT_ROW_BAD_RTL)" ECO_BENCH_DIR=$(ECO_BENCH_BAD_DIR) \
 		> $(ECO_BENCH_BAD_DIR)/check.log 2>&1
-	grep -E '^[a-z]+: |^FAIL' $(ECO_BENCH_BAD_DIR)/check.log
+	grep -E '^[a-z_]+: |^FAIL' $(ECO_BENCH_BAD_DIR)/check.log
 	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(ECO_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(ECO_BENCH_BAD_DIR)/runs.txt) - 1))
-	grep -qx 'FAIL: bench runs failed: short' $(ECO_BENCH_BAD_DIR)/check.log
-	@echo "Release 1.3's RTL failed the short run alone, as it should"
+	grep -qx 'FAIL: bench runs failed: late_short' $(ECO_BENCH_BAD_DIR)/check.log
+	@echo "Release 1.3's RTL failed the late_short run alone, as it should"
 
 # The four-state checks on the patched copy
 .PHONY: eco-four-state-short-row eco-four-state-limits
