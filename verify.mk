@@ -143,6 +143,7 @@ ci:
 	$(MAKE) --no-print-directory eco-four-state-limits
 	$(MAKE) --no-print-directory late-short-bad
 	$(MAKE) --no-print-directory eco-design-bad
+	$(MAKE) --no-print-directory eco-function
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
