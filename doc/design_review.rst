@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO was reviewed from the specification and the ECO plan alone (E1 to E11; the plan is in commit cbe3fe9). The plan of release 1.3, in the specification's Floorplan and Sizes sections, was reviewed from the specification alone (P1 to P14).
+The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO was reviewed from the specification and the ECO plan alone (E1 to E11; the plan is in commit cbe3fe9). The plan of release 1.3, in the specification's Floorplan and Sizes sections, was reviewed from the specification alone (P1 to P14). The release 1.4 ECO was reviewed from the specification and the ECO document alone (Q1 to Q10).
 
 ================ ======== ============================================= ============================================ ==========================================
 Finding          Severity Failing case                                  Fix                                          Test or run
@@ -171,4 +171,43 @@ P13              low      Spare regions found on an unlegalized         The plac
 P14              low      The plan did not say how sign-off treats      Sign-off takes unloaded spares without an    Sign-off equiv, rtl, slack and lvs (run
                           spares in equivalence, timing and LVS.        entry; the project's equivalence check keeps 33); make equivalence
                                                                         them in the placed netlist.
+Q1               low      The guard's text says it takes a width that   Reworded in the ECO document: the guard      ECO document, The change; four-state and
+                          differs in more than its last pixel, but      compares bits 10 to 1 of the last indices.   two-state runs of short and late_short
+                          widths 8 and 9 differ in the last pixel and   Such rows break the frame rules, so their    (run 37)
+                          are guarded.                                  pixels are not specified.
+Q2               high     If started fired only on valid tags, or an    Checked in the RTL: started follows every    Bench run edges (frames of different
+                          invalid tag's width were not reset,           line tick, and the input unit resets every   widths, no row guarded) and all twelve
+                          width_last could keep the last row of the     row tag to 0, so an internal tick or a tick  runs in four states on the patched copy
+                          previous frame or be unknown after reset, and after reset leaves width_last at 2,047.      (run 37)
+                          the first row of a legal frame could be
+                          zeroed.
+Q3               low      A short row followed by an internal tick      Not changed: both break the frame rules, so  Not run; listed in the README's open items
+                          inside the frame, or rows wider than the      their pixels are not specified. Four-state
+                          first row, may leave a row unguarded that     behaviour there is not tested and is listed
+                          reads missing words.                          as a weakness.
+Q4               high     The ECO document gave no evidence that the    The document cites the four-state runs:      make eco-four-state-short-row, four-state-
+                          fix works: the twelve cases show no           release 1.3's RTL loses the short case from  short-row-bad, eco-bench-bad (run 37)
+                          regression only, since the guarded row is not the row after the short row, the patched RTL
+                          specified.                                    passes every beat.
+Q5               low      No error found in the cone's polarity or      None needed.                                 Sign-off equiv and rtl on the ECO netlist
+                          tree.                                                                                      (runs 38, 39)
+Q6               high     The ECO document named no equivalence check   Sign-off's equiv check compares the final    Sign-off equiv and rtl (runs 38, 39)
+                          of the ECO netlist.                           netlist with the patched RTL as synthesis
+                                                                        maps it, and its rtl check with the patched
+                                                                        RTL; the document says so.
+Q7               medium   The ECO drains the reorder group and five of  The document gives the map group's distance  doc/spare_cells.rst from the ECO layout
+                          six output groups, reserved for fillers, the  (90.9 um) and what each region keeps (8 and  (make eco-spare-table)
+                          event FIFO and the reorder enable, and did    50 cells, output_5 untouched).
+                          not say why the view map group was not used.
+Q8               low      The net bound's derivation quoted release     Reworded: the third is the allowance of      Sign-off goal nets_rerouted (runs 38, 39)
+                          1.2's moved neighbours as a third, which is   release 1.2's bound (357 for 268 nets); its
+                          12%.                                          ECO moved 12%.
+Q9               medium   The stage times only the late and width_last  Left to sign-off, which times both modes at  Sign-off slack and electrical (run 39)
+                          registers and the design's worst paths; slew, every corner and checks every slew,
+                          capacitance, hold at SS and scan_shift were   capacitance and fanout limit; the document
+                          not reported.                                 says so.
+Q10              medium   The capture logic of late changes, so release Not closed: the project has no pattern       make check-scan on the ECO layout (shift
+                          1.3's expected scan capture responses are     generator. Listed in the integration notes   only); open
+                          stale.                                        and the README.
+
 ================ ======== ============================================= ============================================ ==========================================

@@ -11,7 +11,7 @@ The view side (``u_view_disparity``) takes the row tag at the row's start, in th
 * ``late`` takes ``tag_output.late | follows_short``;
 * ``follows_short = (width_last < 1920) & (width_next[10:1] != width_last[10:1])``, with ``width_next = tag_output.width - 1``, read before ``width_last`` takes the new row's width.
 
-A line tick without a row (an internal tick) leaves a tag of width 0, so ``width_last`` then holds 2,047. The first term is therefore false for a row that follows an internal tick, which every first row of a frame does, because a frame starts at least four line periods after the last one. The second term is true when the row has a different number of words from the row before it, or a width that differs in more than its last pixel. Bit 0 is left out because two last indices that differ in bit 0 alone give rows of the same number of words (a word is six beats). In a frame that meets the rules of *Video timing and the input window*, every row has the same width, so the guard sets ``late`` only on rows whose pixels are not specified: the row after a short row, a short row itself, and the rows of a frame that breaks the rules. The twelve committed cases give the same expected output with and without the change, and a trace of the thirteen bench runs showed the guard taking rows 2 and 3 of the ``short`` case and no row of the others. In four states, release 1.3's RTL loses the row after the short row of ``short`` and every later row, and the patched RTL passes every beat (run 37). Every tag register of the input unit is reset to 0, and ``started`` follows every line tick whatever the tag's ``valid`` bit, so ``width_last`` holds 2,047 from the first ticks after reset on.
+A line tick without a row (an internal tick) leaves a tag of width 0, so ``width_last`` then holds 2,047. The first term is therefore false for a row that follows an internal tick, which every first row of a frame does, because a frame starts at least four line periods after the last one. The second term is true when the last indices of the row and of the row before it differ in bits 10 to 1, which they do whenever the two rows have different numbers of words. Bit 0 is left out because two last indices that differ in bit 0 alone give rows of the same number of words (a word is six beats). In a frame that meets the rules of *Video timing and the input window*, every row has the same width, so the guard sets ``late`` only on rows whose pixels are not specified: the row after a short row, a short row itself, and the rows of a frame that breaks the rules. The twelve committed cases give the same expected output with and without the change, and a trace of the thirteen bench runs showed the guard taking rows 2 and 3 of the ``short`` case and no row of the others. In four states, release 1.3's RTL loses the row after the short row of ``short`` and every later row, and the patched RTL passes every beat (run 37). Every tag register of the input unit is reset to 0, and ``started`` follows every line tick whatever the tag's ``valid`` bit, so ``width_last`` holds 2,047 from the first ticks after reset on.
 
 Where the change goes
 ---------------------
