@@ -111,10 +111,10 @@ check-spares-eco-bad: $(ECO_FINAL_GDS)
 	@echo "Checking the ECO layout without its change list and release 1.3's layout with it"
 	mkdir -p $(ECO_DIR)/checks
 	python3 scripts/check_spares.py $(ECO_FINAL_DEF) $(LAYOUT_CHECK_LEFS) > $(ECO_DIR)/checks/spares_unlisted.log; test $$? -eq 1
-	grep -q "spare_output_4_buf_0/Y drives net eco_short_row_late_next, not nothing" $(ECO_DIR)/checks/spares_unlisted.log
+	grep -q "spare_output_0_xor2/Y drives net eco_short_row_equal2, not nothing" $(ECO_DIR)/checks/spares_unlisted.log
 	python3 scripts/check_spares.py $(FINAL_DEF) $(LAYOUT_CHECK_LEFS) --used $(ECO_REPORTS)/eco_changes.txt \
 		> $(ECO_DIR)/checks/spares_start.log; test $$? -eq 1
-	grep -q "spare_output_4_buf_0/A is on net spare_output_4_low, still tied" $(ECO_DIR)/checks/spares_start.log
+	grep -q "spare_output_0_ao22/A1 is on net spare_output_0_low, still tied" $(ECO_DIR)/checks/spares_start.log
 	@echo "The spare check failed both readings as it should"
 
 # Spare table and map of the ECO layout, with each used spare and the net that it drives
