@@ -16,16 +16,16 @@ stereo_rerender,timed_endpoints,124806
 stereo_rerender,wire_length_um,1.54432e+06
 stereo_rerender_eco,bench_latency_cycles,49200
 stereo_rerender_eco,bench_line_cycles,16296
-stereo_rerender_eco,cell_area_um2,14406.3
-stereo_rerender_eco,cell_power_mw,22.7633
+stereo_rerender_eco,cell_area_um2,14388.5
+stereo_rerender_eco,cell_power_mw,23.1245
 stereo_rerender_eco,core_area_um2,123797
 stereo_rerender_eco,die_area_um2,127564
 stereo_rerender_eco,excepted_endpoints,0
 stereo_rerender_eco,exceptions,1
-stereo_rerender_eco,hold_slack_ns,0.007565
+stereo_rerender_eco,hold_slack_ns,0.010391
 stereo_rerender_eco,period_ns,0.909
-stereo_rerender_eco,power_mw,85.7224
-stereo_rerender_eco,setup_slack_ns,0.007521
-stereo_rerender_eco,synth_cells,63641
-stereo_rerender_eco,timed_endpoints,124801
-stereo_rerender_eco,wire_length_um,1.52842e+06
+stereo_rerender_eco,power_mw,86.0848
+stereo_rerender_eco,setup_slack_ns,0.059803
+stereo_rerender_eco,synth_cells,63706
+stereo_rerender_eco,timed_endpoints,124806
+stereo_rerender_eco,wire_length_um,1.54591e+06
