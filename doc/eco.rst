@@ -11,7 +11,7 @@ The view side (``u_view_disparity``) takes the row tag at the row's start, in th
 * ``late`` takes ``tag_output.late | follows_short``;
 * ``follows_short = (width_last < 1920) & (width_next[10:1] != width_last[10:1])``, with ``width_next = tag_output.width - 1``, read before ``width_last`` takes the new row's width.
 
-A line tick without a row (an internal tick) leaves a tag of width 0, so ``width_last`` then holds 2,047. The first term is therefore false for a row that follows an internal tick, which every first row of a frame does, because a frame starts at least four line periods after the last one. The second term is true when the row has a different number of words from the row before it, or a width that differs in more than its last pixel. Bit 0 is left out because two last indices that differ in bit 0 alone give rows of the same number of words (a word is six beats). In a frame that meets the rules of *Video timing and the input window*, every row has the same width, so the guard sets ``late`` only on rows whose pixels are not specified: the row after a short row, a short row itself, and the rows of a frame that breaks the rules. The twelve committed cases give the same expected output with and without the change.
+A line tick without a row (an internal tick) leaves a tag of width 0, so ``width_last`` then holds 2,047. The first term is therefore false for a row that follows an internal tick, which every first row of a frame does, because a frame starts at least four line periods after the last one. The second term is true when the last indices of the row and of the row before it differ in bits 10 to 1, which they do whenever the two rows have different numbers of words. Bit 0 is left out because two last indices that differ in bit 0 alone give rows of the same number of words (a word is six beats). In a frame that meets the rules of *Video timing and the input window*, every row has the same width, so the guard sets ``late`` only on rows whose pixels are not specified: the row after a short row, a short row itself, and the rows of a frame that breaks the rules. The twelve committed cases give the same expected output with and without the change, and a trace of the thirteen bench runs showed the guard taking rows 2 and 3 of the ``short`` case and no row of the others. In four states, release 1.3's RTL loses the row after the short row of ``short`` and every later row, and the patched RTL passes every beat (run 37). Every tag register of the input unit is reset to 0, and ``started`` follows every line tick whatever the tag's ``valid`` bit, so ``width_last`` holds 2,047 from the first ticks after reset on.
 
 Where the change goes
 ---------------------
@@ -52,7 +52,7 @@ output_1    (600.0, 46.2)   49.3          7     bits 4 and 5, their pair, bits 4
 output_4    (597.4, 67.6)   58.2          5     bit 10, bits 1 to 9, bits 1 to 10, the guard, buffer
 =========== =============== ============= ===== =================================================
 
-The next nearest groups (``station_13`` at 54.1 um, ``schedule_3`` at 57.5 um) lie west of the registers, away from the other five, so ``output_4`` takes the last stage. The cone's logic depth is nine cells from the data pins to ``late``. The Manhattan wire from the registers to the groups and between them comes to about 1.8 mm. Routed, the new nets have 0.32 mm and the existing nets that gained a pin 1.27 mm more than before (run 38, trial 3). The ECO leaves 721 spare cells free, besides the 58 tie cells (``doc/spare_cells.rst``).
+The next nearest groups (``station_13`` at 54.1 um, ``schedule_3`` at 57.5 um) lie west of the registers, away from the other five, so ``output_4`` takes the last stage. The view map's group (``map_0``, at (640.5, 2.4) um) lies 90.9 um away. The ECO takes the only reorder group and five of the six output timing groups, but none of their flip-flops, OA21 cells or second buffers. Those two regions keep 8 and 50 free cells, and ``output_5`` is untouched (``doc/spare_cells.rst``). The cone's logic depth is nine cells from the data pins to ``late``. The Manhattan wire from the registers to the groups and between them comes to about 1.8 mm. Routed, the new nets have 0.32 mm and the existing nets that gained a pin 1.27 mm more than before (run 38, trial 3). The ECO leaves 721 spare cells free, besides the 58 tie cells (``doc/spare_cells.rst``).
 
 Nets rerouted
 -------------
@@ -70,7 +70,7 @@ Tie nets of the six groups, which lose pins                                     
 Total                                                                           60
 =============================================================================== =====
 
-The router may move the wires of a few neighbours as it fits the new wires in. The bound allows a third as many again, as release 1.2's ECO did (it moved 32 neighbours for 268 nets), so the sign-off goal ``nets_rerouted`` is at most 80. The first trial of run 38, with 65 nets, moved one neighbour (sign-off counted 66), and the third moved none.
+The router may move the wires of a few neighbours as it fits the new wires in. The bound allows a third as many again, the same allowance as release 1.2's bound of 357 for 268 nets, whose ECO then moved 32 neighbours (12%). The sign-off goal ``nets_rerouted`` is therefore at most 80. The first trial of run 38, with 65 nets, moved one neighbour (sign-off counted 66), and the third moved none.
 
 Layout procedure
 ----------------
@@ -101,4 +101,9 @@ Design, hold at FF                 +10.4 ps        +10.4 ps        +10.4 ps     
 Nets routed again                                  65              65              60
 ================================== =============== =============== =============== ===============
 
-The shortest new path is from the tag's ``late`` bit through the AO21 and the buffer, which holds by 92.3 ps at FF, so no spare buffer is needed for hold.
+The shortest new path is from the tag's ``late`` bit through the AO21 and the buffer, which holds by 92.3 ps at FF, so no spare buffer is needed for hold. The stage times only the ``late`` and ``width_last`` registers and the design's worst paths. Every other path through the changed nets, both modes at every corner, and the slew, capacitance and fanout limits on the registers' QN outputs and the spares are left to sign-off's slack and electrical checks.
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` check proves the ECO's final netlist equal to the patched RTL as synthesis maps it (``files.synth`` of ``signoff/stereo_rerender_eco.toml``), register by register, and its ``rtl`` check compares the netlist with the patched RTL itself. Both passed on trial 3 (run 38), as did ``frozen``, which compares every cell and its place with release 1.3's routed DEF.

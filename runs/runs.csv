@@ -1,23 +1,10 @@
 run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells,area um2,note
 01_first_synthesis,2026-12-22,dfd14f6,synthesis,2.0,,,,,63314,63512,synthesis estimate of the clock met with 2 ps to spare; 21979 registers
-02_cross_die_paths,2026-12-22,782c251,place,-465.4,-130795.3,,,,73554,,placement estimate before any timing repair; row tags fan out across the strip in one cycle
-02_cross_die_paths,2026-12-22,dfd14f6,place,-440.2,-22111.0,,,,,,schedule copies per region, events and line store reads in two stages, a reset leaf per unit
-02_cross_die_paths,2026-12-22,c6be43f,place,-291.6,-5486.2,,,,,,register stages held in regions along their paths
-02_cross_die_paths,2026-12-22,b0077c0,place,-595.2,-119633.6,,,,,,reset branch registers spread along the strip as well; cost store merge logic placed far from the stations
 02_cross_die_paths,2026-12-22,b0077c0,place,-253.2,-8303.5,,,,,,reset leaves in their units' regions and branch registers at the west edge (kept)
-03_clock_tree,2026-12-22,e3381f8,cts,-543.4,-4688945.6,-256.7,,,,,regions kept clock buffers out of the units: skew 336 ps and register clock slew 582 ps; scan_en setup at 909 ps included
-03_clock_tree,2026-12-22,e3381f8,cts,-82.1,-5216.9,5.5,,,,,regions released before the tree: skew 17.8 ps; SRAM clock pins on tree nets clocked up to 150 ps late
 03_clock_tree,2026-12-22,e3381f8,cts,-85.6,-5436.1,12.0,,,,,each SRAM behind its own clock buffer; only the 64 plane bus outputs fail setup
-04_plane_bus_and_routing,2026-12-22,e3381f8,grt,-23.3,,,202,,,,LVT tree with 483 to 496 ps latency; overflow on M6 in the gaps between macro rows
-04_plane_bus_and_routing,2026-12-22,e3381f8,grt,-0.9,,,7,,,,SLVT tree (409 to 424 ps) and SLVT plane bus buffers; M6 adjustment 0.10
 04_plane_bus_and_routing,2026-12-22,e3381f8,grt,-1.0,,,1,,,,M2 to M4 adjustment 0.15; no overflow at the first route and one edge after repair
 05_first_signoff,2026-12-22,4d6db47,signoff,27.7,0.0,0.3,1,0,86207,68364,sign-off slack at its own extraction (flow: setup 14.7 and hold -4.5); SIGNOFF FAIL on rtl (356 registers) and record only; cells and area without fill and taps
 06_record_signoff,2026-12-22,8d124ac,signoff,27.7,0.0,0.3,1,0,86183,68364,rtl passes with u_forward retimed; rtl and record fail only on stale pending rows, since removed
-07_placement_repair,2026-12-22,3cf7381,place,-274.4,-10291.6,,,,73855,,placement estimate of the frozen RTL in a clean checkout; no timing repair at placement
-07_placement_repair,2026-12-22,6020984,place,-359.9,-41423.8,,,,,,setup repair ahead of legalization: legalizing spread its buffers (HPWL +25%); not kept
-07_placement_repair,2026-12-22,6020984,place,-4.9,-273.6,,,,,,setup repair on the legalized placement (kept); worst endpoints are plane bus outputs
-07_placement_repair,2026-12-22,6020984,cts,-65.2,-4131.8,12.0,,,,,after the tree and repair; plane bus outputs on the flow's estimate
-07_placement_repair,2026-12-22,6020984,grt,-2.1,,,4,,,,4 edges one track over their adjusted capacity; plane bus after repair
 07_placement_repair,2026-12-22,67ce87f,signoff,,,-3.3,,,,,routing ECO cleared 2 opens; flow setup 13.3 and hold -4.7; sign-off stopped after hold failed at FF on 2 line store SRAM inputs (drc had not run)
 08_route_eco_signoff,2026-12-22,8396b76,signoff,25.8,0.0,7.4,4,0,85694,68310,SIGNOFF PASS; hold repaired on the extracted routed layout (881 delay cells); figures recorded in runs/signoff.csv
 09_clean_rebuild,2026-12-22,068e429,signoff,25.8,0.0,7.4,,0,85694,,clean clone: same routed DEF as run 08; SIGNOFF PASS with record compared (16 of 16); CI then failed on the floorplan check's chain tracing, fixed in 8b72b07 and passed on 6b1e277
@@ -48,5 +35,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 34_clean_signoff_13,2026-12-23,a1a6178,signoff,59.8,0.0,10.4,,0,84912,,clean clone: same DEF as run 33 and release 1.1 DEF as run 22; SIGNOFF PASS with lock and record compared (31 passed); project checks pass but check-spares-bad (stale net name; fixed in c54b93f) and bus-figures (STA-2200 at FF; open)
 35_release_13,2026-12-23,a1a6178,release,59.8,0.0,10.4,,0,84912,,signoff --release in the clean clone of run 34 (updated to c54b93f while it ran): SIGNOFF PASS (31 passed, lock and record compared)
 36_bus_figures_13,2026-12-23,bfcfdde,bus figures,59.8,,10.4,,,,,bus figures and tables of release 1.3 (DEF 0c4f31bc8740...): FF pass had stopped on a full adder carry output without a net (u_output._3367_/CON); nets now taken from the database and a group or segment without a path fails by name (bus-segment-bad); 80 rows; release 1.1 tables unchanged
-37_short_row_trace,2026-12-23,fbbd3e8,bench,,,,,,,,short case in four states on release 1.3's RTL: the row after the short row and every later row lost (243 of 718 beats seen; 499 errors) while two-state runs pass from 5 starts; the fill of view_disparity stalls on unwritten line store words; release 1.4 patch guards rows after a real row of another width (bits 10 to 1): 718 of 718 in four states and every run passes
+37_short_row_trace,2026-12-23,fbbd3e8,bench,,,,,,,,short case in four states on release 1.3's RTL: the row after the short row and every later row lost (243 of 718 beats seen; 499 errors) while two-state runs pass from 5 starts; the fill of view_disparity stalls on unwritten line store words; release 1.4 patch guards rows after a real row of another width (bits 10 to 1): 718 of 718 in four states and every run passes; late_short (short then late 27 lines later) replaces late in the ECO design file for the 12-run limit: 18193 of 18193 in four states and sign-off lock/design/bench PASS on the patched copy; 2090 of 18193 in four states on release 1.3's RTL
 38_eco_trials_14,2026-12-23,bf2c16f,eco route,59.8,,10.4,,0,84912,,release 1.4 ECO on release 1.3 DB: 33 spares in 6 groups, 60 nets rerouted, late register +200.5 ps setup SS / +92.3 ps hold FF (trial 3 of 3); frozen 7/7, equiv, rtl, structure pass (--only)
