@@ -11,6 +11,12 @@ Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. N
 - the netlist and its scan chains are new, so scan patterns must be generated again (Scan)
 - filler pixels of a row that the next line tick cuts off leave as black (luma 64, chroma 512) in place of 0 (*Interface*, Output beats)
 
+Release 1.4 is a metal-only ECO on release 1.3's routed layout, and nothing changes at the block's boundary either. Sign-off run 39 compared the ECO layout with release 1.3's routed DEF and found 0 changes in ports, pins, pin order, outline, clock tree, placement and base layers, with 0 cells added, removed, moved or resized and 60 nets rerouted, all inside the block near the view side's registers (*Release 1.4 ECO*). The views of release 1.4 are new files from the ECO layout, written by ``make eco-views`` into ``build/eco/views/``, with the same names and contents as listed below. Their abstract ``stereo_rerender.lef`` is byte for byte release 1.3's (SHA-256 9cc0f91d715d...), and they read back within 0.8 ps of run 39 on all 198 group slacks. The port slacks, the plane bus (+59.8 ps setup at SS, +36.9 ps hold at FF), the clock arrivals, power (86.1 mW) and the static drop of run 39 equal run 33's to within 0.1 ps, 1 uW and 0.01%, so the figures below, which name run 33, hold for release 1.4. For the top, release 1.4 changes these things:
+
+- the row after a short row leaves with the view side's disparities at zero, like the pass-through row before a late row; its pixels are not specified in either release (*Specification*, Video timing and the input window)
+- the scan chains are release 1.3's and shift the same, but the capture logic of one register (``u_view_disparity.late``) changed, so release 1.3's scan patterns must be simulated or generated again (Scan)
+- 33 of the 812 spare cells now drive the ECO's nets (``doc/spare_cells.rst``), and 721 remain free for a later change
+
 Views
 -----
 
