@@ -85,8 +85,10 @@ eco-views-check-bad:
 	$(MAKE) --no-print-directory views-check-bad $(ECO_VIEWS_CHECK)
 
 # Project checks on the ECO layout and the patched RTL, in a make of their own that points the checks at them
-# The patched netlist goes only to the checks that read it: given to the others, make would rebuild release
-# 1.3's layout from it, since the floorplan depends on the netlist
+# The patched netlist goes only to the target check: given to the others, make would rebuild release 1.3's
+# layout from it, since the floorplan depends on the netlist. The size breakdown takes release 1.3's netlist,
+# from which every cell of the ECO layout comes: synthesis of the patched RTL numbers its unnamed cells anew,
+# so by the patched netlist's names 119 of the layout's cells fit no row of the breakdown (run 40)
 ECO_CHECKS := CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_DEF=$(ECO_FINAL_DEF) \
 	CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
 
@@ -98,7 +100,7 @@ eco-checks: $(ECO_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-port-buffers check-port-buffers-bad $(ECO_CHECKS)
 	$(MAKE) --no-print-directory check-spares $(ECO_CHECKS) SPARES_USED=$(ECO_REPORTS)/eco_changes.txt
 	$(MAKE) --no-print-directory check-spares-bad check-spares-eco-bad
-	$(MAKE) --no-print-directory size-breakdown $(ECO_CHECKS) NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory size-breakdown $(ECO_CHECKS)
 	$(MAKE) --no-print-directory eco-four-state-short-row four-state-short-row-bad eco-four-state-limits
 	$(MAKE) --no-print-directory check-targets $(ECO_CHECKS) NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)"
 	$(MAKE) --no-print-directory bus-figures $(ECO_CHECKS)
