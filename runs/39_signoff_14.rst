@@ -41,4 +41,6 @@ Project checks
 
 ``make eco-checks`` ran after the sign-off command. Scan shift passed through all 16 chains of the ECO layout and its broken-chain case failed as it should. The four-state reset check passed on the patched RTL and its netlist, the cost store bench and the bank latency run passed (49,200 cycles on all 579 beats). The port buffer check passed (every port's cell within 5 um of its pin) and failed its moved buffer. The spare check passed with the ECO's change list (33 used and driving their nets, 721 free with their inputs tied, 58 flops on the tree) and failed its three edits, and on the ECO layout without the list and on release 1.3's layout with it. The first run of ``check-spares-eco-bad`` stopped because it looked for a problem beyond the forty that the check prints. Commit 1a2f374 looks among the first forty, and the rerun failed both readings as it should. The size breakdown, ``eco-four-state-short-row``, ``four-state-short-row-bad``, ``eco-four-state-limits`` and the target check (SLVT 7.6%, 6,446 of 84,912 cells) passed. The bus figures timed all 1,242 groups at both corners. The views of the ECO layout read back within 5 ps of this run on all 198 group slacks, the largest difference 0.8 ps (``make eco-views-check``), and their abstract ``stereo_rerender.lef`` has release 1.3's SHA-256 (9cc0f91d715d...).
 
-Not checked here: the clean-clone sign-off and the release bars (runs 40 and 41).
+Not checked here: the clean-clone sign-off and the release bars (runs 40 to 42).
+
+Correction (run 40): the size breakdown cannot have passed on the ECO layout with the patched netlist that ``eco-checks`` then gave it, since synthesis numbers that netlist's unnamed cells anew and 119 cells of the layout match none of them. In the clean-clone run 40 it failed there. Which netlist this run's breakdown read was not recorded, and its log is not kept. Commit b8be646 gives the breakdown release 1.3's netlist, from which every placed cell comes.

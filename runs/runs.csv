@@ -38,3 +38,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 37_short_row_trace,2026-12-23,fbbd3e8,bench,,,,,,,,short case in four states on release 1.3's RTL: the row after the short row and every later row lost (243 of 718 beats seen; 499 errors) while two-state runs pass from 5 starts; the fill of view_disparity stalls on unwritten line store words; release 1.4 patch guards rows after a real row of another width (bits 10 to 1): 718 of 718 in four states and every run passes; late_short (short then late 27 lines later) replaces late in the ECO design file for the 12-run limit: 18193 of 18193 in four states and sign-off lock/design/bench PASS on the patched copy; 2090 of 18193 in four states on release 1.3's RTL
 38_eco_trials_14,2026-12-23,bf2c16f,eco route,59.8,,10.4,,0,84912,,release 1.4 ECO on release 1.3 DB: 33 spares in 6 groups, 60 nets rerouted, late register +200.5 ps setup SS / +92.3 ps hold FF (trial 3 of 3); frozen 7/7, equiv, rtl, structure pass (--only)
 39_signoff_14,2026-12-23,6b40a21,signoff,59.8,,10.4,,0,84912,,release 1.4 ECO layout (DEF f9130aab...): SIGNOFF PASS with --record (29 passed); frozen 0 changes against release 1.3 incl. base layers; 0 cells added/removed/moved/resized; 60 nets rerouted (max 80); 86.1 mW; views 198/198 within 0.8 ps; project checks pass
+40_clean_signoff_14,2026-12-24,9aa9213,signoff,59.8,,10.4,,0,84912,14389,clean clone of release commit 9aa9213: base DEF 0c4f31bc... and ECO DEF f9130aab... reproduced; SIGNOFF PASS with lock and record compared (30 passed); eco-checks stopped in the size breakdown (patched netlist; 119 cells fit no row); fixed in b8be646 and the rest passed by hand in the same build
