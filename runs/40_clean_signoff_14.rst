@@ -24,7 +24,7 @@ SIGNOFF PASS with the lock and the record compared::
   PASS  record       17 of 17 items passed
   SIGNOFF PASS stereo_rerender_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Its figures are run 39's: setup +59.8 ps at SS in ``func``, hold +10.4 ps at FF, 86.085 mW, standard cells 23.125 mW, 14,389 um2 of cells, 63,706 synthesized cells of the patched RTL, wire 1,545,900 um, a line period of 16,296 cycles and a latency of 49,200 cycles. The record check compared all 17 figures with the ``runs/signoff.csv`` row of run 39. The mutants check left the same two survivors as run 39 (28 of 30).
+Its figures are run 39's: setup +59.8 ps at SS in ``func``, hold +10.4 ps at FF, 86.085 mW, standard cells 23.125 mW, 14,389 um2 of cells, 63,706 synthesized cells of the patched RTL, wire 1,545,908 um, a line period of 16,296 cycles and a latency of 49,200 cycles. The record check compared all 17 figures with the ``runs/signoff.csv`` row of run 39. The mutants check left the same two survivors as run 39 (28 of 30).
 
 Project checks
 --------------

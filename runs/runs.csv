@@ -39,3 +39,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 38_eco_trials_14,2026-12-23,bf2c16f,eco route,59.8,,10.4,,0,84912,,release 1.4 ECO on release 1.3 DB: 33 spares in 6 groups, 60 nets rerouted, late register +200.5 ps setup SS / +92.3 ps hold FF (trial 3 of 3); frozen 7/7, equiv, rtl, structure pass (--only)
 39_signoff_14,2026-12-23,6b40a21,signoff,59.8,,10.4,,0,84912,,release 1.4 ECO layout (DEF f9130aab...): SIGNOFF PASS with --record (29 passed); frozen 0 changes against release 1.3 incl. base layers; 0 cells added/removed/moved/resized; 60 nets rerouted (max 80); 86.1 mW; views 198/198 within 0.8 ps; project checks pass
 40_clean_signoff_14,2026-12-24,9aa9213,signoff,59.8,,10.4,,0,84912,14389,clean clone of release commit 9aa9213: base DEF 0c4f31bc... and ECO DEF f9130aab... reproduced; SIGNOFF PASS with lock and record compared (30 passed); eco-checks stopped in the size breakdown (patched netlist; 119 cells fit no row); fixed in b8be646 and the rest passed by hand in the same build
+41_clean_signoff_14,2026-12-24,b8be646,signoff,59.8,,10.4,,0,84912,14389,clean clone of release commit b8be646 end to end (63 min): base DEF 0c4f31bc... and ECO DEF f9130aab... reproduced; SIGNOFF PASS with lock and record compared (30 passed); every project check of eco-checks and its bad cases pass; views 198/198 within 0.8 ps
