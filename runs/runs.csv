@@ -40,3 +40,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 39_signoff_14,2026-12-23,6b40a21,signoff,59.8,,10.4,,0,84912,,release 1.4 ECO layout (DEF f9130aab...): SIGNOFF PASS with --record (29 passed); frozen 0 changes against release 1.3 incl. base layers; 0 cells added/removed/moved/resized; 60 nets rerouted (max 80); 86.1 mW; views 198/198 within 0.8 ps; project checks pass
 40_clean_signoff_14,2026-12-24,9aa9213,signoff,59.8,,10.4,,0,84912,14389,clean clone of release commit 9aa9213: base DEF 0c4f31bc... and ECO DEF f9130aab... reproduced; SIGNOFF PASS with lock and record compared (30 passed); eco-checks stopped in the size breakdown (patched netlist; 119 cells fit no row); fixed in b8be646 and the rest passed by hand in the same build
 41_clean_signoff_14,2026-12-24,b8be646,signoff,59.8,,10.4,,0,84912,14389,clean clone of release commit b8be646 end to end (63 min): base DEF 0c4f31bc... and ECO DEF f9130aab... reproduced; SIGNOFF PASS with lock and record compared (30 passed); every project check of eco-checks and its bad cases pass; views 198/198 within 0.8 ps
+42_release_14,2026-12-24,b8be646,release,59.8,,10.4,,0,84912,14389,signoff --release in the clean clone of run 41 on the same build (39 min): SIGNOFF PASS (30 passed; lock and record compared); signoff/pending empty
