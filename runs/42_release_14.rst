@@ -11,4 +11,6 @@ The sign-off command with its release bars gave SIGNOFF PASS with the lock and t
   PASS  record       17 of 17 items passed
   SIGNOFF PASS stereo_rerender_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+CI (``.ci/run`` on a clean clone of 2b87a84, which adds only records and the README to b8be646, with an empty HOME) passed in 10 minutes 12 seconds.
+
 Its figures are run 41's (setup +59.8 ps at SS, hold +10.4 ps at FF, 86.085 mW, 23.125 mW of standard cells, 14,389 um2). The configuration of release 1.4 lists no fault, because release 1.3's three faults are planted in ``rtl/`` while the ECO's bench reads the patched copy (run 39). Nothing was open: ``signoff/pending`` is empty.
