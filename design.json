@@ -59,7 +59,7 @@
       "+test=reset",
       "+test=occlusion",
       "+test=subpixel",
-      "+test=late",
+      "+test=late_short",
       "+test=edges",
       "+test=lowbits",
       "+test=limits"
