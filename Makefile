@@ -5,7 +5,9 @@ THREADS := 8
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-FUNC_SDC := constraints/func.sdc
+# The layout closes at the 1.25 GHz grade; the 1.1 GHz constraints (constraints/func.sdc) are signed off on the same layout
+FUNC_SDC := constraints/func_1250.sdc
+FUNC_SDC_1100 := constraints/func.sdc
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export TMPDIR := /tmp

@@ -7,7 +7,7 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME = stereo_rerender
 export DESIGN_NICKNAME = stereo_rerender
 export PLATFORM = asap7
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func_1250.sdc
 
 # Cells: LVT is the base flavour, SLVT serves critical paths, RVT is not used
 export ASAP7_USE_VT = LVT SLVT
