@@ -5,9 +5,20 @@ THREADS := 8
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-# The layout closes at the 1.25 GHz grade; the 1.1 GHz constraints (constraints/func.sdc) are signed off on the same layout
+# The layout closes at the 1.25 GHz grade. Both grades are signed off on its netlist, DEF and GDS, each with its own
+# functional constraints and configuration; GRADE picks one for the views and the grade's checks.
 FUNC_SDC := constraints/func_1250.sdc
-FUNC_SDC_1100 := constraints/func.sdc
+GRADES := 1250 1100
+GRADE ?= 1250
+GRADE_SDC_1250 := constraints/func_1250.sdc
+GRADE_SDC_1100 := constraints/func.sdc
+GRADE_CONFIG_1250 := signoff/$(TOP)_1250.toml
+GRADE_CONFIG_1100 := signoff/$(TOP).toml
+GRADE_PERIOD_1250 := 0.8
+GRADE_PERIOD_1100 := 0.909
+GRADE_SDC = $(GRADE_SDC_$(GRADE))
+GRADE_CONFIG = $(GRADE_CONFIG_$(GRADE))
+GRADE_PERIOD = $(GRADE_PERIOD_$(GRADE))
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export TMPDIR := /tmp
@@ -196,7 +207,7 @@ final: $(LAYOUT_RESULTS)/6_final.odb
 gds: $(FINAL_GDS)
 
 # Hand-off views: abstract, timing models by corner and mode, parasitics, netlist, constraints, GDS and pin order
-VIEWS_DIR := $(BUILD)/flow/views
+VIEWS_DIR = $(BUILD)/flow/views_$(GRADE)
 VIEW_LIBS_slow := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_*.lib*))) \
 	$(foreach name,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 VIEW_LIBS_fast := $(filter-out %FAKE.lib,$(foreach flavour,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_FF_nldm_*.lib*))) \
@@ -211,12 +222,12 @@ VIEWS_SPEF := $(VIEWS_LAYOUT)/6_final.spef
 VIEW_MODELS := slow typical fast scan_shift_slow scan_shift_typical scan_shift_fast
 
 $(VIEWS_DIR)/views.inputs: FORCE
-	$(call stamp,flow/views.tcl flow/pin_order.py constraints/scan_shift.sdc,$(VIEW_MODELS))
+	$(call stamp,flow/views.tcl flow/pin_order.py $(GRADE_SDC) constraints/scan_shift.sdc,$(VIEW_MODELS))
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/views.inputs
 	@echo "Writing the hand-off views into $(VIEWS_DIR)"
 	rm -f $(VIEWS_DIR)/$(TOP)*
-	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
+	grep -v "set_driving_cell" $(GRADE_SDC) > $(VIEWS_DIR)/views.sdc
 	grep -v "set_driving_cell" constraints/scan_shift.sdc > $(VIEWS_DIR)/views_scan_shift.sdc
 	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
 	$(call write_views,slow,$(VIEW_LIBS_slow),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
@@ -225,7 +236,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/views.inputs
 	$(call write_views,scan_shift_slow,$(VIEW_LIBS_slow),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,scan_shift_typical,$(VIEW_LIBS_typical),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,scan_shift_fast,$(VIEW_LIBS_fast),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(GRADE_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
 	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	python3 flow/pin_order.py $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/$(TOP)_pins.txt
@@ -233,12 +244,13 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/views.inputs
 .PHONY: views
 views: $(VIEWS_DIR)/$(TOP).lef
 
-# Read-back of the views at a top level, one model a session, against the last full sign-off run
-VIEWS_CHECK_DIR := $(BUILD)/views_check
-VIEWS_CHECK_RUN := $(BUILD)/signoff_full
+# Read-back of the views at a top level, one model a session, against the grade's last full sign-off run
+VIEWS_CHECK_DIR = $(BUILD)/views_check_$(GRADE)
+VIEWS_CHECK_RUN = $(SIGNOFF_DIR)
 VIEWS_CHECK_TOLERANCE_PS := 5
-VIEWS_CHECK_REFERENCES := $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/TT scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
+VIEWS_CHECK_REFERENCES = $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/TT scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
 VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --reference-dir $(VIEWS_CHECK_DIR)/reference \
+	--signed-sdc func=$(notdir $(GRADE_SDC)) \
 	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance-ps $(VIEWS_CHECK_TOLERANCE_PS) \
 	--driver SS=$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(VIEW_LIBS_slow)) \
 	--driver TT=$(filter %INVBUF_LVT_TT_nldm_220122.lib.gz,$(VIEW_LIBS_typical)) \
@@ -260,7 +272,7 @@ views-check: $(VIEWS_CHECK_REFERENCES)
 
 # The read-back must fail on models with arcs 20 ps too fast: plane bus bit 5 in the slow and typical models,
 # and every scan output in the slow and typical scan shift models
-VIEWS_CHECK_BAD := $(VIEWS_CHECK_DIR)/bad
+VIEWS_CHECK_BAD = $(VIEWS_CHECK_DIR)/bad
 
 .PHONY: views-check-bad
 views-check-bad: $(VIEWS_CHECK_REFERENCES)
@@ -323,27 +335,40 @@ power-table-bad:
 	grep "of the netlist's" $(POWER_TABLE_DIR)/cut.log
 	@echo "The power table refused the cut report as it should"
 
-# Full sign-off of the routed layout; it takes over 20 minutes and up to 36 GB, so run one at a time
-SIGNOFF_DIR := $(BUILD)/signoff_full
+# Full sign-off of the routed layout at each grade; a run takes about 40 minutes and up to 36 GB, so run one at a time
+SIGNOFF_DIR = $(BUILD)/signoff_$(GRADE)
 SIGNOFF_JOBS := 4
 
-# The sign-off verdict is the command's last line; the project's own checks run after it either way
-.PHONY: signoff-13
-signoff-13: $(FINAL_GDS) views $(RELEASE11_DEF)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || true
+# The project's checks that do not depend on the grade
+.PHONY: layout-checks
+layout-checks:
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory pin-contract-check pin-contract-check-bad check-port-buffers check-port-buffers-bad
-	$(MAKE) --no-print-directory check-spares check-spares-bad size-breakdown four-state-limits
-	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json
-	$(MAKE) --no-print-directory bus-figures views-check
-	python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_DIR)/report.json"))["verdict"]; print("Sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
+	$(MAKE) --no-print-directory check-spares check-spares-bad size-breakdown
+	$(MAKE) --no-print-directory four-state-limits four-state-short-row
 
-# Release run: the full sign-off with the release bars, where nothing may be open
-RELEASE_DIR := $(BUILD)/signoff_release
+# The project's checks of one grade, against that grade's sign-off run
+.PHONY: grade-checks
+grade-checks:
+	$(MAKE) --no-print-directory check-targets GRADE=$(GRADE)
+	$(MAKE) --no-print-directory bus-figures GRADE=$(GRADE)
+	$(MAKE) --no-print-directory views-check GRADE=$(GRADE)
 
-.PHONY: release-13
-release-13: $(FINAL_GDS) views $(RELEASE11_DEF)
-	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)
+# Sign-off of both grades, then the project's checks. The verdict of each is the command's last line, and
+# the project's checks run after it either way.
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(RELEASE11_DEF)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory views GRADE=$(grade) &&) true
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$(grade) || true;)
+	$(MAKE) --no-print-directory layout-checks
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) &&) true
+	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade)/report.json)
+
+# Release run of both grades: the full sign-off with the release bars, where nothing may be open
+.PHONY: release
+release: $(FINAL_GDS) $(RELEASE11_DEF)
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_release_$(grade) || true;)
+	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_release_$(grade)/report.json)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
 .PHONY: layout-picture
@@ -476,7 +501,7 @@ EARLY_DIR := $(BUILD)/flow/early
 
 .PHONY: early
 early: $(LAYOUT_RESULTS)/3_place.odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)_$(grade) &&) true
 
 # The floorplan check must reject a rotated macro and pins on the wrong edges
 .PHONY: check-floorplan-bad
@@ -508,7 +533,5 @@ ci-flow:
 	$(MAKE) --no-print-directory check-placed-timing-bad
 	$(MAKE) --no-print-directory picture
 
-include eco/source.mk
 include verify.mk
 include checks.mk
-include eco.mk

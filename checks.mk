@@ -4,7 +4,7 @@ include tools/checks_tools.mk
 
 CHECKS_DIR := $(BUILD)/checks
 STITCH_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
-SIGNOFF_REPORT ?= $(BUILD)/signoff_full/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 CHECK_LEFS := $(foreach name,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(name).lef)
 
 # Check the routed design once it exists, else the placed one with estimated parasitics
@@ -66,32 +66,35 @@ check-scan-bad: scan-models scan-chains
 	@echo "The scan shift rejected the broken chain as it should"
 
 # Bench logs that the target check reads
-BENCH_DIR := $(CHECKS_DIR)/bench
+BENCH_DIR = $(CHECKS_DIR)/bench_$(GRADE)
 COST_STORE_SOURCES := rtl/sre_pkg.sv rtl/clock_gate.sv rtl/sram_256x256.sv rtl/cost_station.sv rtl/cost_store.sv \
 	rtl/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_L.sv tests/cost_store_tb.sv
 WORKLOAD_SOURCES = $(RTL) rtl/models/fakeram7_256x256.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv \
 	tb/models/ICGx1_ASAP7_75t_L.sv tb/stereo_rerender_tb.sv
 
-WORKLOAD_PLUSARGS := +test=workload +period_ns=0.909
+WORKLOAD_PLUSARGS = +test=workload +period_ns=$(GRADE_PERIOD)
 
 .PHONY: check-benches
 check-benches:
 	@echo "Running the cost store bench and the workload run"
 	mkdir -p $(BENCH_DIR)
-	-$(call run_check_simulation,$(COST_STORE_SOURCES),cost_store_tb,+period_ns=0.909,$(BENCH_DIR)/cost_store.log,)
+	-$(call run_check_simulation,$(COST_STORE_SOURCES),cost_store_tb,+period_ns=$(GRADE_PERIOD),$(BENCH_DIR)/cost_store.log,)
 	-$(call run_check_simulation,$(WORKLOAD_SOURCES),stereo_rerender_tb,$(WORKLOAD_PLUSARGS),$(BENCH_DIR)/workload.log,)
 	grep -h "BENCH" $(BENCH_DIR)/cost_store.log $(BENCH_DIR)/workload.log
 
 # Targets that sign-off does not judge
-TARGETS_DIR := $(CHECKS_DIR)/targets
-TARGETS_ARGUMENTS = --synth-netlist $(NETLIST) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+TARGETS_DIR = $(CHECKS_DIR)/targets_$(GRADE)
+# Standard cell power at each grade (Specification, 1.25 GHz grade)
+CELL_POWER_MAX_MW_1250 := 28.0
+CELL_POWER_MAX_MW_1100 := 24.6
+TARGETS_ARGUMENTS = --synth-netlist $(NETLIST) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cell-power-max-mw $(CELL_POWER_MAX_MW_$(GRADE))
 
 .PHONY: target-figures
 target-figures:
 	@echo "Measuring $(CHECK_DB)"
 	mkdir -p $(TARGETS_DIR)
 	test -f $(CHECK_DB)
-	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) FIGURES_OUT=$(TARGETS_DIR)/figures.txt \
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) TIMING_SDC=$(CURDIR)/$(GRADE_SDC) FIGURES_OUT=$(TARGETS_DIR)/figures.txt \
 	$(call run_check_script,scripts/target_figures.tcl,$(TARGETS_DIR)/figures.log) || { tail -20 $(TARGETS_DIR)/figures.log; exit 1; }
 	grep -E "^(Timing|Figures)" $(TARGETS_DIR)/figures.log
 
@@ -116,12 +119,12 @@ check-targets-bad: target-figures
 	@echo "The target check reported the four misses as it should"
 
 # Bus figures for the bus plan: every register bus with the modules that drive it, setup at SS and hold at FF
-BUS_DIR := $(CHECKS_DIR)/buses
+BUS_DIR = $(CHECKS_DIR)/buses_$(GRADE)
 BUS_FIGURES_FILES := --setup $(BUS_DIR)/slow.jsonl --hold $(BUS_DIR)/fast.jsonl
 
 # One corner a session: $(1) slow or fast
 define bus_corner
-	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) TIMING_CORNER=$(1) BUS_FIGURES=$(BUS_DIR)/$(1).jsonl \
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) TIMING_CORNER=$(1) TIMING_SDC=$(CURDIR)/$(GRADE_SDC) BUS_FIGURES=$(BUS_DIR)/$(1).jsonl \
 	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/$(1).log) || { grep "ERROR" $(BUS_DIR)/$(1).log; tail -5 $(BUS_DIR)/$(1).log; exit 1; }
 	grep "^Bus figures" $(BUS_DIR)/$(1).log
 endef
@@ -135,12 +138,14 @@ bus-figures:
 	$(call bus_corner,fast)
 	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt
 
-# Tables of doc/bus_plan.rst from the figures, naming the layout by the hash of its DEF
+# Tables of doc/bus_plan.rst from the figures at each grade, naming the layout by the hash of its DEF
 BUS_DEF = $(CHECK_DB:.odb=.def)
+BUS_TABLES_1100 := doc/bus_tables.rst
+BUS_TABLES_1250 := doc/bus_tables_1250.rst
 
 .PHONY: bus-tables
 bus-tables: bus-figures
-	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt --rst doc/bus_tables.rst \
+	python3 scripts/bus_tables.py $(BUS_FIGURES_FILES) --summary $(BUS_DIR)/buses.txt --rst $(BUS_TABLES_$(GRADE)) \
 		--def $(BUS_DEF) --signoff-report $(SIGNOFF_REPORT)
 
 # The bus figures must refuse a netlist that has no placement
@@ -149,7 +154,7 @@ bus-figures-bad:
 	@echo "Measuring the buses of the unplaced netlist"
 	mkdir -p $(BUS_DIR)
 	test -f $(LAYOUT_RESULTS)/1_synth.odb
-	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/1_synth.odb BUS_FIGURES=$(BUS_DIR)/unplaced.jsonl \
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(LAYOUT_RESULTS)/1_synth.odb TIMING_SDC=$(CURDIR)/$(GRADE_SDC) BUS_FIGURES=$(BUS_DIR)/unplaced.jsonl \
 	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/unplaced.log); test $$? -ne 0
 	grep -m 3 "is not placed" $(BUS_DIR)/unplaced.log
 	@echo "The bus figures refused the unplaced netlist as they should"
@@ -160,7 +165,7 @@ bus-segment-bad:
 	@echo "Timing a segment list with a missing pin and a segment without a path on $(CHECK_DB)"
 	mkdir -p $(BUS_DIR)
 	test -f $(CHECK_DB)
-	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) BUS_SEGMENTS=tests/cases/buses/missing_segment.txt \
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$(CHECK_DB) LAYOUT_SPEF=$(CHECK_SPEF) TIMING_SDC=$(CURDIR)/$(GRADE_SDC) BUS_SEGMENTS=tests/cases/buses/missing_segment.txt \
 	BUS_FIGURES=$(BUS_DIR)/missing_segment.jsonl \
 	$(call run_check_script,scripts/bus_slack.tcl,$(BUS_DIR)/missing_segment.log); test $$? -ne 0
 	grep "^Bus figures: ERROR" $(BUS_DIR)/missing_segment.log

@@ -136,14 +136,11 @@ ci:
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory four-state-limits
 	$(MAKE) --no-print-directory four-state-limits-bad
-	$(MAKE) --no-print-directory eco-bench
-	$(MAKE) --no-print-directory eco-bench-bad
-	$(MAKE) --no-print-directory eco-four-state-short-row
+	$(MAKE) --no-print-directory four-state-bench
+	$(MAKE) --no-print-directory four-state-bench-bad
+	$(MAKE) --no-print-directory four-state-short-row
 	$(MAKE) --no-print-directory four-state-short-row-bad
-	$(MAKE) --no-print-directory eco-four-state-limits
 	$(MAKE) --no-print-directory late-short-bad
-	$(MAKE) --no-print-directory eco-design-bad
-	$(MAKE) --no-print-directory eco-function
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -212,21 +209,28 @@ four-state-short-row:
 	$(call check_four_state_pass,$(SHORT_ROW_DIR)/short.log)
 	@echo "The short case passed in four states and in two states from every start"
 
-# The check must fail on release 1.3's RTL, whose view side guards the pass-through row only. The two-state
-# runs must pass there, so that only the four-state loss counts.
-SHORT_ROW_BAD_DIR := $(SHORT_ROW_DIR)/release13
-SHORT_ROW_BAD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The check must fail on the view side without release 1.4's guard, which takes only the late flag of
+# the row's tag as release 1.3 did. The two-state runs must pass there, so that only the four-state loss counts.
+SHORT_ROW_BAD_DIR := $(SHORT_ROW_DIR)/unguarded
+UNGUARDED_DIR := $(VERIFY_DIR)/unguarded
+UNGUARDED_RTL := $(patsubst rtl/view_disparity.sv,$(UNGUARDED_DIR)/view_disparity.sv,$(RTL))
+
+$(UNGUARDED_DIR)/view_disparity.sv: rtl/view_disparity.sv
+	mkdir -p $(@D)
+	sed 's/late <= tag_output.late | follows_short;/late <= tag_output.late;/' $< > $@.new
+	! cmp -s $< $@.new || { echo "FAIL: rtl/view_disparity.sv has no guard that the copy can take out"; exit 1; }
+	mv $@.new $@
 
 .PHONY: four-state-short-row-bad
-four-state-short-row-bad:
-	@echo "Running the short-row check on release 1.3's RTL"
+four-state-short-row-bad: $(UNGUARDED_DIR)/view_disparity.sv
+	@echo "Running the short-row check on the view side without release 1.4's guard"
 	mkdir -p $(SHORT_ROW_BAD_DIR)
-	! $(MAKE) --no-print-directory four-state-short-row RTL="$(SHORT_ROW_BAD_RTL)" SHORT_ROW_DIR=$(SHORT_ROW_BAD_DIR) \
+	! $(MAKE) --no-print-directory four-state-short-row RTL="$(UNGUARDED_RTL)" SHORT_ROW_DIR=$(SHORT_ROW_BAD_DIR) \
 		> $(SHORT_ROW_BAD_DIR)/check.log 2>&1
 	grep -E '^(Two-state run|cycle [0-9]+: end|ERROR: cycle|FAIL)' $(SHORT_ROW_BAD_DIR)/check.log
 	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SHORT_ROW_BAD_DIR)/check.log)" -eq $(words $(FOUR_STATE_STARTS))
 	grep -qx 'FAIL: the four-state run lost beats' $(SHORT_ROW_BAD_DIR)/check.log
-	@echo "The short-row check failed on release 1.3's RTL as it should"
+	@echo "The short-row check failed on the unguarded view side as it should"
 
 # The comparison of late_short's parts with short and late must fail on a late part that starts one line
 # after the short part's last row, too early for a frame and off the cadence period
@@ -243,46 +247,36 @@ late-short-bad: | $(VERIFY_DIR)
 		$(LATE_SHORT_BAD_DIR).log
 	@echo "The comparison of late_short with its own cases failed as it should"
 
-# Every bench run of release 1.4's design file on the patched copy, in four states. ECO_BENCH_RTL
-# can name other RTL, for the bad case below.
-ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_BENCH_RTL = $(ECO_RTL)
+# Every bench run of the design file in four states. FOUR_STATE_BENCH_RTL can name other RTL, for the bad case below.
+FOUR_STATE_BENCH_DIR := $(FOUR_STATE_DIR)/bench
+FOUR_STATE_BENCH_RTL = $(RTL)
 
-.PHONY: eco-bench
-eco-bench: $(ECO_DESIGN)
-	mkdir -p $(ECO_BENCH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_BENCH_DIR)/runs.txt
-	@echo "Running the $$(wc -l < $(ECO_BENCH_DIR)/runs.txt) bench runs of $(ECO_DESIGN) in four states"
-	@rm -f $(ECO_BENCH_DIR)/failed.txt; \
+.PHONY: four-state-bench
+four-state-bench:
+	mkdir -p $(FOUR_STATE_BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(FOUR_STATE_BENCH_DIR)/runs.txt
+	@echo "Running the $$(wc -l < $(FOUR_STATE_BENCH_DIR)/runs.txt) bench runs of design.json in four states"
+	@rm -f $(FOUR_STATE_BENCH_DIR)/failed.txt; \
 	while read -r plusargs; do \
-		name=$${plusargs%% *}; name=$${name#+test=}; log=$(ECO_BENCH_DIR)/$$name.log; \
-		$(call run_bench_four_state,$(ECO_BENCH_RTL) $(FOUR_STATE_SOURCES),$$plusargs,$$log); \
+		name=$${plusargs%% *}; name=$${name#+test=}; log=$(FOUR_STATE_BENCH_DIR)/$$name.log; \
+		$(call run_bench_four_state,$(FOUR_STATE_BENCH_RTL) $(FOUR_STATE_SOURCES),$$plusargs,$$log); \
 		echo "$$name: $$(grep -E '^cycle [0-9]+: end' $$log || echo 'no end line') $$(tail -n 1 $$log)"; \
-		tail -n 1 $$log | grep -qx 'BENCH PASS' || echo $$name >> $(ECO_BENCH_DIR)/failed.txt; \
-	done < $(ECO_BENCH_DIR)/runs.txt
-	@test -s $(ECO_BENCH_DIR)/runs.txt || { echo "FAIL: the design file has no bench runs"; exit 1; }
-	@test ! -e $(ECO_BENCH_DIR)/failed.txt || { echo "FAIL: bench runs failed: $$(cat $(ECO_BENCH_DIR)/failed.txt | xargs)"; exit 1; }
-	@echo "Every bench run passed on the patched copy"
+		tail -n 1 $$log | grep -qx 'BENCH PASS' || echo $$name >> $(FOUR_STATE_BENCH_DIR)/failed.txt; \
+	done < $(FOUR_STATE_BENCH_DIR)/runs.txt
+	@test -s $(FOUR_STATE_BENCH_DIR)/runs.txt || { echo "FAIL: the design file has no bench runs"; exit 1; }
+	@test ! -e $(FOUR_STATE_BENCH_DIR)/failed.txt || { echo "FAIL: bench runs failed: $$(cat $(FOUR_STATE_BENCH_DIR)/failed.txt | xargs)"; exit 1; }
+	@echo "Every bench run passed in four states"
 
-# The same runs on release 1.3's RTL, where exactly the late_short run must fail
-ECO_BENCH_BAD_DIR := $(ECO_DIR)/bench_release13
+# The same runs on the view side without release 1.4's guard, where exactly the late_short run must fail
+FOUR_STATE_BENCH_BAD_DIR := $(FOUR_STATE_DIR)/bench_unguarded
 
-.PHONY: eco-bench-bad
-eco-bench-bad: $(ECO_DESIGN)
-	@echo "Running the bench runs of $(ECO_DESIGN) on release 1.3's RTL"
-	mkdir -p $(ECO_BENCH_BAD_DIR)
-	! $(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL="$(SHORT_ROW_BAD_RTL)" ECO_BENCH_DIR=$(ECO_BENCH_BAD_DIR) \
-		> $(ECO_BENCH_BAD_DIR)/check.log 2>&1
-	grep -E '^[a-z_]+: |^FAIL' $(ECO_BENCH_BAD_DIR)/check.log
-	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(ECO_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(ECO_BENCH_BAD_DIR)/runs.txt) - 1))
-	grep -qx 'FAIL: bench runs failed: late_short' $(ECO_BENCH_BAD_DIR)/check.log
-	@echo "Release 1.3's RTL failed the late_short run alone, as it should"
-
-# The four-state checks on the patched copy
-.PHONY: eco-four-state-short-row eco-four-state-limits
-eco-four-state-short-row: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory four-state-short-row RTL="$(ECO_RTL)" FOUR_STATE_DIR=$(ECO_DIR)/four_state \
-		SHORT_ROW_CASES=$(ECO_SRC)/tests/cases
-
-eco-four-state-limits: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory four-state-limits RTL="$(ECO_RTL)" FOUR_STATE_DIR=$(ECO_DIR)/four_state
+.PHONY: four-state-bench-bad
+four-state-bench-bad: $(UNGUARDED_DIR)/view_disparity.sv
+	@echo "Running the bench runs of design.json on the view side without release 1.4's guard"
+	mkdir -p $(FOUR_STATE_BENCH_BAD_DIR)
+	! $(MAKE) --no-print-directory four-state-bench FOUR_STATE_BENCH_RTL="$(UNGUARDED_RTL)" FOUR_STATE_BENCH_DIR=$(FOUR_STATE_BENCH_BAD_DIR) \
+		> $(FOUR_STATE_BENCH_BAD_DIR)/check.log 2>&1
+	grep -E '^[a-z_]+: |^FAIL' $(FOUR_STATE_BENCH_BAD_DIR)/check.log
+	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(FOUR_STATE_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(FOUR_STATE_BENCH_BAD_DIR)/runs.txt) - 1))
+	grep -qx 'FAIL: bench runs failed: late_short' $(FOUR_STATE_BENCH_BAD_DIR)/check.log
+	@echo "The view side without the guard failed the late_short run alone, as it should"

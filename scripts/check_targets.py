@@ -15,7 +15,6 @@ LATENCY_D = 49200
 LATENCY_MAX = 65184
 PLANE_BITS = 64
 IR_DROP_SHARE = 1.5
-CELL_POWER_MAX_MW = 23.5
 
 rows = []
 
@@ -184,19 +183,19 @@ def check_ir_drop(path):
            "met" if figure <= IR_DROP_SHARE else "MISS")
 
 
-def check_cell_power(path):
+def check_cell_power(path, limit):
     figures = {}
     if os.path.exists(path):
         with open(path) as text:
             figures = json.load(text).get("figures", {})
     if "power_mw" not in figures or "macro_power_mw" not in figures:
-        report("standard cell power", "<= %.1f mW" % CELL_POWER_MAX_MW,
+        report("standard cell power", "<= %.1f mW" % limit,
                "no power_mw or macro_power_mw in %s" % path, "MISSING")
         return
     power = figures["power_mw"] - figures["macro_power_mw"]
-    report("standard cell power", "<= %.1f mW" % CELL_POWER_MAX_MW,
+    report("standard cell power", "<= %.1f mW" % limit,
            "%.2f mW (%.1f less %.1f mW of macros)" % (power, figures["power_mw"], figures["macro_power_mw"]),
-           "met" if power <= CELL_POWER_MAX_MW else "MISS")
+           "met" if power <= limit else "MISS")
 
 
 def main():
@@ -207,6 +206,7 @@ def main():
     parser.add_argument("--cost-store-log", required=True)
     parser.add_argument("--workload-log", required=True)
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--cell-power-max-mw", type=float, required=True, help="the grade's standard cell power limit")
     arguments = parser.parse_args()
 
     print("Reading layout figures from %s" % arguments.figures)
@@ -221,7 +221,7 @@ def main():
     check_latency(arguments.workload_log)
     check_plane_bus(figures)
     check_ir_drop(arguments.signoff_report)
-    check_cell_power(arguments.signoff_report)
+    check_cell_power(arguments.signoff_report, arguments.cell_power_max_mw)
 
     print()
     print("%-34s %-22s %-58s %s" % ("Target", "Limit", "Measured", "Status"))

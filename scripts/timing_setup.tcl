@@ -40,7 +40,11 @@ if {$routed} {
 
 # Propagate the clock once a tree is built, as the constraints expect
 set clock_tree_built [expr {$routed || ([info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT))}]
-read_sdc $::env(PROJECT_ROOT)/constraints/func_1250.sdc
-set ::env(PLANE_BUS_SDC) $::env(PROJECT_ROOT)/constraints/func_1250.sdc
+# Read the grade's functional constraints
+if {![info exists ::env(TIMING_SDC)] || ![file exists $::env(TIMING_SDC)]} {
+    error "timing_setup: TIMING_SDC must name the grade's functional constraints"
+}
+read_sdc $::env(TIMING_SDC)
+set ::env(PLANE_BUS_SDC) $::env(TIMING_SDC)
 source $::env(PROJECT_ROOT)/flow/plane_bus_budget.tcl
 puts "Timing: $::env(LAYOUT_DB) at $process, parasitics $parasitics, clock [expr {$clock_tree_built ? "propagated" : "ideal"}]"

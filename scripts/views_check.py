@@ -35,7 +35,7 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def check_provenance(views, run):
+def check_provenance(views, run, signed_sdc):
     """The views must be written from the layout and constraints that the run signed off."""
     report = pathlib.Path(run) / "report.json"
     if not report.is_file():
@@ -43,7 +43,7 @@ def check_provenance(views, run):
     inputs = json.loads(report.read_text())["inputs"]
     signed = {pathlib.Path(name).name: value for name, value in inputs.items()}
     pairs = [(pathlib.Path(views) / f"{TOP}.gds", "6_final.gds")]
-    pairs += [(pathlib.Path(views) / f"{TOP}_{mode}.sdc", f"{mode}.sdc") for mode in MODES]
+    pairs += [(pathlib.Path(views) / f"{TOP}_{mode}.sdc", signed_sdc.get(mode, f"{mode}.sdc")) for mode in MODES]
     for view, name in pairs:
         if name not in signed:
             fail(f"{report} records no {name}")
@@ -141,13 +141,19 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--driver", action="append", default=[], help="CORNER=LIBERTY with the port driver cell")
     parser.add_argument("--liberty", action="append", default=[], help="MODEL=LIBERTY in place of the views' own")
+    parser.add_argument("--signed-sdc", action="append", default=[],
+                        help="MODE=NAME of the constraints file that the run read for the mode, MODE.sdc by default")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     arguments = parser.parse_args()
     arguments.driver = dict(item.split("=", 1) for item in arguments.driver)
     replaced = dict(item.split("=", 1) for item in arguments.liberty)
     pathlib.Path(arguments.work).mkdir(parents=True, exist_ok=True)
 
-    check_provenance(arguments.views, arguments.signoff)
+    signed_sdc = dict(item.split("=", 1) for item in arguments.signed_sdc)
+    unknown = set(signed_sdc) - set(MODES)
+    if unknown:
+        fail(f"no mode named {', '.join(sorted(unknown))}")
+    check_provenance(arguments.views, arguments.signoff, signed_sdc)
     netlist = pathlib.Path(arguments.work) / "views_top.v"
     write_top(pathlib.Path(arguments.views) / f"{TOP}.lef", netlist)
 
