@@ -384,17 +384,17 @@ Region                                      Groups Why
 Configuration registers (``u_config``)      4      packet fields, defaults and their decode
 Line schedule (the schedule stages)         4      schedule offsets and row tag handling
 Output timing control (``u_output``)        6      event FIFO, cut-off rows and their fillers, sideband
-View synthesis stages g and h              12      sample limit, eye differences and stage j's choice,
+View synthesis stages g and h               12     sample limit, eye differences and stage j's choice,
                                                    three for each of the four samples
 Video input (``u_input``)                   6      input window, row and frame rules, line timer
-Cost store stations (``u_cost_store``)     15      one for each bank, among its station's cells on the
+Cost store stations (``u_cost_store``)      15     one for each bank, among its station's cells on the
                                                    side that faces the bank: enables, latency
 Line store control (``u_line_store``)       2      word assembly, read registers and chip enables
 Reorder memory control (``u_reorder``)      1      its chip enable and addressing
 View read bridge (``u_view_read``)          1      the view side's source reads
 Census, both paths, consistency check and   7      census 1, forward path 2, reverse path 2,
 view map                                           consistency check 1, view map 1
-Total                                      58      812 cells
+Total                                       58     812 cells
 =========================================== ====== =====================================================
 
 A script runs after the first global placement and the scan stitching. It finds each region by querying the database for the instances of its unit (by hierarchical name, and for stages g and h by register name), picks free places among them spread over the unit's area, and places the groups there. The detailed placement then legalizes them with the rest. ``make spare-table`` writes ``doc/spare_cells.rst`` from the routed DEF: every spare with its cell, its place and the unit of its nearest neighbour. ``make spare-picture`` draws their map (``doc/spare_map.png``).
@@ -438,30 +438,92 @@ Release 1.0 is sign-off run 13 and release 1.1 run 22. The SRAM clock gates take
 Targets
 -------
 
-======================================== ======================================================
-Target                                   Value
-======================================== ======================================================
-Clock                                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C
-Uncertainty                              30 ps setup, 8 ps hold; hold also met at FF
-Setup margin (release 1.3)               at least +40 ps at SS in ``func``
-Hold margin (release 1.3)                no worse than release 1.1's +7.6 ps at FF
-Pins and outline (release 1.3)           release 1.1's, as the pin contract gives them (Floorplan)
-Modes                                    ``func``, and ``scan_shift`` at 100 MHz with 16 chains
-Port budgets                             Interface, Ports
-SLVT cells                               at most 35% of all cells; LVT unrestricted, RVT unused
-Static IR drop                           at most 2% per rail; the block's own grid is designed for 1.5%
-Line period of the sustained workload    16,296 cycles or less, every output correct
-Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184)
-Cost store read latency                  exactly 4 cycles, every bank
-Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,
-                                         with scan flops, clock gates, derates and uncertainty, ideal clock
-Power on the sustained workload at TT    at most 120 mW, of it at most 23.5 mW in the standard cells (release 1.1)
-Standard cell area                       no larger than release 1.0's 14,549 um2 (release 1.1), spare
+======================================== ========================================================================= =======================================================
+Target                                   1.1 GHz                                                                   1.25 GHz grade (release 1.5)
+======================================== ========================================================================= =======================================================
+Clock                                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C                                     800 ps (1.25 GHz) at SS, 0.63 V, 100 C
+Uncertainty                              30 ps setup, 8 ps hold; hold also met at FF                               as at 1.1 GHz
+Setup margin (release 1.3)               at least +40 ps at SS in ``func``                                         met at SS in ``func`` at 800 ps, and at least +40 ps
+                                                                                                                   at 909 ps on the same layout
+Hold margin (release 1.3)                no worse than release 1.1's +7.6 ps at FF                                 met at FF, one result for both clocks
+Pins and outline (release 1.3)           release 1.1's, as the pin contract gives them (Floorplan)                 as at 1.1 GHz
+Modes                                    ``func``, and ``scan_shift`` at 100 MHz with 16 chains                    as at 1.1 GHz
+Port budgets                             Interface, Ports                                                          320 ps in, 360 ps out, plane bus 320 ps in and out
+SLVT cells                               at most 35% of all cells; LVT unrestricted, RVT unused                    as at 1.1 GHz
+Static IR drop                           at most 2% per rail; the block's own grid is designed for 1.5%            as at 1.1 GHz, with the macro power of the grade
+Line period of the sustained workload    16,296 cycles or less, every output correct                               as at 1.1 GHz, in cycles
+Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184)                                as at 1.1 GHz, in cycles (39.36 us)
+Cost store read latency                  exactly 4 cycles, every bank                                              as at 1.1 GHz
+Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,            no worse than -40 ps (5% of the period), as at
+                                         with scan flops, clock gates, derates and uncertainty, ideal clock        1.1 GHz otherwise
+Power on the sustained workload at TT    at most 120 mW, of it at most 23.5 mW in the standard cells (release 1.1) at most 120 mW, of it at most 28.0 mW in the standard
+                                                                                                                   cells, and at most 24.6 mW in them at 1.1 GHz
+Standard cell area                       no larger than release 1.0's 14,549 um2 (release 1.1), spare              at most 15,300 um2 at both clocks, spare cells included
                                          cells included (release 1.3)
-Outline                                  die area at most 127,600 um2: the outline fixed at RTL freeze by
+Outline                                  die area at most 127,600 um2: the outline fixed at RTL freeze by          as at 1.1 GHz
                                          52% utilization of the synthesized cell and macro area, core 687.4
                                          by 180.1 um, die 691.7 by 184.4 um
-======================================== ======================================================
+======================================== ========================================================================= =======================================================
+
+1.25 GHz grade
+--------------
+
+Release 1.5 adds a 1.25 GHz speed grade of the same function, with the same outline and pins. One layout is closed at 800 ps at SS, 0.63 V, 100 C and signed off at both clocks, at 1.25 GHz with ``signoff/stereo_rerender_1250.limits.toml`` and ``constraints/func_1250.sdc``, and at 1.1 GHz with ``signoff/stereo_rerender.limits.toml`` and ``constraints/func.sdc``. Every cycle count of this document stays as it is, among them D = 49,200 cycles, the 4-cycle cost store read on every bank, the line schedule and the line timer of 16,300 cycles. The derivation below is at SS in ``func``. Figures marked as estimates rest on library tables or on the routed layout of release 1.3. The release 1.5 sign-off runs will give the measured slacks, power, area and drop.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+A register-to-register cycle of 800 ps leaves about 665 ps for logic, wire and clock skew. That is the period less 30 ps of uncertainty, about 80 ps of clock-to-output and about 25 ps of setup, taken for an ``SDFHx1`` at SS with the 5% derate, 30 ps of clock transition and a few fF of load (an estimate). At 909 ps the same cycle leaves 774 ps. The read data of an SRAM leave 240 ps after its clock (the typical view's 218 ps with the 10% derate), and its inputs need 50 ps of setup. Each budget below is the time left for logic, wire and skew once the registers, SRAMs and port delays have taken theirs.
+
+=========================================== ======== ======== ============================================= ============
+Path (budget in ps)                         909 ps   800 ps   Release 1.3 at 909 ps, worst slack            At 800 ps
+=========================================== ======== ======== ============================================= ============
+Plane bus, pin to pin inside the block      151      130      +59.8 (the crossing takes 91.2 ps)            +38.8
+Video in, pin to input register             490      425      +208.6 (``vin_data``)                         +143.6
+Video out, output register to pin           390      330      +265.4 (``vout_data``)                        +205.4
+Cost store, core to station                 774      665      +169.4 (group 0 write data, 320 um)           +60.4
+Cost store, station to bank                 749      640      +184.2 (group 2 request)                      +75.2
+Cost store, bank to station                 614      505      +432.8 (group 1 read data)                    +323.8
+Cost store, station to core                 774      665      +186.2 (group 3 read data)                    +77.2
+View synthesis, window to stage d           774      665      +242.4 (``slice_d``, 164 um)                  +133.4
+=========================================== ======== ======== ============================================= ============
+
+The port slacks are sign-off's (Integration notes, Port and plane bus margins), and the others come from the bus figures (Bus plan). Slack on a segment that starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only. The last column assumes that the grade repeats the routing of release 1.3 and is an estimate too. It is the slack of release 1.3 less the budget lost, which is 109 ps on a register path, 65 ps on an input, 60 ps on an output and 21 ps on the plane bus.
+
+The plane bus gets 160 ps inside the block from its 320 ps in and 320 ps out, and 130 ps once the uncertainty is taken, against 151 ps at 1.1 GHz. The hand estimate of Plane bus, 125 to 130 ps, would leave 0 to 5 ps. The routed crossing of releases 1.3 and 1.4 takes 91.2 ps in sign-off, and with the same edge buffers, M7 run and corridor it leaves +38.8 ps at 800 ps. Placement reads the crossing at about 156 ps at either clock (-4.9 ps at 909 ps in release 1.3, -25.9 ps in the first placement of the grade). That is within the placed target, and only the routed figure counts.
+
+Each cost store segment is one cycle at either clock (Cost store read latency). M6 carries 11.9 ohm and 0.176 fF per um in the layer figures of the kit. An unrepeated bit of the 314 um that Cost store buses gives would spend about 103 ps in its own wire (0.5 r c L squared) before its driver had charged 55 fF. With repeaters 150 to 200 um apart the wire costs about 0.4 ps per um (``BUFx12f``) to 0.6 ps per um (``BUFx4``) at SS, an estimate, and the longest bit then takes 125 to 190 ps of its 665 ps. Release 1.3 routes that bit 320 um long. Distance is therefore not what limits a segment. The bank to station segment has the least budget, 505 ps, because of the clock-to-output of the SRAM, and its bits run under 200 um.
+
+The forward path takes the 64-way minimum over the 8 cycles of a pixel step, one group of 8 lanes a cycle (``LANES`` = 8). Stage 3 reduces the 8 sums C + A and the 8 costs C of a group to two of each. Stage 4 takes the lower of each pair and folds it into the running minima U and V, which hold the minima over all 64 disparities after the eighth group. Each of the two stages is two levels of compare and select on 9-bit sums and 5-bit costs. The update M(x) = min(U(x) - M(x-1), V(x) + P2), a 9-bit subtract and add followed by a compare and a select, closes once a step in a single cycle. At 800 ps each of them has the 665 ps of a cycle and the step takes 6.4 ns. The split stays as it is.
+
+View synthesis selects its taps in three stages. Stage c splits each sample position into a coarse slice, a fine tap and a phase. Stage d selects one slice of seven candidate taps from the 69-slot window (16 slices for luma, 8 and 9 for chroma), and stage e selects four taps of the seven and the coefficients of the phase. The coarse select is a 16-way multiplexer of 70 bits whose inputs lie up to 164 um away in the window registers. On the routing of release 1.3 it keeps +133.4 ps at 800 ps, and the shift into the right window keeps +122.5 ps. By the estimate of synthesis, the first netlist of the grade meets 800 ps with 3 ps to spare. Its latest path is stage a, from the view select to the 9 by 8 product of the left offset, and not a window select.
+
+At the ports the grade keeps the 1.1 GHz shares of the period: 320 ps of input delay on ``vin_*``, ``rst_n``, ``scan_en`` and ``scan_in`` (40%), 360 ps of output delay on ``vout_*`` and ``scan_out`` (45%), and 320 ps in and out on the plane bus. An input then has 450 ps from its pin to the setup of its input register, and an output 410 ps from the clock of its output register to its pin, each less the offset of that register from the mean clock arrival. The port registers must stay within the sign-off window of 5% of the period around the mean arrival, which is 40 ps at 800 ps. The port registers of release 1.3 are within 10.6 ps of it at SS. If you integrate the block at 1.25 GHz, take these budgets in place of those in Interface, Ports.
+
+Hold does not depend on the period. The hold uncertainty of 8 ps and the minimum port budgets of 0 ps are the same at both clocks, and one hold result of the layout serves both sign-offs. Hold must be met at FF. Setup must be met at 800 ps, and the same layout must keep +40 ps at 909 ps. A register path gains 109 ps at 909 ps, an input 65 ps and an output 60 ps, and each of them meets the 1.1 GHz margin once it meets 800 ps. The plane bus gains only 21 ps and sets the margin. Its crossing must take no more than 111 ps, which gives +19 ps at 800 ps and +40 ps at 909 ps.
+
+Power and area
+~~~~~~~~~~~~~~
+
+On the same workload in cycles, dynamic power scales by 1250/1100 and leakage does not. Release 1.4 drew 86.1 mW at TT at 1.1 GHz (run 39). The 4.4 mW of the SRAM views hold 3.1 mW of leakage. The records of release 1.4 do not split the leakage of the standard cells, and the estimate takes the 0.28 mW of release 1.0 (run 16). The macro power of the limits for the static drop becomes 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro, 66.6 mW for the 24.
+
+================================ ==================== =====================
+Part (mW)                        Release 1.4, 1.1 GHz Estimate at 1.25 GHz
+================================ ==================== =====================
+Total                            86.1                 97.4
+Macro power added by the limits  58.6                 66.6
+SRAM views' own                  4.4                  4.5
+Standard cells                   23.12                26.2
+================================ ==================== =====================
+
+The estimate is for the netlist of release 1.4. The layout closed at 800 ps will upsize cells, add buffers and use more SLVT cells, and the goals of the grade allow for that. At 1.25 GHz power must be at most 120 mW, of it at most 28.0 mW in the standard cells, 1.8 mW above the estimate. At 1.1 GHz the standard cells may draw at most 24.6 mW, which is 28.0 mW scaled back by 1100/1250. The standard cell area with the spares may reach 15,300 um2 in both sign-offs, release 1.0's 14,549 um2 and 5% rounded up, against 14,389 um2 in release 1.4. From release 1.5 these goals replace release 1.1's 23.5 mW and 14,549 um2 at both clocks, because the faster grade spends area and power on speed. The static drop scales with the current. Release 1.3 measured 1.01% at 86.1 mW (run 33), which gives about 1.14% at 97.4 mW, inside the 1.5% of the block. That figure is an estimate, because it rests on the macro power of the limits.
+
+Video cadence
+~~~~~~~~~~~~~
+
+The grade keeps the line schedule in cycles, and the rules of Video timing and the input window apply in cycles as written. Pixels are correct for line periods of 16,296 or 16,297 cycles, which is 13.037 to 13.038 us at 1.25 GHz, and the output timing and latency hold up to 16,300 cycles (13.040 us). Beats must still follow each other by 7 cycles (5.6 ns) or more, and each word must meet its deadline of 48j + 640 cycles. The 1080p raster of 2,200 by 1,125 pixel clocks at 168.75 MHz, 27/200 of 1.25 GHz, is such a source, at 68.2 frames a second.
+
+A 1080p60 source at 1.25 GHz is outside the rules. Its line of 2,200 pixel clocks of 148.5 MHz is 18,518.5 cycles. The line timer then ticks 16,300 cycles after each line start, about 2,218 cycles before the next one, and each row loses its schedule (Line schedule). Its beats, 8.42 cycles apart on average, also miss the word deadline from about beat 1,440 onwards, by up to 201 cycles at beat 1,919, and each row would count as late. The timer cannot move past the longer line, because D must be at least three timer periods and 300 cycles (Latency). A timer of 18,519 cycles would take D to at least 55,857 cycles, while the grade keeps D = 49,200. Clock the block at 1.1 GHz for a 1080p60 source, for which the same layout is signed off.
 
 Sizes
 -----
