@@ -66,27 +66,6 @@ Open:
 
 RTL freeze: the outline was fixed at release 1.0's RTL freeze by 52% utilization of its synthesized cell and macro area at a core height of 180.09 um, a core of 687.4 by 180.1 um and a die of 691.7 by 184.4 um, and releases 1.3 and 1.4 keep it. Release 1.3's RTL changed for the ECO's function rolled in, the filler pixels and the four-state trace. Release 1.3's RTL is now locked: release 1.4's change is a patch in `eco/` for a failing four-state test (run 37). A later RTL change needs a reason from a report, a review or a failing test.
 
-## Releases
-
-| Version | Commit | Signed off by | Open at release |
-|---|---|---|---|
-| 1.0 | 352e44d | runs 13 (`make signoff`, lock and record compared) and 14 (`make release`), SIGNOFF PASS | cell count above the requirements' estimate (since replaced by the planned size); views read back in `func` at SS and FF only |
-| 1.1 | 68fec21 | runs 23 (`make signoff`, lock and record compared) and 24 (`make release`), SIGNOFF PASS | the views' read-back misses 5 ps on 7 `vin_*` slacks (worst 5.9 ps); flow stricter than sign-off on the video outputs; no scan shift model at TT |
-| 1.2 | cbe3fe9 | runs 29 (`make signoff`, lock and record compared) and 30 (`make release`), SIGNOFF PASS | stage h setup +7.5 ps behind the new limit; filler beats of a cut-off row leave as 0; release 1.1's scan patterns must be generated again; flow stricter than sign-off on the video outputs |
-| 1.3 | c54b93f | run 34 (`make signoff` on a1a6178, lock and record compared, SIGNOFF PASS) and 35 (`make release`, SIGNOFF PASS) | the row after a short row steers its fill from unwritten words; the bus figures stop at FF; scan patterns must be generated again; no trial metal-only change on the spares; flow stricter than sign-off on the video outputs |
-| 1.4 | b8be646 | runs 41 (`make signoff`, lock and record compared, SIGNOFF PASS, project checks pass) and 42 (`make release`, SIGNOFF PASS) | scan patterns must be simulated or generated again for the changed capture logic; short rows in frames that break other rules not run in four states; flow stricter than sign-off on the video outputs |
-
-A release is named by its commit. Each holds the RTL, constraints, flow, the project's checks and the documents; the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from them. To rebuild and sign off a release, clone the repository into the project's folder, check out its commit and run the sign-off, with `build/` empty or a link to an empty folder:
-
-```
-git clone REPOSITORY stereo_rerender && cd stereo_rerender
-git checkout b8be646            # release 1.4; c54b93f for 1.3, cbe3fe9 for 1.2, 68fec21 for 1.1, 352e44d for 1.0
-make signoff SIGNOFF_JOBS=12    # about 65 minutes, up to 36 GB
-make release SIGNOFF_JOBS=12    # about 40 minutes
-```
-
-Release 1.4 is an ECO on release 1.3: at b8be646, `make signoff` builds release 1.3's layout from the locked tree, checks that its routed DEF hashes to run 33's, applies the ECO and signs it off with `signoff/stereo_rerender_eco.toml`; `signoff/stereo_rerender.toml` stays release 1.3's configuration, which `make signoff-13` and `make release-13` run. In release 1.3, `make signoff` also rebuilds release 1.1 from its commit under `build/release11/` (about 6 minutes), whose routed DEF is the start of the frozen table. Release 1.2 is an ECO on release 1.1: at cbe3fe9, `make signoff` rebuilds release 1.1, applies the ECO and signs it off. Releases 1.0 and 1.1 sign off their own configuration at their commits.
-
 ## Using the repository
 
 | Command | What it does |
@@ -120,4 +99,5 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - `doc/bus_plan.rst`: every bus over 150 um with its layers and its routed setup and hold slack per segment (`doc/bus_tables.rst` is generated from release 1.3's routed layout, run 36; release 1.4 keeps its buses)
 - `doc/eco.rst`: release 1.4's change, its cone on the spare cells, the groups, the rerouted nets and the timing
 - `doc/integration.rst`: notes for the chip top
+- `doc/releases.rst`: releases 1.0 to 1.4 by commit, with their figures, open items, sign-off configuration, and how to rebuild each and read the result
 - `runs/`: the runs table and a record of each deciding run; release 1.2's ECO is recorded in runs 26 to 30, release 1.4's in runs 37 to 42
