@@ -475,9 +475,9 @@ check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py -- $(PLACED_DEF) flow/config.mk
 
 # Placed setup slack at the slow corner, after the placement repair, against the specification's target
-# (Targets: placed setup slack, 5% of the period)
+# (Targets: placed setup slack, 5% of the 1.25 GHz grade's period)
 PLACED_TIMING := $(LAYOUT_REPORTS)/3_timing.rpt
-PLACED_WNS_LIMIT_PS := -45
+PLACED_WNS_LIMIT_PS := -40
 
 .PHONY: check-placed-timing
 check-placed-timing: $(LAYOUT_RESULTS)/3_place.odb
