@@ -218,3 +218,10 @@ size-breakdown-bad:
 	grep -q "1 of the DEF.s cells fit no row, such as spare_cell" $(SIZE_DIR)/stray.log
 	rm -f $(SIZE_DIR)/cut.def $(SIZE_DIR)/stray.def
 	@echo "The size breakdown refused the cut DEF and the stray cell as it should"
+
+# Threshold flavours of the standard cells after synthesis and after each layout stage
+VT_STAGES := 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 6_final
+
+.PHONY: vt-share
+vt-share:
+	python3 scripts/vt_share.py synthesis=$(NETLIST) $(foreach stage,$(VT_STAGES),$(stage)=$(LAYOUT_RESULTS)/$(stage).def)
