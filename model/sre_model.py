@@ -537,16 +537,21 @@ class Stream:
     event_discards: list
 
 
-def lateness(row, width):
-    """Cycles by which the worst word of a row misses 48j + 640; None for a row short of words."""
+def word_lateness(row):
+    """Cycles by which the worst of the words that a row carries misses 48j + 640."""
     arrivals = row.arrivals()
-    if (len(arrivals) + 5) // 6 < (width + 5) // 6:
-        return None
     worst = -ON_TIME_SLACK
     for word in range((len(arrivals) + 5) // 6):
         last = min(6 * word + 5, len(arrivals) - 1)
         worst = max(worst, arrivals[last] - 48 * word - ON_TIME_SLACK)
     return worst
+
+
+def lateness(row, width):
+    """Cycles by which the worst word of a row misses 48j + 640; None for a row short of words."""
+    if (row.width + 5) // 6 < (width + 5) // 6:
+        return None
+    return word_lateness(row)
 
 
 def take_beats(entries):
@@ -722,8 +727,7 @@ def row_outcomes(frame):
             outcomes.append("open")
             continue
         if index + 1 < len(rows) and late[index + 1]:
-            amount = lateness(rows[index + 1], width)
-            if amount is not None and amount > LATE_LIMIT:
+            if word_lateness(rows[index + 1]) > LATE_LIMIT:
                 outcomes.append("open")
             else:
                 outcomes.append("input")
@@ -742,15 +746,14 @@ def issued_pixels(row, cut_tick):
 
 
 def cut_rows(stream):
-    """Set row.issued for every row that is on time or late by at most LATE_LIMIT, in frames without problems."""
+    """Set row.issued for every row that is on time or late by at most LATE_LIMIT, in frames without problems.
+    A short row counts as late, by the words that it carries."""
     rows = [row for frame in stream.frames if not frame.problems for row in frame.rows]
     if not rows:
         return
     ticks = line_ticks(stream, max(row.tick for row in rows) + 5 * LINE_TIMEOUT)
     for row in rows:
-        width = row.frame.rows[0].width
-        amount = lateness(row, width)
-        if amount is None or amount > LATE_LIMIT:
+        if word_lateness(row) > LATE_LIMIT:
             continue
 
         # Take the tick that ends the row's view period, three ticks after the one that starts it

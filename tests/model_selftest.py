@@ -464,6 +464,27 @@ def test_fillers():
     check("the on-time row leaves no black pixel",
           len(on_time) == width and all(output.kind == 1 and output.data != black for output in on_time))
 
+    # Follow an on-time row with a short row of 1,914 beats (319 of 320 words) at 8x + 850, then at 8x + 851
+    def short_frame(offset):
+        beats = []
+        for row, (count, slack) in enumerate(((width, 600), (1914, offset))):
+            tick = 1000 + row * model.SHORTEST_LINE
+            for x in range(count):
+                beats.append(model.Beat(tick + (8 * x + slack if x else 0), 0x2AA55AA55 + x, frame_start=row + x == 0,
+                                        line_start=x == 0, line_end=x == count - 1))
+        stream = model.run_stream(beats)
+        rows = stream.frames[0].rows
+        return ([row.outcome for row in rows],
+                [(output.kind, output.data) for output in stream.outputs if output.row is rows[1]])
+
+    outcomes, short = short_frame(850)
+    check("a short row late by 250 cycles leaves pixels 1899 to 1913 black and follows an input row",
+          outcomes == ["input", "open"] and short == [(3, 0)] * 1899 + [(1, black)] * 15,
+          "outcomes %s, black at %d positions" % (outcomes, sum(data == black for _, data in short)))
+    outcomes, short = short_frame(851)
+    check("a short row late by 251 cycles leaves no pixel specified, nor does the row before it",
+          outcomes == ["open", "open"] and short == [(3, 0)] * 1914, "outcomes %s" % outcomes)
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model against worked values.")
