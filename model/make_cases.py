@@ -764,6 +764,109 @@ def case_late_short(late_line=LATE_SHORT_LINE):
     return stimulus
 
 
+def case_short_cut():
+    """A short row in the first frame after power-up, late enough that the tick ending its view period cuts
+    it off, then a frame of full rows."""
+    stimulus = Stimulus()
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
+
+    # Send row 1 with 1,914 of 1,920 beats, so 319 of 320 words. Its rows run on the cadence from line 1, so
+    # the internal tick after row 4 ends its view period.
+    width = 1920
+    short = 1914
+    first_line = 1
+    scene = Scene(141, width, 5, background=6.0)
+    scene.add(400, 560, 21.0)
+    scene.add(1500, 1700, 33.5)
+    cut = stimulus.line_tick(first_line + 4) + model.LINE_TIMEOUT - stimulus.line_tick(first_line + 1)
+
+    # Place beat x at 8x + k with the smallest k that keeps every word within 250 cycles, and put beat
+    # boundary at edge T+4, one after the last edge that issues, so that pixel boundary+4 is the first filler
+    start = cut + model.ISSUE_STOP + 1 - model.LATENCY
+    boundary = next(x for x in range(short)
+                    if start + 8 * (5 - x) - model.ON_TIME_SLACK <= model.LATE_LIMIT)
+    late_arrivals = [0] + [start + 8 * (x - boundary) for x in range(1, short)]
+
+    for row in range(scene.rows):
+        line = first_line + row
+        data = scene.beats(row)
+        arrivals = cadence_arrivals(line, width)
+        if row == 1:
+            data = data[:short]
+            arrivals = late_arrivals
+            assert 0 < max(arrivals[min(6 * word + 5, short - 1)] - 48 * word - model.ON_TIME_SLACK
+                           for word in range((short + 5) // 6)) <= model.LATE_LIMIT
+            assert arrivals[-1] < cadence_line(line + 1) - cadence_line(line)
+        stimulus.row(stimulus.line_tick(line), data, arrivals, frame_start=row == 0)
+
+    # Send a frame of full rows, which must all leave correct
+    line = next_frame_line(line)
+    second = Scene(142, 96, 3, background=5.0)
+    second.add(30, 56, 10.5)
+    stimulus.frame(second, line)
+    return stimulus
+
+
+def case_short_internal():
+    """A short row in the first frame after power-up whose next row comes one line period late, so that the
+    line timer ticks between them, then a frame of full rows."""
+    stimulus = Stimulus()
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
+
+    # Send row 2 with 45 of 96 beats, as in the short case
+    width = 96
+    short = 45
+    scene = Scene(151, width, 5, background=6.0)
+    scene.add(30, 60, 12.0)
+    line = 1
+    for row in range(scene.rows):
+        data = scene.beats(row)
+        if row == 2:
+            data = data[:short]
+            tick = stimulus.line_tick(line)
+
+        # Skip a cadence line after the short row. Row 3 then starts 16,296 cycles after the internal tick,
+        # and the later rows and frame keep that shift.
+        if row == 3:
+            line += 1
+            stimulus.base += tick + model.LINE_TIMEOUT + model.SHORTEST_LINE - stimulus.line_tick(line)
+        stimulus.row(stimulus.line_tick(line), data, cadence_arrivals(line, width), frame_start=row == 0)
+        line += 1
+
+    # Send a frame of full rows, which must all leave correct
+    line = next_frame_line(line - 1)
+    second = Scene(152, width, 3, background=5.0)
+    second.add(40, 64, 9.5)
+    stimulus.frame(second, line)
+    return stimulus
+
+
+def case_wide():
+    """Rows wider than the first row of their frame, in the first frame after power-up and in a later frame,
+    then a frame of full rows."""
+    stimulus = Stimulus()
+    width = 96
+
+    # Give rows 1 and 2 of frame 0 and row 2 of frame 1 more words than row 0
+    frames = [(161, (width, 120, 120, width)), (162, (width, width, 144, width))]
+    line = 1
+    for seed, widths in frames:
+        scene = Scene(seed, max(widths), len(widths), background=5.0)
+        scene.add(20, 44, 11.0)
+        scene.add(90, 110, 15.5)
+        stimulus.config(stimulus.line_tick(line) - 3000, baseline=64)
+        for row, beats in enumerate(widths):
+            stimulus.row(stimulus.line_tick(line + row), scene.beats(row)[:beats], cadence_arrivals(line + row, beats),
+                         frame_start=row == 0)
+        line = next_frame_line(line + len(widths) - 1)
+
+    # Send a frame of full rows, which must all leave correct
+    last = Scene(163, width, 3, background=5.0)
+    last.add(36, 60, 8.5)
+    stimulus.frame(last, line)
+    return stimulus
+
+
 def stream_part(stream, start, end):
     """Frame outcomes and output beats with inputs from cycle start to end-1, their cycles made relative to start."""
     outcomes = [[row.outcome for row in frame.rows] for frame in stream.frames
@@ -919,6 +1022,9 @@ CASE_BUILDERS = {
     "limits": case_limits,
     "short": case_short,
     "late_short": case_late_short,
+    "short_cut": case_short_cut,
+    "short_internal": case_short_internal,
+    "wide": case_wide,
 }
 
 # Counts that show what a case reaches
