@@ -26,6 +26,8 @@ model-test: | $(VERIFY_DIR)
 cases-check:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; \
+		echo "FAIL: the model writes cases that are not committed"; exit 1; }
 	@echo "Committed cases match the model"
 
 # Bench, coverage and mutants through the sign-off command
@@ -227,6 +229,81 @@ four-state-short-row-bad:
 	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SHORT_ROW_BAD_DIR)/check.log)" -eq $(words $(FOUR_STATE_STARTS))
 	grep -qx 'FAIL: the four-state run lost beats' $(SHORT_ROW_BAD_DIR)/check.log
 	@echo "The short-row check failed on release 1.3's RTL as it should"
+
+# The cases of review Q3 in four states and in two, on the RTL that RTL names: a short row that the next
+# tick cuts off (short_cut), a short row followed by an internal tick inside its frame (short_internal), and
+# rows wider than the first row of their frame (wide). On release 1.4's RTL short_internal loses its rows
+# in four states (run 43).
+REVIEW_CASES_DIR := $(FOUR_STATE_DIR)/review_cases
+REVIEW_CASES_SOURCE := tests/cases
+
+# Check that each log is a run of the committed case that counted all its beats: $(1) case, $(2) logs
+define check_case_logs
+	@beats=$$(($$(grep -vc '^//' $(REVIEW_CASES_SOURCE)/$(1)/expected.hex) - 1)); \
+	test "$$beats" -gt 0 || { echo "FAIL: $(REVIEW_CASES_SOURCE)/$(1) has no expected beats"; exit 1; }; \
+	for log in $(2); do \
+		grep -qx 'test $(1)' $$log && grep -qE "^cycle [0-9]+: end, [0-9]+ beats seen of $$beats, " $$log \
+			|| { echo "FAIL: $$log is no run of the $(1) case with its $$beats beats"; exit 1; }; \
+	done
+endef
+
+# Run one case in four states and from every two-state start, then judge the four-state log: $(1) case
+define run_review_case
+	mkdir -p $(REVIEW_CASES_DIR)
+	@echo "Running the $(1) case in four states on $(words $(RTL)) RTL files"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=$(1) +cases=$(REVIEW_CASES_SOURCE),$(REVIEW_CASES_DIR)/$(1).log)
+	@echo "Running the same case in two states"
+	$(call run_bench_two_state,$(RTL) $(FOUR_STATE_SOURCES),+test=$(1) +cases=$(REVIEW_CASES_SOURCE),$(REVIEW_CASES_DIR)/$(1)_two_state,$(FOUR_STATE_STARTS))
+	$(call check_case_logs,$(1),$(foreach start,$(subst :,_,$(FOUR_STATE_STARTS)),$(REVIEW_CASES_DIR)/$(1)_two_state_$(start).log))
+	@echo "Judging the four-state run"
+	$(call check_four_state_pass,$(REVIEW_CASES_DIR)/$(1).log)
+	$(call check_case_logs,$(1),$(REVIEW_CASES_DIR)/$(1).log)
+	@echo "The $(1) case passed in four states and in two states from every start"
+endef
+
+.PHONY: four-state-short-cut four-state-short-internal four-state-wide
+four-state-short-cut:
+	$(call run_review_case,short_cut)
+
+four-state-short-internal:
+	$(call run_review_case,short_internal)
+
+four-state-wide:
+	$(call run_review_case,wide)
+
+# Run all three, and fail at the end if any failed
+REVIEW_CASE_TARGETS := four-state-short-cut four-state-short-internal four-state-wide
+
+.PHONY: four-state-cases
+four-state-cases:
+	mkdir -p $(REVIEW_CASES_DIR)
+	@rm -f $(REVIEW_CASES_DIR)/failed.txt
+	@for target in $(REVIEW_CASE_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || echo $$target >> $(REVIEW_CASES_DIR)/failed.txt; \
+	done
+	@test ! -e $(REVIEW_CASES_DIR)/failed.txt || { echo "FAIL: $$(xargs < $(REVIEW_CASES_DIR)/failed.txt) failed"; exit 1; }
+	@echo "Every case of review Q3 passed in four states and in two states from every start"
+
+# The judging must fail on a view side without release 1.4's guard, whose fill then takes its control from
+# the word that the short row of short_cut left out, in the row after it. The two-state runs must pass
+# there, so that the four-state loss alone fails the target.
+REVIEW_CASES_BAD_DIR := $(REVIEW_CASES_DIR)/unguarded
+REVIEW_CASES_BAD_RTL = $(patsubst rtl/view_disparity.sv,$(REVIEW_CASES_BAD_DIR)/view_disparity.sv,$(RTL))
+
+.PHONY: four-state-cases-bad
+four-state-cases-bad:
+	@echo "Running the short_cut check on a view side without the guard of the row after a short row"
+	mkdir -p $(REVIEW_CASES_BAD_DIR)
+	sed 's/late <= tag_output.late | follows_short;/late <= tag_output.late;/' rtl/view_disparity.sv \
+		> $(REVIEW_CASES_BAD_DIR)/view_disparity.sv
+	! cmp -s rtl/view_disparity.sv $(REVIEW_CASES_BAD_DIR)/view_disparity.sv
+	@test "$(REVIEW_CASES_BAD_RTL)" != "$(RTL)" || { echo "FAIL: RTL has no rtl/view_disparity.sv to replace"; exit 1; }
+	! $(MAKE) --no-print-directory four-state-short-cut RTL="$(REVIEW_CASES_BAD_RTL)" REVIEW_CASES_DIR=$(REVIEW_CASES_BAD_DIR) \
+		> $(REVIEW_CASES_BAD_DIR)/check.log 2>&1
+	grep -E '^(Two-state run|cycle [0-9]+: end|ERROR: cycle|FAIL)' $(REVIEW_CASES_BAD_DIR)/check.log
+	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(REVIEW_CASES_BAD_DIR)/check.log)" -eq $(words $(FOUR_STATE_STARTS))
+	grep -qx 'FAIL: the four-state run lost beats' $(REVIEW_CASES_BAD_DIR)/check.log
+	@echo "The short_cut check failed on the unguarded view side as it should"
 
 # The comparison of late_short's parts with short and late must fail on a late part that starts one line
 # after the short part's last row, too early for a frame and off the cadence period
