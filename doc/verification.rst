@@ -269,6 +269,8 @@ Release 1.2 limited every interpolated sample, and the pass-through of the row b
 
 Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and runs ``late_short`` in place of ``late``. ``scripts/eco_design.py`` fails when the result has more than twelve runs, and ``make eco-design-bad`` sees it refuse thirteen. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new cases ``short`` and ``late_short`` are committed in ``tests/cases/``, where ``make cases-check`` checks them.
 
+A short row counts as late by the words that it carries. When each of them ends within 250 cycles of its time, the model gives its cut-off pixels black and the row before it the input pair, and otherwise it leaves both rows unspecified. Before run 43 the model left a short row's fillers unspecified and gave the row before it the input pair in every case. Every case committed before ``short_cut`` came out unchanged.
+
 The ``limits`` case
 ~~~~~~~~~~~~~~~~~~~
 
@@ -376,6 +378,47 @@ Target                                   Succeeds when
 
 ``make ci`` runs all of them except ``four-state-short-row`` on release 1.3's RTL, and ``make late-short-bad`` and ``make eco-design-bad``. In run 37, release 1.3's RTL lost the row after the short row and every later row in four states (``short``: 243 of 718 beats seen, 499 errors; ``late_short``: 2,090 of 18,193 seen), while the two-state runs passed. On the patched copy every target above passed, and the guard took rows 2 and 3 of frame 0 and no row of the twelve other runs. The sign-off command's lock, design and bench checks on the release 1.4 configuration passed all twelve runs of the patched copy in two states, ``late_short`` with every beat and its 41 filler beats.
 
+The review Q3 cases
+~~~~~~~~~~~~~~~~~~~
+
+Review Q3 asked whether release 1.4's guard misses a row that reads unwritten line store words in three kinds of frame. Each has a case of its own, built by the case generator from the first frame after power-up, where no row has written the line store yet, and followed by a frame of three full rows of 96 pixels that must leave correct. They are not among the twelve runs of the sign-off bench.
+
+``short_cut`` has a frame of five rows of 1,920 pixels at B = 64. Row 1 carries 1,914 beats (319 of 320 words), with beat x (x of 1 or more) at 8x + k, late by 249 cycles. The internal tick after row 4 ends its view period, and beat 1,893 leaves one edge after the last edge that issues. A short row counts as late by the words that it carries, so its cut-off pixels are specified as for any row late by at most 250 cycles (Specification, Video timing and the input window). A cut-off short row needs a width of about 1,900, because only then can its last words be late enough and still within the limit.
+
+``short_internal`` has a frame of five rows of 96 pixels, row 2 with 45 beats as in ``short``. Row 3 comes one cadence line late, 16,300 + 16,296 cycles after row 2, so the line timer ticks between them and every tick period stays within 16,296 to 16,300 cycles.
+
+``wide`` has two frames of 96-pixel rows with wider rows: rows 1 and 2 of frame 0 carry 120 beats, and row 2 of frame 1 carries 144. Each wider row reads words of the row above or below it that no row has written.
+
+======================= ========= =========== ====== ==========================================
+Case                    Beats     Not         Filler Outcome
+                                  specified   beats
+======================= ========= =========== ====== ==========================================
+``short_cut``           9,883     3,817       17     row 0 input pair, row 1 open except its 17
+                                                     fillers, row 2 open, rows 3 and 4 and the
+                                                     last frame rendered
+``short_internal``      718       429         0      frame 0 open (a line period of 32,596
+                                                     cycles), the last frame rendered
+``wide``                1,154     864         0      frames 0 and 1 open (rows of 120 and 144
+                                                     beats), the last frame rendered
+======================= ========= =========== ====== ==========================================
+
+Where a frame breaks the rules, the model leaves all its pixels unspecified. The bench still checks every beat of such a frame for its time (D after its input), its sideband bits and the range of its components, because the output timing holds for these tick periods and beat spacings, and it compares every pixel of the following frame.
+
+==================================== ============================================================
+Target                               Succeeds when
+==================================== ============================================================
+``make four-state-short-cut``,       the case passes with every beat in four states, and in two
+``make four-state-short-internal``,  states from all zeros, all ones and random starts 1 to 3, on
+``make four-state-wide``             the RTL that ``RTL`` names; each log must name its case and
+                                     count all the case's beats
+``make four-state-cases``            all three pass; it runs each of them and names those that fail
+``make four-state-cases-bad``        ``four-state-short-cut`` fails on a view side without release
+                                     1.4's guard in four states alone, with all five two-state runs
+                                     passing
+==================================== ============================================================
+
+On release 1.4's RTL, ``short_cut`` and ``wide`` pass, and ``short_internal`` passes in two states but loses the row after the internal tick and every later row in four states, the last frame included (243 of 718 beats seen). That row's census takes the internal tick's ring slot, which no row has written, as its row above, and the guard does not take a row after a tick without a row. Run 43 traces the loss and proposes a change to the census, so ``make four-state-cases`` fails until the RTL changes.
+
 Cut-off rows
 ~~~~~~~~~~~~
 
@@ -389,7 +432,7 @@ Row   Late by    Tick that cuts it   Beat 1,895 leaves                Last pixel
 4     244        internal            at edge T+4, one after it        1,898               21
 ===== ========== =================== ================================ =================== ============
 
-Rows 1 and 2 are rendered behind the fillers of row 0, and row 3 leaves as the input pair. The case generator prints the fillers of each case, and only ``late`` has any: 41 filler beats in 2 cut rows, so 41 black pixels in view 0 and 41 in view 1. The other eleven runs cut off no row. A probe around the top bench counted the view side's filler issues in the simulator and found 41 in ``late`` and none in the other runs, and no other pixel beat left with 0 or black in view 0. With fillers at 0, as in release 1.2, the ``late`` run fails on exactly these 41 beats and passes on every other beat. These runs were made by hand on the RTL of commit eab219f, and with fillers at 0 on that of commit f3244c7, and no target repeats them.
+Rows 1 and 2 are rendered behind the fillers of row 0, and row 3 leaves as the input pair. The case generator prints the fillers of each case, and only ``late`` has any: 41 filler beats in 2 cut rows, so 41 black pixels in view 0 and 41 in view 1. The other eleven runs cut off no row. Outside the twelve runs, ``short_cut`` has 17 filler beats in its short row. A probe around the top bench counted the view side's filler issues in the simulator and found 41 in ``late`` and none in the other runs, and no other pixel beat left with 0 or black in view 0. With fillers at 0, as in release 1.2, the ``late`` run fails on exactly these 41 beats and passes on every other beat. These runs were made by hand on the RTL of commit eab219f, and with fillers at 0 on that of commit f3244c7, and no target repeats them.
 
 The extension changes the ``late`` run from 7,874 beats (48 unspecified) to 17,475 beats (3,847 unspecified, the late rows' other pixels) and its last cycle from 232,871 to 395,385. The other eleven cases are unchanged.
 
@@ -399,8 +442,8 @@ Checks and results
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the fourteen cases exactly as
-                                                committed in ``tests/cases/``
+``make cases-check``                            the model writes each of the seventeen cases exactly
+                                                as committed in ``tests/cases/``, and no other
 ``make model-test``                             the self-test passes, and fails on each of its nine
                                                 planted faults
 ``signoff run signoff/stereo_rerender.toml``    all twelve runs pass on the RTL
@@ -471,8 +514,9 @@ The self-test checks the model against worked values and a scalar recomputation.
 * the threshold test on limited samples: at threshold code 1, luma 1,021 and 1,016 blend to 1,018, and chroma 3 and 8 to 5, where release 1.1 took the nearer eye;
 * a frame of three rows whose last word of row 2 closes 100 cycles late, so that row 1, with codes 0 to 5 and 1,018 to 1,023 in every component, leaves as its input pair limited to 4 to 1,019;
 * a one-row frame of 1,920 beats at 8x + 850 cycles, late by 250, which the internal tick 65,200 cycles on cuts off. Beat 1,894 leaves 65,202 cycles after the line start, so pixel 1,898 is the last issued, and pixels 1,899 to 1,919 leave black (luma 64, chroma 512) while the rest stay unspecified. The same row at 8x + 600, on time, leaves no black pixel.
+* since run 43, an on-time row of 1,920 beats followed by a short row of 1,914 beats at 8x + 850, which the internal tick cuts off at the same place. Pixels 1,899 to 1,913 leave black and the row before leaves as its input pair. At 8x + 851, late by 251, no pixel of either row is specified.
 
-``make model-test`` runs the self-test and then each planted fault, and succeeds only when the self-test passes and every fault run exits nonzero. The fault logs are ``build/verify/model_fault_NAME.log``. Release 1.2 ran only the first six faults in ``make model-test``, and ``limit`` and ``pass_through`` only in its patched copy. The figures are from ``make model-test`` on commit f2b9126:
+``make model-test`` runs the self-test and then each planted fault, and succeeds only when the self-test passes and every fault run exits nonzero. The fault logs are ``build/verify/model_fault_NAME.log``. Release 1.2 ran only the first six faults in ``make model-test``, and ``limit`` and ``pass_through`` only in its patched copy. The figures are from ``make model-test`` on commit f2b9126, except the filler fault's, which are from run 43:
 
 =============== ============== ==================================================================
 Fault           Checks failed  Failing checks
@@ -486,5 +530,6 @@ fifo            1              the timestamp FIFO rule
 limit           19             seven worked samples and blends, and 12 of the 24 synthesis
                                cross-checks (samples limited to 0 to 1,023, as in release 1.1)
 pass_through    1              the pass-through row (left unlimited)
-filler          1              the cut-off row (fillers at 0, as in release 1.2)
+filler          2              the cut-off row and the cut-off short row (fillers at 0, as in
+                               release 1.2)
 =============== ============== ==================================================================
