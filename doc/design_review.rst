@@ -181,10 +181,12 @@ Q2               high     If started fired only on valid tags, or an    Checked 
                           previous frame or be unknown after reset, and after reset leaves width_last at 2,047.      (run 37)
                           the first row of a legal frame could be
                           zeroed.
-Q3               low      A short row followed by an internal tick      Not changed: both break the frame rules, so  Not run; listed in the README's open items
-                          inside the frame, or rows wider than the      their pixels are not specified. Four-state
-                          first row, may leave a row unguarded that     behaviour there is not tested and is listed
-                          reads missing words.                          as a weakness.
+Q3               low      A short row followed by an internal tick      Run in four states and in two (run 43).      make four-state-cases (run 43), where
+                          inside the frame, or rows wider than the      The cut-off short row and the wide rows are  four-state-short-internal fails on
+                          first row, may leave a row unguarded that     guarded. The row after an internal tick      release 1.4's RTL; four-state-cases-bad
+                          reads missing words.                          inside a frame is not, and it is lost with
+                                                                        every later row. A one-line census change
+                                                                        is proposed and not made.
 Q4               high     The ECO document gave no evidence that the    The document cites the four-state runs:      make eco-four-state-short-row, four-state-
                           fix works: the twelve cases show no           release 1.3's RTL loses the short case from  short-row-bad, eco-bench-bad (run 37)
                           regression only, since the guarded row is not the row after the short row, the patched RTL

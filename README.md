@@ -57,7 +57,7 @@ Closed:
 
 Open:
 - Scan patterns must be generated again for release 1.4: the chains are release 1.3's, but the capture logic of the `late` register changed (review Q10). The project has no pattern generator.
-- A short row that the next tick also cuts off, a short row followed by an internal tick inside its frame, and rows wider than the first row of their frame are not run in four states (review Q3). Their pixels are not specified.
+- In four states, `short_internal` loses the row after an internal tick inside its frame and every later row, the next frame included, while its two-state runs pass (review Q3, run 43). That row's census takes a ring slot that no row wrote as its row above, and the guard does not take the row. The frame's pixels are not specified. Run 43 proposes a one-line change of the census, which is not made, so `make four-state-cases` fails. `short_cut` (a cut-off short row) and `wide` pass in four states.
 - The flow times the video outputs up to 58.6 ps more strictly than sign-off, which errs on the safe side (`runs/10_plane_bus_correlation.rst`).
 - The timing models carry no power data (`doc/integration.rst`).
 - The bench's cut-off count and its comparison with the model's filler beats, and the first failing range run on release 1.2's RTL, were made by hand and no target repeats them (`doc/verification.rst`).
@@ -95,6 +95,7 @@ Release 1.4 is an ECO on release 1.3: at b8be646, `make signoff` builds release 
 | `make signoff` | release 1.3's layout to GDS, the patched copy and its synthesis, the ECO layout and its views, the sign-off command in full on `signoff/stereo_rerender_eco.toml` (`SIGNOFF_JOBS`, default 4), then the project's checks on the ECO layout (`make eco-checks`): scan shift, reset, cost store, bank latency, port buffers, spares with the ECO's change list, size breakdown, the four-state runs of `short` and `limits`, targets, bus figures and the read-back of the views |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views` | the patched copy in `build/eco/src`, its synthesis, the ECO stage on release 1.3's routed database (after `make eco-start-check`), the ECO layout's GDS and its views in `build/eco/views/` |
 | `make eco-bench`, `make eco-function`, `make eco-four-state-short-row`, `make four-state-short-row-bad` | the patched copy's twelve runs in the simulator and through the sign-off command's bench; the short case in four states and in two on the patched RTL, and failing on release 1.3's |
+| `make four-state-cases`, `make four-state-cases-bad` | review Q3's cases `short_cut`, `short_internal` and `wide` in four states and in two (each also alone, as `make four-state-short-cut` and so on), and the `short_cut` check failing on a view side without release 1.4's guard |
 | `make eco-spare-table`, `make eco-spare-map`, `make eco-picture`, `make check-spares-eco-bad` | the spare table and map of the ECO layout, the picture of its used spares and rerouted nets, and the spare check failing on the ECO layout without its change list |
 | `make release` | the sign-off command with its release bars on release 1.4's configuration, into `build/signoff_eco_release/` |
 | `make views` | GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC and pin order in `build/flow/views/` |
