@@ -48,7 +48,7 @@ Bits  Row        Column offsets
 11-15 m+1        -4, -2, 0, +2, +4
 ===== ========== =====================
 
-Bit order follows the table from left to right (bit 0 is row m-1, offset -4). Columns outside the row take the edge pixel (column 0 or W-1). Row m-1 of the first row of a frame is the first row itself, and row m+1 of the last row is the last row itself. Each eye has its own census, cL from the left eye and cR from the right eye.
+Bit order follows the table from left to right (bit 0 is row m-1, offset -4). Columns outside the row take the edge pixel (column 0 or W-1). Row m-1 of the first row of a frame, and of any row that follows a tick without a row, is that row itself, and row m+1 of the last row is the last row itself. Each eye has its own census, cL from the left eye and cR from the right eye.
 
 Matching cost
 ~~~~~~~~~~~~~
@@ -192,6 +192,8 @@ A row with fewer words than the first row of its frame counts as late, and the p
 The late row's words that the census reads early hold whatever an earlier row left in their ring positions, or nothing defined when no row has written there since power-up. That content reaches only the census, costs and disparities of the row before the late row, which leaves as its limited input pair. No control state may take a value from it: the view side takes the row tag's ``late`` bit at the row's start and loads that row's disparity groups as zeros, so its occlusion fill takes every pixel as kept at disparity 0 and sends the row's map at fixed times. Release 1.2 let the fill's control follow the unwritten word. A circuit then still gave the specified output, but a four-state simulation, which reads such a word as unknown, lost that row and every later row up to the next reset (run 31).
 
 The census of the row after a short row reads the words that the short row left out. Release 1.3 left this row open: its guard covers the pass-through row only, so the row's fill took its control from those words, and a four-state simulation of the ``short`` case lost that row and every later row (run 37). Release 1.4 guards it as well. At each row's start the view side compares the row's last index W - 1 with that of the row before it, and loads the row's disparity groups as zeros when the row before is a real row and the two indices differ in bits 10 to 1. Bit 0 is left out because two indices that differ in it alone belong to the widths 2m + 1 and 2m + 2, which have the same number of words, so the row reads no word that the row before it left out. A tick without a row (an internal tick, or the first ticks after reset) has width 0 and leaves the index at 2,047, above the 1,919 of the widest real row, so a row that follows it is never guarded. In a frame that meets the rules every row has W beats, and the first row follows at least four internal ticks, because the next frame starts no earlier than 5 x 16,296 cycles after the previous frame's last row and the timer ticks every 16,300. The guard therefore takes only rows whose pixels are not specified: the row after a short row, the short row itself, and rows of a frame that breaks the rules.
+
+An internal tick inside a frame (a line start that comes more than 16,300 cycles after the one before) takes a ring position of the line store that no row writes. From release 1.5 the census of the next row takes the row itself as its row m-1, as on the first row of a frame, and never reads that position. Release 1.4 read it, and in a four-state simulation of the ``short_internal`` case the unknown words reached the view side's fill control through that row's disparities and lost every later row (run 43). The pixels of such a row are not specified, since its frame breaks the line period rule, and in a frame that meets the rules only the first row follows a tick without a row.
 
 Line schedule
 -------------
@@ -445,21 +447,22 @@ Clock                                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C  
 Uncertainty                              30 ps setup, 8 ps hold; hold also met at FF                               as at 1.1 GHz
 Setup margin (release 1.3)               at least +40 ps at SS in ``func``                                         met at SS in ``func`` at 800 ps, and at least +40 ps
                                                                                                                    at 909 ps on the same layout
-Hold margin (release 1.3)                no worse than release 1.1's +7.6 ps at FF                                 met at FF, one result for both clocks
+Hold margin (release 1.3)                no worse than release 1.1's +7.6 ps at FF                                 as at 1.1 GHz, one result for both clocks
 Pins and outline (release 1.3)           release 1.1's, as the pin contract gives them (Floorplan)                 as at 1.1 GHz
 Modes                                    ``func``, and ``scan_shift`` at 100 MHz with 16 chains                    as at 1.1 GHz
 Port budgets                             Interface, Ports                                                          320 ps in, 360 ps out, plane bus 320 ps in and out
 SLVT cells                               at most 35% of all cells; LVT unrestricted, RVT unused                    as at 1.1 GHz
 Static IR drop                           at most 2% per rail; the block's own grid is designed for 1.5%            as at 1.1 GHz, with the macro power of the grade
-Line period of the sustained workload    16,296 cycles or less, every output correct                               as at 1.1 GHz, in cycles
+Line period of the sustained workload    16,296 cycles, the shortest that the rules allow, every output            as at 1.1 GHz, in cycles
+                                         correct
 Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184)                                as at 1.1 GHz, in cycles (39.36 us)
 Cost store read latency                  exactly 4 cycles, every bank                                              as at 1.1 GHz
 Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,            no worse than -40 ps (5% of the period), as at
                                          with scan flops, clock gates, derates and uncertainty, ideal clock        1.1 GHz otherwise
-Power on the sustained workload at TT    at most 120 mW, of it at most 23.5 mW in the standard cells (release 1.1) at most 120 mW, of it at most 28.0 mW in the standard
-                                                                                                                   cells, and at most 24.6 mW in them at 1.1 GHz
-Standard cell area                       no larger than release 1.0's 14,549 um2 (release 1.1), spare              at most 15,300 um2 at both clocks, spare cells included
-                                         cells included (release 1.3)
+Power on the sustained workload at TT    at most 120 mW, of it at most 24.6 mW in the standard cells               at most 120 mW, of it at most 28.0 mW in the standard
+                                         (release 1.5; 23.5 mW from release 1.1 to 1.4)                            cells
+Standard cell area                       at most 15,300 um2 with the spare cells (release 1.5; release             as at 1.1 GHz, on the same layout
+                                         1.0's 14,549 um2 from release 1.1 to 1.4)
 Outline                                  die area at most 127,600 um2: the outline fixed at RTL freeze by          as at 1.1 GHz
                                          52% utilization of the synthesized cell and macro area, core 687.4
                                          by 180.1 um, die 691.7 by 184.4 um
@@ -512,11 +515,11 @@ Part (mW)                        Release 1.4, 1.1 GHz Estimate at 1.25 GHz
 ================================ ==================== =====================
 Total                            86.1                 97.4
 Macro power added by the limits  58.6                 66.6
-SRAM views' own                  4.4                  4.5
+SRAM views' own                  4.4                  4.6
 Standard cells                   23.12                26.2
 ================================ ==================== =====================
 
-The estimate is for the netlist of release 1.4. The layout closed at 800 ps will upsize cells, add buffers and use more SLVT cells, and the goals of the grade allow for that. At 1.25 GHz power must be at most 120 mW, of it at most 28.0 mW in the standard cells, 1.8 mW above the estimate. At 1.1 GHz the standard cells may draw at most 24.6 mW, which is 28.0 mW scaled back by 1100/1250. The standard cell area with the spares may reach 15,300 um2 in both sign-offs, release 1.0's 14,549 um2 and 5% rounded up, against 14,389 um2 in release 1.4. From release 1.5 these goals replace release 1.1's 23.5 mW and 14,549 um2 at both clocks, because the faster grade spends area and power on speed. The static drop scales with the current. Release 1.3 measured 1.01% at 86.1 mW (run 33), which gives about 1.14% at 97.4 mW, inside the 1.5% of the block. That figure is an estimate, because it rests on the macro power of the limits.
+The estimate is for the netlist of release 1.4. The layout closed at 800 ps will upsize cells, add buffers and use more SLVT cells, and the goals of the grade allow for that. At 1.25 GHz power must be at most 120 mW, of it at most 28.0 mW in the standard cells, 1.8 mW above the estimate. At 1.1 GHz the standard cells may draw at most 24.6 mW. With the leakage held, that is 27.9 mW at 1.25 GHz, so on one layout the 1.1 GHz goal binds first. The standard cell area with the spares may reach 15,300 um2 in both sign-offs, release 1.0's 14,549 um2 and 5% rounded up, against 14,389 um2 in release 1.4. From release 1.5 these goals replace release 1.1's 23.5 mW and 14,549 um2 at both clocks, because the faster grade spends area and power on speed. The static drop scales with the current. Release 1.3 measured 1.01% at 86.1 mW (run 33), which gives about 1.14% at 97.4 mW, inside the 1.5% of the block. That figure is an estimate, because it rests on the macro power of the limits.
 
 Video cadence
 ~~~~~~~~~~~~~

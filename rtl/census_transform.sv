@@ -154,9 +154,11 @@ module census_transform
     end
   end
 
-  // Ring rows: row m-1 is row m itself on the first row, row m+1 on the last
+  // Ring rows: row m-1 is row m itself on the first row, row m+1 on the last. A row after a tick
+  // without a row (an internal tick inside a frame) also takes itself as the row above, because the
+  // tick's ring slot was never written and its unknown words would reach the view side's fill control.
   assign row_number[MID] = tag_census.number;
-  assign row_number[UP] = tag_census.first ? tag_census.number : tag_reverse.number;
+  assign row_number[UP] = (tag_census.first | !tag_reverse.valid) ? tag_census.number : tag_reverse.number;
   assign row_number[DOWN] = tag_write.valid ? tag_write.number : tag_census.number;
   assign row_fetch[MID] = mid_fetch;
   assign row_fetch[UP] = side_fetch;
