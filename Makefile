@@ -345,7 +345,7 @@ layout-checks:
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory pin-contract-check pin-contract-check-bad check-port-buffers check-port-buffers-bad
 	$(MAKE) --no-print-directory check-spares check-spares-bad size-breakdown
-	$(MAKE) --no-print-directory four-state-limits four-state-short-row
+	$(MAKE) --no-print-directory four-state-limits four-state-short-row four-state-cases
 
 # The project's checks of one grade, against that grade's sign-off run
 .PHONY: grade-checks

@@ -142,6 +142,8 @@ ci:
 	$(MAKE) --no-print-directory four-state-bench-bad
 	$(MAKE) --no-print-directory four-state-short-row
 	$(MAKE) --no-print-directory four-state-short-row-bad
+	$(MAKE) --no-print-directory four-state-cases
+	$(MAKE) --no-print-directory four-state-cases-bad
 	$(MAKE) --no-print-directory late-short-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the

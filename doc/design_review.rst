@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO was reviewed from the specification and the ECO plan alone (E1 to E11; the plan is in commit cbe3fe9). The plan of release 1.3, in the specification's Floorplan and Sizes sections, was reviewed from the specification alone (P1 to P14). The release 1.4 ECO was reviewed from the specification and the ECO document alone (Q1 to Q10).
+The plan was reviewed before design work by reviewers who had the requirements and the plan only. Each finding below shows a failing case, and the plan was changed for each. A second set of cases (S1 to S3) came from a later reading of the plan and the requirements. The last column names the test or run that covers the finding and its state in the commit that carries this file. Release 1.1 clocks every SRAM through a clock gate of its own, and that change of the plan was reviewed in the same way before its RTL was written (G1 to G4). The release 1.2 ECO was reviewed from the specification and the ECO plan alone (E1 to E11; the plan is in commit cbe3fe9). The plan of release 1.3, in the specification's Floorplan and Sizes sections, was reviewed from the specification alone (P1 to P14). The release 1.4 ECO was reviewed from the specification and the ECO document alone (Q1 to Q10). The 1.25 GHz grade of release 1.5 was reviewed from the requirements and the specification with the grade's section alone (T1 to T4).
 
 ================ ======== ============================================= ============================================ ==========================================
 Finding          Severity Failing case                                  Fix                                          Test or run
@@ -181,12 +181,13 @@ Q2               high     If started fired only on valid tags, or an    Checked 
                           previous frame or be unknown after reset, and after reset leaves width_last at 2,047.      (run 37)
                           the first row of a legal frame could be
                           zeroed.
-Q3               low      A short row followed by an internal tick      Run in four states and in two (run 43).      make four-state-cases (run 43), where
-                          inside the frame, or rows wider than the      The cut-off short row and the wide rows are  four-state-short-internal fails on
-                          first row, may leave a row unguarded that     guarded. The row after an internal tick      release 1.4's RTL; four-state-cases-bad
-                          reads missing words.                          inside a frame is not, and it is lost with
-                                                                        every later row. A one-line census change
-                                                                        is proposed and not made.
+Q3               low      A short row followed by an internal tick      Run in four states and in two (run 43). The  make four-state-cases (runs 43 and 44)
+                          inside the frame, or rows wider than the      cut-off short row and the wide rows are      passes on release 1.5's RTL; four-state-
+                          first row, may leave a row unguarded that     guarded. The row after an internal tick      cases-bad
+                          reads missing words.                          inside a frame was not, and was lost with
+                                                                        every later row. From release 1.5 its census
+                                                                        takes the row itself as its row above, as
+                                                                        the first row of a frame does.
 Q4               high     The ECO document gave no evidence that the    The document cites the four-state runs:      make eco-four-state-short-row, four-state-
                           fix works: the twelve cases show no           release 1.3's RTL loses the short case from  short-row-bad, eco-bench-bad (run 37)
                           regression only, since the guarded row is not the row after the short row, the patched RTL
@@ -211,5 +212,22 @@ Q9               medium   The stage times only the late and width_last  Left to 
 Q10              medium   The capture logic of late changes, so release Not closed: the project has no pattern       make check-scan on the ECO layout (shift
                           1.3's expected scan capture responses are     generator. Listed in the integration notes   only); open
                           stale.                                        and the README.
+T1               high     At 1.1 GHz the Targets table kept release     Declined in part. Those goals were release   Sign-off goals of both configurations
+                          1.1's 23.5 mW and 14,549 um2, while the       1.1's own, not the requirements' or the      (cell_power_mw, cell_area_um2,
+                          grade's section gave the same layout 24.6 mW  locked limits'; release 1.5 replaces them at hold_slack_func_FF_ns)
+                          and 15,300 um2. A layout at 24.0 mW and       both clocks, and the Targets table now says
+                          14,800 um2 passed the grade and failed the    so in both columns. Hold at FF keeps release
+                          1.1 GHz column.                               1.1's +7.565 ps at both clocks.
+T2               low      The grade scales dynamic power and holds      Both goals stand as set. The section says    Sign-off goal cell_power_mw at both clocks
+                          leakage, but 24.6 mW was 28.0 mW scaled       that 24.6 mW at 1.1 GHz is 27.9 mW at 1.25
+                          whole. A layout at 27.95 mW at 1.25 GHz draws GHz, so the 1.1 GHz goal binds first.
+                          24.63 mW at 1.1 GHz and fails one sign-off.
+T3               low      The SRAM views' power at 1.25 GHz, 1.3 mW     Corrected to 4.6 mW.                         Sign-off power at both clocks
+                          scaled and 3.1 mW held, is 4.6 mW, not 4.5
+                          mW.
+T4               medium   The line period target read 16,296 cycles or  The target reads 16,296 cycles, the shortest Sign-off goal bench_line_cycles (bench run
+                          less, but a 16,000-cycle period cuts the      period that the rules allow. The bench's     workload)
+                          passes of a full-width row short and breaks   figure is the shortest line period of its
+                          the latency bound.                            workload.
 
 ================ ======== ============================================= ============================================ ==========================================
