@@ -42,3 +42,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 41_clean_signoff_14,2026-12-24,b8be646,signoff,59.8,,10.4,,0,84912,14389,clean clone of release commit b8be646 end to end (63 min): base DEF 0c4f31bc... and ECO DEF f9130aab... reproduced; SIGNOFF PASS with lock and record compared (30 passed); every project check of eco-checks and its bad cases pass; views 198/198 within 0.8 ps
 42_release_14,2026-12-24,b8be646,release,59.8,,10.4,,0,84912,14389,signoff --release in the clean clone of run 41 on the same build (39 min): SIGNOFF PASS (30 passed; lock and record compared); signoff/pending empty
 43_review_q3_cases,2026-12-24,95db072,bench,,,,,,,,review Q3 cases in four states and in two from 5 starts on release 1.4's RTL: short_cut 9883 of 9883 (17 black fillers) and wide 1154 of 1154 pass; short_internal passes in two states but loses the row after the internal tick and every later row in four states (243 of 718 seen; 498 errors): its census reads the internal tick's unwritten ring slot as row above and the guard skips a row after a tick without a row; proposed census fix (row above is itself after an invalid tag) passes every case on a copy; RTL unchanged
+44_census_internal_tick,2026-12-24,a565510,bench,,,,,,,,census takes the row itself as its row above after a tick without a row: short_internal 718 of 718 in four states (243 before) and from 5 two-state starts; short_cut and wide pass; the 12 bench runs pass in four states; bad cases fail as they should
