@@ -35,6 +35,11 @@ cases-check:
 function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The bench at the 1.25 GHz grade's period, with its design file
+.PHONY: function-1250
+function-1250:
+	signoff run $(GRADE_CONFIG_1250) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function_1250
+
 # Cost store unit bench: every bank reads back in exactly 4 cycles
 COST_STORE_FILES := rtl/sre_pkg.sv rtl/clock_gate.sv rtl/sram_256x256.sv rtl/cost_station.sv rtl/cost_store.sv \
 	rtl/models/fakeram7_256x256.sv $(CELL_MODELS) tests/cost_store_tb.sv
@@ -127,6 +132,7 @@ reset-check: $(NETLIST) | $(VERIFY_DIR)
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory function-1250
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory cost-store-bench
