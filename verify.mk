@@ -365,3 +365,10 @@ four-state-bench-bad: $(UNGUARDED_DIR)/view_disparity.sv
 	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(FOUR_STATE_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(FOUR_STATE_BENCH_BAD_DIR)/runs.txt) - 1))
 	grep -qx 'FAIL: bench runs failed: late_short' $(FOUR_STATE_BENCH_BAD_DIR)/check.log
 	@echo "The view side without the guard failed the late_short run alone, as it should"
+
+# Output beats of one case that the flipped cost store bit changes, by the model (CASE names the case)
+CASE ?= lowbits
+
+.PHONY: flip-bit-model
+flip-bit-model:
+	python3 tests/flip_bit_model.py $(CASE)
