@@ -220,7 +220,7 @@ size-breakdown-bad:
 	@echo "The size breakdown refused the cut DEF and the stray cell as it should"
 
 # Threshold flavours of the standard cells after synthesis and after each layout stage
-VT_STAGES := 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 6_final
+VT_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 6_final
 
 .PHONY: vt-share
 vt-share:

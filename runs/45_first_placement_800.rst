@@ -6,7 +6,7 @@ Runs: synthesis and layout at the 1.25 GHz grade's constraints (``constraints/fu
 Synthesis
 ---------
 
-The first synthesis at 800 ps gives 63,777 cells with 21,980 registers (layout A), which is the planned size of release 1.5 at ``LANES`` = 8. The census change of run 44 takes it to 63,733 cells (layout B), with the same registers. By the estimate of synthesis both netlists meet 800 ps with 3 ps to spare::
+The first synthesis at 800 ps gives 63,753 standard cells with 21,980 registers (layout A), which is the planned size of release 1.5 at ``LANES`` = 8. Synthesis counts 63,777 with the 24 SRAM macros. The census change of run 44 takes it to 63,709 standard cells (layout B), with the same registers. By the estimate of synthesis both netlists meet 800 ps with 3 ps to spare::
 
   [FLOW-040] 63777 cells, 21980 of them registers, area 63602.1; the clock of 800 ps is met with 3 ps to spare
   [FLOW-046] the latest path runs from u_synthesis/entry_phase$_DFFE_PP_/QN to u_synthesis/offset_left_a[15]$_DFFE_PP_/D

@@ -43,5 +43,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 42_release_14,2026-12-24,b8be646,release,59.8,,10.4,,0,84912,14389,signoff --release in the clean clone of run 41 on the same build (39 min): SIGNOFF PASS (30 passed; lock and record compared); signoff/pending empty
 43_review_q3_cases,2026-12-24,95db072,bench,,,,,,,,review Q3 cases in four states and in two from 5 starts on release 1.4's RTL: short_cut 9883 of 9883 (17 black fillers) and wide 1154 of 1154 pass; short_internal passes in two states but loses the row after the internal tick and every later row in four states (243 of 718 seen; 498 errors): its census reads the internal tick's unwritten ring slot as row above and the guard skips a row after a tick without a row; proposed census fix (row above is itself after an invalid tag) passes every case on a copy; RTL unchanged
 44_census_internal_tick,2026-12-24,a565510,bench,,,,,,,,census takes the row itself as its row above after a tick without a row: short_internal 718 of 718 in four states (243 before) and from 5 two-state starts; short_cut and wide pass; the 12 bench runs pass in four states; bad cases fail as they should
-45_layout_a_800,2026-12-24,1a1dacf,gds,41.1,0.0,10.3,6,0,86313,,first synthesis and layout at 800 ps on release 1.4's RTL: 63777 synthesized cells (planned size); placed -25.9 ps (plane bus; registers +1.6 ps at drop_count); tree +43.4 ps; routed +41.1 ps plane bus; SLVT 12.9%
-45_layout_b_800,2026-12-24,a565510,gds,38.4,0.0,10.2,5,0,85195,14509,layout of release 1.5's RTL at 800 ps: 63733 synthesized cells; placed -25.9 ps (plane bus; registers +1.0 ps at stage f products); tree +48.5 ps; routed +38.4 ps plane bus; hold +10.2 ps FF; SLVT 16.3%; no RTL change for timing
+45_layout_a_800,2026-12-24,1a1dacf,gds,41.1,0.0,10.3,6,0,86313,,first synthesis and layout at 800 ps on release 1.4's RTL: 63753 synthesized standard cells (planned size); placed -25.9 ps (plane bus; registers +1.6 ps at drop_count); tree +43.4 ps; routed +41.1 ps plane bus; SLVT 12.9%
+45_layout_b_800,2026-12-24,a565510,gds,38.4,0.0,10.2,5,0,85195,14509,layout of release 1.5's RTL at 800 ps: 63709 synthesized standard cells; placed -25.9 ps (plane bus; registers +1.0 ps at stage f products); tree +48.5 ps; routed +38.4 ps plane bus; hold +10.2 ps FF; SLVT 16.3%; no RTL change for timing

@@ -29,6 +29,7 @@ ADDED = (
     ("tie cells per load", "constants", r".+_\d+", r"TIE(HI|LO)", None),
     ("port buffers", "ports", r"(input|output)\d+|\w+_pin_buffer", r"(BUF|HB)", None),
     ("plane bus edge buffers", "ports", r"gfx_plane_(north|south)_buffer_\d+", r"BUF", None),
+    ("floorplan setup repair", "setup", r"rebuffer\d+", r"(BUF|HB|INV|CKINV)", ("2_floorplan",)),
     ("timing-driven placement", "setup and limits", r"rebuffer\d+", r"(BUF|HB|INV|CKINV)", ("3_3_place_gp",)),
     ("slew repair", "slew", r"load_slew\d+", r"(BUF|HB|INV)", None),
     ("capacitance repair", "capacitance", r"max_cap\d+", r"(BUF|HB|INV)", None),
