@@ -521,6 +521,11 @@ Standard cells                   23.12                26.2
 
 The estimate is for the netlist of release 1.4. The layout closed at 800 ps will upsize cells, add buffers and use more SLVT cells, and the goals of the grade allow for that. At 1.25 GHz power must be at most 120 mW, of it at most 28.0 mW in the standard cells, 1.8 mW above the estimate. At 1.1 GHz the standard cells may draw at most 24.6 mW. With the leakage held, that is 27.9 mW at 1.25 GHz, so on one layout the 1.1 GHz goal binds first. The standard cell area with the spares may reach 15,300 um2 in both sign-offs, release 1.0's 14,549 um2 and 5% rounded up, against 14,389 um2 in release 1.4. From release 1.5 these goals replace release 1.1's 23.5 mW and 14,549 um2 at both clocks, because the faster grade spends area and power on speed. The static drop scales with the current. Release 1.3 measured 1.01% at 86.1 mW (run 33), which gives about 1.14% at 97.4 mW, inside the 1.5% of the block. That figure is an estimate, because it rests on the macro power of the limits.
 
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the base flavour, and SLVT goes only where a path needs it: the clock tree's buffers (``BUFx12`` class, which shorten the insertion delay that every port budget pays), the plane bus edge buffers, the cells that synthesis maps for paths that its estimate finds short of 800 ps, and the cells that the setup repairs of the floorplan, the placement, the clock tree and global routing size or insert for the 45 ps margin. Hold delay cells are LVT but for those that a later repair resized, the spare cells are LVT, and RVT is not used. ``make vt-share`` counts the flavours after synthesis and after every layout stage. In release 1.5's layout the share grows from 3.5% after synthesis to 8.1% after placement and 16.3% routed (13,870 of 85,195 cells), of which 2,194 are the clock tree, 64 the plane bus edge buffers, 6,846 synthesized cells, 4,366 the setup repair's buffers and rebuilt logic, 261 the slew repair's buffers and 139 hold delay cells (run 45). The limit is 35% of all cells.
+
 Video cadence
 ~~~~~~~~~~~~~
 
@@ -600,6 +605,11 @@ Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. T
 Spare cells stand outside the planned size and outside the layout's additions, and the README counts them apart. The count follows the usual rule of about 1% of the routed cells: 1% of release 1.1's 82,238 is 822, which gives 58 groups of 14 cells, 812 cells. The regions take 51 of them by their likely changes, and the other units share 7 (Spare cells). The mix is the smallest set from which each likely fix can be built: one gate level of a two-input function, with inversion, an AND-OR or OR-AND term, a mux, an XOR, two buffers, and one register, with a tie cell for the group's inputs. By their LEF sizes a group takes 1.25 um2 and the 58 groups 73 um2, and the flip-flops on the tree a few more clock buffers.
 
 The standard cell area target of release 1.1 holds with the spares included: at most 14,549 um2. Release 1.1 routed to 14,390 um2, so the spares leave about 86 um2 for the function changes, the port buffers at their pins and the layout's variation. The standard cells' power target of 23.5 mW holds too. Release 1.1 drew 22.7 mW. The 58 spare flip-flops are clocked every cycle and draw about 0.1 mW at TT (their clock pin takes about 1.5 fJ a cycle), their tree buffers about as much, and the tied gates leak only.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new base-layer layout closed at the 1.25 GHz grade (1.25 GHz grade). Its planned size is the first synthesis at 800 ps: 63,753 standard cells with 21,980 registers, of release 1.4's RTL rolled into ``rtl/`` (run 45). The census change of run 44 takes the synthesized count to 63,709 cells of 10,633 um2 (``make size-breakdown`` on layout B of run 45), 52 more than release 1.3's 63,657, because synthesis at 800 ps maps some logic for speed. ``LANES`` stays 8. The layout adds 20,674 cells, among them 9,325 hold delay cells, 2,194 clock tree buffers, 4,594 buffers of the timing-driven placement and 3,396 of the setup repair, and the spares bring the placed count to 85,195 cells of 14,508.7 um2, against 15,300 um2 (the grade's section).
 
 Units and their interfaces
 --------------------------
