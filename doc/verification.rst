@@ -131,10 +131,12 @@ Run            Purpose
                1,022, and pixels whose threshold test the limit turns
 ``late_short`` the ``short`` case, whose first frame after power-up has a short row with left-out
                words that no row has written, then the whole ``late`` case 27 lines later
-               (release 1.4, The ``short`` case, below)
+               (The ``short`` case, below)
 ============== ================================================================================
 
-The ``late_short`` run belongs to release 1.4. ``design.json`` keeps release 1.3's twelve runs. The design file of the patched copy runs ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release (Model and cases, below). ``late_short`` carries every frame of ``late``, so the patched copy's twelve runs still reach every beat that release 1.3's reach.
+Both design files run ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release. ``late_short`` carries every frame of ``late``, so the twelve runs still reach every beat that release 1.3's reached. In release 1.4 only the patched copy's design file ran ``late_short``, and ``design.json`` kept ``late`` up to release 1.5.
+
+``design.json`` clocks the bench at 0.909 ns for the 1.1 GHz grade. ``designs/stereo_rerender_1250.json`` is the same design with the same twelve runs at 0.8 ns for the 1.25 GHz grade, and the sign-off command hands every run the period of its design file's clock. ``make function`` runs the lock, design, bench, coverage and mutant checks on the 1.1 GHz configuration (``signoff/stereo_rerender.toml``), and ``make function-1250`` runs lock, design and bench on ``signoff/stereo_rerender_1250.toml``. No run record gives their figures on release 1.5's RTL yet, so the figures in this document are those of earlier releases.
 
 The workload run prints ``FIGURE line_cycles N``, the shortest line period of its stimulus when every beat matched, and ``FIGURE latency_cycles N``, the latency measured on every beat.
 
@@ -242,7 +244,7 @@ and ``make bank-latency-lowbits-bad`` printed:
 
 On the design, ``lowbits`` passes in the sign-off command's bench, and in the wrapper (``make bank-latency BANK_LATENCY_PLUSARGS='+test=lowbits +period_ns=0.909'`` with ``BANK_LATENCY_DIR`` set to a folder of its own) with all 15 banks at 4 cycles, 576 reads compared and ``BANK LATENCY PASS``.
 
-``python3 tests/flip_bit_model.py NAME`` replays a committed stimulus through the model with the bit flipped where the reverse path reads it, and prints the output beats that change. It keeps the rebuilt cost to 5 bits as the reverse path does, so a rebuilt cost of -1 reads as 31. It does not keep the path terms to 8 bits, which such a cost overflows only with P2 above 224, and it marks those rows as not exact. Every run of the bench was also run through ``make bank-latency-lowbits-bad`` by hand, with ``BANK_LATENCY_LOWBITS_PLUSARGS`` set to the run's plusargs and ``BANK_LATENCY_DIR`` to a folder of its own. The errors that the top bench counted equal the model's changed beats on every run except ``config``, whose first frame has P2 = 239:
+``make flip-bit-model CASE=NAME`` (``lowbits`` by default) runs ``tests/flip_bit_model.py``, which replays a committed stimulus through the model with the bit flipped where the reverse path reads it, and prints the output beats that change. It keeps the rebuilt cost to 5 bits as the reverse path does, so a rebuilt cost of -1 reads as 31. It does not keep the path terms to 8 bits, which such a cost overflows only with P2 above 224, and it marks those rows as not exact. Every run of the bench was also run through ``make bank-latency-lowbits-bad`` by hand, with ``BANK_LATENCY_LOWBITS_PLUSARGS`` set to the run's plusargs and ``BANK_LATENCY_DIR`` to a folder of its own. The errors that the top bench counted equal the model's changed beats on every run except ``config``, whose first frame has P2 = 239:
 
 ============== ======= ================================ ===============================
 Run            Beats   Changed beats (model)            Top bench errors (simulator)
@@ -267,7 +269,7 @@ Model and cases
 
 Release 1.2 limited every interpolated sample, and the pass-through of the row before a late row, to 4 to 1,019 (Specification, sections View synthesis and Video timing and the input window). Its RTL, model and cases were patches on release 1.1, applied to a copy under ``build/eco/``. Release 1.3 holds that function in ``rtl/``, ``model/`` and ``tests/cases/``, and sends black for the pixels of a row that the next tick cuts off (Specification, section Cut-off rows), where release 1.2 sent 0 and left them unspecified. ``make cases-check`` and ``make model-test`` check the checkout's own model and cases.
 
-Release 1.4 changes the RTL alone, by ``eco/01_rtl_short_row.patch`` (Specification, Video timing and the input window). ``make eco-src`` copies ``design.json``, ``rtl/``, ``model/``, ``tests/cases/`` and ``tests/model_selftest.py`` into ``build/eco/src/``, applies every ``eco/*.patch`` in order, and writes ``build/eco/design.json``, which names the copy's RTL, model and cases and runs ``late_short`` in place of ``late``. ``scripts/eco_design.py`` fails when the result has more than twelve runs, and ``make eco-design-bad`` sees it refuse thirteen. The model and the cases need no patch: the model already leaves the row after a short row unspecified, and the new cases ``short`` and ``late_short`` are committed in ``tests/cases/``, where ``make cases-check`` checks them.
+Release 1.4 changed the RTL alone, to guard the row after a short row (Specification, Video timing and the input window). The change was ``eco/01_rtl_short_row.patch``, which ``make eco-src`` applied to a copy in ``build/eco/src/`` with a design file of its own. That copy, its design file and the ``eco-*`` targets stay in release 1.4's commit b8be646. Release 1.5 holds the guard in ``rtl/view_disparity.sv`` and changes the census (The review Q3 cases, below). The model needed no change for the guard, because it already leaves the row after a short row unspecified. The cases ``short`` and ``late_short`` are committed in ``tests/cases/``, where ``make cases-check`` checks them.
 
 A short row counts as late by the words that it carries. When each of them ends within 250 cycles of its time, the model gives its cut-off pixels black and the row before it the input pair, and otherwise it leaves both rows unspecified. Before run 43 the model left a short row's fillers unspecified and gave the row before it the input pair in every case. Every case committed before ``short_cut`` came out unchanged.
 
@@ -289,7 +291,7 @@ Frame   Rows               Thresholds   Contents
                                         codes in the right eye, one plane at 10 pixels
 ======= ================== ============ ===========================================================
 
-Row 1 of frame 1 leaves through the pass-through. Its census reads the late row's last word (ring word 847, running row 9) 173 cycles before the late row writes it, and frame 0 has filled that word. Without frame 0 no row has written it. In release 1.2 a four-state run of that variant lost row 1 and every later row, with 3,062 errors in 3,074 beats, while two-state runs passed from every start (run 31). The unknown word reached the occlusion fill's test for a kept pixel in ``view_disparity``, each ``if`` on it took the ``else`` branch, and the fill stalled on row 1's first group, so no pixel of row 1 reached output timing and the stream never got back into step. Release 1.3 loads a pass-through row's disparity groups as zeros (Specification, Video timing and the input window). ``make four-state-limits`` writes the variant with ``model/make_cases.py --without-first-frame`` into ``build/verify/four_state/`` and requires it to pass with every beat in four states and in two states from all zeros, all ones and three random starts. It failed on release 1.2's RTL before the fix. ``make four-state-limits-bad`` runs it on a copy of ``view_disparity`` without the guard and sees it fail.
+Row 1 of frame 1 leaves through the pass-through. Its census reads the late row's last word (ring word 847, running row 9) 173 cycles before the late row writes it, and frame 0 has filled that word. Without frame 0 no row has written it. In release 1.2 a four-state run of that variant lost row 1 and every later row, with 3,062 errors in 3,074 beats, while two-state runs passed from every start (run 31). The unknown word reached the occlusion fill's test for a kept pixel in ``view_disparity``, each ``if`` on it took the ``else`` branch, and the fill stalled on row 1's first group, so no pixel of row 1 reached output timing and the stream never got back into step. Release 1.3 loads a pass-through row's disparity groups as zeros (Specification, Video timing and the input window). ``make four-state-limits`` writes the variant with ``model/make_cases.py --without-first-frame`` into ``build/verify/four_state/`` and requires it to pass with every beat in four states and in two states from all zeros, all ones and three random starts. It failed on release 1.2's RTL before the fix. ``make four-state-limits-bad`` runs it on a copy of ``view_disparity`` without the pass-through guard and sees it fail.
 
 Between 4 and 1,019, every overshoot of the taps is 11 codes or more, so frames 0 and 1 give samples of 0 and 1,023 before the limit but never 1 to 3 or 1,020 to 1,022. Frames 2 and 3 add these. At a disparity of exactly 10 pixels both eyes sample the same point of the scene at the same phase, which is 8 for luma and 4 (view 0) or 12 (view 1) for chroma. The matcher gives 10 pixels to about three pixels in four of these frames, and the quarter-pixel fit moves most of the rest by a quarter pixel, so they sample at other phases.
 
@@ -359,24 +361,22 @@ Part         Output beats    Filler beats  Row outcomes by frame
 
 The case has 18,193 output beats, 3,988 of them not specified, and ends at cycle 835,385. ``make late-short-bad`` builds it with the late part at line 13, one line after the short part's last row, and sees the comparison fail on both parts' outcomes and on the cadence period.
 
+The bad cases of the short-row checks run on a view side without release 1.4's guard. Each is a copy of ``rtl/view_disparity.sv`` that sed writes into the build folder, in which the ``late`` register takes the late flag of the row's tag alone, as in release 1.3. A target stops when the sed finds no guard to take out.
+
 ======================================== ==============================================================
 Target                                   Succeeds when
 ======================================== ==============================================================
 ``make four-state-short-row``            the case passes with every beat in four states, and in two
                                          states from all zeros, all ones and random starts 1 to 3, on
-                                         the RTL that ``RTL`` names (release 1.3's by default, where
-                                         it fails)
-``make four-state-short-row-bad``        that target fails on release 1.3's RTL in four states alone,
-                                         with all five two-state runs passing
-``make eco-bench``                       the twelve runs of ``build/eco/design.json`` pass in four
-                                         states on the patched copy
-``make eco-bench-bad``                   the same runs on release 1.3's RTL fail in ``late_short``
-                                         alone
-``make eco-four-state-short-row``,       ``four-state-short-row`` and ``four-state-limits`` pass on the
-``make eco-four-state-limits``           patched copy
+                                         the RTL that ``RTL`` names (``rtl/`` by default)
+``make four-state-short-row-bad``        that target fails on the unguarded view side in four states
+                                         alone, with all five two-state runs passing
+``make four-state-bench``                every run of ``design.json`` passes in four states on ``rtl/``
+``make four-state-bench-bad``            the same runs on the unguarded view side fail in
+                                         ``late_short`` alone
 ======================================== ==============================================================
 
-``make ci`` runs all of them except ``four-state-short-row`` on release 1.3's RTL, and ``make late-short-bad`` and ``make eco-design-bad``. In run 37, release 1.3's RTL lost the row after the short row and every later row in four states (``short``: 243 of 718 beats seen, 499 errors; ``late_short``: 2,090 of 18,193 seen), while the two-state runs passed. On the patched copy every target above passed, and the guard took rows 2 and 3 of frame 0 and no row of the twelve other runs. The sign-off command's lock, design and bench checks on the release 1.4 configuration passed all twelve runs of the patched copy in two states, ``late_short`` with every beat and its 41 filler beats.
+``make ci`` runs all four and ``make late-short-bad``, and ``make signoff`` runs ``four-state-short-row``. In release 1.4 the same checks ran on the patched copy, and their bad cases on release 1.3's RTL. In run 37, release 1.3's RTL lost the row after the short row and every later row in four states (``short``: 243 of 718 beats seen, 499 errors; ``late_short``: 2,090 of 18,193 seen), while the two-state runs passed. On the patched copy every check passed, and the guard took rows 2 and 3 of frame 0 and no row of the twelve other runs. The sign-off command's lock, design and bench checks on the release 1.4 configuration passed all twelve runs of the patched copy in two states, ``late_short`` with every beat and its 41 filler beats. In run 44, on release 1.5's RTL, the twelve runs passed in four states and ``short`` passed in four states and from every two-state start. The unguarded view side failed ``late_short`` alone and lost ``short`` in four states alone.
 
 The review Q3 cases
 ~~~~~~~~~~~~~~~~~~~
@@ -417,7 +417,20 @@ Target                               Succeeds when
                                      passing
 ==================================== ============================================================
 
-On release 1.4's RTL, ``short_cut`` and ``wide`` pass, and ``short_internal`` passes in two states but loses the row after the internal tick and every later row in four states, the last frame included (243 of 718 beats seen). That row's census takes the internal tick's ring slot, which no row has written, as its row above, and the guard does not take a row after a tick without a row. Run 43 traces the loss and proposes a change to the census, so ``make four-state-cases`` fails until the RTL changes.
+On release 1.4's RTL, ``short_cut`` and ``wide`` passed, and ``short_internal`` passed in two states but lost the row after the internal tick and every later row in four states, the last frame included (run 43). That row's census took the internal tick's ring slot, which no row has written, as its row above, and the guard does not take a row after a tick without a row. Release 1.5 changes the census so that a row after a tick without a row takes itself as its row above, as the first row of a frame does (Specification, Census). In a frame that meets the rules only the first row follows such a tick, so no specified output changes. Run 44 measured the change:
+
+=================================== ============================== ==============================
+Case                                Release 1.4's RTL (run 43)     Release 1.5's RTL (run 44)
+=================================== ============================== ==============================
+``short_internal``, four states     243 of 718 beats seen, 498     718 of 718, BENCH PASS
+                                    errors, BENCH FAIL
+``short_internal``, two states      BENCH PASS from all 5 starts   BENCH PASS from all 5 starts
+``short_cut``, four states          9,883 of 9,883, BENCH PASS     9,883 of 9,883, BENCH PASS
+``wide``, four states               1,154 of 1,154, BENCH PASS     1,154 of 1,154, BENCH PASS
+``short_cut``, unguarded view side  fails in four states alone     fails in four states alone
+=================================== ============================== ==============================
+
+``make ci`` runs ``four-state-cases`` and ``four-state-cases-bad``, and ``make signoff`` runs ``four-state-cases``.
 
 Cut-off rows
 ~~~~~~~~~~~~
@@ -446,11 +459,12 @@ Check                                           Succeeds when
                                                 as committed in ``tests/cases/``, and no other
 ``make model-test``                             the self-test passes, and fails on each of its nine
                                                 planted faults
-``signoff run signoff/stereo_rerender.toml``    all twelve runs pass on the RTL
-``--only lock,design,bench``
+``make function``                               all twelve runs of ``design.json`` pass on the RTL at
+                                                0.909 ns, and the coverage and mutant checks pass
+``make function-1250``                          the same twelve runs pass at 0.8 ns
 =============================================== ======================================================
 
-On commit f2b9126, ``make model-test cases-check`` passed, and the sign-off command's lock, design and bench checks passed all twelve runs with 11.7 s of simulation (``rtl_simulation_s``), ``late`` taking 1.6 s and ``limits`` 1.7 s. The limit allowed for all runs together is 40 s. The sign-off command's coverage and mutant checks over the same twelve runs measured 99.6% of the RTL's lines (1,681 of 1,688) and 99.4% of its branches (683 of 687), against 99.1% and 98.7% in run 28, and caught 28 of 30 drawn mutants and 20 of 20 in control logic. The two survivors are those of Coverage and mutants, above.
+On commit f2b9126, in release 1.3 with ``late`` among the runs, ``make model-test cases-check`` passed, and the sign-off command's lock, design and bench checks passed all twelve runs with 11.7 s of simulation (``rtl_simulation_s``), ``late`` taking 1.6 s and ``limits`` 1.7 s. The limit allowed for all runs together is 40 s. The sign-off command's coverage and mutant checks over the same twelve runs measured 99.6% of the RTL's lines (1,681 of 1,688) and 99.4% of its branches (683 of 687), against 99.1% and 98.7% in run 28, and caught 28 of 30 drawn mutants and 20 of 20 in control logic. The two survivors are those of Coverage and mutants, above.
 
 Release 1.2 cases
 ~~~~~~~~~~~~~~~~~
@@ -533,3 +547,50 @@ pass_through    1              the pass-through row (left unlimited)
 filler          2              the cut-off row and the cut-off short row (fillers at 0, as in
                                release 1.2)
 =============== ============== ==================================================================
+
+Regression and sign-off
+-----------------------
+
+CI runs ``.ci/run``, which calls ``make ci``. Its targets run in this order, and the first failure stops it:
+
+======================== ===================================================================
+Target                   Runs
+======================== ===================================================================
+``make ci``              ``function``, ``function-1250``, ``model-test``, ``cases-check``,
+                         ``cost-store-bench``, ``bank-latency``, ``bank-latency-bad``,
+                         ``bank-latency-flip-bad``, ``bank-latency-lowbits-bad``, ``ci-flow``,
+                         ``reset-check``, ``four-state-limits``, ``four-state-limits-bad``,
+                         ``four-state-bench``, ``four-state-bench-bad``,
+                         ``four-state-short-row``, ``four-state-short-row-bad``,
+                         ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``
+``make ci-flow``         ``place``, ``equivalence``, ``early`` (both sign-off configurations
+                         on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
+                         ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
+======================== ===================================================================
+
+One layout, closed at the 1.25 GHz grade, is signed off at both grades. Checks that depend on the clock take ``GRADE=1250`` (the default) or ``GRADE=1100``:
+
+===== ======== ===================================== ===================================== =============================
+GRADE Clock    Design file                           Sign-off configuration                Functional constraints
+===== ======== ===================================== ===================================== =============================
+1250  0.8 ns   ``designs/stereo_rerender_1250.json`` ``signoff/stereo_rerender_1250.toml`` ``constraints/func_1250.sdc``
+1100  0.909 ns ``design.json``                       ``signoff/stereo_rerender.toml``      ``constraints/func.sdc``
+===== ======== ===================================== ===================================== =============================
+
+``make check-targets`` runs the workload and cost store benches at the grade's clock and judges standard cell power against the grade's limit (Specification, Targets). ``make bus-figures`` times the buses with the grade's constraints. ``make views`` writes the grade's views into ``build/flow/views_GRADE/``, and ``make views-check`` reads them back against the grade's sign-off run in ``build/signoff_GRADE/``, whose report ``make check-targets`` also reads. To repeat the checks of the 1.1 GHz grade after its sign-off run, you can run ``make grade-checks GRADE=1100``.
+
+``make signoff`` writes the views of both grades and runs the sign-off command on both configurations. It then runs the project's checks, whether or not a verdict failed:
+
+========================= ==================================================================
+Target                    Runs
+========================= ==================================================================
+``make layout-checks``    ``check-scan``, ``check-scan-bad``, ``reset-check``,
+                          ``cost-store-bench``, ``bank-latency``, ``pin-contract-check``,
+                          ``pin-contract-check-bad``, ``check-port-buffers``,
+                          ``check-port-buffers-bad``, ``check-spares``,
+                          ``check-spares-bad``, ``size-breakdown``, ``four-state-limits``,
+                          ``four-state-short-row``, ``four-state-cases``, once
+``make grade-checks``     ``check-targets``, ``bus-figures``, ``views-check``, for each grade
+========================= ==================================================================
+
+``make signoff`` passes only when every project check passes and both sign-off verdicts are PASS.
