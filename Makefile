@@ -19,6 +19,7 @@ GRADE_PERIOD_1100 := 0.909
 GRADE_SDC = $(GRADE_SDC_$(GRADE))
 GRADE_CONFIG = $(GRADE_CONFIG_$(GRADE))
 GRADE_PERIOD = $(GRADE_PERIOD_$(GRADE))
+SIGNOFF_DIR = $(BUILD)/signoff_$(GRADE)
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export TMPDIR := /tmp
@@ -335,8 +336,7 @@ power-table-bad:
 	grep "of the netlist's" $(POWER_TABLE_DIR)/cut.log
 	@echo "The power table refused the cut report as it should"
 
-# Full sign-off of the routed layout at each grade; a run takes about 40 minutes and up to 36 GB, so run one at a time
-SIGNOFF_DIR = $(BUILD)/signoff_$(GRADE)
+# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above); a run takes about 40 minutes and up to 36 GB
 SIGNOFF_JOBS := 4
 
 # The project's checks that do not depend on the grade
