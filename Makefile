@@ -336,7 +336,7 @@ power-table-bad:
 	grep "of the netlist's" $(POWER_TABLE_DIR)/cut.log
 	@echo "The power table refused the cut report as it should"
 
-# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above); a run takes about 40 minutes and up to 36 GB
+# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above); alone, a run of 12 jobs takes about 48 minutes
 SIGNOFF_JOBS := 4
 
 # The project's checks that do not depend on the grade
@@ -354,20 +354,24 @@ grade-checks:
 	$(MAKE) --no-print-directory bus-figures GRADE=$(GRADE)
 	$(MAKE) --no-print-directory views-check GRADE=$(GRADE)
 
-# Sign-off of both grades, then the project's checks. The verdict of each is the command's last line, and
-# the project's checks run after it either way.
+# Sign-off of both grades side by side, each with SIGNOFF_JOBS jobs, then the project's checks. The verdict
+# of each is its run's last line, and the project's checks run after it either way. Two runs of 6 jobs take
+# about 55 minutes and up to 40 GB together.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(RELEASE11_DEF)
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory views GRADE=$(grade) &&) true
-	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$(grade) || true;)
+	@echo "Signing off $(GRADES) side by side, logs in $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade).log)"
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$(grade) > $(BUILD)/signoff_$(grade).log 2>&1 &) wait
+	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_$(grade).log;) true
 	$(MAKE) --no-print-directory layout-checks
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) &&) true
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade)/report.json)
 
-# Release run of both grades: the full sign-off with the release bars, where nothing may be open
+# Release run of both grades side by side: the full sign-off with the release bars, where nothing may be open
 .PHONY: release
 release: $(FINAL_GDS) $(RELEASE11_DEF)
-	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_release_$(grade) || true;)
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_release_$(grade) > $(BUILD)/signoff_release_$(grade).log 2>&1 &) wait
+	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_release_$(grade).log;) true
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_release_$(grade)/report.json)
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
