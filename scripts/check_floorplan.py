@@ -260,8 +260,8 @@ def check_plane_bus(block, north_x, um):
                 fail("the buffer %s of bit %d is not by its pin" % (plain(inst.getName()), bit))
 
 
-# Follow the cells that repair may put into a chain (buffers, inverters and the kit's delay buffers HB*)
-CHAIN_REPEATERS = ("BUF", "INV", "HB")
+# Follow the cells that repair may put into a chain (buffers, inverters, clock inverters and the kit's delay buffers HB*)
+CHAIN_REPEATERS = ("BUF", "INV", "CKINV", "HB")
 
 
 def next_in_chain(net, seen):
