@@ -1,7 +1,8 @@
 # Build of the stereo baseline re-rendering engine
 
 TOP := stereo_rerender
-THREADS := 8
+# The layout repeats exactly only at the same thread count; release 1.5 is laid out with 4
+THREADS := 4
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
