@@ -1,7 +1,7 @@
 # Build of the stereo baseline re-rendering engine
 
 TOP := stereo_rerender
-# The layout repeats exactly only at the same thread count; release 1.5 is laid out with 4
+# Thread count, pinned so that a layout repeats exactly; release 1.5 was laid out with 4
 THREADS := 4
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
