@@ -1,7 +1,7 @@
 Sign-off at 1.25 GHz
 ====================
 
-Run: ``signoff run signoff/stereo_rerender_1250.toml -j 12 --record --out build/signoff_1250`` in the working build of commit 61151b4, on layout B of run 45 (routed DEF SHA-256 5eb650594e54d971...), started at 03:45 UTC. It ended in 48 minutes with SIGNOFF PASS::
+Run: ``signoff run signoff/stereo_rerender_1250.toml -j 12 --record --out build/signoff_1250`` in the working build of commit f16b09b, on layout B of run 45 (routed DEF SHA-256 5eb650594e54d971...), started at 03:45 UTC. It ended in 48 minutes with SIGNOFF PASS::
 
   PASS  lock         3 of 3 items passed
   PASS  frozen       4 of 4 items passed

@@ -45,4 +45,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 44_census_internal_tick,2026-12-24,a565510,bench,,,,,,,,census takes the row itself as its row above after a tick without a row: short_internal 718 of 718 in four states (243 before) and from 5 two-state starts; short_cut and wide pass; the 12 bench runs pass in four states; bad cases fail as they should
 45_layout_a_800,2026-12-24,1a1dacf,gds,41.1,0.0,10.3,6,0,86313,,first synthesis and layout at 800 ps on release 1.4's RTL: 63753 synthesized standard cells (planned size); placed -25.9 ps (plane bus; registers +1.6 ps at drop_count); tree +43.4 ps; routed +41.1 ps plane bus; SLVT 12.9%
 45_layout_b_800,2026-12-24,a565510,gds,38.4,0.0,10.2,5,0,85195,14509,layout of release 1.5's RTL at 800 ps: 63709 synthesized standard cells; placed -25.9 ps (plane bus; registers +1.0 ps at stage f products); tree +48.5 ps; routed +38.4 ps plane bus; hold +10.2 ps FF; SLVT 16.3%; no RTL change for timing
-46_signoff_1250,2026-12-24,61151b4,signoff,38.4,0.0,9.7,,0,85195,14509,SIGNOFF PASS at 1.25 GHz with --record (29 passed): plane bus +38.4 ps SS sets the margin, registers +64.7 ps, hold +9.7 ps FF at an SRAM input; frozen 0 changes; 97.28 mW, standard cells 26.12 mW (goal 28.0); 14508.7 um2 (goal 15300); drop 0.83%
+46_signoff_1250,2026-12-24,f16b09b,signoff,38.4,0.0,9.7,,0,85195,14509,SIGNOFF PASS at 1.25 GHz with --record (29 passed): plane bus +38.4 ps SS sets the margin, registers +64.7 ps, hold +9.7 ps FF at an SRAM input; frozen 0 changes; 97.28 mW, standard cells 26.12 mW (goal 28.0); 14508.7 um2 (goal 15300); drop 0.83%
+47_signoff_1100,2026-12-24,ea8c456,signoff,59.4,0.0,9.7,,0,85195,14509,SIGNOFF PASS at 1.1 GHz with --record (30 passed; 3 faults caught) on the layout of run 46: plane bus +59.4 ps SS (goal +40), registers +173.7 ps, hold +9.7 ps FF (goal 7.565); 86.00 mW, standard cells 23.04 mW (goal 24.6); 14508.7 um2; drop 0.73%

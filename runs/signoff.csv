@@ -1,19 +1,19 @@
 name,figure,value
 stereo_rerender,bench_latency_cycles,49200
 stereo_rerender,bench_line_cycles,16296
-stereo_rerender,cell_area_um2,14388.5
-stereo_rerender,cell_power_mw,23.1234
+stereo_rerender,cell_area_um2,14508.7
+stereo_rerender,cell_power_mw,23.0364
 stereo_rerender,core_area_um2,123797
 stereo_rerender,die_area_um2,127564
 stereo_rerender,excepted_endpoints,0
 stereo_rerender,exceptions,1
-stereo_rerender,hold_slack_ns,0.010391
+stereo_rerender,hold_slack_ns,0.009667
 stereo_rerender,period_ns,0.909
-stereo_rerender,power_mw,86.0837
-stereo_rerender,setup_slack_ns,0.059843
-stereo_rerender,synth_cells,63657
+stereo_rerender,power_mw,85.9976
+stereo_rerender,setup_slack_ns,0.059372
+stereo_rerender,synth_cells,63709
 stereo_rerender,timed_endpoints,124806
-stereo_rerender,wire_length_um,1.54432e+06
+stereo_rerender,wire_length_um,1.55397e+06
 stereo_rerender_1250,bench_latency_cycles,49200
 stereo_rerender_1250,bench_line_cycles,16296
 stereo_rerender_1250,cell_area_um2,14508.7
@@ -29,18 +29,3 @@ stereo_rerender_1250,setup_slack_ns,0.038372
 stereo_rerender_1250,synth_cells,63709
 stereo_rerender_1250,timed_endpoints,124806
 stereo_rerender_1250,wire_length_um,1.55397e+06
-stereo_rerender_eco,bench_latency_cycles,49200
-stereo_rerender_eco,bench_line_cycles,16296
-stereo_rerender_eco,cell_area_um2,14388.5
-stereo_rerender_eco,cell_power_mw,23.1245
-stereo_rerender_eco,core_area_um2,123797
-stereo_rerender_eco,die_area_um2,127564
-stereo_rerender_eco,excepted_endpoints,0
-stereo_rerender_eco,exceptions,1
-stereo_rerender_eco,hold_slack_ns,0.010391
-stereo_rerender_eco,period_ns,0.909
-stereo_rerender_eco,power_mw,86.0848
-stereo_rerender_eco,setup_slack_ns,0.059803
-stereo_rerender_eco,synth_cells,63706
-stereo_rerender_eco,timed_endpoints,124806
-stereo_rerender_eco,wire_length_um,1.54591e+06
