@@ -356,22 +356,35 @@ grade-checks:
 	$(MAKE) --no-print-directory views-check GRADE=$(GRADE)
 
 # Sign-off of both grades side by side, each with SIGNOFF_JOBS jobs, then the project's checks. The verdict
-# of each is its run's last line, and the project's checks run after it either way. Two runs of 6 jobs take
-# about 55 minutes and up to 40 GB together.
+# of each is its run's last line, and the project's checks run after it either way. The second run starts
+# SIGNOFF_STAGGER_S later, because two runs started together passed the machine's 47 GB in their first
+# minutes and one was killed (run 48); 10 minutes apart, runs of 12 and 5 jobs stayed under 40 GB (runs 46, 47).
+SIGNOFF_STAGGER_S := 600
+SIGNOFF_FIRST := $(word 1,$(GRADES))
+SIGNOFF_SECOND := $(word 2,$(GRADES))
+
+# $(1) grade, $(2) options, $(3) folder
+define signoff_grade
+signoff run $(GRADE_CONFIG_$(1)) $(2) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1
+endef
+
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(RELEASE11_DEF)
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory views GRADE=$(grade) &&) true
-	@echo "Signing off $(GRADES) side by side, logs in $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade).log)"
-	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$(grade) > $(BUILD)/signoff_$(grade).log 2>&1 &) wait
+	@echo "Signing off $(GRADES), the second $(SIGNOFF_STAGGER_S) s after the first, logs in $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade).log)"
+	$(call signoff_grade,$(SIGNOFF_FIRST),,$(BUILD)/signoff_$(SIGNOFF_FIRST)) & sleep $(SIGNOFF_STAGGER_S); \
+		$(call signoff_grade,$(SIGNOFF_SECOND),,$(BUILD)/signoff_$(SIGNOFF_SECOND)) & wait
 	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_$(grade).log;) true
 	$(MAKE) --no-print-directory layout-checks
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) &&) true
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade)/report.json)
 
-# Release run of both grades side by side: the full sign-off with the release bars, where nothing may be open
+# Release run of both grades side by side, staggered as above: the full sign-off with the release bars, where
+# nothing may be open
 .PHONY: release
 release: $(FINAL_GDS) $(RELEASE11_DEF)
-	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_release_$(grade) > $(BUILD)/signoff_release_$(grade).log 2>&1 &) wait
+	$(call signoff_grade,$(SIGNOFF_FIRST),--release,$(BUILD)/signoff_release_$(SIGNOFF_FIRST)) & sleep $(SIGNOFF_STAGGER_S); \
+		$(call signoff_grade,$(SIGNOFF_SECOND),--release,$(BUILD)/signoff_release_$(SIGNOFF_SECOND)) & wait
 	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_release_$(grade).log;) true
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_release_$(grade)/report.json)
 
