@@ -1,26 +1,41 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. Every figure below names the run or file it comes from. Release 1.3's figures come mostly from sign-off run 33 (``build/signoff_full``, SIGNOFF PASS with 30 checks passed and antenna, rebuilt, levels and record not applicable) of the routed layout whose DEF has the SHA-256 0c4f31bc8740..., layout E of the run record *Layouts of release 1.3*. The rest come from the views of that layout in ``build/flow/views/`` and from the project's checks on both. Release 1.1 figures (sign-off run 22) and release 1.2 figures (run 28) are kept only where a sentence compares them.
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.5's figures come from the two sign-off runs of its routed layout, whose DEF has the SHA-256 5eb650594e54... (layout B of run 45). Run 46 (``build/signoff_1250``) signed it off at 1.25 GHz with SIGNOFF PASS, 29 checks passed and antenna, rebuilt, levels, faults and record not applicable. Run 47 (``build/signoff_1100``) signed it off at 1.1 GHz with SIGNOFF PASS, 30 checks passed and antenna, rebuilt, levels and record not applicable. The rest come from the views of that layout in ``build/flow/views_1250/`` and ``build/flow/views_1100/`` and from the project's checks on both. Figures of release 1.3 (sign-off run 33), which also held for release 1.4, are kept only where a sentence compares them.
 
-Release 1.3 is a new base-layer layout with release 1.2's function in the RTL. Nothing changes at the block's boundary. The pins, pin order, outline and supply straps are release 1.1's, taken from its routed DEF by the pin contract (*Specification*, Pin contract). In run 33, sign-off's frozen table compared the final layout's ports, pin shapes, pin order and outline with release 1.1's routed DEF and found 0 changes in each. That table leaves the supply pins out. The floorplan's power grid step compares the VDD and VSS straps with the contract instead ("supply pins as in the pin contract" in this layout's floorplan log). The views' abstract ``stereo_rerender.lef`` has the same SHA-256 as release 1.1's (9cc0f91d715d...), straps and obstructions included, and ``stereo_rerender_pins.txt`` is identical to release 1.1's too. A top that was built for release 1.1 or 1.2 therefore takes the block without any change to its floorplan, routing or grid. For the top, release 1.3 changes these things:
+Release 1.5 is a new base-layer layout of release 1.4's function, with one change in the census (runs 44 and 45). It was closed at 800 ps, and the same netlist, DEF and GDS were signed off at 1.25 GHz against the grade's limits (run 46) and at 1.1 GHz against the specification's limits (run 47), as *Specification*, 1.25 GHz grade sets out. Nothing changes at the block's boundary. The pins, pin order, outline and supply straps are release 1.1's, taken from its routed DEF by the pin contract (*Specification*, Pin contract). In both runs sign-off's frozen table compared the layout's ports, pin shapes, pin order and outline with release 1.1's routed DEF and found 0 changes in each, and the floorplan's power grid step found the VDD and VSS straps as in the contract ("supply pins as in the pin contract" in this layout's floorplan log). The abstract ``stereo_rerender.lef`` is the same file in both grades' views, and its SHA-256 is release 1.3's (9cc0f91d715d...), so pins, straps and obstructions are unchanged. ``stereo_rerender_pins.txt`` is unchanged as well. No cycle count changes either. The delay from pixel in to pixel out stays D = 49,200 cycles on every beat, every cost store bank answers a read in 4 cycles, and the line schedule is the specification's at both clocks (the bench in runs 46 and 47, and ``make check-targets`` at each grade). A top that was built for release 1.3 or 1.4 at 1.1 GHz therefore takes release 1.5 without any change to its floorplan, routing, grid or video timing. For the top, release 1.5 changes these things:
 
-- a buffer sits at every signal pin, a ``BUFx4`` behind each input and a ``BUFx2`` ahead of each output, so the port slacks moved against release 1.1 (Port and plane bus margins) and the models read back within 0.8 ps of sign-off (Timing model against sign-off)
+- the 1.25 GHz grade is timed with ``constraints/func_1250.sdc``, which differs from ``constraints/func.sdc`` only in the period of ``clk`` (800 ps for 909 ps) and in the maximum port budgets, which keep their shares of the period (Port and plane bus margins)
+- ``constraints/func.sdc`` still times the 1.1 GHz grade and is release 1.3's file unchanged (``git diff c54b93f -- constraints/func.sdc`` is empty)
+- each grade has a views folder of its own, ``build/flow/views_1250/`` and ``build/flow/views_1100/``, and the two differ only in their ``func`` constraints (Views)
+- the clock tree and the paths between the port buffers and the port registers are new, which moves every port slack, and each grade has setup slacks of its own (Clock, Port and plane bus margins)
+- the plane bus keeps +38.4 ps of setup at SS at 1.25 GHz and +59.4 ps at 1.1 GHz, 0.4 ps less than release 1.4 (Plane bus)
+- the block draws 97.28 mW at 1.25 GHz and 86.00 mW at 1.1 GHz at TT, with a static drop of 0.83% and 0.73% of the supply, both estimates that rest on the SRAMs' typical-only views (Power)
+- at 1.25 GHz the line schedule keeps its cycles, so the video source must meet *Specification*, Video timing and the input window in cycles of the faster clock, and a 1080p60 source cannot (see below)
+- the netlist and its scan chains are new, so scan patterns must be generated again (Scan)
+- all 812 spare cells are free again, in places of their own in the new layout (Spare cells)
+- after a line tick without a row inside a frame, the census of the next row takes the row itself as its row above, as on the first row of a frame. Only a frame that breaks the line period rule has such a row, and its pixels are not specified in either release (*Specification*, Census)
+
+At 1.25 GHz the video rules hold in cycles as written. Pixels are correct for lines of 16,296 or 16,297 cycles (13.037 to 13.038 us), the output timing and latency hold up to 16,300 cycles (13.040 us), beats must follow each other by at least 7 cycles (5.6 ns), and each word must meet its deadline of 48j + 640 cycles. A 1080p raster of 2,200 by 1,125 pixel clocks at 168.75 MHz meets these rules at 68.2 frames a second. A 1080p60 source does not, because its line of 18,518.5 cycles is longer than the line timer's 16,300 cycles, and the timer cannot grow without raising D. Clock the block at 1.1 GHz for such a source (*Specification*, Video cadence).
+
+Release 1.4 is a metal-only ECO on release 1.3's routed layout, and nothing changed at the block's boundary. Sign-off run 39 compared the ECO layout with release 1.3's routed DEF and found 0 changes in ports, pins, pin order, outline, clock tree, placement and base layers, with 0 cells added, removed, moved or resized and 60 nets rerouted, all inside the block near the view side's registers (*Release 1.4 ECO*). The views of release 1.4 are new files from the ECO layout, written by ``make eco-views`` into ``build/eco/views/``, with the same names as listed below. Their abstract ``stereo_rerender.lef`` is byte for byte release 1.3's (SHA-256 9cc0f91d715d...), and they read back within 0.8 ps of run 39 on all 198 group slacks. The port slacks, the plane bus (+59.8 ps setup at SS, +36.9 ps hold at FF), the clock arrivals, power (86.1 mW) and the static drop of run 39 equal run 33's to within 0.1 ps, 1 uW and 0.01%, so release 1.3's figures held for release 1.4. For the top, release 1.4 changed these things:
+
+- the row after a short row leaves with the view side's disparities at zero, like the pass-through row before a late row, and its pixels are not specified in either release (*Specification*, Video timing and the input window)
+- the scan chains are release 1.3's and shift the same, but the capture logic of one register (``u_view_disparity.late``) changed, so release 1.3's scan patterns must be simulated or generated again
+- 33 of the 812 spare cells drive the ECO's nets, and 721 remained free for a later change
+
+Release 1.3 is a new base-layer layout with release 1.2's function in the RTL, and nothing changed at the block's boundary. In run 33, sign-off's frozen table compared the final layout's ports, pin shapes, pin order and outline with release 1.1's routed DEF and found 0 changes in each. The views' abstract ``stereo_rerender.lef`` has the same SHA-256 as release 1.1's (9cc0f91d715d...), straps and obstructions included, and ``stereo_rerender_pins.txt`` is identical to release 1.1's too. A top that was built for release 1.1 or 1.2 therefore takes the block without any change to its floorplan, routing or grid. For the top, release 1.3 changed these things:
+
+- a buffer sits at every signal pin, a ``BUFx4`` behind each input and a ``BUFx2`` ahead of each output, so the port slacks moved against release 1.1 and the models read back within 0.8 ps of sign-off (run 33)
 - the layout holds 812 spare cells in 58 groups, which have no function until a metal-only change uses them (Spare cells)
-- the clock tree is new, and the models' tree paths now end on registers rather than SRAM clock pins (Clock)
+- the clock tree is new, and the models' tree paths end on registers rather than SRAM clock pins (Clock)
 - the netlist and its scan chains are new, so scan patterns must be generated again (Scan)
 - filler pixels of a row that the next line tick cuts off leave as black (luma 64, chroma 512) in place of 0 (*Interface*, Output beats)
-
-Release 1.4 is a metal-only ECO on release 1.3's routed layout, and nothing changes at the block's boundary either. Sign-off run 39 compared the ECO layout with release 1.3's routed DEF and found 0 changes in ports, pins, pin order, outline, clock tree, placement and base layers, with 0 cells added, removed, moved or resized and 60 nets rerouted, all inside the block near the view side's registers (*Release 1.4 ECO*). The views of release 1.4 are new files from the ECO layout, written by ``make eco-views`` into ``build/eco/views/``, with the same names and contents as listed below. Their abstract ``stereo_rerender.lef`` is byte for byte release 1.3's (SHA-256 9cc0f91d715d...), and they read back within 0.8 ps of run 39 on all 198 group slacks. The port slacks, the plane bus (+59.8 ps setup at SS, +36.9 ps hold at FF), the clock arrivals, power (86.1 mW) and the static drop of run 39 equal run 33's to within 0.1 ps, 1 uW and 0.01%, so the figures below, which name run 33, hold for release 1.4. For the top, release 1.4 changes these things:
-
-- the row after a short row leaves with the view side's disparities at zero, like the pass-through row before a late row; its pixels are not specified in either release (*Specification*, Video timing and the input window)
-- the scan chains are release 1.3's and shift the same, but the capture logic of one register (``u_view_disparity.late``) changed, so release 1.3's scan patterns must be simulated or generated again (Scan)
-- 33 of the 812 spare cells now drive the ECO's nets (``doc/spare_cells.rst``), and 721 remain free for a later change
 
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/flow/views/`` from the routed layout:
+``make views GRADE=1250`` and ``make views GRADE=1100`` write the hand-off set of each grade from the routed layout into ``build/flow/views_1250/`` and ``build/flow/views_1100/``:
 
 ========================================== ================================================================ ===============
 File                                       Content                                                          Corner
@@ -39,97 +54,113 @@ File                                       Content                              
                                            that fill the rows and the 812 spare cells stay in it)
 ``stereo_rerender.spef``                   parasitics of the final extraction, which every model was        all
                                            written from
-``stereo_rerender_func.sdc``               constraints of mode ``func``, as committed                       all
+``stereo_rerender_func.sdc``               constraints of mode ``func`` as committed, the grade's own       all
+                                           (``constraints/func_1250.sdc`` or ``constraints/func.sdc``)
 ``stereo_rerender_scan_shift.sdc``         constraints of mode ``scan_shift``, as committed                 all
 ``stereo_rerender_pins.txt``               the 253 signal pins by edge and position, with layer and x, y    all
                                            in um
 ========================================== ================================================================ ===============
 
-The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to run 33's own extraction except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs, ``views.sdc`` and ``views_scan_shift.sdc`` (the constraints that the models were written from) and the make stamp ``views.inputs``.
+The two folders differ only in ``stereo_rerender_func.sdc``, in ``views.sdc`` (the constraints that the models were written from) and in the make stamp ``views.inputs``. The GDS, abstract, netlist, SPEF, pin list, scan shift constraints and all six timing models are byte for byte the same in both. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 2a20d17fdaef...).
 
-The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of runs 46 and 47 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
+
+The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 735.3 ps at SS, 542.9 ps at TT and 440.4 ps at FF, which your timer checks your clock against. At SS that is 800 ps less the worst register-to-register setup slack of run 46 (+64.7 ps).
 
 Clock
 -----
 
-``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset.
+``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in runs 46 and 47, because the period does not enter them.
 
 The insertion delay from the ``clk`` pin, with the specification's port driver and the 5% derates:
 
 ====== ================= ===================== ================= ======================= ===================
 Corner Earliest register Mean (budget origin)  Latest register   Origin, early and late  Model, tree paths
 ====== ================= ===================== ================= ======================= ===================
-SS     391.6 ps          404.2 ps              428.2 ps          375.1 and 433.3 ps      374.1 to 428.6 ps
-TT     311.7 ps          324.5 ps              348.9 ps          302.3 and 346.7 ps      299.1 to 349.8 ps
-FF     269.2 ps          282.8 ps              307.6 ps          263.5 and 302.0 ps      259.5 to 308.8 ps
+SS     395.9 ps          409.9 ps              454.8 ps          379.6 and 440.3 ps      380.4 to 455.4 ps
+TT     315.1 ps          325.0 ps              364.8 ps          302.5 and 347.5 ps      303.2 to 365.5 ps
+FF     267.1 ps          280.0 ps              317.2 ps          261.1 and 298.9 ps      258.1 to 318.4 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each of the 22,038 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on run 33). The origin is the register that the port budgets count from (``u_synthesis.right_window[28][11]`` at SS, ``u_census.window_mid[1][10][1]`` at TT, ``u_census.word_down[1][1][3]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check/reference/``). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner (``make views-check`` on run 33). The 118 port registers in ``func`` arrive within 10.6 ps (SS), 8.9 ps (TT) and 9.0 ps (FF) of the mean, against sign-off's window of 45.5 ps. In release 1.1 that figure was 17.7 ps at SS (run 22). Sign-off's ``port_skew_ns`` of 24.9 ps is the ``scan_shift`` figure over all 21,980 chain registers, whose window is 500 ps.
+The register columns are sign-off's arrival at each of the 22,038 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on runs 46 and 47). The origin is the register that the port budgets count from (``u_reverse.cost_current[191]`` at SS, ``u_forward.s1_match[6][3]`` at TT, ``u_census.window_mid[0][4][7]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``, the same at both grades). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner. The 121 port registers in ``func`` arrive within 16.9 ps (SS), 16.2 ps (TT) and 16.5 ps (FF) of the mean. Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In release 1.3 that figure was 10.6 ps at SS (run 33). Sign-off's ``port_skew_ns`` of 44.9 ps is the ``scan_shift`` figure over all 21,980 chain registers, whose window is 500 ps.
 
-The port budgets (*Interface*, Ports) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS that is ``set_input_delay -max`` 364 + 433.3 ps and ``-min`` 0 + 375.1 ps, ``set_output_delay -max`` 409 − 433.3 ps (364 − 433.3 ps on the plane bus) and ``-min`` 0 − 375.1 ps. If you count from the mean instead, your port slacks move by up to 29 ps at SS and 19 ps at FF from sign-off's.
+The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 440.3 ps and ``-min`` 0 + 379.6 ps, ``set_output_delay -max`` 360 − 440.3 ps (320 − 440.3 ps on the plane bus) and ``-min`` 0 − 379.6 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 30 ps at SS and 19 ps at FF from sign-off's.
 
-Both ends of the models' tree paths are register clock pins at every corner, the earliest that of ``u_check.window_disparity[6][10]`` and the latest that of ``u_cost_store.g_station[2].u_station.bank_write_data[106]``. The SRAMs lie inside that range, each behind a clock gate of its own that hangs early on the register tree. The latest SRAM clock pin (line store macro 3 at SS and TT, cost store bank 12 at FF) is 11.7 ps before the latest register at SS. In release 1.1, the SRAM of cost store bank 8 was the latest tree path, 4.8 ps after the latest register at SS (run 25). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (run 33):
+Both ends of the models' tree paths are register clock pins at every corner, at SS the earliest that of ``u_synthesis.left_window[68][18]`` and the latest that of ``u_view_read.u_return.data_stage[1][174]``. The SRAMs lie inside that range, each behind a clock gate of its own. The latest SRAM clock pin, that of line store macro 3 at every corner, is 0.5 ps (SS), 0.3 ps (TT) and 1.2 ps (FF) before the latest register. In release 1.3 it was 11.7 ps before the latest register at SS (run 33). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_GRADE/clock_sinks_CORNER.log``, the same at both grades):
 
 ====== ================= ================= ====================== =================
 Corner Registers         SRAMs             Sign-off's registers   Tree builder
 ====== ================= ================= ====================== =================
-SS     374.1 to 428.5 ps 374.9 to 416.8 ps 391.6 to 428.2 ps      444.0 ps
-TT     299.0 to 349.7 ps 300.4 to 337.3 ps 311.7 to 348.9 ps      364.7 ps
-FF     259.5 to 308.8 ps 260.9 to 295.7 ps 269.2 to 307.6 ps      322.6 ps
+SS     380.3 to 455.3 ps 385.4 to 454.8 ps 395.9 to 454.8 ps      470.8 ps
+TT     303.1 to 365.4 ps 305.1 to 365.1 ps 315.1 to 364.8 ps      379.0 ps
+FF     258.0 to 318.4 ps 262.4 to 317.2 ps 267.1 to 317.2 ps      330.1 ps
 ====== ================= ================= ====================== =================
 
-Both register columns count the 22,038 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.3 to 1.2 ps before the models' latest register. The models' longest tree path is therefore 0.4 ps (SS), 0.9 ps (TT) and 1.2 ps (FF) after sign-off's latest register, against 7.1 to 11.4 ps in release 1.1 (run 25). The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
+Both register columns count the 22,038 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.5 to 1.2 ps before the models' latest register. The models' longest tree path is therefore 0.6 ps (SS), 0.7 ps (TT) and 1.2 ps (FF) after sign-off's latest register. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
 
-Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 404.2 ps at SS, 324.5 ps at TT and 282.8 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers about 40 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 409.9 ps at SS, 325.0 ps at TT and 280.0 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 50 to 61 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
 
-Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (run 33's timing sessions name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. In run 32, ``make check-port-buffers`` found every buffer of this DEF within the specification's 5 um of its pin, the farthest being that of ``vout_data[5]`` at 3.80 um. It was not run again on run 33.
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 46 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.5's routed DEF within the specification's 5 um of its pin, the farthest being that of ``vout_data[39]`` at 3.86 um.
 
-Worst setup and hold slack by port group in mode ``func`` (``make port-timing`` on run 33), with the change at SS against release 1.1 (run 22):
+The two grades differ at the ports only in their constraints. At 1.25 GHz, ``constraints/func_1250.sdc`` gives these maximum budgets, and every other setting is that of ``constraints/func.sdc``:
 
-==================== =============== =============== =============== ==================
-Group                SS setup/hold   TT setup/hold   FF setup/hold   SS change from 1.1
-==================== =============== =============== =============== ==================
-``gfx_plane``        59.8 / 52.6     72.7 / 42.4     80.1 / 36.8     −0.9 / −0.9
-``rst_n``            223.0 / 111.9   314.5 / 71.8    361.0 / 41.2    −41.2 / +40.9
-``scan_in``          217.7 / 69.5    307.9 / 41.7    356.2 / 25.9    −24.6 / +22.9
-``scan_out``         281.3 / 103.0   331.9 / 68.4    361.5 / 49.2    +24.8 / −7.2
-``vin_config``       232.0 / 107.5   317.2 / 69.9    361.0 / 41.3    −23.6 / +22.7
-``vin_data``         208.6 / 89.6    301.4 / 56.8    348.9 / 32.3    −28.4 / +27.1
-``vin_frame_start``  226.6 / 113.4   310.6 / 76.2    353.5 / 48.9    −39.8 / +38.8
-``vin_line_end``     230.2 / 110.3   316.5 / 70.2    360.8 / 41.5    −36.5 / +35.9
-``vin_line_start``   298.4 / 56.5    357.0 / 30.9    392.0 / 17.1    +21.5 / −9.7
-``vin_valid``        224.3 / 111.0   315.7 / 70.4    361.8 / 39.5    −17.0 / +18.2
-``vout_config``      278.7 / 158.5   330.4 / 114.4   359.5 / 88.2    +5.1 / −2.9
-``vout_data``        265.4 / 111.4   317.6 / 81.4    347.2 / 65.1    +6.5 / +9.8
-``vout_frame_start`` 275.6 / 162.3   326.9 / 117.8   355.9 / 91.8    −22.4 / +25.6
-``vout_line_end``    277.4 / 161.7   328.0 / 116.5   357.5 / 90.6    −35.9 / +36.6
-``vout_line_start``  268.4 / 170.0   321.0 / 122.7   352.2 / 95.2    −30.1 / +33.1
-``vout_valid``       269.6 / 166.6   318.7 / 121.7   348.6 / 95.4    +0.9 / −2.0
-==================== =============== =============== =============== ==================
+=============================================================== ===================== =====================
+Budget                                                          1.1 GHz               1.25 GHz
+=============================================================== ===================== =====================
+Period of ``clk``                                               909 ps                800 ps
+Input delay on ``vin_*``, ``rst_n``, ``scan_en``, ``scan_in``   364 ps (40%)          320 ps (40%)
+Output delay on ``vout_*`` and ``scan_out``                     409 ps (45%)          360 ps (45%)
+Input and output delay on the plane bus                         364 ps each           320 ps each
+=============================================================== ===================== =====================
 
-All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path. The change is run 33 less the table of run 22 (release 1.1's integration notes, commit 68fec21).
+If you integrate the block at 1.25 GHz, take these budgets in place of those in *Interface*, Ports. The uncertainty (30 ps setup, 8 ps hold), the derates, the port driver and load and the minimum budgets of 0 ps are the same in both files.
 
-Against release 1.1, most inputs lost 17 to 41 ps of setup at SS and gained about as much hold, because the wire from the pin now runs behind a ``BUFx4`` at the pin to the first register. Release 1.2's 60 buffers at the pins had moved the same inputs by 20 to 35 ps (run 28). ``vin_line_start`` went the other way, by +21.5 ps of setup and −9.7 ps of hold at SS. Its 17.1 ps of hold at FF is the least of any port, and more than release 1.1's worst port hold at FF, 12.1 ps on ``scan_in`` (run 22). Three of the sideband outputs lost 22 to 36 ps of setup and gained as much hold, because their wire now runs ahead of the ``BUFx2`` at the pin. The other outputs moved by up to 10 ps, except ``scan_out``, which gained 24.8 ps of setup. The plane bus moved by under 1 ps. Up to 5 ps of each change comes from the reference arrivals, which moved from 374.1 and 438.0 ps at SS in run 22 to 375.1 and 433.3 ps. Apart from the plane bus, the worst port setup is 208.6 ps at SS (``vin_data``), against 237.0 ps in release 1.1.
+Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 46), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 47) and its change at SS against release 1.4 (run 33's table, which run 39 repeats):
+
+==================== =============== =============== =============== =================== ==================
+Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.4
+==================== =============== =============== =============== =================== ==================
+``gfx_plane``        38.4 / 52.6     51.1 / 42.3     58.5 / 36.7     59.4                −0.4 / 0.0
+``rst_n``            179.0 / 89.6    264.9 / 55.0    309.1 / 28.8    244.0               +21.0 / −22.3
+``scan_in``          158.8 / 65.0    246.0 / 41.7    293.6 / 21.7    223.8               +6.1 / −4.5
+``scan_out``         200.7 / 109.5   263.5 / 73.8    296.7 / 53.4    260.7               −20.6 / +6.5
+``vin_config``       182.6 / 88.5    259.5 / 57.7    304.7 / 36.5    247.6               +15.6 / −19.0
+``vin_data``         151.2 / 56.5    244.3 / 31.5    292.7 / 13.5    216.2               +7.6 / −33.1
+``vin_frame_start``  187.9 / 83.2    263.8 / 53.7    308.1 / 33.3    252.9               +26.3 / −30.2
+``vin_line_end``     222.3 / 59.4    291.0 / 33.1    325.8 / 15.0    287.3               +57.1 / −50.9
+``vin_line_start``   181.6 / 89.4    258.5 / 58.6    303.7 / 37.4    246.6               −51.8 / +32.9
+``vin_valid``        190.3 / 75.6    268.9 / 47.6    314.5 / 26.3    255.3               +31.0 / −35.4
+``vout_config``      225.0 / 155.6   276.1 / 110.5   304.6 / 83.6    285.0               +6.3 / −2.9
+``vout_data``        143.5 / 124.7   214.4 / 90.4    256.7 / 71.5    203.5               −61.9 / +13.3
+``vout_frame_start`` 216.7 / 167.8   263.7 / 121.5   292.1 / 95.2    276.7               +1.1 / +5.5
+``vout_line_end``    235.3 / 149.1   278.0 / 108.4   303.1 / 84.9    295.3               +17.9 / −12.6
+``vout_line_start``  192.9 / 185.6   252.3 / 133.3   285.5 / 101.8   252.9               −15.5 / +15.6
+``vout_valid``       243.1 / 143.4   282.7 / 105.7   305.9 / 84.1    303.1               +33.5 / −23.2
+==================== =============== =============== =============== =================== ==================
+
+All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path. At 1.1 GHz every setup slack is larger at every corner, by 65 ps on an input, 60 ps on an output and 21 ps on the plane bus. That is the 109 ps of period less what each budget gains. Every hold slack is the same at both grades.
+
+Against release 1.4 at the same 1.1 GHz, the paths between the pin buffers and the port registers are new. The input groups moved by −51.8 ps (``vin_line_start``) to +57.1 ps (``vin_line_end``) of setup at SS, the output groups by −61.9 ps (``vout_data``) to +33.5 ps (``vout_valid``), and in most groups hold moved the other way. Up to 7 ps of each change comes from the reference arrivals, which moved from 375.1 and 433.3 ps at SS in run 33 to 379.6 and 440.3 ps. The plane bus moved by 0.4 ps. The least port hold at FF is now 13.5 ps on ``vin_data``, against 17.1 ps on ``vin_line_start`` in release 1.4. Apart from the plane bus, the worst port setup at SS is on ``vout_data`` (bit 20) at both grades, 143.5 ps at 1.25 GHz and 203.5 ps at 1.1 GHz, against 208.6 ps on ``vin_data`` in release 1.4. From release 1.3's routing the specification had estimated +143.6 ps on ``vin_data`` and +205.4 ps on ``vout_data`` at 800 ps (*Specification*, Timing budgets), and run 46 measured +151.2 and +143.5 ps.
 
 Plane bus
 ---------
 
 ``gfx_plane_in[i]`` is on the north edge and ``gfx_plane_out[i]`` on the south edge at the same x = 584.508 + 0.768·i um (i = 0 to 63, so 584.508 to 632.892 um), both on M5 (``stereo_rerender_pins.txt``). Route the top's wires to these pins straight from the north and south neighbours. The crossing has no register. Buffers at both ends carry it on M7 through a corridor without supply straps.
 
-The crossing delay as sign-off run 33 measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated:
+The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Runs 46 and 47 give the same figures, since the period does not enter them:
 
 ====== ================== ==================
 Corner Longest (bit)      Shortest (bit)
 ====== ================== ==================
-SS     91.2 ps (4)        60.6 ps (10)
-TT     78.3 ps (4)        50.4 ps (10)
-FF     70.9 ps (4)        44.8 ps (18)
+SS     91.6 ps (4)        60.6 ps (26)
+TT     78.9 ps (4)        50.3 ps (26)
+FF     71.5 ps (4)        44.7 ps (26)
 ====== ================== ==================
 
-``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is 909 − 30 − 364 − 364 ps less the setup slack, and the shortest is the hold slack plus 8 ps. The full path reports of bit 4 (late) and bit 10 (early) that ``scripts/signoff_reference.tcl`` writes from sign-off's own files give 91.158 and 60.629 ps at SS, as the formula does. In release 1.1 the longest crossing at SS was 90.3 ps (run 22).
+``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +38.4 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +59.4 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The full path reports of bit 4 (late) and bit 26 (early) that ``scripts/signoff_reference.tcl`` writes from run 46's own files give 91.628 and 60.605 ps at SS, as the formula does. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). In release 1.4 the longest crossing at SS was 91.2 ps (run 33).
 
 Abstract and routing over the block
 -----------------------------------
@@ -141,23 +172,38 @@ Power
 
 VDD and VSS are 49 vertical M7 straps each in the abstract, 0.544 um wide and 12.8 um apart, from y = 2.151 to 182.259 um (``flow/pdn.tcl`` sets the width, pitch and corridor). The VSS straps lie 6.4 um west of the VDD straps, from x = 5.088 um (VSS) and 11.488 um (VDD) to 683.488 um (VSS). Between x = 575.232 and 638.688 um there are no straps, because the plane bus crosses there on M7. Connect your M8 grid to the straps with V7 vias.
 
-The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the specification's power (3.0 mW per 256x256, 1.6 mW per 256x128, 0.8 mW per 256x64). Sign-off run 33 measured 7.05 mV (1.01%) on VSS at the clock buffer ``clkbuf_9_9__f_clk`` (x = 95.8, y = 122.6 um) and 5.45 mV (0.78%) on VDD at ``clkbuf_leaf_20_clk`` (x = 56.0, y = 147.2 um), with ideal supplies on all 49 straps of each net. Release 1.1's worst was 7.91 mV (1.13%) on VDD (run 22). ``make check-targets`` reads the block's share as 1.01% against its 1.5%. The drop rests on the specification's macro power, because the SRAMs have typical-only views. The chip grid's own drop adds to it, and the two together must stay within the specification's 2%.
+The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure for the grade that you clock it at. Both runs measure the workload activity in mode ``func`` at TT:
 
-The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure: 86.1 mW on the workload activity in mode ``func`` at TT (run 33), of which 63.0 mW is in the SRAMs and 23.1 mW in the standard cells (release 1.1: 85.7 and 22.7 mW, run 22). The SRAMs' own views draw only 4.4 mW (3.1 mW of it leakage), and the other 58.6 mW is the specification's macro power, which sign-off adds whatever the activity. The SRAM share rests on their typical-only views and the specification's macro power, so it is an estimate. ``make power-table`` prints how the figures compose, and ``make check-targets`` reads 23.12 mW of standard cell power against the specification's 23.5 mW. Of the 84,912 placed cells, 6,446 (7.6%) are SLVT (``make check-targets``, limit 35%). Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+======================================== ======================== ========================
+Figure                                   1.25 GHz (run 46)        1.1 GHz (run 47)
+======================================== ======================== ========================
+Power of the block                       97.28 mW                 86.00 mW
+SRAMs, with the limits' macro power      71.15 mW                 62.96 mW
+SRAM views alone                         4.53 mW                  4.36 mW
+Standard cells                           26.12 mW (goal 28.0 mW)  23.04 mW (goal 24.6 mW)
+Clock tree buffers                       9.83 mW                  8.67 mW
+Standard cell leakage                    0.38 mW                  0.38 mW
+Static drop on VSS                       5.84 mV (0.83%)          5.14 mV (0.73%)
+Static drop on VDD                       5.25 mV (0.75%)          4.62 mV (0.66%)
+======================================== ======================== ========================
+
+The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.12 against 23.04 mW, a ratio of 1.134 against 1.136 for the clocks. ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.4 the block drew 86.1 mW at 1.1 GHz, 23.1 mW of it in the standard cells (run 33). Of the 85,195 placed cells, 13,870 (16.3%) are SLVT (``make check-targets``, limit 35%). Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+
+The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop at the same two cells: on VSS at the clock buffer ``clkbuf_leaf_40_clk`` (x = 379.1, y = 130.1 um) and on VDD at ``clkbuf_9_9__f_clk`` (x = 554.1, y = 153.6 um). ``make check-targets`` reads the block's share as 0.83% at 1.25 GHz and 0.73% at 1.1 GHz against its 1.5%. Release 1.4's worst was 7.05 mV (1.01%) on VSS at 1.1 GHz (run 33). The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
 
 Spare cells
 -----------
 
-The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from this layout's DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``.
+The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.5's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.4's ECO was made on release 1.3's layout.
 
-The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power table of run 33 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.08 mW at TT in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.06 mW. ``make check-spares`` passed on this DEF in run 32, with every input on its group's tie net, the outputs open, the flip-flops on the tree and none in a chain. It was not run again on run 33.
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of runs 46 and 47 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz and 0.08 mW at 1.1 GHz in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.83 mW (8.67 mW at 1.1 GHz). ``make check-spares`` passed on release 1.5's routed DEF, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
 
 A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
 Scan
 ----
 
-In ``scan_shift`` mode the clock runs at 100 MHz, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make check-scan`` traced these chains in the routed layout of run 33 (``build/checks/scan/chains.log``):
+In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make check-scan`` traced these chains in release 1.5's routed layout (``build/checks/scan/chains.log``):
 
 =============================================== ============ ============
 Chains                                          Flops        Data
@@ -166,52 +212,52 @@ Chains                                          Flops        Data
 3, 7, 11, 15                                    1373 each    inverted
 =============================================== ============ ============
 
-That is 21,980 flops in all, and no spare flip-flop is among them. The shift passed through all 16 chains on the same layout (``build/checks/scan/shift.log``). ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order.
+That is 21,980 flops in all, and no spare flip-flop is among them. The shift passed through all 16 chains on the same layout (``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order.
 
-Generate your scan patterns again for release 1.3 from its netlist view. The netlist is new, synthesized from the release 1.3 RTL, and the chains were stitched again in the new placement, so neither their order nor their inversion is release 1.1's or 1.2's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
+Generate your scan patterns again for release 1.5 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.5 RTL, and the chains were stitched again in the new placement, so their order is not release 1.4's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 33 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,878.8 ps of setup slack at SS in sign-off run 33.
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. These files are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 46 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,878.4 ps of setup slack at SS in runs 46 and 47.
 
 Hold in a flat top
 ------------------
 
-A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are sign-off run 33's hold slacks of every endpoint (``timing/func/*/sta.tsv``). At FF the block's worst inner hold slack is 10.4 ps (an SRAM write data input, ``u_line_store.g_macro[5].u_sram.u_macro/wd_in[15]``), so at least 4.4 ps remain. That slack rests on the SRAM's typical-only view. The worst scan data input is 11.2 ps (``u_cost_store.g_station[1].u_station.read_data[74]$_DFF_P_/SI``). No inner endpoint is below 10 ps, and 3,131 are below 15 ps (3,118 of them scan data inputs, 12 SRAM inputs and one register data input). At SS and TT the worst inner hold slacks are 27.4 and 17.2 ps. The worst port hold at FF is 17.1 ps (``vin_line_start``), and the plane bus has 36.8 ps. Release 1.1 had 7.6 ps of inner hold at FF, which left 1.6 ps (run 22). With release 1.1's 6 ps margin, the routing ECO had left 6.9 ps on the first layout of release 1.3, so it now repairs hold to 8 ps (run record *Layouts of release 1.3*).
+A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are the hold slacks of every endpoint in run 46 (``timing/func/*/sta.tsv``), and run 47 has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 9.7 ps (an SRAM write data input, ``u_cost_store.g_bank[12].u_sram.u_macro/wd_in[59]``), so at least 3.7 ps remain. That slack rests on the SRAM's typical-only view. The worst scan data input is 10.2 ps (``u_synthesis.tap_e[1][2][1]$_DFFE_PP_/SI``). No other inner endpoint is below 10 ps, and 2,869 are below 15 ps (2,861 of them scan data inputs and 8 SRAM inputs). At SS and TT the worst inner hold slacks are 23.0 and 15.4 ps. The worst port hold at FF is 13.5 ps (``vin_data``), and the plane bus has 36.7 ps. Release 1.4 had 10.4 ps of inner hold at FF, which left 4.4 ps (run 33). The specification asks for no less than release 1.1's +7.6 ps at FF, and run 47 checks the 9.7 ps against it as a goal.
 
 Timing model against sign-off
 -----------------------------
 
-``make views-check`` reads the views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. It loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
+``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of run 33 the check passes: all 198 group slacks are within 0.8 ps of sign-off's.
+On the views of runs 46 and 47 the check passes at both grades. All 198 group slacks of each grade are within 0.9 ps of sign-off's, and every difference is the same at both grades.
 
-============== ====== ==================== ================================================
+============== ====== ==================== =============================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
-============== ====== ==================== ================================================
-``func``       SS     32 of 32             −0.8 ps, ``vout_valid`` and ``scan_out`` setup
-``func``       TT     32 of 32             −0.7 ps, ``vout_valid`` setup
-``func``       FF     32 of 32             −0.5 ps, ``vout_valid`` setup
-``scan_shift`` SS     34 of 34             −0.8 ps, ``vout_valid`` and ``scan_out`` setup
-``scan_shift`` TT     34 of 34             −0.7 ps, ``vout_valid`` setup
-``scan_shift`` FF     34 of 34             −0.5 ps, ``vout_valid`` setup
-============== ====== ==================== ================================================
+============== ====== ==================== =============================================================
+``func``       SS     32 of 32             −0.9 ps, ``scan_out`` and ``vout_line_start`` setup
+``func``       TT     32 of 32             −0.6 ps, setup of five ``vout_*`` groups
+``func``       FF     32 of 32             −0.5 ps, setup of five ``vout_*`` groups
+``scan_shift`` SS     34 of 34             −0.9 ps, ``scan_out`` and ``vout_line_start`` setup
+``scan_shift`` TT     34 of 34             −0.6 ps, ``scan_en`` and five ``vout_*`` groups' setup
+``scan_shift`` FF     34 of 34             −0.5 ps, ``scan_en`` and five ``vout_*`` groups' setup
+============== ====== ==================== =============================================================
 
-Every input group is within 0.4 ps and the plane bus within 0.2 ps. The output groups read up to 0.8 ps less setup than sign-off, which errs on the safe side. No group reads more than 0.3 ps more setup (``vin_line_end`` in scan shift at SS) or 0.1 ps more hold (the plane bus in scan shift at TT) than sign-off. ``scan_en``, the group that only scan shift times, reads 0.0 ps (SS), 0.4 ps (TT) and 0.2 ps (FF) less setup and 0.1 to 0.4 ps less hold than sign-off.
+Every input group but ``scan_en`` is within 0.4 ps and the plane bus within 0.2 ps. The output groups read up to 0.9 ps less setup than sign-off, which errs on the safe side. No group reads more than 0.4 ps more setup (``vin_config`` at SS) or 0.2 ps more hold (``vout_data`` and ``vout_frame_start`` at SS) than sign-off. ``scan_en``, the group that only scan shift times, reads 0.3 ps (SS), 0.6 ps (TT) and 0.5 ps (FF) less setup and 0.1 to 0.3 ps less hold than sign-off.
 
-``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On run 33 it rejected all four, with 6 of 198 group slacks off by 17.0 to 20.5 ps (``gfx_plane`` hold in ``func`` at SS and TT, ``scan_out`` setup and hold in ``scan_shift`` at SS and TT).
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. It was not run on release 1.5's views. On release 1.3's (run 33) it rejected all four, with 6 of 198 group slacks off by 17.0 to 20.5 ps.
 
-The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). Release 1.2's ECO buffers at 60 pins brought every group within 0.6 ps (run 28). Release 1.3 has a buffer at every signal pin, inputs and outputs alike.
+The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). From release 1.3 on, every signal pin has a buffer at the pin, inputs and outputs alike.
 
 The views of run 08 failed this check, with every port group but the plane bus 15 to 27 ps off. Their models had been written from the layout tool's extraction, which read the clock tree 17 to 21 ps shorter than sign-off's, so the flow now extracts with OpenROAD as sign-off does.
 
 Not run
 -------
 
-These notes rest on sign-off run 33, which was not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.3's layout:
+These notes rest on sign-off runs 46 and 47, which were not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.5's layout:
 
-- scan patterns, whether generated or simulated; ``make check-scan`` only shifts through the chains
+- scan patterns, whether generated or simulated (``make check-scan`` only shifts through the chains)
 - flat top-level timing, for which the 6 ps hold allowance above is a planning figure
-- ``make views-ports``, the wire behind each input pin, on run 33
-- ``make check-port-buffers`` and ``make check-spares`` on run 33 (both passed on the same DEF in run 32)
+- ``make views-ports``, the wire behind each input pin, on runs 46 and 47
+- ``make views-check-bad`` on release 1.5's views
 - a trial metal-only change that uses the spares
-- the ``-bad`` targets of ``make check-scan``, ``make check-targets`` and ``make power-table``
+- the ``-bad`` targets of ``make check-targets`` and ``make power-table``
 - a top-level power or drop analysis, for which the models carry no data
