@@ -1,7 +1,7 @@
 Releases
 ========
 
-``stereo_rerender`` has been released five times, as releases 1.0 to 1.4. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone in the project's folder, with the lock and the record compared, and by a release run with the release bars. Releases 1.0, 1.1 and 1.3 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
+``stereo_rerender`` has been released six times, as releases 1.0 to 1.5. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone in the project's folder, with the lock and the record compared, and by a release run with the release bars. Release 1.5 was signed off in the same way at 1.25 GHz (800 ps) as well, on the same layout. Releases 1.0, 1.1, 1.3 and 1.5 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
 
 Release history
 ---------------
@@ -301,4 +301,34 @@ A clone outside the project's folder finds no lock, so its lock check is not app
 Release 1.5
 -----------
 
-Release 1.5, the 1.25 GHz speed grade, will be added here when it is signed off.
+Release 1.5 is a 1.25 GHz speed grade of release 1.4's function on a new base-layer layout, with release 1.1's pins and outline. One layout, closed at 800 ps, is signed off at both grades: at 1.25 GHz with ``signoff/stereo_rerender_1250.toml``, which includes the grade's locked limits ``signoff/stereo_rerender_1250.limits.toml``, and at 1.1 GHz with ``signoff/stereo_rerender.toml``, which includes the specification's limits. Both configurations hold the frozen table against release 1.1's routed DEF (ports, pins, pin order, outline). The 1.1 GHz configuration keeps setup at least +40 ps at SS, hold at FF at least +7.565 ps and the three planted faults. Its goals of 24.6 mW in the standard cells and 15,300 um2 of cell area, with 28.0 mW at 1.25 GHz, replace release 1.1's 23.5 mW and 14,549 um2 (Specification, 1.25 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 GHz (run 47)
+     - 1.25 GHz (run 46)
+   * - Setup slack at SS in ``func``
+     - +59.4 ps (plane bus)
+     - +38.4 ps (plane bus)
+   * - Hold slack at FF
+     - +9.7 ps
+     - +9.7 ps
+   * - Power on the workload at TT (estimate)
+     - 86.00 mW
+     - 97.28 mW
+   * - Standard cell power
+     - 23.04 mW
+     - 26.12 mW
+   * - Standard cell area with the spares
+     - 14,508.7 um2
+     - 14,508.7 um2
+   * - Cells, synthesized and placed
+     - 63,709 and 85,195
+     - the same layout
+
+The routed DEF has the SHA-256 5eb650594e54d9718bfbac3bf80f786eefde88cdf52bb3d93bf6e5fd889a5535. It was laid out with 4 threads, the Makefile's default, and a clean clone rebuilt it byte for byte (run 48). ``make signoff`` runs both configurations side by side, each with ``SIGNOFF_JOBS`` jobs, and then the project's checks at both grades. ``make release`` runs both with the release bars. RELEASE15_RUNS
+
+Release 1.5 leaves open the scan patterns of its chains (no pattern generator), the line timer rule that keeps a 1080p60 source at 148.5 MHz on the 1.1 GHz grade, ``short_internal`` in a later frame, and the items carried from earlier releases (README, Status).
