@@ -329,6 +329,6 @@ Release 1.5 is a 1.25 GHz speed grade of release 1.4's function on a new base-la
      - 63,709 and 85,195
      - the same layout
 
-The routed DEF has the SHA-256 5eb650594e54d9718bfbac3bf80f786eefde88cdf52bb3d93bf6e5fd889a5535. It was laid out with 4 threads, the Makefile's default, and a clean clone rebuilt it byte for byte (run 48). ``make signoff`` runs both configurations side by side, each with ``SIGNOFF_JOBS`` jobs, and then the project's checks at both grades. ``make release`` runs both with the release bars. RELEASE15_RUNS
+The routed DEF has the SHA-256 5eb650594e54d9718bfbac3bf80f786eefde88cdf52bb3d93bf6e5fd889a5535. It was laid out with 4 threads, the Makefile's default, and a clean clone rebuilt it byte for byte (run 48). ``make signoff`` runs both configurations side by side, each with ``SIGNOFF_JOBS`` jobs, and then the project's checks at both grades. ``make release`` runs both with the release bars. Runs 46 and 47 signed the layout off in the working build with ``--record``, run 48 ran ``make signoff`` from a clean clone on commit bcecaf1, the release commit, and run 49 ran ``make release`` on the same build. Rebuild it as the releases above, with ``git checkout bcecaf1`` and ``make signoff SIGNOFF_JOBS=6`` (about 2 hours, up to 45 GB, because the two configurations overlap).
 
 Release 1.5 leaves open the scan patterns of its chains (no pattern generator), the line timer rule that keeps a 1080p60 source at 148.5 MHz on the 1.1 GHz grade, ``short_internal`` in a later frame, and the items carried from earlier releases (README, Status).

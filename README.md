@@ -36,7 +36,7 @@ The goals of 24.6 mW at 1.1 GHz, 28.0 mW at 1.25 GHz and 15,300 um2 replace rele
 
 ## Status
 
-Release 1.5 is one layout for two speed grades. Its routed DEF (SHA-256 5eb650594e54...) gave SIGNOFF PASS at 1.25 GHz on `signoff/stereo_rerender_1250.toml` (run 46, 29 checks) and at 1.1 GHz on `signoff/stereo_rerender.toml` (run 47, 30 checks, the three planted faults caught), each with the lock and the frozen table against release 1.1's pins and outline, in the working build, with `--record`. Release 1.5 is commit **bcecaf1**. A clean clone, built from 2cc5a6f (the same layout inputs) and brought forward to bcecaf1, rebuilt the DEF byte for byte and ran `make signoff SIGNOFF_JOBS=6` end to end in 122 minutes: SIGNOFF PASS at both grades with the lock and the record compared (30 and 31 checks), and every project check at both grades with its bad case (run 48, `runs/48_clean_signoff_15.rst`). RUN49SENTENCE Commits after bcecaf1 change only run records and documents.
+Release 1.5 is one layout for two speed grades. Its routed DEF (SHA-256 5eb650594e54...) gave SIGNOFF PASS at 1.25 GHz on `signoff/stereo_rerender_1250.toml` (run 46, 29 checks) and at 1.1 GHz on `signoff/stereo_rerender.toml` (run 47, 30 checks, the three planted faults caught), each with the lock and the frozen table against release 1.1's pins and outline, in the working build, with `--record`. Release 1.5 is commit **bcecaf1**. A clean clone, built from 2cc5a6f (the same layout inputs) and brought forward to bcecaf1, rebuilt the DEF byte for byte and ran `make signoff SIGNOFF_JOBS=6` end to end in 122 minutes: SIGNOFF PASS at both grades with the lock and the record compared (30 and 31 checks), and every project check at both grades with its bad case (run 48, `runs/48_clean_signoff_15.rst`). `make release` on the same build (run 49) gave SIGNOFF PASS with the release bars at 1.25 GHz; its 1.1 GHz run was still going when this README was written, and run 49's record says how it ended. Commits after bcecaf1 change only run records and documents.
 
 Release 1.5 is a new base-layer layout of release 1.4's function, closed at 800 ps:
 - release 1.4's guard of the row after a short row is in `rtl/`, and the bench's twelve runs take `late_short` in place of `late`
@@ -71,7 +71,7 @@ RTL freeze: the outline was fixed at release 1.0's RTL freeze by 52% utilization
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (about 15 minutes): bench, coverage and mutants through the sign-off command at 1.1 GHz and the bench at 1.25 GHz, the model self-test with its planted faults, the committed cases against the model, the cost store bench and the bank latency runs with their bad cases, synthesis and placement at 800 ps, equivalence, early sign-off of both configurations, the floorplan check, the placed setup slack check, the four-state reset check, and the four-state and two-state runs of `limits`, `short`, the twelve bench runs and review Q3's cases with their bad cases |
+| `make ci` | everything CI runs (16 minutes on a clean clone of 73fb1ed with an empty HOME, beside a sign-off run): bench, coverage and mutants through the sign-off command at 1.1 GHz and the bench at 1.25 GHz, the model self-test with its planted faults, the committed cases against the model, the cost store bench and the bank latency runs with their bad cases, synthesis and placement at 800 ps, equivalence, early sign-off of both configurations, the floorplan check, the placed setup slack check, the four-state reset check, and the four-state and two-state runs of `limits`, `short`, the twelve bench runs and review Q3's cases with their bad cases |
 | `make signoff` | the layout to GDS, release 1.1's layout for the frozen table, the views of both grades, the sign-off command in full on `signoff/stereo_rerender_1250.toml` and `signoff/stereo_rerender.toml` side by side (`SIGNOFF_JOBS` each, default 4; 6 takes about 55 minutes and up to 40 GB), then `make layout-checks` and `make grade-checks` at each grade |
 | `make release` | both configurations with the release bars, side by side, into `build/signoff_release_1250/` and `build/signoff_release_1100/` |
 | `make layout-checks` | scan shift, reset, cost store bench, bank latency, pin contract, port buffers, spares, size breakdown and the four-state runs, with their bad cases where they have one |
