@@ -12,12 +12,12 @@ Both wrote into the same log. The first ``make release`` was stopped before it c
 Result
 ------
 
-============== ================================================================================ ===========
-Configuration  Verdict with the release bars                                                    Report
-============== ================================================================================ ===========
-1.25 GHz       SIGNOFF PASS stereo_rerender_1250: 30 passed, lock and record compared           ``build/signoff_release_1250/report.json``
-1.1 GHz        still running when this record was first committed (started 08:12 UTC)       ``build/signoff_release_1100/report.json``
-============== ================================================================================ ===========
+============== ================================================================================
+Configuration  Verdict with the release bars (``build/signoff_release_GRADE/report.json``)
+============== ================================================================================
+1.25 GHz       SIGNOFF PASS stereo_rerender_1250: 30 passed, lock and record compared
+1.1 GHz        still running when this record was first committed (started 08:12 UTC)
+============== ================================================================================
 
 The 1.25 GHz run gave run 48's figures exactly: setup +38.4 ps, 97.28 mW. ``signoff/pending`` is empty, so nothing was open.
 
