@@ -16,10 +16,10 @@ Result
 Configuration  Verdict with the release bars (``build/signoff_release_GRADE/report.json``)
 ============== ================================================================================
 1.25 GHz       SIGNOFF PASS stereo_rerender_1250: 30 passed, lock and record compared
-1.1 GHz        still running when this record was first committed (started 08:12 UTC)
+1.1 GHz        SIGNOFF PASS stereo_rerender: 31 passed, lock and record compared, three faults caught
 ============== ================================================================================
 
-The 1.25 GHz run gave run 48's figures exactly: setup +38.4 ps, 97.28 mW. ``signoff/pending`` is empty, so nothing was open.
+Both runs gave run 48's figures exactly, and ``make release`` of the second copy ended with status 0 after ``Sign-off verdict: stereo_rerender_1250: PASS (release)`` and ``Sign-off verdict: stereo_rerender: PASS (release)`` (08:12 to 09:01 UTC for the 1.1 GHz run). ``signoff/pending`` is empty, so nothing was open.
 
 CI
 --

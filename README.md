@@ -36,7 +36,7 @@ The goals of 24.6 mW at 1.1 GHz, 28.0 mW at 1.25 GHz and 15,300 um2 replace rele
 
 ## Status
 
-Release 1.5 is one layout for two speed grades. Its routed DEF (SHA-256 5eb650594e54...) gave SIGNOFF PASS at 1.25 GHz on `signoff/stereo_rerender_1250.toml` (run 46, 29 checks) and at 1.1 GHz on `signoff/stereo_rerender.toml` (run 47, 30 checks, the three planted faults caught), each with the lock and the frozen table against release 1.1's pins and outline, in the working build, with `--record`. Release 1.5 is commit **bcecaf1**. A clean clone, built from 2cc5a6f (the same layout inputs) and brought forward to bcecaf1, rebuilt the DEF byte for byte and ran `make signoff SIGNOFF_JOBS=6` end to end in 122 minutes: SIGNOFF PASS at both grades with the lock and the record compared (30 and 31 checks), and every project check at both grades with its bad case (run 48, `runs/48_clean_signoff_15.rst`). `make release` on the same build (run 49) gave SIGNOFF PASS with the release bars at 1.25 GHz; its 1.1 GHz run was still going when this README was written, and run 49's record says how it ended. Commits after bcecaf1 change only run records and documents.
+Release 1.5 is one layout for two speed grades. Its routed DEF (SHA-256 5eb650594e54...) gave SIGNOFF PASS at 1.25 GHz on `signoff/stereo_rerender_1250.toml` (run 46, 29 checks) and at 1.1 GHz on `signoff/stereo_rerender.toml` (run 47, 30 checks, the three planted faults caught), each with the lock and the frozen table against release 1.1's pins and outline, in the working build, with `--record`. Release 1.5 is commit **bcecaf1**. A clean clone, built from 2cc5a6f (the same layout inputs) and brought forward to bcecaf1, rebuilt the DEF byte for byte and ran `make signoff SIGNOFF_JOBS=6` end to end in 122 minutes: SIGNOFF PASS at both grades with the lock and the record compared (30 and 31 checks), and every project check at both grades with its bad case (run 48, `runs/48_clean_signoff_15.rst`). `make release` on the same build gave SIGNOFF PASS with the release bars at both grades (run 49, `runs/49_release_15.rst`). The design is **signed off** as release 1.5 at 1.25 GHz and at 1.1 GHz. Commits after bcecaf1 change only run records and documents.
 
 Release 1.5 is a new base-layer layout of release 1.4's function, closed at 800 ps:
 - release 1.4's guard of the row after a short row is in `rtl/`, and the bench's twelve runs take `late_short` in place of `late`
