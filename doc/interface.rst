@@ -31,7 +31,7 @@ Port                    Dir   Bits  Edge  Use
 ``gfx_plane_out``       out   64    south equal to ``gfx_plane_in``, combinational
 ======================= ===== ===== ===== ==================================================================
 
-The sideband bits count only in a cycle with ``vin_valid`` high. ``vin_config`` excludes the other three. ``vout_*`` other than ``vout_valid`` are 0 in a cycle without a beat.
+The sideband bits count only in a cycle with ``vin_valid`` high. ``vin_config`` excludes ``vin_frame_start`` and ``vin_line_start``; with ``vin_line_end`` it marks a schedule packet (below). ``vout_*`` other than ``vout_valid`` are 0 in a cycle without a beat.
 
 Timing budgets in ``func``: 364 ps of input delay on ``vin_*``, ``rst_n``, ``scan_en`` and ``scan_in``, 409 ps of output delay on ``vout_*`` and ``scan_out``, and 364 ps in and 364 ps out on the plane bus. In ``scan_shift`` every port has 4.0 ns in and 4.0 ns out of the 10 ns period. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF.
 
@@ -66,10 +66,40 @@ The values are limited when the packet is taken, so no path cost saturates. A ta
 
 Every taken packet is forwarded unchanged, D cycles later, as an output beat with ``vout_config`` high, unless the timestamp FIFO was full (Output beats, below).
 
+Schedule packet
+---------------
+
+A configuration beat that also has ``vin_line_end`` high is a schedule packet. It sets the line period setting (Specification, section Line period setting), which lets the engine take sources whose lines are longer than 16,300 cycles, or whose beats come more than 8 cycles apart on average, such as 1080p60 at 1.25 GHz and 1080p50 at either clock:
+
+=========== ========================= ======= ============================================================
+Bits        Value                     Reset   Range and effect
+=========== ========================= ======= ============================================================
+[14:0]      line timer period L       16,300  16,300 to 32,767 cycles; a smaller value is taken as 16,300
+[15]        reserved                  0       ignored
+[24:16]     pass delay E              0       0 to min(296, L - 16,284) cycles; a larger value is taken as
+                                              that limit
+[39:25]     reserved                  0       ignored
+=========== ========================= ======= ============================================================
+
+The delay from input to output is D = 3L + 300 cycles, 49,200 at the reset value. The setting has a pending and an active copy, like the five values: a taken schedule packet updates the pending copy, and a taken frame-start beat makes it active for that beat and every beat after it. A reset returns both copies to the reset value. A schedule packet does not change the five values, and the packet of the five values (``vin_line_end`` low) does not change the setting.
+
+================= ============ ======== ====== ================= ==========
+Source            Clock        L        E      D (cycles)        D (us)
+================= ============ ======== ====== ================= ==========
+1080p60           1.1 GHz      16,300   0      49,200            44.727
+1080p50           1.1 GHz      19,559   0      58,977            53.615
+1080p60           1.25 GHz     18,522   208    55,866            44.693
+1080p50           1.25 GHz     22,226   208    66,978            53.582
+================= ============ ======== ====== ================= ==========
+
+A source's line periods must be L - 4 or L - 3 cycles, so L is its longest line period plus 3. The 74.25 MHz 1080p24, 25 and 30 rasters are outside the range (Specification, section Line period setting).
+
+When a frame start makes a smaller D active, every beat taken before it must leave first: the frame must start at least D(before) - D(new) + 1 cycles after the last beat taken before it. Sending the schedule packet in the first half of the vertical blanking meets this for every pair of settings in the table.
+
 Output beats
 ------------
 
-Every taken beat leaves D = 49,200 cycles after the edge that sampled it: ``vout_valid`` is high at the edge D cycles later, in the sense that the receiver that samples ``vout_*`` at that edge sees the beat. A pixel beat leaves with its own sideband bits and with the synthesized pair in place of its data. A configuration beat leaves unchanged.
+Every taken beat leaves D cycles after the edge that sampled it, D = 3L + 300 of the line period setting active when it was taken (49,200 at the reset setting): ``vout_valid`` is high at the edge D cycles later, in the sense that the receiver that samples ``vout_*`` at that edge sees the beat. A pixel beat leaves with its own sideband bits and with the synthesized pair in place of its data. A configuration beat leaves unchanged, a schedule packet with ``vout_line_end`` high as well.
 
 Input pixels may carry any code from 0 to 1,023. Every 10-bit component of an output pixel lies within 4 to 1,019, because the display link reserves codes 0 to 3 and 1,020 to 1,023 (Specification, section View synthesis). Release 1.1 sent components from 0 to 1,023. The range holds for every beat whose pixel values are specified. A beat whose values are not specified can carry any code.
 
@@ -87,7 +117,7 @@ Pixel beat whose values are not specified   any code (Specification, section Vid
 No beat                                     0
 =========================================== ==================================================================
 
-Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The FIFO takes the line-start beat of every row, every configuration beat, and every pixel beat that follows the previous taken beat by more than 9 cycles or follows a configuration beat. An event that arrives while 16 events are waiting is discarded. A discarded configuration beat is still applied to the pending set. Once one pixel event of a row is discarded, all later pixel events of that row are discarded, and the row's output stops at the beat before its first discarded event. At most 16 events within any 49,200 cycles are never discarded.
+Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The FIFO takes the line-start beat of every row, every configuration beat, and every pixel beat that follows the previous taken beat by more than 9 cycles or follows a configuration beat. An event that arrives while 16 events are waiting is discarded. A discarded configuration beat is still applied to the pending set. Once one pixel event of a row is discarded, all later pixel events of that row are discarded, and the row's output stops at the beat before its first discarded event. At most 16 events within any D cycles are never discarded.
 
 A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair, with view 0 that row's left input pixel and view 1 its right input pixel. Each 10-bit component below 4 leaves as 4 and each one above 1,019 as 1,019, as for every other output pixel. Release 1.1 passed the pair unchanged. That section bounds how late the row may be for its timing to hold. The late row's own pixels are not specified, except those that the next line tick cuts off, which leave black.
 
@@ -101,7 +131,7 @@ Let ``rst_n`` be sampled low at edges e1 to e2 and high at edge e2+1. Reset acts
 * Beats sampled at edges e1+3 to e2+3 are discarded. The first beat that can be taken is the one sampled at edge e2+4.
 * ``vout_valid`` and the other ``vout_*`` bits are 0 at every sampling edge from e1+4 until the first output of a beat taken after the reset, which comes D cycles after that beat. Output beats due before edge e1+4 still leave.
 * Beats taken before edge e1+3 produce no output after the reset, and their rows are lost.
-* The pending and active configuration sets return to their reset values, the line timer stops until the next taken line start, and the engine waits for a frame start before it takes pixel beats.
+* The pending and active configuration sets and line period settings return to their reset values, the line timer stops until the next taken line start, and the engine waits for a frame start before it takes pixel beats.
 
 The block has one clock domain, so a reset always covers the whole engine. ``gfx_plane_out`` follows ``gfx_plane_in`` in reset too.
 
@@ -138,7 +168,7 @@ Line tick and a row still leaving  The tick ends the view side's work on row n-3
 Registers
 ---------
 
-The engine has no register interface. Its only programmable state is the configuration set above, written by configuration packets. There is no read-back: a packet can be observed as it is forwarded.
+The engine has no register interface. Its only programmable state is the configuration set and the line period setting above, written by configuration and schedule packets. There is no read-back: a packet can be observed as it is forwarded.
 
 Plane bus
 ---------

@@ -169,7 +169,7 @@ A 1080p60 line is 2,200 pixel clocks of 148.5 MHz, and 1.1 GHz is exactly 200/27
 
 Cycle counts in this document are clock edges. A beat "arrives" at the edge that samples it. Beat x of a row arrives a(x) cycles after the row's line-start beat (beat 0).
 
-The engine produces correct pixels for a frame when all of these hold:
+The engine produces correct pixels for a frame when all of these hold. They are written for the reset value of the line period setting (L = 16,300, E = 0); Line period setting gives them at any setting:
 
 * every line period (from one line-start beat to the next) is 16,296 or 16,297 cycles;
 * every beat follows the previous taken beat of any kind by 7 cycles or more;
@@ -198,9 +198,9 @@ An internal tick inside a frame (a line start that comes more than 16,300 cycles
 Line schedule
 -------------
 
-A schedule starts at each line tick. A real tick is a pixel beat with ``vin_line_start`` that is taken. After the last row of a frame an internal line timer flushes the pipeline: it issues a tick 16,300 cycles after the previous tick (real or internal) when no real line start has arrived in between, and keeps that period until a real line start comes. 16,300 is the longest legal period (16,297) plus margin, so the timer never fires one cycle before a legal line start.
+A schedule starts at each line tick. A real tick is a pixel beat with ``vin_line_start`` that is taken. After the last row of a frame an internal line timer flushes the pipeline: it issues a tick L cycles (16,300 at the reset setting, Line period setting) after the previous tick (real or internal) when no real line start has arrived in between, and keeps that period until a real line start comes. 16,300 is the longest legal period (16,297) plus margin, so the timer never fires one cycle before a legal line start.
 
-Schedule cycle c of a tick that arrived at edge T is the cycle between edges T+c and T+c+1. The fixed offsets are:
+Schedule cycle c of a tick that arrived at edge T is the cycle between edges T+c and T+c+1. The fixed offsets are those of the reset setting. At a pass delay E every row from the forward and reverse steps to the last disparity moves E cycles later, and the census's word reads with them (Line period setting):
 
 ================================================ ===================================
 Event                                            Schedule cycle
@@ -257,7 +257,7 @@ One ``fakeram_256x64`` holds one row of checked disparities, K = ceil(W/8) words
 Output timing
 -------------
 
-Every output beat leaves exactly D = 49,200 cycles after the input beat that it replaces. The output stream is the input stream delayed by D, with each pixel beat's data replaced by the synthesized pair and its sideband bits unchanged. Configuration beats are forwarded unchanged with the same delay.
+Every output beat leaves exactly D cycles after the input beat that it replaces, D = 3L + 300 for the line period setting active when the beat was taken, and D = 49,200 at the reset setting (Line period setting). The output stream is the input stream delayed by D, with each pixel beat's data replaced by the synthesized pair and its sideband bits unchanged. Configuration beats are forwarded unchanged with the same delay.
 
 A pixel beat that follows the previous beat of any kind by 7, 8 or 9 cycles is stored with a 2-bit gap code (0, 1 and 2) in the line store. Every other beat is a timestamped event and goes through a 16-entry FIFO: the line-start beat of each row, every configuration beat, and a pixel beat after a longer gap or after a configuration beat (code 3). The output side replays a coded pixel at the time of the previous output beat plus its gap, and an event at its arrival plus D.
 
@@ -266,7 +266,7 @@ The FIFO holds an event for exactly D cycles, so it holds all events when at mos
 Latency
 ~~~~~~~
 
-D must satisfy two bounds.
+At the reset setting D must satisfy two bounds. Line period setting derives them at any setting.
 
 The lower bound comes from the last row of a frame. Its reverse pass runs two internal ticks later, and its output starts in the third period, whose tick comes 3 x 16,300 = 48,900 cycles after the row's own line start. The view side takes up to 300 cycles from that tick to its first output pixel (fill look-ahead, both view maps to position 63, the source windows and the interpolation pipeline). So D >= 48,900 + 300 = 49,200. The reverse pass and drain of row n-3 end at S + 8W + 160 = 16,280 cycles after the tick of period n-1, which comes at least 16,296 cycles before the tick of period n, so the disparities are complete when the view side starts.
 
@@ -285,6 +285,94 @@ Cut-off rows
 The view side works on row n-3 from the tick of period n to the tick of period n+1, real or internal. Let T be the edge of that second tick (the edge that sampled the line start, or the edge of the internal tick). The view side issues no pixel of the row after edge T+3, and it runs at most 4 pixels ahead of the output port, because its output queue holds 4 pixels. Pixel x of the row has therefore been issued when x < 4, or when the beat of pixel x-4 leaves at edge T+3 or earlier. Every later pixel of the row is a filler. It leaves at its own time with its own sideband bits, and both views carry black, luma 64 and chroma 512 (``vout_data`` = 80040_80040 in hexadecimal). Release 1.2 sent 0 in every component of a filler, a code that the display link reserves, and its value was not specified.
 
 A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified.
+
+Line period setting
+-------------------
+
+From release 1.6 the line schedule follows a setting of the configuration packet, so that a source whose line is longer than 16,300 cycles, or whose beats come more than 8 cycles apart on average, keeps its schedule. The setting has two fields, and its reset value gives release 1.5's schedule exactly.
+
+=================== ============ ========= ================================================================
+Field               Symbol       Reset     Range and meaning
+=================== ============ ========= ================================================================
+Line timer period   L            16,300    16,300 to 32,767 cycles. The internal line timer ticks L cycles
+                                           after the previous tick when no real line start has come.
+Pass delay          E            0         0 to min(296, L - 16,284) cycles. The census, the forward and
+                                           reverse passes, the consistency check and the reorder writes of
+                                           each period start E cycles after the period's tick.
+=================== ============ ========= ================================================================
+
+Every other offset follows: D = 3L + 300, word j of a row is due 48j + 640 + E cycles after its line start, and every schedule cycle of the passes in Line schedule moves E cycles later. At the reset setting these are release 1.5's figures, among them D = 49,200 and the word deadline of 48j + 640. The view side, the line store writes and the output timing keep their offsets from the tick.
+
+Encoding
+~~~~~~~~
+
+The setting travels in a schedule packet: a configuration beat (``vin_config`` high) that also has ``vin_line_end`` high. Its bits are L in [14:0] and E in [24:16]. Bits 15 and 25 to 39 are reserved, sent as 0 and ignored. A configuration beat with ``vin_line_end`` low is the packet of the five values, as before. Both kinds are forwarded unchanged D cycles later, the schedule packet with ``vout_config`` and ``vout_line_end`` high. ``vin_config`` still excludes ``vin_frame_start`` and ``vin_line_start``.
+
+Values outside the range are limited when the packet is taken, as the other values are: L below 16,300 is taken as 16,300, and E is taken as min(E, 296, L - 16,284) with L already limited. The 15-bit field cannot exceed 32,767.
+
+The setting has a pending and an active copy, like the five values. A taken schedule packet updates the pending setting, which becomes active when a frame-start beat is taken. The frame-start beat's own tick, the internal ticks after it and every beat taken from that beat on follow the new setting. Beats taken before it, among them the previous frame's rows, their internal ticks while the pipeline drains and every configuration beat in the blanking, follow the setting that was active when they were taken. A reset returns both copies to the reset value.
+
+Timing of a setting
+~~~~~~~~~~~~~~~~~~~
+
+Line schedule: a period's passes start at its pass tick, E cycles after the line tick. Schedule cycle c of the passes is input cycle c + E of the tick. The line store and output timing keep the tick's schedule. The passes of period n end by E + S + 8W + 160 = E + 16,280 cycles after the tick at W = 1,920, and the limit E <= L - 16,284 keeps that before the next tick, which comes at least L - 4 cycles later in a frame that meets the rules. Every tag that a pass reads has shifted at the tick, before the pass starts.
+
+Video timing and the input window, at a setting: every line period in a frame is L - 4 or L - 3 cycles; each row is on time when the last beat of word j arrives no later than 48j + 640 + E cycles after the line start; the outcomes of a row that is not on time hold when each word ends no later than 48j + 890 cycles after its line start; at most 16 events arrive within any D cycles; and the next frame starts no earlier than 5(L - 4) cycles after the line start of the previous frame's last row, with the L of the previous frame. The other rules stand as written.
+
+Latency at a setting. The lower bound: the last row of a frame reaches the view side at the third tick after its own, at most 3L cycles later, and the view side takes up to 300 cycles to its first output pixel, so D >= 3L + 300. The passes of row n-3 end by E + 16,280 cycles after the tick of period n-1, before the tick of period n. The upper bound (the line store overwrite, as in Latency, with a row n-3 whose words end at the latest legal time, E cycles after 48j + 640, and a row n of 7-cycle beats three periods of L - 4 later): word j of row n-3 is first used at 8(6j-2) + 600 + E + D cycles after its line start and overwritten at 3(L - 4) + 7(6j+389), so D + E <= 3(L - 4) + 608 at j = 255, that is 3L + 300 + E <= 3L + 596, or E <= 296. A row whose words end by 48j + 890 is at most 250 cycles past 48j + 640, within the same bound. The reorder memory binds less, since its writes move E cycles later. D = 3L + 300 is therefore constant for a given setting, and 4(L - 4) - D = L - 316 > 0, so D is below four line periods of any source that meets the period rule.
+
+Output replay at a setting: output pixel u of row n-3 leaves at 300 + a(u) + 3L - (T(n) - T(n-3)) cycles after the tick of period n, no earlier than schedule cycle 300 + 7u, and the last beat of a row that is on time leaves by 300 + 15,952 + E + 12 = 16,264 + E cycles after the tick, before the next tick at L - 4 or later because E <= L - 16,284 (then 16,264 + E <= L - 20).
+
+========================= ============ ========= ======= ===== ================= =====================
+Source                    Clock        Line      L       E     D (cycles)        D (us)
+========================= ============ ========= ======= ===== ================= =====================
+1080p60, 148.5 MHz        1.1 GHz      16,296.3  16,300  0     49,200            44.727
+1080p50, 148.5 MHz        1.1 GHz      19,555.6  19,559  0     58,977            53.615
+1080p60, 148.5 MHz        1.25 GHz     18,518.5  18,522  208   55,866            44.693
+1080p50, 148.5 MHz        1.25 GHz     22,222.2  22,226  208   66,978            53.582
+========================= ============ ========= ======= ===== ================= =====================
+
+Line is the source's line in cycles, 2,200 or 2,640 pixel clocks, so its periods are the two whole numbers around it, L - 4 and L - 3. E is the pass delay that the beats need. At 1.1 GHz beats of 148.5 MHz pixels are 7 or 8 cycles apart (7.41 on average) and meet 48j + 640 with E = 0. At 1.25 GHz they are 8 or 9 apart (8.418 on average). Beat x then arrives at most floor(2,500x/297) + 1 cycles after the line start, and the last word of a 1,920-pixel row (j = 319, beat 1,919) ends at 16,154, which is 202 cycles after 48j + 640. E = 208 leaves 6 cycles. In every row D is at most four periods of the source (four of its shorter periods: 65,184, 78,220, 74,072 and 88,888 cycles).
+
+Range: L runs to 32,767 (15 bits), so D runs to 98,601 cycles and the output timestamps take 18 bits: a FIFO entry holds its due time, at most D ahead of the counter, and an 18-bit difference tells a due time in the past from one up to 131,071 cycles ahead. The schedule count of each region saturates at 32,767. E runs to 296, for beats of at most 8.467 cycles on average over a 1,920-pixel row: ((6s - 48) x 319 + 5s + 1 - 640 <= 296 gives s <= 8.467), a pixel clock of at least 129.9 MHz at 1.1 GHz and 147.6 MHz at 1.25 GHz.
+
+The 74.25 MHz 1080p24, 25 and 30 rasters are outside the range. Their beats are 14 or 15 cycles apart at 1.1 GHz and 16 or 17 at 1.25 GHz. Such a row needs its passes to start 12,500 (1.1 GHz) to 16,400 (1.25 GHz) cycles after the line start, far beyond E = 296, which the line store overwrite bound sets for a row n of 7-cycle beats; covering them would need a rule on the beat cadence of every row of the frame. Their gaps are also longer than the 9 cycles that a 2-bit gap code holds, so every pixel would be a timestamped event and the 16-entry FIFO would overflow in the first row. Their lines (32,593 cycles for 1080p30 at 1.1 GHz, up to 46,296 for 1080p24 at 1.25 GHz) would need a 16-bit line period in most cases. Taking them needs a gap-code base in the setting, a cadence rule, and a 16-bit L with 19-bit timestamps.
+
+Where the setting meets traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================== ==============================================================================
+Event                              Outcome
+================================== ==============================================================================
+Schedule packet in vertical        Taken into the pending setting and forwarded with the active D. The previous
+blanking, while the previous       frame's last rows drain on internal ticks of the active L, and their passes
+frame's last rows still drain      start E (active) after each tick, so their output is as without the packet.
+                                   The next frame-start beat activates the new setting.
+Schedule packet inside a frame     The same: pending until the next frame start. The frame's rows keep their
+                                   setting.
+Frame start with a smaller D       Output cannot go back in time. Every beat taken before the frame start must
+                                   leave before the frame start's own output, so the frame must start at least
+                                   D(before) - D(new) + 1 cycles after the last beat taken before it. The
+                                   sustained frame-to-frame case (blanking of four periods and more after the
+                                   last row, packet sent in the first half of the blanking) meets this for every
+                                   pair of settings in the table above. If a frame starts earlier, its beats
+                                   leave in the order they were taken, each no earlier than D after it arrived,
+                                   and their times and pixel values are not specified.
+Frame start with a larger D        No condition. The output has a longer gap once.
+Reset in mid-traffic after a       Both copies return to the reset value, the timer stops until the next taken
+change                             line start, and no port takes a transfer while the logic behind it is in
+                                   reset (Interface, Reset). The first beat after reset ends is taken with the
+                                   reset setting, and the first frame after it runs at the reset setting unless
+                                   a schedule packet came before its frame start.
+First frame after reset            Follows the pending setting at its frame start: the reset value, or the last
+                                   schedule packet taken since the reset ended.
+Value outside the range            Limited when taken (Encoding, above); the limited value is used, and the
+                                   packet is forwarded as it came.
+Two schedule packets in one        The later one wins, as for the five values.
+blanking
+================================== ==============================================================================
+
+The order between a schedule packet and the packet of the five values is free: each updates only its own pending copy, and both become active at the same frame start.
 
 Clock, reset and clock gating
 -----------------------------
@@ -531,7 +619,7 @@ Video cadence
 
 The grade keeps the line schedule in cycles, and the rules of Video timing and the input window apply in cycles as written. Pixels are correct for line periods of 16,296 or 16,297 cycles, which is 13.037 to 13.038 us at 1.25 GHz, and the output timing and latency hold up to 16,300 cycles (13.040 us). Beats must still follow each other by 7 cycles (5.6 ns) or more, and each word must meet its deadline of 48j + 640 cycles. The 1080p raster of 2,200 by 1,125 pixel clocks at 168.75 MHz, 27/200 of 1.25 GHz, is such a source, at 68.2 frames a second.
 
-A 1080p60 source at 1.25 GHz is outside the rules. Its line of 2,200 pixel clocks of 148.5 MHz is 18,518.5 cycles. The line timer then ticks 16,300 cycles after each line start, about 2,218 cycles before the next one, and each row loses its schedule (Line schedule). Its beats, 8.42 cycles apart on average, also miss the word deadline from about beat 1,440 onwards, by up to 201 cycles at beat 1,919, and each row would count as late. The timer cannot move past the longer line, because D must be at least three timer periods and 300 cycles (Latency). A timer of 18,519 cycles would take D to at least 55,857 cycles, while the grade keeps D = 49,200. Clock the block at 1.1 GHz for a 1080p60 source, for which the same layout is signed off.
+At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line of 2,200 pixel clocks of 148.5 MHz is 18,518.5 cycles. The line timer then ticks 16,300 cycles after each line start, about 2,218 cycles before the next one, and each row loses its schedule (Line schedule). Its beats, 8.42 cycles apart on average, also miss the word deadline from about beat 1,440 onwards, by up to 201 cycles at beat 1,919, and each row would count as late. The timer cannot move past the longer line, because D must be at least three timer periods and 300 cycles (Latency). A timer of 18,519 cycles would take D to at least 55,857 cycles, while the grade keeps D = 49,200. Release 1.5 had no other setting, so it took a 1080p60 source only at 1.1 GHz. From release 1.6 the line period setting takes it at 1.25 GHz with L = 18,522 and E = 208, and D = 55,866 cycles (44.693 us), and a 1080p50 source at either clock (Line period setting).
 
 Sizes
 -----
@@ -623,7 +711,7 @@ Signal (driver)                 Meaning
                                 closes the input
 ``video_input`` outputs:
 ``line_tick``                   schedule cycle 0 of a tick (1 cycle); ``tick_real`` with it: the tick is a line start
-``schedule_count[14:0]``        schedule cycle of the current tick, 0 in the tick cycle, saturating at 16,383
+``schedule_count[14:0]``        schedule cycle of the current tick, 0 in the tick cycle, saturating at 32,767 (16,383 before release 1.6)
 ``tag_write``                   tag of row n (valid while the row is written)
 ``tag_census``                  tag of row n-1
 ``tag_reverse``                 tag of row n-2
