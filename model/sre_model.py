@@ -16,6 +16,13 @@ LONGEST_LINE = 16297
 ON_TIME_SLACK = 640
 LATE_LIMIT = 250
 
+# Line period setting: reset value, range of L, limit of E and the view side's lead in D = 3L + 300
+RESET_LINE_PERIOD = 16300
+LONGEST_LINE_PERIOD = 32767
+PASS_DELAY_LIMIT = 296
+PASS_DELAY_MARGIN = 16284
+VIEW_LEAD = 300
+
 # Sample range, clear of the codes 0-3 and 1020-1023 that the display link reserves
 SAMPLE_LOW = 4
 SAMPLE_HIGH = 1019
@@ -79,6 +86,42 @@ def settings_from_packet(data):
     penalty2 = min((data >> 16) & 0xFF, 239)
     penalty1 = min((data >> 8) & 0xFF, penalty2)
     return Settings(baseline, penalty1, penalty2, (data >> 24) & 0xFF, (data >> 32) & 0xFF)
+
+
+@dataclass(frozen=True)
+class LineSetting:
+    """One line period setting, already limited: line timer period L and pass delay E."""
+    line_period: int = RESET_LINE_PERIOD
+    pass_delay: int = 0
+
+    @property
+    def latency(self):
+        return 3 * self.line_period + VIEW_LEAD
+
+    @property
+    def line_periods(self):
+        """The two line periods of a source that meets the rules at this setting."""
+        return (self.line_period - 4, self.line_period - 3)
+
+    @property
+    def deadline(self):
+        """Word j is on time when its last beat arrives by 48j + deadline."""
+        return ON_TIME_SLACK + self.pass_delay
+
+
+RESET_LINE_SETTING = LineSetting()
+
+
+def line_setting_from_packet(data):
+    """Limit a 40-bit schedule packet as the input port does when it takes it."""
+    line_period = max(data & 0x7FFF, RESET_LINE_PERIOD)
+    pass_delay = min((data >> 16) & 0x1FF, PASS_DELAY_LIMIT, line_period - PASS_DELAY_MARGIN)
+    return LineSetting(line_period, pass_delay)
+
+
+def packet_from_line_setting(line_period, pass_delay):
+    """Pack raw L and E into a schedule packet, reserved bits at 0."""
+    return (line_period & 0x7FFF) | (pass_delay & 0x1FF) << 16
 
 
 def packet_from_values(baseline, penalty1, penalty2, threshold_luma, threshold_chroma):
@@ -505,6 +548,7 @@ class Row:
 class Frame:
     settings: Settings
     epoch: int = 0
+    setting: LineSetting = RESET_LINE_SETTING
     rows: list = field(default_factory=list)
     cut: bool = False
     problems: list = field(default_factory=list)
@@ -520,10 +564,11 @@ class Output:
     kind: int = 1
     data: int = 0
     filler: bool = False
+    latency: int = LATENCY
 
     @property
     def output_cycle(self):
-        return self.input_cycle + LATENCY
+        return self.input_cycle + self.latency
 
 
 @dataclass
@@ -535,23 +580,35 @@ class Stream:
     discarded: list
     ticks: list
     event_discards: list
+    tick_periods: dict = field(default_factory=dict)
+    early_frames: list = field(default_factory=list)
 
 
-def word_lateness(row):
-    """Cycles by which the worst of the words that a row carries misses 48j + 640."""
+def word_lateness(row, slack=ON_TIME_SLACK):
+    """Cycles by which the worst of the words that a row carries misses 48j + slack."""
     arrivals = row.arrivals()
-    worst = -ON_TIME_SLACK
+    worst = -slack
     for word in range((len(arrivals) + 5) // 6):
         last = min(6 * word + 5, len(arrivals) - 1)
-        worst = max(worst, arrivals[last] - 48 * word - ON_TIME_SLACK)
+        worst = max(worst, arrivals[last] - 48 * word - slack)
     return worst
 
 
+def row_late(row):
+    """Cycles by which the worst word of a row misses its deadline 48j + 640 + E at its frame's setting."""
+    return word_lateness(row, row.frame.setting.deadline)
+
+
+def beyond_late_limit(row):
+    """A word of the row ends after 48j + 890, the bound of the late-row outcomes at every setting."""
+    return word_lateness(row) > LATE_LIMIT
+
+
 def lateness(row, width):
-    """Cycles by which the worst word of a row misses 48j + 640; None for a row short of words."""
+    """Cycles by which the worst word of a row misses its deadline; None for a row short of words."""
     if (row.width + 5) // 6 < (width + 5) // 6:
         return None
-    return word_lateness(row)
+    return row_late(row)
 
 
 def take_beats(entries):
@@ -567,6 +624,10 @@ def take_beats(entries):
     ticks = []
 
     pending = RESET_SETTINGS
+    pending_line = RESET_LINE_SETTING
+    active_line = RESET_LINE_SETTING
+    tick_periods = {}
+    early_frames = []
     frame = None
     row = None
     previous_cycle = None
@@ -577,7 +638,7 @@ def take_beats(entries):
     resets = sorted(resets, key=lambda reset: reset.cycle)
 
     def apply_reset(reset):
-        nonlocal pending, frame, row, previous_cycle, previous_config, fifo, epoch
+        nonlocal pending, pending_line, active_line, frame, row, previous_cycle, previous_config, fifo, epoch
         epoch += 1
         if frame is not None:
             frame.cut = True
@@ -586,6 +647,8 @@ def take_beats(entries):
             if output.input_cycle < edge and output.output_cycle >= edge + 1:
                 output.kind = 0
         pending = RESET_SETTINGS
+        pending_line = RESET_LINE_SETTING
+        active_line = RESET_LINE_SETTING
         frame = None
         row = None
         previous_cycle = None
@@ -611,8 +674,15 @@ def take_beats(entries):
             is_event = True
         else:
             if beat.line_start and beat.frame_start:
-                frame = Frame(pending, epoch)
+
+                # Activate the pending setting. A smaller D must not bring the frame's output ahead of a
+                # beat taken before it, or the frame's times are not specified.
+                leaving = max([output.output_cycle for output in outputs if output.kind != 0] + [-1])
+                active_line = pending_line
+                frame = Frame(pending, epoch, active_line)
                 frames.append(frame)
+                if cycle + active_line.latency <= leaving:
+                    early_frames.append(frame)
             if frame is None:
                 discarded.append((beat, "no frame"))
                 continue
@@ -620,6 +690,7 @@ def take_beats(entries):
                 row = Row(frame, len(frame.rows), cycle)
                 frame.rows.append(row)
                 ticks.append(("real", cycle))
+                tick_periods[cycle] = active_line.line_period
             elif row is None or row.ended:
                 discarded.append((beat, "outside row"))
                 continue
@@ -631,7 +702,9 @@ def take_beats(entries):
         taken.append(beat)
         previous_cycle = cycle
         previous_config = beat.config
-        if beat.config:
+        if beat.config and beat.line_end:
+            pending_line = line_setting_from_packet(beat.data)
+        elif beat.config:
             pending = settings_from_packet(beat.data)
         else:
             row.cycles.append(cycle)
@@ -640,7 +713,7 @@ def take_beats(entries):
                 row.ended = True
 
         # Pass events through the timestamp FIFO
-        fifo = [arrival for arrival in fifo if arrival > cycle - LATENCY]
+        fifo = [due for due in fifo if due > cycle]
         if not beat.config and row.stopped_at is not None:
             continue
         if is_event:
@@ -649,18 +722,18 @@ def take_beats(entries):
                 if not beat.config:
                     row.stopped_at = row.width - 1
                 continue
-            fifo.append(cycle)
+            fifo.append(cycle + active_line.latency)
         if beat.config:
-            outputs.append(Output(cycle, beat))
+            outputs.append(Output(cycle, beat, latency=active_line.latency))
         else:
-            outputs.append(Output(cycle, beat, row, row.width - 1))
+            outputs.append(Output(cycle, beat, row, row.width - 1, latency=active_line.latency))
 
     while reset_index < len(resets):
         apply_reset(resets[reset_index])
         reset_index += 1
 
     outputs = [output for output in outputs if output.kind != 0]
-    return Stream(frames, outputs, taken, discarded, ticks, event_discards)
+    return Stream(frames, outputs, taken, discarded, ticks, event_discards, tick_periods, early_frames)
 
 
 def line_ticks(stream, end_cycle):
@@ -668,13 +741,15 @@ def line_ticks(stream, end_cycle):
     marks = sorted(stream.ticks, key=lambda tick: (tick[1], tick[0] != "reset"))
     result = []
     running = None
+    period = LINE_TIMEOUT
     for kind, cycle in marks + [("stop", end_cycle + 1)]:
-        while running is not None and running + LINE_TIMEOUT < cycle:
-            running += LINE_TIMEOUT
+        while running is not None and running + period < cycle:
+            running += period
             result.append(("internal", running))
         if kind == "real":
             result.append(("real", cycle))
             running = cycle
+            period = stream.tick_periods.get(cycle, LINE_TIMEOUT)
         elif kind == "reset":
             result.append(("reset", cycle))
             running = None
@@ -690,8 +765,10 @@ def judge_frames(stream):
         width = rows[0].width
         if frame.cut:
             rows = rows[:-1] or rows
+        if frame in stream.early_frames:
+            frame.problems.append("starts before the output of a beat taken with a larger D")
         for previous, current in zip(rows, rows[1:]):
-            if current.tick - previous.tick not in (SHORTEST_LINE, LONGEST_LINE):
+            if current.tick - previous.tick not in frame.setting.line_periods:
                 frame.problems.append("line period %d" % (current.tick - previous.tick))
         for row in rows:
             short = (row.width + 5) // 6 < (width + 5) // 6
@@ -701,7 +778,8 @@ def judge_frames(stream):
             frame.problems.append("timestamp FIFO overflow")
         if number + 1 < len(stream.frames) and stream.frames[number + 1].rows:
             following = stream.frames[number + 1]
-            if following.epoch == frame.epoch and following.rows[0].tick - rows[-1].tick < 5 * SHORTEST_LINE:
+            blank = 5 * frame.setting.line_periods[0]
+            if following.epoch == frame.epoch and following.rows[0].tick - rows[-1].tick < blank:
                 frame.problems.append("next frame too early")
                 following.problems.append("frame too early after the one before")
 
@@ -727,7 +805,7 @@ def row_outcomes(frame):
             outcomes.append("open")
             continue
         if index + 1 < len(rows) and late[index + 1]:
-            if word_lateness(rows[index + 1]) > LATE_LIMIT:
+            if beyond_late_limit(rows[index + 1]):
                 outcomes.append("open")
             else:
                 outcomes.append("input")
@@ -740,7 +818,7 @@ def issued_pixels(row, cut_tick):
     """Pixels of a row that the view side issues before the tick that ends its period. It stops at the tick
     and runs at most ISSUE_AHEAD pixels ahead of the port, so pixel x needs pixel x-4 out by the tick + 3."""
     for x in range(ISSUE_AHEAD, row.width):
-        if row.cycles[x - ISSUE_AHEAD] + LATENCY > cut_tick + ISSUE_STOP:
+        if row.cycles[x - ISSUE_AHEAD] + row.frame.setting.latency > cut_tick + ISSUE_STOP:
             return x
     return row.width
 
@@ -751,9 +829,10 @@ def cut_rows(stream):
     rows = [row for frame in stream.frames if not frame.problems for row in frame.rows]
     if not rows:
         return
-    ticks = line_ticks(stream, max(row.tick for row in rows) + 5 * LINE_TIMEOUT)
+    longest = max(row.frame.setting.line_period for row in rows)
+    ticks = line_ticks(stream, max(row.tick for row in rows) + 5 * longest)
     for row in rows:
-        if word_lateness(row) > LATE_LIMIT:
+        if row_late(row) > 0 and beyond_late_limit(row):
             continue
 
         # Take the tick that ends the row's view period, three ticks after the one that starts it
@@ -775,15 +854,17 @@ def render_frame(frame, rows_wanted=None):
     return results
 
 
-def run_stream(entries, progress=None):
-    """Expected output beats of a stimulus, with data and kind filled in."""
+def run_stream(entries, progress=None, render_all=False):
+    """Expected output beats of a stimulus, with data and kind filled in. With render_all every row is
+    rendered and no row is cut off, which is what a user expects of a source that breaks the rules."""
     stream = take_beats(entries)
-    judge_frames(stream)
+    if not render_all:
+        judge_frames(stream)
     leaving = {id(output.row) for output in stream.outputs if output.row is not None}
     for number, frame in enumerate(stream.frames):
         if not frame.rows:
             continue
-        outcomes = row_outcomes(frame)
+        outcomes = ["render"] * len(frame.rows) if render_all else row_outcomes(frame)
         wanted = {index for index, outcome in enumerate(outcomes)
                   if outcome == "render" and id(frame.rows[index]) in leaving}
         if progress:
@@ -794,7 +875,8 @@ def run_stream(entries, progress=None):
         for row, outcome in zip(frame.rows, outcomes):
             row.outcome = outcome
             row.stages = stages.get(row.index)
-    cut_rows(stream)
+    if not render_all:
+        cut_rows(stream)
     for output in stream.outputs:
         if output.beat.config:
             output.kind = 1
