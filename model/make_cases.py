@@ -282,6 +282,10 @@ class Stimulus:
     def raw_config(self, cycle, data):
         self.entries.append(model.Beat(cycle, data, config=True))
 
+    def schedule(self, cycle, line_period, pass_delay, reserved=0):
+        data = model.packet_from_line_setting(line_period, pass_delay) | reserved
+        self.entries.append(model.Beat(cycle, data, line_end=True, config=True))
+
     def reset(self, cycle, length):
         self.entries.append(model.Reset(cycle, length))
 
@@ -322,7 +326,8 @@ def write_case(cases, name, stimulus, stream):
     entries = stimulus.ordered()
     last_input = max(entry.cycle for entry in entries)
     last_output = max([output.output_cycle for output in stream.outputs] + [0])
-    end_cycle = max(last_input + model.LATENCY, last_output) + 64
+    latency = max([model.LATENCY] + [output.latency for output in stream.outputs])
+    end_cycle = max(last_input + latency, last_output) + 64
 
     with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
         handle.write(HEADER + "\n")
@@ -867,6 +872,272 @@ def case_wide():
     return stimulus
 
 
+# Rasters of 148.5 MHz pixels at the engine's clock: (pixel clocks per line, clock over pixel clock)
+RASTERS = {
+    "1080p60_1100": (2200, (200, 27)),
+    "1080p50_1100": (2640, (200, 27)),
+    "1080p60_1250": (2200, (2500, 297)),
+    "1080p50_1250": (2640, (2500, 297)),
+}
+
+# Line period setting for each raster (Specification, Line period setting)
+RASTER_SETTINGS = {
+    "1080p60_1100": (16300, 0),
+    "1080p50_1100": (19559, 0),
+    "1080p60_1250": (18522, 208),
+    "1080p50_1250": (22226, 208),
+}
+
+VERTICAL_BLANKING = 45
+
+
+class Raster:
+    """Line starts and beat times of a raster, rounded down to the engine's clock edges."""
+
+    def __init__(self, line_clocks, ratio):
+        self.line_clocks = line_clocks
+        self.numerator, self.denominator = ratio
+
+    def cycle(self, clock):
+        return clock * self.numerator // self.denominator
+
+    def line(self, line):
+        return self.cycle(line * self.line_clocks)
+
+    def arrivals(self, line, width):
+        start = self.line(line)
+        return [self.cycle(line * self.line_clocks + x) - start for x in range(width)]
+
+
+def raster_rows(stimulus, raster, scene, first_line, start, arrivals=None):
+    """Rows of a scene on a raster from first_line, with line 0 of the raster at cycle start."""
+    for row in range(scene.rows):
+        line = first_line + row
+        timing = arrivals(row, line) if arrivals else raster.arrivals(line, scene.width)
+        stimulus.row(start + raster.line(line), scene.beats(row), timing, frame_start=row == 0)
+    return start + raster.line(first_line + scene.rows - 1)
+
+
+def check_on_time(raster, setting, lines, width):
+    """Require that every line period is L-4 or L-3 and every word meets 48j + 640 + E."""
+    for line in lines:
+        period = raster.line(line + 1) - raster.line(line)
+        assert period in setting.line_periods, (line, period, setting)
+        arrivals = raster.arrivals(line, width)
+        worst = max(arrivals[min(6 * word + 5, width - 1)] - 48 * word for word in range((width + 5) // 6))
+        assert worst <= setting.deadline, (line, worst, setting)
+
+
+def case_raster(name, with_packet=True):
+    """Two frames of a 1080p raster at full width, a few rows each, 45 blank lines apart, with the raster's
+    line period setting sent in a schedule packet before the first frame."""
+    raster = Raster(*RASTERS[name])
+    setting = model.line_setting_from_packet(model.packet_from_line_setting(*RASTER_SETTINGS[name]))
+    stimulus = Stimulus()
+    start = stimulus.base
+    rows = 3
+    check_on_time(raster, setting, range(2 * rows + VERTICAL_BLANKING), 1920)
+
+    # Send both packets in the blanking before the first frame
+    first_tick = start + raster.line(1)
+    if with_packet:
+        stimulus.schedule(first_tick - 4000, *RASTER_SETTINGS[name])
+    stimulus.config(first_tick - 3000, baseline=80, penalty1=6, penalty2=90, threshold_luma=14, threshold_chroma=18)
+    scene = Scene(170 + sorted(RASTERS).index(name), 1920, rows, background=7.0)
+    scene.add(250, 420, 19.0)
+    scene.add(1100, 1180, 44.5)
+    scene.add(1600, 1750, 12.25)
+    raster_rows(stimulus, raster, scene, 1, start)
+
+    # Send the second frame after the raster's 45 blank lines
+    second = Scene(180 + sorted(RASTERS).index(name), 1920, rows, background=5.5)
+    second.add(600, 900, 27.75)
+    raster_rows(stimulus, raster, second, 1 + rows + VERTICAL_BLANKING, start)
+    return stimulus
+
+
+def case_raster_1080p60_1100():
+    return case_raster("1080p60_1100")
+
+
+def case_raster_1080p50_1100():
+    return case_raster("1080p50_1100")
+
+
+def case_raster_1080p60_1250():
+    return case_raster("1080p60_1250")
+
+
+def case_raster_1080p50_1250():
+    return case_raster("1080p50_1250")
+
+
+def blank_start(setting, last_tick):
+    """Earliest line start of the next frame: five shortest periods of the setting after the last row's."""
+    return last_tick + 5 * setting.line_periods[0]
+
+
+def case_setting_change():
+    """Frames at the reset setting, a schedule packet in the blanking while their last rows drain, frames at
+    L = 22,226 and E = 208, and back to the reset setting the same way."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(22226, 208)
+    short_raster = Raster(*RASTERS["1080p60_1100"])
+    long_raster = Raster(*RASTERS["1080p50_1250"])
+    width = 384
+
+    # Run a frame at the reset setting
+    stimulus.config(start + short_raster.line(1) - 3000, baseline=72)
+    scene = Scene(191, width, 3, background=6.0)
+    scene.add(100, 180, 17.5)
+    last_tick = raster_rows(stimulus, short_raster, scene, 1, start)
+
+    # Send the packet one line period after the last row, while the pipeline still drains its rows
+    stimulus.schedule(last_tick + reset_setting.line_period, 22226, 208)
+    start = blank_start(reset_setting, last_tick) + 1000 - long_raster.line(0)
+    scene = Scene(192, width, 3, background=5.0)
+    scene.add(60, 140, 23.0)
+    scene.add(250, 300, 40.25)
+
+    # Close the worst word of rows 1 and 2 at 48j + 640 + 208 and + 120, which E = 0 would take as late
+    def slow_rows(row, line):
+        arrivals = long_raster.arrivals(line, width)
+        worst = max(arrivals[min(6 * word + 5, width - 1)] - 48 * word - model.ON_TIME_SLACK
+                    for word in range((width + 5) // 6))
+        shift = [0, 208, 120][row] - worst if row else 0
+        return [0] + [arrival + shift for arrival in arrivals[1:]]
+    check_on_time(long_raster, long_setting, range(4), width)
+    last_tick = raster_rows(stimulus, long_raster, scene, 0, start, slow_rows)
+
+    # Go back to the reset setting. D falls by 17,778 cycles, which the blanking covers many times over.
+    stimulus.schedule(last_tick + long_setting.line_period // 2, 16300, 0)
+    stimulus.config(last_tick + long_setting.line_period, baseline=40, penalty1=5)
+    start = blank_start(long_setting, last_tick) + 500 - short_raster.line(0)
+    scene = Scene(193, width, 3, background=4.5)
+    scene.add(200, 260, 30.0)
+    raster_rows(stimulus, short_raster, scene, 0, start)
+    return stimulus
+
+
+def case_setting_reset():
+    """A reset in the middle of a frame at L = 19,559, then a frame start in the first cycle after reset ends,
+    which runs at the reset setting, and a second reset followed by a schedule packet in its first cycle."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    long_raster = Raster(*RASTERS["1080p50_1100"])
+    short_raster = Raster(*RASTERS["1080p60_1100"])
+    width = 96
+
+    # Run a frame at L = 19,559 and reset while its row 3 arrives
+    stimulus.schedule(start + long_raster.line(1) - 4000, 19559, 0)
+    stimulus.config(start + long_raster.line(1) - 3000, baseline=90, penalty1=9, penalty2=70)
+    scene = Scene(201, width, 4, background=5.0)
+    scene.add(30, 55, 11.0)
+    raster_rows(stimulus, long_raster, scene, 1, start)
+    reset_cycle = start + long_raster.line(4) + 400
+    stimulus.reset(reset_cycle, 10)
+
+    # Stop the source at the reset, in the middle of row 3
+    stimulus.entries = [entry for entry in stimulus.entries if entry.cycle < reset_cycle or isinstance(entry, model.Reset)]
+
+    # Start a frame at the reset setting at the first edge that can take a beat
+    first_edge = reset_cycle + 10 - 1 + model.RESET_DEPTH + 1
+    scene = Scene(202, width, 3, background=6.0)
+    scene.add(40, 60, 14.0)
+    last_tick = raster_rows(stimulus, short_raster, scene, 0, first_edge)
+
+    # Send a packet at L = 19,559 in the blanking, reset, and send L = 18,522 and E = 208 at the first edge
+    # that can take a beat. The frame after it runs at L = 18,522.
+    stimulus.schedule(last_tick + 20000, 19559, 0)
+    reset_cycle = last_tick + 40000
+    stimulus.reset(reset_cycle, 5)
+    first_edge = reset_cycle + 5 - 1 + model.RESET_DEPTH + 1
+    stimulus.schedule(first_edge, 18522, 208)
+    raster = Raster(*RASTERS["1080p60_1250"])
+    scene = Scene(203, width, 4, background=4.0)
+    scene.add(20, 50, 9.5)
+    raster_rows(stimulus, raster, scene, 1, first_edge + 3000 - raster.line(1))
+    return stimulus
+
+
+def case_setting_limits():
+    """Schedule packets outside the range: L below 16,300 with E above 296, and L = 16,400 with E = 300 and
+    every reserved bit set. Rows close their words late for E = 0 but on time at the limited E."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    raster = Raster(*RASTERS["1080p60_1100"])
+    width = 96
+
+    # Take L = 1,000 and E = 511 as L = 16,300 and E = 16
+    stimulus.schedule(start + raster.line(1) - 4000, 1000, 511)
+    stimulus.config(start + raster.line(1) - 3000, baseline=64, penalty1=7)
+    limited = model.line_setting_from_packet(model.packet_from_line_setting(1000, 511))
+    assert limited == model.LineSetting(16300, 16)
+    scene = Scene(211, width, 4, background=5.0)
+    scene.add(30, 60, 12.0)
+    last_word = (width - 1) // 6
+
+    def late_by(amount):
+        def timing(row, line):
+            arrivals = raster.arrivals(line, width)
+            if row in (1, 2):
+                for x in range(6 * last_word, width):
+                    arrivals[x] = 48 * last_word + model.ON_TIME_SLACK + amount - 7 * (width - 1 - x)
+            return arrivals
+        return timing
+    last_tick = raster_rows(stimulus, raster, scene, 1, start, late_by(limited.pass_delay))
+
+    # Take L = 16,400 and E = 300 with the reserved bits set as L = 16,400 and E = 116
+    reserved = 1 << 15 | (2**15 - 1) << 25
+    stimulus.schedule(last_tick + 20000, 16400, 300, reserved)
+    limited = model.line_setting_from_packet(model.packet_from_line_setting(16400, 300) | reserved)
+    assert limited == model.LineSetting(16400, 116)
+    wide = Raster(2200, (32793, 4400))
+    check_on_time(wide, limited, range(5), width)
+    scene = Scene(212, width, 4, background=6.0)
+    scene.add(50, 80, 15.5)
+    start = blank_start(model.LineSetting(16300, 16), last_tick) + 2000 - wide.line(0)
+    raster_rows(stimulus, wide, scene, 0, start, late_by(limited.pass_delay))
+    return stimulus
+
+
+def case_short_internal_later():
+    """A frame of 16 rows that writes every ring position, then a frame whose short row is followed by an
+    internal tick, so the position that the tick takes holds words of a row of the first frame, then a frame
+    of full rows."""
+    stimulus = Stimulus()
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
+    width = 96
+    first = Scene(221, width, 16, background=5.0)
+    first.add(20, 50, 10.0)
+    stimulus.frame(first, 1)
+
+    # Send row 2 with 45 beats and skip a cadence line after it, as in the short_internal case
+    line = next_frame_line(16)
+    short = 45
+    scene = Scene(222, width, 5, background=6.0)
+    scene.add(30, 60, 12.0)
+    for row in range(scene.rows):
+        data = scene.beats(row)
+        if row == 2:
+            data = data[:short]
+            tick = stimulus.line_tick(line)
+        if row == 3:
+            line += 1
+            stimulus.base += tick + model.LINE_TIMEOUT + model.SHORTEST_LINE - stimulus.line_tick(line)
+        stimulus.row(stimulus.line_tick(line), data, cadence_arrivals(line, width), frame_start=row == 0)
+        line += 1
+
+    # Send a frame of full rows, which must all leave correct
+    line = next_frame_line(line - 1)
+    last = Scene(223, width, 3, background=5.0)
+    last.add(40, 64, 9.5)
+    stimulus.frame(last, line)
+    return stimulus
+
+
 def stream_part(stream, start, end):
     """Frame outcomes and output beats with inputs from cycle start to end-1, their cycles made relative to start."""
     outcomes = [[row.outcome for row in frame.rows] for frame in stream.frames
@@ -1025,7 +1296,17 @@ CASE_BUILDERS = {
     "short_cut": case_short_cut,
     "short_internal": case_short_internal,
     "wide": case_wide,
+    "raster_1080p60_1100": case_raster_1080p60_1100,
+    "raster_1080p50_1100": case_raster_1080p50_1100,
+    "raster_1080p60_1250": case_raster_1080p60_1250,
+    "raster_1080p50_1250": case_raster_1080p50_1250,
+    "setting_change": case_setting_change,
+    "setting_reset": case_setting_reset,
+    "setting_limits": case_setting_limits,
+    "short_internal_later": case_short_internal_later,
 }
+
+RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
 
 # Counts that show what a case reaches
 CASE_COUNTS = {
@@ -1044,15 +1325,29 @@ def drop_first_frame(stimulus):
                                 and entry.cycle >= starts[0] and (end is None or entry.cycle < end))]
 
 
-def build(name, cases=CASES, progress=print, without_first_frame=False, late_line=LATE_SHORT_LINE):
+def drop_schedule_packets(stimulus):
+    stimulus.entries = [entry for entry in stimulus.entries
+                        if not (isinstance(entry, model.Beat) and entry.config and entry.line_end)]
+
+
+def build(name, cases=CASES, progress=print, without_first_frame=False, late_line=LATE_SHORT_LINE,
+          without_schedule=False):
     started = time.time()
     progress("case %s: building the stimulus" % name)
     stimulus = CASE_BUILDERS[name](late_line) if name == "late_short" else CASE_BUILDERS[name]()
     if without_first_frame:
         progress("case %s: leaving out the pixel beats of the first frame" % name)
         drop_first_frame(stimulus)
+    if without_schedule:
+        progress("case %s: leaving out the schedule packets and rendering every row at D = %d"
+                 % (name, model.LATENCY))
+        drop_schedule_packets(stimulus)
     progress("case %s: running the model on %d entries" % (name, len(stimulus.entries)))
-    stream = model.run_stream(stimulus.ordered(), progress=lambda text: progress("case %s: %s" % (name, text)))
+    stream = model.run_stream(stimulus.ordered(), progress=lambda text: progress("case %s: %s" % (name, text)),
+                              render_all=without_schedule)
+    if stream.early_frames:
+        raise SystemExit("case %s: a frame starts before the output of a beat taken with a larger D, so its "
+                         "times are not specified" % name)
     end_cycle = write_case(cases, name, stimulus, stream)
     kinds = [output.kind for output in stream.outputs]
     progress("case %s: %d output beats (%d unspecified), %d discarded inputs, end cycle %d, %.1f s"
@@ -1080,14 +1375,18 @@ def main():
                         help="leave out the pixel beats of each case's first frame (only with --out)")
     parser.add_argument("--late-short-line", type=int, default=LATE_SHORT_LINE,
                         help="cadence line of the late part's first row in late_short (only with --out)")
+    parser.add_argument("--without-schedule", action="store_true",
+                        help="leave out the schedule packets and expect every row rendered at the reset setting's "
+                             "D, as release 1.5 promised (only with --out)")
     arguments = parser.parse_args()
-    variant = arguments.without_first_frame or arguments.late_short_line != LATE_SHORT_LINE
+    variant = (arguments.without_first_frame or arguments.without_schedule
+               or arguments.late_short_line != LATE_SHORT_LINE)
     if variant and os.path.abspath(arguments.out) == os.path.abspath(CASES):
-        parser.error("--without-first-frame and --late-short-line write variants, which need an --out folder "
-                     "of their own")
+        parser.error("--without-first-frame, --without-schedule and --late-short-line write variants, which need "
+                     "an --out folder of their own")
     for name in arguments.case or list(CASE_BUILDERS):
         build(name, arguments.out, without_first_frame=arguments.without_first_frame,
-              late_line=arguments.late_short_line)
+              late_line=arguments.late_short_line, without_schedule=arguments.without_schedule)
     print("done")
 
 
