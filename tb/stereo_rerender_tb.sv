@@ -7,7 +7,7 @@ module stereo_rerender_tb;
   localparam int RESET_CYCLES = 16;
   localparam int ENTRIES = 65536;
   localparam int WATCHDOG_MARGIN = 2000;
-  localparam int CYCLE_LIMIT = 2000000;
+  localparam int CYCLE_LIMIT = 4000000;
   localparam int REPORT_LIMIT = 10;
   localparam int PROGRESS_INTERVAL = 100000;
 
@@ -27,7 +27,19 @@ module stereo_rerender_tb;
   localparam int ISSUE_STOP = 3;
   localparam logic [39:0] BLACK_PAIR = {10'd512, 10'd64, 10'd512, 10'd64};
 
-  // Run options
+  // Line period setting (Specification, Line period setting): reset L, range, E limit, D = 3L + 300
+  localparam int LINE_PERIOD_LOWEST = 16300;
+  localparam int PASS_DELAY_LIMIT = 296;
+  localparam int PASS_DELAY_MARGIN = 16284;
+  localparam int VIEW_LEAD = 300;
+  localparam int MAX_WIDTH = 1920;
+  localparam int MIN_SPACING = 7;
+
+  // Run options. A run can name several cases, separated by commas, which run one after another, each
+  // from a reset of RESET_CYCLES cycles.
+  string test_list;
+  string test_names [$];
+  int test_index = 0;
   string test_name;
   string case_directory;
   string stimulus_path;
@@ -110,6 +122,18 @@ module stereo_rerender_tb;
   int filler_compared = 0;
   int filler_black = 0;
 
+  // Line period setting decoded from the stimulus: D of each taken input beat (0 when discarded), the
+  // active L of each taken line start, and the shortest line period of each beat's frame
+  int beat_latency [ENTRIES];
+  int beat_period [ENTRIES];
+  int beat_shortest [ENTRIES];
+  int expected_latency [ENTRIES];
+  int frames_decoded = 0;
+  int missing_beats = 0;
+  int wrong_beats = 0;
+  int unexpected_beats = 0;
+  int first_error_cycle = -1;
+
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
   endfunction
@@ -137,6 +161,9 @@ module stereo_rerender_tb;
 
   task automatic fail(string message);
     errors++;
+    if (first_error_cycle < 0 && loaded) begin
+      first_error_cycle = monitor_cycle - 1;
+    end
     if (reported < REPORT_LIMIT) begin
       $display("ERROR: %s", message);
       reported++;
@@ -182,6 +209,146 @@ module stereo_rerender_tb;
     end
   endtask
 
+  // Take the stimulus through the input rules (Interface, Input beats) and the line period setting, and note
+  // for every taken beat its D = 3L + 300 of the setting active when it is taken. A schedule packet updates
+  // the pending setting, a taken frame-start beat makes it active, and a reset returns both to 16,300 and 0.
+  task automatic decode_settings();
+    int pending_period;
+    int pending_delay;
+    int active_period;
+    int active_delay;
+    int previous_taken;
+    int row_beats;
+    bit in_frame;
+    bit in_row;
+    int reset_from [$];
+    int reset_to [$];
+    int reset_next;
+    int frame_first;
+    int frame_last_start;
+    int shortest;
+    int raw_period;
+    int raw_delay;
+    int cycle;
+    logic [3:0] flags;
+    logic [39:0] data;
+
+    pending_period = LINE_PERIOD_LOWEST;
+    pending_delay = 0;
+    active_period = LINE_PERIOD_LOWEST;
+    active_delay = 0;
+    previous_taken = -1000;
+    in_frame = 1'b0;
+    in_row = 1'b0;
+    row_beats = 0;
+    frame_first = -1;
+    frame_last_start = -1;
+    shortest = 0;
+    frames_decoded = 0;
+
+    for (int index = 0; index < stimulus_count; index++) begin
+      beat_latency[index] = 0;
+      beat_period[index] = 0;
+      beat_shortest[index] = 0;
+      if (field_kind(stimulus[index]) == KIND_RESET) begin
+        reset_from.push_back(field_cycle(stimulus[index]) + RESET_DEPTH);
+        reset_to.push_back(field_cycle(stimulus[index]) + int'(stimulus[index][31:0]) - 1 + RESET_DEPTH);
+      end
+    end
+    reset_next = 0;
+
+    for (int index = 0; index < stimulus_count; index++) begin
+      cycle = field_cycle(stimulus[index]);
+      flags = field_flags(stimulus[index]);
+      data = field_data(stimulus[index]);
+
+      // Apply the resets that act at or before this edge
+      while (reset_next < reset_from.size() && reset_from[reset_next] <= cycle) begin
+        reset_next++;
+        pending_period = LINE_PERIOD_LOWEST;
+        pending_delay = 0;
+        active_period = LINE_PERIOD_LOWEST;
+        active_delay = 0;
+        previous_taken = -1000;
+        in_frame = 1'b0;
+        in_row = 1'b0;
+        close_frame(frame_first, index, shortest);
+        frame_first = -1;
+      end
+      if (field_kind(stimulus[index]) != KIND_BEAT) begin
+        continue;
+      end
+
+      // Discard beats in reset, too close to the previous taken beat, or outside a frame or row
+      if (reset_next > 0 && cycle <= reset_to[reset_next - 1]) begin
+        continue;
+      end
+      if (cycle - previous_taken < MIN_SPACING) begin
+        continue;
+      end
+      if (!flags[3]) begin
+        if (flags[1] && flags[0]) begin
+          close_frame(frame_first, index, shortest);
+          active_period = pending_period;
+          active_delay = pending_delay;
+          in_frame = 1'b1;
+          frame_first = index;
+          frame_last_start = -1;
+          shortest = 0;
+          frames_decoded++;
+          $display("setting: frame %0d starts at input cycle %0d with L %0d, E %0d, D %0d",
+                   frames_decoded, cycle, active_period, active_delay, 3 * active_period + VIEW_LEAD);
+        end
+        if (!in_frame) begin
+          continue;
+        end
+        if (flags[1]) begin
+          if (frame_last_start >= 0 && (shortest == 0 || cycle - frame_last_start < shortest)) begin
+            shortest = cycle - frame_last_start;
+          end
+          frame_last_start = cycle;
+          in_row = 1'b1;
+          row_beats = 0;
+          beat_period[index] = active_period;
+        end else if (!in_row || row_beats >= MAX_WIDTH) begin
+          continue;
+        end
+        row_beats++;
+        if (flags[2]) begin
+          in_row = 1'b0;
+        end
+      end else if (flags[2]) begin
+        raw_period = int'(data[14:0]);
+        raw_delay = int'(data[24:16]);
+        pending_period = raw_period < LINE_PERIOD_LOWEST ? LINE_PERIOD_LOWEST : raw_period;
+        pending_delay = raw_delay;
+        if (pending_delay > PASS_DELAY_LIMIT) begin
+          pending_delay = PASS_DELAY_LIMIT;
+        end
+        if (pending_delay > pending_period - PASS_DELAY_MARGIN) begin
+          pending_delay = pending_period - PASS_DELAY_MARGIN;
+        end
+        $display("setting: schedule packet at input cycle %0d, L %0d E %0d taken as L %0d E %0d",
+                 cycle, raw_period, raw_delay, pending_period, pending_delay);
+      end
+      previous_taken = cycle;
+      beat_latency[index] = 3 * active_period + VIEW_LEAD;
+    end
+    close_frame(frame_first, stimulus_count, shortest);
+  endtask
+
+  // Give each pixel beat of a frame the frame's shortest line period
+  task automatic close_frame(int first, int next, int shortest);
+    if (first < 0) begin
+      return;
+    end
+    for (int index = first; index < next; index++) begin
+      if (field_kind(stimulus[index]) == KIND_BEAT && stimulus[index][47] == 1'b0) begin
+        beat_shortest[index] = shortest;
+      end
+    end
+  endtask
+
   // Read and check both vector files
   task automatic load_vectors(output string problem);
     int handle;
@@ -212,6 +379,9 @@ module stereo_rerender_tb;
     $fclose(handle);
     $readmemh(stimulus_path, stimulus);
     $readmemh(expected_path, expected);
+    missing_beats = 0;
+    wrong_beats = 0;
+    unexpected_beats = 0;
 
     // Walk the stimulus up to its end entry
     stimulus_count = 0;
@@ -253,6 +423,7 @@ module stereo_rerender_tb;
       return;
     end
     end_cycle = field_cycle(word);
+    decode_settings();
 
     // Walk the expected beats, matching each to its input beat
     expected_beats = 0;
@@ -304,6 +475,21 @@ module stereo_rerender_tb;
         problem = $sformatf("expected entry %0d changes the data of a configuration beat", expected_beats);
         return;
       end
+
+      // Check the beat's D against 3L + 300 of the decoded setting, and against four shortest line
+      // periods of its frame
+      expected_latency[expected_beats] = beat_latency[stimulus_index];
+      if (beat_latency[stimulus_index] == 0) begin
+        fail($sformatf("expected beat of input cycle %0d, which the input rules discard", field_input_cycle(word)));
+      end else if (field_cycle(word) - field_input_cycle(word) != beat_latency[stimulus_index]) begin
+        fail($sformatf("expected beat of input cycle %0d leaves %0d cycles later, not D = %0d of its setting",
+                       field_input_cycle(word), field_cycle(word) - field_input_cycle(word),
+                       beat_latency[stimulus_index]));
+      end
+      if (beat_shortest[stimulus_index] > 0 && beat_latency[stimulus_index] >= 4 * beat_shortest[stimulus_index]) begin
+        fail($sformatf("beat of input cycle %0d has D = %0d, not below four line periods of %0d",
+                       field_input_cycle(word), beat_latency[stimulus_index], beat_shortest[stimulus_index]));
+      end
       expected_beats++;
     end
     if (field_kind(word) != KIND_END) begin
@@ -320,9 +506,9 @@ module stereo_rerender_tb;
   endtask
 
   // Append a line tick, or a reset that stops the line timer, after the timer's own ticks before it
-  task automatic add_tick(int cycle, bit is_reset, inout int running);
-    while (running >= 0 && running + LINE_TIMER < cycle && tick_count < ENTRIES) begin
-      running += LINE_TIMER;
+  task automatic add_tick(int cycle, bit is_reset, int period_after, inout int running, inout int period);
+    while (running >= 0 && running + period < cycle && tick_count < ENTRIES) begin
+      running += period;
       tick_cycle[tick_count] = running;
       tick_reset[tick_count] = 1'b0;
       tick_count++;
@@ -333,14 +519,17 @@ module stereo_rerender_tb;
       tick_count++;
     end
     running = is_reset ? -1 : cycle;
+    period = period_after;
   endtask
 
   // Mark the expected beats that the next tick cuts off (Specification, Cut-off rows). A row's view
-  // period ends at the fourth tick after its own line start. Real ticks are taken from the expected
+  // period ends at the fourth tick after its own line start. The timer ticks every L of the setting
+  // that was active when the last line start was taken, D = 3L + 300. Real ticks are taken from the expected
   // line starts, so a line start that never leaves (timestamp FIFO overflow, reset) is missed. That
   // only moves the end of a period later, so no issued pixel is marked.
   task automatic mark_fillers();
     int running;
+    int period;
     int stimulus_index;
     int last_cycles [ISSUE_AHEAD];
     int period_end;
@@ -351,6 +540,9 @@ module stereo_rerender_tb;
 
     // Merge the expected line starts and the resets into the list of ticks
     running = -1;
+    period = LINE_TIMER;
+    tick_count = 0;
+    cut_rows = 0;
     stimulus_index = 0;
     for (int index = 0; index < expected_beats; index++) begin
       filler[index] = 1'b0;
@@ -360,23 +552,23 @@ module stereo_rerender_tb;
                && (field_kind(stimulus[stimulus_index]) != KIND_RESET
                    || field_cycle(stimulus[stimulus_index]) + RESET_DEPTH <= field_input_cycle(expected[index]))) begin
           if (field_kind(stimulus[stimulus_index]) == KIND_RESET) begin
-            add_tick(field_cycle(stimulus[stimulus_index]) + RESET_DEPTH, 1'b1, running);
+            add_tick(field_cycle(stimulus[stimulus_index]) + RESET_DEPTH, 1'b1, LINE_TIMER, running, period);
           end
           stimulus_index++;
         end
-        add_tick(field_input_cycle(expected[index]), 1'b0, running);
+        add_tick(field_input_cycle(expected[index]), 1'b0, (expected_latency[index] - VIEW_LEAD) / 3, running, period);
         row_tick[index] = tick_count - 1;
       end
     end
     while (stimulus_index < stimulus_count) begin
       if (field_kind(stimulus[stimulus_index]) == KIND_RESET) begin
-        add_tick(field_cycle(stimulus[stimulus_index]) + RESET_DEPTH, 1'b1, running);
+        add_tick(field_cycle(stimulus[stimulus_index]) + RESET_DEPTH, 1'b1, LINE_TIMER, running, period);
       end
       stimulus_index++;
     end
 
     // Close the list with the timer's ticks up to the end of the run
-    add_tick(end_cycle + 1, 1'b1, running);
+    add_tick(end_cycle + 1, 1'b1, LINE_TIMER, running, period);
 
     // Walk each row: pixel x is a filler when x >= 4 and pixel x-4 leaves after edge T+3
     for (int index = 0; index < expected_beats; index++) begin
@@ -491,19 +683,27 @@ module stereo_rerender_tb;
     gfx_plane_in <= pattern;
   endtask
 
-  // Load the run
-  initial begin
-    scan_en = 1'b0;
-    scan_in = '0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("cases=%s", case_directory)) begin
-      case_directory = "tests/cases";
-    end
+  // Load one case of the run, restart the cycle count and hold the design in reset for RESET_CYCLES
+  task automatic start_case();
+    test_name = test_names[test_index];
     stimulus_path = $sformatf("%s/%s/stimulus.hex", case_directory, test_name);
     expected_path = $sformatf("%s/%s/expected.hex", case_directory, test_name);
     $display("test %s", test_name);
+    loaded = 1'b0;
+    expected_index = 0;
+    beats_seen = 0;
+    monitor_cycle = -RESET_CYCLES;
+    drive_cycle = -RESET_CYCLES;
+    drive_entry = 0;
+    reset_until = 0;
+    rows = 0;
+    range_beats = 0;
+    range_unspecified = 0;
+    range_errors = 0;
+    range_unspecified_errors = 0;
+    filler_compared = 0;
+    filler_black = 0;
+    first_error_cycle = -1;
     load_vectors(load_problem);
     if (load_problem == "") begin
       mark_fillers();
@@ -516,17 +716,31 @@ module stereo_rerender_tb;
       drive_inputs(drive_cycle);
       loaded = 1'b1;
     end
-  end
+  endtask
 
-  // Drive the next cycle after each edge
-  always @(posedge clk) begin
-    if (loaded && !finished && drive_cycle < end_cycle) begin
-      drive_cycle++;
-      drive_inputs(drive_cycle);
+  // Load the run
+  initial begin
+    int start;
+
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
+    if (!$value$plusargs("cases=%s", case_directory)) begin
+      case_directory = "tests/cases";
+    end
+    start = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_names.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    start_case();
   end
 
-  // Output checks
+  // Output checks, then the inputs of the next cycle
   always @(posedge clk) begin
     int cycle;
     logic [127:0] word;
@@ -536,6 +750,12 @@ module stereo_rerender_tb;
 
     cycle = monitor_cycle;
     monitor_cycle++;
+
+    // Drive the next cycle. Loading the next case of the run below drives its first cycle in place of this.
+    if (loaded && !finished && drive_cycle < end_cycle) begin
+      drive_cycle++;
+      drive_inputs(drive_cycle);
+    end
 
     if (loaded) begin
       // Check the plane bus feedthrough
@@ -551,6 +771,7 @@ module stereo_rerender_tb;
       if (cycle >= 4 - RESET_CYCLES) begin
         if (expected_index < expected_beats && field_cycle(word) == cycle) begin
           if (vout_valid !== 1'b1) begin
+            missing_beats++;
             fail($sformatf("cycle %0d: missing beat of input cycle %0d, expected %s",
                            cycle, field_input_cycle(word), describe(field_flags(word), field_data(word))));
           end else begin
@@ -561,13 +782,14 @@ module stereo_rerender_tb;
             end else if (latency != latency_first) begin
               latency_constant = 1'b0;
             end
-            if (latency != LATENCY) begin
+            if (latency != expected_latency[expected_index]) begin
               fail($sformatf("cycle %0d: beat of input cycle %0d has latency %0d, not %0d",
-                             cycle, field_input_cycle(word), latency, LATENCY));
+                             cycle, field_input_cycle(word), latency, expected_latency[expected_index]));
             end
             if (seen_flags !== field_flags(word)
                 || (field_kind(word) == KIND_BEAT && vout_data !== field_data(word))
                 || (field_kind(word) == KIND_UNSPECIFIED && $isunknown(vout_data))) begin
+              wrong_beats++;
               fail($sformatf("cycle %0d: beat of input cycle %0d\n  expected %s\n  seen     %s",
                              cycle, field_input_cycle(word),
                              describe(field_flags(word), field_data(word)),
@@ -593,6 +815,7 @@ module stereo_rerender_tb;
           end
           expected_index++;
         end else if (vout_valid !== 1'b0) begin
+          unexpected_beats++;
           if (expected_index < expected_beats) begin
             fail($sformatf("cycle %0d: unexpected beat %s, next expected beat at cycle %0d",
                            cycle, describe(seen_flags, vout_data), field_cycle(word)));
@@ -626,19 +849,29 @@ module stereo_rerender_tb;
                  range_errors, CODE_LOWEST, CODE_HIGHEST, range_unspecified_errors);
         $display("cut-off: %0d filler beats of %0d cut-off rows compared, %0d of them expected black",
                  filler_compared, cut_rows, filler_black);
-        if (test_name == "workload" && errors == 0) begin
+        $display("beats: %0d missing, %0d with other data or sideband bits, %0d unexpected; first error at cycle %0d",
+                 missing_beats, wrong_beats, unexpected_beats, first_error_cycle);
+        if (test_names.size() == 1 && test_name == "workload" && errors == 0) begin
           $display("FIGURE line_cycles %0d", shortest_line);
           if (latency_constant && latency_first >= 0) begin
             $display("FIGURE latency_cycles %0d", latency_first);
           end
         end
-        if (errors == 0 && beats_seen == expected_beats) begin
-          $display("BENCH PASS");
-        end else begin
-          $display("BENCH FAIL");
+        if (test_index + 1 < test_names.size() && !(errors == 0 && beats_seen == expected_beats)) begin
+          $display("ERROR: test %s failed, %0d errors so far", test_name, errors);
         end
-        finished = 1'b1;
-        $finish;
+        if (test_index + 1 < test_names.size()) begin
+          test_index++;
+          start_case();
+        end else begin
+          if (errors == 0 && beats_seen == expected_beats) begin
+            $display("BENCH PASS");
+          end else begin
+            $display("BENCH FAIL");
+          end
+          finished = 1'b1;
+          $finish;
+        end
       end
     end else if (load_problem != "") begin
       $display("ERROR: %s", load_problem);
