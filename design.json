@@ -48,20 +48,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 120,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=spacing",
+      "+test=spacing,raster_1080p60_1100",
       "+test=overflow",
-      "+test=config",
-      "+test=reset",
-      "+test=occlusion",
-      "+test=subpixel",
+      "+test=config,setting_change,setting_limits",
+      "+test=reset,setting_reset",
+      "+test=occlusion,short_internal_later",
+      "+test=subpixel,raster_1080p50_1100",
       "+test=late_short",
-      "+test=edges",
-      "+test=lowbits",
+      "+test=edges,raster_1080p60_1250",
+      "+test=lowbits,raster_1080p50_1250",
       "+test=limits"
     ]
   },
