@@ -49,3 +49,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 47_signoff_1100,2026-12-24,ea8c456,signoff,59.4,0.0,9.7,,0,85195,14509,SIGNOFF PASS at 1.1 GHz with --record (30 passed; 3 faults caught) on the layout of run 46: plane bus +59.4 ps SS (goal +40), registers +173.7 ps, hold +9.7 ps FF (goal 7.565); 86.00 mW, standard cells 23.04 mW (goal 24.6); 14508.7 um2; drop 0.73%
 48_clean_signoff_15,2026-12-24,bcecaf1,signoff,38.4,0.0,9.7,,0,85195,14509,clean clone of 2cc5a6f rebuilt DEF 5eb65059... byte for byte; fast-forwarded to bcecaf1; make signoff SIGNOFF_JOBS=6 (122 min): SIGNOFF PASS at both grades with lock and record compared (30 and 31 passed); every project check and bad case passes at both grades; two earlier attempts lost the 1.1 GHz run to the out-of-memory killer when both runs started together
 49_release_15,2026-12-24,bcecaf1,release,38.4,0.0,9.7,,0,85195,14509,make release on run 48 build: SIGNOFF PASS with the release bars at 1.25 GHz (30 passed) and 1.1 GHz (31 passed); CI .ci/run clean clone 73fb1ed empty HOME passed 15 min 57 s
+50_line_period_failing_case,2026-12-24,bcecaf1,bench,,,,,,,,release 1.5 RTL and bench on the four raster cases without the schedule packet (two frames of 3 rows of 1920; 45 blank lines) against every row rendered at D = 49200: 1080p60 1.1 GHz passes (11521 of 11521); 1080p50 1.1 GHz 9405 errors, 1080p60 1.25 GHz 9252, 1080p50 1.25 GHz 9339; first failing beat the frame start of row 0 (data 0); rows 0 and 1 of each frame lose 1919 beats each, the last row leaves whole with 420 to 1228 other pixels; no beat late
