@@ -11,6 +11,7 @@
     "rtl/reset_tree.sv",
     "rtl/video_input.sv",
     "rtl/config_registers.sv",
+    "rtl/pass_schedule.sv",
     "rtl/source_line_store.sv",
     "rtl/census_transform.sv",
     "rtl/forward_path.sv",

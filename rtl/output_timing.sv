@@ -12,6 +12,7 @@ module output_timing
   input  logic        event_config,
   input  logic [2:0]  event_flags,
   input  logic [39:0] event_data,
+  input  logic [15:0] event_extra,
 
   input  logic        synth_valid,
   output logic        synth_ready,
@@ -30,29 +31,30 @@ module output_timing
 
   // An event is loaded into the port registers at the end of the cycle D - 2 cycles after the
   // input unit's event_valid cycle, which reaches this unit EVENT_STAGES cycles later. The due
-  // test is registered, so the replay counter runs D - 3 - EVENT_STAGES behind.
-  localparam logic [15:0] REPLAY_START = 16'(65536 - (LATENCY - 3 - EVENT_STAGES));
+  // test is registered, so the replay counter runs D - 3 - EVENT_STAGES behind at the reset
+  // setting, and each event's stamp adds what its own setting adds to D.
+  localparam logic [STAMP_BITS-1:0] REPLAY_START = STAMP_BITS'((1 << STAMP_BITS) - (LATENCY - 3 - EVENT_STAGES));
 
   // A row's line start replays 296 to 308 cycles after the tick that hands the row to the
   // view side. A row still unclaimed well after that lost its line start to a full FIFO.
   localparam logic [8:0] CLAIM_LIMIT = 9'd384;
 
   // Cycle counters
-  logic [15:0] stamp_count;
-  logic [15:0] replay_count;
+  logic [STAMP_BITS-1:0] stamp_count;
+  logic [STAMP_BITS-1:0] replay_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stamp_count <= '0;
       replay_count <= REPLAY_START;
     end else begin
-      stamp_count <= stamp_count + 16'd1;
-      replay_count <= replay_count + 16'd1;
+      stamp_count <= stamp_count + 1'b1;
+      replay_count <= replay_count + 1'b1;
     end
   end
 
   // Timestamp FIFO
-  logic [15:0] fifo_stamp [DEPTH];
+  logic [STAMP_BITS-1:0] fifo_stamp [DEPTH];
   logic        fifo_config [DEPTH];
   logic [2:0]  fifo_flags [DEPTH];
   logic [39:0] fifo_data [DEPTH];
@@ -106,7 +108,7 @@ module output_timing
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_stamp[write_pointer[3:0]] <= stamp_count;
+      fifo_stamp[write_pointer[3:0]] <= stamp_count + STAMP_BITS'(event_extra);
       fifo_config[write_pointer[3:0]] <= event_config;
       fifo_flags[write_pointer[3:0]] <= event_flags;
       fifo_data[write_pointer[3:0]] <= event_data;
@@ -119,12 +121,18 @@ module output_timing
   logic        head_config;
   logic [2:0]  head_flags;
   logic        head_cut;
+  logic [STAMP_BITS-1:0] head_wait;
 
   assign head = read_pointer[3:0];
   assign head_config = fifo_config[head];
   assign head_flags = fifo_flags[head];
   assign head_cut = fifo_cut[head];
   assign pop = event_due;
+
+  // The head is due once the replay counter has reached its stamp. A stamp lies at most D ahead,
+  // less than half the counter's range, so the sign of the difference tells a late head from an
+  // early one, and a head that a smaller D has overtaken still leaves.
+  assign head_wait = replay_count - fifo_stamp[head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,7 +142,7 @@ module output_timing
     end else begin
       read_pointer <= read_pointer + {4'd0, pop};
       retired <= pop;
-      event_due <= (stored != 5'd0) & (fifo_stamp[head] == replay_count);
+      event_due <= !event_due & (stored != 5'd0) & !head_wait[STAMP_BITS-1];
     end
   end
 
@@ -314,7 +322,7 @@ module output_timing
       vout_config <= replay_config;
       vout_frame_start <= replay_pixel & head_flags[2];
       vout_line_start <= replay_pixel & head_flags[1];
-      vout_line_end <= (replay_pixel & head_flags[0]) | ((replay_start | (replay_pixel & row_active) | coded_due) & last_beat);
+      vout_line_end <= (event_due & head_flags[0]) | ((replay_start | (replay_pixel & row_active) | coded_due) & last_beat);
       if (replay_config) begin
         vout_data <= fifo_data[head];
       end else if (take) begin

@@ -51,6 +51,13 @@ module stereo_rerender
   row_tag_t    tag_reverse;
   row_tag_t    tag_output;
 
+  // Line period setting and the pass schedule
+  schedule_t   schedule_active;
+  schedule_t   schedule_next;
+  logic        pass_tick;
+  logic        pass_real;
+  logic [14:0] pass_count;
+
   // Schedule copies for the core and the east end
   logic        core_tick;
   logic        core_tick_real;
@@ -76,6 +83,7 @@ module stereo_rerender
   logic        staged_event_config;
   logic [2:0]  staged_event_flags;
   logic [39:0] staged_event_data;
+  logic [15:0] staged_event_extra;
 
   // View read port at the line store
   logic         store_view_valid;
@@ -196,6 +204,7 @@ module stereo_rerender
     .vin_line_end    (vin_line_end),
     .vin_config      (vin_config),
     .settings_active (settings_active),
+    .period_last     (schedule_active.period_last),
     .census_late     (census_late),
     .line_tick       (line_tick),
     .tick_real       (tick_real),
@@ -223,19 +232,36 @@ module stereo_rerender
     .clk             (clk),
     .rst_n           (input_rst_n),
     .config_valid    (config_valid),
+    .config_schedule (event_flags[0]),
     .config_data     (config_data),
     .frame_taken     (frame_taken),
-    .settings_active (settings_active)
+    .settings_active (settings_active),
+    .schedule_active (schedule_active),
+    .schedule_next   (schedule_next)
+  );
+
+  // Start the passes of each period the pass delay after its tick
+  pass_schedule u_pass_schedule (
+    .clk            (clk),
+    .rst_n          (input_rst_n),
+    .line_tick      (line_tick),
+    .tick_real      (tick_real),
+    .schedule_count (schedule_count),
+    .pass_delay     (schedule_next.pass_delay),
+    .pass_tick      (pass_tick),
+    .pass_real      (pass_real),
+    .pass_count     (pass_count)
   );
 
   // Carry the schedule to the core and to the east end. Every unit there runs
   // SCHEDULE_STAGES cycles behind the input unit, so their offsets stay in step.
+  // The core follows the pass schedule, and the east end the line tick.
   schedule_stage u_core_schedule (
     .clk               (clk),
     .rst_n             (forward_rst_n),
-    .line_tick_in      (line_tick),
-    .tick_real_in      (tick_real),
-    .schedule_count_in (schedule_count),
+    .line_tick_in      (pass_tick),
+    .tick_real_in      (pass_real),
+    .schedule_count_in (pass_count),
     .tag_census_in     (tag_census),
     .tag_reverse_in    (tag_reverse),
     .tag_output_in     (tag_output),
@@ -296,8 +322,8 @@ module stereo_rerender
     .clk                  (clk),
     .rst_n                (census_rst_n),
     .scan_en              (scan_en),
-    .line_tick            (line_tick),
-    .schedule_count       (schedule_count),
+    .line_tick            (pass_tick),
+    .schedule_count       (pass_count),
     .tag_write            (tag_write),
     .tag_census           (tag_census),
     .tag_reverse          (tag_reverse),
@@ -487,15 +513,15 @@ module stereo_rerender
 
   // Carry the events to the east end; output timing counts their stages into D
   signal_pipeline #(
-    .WIDTH  (44),
+    .WIDTH  (60),
     .STAGES (EVENT_STAGES)
   ) u_event_stage (
     .clk       (clk),
     .rst_n     (output_rst_n),
     .in_valid  (event_valid),
-    .in_data   ({event_config, event_flags, event_data}),
+    .in_data   ({schedule_next.latency_extra, event_config, event_flags, event_data}),
     .out_valid (staged_event_valid),
-    .out_data  ({staged_event_config, staged_event_flags, staged_event_data})
+    .out_data  ({staged_event_extra, staged_event_config, staged_event_flags, staged_event_data})
   );
 
   output_timing u_output (
@@ -508,6 +534,7 @@ module stereo_rerender
     .event_config     (staged_event_config),
     .event_flags      (staged_event_flags),
     .event_data       (staged_event_data),
+    .event_extra      (staged_event_extra),
     .synth_valid      (synth_valid),
     .synth_ready      (synth_ready),
     .synth_data       (synth_data),

@@ -13,6 +13,7 @@ module video_input
   input  logic        vin_config,
 
   input  config_t     settings_active,
+  input  logic [14:0] period_last,
   input  logic        census_late,
 
   output logic        line_tick,
@@ -40,8 +41,7 @@ module video_input
   output logic        frame_taken
 );
 
-  localparam logic [14:0] COUNT_LIMIT = 15'd16383;
-  localparam logic [14:0] TIMEOUT_LAST = 15'(LINE_TIMEOUT - 1);
+  localparam logic [14:0] COUNT_LIMIT = '1;
   localparam logic [10:0] LAST_INDEX = 11'(MAX_WIDTH - 1);
 
   // Port registers
@@ -181,7 +181,7 @@ module video_input
       if (tick_real) begin
         timer_running <= 1'b1;
       end
-      internal_tick <= timer_running & ~line_tick & (count == TIMEOUT_LAST);
+      internal_tick <= timer_running & ~line_tick & (count == period_last);
     end
   end
 
