@@ -84,7 +84,7 @@ module config_registers
     end
   end
 
-  // Limit L to 16,300 and up, then E to min(296, L - 16,284)
+  // Limit L to 16,300 and up, then E to min(296, L - 16,300)
   logic [14:0] period;
   logic [14:0] delay_room;
   logic [8:0]  delay_limit;

@@ -25,7 +25,7 @@ package sre_pkg;
   // Line period setting: timer period less one, pass delay, and D less its reset value
   localparam int PERIOD_MIN = 16300;
   localparam int DELAY_MAX = 296;
-  localparam int DELAY_SPAN = 16284;
+  localparam int DELAY_SPAN = 16300;
   localparam int STAMP_BITS = 18;
 
   typedef struct packed {
