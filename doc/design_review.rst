@@ -235,42 +235,42 @@ T4               medium   The line period target read 16,296 cycles or  The targ
 Release 1.6
 -----------
 
-The line period setting of release 1.6 was reviewed from the requirements, the specification's Line period setting section with the sentences that refer to it, and the interface document's Schedule packet section alone. The RTL, the model and the testbench were not read. The cases were worked by hand and with short calculations that are not kept: beat arrival at every phase of the 148.5 MHz pixel clock against the word deadlines for 1080p60 and 1080p50 at both clocks, the drain across a change of setting in both directions, the ends of the field ranges, the bounds on D, and a reset and a packet in mid-traffic. The Fix column gives the proposed change, and no test in the last column has been written or run yet.
+The line period setting of release 1.6 was reviewed from the requirements, the specification's Line period setting section with the sentences that refer to it, and the interface document's Schedule packet section alone. The RTL, the model and the testbench were not read. The cases were worked by hand and with short calculations that are not kept: beat arrival at every phase of the 148.5 MHz pixel clock against the word deadlines for 1080p60 and 1080p50 at both clocks, the drain across a change of setting in both directions, the ends of the field ranges, the bounds on D, and a reset and a packet in mid-traffic. The Fix column gives the change that was made or the reason for none, and the last column the run that covers it.
 
 These held: the word deadlines of the table's settings at every phase (the worst word is 319, with 6 cycles in hand at 1.25 GHz and E = 208, and 602 at 1.1 GHz and E = 0), the line periods and D of the four settings, D below four line periods at every L (by L - 316), the line store bound E <= 296, the output replay before the next tick, the 18-bit timestamps and the 15-bit schedule count at L = 32,767, and the limiting of L and E. In both directions the previous frame's rows finish on internal ticks of their own setting before a frame start that meets the frame-gap rule, so no pass, view side or timestamp mixes two settings.
 
 ================ ======== ============================================= ============================================ ==========================================
-Finding          Severity Failing case                                  Fix                                          Test or run
+Finding          Severity Failing case                                  Fix or reason                                Test or run
 ================ ======== ============================================= ============================================ ==========================================
-V1               high     A schedule packet inside a row ends the row   State that only a pixel beat with            Bench case: a schedule packet between
-                          by the Interface's Input beats rule (the beat ``vin_line_end`` ends a row and that the row pixels 959 and 960 of a mid-frame row,
-                          with ``vin_line_end`` is the row's last, and  width is taken from that beat, so a schedule every row correct and the packet forwarded
-                          later pixel beats outside a row are           packet inside a row leaves the row as it is. (to be written)
-                          discarded), while the Specification's table   The Integration notes tell the receiver to
-                          says that it only updates the pending         read ``vout_line_end`` with ``vout_config``
-                          setting. At 1.1 GHz, reset setting, a packet  as a schedule packet.
+V1               high     A schedule packet inside a row ends the row   Taken. The Interface says that only a pixel  Bench case with a schedule packet inside a
+                          by the Interface's Input beats rule (the beat beat with ``vin_line_end`` ends a row and    row (run 52)
+                          with ``vin_line_end`` is the row's last, and  that a configuration beat with it is a
+                          later pixel beats outside a row are           schedule packet that ends no row, and a
+                          discarded), while the Specification's table   receiver reads the forwarded packet by
+                          says that it only updates the pending         ``vout_config``. The RTL ends a row only on
+                          setting. At 1.1 GHz, reset setting, a packet  a pixel beat.
                           taken 7 cycles after pixel 959 of row 500,
                           pixel 960 7 cycles after it: by the Interface
                           the row keeps 160 of its 320 words, counts as
                           short and late, and rows 499 to 501 are not
                           specified. The forwarded packet also puts
                           ``vout_line_end`` inside an output row.
-V2               high     The four-line-period limit stays 65,184       Targets and the grade section give D = 3L +  Bench runs at each setting of the table
-                          cycles in Latency (the specification's        300, constant while the setting is           that measure D and compare it with 4(L -
-                          limit), in Targets (D = 49,200, limit 65,184, unchanged, and the limit as four of the      4); the sign-off latency goal at L =
-                          at both clocks) and in the 1.25 GHz grade     source's shortest line periods, 4(L - 4), as 22,226 (to be run)
-                          section (every cycle count stays, D = 49,200, the requirements word it. The integrator
-                          timer 16,300). The table's 1080p50 setting at checks that the locked limit is expressed in
-                          1.25 GHz (L = 22,226) gives D = 66,978, and   the same way. The Integration notes say that
-                          every L from 21,629 gives D above 65,184.     the backend delay must follow D for each
-                          Checked against a fixed 65,184 that setting   setting.
+V2               high     The four-line-period limit stays 65,184       Taken. Latency and Targets give 65,184       Sign-off goal bench_latency_cycles (reset
+                          cycles in Latency (the specification's        cycles as the limit at the reset setting,    setting); bench D check against 3L + 300
+                          limit), in Targets (D = 49,200, limit 65,184, where the sustained workload and the locked  and four periods on every beat (run 52)
+                          at both clocks) and in the 1.25 GHz grade     latency goal run, and 4(L - 4) at a setting,
+                          section (every cycle count stays, D = 49,200, with D = 3L + 300 constant for a setting.
+                          timer 16,300). The table's 1080p50 setting at The locked limit is unchanged.
+                          1.25 GHz (L = 22,226) gives D = 66,978, and
+                          every L from 21,629 gives D above 65,184.
+                          Checked against a fixed 65,184 that setting
                           fails. D also changes with the setting, while
                           the requirements ask for a latency constant
                           to the cycle.
-V3               medium   The frame-gap rule for a smaller D lets two   The frame must start at least D(before) -    Bench case: a change from L = 22,226 to
-                          output beats leave one cycle apart. At 1.25   D(new) + 7 cycles after the last beat taken  18,522 with the frame start 11,119 cycles
-                          GHz, a frame at L = 22,226 (D = 66,978), a    before it, in the Specification and the      after the packet, checking the output
-                          schedule packet for L = 18,522 taken at t and Interface.                                   spacing (to be written)
+V3               medium   The frame-gap rule for a smaller D lets two   Taken: D(before) - D(new) + 7 in the         Bench case of a change to a smaller D (run
+                          output beats leave one cycle apart. At 1.25   Specification and the Interface.             52)
+                          GHz, a frame at L = 22,226 (D = 66,978), a
+                          schedule packet for L = 18,522 taken at t and
                           the next frame start at t + 11,113, the
                           earliest that D(before) - D(new) + 1 allows:
                           the packet leaves at t + 66,978 and the frame
@@ -278,12 +278,12 @@ V3               medium   The frame-gap rule for a smaller D lets two   The fram
                           cycles between beats, as this engine's input
                           does, discards the frame start and loses the
                           frame.
-V4               medium   The late-row window does not move with E. At  Give the late-row rules by the fixed         Bench run late at L = 18,522 with E = 208
-                          a setting a row is on time up to 48j + 640 +  deadline 48j + 890 at every setting (late by and E = 296, rows ending at 48j + 890 and
-                          E, but its outcomes hold only up to 48j +     at most 250 - E cycles, none when E >= 250)  48j + 891 (to be written)
-                          890, so at E = 208 a row may be only 42       in Video timing and the input window,
-                          cycles late, and from E = 250 no late row has Cut-off rows and the Interface, and give the
-                          specified outcomes. Video timing and the      line store margin as 296 - E.
+V4               medium   The late-row window does not move with E. At  Taken. Line period setting gives the late    Not built: no late case at a setting other
+                          a setting a row is on time up to 48j + 640 +  window as 250 - E past the row's own         than the reset one (listed)
+                          E, but its outcomes hold only up to 48j +     deadline (words by 48j + 890), Cut-off rows
+                          890, so at E = 208 a row may be only 42       says so, and the Interface gives the line
+                          cycles late, and from E = 250 no late row has store margin as 296 - E.
+                          specified outcomes. Video timing and the
                           input window and Cut-off rows still promise
                           them for rows late by up to 250 cycles. At L
                           = 18,522, E = 296, a row whose word 319 ends
@@ -296,10 +296,10 @@ V4               medium   The late-row window does not move with E. At  Give the
                           read. The Interface's Where requests meet
                           still gives 296 cycles of line store margin,
                           which is 296 - E.
-V5               medium   The FIFO rule (at most 16 events within any D Count the events within any D(before) cycles Bench case: the sequence of the failing
-                          cycles) does not say which D applies around a across a frame start that makes a smaller D  case, one event fewer and as given (to be
-                          change to a smaller D, where old events stay  active, in the Specification and the         written)
-                          for D(before). At 1.25 GHz, the last row of a Interface.
+V5               medium   The FIFO rule (at most 16 events within any D Taken: the events of both frames count       Not built: no FIFO-limit case across a
+                          cycles) does not say which D applies around a against the FIFO's 16 within the larger D,   change (listed)
+                          change to a smaller D, where old events stay  in the Specification and the Interface.
+                          for D(before). At 1.25 GHz, the last row of a
                           frame at L = 22,226 at t = 0, 13
                           configuration beats 7 cycles apart with the
                           last (a schedule packet for L = 18,522) at t1
@@ -310,43 +310,43 @@ V5               medium   The FIFO rule (at most 16 events within any D Count th
                           configuration beats due until t1 + 55,865 and
                           three line starts) and is discarded, so the
                           frame's pixels are not specified.
-V6               medium   The limit E <= L - 16,284 does not keep the   Limit E to L - 16,285 less the cycles from   Bench run at L = 16,300, E = 16,
-                          passes before the next tick. It makes E +     the tick to the view side's first reorder    full-width rows with 16,296-cycle periods
-                          16,280 equal to L - 4, the earliest next      read, or show in Latency that this read      and a disparity at pixel 0 (to be written)
-                          tick. At L = 16,300, E = 16, W = 1,920 and a  comes after the write of the tick cycle.
-                          16,296-cycle period, the last disparity
+V6               medium   The limit E <= L - 16,284 does not keep the   Taken in the RTL and the text: E is limited  Bench case with an out-of-range E (run 52)
+                          passes before the next tick. It makes E +     to L - 16,300, so the passes end at least 16
+                          16,280 equal to L - 4, the earliest next      cycles before the next tick at every
+                          tick. At L = 16,300, E = 16, W = 1,920 and a  setting, as at the reset setting. At L =
+                          16,296-cycle period, the last disparity       16,300 the pass delay is 0.
                           (pixel 0, reorder group 0, which the view
                           side reads first) is written in schedule
                           cycle 16,296, which is cycle 0 of the next
                           tick. At the reset setting the same step had
                           16 cycles in hand.
-V7               low      E = 208 leaves 6 cycles at 148.5 MHz, and the Add the 59.94 and 49.95 Hz rasters to both   Bench run with 148.35 MHz beat timing at
-                          table gives no setting for the 1000/1001      tables (at 1.25 GHz L = 18,541 and 22,248    1.25 GHz at the new setting (to be
-                          rasters. A 1080p59.94 source at 1.25 GHz      with E of at least 218) or give the lowest   written)
-                          (148.35 MHz, line of 18,537.0 cycles, L =     pixel clock that each E covers (148.45 MHz
-                          18,541) with the table's E = 208 ends word    for E = 208 at 1.25 GHz).
+V7               low      E = 208 leaves 6 cycles at 148.5 MHz, and the Taken: E = 224 serves 148.5 and 148.35 MHz   Bench cases of the table's 60 and 50 Hz
+                          table gives no setting for the 1000/1001      at 1.25 GHz (22 and 6 cycles in hand), and   settings (run 52); no 59.94 Hz case
+                          rasters. A 1080p59.94 source at 1.25 GHz      both tables give the 59.94 Hz settings. The
+                          (148.35 MHz, line of 18,537.0 cycles, L =     49.95 Hz rasters are not in the tables.
+                          18,541) with the table's E = 208 ends word
                           319 at 16,170, 10 cycles late, so every row
                           is late and every row before it leaves as the
                           input pair.
-V8               low      Video cadence gives the 1080p60 row at 1.25   Video cadence reads 202.                     Review of the text; none needed
+V8               low      Video cadence gives the 1080p60 row at 1.25   Taken: Video cadence reads 202.              Text only
                           GHz as up to 201 cycles late at beat 1,919,
                           while Line period setting gives 202 (16,154 -
                           15,952 with the phase term), the figure from
                           which E = 208 is derived.
-V9               low      The reason that the reorder memory binds less Reword Latency at a setting: both sides move Bench run late at E = 296 (to be written)
-                          is incomplete. The view side runs at most 4   by E, so the 870 cycles of Latency stand.
-                          pixels ahead of the output port, so its reads
-                          of a latest-legal row n-3, which arrives E
+V9               low      The reason that the reorder memory binds less Taken: Latency at a setting says that the    Text only
+                          is incomplete. The view side runs at most 4   check's writes and the view side's reads of
+                          pixels ahead of the output port, so its reads a latest-legal row both move E later, so the
+                          of a latest-legal row n-3, which arrives E    870 cycles stand.
                           cycles later, move E cycles later as well as
                           the check's writes. The margin stays at 870
                           cycles and does not grow. The conclusion
                           holds.
-V10              low      The outcome of the first frame after a reset  State both outcomes in the table, and state  Bench run reset at the 1080p60 1.25 GHz
-                          is not stated when the source keeps a setting in the Integration notes that the host sends setting, with the packet sent in the first
-                          other than the reset value. With 1080p60 at   the schedule packet after every reset before blanking after reset (to be written)
-                          1.25 GHz (L = 18,522, E = 208) and reset      the first frame start.
-                          released at row 400, the next frame runs at L
-                          = 16,300 unless a packet is sent first, so
+V10              low      The outcome of the first frame after a reset  Taken: the table of where the setting meets  Bench case of a reset after a change (run
+                          is not stated when the source keeps a setting traffic and the Interface say that frames    52)
+                          other than the reset value. With 1080p60 at   before a schedule packet run at the reset
+                          1.25 GHz (L = 18,522, E = 208) and reset      setting and that the packet must be sent
+                          released at row 400, the next frame runs at L after every reset before the first frame
+                          = 16,300 unless a packet is sent first, so    start.
                           the timer ticks 16,300 cycles into every
                           18,518-cycle line. The table does not say
                           that this frame's beat times and pixels are

@@ -45,7 +45,7 @@ A beat is taken at the clock edge that samples ``vin_valid`` high, unless one of
 * it is a pixel beat and no frame has started since reset (configuration beats are taken as soon as the port opens);
 * it is a pixel beat outside a row (after ``vin_line_end`` and before the next ``vin_line_start``), or beat 1,920 or later of a row.
 
-A pixel beat with ``vin_line_start`` starts a row, and one with ``vin_frame_start`` as well starts a frame at row 0. The beat with ``vin_line_end`` is the row's last. The first row of a frame sets its width W.
+A pixel beat with ``vin_line_start`` starts a row, and one with ``vin_frame_start`` as well starts a frame at row 0. The pixel beat with ``vin_line_end`` is the row's last. A configuration beat with ``vin_line_end`` is a schedule packet and ends no row, and downstream the forwarded packet is told from a row's last beat by ``vout_config``. The first row of a frame sets its width W.
 
 Configuration packet
 --------------------
@@ -76,7 +76,7 @@ Bits        Value                     Reset   Range and effect
 =========== ========================= ======= ============================================================
 [14:0]      line timer period L       16,300  16,300 to 32,767 cycles; a smaller value is taken as 16,300
 [15]        reserved                  0       ignored
-[24:16]     pass delay E              0       0 to min(296, L - 16,284) cycles; a larger value is taken as
+[24:16]     pass delay E              0       0 to min(296, L - 16,300) cycles; a larger value is taken as
                                               that limit
 [39:25]     reserved                  0       ignored
 =========== ========================= ======= ============================================================
@@ -87,14 +87,16 @@ The delay from input to output is D = 3L + 300 cycles, 49,200 at the reset value
 Source            Clock        L        E      D (cycles)        D (us)
 ================= ============ ======== ====== ================= ==========
 1080p60           1.1 GHz      16,300   0      49,200            44.727
+1080p59.94        1.1 GHz      16,316   0      49,248            44.771
 1080p50           1.1 GHz      19,559   0      58,977            53.615
-1080p60           1.25 GHz     18,522   208    55,866            44.693
-1080p50           1.25 GHz     22,226   208    66,978            53.582
+1080p60           1.25 GHz     18,522   224    55,866            44.693
+1080p59.94        1.25 GHz     18,541   224    55,923            44.738
+1080p50           1.25 GHz     22,226   224    66,978            53.582
 ================= ============ ======== ====== ================= ==========
 
 A source's line periods must be L - 4 or L - 3 cycles, so L is its longest line period plus 3. The 74.25 MHz 1080p24, 25 and 30 rasters are outside the range (Specification, section Line period setting).
 
-When a frame start makes a smaller D active, every beat taken before it must leave first: the frame must start at least D(before) - D(new) + 1 cycles after the last beat taken before it. Sending the schedule packet in the first half of the vertical blanking meets this for every pair of settings in the table.
+When a frame start makes a smaller D active, every beat taken before it must leave first: the frame must start at least D(before) - D(new) + 7 cycles after the last beat taken before it, and the events of both frames count against the 16 within the larger D. After a reset the setting is the reset value, so send the schedule packet again after every reset, before the first frame start. Sending the schedule packet in the first half of the vertical blanking meets this for every pair of settings in the table.
 
 Output beats
 ------------
@@ -146,9 +148,10 @@ of row n-2 and forward write of    cycles 0 and 1, and the forward pass writes p
 row n-1                            location in cycle 4 or 5 of step k or later, so the read sees row n-2.
 Cost store bank, read and write    Never in the same cycle: reads use step cycles 0 and 1, writes 4 and 5.
 in one step
-Line store ring word, synthesis    The read comes first for rows that are on time, with at least 296 cycles of
-read of row n-3 and write of row n margin (Specification, section Latency). For a late row n-3 it is not
-                                   guaranteed, and that row's pixels are not specified.
+Line store ring word, synthesis    The read comes first for rows that are on time, with at least 296 - E cycles
+read of row n-3 and write of row n of margin, 296 at the reset setting (Specification, sections Latency and Line
+                                   period setting). For a late row n-3 it is not guaranteed, and that row's
+                                   pixels are not specified.
 Line store macro, write, census    A fixed slot order inside the line store serves every request within a few
 reads and synthesis reads          cycles. The order between requests of different users is free, because they
                                    never touch the same word in one period.

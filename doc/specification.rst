@@ -272,7 +272,7 @@ The lower bound comes from the last row of a frame. Its reverse pass runs two in
 
 The upper bound comes from the line store overwrite. Take a latest-legal row n-3 (beat x at 8x + 600) followed three periods later by a fast row n (beat x at 7x, line periods of 16,296). The right-eye word j of row n-3 (j <= 255) is first used by output pixel 6j-2 at 8(6j-2) + 600 + D cycles after row n-3 starts. Row n writes its word j+64 over it after beat 6j+389, at 48,888 + 7(6j+389) = 51,611 + 42j. The read must come first, so D < 51,027 - 6j, and the worst word (j = 255) gives D <= 49,496. Left-eye words are first used 64 pixels earlier and bind less. D = 49,200 leaves 296 cycles against this bound. The reorder memory's overwrite binds less: the check of row n-2 writes the address of row n-3's word g at least 870 cycles after the view side has read it, for the same rows.
 
-D = 49,200 is far below the specification's limit of four line periods (65,184 cycles).
+D = 49,200 is far below the specification's limit of four line periods (65,184 cycles, four periods of the 16,296-cycle line). That limit applies at the reset setting, where the sustained workload runs. At a setting the requirement of at most four line periods reads 4(L - 4) cycles, and D = 3L + 300 lies L - 316 cycles below it (Line period setting).
 
 Output replay
 ~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ Cut-off rows
 
 The view side works on row n-3 from the tick of period n to the tick of period n+1, real or internal. Let T be the edge of that second tick (the edge that sampled the line start, or the edge of the internal tick). The view side issues no pixel of the row after edge T+3, and it runs at most 4 pixels ahead of the output port, because its output queue holds 4 pixels. Pixel x of the row has therefore been issued when x < 4, or when the beat of pixel x-4 leaves at edge T+3 or earlier. Every later pixel of the row is a filler. It leaves at its own time with its own sideband bits, and both views carry black, luma 64 and chroma 512 (``vout_data`` = 80040_80040 in hexadecimal). Release 1.2 sent 0 in every component of a filler, a code that the display link reserves, and its value was not specified.
 
-A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified.
+A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
 
 Line period setting
 -------------------
@@ -296,7 +296,7 @@ Field               Symbol       Reset     Range and meaning
 =================== ============ ========= ================================================================
 Line timer period   L            16,300    16,300 to 32,767 cycles. The internal line timer ticks L cycles
                                            after the previous tick when no real line start has come.
-Pass delay          E            0         0 to min(296, L - 16,284) cycles. The census, the forward and
+Pass delay          E            0         0 to min(296, L - 16,300) cycles. The census, the forward and
                                            reverse passes, the consistency check and the reorder writes of
                                            each period start E cycles after the period's tick.
 =================== ============ ========= ================================================================
@@ -308,31 +308,33 @@ Encoding
 
 The setting travels in a schedule packet: a configuration beat (``vin_config`` high) that also has ``vin_line_end`` high. Its bits are L in [14:0] and E in [24:16]. Bits 15 and 25 to 39 are reserved, sent as 0 and ignored. A configuration beat with ``vin_line_end`` low is the packet of the five values, as before. Both kinds are forwarded unchanged D cycles later, the schedule packet with ``vout_config`` and ``vout_line_end`` high. ``vin_config`` still excludes ``vin_frame_start`` and ``vin_line_start``.
 
-Values outside the range are limited when the packet is taken, as the other values are: L below 16,300 is taken as 16,300, and E is taken as min(E, 296, L - 16,284) with L already limited. The 15-bit field cannot exceed 32,767.
+Values outside the range are limited when the packet is taken, as the other values are: L below 16,300 is taken as 16,300, and E is taken as min(E, 296, L - 16,300) with L already limited. At the reset L the pass delay is therefore 0. The 15-bit field cannot exceed 32,767.
 
 The setting has a pending and an active copy, like the five values. A taken schedule packet updates the pending setting, which becomes active when a frame-start beat is taken. The frame-start beat's own tick, the internal ticks after it and every beat taken from that beat on follow the new setting. Beats taken before it, among them the previous frame's rows, their internal ticks while the pipeline drains and every configuration beat in the blanking, follow the setting that was active when they were taken. A reset returns both copies to the reset value.
 
 Timing of a setting
 ~~~~~~~~~~~~~~~~~~~
 
-Line schedule: a period's passes start at its pass tick, E cycles after the line tick. Schedule cycle c of the passes is input cycle c + E of the tick. The line store and output timing keep the tick's schedule. The passes of period n end by E + S + 8W + 160 = E + 16,280 cycles after the tick at W = 1,920, and the limit E <= L - 16,284 keeps that before the next tick, which comes at least L - 4 cycles later in a frame that meets the rules. Every tag that a pass reads has shifted at the tick, before the pass starts.
+Line schedule: a period's passes start at its pass tick, E cycles after the line tick. Schedule cycle c of the passes is input cycle c + E of the tick. The line store and output timing keep the tick's schedule. The passes of period n end by E + S + 8W + 160 = E + 16,280 cycles after the tick at W = 1,920, and the limit E <= L - 16,300 keeps that at least 16 cycles before the next tick, which comes at least L - 4 cycles later in a frame that meets the rules. That is release 1.5's margin at the reset setting (16,280 against 16,296). Every tag that a pass reads has shifted at the tick, before the pass starts.
 
-Video timing and the input window, at a setting: every line period in a frame is L - 4 or L - 3 cycles; each row is on time when the last beat of word j arrives no later than 48j + 640 + E cycles after the line start; the outcomes of a row that is not on time hold when each word ends no later than 48j + 890 cycles after its line start; at most 16 events arrive within any D cycles; and the next frame starts no earlier than 5(L - 4) cycles after the line start of the previous frame's last row, with the L of the previous frame. The other rules stand as written.
+Video timing and the input window, at a setting: every line period in a frame is L - 4 or L - 3 cycles; each row is on time when the last beat of word j arrives no later than 48j + 640 + E cycles after the line start; the outcomes of a row that is not on time hold when each word ends no later than 48j + 890 cycles after its line start, which leaves a late row 250 - E cycles past its own deadline (26 at E = 224, none from E = 250); at most 16 events arrive within any D cycles, and across a change of D within any window as long as the larger D, because the FIFO holds each event for its own D; and the next frame starts no earlier than 5(L - 4) cycles after the line start of the previous frame's last row, with the L of the previous frame. The other rules stand as written.
 
-Latency at a setting. The lower bound: the last row of a frame reaches the view side at the third tick after its own, at most 3L cycles later, and the view side takes up to 300 cycles to its first output pixel, so D >= 3L + 300. The passes of row n-3 end by E + 16,280 cycles after the tick of period n-1, before the tick of period n. The upper bound (the line store overwrite, as in Latency, with a row n-3 whose words end at the latest legal time, E cycles after 48j + 640, and a row n of 7-cycle beats three periods of L - 4 later): word j of row n-3 is first used at 8(6j-2) + 600 + E + D cycles after its line start and overwritten at 3(L - 4) + 7(6j+389), so D + E <= 3(L - 4) + 608 at j = 255, that is 3L + 300 + E <= 3L + 596, or E <= 296. A row whose words end by 48j + 890 is at most 250 cycles past 48j + 640, within the same bound. The reorder memory binds less, since its writes move E cycles later. D = 3L + 300 is therefore constant for a given setting, and 4(L - 4) - D = L - 316 > 0, so D is below four line periods of any source that meets the period rule.
+Latency at a setting. The lower bound: the last row of a frame reaches the view side at the third tick after its own, at most 3L cycles later, and the view side takes up to 300 cycles to its first output pixel, so D >= 3L + 300. The passes of row n-3 end by E + 16,280 cycles after the tick of period n-1, before the tick of period n. The upper bound (the line store overwrite, as in Latency, with a row n-3 whose words end at the latest legal time, E cycles after 48j + 640, and a row n of 7-cycle beats three periods of L - 4 later): word j of row n-3 is first used at 8(6j-2) + 600 + E + D cycles after its line start and overwritten at 3(L - 4) + 7(6j+389), so D + E <= 3(L - 4) + 608 at j = 255, that is 3L + 300 + E <= 3L + 596, or E <= 296. A row whose words end by 48j + 890 is at most 250 cycles past 48j + 640, within the same bound. The margin of Latency against the overwrite is therefore 296 - E cycles for a row that is on time. The reorder memory binds less: for a latest-legal row n-3 the check's writes and the view side's reads both move E cycles later, the reads because the view side runs at most 4 pixels ahead of that row's output, so its margin of 870 cycles stands. D = 3L + 300 is therefore constant for a given setting, and 4(L - 4) - D = L - 316 > 0, so D is below four line periods of any source that meets the period rule.
 
-Output replay at a setting: output pixel u of row n-3 leaves at 300 + a(u) + 3L - (T(n) - T(n-3)) cycles after the tick of period n, no earlier than schedule cycle 300 + 7u, and the last beat of a row that is on time leaves by 300 + 15,952 + E + 12 = 16,264 + E cycles after the tick, before the next tick at L - 4 or later because E <= L - 16,284 (then 16,264 + E <= L - 20).
+Output replay at a setting: output pixel u of row n-3 leaves at 300 + a(u) + 3L - (T(n) - T(n-3)) cycles after the tick of period n, no earlier than schedule cycle 300 + 7u, and the last beat of a row that is on time leaves by 300 + 15,952 + E + 12 = 16,264 + E cycles after the tick, before the next tick at L - 4 or later because E <= L - 16,300 (then 16,264 + E <= L - 36).
 
 ========================= ============ ========= ======= ===== ================= =====================
 Source                    Clock        Line      L       E     D (cycles)        D (us)
 ========================= ============ ========= ======= ===== ================= =====================
 1080p60, 148.5 MHz        1.1 GHz      16,296.3  16,300  0     49,200            44.727
+1080p59.94, 148.35 MHz    1.1 GHz      16,312.6  16,316  0     49,248            44.771
 1080p50, 148.5 MHz        1.1 GHz      19,555.6  19,559  0     58,977            53.615
-1080p60, 148.5 MHz        1.25 GHz     18,518.5  18,522  208   55,866            44.693
-1080p50, 148.5 MHz        1.25 GHz     22,222.2  22,226  208   66,978            53.582
+1080p60, 148.5 MHz        1.25 GHz     18,518.5  18,522  224   55,866            44.693
+1080p59.94, 148.35 MHz    1.25 GHz     18,537.0  18,541  224   55,923            44.738
+1080p50, 148.5 MHz        1.25 GHz     22,222.2  22,226  224   66,978            53.582
 ========================= ============ ========= ======= ===== ================= =====================
 
-Line is the source's line in cycles, 2,200 or 2,640 pixel clocks, so its periods are the two whole numbers around it, L - 4 and L - 3. E is the pass delay that the beats need. At 1.1 GHz beats of 148.5 MHz pixels are 7 or 8 cycles apart (7.41 on average) and meet 48j + 640 with E = 0. At 1.25 GHz they are 8 or 9 apart (8.418 on average). Beat x then arrives at most floor(2,500x/297) + 1 cycles after the line start, and the last word of a 1,920-pixel row (j = 319, beat 1,919) ends at 16,154, which is 202 cycles after 48j + 640. E = 208 leaves 6 cycles. In every row D is at most four periods of the source (four of its shorter periods: 65,184, 78,220, 74,072 and 88,888 cycles).
+Line is the source's line in cycles, 2,200 or 2,640 pixel clocks, so its periods are the two whole numbers around it, L - 4 and L - 3 (the 59.94 Hz line of 18,537.04 cycles has periods of 18,537 and 18,538). E is the pass delay that the beats need. At 1.1 GHz beats of 148.5 or 148.35 MHz pixels are 7 or 8 cycles apart (7.41 on average) and meet 48j + 640 with E = 0. At 1.25 GHz they are 8 or 9 apart (8.418 or 8.426 on average). Beat x then arrives at most floor(xs) + 1 cycles after the line start for a spacing s, and the last word of a 1,920-pixel row (j = 319, beat 1,919) ends at 16,154 for 148.5 MHz and 16,170 for 148.35 MHz, which is 202 and 218 cycles after 48j + 640. One E of 224 serves both, with 22 and 6 cycles to spare. In every row D is at most four periods of the source (four of its shorter periods: 65,184, 65,248, 78,220, 74,072, 74,148 and 88,888 cycles).
 
 Range: L runs to 32,767 (15 bits), so D runs to 98,601 cycles and the output timestamps take 18 bits: a FIFO entry holds its due time, at most D ahead of the counter, and an 18-bit difference tells a due time in the past from one up to 131,071 cycles ahead. The schedule count of each region saturates at 32,767. E runs to 296, for beats of at most 8.467 cycles on average over a 1,920-pixel row: ((6s - 48) x 319 + 5s + 1 - 640 <= 296 gives s <= 8.467), a pixel clock of at least 129.9 MHz at 1.1 GHz and 147.6 MHz at 1.25 GHz.
 
@@ -351,8 +353,10 @@ frame's last rows still drain      start E (active) after each tick, so their ou
 Schedule packet inside a frame     The same: pending until the next frame start. The frame's rows keep their
                                    setting.
 Frame start with a smaller D       Output cannot go back in time. Every beat taken before the frame start must
-                                   leave before the frame start's own output, so the frame must start at least
-                                   D(before) - D(new) + 1 cycles after the last beat taken before it. The
+                                   leave at least 7 cycles before the frame start's own output, so the frame must
+                                   start at least D(before) - D(new) + 7 cycles after the last beat taken before
+                                   it, and the events of both frames count against the FIFO's 16 within the
+                                   larger D. The
                                    sustained frame-to-frame case (blanking of four periods and more after the
                                    last row, packet sent in the first half of the blanking) meets this for every
                                    pair of settings in the table above. If a frame starts earlier, its beats
@@ -366,6 +370,11 @@ change                             line start, and no port takes a transfer whil
                                    a schedule packet came before its frame start.
 First frame after reset            Follows the pending setting at its frame start: the reset value, or the last
                                    schedule packet taken since the reset ended.
+Source that needs a setting, after Until a schedule packet is taken and a frame start activates it, frames run
+a reset                            at the reset setting. A source whose lines are longer than 16,297 cycles, such
+                                   as 1080p60 at 1.25 GHz, then breaks the rules, and the beats and pixels of those
+                                   frames are not specified. Send the schedule packet after every reset, before the
+                                   first frame start. The first frame that starts after it is taken follows it.
 Value outside the range            Limited when taken (Encoding, above); the limited value is used, and the
                                    packet is forwarded as it came.
 Two schedule packets in one        The later one wins, as for the five values.
@@ -543,7 +552,7 @@ SLVT cells                               at most 35% of all cells; LVT unrestric
 Static IR drop                           at most 2% per rail; the block's own grid is designed for 1.5%            as at 1.1 GHz, with the macro power of the grade
 Line period of the sustained workload    16,296 cycles, the shortest that the rules allow, every output            as at 1.1 GHz, in cycles
                                          correct
-Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184)                                as at 1.1 GHz, in cycles (39.36 us)
+Pixel in to pixel out                    constant, D = 49,200 cycles (limit 65,184) at the reset setting                                as at 1.1 GHz, in cycles (39.36 us)
 Cost store read latency                  exactly 4 cycles, every bank                                              as at 1.1 GHz
 Placed setup slack                       no worse than -45 ps (5% of the period) at SS after placement,            no worse than -40 ps (5% of the period), as at
                                          with scan flops, clock gates, derates and uncertainty, ideal clock        1.1 GHz otherwise
@@ -619,7 +628,7 @@ Video cadence
 
 The grade keeps the line schedule in cycles, and the rules of Video timing and the input window apply in cycles as written. Pixels are correct for line periods of 16,296 or 16,297 cycles, which is 13.037 to 13.038 us at 1.25 GHz, and the output timing and latency hold up to 16,300 cycles (13.040 us). Beats must still follow each other by 7 cycles (5.6 ns) or more, and each word must meet its deadline of 48j + 640 cycles. The 1080p raster of 2,200 by 1,125 pixel clocks at 168.75 MHz, 27/200 of 1.25 GHz, is such a source, at 68.2 frames a second.
 
-At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line of 2,200 pixel clocks of 148.5 MHz is 18,518.5 cycles. The line timer then ticks 16,300 cycles after each line start, about 2,218 cycles before the next one, and each row loses its schedule (Line schedule). Its beats, 8.42 cycles apart on average, also miss the word deadline from about beat 1,440 onwards, by up to 201 cycles at beat 1,919, and each row would count as late. The timer cannot move past the longer line, because D must be at least three timer periods and 300 cycles (Latency). A timer of 18,519 cycles would take D to at least 55,857 cycles, while the grade keeps D = 49,200. Release 1.5 had no other setting, so it took a 1080p60 source only at 1.1 GHz. From release 1.6 the line period setting takes it at 1.25 GHz with L = 18,522 and E = 208, and D = 55,866 cycles (44.693 us), and a 1080p50 source at either clock (Line period setting).
+At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line of 2,200 pixel clocks of 148.5 MHz is 18,518.5 cycles. The line timer then ticks 16,300 cycles after each line start, about 2,218 cycles before the next one, and each row loses its schedule (Line schedule). Its beats, 8.42 cycles apart on average, also miss the word deadline from about beat 1,440 onwards, by up to 202 cycles at beat 1,919, and each row would count as late. The timer cannot move past the longer line, because D must be at least three timer periods and 300 cycles (Latency). A timer of 18,519 cycles would take D to at least 55,857 cycles, while the grade keeps D = 49,200. Release 1.5 had no other setting, so it took a 1080p60 source only at 1.1 GHz. From release 1.6 the line period setting takes it at 1.25 GHz with L = 18,522 and E = 224, and D = 55,866 cycles (44.693 us), and a 1080p50 source at either clock (Line period setting).
 
 Sizes
 -----
