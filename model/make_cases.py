@@ -884,8 +884,8 @@ RASTERS = {
 RASTER_SETTINGS = {
     "1080p60_1100": (16300, 0),
     "1080p50_1100": (19559, 0),
-    "1080p60_1250": (18522, 208),
-    "1080p50_1250": (22226, 208),
+    "1080p60_1250": (18522, 224),
+    "1080p50_1250": (22226, 224),
 }
 
 VERTICAL_BLANKING = 45
@@ -979,11 +979,11 @@ def blank_start(setting, last_tick):
 
 def case_setting_change():
     """Frames at the reset setting, a schedule packet in the blanking while their last rows drain, frames at
-    L = 22,226 and E = 208, and back to the reset setting the same way."""
+    L = 22,226 and E = 224, and back to the reset setting the same way."""
     stimulus = Stimulus()
     start = stimulus.base
     reset_setting = model.RESET_LINE_SETTING
-    long_setting = model.LineSetting(22226, 208)
+    long_setting = model.LineSetting(22226, 224)
     short_raster = Raster(*RASTERS["1080p60_1100"])
     long_raster = Raster(*RASTERS["1080p50_1250"])
     width = 384
@@ -995,18 +995,18 @@ def case_setting_change():
     last_tick = raster_rows(stimulus, short_raster, scene, 1, start)
 
     # Send the packet one line period after the last row, while the pipeline still drains its rows
-    stimulus.schedule(last_tick + reset_setting.line_period, 22226, 208)
+    stimulus.schedule(last_tick + reset_setting.line_period, 22226, 224)
     start = blank_start(reset_setting, last_tick) + 1000 - long_raster.line(0)
     scene = Scene(192, width, 3, background=5.0)
     scene.add(60, 140, 23.0)
     scene.add(250, 300, 40.25)
 
-    # Close the worst word of rows 1 and 2 at 48j + 640 + 208 and + 120, which E = 0 would take as late
+    # Close the worst word of rows 1 and 2 at 48j + 640 + 224 and + 120, which E = 0 would take as late
     def slow_rows(row, line):
         arrivals = long_raster.arrivals(line, width)
         worst = max(arrivals[min(6 * word + 5, width - 1)] - 48 * word - model.ON_TIME_SLACK
                     for word in range((width + 5) // 6))
-        shift = [0, 208, 120][row] - worst if row else 0
+        shift = [0, 224, 120][row] - worst if row else 0
         return [0] + [arrival + shift for arrival in arrivals[1:]]
     check_on_time(long_raster, long_setting, range(4), width)
     last_tick = raster_rows(stimulus, long_raster, scene, 0, start, slow_rows)
@@ -1048,13 +1048,13 @@ def case_setting_reset():
     scene.add(40, 60, 14.0)
     last_tick = raster_rows(stimulus, short_raster, scene, 0, first_edge)
 
-    # Send a packet at L = 19,559 in the blanking, reset, and send L = 18,522 and E = 208 at the first edge
+    # Send a packet at L = 19,559 in the blanking, reset, and send L = 18,522 and E = 224 at the first edge
     # that can take a beat. The frame after it runs at L = 18,522.
     stimulus.schedule(last_tick + 20000, 19559, 0)
     reset_cycle = last_tick + 40000
     stimulus.reset(reset_cycle, 5)
     first_edge = reset_cycle + 5 - 1 + model.RESET_DEPTH + 1
-    stimulus.schedule(first_edge, 18522, 208)
+    stimulus.schedule(first_edge, 18522, 224)
     raster = Raster(*RASTERS["1080p60_1250"])
     scene = Scene(203, width, 4, background=4.0)
     scene.add(20, 50, 9.5)
@@ -1064,42 +1064,43 @@ def case_setting_reset():
 
 def case_setting_limits():
     """Schedule packets outside the range: L below 16,300 with E above 296, and L = 16,400 with E = 300 and
-    every reserved bit set. Rows close their words late for E = 0 but on time at the limited E."""
+    every reserved bit set. The rows are full, so the passes of a pass delay above its limit would run into
+    the next tick, and the rows of the second frame close their words late for E = 0 but on time at the
+    limited E."""
     stimulus = Stimulus()
     start = stimulus.base
     raster = Raster(*RASTERS["1080p60_1100"])
-    width = 96
+    width = 1920
 
-    # Take L = 1,000 and E = 511 as L = 16,300 and E = 16
+    # Take L = 1,000 and E = 511 as L = 16,300 and E = 0
     stimulus.schedule(start + raster.line(1) - 4000, 1000, 511)
     stimulus.config(start + raster.line(1) - 3000, baseline=64, penalty1=7)
     limited = model.line_setting_from_packet(model.packet_from_line_setting(1000, 511))
-    assert limited == model.LineSetting(16300, 16)
-    scene = Scene(211, width, 4, background=5.0)
-    scene.add(30, 60, 12.0)
-    last_word = (width - 1) // 6
+    assert limited == model.LineSetting(16300, 0)
+    scene = Scene(211, width, 3, background=5.0)
+    scene.add(300, 600, 12.0)
+    scene.add(1200, 1260, 30.5)
+    last_tick = raster_rows(stimulus, raster, scene, 1, start)
 
-    def late_by(amount):
-        def timing(row, line):
-            arrivals = raster.arrivals(line, width)
-            if row in (1, 2):
-                for x in range(6 * last_word, width):
-                    arrivals[x] = 48 * last_word + model.ON_TIME_SLACK + amount - 7 * (width - 1 - x)
-            return arrivals
-        return timing
-    last_tick = raster_rows(stimulus, raster, scene, 1, start, late_by(limited.pass_delay))
-
-    # Take L = 16,400 and E = 300 with the reserved bits set as L = 16,400 and E = 116
+    # Take L = 16,400 and E = 300 with the reserved bits set as L = 16,400 and E = 100
     reserved = 1 << 15 | (2**15 - 1) << 25
     stimulus.schedule(last_tick + 20000, 16400, 300, reserved)
     limited = model.line_setting_from_packet(model.packet_from_line_setting(16400, 300) | reserved)
-    assert limited == model.LineSetting(16400, 116)
+    assert limited == model.LineSetting(16400, 100)
     wide = Raster(2200, (32793, 4400))
-    check_on_time(wide, limited, range(5), width)
-    scene = Scene(212, width, 4, background=6.0)
-    scene.add(50, 80, 15.5)
-    start = blank_start(model.LineSetting(16300, 16), last_tick) + 2000 - wide.line(0)
-    raster_rows(stimulus, wide, scene, 0, start, late_by(limited.pass_delay))
+    check_on_time(wide, limited, range(4), width)
+
+    # Close the worst word of rows 1 and 2 exactly at 48j + 640 + 100
+    def late_rows(row, line):
+        arrivals = wide.arrivals(line, width)
+        worst = max(arrivals[min(6 * word + 5, width - 1)] - 48 * word - model.ON_TIME_SLACK
+                    for word in range((width + 5) // 6))
+        shift = limited.pass_delay - worst if row in (1, 2) else 0
+        return [0] + [arrival + shift for arrival in arrivals[1:]]
+    scene = Scene(212, width, 3, background=6.0)
+    scene.add(500, 800, 15.5)
+    start = blank_start(model.RESET_LINE_SETTING, last_tick) + 2000 - wide.line(0)
+    raster_rows(stimulus, wide, scene, 0, start, late_rows)
     return stimulus
 
 

@@ -16,12 +16,14 @@ LONGEST_LINE = 16297
 ON_TIME_SLACK = 640
 LATE_LIMIT = 250
 
-# Line period setting: reset value, range of L, limit of E and the view side's lead in D = 3L + 300
+# Line period setting: reset value, range of L, limits of E, the view side's lead in D = 3L + 300, and the
+# least distance between the last output at a larger D and the first at a smaller one
 RESET_LINE_PERIOD = 16300
 LONGEST_LINE_PERIOD = 32767
 PASS_DELAY_LIMIT = 296
-PASS_DELAY_MARGIN = 16284
+PASS_DELAY_MARGIN = 16300
 VIEW_LEAD = 300
+SETTING_CHANGE_GAP = 7
 
 # Sample range, clear of the codes 0-3 and 1020-1023 that the display link reserves
 SAMPLE_LOW = 4
@@ -681,7 +683,7 @@ def take_beats(entries):
                 active_line = pending_line
                 frame = Frame(pending, epoch, active_line)
                 frames.append(frame)
-                if cycle + active_line.latency <= leaving:
+                if cycle + active_line.latency < leaving + SETTING_CHANGE_GAP:
                     early_frames.append(frame)
             if frame is None:
                 discarded.append((beat, "no frame"))

@@ -30,7 +30,7 @@ module stereo_rerender_tb;
   // Line period setting (Specification, Line period setting): reset L, range, E limit, D = 3L + 300
   localparam int LINE_PERIOD_LOWEST = 16300;
   localparam int PASS_DELAY_LIMIT = 296;
-  localparam int PASS_DELAY_MARGIN = 16284;
+  localparam int PASS_DELAY_MARGIN = 16300;
   localparam int VIEW_LEAD = 300;
   localparam int MAX_WIDTH = 1920;
   localparam int MIN_SPACING = 7;
