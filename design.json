@@ -49,7 +49,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 120,
+    "seconds": 60,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
