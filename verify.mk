@@ -151,6 +151,9 @@ ci:
 	$(MAKE) --no-print-directory four-state-cases
 	$(MAKE) --no-print-directory four-state-cases-bad
 	$(MAKE) --no-print-directory late-short-bad
+	$(MAKE) --no-print-directory four-state-setting
+	$(MAKE) --no-print-directory four-state-setting-bad
+	$(MAKE) --no-print-directory bench-setting-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -283,6 +286,10 @@ four-state-short-internal:
 four-state-wide:
 	$(call run_review_case,wide)
 
+# Any committed case in four states and from every two-state start, judged as above
+four-state-case-%:
+	$(call run_review_case,$*)
+
 # Run all three, and fail at the end if any failed
 REVIEW_CASE_TARGETS := four-state-short-cut four-state-short-internal four-state-wide
 
@@ -345,7 +352,7 @@ four-state-bench:
 	while read -r plusargs; do \
 		name=$${plusargs%% *}; name=$${name#+test=}; log=$(FOUR_STATE_BENCH_DIR)/$$name.log; \
 		$(call run_bench_four_state,$(FOUR_STATE_BENCH_RTL) $(FOUR_STATE_SOURCES),$$plusargs,$$log); \
-		echo "$$name: $$(grep -E '^cycle [0-9]+: end' $$log || echo 'no end line') $$(tail -n 1 $$log)"; \
+		echo "$$name: $$(grep -E '^cycle [0-9]+: end' $$log | tr '\n' ' ' | grep . || echo 'no end line') $$(tail -n 1 $$log)"; \
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || echo $$name >> $(FOUR_STATE_BENCH_DIR)/failed.txt; \
 	done < $(FOUR_STATE_BENCH_DIR)/runs.txt
 	@test -s $(FOUR_STATE_BENCH_DIR)/runs.txt || { echo "FAIL: the design file has no bench runs"; exit 1; }
@@ -361,7 +368,7 @@ four-state-bench-bad: $(UNGUARDED_DIR)/view_disparity.sv
 	mkdir -p $(FOUR_STATE_BENCH_BAD_DIR)
 	! $(MAKE) --no-print-directory four-state-bench FOUR_STATE_BENCH_RTL="$(UNGUARDED_RTL)" FOUR_STATE_BENCH_DIR=$(FOUR_STATE_BENCH_BAD_DIR) \
 		> $(FOUR_STATE_BENCH_BAD_DIR)/check.log 2>&1
-	grep -E '^[a-z_]+: |^FAIL' $(FOUR_STATE_BENCH_BAD_DIR)/check.log
+	grep -E '^[a-z_0-9,]+: |^FAIL' $(FOUR_STATE_BENCH_BAD_DIR)/check.log
 	test "$$(grep -c ': cycle [0-9]*: end, .* BENCH PASS$$' $(FOUR_STATE_BENCH_BAD_DIR)/check.log)" -eq $$(($$(wc -l < $(FOUR_STATE_BENCH_BAD_DIR)/runs.txt) - 1))
 	grep -qx 'FAIL: bench runs failed: late_short' $(FOUR_STATE_BENCH_BAD_DIR)/check.log
 	@echo "The view side without the guard failed the late_short run alone, as it should"
@@ -372,3 +379,71 @@ CASE ?= lowbits
 .PHONY: flip-bit-model
 flip-bit-model:
 	python3 tests/flip_bit_model.py $(CASE)
+
+# The cases of the line period setting in four states and in two, on the RTL that RTL names: the four 1080p
+# rasters at their settings, a change of setting in both directions, a reset after a change, values outside
+# the range, and short_internal in a later frame. No control output may be unknown after reset or across a
+# change of setting.
+SETTING_CASES := raster_1080p60_1100 raster_1080p50_1100 raster_1080p60_1250 raster_1080p50_1250 \
+	setting_change setting_reset setting_limits short_internal_later
+SETTING_CASES_DIR := $(FOUR_STATE_DIR)/setting_cases
+
+.PHONY: four-state-setting
+four-state-setting:
+	mkdir -p $(SETTING_CASES_DIR)
+	@rm -f $(SETTING_CASES_DIR)/failed.txt
+	@for case in $(SETTING_CASES); do \
+		$(MAKE) --no-print-directory four-state-case-$$case REVIEW_CASES_DIR=$(SETTING_CASES_DIR) \
+			|| echo $$case >> $(SETTING_CASES_DIR)/failed.txt; \
+	done
+	@test ! -e $(SETTING_CASES_DIR)/failed.txt || { echo "FAIL: $$(xargs < $(SETTING_CASES_DIR)/failed.txt) failed"; exit 1; }
+	@echo "Every case of the line period setting passed in four states and in two states from every start"
+
+# The judging must fail on configuration registers whose active setting keeps its value in reset. From
+# power-up the configuration beats before the first frame then leave at an unknown D in four states, while
+# the two-state run from all zeros passes, because a setting of zeros gives the reset value's D.
+SETTING_BAD_DIR := $(SETTING_CASES_DIR)/active_unreset
+SETTING_BAD_RTL = $(patsubst rtl/config_registers.sv,$(SETTING_BAD_DIR)/config_registers.sv,$(RTL))
+
+.PHONY: four-state-setting-bad
+four-state-setting-bad:
+	@echo "Running raster_1080p60_1250 on configuration registers whose active setting has no reset"
+	mkdir -p $(SETTING_BAD_DIR)
+	sed 's/schedule_active <= SCHEDULE_RESET;/schedule_active <= schedule_active;/' rtl/config_registers.sv \
+		> $(SETTING_BAD_DIR)/config_registers.sv
+	! cmp -s rtl/config_registers.sv $(SETTING_BAD_DIR)/config_registers.sv
+	@test "$(SETTING_BAD_RTL)" != "$(RTL)" || { echo "FAIL: RTL has no rtl/config_registers.sv to replace"; exit 1; }
+	! $(MAKE) --no-print-directory four-state-case-raster_1080p60_1250 RTL="$(SETTING_BAD_RTL)" \
+		REVIEW_CASES_DIR=$(SETTING_BAD_DIR) FOUR_STATE_STARTS=0 > $(SETTING_BAD_DIR)/check.log 2>&1
+	grep -E '^(Two-state run|cycle [0-9]+: end|ERROR: cycle|FAIL)' $(SETTING_BAD_DIR)/check.log
+	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SETTING_BAD_DIR)/check.log)" -eq 1
+	grep -qx 'FAIL: the four-state run lost beats' $(SETTING_BAD_DIR)/check.log
+	@echo "The four-state check failed on the unreset active setting as it should"
+
+# The bench's checks of D must reject expected beats that leave 49,200 cycles after their input across a
+# change of setting (fixed_latency, run after lowbits, so that a later case of a run fails the run), and a
+# frame whose D = 66,978 is not below four of its 16,296-cycle line periods (long_setting)
+BENCH_SETTING_BAD_DIR := $(VERIFY_DIR)/bench_setting_bad
+comma := ,
+
+.PHONY: bench-setting-bad
+bench-setting-bad: | $(VERIFY_DIR)
+	mkdir -p $(BENCH_SETTING_BAD_DIR)
+	python3 model/make_cases.py --case lowbits --case fixed_latency --case long_setting --out $(BENCH_SETTING_BAD_DIR)/cases \
+		> $(BENCH_SETTING_BAD_DIR)/cases.log 2>&1 || { tail -20 $(BENCH_SETTING_BAD_DIR)/cases.log; exit 1; }
+	@echo "Running lowbits, then setting_change with every beat expected at D = 49,200"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=lowbits$(comma)fixed_latency +cases=$(BENCH_SETTING_BAD_DIR)/cases,$(BENCH_SETTING_BAD_DIR)/fixed_latency.log)
+	grep -E '^(test |cycle [0-9]+: end|beats:|BENCH)' $(BENCH_SETTING_BAD_DIR)/fixed_latency.log
+	grep -m 2 '^ERROR: expected beat' $(BENCH_SETTING_BAD_DIR)/fixed_latency.log
+	grep -qE '^cycle [0-9]+: end, 289 beats seen of 289, 0 errors$$' $(BENCH_SETTING_BAD_DIR)/fixed_latency.log
+	grep -qE '^ERROR: expected beat of input cycle [0-9]+ leaves 49200 cycles later, not D = 66978 of its setting$$' \
+		$(BENCH_SETTING_BAD_DIR)/fixed_latency.log
+	tail -n 1 $(BENCH_SETTING_BAD_DIR)/fixed_latency.log | grep -qx 'BENCH FAIL'
+	@echo "Running a frame at L = 22,226 on 16,296-cycle lines"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=long_setting +cases=$(BENCH_SETTING_BAD_DIR)/cases,$(BENCH_SETTING_BAD_DIR)/long_setting.log)
+	grep -E '^(cycle [0-9]+: end|beats:|BENCH)' $(BENCH_SETTING_BAD_DIR)/long_setting.log
+	grep -m 1 '^ERROR: beat of input cycle' $(BENCH_SETTING_BAD_DIR)/long_setting.log
+	grep -qE '^ERROR: beat of input cycle [0-9]+ has D = 66978, not below four line periods of 16296$$' \
+		$(BENCH_SETTING_BAD_DIR)/long_setting.log
+	tail -n 1 $(BENCH_SETTING_BAD_DIR)/long_setting.log | grep -qx 'BENCH FAIL'
+	@echo "The bench rejected both bad cases as it should"

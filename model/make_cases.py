@@ -1139,6 +1139,31 @@ def case_short_internal_later():
     return stimulus
 
 
+# Bad cases, which the bench must reject
+
+def case_long_setting():
+    """A frame at L = 22,226 on 1080p60 lines of 16,296 and 16,297 cycles, so that D = 66,978 is not below
+    four of its line periods (65,184)."""
+    stimulus = Stimulus()
+    stimulus.schedule(stimulus.line_tick(1) - 4000, 22226, 0)
+    scene = Scene(231, 96, 3, background=5.0)
+    scene.add(30, 60, 12.0)
+    stimulus.frame(scene, 1)
+    return stimulus
+
+
+def fixed_latency(stream):
+    """Expected beats that leave 49,200 cycles after their input, as if the setting were ignored."""
+    for output in stream.outputs:
+        output.latency = model.LATENCY
+
+
+BAD_CASES = {
+    "long_setting": (case_long_setting, None),
+    "fixed_latency": (case_setting_change, fixed_latency),
+}
+
+
 def stream_part(stream, start, end):
     """Frame outcomes and output beats with inputs from cycle start to end-1, their cycles made relative to start."""
     outcomes = [[row.outcome for row in frame.rows] for frame in stream.frames
@@ -1335,7 +1360,12 @@ def build(name, cases=CASES, progress=print, without_first_frame=False, late_lin
           without_schedule=False):
     started = time.time()
     progress("case %s: building the stimulus" % name)
-    stimulus = CASE_BUILDERS[name](late_line) if name == "late_short" else CASE_BUILDERS[name]()
+    if name in BAD_CASES:
+        stimulus = BAD_CASES[name][0]()
+    elif name == "late_short":
+        stimulus = CASE_BUILDERS[name](late_line)
+    else:
+        stimulus = CASE_BUILDERS[name]()
     if without_first_frame:
         progress("case %s: leaving out the pixel beats of the first frame" % name)
         drop_first_frame(stimulus)
@@ -1346,6 +1376,9 @@ def build(name, cases=CASES, progress=print, without_first_frame=False, late_lin
     progress("case %s: running the model on %d entries" % (name, len(stimulus.entries)))
     stream = model.run_stream(stimulus.ordered(), progress=lambda text: progress("case %s: %s" % (name, text)),
                               render_all=without_schedule)
+    if name in BAD_CASES and BAD_CASES[name][1]:
+        progress("case %s: changing the expected output" % name)
+        BAD_CASES[name][1](stream)
     if stream.early_frames:
         raise SystemExit("case %s: a frame starts before the output of a beat taken with a larger D, so its "
                          "times are not specified" % name)
@@ -1369,8 +1402,8 @@ def build(name, cases=CASES, progress=print, without_first_frame=False, late_lin
 
 def main():
     parser = argparse.ArgumentParser(description="Write tests/cases/NAME/stimulus.hex and expected.hex.")
-    parser.add_argument("--case", action="append", choices=sorted(CASE_BUILDERS),
-                        help="build only this case (repeatable)")
+    parser.add_argument("--case", action="append", choices=sorted(CASE_BUILDERS) + sorted(BAD_CASES),
+                        help="build only this case (repeatable); a bad case needs an --out folder of its own")
     parser.add_argument("--out", default=CASES, help="folder to write the cases into, tests/cases by default")
     parser.add_argument("--without-first-frame", action="store_true",
                         help="leave out the pixel beats of each case's first frame (only with --out)")
@@ -1381,7 +1414,7 @@ def main():
                              "D, as release 1.5 promised (only with --out)")
     arguments = parser.parse_args()
     variant = (arguments.without_first_frame or arguments.without_schedule
-               or arguments.late_short_line != LATE_SHORT_LINE)
+               or arguments.late_short_line != LATE_SHORT_LINE or set(arguments.case or []) & set(BAD_CASES))
     if variant and os.path.abspath(arguments.out) == os.path.abspath(CASES):
         parser.error("--without-first-frame, --without-schedule and --late-short-line write variants, which need "
                      "an --out folder of their own")
