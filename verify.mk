@@ -10,7 +10,7 @@ include tools/verify_tools.mk
 .PHONY: model-test
 model-test:
 	python3 tests/model_selftest.py
-	@for fault in coefficients fit rebuild fill view_map fifo limit pass_through filler; do \
+	@for fault in coefficients fit rebuild fill view_map fifo limit pass_through filler line_setting; do \
 		echo "Planting fault $$fault in the model"; \
 		if python3 tests/model_selftest.py --break $$fault > $(VERIFY_DIR)/model_fault_$$fault.log 2>&1; then \
 			echo "The self-test missed the planted fault $$fault"; exit 1; fi; \

@@ -74,6 +74,11 @@ def break_filler():
     model.black_pair = lambda: 0
 
 
+def break_line_setting():
+    original = model.line_setting_from_packet
+    model.line_setting_from_packet = lambda data: original(data & 0x7FFF)
+
+
 FAULTS = {
     "coefficients": break_coefficients,
     "fit": break_fit,
@@ -84,6 +89,7 @@ FAULTS = {
     "limit": break_limit,
     "pass_through": break_pass_through,
     "filler": break_filler,
+    "line_setting": break_line_setting,
 }
 
 
@@ -486,6 +492,43 @@ def test_fillers():
           outcomes == ["open", "open"] and short == [(3, 0)] * 1914, "outcomes %s" % outcomes)
 
 
+def test_line_setting():
+    print("line period setting")
+    packet = model.packet_from_line_setting
+    taken = [model.line_setting_from_packet(data) for data in
+             (packet(1000, 511), packet(16400, 300), packet(22226, 224), packet(32767, 511),
+              packet(18522, 224) | 1 << 15 | (2**15 - 1) << 25)]
+    expected = [(16300, 0), (16400, 100), (22226, 224), (32767, 296), (18522, 224)]
+    check("L and E limited to 16,300 and up and min(E, 296, L - 16,300), reserved bits ignored",
+          [(setting.line_period, setting.pass_delay) for setting in taken] == expected,
+          "taken %s" % taken)
+    check("D = 3L + 300: 49,200 at reset, 55,866 at L = 18,522",
+          model.RESET_LINE_SETTING.latency == 49200 and taken[4].latency == 55866)
+
+    # Send a packet, a frame of two rows at L = 18,522 whose last beats come at 900, late for E = 0 and on
+    # time for E = 224, then a reset and a packet after it
+    entries = [model.Beat(100, packet(18522, 224), line_end=True, config=True),
+               model.Beat(200, 5, config=True)]
+    for row in range(2):
+        tick = 1000 + row * 18518
+        entries += [model.Beat(tick + (900 if x == 15 else 9 * x), x, frame_start=row == 0 and x == 0,
+                               line_start=x == 0, line_end=x == 15) for x in range(16)]
+    entries += [model.Reset(200000, 4), model.Beat(200100, 6, config=True)]
+    stream = model.run_stream(entries)
+    latency = [(output.input_cycle, output.latency) for output in stream.outputs]
+    ticks = model.line_ticks(stream, 1000 + 18518 + 5 * 18522)
+    internal = [cycle for kind, cycle in ticks if kind == "internal"]
+    check("packets before the frame leave at 49,200, the frame's beats at 55,866, a packet after reset at 49,200",
+          latency[0] == (100, 49200) and latency[1] == (200, 49200)
+          and all(value == 55866 for cycle, value in latency[2:-1]) and latency[-1] == (200100, 49200),
+          "latency %s" % latency[:3])
+    check("internal ticks every L = 18,522 after the frame's last row",
+          internal[:3] == [19518 + 18522 * n for n in (1, 2, 3)], "internal ticks %s" % internal[:3])
+    check("row 0 on time at E = 224 and rendered, row 1 cut by the reset",
+          [row.outcome for row in stream.frames[0].rows] == ["render", "open"],
+          "outcomes %s" % [row.outcome for row in stream.frames[0].rows])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model against worked values.")
     parser.add_argument("--break", dest="fault", choices=sorted(FAULTS),
@@ -507,6 +550,7 @@ def main():
     test_synthesis_cross_check()
     test_stream()
     test_fillers()
+    test_line_setting()
 
     if failures:
         print("MODEL SELFTEST FAIL: %d checks failed (%s)" % (len(failures), ", ".join(failures)))
