@@ -33,6 +33,19 @@ Bits       Field
 
 All other bits are 0. Between beats the bench drives ``vin_valid`` and the other inputs to 0. The bench fails on a missing, extra or late beat, on a flag or data mismatch, on any ``vout_*`` bit other than ``vout_valid`` that is 1 without a beat, on an output cycle that is not the input cycle plus D, and on ``gfx_plane_out`` differing from ``gfx_plane_in``.
 
+The bench takes D of each beat from the line period setting, which it decodes itself from the stimulus and not from the expected file (Specification, Line period setting). It walks the stimulus through the input rules of Interface, Input beats, limits each schedule packet's L and E, makes the pending setting active at each taken frame-start beat, and returns both copies to L = 16,300 and E = 0 at each reset. Every expected beat must name a beat that these rules take, its output cycle must be its input cycle plus 3L + 300 of the setting that was active when it was taken, and the beat must leave at that cycle. D must also be below four line periods of the beat's frame, taking the shortest period between two line starts of that frame. The bench prints each packet and each frame start as it decodes them:
+
+.. code-block:: text
+
+   setting: schedule packet at input cycle 72888, L 16400 E 300 taken as L 16400 E 100
+   setting: frame 2 starts at input cycle 136368 with L 16400, E 100, D 49500
+
+A run can name several cases, separated by commas (``+test=config,setting_change,setting_limits``). They run one after another, each from a reset of 16 cycles with its cycle count restarted, and the run passes only when every case passed. At the end of each case the bench prints the counts of missing beats, beats with other data or sideband bits, and unexpected beats, with the cycle of the first error:
+
+.. code-block:: text
+
+   beats: 7676 missing, 1713 with other data or sideband bits, 0 unexpected; first error at cycle 72755
+
 Output codes and cut-off rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -134,6 +147,8 @@ Run            Purpose
                (The ``short`` case, below)
 ============== ================================================================================
 
+Seven of the runs carry the eight cases of the line period setting (Line period setting, below) after their own case, in the same run: ``spacing`` the 1080p60 raster at 1.1 GHz, ``subpixel`` 1080p50 at 1.1 GHz, ``edges`` 1080p60 at 1.25 GHz, ``lowbits`` 1080p50 at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, ``reset`` ``setting_reset``, and ``occlusion`` ``short_internal_later``. The sign-off command's design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
+
 Both design files run ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release. ``late_short`` carries every frame of ``late``, so the twelve runs still reach every beat that release 1.3's reached. In release 1.4 only the patched copy's design file ran ``late_short``, and ``design.json`` kept ``late`` up to release 1.5.
 
 ``design.json`` clocks the bench at 0.909 ns for the 1.1 GHz grade. ``designs/stereo_rerender_1250.json`` is the same design with the same twelve runs at 0.8 ns for the 1.25 GHz grade, and the sign-off command hands every run the period of its design file's clock. ``make function`` runs the lock, design, bench, coverage and mutant checks on the 1.1 GHz configuration (``signoff/stereo_rerender.toml``), and ``make function-1250`` runs lock, design and bench on ``signoff/stereo_rerender_1250.toml``. No run record gives their figures on release 1.5's RTL yet, so the figures in this document are those of earlier releases.
@@ -157,7 +172,7 @@ With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,
 Other benches
 -------------
 
-``tests/cost_store_tb.sv`` writes every bank through the stations and reads it back, and prints the read latency of each of the 15 banks (4 cycles for each). ``tests/reset_xcheck_tb.sv`` runs the design from unknown state in a four-state simulator, applies a reset in mid-run, and checks that no control output is unknown afterwards, on the RTL and on the synthesized netlist. ``tests/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the stitched netlist. ``tests/model_selftest.py`` checks the model against worked values and fails on each of nine planted faults (Model self-test, below).
+``tests/cost_store_tb.sv`` writes every bank through the stations and reads it back, and prints the read latency of each of the 15 banks (4 cycles for each). ``tests/reset_xcheck_tb.sv`` runs the design from unknown state in a four-state simulator, applies a reset in mid-run, and checks that no control output is unknown afterwards, on the RTL and on the synthesized netlist. ``tests/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the stitched netlist. ``tests/model_selftest.py`` checks the model against worked values and fails on each of ten planted faults (Model self-test, below).
 
 Bank read latency in the whole design
 -------------------------------------
@@ -449,15 +464,75 @@ Rows 1 and 2 are rendered behind the fillers of row 0, and row 3 leaves as the i
 
 The extension changes the ``late`` run from 7,874 beats (48 unspecified) to 17,475 beats (3,847 unspecified, the late rows' other pixels) and its last cycle from 232,871 to 395,385. The other eleven cases are unchanged.
 
+Line period setting
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds the line period setting (Specification, Line period setting). The model takes a schedule packet (a configuration beat with ``vin_line_end``) into a pending setting, limits L to 16,300 and up and E to min(E, 296, L - 16,300), and makes it active at the next taken frame-start beat. Every beat leaves 3L + 300 cycles after it was taken, with the L active then. The internal timer ticks every L of the active setting, a row is on time when word j ends by 48j + 640 + E, the outcomes of a late row hold to 48j + 890, a frame's line periods must be L - 4 or L - 3, and the next frame may start 5(L - 4) cycles after the last row of the one before. A frame that starts less than 7 cycles of output after the last beat taken at a larger D has unspecified times, and the generator refuses to write such a case. Every case committed before release 1.6 comes out byte for byte as before.
+
+The raster cases run a 1080p source as the engine's clock sees it. Pixel x of line n arrives at floor((2,200n + x) r) cycles, with r = 200/27 at 1.1 GHz and 2,500/297 at 1.25 GHz (2,640 pixel clocks a line for 1080p50). Each case sends the raster's setting in a schedule packet and a configuration packet before the first frame, then two frames of 3 rows of 1,920 pixels, 45 blank lines apart:
+
+======================== ================ ========== ======= ===== ======== =========== =========
+Case                     Line periods     Beat gaps  L       E     D        Beats       Cycles
+======================== ================ ========== ======= ===== ======== =========== =========
+``raster_1080p60_1100``  16,296, 16,297   7, 8       16,300  0     49,200   11,522      898,589
+``raster_1080p50_1100``  19,555, 19,556   7, 8       19,559  0     58,977   11,522      1,074,589
+``raster_1080p60_1250``  18,518, 18,519   8, 9       18,522  224   55,866   11,522      1,020,527
+``raster_1080p50_1250``  22,222, 22,223   8, 9       22,226  224   66,978   11,522      1,220,528
+======================== ================ ========== ======= ===== ======== =========== =========
+
+At 1.25 GHz the worst word of each row ends 202 cycles after 48j + 640, within the 224 of E. The other cases test the setting where it meets traffic:
+
+=========================== ========= ==================================================================
+Case                        Beats     What it checks
+=========================== ========= ==================================================================
+``setting_change``          3,460     a frame at the reset setting, a schedule packet (L = 22,226,
+                                      E = 224) one line period after its last row while its rows still
+                                      drain, a frame on 22,222-cycle lines whose rows 1 and 2 end their
+                                      worst word 224 and 120 cycles after 48j + 640, and a packet back to
+                                      the reset setting in its blanking with a frame after it. D falls by
+                                      17,778 cycles at the last frame start, which comes far more than
+                                      that after the last beat before it.
+``setting_reset``           592       a frame at L = 19,559 reset in the middle of row 3, a frame at the
+                                      reset setting whose frame-start beat is the first beat that the
+                                      port can take after reset, a packet at L = 19,559 in its blanking
+                                      and a second reset, then a schedule packet (L = 18,522, E = 224)
+                                      at the first edge after that reset and a frame at that setting
+``setting_limits``          11,523    L = 1,000 and E = 511, taken as 16,300 and 0, then L = 16,400 and
+                                      E = 300 with bit 15 and bits 25 to 39 set, taken as 16,400 and 100,
+                                      each before a frame of 3 full rows. A pass delay above its limit
+                                      would end the passes of a full row after the next tick. Rows 1
+                                      and 2 of the second frame end their worst word exactly at
+                                      48j + 740, late for E = 0 and on time at E = 100.
+``short_internal_later``    2,254     a frame of 16 rows of 96 pixels that writes every ring position,
+                                      then the ``short_internal`` frame, whose internal tick takes a
+                                      position that now holds words of a row of the first frame, then a
+                                      frame of full rows. The second frame is not specified, and every
+                                      other beat is.
+=========================== ========= ==================================================================
+
+``model/make_cases.py --without-schedule --out DIR`` writes the raster cases without the schedule packet, the only form that release 1.5 takes, and expects every row rendered at D = 49,200, which is what a user of release 1.5 expects of the raster. Run 50 ran them on release 1.5's RTL: the 1080p60 raster at 1.1 GHz passed, and the other three failed with 9,252 to 9,405 errors, losing rows 0 and 1 of each frame.
+
+On the RTL of release 1.6 (commit 53edcd2 with 00a2e1b), each of the eight cases passed under the bench in the simulator in two states from all zeros, in 0.2 to 1.6 s each. ``make four-state-setting`` runs each of them in four states and in two states from all zeros, all ones and random starts 1 to 3, and requires every beat of every run, as ``make four-state-cases`` does. In four states an unknown control output after reset or across a change of setting shows as a missing or unknown beat. ``make four-state-setting-bad`` runs ``raster_1080p60_1250`` on a copy of ``config_registers`` whose active setting keeps its value in reset. From power-up the configuration beats before the first frame then leave at an unknown D in four states, while the two-state run from all zeros passes, because a setting of zeros gives the reset D. The target succeeds only when the two-state run passes and the four-state run loses beats:
+
+.. code-block:: text
+
+   Two-state run from start 0
+   cycle 1020527: end, 11522 beats seen of 11522, 0 errors
+   cycle 1020527: end, 0 beats seen of 11522, 1002004 errors
+   ERROR: cycle 18524: unexpected beat config x frame_start 0 line_start 0 line_end x data 0000000000, next expected beat at cycle 67718
+   FAIL: the four-state run lost beats
+
+``make bench-setting-bad`` shows the bench's checks of D failing on two bad cases that ``model/make_cases.py`` writes into the build folder. ``fixed_latency`` is ``setting_change`` with every beat expected 49,200 cycles after its input. It runs after ``lowbits`` in one run, which passes, and the run fails with ``ERROR: expected beat of input cycle 135368 leaves 49200 cycles later, not D = 66978 of its setting``. ``long_setting`` is a frame at L = 22,226 on 16,296-cycle lines, and fails with ``ERROR: beat of input cycle 20296 has D = 66978, not below four line periods of 16296``.
+
 Checks and results
 ~~~~~~~~~~~~~~~~~~
 
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the seventeen cases exactly
+``make cases-check``                            the model writes each of the twenty-five cases exactly
                                                 as committed in ``tests/cases/``, and no other
-``make model-test``                             the self-test passes, and fails on each of its nine
+``make model-test``                             the self-test passes, and fails on each of its ten
                                                 planted faults
 ``make function``                               all twelve runs of ``design.json`` pass on the RTL at
                                                 0.909 ns, and the coverage and mutant checks pass
@@ -529,8 +604,9 @@ The self-test checks the model against worked values and a scalar recomputation.
 * a frame of three rows whose last word of row 2 closes 100 cycles late, so that row 1, with codes 0 to 5 and 1,018 to 1,023 in every component, leaves as its input pair limited to 4 to 1,019;
 * a one-row frame of 1,920 beats at 8x + 850 cycles, late by 250, which the internal tick 65,200 cycles on cuts off. Beat 1,894 leaves 65,202 cycles after the line start, so pixel 1,898 is the last issued, and pixels 1,899 to 1,919 leave black (luma 64, chroma 512) while the rest stay unspecified. The same row at 8x + 600, on time, leaves no black pixel.
 * since run 43, an on-time row of 1,920 beats followed by a short row of 1,914 beats at 8x + 850, which the internal tick cuts off at the same place. Pixels 1,899 to 1,913 leave black and the row before leaves as its input pair. At 8x + 851, late by 251, no pixel of either row is specified.
+* from release 1.6, the schedule packet's limits (L = 1,000 and E = 511 taken as 16,300 and 0, E = 300 at L = 16,400 taken as 100, E = 511 at L = 32,767 taken as 296, reserved bits ignored), and a packet, a frame at L = 18,522 and a reset: the packets before the frame and after the reset leave 49,200 cycles later and the frame's beats 55,866, the timer ticks every 18,522 cycles after the frame's last row, and a row whose last word ends 164 cycles after 48j + 640 is on time at E = 224.
 
-``make model-test`` runs the self-test and then each planted fault, and succeeds only when the self-test passes and every fault run exits nonzero. The fault logs are ``build/verify/model_fault_NAME.log``. Release 1.2 ran only the first six faults in ``make model-test``, and ``limit`` and ``pass_through`` only in its patched copy. The figures are from ``make model-test`` on commit f2b9126, except the filler fault's, which are from run 43:
+``make model-test`` runs the self-test and then each planted fault, and succeeds only when the self-test passes and every fault run exits nonzero. The fault logs are ``build/verify/model_fault_NAME.log``. Release 1.2 ran only the first six faults in ``make model-test``, and ``limit`` and ``pass_through`` only in its patched copy. The figures are from ``make model-test`` on commit f2b9126, except the filler fault's, which are from run 43, and the line setting fault's, from commit b500082:
 
 =============== ============== ==================================================================
 Fault           Checks failed  Failing checks
@@ -546,6 +622,8 @@ limit           19             seven worked samples and blends, and 12 of the 24
 pass_through    1              the pass-through row (left unlimited)
 filler          2              the cut-off row and the cut-off short row (fillers at 0, as in
                                release 1.2)
+line_setting    2              the schedule packet's limits and the word deadline at E = 224 (E
+                               read as 0)
 =============== ============== ==================================================================
 
 Regression and sign-off
@@ -562,7 +640,9 @@ Target                   Runs
                          ``reset-check``, ``four-state-limits``, ``four-state-limits-bad``,
                          ``four-state-bench``, ``four-state-bench-bad``,
                          ``four-state-short-row``, ``four-state-short-row-bad``,
-                         ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``
+                         ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``,
+                         ``four-state-setting``, ``four-state-setting-bad``,
+                         ``bench-setting-bad``
 ``make ci-flow``         ``place``, ``equivalence``, ``early`` (both sign-off configurations
                          on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
