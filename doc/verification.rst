@@ -485,13 +485,15 @@ At 1.25 GHz the worst word of each row ends 202 cycles after 48j + 640, within t
 =========================== ========= ==================================================================
 Case                        Beats     What it checks
 =========================== ========= ==================================================================
-``setting_change``          3,460     a frame at the reset setting, a schedule packet (L = 22,226,
-                                      E = 224) one line period after its last row while its rows still
-                                      drain, a frame on 22,222-cycle lines whose rows 1 and 2 end their
-                                      worst word 224 and 120 cycles after 48j + 640, and a packet back to
-                                      the reset setting in its blanking with a frame after it. D falls by
-                                      17,778 cycles at the last frame start, which comes far more than
-                                      that after the last beat before it.
+``setting_change``          3,461     a frame at the reset setting with a schedule packet (L = 19,559)
+                                      between two beats of row 1, which ends no row, a later packet
+                                      (L = 22,226, E = 224) one line period after the last row while its
+                                      rows still drain, a frame on 22,222-cycle lines whose rows 1 and 2
+                                      end their worst word 224 and 120 cycles after 48j + 640, and a
+                                      packet back to the reset setting in its blanking with a frame after
+                                      it. D falls by 17,778 cycles there, and the frame starts exactly
+                                      17,785 cycles after the last beat before it, so that beat leaves 7
+                                      cycles before the frame start.
 ``setting_reset``           592       a frame at L = 19,559 reset in the middle of row 3, a frame at the
                                       reset setting whose frame-start beat is the first beat that the
                                       port can take after reset, a packet at L = 19,559 in its blanking

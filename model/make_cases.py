@@ -978,8 +978,9 @@ def blank_start(setting, last_tick):
 
 
 def case_setting_change():
-    """Frames at the reset setting, a schedule packet in the blanking while their last rows drain, frames at
-    L = 22,226 and E = 224, and back to the reset setting the same way."""
+    """A frame at the reset setting with a schedule packet inside a row, a later packet in the blanking while
+    its last rows drain, a frame at L = 22,226 and E = 224, and back to the reset setting the same way, with
+    the frame start as early as the smaller D allows."""
     stimulus = Stimulus()
     start = stimulus.base
     reset_setting = model.RESET_LINE_SETTING
@@ -988,11 +989,20 @@ def case_setting_change():
     long_raster = Raster(*RASTERS["1080p50_1250"])
     width = 384
 
-    # Run a frame at the reset setting
+    # Run a frame at the reset setting. A schedule packet between beats 200 and 201 of row 1 ends no row, and
+    # the packet in the blanking replaces it.
     stimulus.config(start + short_raster.line(1) - 3000, baseline=72)
     scene = Scene(191, width, 3, background=6.0)
     scene.add(100, 180, 17.5)
-    last_tick = raster_rows(stimulus, short_raster, scene, 1, start)
+    inside = 200
+
+    def packet_gap(row, line):
+        arrivals = short_raster.arrivals(line, width)
+        if row == 1:
+            arrivals[inside + 1:] = [arrival + 14 for arrival in arrivals[inside + 1:]]
+        return arrivals
+    last_tick = raster_rows(stimulus, short_raster, scene, 1, start, packet_gap)
+    stimulus.schedule(start + short_raster.line(2) + packet_gap(1, 2)[inside] + 7, 19559, 0)
 
     # Send the packet one line period after the last row, while the pipeline still drains its rows
     stimulus.schedule(last_tick + reset_setting.line_period, 22226, 224)
@@ -1011,10 +1021,13 @@ def case_setting_change():
     check_on_time(long_raster, long_setting, range(4), width)
     last_tick = raster_rows(stimulus, long_raster, scene, 0, start, slow_rows)
 
-    # Go back to the reset setting. D falls by 17,778 cycles, which the blanking covers many times over.
+    # Go back to the reset setting. D falls by 17,778 cycles, so the frame starts 17,785 cycles after the
+    # last beat before it, and that beat leaves 7 cycles before the frame start.
     stimulus.schedule(last_tick + long_setting.line_period // 2, 16300, 0)
-    stimulus.config(last_tick + long_setting.line_period, baseline=40, penalty1=5)
-    start = blank_start(long_setting, last_tick) + 500 - short_raster.line(0)
+    frame_start = blank_start(long_setting, last_tick) + 500
+    gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP
+    stimulus.config(frame_start - gap, baseline=40, penalty1=5)
+    start = frame_start - short_raster.line(0)
     scene = Scene(193, width, 3, background=4.5)
     scene.add(200, 260, 30.0)
     raster_rows(stimulus, short_raster, scene, 0, start)
