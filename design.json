@@ -49,7 +49,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
