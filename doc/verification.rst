@@ -84,6 +84,8 @@ Run            Pixel beats   Of them     Components outside   Filler beats
 ``limits``     6,912         96          0                    0
 ============== ============= =========== ==================== ===============
 
+On release 1.6's RTL, ``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4 --out build/signoff/bench`` on commit f0566d2 passed all twelve runs, with the eight cases of the line period setting among them, in 37.1 s of simulation of the 40 s allowed. The longest runs are those with a raster case, 4.2 to 5.2 s each, and ``config,setting_change,setting_limits`` takes 3.7 s. ``make function THREADS=4`` on commit 120e60d passed with 99.6% of the RTL's lines (1,729 of 1,736) and 99.4% of its branches (715 of 719), and 28 of 30 drawn mutants and 20 of 20 in control logic caught, with the two survivors of Coverage and mutants. It took 6 min 57 s, against 5 min 42 s for release 1.5 (commit bcecaf1) on the same machine, because every mutant repeats the longer runs.
+
 The 41 beats that the bench counts in ``late`` are the model's 41 filler beats, one for one. This was compared once by hand, with a copy of the bench that printed each marked beat, and no target repeats it.
 
 ``make function THREADS=4`` passed on the same commit, with 99.6% of the RTL's lines (1,682 of 1,689) and 99.4% of its branches (685 of 689), and 28 of 30 drawn mutants and 20 of 20 in control logic caught. The sign-off command's netlist runs (gatesim) were not made with these checks, because the netlists were not built.
@@ -649,6 +651,23 @@ Target                   Runs
                          on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
 ======================== ===================================================================
+
+The targets of the line period setting and the targets whose runs it lengthens took these times one after another on the same machine with 4 threads, against the same targets on release 1.5 (commit bcecaf1). Together they add about 2 minutes 45 seconds to ``make ci``, whose clean run took 16 minutes for release 1.5 (run 49):
+
+============================ =============== ===============
+Target                       Release 1.6     Release 1.5
+============================ =============== ===============
+``function``                 6 min 57 s      5 min 42 s
+``four-state-setting``       66 s
+``four-state-setting-bad``   4 s
+``bench-setting-bad``        3 s
+``four-state-bench``         16 s            11 s
+``four-state-bench-bad``     17 s            11 s
+``model-test``               7 s             5 s
+``cases-check``              8 s             4 s
+============================ =============== ===============
+
+``function-1250`` runs the twelve runs of ``designs/stereo_rerender_1250.json``, which does not carry the new cases, so its time is unchanged.
 
 One layout, closed at the 1.25 GHz grade, is signed off at both grades. Checks that depend on the clock take ``GRADE=1250`` (the default) or ``GRADE=1100``:
 
