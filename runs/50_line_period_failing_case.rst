@@ -1,15 +1,13 @@
 Release 1.5 on the 1080p rasters
 ================================
 
-Runs: the RTL and the top bench of release 1.5 (commit bcecaf1) in a worktree of their own, in the simulator in two states from all zeros, with 4 threads. The stimuli are the four raster cases of release 1.6 as release 1.5 can take them, without the schedule packet. Each has two frames of 3 rows of 1,920 pixels, 45 blank lines apart, on the cadence of 148.5 MHz pixels at the engine's clock. The cases and their expected output were written by the case generator of commit 2d083ca:
+Runs: the RTL and the top bench of release 1.5 (commit bcecaf1) in a worktree of their own, in the simulator in two states from all zeros, with 4 threads. The stimuli are the four raster cases of release 1.6 as release 1.5 can take them, without the schedule packet. Each has two frames of 3 rows of 1,920 pixels, 45 blank lines apart, on the cadence of 148.5 MHz pixels at the engine's clock. The case generator of commit 2d083ca wrote the cases and their expected output into the worktree's build folder:
 
 .. code-block:: text
 
    python3 model/make_cases.py --case raster_1080p50_1250 --without-schedule --out ../wt16_r15/build/task4/cases
-   cd ../wt16_r15
-   poppy sim $(RTL) rtl/models/*.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/stereo_rerender_tb.sv --top stereo_rerender_tb \
-       --seed 1 --threads 4 --two-state=0 --two-state-module stereo_rerender \
-       +test=raster_1080p50_1250 +cases=build/task4/cases +period_ns=0.909
+
+Each case ran as ``run_bench_two_state`` in the verification make include runs the top bench, from start 0 only, with the RTL files of release 1.5's ``design.json``, the memory and clock gate models, the bench of release 1.5, and ``+test=NAME +cases=build/task4/cases +period_ns=0.909``. Each run took 1.5 to 2 s.
 
 ``--without-schedule`` leaves out the schedule packet and writes what a user expects of the raster: every row rendered by the model from the frame's configuration, and every beat leaving 49,200 cycles after it arrived, the constant latency of release 1.5. Release 1.5's own specification does not promise either for three of the sources, because their line periods are longer than 16,297 cycles, so the timer ticks inside each row. The comparison is therefore with the user's expectation, and not with what release 1.5 specifies. The same stimuli were also run under the bench of commit b006d33 on release 1.5's RTL, which gave the same error counts and splits them into missing beats and beats with other data. A copy of that bench with no report limit, in the build folder only, gave the split by row.
 
