@@ -633,7 +633,7 @@ At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line
 Sizes
 -----
 
-The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 63,659 standard cells of 10,598 um2 in release 1.1, and 24 SRAM macros of 53,833 um2. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The figures are those of run 21, and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 64,313 standard cells of 10,730 um2 in release 1.6 (run 53), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2 and release 1.5 to 63,709. Release 1.6 adds 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.6's (run 53), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
 Release 1.2 is an ECO on release 1.1's routed layout (*Release 1.2 ECO*), so its planned size stays release 1.1's. The ECO adds 168 cells to the routed layout and removes none: 108 cells of the sample limit in ``u_synthesis`` (``u_synthesis.sample_limit_*``, 27 for each of the four samples) and 60 input buffers at the pins (``*_pin_buffer``, BUFx4). Its routed count is 82,406 (run 28). The patched RTL synthesized alone gives 63,641 cells (sign-off size, run 28), and that netlist serves only as the reference of the ECO's equivalence check.
 
@@ -646,26 +646,27 @@ Every flip-flop that synthesis may use has only an inverted output (QN), so a re
 Unit                 Cells   Registers Polarity   Clock  Logic   Area (um2)
                                        inverters  gates
 ==================== ======= ========= ========== ====== ======= ==========
-``u_synthesis``      16,737  5,072     4,664      324    6,677   2,627.6
-``u_reverse``        13,305  4,175     2,938      259    5,933   2,136.6
-``u_forward``        7,514   2,651     1,714      24     3,125   1,252.2
-``u_cost_store``     5,359   2,118     1,350      23     1,868   934.2
-``u_check``          5,289   2,143     635        387    2,124   990.5
-``u_view_disparity`` 4,765   1,507     120        35     3,103   762.9
-``u_output``         2,703   1,132     130        155    1,286   528.0
-``u_census``         2,697   1,141     637        26     893     474.0
-``u_line_store``     1,491   548       280        53     610     263.3
-``u_view_read``      1,046   541       410        78     17      198.1
-``u_input``          624     284       18         30     292     118.0
-``u_reorder``        402     140       155        27     80      63.9
-``u_core_schedule``  245     146       88         0      11      47.4
+``u_synthesis``      16,734  5,072     4,503      324    6,835   2,644.3
+``u_reverse``        13,254  4,175     2,923      259    5,897   2,134.8
+``u_forward``        7,496   2,651     1,704      24     3,117   1,251.7
+``u_cost_store``     5,360   2,118     1,351      23     1,868   934.7
+``u_check``          5,264   2,143     637        387    2,097   990.9
+``u_view_disparity`` 4,822   1,508     126        35     3,153   769.0
+``u_output``         2,856   1,168     195        155    1,338   550.1
+``u_census``         2,678   1,141     630        26     881     472.9
+``u_line_store``     1,490   548       280        53     609     263.3
+``u_view_read``      1,047   541       409        78     19      198.2
+``u_input``          640     284       21         30     305     120.3
+``u_config``         537     185       21         28     303     91.2
+``u_reorder``        401     140       154        27     80      64.0
+``u_core_schedule``  247     146       88         0      13      47.6
+``u_event_stage``    222     122       62         18     20      45.7
 ``u_east_schedule``  204     108       94         0      2       35.8
-``u_config``         194     80        1          12     101     35.8
 ``u_census_stage``   192     88        88         14     2       33.4
-``u_event_stage``    154     90        47         14     3       32.3
-``u_reset``          19      15        4          0      0       4.5
-top's own cells      719     0         448        0      271     59.2
-Total                63,659  21,979    13,821     1,461  26,398  10,597.6
+``u_pass_schedule``  86      25        4          5      52      14.0
+``u_reset``          19      15        4          0      0       4.6
+top's own cells      764     0         446        0      318     64.0
+Total                64,313  22,178    13,740     1,486  26,909  10,730.3
 ==================== ======= ========= ========== ====== ======= ==========
 
 What placement and routing add
