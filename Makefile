@@ -238,19 +238,39 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/views.inputs
 	$(call write_views,scan_shift_slow,$(VIEW_LIBS_slow),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,scan_shift_typical,$(VIEW_LIBS_typical),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,scan_shift_fast,$(VIEW_LIBS_fast),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	cp $(GRADE_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
 	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	python3 flow/pin_order.py $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/$(TOP)_pins.txt
 
-.PHONY: views
-views: $(VIEWS_DIR)/$(TOP).lef
-
-# Read-back of the views at a top level, one model a session, against the grade's last full sign-off run
+# Hand-off constraints, one file for each model (mode and corner), that a top reads without the sign-off
+# command's files. The port budgets count from the clock arrival at a register inside the block, so each file
+# carries that arrival from the grade's sign-off run, and the views of a grade can only be written after it.
 VIEWS_CHECK_DIR = $(BUILD)/views_check_$(GRADE)
 VIEWS_CHECK_RUN = $(SIGNOFF_DIR)
-VIEWS_CHECK_TOLERANCE_PS := 5
 VIEWS_CHECK_REFERENCES = $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/TT scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
+HANDOFF_SESSIONS := func:slow:SS func:typical:TT func:fast:FF scan_shift:slow:SS scan_shift:typical:TT scan_shift:fast:FF
+HANDOFF_SDCS = $(foreach session,$(HANDOFF_SESSIONS),$(VIEWS_DIR)/$(TOP)_$(word 1,$(subst :, ,$(session)))_$(word 2,$(subst :, ,$(session))).sdc)
+
+$(HANDOFF_SDCS) &: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_CHECK_REFERENCES) $(GRADE_SDC) constraints/scan_shift.sdc scripts/handoff_sdc.tcl
+	@echo "Writing the hand-off constraints into $(VIEWS_DIR) from $(VIEWS_CHECK_RUN)"
+	rm -f $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
+	for session in $(HANDOFF_SESSIONS); do \
+		set -- $$(echo $$session | tr : ' '); \
+		if [ $$1 = func ]; then sdc=$(GRADE_SDC); else sdc=constraints/scan_shift.sdc; fi; \
+		tclsh scripts/handoff_sdc.tcl $$sdc $$1 $$3 $(VIEWS_CHECK_DIR)/reference/$$1/$$3.log $(VIEWS_CHECK_RUN) \
+			$(VIEWS_DIR)/$(TOP)_$$1_$$2.sdc || exit 1; \
+	done
+
+# Without a sign-off run there are no arrivals to write
+$(BUILD)/signoff_%/report.json:
+	@echo "No sign-off run in $(dir $@): the hand-off constraints and the read-back take the clock arrivals from it"
+	@false
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP).lef $(HANDOFF_SDCS)
+
+# Read-back of the views at a top level, one model and its hand-off constraints a session, against the grade's
+# last full sign-off run
+VIEWS_CHECK_TOLERANCE_PS := 5
 VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --reference-dir $(VIEWS_CHECK_DIR)/reference \
 	--signed-sdc func=$(notdir $(GRADE_SDC)) \
 	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance-ps $(VIEWS_CHECK_TOLERANCE_PS) \
@@ -271,6 +291,22 @@ $(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signo
 .PHONY: views-check
 views-check: $(VIEWS_CHECK_REFERENCES)
 	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)
+
+# The read-back must fail on hand-off constraints with the output budget of the video outputs and scan outputs
+# 20 ps too small in the slow func file
+.PHONY: views-check-sdc-bad
+views-check-sdc-bad: $(VIEWS_CHECK_REFERENCES)
+	@echo "Reading back the slow model with one output budget moved by 20 ps"
+	mkdir -p $(VIEWS_CHECK_BAD)
+	awk '/^set_output_delay .* -max .*vout_valid/ {$$5 = sprintf("%.3f", $$5 - 20)} {print}' \
+		$(VIEWS_DIR)/$(TOP)_func_slow.sdc > $(VIEWS_CHECK_BAD)/$(TOP)_func_slow.sdc
+	! cmp -s $(VIEWS_DIR)/$(TOP)_func_slow.sdc $(VIEWS_CHECK_BAD)/$(TOP)_func_slow.sdc
+	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_BAD) \
+		--sdc slow=$(VIEWS_CHECK_BAD)/$(TOP)_func_slow.sdc > $(VIEWS_CHECK_BAD)/sdc_check.log; test $$? -eq 1
+	grep -E "^vout_data +setup +func +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/sdc_check.log
+	grep -E "^scan_out +setup +func +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/sdc_check.log
+	grep -E "VIEWS CHECK FAIL" $(VIEWS_CHECK_BAD)/sdc_check.log
+	@echo "The read-back rejected the edited constraints as it should"
 
 # The read-back must fail on models with arcs 20 ps too fast: plane bus bit 5 in the slow and typical models,
 # and every scan output in the slow and typical scan shift models

@@ -35,24 +35,48 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def check_provenance(views, run, signed_sdc):
+def sdc_path(views, model, mode):
+    """The views' hand-off constraints that go with a model: TOP_MODE_CORNER.sdc."""
+    return pathlib.Path(views) / f"{TOP}_{mode}_{model.removeprefix('scan_shift_')}.sdc"
+
+
+def sdc_header(path):
+    """Source digest and reference arrivals that the generator wrote into the constraints' first lines."""
+    text = pathlib.Path(path).read_text() if pathlib.Path(path).is_file() else ""
+    source = re.search(r"^# Source: \S+ sha256 ([0-9a-f]{64})$", text, re.M)
+    reference = re.search(r"^# Reference: (\S+) early (\S+) late (\S+)$", text, re.M)
+    if not source or not reference:
+        fail(f"{path} has no Source and Reference lines")
+    return source.group(1), reference.group(1), float(reference.group(2)), float(reference.group(3))
+
+
+def check_provenance(views, run, signed_sdc, sdcs):
     """The views must be written from the layout and constraints that the run signed off."""
     report = pathlib.Path(run) / "report.json"
     if not report.is_file():
         fail(f"no {report}")
     inputs = json.loads(report.read_text())["inputs"]
     signed = {pathlib.Path(name).name: value for name, value in inputs.items()}
-    pairs = [(pathlib.Path(views) / f"{TOP}.gds", "6_final.gds")]
-    pairs += [(pathlib.Path(views) / f"{TOP}_{mode}.sdc", signed_sdc.get(mode, f"{mode}.sdc")) for mode in MODES]
-    for view, name in pairs:
+    gds = pathlib.Path(views) / f"{TOP}.gds"
+    if "6_final.gds" not in signed:
+        fail(f"{report} records no 6_final.gds")
+    if not gds.is_file():
+        fail(f"no {gds}")
+    if digest(gds) != signed["6_final.gds"]:
+        print(f"Views check: {gds} is not the 6_final.gds that {run} signed off")
+        sys.exit(1)
+    print(f"Views check: {gds.name} is the signed-off 6_final.gds ({signed['6_final.gds'][:12]})")
+
+    # The hand-off constraints name the digest of the file that they were written from
+    for (model, mode), path in sdcs.items():
+        name = signed_sdc.get(mode, f"{mode}.sdc")
         if name not in signed:
             fail(f"{report} records no {name}")
-        if not view.is_file():
-            fail(f"no {view}")
-        if digest(view) != signed[name]:
-            print(f"Views check: {view} is not the {name} that {run} signed off")
+        source = sdc_header(path)[0]
+        if source != signed[name]:
+            print(f"Views check: {path} was written from another {name} than {run} signed off")
             sys.exit(1)
-        print(f"Views check: {view.name} is the signed-off {name} ({signed[name][:12]})")
+        print(f"Views check: {pathlib.Path(path).name} is written from the signed-off {name} ({source[:12]})")
 
 
 def write_top(lef, netlist):
@@ -77,7 +101,7 @@ def write_top(lef, netlist):
     print(f"Views check: top with {sum(len(bits) for _, bits in ports.values())} ports in {netlist}")
 
 
-def read_reference(log, run, mode, corner):
+def read_reference(log, run, mode, corner, sdc):
     """Early and late arrival at the reference register, from a session on the run's own files."""
     text = pathlib.Path(log).read_text() if pathlib.Path(log).is_file() else ""
     figures = dict(re.findall(r"^Reference (pin|mean|early|late): (\S+)$", text, re.M))
@@ -88,7 +112,14 @@ def read_reference(log, run, mode, corner):
     name, mean = port_timing.read_session(run, corner, mode)["reference"]
     if figures["pin"] != name or abs(float(figures["mean"]) - mean) > 0.01:
         fail(f"{log} has {figures['pin']} at {figures['mean']} ps, sign-off {name} at {mean:.3f} ps")
-    return float(figures["early"]), float(figures["late"]), mean
+
+    # The hand-off constraints must carry the same register and arrivals
+    _, pin, early, late = sdc_header(sdc)
+    if pin != name or abs(early - float(figures["early"])) > 0.001 or abs(late - float(figures["late"])) > 0.001:
+        print(f"Views check: {sdc} counts from {pin} at {early} and {late} ps, sign-off from {name} at "
+              f"{figures['early']} and {figures['late']} ps")
+        sys.exit(1)
+    return early, late, mean
 
 
 def tree_paths(liberty):
@@ -103,14 +134,13 @@ def tree_paths(liberty):
     return paths["min"], paths["max"]
 
 
-def read_back(arguments, model, mode, corner, liberty, early, late, netlist):
+def read_back(arguments, model, corner, liberty, sdc, netlist):
     slacks = pathlib.Path(arguments.work) / f"slacks_{model}.tsv"
     log = pathlib.Path(arguments.work) / f"readback_{model}.log"
     environment = {
         "TECH_LEF": arguments.tech_lef, "VIEWS_LEF": str(pathlib.Path(arguments.views) / f"{TOP}.lef"),
         "DRIVER_LIB": arguments.driver[corner], "VIEWS_LIB": liberty, "TOP_NETLIST": str(netlist),
-        "VIEWS_SDC": str(pathlib.Path(arguments.views) / f"{TOP}_{mode}.sdc"),
-        "REFERENCE_EARLY": str(early), "REFERENCE_LATE": str(late), "SLACKS_OUT": str(slacks),
+        "VIEWS_SDC": str(sdc), "SLACKS_OUT": str(slacks),
     }
     slacks.unlink(missing_ok=True)
     with open(log, "w") as output:
@@ -120,7 +150,7 @@ def read_back(arguments, model, mode, corner, liberty, early, late, netlist):
     if status != 0 or not slacks.is_file():
         print(log.read_text()[-2000:])
         fail(f"the read-back session of {liberty} failed, see {log}")
-    print(f"Views check: read back {liberty} ({log.name})")
+    print(f"Views check: read back {liberty} with {sdc} ({log.name})")
 
     groups = {}
     for line in slacks.read_text().splitlines():
@@ -141,25 +171,27 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--driver", action="append", default=[], help="CORNER=LIBERTY with the port driver cell")
     parser.add_argument("--liberty", action="append", default=[], help="MODEL=LIBERTY in place of the views' own")
+    parser.add_argument("--sdc", action="append", default=[], help="MODEL=SDC in place of the views' own")
     parser.add_argument("--signed-sdc", action="append", default=[],
                         help="MODE=NAME of the constraints file that the run read for the mode, MODE.sdc by default")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     arguments = parser.parse_args()
     arguments.driver = dict(item.split("=", 1) for item in arguments.driver)
     replaced = dict(item.split("=", 1) for item in arguments.liberty)
+    replaced_sdc = dict(item.split("=", 1) for item in arguments.sdc)
     pathlib.Path(arguments.work).mkdir(parents=True, exist_ok=True)
 
     signed_sdc = dict(item.split("=", 1) for item in arguments.signed_sdc)
     unknown = set(signed_sdc) - set(MODES)
     if unknown:
         fail(f"no mode named {', '.join(sorted(unknown))}")
-    check_provenance(arguments.views, arguments.signoff, signed_sdc)
-    netlist = pathlib.Path(arguments.work) / "views_top.v"
-    write_top(pathlib.Path(arguments.views) / f"{TOP}.lef", netlist)
-
-    unknown = set(replaced) - {model for model, _, _ in SESSIONS}
+    unknown = (set(replaced) | set(replaced_sdc)) - {model for model, _, _ in SESSIONS}
     if unknown:
         fail(f"no model named {', '.join(sorted(unknown))}")
+    sdcs = {(model, mode): replaced_sdc.get(model, str(sdc_path(arguments.views, model, mode))) for model, mode, _ in SESSIONS}
+    check_provenance(arguments.views, arguments.signoff, signed_sdc, sdcs)
+    netlist = pathlib.Path(arguments.work) / "views_top.v"
+    write_top(pathlib.Path(arguments.views) / f"{TOP}.lef", netlist)
 
     models = {model: replaced.get(model, str(pathlib.Path(arguments.views) / f"{TOP}_{model}.lib")) for model, _, _ in SESSIONS}
     for liberty in models.values():
@@ -171,9 +203,9 @@ def main():
         if corner not in arguments.driver:
             fail(f"no driver library for {corner}")
         log = pathlib.Path(arguments.reference_dir) / mode / f"{corner}.log"
-        early, late, mean = read_reference(log, arguments.signoff, mode, corner)
+        early, late, mean = read_reference(log, arguments.signoff, mode, corner, sdcs[(model, mode)])
         print(f"Views check: {mode} at {corner} budgets count from {early:.1f} ps (min) and {late:.1f} ps (max), mean {mean:.1f} ps")
-        view = read_back(arguments, model, mode, corner, models[model], early, late, netlist)
+        view = read_back(arguments, model, corner, models[model], sdcs[(model, mode)], netlist)
         session = port_timing.read_session(arguments.signoff, corner, mode)
         shortest, longest = tree_paths(models[model])
         print(f"Views check: {model} clock tree paths {shortest:.1f} to {longest:.1f} ps at 0 ps clock transition, "
