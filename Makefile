@@ -373,8 +373,9 @@ power-table-bad:
 	grep "of the netlist's" $(POWER_TABLE_DIR)/cut.log
 	@echo "The power table refused the cut report as it should"
 
-# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above); alone, a run of 12 jobs takes about 48 minutes
-SIGNOFF_JOBS := 4
+# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above). The runs go one after the other with
+# SIGNOFF_JOBS jobs each: alone, a run of 12 jobs took about 48 minutes (run 46).
+SIGNOFF_JOBS := 8
 
 # The project's checks that do not depend on the grade
 .PHONY: layout-checks
@@ -391,38 +392,49 @@ grade-checks:
 	$(MAKE) --no-print-directory bus-figures GRADE=$(GRADE)
 	$(MAKE) --no-print-directory views-check GRADE=$(GRADE)
 
-# Sign-off of both grades side by side, each with SIGNOFF_JOBS jobs, then the project's checks. The verdict
-# of each is its run's last line, and the project's checks run after it either way. The second run starts
-# SIGNOFF_STAGGER_S later, because two runs started together passed the machine's 47 GB in their first
-# minutes and one was killed (run 48); 10 minutes apart, runs of 12 and 5 jobs stayed under 40 GB (runs 46, 47).
+# Sign-off of both grades, then the views from their runs and the project's checks. The verdict of each run is
+# its report's, and the project's checks run after it either way. Every call writes one new log per grade,
+# build/signoff_GRADE.DATE-TIME.log, and stops before starting anything while another call uses the same folders.
+# SIGNOFF_SIDE_BY_SIDE=1 runs the two side by side, the second SIGNOFF_STAGGER_S later, with SIGNOFF_JOBS each:
+# started together they passed the machine's 47 GB and one was killed, and 10 minutes apart with 6 jobs each
+# they still peaked at 45.3 GB (run 48).
+SIGNOFF_SIDE_BY_SIDE :=
 SIGNOFF_STAGGER_S := 600
-SIGNOFF_FIRST := $(word 1,$(GRADES))
-SIGNOFF_SECOND := $(word 2,$(GRADES))
-
-# $(1) grade, $(2) options, $(3) folder
-define signoff_grade
-signoff run $(GRADE_CONFIG_$(1)) $(2) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1
-endef
+SIGNOFF_RUNS = scripts/signoff_runs.sh -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_SIDE_BY_SIDE),-s $(SIGNOFF_STAGGER_S))
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(RELEASE11_DEF)
+	$(SIGNOFF_RUNS) $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)) $(BUILD)/signoff_$(grade))
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory views GRADE=$(grade) &&) true
-	@echo "Signing off $(GRADES), the second $(SIGNOFF_STAGGER_S) s after the first, logs in $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade).log)"
-	$(call signoff_grade,$(SIGNOFF_FIRST),,$(BUILD)/signoff_$(SIGNOFF_FIRST)) & sleep $(SIGNOFF_STAGGER_S); \
-		$(call signoff_grade,$(SIGNOFF_SECOND),,$(BUILD)/signoff_$(SIGNOFF_SECOND)) & wait
-	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_$(grade).log;) true
 	$(MAKE) --no-print-directory layout-checks
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) &&) true
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade)/report.json)
 
-# Release run of both grades side by side, staggered as above: the full sign-off with the release bars, where
-# nothing may be open
+# Release run of both grades, one after the other unless SIGNOFF_SIDE_BY_SIDE is set, as above: the full
+# sign-off with the release bars, where nothing may be open
 .PHONY: release
 release: $(FINAL_GDS) $(RELEASE11_DEF)
-	$(call signoff_grade,$(SIGNOFF_FIRST),--release,$(BUILD)/signoff_release_$(SIGNOFF_FIRST)) & sleep $(SIGNOFF_STAGGER_S); \
-		$(call signoff_grade,$(SIGNOFF_SECOND),--release,$(BUILD)/signoff_release_$(SIGNOFF_SECOND)) & wait
-	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_release_$(grade).log;) true
+	$(SIGNOFF_RUNS) -o --release $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)) $(BUILD)/signoff_release_$(grade))
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_release_$(grade)/report.json)
+
+# A second call on folders that a call is using must stop before it starts a run or writes a log. Both calls run
+# only the sign-off command's lock check, into a scratch folder.
+SIGNOFF_RUNS_BAD := $(BUILD)/signoff_runs_bad
+SIGNOFF_RUNS_LOCK = scripts/signoff_runs.sh -j 1 -o "--only lock"
+SIGNOFF_RUNS_BAD_FOLDERS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)) $(SIGNOFF_RUNS_BAD)/signoff_$(grade))
+
+.PHONY: signoff-runs-bad
+signoff-runs-bad:
+	@echo "Starting a second sign-off call while the first holds its folders"
+	rm -rf $(SIGNOFF_RUNS_BAD) && mkdir -p $(SIGNOFF_RUNS_BAD)
+	$(SIGNOFF_RUNS_LOCK) -s 20 $(SIGNOFF_RUNS_BAD_FOLDERS) > $(SIGNOFF_RUNS_BAD)/first.out 2>&1 & \
+		sleep 5; $(SIGNOFF_RUNS_LOCK) $(SIGNOFF_RUNS_BAD_FOLDERS) > $(SIGNOFF_RUNS_BAD)/second.out 2>&1; status=$$?; \
+		wait; test $$status -eq 1
+	cat $(SIGNOFF_RUNS_BAD)/second.out
+	grep -q "^Another sign-off run is using" $(SIGNOFF_RUNS_BAD)/second.out
+	test $$(ls $(SIGNOFF_RUNS_BAD)/*.log | wc -l) -eq $(words $(GRADES))
+	grep -q "^PASS  lock" $(SIGNOFF_RUNS_BAD)/first.out
+	@echo "The second call stopped without a run or a log as it should"
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
 .PHONY: layout-picture
