@@ -355,6 +355,39 @@ views-clock-sinks:
 port-timing:
 	python3 scripts/port_timing.py $(VIEWS_CHECK_RUN)
 
+# Worst video output slack in the flow's final timing (the final report's session, again in the layout tool)
+# and in the grade's sign-off run, and how much more strictly the flow times them. VIDEO_OUTPUTS_LAYOUT may name
+# the layout folder of another build.
+VIDEO_OUTPUTS_LAYOUT := $(LAYOUT_DIR)
+VIDEO_OUTPUTS_DIR = $(BUILD)/video_outputs_$(GRADE)
+VIDEO_OUTPUTS_SESSION = PROJECT_ROOT=$(CURDIR) LAYOUT_RESULTS=$(VIDEO_OUTPUTS_LAYOUT)/results/asap7/$(TOP)/base \
+	FINAL_REPORT_LOG=$(VIDEO_OUTPUTS_LAYOUT)/logs/asap7/$(TOP)/base/6_report.log FLOW_PORTS='vout_*'
+
+.PHONY: video-outputs
+video-outputs:
+	@echo "Timing the video outputs of $(VIDEO_OUTPUTS_LAYOUT) as the flow's final report does"
+	mkdir -p $(VIDEO_OUTPUTS_DIR)
+	$(VIDEO_OUTPUTS_SESSION) FINAL_TIMING_REPORT=$(VIDEO_OUTPUTS_LAYOUT)/reports/asap7/$(TOP)/base/6_timing.rpt \
+		SLACKS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/flow_slacks.tsv \
+		$(call run_check_script,scripts/flow_port_slack.tcl,$(VIDEO_OUTPUTS_DIR)/flow.log) \
+		|| { tail -20 $(VIDEO_OUTPUTS_DIR)/flow.log; exit 1; }
+	grep "^Flow timing:" $(VIDEO_OUTPUTS_DIR)/flow.log
+	python3 scripts/video_output_timing.py --flow-slacks $(VIDEO_OUTPUTS_DIR)/flow_slacks.tsv \
+		--flow-sdc $(VIDEO_OUTPUTS_LAYOUT)/results/asap7/$(TOP)/base/6_1_fill.sdc --signoff $(VIEWS_CHECK_RUN)
+
+# The session must stop where it does not give the final report's worst setup slack, here a report 10 ps better
+.PHONY: video-outputs-bad
+video-outputs-bad:
+	@echo "Timing the video outputs against a final report whose worst setup slack was moved by 10 ps"
+	mkdir -p $(VIDEO_OUTPUTS_DIR)
+	awk '/^worst slack max / {$$4 = sprintf("%.1f", $$4 + 10)} {print}' \
+		$(VIDEO_OUTPUTS_LAYOUT)/reports/asap7/$(TOP)/base/6_timing.rpt > $(VIDEO_OUTPUTS_DIR)/moved_timing.rpt
+	$(VIDEO_OUTPUTS_SESSION) FINAL_TIMING_REPORT=$(abspath $(VIDEO_OUTPUTS_DIR))/moved_timing.rpt \
+		SLACKS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/moved_slacks.tsv \
+		$(call run_check_script,scripts/flow_port_slack.tcl,$(VIDEO_OUTPUTS_DIR)/moved.log); test $$? -ne 0
+	grep "does not give the final report's worst max slack" $(VIDEO_OUTPUTS_DIR)/moved.log
+	@echo "The session refused the moved report as it should"
+
 # Power by unit and class, clock gating coverage and SRAM clock activity of the sign-off run
 POWER_TABLE_DIR := $(BUILD)/power_table
 
