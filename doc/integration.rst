@@ -54,14 +54,20 @@ File                                       Content                              
                                            that fill the rows and the 812 spare cells stay in it)
 ``stereo_rerender.spef``                   parasitics of the final extraction, which every model was        all
                                            written from
-``stereo_rerender_func.sdc``               constraints of mode ``func`` as committed, the grade's own       all
-                                           (``constraints/func_1250.sdc`` or ``constraints/func.sdc``)
-``stereo_rerender_scan_shift.sdc``         constraints of mode ``scan_shift``, as committed                 all
+``stereo_rerender_func_slow.sdc``          hand-off constraints of mode ``func`` for the slow model, from   SS
+                                           the grade's own file and its sign-off run
+``stereo_rerender_func_typical.sdc``       the same for the typical model                                   TT
+``stereo_rerender_func_fast.sdc``          the same for the fast model                                      FF
+``stereo_rerender_scan_shift_slow.sdc``    hand-off constraints of mode ``scan_shift`` for its slow model   SS
+``stereo_rerender_scan_shift_typical.sdc`` the same for the typical scan shift model                        TT
+``stereo_rerender_scan_shift_fast.sdc``    the same for the fast scan shift model                           FF
 ``stereo_rerender_pins.txt``               the 253 signal pins by edge and position, with layer and x, y    all
                                            in um
 ========================================== ================================================================ ===============
 
-The two folders differ only in ``stereo_rerender_func.sdc``, in ``views.sdc`` (the constraints that the models were written from) and in the make stamp ``views.inputs``. The GDS, abstract, netlist, SPEF, pin list, scan shift constraints and all six timing models are byte for byte the same in both. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 2a20d17fdaef...).
+The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from) and in the make stamp ``views.inputs``. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 2a20d17fdaef...).
+
+The hand-off constraints read in a plain OpenSTA or OpenROAD session, with no file of the sign-off command. The block's own constraints (``constraints/func_1250.sdc``, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``) count the port budgets from the clock arrival at a reference register inside the block, which they find through the sign-off command's helper. ``make views`` therefore writes one file for each model with ``scripts/handoff_sdc.tcl``, from the grade's own constraints and that register's early and late arrival in the grade's sign-off run (``build/signoff_GRADE``), so the views of a grade are written after its sign-off run. Each input delay is the budget plus the arrival and each output delay the budget less it, with the late arrival under ``-max`` and the early one under ``-min`` (Clock). Times are in ps and loads in fF. The first lines of each file name the file it was written from with its SHA-256, and the reference register with its arrivals. The derate on the SRAM cells is left out, because those cells are inside the block and the models' check arcs already carry it. Read each file with the model of the same mode and corner.
 
 The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of runs 46 and 47 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
 
@@ -84,7 +90,7 @@ FF     267.1 ps          280.0 ps              317.2 ps          261.1 and 298.9
 
 The register columns are sign-off's arrival at each of the 22,038 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on runs 46 and 47). The origin is the register that the port budgets count from (``u_reverse.cost_current[191]`` at SS, ``u_forward.s1_match[6][3]`` at TT, ``u_census.window_mid[0][4][7]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``, the same at both grades). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner. The 121 port registers in ``func`` arrive within 16.9 ps (SS), 16.2 ps (TT) and 16.5 ps (FF) of the mean. Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In release 1.3 that figure was 10.6 ps at SS (run 33). Sign-off's ``port_skew_ns`` of 44.9 ps is the ``scan_shift`` figure over all 21,980 chain registers, whose window is 500 ps.
 
-The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 440.3 ps and ``-min`` 0 + 379.6 ps, ``set_output_delay -max`` 360 − 440.3 ps (320 − 440.3 ps on the plane bus) and ``-min`` 0 − 379.6 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 30 ps at SS and 19 ps at FF from sign-off's.
+The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 440.3 ps and ``-min`` 0 + 379.6 ps, ``set_output_delay -max`` 360 − 440.3 ps (320 − 440.3 ps on the plane bus) and ``-min`` 0 − 379.6 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 30 ps at SS and 19 ps at FF from sign-off's.
 
 Both ends of the models' tree paths are register clock pins at every corner, at SS the earliest that of ``u_synthesis.left_window[68][18]`` and the latest that of ``u_view_read.u_return.data_stage[1][174]``. The SRAMs lie inside that range, each behind a clock gate of its own. The latest SRAM clock pin, that of line store macro 3 at every corner, is 0.5 ps (SS), 0.3 ps (TT) and 1.2 ps (FF) before the latest register. In release 1.3 it was 11.7 ps before the latest register at SS (run 33). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_GRADE/clock_sinks_CORNER.log``, the same at both grades):
 
@@ -216,7 +222,7 @@ That is 21,980 flops in all, and no spare flip-flop is among them. The shift pas
 
 Generate your scan patterns again for release 1.5 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.5 RTL, and the chains were stitched again in the new placement, so their order is not release 1.4's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, and take the block's budgets from ``stereo_rerender_scan_shift.sdc`` as you do for ``func``. These files are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 46 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,878.4 ps of setup slack at SS in runs 46 and 47.
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 46 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,878.4 ps of setup slack at SS in runs 46 and 47.
 
 Hold in a flat top
 ------------------
@@ -226,9 +232,9 @@ A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in t
 Timing model against sign-off
 -----------------------------
 
-``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and applies the views' constraints of the model's mode at the top with the budgets moved to the reference arrivals above. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS and the constraints of both modes are the ones that sign-off checked (by SHA-256 against the run's report), and it cannot run with a model missing. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
+``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and reads the views' hand-off constraints of the model's mode and corner with ``read_sdc``. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS is the one that sign-off checked (by SHA-256 against the run's report) and each hand-off file names the SHA-256 of the constraints that the run read and the run's own reference register and arrivals, and it cannot run with a model or a hand-off file missing. ``make views-check-sdc-bad`` shows it failing on a slow ``func`` file whose output budget on the video and scan outputs was moved by 20 ps. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of runs 46 and 47 the check passes at both grades. All 198 group slacks of each grade are within 0.9 ps of sign-off's, and every difference is the same at both grades.
+On the views of runs 46 and 47 the check passes at both grades. All 198 group slacks of each grade are within 0.9 ps of sign-off's, and every difference is the same at both grades. Read through the hand-off constraints, release 1.5's views give the same port slacks to the last digit at both grades (run 51).
 
 ============== ====== ==================== =============================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
@@ -243,7 +249,7 @@ Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-
 
 Every input group but ``scan_en`` is within 0.4 ps and the plane bus within 0.2 ps. The output groups read up to 0.9 ps less setup than sign-off, which errs on the safe side. No group reads more than 0.4 ps more setup (``vin_config`` at SS) or 0.2 ps more hold (``vout_data`` and ``vout_frame_start`` at SS) than sign-off. ``scan_en``, the group that only scan shift times, reads 0.3 ps (SS), 0.6 ps (TT) and 0.5 ps (FF) less setup and 0.1 to 0.3 ps less hold than sign-off.
 
-``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. It was not run on release 1.5's views. On release 1.3's (run 33) it rejected all four, with 6 of 198 group slacks off by 17.0 to 20.5 ps.
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On release 1.5's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.5 ps (run 51).
 
 The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). From release 1.3 on, every signal pin has a buffer at the pin, inputs and outputs alike.
 
@@ -257,7 +263,6 @@ These notes rest on sign-off runs 46 and 47, which were not run with the release
 - scan patterns, whether generated or simulated (``make check-scan`` only shifts through the chains)
 - flat top-level timing, for which the 6 ps hold allowance above is a planning figure
 - ``make views-ports``, the wire behind each input pin, on runs 46 and 47
-- ``make views-check-bad`` on release 1.5's views
 - a trial metal-only change that uses the spares
 - the ``-bad`` targets of ``make check-targets`` and ``make power-table``
 - a top-level power or drop analysis, for which the models carry no data
