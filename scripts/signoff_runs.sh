@@ -24,6 +24,16 @@ if [ -z "$jobs" ] || [ $# -eq 0 ] || [ $(($# % 2)) -ne 0 ]; then
 fi
 stamp=$(date -u +%Y%m%d-%H%M%S)
 
+# Refuse a misplaced option, which would otherwise be taken for a configuration
+index=0
+for argument in "$@"; do
+    index=$((index + 1))
+    if [ $((index % 2)) -eq 1 ] && [ ! -f "$argument" ]; then
+        echo "No configuration file $argument; nothing started"
+        exit 2
+    fi
+done
+
 # Take a lock on every folder before any run starts. The locks stay held until this script ends, so a second
 # make signoff or make release on the same folders stops here and writes nothing.
 descriptor=3
