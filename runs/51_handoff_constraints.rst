@@ -6,7 +6,7 @@ Run: branch ``flow16`` at commit 4d79254, ``build/`` linked to an empty folder, 
 Hand-off constraints
 --------------------
 
-The views folder held copies of ``constraints/func_1250.sdc`` (or ``func.sdc``) and ``constraints/scan_shift.sdc``, which source the sign-off command's helper to find the register that the port budgets count from. A top-level session has neither that file nor the register. ``make views`` now writes one file for each model with ``scripts/handoff_sdc.tcl``, with every budget moved to the clock edge at the block's pin by the reference register's arrival in the grade's sign-off run. The reference arrivals were measured again from runs 46 and 47 and equal those of the build (SS, both grades)::
+The views folder held copies of ``constraints/func_1250.sdc`` (or ``func.sdc``) and ``constraints/scan_shift.sdc``, which source the sign-off command's ``sdc.tcl`` to find the register that the port budgets count from. A top-level session has neither that file nor the register. ``make views`` now writes one file for each model with ``scripts/handoff_sdc.tcl``, with every budget moved to the clock edge at the block's pin by the reference register's arrival in the grade's sign-off run. The reference arrivals were measured again from runs 46 and 47 and equal those of the build (SS, both grades)::
 
   # Reference: u_reverse.cost_current[191]$_DFFE_PP_/CLK early 379.579 late 440.256
   set_input_delay -clock clk -max 760.256 [get_ports {vin_valid vin_data[*] ... scan_in[*]}]

@@ -1,8 +1,8 @@
 # Hand-off constraints for a top-level session
 
-# The block's constraints source the sign-off helper to find the register that the port budgets count from. A top
-# has neither that file nor the block's registers, so the budgets are written out from the clock edge at the pin,
-# with the reference arrivals that scripts/signoff_reference.tcl measured in the sign-off run.
+# The block's constraints source the sign-off command's sdc.tcl to find the register that the port budgets count
+# from. A top has neither that file nor the block's registers, so the budgets are written out from the clock edge
+# at the pin, with the reference arrivals that scripts/signoff_reference.tcl measured in the sign-off run.
 
 package require sha256
 
@@ -44,7 +44,7 @@ interp alias $recorder all_outputs {} list outputs:
 interp alias $recorder at_mean_arrival {} apply {{clock} { list -clock $clock -reference_pin reference: }}
 interp alias $recorder unknown {} apply {{command args} { error "$command is not a command that the hand-off constraints can carry" }}
 
-# Skip the sign-off helper, whose only use here is at_mean_arrival; stop on any other file
+# Skip the sign-off command's sdc.tcl, used here only for at_mean_arrival; stop on any other file
 interp alias $recorder source {} apply {{file} {
     if {[file tail $file] ne "sdc.tcl"} { error "cannot follow source $file" }
 }}
