@@ -712,7 +712,7 @@ Release 1.5 is a new base-layer layout closed at the 1.25 GHz grade (1.25 GHz gr
 Units and their interfaces
 --------------------------
 
-The top ``stereo_rerender`` instantiates one module per unit. The package ``sre_pkg`` holds the schedule constants and two types: ``config_t`` (baseline, penalty1, penalty2, threshold_luma, threshold_chroma, 8 bits each) and ``row_tag_t`` (valid, number[3:0], first, late, width[10:0], settings). ``number`` is the running row number modulo 16 and ``width`` the row's own beat count, final at its ``vin_line_end``. Every unit has ``clk`` and its own reset leaf ``rst_n``, and every unit with clock gates has ``scan_en`` for their test enable. Signals below are listed by the unit that drives them, with the cycle in which they are valid.
+The top ``stereo_rerender`` instantiates one module per unit. The package ``sre_pkg`` holds the schedule constants and three types: ``config_t`` (baseline, penalty1, penalty2, threshold_luma, threshold_chroma, 8 bits each), ``schedule_t`` (the line period setting) and ``row_tag_t`` (valid, number[3:0], first, late, width[10:0], settings). ``number`` is the running row number modulo 16 and ``width`` the row's own beat count, final at its ``vin_line_end``. Every unit has ``clk`` and its own reset leaf ``rst_n``, and every unit with clock gates has ``scan_en`` for their test enable. Signals below are listed by the unit that drives them, with the cycle in which they are valid.
 
 =============================== ====================================================================================
 Signal (driver)                 Meaning
@@ -741,6 +741,14 @@ Signal (driver)                 Meaning
 ``frame_taken``                 a frame-start beat was taken (1 cycle): the pending set becomes active
 ``config_registers`` outputs:
 ``settings_active``             ``config_t``, the active set
+``schedule_active``             ``schedule_t``, the active line period setting: ``period_last`` (L - 1),
+                                ``pass_delay`` (E) and ``latency_extra`` (3L - 48,900, what the setting adds to D)
+``schedule_next``               the setting that a beat taken in this cycle follows: the pending one with
+                                ``frame_taken``, else the active one
+``pass_schedule`` outputs:
+``pass_tick``, ``pass_real``    schedule cycle 0 of the passes, E cycles after ``line_tick`` (with it when E = 0)
+``pass_count[14:0]``            schedule cycle of the passes, as ``schedule_count``; the census and the core
+                                schedule copy take these in place of the line tick's
 ``source_line_store`` outputs:
 ``words_done[8:0]``             words of row n completely written (reset at each real tick)
 ``census_rd_ready``,            census read port: request ``census_rd_valid`` with ``census_rd_word[9:0]`` (ring
