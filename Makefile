@@ -238,19 +238,39 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/views.inputs
 	$(call write_views,scan_shift_slow,$(VIEW_LIBS_slow),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,scan_shift_typical,$(VIEW_LIBS_typical),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
 	$(call write_views,scan_shift_fast,$(VIEW_LIBS_fast),$(VIEWS_LAYOUT)/6_final.odb,$(abspath $(VIEWS_DIR))/views_scan_shift.sdc,$(VIEWS_DIR),$(abspath $(VIEWS_DIR))/$(TOP).spef)
-	cp $(GRADE_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp constraints/scan_shift.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
 	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	python3 flow/pin_order.py $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/$(TOP)_pins.txt
 
-.PHONY: views
-views: $(VIEWS_DIR)/$(TOP).lef
-
-# Read-back of the views at a top level, one model a session, against the grade's last full sign-off run
+# Hand-off constraints, one file for each model (mode and corner), that a top reads without the sign-off
+# command's files. The port budgets count from the clock arrival at a register inside the block, so each file
+# carries that arrival from the grade's sign-off run, and the views of a grade can only be written after it.
 VIEWS_CHECK_DIR = $(BUILD)/views_check_$(GRADE)
 VIEWS_CHECK_RUN = $(SIGNOFF_DIR)
-VIEWS_CHECK_TOLERANCE_PS := 5
 VIEWS_CHECK_REFERENCES = $(foreach session,func/SS func/TT func/FF scan_shift/SS scan_shift/TT scan_shift/FF,$(VIEWS_CHECK_DIR)/reference/$(session).log)
+HANDOFF_SESSIONS := func:slow:SS func:typical:TT func:fast:FF scan_shift:slow:SS scan_shift:typical:TT scan_shift:fast:FF
+HANDOFF_SDCS = $(foreach session,$(HANDOFF_SESSIONS),$(VIEWS_DIR)/$(TOP)_$(word 1,$(subst :, ,$(session)))_$(word 2,$(subst :, ,$(session))).sdc)
+
+$(HANDOFF_SDCS) &: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_CHECK_REFERENCES) $(GRADE_SDC) constraints/scan_shift.sdc scripts/handoff_sdc.tcl
+	@echo "Writing the hand-off constraints into $(VIEWS_DIR) from $(VIEWS_CHECK_RUN)"
+	rm -f $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
+	for session in $(HANDOFF_SESSIONS); do \
+		set -- $$(echo $$session | tr : ' '); \
+		if [ $$1 = func ]; then sdc=$(GRADE_SDC); else sdc=constraints/scan_shift.sdc; fi; \
+		tclsh scripts/handoff_sdc.tcl $$sdc $$1 $$3 $(VIEWS_CHECK_DIR)/reference/$$1/$$3.log $(VIEWS_CHECK_RUN) \
+			$(VIEWS_DIR)/$(TOP)_$$1_$$2.sdc || exit 1; \
+	done
+
+# Without a sign-off run there are no arrivals to write
+$(BUILD)/signoff_%/report.json:
+	@echo "No sign-off run in $(dir $@): the hand-off constraints and the read-back take the clock arrivals from it"
+	@false
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP).lef $(HANDOFF_SDCS)
+
+# Read-back of the views at a top level, one model and its hand-off constraints a session, against the grade's
+# last full sign-off run
+VIEWS_CHECK_TOLERANCE_PS := 5
 VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --signoff $(VIEWS_CHECK_RUN) --reference-dir $(VIEWS_CHECK_DIR)/reference \
 	--signed-sdc func=$(notdir $(GRADE_SDC)) \
 	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance-ps $(VIEWS_CHECK_TOLERANCE_PS) \
@@ -271,6 +291,22 @@ $(VIEWS_CHECK_DIR)/reference/%.log: $(VIEWS_CHECK_RUN)/report.json scripts/signo
 .PHONY: views-check
 views-check: $(VIEWS_CHECK_REFERENCES)
 	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_DIR)
+
+# The read-back must fail on hand-off constraints with the output budget of the video outputs and scan outputs
+# 20 ps too small in the slow func file
+.PHONY: views-check-sdc-bad
+views-check-sdc-bad: $(VIEWS_CHECK_REFERENCES)
+	@echo "Reading back the slow model with one output budget moved by 20 ps"
+	mkdir -p $(VIEWS_CHECK_BAD)
+	awk '/^set_output_delay .* -max .*vout_valid/ {$$5 = sprintf("%.3f", $$5 - 20)} {print}' \
+		$(VIEWS_DIR)/$(TOP)_func_slow.sdc > $(VIEWS_CHECK_BAD)/$(TOP)_func_slow.sdc
+	! cmp -s $(VIEWS_DIR)/$(TOP)_func_slow.sdc $(VIEWS_CHECK_BAD)/$(TOP)_func_slow.sdc
+	python3 scripts/views_check.py $(VIEWS_CHECK_ARGUMENTS) --work $(VIEWS_CHECK_BAD) \
+		--sdc slow=$(VIEWS_CHECK_BAD)/$(TOP)_func_slow.sdc > $(VIEWS_CHECK_BAD)/sdc_check.log; test $$? -eq 1
+	grep -E "^vout_data +setup +func +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/sdc_check.log
+	grep -E "^scan_out +setup +func +SS .* DIFF$$" $(VIEWS_CHECK_BAD)/sdc_check.log
+	grep -E "VIEWS CHECK FAIL" $(VIEWS_CHECK_BAD)/sdc_check.log
+	@echo "The read-back rejected the edited constraints as it should"
 
 # The read-back must fail on models with arcs 20 ps too fast: plane bus bit 5 in the slow and typical models,
 # and every scan output in the slow and typical scan shift models
@@ -319,6 +355,39 @@ views-clock-sinks:
 port-timing:
 	python3 scripts/port_timing.py $(VIEWS_CHECK_RUN)
 
+# Worst video output slack in the flow's final timing (the final report's session, again in the layout tool)
+# and in the grade's sign-off run, and how much more strictly the flow times them. VIDEO_OUTPUTS_LAYOUT may name
+# the layout folder of another build.
+VIDEO_OUTPUTS_LAYOUT := $(LAYOUT_DIR)
+VIDEO_OUTPUTS_DIR = $(BUILD)/video_outputs_$(GRADE)
+VIDEO_OUTPUTS_SESSION = PROJECT_ROOT=$(CURDIR) LAYOUT_RESULTS=$(VIDEO_OUTPUTS_LAYOUT)/results/asap7/$(TOP)/base \
+	FINAL_REPORT_LOG=$(VIDEO_OUTPUTS_LAYOUT)/logs/asap7/$(TOP)/base/6_report.log FLOW_PORTS='vout_*'
+
+.PHONY: video-outputs
+video-outputs:
+	@echo "Timing the video outputs of $(VIDEO_OUTPUTS_LAYOUT) as the flow's final report does"
+	mkdir -p $(VIDEO_OUTPUTS_DIR)
+	$(VIDEO_OUTPUTS_SESSION) FINAL_TIMING_REPORT=$(VIDEO_OUTPUTS_LAYOUT)/reports/asap7/$(TOP)/base/6_timing.rpt \
+		SLACKS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/flow_slacks.tsv \
+		$(call run_check_script,scripts/flow_port_slack.tcl,$(VIDEO_OUTPUTS_DIR)/flow.log) \
+		|| { tail -20 $(VIDEO_OUTPUTS_DIR)/flow.log; exit 1; }
+	grep "^Flow timing:" $(VIDEO_OUTPUTS_DIR)/flow.log
+	python3 scripts/video_output_timing.py --flow-slacks $(VIDEO_OUTPUTS_DIR)/flow_slacks.tsv \
+		--flow-sdc $(VIDEO_OUTPUTS_LAYOUT)/results/asap7/$(TOP)/base/6_1_fill.sdc --signoff $(VIEWS_CHECK_RUN)
+
+# The session must stop where it does not give the final report's worst setup slack, here a report 10 ps better
+.PHONY: video-outputs-bad
+video-outputs-bad:
+	@echo "Timing the video outputs against a final report whose worst setup slack was moved by 10 ps"
+	mkdir -p $(VIDEO_OUTPUTS_DIR)
+	awk '/^worst slack max / {$$4 = sprintf("%.1f", $$4 + 10)} {print}' \
+		$(VIDEO_OUTPUTS_LAYOUT)/reports/asap7/$(TOP)/base/6_timing.rpt > $(VIDEO_OUTPUTS_DIR)/moved_timing.rpt
+	$(VIDEO_OUTPUTS_SESSION) FINAL_TIMING_REPORT=$(abspath $(VIDEO_OUTPUTS_DIR))/moved_timing.rpt \
+		SLACKS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/moved_slacks.tsv \
+		$(call run_check_script,scripts/flow_port_slack.tcl,$(VIDEO_OUTPUTS_DIR)/moved.log); test $$? -ne 0
+	grep "does not give the final report's worst max slack" $(VIDEO_OUTPUTS_DIR)/moved.log
+	@echo "The session refused the moved report as it should"
+
 # Power by unit and class, clock gating coverage and SRAM clock activity of the sign-off run
 POWER_TABLE_DIR := $(BUILD)/power_table
 
@@ -337,8 +406,9 @@ power-table-bad:
 	grep "of the netlist's" $(POWER_TABLE_DIR)/cut.log
 	@echo "The power table refused the cut report as it should"
 
-# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above); alone, a run of 12 jobs takes about 48 minutes
-SIGNOFF_JOBS := 4
+# Full sign-off of the routed layout at each grade (SIGNOFF_DIR above). The runs go one after the other with
+# SIGNOFF_JOBS jobs each: alone, a run of 12 jobs took about 48 minutes (run 46).
+SIGNOFF_JOBS := 8
 
 # The project's checks that do not depend on the grade
 .PHONY: layout-checks
@@ -355,38 +425,49 @@ grade-checks:
 	$(MAKE) --no-print-directory bus-figures GRADE=$(GRADE)
 	$(MAKE) --no-print-directory views-check GRADE=$(GRADE)
 
-# Sign-off of both grades side by side, each with SIGNOFF_JOBS jobs, then the project's checks. The verdict
-# of each is its run's last line, and the project's checks run after it either way. The second run starts
-# SIGNOFF_STAGGER_S later, because two runs started together passed the machine's 47 GB in their first
-# minutes and one was killed (run 48); 10 minutes apart, runs of 12 and 5 jobs stayed under 40 GB (runs 46, 47).
+# Sign-off of both grades, then the views from their runs and the project's checks. The verdict of each run is
+# its report's, and the project's checks run after it either way. Every call writes one new log per grade,
+# build/signoff_GRADE.DATE-TIME.log, and stops before starting anything while another call uses the same folders.
+# SIGNOFF_SIDE_BY_SIDE=1 runs the two side by side, the second SIGNOFF_STAGGER_S later, with SIGNOFF_JOBS each:
+# started together they passed the machine's 47 GB and one was killed, and 10 minutes apart with 6 jobs each
+# they still peaked at 45.3 GB (run 48).
+SIGNOFF_SIDE_BY_SIDE :=
 SIGNOFF_STAGGER_S := 600
-SIGNOFF_FIRST := $(word 1,$(GRADES))
-SIGNOFF_SECOND := $(word 2,$(GRADES))
-
-# $(1) grade, $(2) options, $(3) folder
-define signoff_grade
-signoff run $(GRADE_CONFIG_$(1)) $(2) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1
-endef
+SIGNOFF_RUNS = scripts/signoff_runs.sh -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_SIDE_BY_SIDE),-s $(SIGNOFF_STAGGER_S))
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(RELEASE11_DEF)
+	$(SIGNOFF_RUNS) $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)) $(BUILD)/signoff_$(grade))
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory views GRADE=$(grade) &&) true
-	@echo "Signing off $(GRADES), the second $(SIGNOFF_STAGGER_S) s after the first, logs in $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade).log)"
-	$(call signoff_grade,$(SIGNOFF_FIRST),,$(BUILD)/signoff_$(SIGNOFF_FIRST)) & sleep $(SIGNOFF_STAGGER_S); \
-		$(call signoff_grade,$(SIGNOFF_SECOND),,$(BUILD)/signoff_$(SIGNOFF_SECOND)) & wait
-	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_$(grade).log;) true
 	$(MAKE) --no-print-directory layout-checks
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) &&) true
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_$(grade)/report.json)
 
-# Release run of both grades side by side, staggered as above: the full sign-off with the release bars, where
-# nothing may be open
+# Release run of both grades, one after the other unless SIGNOFF_SIDE_BY_SIDE is set, as above: the full
+# sign-off with the release bars, where nothing may be open
 .PHONY: release
 release: $(FINAL_GDS) $(RELEASE11_DEF)
-	$(call signoff_grade,$(SIGNOFF_FIRST),--release,$(BUILD)/signoff_release_$(SIGNOFF_FIRST)) & sleep $(SIGNOFF_STAGGER_S); \
-		$(call signoff_grade,$(SIGNOFF_SECOND),--release,$(BUILD)/signoff_release_$(SIGNOFF_SECOND)) & wait
-	$(foreach grade,$(GRADES),grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff_release_$(grade).log;) true
+	$(SIGNOFF_RUNS) -o --release $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)) $(BUILD)/signoff_release_$(grade))
 	python3 scripts/signoff_verdict.py $(foreach grade,$(GRADES),$(BUILD)/signoff_release_$(grade)/report.json)
+
+# A second call on folders that a call is using must stop before it starts a run or writes a log. Both calls run
+# only the sign-off command's lock check, into a scratch folder.
+SIGNOFF_RUNS_BAD := $(BUILD)/signoff_runs_bad
+SIGNOFF_RUNS_LOCK = scripts/signoff_runs.sh -j 1 -o "--only lock"
+SIGNOFF_RUNS_BAD_FOLDERS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)) $(SIGNOFF_RUNS_BAD)/signoff_$(grade))
+
+.PHONY: signoff-runs-bad
+signoff-runs-bad:
+	@echo "Starting a second sign-off call while the first holds its folders"
+	rm -rf $(SIGNOFF_RUNS_BAD) && mkdir -p $(SIGNOFF_RUNS_BAD)
+	$(SIGNOFF_RUNS_LOCK) -s 20 $(SIGNOFF_RUNS_BAD_FOLDERS) > $(SIGNOFF_RUNS_BAD)/first.out 2>&1 & \
+		sleep 5; $(SIGNOFF_RUNS_LOCK) $(SIGNOFF_RUNS_BAD_FOLDERS) > $(SIGNOFF_RUNS_BAD)/second.out 2>&1; status=$$?; \
+		wait; test $$status -eq 1
+	cat $(SIGNOFF_RUNS_BAD)/second.out
+	grep -q "^Another sign-off run is using" $(SIGNOFF_RUNS_BAD)/second.out
+	test $$(ls $(SIGNOFF_RUNS_BAD)/*.log | wc -l) -eq $(words $(GRADES))
+	grep -q "^PASS  lock" $(SIGNOFF_RUNS_BAD)/first.out
+	@echo "The second call stopped without a run or a log as it should"
 
 # Picture of the routed layout for the documents, about 1000 pixels wide
 .PHONY: layout-picture
