@@ -63,7 +63,7 @@
       "+test=late_short",
       "+test=edges,raster_1080p60_1250",
       "+test=lowbits,raster_1080p50_1250",
-      "+test=limits"
+      "+test=limits,setting_late"
     ]
   },
   "spec": "doc/specification.rst",

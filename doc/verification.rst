@@ -84,7 +84,7 @@ Run            Pixel beats   Of them     Components outside   Filler beats
 ``limits``     6,912         96          0                    0
 ============== ============= =========== ==================== ===============
 
-On release 1.6's RTL, ``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4 --out build/signoff/bench`` on commit f0566d2 passed all twelve runs, with the eight cases of the line period setting among them, in 37.1 s of simulation of the 40 s allowed. The longest runs are those with a raster case, 4.2 to 5.2 s each, and ``config,setting_change,setting_limits`` takes 3.7 s. ``make function THREADS=4`` on commit 120e60d passed with 99.6% of the RTL's lines (1,729 of 1,736) and 99.4% of its branches (715 of 719), and 28 of 30 drawn mutants and 20 of 20 in control logic caught, with the two survivors of Coverage and mutants. It took 6 min 57 s, against 5 min 42 s for release 1.5 (commit bcecaf1) on the same machine, because every mutant repeats the longer runs.
+On release 1.6's RTL, ``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4 --out build/signoff/bench`` passed all twelve runs, with the nine cases of the line period setting among them, in 38.2 s of simulation of the 40 s allowed (37.1 s on commit f0566d2, before ``setting_late``). The longest runs are those with a raster case, 4.2 to 5.2 s each, and ``config,setting_change,setting_limits`` takes 3.7 s. ``make function THREADS=4`` on commit 120e60d, before ``setting_late``, passed with 99.6% of the RTL's lines (1,729 of 1,736) and 99.4% of its branches (715 of 719), and 28 of 30 drawn mutants and 20 of 20 in control logic caught, with the two survivors of Coverage and mutants. It took 6 min 57 s, against 5 min 42 s for release 1.5 (commit bcecaf1) on the same machine, because every mutant repeats the longer runs.
 
 The 41 beats that the bench counts in ``late`` are the model's 41 filler beats, one for one. This was compared once by hand, with a copy of the bench that printed each marked beat, and no target repeats it.
 
@@ -149,7 +149,7 @@ Run            Purpose
                (The ``short`` case, below)
 ============== ================================================================================
 
-Seven of the runs carry the eight cases of the line period setting (Line period setting, below) after their own case, in the same run: ``spacing`` the 1080p60 raster at 1.1 GHz, ``subpixel`` 1080p50 at 1.1 GHz, ``edges`` 1080p60 at 1.25 GHz, ``lowbits`` 1080p50 at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, ``reset`` ``setting_reset``, and ``occlusion`` ``short_internal_later``. The sign-off command's design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
+Eight of the runs carry the nine cases of the line period setting (Line period setting, below) after their own case, in the same run: ``spacing`` the 1080p60 raster at 1.1 GHz, ``subpixel`` 1080p50 at 1.1 GHz, ``edges`` 1080p60 at 1.25 GHz, ``lowbits`` 1080p50 at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, ``reset`` ``setting_reset``, ``occlusion`` ``short_internal_later``, and ``limits`` ``setting_late``. The sign-off command's design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
 
 Both design files run ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release. ``late_short`` carries every frame of ``late``, so the twelve runs still reach every beat that release 1.3's reached. In release 1.4 only the patched copy's design file ran ``late_short``, and ``design.json`` kept ``late`` up to release 1.5.
 
@@ -507,6 +507,11 @@ Case                        Beats     What it checks
                                       would end the passes of a full row after the next tick. Rows 1
                                       and 2 of the second frame end their worst word exactly at
                                       48j + 740, late for E = 0 and on time at E = 100.
+``setting_late``            11,522    a frame of 4 full rows on the 1080p60 raster at 1.25 GHz (L =
+                                      18,522, E = 224) whose row 2 ends its worst word at 48j + 890,
+                                      26 cycles after its deadline, the most that the late-row outcomes
+                                      allow at E = 224. Row 1 leaves as its input pair, row 2 is not
+                                      specified, and a frame of 2 rows after the blanking leaves correct.
 ``short_internal_later``    2,254     a frame of 16 rows of 96 pixels that writes every ring position,
                                       then the ``short_internal`` frame, whose internal tick takes a
                                       position that now holds words of a row of the first frame, then a
@@ -516,7 +521,7 @@ Case                        Beats     What it checks
 
 ``model/make_cases.py --without-schedule --out DIR`` writes the raster cases without the schedule packet, the only form that release 1.5 takes, and expects every row rendered at D = 49,200, which is what a user of release 1.5 expects of the raster. Run 50 ran them on release 1.5's RTL: the 1080p60 raster at 1.1 GHz passed, and the other three failed with 9,252 to 9,405 errors, losing rows 0 and 1 of each frame.
 
-On the RTL of release 1.6 (commit 53edcd2 with 00a2e1b), each of the eight cases passed under the bench in the simulator in two states from all zeros, in 0.2 to 1.6 s each. ``make four-state-setting`` runs each of them in four states and in two states from all zeros, all ones and random starts 1 to 3, and requires every beat of every run, as ``make four-state-cases`` does. In four states an unknown control output after reset or across a change of setting shows as a missing or unknown beat. ``make four-state-setting-bad`` runs ``raster_1080p60_1250`` on a copy of ``config_registers`` whose active setting keeps its value in reset. From power-up the configuration beats before the first frame then leave at an unknown D in four states, while the two-state run from all zeros passes, because a setting of zeros gives the reset D. The target succeeds only when the two-state run passes and the four-state run loses beats:
+On the RTL of release 1.6 (commit 53edcd2 with 00a2e1b), each of the nine cases passed under the bench in the simulator in two states from all zeros, in 0.2 to 1.6 s each. ``make four-state-setting`` runs each of them in four states and in two states from all zeros, all ones and random starts 1 to 3, and requires every beat of every run, as ``make four-state-cases`` does. In four states an unknown control output after reset or across a change of setting shows as a missing or unknown beat. ``make four-state-setting-bad`` runs ``raster_1080p60_1250`` on a copy of ``config_registers`` whose active setting keeps its value in reset. From power-up the configuration beats before the first frame then leave at an unknown D in four states, while the two-state run from all zeros passes, because a setting of zeros gives the reset D. The target succeeds only when the two-state run passes and the four-state run loses beats:
 
 .. code-block:: text
 
@@ -534,7 +539,7 @@ Checks and results
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the twenty-five cases exactly
+``make cases-check``                            the model writes each of the twenty-six cases exactly
                                                 as committed in ``tests/cases/``, and no other
 ``make model-test``                             the self-test passes, and fails on each of its ten
                                                 planted faults

@@ -1117,6 +1117,39 @@ def case_setting_limits():
     return stimulus
 
 
+def case_setting_late():
+    """A frame of full rows at L = 18,522 and E = 224 on the 1080p60 raster at 1.25 GHz whose row 2 ends its
+    worst word at 48j + 890, 26 cycles after its deadline, then a frame of two rows."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    raster = Raster(*RASTERS["1080p60_1250"])
+    setting = model.LineSetting(18522, 224)
+    width = 1920
+    stimulus.schedule(start + raster.line(1) - 4000, 18522, 224)
+    stimulus.config(start + raster.line(1) - 3000, baseline=96, penalty1=8, penalty2=100)
+    scene = Scene(241, width, 4, background=6.5)
+    scene.add(400, 700, 20.5)
+    scene.add(1300, 1420, 38.0)
+
+    def late_row(row, line):
+        arrivals = raster.arrivals(line, width)
+        if row != 2:
+            return arrivals
+        worst = max(arrivals[min(6 * word + 5, width - 1)] - 48 * word - model.ON_TIME_SLACK
+                    for word in range((width + 5) // 6))
+        shift = model.LATE_LIMIT - worst
+        return [0] + [arrival + shift for arrival in arrivals[1:]]
+    check_on_time(raster, setting, range(8), width)
+    last_tick = raster_rows(stimulus, raster, scene, 1, start, late_row)
+
+    # Send a frame of two rows after the blanking, which must leave correct
+    scene = Scene(242, width, 2, background=5.0)
+    scene.add(900, 1100, 16.0)
+    start = blank_start(setting, last_tick) + 300 - raster.line(0)
+    raster_rows(stimulus, raster, scene, 0, start)
+    return stimulus
+
+
 def case_short_internal_later():
     """A frame of 16 rows that writes every ring position, then a frame whose short row is followed by an
     internal tick, so the position that the tick takes holds words of a row of the first frame, then a frame
@@ -1343,6 +1376,7 @@ CASE_BUILDERS = {
     "setting_reset": case_setting_reset,
     "setting_limits": case_setting_limits,
     "short_internal_later": case_short_internal_later,
+    "setting_late": case_setting_late,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
