@@ -657,17 +657,17 @@ Target                   Runs
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
 ======================== ===================================================================
 
-The targets of the line period setting and the targets whose runs it lengthens took these times one after another on the same machine with 4 threads, against the same targets on release 1.5 (commit bcecaf1). Together they add about 2 minutes 45 seconds to ``make ci``, whose clean run took 16 minutes for release 1.5 (run 49):
+The targets of the line period setting and the targets whose runs it lengthens took these times one after another on the same machine with 4 threads, against the same targets on release 1.5 (commit bcecaf1). Together they add about 2 minutes 50 seconds to ``make ci``, whose clean run took 16 minutes for release 1.5 (run 49):
 
 ============================ =============== ===============
 Target                       Release 1.6     Release 1.5
 ============================ =============== ===============
 ``function``                 6 min 57 s      5 min 42 s
-``four-state-setting``       66 s
+``four-state-setting``       72 s
 ``four-state-setting-bad``   4 s
 ``bench-setting-bad``        3 s
 ``four-state-bench``         16 s            11 s
-``four-state-bench-bad``     17 s            11 s
+``four-state-bench-bad``     18 s            11 s
 ``model-test``               7 s             5 s
 ``cases-check``              8 s             4 s
 ============================ =============== ===============
