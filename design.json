@@ -54,16 +54,16 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=spacing",
+      "+test=spacing,raster_1080p60_1100",
       "+test=overflow",
-      "+test=config",
-      "+test=reset",
-      "+test=occlusion",
-      "+test=subpixel",
+      "+test=config,setting_change,setting_limits",
+      "+test=reset,setting_reset",
+      "+test=occlusion,short_internal_later",
+      "+test=subpixel,raster_1080p50_1100",
       "+test=late_short",
-      "+test=edges",
-      "+test=lowbits",
-      "+test=limits"
+      "+test=edges,raster_1080p60_1250",
+      "+test=lowbits,raster_1080p50_1250",
+      "+test=limits,setting_late"
     ]
   },
   "spec": "doc/specification.rst",
