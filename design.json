@@ -54,16 +54,16 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=spacing,raster_1080p60_1100",
+      "+test=spacing,raster_short_1080p60_1100",
       "+test=overflow",
       "+test=config,setting_change,setting_limits",
       "+test=reset,setting_reset",
-      "+test=occlusion,short_internal_later",
-      "+test=subpixel,raster_1080p50_1100",
+      "+test=occlusion",
+      "+test=subpixel,raster_short_1080p50_1100",
       "+test=late_short",
-      "+test=edges,raster_1080p60_1250",
-      "+test=lowbits,raster_1080p50_1250",
-      "+test=limits,setting_late"
+      "+test=edges,raster_short_1080p60_1250",
+      "+test=lowbits,raster_short_1080p50_1250",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,15 +54,15 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=spacing",
+      "+test=spacing,raster_short_1080p60_1100",
       "+test=overflow",
-      "+test=config",
-      "+test=reset",
+      "+test=config,setting_change,setting_limits",
+      "+test=reset,setting_reset",
       "+test=occlusion",
-      "+test=subpixel",
+      "+test=subpixel,raster_short_1080p50_1100",
       "+test=late_short",
-      "+test=edges",
-      "+test=lowbits",
+      "+test=edges,raster_short_1080p60_1250",
+      "+test=lowbits,raster_short_1080p50_1250",
       "+test=limits"
     ]
   },

@@ -956,6 +956,27 @@ def case_raster(name, with_packet=True):
     return stimulus
 
 
+def case_raster_short(name):
+    """One frame of two full-width rows of a 1080p raster after its schedule packet, for the sign-off bench,
+    whose netlist runs repeat every run many times. The raster cases above carry the blanking and a second frame."""
+    raster = Raster(*RASTERS[name])
+    setting = model.line_setting_from_packet(model.packet_from_line_setting(*RASTER_SETTINGS[name]))
+    stimulus = Stimulus()
+    start = stimulus.base
+    rows = 2
+    check_on_time(raster, setting, range(rows + 1), 1920)
+
+    # Send the packets, then the frame
+    first_tick = start + raster.line(1)
+    stimulus.schedule(first_tick - 4000, *RASTER_SETTINGS[name])
+    stimulus.config(first_tick - 3000, baseline=96, penalty1=7, penalty2=80, threshold_luma=12, threshold_chroma=20)
+    scene = Scene(190 + sorted(RASTERS).index(name), 1920, rows, background=6.0)
+    scene.add(300, 520, 21.5)
+    scene.add(1500, 1650, 40.25)
+    raster_rows(stimulus, raster, scene, 1, start)
+    return stimulus
+
+
 def case_raster_1080p60_1100():
     return case_raster("1080p60_1100")
 
@@ -1377,6 +1398,10 @@ CASE_BUILDERS = {
     "setting_limits": case_setting_limits,
     "short_internal_later": case_short_internal_later,
     "setting_late": case_setting_late,
+    "raster_short_1080p60_1100": lambda: case_raster_short("1080p60_1100"),
+    "raster_short_1080p50_1100": lambda: case_raster_short("1080p50_1100"),
+    "raster_short_1080p60_1250": lambda: case_raster_short("1080p60_1250"),
+    "raster_short_1080p50_1250": lambda: case_raster_short("1080p50_1250"),
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
