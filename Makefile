@@ -407,8 +407,9 @@ power-table-bad:
 	@echo "The power table refused the cut report as it should"
 
 # Full sign-off of the routed layout at each grade (SIGNOFF_DIR above). The runs go one after the other with
-# SIGNOFF_JOBS jobs each: alone, a run of 12 jobs took about 48 minutes (run 46).
-SIGNOFF_JOBS := 8
+# SIGNOFF_JOBS jobs each: alone, a run of 12 jobs took about 48 minutes (run 46), and two runs of 8 and 6 jobs
+# side by side, 12 minutes apart, peaked at 31 GB (runs 54 and 55).
+SIGNOFF_JOBS := 12
 
 # The project's checks that do not depend on the grade
 .PHONY: layout-checks
@@ -416,7 +417,7 @@ layout-checks:
 	$(MAKE) --no-print-directory check-scan check-scan-bad reset-check cost-store-bench bank-latency
 	$(MAKE) --no-print-directory pin-contract-check pin-contract-check-bad check-port-buffers check-port-buffers-bad
 	$(MAKE) --no-print-directory check-spares check-spares-bad size-breakdown
-	$(MAKE) --no-print-directory four-state-limits four-state-short-row four-state-cases
+	$(MAKE) --no-print-directory four-state-limits four-state-short-row four-state-cases four-state-setting
 
 # The project's checks of one grade, against that grade's sign-off run
 .PHONY: grade-checks
