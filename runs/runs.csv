@@ -50,3 +50,8 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 48_clean_signoff_15,2026-12-24,bcecaf1,signoff,38.4,0.0,9.7,,0,85195,14509,clean clone of 2cc5a6f rebuilt DEF 5eb65059... byte for byte; fast-forwarded to bcecaf1; make signoff SIGNOFF_JOBS=6 (122 min): SIGNOFF PASS at both grades with lock and record compared (30 and 31 passed); every project check and bad case passes at both grades; two earlier attempts lost the 1.1 GHz run to the out-of-memory killer when both runs started together
 49_release_15,2026-12-24,bcecaf1,release,38.4,0.0,9.7,,0,85195,14509,make release on run 48 build: SIGNOFF PASS with the release bars at 1.25 GHz (30 passed) and 1.1 GHz (31 passed); CI .ci/run clean clone 73fb1ed empty HOME passed 15 min 57 s
 50_line_period_failing_case,2026-12-24,bcecaf1,bench,,,,,,,,release 1.5 RTL and bench on the four raster cases without the schedule packet (two frames of 3 rows of 1920; 45 blank lines) against every row rendered at D = 49200: 1080p60 1.1 GHz passes (11521 of 11521); 1080p50 1.1 GHz 9405 errors, 1080p60 1.25 GHz 9252, 1080p50 1.25 GHz 9339; first failing beat the frame start of row 0 (data 0); rows 0 and 1 of each frame lose 1919 beats each, the last row leaves whole with 420 to 1228 other pixels; no beat late
+51_handoff_constraints,2026-12-24,7620e02,views,,,,,,,,hand-off SDC per mode and corner without the sign-off command's files read back on release 1.5's views at both grades: 198 of 198 group slacks within 5 ps (largest 0.9 ps); edited budget rejected; flow stricter than sign-off on the video outputs at 800 ps by 14.5 ps setup and 27.5 ps hold at SS
+52_setting_bench,2026-12-24,631a52e,bench,,,,,,,,bench of the line period setting: 12 sign-off runs pass at 0.909 and 0.8 ns with short raster and setting cases; nine full cases pass in four states and from 5 two-state starts; bad cases fail
+53_layout_b_800_16,2026-12-24,00a2e1b,gds,46.3,0.0,9.0,0,0,87754,14860,release 1.6 at 800 ps: 64313 synthesized cells (planned size); placed -25.9 ps (plane bus) and registers +19.2 ps; routed +46.3 ps; hold +9.0 ps FF; SLVT 15.2%; DEF e381f9a3b673... with 4 and 8 threads
+54_signoff_1250_16,2026-12-24,00a2e1b,signoff,46.3,0.0,8.2,,0,87754,14860,--record at 1.25 GHz: every check but frozen passed (28); frozen could not start without release 1.1's layout and passed after it (--only frozen); 98.63 mW; cells 27.48 mW (goal 28.0); 14860.3 um2
+55_signoff_1100_16,2026-12-24,00a2e1b,signoff,67.3,0.0,8.2,,0,87754,14860,--record at 1.1 GHz: every check but frozen passed (29; 3 faults caught); frozen passed after release 1.1's layout (--only frozen); 87.19 mW; cells 24.23 mW (goal 24.6); hold +8.2 ps (goal 7.565)
