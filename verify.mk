@@ -447,3 +447,32 @@ bench-setting-bad: | $(VERIFY_DIR)
 		$(BENCH_SETTING_BAD_DIR)/long_setting.log
 	tail -n 1 $(BENCH_SETTING_BAD_DIR)/long_setting.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected both bad cases as it should"
+
+# Mutants of the line period setting. Each mutant of the list is planted in a copy of its file in the build
+# folder and run in two states from all zeros, one run after another until one fails. Every run of the list
+# must pass first without a mutant, and a mutant that survives fails the target unless the list gives a reason.
+MUTANTS_SETTING_DIR := $(VERIFY_DIR)/mutants_setting
+MUTANTS_SETTING_LIST := tests/mutants_setting.txt
+
+.PHONY: mutants-setting
+mutants-setting:
+	python3 tests/mutants_setting.py $(MUTANTS_SETTING_LIST) --out $(MUTANTS_SETTING_DIR)
+
+# One bench run for the mutant script: $(MUTANT_RTL) sources, $(MUTANT_PLUSARGS), $(MUTANT_LOG) log prefix
+.PHONY: mutant-setting-run
+mutant-setting-run:
+	$(call run_bench_two_state,$(MUTANT_RTL) $(FOUR_STATE_SOURCES),$(MUTANT_PLUSARGS),$(MUTANT_LOG),0)
+
+# The script must fail on a list whose one mutant changes no output and has no reason given
+MUTANTS_SETTING_BAD_DIR := $(VERIFY_DIR)/mutants_setting_bad
+
+.PHONY: mutants-setting-bad
+mutants-setting-bad:
+	mkdir -p $(MUTANTS_SETTING_BAD_DIR)
+	@echo "Running the mutant script on a list with one mutant that changes no output"
+	! python3 tests/mutants_setting.py tests/mutants_setting_bad.txt --out $(MUTANTS_SETTING_BAD_DIR) \
+		> $(MUTANTS_SETTING_BAD_DIR)/check.log 2>&1
+	grep -E '^(clean|mutant|FAIL)' $(MUTANTS_SETTING_BAD_DIR)/check.log
+	grep -qx 'mutant period_limit_equal: survived 1 run' $(MUTANTS_SETTING_BAD_DIR)/check.log
+	grep -qx 'FAIL: 1 mutant survived without a reason: period_limit_equal' $(MUTANTS_SETTING_BAD_DIR)/check.log
+	@echo "The mutant script failed on the surviving mutant as it should"
