@@ -1206,6 +1206,54 @@ def case_short_internal_later():
     return stimulus
 
 
+def case_setting_extremes():
+    """The largest setting, L = 32,767 with E = 511 taken as 296, whose D = 98,601 sets bit 15 of the extra
+    latency, a reset in its blanking, a configuration packet and a frame at the reset setting, then L = 16,596
+    and E = 296, where both limits of E meet. Rows 1 and 2 of each frame with a pass delay end every word
+    exactly at 48j + 640 + 296."""
+    stimulus = Stimulus()
+    width = 1920
+
+    def extreme_frame(first_tick, setting, seed, background):
+        scene = Scene(seed, width, 3, background=background)
+        scene.add(350, 640, 18.5)
+        scene.add(1400, 1480, 36.75)
+        shift = setting.deadline - 40
+        tick = first_tick
+        for row in range(scene.rows):
+            arrivals = [8 * x + (shift if row and x else 0) for x in range(width)]
+            stimulus.row(tick, scene.beats(row), arrivals, frame_start=row == 0)
+            last_tick = tick
+            tick += setting.line_periods[row % 2]
+        return last_tick
+
+    # Send the packets early, so that both leave before the first pixel beat, which then waits its whole
+    # D alone in the timestamp FIFO
+    largest = model.line_setting_from_packet(model.packet_from_line_setting(32767, 511))
+    assert largest == model.LineSetting(32767, 296)
+    first_tick = stimulus.base + 60000
+    stimulus.schedule(first_tick - 55000, 32767, 511)
+    stimulus.config(first_tick - 54000, baseline=88, penalty1=6, penalty2=110)
+    last_tick = extreme_frame(first_tick, largest, 261, 6.0)
+
+    # Reset once the frame has left, then send a configuration packet, which leaves at D = 49,200
+    reset_cycle = blank_start(largest, last_tick)
+    stimulus.reset(reset_cycle, 10)
+    first_edge = reset_cycle + 10 - 1 + model.RESET_DEPTH + 1
+    stimulus.config(first_edge + 500, baseline=56, penalty1=9, penalty2=80)
+    raster = Raster(*RASTERS["1080p60_1100"])
+    scene = Scene(262, 96, 2, background=5.0)
+    scene.add(30, 60, 12.5)
+    last_tick = raster_rows(stimulus, raster, scene, 1, first_edge + 3000 - raster.line(1))
+
+    # Run full rows at L = 16,596 and E = 296
+    tightest = model.LineSetting(16596, 296)
+    assert model.line_setting_from_packet(model.packet_from_line_setting(16596, 511)) == tightest
+    stimulus.schedule(last_tick + 20000, 16596, 511)
+    extreme_frame(blank_start(model.RESET_LINE_SETTING, last_tick) + 1000, tightest, 263, 4.5)
+    return stimulus
+
+
 # Bad cases, which the bench must reject
 
 def case_long_setting():
@@ -1402,6 +1450,7 @@ CASE_BUILDERS = {
     "raster_short_1080p50_1100": lambda: case_raster_short("1080p50_1100"),
     "raster_short_1080p60_1250": lambda: case_raster_short("1080p60_1250"),
     "raster_short_1080p50_1250": lambda: case_raster_short("1080p50_1250"),
+    "setting_extremes": case_setting_extremes,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
