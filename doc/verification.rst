@@ -635,6 +635,114 @@ line_setting    2              the schedule packet's limits and the word deadlin
                                read as 0)
 =============== ============== ==================================================================
 
+Mutants of the line period setting
+----------------------------------
+
+The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 52 mutants of that logic by hand, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
+
+Each block of the list gives the mutant's name, its file, a text that must occur exactly once in that file, the text that replaces it, its runs and a description. A block may also give a reason under ``equivalent``, and you must write one only where the mutant changes no output. The script fails when a mutant survives without a reason, and also when a mutant with a reason is caught.
+
+============================ ==================================================================
+Target                       Succeeds when
+============================ ==================================================================
+``make mutants-setting``     every run passes without a mutant, and every mutant is caught or
+                             survives with a reason
+``make mutants-setting-bad`` the script fails on ``tests/mutants_setting_bad.txt``, whose one
+                             mutant (L of exactly 16,300 taking the limit's arm) changes no
+                             output and has no reason, and reports it as a survivor
+============================ ==================================================================
+
+``make mutants-setting`` on commit 913b2a4 took 4 min 38 s with 4 threads, of which the 14 clean runs took 19 s. It caught 31 of the 52 mutants, accepted 6 as equivalent and left 15 survivors, so the target fails (run 58). ``make mutants-setting-bad`` succeeded in 3 s.
+
+============================= ======================================== ============================
+Mutant                        Change                                   Result
+============================= ======================================== ============================
+``config_takes_schedule``     a schedule packet also loads the         caught by ``setting_change``
+                              configuration
+``schedule_taken_any``        every configuration packet reloads the   caught by ``setting_extremes``
+                              pending setting
+``period_limit_compare``      L limit compare inverted                 caught by ``setting_limits``
+``period_limit_equal``        ``<`` to ``<=`` in the L limit           equivalent
+``period_limit_value``        L below the limit taken as 16,301        caught by ``setting_limits``
+``delay_room_span``           E may reach L - 16,299                   survived
+``delay_limit_compare``       E limit compare inverted                 caught by ``setting_limits``
+``delay_limit_equal``         ``<`` to ``<=`` in the E limit           equivalent
+``delay_max_value``           E limited to 295                         caught by ``setting_extremes``
+``delay_clamp_compare``       E clamp compare inverted                 caught by ``setting_limits``
+``delay_clamp_lost``          E not limited                            caught by ``setting_limits``
+``period_last_minus``         timer of a packet's setting at L + 1     survived
+``extra_double``              D grows by 2L                            caught by
+                                                                       ``raster_short_1080p60_1250``
+``extra_base``                extra latency one cycle long             caught by ``setting_limits``
+``pending_unreset``           pending setting kept in reset            caught by ``setting_reset``
+``active_unreset``            active setting kept in reset             caught by ``setting_extremes``
+``pending_every_cycle``       pending setting loads in every cycle     caught by ``setting_reset``
+``active_on_packet``          packet active at once                    caught by ``setting_change``
+``next_active_only``          ``schedule_next`` always the active copy caught by
+                                                                       ``raster_short_1080p60_1250``
+``next_pending_only``         ``schedule_next`` always the pending     caught by ``setting_change``
+                              copy
+``pass_direct_always``        passes also start at the tick            survived
+``pass_delay_late``           passes start at E + 1                    survived
+``pass_delay_early``          passes start at E - 1                    caught by ``setting_limits``
+``pass_upper_bits``           delayed tick ignores count bits 9 to 14  equivalent
+``pass_not_tick``             delayed tick not masked by the tick      equivalent
+``pass_real_tick``            delayed tick takes its own cycle's real  survived
+                              flag
+``pass_count_unzeroed``       pass count not 0 at the pass tick        survived
+``pass_never_armed``          delay never armed                        caught by
+                                                                       ``raster_short_1080p60_1250``
+``pass_armed_real``           delayed internal tick passes as real     survived
+``pass_disarm_lost``          delay stays armed after its tick         equivalent
+``pass_count_reset_zero``     pass count reset to 0                    survived
+``pass_count_restart``        pass count restarts at 0                 survived
+``pass_count_wraps``          pass count wraps                         survived
+``timer_fixed_period``        timer compares with 16,299               caught by
+                                                                       ``raster_short_1080p50_1100``
+``timer_one_late``            timer compares with L                    caught by ``late_short``
+``input_count_limit``         input count saturates at 16,383          caught by
+                                                                       ``raster_short_1080p50_1100``
+``stamp_without_extra``       stamp without the extra latency          caught by
+                                                                       ``raster_short_1080p60_1250``
+``stamp_extra_narrow``        stamp drops bit 15 of the extra latency  caught by ``setting_extremes``
+``due_equal``                 due only at equality, as in release 1.5  survived
+``due_sign_bit``              due test reads bit 16                    caught by ``setting_extremes``
+``due_guard_lost``            ``!event_due`` guard removed             caught by
+                                                                       ``raster_short_1080p60_1250``
+``line_end_config``           schedule packet leaves without           caught by
+                              ``vout_line_end``                        ``raster_short_1080p60_1250``
+``stamp_bits``                17-bit stamps                            caught by ``setting_extremes``
+``reset_extra``               extra latency 1 at the reset setting     caught by
+                                                                       ``raster_short_1080p60_1250``
+``reset_period``              reset setting's timer at 16,299          survived
+``stage_width``               event stage of 59 bits                   caught by ``setting_extremes``
+``stage_extra_active``        event stage takes the active copy's      caught by
+                              extra latency                            ``raster_short_1080p60_1250``
+``core_line_tick``            core schedule copy takes the line tick   survived
+``census_line_tick``          census takes the line tick               survived
+``delay_of_active``           pass schedule takes the active copy's E  survived
+``schedule_flag_lost``        ``config_schedule`` tied to 0            caught by
+                                                                       ``raster_short_1080p60_1250``
+``timer_of_next``             timer takes ``schedule_next``            equivalent
+============================= ======================================== ============================
+
+The six equivalent mutants change no output, for the reasons that the list gives. ``period_limit_equal`` and ``delay_limit_equal`` differ only where both arms give the same value. ``pass_not_tick`` differs only in a tick cycle, where the schedule count is 0 and an armed target is 1 or more. ``pass_upper_bits`` and ``pass_disarm_lost`` each remove one of two conditions that stop a second delayed tick, because the count passes the target once after each tick and then reaches 512 or saturates. ``timer_of_next`` differs only in the cycle of a taken frame start, which is a real tick and masks the timer's compare. These reasons were worked out by reading the RTL, and no formal proof was run.
+
+Seven mutants survived every case before ``setting_extremes``, which now catches them. That case sends L = 32,767 with E = 511, taken as E = 296, so D = 98,601 and bit 15 of the extra latency is set. Its schedule and configuration packets leave before the first pixel beat, which then waits its whole D alone in the timestamp FIFO. Rows 1 and 2 end every word at exactly 48j + 936. A reset in the blanking is followed by a configuration packet, which must leave at D = 49,200, and by a frame at the reset setting. A last frame runs at L = 16,596 and E = 296, where both limits of E meet. The case has 11,716 beats (1,920 of them not specified, a row of the first frame that the model does not render) and ends at cycle 543,229.
+
+The 15 survivors are not caught by any case that the list names, and they are open. No reason has been proved for any of them:
+
+* ``delay_room_span`` and ``pass_delay_late`` start the passes one cycle after the limit of E. Neither ``setting_limits`` (L = 16,400, E = 100) nor the frame of ``setting_extremes`` at L = 16,596 and E = 296 fails, so the passes of a full row at L - 4 leave at least one cycle to the next tick.
+* ``period_last_minus`` and ``reset_period`` move the internal tick by one cycle. ``late_short`` catches the same move at the reset setting through a compare mutant (``timer_one_late``), but no case cuts a row off at an internal tick at a packet's setting, and ``reset_period`` moves the tick the other way, which no row of ``late_short`` is placed at.
+* ``pass_direct_always``, ``pass_real_tick``, ``pass_armed_real``, ``pass_count_unzeroed``, ``pass_count_restart``, ``core_line_tick``, ``census_line_tick`` and ``delay_of_active`` change the pass tick or the pass count that the census and the core take, and no case shows a difference at the outputs. The census starts a row from the pass count and clears its word check at the tick, which the check has ended by itself in every case run. These mutants need a closer look at what the core takes from the pass schedule.
+* ``pass_count_reset_zero`` and ``pass_count_wraps`` change the pass count only before the first tick after reset, or after 32,767 cycles without one.
+* ``due_equal`` is release 1.5's due test. It differs only when an event's stamp has passed before it reaches the head of the FIFO, which needs a frame that starts less than 7 cycles of output after a beat taken at a larger D. The specification leaves the times of such a frame open, and the generator refuses to write one.
+
+Coverage of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes`` is not among the twelve runs of the design file, so it does not count here. Reaching a line does not catch its mutants, as the survivors above show.
+
 Regression and sign-off
 -----------------------
 
