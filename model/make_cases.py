@@ -1254,6 +1254,41 @@ def case_setting_extremes():
     return stimulus
 
 
+# First offset past 48j + E at which a word is late
+SETTING_CUT_LATE = 641
+
+
+def case_setting_cut(late=SETTING_CUT_LATE):
+    """A frame of three full rows at L = 16,316 with E = 17 taken as 16. Every word of row 1 ends
+    48j + 16 + SETTING_CUT_LATE cycles after its line start, one cycle after its deadline, and the
+    last row is late by 228 cycles with beat 1,897 one cycle past the cut of the fourth internal tick."""
+    stimulus = Stimulus()
+    width = 1920
+    setting = model.LineSetting(16316, 16)
+    assert model.line_setting_from_packet(model.packet_from_line_setting(16316, 17)) == setting
+
+    # Send the packets, then the frame
+    first_tick = stimulus.base + 30000
+    stimulus.schedule(first_tick - 20000, 16316, 17)
+    stimulus.config(first_tick - 19000, baseline=80, penalty1=7, penalty2=104)
+    scene = Scene(271, width, 3, background=5.5)
+    scene.add(300, 560, 21.0)
+    scene.add(1500, 1600, 33.5)
+
+    # Place the late row's words and the last row's cut beat
+    late_offset = setting.pass_delay + late - 40
+    cut_beat = setting.line_period - 297 + 1
+    cut_offset = cut_beat - 8 * 1897
+    assert model.LATE_LIMIT + model.ON_TIME_SLACK - 40 >= cut_offset
+    offsets = [600, late_offset, cut_offset]
+    tick = first_tick
+    for row in range(scene.rows):
+        arrivals = [8 * x + (offsets[row] if x else 0) for x in range(width)]
+        stimulus.row(tick, scene.beats(row), arrivals, frame_start=row == 0)
+        tick += setting.line_periods[row % 2]
+    return stimulus
+
+
 # Bad cases, which the bench must reject
 
 def case_long_setting():
@@ -1451,6 +1486,7 @@ CASE_BUILDERS = {
     "raster_short_1080p60_1250": lambda: case_raster_short("1080p60_1250"),
     "raster_short_1080p50_1250": lambda: case_raster_short("1080p50_1250"),
     "setting_extremes": case_setting_extremes,
+    "setting_cut": case_setting_cut,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
