@@ -652,7 +652,7 @@ Target                       Succeeds when
                              output and has no reason, and reports it as a survivor
 ============================ ==================================================================
 
-``make mutants-setting`` on commit 913b2a4 took 4 min 38 s with 4 threads, of which the 14 clean runs took 19 s. It caught 31 of the 52 mutants, accepted 6 as equivalent and left 15 survivors, so the target fails (run 58). ``make mutants-setting-bad`` succeeded in 3 s.
+``make mutants-setting`` on commit a1c66f0 took 5 min 25 s with 4 threads, of which the 15 clean runs took 25 s. It caught 35 of the 52 mutants, accepted 15 with a reason and left 2 open, so the target still fails (run 58). ``make mutants-setting-bad`` succeeded in 5 s.
 
 ============================= ======================================== ============================
 Mutant                        Change                                   Result
@@ -664,13 +664,13 @@ Mutant                        Change                                   Result
 ``period_limit_compare``      L limit compare inverted                 caught by ``setting_limits``
 ``period_limit_equal``        ``<`` to ``<=`` in the L limit           equivalent
 ``period_limit_value``        L below the limit taken as 16,301        caught by ``setting_limits``
-``delay_room_span``           E may reach L - 16,299                   survived
+``delay_room_span``           E may reach L - 16,299                   caught by ``setting_cut``
 ``delay_limit_compare``       E limit compare inverted                 caught by ``setting_limits``
 ``delay_limit_equal``         ``<`` to ``<=`` in the E limit           equivalent
 ``delay_max_value``           E limited to 295                         caught by ``setting_extremes``
 ``delay_clamp_compare``       E clamp compare inverted                 caught by ``setting_limits``
 ``delay_clamp_lost``          E not limited                            caught by ``setting_limits``
-``period_last_minus``         timer of a packet's setting at L + 1     survived
+``period_last_minus``         timer of a packet's setting at L + 1     caught by ``setting_cut``
 ``extra_double``              D grows by 2L                            caught by
                                                                        ``raster_short_1080p60_1250``
 ``extra_base``                extra latency one cycle long             caught by ``setting_limits``
@@ -682,21 +682,21 @@ Mutant                        Change                                   Result
                                                                        ``raster_short_1080p60_1250``
 ``next_pending_only``         ``schedule_next`` always the pending     caught by ``setting_change``
                               copy
-``pass_direct_always``        passes also start at the tick            survived
-``pass_delay_late``           passes start at E + 1                    survived
+``pass_direct_always``        passes also start at the tick            equivalent
+``pass_delay_late``           passes start at E + 1                    caught by ``setting_cut``
 ``pass_delay_early``          passes start at E - 1                    caught by ``setting_limits``
 ``pass_upper_bits``           delayed tick ignores count bits 9 to 14  equivalent
 ``pass_not_tick``             delayed tick not masked by the tick      equivalent
-``pass_real_tick``            delayed tick takes its own cycle's real  survived
+``pass_real_tick``            delayed tick takes its own cycle's real  equivalent
                               flag
-``pass_count_unzeroed``       pass count not 0 at the pass tick        survived
+``pass_count_unzeroed``       pass count not 0 at the pass tick        equivalent
 ``pass_never_armed``          delay never armed                        caught by
                                                                        ``raster_short_1080p60_1250``
-``pass_armed_real``           delayed internal tick passes as real     survived
+``pass_armed_real``           delayed internal tick passes as real     equivalent
 ``pass_disarm_lost``          delay stays armed after its tick         equivalent
-``pass_count_reset_zero``     pass count reset to 0                    survived
-``pass_count_restart``        pass count restarts at 0                 survived
-``pass_count_wraps``          pass count wraps                         survived
+``pass_count_reset_zero``     pass count reset to 0                    equivalent
+``pass_count_restart``        pass count restarts at 0                 caught by ``setting_cut``
+``pass_count_wraps``          pass count wraps                         equivalent
 ``timer_fixed_period``        timer compares with 16,299               caught by
                                                                        ``raster_short_1080p50_1100``
 ``timer_one_late``            timer compares with L                    caught by ``late_short``
@@ -705,7 +705,7 @@ Mutant                        Change                                   Result
 ``stamp_without_extra``       stamp without the extra latency          caught by
                                                                        ``raster_short_1080p60_1250``
 ``stamp_extra_narrow``        stamp drops bit 15 of the extra latency  caught by ``setting_extremes``
-``due_equal``                 due only at equality, as in release 1.5  survived
+``due_equal``                 due only at equality, as in release 1.5  open
 ``due_sign_bit``              due test reads bit 16                    caught by ``setting_extremes``
 ``due_guard_lost``            ``!event_due`` guard removed             caught by
                                                                        ``raster_short_1080p60_1250``
@@ -714,34 +714,42 @@ Mutant                        Change                                   Result
 ``stamp_bits``                17-bit stamps                            caught by ``setting_extremes``
 ``reset_extra``               extra latency 1 at the reset setting     caught by
                                                                        ``raster_short_1080p60_1250``
-``reset_period``              reset setting's timer at 16,299          survived
+``reset_period``              reset setting's timer at 16,299          open
 ``stage_width``               event stage of 59 bits                   caught by ``setting_extremes``
 ``stage_extra_active``        event stage takes the active copy's      caught by
                               extra latency                            ``raster_short_1080p60_1250``
-``core_line_tick``            core schedule copy takes the line tick   survived
-``census_line_tick``          census takes the line tick               survived
-``delay_of_active``           pass schedule takes the active copy's E  survived
+``core_line_tick``            core schedule copy takes the line tick   equivalent
+``census_line_tick``          census takes the line tick               equivalent
+``delay_of_active``           pass schedule takes the active copy's E  equivalent
 ``schedule_flag_lost``        ``config_schedule`` tied to 0            caught by
                                                                        ``raster_short_1080p60_1250``
 ``timer_of_next``             timer takes ``schedule_next``            equivalent
 ============================= ======================================== ============================
 
-The six equivalent mutants change no output, for the reasons that the list gives. ``period_limit_equal`` and ``delay_limit_equal`` differ only where both arms give the same value. ``pass_not_tick`` differs only in a tick cycle, where the schedule count is 0 and an armed target is 1 or more. ``pass_upper_bits`` and ``pass_disarm_lost`` each remove one of two conditions that stop a second delayed tick, because the count passes the target once after each tick and then reaches 512 or saturates. ``timer_of_next`` differs only in the cycle of a taken frame start, which is a real tick and masks the timer's compare. These reasons were worked out by reading the RTL, and no formal proof was run.
+The six mutants accepted in the first list change no output, for the reasons that the list gives. ``period_limit_equal`` and ``delay_limit_equal`` differ only where both arms give the same value. ``pass_not_tick`` differs only in a tick cycle, where the schedule count is 0 and an armed target is 1 or more. ``pass_upper_bits`` and ``pass_disarm_lost`` each remove one of two conditions that stop a second delayed tick, because the count passes the target once after each tick and then reaches 512 or saturates. ``timer_of_next`` differs only in the cycle of a taken frame start, which is a real tick and masks the timer's compare.
 
 Seven mutants survived every case before ``setting_extremes``, which now catches them. That case sends L = 32,767 with E = 511, taken as E = 296, so D = 98,601 and bit 15 of the extra latency is set. Its schedule and configuration packets leave before the first pixel beat, which then waits its whole D alone in the timestamp FIFO. Rows 1 and 2 end every word at exactly 48j + 936. A reset in the blanking is followed by a configuration packet, which must leave at D = 49,200, and by a frame at the reset setting. A last frame runs at L = 16,596 and E = 296, where both limits of E meet. The case has 11,716 beats (1,920 of them not specified, a row of the first frame that the model does not render) and ends at cycle 543,229.
 
-The 15 survivors are not caught by any case that the list names, and they are open. No reason has been proved for any of them:
+``setting_cut`` catches four more. It sends a schedule packet with L = 16,316 and E = 17, which is taken as E = 16, the limit L - 16,300, and then a frame of three full rows. Every word of row 1 ends one cycle after its deadline, at 48j + 657, so the census must take the row as late and row 0 must leave as its limited input pair. A pass that starts one cycle late finds the word written and renders row 0, which catches ``delay_room_span`` (E taken as 17), ``pass_delay_late`` and ``pass_count_restart``. The last row is late by 228 cycles, with beat x at 8x + 844, so beat 1,897 arrives one cycle after the latest beat (L - 297 after the line start) whose pixel 1,901 the view side issues before the fourth internal tick. Pixels 1,901 to 1,919 leave as fillers. With the timer at L + 1 (``period_last_minus``) that tick comes 4 cycles later and pixel 1,901 leaves as an issued pixel. A scan of the late offset on ``rtl/`` (48j + E + 640, 641, 642 and 645 to 650) passed at every offset, so the census takes a word as late from the deadline plus one, as the model does.
 
-* ``delay_room_span`` and ``pass_delay_late`` start the passes one cycle after the limit of E. Neither ``setting_limits`` (L = 16,400, E = 100) nor the frame of ``setting_extremes`` at L = 16,596 and E = 296 fails, so the passes of a full row at L - 4 leave at least one cycle to the next tick.
-* ``period_last_minus`` and ``reset_period`` move the internal tick by one cycle. ``late_short`` catches the same move at the reset setting through a compare mutant (``timer_one_late``), but no case cuts a row off at an internal tick at a packet's setting, and ``reset_period`` moves the tick the other way, which no row of ``late_short`` is placed at.
-* ``pass_direct_always``, ``pass_real_tick``, ``pass_armed_real``, ``pass_count_unzeroed``, ``pass_count_restart``, ``core_line_tick``, ``census_line_tick`` and ``delay_of_active`` change the pass tick or the pass count that the census and the core take, and no case shows a difference at the outputs. The census starts a row from the pass count and clears its word check at the tick, which the check has ended by itself in every case run. These mutants need a closer look at what the core takes from the pass schedule.
-* ``pass_count_reset_zero`` and ``pass_count_wraps`` change the pass count only before the first tick after reset, or after 32,767 cycles without one.
-* ``due_equal`` is release 1.5's due test. It differs only when an event's stamp has passed before it reaches the head of the FIFO, which needs a frame that starts less than 7 cycles of output after a beat taken at a larger D. The specification leaves the times of such a frame open, and the generator refuses to write one.
+Nine survivors are accepted with a reason that the list gives and that was worked out by reading the RTL. No formal proof was run for any of them, and the only simulation behind them is that they pass every run of their list.
+
+* ``pass_real_tick`` and ``pass_armed_real`` change ``pass_real``, which reaches only the core's schedule copy. Its ``tick_real`` output is read by no unit.
+* ``census_line_tick`` and ``core_line_tick`` give the census or the core the line tick while the count still follows the pass tick. The tick only clears pass state, and the passes of a period end by E + 16,280 cycles after its pass tick, at least 16 cycles before the next line tick. The row tags shift at the line tick, so the forward path loads the same penalties one cycle after either tick.
+* ``pass_direct_always`` adds a pass tick at the line tick when E is above 0. The count then reaches at most 295 before the delayed tick clears it again, below the census start (645) and the reverse start (759). The reverse path's locate step at count 2 loads the same width from the same tag again.
+* ``pass_count_unzeroed`` changes the count only in a pass tick cycle, where it holds at least 16,000 (or 32,767 after reset), and no unit compares it with 0 or with a value that high.
+* ``delay_of_active`` differs only in the period of a frame start's tick. The census, reverse and check tags of that period are invalid, because the frame follows four internal ticks or a reset, so no pass starts.
+* ``pass_count_reset_zero`` and ``pass_count_wraps`` change the count only while every tag is invalid: from reset to the first pass tick, and for at most 295 cycles before a frame start with L near 32,767 whose E grows.
+
+Two survivors are open:
+
+* ``reset_period`` moves every internal tick of the reset setting one cycle earlier. The cut of a late last row then comes 4 cycles earlier, so pixels that the specification counts as issued may leave as fillers. Those pixels belong to a late row, whose values are not specified, and black is one of them, so no case can tell the two apart. The other direction, a later tick, is caught (``timer_one_late`` by ``late_short``, ``period_last_minus`` by ``setting_cut``). Neither a case nor a reason was found.
+* ``due_equal`` is release 1.5's due test. It differs only when an event's stamp has passed before it reaches the head of the FIFO, which needs a frame that starts less than 7 cycles of output after a beat taken at a larger D. The specification leaves the times of such a frame open and asks only that its beats leave in the order they were taken, each no earlier than its D after it arrived. A case that breaks the rule on purpose would need a bench mode that judges only those properties, and the generator refuses to write such a frame. Neither was written.
 
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes`` is not among the twelve runs of the design file, so it does not count here. Reaching a line does not catch its mutants, as the survivors above show.
+``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes`` and ``setting_cut`` are not among the twelve runs of the design file, so they do not count here. Reaching a line does not catch its mutants, as the survivors above show.
 
 Regression and sign-off
 -----------------------
