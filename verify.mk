@@ -385,7 +385,7 @@ flip-bit-model:
 # the range, and short_internal in a later frame. No control output may be unknown after reset or across a
 # change of setting.
 SETTING_CASES := raster_1080p60_1100 raster_1080p50_1100 raster_1080p60_1250 raster_1080p50_1250 \
-	setting_change setting_reset setting_limits setting_late short_internal_later
+	setting_change setting_reset setting_limits setting_late short_internal_later setting_extremes setting_cut
 SETTING_CASES_DIR := $(FOUR_STATE_DIR)/setting_cases
 
 .PHONY: four-state-setting

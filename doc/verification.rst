@@ -149,7 +149,7 @@ Run            Purpose
                (The ``short`` case, below)
 ============== ================================================================================
 
-Eight of the runs carry the nine cases of the line period setting (Line period setting, below) after their own case, in the same run: ``spacing`` the 1080p60 raster at 1.1 GHz, ``subpixel`` 1080p50 at 1.1 GHz, ``edges`` 1080p60 at 1.25 GHz, ``lowbits`` 1080p50 at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, ``reset`` ``setting_reset``, ``occlusion`` ``short_internal_later``, and ``limits`` ``setting_late``. The sign-off command's design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
+Seven of the runs carry cases of the line period setting after their own case, in the same run: ``spacing`` the short 1080p60 raster at 1.1 GHz, ``subpixel`` the short 1080p50 raster at 1.1 GHz, ``edges`` the short 1080p60 raster at 1.25 GHz, ``lowbits`` the short 1080p50 raster at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, and ``reset`` ``setting_reset``. A short raster case (``raster_short_*``) is one frame of two full-width rows of its raster after the schedule packet. The full raster cases, with their 45 blank lines and second frame, ``setting_late``, ``short_internal_later``, ``setting_extremes`` and ``setting_cut`` run with the simulator in ``make four-state-setting`` and ``make mutants-setting`` and in CI, and not in the sign-off bench, because sign-off repeats each of its runs from four starts on two netlists, and the full raster cases took the twelve runs from 3.6 to 9.3 million cycles (run 52). The sign-off design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
 
 Both design files run ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release. ``late_short`` carries every frame of ``late``, so the twelve runs still reach every beat that release 1.3's reached. In release 1.4 only the patched copy's design file ran ``late_short``, and ``design.json`` kept ``late`` up to release 1.5.
 
