@@ -1,7 +1,29 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.5's figures come from the two sign-off runs of its routed layout, whose DEF has the SHA-256 5eb650594e54... (layout B of run 45). Run 46 (``build/signoff_1250``) signed it off at 1.25 GHz with SIGNOFF PASS, 29 checks passed and antenna, rebuilt, levels, faults and record not applicable. Run 47 (``build/signoff_1100``) signed it off at 1.1 GHz with SIGNOFF PASS, 30 checks passed and antenna, rebuilt, levels and record not applicable. The rest come from the views of that layout in ``build/flow/views_1250/`` and ``build/flow/views_1100/`` and from the project's checks on both. Figures of release 1.3 (sign-off run 33), which also held for release 1.4, are kept only where a sentence compares them.
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.6's figures come from the two sign-off runs of its routed layout, whose DEF has the SHA-256 e381f9a3b673... (layout B of run 53). Run 54 (``build/signoff_1250``) passed 28 checks at 1.25 GHz, with antenna, rebuilt, levels, faults and record not applicable. Run 55 (``build/signoff_1100``) passed 29 checks at 1.1 GHz, with antenna, rebuilt, levels and record not applicable. Each report still reads SIGNOFF FAIL on one check, ``frozen``, which could not start because release 1.1's layout had not yet been built in that build folder. Once it was, ``signoff run ... --only frozen`` passed at both grades in folders of its own, with 4 of 4 items (run 54's record). The rest come from the views of that layout in ``build/flow/views_1250/`` and ``build/flow/views_1100/`` and from the project's checks on both (run 59). Figures of release 1.5 (runs 46 and 47) are kept only where a sentence compares them.
+
+Release 1.6 adds the line period setting, so that the block takes 1080p60 and 1080p50 sources at both clocks (*Specification*, Line period setting). It is a new base-layer layout of release 1.6's RTL with release 1.5's pins, pin order and outline. It was closed at 800 ps (run 53), and the same netlist, DEF and GDS were signed off at 1.25 GHz (run 54) and at 1.1 GHz (run 55). For the top, release 1.6 changes these things:
+
+- a schedule packet, which is a configuration beat with ``vin_line_end`` high, sets the line timer period L in bits [14:0] and the pass delay E in bits [24:16] (*Interface*, Schedule packet). Like the five values, it takes effect at the next frame start, and a reset returns it to L = 16,300 and E = 0
+- the delay from pixel in to pixel out is D = 3L + 300 cycles, which is constant for a setting, so the backend's OSD and audio delay must follow it when the source changes. The table below gives the settings of the standard rasters
+- the schedule packet is forwarded D cycles later with ``vout_config`` and ``vout_line_end`` high. A receiver tells it from a row's last beat by ``vout_config``
+- after every reset, and before the first frame start, the host must send the schedule packet again for any source whose line is longer than 16,297 cycles, which in the table is every source but 1080p60 at 1.1 GHz. Until then the block runs at the reset setting
+- when a new setting lowers D, the frame that activates it must start at least D(before) − D(new) + 7 cycles after the last beat taken before it. A vertical blanking of four line periods or more, with the schedule packet sent in its first half, meets this for every pair of settings in the table
+- the block synthesizes to 64,313 cells, 604 more than release 1.5 (run 53), and its routed layout, netlist, scan chains and spare cells are new, so scan patterns must be generated again (Scan)
+
+======================== ========= ======== ===== ============== =====================================
+Source                   Clock     L        E     D (cycles)     Schedule packet ``vin_data``
+======================== ========= ======== ===== ============== =====================================
+1080p60, 148.5 MHz       1.1 GHz   16,300   0     49,200         ``00_0000_3fac`` (the reset setting)
+1080p59.94, 148.35 MHz   1.1 GHz   16,316   0     49,248         ``00_0000_3fbc``
+1080p50, 148.5 MHz       1.1 GHz   19,559   0     58,977         ``00_0000_4c67``
+1080p60, 148.5 MHz       1.25 GHz  18,522   224   55,866         ``00_00e0_485a``
+1080p59.94, 148.35 MHz   1.25 GHz  18,541   224   55,923         ``00_00e0_486d``
+1080p50, 148.5 MHz       1.25 GHz  22,226   224   66,978         ``00_00e0_56d2``
+======================== ========= ======== ===== ============== =====================================
+
+These do not change: the pins, pin order, outline and supply straps, which are release 1.1's, the abstract ``stereo_rerender.lef`` (SHA-256 9cc0f91d715d..., the same file as in release 1.5's views), ``stereo_rerender_pins.txt``, the 4-cycle cost store read on every bank, the five configuration values and their packet, and D = 49,200 cycles at the reset setting. A top that was built for release 1.5 at 1.1 GHz with a 1080p60 source therefore keeps D = 49,200 cycles without sending any schedule packet. The 74.25 MHz 1080p24, 25 and 30 rasters remain outside the range (*Specification*, Line period setting).
 
 Release 1.5 is a new base-layer layout of release 1.4's function, with one change in the census (runs 44 and 45). It was closed at 800 ps, and the same netlist, DEF and GDS were signed off at 1.25 GHz against the grade's limits (run 46) and at 1.1 GHz against the specification's limits (run 47), as *Specification*, 1.25 GHz grade sets out. Nothing changes at the block's boundary. The pins, pin order, outline and supply straps are release 1.1's, taken from its routed DEF by the pin contract (*Specification*, Pin contract). In both runs sign-off's frozen table compared the layout's ports, pin shapes, pin order and outline with release 1.1's routed DEF and found 0 changes in each, and the floorplan's power grid step found the VDD and VSS straps as in the contract ("supply pins as in the pin contract" in this layout's floorplan log). The abstract ``stereo_rerender.lef`` is the same file in both grades' views, and its SHA-256 is release 1.3's (9cc0f91d715d...), so pins, straps and obstructions are unchanged. ``stereo_rerender_pins.txt`` is unchanged as well. No cycle count changes either. The delay from pixel in to pixel out stays D = 49,200 cycles on every beat, every cost store bank answers a read in 4 cycles, and the line schedule is the specification's at both clocks (the bench in runs 46 and 47, and ``make check-targets`` at each grade). A top that was built for release 1.3 or 1.4 at 1.1 GHz therefore takes release 1.5 without any change to its floorplan, routing, grid or video timing. For the top, release 1.5 changes these things:
 
@@ -16,7 +38,7 @@ Release 1.5 is a new base-layer layout of release 1.4's function, with one chang
 - all 812 spare cells are free again, in places of their own in the new layout (Spare cells)
 - after a line tick without a row inside a frame, the census of the next row takes the row itself as its row above, as on the first row of a frame. Only a frame that breaks the line period rule has such a row, and its pixels are not specified in either release (*Specification*, Census)
 
-At 1.25 GHz the video rules hold in cycles as written. Pixels are correct for lines of 16,296 or 16,297 cycles (13.037 to 13.038 us), the output timing and latency hold up to 16,300 cycles (13.040 us), beats must follow each other by at least 7 cycles (5.6 ns), and each word must meet its deadline of 48j + 640 cycles. A 1080p raster of 2,200 by 1,125 pixel clocks at 168.75 MHz meets these rules at 68.2 frames a second. A 1080p60 source does not, because its line of 18,518.5 cycles is longer than the line timer's 16,300 cycles, and the timer cannot grow without raising D. Clock the block at 1.1 GHz for such a source (*Specification*, Video cadence).
+At 1.25 GHz and the reset setting the video rules hold in cycles as written. Pixels are correct for lines of 16,296 or 16,297 cycles (13.037 to 13.038 us), the output timing and latency hold up to 16,300 cycles (13.040 us), beats must follow each other by at least 7 cycles (5.6 ns), and each word must meet its deadline of 48j + 640 cycles. A 1080p raster of 2,200 by 1,125 pixel clocks at 168.75 MHz meets these rules at 68.2 frames a second. In release 1.5 a 1080p60 source could not be clocked at 1.25 GHz, because its line of 18,518.5 cycles is longer than the line timer's 16,300 cycles. From release 1.6 such a source takes the schedule packet in the table above (*Specification*, Line period setting).
 
 Release 1.4 is a metal-only ECO on release 1.3's routed layout, and nothing changed at the block's boundary. Sign-off run 39 compared the ECO layout with release 1.3's routed DEF and found 0 changes in ports, pins, pin order, outline, clock tree, placement and base layers, with 0 cells added, removed, moved or resized and 60 nets rerouted, all inside the block near the view side's registers (*Release 1.4 ECO*). The views of release 1.4 are new files from the ECO layout, written by ``make eco-views`` into ``build/eco/views/``, with the same names as listed below. Their abstract ``stereo_rerender.lef`` is byte for byte release 1.3's (SHA-256 9cc0f91d715d...), and they read back within 0.8 ps of run 39 on all 198 group slacks. The port slacks, the plane bus (+59.8 ps setup at SS, +36.9 ps hold at FF), the clock arrivals, power (86.1 mW) and the static drop of run 39 equal run 33's to within 0.1 ps, 1 uW and 0.01%, so release 1.3's figures held for release 1.4. For the top, release 1.4 changed these things:
 
