@@ -87,32 +87,32 @@ File                                       Content                              
                                            in um
 ========================================== ================================================================ ===============
 
-The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from) and in the make stamp ``views.inputs``. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 2a20d17fdaef...).
+The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from) and in the make stamp ``views.inputs``. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 fad5b25c77cf...).
 
 The hand-off constraints read in a plain OpenSTA or OpenROAD session, with no file of the sign-off command. The block's own constraints (``constraints/func_1250.sdc``, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``) count the port budgets from the clock arrival at a reference register inside the block, which they find through the sign-off command's own ``sdc.tcl``. ``make views`` therefore writes one file for each model with ``scripts/handoff_sdc.tcl``, from the grade's own constraints and that register's early and late arrival in the grade's sign-off run (``build/signoff_GRADE``), so the views of a grade are written after its sign-off run. Each input delay is the budget plus the arrival and each output delay the budget less it, with the late arrival under ``-max`` and the early one under ``-min`` (Clock). Times are in ps and loads in fF. The first lines of each file name the file it was written from with its SHA-256, and the reference register with its arrivals. The derate on the SRAM cells is left out, because those cells are inside the block and the models' check arcs already carry it. Read each file with the model of the same mode and corner.
 
-The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of runs 46 and 47 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of runs 54 and 55 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
 
-The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 735.3 ps at SS, 542.9 ps at TT and 440.4 ps at FF, which your timer checks your clock against. At SS that is 800 ps less the worst register-to-register setup slack of run 46 (+64.7 ps).
+The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 737.5 ps at SS, 543.0 ps at TT and 443.2 ps at FF, which your timer checks your clock against. At SS that is 2.5 ps more than 800 ps less the worst register-to-register setup slack of run 54 (+65.0 ps), which errs on the safe side. Where the 2.5 ps come from was not traced.
 
 Clock
 -----
 
-``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in runs 46 and 47, because the period does not enter them.
+``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in runs 54 and 55, because the period does not enter them.
 
 The insertion delay from the ``clk`` pin, with the specification's port driver and the 5% derates:
 
 ====== ================= ===================== ================= ======================= ===================
 Corner Earliest register Mean (budget origin)  Latest register   Origin, early and late  Model, tree paths
 ====== ================= ===================== ================= ======================= ===================
-SS     395.9 ps          409.9 ps              454.8 ps          379.6 and 440.3 ps      380.4 to 455.4 ps
-TT     315.1 ps          325.0 ps              364.8 ps          302.5 and 347.5 ps      303.2 to 365.5 ps
-FF     267.1 ps          280.0 ps              317.2 ps          261.1 and 298.9 ps      258.1 to 318.4 ps
+SS     412.2 ps          428.0 ps              465.8 ps          396.6 and 459.5 ps      394.5 to 466.7 ps
+TT     331.3 ps          343.4 ps              378.5 ps          319.2 and 367.6 ps      319.1 to 378.7 ps
+FF     287.5 ps          298.9 ps              334.1 ps          278.2 and 319.5 ps      277.3 to 335.0 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each of the 22,038 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on runs 46 and 47). The origin is the register that the port budgets count from (``u_reverse.cost_current[191]`` at SS, ``u_forward.s1_match[6][3]`` at TT, ``u_census.window_mid[0][4][7]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``, the same at both grades). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner. The 121 port registers in ``func`` arrive within 16.9 ps (SS), 16.2 ps (TT) and 16.5 ps (FF) of the mean. Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In release 1.3 that figure was 10.6 ps at SS (run 33). Sign-off's ``port_skew_ns`` of 44.9 ps is the ``scan_shift`` figure over all 21,980 chain registers, whose window is 500 ps.
+The register columns are sign-off's arrival at each of the 22,236 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on runs 54 and 55). The origin is the register that the port budgets count from (``u_reverse.forward_3[5]`` at SS, ``u_forward.s2_match[7][3]`` at TT, ``u_forward.s0_centre[3][3]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``, the same at both grades). The last column is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. At 20 ps they are 3 ps (FF) to 5 ps (SS) longer. The scan shift models have the same tree paths as the ``func`` models of their corner. The 122 port registers in ``func`` arrive within 17.9 ps (SS), 16.0 ps (TT) and 15.3 ps (FF) of the mean. Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In release 1.5 that figure was 16.9 ps at SS (run 46). Sign-off's ``port_skew_ns`` of 37.8 ps is the ``scan_shift`` figure over all 22,178 registers, whose window is 500 ps.
 
-The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 440.3 ps and ``-min`` 0 + 379.6 ps, ``set_output_delay -max`` 360 − 440.3 ps (320 − 440.3 ps on the plane bus) and ``-min`` 0 − 379.6 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 30 ps at SS and 19 ps at FF from sign-off's.
+The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 459.5 ps and ``-min`` 0 + 396.6 ps, ``set_output_delay -max`` 360 − 459.5 ps (320 − 459.5 ps on the plane bus) and ``-min`` 0 − 396.6 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 21 ps at FF from sign-off's.
 
 Both ends of the models' tree paths are register clock pins at every corner, at SS the earliest that of ``u_synthesis.left_window[68][18]`` and the latest that of ``u_view_read.u_return.data_stage[1][174]``. The SRAMs lie inside that range, each behind a clock gate of its own. The latest SRAM clock pin, that of line store macro 3 at every corner, is 0.5 ps (SS), 0.3 ps (TT) and 1.2 ps (FF) before the latest register. In release 1.3 it was 11.7 ps before the latest register at SS (run 33). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_GRADE/clock_sinks_CORNER.log``, the same at both grades):
 
@@ -126,12 +126,12 @@ FF     258.0 to 318.4 ps 262.4 to 317.2 ps 267.1 to 317.2 ps      330.1 ps
 
 Both register columns count the 22,038 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.5 to 1.2 ps before the models' latest register. The models' longest tree path is therefore 0.6 ps (SS), 0.7 ps (TT) and 1.2 ps (FF) after sign-off's latest register. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
 
-Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 409.9 ps at SS, 325.0 ps at TT and 280.0 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 50 to 61 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 428.0 ps at SS, 343.4 ps at TT and 298.9 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 50 to 61 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
 
-Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 46 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.5's routed DEF within the specification's 5 um of its pin, the farthest being that of ``vout_data[39]`` at 3.86 um.
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 54 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.5's routed DEF within the specification's 5 um of its pin, the farthest being that of ``vout_data[39]`` at 3.86 um.
 
 The two grades differ at the ports only in their constraints. At 1.25 GHz, ``constraints/func_1250.sdc`` gives these maximum budgets, and every other setting is that of ``constraints/func.sdc``:
 
@@ -146,49 +146,49 @@ Input and output delay on the plane bus                         364 ps each     
 
 If you integrate the block at 1.25 GHz, take these budgets in place of those in *Interface*, Ports. The uncertainty (30 ps setup, 8 ps hold), the derates, the port driver and load and the minimum budgets of 0 ps are the same in both files.
 
-Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 46), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 47) and its change at SS against release 1.4 (run 33's table, which run 39 repeats):
+Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 54), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 55) and the change of setup and hold at SS against release 1.5 at 1.25 GHz (run 46):
 
 ==================== =============== =============== =============== =================== ==================
-Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.4
+Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.5
 ==================== =============== =============== =============== =================== ==================
-``gfx_plane``        38.4 / 52.6     51.1 / 42.3     58.5 / 36.7     59.4                −0.4 / 0.0
-``rst_n``            179.0 / 89.6    264.9 / 55.0    309.1 / 28.8    244.0               +21.0 / −22.3
-``scan_in``          158.8 / 65.0    246.0 / 41.7    293.6 / 21.7    223.8               +6.1 / −4.5
-``scan_out``         200.7 / 109.5   263.5 / 73.8    296.7 / 53.4    260.7               −20.6 / +6.5
-``vin_config``       182.6 / 88.5    259.5 / 57.7    304.7 / 36.5    247.6               +15.6 / −19.0
-``vin_data``         151.2 / 56.5    244.3 / 31.5    292.7 / 13.5    216.2               +7.6 / −33.1
-``vin_frame_start``  187.9 / 83.2    263.8 / 53.7    308.1 / 33.3    252.9               +26.3 / −30.2
-``vin_line_end``     222.3 / 59.4    291.0 / 33.1    325.8 / 15.0    287.3               +57.1 / −50.9
-``vin_line_start``   181.6 / 89.4    258.5 / 58.6    303.7 / 37.4    246.6               −51.8 / +32.9
-``vin_valid``        190.3 / 75.6    268.9 / 47.6    314.5 / 26.3    255.3               +31.0 / −35.4
-``vout_config``      225.0 / 155.6   276.1 / 110.5   304.6 / 83.6    285.0               +6.3 / −2.9
-``vout_data``        143.5 / 124.7   214.4 / 90.4    256.7 / 71.5    203.5               −61.9 / +13.3
-``vout_frame_start`` 216.7 / 167.8   263.7 / 121.5   292.1 / 95.2    276.7               +1.1 / +5.5
-``vout_line_end``    235.3 / 149.1   278.0 / 108.4   303.1 / 84.9    295.3               +17.9 / −12.6
-``vout_line_start``  192.9 / 185.6   252.3 / 133.3   285.5 / 101.8   252.9               −15.5 / +15.6
-``vout_valid``       243.1 / 143.4   282.7 / 105.7   305.9 / 84.1    303.1               +33.5 / −23.2
+``gfx_plane``        46.3 / 52.6     59.1 / 42.4     66.4 / 36.8     67.3                +7.9 / 0.0
+``rst_n``            127.3 / 122.5   228.9 / 80.1    281.4 / 47.2    192.3               −51.7 / +32.9
+``scan_in``          136.9 / 52.7    230.3 / 32.6    282.4 / 15.9    201.9               −21.9 / −12.3
+``scan_out``         231.8 / 113.1   279.8 / 76.8    307.1 / 56.7    291.8               +31.1 / +3.6
+``vin_config``       211.9 / 58.4    279.2 / 36.1    313.7 / 19.2    276.9               +29.3 / −30.1
+``vin_data``         126.0 / 66.8    227.4 / 40.3    281.6 / 16.3    191.0               −25.2 / +10.3
+``vin_frame_start``  154.9 / 105.3   243.3 / 66.6    289.6 / 39.6    219.9               −33.0 / +22.1
+``vin_line_end``     141.2 / 110.8   235.4 / 71.0    284.6 / 44.1    206.2               −81.1 / +51.4
+``vin_line_start``   160.5 / 98.0    246.6 / 63.8    291.3 / 38.8    225.5               −21.1 / +8.6
+``vin_valid``        156.0 / 96.5    244.2 / 61.0    294.9 / 37.8    221.0               −34.3 / +20.9
+``vout_config``      243.2 / 141.1   287.2 / 102.3   312.5 / 78.4    303.2               +18.2 / −14.5
+``vout_data``        225.0 / 102.2   277.0 / 74.6    302.9 / 59.0    285.0               +81.5 / −22.5
+``vout_frame_start`` 237.7 / 143.9   284.6 / 103.9   311.1 / 78.8    297.7               +21.0 / −23.9
+``vout_line_end``    253.3 / 131.4   293.7 / 96.5    316.9 / 75.7    313.3               +18.0 / −17.7
+``vout_line_start``  244.4 / 140.5   287.2 / 100.6   312.3 / 77.4    304.4               +51.5 / −45.1
+``vout_valid``       237.4 / 143.5   280.8 / 104.2   305.5 / 81.5    297.4               −5.7 / +0.1
 ==================== =============== =============== =============== =================== ==================
 
 All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path. At 1.1 GHz every setup slack is larger at every corner, by 65 ps on an input, 60 ps on an output and 21 ps on the plane bus. That is the 109 ps of period less what each budget gains. Every hold slack is the same at both grades.
 
-Against release 1.4 at the same 1.1 GHz, the paths between the pin buffers and the port registers are new. The input groups moved by −51.8 ps (``vin_line_start``) to +57.1 ps (``vin_line_end``) of setup at SS, the output groups by −61.9 ps (``vout_data``) to +33.5 ps (``vout_valid``), and in most groups hold moved the other way. Up to 7 ps of each change comes from the reference arrivals, which moved from 375.1 and 433.3 ps at SS in run 33 to 379.6 and 440.3 ps. The plane bus moved by 0.4 ps. The least port hold at FF is now 13.5 ps on ``vin_data``, against 17.1 ps on ``vin_line_start`` in release 1.4. Apart from the plane bus, the worst port setup at SS is on ``vout_data`` (bit 20) at both grades, 143.5 ps at 1.25 GHz and 203.5 ps at 1.1 GHz, against 208.6 ps on ``vin_data`` in release 1.4. From release 1.3's routing the specification had estimated +143.6 ps on ``vin_data`` and +205.4 ps on ``vout_data`` at 800 ps (*Specification*, Timing budgets), and run 46 measured +151.2 and +143.5 ps.
+Against release 1.5 at the same 1.25 GHz, the clock tree and the paths between the pin buffers and the port registers are new. The input groups moved by −81.1 ps (``vin_line_end``) to +29.3 ps (``vin_config``) of setup at SS, the output groups by −5.7 ps (``vout_valid``) to +81.5 ps (``vout_data``), and in most groups hold moved the other way. Up to 19 ps of each change comes from the reference arrivals, which moved from 379.6 and 440.3 ps at SS in run 46 to 396.6 and 459.5 ps. The plane bus gained 7.9 ps of setup. The least port hold at FF is now 15.9 ps on ``scan_in``, against 13.5 ps on ``vin_data`` in release 1.5. Apart from the plane bus, the worst port setup at SS is on ``vin_data`` (bit 2) at both grades, 126.0 ps at 1.25 GHz and 191.0 ps at 1.1 GHz, against 143.5 ps on ``vout_data`` in release 1.5 at 1.25 GHz. From release 1.3's routing the specification had estimated +143.6 ps on ``vin_data`` and +205.4 ps on ``vout_data`` at 800 ps (*Specification*, Timing budgets), and run 54 measured +126.0 and +225.0 ps.
 
 Plane bus
 ---------
 
 ``gfx_plane_in[i]`` is on the north edge and ``gfx_plane_out[i]`` on the south edge at the same x = 584.508 + 0.768·i um (i = 0 to 63, so 584.508 to 632.892 um), both on M5 (``stereo_rerender_pins.txt``). Route the top's wires to these pins straight from the north and south neighbours. The crossing has no register. Buffers at both ends carry it on M7 through a corridor without supply straps.
 
-The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Runs 46 and 47 give the same figures, since the period does not enter them:
+The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Runs 54 and 55 give the same figures, since the period does not enter them:
 
 ====== ================== ==================
 Corner Longest (bit)      Shortest (bit)
 ====== ================== ==================
-SS     91.6 ps (4)        60.6 ps (26)
-TT     78.9 ps (4)        50.3 ps (26)
-FF     71.5 ps (4)        44.7 ps (26)
+SS     83.7 ps (49)       60.6 ps (51)
+TT     70.9 ps (49)       50.4 ps (51)
+FF     63.6 ps (49)       44.8 ps (51)
 ====== ================== ==================
 
-``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +38.4 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +59.4 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The full path reports of bit 4 (late) and bit 26 (early) that ``scripts/signoff_reference.tcl`` writes from run 46's own files give 91.628 and 60.605 ps at SS, as the formula does. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). In release 1.4 the longest crossing at SS was 91.2 ps (run 33).
+``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +46.3 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +67.3 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The full path reports of bit 49 (late) and bit 51 (early) that ``scripts/signoff_reference.tcl`` writes from run 54's own files give 83.730 and 60.628 ps at SS, as the formula does. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). In release 1.5 the longest crossing at SS was 91.6 ps (run 46).
 
 Abstract and routing over the block
 -----------------------------------
@@ -203,28 +203,28 @@ VDD and VSS are 49 vertical M7 straps each in the abstract, 0.544 um wide and 12
 The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure for the grade that you clock it at. Both runs measure the workload activity in mode ``func`` at TT:
 
 ======================================== ======================== ========================
-Figure                                   1.25 GHz (run 46)        1.1 GHz (run 47)
+Figure                                   1.25 GHz (run 54)        1.1 GHz (run 55)
 ======================================== ======================== ========================
-Power of the block                       97.28 mW                 86.00 mW
+Power of the block                       98.63 mW                 87.19 mW
 SRAMs, with the limits' macro power      71.15 mW                 62.96 mW
 SRAM views alone                         4.53 mW                  4.36 mW
-Standard cells                           26.12 mW (goal 28.0 mW)  23.04 mW (goal 24.6 mW)
-Clock tree buffers                       9.83 mW                  8.67 mW
-Standard cell leakage                    0.38 mW                  0.38 mW
-Static drop on VSS                       5.84 mV (0.83%)          5.14 mV (0.73%)
-Static drop on VDD                       5.25 mV (0.75%)          4.62 mV (0.66%)
+Standard cells                           27.48 mW (goal 28.0 mW)  24.23 mW (goal 24.6 mW)
+Clock tree buffers                       10.85 mW                 9.57 mW
+Standard cell leakage                    0.40 mW                  0.40 mW
+Static drop on VSS                       7.00 mV (1.00%)          6.17 mV (0.88%)
+Static drop on VDD                       5.05 mV (0.72%)          4.45 mV (0.64%)
 ======================================== ======================== ========================
 
-The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.12 against 23.04 mW, a ratio of 1.134 against 1.136 for the clocks. ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.4 the block drew 86.1 mW at 1.1 GHz, 23.1 mW of it in the standard cells (run 33). Of the 85,195 placed cells, 13,870 (16.3%) are SLVT (``make check-targets``, limit 35%). Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 27.48 against 24.23 mW, a ratio of 1.134 against 1.136 for the clocks. ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.5 the block drew 97.28 mW at 1.25 GHz, 26.12 mW of it in the standard cells (run 46). Of the 87,754 placed cells, 15.2% are SLVT (run 53, against a limit of 35%). The power is that of the workload run at the reset setting, whose lines are the shortest that the rules allow, so it bounds the other settings. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
 
-The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop at the same two cells: on VSS at the clock buffer ``clkbuf_leaf_40_clk`` (x = 379.1, y = 130.1 um) and on VDD at ``clkbuf_9_9__f_clk`` (x = 554.1, y = 153.6 um). ``make check-targets`` reads the block's share as 0.83% at 1.25 GHz and 0.73% at 1.1 GHz against its 1.5%. Release 1.4's worst was 7.05 mV (1.01%) on VSS at 1.1 GHz (run 33). The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
+The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop at the same two cells: on VSS at the clock buffer ``clkbuf_leaf_66_clk`` (x = 251.5, y = 172.3 um) and on VDD at ``clkbuf_leaf_19_clk`` (x = 42.0, y = 131.0 um). The block's share is 1.00% at 1.25 GHz and 0.88% at 1.1 GHz against its 1.5% (runs 54 and 55). ``make check-targets``, which reads the share against that figure, was not run on release 1.6's layout. Release 1.5's worst was 5.84 mV (0.83%) on VSS at 1.25 GHz (run 46). The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
 
 Spare cells
 -----------
 
-The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.5's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.4's ECO was made on release 1.3's layout.
+The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.6's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.6 is a new base-layer layout.
 
-The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of runs 46 and 47 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz and 0.08 mW at 1.1 GHz in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.83 mW (8.67 mW at 1.1 GHz). ``make check-spares`` passed on release 1.5's routed DEF, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of runs 54 and 55 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz and 0.08 mW at 1.1 GHz in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 10.85 mW (9.57 mW at 1.1 GHz). ``make check-spares`` passed on release 1.5's routed DEF, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
 
 A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
@@ -244,12 +244,12 @@ That is 21,980 flops in all, and no spare flip-flop is among them. The shift pas
 
 Generate your scan patterns again for release 1.5 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.5 RTL, and the chains were stitched again in the new placement, so their order is not release 1.4's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 46 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,878.4 ps of setup slack at SS in runs 46 and 47.
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 46 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,886.3 ps of setup slack at SS in runs 54 and 55.
 
 Hold in a flat top
 ------------------
 
-A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are the hold slacks of every endpoint in run 46 (``timing/func/*/sta.tsv``), and run 47 has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 9.7 ps (an SRAM write data input, ``u_cost_store.g_bank[12].u_sram.u_macro/wd_in[59]``), so at least 3.7 ps remain. That slack rests on the SRAM's typical-only view. The worst scan data input is 10.2 ps (``u_synthesis.tap_e[1][2][1]$_DFFE_PP_/SI``). No other inner endpoint is below 10 ps, and 2,869 are below 15 ps (2,861 of them scan data inputs and 8 SRAM inputs). At SS and TT the worst inner hold slacks are 23.0 and 15.4 ps. The worst port hold at FF is 13.5 ps (``vin_data``), and the plane bus has 36.7 ps. Release 1.4 had 10.4 ps of inner hold at FF, which left 4.4 ps (run 33). The specification asks for no less than release 1.1's +7.6 ps at FF, and run 47 checks the 9.7 ps against it as a goal.
+A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are the hold slacks of every endpoint in run 54 (``timing/func/*/sta.tsv``), and run 55 has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 8.2 ps (an SRAM write data input, ``u_cost_store.g_bank[12].u_sram.u_macro/wd_in[24]``), so at least 2.2 ps remain. That slack rests on the SRAM's typical-only view. The worst scan data input is 9.9 ps (``u_view_disparity.disparity2[0]$_DFF_P_/SI``). Seven inner endpoints are below 10 ps, six SRAM write data inputs of 8.2 to 10.0 ps and that scan data input, and 3,082 are below 15 ps (3,063 scan data inputs, 16 SRAM inputs and 3 register data inputs). At SS and TT the worst inner hold slacks are 25.5 and 14.2 ps. The worst port hold at FF is 15.9 ps (``scan_in``), and the plane bus has 36.8 ps. Release 1.5 had 9.7 ps of inner hold at FF, which left 3.7 ps (run 46). The specification asks for no less than release 1.1's +7.6 ps at FF, and run 55 checks the 8.2 ps against it as a goal.
 
 Timing model against sign-off
 -----------------------------
