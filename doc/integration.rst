@@ -87,7 +87,7 @@ File                                       Content                              
                                            in um
 ========================================== ================================================================ ===============
 
-The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from) and in the make stamp ``views.inputs``. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 fad5b25c77cf...).
+The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from), in the make stamp ``views.inputs`` and in the sessions' logs, which name their folder. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 fad5b25c77cf...).
 
 The hand-off constraints read in a plain OpenSTA or OpenROAD session, with no file of the sign-off command. The block's own constraints (``constraints/func_1250.sdc``, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``) count the port budgets from the clock arrival at a reference register inside the block, which they find through the sign-off command's own ``sdc.tcl``. ``make views`` therefore writes one file for each model with ``scripts/handoff_sdc.tcl``, from the grade's own constraints and that register's early and late arrival in the grade's sign-off run (``build/signoff_GRADE``), so the views of a grade are written after its sign-off run. Each input delay is the budget plus the arrival and each output delay the budget less it, with the late arrival under ``-max`` and the early one under ``-min`` (Clock). Times are in ps and loads in fF. The first lines of each file name the file it was written from with its SHA-256, and the reference register with its arrivals. The derate on the SRAM cells is left out, because those cells are inside the block and the models' check arcs already carry it. Read each file with the model of the same mode and corner.
 
@@ -244,7 +244,7 @@ That is 21,980 flops in all, and no spare flip-flop is among them. The shift pas
 
 Generate your scan patterns again for release 1.5 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.5 RTL, and the chains were stitched again in the new placement, so their order is not release 1.4's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 46 every other port group had the same hold slack in both modes at each corner, and its setup slack moved by exactly the change of period and budgets. Scan shift had +1,886.3 ps of setup slack at SS in runs 54 and 55.
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of runs 54 and 55 every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,886.3 ps of setup slack at SS in runs 54 and 55.
 
 Hold in a flat top
 ------------------
@@ -256,22 +256,22 @@ Timing model against sign-off
 
 ``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and reads the views' hand-off constraints of the model's mode and corner with ``read_sdc``. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS is the one that sign-off checked (by SHA-256 against the run's report) and each hand-off file names the SHA-256 of the constraints that the run read and the run's own reference register and arrivals, and it cannot run with a model or a hand-off file missing. ``make views-check-sdc-bad`` shows it failing on a slow ``func`` file whose output budget on the video and scan outputs was moved by 20 ps. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of runs 46 and 47 the check passes at both grades. All 198 group slacks of each grade are within 0.9 ps of sign-off's, and every difference is the same at both grades. Read through the hand-off constraints, release 1.5's views give the same port slacks to the last digit at both grades (run 51).
+On the views of runs 54 and 55 the check passes at both grades (run 59). All 198 group slacks of each grade are within 0.9 ps of sign-off's, and every difference is the same at both grades. On release 1.5's views the largest difference was 0.9 ps as well (run 51).
 
-============== ====== ==================== =============================================================
+============== ====== ==================== ======================================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
-============== ====== ==================== =============================================================
-``func``       SS     32 of 32             −0.9 ps, ``scan_out`` and ``vout_line_start`` setup
-``func``       TT     32 of 32             −0.6 ps, setup of five ``vout_*`` groups
-``func``       FF     32 of 32             −0.5 ps, setup of five ``vout_*`` groups
-``scan_shift`` SS     34 of 34             −0.9 ps, ``scan_out`` and ``vout_line_start`` setup
-``scan_shift`` TT     34 of 34             −0.6 ps, ``scan_en`` and five ``vout_*`` groups' setup
-``scan_shift`` FF     34 of 34             −0.5 ps, ``scan_en`` and five ``vout_*`` groups' setup
-============== ====== ==================== =============================================================
+============== ====== ==================== ======================================================================
+``func``       SS     32 of 32             −0.9 ps, ``scan_out`` setup
+``func``       TT     32 of 32             −0.8 ps, ``vout_config``, ``vout_line_start`` and ``vout_valid`` setup
+``func``       FF     32 of 32             −0.6 ps, ``vout_frame_start`` and ``vout_valid`` setup
+``scan_shift`` SS     34 of 34             −0.9 ps, ``scan_out`` setup
+``scan_shift`` TT     34 of 34             −0.8 ps, ``vout_config``, ``vout_line_start`` and ``vout_valid`` setup
+``scan_shift`` FF     34 of 34             −0.6 ps, ``vout_frame_start`` and ``vout_valid`` setup
+============== ====== ==================== ======================================================================
 
-Every input group but ``scan_en`` is within 0.4 ps and the plane bus within 0.2 ps. The output groups read up to 0.9 ps less setup than sign-off, which errs on the safe side. No group reads more than 0.4 ps more setup (``vin_config`` at SS) or 0.2 ps more hold (``vout_data`` and ``vout_frame_start`` at SS) than sign-off. ``scan_en``, the group that only scan shift times, reads 0.3 ps (SS), 0.6 ps (TT) and 0.5 ps (FF) less setup and 0.1 to 0.3 ps less hold than sign-off.
+Every input group but ``scan_en`` is within 0.3 ps and the plane bus within 0.2 ps. The output groups read up to 0.9 ps less setup than sign-off, which errs on the safe side, and their hold within 0.1 ps. No group reads more than 0.2 ps more setup (input groups) or 0.1 ps more hold than sign-off. ``scan_en``, the group that only scan shift times, reads 0.2 ps more setup at SS, 0.4 ps (TT) and 0.3 ps (FF) less, and 0.2 to 0.3 ps less hold than sign-off. Every other port group has the same hold slack in both modes at each corner, and its setup slack moves by exactly the change of period and budgets.
 
-``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On release 1.5's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.5 ps (run 51).
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On release 1.5's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.5 ps (run 51). It was not run on release 1.6's views.
 
 The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). From release 1.3 on, every signal pin has a buffer at the pin, inputs and outputs alike.
 
