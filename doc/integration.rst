@@ -114,24 +114,24 @@ The register columns are sign-off's arrival at each of the 22,236 flip-flops, th
 
 The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 459.5 ps and ``-min`` 0 + 396.6 ps, ``set_output_delay -max`` 360 − 459.5 ps (320 − 459.5 ps on the plane bus) and ``-min`` 0 − 396.6 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 21 ps at FF from sign-off's.
 
-Both ends of the models' tree paths are register clock pins at every corner, at SS the earliest that of ``u_synthesis.left_window[68][18]`` and the latest that of ``u_view_read.u_return.data_stage[1][174]``. The SRAMs lie inside that range, each behind a clock gate of its own. The latest SRAM clock pin, that of line store macro 3 at every corner, is 0.5 ps (SS), 0.3 ps (TT) and 1.2 ps (FF) before the latest register. In release 1.3 it was 11.7 ps before the latest register at SS (run 33). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_GRADE/clock_sinks_CORNER.log``, the same at both grades):
+At TT and FF both ends of the models' tree paths are register clock pins, at FF the earliest that of ``u_check.window_disparity[7][25]`` and the latest that of ``u_core_schedule.census_stage[1][49]``. At SS the earliest is a register's (``u_view_disparity.u_view0.window_disparity[38][4]``), but two SRAM clock pins come after the latest register (``u_census.census_left[4]``, 464.9 ps): cost store banks 11 and 9 at 467.3 and 466.6 ps. The models' longest tree path at SS, 466.7 ps, lies 0.6 ps before bank 11. Apart from those two the SRAMs lie inside the registers' range, each behind a clock gate of its own. At TT and FF the latest SRAM clock pin is 1.9 ps (bank 11) and 4.0 ps (bank 3) before the latest register. In release 1.5 the latest SRAM clock pin, that of line store macro 3, was 0.5 ps before the latest register at SS (run 46). ``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``, from run 54):
 
 ====== ================= ================= ====================== =================
 Corner Registers         SRAMs             Sign-off's registers   Tree builder
 ====== ================= ================= ====================== =================
-SS     380.3 to 455.3 ps 385.4 to 454.8 ps 395.9 to 454.8 ps      470.8 ps
-TT     303.1 to 365.4 ps 305.1 to 365.1 ps 315.1 to 364.8 ps      379.0 ps
-FF     258.0 to 318.4 ps 262.4 to 317.2 ps 267.1 to 317.2 ps      330.1 ps
+SS     394.4 to 464.9 ps 400.7 to 467.3 ps 412.2 to 465.8 ps      485.2 ps
+TT     319.0 to 378.6 ps 320.9 to 376.7 ps 331.3 to 378.5 ps      394.6 ps
+FF     277.2 to 335.0 ps 278.7 to 331.0 ps 287.5 to 334.1 ps      349.4 ps
 ====== ================= ================= ====================== =================
 
-Both register columns count the 22,038 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.5 to 1.2 ps before the models' latest register. The models' longest tree path is therefore 0.6 ps (SS), 0.7 ps (TT) and 1.2 ps (FF) after sign-off's latest register. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
+Both register columns count the 22,236 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.9 ps after the models' latest register at SS, and 0.1 ps (TT) and 0.9 ps (FF) before it. The models' longest tree path is 0.9 ps (SS), 0.2 ps (TT) and 0.9 ps (FF) after sign-off's latest register. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
 
-Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 428.0 ps at SS, 343.4 ps at TT and 298.9 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 50 to 61 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 428.0 ps at SS, 343.4 ps at TT and 298.9 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 51 to 57 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
 
-Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 54 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.5's routed DEF within the specification's 5 um of its pin, the farthest being that of ``vout_data[39]`` at 3.86 um.
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 54 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.6's routed DEF within the specification's 5 um of its pin, the farthest being those of ``vout_data[5]`` and ``vout_data[14]`` at 3.86 um.
 
 The two grades differ at the ports only in their constraints. At 1.25 GHz, ``constraints/func_1250.sdc`` gives these maximum budgets, and every other setting is that of ``constraints/func.sdc``:
 
@@ -224,25 +224,27 @@ Spare cells
 
 The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.6's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.6 is a new base-layer layout.
 
-The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of runs 54 and 55 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz and 0.08 mW at 1.1 GHz in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 10.85 mW (9.57 mW at 1.1 GHz). ``make check-spares`` passed on release 1.5's routed DEF, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of runs 54 and 55 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz and 0.08 mW at 1.1 GHz in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 10.85 mW (9.57 mW at 1.1 GHz). ``make check-spares`` passed on release 1.6's routed DEF, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
 
 A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
 Scan
 ----
 
-In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make check-scan`` traced these chains in release 1.5's routed layout (``build/checks/scan/chains.log``):
+In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.6's routed layout (``build/checks/scan/chains.log``), and chain 13 is broken:
 
 =============================================== ============ ============
 Chains                                          Flops        Data
 =============================================== ============ ============
-0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14          1374 each    not inverted
-3, 7, 11, 15                                    1373 each    inverted
+0, 8                                            1387 each    inverted
+1 to 7, 9 to 12, 14, 15                         1386 each    not inverted
+13                                              1350, then   not inverted
+                                                no scan pin
 =============================================== ============ ============
 
-That is 21,980 flops in all, and no spare flip-flop is among them. The shift passed through all 16 chains on the same layout (``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order.
+The stitch step after global placement logged 22,178 flops in 16 chains of 1,386 and 1,387 flops. In the routed layout the trace finds 22,142, because chain 13 reaches neither a scan input nor a scan output after 1,350 flops and 36 scan flops are in no chain. Until that is explained, treat chain 13 of release 1.6 as unusable and the 36 flops as untested by scan. The shift through the chains (``make check-scan``) was not run, and no spare flip-flop is among the chains.
 
-Generate your scan patterns again for release 1.5 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.5 RTL, and the chains were stitched again in the new placement, so their order is not release 1.4's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
+Generate your scan patterns again for release 1.6 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.6 RTL, and the chains were stitched again in the new placement, so their order is not release 1.5's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
 Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of runs 54 and 55 every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,886.3 ps of setup slack at SS in runs 54 and 55.
 
@@ -280,11 +282,11 @@ The views of run 08 failed this check, with every port group but the plane bus 1
 Not run
 -------
 
-These notes rest on sign-off runs 46 and 47, which were not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.5's layout:
+These notes rest on sign-off runs 54 and 55, which were not run with the release bars (``--release``) and whose reports read FAIL on ``frozen`` alone, and on the project's checks named above. The following were not run for release 1.6's layout:
 
-- scan patterns, whether generated or simulated (``make check-scan`` only shifts through the chains)
+- scan patterns, whether generated or simulated, and the shift through the chains (``make check-scan``), so only the chains' trace is release 1.6's
 - flat top-level timing, for which the 6 ps hold allowance above is a planning figure
-- ``make views-ports``, the wire behind each input pin, on runs 46 and 47
+- ``make views-ports``, the wire behind each input pin, on runs 54 and 55
+- ``make check-targets``, so the SLVT share is run 53's and the block's share of the drop is read from the sign-off reports
 - a trial metal-only change that uses the spares
-- the ``-bad`` targets of ``make check-targets`` and ``make power-table``
 - a top-level power or drop analysis, for which the models carry no data
