@@ -23,7 +23,8 @@ proc scan_loads {net inversions} {
             lappend found [list flop $inst $inversions]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] $inversions]
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            # The repair can put a clock inverter (CKINVDC) on a shared scan net, as on chain 13 of release 1.6
             lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] [expr {$inversions + 1}]]
         }
     }
