@@ -54,6 +54,10 @@ RULES = [
     Rule("units", "Events", "input to stage 1", "u_input", "u_event_stage"),
     Rule("units", "Events", "stage 1 to stage 2", "u_event_stage", "u_event_stage"),
     Rule("units", "Events", "stage 2 to output", "u_event_stage", below("u_output")),
+    Rule("units", "Line period setting", "configuration to core schedule", "u_config", "u_core_schedule"),
+    Rule("units", "Line period setting", "configuration to events", "u_config", "u_event_stage"),
+    Rule("units", "Line period setting", "configuration to census clock gates", "u_config", "u_census", "clockgate"),
+    Rule("units", "Pass schedule", "pass schedule to core schedule", "u_pass_schedule", "u_core_schedule"),
     Rule("units", "Input to census", "input to census", "u_input", below("u_census")),
     Rule("units", "Census to input", "census to input", "u_census", below("u_input")),
     Rule("units", "Input to configuration", "input to configuration", "u_input", below("u_config")),
@@ -175,8 +179,13 @@ def layout_note(odb, def_path, report_path):
         with open(report_path) as text:
             report = json.load(text)
         if digest in report.get("inputs", {}).values():
-            note += ", the DEF that the sign-off report ``%s`` read (verdict %s)" % (short_name(report_path),
-                                                                                   report.get("verdict"))
+            verdict = report.get("verdict")
+            # Name the checks behind a verdict other than PASS, since a check that could not start fails the run too
+            failed = sorted(name for name, check in report.get("checks", {}).items()
+                            if check.get("status") not in ("pass", "n/a"))
+            if verdict != "PASS" and failed:
+                verdict += " on %s" % ", ".join(failed)
+            note += ", the DEF that the sign-off report ``%s`` read (verdict %s)" % (short_name(report_path), verdict)
         else:
             note += ", which the sign-off report ``%s`` did not read" % short_name(report_path)
     else:
