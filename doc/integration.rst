@@ -231,18 +231,16 @@ A later metal-only change that uses spares changes the netlist, so it comes with
 Scan
 ----
 
-In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.6's routed layout (``build/checks/scan/chains.log``), and chain 13 is broken:
+In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.6's routed layout (``build/checks/scan/chains.log``):
 
 =============================================== ============ ============
 Chains                                          Flops        Data
 =============================================== ============ ============
 0, 8                                            1387 each    inverted
-1 to 7, 9 to 12, 14, 15                         1386 each    not inverted
-13                                              1350, then   not inverted
-                                                no scan pin
+1 to 7, 9 to 15                                 1386 each    not inverted
 =============================================== ============ ============
 
-The stitch step after global placement logged 22,178 flops in 16 chains of 1,386 and 1,387 flops. In the routed layout the trace finds 22,142, because chain 13 reaches neither a scan input nor a scan output after 1,350 flops and 36 scan flops are in no chain. Until that is explained, treat chain 13 of release 1.6 as unusable and the 36 flops as untested by scan. The shift through the chains (``make check-scan``) was not run, and no spare flip-flop is among the chains.
+That is 22,178 flops in all, as the stitch step after global placement logged, and no spare flip-flop is among them. The repair put a clock inverter (``CKINVDCx20``) and a second inverter on chain 13's scan net, where it shares the net of ``u_cost_store.g_bank[0]`` and ``g_bank[2]``'s write data bit 115. The trace now follows such inverters. Before that it stopped on chain 13 after 1,350 flops (run 59). ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should.
 
 Generate your scan patterns again for release 1.6 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.6 RTL, and the chains were stitched again in the new placement, so their order is not release 1.5's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
@@ -273,7 +271,7 @@ Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-
 
 Every input group but ``scan_en`` is within 0.3 ps and the plane bus within 0.2 ps. The output groups read up to 0.9 ps less setup than sign-off, which errs on the safe side, and their hold within 0.1 ps. No group reads more than 0.2 ps more setup (input groups) or 0.1 ps more hold than sign-off. ``scan_en``, the group that only scan shift times, reads 0.2 ps more setup at SS, 0.4 ps (TT) and 0.3 ps (FF) less, and 0.2 to 0.3 ps less hold than sign-off. Every other port group has the same hold slack in both modes at each corner, and its setup slack moves by exactly the change of period and budgets.
 
-``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On release 1.5's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.5 ps (run 51). It was not run on release 1.6's views.
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On release 1.6's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.4 ps, and ``make views-check-sdc-bad`` rejected the moved budget with 7 groups off by 19.1 to 19.4 ps (run 59).
 
 The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). From release 1.3 on, every signal pin has a buffer at the pin, inputs and outputs alike.
 
@@ -284,9 +282,10 @@ Not run
 
 These notes rest on sign-off runs 54 and 55, which were not run with the release bars (``--release``) and whose reports read FAIL on ``frozen`` alone, and on the project's checks named above. The following were not run for release 1.6's layout:
 
-- scan patterns, whether generated or simulated, and the shift through the chains (``make check-scan``), so only the chains' trace is release 1.6's
+- scan patterns, whether generated or simulated (``make check-scan`` only shifts through the chains)
 - flat top-level timing, for which the 6 ps hold allowance above is a planning figure
 - ``make views-ports``, the wire behind each input pin, on runs 54 and 55
-- ``make check-targets``, so the SLVT share is run 53's and the block's share of the drop is read from the sign-off reports
+- ``make check-targets`` and ``check-targets-bad``, so the SLVT share is run 53's and the block's share of the drop is read from the sign-off reports
+- ``make views-clock-sinks`` on run 55, whose reference arrivals equal run 54's, since the period does not enter them
 - a trial metal-only change that uses the spares
 - a top-level power or drop analysis, for which the models carry no data
