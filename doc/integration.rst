@@ -240,7 +240,7 @@ Chains                                          Flops        Data
 1 to 7, 9 to 15                                 1386 each    not inverted
 =============================================== ============ ============
 
-That is 22,178 flops in all, as the stitch step after global placement logged, and no spare flip-flop is among them. The repair put a clock inverter (``CKINVDCx20``) and a second inverter on chain 13's scan net, where it shares the net of ``u_cost_store.g_bank[0]`` and ``g_bank[2]``'s write data bit 115. The trace now follows such inverters. Before that it stopped on chain 13 after 1,350 flops (run 59). ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should.
+That is 22,178 flops in all, as the stitch step after global placement logged, and no spare flip-flop is among them. The repair put a clock inverter (``CKINVDCx20``) and a second inverter on chain 13's scan net, where that net also carries write data bit 115 to cost store banks 0 and 2. The trace now follows such inverters. Before that it stopped on chain 13 after 1,350 flops (run 59). ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should.
 
 Generate your scan patterns again for release 1.6 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.6 RTL, and the chains were stitched again in the new placement, so their order is not release 1.5's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
