@@ -69,4 +69,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - `doc/integration.rst`: notes for the chip top at both grades
 - `doc/bus_plan.rst`, `doc/bus_tables.rst`, `doc/bus_tables_1250.rst`, `doc/spare_cells.rst`: buses and spare cells (tables generated)
 - `doc/releases.rst`: releases 1.0 to 1.6, their figures, limits, open items and how to rebuild each
-- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 59)
+- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 56, 58 and 59)
