@@ -1289,6 +1289,30 @@ def case_setting_cut(late=SETTING_CUT_LATE):
     return stimulus
 
 
+def case_longest_period():
+    """A frame at the reset setting whose line periods run from 16,298 to 16,300 cycles, so that its beats
+    have specified times and no pixel values, then a frame of cadence rows whose line start comes exactly
+    when the line timer's fifth tick would."""
+    stimulus = Stimulus()
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
+    width = 96
+    periods = [16298, 16299, 16300, 16296, 16300]
+    scene = Scene(281, width, len(periods) + 1, background=5.0)
+    scene.add(20, 50, 10.0)
+    tick = stimulus.line_tick(1)
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), cadence_arrivals(1 + row, width), frame_start=row == 0)
+        last_tick = tick
+        tick += periods[row] if row < len(periods) else 0
+
+    # Start the next frame in the cycle of the timer's fifth tick after the last row
+    second = Scene(282, width, 3, background=6.0)
+    second.add(30, 64, 12.5)
+    stimulus.base = last_tick + 5 * model.LINE_TIMEOUT - cadence_line(1)
+    stimulus.frame(second, 1)
+    return stimulus
+
+
 # Bad cases, which the bench must reject
 
 def case_long_setting():
@@ -1487,6 +1511,7 @@ CASE_BUILDERS = {
     "raster_short_1080p50_1250": lambda: case_raster_short("1080p50_1250"),
     "setting_extremes": case_setting_extremes,
     "setting_cut": case_setting_cut,
+    "longest_period": case_longest_period,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
