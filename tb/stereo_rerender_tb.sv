@@ -134,6 +134,16 @@ module stereo_rerender_tb;
   int unexpected_beats = 0;
   int first_error_cycle = -1;
 
+  // Frames that start before the output of a beat taken with a larger D (Specification, Where the setting
+  // meets traffic). Their beats need only leave in order, each at or after its D, and before the next
+  // beat whose time is fixed.
+  bit early [ENTRIES];
+  int early_limit [ENTRIES];
+  int early_frames = 0;
+  int early_beats = 0;
+  int early_seen = 0;
+  int early_delay = 0;
+
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
   endfunction
@@ -356,6 +366,9 @@ module stereo_rerender_tb;
     int previous_input;
     int previous_line_start;
     int stimulus_index;
+    int latest_output;
+    int limit;
+    bit in_early;
     logic [127:0] word;
     logic [3:0] flags;
 
@@ -428,6 +441,10 @@ module stereo_rerender_tb;
     // Walk the expected beats, matching each to its input beat
     expected_beats = 0;
     previous = -1;
+    latest_output = -1;
+    in_early = 1'b0;
+    early_frames = 0;
+    early_beats = 0;
     previous_input = -1;
     stimulus_index = 0;
     while (expected_beats < ENTRIES) begin
@@ -443,7 +460,26 @@ module stereo_rerender_tb;
         problem = $sformatf("expected entry %0d has nonzero reserved bits", expected_beats);
         return;
       end
-      if (field_cycle(word) <= previous || field_input_cycle(word) <= previous_input) begin
+
+      // Mark a frame that starts early, and every later beat up to the next frame start
+      flags = field_flags(word);
+      if (flags[0] && flags[1] && !flags[3]) begin
+        in_early = field_cycle(word) < latest_output + MIN_SPACING;
+        if (in_early) begin
+          early_frames++;
+          $display("early frame: frame start of input cycle %0d is due at cycle %0d, before cycle %0d",
+                   field_input_cycle(word), field_cycle(word), latest_output + MIN_SPACING);
+        end
+      end
+      early[expected_beats] = in_early;
+      if (in_early) begin
+        early_beats++;
+      end
+      if (field_cycle(word) > latest_output) begin
+        latest_output = field_cycle(word);
+      end
+
+      if ((!in_early && field_cycle(word) <= previous) || field_input_cycle(word) <= previous_input) begin
         problem = $sformatf("expected entry %0d is out of cycle order", expected_beats);
         return;
       end
@@ -452,7 +488,9 @@ module stereo_rerender_tb;
                         expected_beats, field_cycle(word), end_cycle);
         return;
       end
-      previous = field_cycle(word);
+      if (!in_early) begin
+        previous = field_cycle(word);
+      end
       previous_input = field_input_cycle(word);
 
       while (stimulus_index < stimulus_count
@@ -499,6 +537,15 @@ module stereo_rerender_tb;
     if (int'(word[31:0]) != expected_beats) begin
       problem = $sformatf("expected end entry counts %0d beats, the file holds %0d", word[31:0], expected_beats);
       return;
+    end
+
+    // Give each beat of an early frame the time of the next beat with a fixed time, or the end of the run
+    limit = end_cycle + 1;
+    for (int index = expected_beats - 1; index >= 0; index--) begin
+      early_limit[index] = limit;
+      if (!early[index]) begin
+        limit = field_cycle(expected[index]);
+      end
     end
 
     $display("loaded %0d stimulus entries and %0d expected beats, end cycle %0d",
@@ -703,6 +750,8 @@ module stereo_rerender_tb;
     range_unspecified_errors = 0;
     filler_compared = 0;
     filler_black = 0;
+    early_seen = 0;
+    early_delay = 0;
     first_error_cycle = -1;
     load_vectors(load_problem);
     if (load_problem == "") begin
@@ -764,11 +813,46 @@ module stereo_rerender_tb;
                        cycle, gfx_plane_out, gfx_plane_in));
       end
 
+      // Give up on the beats of an early frame that have not left before the next beat with a fixed time
+      while (expected_index < expected_beats && early[expected_index] && cycle >= early_limit[expected_index]) begin
+        missing_beats++;
+        fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early, has not left in order",
+                       cycle, field_input_cycle(expected[expected_index])));
+        expected_index++;
+      end
+
       // Check the output beat, or the idle port
       seen_flags = {vout_config, vout_line_end, vout_line_start, vout_frame_start};
       word = expected[expected_index];
       flags = field_flags(word);
-      if (cycle >= 4 - RESET_CYCLES) begin
+      if (cycle >= 4 - RESET_CYCLES && expected_index < expected_beats && early[expected_index]) begin
+        if (vout_valid === 1'b1) begin
+          beats_seen++;
+          early_seen++;
+          latency = cycle - field_input_cycle(word);
+          if (latency < expected_latency[expected_index]) begin
+            fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early, leaves %0d cycles later, before its D = %0d",
+                           cycle, field_input_cycle(word), latency, expected_latency[expected_index]));
+          end else if (latency - expected_latency[expected_index] > early_delay) begin
+            early_delay = latency - expected_latency[expected_index];
+          end
+          if (seen_flags !== field_flags(word)
+              || (field_kind(word) == KIND_BEAT && vout_data !== field_data(word))
+              || (field_kind(word) == KIND_UNSPECIFIED && $isunknown(vout_data))) begin
+            wrong_beats++;
+            fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early\n  expected %s\n  seen     %s",
+                           cycle, field_input_cycle(word),
+                           describe(field_flags(word), field_data(word)),
+                           describe(seen_flags, vout_data)));
+          end
+          if (!flags[3]) begin
+            check_range(cycle, word, vout_data);
+          end
+          expected_index++;
+        end else if (vout_valid !== 1'b0 || seen_flags !== 4'b0000 || vout_data !== '0) begin
+          fail($sformatf("cycle %0d: idle port not zero, %s", cycle, describe(seen_flags, vout_data)));
+        end
+      end else if (cycle >= 4 - RESET_CYCLES) begin
         if (expected_index < expected_beats && field_cycle(word) == cycle) begin
           if (vout_valid !== 1'b1) begin
             missing_beats++;
@@ -849,6 +933,10 @@ module stereo_rerender_tb;
                  range_errors, CODE_LOWEST, CODE_HIGHEST, range_unspecified_errors);
         $display("cut-off: %0d filler beats of %0d cut-off rows compared, %0d of them expected black",
                  filler_compared, cut_rows, filler_black);
+        if (early_frames > 0) begin
+          $display("early: %0d frames, %0d of %0d beats seen in order, at most %0d cycles after D",
+                   early_frames, early_seen, early_beats, early_delay);
+        end
         $display("beats: %0d missing, %0d with other data or sideband bits, %0d unexpected; first error at cycle %0d",
                  missing_beats, wrong_beats, unexpected_beats, first_error_cycle);
         if (test_names.size() == 1 && test_name == "workload" && errors == 0) begin
