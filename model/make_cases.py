@@ -1313,6 +1313,53 @@ def case_longest_period():
     return stimulus
 
 
+# Cycles by which setting_early's second frame starts ahead of the smaller D's rule
+SETTING_EARLY_LEAD = 20
+
+# Cases whose frames may start before the output of a beat taken with a larger D. The bench judges only
+# the order and the earliest time of such a frame's beats.
+EARLY_FRAME_CASES = {"setting_early"}
+
+
+def case_setting_early(lead=SETTING_EARLY_LEAD):
+    """A frame at L = 22,226 and E = 224, a frame at the reset setting that starts lead cycles earlier than
+    the fall of D allows, behind a configuration packet taken at the larger D, and a frame that meets every
+    rule after it, whose beats must leave exactly at D."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(22226, 224)
+    short_raster = Raster(*RASTERS["1080p60_1100"])
+    long_raster = Raster(*RASTERS["1080p50_1250"])
+    width = 96
+
+    # Run a frame at the larger D
+    stimulus.schedule(start + long_raster.line(1) - 4000, 22226, 224)
+    stimulus.config(start + long_raster.line(1) - 3000, baseline=72)
+    scene = Scene(291, width, 3, background=6.0)
+    scene.add(30, 60, 12.0)
+    check_on_time(long_raster, long_setting, range(1, 4), width)
+    last_tick = raster_rows(stimulus, long_raster, scene, 1, start)
+
+    # Go back to the reset setting, and start the frame lead cycles before the configuration packet's
+    # output allows
+    stimulus.schedule(last_tick + long_setting.line_period // 2, 16300, 0)
+    frame_start = blank_start(long_setting, last_tick) + 500
+    gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - lead
+    stimulus.config(frame_start - gap, baseline=40, penalty1=5)
+    scene = Scene(292, width, 3, background=4.5)
+    scene.add(20, 40, 9.0)
+    last_tick = raster_rows(stimulus, short_raster, scene, 0, frame_start - short_raster.line(0))
+
+    # Send a frame that meets every rule, with a configuration packet of its own in the blanking
+    stimulus.config(last_tick + 20000, baseline=56, penalty1=7)
+    scene = Scene(293, width, 3, background=5.5)
+    scene.add(40, 70, 14.0)
+    start = blank_start(reset_setting, last_tick) + 200
+    raster_rows(stimulus, short_raster, scene, 0, start - short_raster.line(0))
+    return stimulus
+
+
 # Bad cases, which the bench must reject
 
 def case_long_setting():
@@ -1512,6 +1559,7 @@ CASE_BUILDERS = {
     "setting_extremes": case_setting_extremes,
     "setting_cut": case_setting_cut,
     "longest_period": case_longest_period,
+    "setting_early": case_setting_early,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
@@ -1561,7 +1609,7 @@ def build(name, cases=CASES, progress=print, without_first_frame=False, late_lin
     if name in BAD_CASES and BAD_CASES[name][1]:
         progress("case %s: changing the expected output" % name)
         BAD_CASES[name][1](stream)
-    if stream.early_frames:
+    if stream.early_frames and name not in EARLY_FRAME_CASES:
         raise SystemExit("case %s: a frame starts before the output of a beat taken with a larger D, so its "
                          "times are not specified" % name)
     end_cycle = write_case(cases, name, stimulus, stream)
