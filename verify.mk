@@ -154,6 +154,7 @@ ci:
 	$(MAKE) --no-print-directory four-state-setting
 	$(MAKE) --no-print-directory four-state-setting-bad
 	$(MAKE) --no-print-directory bench-setting-bad
+	$(MAKE) --no-print-directory bench-early-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -385,7 +386,8 @@ flip-bit-model:
 # the range, and short_internal in a later frame. No control output may be unknown after reset or across a
 # change of setting.
 SETTING_CASES := raster_1080p60_1100 raster_1080p50_1100 raster_1080p60_1250 raster_1080p50_1250 \
-	setting_change setting_reset setting_limits setting_late short_internal_later setting_extremes setting_cut
+	setting_change setting_reset setting_limits setting_late short_internal_later setting_extremes setting_cut \
+	longest_period setting_early
 SETTING_CASES_DIR := $(FOUR_STATE_DIR)/setting_cases
 
 .PHONY: four-state-setting
@@ -447,6 +449,32 @@ bench-setting-bad: | $(VERIFY_DIR)
 		$(BENCH_SETTING_BAD_DIR)/long_setting.log
 	tail -n 1 $(BENCH_SETTING_BAD_DIR)/long_setting.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected both bad cases as it should"
+
+# The judging of a frame that starts early must fail on release 1.5's due test, whose overtaken head waits
+# for the stamp counter to come round, and on coded pixels that leave one cycle ahead of their gap, so that
+# the early frame's rows run ahead of D
+BENCH_EARLY_BAD_DIR := $(VERIFY_DIR)/bench_early_bad
+
+.PHONY: bench-early-bad
+bench-early-bad: | $(VERIFY_DIR)
+	mkdir -p $(BENCH_EARLY_BAD_DIR)/equal $(BENCH_EARLY_BAD_DIR)/ahead
+	sed 's/& !head_wait\[STAMP_BITS-1\];/\& (head_wait == '"'"'0);/' rtl/output_timing.sv > $(BENCH_EARLY_BAD_DIR)/equal/output_timing.sv
+	sed "s/(beat_age == 4'd7 + {2'd0, synth_gap})/(beat_age == 4'd6 + {2'd0, synth_gap})/" rtl/output_timing.sv \
+		> $(BENCH_EARLY_BAD_DIR)/ahead/output_timing.sv
+	! cmp -s rtl/output_timing.sv $(BENCH_EARLY_BAD_DIR)/equal/output_timing.sv
+	! cmp -s rtl/output_timing.sv $(BENCH_EARLY_BAD_DIR)/ahead/output_timing.sv
+	@echo "Running setting_early with the head due only at its stamp"
+	$(call run_bench_four_state,$(patsubst rtl/output_timing.sv,$(BENCH_EARLY_BAD_DIR)/equal/output_timing.sv,$(RTL)) $(FOUR_STATE_SOURCES),+test=setting_early +cases=tests/cases,$(BENCH_EARLY_BAD_DIR)/equal.log)
+	grep -E '^(early|cycle [0-9]+: end|beats:|BENCH)' $(BENCH_EARLY_BAD_DIR)/equal.log
+	grep -qE '^ERROR: cycle [0-9]+: beat of input cycle [0-9]+, in a frame that starts early, has not left in order$$' \
+		$(BENCH_EARLY_BAD_DIR)/equal.log
+	tail -n 1 $(BENCH_EARLY_BAD_DIR)/equal.log | grep -qx 'BENCH FAIL'
+	@echo "Running setting_early with every coded pixel one cycle ahead of its gap"
+	$(call run_bench_four_state,$(patsubst rtl/output_timing.sv,$(BENCH_EARLY_BAD_DIR)/ahead/output_timing.sv,$(RTL)) $(FOUR_STATE_SOURCES),+test=setting_early +cases=tests/cases,$(BENCH_EARLY_BAD_DIR)/ahead.log)
+	grep -E '^(early|cycle [0-9]+: end|beats:|BENCH)' $(BENCH_EARLY_BAD_DIR)/ahead.log
+	grep -qE '^early: 1 frames, [0-9]+ of [0-9]+ beats seen in order, [1-9][0-9]* of them before D, ' $(BENCH_EARLY_BAD_DIR)/ahead.log
+	tail -n 1 $(BENCH_EARLY_BAD_DIR)/ahead.log | grep -qx 'BENCH FAIL'
+	@echo "The bench rejected the early frame on both copies as it should"
 
 # Mutants of the line period setting. Each mutant of the list is planted in a copy of its file in the build
 # folder and run in two states from all zeros, one run after another until one fails. Every run of the list

@@ -143,6 +143,7 @@ module stereo_rerender_tb;
   int early_beats = 0;
   int early_seen = 0;
   int early_delay = 0;
+  int early_ahead = 0;
 
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
@@ -752,6 +753,7 @@ module stereo_rerender_tb;
     filler_black = 0;
     early_seen = 0;
     early_delay = 0;
+    early_ahead = 0;
     first_error_cycle = -1;
     load_vectors(load_problem);
     if (load_problem == "") begin
@@ -831,6 +833,7 @@ module stereo_rerender_tb;
           early_seen++;
           latency = cycle - field_input_cycle(word);
           if (latency < expected_latency[expected_index]) begin
+            early_ahead++;
             fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early, leaves %0d cycles later, before its D = %0d",
                            cycle, field_input_cycle(word), latency, expected_latency[expected_index]));
           end else if (latency - expected_latency[expected_index] > early_delay) begin
@@ -934,8 +937,8 @@ module stereo_rerender_tb;
         $display("cut-off: %0d filler beats of %0d cut-off rows compared, %0d of them expected black",
                  filler_compared, cut_rows, filler_black);
         if (early_frames > 0) begin
-          $display("early: %0d frames, %0d of %0d beats seen in order, at most %0d cycles after D",
-                   early_frames, early_seen, early_beats, early_delay);
+          $display("early: %0d frames, %0d of %0d beats seen in order, %0d of them before D, the others at most %0d cycles after D",
+                   early_frames, early_seen, early_beats, early_ahead, early_delay);
         end
         $display("beats: %0d missing, %0d with other data or sideband bits, %0d unexpected; first error at cycle %0d",
                  missing_beats, wrong_beats, unexpected_beats, first_error_cycle);
