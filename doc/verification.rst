@@ -652,7 +652,7 @@ Target                       Succeeds when
                              output and has no reason, and reports it as a survivor
 ============================ ==================================================================
 
-``make mutants-setting`` on commit a1c66f0 took 5 min 25 s with 4 threads, of which the 15 clean runs took 25 s. It caught 35 of the 52 mutants, accepted 15 with a reason and left 2 open, so the target still fails (run 58). ``make mutants-setting-bad`` succeeded in 5 s.
+``make mutants-setting`` on commit bca66d4 took 4 min 41 s with 4 threads, of which the 17 clean runs took 31 s. It caught 37 of the 52 mutants and accepted 15 with a reason, and none is open, so the target passes (run 60). Run 58 had left ``reset_period`` and ``due_equal`` open. ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
 
 ============================= ======================================== ============================
 Mutant                        Change                                   Result
@@ -705,7 +705,7 @@ Mutant                        Change                                   Result
 ``stamp_without_extra``       stamp without the extra latency          caught by
                                                                        ``raster_short_1080p60_1250``
 ``stamp_extra_narrow``        stamp drops bit 15 of the extra latency  caught by ``setting_extremes``
-``due_equal``                 due only at equality, as in release 1.5  open
+``due_equal``                 due only at equality, as in release 1.5  caught by ``setting_early``
 ``due_sign_bit``              due test reads bit 16                    caught by ``setting_extremes``
 ``due_guard_lost``            ``!event_due`` guard removed             caught by
                                                                        ``raster_short_1080p60_1250``
@@ -714,7 +714,7 @@ Mutant                        Change                                   Result
 ``stamp_bits``                17-bit stamps                            caught by ``setting_extremes``
 ``reset_extra``               extra latency 1 at the reset setting     caught by
                                                                        ``raster_short_1080p60_1250``
-``reset_period``              reset setting's timer at 16,299          open
+``reset_period``              reset setting's timer at 16,299          caught by ``longest_period``
 ``stage_width``               event stage of 59 bits                   caught by ``setting_extremes``
 ``stage_extra_active``        event stage takes the active copy's      caught by
                               extra latency                            ``raster_short_1080p60_1250``
@@ -741,15 +741,31 @@ Nine survivors are accepted with a reason that the list gives and that was worke
 * ``delay_of_active`` differs only in the period of a frame start's tick. The census, reverse and check tags of that period are invalid, because the frame follows four internal ticks or a reset, so no pass starts.
 * ``pass_count_reset_zero`` and ``pass_count_wraps`` change the count only while every tag is invalid: from reset to the first pass tick, and for at most 295 cycles before a frame start with L near 32,767 whose E grows.
 
-Two survivors are open:
+The last two survivors are caught by two cases of run 60, and the second of them needs a mode of the bench.
 
-* ``reset_period`` moves every internal tick of the reset setting one cycle earlier. The cut of a late last row then comes 4 cycles earlier, so pixels that the specification counts as issued may leave as fillers. Those pixels belong to a late row, whose values are not specified, and black is one of them, so no case can tell the two apart. The other direction, a later tick, is caught (``timer_one_late`` by ``late_short``, ``period_last_minus`` by ``setting_cut``). Neither a case nor a reason was found.
-* ``due_equal`` is release 1.5's due test. It differs only when an event's stamp has passed before it reaches the head of the FIFO, which needs a frame that starts less than 7 cycles of output after a beat taken at a larger D. The specification leaves the times of such a frame open and asks only that its beats leave in the order they were taken, each no earlier than its D after it arrived. A case that breaks the rule on purpose would need a bench mode that judges only those properties, and the generator refuses to write such a frame. Neither was written.
+``reset_period`` moves every internal tick of the reset setting one cycle earlier. Run 58 looked only at the cut of a late last row, where the extra fillers fall on pixels whose values are not specified. The timer also decides whether a line start that comes exactly 16,300 cycles after the tick before it is the next tick, and Video timing and the input window fixes the output timing and the latency for every line period from 16,296 to 16,300 cycles. ``longest_period`` sends a frame of six rows of 96 pixels at the reset setting with line periods of 16,298, 16,299, 16,300, 16,296 and 16,300 cycles. Its pixel values are not specified, because the frame breaks the period rule, but every beat must leave D after it arrived. A second frame of three rows starts exactly 5 x 16,300 cycles after the last row, in the cycle of the timer's fifth tick, and must leave correct. On ``rtl/`` the case passes in 1.0 s. With the timer at 16,299 an internal tick comes one cycle before each line start at 16,300, so the row tags shift twice there, and from row 0 on the output side loses the rows: 855 of the 865 beats are missing.
+
+``due_equal`` is release 1.5's due test, which differs only when a head's stamp has passed before it reaches the head of the FIFO. That happens only in a frame that starts earlier than a fall of D allows. Specification, Where the setting meets traffic, gives the outcome of such a frame: its beats leave in the order they were taken, each no earlier than D after it arrived, and their times and pixel values are not specified. The bench now judges such a frame by that rule alone. It takes a frame as early when its frame start's D puts it less than 7 cycles after the latest output of the beats before it, as the model does. From that frame start to the next frame start every beat must leave at or after its D, with its sideband bits (and a configuration beat with its data), in order, and before the next beat whose time is fixed. A beat that has not left by then counts as missing. Every other beat keeps its exact check. The case generator writes such a frame only for the cases that ``EARLY_FRAME_CASES`` names, and refuses it elsewhere.
+
+``setting_early`` sends a frame at L = 22,226 and E = 224 (D = 66,978), goes back to the reset setting, and starts the next frame 20 cycles earlier than the fall of D to 49,200 allows, behind a configuration packet taken at the larger D. A frame that meets every rule follows, with a configuration packet of its own in the blanking. On ``rtl/`` the overtaken frame start leaves right after the configuration packet, the 289 beats from the early frame start to the next frame start (288 pixel beats and the configuration packet in the blanking) leave in order, at most 15 cycles after D, and every other beat leaves exactly at D. With release 1.5's due test the frame start waits until the 18-bit replay counter comes round, 262,144 cycles later, so none of the 289 beats has left when the next frame's first beat is due:
+
+.. code-block:: text
+
+   mutant due_equal: caught by setting_early (BENCH FAIL) in run 1 of 10, 1.5 s
+     ERROR: cycle 345748: beat of input cycle 182276, in a frame that starts early, has not left in order
+   mutant reset_period: caught by longest_period (BENCH FAIL) in run 1 of 10, 1.5 s
+   37 of 52 mutants caught, 15 accepted survivors, 0 other survivors, 280 s
+
+``make bench-early-bad`` shows the early-frame judgement failing. It runs ``setting_early`` in four states on two copies of ``output_timing``: one with release 1.5's due test, which fails with ``has not left in order``, and one whose coded pixels leave one cycle ahead of their gap, where 270 of the early frame's 289 beats leave before D.
+
+Note that ``rtl/`` meets this outcome only for a frame that starts a little early. A scan of the lead on ``rtl/`` (6, 7, 8, 20, 60, 70, 80 and 85 cycles, one bench run each, with the cases written to the build folder) passed. At 90, 95, 100 and 1,000 cycles the first row's line start left more than 84 cycles after D, after the output side had given up on the row (384 cycles after the tick that hands it over), so the row's 95 coded pixels never left and its line start carried 0 in every component. No committed case covers a lead of 90 cycles or more.
+
+``longest_period`` and ``setting_early`` run in ``make four-state-setting`` and in CI, each in about 11 s (one four-state and five two-state runs), and ``make bench-early-bad`` takes 5 s. On the shared machine ``make four-state-setting`` took 2 min 19 s with its thirteen cases (run 60).
 
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes`` and ``setting_cut`` are not among the twelve runs of the design file, so they do not count here. Reaching a line does not catch its mutants, as the survivors above show.
+``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes``, ``setting_cut``, ``longest_period`` and ``setting_early`` are not among the twelve runs of the design file, so they do not count here. Reaching a line does not catch its mutants, as the survivors above show.
 
 Regression and sign-off
 -----------------------
@@ -767,7 +783,7 @@ Target                   Runs
                          ``four-state-short-row``, ``four-state-short-row-bad``,
                          ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``,
                          ``four-state-setting``, ``four-state-setting-bad``,
-                         ``bench-setting-bad``
+                         ``bench-setting-bad``, ``bench-early-bad``
 ``make ci-flow``         ``place``, ``equivalence``, ``early`` (both sign-off configurations
                          on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
