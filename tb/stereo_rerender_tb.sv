@@ -834,7 +834,7 @@ module stereo_rerender_tb;
           latency = cycle - field_input_cycle(word);
           if (latency < expected_latency[expected_index]) begin
             early_ahead++;
-            fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early, leaves %0d cycles later, before its D = %0d",
+            fail($sformatf("cycle %0d: early frame's beat of input cycle %0d leaves %0d cycles later, before its D = %0d",
                            cycle, field_input_cycle(word), latency, expected_latency[expected_index]));
           end else if (latency - expected_latency[expected_index] > early_delay) begin
             early_delay = latency - expected_latency[expected_index];
@@ -843,7 +843,7 @@ module stereo_rerender_tb;
               || (field_kind(word) == KIND_BEAT && vout_data !== field_data(word))
               || (field_kind(word) == KIND_UNSPECIFIED && $isunknown(vout_data))) begin
             wrong_beats++;
-            fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early\n  expected %s\n  seen     %s",
+            fail($sformatf("cycle %0d: early frame's beat of input cycle %0d\n  expected %s\n  seen     %s",
                            cycle, field_input_cycle(word),
                            describe(field_flags(word), field_data(word)),
                            describe(seen_flags, vout_data)));
@@ -937,8 +937,8 @@ module stereo_rerender_tb;
         $display("cut-off: %0d filler beats of %0d cut-off rows compared, %0d of them expected black",
                  filler_compared, cut_rows, filler_black);
         if (early_frames > 0) begin
-          $display("early: %0d frames, %0d of %0d beats seen in order, %0d of them before D, the others at most %0d cycles after D",
-                   early_frames, early_seen, early_beats, early_ahead, early_delay);
+          $write("early: %0d frames, %0d of %0d beats seen in order, ", early_frames, early_seen, early_beats);
+          $display("%0d of them before D, the others at most %0d cycles after D", early_ahead, early_delay);
         end
         $display("beats: %0d missing, %0d with other data or sideband bits, %0d unexpected; first error at cycle %0d",
                  missing_beats, wrong_beats, unexpected_beats, first_error_cycle);
