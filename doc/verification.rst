@@ -758,7 +758,7 @@ The last two survivors are caught by two cases of run 60, and the second of them
 
 ``make bench-early-bad`` shows the early-frame judgement failing. It runs ``setting_early`` in four states on two copies of ``output_timing``: one with release 1.5's due test, which fails with ``has not left in order``, and one whose coded pixels leave one cycle ahead of their gap, where 270 of the early frame's 289 beats leave before D.
 
-Note that ``rtl/`` meets this outcome only for a frame that starts a little early. A scan of the lead on ``rtl/`` (6, 7, 8, 20, 60, 70, 80 and 85 cycles, one bench run each, with the cases written to the build folder) passed. At 90, 95, 100 and 1,000 cycles the first row's line start left more than 84 cycles after D, after the output side had given up on the row (384 cycles after the tick that hands it over), so the row's 95 coded pixels never left and its line start carried 0 in every component. No committed case covers a lead of 90 cycles or more.
+Note that ``rtl/`` meets this outcome only for a frame that starts a little early. A scan of how early the frame starts, on ``rtl/`` (6, 7, 8, 20, 60, 70, 80 and 85 cycles, one bench run each, with the cases written to the build folder) passed. At 90, 95, 100 and 1,000 cycles the first row's line start left more than 84 cycles after D, after the output side had given up on the row (384 cycles after the tick that hands it over), so the row's 95 coded pixels never left and its line start carried 0 in every component. No committed case has a frame that starts 90 cycles or more early.
 
 ``longest_period`` and ``setting_early`` run in ``make four-state-setting`` and in CI, each in about 11 s (one four-state and five two-state runs), and ``make bench-early-bad`` takes 5 s. On the shared machine ``make four-state-setting`` took 2 min 19 s with its thirteen cases (run 60).
 

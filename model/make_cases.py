@@ -1314,15 +1314,15 @@ def case_longest_period():
 
 
 # Cycles by which setting_early's second frame starts ahead of the smaller D's rule
-SETTING_EARLY_LEAD = 20
+SETTING_EARLY_AHEAD = 20
 
 # Cases whose frames may start before the output of a beat taken with a larger D. The bench judges only
 # the order and the earliest time of such a frame's beats.
 EARLY_FRAME_CASES = {"setting_early"}
 
 
-def case_setting_early(lead=SETTING_EARLY_LEAD):
-    """A frame at L = 22,226 and E = 224, a frame at the reset setting that starts lead cycles earlier than
+def case_setting_early(ahead=SETTING_EARLY_AHEAD):
+    """A frame at L = 22,226 and E = 224, a frame at the reset setting that starts `ahead` cycles earlier than
     the fall of D allows, behind a configuration packet taken at the larger D, and a frame that meets every
     rule after it, whose beats must leave exactly at D."""
     stimulus = Stimulus()
@@ -1341,11 +1341,11 @@ def case_setting_early(lead=SETTING_EARLY_LEAD):
     check_on_time(long_raster, long_setting, range(1, 4), width)
     last_tick = raster_rows(stimulus, long_raster, scene, 1, start)
 
-    # Go back to the reset setting, and start the frame lead cycles before the configuration packet's
+    # Go back to the reset setting, and start the frame `ahead` cycles before the configuration packet's
     # output allows
     stimulus.schedule(last_tick + long_setting.line_period // 2, 16300, 0)
     frame_start = blank_start(long_setting, last_tick) + 500
-    gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - lead
+    gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - ahead
     stimulus.config(frame_start - gap, baseline=40, penalty1=5)
     scene = Scene(292, width, 3, background=4.5)
     scene.add(20, 40, 9.0)

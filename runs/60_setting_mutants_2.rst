@@ -59,6 +59,6 @@ Each new case took about 11 s in ``make four-state-setting`` (one four-state and
 Open
 ----
 
-A scan of the early lead on ``rtl/`` (cases written to the build folder, one bench run each) passed at 6, 7, 8, 20, 60, 70, 80 and 85 cycles and failed at 90, 95, 100 and 1,000 cycles. There the first row's line start leaves more than 84 cycles after D, after the output side has given up on the row 384 cycles after the tick that hands it over, so 95 coded pixels never leave and the line start carries 0 in every component. The specification's outcome for an early frame names no such limit. No committed case covers a lead of 90 cycles or more.
+A scan of how early the frame starts, on ``rtl/`` (cases written to the build folder, one bench run each) passed at 6, 7, 8, 20, 60, 70, 80 and 85 cycles and failed at 90, 95, 100 and 1,000 cycles. There the first row's line start leaves more than 84 cycles after D, after the output side has given up on the row 384 cycles after the tick that hands it over, so 95 coded pixels never leave and the line start carries 0 in every component. The specification's outcome for an early frame names no such limit. No committed case has a frame that starts 90 cycles or more early.
 
 The model's frame comparison recurses without end when an early frame has the same five values and setting as another frame of the stream, so ``setting_early`` gives each frame a configuration packet of its own. The 15 accepted reasons are still from reading the RTL, without a formal proof. The mutants ran in two states from all zeros only. ``longest_period`` and ``setting_early`` are not among the twelve runs of the design file, so the sign-off command's bench, coverage and mutant checks do not run them.
