@@ -1289,6 +1289,77 @@ def case_setting_cut(late=SETTING_CUT_LATE):
     return stimulus
 
 
+def case_longest_period():
+    """A frame at the reset setting whose line periods run from 16,298 to 16,300 cycles, so that its beats
+    have specified times and no pixel values, then a frame of cadence rows whose line start comes exactly
+    when the line timer's fifth tick would."""
+    stimulus = Stimulus()
+    stimulus.config(stimulus.line_tick(1) - 3000, baseline=64)
+    width = 96
+    periods = [16298, 16299, 16300, 16296, 16300]
+    scene = Scene(281, width, len(periods) + 1, background=5.0)
+    scene.add(20, 50, 10.0)
+    tick = stimulus.line_tick(1)
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), cadence_arrivals(1 + row, width), frame_start=row == 0)
+        last_tick = tick
+        tick += periods[row] if row < len(periods) else 0
+
+    # Start the next frame in the cycle of the timer's fifth tick after the last row
+    second = Scene(282, width, 3, background=6.0)
+    second.add(30, 64, 12.5)
+    stimulus.base = last_tick + 5 * model.LINE_TIMEOUT - cadence_line(1)
+    stimulus.frame(second, 1)
+    return stimulus
+
+
+# Cycles by which setting_early's second frame starts ahead of the smaller D's rule
+SETTING_EARLY_AHEAD = 20
+
+# Cases whose frames may start before the output of a beat taken with a larger D. The bench judges only
+# the order and the earliest time of such a frame's beats.
+EARLY_FRAME_CASES = {"setting_early"}
+
+
+def case_setting_early(ahead=SETTING_EARLY_AHEAD):
+    """A frame at L = 22,226 and E = 224, a frame at the reset setting that starts `ahead` cycles earlier than
+    the fall of D allows, behind a configuration packet taken at the larger D, and a frame that meets every
+    rule after it, whose beats must leave exactly at D."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(22226, 224)
+    short_raster = Raster(*RASTERS["1080p60_1100"])
+    long_raster = Raster(*RASTERS["1080p50_1250"])
+    width = 96
+
+    # Run a frame at the larger D
+    stimulus.schedule(start + long_raster.line(1) - 4000, 22226, 224)
+    stimulus.config(start + long_raster.line(1) - 3000, baseline=72)
+    scene = Scene(291, width, 3, background=6.0)
+    scene.add(30, 60, 12.0)
+    check_on_time(long_raster, long_setting, range(1, 4), width)
+    last_tick = raster_rows(stimulus, long_raster, scene, 1, start)
+
+    # Go back to the reset setting, and start the frame `ahead` cycles before the configuration packet's
+    # output allows
+    stimulus.schedule(last_tick + long_setting.line_period // 2, 16300, 0)
+    frame_start = blank_start(long_setting, last_tick) + 500
+    gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - ahead
+    stimulus.config(frame_start - gap, baseline=40, penalty1=5)
+    scene = Scene(292, width, 3, background=4.5)
+    scene.add(20, 40, 9.0)
+    last_tick = raster_rows(stimulus, short_raster, scene, 0, frame_start - short_raster.line(0))
+
+    # Send a frame that meets every rule, with a configuration packet of its own in the blanking
+    stimulus.config(last_tick + 20000, baseline=56, penalty1=7)
+    scene = Scene(293, width, 3, background=5.5)
+    scene.add(40, 70, 14.0)
+    start = blank_start(reset_setting, last_tick) + 200
+    raster_rows(stimulus, short_raster, scene, 0, start - short_raster.line(0))
+    return stimulus
+
+
 # Bad cases, which the bench must reject
 
 def case_long_setting():
@@ -1487,6 +1558,8 @@ CASE_BUILDERS = {
     "raster_short_1080p50_1250": lambda: case_raster_short("1080p50_1250"),
     "setting_extremes": case_setting_extremes,
     "setting_cut": case_setting_cut,
+    "longest_period": case_longest_period,
+    "setting_early": case_setting_early,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
@@ -1536,7 +1609,7 @@ def build(name, cases=CASES, progress=print, without_first_frame=False, late_lin
     if name in BAD_CASES and BAD_CASES[name][1]:
         progress("case %s: changing the expected output" % name)
         BAD_CASES[name][1](stream)
-    if stream.early_frames:
+    if stream.early_frames and name not in EARLY_FRAME_CASES:
         raise SystemExit("case %s: a frame starts before the output of a beat taken with a larger D, so its "
                          "times are not specified" % name)
     end_cycle = write_case(cases, name, stimulus, stream)
