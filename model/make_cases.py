@@ -1289,6 +1289,217 @@ def case_setting_cut(late=SETTING_CUT_LATE):
     return stimulus
 
 
+# Rasters of 148.35 MHz pixels (the 1000/1001 rates) at the engine's clock, kept apart from RASTERS so that
+# the seeds of the 148.5 MHz raster cases stay as they are
+RASTERS_1001 = {
+    "1080p5994_1100": (2200, (1001, 135)),
+    "1080p5994_1250": (2200, (5005, 594)),
+}
+
+RASTER_SETTINGS_1001 = {
+    "1080p5994_1100": (16316, 0),
+    "1080p5994_1250": (18541, 224),
+}
+
+# Lines after which the phase of a 1000/1001 raster's line start repeats
+PHASE_LINES = 27
+
+
+def raster_1001(name):
+    """Raster and limited setting of a 1000/1001 raster, with every phase of its line start checked on time."""
+    raster = Raster(*RASTERS_1001[name])
+    setting = model.line_setting_from_packet(model.packet_from_line_setting(*RASTER_SETTINGS_1001[name]))
+    check_on_time(raster, setting, range(PHASE_LINES + 1), 1920)
+    return raster, setting
+
+
+def case_raster_1001(name):
+    """Two frames of a 1080p59.94 raster at full width, three rows each, 45 blank lines apart, with the
+    raster's setting sent in a schedule packet before the first frame."""
+    raster, setting = raster_1001(name)
+    stimulus = Stimulus()
+    start = stimulus.base
+    rows = 3
+    check_on_time(raster, setting, range(2 * rows + VERTICAL_BLANKING), 1920)
+
+    # Send both packets in the blanking before the first frame
+    first_tick = start + raster.line(1)
+    stimulus.schedule(first_tick - 4000, *RASTER_SETTINGS_1001[name])
+    stimulus.config(first_tick - 3000, baseline=88, penalty1=7, penalty2=92, threshold_luma=15, threshold_chroma=17)
+    number = sorted(RASTERS_1001).index(name)
+    scene = Scene(280 + number, 1920, rows, background=6.5)
+    scene.add(220, 400, 18.0)
+    scene.add(1050, 1130, 42.5)
+    scene.add(1580, 1760, 13.75)
+    raster_rows(stimulus, raster, scene, 1, start)
+
+    # Send the second frame after the raster's 45 blank lines
+    second = Scene(285 + number, 1920, rows, background=5.0)
+    second.add(650, 950, 26.25)
+    raster_rows(stimulus, raster, second, 1 + rows + VERTICAL_BLANKING, start)
+    return stimulus
+
+
+def case_raster_short_1001(name):
+    """One frame of two full-width rows of a 1080p59.94 raster after its schedule packet."""
+    raster, setting = raster_1001(name)
+    stimulus = Stimulus()
+    start = stimulus.base
+    first_tick = start + raster.line(1)
+    stimulus.schedule(first_tick - 4000, *RASTER_SETTINGS_1001[name])
+    stimulus.config(first_tick - 3000, baseline=100, penalty1=6, penalty2=84, threshold_luma=13, threshold_chroma=19)
+    scene = Scene(290 + sorted(RASTERS_1001).index(name), 1920, 2, background=5.5)
+    scene.add(320, 540, 22.5)
+    scene.add(1480, 1640, 39.25)
+    raster_rows(stimulus, raster, scene, 1, start)
+    return stimulus
+
+
+def shift_to_lateness(arrivals, setting, amount):
+    """Move beats 1 on by one amount, so that the worst word ends amount cycles past 48j + 640 + E."""
+    width = len(arrivals)
+    worst = max(arrivals[min(6 * word + 5, width - 1)] - 48 * word for word in range((width + 5) // 6))
+    shift = setting.deadline + amount - worst
+    return [0] + [arrival + shift for arrival in arrivals[1:]]
+
+
+# Rows of setting_late_window that are late, by cycles past their own deadline
+LATE_WINDOW_ROWS = {1: 1, 4: 26, 7: 27, 10: 13}
+
+
+def case_setting_late_window():
+    """A frame of 11 full rows at L = 18,522 and E = 224 on the 1080p60 raster at 1.25 GHz, with rows late by
+    1 and 13 cycles, one at the window's edge (26, so words end at 48j + 890) and one a cycle beyond it,
+    then a frame at E = 296, where the window is empty, with a row one cycle late."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    raster = Raster(*RASTERS["1080p60_1250"])
+    setting = model.LineSetting(18522, 224)
+    width = 1920
+    rows = 1 + max(LATE_WINDOW_ROWS)
+    check_on_time(raster, setting, range(1, rows + 1), width)
+    stimulus.schedule(start + raster.line(1) - 4000, 18522, 224)
+    stimulus.config(start + raster.line(1) - 3000, baseline=84, penalty1=9, penalty2=96)
+    scene = Scene(301, width, rows, background=6.0)
+    scene.add(280, 560, 19.5)
+    scene.add(1200, 1330, 35.25)
+    scene.add(1700, 1790, 8.0)
+
+    def late_rows(row, line):
+        arrivals = raster.arrivals(line, width)
+        if row not in LATE_WINDOW_ROWS:
+            return arrivals
+        return shift_to_lateness(arrivals, setting, LATE_WINDOW_ROWS[row])
+    last_tick = raster_rows(stimulus, raster, scene, 1, start, late_rows)
+
+    # Take E to its limit of 296 at the same L, in the blanking. Row 1 is late by one cycle, which is past
+    # 48j + 890, so neither it nor row 0 is specified, while rows 2 and 3 must leave correct.
+    widest = model.LineSetting(18522, 296)
+    stimulus.schedule(last_tick + 20000, 18522, 296)
+    scene = Scene(302, width, 4, background=5.0)
+    scene.add(500, 760, 24.0)
+    start = blank_start(setting, last_tick) + 400 - raster.line(0)
+    check_on_time(raster, widest, range(4), width)
+
+    def one_late(row, line):
+        arrivals = raster.arrivals(line, width)
+        return shift_to_lateness(arrivals, widest, 1) if row == 1 else arrivals
+    raster_rows(stimulus, raster, scene, 0, start, one_late)
+    return stimulus
+
+
+# Rows of setting_cut_window that are late, by cycles past their own deadline
+CUT_WINDOW_ROWS = {1: 150, 4: 75, 7: 151, 9: 150}
+
+
+def case_setting_cut_window():
+    """A frame of 10 full rows at L = 16,400 with E = 100, its limit L - 16,300, so that the late window is 150
+    cycles and a late row's last beats leave after the tick that ends its view period. Rows at the window's
+    edge and inside it are cut off by a real tick, and the last row by the fourth internal tick. Another row is
+    a cycle beyond the window. Every other row closes each word at exactly 48j + 740."""
+    stimulus = Stimulus()
+    width = 1920
+    setting = model.LineSetting(16400, 100)
+    assert model.line_setting_from_packet(model.packet_from_line_setting(16400, 100)) == setting
+    rows = 1 + max(CUT_WINDOW_ROWS)
+
+    # Send the packets, then the frame on 8-cycle beats
+    first_tick = stimulus.base + 30000
+    stimulus.schedule(first_tick - 20000, 16400, 100)
+    stimulus.config(first_tick - 19000, baseline=72, penalty1=8, penalty2=100, threshold_luma=20)
+    scene = Scene(311, width, rows, background=5.5)
+    scene.add(260, 520, 20.5)
+    scene.add(1450, 1560, 34.0)
+    scene.add(1840, 1900, 11.5)
+    tick = first_tick
+    for row in range(rows):
+        arrivals = shift_to_lateness([8 * x for x in range(width)], setting, CUT_WINDOW_ROWS.get(row, 0))
+        stimulus.row(tick, scene.beats(row), arrivals, frame_start=row == 0)
+        last_tick = tick
+        tick += setting.line_periods[row % 2]
+
+    # Send a frame of two rows after the blanking, which must leave correct
+    scene = Scene(312, width, 2, background=4.5)
+    scene.add(700, 980, 15.0)
+    tick = blank_start(setting, last_tick) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), [8 * x + (600 if x else 0) for x in range(width)], frame_start=row == 0)
+        tick += setting.line_periods[row % 2]
+    return stimulus
+
+
+def fifo_change(configuration_beats):
+    """A frame at L = 22,226 and E = 224, then configuration beats 7 cycles apart, the last a schedule packet for
+    L = 18,522, ending exactly D(before) - D(new) + 7 cycles before a frame of five rows on the 1080p60 raster
+    at 1.25 GHz. The beats are held for the larger D and the line starts for the smaller, so all are in the
+    timestamp FIFO when the line start of row 3 arrives."""
+    stimulus = Stimulus()
+    start = stimulus.base
+    long_raster = Raster(*RASTERS["1080p50_1250"])
+    raster = Raster(*RASTERS["1080p60_1250"])
+    long_setting = model.LineSetting(22226, 224)
+    setting = model.LineSetting(18522, 224)
+    width = 1920
+
+    # Run a frame at the larger D
+    stimulus.schedule(start + long_raster.line(1) - 4000, 22226, 224)
+    stimulus.config(start + long_raster.line(1) - 3000, baseline=76, penalty1=8, penalty2=88)
+    scene = Scene(321, width, 3, background=6.0)
+    scene.add(340, 610, 16.5)
+    last_tick = raster_rows(stimulus, long_raster, scene, 1, start)
+
+    # Send the configuration beats as late as the smaller D allows before the next frame start
+    frame_start = blank_start(long_setting, last_tick)
+    last_beat = frame_start - (long_setting.latency - setting.latency + model.SETTING_CHANGE_GAP)
+    for number in range(configuration_beats - 1):
+        cycle = last_beat - 7 * (configuration_beats - 1 - number)
+        stimulus.config(cycle, baseline=4 * number + 20, penalty1=3 + number % 5, penalty2=60 + 2 * number,
+                        threshold_luma=10 + number, threshold_chroma=14)
+    stimulus.schedule(last_beat, 18522, 224)
+
+    # Check that every beat is still held when row 3 starts
+    row_three = frame_start + raster.line(3) - raster.line(0)
+    assert last_beat - 7 * (configuration_beats - 1) + long_setting.latency > row_three
+    assert frame_start + setting.latency > row_three
+
+    scene = Scene(322, width, 5, background=5.0)
+    scene.add(420, 700, 21.75)
+    scene.add(1500, 1620, 37.5)
+    raster_rows(stimulus, raster, scene, 0, frame_start - raster.line(0))
+    return stimulus
+
+
+def case_setting_fifo_limit():
+    """Twelve configuration beats and the line starts of rows 0 to 3 fill the timestamp FIFO's 16 entries across
+    a change to a smaller D."""
+    return fifo_change(model.FIFO_DEPTH - 4)
+
+
+def case_setting_fifo_over():
+    """Thirteen configuration beats, one more than setting_fifo_limit, so the line start of row 3 is discarded."""
+    return fifo_change(model.FIFO_DEPTH - 3)
+
+
 # Bad cases, which the bench must reject
 
 def case_long_setting():
@@ -1487,6 +1698,14 @@ CASE_BUILDERS = {
     "raster_short_1080p50_1250": lambda: case_raster_short("1080p50_1250"),
     "setting_extremes": case_setting_extremes,
     "setting_cut": case_setting_cut,
+    "raster_1080p5994_1100": lambda: case_raster_1001("1080p5994_1100"),
+    "raster_1080p5994_1250": lambda: case_raster_1001("1080p5994_1250"),
+    "raster_short_1080p5994_1100": lambda: case_raster_short_1001("1080p5994_1100"),
+    "raster_short_1080p5994_1250": lambda: case_raster_short_1001("1080p5994_1250"),
+    "setting_late_window": case_setting_late_window,
+    "setting_cut_window": case_setting_cut_window,
+    "setting_fifo_limit": case_setting_fifo_limit,
+    "setting_fifo_over": case_setting_fifo_over,
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
