@@ -154,6 +154,7 @@ ci:
 	$(MAKE) --no-print-directory four-state-setting
 	$(MAKE) --no-print-directory four-state-setting-bad
 	$(MAKE) --no-print-directory bench-setting-bad
+	$(MAKE) --no-print-directory four-state-setting-fifo-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
 # late row's last word before any row has written it, so the run shows whether the view side's control
@@ -388,6 +389,12 @@ SETTING_CASES := raster_1080p60_1100 raster_1080p50_1100 raster_1080p60_1250 ras
 	setting_change setting_reset setting_limits setting_late short_internal_later setting_extremes setting_cut
 SETTING_CASES_DIR := $(FOUR_STATE_DIR)/setting_cases
 
+# Cases of review V4, V5 and V7: late rows inside, at the edge of and beyond the late window at L = 18,522
+# with E = 224 and E = 296, cut-off rows at L = 16,400 with E = 100, the timestamp FIFO at its 16 entries and
+# one event over them across a change to a smaller D, and the short 1080p59.94 rasters at both clocks
+SETTING_CASES += setting_late_window setting_cut_window setting_fifo_limit setting_fifo_over \
+	raster_short_1080p5994_1100 raster_short_1080p5994_1250
+
 .PHONY: four-state-setting
 four-state-setting:
 	mkdir -p $(SETTING_CASES_DIR)
@@ -419,6 +426,43 @@ four-state-setting-bad:
 	test "$$(grep -cE '^cycle [0-9]+: end, ([0-9]+) beats seen of \1, 0 errors$$' $(SETTING_BAD_DIR)/check.log)" -eq 1
 	grep -qx 'FAIL: the four-state run lost beats' $(SETTING_BAD_DIR)/check.log
 	@echo "The four-state check failed on the unreset active setting as it should"
+
+# The full 1080p59.94 raster cases, with their 45 blank lines and second frame, in four states and in two.
+# They take about 28 s together, so CI runs only their short forms, in four-state-setting.
+RASTER_5994_CASES := raster_1080p5994_1100 raster_1080p5994_1250
+
+.PHONY: four-state-raster-5994
+four-state-raster-5994:
+	mkdir -p $(SETTING_CASES_DIR)
+	@rm -f $(SETTING_CASES_DIR)/failed_5994.txt
+	@for case in $(RASTER_5994_CASES); do \
+		$(MAKE) --no-print-directory four-state-case-$$case REVIEW_CASES_DIR=$(SETTING_CASES_DIR) \
+			|| echo $$case >> $(SETTING_CASES_DIR)/failed_5994.txt; \
+	done
+	@test ! -e $(SETTING_CASES_DIR)/failed_5994.txt || { echo "FAIL: $$(xargs < $(SETTING_CASES_DIR)/failed_5994.txt) failed"; exit 1; }
+	@echo "Both 1080p59.94 raster cases passed in four states and in two states from every start"
+
+# setting_fifo_limit must fail on a timestamp FIFO that holds one event fewer. Row 3's line start then finds
+# the FIFO full and is discarded, so the row's 1,920 beats are missing. The loss shows in two states, so the
+# run from all zeros already fails the target's case and the four-state run is not reached.
+SETTING_FIFO_BAD_DIR := $(SETTING_CASES_DIR)/fifo_15
+SETTING_FIFO_BAD_RTL = $(patsubst rtl/output_timing.sv,$(SETTING_FIFO_BAD_DIR)/output_timing.sv,$(RTL))
+
+.PHONY: four-state-setting-fifo-bad
+four-state-setting-fifo-bad:
+	@echo "Running setting_fifo_limit on a timestamp FIFO of 15 entries"
+	mkdir -p $(SETTING_FIFO_BAD_DIR)
+	sed "s/assign full = (stored == 5'd16) | ((stored == 5'd15) \& retired);/assign full = (stored == 5'd15) | ((stored == 5'd14) \& retired);/" \
+		rtl/output_timing.sv > $(SETTING_FIFO_BAD_DIR)/output_timing.sv
+	! cmp -s rtl/output_timing.sv $(SETTING_FIFO_BAD_DIR)/output_timing.sv
+	@test "$(SETTING_FIFO_BAD_RTL)" != "$(RTL)" || { echo "FAIL: RTL has no rtl/output_timing.sv to replace"; exit 1; }
+	! $(MAKE) --no-print-directory four-state-case-setting_fifo_limit RTL="$(SETTING_FIFO_BAD_RTL)" \
+		REVIEW_CASES_DIR=$(SETTING_FIFO_BAD_DIR) FOUR_STATE_STARTS=0 > $(SETTING_FIFO_BAD_DIR)/check.log 2>&1
+	grep -E '^(Two-state run|cycle [0-9]+: end|beats:|FAIL)' $(SETTING_FIFO_BAD_DIR)/setting_fifo_limit_two_state_0.log $(SETTING_FIFO_BAD_DIR)/check.log
+	grep -m 1 '^ERROR: cycle [0-9]*: missing beat' $(SETTING_FIFO_BAD_DIR)/setting_fifo_limit_two_state_0.log
+	grep -qE '^cycle [0-9]+: end, 13454 beats seen of 15374, ' $(SETTING_FIFO_BAD_DIR)/setting_fifo_limit_two_state_0.log
+	tail -n 1 $(SETTING_FIFO_BAD_DIR)/setting_fifo_limit_two_state_0.log | grep -qx 'BENCH FAIL'
+	@echo "setting_fifo_limit failed on the 15-entry FIFO as it should"
 
 # The bench's checks of D must reject expected beats that leave 49,200 cycles after their input across a
 # change of setting (fixed_latency, run after lowbits, so that a later case of a run fails the run), and a
