@@ -278,13 +278,13 @@ V3               medium   The frame-gap rule for a smaller D lets two   Taken: D
                           cycles between beats, as this engine's input
                           does, discards the frame start and loses the
                           frame.
-V4               medium   The late-row window does not move with E. At  Taken. Line period setting gives the late    Not built: no late case at a setting other
-                          a setting a row is on time up to 48j + 640 +  window as 250 - E past the row's own         than the reset one (listed)
-                          E, but its outcomes hold only up to 48j +     deadline (words by 48j + 890), Cut-off rows
-                          890, so at E = 208 a row may be only 42       says so, and the Interface gives the line
-                          cycles late, and from E = 250 no late row has store margin as 296 - E.
-                          specified outcomes. Video timing and the
-                          input window and Cut-off rows still promise
+V4               medium   The late-row window does not move with E. At  Taken. Line period setting gives the late    Cases ``setting_late_window`` (L = 18,522,
+                          a setting a row is on time up to 48j + 640 +  window as 250 - E past the row's own         rows late by 1, 13, 26 and 27 at E = 224,
+                          E, but its outcomes hold only up to 48j +     deadline (words by 48j + 890), Cut-off rows  by 1 at E = 296) and
+                          890, so at E = 208 a row may be only 42       says so, and the Interface gives the line    ``setting_cut_window`` (L = 16,400, E =
+                          cycles late, and from E = 250 no late row has store margin as 296 - E.                     100, cut-off rows at the window's edge,
+                          specified outcomes. Video timing and the                                                   inside it and a cycle beyond) pass (run
+                          input window and Cut-off rows still promise                                                61)
                           them for rows late by up to 250 cycles. At L
                           = 18,522, E = 296, a row whose word 319 ends
                           at 16,300 is 52 cycles late: one section
@@ -296,10 +296,10 @@ V4               medium   The late-row window does not move with E. At  Taken. L
                           read. The Interface's Where requests meet
                           still gives 296 cycles of line store margin,
                           which is 296 - E.
-V5               medium   The FIFO rule (at most 16 events within any D Taken: the events of both frames count       Not built: no FIFO-limit case across a
-                          cycles) does not say which D applies around a against the FIFO's 16 within the larger D,   change (listed)
-                          change to a smaller D, where old events stay  in the Specification and the Interface.
-                          for D(before). At 1.25 GHz, the last row of a
+V5               medium   The FIFO rule (at most 16 events within any D Taken: the events of both frames count       Cases ``setting_fifo_limit`` (16 entries
+                          cycles) does not say which D applies around a against the FIFO's 16 within the larger D,   across a change to a smaller D) and
+                          change to a smaller D, where old events stay  in the Specification and the Interface.      ``setting_fifo_over`` (one event over, row
+                          for D(before). At 1.25 GHz, the last row of a                                              3's line start discarded) pass (run 61)
                           frame at L = 22,226 at t = 0, 13
                           configuration beats 7 cycles apart with the
                           last (a schedule packet for L = 18,522) at t1
@@ -321,8 +321,8 @@ V6               medium   The limit E <= L - 16,284 does not keep the   Taken in
                           tick. At the reset setting the same step had
                           16 cycles in hand.
 V7               low      E = 208 leaves 6 cycles at 148.5 MHz, and the Taken: E = 224 serves 148.5 and 148.35 MHz   Bench cases of the table's 60 and 50 Hz
-                          table gives no setting for the 1000/1001      at 1.25 GHz (22 and 6 cycles in hand), and   settings (run 52); no 59.94 Hz case
-                          rasters. A 1080p59.94 source at 1.25 GHz      both tables give the 59.94 Hz settings. The
+                          table gives no setting for the 1000/1001      at 1.25 GHz (22 and 6 cycles in hand), and   settings (run 52) and of its 59.94 Hz
+                          rasters. A 1080p59.94 source at 1.25 GHz      both tables give the 59.94 Hz settings. The  settings at both clocks (run 61)
                           (148.35 MHz, line of 18,537.0 cycles, L =     49.95 Hz rasters are not in the tables.
                           18,541) with the table's E = 208 ends word
                           319 at 16,170, 10 cycles late, so every row

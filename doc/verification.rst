@@ -149,7 +149,7 @@ Run            Purpose
                (The ``short`` case, below)
 ============== ================================================================================
 
-Seven of the runs carry cases of the line period setting after their own case, in the same run: ``spacing`` the short 1080p60 raster at 1.1 GHz, ``subpixel`` the short 1080p50 raster at 1.1 GHz, ``edges`` the short 1080p60 raster at 1.25 GHz, ``lowbits`` the short 1080p50 raster at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, and ``reset`` ``setting_reset``. A short raster case (``raster_short_*``) is one frame of two full-width rows of its raster after the schedule packet. The full raster cases, with their 45 blank lines and second frame, ``setting_late``, ``short_internal_later``, ``setting_extremes`` and ``setting_cut`` run with the simulator in ``make four-state-setting`` and ``make mutants-setting`` and in CI, and not in the sign-off bench, because sign-off repeats each of its runs from four starts on two netlists, and the full raster cases took the twelve runs from 3.6 to 9.3 million cycles (run 52). The sign-off design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
+Seven of the runs carry cases of the line period setting after their own case, in the same run: ``spacing`` the short 1080p60 raster at 1.1 GHz, ``subpixel`` the short 1080p50 raster at 1.1 GHz, ``edges`` the short 1080p60 raster at 1.25 GHz, ``lowbits`` the short 1080p50 raster at 1.25 GHz, ``config`` ``setting_change`` and ``setting_limits``, and ``reset`` ``setting_reset``. A short raster case (``raster_short_*``) is one frame of two full-width rows of its raster after the schedule packet. The full raster cases, with their 45 blank lines and second frame, ``setting_late``, ``short_internal_later``, ``setting_extremes`` and ``setting_cut`` run with the simulator in ``make four-state-setting`` and ``make mutants-setting`` and in CI, and not in the sign-off bench, because sign-off repeats each of its runs from four starts on two netlists, and the full raster cases took the twelve runs from 3.6 to 9.3 million cycles (run 52). The sign-off design check allows at most twelve runs, and a thirteenth failed it (``bench/runs: 13 runs (at most 12)``). The cases of the setting's review (Cases of the setting's review, below) are not in the sign-off bench either. They run with the simulator only, the six shorter ones in ``make four-state-setting`` and CI, and the full 1080p59.94 rasters in ``make four-state-raster-5994``. The first case of each run is the case that the run had before, from the same reset, so it gives the same beats. ``workload`` stays alone and at the reset setting, because its figures are the sustained line period of 16,296 cycles and D = 49,200.
 
 Both design files run ``late_short`` in place of ``late``, because the sign-off bench takes at most twelve runs and an extra bench does not count at a release. ``late_short`` carries every frame of ``late``, so the twelve runs still reach every beat that release 1.3's reached. In release 1.4 only the patched copy's design file ran ``late_short``, and ``design.json`` kept ``late`` up to release 1.5.
 
@@ -533,13 +533,76 @@ On the RTL of release 1.6 (commit 53edcd2 with 00a2e1b), each of the nine cases 
 
 ``make bench-setting-bad`` shows the bench's checks of D failing on two bad cases that ``model/make_cases.py`` writes into the build folder. ``fixed_latency`` is ``setting_change`` with every beat expected 49,200 cycles after its input. It runs after ``lowbits`` in one run, which passes, and the run fails with ``ERROR: expected beat of input cycle 135368 leaves 49200 cycles later, not D = 66978 of its setting``. ``long_setting`` is a frame at L = 22,226 on 16,296-cycle lines, and fails with ``ERROR: beat of input cycle 20296 has D = 66978, not below four line periods of 16296``.
 
+Cases of the setting's review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Findings V4, V5 and V7 of the setting's review (Design review, Release 1.6) have cases of their own, written by ``model/make_cases.py`` like the others. The 1080p59.94 rasters take 148.35 MHz pixels, so pixel x of line n arrives at floor((2,200n + x) r) cycles with r = 1,001/135 at 1.1 GHz and 5,005/594 at 1.25 GHz. The generator checks every one of the 27 phases of their line start against the word deadline, not only the lines that the case sends. At 1.25 GHz the worst word ends 218 cycles after 48j + 640, which leaves 6 of the 224 cycles of E, and at 1.1 GHz 602 cycles before it.
+
+================================ ========= ========== ==================================================
+Case                             Beats     Cycles     What it checks
+================================ ========= ========== ==================================================
+``raster_1080p5994_1100``        11,522    899,483    1080p59.94 at 1.1 GHz (lines of 16,312 and 16,313
+                                                      cycles, beats 7 or 8 apart) at L = 16,316, E = 0,
+                                                      D = 49,248, two frames of 3 full rows 45 blank
+                                                      lines apart
+``raster_1080p5994_1250``        11,522    1,021,545  1080p59.94 at 1.25 GHz (18,537 and 18,538, beats 8
+                                                      or 9 apart) at L = 18,541, E = 224, D = 55,923
+``raster_short_1080p5994_1100``  3,842     100,166    one frame of two full rows of each raster after
+``raster_short_1080p5994_1250``  3,842     113,230    its packet
+``setting_late_window``          28,803    428,331    11 full rows on the 1080p60 raster at 1.25 GHz
+                                                      (L = 18,522, E = 224). Rows 1, 10 and 4 are late
+                                                      by 1, 13 and 26 cycles past 48j + 864 (row 4 at
+                                                      the window's edge, 48j + 890) and row 7 by 27,
+                                                      one cycle beyond the window. A frame at E = 296,
+                                                      where the window is empty, has row 1 late by 1.
+``setting_cut_window``           23,042    345,760    10 full rows of 8-cycle beats at L = 16,400 and
+                                                      E = 100, the limit L - 16,300, which leaves a
+                                                      window of 150 cycles. Rows 1 and 9 are late by 150
+                                                      (the edge), row 4 by 75 and row 7 by 151, and every
+                                                      other row ends each word at exactly 48j + 740.
+``setting_fifo_limit``           15,374    339,045    a frame at L = 22,226 and E = 224, then 12
+                                                      configuration beats 7 cycles apart, the last a
+                                                      schedule packet for L = 18,522, exactly 11,119
+                                                      cycles (D(before) - D(new) + 7) before a frame of 5
+                                                      full rows. The 12 beats and the line starts of rows
+                                                      0 to 3 fill the 16 entries of the timestamp FIFO.
+``setting_fifo_over``            13,455    339,045    the same with 13 configuration beats
+================================ ========= ========== ==================================================
+
+The outcomes that the model expects follow Specification, Line period setting. A row late by at most 250 - E cycles past its own deadline leaves every beat D cycles after it arrived, the row before it leaves as its limited input pair, and its own pixels are not specified except for fillers. A row later than 48j + 890 leaves its pixels and those of the row before it not specified, and the model still expects their beats at D and every other row rendered. The rows of each case come out as follows:
+
+=========================== =========================== =========================== ======================
+Case and frame              Rendered                    Input pair                  Not specified
+=========================== =========================== =========================== ======================
+``setting_late_window``, 0  2, 5, 8                     0, 3, 9                     1, 4, 10 (late), 6, 7
+                                                                                    (beyond and the row
+                                                                                    before it)
+``setting_late_window``, 1  2, 3                                                    0, 1
+``setting_cut_window``, 0   2, 5                        0, 3, 8                     1, 4, 9 (late), 6, 7
+``setting_cut_window``, 1   0, 1
+``setting_fifo_over``, 1                                                            0, 1, 2, 4 (row 3
+                                                                                    leaves no beat)
+=========================== =========================== =========================== ======================
+
+No row can be cut off at L = 18,522. The view side issues pixel x of a row when the beat of pixel x - 4 arrives no later than L - 313 cycles after its line start (L - 297 for the last row of a frame), and a row whose words end by 48j + 890 has its last beat by 16,202 cycles, so a row inside the window is cut off only at L below about 16,500. ``setting_cut_window`` therefore runs at L = 16,400. There row 1 leaves pixels 1,909 to 1,919 as fillers, row 4 pixel 1,919 and the last row, cut off by the fourth internal tick, pixels 1,911 to 1,919, 21 filler beats in all. Row 7, one cycle beyond the window, has no specified fillers, and the bench checks only the times and sideband bits of its beats.
+
+In ``setting_fifo_limit`` the configuration beats are held for the larger D (66,978) and are still in the FIFO when the line start of row 3 arrives, 55,555 cycles after the frame start. Within any 55,866 cycles (the smaller D) at most 15 events arrive, so a rule that counted only the new D would not see the limit. ``setting_fifo_over`` adds one configuration beat, and the line start of row 3 finds 16 entries and is discarded. Row 3 then leaves no beat, the frame's pixels are not specified, and every other beat leaves at its D.
+
+``make four-state-setting`` runs the six shorter cases with the others. Each of them took 4.8 to 11.2 s for its six runs, 51 s together, and the target took 227 s for its seventeen cases while a sign-off run shared the machine (run 61). ``make four-state-raster-5994`` runs the two full 1080p59.94 rasters in four states and from the same five two-state starts, in 36 s, and CI does not run it, so that ``make ci`` grows by about one minute and not by one and a half. ``make four-state-setting-fifo-bad`` runs ``setting_fifo_limit`` on a copy of ``output_timing`` whose FIFO is full at 15 entries, and succeeds only when the run loses exactly the 1,920 beats of row 3:
+
+.. code-block:: text
+
+   cycle 339045: end, 13454 beats seen of 15374, 1920 errors
+   beats: 1920 missing, 0 with other data or sideband bits, 0 unexpected; first error at cycle 293197
+   ERROR: cycle 293197: missing beat of input cycle 237331, expected config 0 frame_start 0 line_start 1 line_end 0 data 64a518a604
+
 Checks and results
 ~~~~~~~~~~~~~~~~~~
 
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the twenty-six cases exactly
+``make cases-check``                            the model writes each of the forty cases exactly
                                                 as committed in ``tests/cases/``, and no other
 ``make model-test``                             the self-test passes, and fails on each of its ten
                                                 planted faults
@@ -767,7 +830,7 @@ Target                   Runs
                          ``four-state-short-row``, ``four-state-short-row-bad``,
                          ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``,
                          ``four-state-setting``, ``four-state-setting-bad``,
-                         ``bench-setting-bad``
+                         ``bench-setting-bad``, ``four-state-setting-fifo-bad``
 ``make ci-flow``         ``place``, ``equivalence``, ``early`` (both sign-off configurations
                          on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
