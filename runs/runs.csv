@@ -58,3 +58,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 56_clean_signoff_16,2026-12-24,48bd4a8,signoff,46.3,0.0,8.2,,0,87754,14860,clean clone of 309062b rebuilt DEF e381f9a3... byte for byte; make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7: SIGNOFF PASS at 1.25 GHz (30) and 1.1 GHz (31; 3 faults) with lock frozen and record compared; clone brought to 48bd4a8 (no sign-off input changed) for views and project checks: all pass; 154 min; make release not run; CI .ci/run on 48bd4a8 with empty HOME passed in 23 min 21 s
 58_setting_mutants,2026-12-24,17a0b86,bench,,,,,,,,52 mutants planted in the line period setting logic with the simulator in two states: 35 caught (setting_cut and setting_extremes added for 11 of them); 15 accepted with reasons read from the RTL (not proved formally); reset_period and due_equal open; make mutants-setting fails on them; no new line or branch unreached in coverage
 59_integration_16,2026-12-24,e7d8140,views,46.3,,8.2,,,87754,14860,views and read-back of release 1.6 at both grades: 198 of 198 group slacks within 0.9 ps; video outputs: flow stricter than sign-off by 28.2 to 46.1 ps; bus tables with the setting's rows; scan trace follows CKINVDC and finds 22178 flops in 16 chains; shift passes
+61_review_cases,2026-12-24,a9bfa5c,bench,,,,,,,,cases of review V4 V5 and V7 with the simulator in four states and from five two-state starts on the RTL of release 1.6: setting_late_window; setting_cut_window (21 fillers); setting_fifo_limit (16 FIFO entries across a change to a smaller D); setting_fifo_over (row 3 line start discarded); 1080p59.94 rasters at both clocks and their short forms; all pass; four-state-setting-fifo-bad fails the limit case on a 15-entry FIFO as it should; make ci not run as a whole
