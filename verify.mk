@@ -442,6 +442,25 @@ four-state-raster-5994:
 	@test ! -e $(SETTING_CASES_DIR)/failed_5994.txt || { echo "FAIL: $$(xargs < $(SETTING_CASES_DIR)/failed_5994.txt) failed"; exit 1; }
 	@echo "Both 1080p59.94 raster cases passed in four states and in two states from every start"
 
+# four-state-raster-5994 must fail, naming both cases, on configuration registers whose active setting keeps
+# its value in reset, as in four-state-setting-bad
+RASTER_5994_BAD_DIR := $(SETTING_CASES_DIR)/raster_5994_unreset
+RASTER_5994_BAD_RTL = $(patsubst rtl/config_registers.sv,$(RASTER_5994_BAD_DIR)/config_registers.sv,$(RTL))
+
+.PHONY: four-state-raster-5994-bad
+four-state-raster-5994-bad:
+	@echo "Running the 1080p59.94 rasters on configuration registers whose active setting has no reset"
+	mkdir -p $(RASTER_5994_BAD_DIR)
+	sed 's/schedule_active <= SCHEDULE_RESET;/schedule_active <= schedule_active;/' rtl/config_registers.sv \
+		> $(RASTER_5994_BAD_DIR)/config_registers.sv
+	! cmp -s rtl/config_registers.sv $(RASTER_5994_BAD_DIR)/config_registers.sv
+	@test "$(RASTER_5994_BAD_RTL)" != "$(RTL)" || { echo "FAIL: RTL has no rtl/config_registers.sv to replace"; exit 1; }
+	! $(MAKE) --no-print-directory four-state-raster-5994 RTL="$(RASTER_5994_BAD_RTL)" \
+		SETTING_CASES_DIR=$(RASTER_5994_BAD_DIR) FOUR_STATE_STARTS=0 > $(RASTER_5994_BAD_DIR)/check.log 2>&1
+	grep -E '^(Two-state run|cycle [0-9]+: end|FAIL)' $(RASTER_5994_BAD_DIR)/check.log
+	grep -qx 'FAIL: raster_1080p5994_1100 raster_1080p5994_1250 failed' $(RASTER_5994_BAD_DIR)/check.log
+	@echo "four-state-raster-5994 failed on both cases as it should"
+
 # setting_fifo_limit must fail on a timestamp FIFO that holds one event fewer. Row 3's line start then finds
 # the FIFO full and is discarded, so the row's 1,920 beats are missing. The loss shows in two states, so the
 # run from all zeros already fails the target's case and the four-state run is not reached.
