@@ -588,7 +588,7 @@ No row can be cut off at L = 18,522. The view side issues pixel x of a row when 
 
 In ``setting_fifo_limit`` the configuration beats are held for the larger D (66,978) and are still in the FIFO when the line start of row 3 arrives, 55,555 cycles after the frame start. Within any 55,866 cycles (the smaller D) at most 15 events arrive, so a rule that counted only the new D would not see the limit. ``setting_fifo_over`` adds one configuration beat, and the line start of row 3 finds 16 entries and is discarded. Row 3 then leaves no beat, the frame's pixels are not specified, and every other beat leaves at its D.
 
-``make four-state-setting`` runs the six shorter cases with the others. Each of them took 4.8 to 11.2 s for its six runs, 51 s together, and the target took 227 s for its seventeen cases while a sign-off run shared the machine (run 61). ``make four-state-raster-5994`` runs the two full 1080p59.94 rasters in four states and from the same five two-state starts, in 36 s, and CI does not run it, so that ``make ci`` grows by about one minute and not by one and a half. ``make four-state-setting-fifo-bad`` runs ``setting_fifo_limit`` on a copy of ``output_timing`` whose FIFO is full at 15 entries, and succeeds only when the run loses exactly the 1,920 beats of row 3:
+``make four-state-setting`` runs the six shorter cases with the others. Each of them took 4.8 to 11.2 s for its six runs, 51 s together, and the target took 227 s for its seventeen cases while a sign-off run shared the machine (run 61). ``make four-state-raster-5994`` runs the two full 1080p59.94 rasters in four states and from the same five two-state starts, in 36 s, and CI does not run it, so that ``make ci`` grows by about one minute and not by one and a half. ``make four-state-raster-5994-bad`` runs that target on the configuration registers of ``four-state-setting-bad`` and succeeds only when it names both cases as failed. ``make four-state-setting-fifo-bad`` runs ``setting_fifo_limit`` on a copy of ``output_timing`` whose FIFO is full at 15 entries, and succeeds only when the run loses exactly the 1,920 beats of row 3:
 
 .. code-block:: text
 
