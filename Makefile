@@ -368,12 +368,46 @@ video-outputs:
 	@echo "Timing the video outputs of $(VIDEO_OUTPUTS_LAYOUT) as the flow's final report does"
 	mkdir -p $(VIDEO_OUTPUTS_DIR)
 	$(VIDEO_OUTPUTS_SESSION) FINAL_TIMING_REPORT=$(VIDEO_OUTPUTS_LAYOUT)/reports/asap7/$(TOP)/base/6_timing.rpt \
-		SLACKS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/flow_slacks.tsv \
+		SLACKS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/flow_slacks.tsv PATHS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/flow_paths.rpt \
 		$(call run_check_script,scripts/flow_port_slack.tcl,$(VIDEO_OUTPUTS_DIR)/flow.log) \
 		|| { tail -20 $(VIDEO_OUTPUTS_DIR)/flow.log; exit 1; }
 	grep "^Flow timing:" $(VIDEO_OUTPUTS_DIR)/flow.log
 	python3 scripts/video_output_timing.py --flow-slacks $(VIDEO_OUTPUTS_DIR)/flow_slacks.tsv \
 		--flow-sdc $(VIDEO_OUTPUTS_LAYOUT)/results/asap7/$(TOP)/base/6_1_fill.sdc --signoff $(VIEWS_CHECK_RUN)
+
+# The worst video output paths of both sides, split into their terms: period and uncertainty, the launch register's
+# clock arrival, the data path, the reference register's arrival, pessimism removal and the output budget.
+# Sign-off's side is a session like its own on the grade's run, one corner at a time.
+VIDEO_OUTPUTS_CORNERS := slow:SS fast:FF
+VIDEO_OUTPUTS_TERMS = python3 scripts/video_output_timing.py --flow-slacks $(VIDEO_OUTPUTS_DIR)/flow_slacks.tsv \
+	--flow-sdc $(VIDEO_OUTPUTS_LAYOUT)/results/asap7/$(TOP)/base/6_1_fill.sdc --signoff $(VIEWS_CHECK_RUN) \
+	--signoff-paths $(foreach pair,$(VIDEO_OUTPUTS_CORNERS),$(VIDEO_OUTPUTS_DIR)/signoff_paths_$(lastword $(subst :, ,$(pair))).rpt)
+
+.PHONY: video-outputs-terms
+video-outputs-terms: video-outputs
+	@echo "Timing the same video output paths in sessions like sign-off's on $(VIEWS_CHECK_RUN)"
+	for pair in $(VIDEO_OUTPUTS_CORNERS); do \
+		flow=$${pair%%:*}; corner=$${pair##*:}; \
+		ends() { awk -v corner=$$flow -v side=$$1 '$$1 == corner && $$2 == side {print $$4}' $(VIDEO_OUTPUTS_DIR)/flow_slacks.tsv; }; \
+		SIGNOFF_RUN=$(VIEWS_CHECK_RUN) SIGNOFF_CORNER=$$corner PATH_PORTS='vout_*' \
+			PATH_ENDS_max="$$(ends max)" PATH_ENDS_min="$$(ends min)" \
+			PATHS_OUT=$(abspath $(VIDEO_OUTPUTS_DIR))/signoff_paths_$$corner.rpt \
+			openroad -no_init -no_splash -threads 4 -exit scripts/signoff_port_paths.tcl \
+			> $(VIDEO_OUTPUTS_DIR)/signoff_paths_$$corner.log 2>&1 \
+			|| { tail -20 $(VIDEO_OUTPUTS_DIR)/signoff_paths_$$corner.log; exit 1; }; \
+		grep "^Sign-off paths:" $(VIDEO_OUTPUTS_DIR)/signoff_paths_$$corner.log; \
+	done
+	$(VIDEO_OUTPUTS_TERMS) --flow-paths $(VIDEO_OUTPUTS_DIR)/flow_paths.rpt
+
+# The terms must fail to add up on a flow path report without its pessimism removal lines
+.PHONY: video-outputs-terms-bad
+video-outputs-terms-bad:
+	@echo "Splitting the video output paths with the flow's pessimism removal taken out of its report"
+	grep -v "clock reconvergence pessimism" $(VIDEO_OUTPUTS_DIR)/flow_paths.rpt > $(VIDEO_OUTPUTS_DIR)/flow_paths_bad.rpt
+	$(VIDEO_OUTPUTS_TERMS) --flow-paths $(VIDEO_OUTPUTS_DIR)/flow_paths_bad.rpt > $(VIDEO_OUTPUTS_DIR)/terms_bad.log 2>&1; \
+		test $$? -eq 1 || { cat $(VIDEO_OUTPUTS_DIR)/terms_bad.log; exit 1; }
+	grep "do not add up" $(VIDEO_OUTPUTS_DIR)/terms_bad.log
+	@echo "The terms refused the report as they should"
 
 # The session must stop where it does not give the final report's worst setup slack, here a report 10 ps better
 .PHONY: video-outputs-bad

@@ -43,6 +43,7 @@ foreach side {max min} {
 # Write the worst setup and hold slack into the ports at each corner
 set ports [get_ports $::env(FLOW_PORTS)]
 set output [open $::env(SLACKS_OUT) w]
+set worst {}
 foreach corner $corners {
     foreach side {max min} {
         set path [lindex [find_timing_paths -to $ports -path_delay $side -scenes $corner -sort_by_slack] 0]
@@ -53,7 +54,20 @@ foreach corner $corners {
         set port [get_full_name [get_property $path endpoint]]
         puts $output [join [list $corner $side $slack $port] \t]
         puts "Flow timing: $corner $side $slack ps at $port"
+        lappend worst $corner $side $port
     }
+}
+
+# Write each worst path with its clock paths, for the terms against sign-off
+if {[info exists ::env(PATHS_OUT)]} {
+    set paths [open $::env(PATHS_OUT) w]
+    foreach {corner side port} $worst {
+        with_output_to_variable text [list report_checks -to [get_ports $port] -path_delay $side -scenes $corner \
+            -format full_clock_expanded -fields {input} -digits 3]
+        puts $paths $text
+    }
+    close $paths
+    puts "Flow timing: worst paths in $::env(PATHS_OUT)"
 }
 
 # Write the early and late clock arrival at the flow's reference register, which the budgets count from
