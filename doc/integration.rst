@@ -173,6 +173,8 @@ All figures are in ps. Input groups count from the port to the first register, o
 
 Against release 1.5 at the same 1.25 GHz, the clock tree and the paths between the pin buffers and the port registers are new. The input groups moved by −81.1 ps (``vin_line_end``) to +29.3 ps (``vin_config``) of setup at SS, the output groups by −5.7 ps (``vout_valid``) to +81.5 ps (``vout_data``), and in most groups hold moved the other way. Up to 19 ps of each change comes from the reference arrivals, which moved from 379.6 and 440.3 ps at SS in run 46 to 396.6 and 459.5 ps. The plane bus gained 7.9 ps of setup. The least port hold at FF is now 15.9 ps on ``scan_in``, against 13.5 ps on ``vin_data`` in release 1.5. Apart from the plane bus, the worst port setup at SS is on ``vin_data`` (bit 2) at both grades, 126.0 ps at 1.25 GHz and 191.0 ps at 1.1 GHz, against 143.5 ps on ``vout_data`` in release 1.5 at 1.25 GHz. From release 1.3's routing the specification had estimated +143.6 ps on ``vin_data`` and +205.4 ps on ``vout_data`` at 800 ps (*Specification*, Timing budgets), and run 54 measured +126.0 and +225.0 ps.
 
+The layout flow's own reports time the video outputs more strictly than the table above, so their ``vout_*`` slacks read lower. On release 1.6 at 800 ps the flow reads 44.0 ps less setup and 46.1 ps less hold at SS, and 28.2 and 28.6 ps less at FF, than run 54 (run 62). At 1.1 GHz the difference is the same once sign-off's 60 ps of extra setup is set aside. Both timers count the output budgets from a reference register's clock arrival, but from opposite sides of the derates. Sign-off takes the late arrival for setup and the early one for hold (Clock). The flow's timer takes the early arrival for setup and the late one for hold, and removes the pessimism only on the clock path that the reference shares with the output register. The flow's reference, ``u_reverse.new_minimum_4[10]``, sits behind the reverse path's clock gate and shares only the first three buffers of the tree with the output registers, so 45.6 ps of its spread at SS stays in the flow's slack. On release 1.5 the difference was 14.5 ps of setup and 27.5 ps of hold at SS (run 51), and run 62 works out from those figures that the flow's reference then shared about twice as much of the tree. The models and the hand-off constraints follow sign-off, so take the figures above and not the flow's.
+
 Plane bus
 ---------
 

@@ -58,3 +58,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 56_clean_signoff_16,2026-12-24,48bd4a8,signoff,46.3,0.0,8.2,,0,87754,14860,clean clone of 309062b rebuilt DEF e381f9a3... byte for byte; make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7: SIGNOFF PASS at 1.25 GHz (30) and 1.1 GHz (31; 3 faults) with lock frozen and record compared; clone brought to 48bd4a8 (no sign-off input changed) for views and project checks: all pass; 154 min; make release not run; CI .ci/run on 48bd4a8 with empty HOME passed in 23 min 21 s
 58_setting_mutants,2026-12-24,17a0b86,bench,,,,,,,,52 mutants planted in the line period setting logic with the simulator in two states: 35 caught (setting_cut and setting_extremes added for 11 of them); 15 accepted with reasons read from the RTL (not proved formally); reset_period and due_equal open; make mutants-setting fails on them; no new line or branch unreached in coverage
 59_integration_16,2026-12-24,e7d8140,views,46.3,,8.2,,,87754,14860,views and read-back of release 1.6 at both grades: 198 of 198 group slacks within 0.9 ps; video outputs: flow stricter than sign-off by 28.2 to 46.1 ps; bus tables with the setting's rows; scan trace follows CKINVDC and finds 22178 flops in 16 chains; shift passes
+62_video_outputs_trace,2026-12-24,7d5b637,views,46.3,,8.2,,,87754,14860,video outputs of release 1.6 in the flow and in sessions like sign-off's (runs 54 and 55) split into terms: sign-off counts the budgets from the reference register's late arrival for setup and early for hold; the flow's timer the other way with pessimism removal only to clkbuf_3_0_0_clk (18.3 ps SS); flow stricter by 44.0/46.1 ps SS and 28.2/28.6 ps FF at both grades; growth from release 1.5 mostly pessimism removal lost (about 40 to 18 ps; worked out from run 51); no script fault; constraints and layout unchanged
