@@ -539,6 +539,24 @@ bench-early-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_EARLY_BAD_DIR)/ahead.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the early frame on both copies as it should"
 
+# Listed misses of release 1.6's RTL. setting_early_far starts a frame 100 cycles earlier than the fall of D
+# allows. Specification, Where the setting meets traffic, still wants its beats in order and none before D,
+# but the output side gives a row up 384 cycles after its tick and the frame's first row never leaves. The
+# target fails until the RTL is mended, so CI does not run it.
+SETTING_MISSES := setting_early_far
+SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
+
+.PHONY: setting-misses
+setting-misses:
+	mkdir -p $(SETTING_MISSES_DIR)
+	@rm -f $(SETTING_MISSES_DIR)/failed.txt
+	@for case in $(SETTING_MISSES); do \
+		$(MAKE) --no-print-directory four-state-case-$$case REVIEW_CASES_DIR=$(SETTING_MISSES_DIR) \
+			|| echo $$case >> $(SETTING_MISSES_DIR)/failed.txt; \
+	done
+	@test ! -e $(SETTING_MISSES_DIR)/failed.txt || { echo "FAIL: $$(xargs < $(SETTING_MISSES_DIR)/failed.txt) failed"; exit 1; }
+	@echo "Every listed miss now passes: take it off the list"
+
 # Mutants of the line period setting. Each mutant of the list is planted in a copy of its file in the build
 # folder and run in two states from all zeros, one run after another until one fails. Every run of the list
 # must pass first without a mutant, and a mutant that survives fails the target unless the list gives a reason.

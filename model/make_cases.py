@@ -1318,7 +1318,11 @@ SETTING_EARLY_AHEAD = 20
 
 # Cases whose frames may start before the output of a beat taken with a larger D. The bench judges only
 # the order and the earliest time of such a frame's beats.
-EARLY_FRAME_CASES = {"setting_early"}
+EARLY_FRAME_CASES = {"setting_early", "setting_early_far"}
+
+# Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
+# frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
+SETTING_EARLY_FAR_AHEAD = 100
 
 
 def case_setting_early(ahead=SETTING_EARLY_AHEAD):
@@ -1771,6 +1775,7 @@ CASE_BUILDERS = {
     "setting_cut": case_setting_cut,
     "longest_period": case_longest_period,
     "setting_early": case_setting_early,
+    "setting_early_far": lambda: case_setting_early(SETTING_EARLY_FAR_AHEAD),
     "raster_1080p5994_1100": lambda: case_raster_1001("1080p5994_1100"),
     "raster_1080p5994_1250": lambda: case_raster_1001("1080p5994_1250"),
     "raster_short_1080p5994_1100": lambda: case_raster_short_1001("1080p5994_1100"),
