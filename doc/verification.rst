@@ -821,7 +821,15 @@ The last two survivors are caught by two cases of run 60, and the second of them
 
 ``make bench-early-bad`` shows the early-frame judgement failing. It runs ``setting_early`` in four states on two copies of ``output_timing``: one with release 1.5's due test, which fails with ``has not left in order``, and one whose coded pixels leave one cycle ahead of their gap, where 270 of the early frame's 289 beats leave before D.
 
-Note that ``rtl/`` meets this outcome only for a frame that starts a little early. A scan of how early the frame starts, on ``rtl/`` (6, 7, 8, 20, 60, 70, 80 and 85 cycles, one bench run each, with the cases written to the build folder) passed. At 90, 95, 100 and 1,000 cycles the first row's line start left more than 84 cycles after D, after the output side had given up on the row (384 cycles after the tick that hands it over), so the row's 95 coded pixels never left and its line start carried 0 in every component. No committed case has a frame that starts 90 cycles or more early.
+Note that ``rtl/`` meets this outcome only for a frame that starts a little early. A scan of how early the frame starts, on ``rtl/`` (6, 7, 8, 20, 60, 70, 80 and 85 cycles, one bench run each, with the cases written to the build folder) passed. At 90, 95, 100 and 1,000 cycles the first row's line start left more than 84 cycles after D, after the output side had given up on the row (384 cycles after the tick that hands it over), so the row's 95 coded pixels never left and its line start carried 0 in every component. ``setting_early_far`` keeps this as a listed miss: it is ``setting_early`` with the frame 100 cycles early, and ``make setting-misses`` runs it in four states and fails (not in CI). On ``rtl/`` at commit 22dbd6e:
+
+.. code-block:: text
+
+   early: 1 frames, 194 of 289 beats seen in order, 0 of them before D, the others at most 19992 cycles after D
+   beats: 95 missing, 7 with other data or sideband bits, 0 unexpected; first error at cycle 247772
+   ERROR: cycle 231571: unspecified beat of input cycle 182276, view 0 luma 0 outside 4 to 1019
+
+The RTL breaks two promises there: the early frame's beats do not all leave, and the line start's components are outside the video codes 4 to 1,019, which hold for unspecified beats too. The row's line start leaves after the output side's claim limit (``CLAIM_LIMIT`` in ``output_timing``, 384 cycles after the tick that hands the row over) has passed, so the row is given up. This cause was read from the logs and the RTL, and was not traced signal by signal. Release 1.6 is not changed for it, because the traffic breaks the rule on a smaller D, and the fix belongs in the next RTL release with a new layout.
 
 ``longest_period`` and ``setting_early`` run in ``make four-state-setting`` and in CI, each in about 11 s (one four-state and five two-state runs), and ``make bench-early-bad`` takes 5 s. On the shared machine ``make four-state-setting`` took 2 min 19 s with its thirteen cases (run 60).
 
