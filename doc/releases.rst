@@ -1,7 +1,7 @@
 Releases
 ========
 
-``stereo_rerender`` has been released seven times, as releases 1.0 to 1.6. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone in the project's folder, with the lock and the record compared, and by a release run with the release bars. Release 1.5 was signed off in the same way at 1.25 GHz (800 ps) as well, on the same layout. Releases 1.0, 1.1, 1.3 and 1.5 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
+``stereo_rerender`` has been released seven times, as releases 1.0 to 1.6. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone in the project's folder, with the lock and the record compared, and by a release run with the release bars. Releases 1.5 and 1.6 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5 and 1.6 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
 
 Release history
 ---------------
@@ -375,8 +375,8 @@ Release 1.6 adds the line period setting, a line timer period L and a pass delay
      - 64,313 and 87,754
      - the same layout
 
-The routed DEF has the SHA-256 e381f9a3b6738ff3..., the same with 4 and 8 threads (run 53). Runs 54 and 55 signed it off in the working build with ``--record``. Run 56 ran ``make signoff`` from a clean clone: its sign-off runs on 309062b gave SIGNOFF PASS at both grades with the lock, the frozen table and the record compared, and its views and project checks ran after the clone was brought forward to 48bd4a8, the release commit, which changes no input of the layout or of sign-off. ``make release`` was not run on that build and is open.
+The routed DEF has the SHA-256 e381f9a3b6738ff3..., the same with 4 and 8 threads (run 53). Runs 54 and 55 signed it off in the working build with ``--record``. Run 56 ran ``make signoff`` from a clean clone: its sign-off runs on 309062b gave SIGNOFF PASS at both grades with the lock, the frozen table and the record compared, and its views and project checks ran after the clone was brought forward to 48bd4a8, the release commit, which changes no input of the layout or of sign-off. ``make release`` on the same build then passed at both grades with the release bars (run 57).
 
 Rebuild release 1.6 from a clean clone of its commit with ``make signoff``, which runs the two configurations one after the other with 12 jobs each by default, and ``make release``. ``SIGNOFF_SIDE_BY_SIDE=1`` runs them side by side, the second 10 minutes after the first. Each call writes one log per configuration, ``build/signoff_GRADE.DATE-TIME.log``, and refuses to start while another call uses the same folders.
 
-Release 1.6 leaves open the release run (``make release``) on run 56's build, the scan patterns of its chains (no pattern generator), the 74.25 MHz 1080p24, 25 and 30 rasters, which are outside the setting's range, review V5 (no case overflows the FIFO across a change of D), the surviving mutants of the setting's logic listed in *Verification* (run 58), and the items carried from earlier releases (README, Status).
+Release 1.6 leaves open the scan patterns of its chains (no pattern generator), the 74.25 MHz 1080p24, 25 and 30 rasters, which are outside the setting's range, and the items carried from earlier releases (README, Status). Runs 60 to 62 came after the release and change no file of its layout. They added the cases of review V4, V5 and V7 (run 61), which pass on its RTL, and tests that catch the two mutants of the setting's logic that run 58 left open (run 60). Run 60 also found a miss in release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row and sends its line start with components of 0, against *Specification*, Where the setting meets traffic. ``setting_early_far`` keeps it as a listed miss, and the next RTL release must mend it. Run 62 traced why the flow times the video outputs more strictly than sign-off.

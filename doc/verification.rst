@@ -163,7 +163,7 @@ Coverage and mutants
 The sign-off command measures coverage and draws mutants over all the runs. In run 22, on the RTL of release 1.1 and with all eleven runs, they reach 99.1% of the RTL's lines and 98.7% of its branches, and catch 28 of 30 drawn mutants and 20 of 20 in control logic. In run 11, on release 1.0's RTL and before ``lowbits`` was added, the figures were 99.1%, 98.6%, 28 of 30 and 20 of 20. Two mutants survive, and no test can catch either, for these reasons:
 
 * ``u_forward.path_minimum[6]`` stuck at 0 (``forward_path.sv``, the subtraction of M(x-1)). M(x) never exceeds 16: at the disparity that gave M(x-1), A(x,d) - M(x-1) is 0, so L(x,d) = C(x,d) <= 16. Bits 5 to 7 of the minimum are therefore always 0.
-* Bit 2 of the reset value of the input unit's schedule count (``video_input.sv``). The count saturates at 16,383 after reset and nothing reads it until the first line tick reloads it, so a reset value of 16,379 only shortens the climb to saturation.
+* Bit 2 of the reset value of the input unit's schedule count (``video_input.sv``). The count saturates at 16,383 after reset (32,767 from release 1.6, whose count has 15 bits), and nothing acts on it until the first line tick reloads it. Its readers (census, pass schedule, forward and reverse paths) compare it with counts below 512 or use its low bits inside passes, and no pass starts before the first tick. This reason was read from the RTL and not proved. A reset value of 16,379 (32,763 in release 1.6) therefore only shortens the climb to saturation. This was read from the RTL again for release 1.6, whose release runs (run 57) report the same two survivors.
 
 The sign-off command's own proof did not decide either within its time limit, so they stand as survivors.
 

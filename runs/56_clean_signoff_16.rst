@@ -98,4 +98,4 @@ The figures equal runs 54 and 55, as the record check found within its 2%. The c
 
 Project checks on 48bd4a8: every project check passed: scan shift through 16 chains of 1,386 to 1,387 flops (22,178), reset, cost store bench, bank latency, pin contract and its bad case, port buffers, spares, size breakdown, the four-state runs of ``limits``, ``short``, the Q3 cases and the eleven setting cases, and at each grade the targets (SLVT 15.2%, utilization 52.2%, 4-cycle reads, latency, plane bus, drop share, cell power), the bus figures (1,306 groups) and the read-back of the views (198 of 198 within 5 ps). ``scripts/signoff_verdict.py`` gave PASS for both runs. ``make signoff`` took 153 minutes 44 seconds.
 
-Not run on this build: ``make release``. The clean clone's sign-off took 119 minutes from the clone to the end of the second run, and there was no time left in the session for the two release runs, which take about as long. It is open.
+``make release`` was not run on this build in the same session, because the clean clone's sign-off took 119 minutes from the clone to the end of the second run and the release runs take about as long. It ran later on the same build as run 57 and passed at both grades.

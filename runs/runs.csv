@@ -56,6 +56,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 54_signoff_1250_16,2026-12-24,00a2e1b,signoff,46.3,0.0,8.2,,0,87754,14860,--record at 1.25 GHz: every check but frozen passed (28); frozen could not start without release 1.1's layout and passed after it (--only frozen); 98.63 mW; cells 27.48 mW (goal 28.0); 14860.3 um2
 55_signoff_1100_16,2026-12-24,00a2e1b,signoff,67.3,0.0,8.2,,0,87754,14860,--record at 1.1 GHz: every check but frozen passed (29; 3 faults caught); frozen passed after release 1.1's layout (--only frozen); 87.19 mW; cells 24.23 mW (goal 24.6); hold +8.2 ps (goal 7.565)
 56_clean_signoff_16,2026-12-24,48bd4a8,signoff,46.3,0.0,8.2,,0,87754,14860,clean clone of 309062b rebuilt DEF e381f9a3... byte for byte; make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7: SIGNOFF PASS at 1.25 GHz (30) and 1.1 GHz (31; 3 faults) with lock frozen and record compared; clone brought to 48bd4a8 (no sign-off input changed) for views and project checks: all pass; 154 min; make release not run; CI .ci/run on 48bd4a8 with empty HOME passed in 23 min 21 s
+57_release_16,2026-12-24,48bd4a8,release,46.3,0.0,8.2,,0,87754,14860,make release SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7 on run 56 build: SIGNOFF PASS with the release bars at 1.25 GHz (30 passed) and 1.1 GHz (31 passed; 3 faults caught); figures as run 56; 109 min
 58_setting_mutants,2026-12-24,17a0b86,bench,,,,,,,,52 mutants planted in the line period setting logic with the simulator in two states: 35 caught (setting_cut and setting_extremes added for 11 of them); 15 accepted with reasons read from the RTL (not proved formally); reset_period and due_equal open; make mutants-setting fails on them; no new line or branch unreached in coverage
 59_integration_16,2026-12-24,e7d8140,views,46.3,,8.2,,,87754,14860,views and read-back of release 1.6 at both grades: 198 of 198 group slacks within 0.9 ps; video outputs: flow stricter than sign-off by 28.2 to 46.1 ps; bus tables with the setting's rows; scan trace follows CKINVDC and finds 22178 flops in 16 chains; shift passes
 60_setting_mutants_2,2026-12-24,bca66d4,bench,,,,,,,,52 mutants of the line period setting with the simulator in two states: 37 caught (longest_period catches reset_period and setting_early catches due_equal with the bench's new early-frame judgement); 15 accepted as in run 58; none open; make mutants-setting passes in 4 min 41 s; rtl/ loses the first row of a frame that starts 90 or more cycles early; make ci passes in 22 min; repeated on c058b44

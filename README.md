@@ -25,23 +25,22 @@ Figures from the sign-off command on release 1.6's routed layout (DEF SHA-256 e3
 | SLVT share | at most 35% | at most 35% | 15.2% | the same layout |
 | Static IR drop | at most 2% | at most 2% | 0.88% | 1.00% |
 | Router violations, DRC, LVS | none | none | 0, 0, pass | 0, 0, pass |
-| Coverage, mutants | 90%, 85% | as at 1.1 GHz | 99.6% of lines, 99.4% of branches, 28 of 30 and 20 of 20 in control (run 56); the setting's own 52 mutants: 35 caught, 15 accepted with reasons, 2 open (run 58) | the same |
+| Coverage, mutants | 90%, 85% | as at 1.1 GHz | 99.6% of lines, 99.4% of branches, 28 of 30 and 20 of 20 in control (run 56); the setting's own 52 mutants: 37 caught, 15 accepted with reasons read from the RTL (run 60) | the same |
 | Timing models against sign-off | within 5 ps | within 5 ps | 198 of 198 group slacks, largest difference 0.9 ps (run 59) | 198 of 198, largest 0.9 ps (run 59) |
 
 ## Status
 
-Release 1.6 is commit **48bd4a8**. A clean clone of 309062b rebuilt the routed DEF byte for byte and started `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7`. Its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks, the three planted faults caught), with the lock, the frozen table and the record compared. The clone was brought forward to 48bd4a8 while they ran, which changes no file that sign-off or the layout reads (only project checks, cases outside the sign-off bench, records and documents), and `make signoff` ran its views and project checks there (run 56): every project check passed at both grades, and the whole `make signoff` took 154 minutes. The design is **signed off** as release 1.6 at both grades. `make release` was not run on that build within this session and is open. Commits after 48bd4a8 change only run records and documents.
+Release 1.6 is commit **48bd4a8**. A clean clone of 309062b rebuilt the routed DEF byte for byte and started `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7`. Its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks, the three planted faults caught), with the lock, the frozen table and the record compared. The clone was brought forward to 48bd4a8 while they ran, which changes no file that sign-off or the layout reads (only project checks, cases outside the sign-off bench, records and documents), and `make signoff` ran its views and project checks there (run 56): every project check passed at both grades, and the whole `make signoff` took 154 minutes. `make release` on the same build then gave SIGNOFF PASS with the release bars at both grades in 109 minutes (run 57). The design is **signed off** as release 1.6 at both grades. Commits after 48bd4a8 add tests, scripts, run records and documents (runs 57 and 60 to 62), and change no file of the layout.
 
-Closed: the line period setting in the specification, interface and RTL, reviewed (V1 to V10 in `doc/design_review.rst`); the failing case on release 1.5 (run 50) and the setting's cases at both clocks in two and four states with their bad cases (run 52); one layout at 800 ps with every register path met before the tree (run 53); both grades' sign-off with every goal (runs 54, 55); hand-off constraints that a top reads without the sign-off command's files (run 51); `make signoff` one run after the other by default.
+Closed: the line period setting in the specification, interface and RTL, reviewed (V1 to V10 in `doc/design_review.rst`); the failing case on release 1.5 (run 50) and the setting's cases at both clocks in two and four states with their bad cases (run 52); one layout at 800 ps with every register path met before the tree (run 53); both grades' sign-off with every goal (runs 54, 55); hand-off constraints that a top reads without the sign-off command's files (run 51); `make signoff` one run after the other by default; the release run (run 57); cases of review V4, V5 and V7, which pass (run 61); every mutant of the setting's logic caught or accepted with a reason (run 60); the video outputs' stricter timing in the flow traced (run 62).
 
 Open:
-- `make release` was not run on run 56's build in this session: the clean clone's sign-off took 119 minutes and the release runs take about as long. Release 1.6 is signed off by `make signoff`, and not yet by a release run with the release bars.
 - Scan patterns for the new chains: the project has no pattern generator, and `make check-scan` simulates the shift only.
 - The 74.25 MHz 1080p24, 25 and 30 rasters are outside the setting's range (Specification, Line period setting).
-- Two mutants of the setting's logic survive (`reset_period`, `due_equal`), so `make mutants-setting` fails and is not in CI; 15 others are accepted by reading the RTL, not by a formal proof (run 58).
-- Review V5 (the FIFO limit across a change of D), a cut-off row at a setting other than the reset one and the 59.94 Hz settings have no case (run 52).
-- The sign-off bench takes short raster cases; the full raster cases with their vertical blanking run in CI with the simulator (run 52).
-- The flow times the video outputs 44.0 ps (setup) and 46.1 ps (hold) more strictly than sign-off at SS on this layout at 800 ps, on the safe side, against 14.5 and 27.5 ps on release 1.5's (runs 51, 59); the growth is not traced. The timing models carry no power data.
+- A listed miss of release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row, and its line start leaves with components of 0, where Specification, Where the setting meets traffic, wants every beat in order and every component within 4 to 1,019 (`setting_early_far`, `make setting-misses`, not in CI; found in run 60). The traffic breaks the rule on a smaller D, and the fix needs a new RTL release and layout.
+- The 15 accepted mutants of the setting's logic rest on reasons read from the RTL, not on a formal proof, and `make mutants-setting` (5.5 minutes) is not in CI (run 60).
+- The sign-off bench takes short raster cases; the full 60 and 50 Hz raster cases with their vertical blanking run in CI with the simulator (run 52), and the full 59.94 Hz rasters in `make four-state-raster-5994`, outside CI (run 61).
+- The flow times the video outputs 44.0 ps (setup) and 46.1 ps (hold) more strictly than sign-off at SS at 800 ps, on the safe side. Run 62 traced it to the reference register's arrival, which the flow takes from the other side of the derates and shares only 18.3 ps of tree with the output registers; budgets on the ideal edge after the tree, as for the plane bus, would bring the flow within 1.5 ps in a later layout. The timing models carry no power data.
 - Power is measured on the workload at the reset setting, the densest activity that the rules allow; no raster case was given its own power run.
 - Known weaknesses of the benches are listed in `doc/verification.rst`; earlier releases' open items are in `doc/releases.rst`.
 
@@ -49,11 +48,11 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (23 minutes on a clean clone of 48bd4a8 with an empty HOME, beside other work): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
+| `make ci` | everything CI runs (22 minutes on a clean clone of 087d22a with an empty HOME, beside a release run): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
 | `make signoff` | layout to GDS, release 1.1's layout for the frozen table, the sign-off command in full on both configurations one after the other (`SIGNOFF_JOBS`, default 12; about 50 to 60 minutes a run and 20 GB), then the views from the runs, `make layout-checks` and `make grade-checks` at each grade. `SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side, 10 minutes apart; it needs about 35 GB free |
 | `make release` | both configurations with the release bars, in the same way |
 | `make views GRADE=1250` (or `1100`) | GDS, LEF, Liberty per corner and mode, netlist, SPEF, hand-off constraints per mode and corner and pin order, after the grade's sign-off run |
-| `make four-state-setting`, `make mutants-setting` | the setting's eleven cases in four and two states; the 52 mutants of the setting's logic (fails on its two open survivors) |
+| `make four-state-setting`, `make mutants-setting` | the setting's nineteen cases in four and two states; the 52 mutants of the setting's logic |
 | `python3 model/make_cases.py` | writes the bench cases in `tests/cases/` from the reference model |
 
 Every project check has a `-bad` target that shows it failing on a bad input. CI runs `.ci/run`, which calls `make ci`. `build/` may be a link to a folder elsewhere.
@@ -69,4 +68,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - `doc/integration.rst`: notes for the chip top at both grades
 - `doc/bus_plan.rst`, `doc/bus_tables.rst`, `doc/bus_tables_1250.rst`, `doc/spare_cells.rst`: buses and spare cells (tables generated)
 - `doc/releases.rst`: releases 1.0 to 1.6, their figures, limits, open items and how to rebuild each
-- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 56, 58 and 59)
+- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 62)
