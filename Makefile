@@ -422,6 +422,39 @@ video-outputs-bad:
 	grep "does not give the final report's worst max slack" $(VIDEO_OUTPUTS_DIR)/moved.log
 	@echo "The session refused the moved report as it should"
 
+# Power on a raster case instead of the sustained workload: the sign-off command's power check, run on a copy of
+# the grade's configuration whose workload is that case, on the built layout. Only the workload differs, so the
+# figures compare with the sign-off run's. raster-power takes a whole raster case with its blanking, and
+# raster-power-steady the lines of an eight-row frame where a row arrives, one is in its passes and one leaves.
+RASTER_POWER_CASE_1250 := raster_1080p60_1250
+RASTER_POWER_CASE_1100 := raster_1080p50_1100
+RASTER_STEADY_NAME_1250 := 1080p60_1250
+RASTER_STEADY_NAME_1100 := 1080p50_1100
+RASTER_PERIOD_1250 := 0.8
+RASTER_PERIOD_1100 := 0.909
+RASTER_POWER_DIR := $(BUILD)/raster_power
+
+define raster_power
+	@echo "Power of $(2) at the $(GRADE) MHz grade"
+	mkdir -p $(RASTER_POWER_DIR)
+	{ cat $(GRADE_CONFIG_$(GRADE)); printf '\n[power]\nworkload = "+test=%s"\n' $(2); $(3) } > $(RASTER_POWER_DIR)/$(1).toml
+	signoff run $(RASTER_POWER_DIR)/$(1).toml -j $(THREADS) --only power --out $(RASTER_POWER_DIR)/run_$(1) \
+		> $(RASTER_POWER_DIR)/run_$(1).log 2>&1 || { tail -20 $(RASTER_POWER_DIR)/run_$(1).log; exit 1; }
+	grep -E "^(PASS|FAIL)  power" $(RASTER_POWER_DIR)/run_$(1).log
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+		print("Raster power: %.2f mW, standard cells %.2f mW, over %.1f us" % (figures["power_mw"], \
+		figures["power_mw"] - figures["macro_power_mw"], figures["workload_ns"] / 1000))' \
+		$(RASTER_POWER_DIR)/run_$(1)/report.json
+endef
+
+.PHONY: raster-power raster-power-steady
+raster-power: $(FINAL_GDS)
+	$(call raster_power,raster_$(GRADE),$(RASTER_POWER_CASE_$(GRADE)),)
+
+raster-power-steady: $(FINAL_GDS)
+	$(call raster_power,steady_$(GRADE),raster_rows_$(RASTER_STEADY_NAME_$(GRADE)),\
+		(cd model && python3 -c 'import make_cases; print("from_ns = %s\nto_ns = %s" % tuple(make_cases.raster_steady_window("$(RASTER_STEADY_NAME_$(GRADE))", $(RASTER_PERIOD_$(GRADE)))))');)
+
 # Power by unit and class, clock gating coverage and SRAM clock activity of the sign-off run
 POWER_TABLE_DIR := $(BUILD)/power_table
 

@@ -977,6 +977,41 @@ def case_raster_short(name):
     return stimulus
 
 
+# Raster lines of case_raster_rows whose whole period has a row arriving, a row in its passes and a row leaving
+RASTER_STEADY_LINES = (5, 8)
+
+
+def case_raster_rows(name):
+    """One frame of eight full-width rows of a 1080p raster after its schedule packet, so that lines 5 to 8
+    carry the input, the passes and the output of three rows at once, as inside a real frame."""
+    raster = Raster(*RASTERS[name])
+    setting = model.line_setting_from_packet(model.packet_from_line_setting(*RASTER_SETTINGS[name]))
+    stimulus = Stimulus()
+    start = stimulus.base
+    rows = 8
+    check_on_time(raster, setting, range(rows + 1), 1920)
+
+    # Send the packets, then the frame
+    first_tick = start + raster.line(1)
+    stimulus.schedule(first_tick - 4000, *RASTER_SETTINGS[name])
+    stimulus.config(first_tick - 3000, baseline=84, penalty1=6, penalty2=88, threshold_luma=13, threshold_chroma=18)
+    scene = Scene(340 + sorted(RASTERS).index(name), 1920, rows, background=6.5)
+    scene.add(200, 460, 22.5)
+    scene.add(900, 1040, 41.75)
+    scene.add(1450, 1700, 14.0)
+    raster_rows(stimulus, raster, scene, 1, start)
+    return stimulus
+
+
+def raster_steady_window(name, period_ns, reset_cycles=16):
+    """Simulation times in ns of the steady lines of case_raster_rows, taking cycle 0 as the first edge after
+    the bench's reset cycles."""
+    raster = Raster(*RASTERS[name])
+    first, last = RASTER_STEADY_LINES
+    base = Stimulus().base + reset_cycles
+    return [round((base + raster.line(line)) * period_ns, 1) for line in (first, last)]
+
+
 def case_raster_1080p60_1100():
     return case_raster("1080p60_1100")
 
@@ -1784,6 +1819,8 @@ CASE_BUILDERS = {
     "setting_cut_window": case_setting_cut_window,
     "setting_fifo_limit": case_setting_fifo_limit,
     "setting_fifo_over": case_setting_fifo_over,
+    "raster_rows_1080p60_1250": lambda: case_raster_rows("1080p60_1250"),
+    "raster_rows_1080p50_1100": lambda: case_raster_rows("1080p50_1100"),
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
