@@ -426,6 +426,7 @@ video-outputs-bad:
 # the grade's configuration whose workload is that case, on the built layout. Only the workload differs, so the
 # figures compare with the sign-off run's. raster-power takes a whole raster case with its blanking, and
 # raster-power-steady the lines of an eight-row frame where a row arrives, one is in its passes and one leaves.
+# RASTER_STEADY_NAME_1100=1080p60_1100 takes the denser raster of the 1.1 GHz grade.
 RASTER_POWER_CASE_1250 := raster_1080p60_1250
 RASTER_POWER_CASE_1100 := raster_1080p50_1100
 RASTER_STEADY_NAME_1250 := 1080p60_1250
@@ -452,7 +453,7 @@ raster-power: $(FINAL_GDS)
 	$(call raster_power,raster_$(GRADE),$(RASTER_POWER_CASE_$(GRADE)),)
 
 raster-power-steady: $(FINAL_GDS)
-	$(call raster_power,steady_$(GRADE),raster_rows_$(RASTER_STEADY_NAME_$(GRADE)),\
+	$(call raster_power,steady_$(RASTER_STEADY_NAME_$(GRADE)),raster_rows_$(RASTER_STEADY_NAME_$(GRADE)),\
 		(cd model && python3 -c 'import make_cases; print("from_ns = %s\nto_ns = %s" % tuple(make_cases.raster_steady_window("$(RASTER_STEADY_NAME_$(GRADE))", $(RASTER_PERIOD_$(GRADE)))))');)
 
 # Power by unit and class, clock gating coverage and SRAM clock activity of the sign-off run

@@ -1821,6 +1821,7 @@ CASE_BUILDERS = {
     "setting_fifo_over": case_setting_fifo_over,
     "raster_rows_1080p60_1250": lambda: case_raster_rows("1080p60_1250"),
     "raster_rows_1080p50_1100": lambda: case_raster_rows("1080p50_1100"),
+    "raster_rows_1080p60_1100": lambda: case_raster_rows("1080p60_1100"),
 }
 
 RASTER_CASES = ["raster_" + name for name in sorted(RASTERS)]
