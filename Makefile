@@ -456,6 +456,12 @@ raster-power-steady: $(FINAL_GDS)
 	$(call raster_power,steady_$(RASTER_STEADY_NAME_$(GRADE)),raster_rows_$(RASTER_STEADY_NAME_$(GRADE)),\
 		(cd model && python3 -c 'import make_cases; print("from_ns = %s\nto_ns = %s" % tuple(make_cases.raster_steady_window("$(RASTER_STEADY_NAME_$(GRADE))", $(RASTER_PERIOD_$(GRADE)))))');)
 
+# The sustained workload itself, within its two lines where a row arrives, one is in its passes and one leaves
+.PHONY: workload-power-steady
+workload-power-steady: $(FINAL_GDS)
+	$(call raster_power,workload_steady_$(GRADE),workload,\
+		(cd model && python3 -c 'import make_cases; print("from_ns = %s\nto_ns = %s" % tuple(make_cases.workload_steady_window($(RASTER_PERIOD_$(GRADE)))))');)
+
 # Power by unit and class, clock gating coverage and SRAM clock activity of the sign-off run
 POWER_TABLE_DIR := $(BUILD)/power_table
 

@@ -1012,6 +1012,17 @@ def raster_steady_window(name, period_ns, reset_cycles=16):
     return [round((base + raster.line(line)) * period_ns, 1) for line in (first, last)]
 
 
+# Cadence lines of the workload with a row arriving, one in its passes and one leaving: rows 3 and 4 arrive
+# while rows 0 and 1 leave
+WORKLOAD_STEADY_LINES = (4, 6)
+
+
+def workload_steady_window(period_ns, reset_cycles=16):
+    """Simulation times in ns of the workload's steady lines, as raster_steady_window gives them."""
+    stimulus = Stimulus()
+    return [round((stimulus.line_tick(line) + reset_cycles) * period_ns, 1) for line in WORKLOAD_STEADY_LINES]
+
+
 def case_raster_1080p60_1100():
     return case_raster("1080p60_1100")
 
