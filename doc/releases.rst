@@ -379,4 +379,4 @@ The routed DEF has the SHA-256 e381f9a3b6738ff3..., the same with 4 and 8 thread
 
 Rebuild release 1.6 from a clean clone of its commit with ``make signoff``, which runs the two configurations one after the other with 12 jobs each by default, and ``make release``. ``SIGNOFF_SIDE_BY_SIDE=1`` runs them side by side, the second 10 minutes after the first. Each call writes one log per configuration, ``build/signoff_GRADE.DATE-TIME.log``, and refuses to start while another call uses the same folders.
 
-Release 1.6 leaves open the scan patterns of its chains (no pattern generator), the 74.25 MHz 1080p24, 25 and 30 rasters, which are outside the setting's range, and the items carried from earlier releases (README, Status). Runs 60 to 62 came after the release and change no file of its layout. They added the cases of review V4, V5 and V7 (run 61), which pass on its RTL, and tests that catch the two mutants of the setting's logic that run 58 left open (run 60). Run 60 also found a miss in release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row and sends its line start with components of 0, against *Specification*, Where the setting meets traffic. ``setting_early_far`` keeps it as a listed miss, and the next RTL release must mend it. Run 62 traced why the flow times the video outputs more strictly than sign-off.
+Release 1.6 leaves open the scan patterns of its chains (no pattern generator), the 74.25 MHz 1080p24, 25 and 30 rasters, which are outside the setting's range, and the items carried from earlier releases (README, Status). Runs 60 to 62 came after the release and change no file of its layout. They added the cases of review V4, V5 and V7 (run 61), which pass on its RTL, and tests that catch the two mutants of the setting's logic that run 58 left open (run 60). Run 60 also found a miss in release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row and sends its line start with components of 0, against *Specification*, Where the setting meets traffic. ``setting_early_far`` keeps it as a listed miss, and the next RTL release must mend it. Run 62 traced why the flow times the video outputs more strictly than sign-off. Run 63 measured power on raster traffic and found the standard cell power of steady lines above both grades' goals (41.5 mW at 1.25 GHz, 36.6 mW at 1.1 GHz in the workload's steady lines), which sign-off meets only as an average over the five-row workload with its ramp and drain.

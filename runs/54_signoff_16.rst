@@ -24,4 +24,4 @@ Mutants                                         28 of 30, 20 of 20        28 of 
 
 Every goal of both configurations was met. The standard cell power has 0.52 mW to spare at 1.25 GHz and 0.37 mW at 1.1 GHz, the closest goals of the release. Against release 1.5 (runs 46 and 47) the area grows by 351.6 um2, of which 110 um2 are the setting's synthesized cells and most of the rest hold delay cells (10,269 in the routed layout), and the standard cell power by 1.36 mW at 1.25 GHz. The lines that the old bench did not reach are the schedule packet's decode and limits in ``config_registers``, which the new runs reach (run 58).
 
-Power is that of the workload run, ``test=workload``, which keeps the reset setting and its 16,296-cycle lines. It is the densest activity that the rules allow, because every other setting has longer lines and the same pixels per line, so the figures bound the other rasters. No power figure was measured on a raster case.
+Power is that of the workload run, ``test=workload``, which keeps the reset setting and its 16,296-cycle lines. It is the densest activity that the rules allow, because every other setting has longer lines and the same pixels per line, so the figures bound the other rasters. No power figure was measured on a raster case. Run 63 later showed that this bound does not hold: the figure averages the five-row workload over its ramp and drain, and in steady lines the standard cells draw 36.7 to 41.5 mW at 1.25 GHz and 31.1 to 36.6 mW at 1.1 GHz.

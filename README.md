@@ -20,8 +20,8 @@ Figures from the sign-off command on release 1.6's routed layout (DEF SHA-256 e3
 | Cost store read latency | 4 cycles, every bank | as at 1.1 GHz | 4 cycles, all 15 banks | the same layout |
 | Cells | planned size = first synthesized count | as at 1.1 GHz | 64,313 synthesized (the planned size), 87,754 placed with 812 spares | the same layout |
 | Standard cell area with the spares | at most 15,300 um2 | at most 15,300 um2 | 14,860.3 um2 | 14,860.3 um2 |
-| Power on the workload at TT | at most 120 mW | at most 120 mW | 87.19 mW | 98.63 mW |
-| Standard cell power | at most 24.6 mW | at most 28.0 mW | 24.23 mW | 27.48 mW |
+| Power on the workload at TT | at most 120 mW | at most 120 mW | 87.19 mW; 100.60 mW in its steady lines (run 63) | 98.63 mW; 113.87 mW in its steady lines (run 63) |
+| Standard cell power | at most 24.6 mW | at most 28.0 mW | 24.23 mW over the workload run; 36.58 mW in its steady lines (run 63) | 27.48 mW over the workload run; 41.51 mW in its steady lines (run 63) |
 | SLVT share | at most 35% | at most 35% | 15.2% | the same layout |
 | Static IR drop | at most 2% | at most 2% | 0.88% | 1.00% |
 | Router violations, DRC, LVS | none | none | 0, 0, pass | 0, 0, pass |
@@ -30,9 +30,9 @@ Figures from the sign-off command on release 1.6's routed layout (DEF SHA-256 e3
 
 ## Status
 
-Release 1.6 is commit **48bd4a8**. A clean clone of 309062b rebuilt the routed DEF byte for byte and started `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7`. Its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks, the three planted faults caught), with the lock, the frozen table and the record compared. The clone was brought forward to 48bd4a8 while they ran, which changes no file that sign-off or the layout reads (only project checks, cases outside the sign-off bench, records and documents), and `make signoff` ran its views and project checks there (run 56): every project check passed at both grades, and the whole `make signoff` took 154 minutes. `make release` on the same build then gave SIGNOFF PASS with the release bars at both grades in 109 minutes (run 57). The design is **signed off** as release 1.6 at both grades. Commits after 48bd4a8 add tests, scripts, run records and documents (runs 57 and 60 to 62), and change no file of the layout.
+Release 1.6 is commit **48bd4a8**. A clean clone of 309062b rebuilt the routed DEF byte for byte and started `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7`. Its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks, the three planted faults caught), with the lock, the frozen table and the record compared. The clone was brought forward to 48bd4a8 while they ran, which changes no file that sign-off or the layout reads (only project checks, cases outside the sign-off bench, records and documents), and `make signoff` ran its views and project checks there (run 56): every project check passed at both grades, and the whole `make signoff` took 154 minutes. `make release` on the same build then gave SIGNOFF PASS with the release bars at both grades in 109 minutes (run 57). The design is **signed off** as release 1.6 at both grades. Commits after 48bd4a8 add tests, scripts, run records and documents (runs 57 and 60 to 63), and change no file of the layout.
 
-Closed: the line period setting in the specification, interface and RTL, reviewed (V1 to V10 in `doc/design_review.rst`); the failing case on release 1.5 (run 50) and the setting's cases at both clocks in two and four states with their bad cases (run 52); one layout at 800 ps with every register path met before the tree (run 53); both grades' sign-off with every goal (runs 54, 55); hand-off constraints that a top reads without the sign-off command's files (run 51); `make signoff` one run after the other by default; the release run (run 57); cases of review V4, V5 and V7, which pass (run 61); every mutant of the setting's logic caught or accepted with a reason (run 60); the video outputs' stricter timing in the flow traced (run 62).
+Closed: the line period setting in the specification, interface and RTL, reviewed (V1 to V10 in `doc/design_review.rst`); the failing case on release 1.5 (run 50) and the setting's cases at both clocks in two and four states with their bad cases (run 52); one layout at 800 ps with every register path met before the tree (run 53); both grades' sign-off with every goal (runs 54, 55); hand-off constraints that a top reads without the sign-off command's files (run 51); `make signoff` one run after the other by default; the release run (run 57); cases of review V4, V5 and V7, which pass (run 61); every mutant of the setting's logic caught or accepted with a reason (run 60); the video outputs' stricter timing in the flow traced (run 62); power on raster traffic measured (run 63).
 
 Open:
 - Scan patterns for the new chains: the project has no pattern generator, and `make check-scan` simulates the shift only.
@@ -41,7 +41,7 @@ Open:
 - The 15 accepted mutants of the setting's logic rest on reasons read from the RTL, not on a formal proof, and `make mutants-setting` (5.5 minutes) is not in CI (run 60).
 - The sign-off bench takes short raster cases; the full 60 and 50 Hz raster cases with their vertical blanking run in CI with the simulator (run 52), and the full 59.94 Hz rasters in `make four-state-raster-5994`, outside CI (run 61).
 - The flow times the video outputs 44.0 ps (setup) and 46.1 ps (hold) more strictly than sign-off at SS at 800 ps, on the safe side. Run 62 traced it to the reference register's arrival, which the flow takes from the other side of the derates and shares only 18.3 ps of tree with the output registers; budgets on the ideal edge after the tree, as for the plane bus, would bring the flow within 1.5 ps in a later layout. The timing models carry no power data.
-- Power is measured on the workload at the reset setting, the densest activity that the rules allow; no raster case was given its own power run.
+- **Standard cell power in steady traffic is above the release goals.** Sign-off judges power over the whole five-row workload, whose ramp and drain weigh more than half of it. Within its two steady lines the standard cells draw 41.51 mW at 1.25 GHz (goal 28.0) and 36.58 mW at 1.1 GHz (goal 24.6), and 36.66 and 35.52 mW on steady 1080p60 raster lines; total power stays under 120 mW (113.87 mW at most). The goals are met as the sign-off configuration measures them, so nothing is pending; a steady power window or a longer workload would make release 1.6 miss both (run 63).
 - Known weaknesses of the benches are listed in `doc/verification.rst`; earlier releases' open items are in `doc/releases.rst`.
 
 ## Using the repository
@@ -68,4 +68,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - `doc/integration.rst`: notes for the chip top at both grades
 - `doc/bus_plan.rst`, `doc/bus_tables.rst`, `doc/bus_tables_1250.rst`, `doc/spare_cells.rst`: buses and spare cells (tables generated)
 - `doc/releases.rst`: releases 1.0 to 1.6, their figures, limits, open items and how to rebuild each
-- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 62)
+- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 63)
