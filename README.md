@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures from the sign-off command on release 1.6's routed layout (DEF SHA-256 e381f9a3b673..., which every commit from 00a2e1b on builds): runs 54 (1.25 GHz) and 55 (1.1 GHz) in the working build, and run 56, a clean clone's `make signoff`, which rebuilt the same DEF. Power, drop and SRAM paths are estimates, because the SRAMs have typical-only views.
+Figures from the sign-off command on release 1.6's routed layout (DEF SHA-256 e381f9a3b673..., which every commit from 00a2e1b on builds): runs 54 (1.25 GHz) and 55 (1.1 GHz) in the working build, run 56, a clean clone's `make signoff`, which rebuilt the same DEF, and run 57, `make release` on that build, which gave the same figures. The steady-line power figures are run 63's, from the sign-off command's power check alone on the same layout. Power, drop and SRAM paths are estimates, because the SRAMs have typical-only views.
 
 | Target | 1.1 GHz (specification) | 1.25 GHz grade | Release 1.6 at 1.1 GHz | Release 1.6 at 1.25 GHz |
 |---|---|---|---|---|
