@@ -878,7 +878,7 @@ Target                       Release 1.6     Release 1.5
 
 ``function-1250`` runs the twelve runs of ``designs/stereo_rerender_1250.json``, which does not carry the new cases, so its time is unchanged.
 
-The cases of runs 60 and 61 add eight cases to ``four-state-setting``. It took 3 min 47 s with seventeen of its nineteen cases beside a release run (run 61), and the two cases of run 60 take about 11 s each, and ``bench-early-bad`` and ``four-state-setting-fifo-bad`` take about 5 s each. ``.ci/run`` on a clean clone of commit 087d22a with an empty ``HOME`` passed in 22 minutes beside the release run of run 57.
+The cases of runs 60 and 61 add eight cases to ``four-state-setting``. It took 3 min 47 s with seventeen of its nineteen cases beside a release run (run 61), and the two cases of run 60 take about 11 s each, and ``bench-early-bad`` and ``four-state-setting-fifo-bad`` take about 5 s each. ``.ci/run`` on a clean clone of commit 087d22a with an empty ``HOME`` passed in 22 minutes beside the release run of run 57. On commit 8bd9feb, with the power targets and their cases of run 63 (which CI does not run, though ``cases-check`` writes the cases), it passed in 25 minutes alone on the machine.
 
 One layout, closed at the 1.25 GHz grade, is signed off at both grades. Checks that depend on the clock take ``GRADE=1250`` (the default) or ``GRADE=1100``:
 
