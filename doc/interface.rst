@@ -112,16 +112,17 @@ Beat                                        ``vout_data``
 =========================================== ==================================================================
 Configuration beat                          the packet as it was taken
 Pixel beat of a rendered row                the synthesized pair, every component 4 to 1,019
-Pixel beat of the row before a late row     the input pair, every component limited to 4 to 1,019
+Pixel beat of the row before a late row     the input pair, every component limited to 4 to 1,019, unless that
+                                            row is itself late or short or follows a short row
 Pixel beat that a line tick cut off         black in both views, ``80040_80040`` in hexadecimal
 Pixel beat whose values are not specified   any code (Specification, section Video timing and the input
                                             window, says which rows these are)
 No beat                                     0
 =========================================== ==================================================================
 
-Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The FIFO takes the line-start beat of every row, every configuration beat, and every pixel beat that follows the previous taken beat by more than 9 cycles or follows a configuration beat. An event that arrives while 16 events are waiting is discarded. A discarded configuration beat is still applied to the pending set. Once one pixel event of a row is discarded, all later pixel events of that row are discarded, and the row's output stops at the beat before its first discarded event. At most 16 events within any D cycles are never discarded.
+Beats are replayed from a 16-entry timestamp FIFO and from 2-bit gap codes. The FIFO takes the line-start beat of every row, every configuration beat, and every pixel beat that follows the previous taken beat by more than 9 cycles or follows a configuration beat. An event that arrives while 16 events are waiting is discarded, and an event stops counting as waiting 2 cycles before it leaves. A discarded configuration beat is still applied to the pending set. Once one pixel event of a row is discarded, all later pixel events of that row are discarded, and the row's output stops at the beat before its first discarded event. Every other beat leaves as usual. At most 16 events within any D cycles are never discarded.
 
-A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair, with view 0 that row's left input pixel and view 1 its right input pixel. Each 10-bit component below 4 leaves as 4 and each one above 1,019 as 1,019, as for every other output pixel. Release 1.1 passed the pair unchanged. That section bounds how late the row may be for its timing to hold. The late row's own pixels are not specified, except those that the next line tick cuts off, which leave black.
+A row that is not on time (Specification, section Video timing and the input window) makes the row before it leave as the input pair, with view 0 that row's left input pixel and view 1 its right input pixel, unless that row is itself late or short, or follows a short row, in which case its pixels are not specified. Each 10-bit component below 4 leaves as 4 and each one above 1,019 as 1,019, as for every other output pixel. Release 1.1 passed the pair unchanged. That section bounds how late the row may be for its timing to hold. The late row's own pixels are not specified, except those that the next line tick cuts off, which leave black.
 
 A row with fewer words than the first row of its frame counts as late, and the pixels of the row after it are not specified either, because its census reads the words that the short row left out. Release 1.3 loads the disparities of the row before a late row as zeros, so that its control never depends on words not yet written, but it left the row after a short row open. Its fill followed the left-out words, and a simulation that reads a word never written as unknown lost that row and every later row up to the next reset. Release 1.4 loads that row's disparities as zeros too, so every later row leaves correct. The row's own pixels stay unspecified.
 
@@ -163,7 +164,8 @@ Configuration beat in mid-frame    Taken into the pending set, forwarded, used f
 Configuration beat and frame start The frame start makes the set active that was pending before it, so a packet
                                    must be taken before the frame-start beat to apply to that frame.
 Input beat outside the window      The row before it leaves as the input pair, each component limited to 4 to
-                                   1,019. Timing and sideband bits of every beat are kept.
+                                   1,019, unless that row is itself late or short or follows a short row. Timing
+                                   and sideband bits of every beat are kept.
 Line tick and a row still leaving  The tick ends the view side's work on row n-3. The pixels of the row that it
                                    has not issued leave black on their own beats. Release 1.2 sent 0.
 ================================== ==============================================================================

@@ -175,19 +175,21 @@ The engine produces correct pixels for a frame when all of these hold. They are 
 * every beat follows the previous taken beat of any kind by 7 cycles or more;
 * every row has W beats, the first carrying ``vin_line_start`` and the last ``vin_line_end``;
 * each row is on time: for every word j (beats 6j to 6j+5), the last beat of the word arrives no later than a = 48j + 640 cycles after the line start, which is 8x + 600 for the word's last beat x = 6j+5 (the row's last beat closes a shorter last word);
-* at most 16 timestamped events (below) arrive within any 49,200 cycles (when an event is discarded, the pixel values of its whole frame are not specified, while the timing rules below still hold);
+* at most 16 timestamped events (Output timing) arrive within any 49,200 cycles;
 * the next frame starts no earlier than 5 x 16,296 cycles after the line start of the previous frame's last row (four blank line periods; 1080p60 has 45).
 
-The output timing and the latency hold for any beat spacing of 7 cycles or more and any line period from 16,296 to 16,300 cycles, within the timestamp limit, for rows that are on time or late by at most 250 cycles. A longer period lets the line timer tick inside the row, which then loses its schedule. A row that is not on time has these outcomes when each of its words ends no later than 48j + 890 cycles after its line start, and they are tested:
+When an event is discarded, the pixel values of the frame in progress when it arrives are not specified, while the timing rules below still hold. A frame is in progress from its frame-start beat to the next one, so a configuration packet discarded in the vertical blanking belongs to the frame before it, and the next frame is correct with the packet applied. If the next frame starts earlier than the last rule allows, the pixel values of both frames are not specified, and the beats of the previous frame's last four rows can leave at other times or be lost.
+
+The output timing and the latency hold for any beat spacing of 7 cycles or more and any line period from 16,296 to 16,300 cycles, within the timestamp limit and the frame start rule, for rows that are on time or late by at most 250 cycles. A longer period lets the line timer tick inside the row, which then loses its schedule. A row that is not on time has these outcomes when each of its words ends no later than 48j + 890 cycles after its line start, and they are tested:
 
 * every beat of it and of every other row still leaves D cycles after it arrived, with its sideband bits;
-* the row before it leaves as the input pair (view 0 is the left input pixel, view 1 the right input pixel) with each 10-bit component limited to 4 to 1,019, because its census read the late row's words before they were written;
+* the row before it leaves as the input pair (view 0 is the left input pixel, view 1 the right input pixel) with each 10-bit component limited to 4 to 1,019, because its census read the late row's words before they were written, unless that row is itself late or short, or follows a short row, in which case its pixel values are not specified;
 * the pixel values of the late row itself are not specified, except for the pixels that the next tick cuts off, which leave black (Output timing, Cut-off rows);
 * all other rows are correct.
 
 The view side takes the input pair at phase 0 through the same limit as every interpolated sample (View synthesis), so a component below 4 leaves as 4 and one above 1,019 leaves as 1,019. Release 1.1 passed the input pair unchanged.
 
-A row with fewer words than the first row of its frame counts as late, and the pixel values of the row after it are not specified either, because its census reads the missing words. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified.
+A row with fewer words than the first row of its frame counts as late, and the pixel values of the row after it are not specified either, because its census reads the missing words. For a row later than 48j + 890, the line store can overwrite its words before the view side reads them (Latency), and the output of that row and of the row before it is not specified. Every other row is correct, with every beat D cycles after it arrived.
 
 The late row's words that the census reads early hold whatever an earlier row left in their ring positions, or nothing defined when no row has written there since power-up. That content reaches only the census, costs and disparities of the row before the late row, which leaves as its limited input pair. No control state may take a value from it: the view side takes the row tag's ``late`` bit at the row's start and loads that row's disparity groups as zeros, so its occlusion fill takes every pixel as kept at disparity 0 and sends the row's map at fixed times. Release 1.2 let the fill's control follow the unwritten word. A circuit then still gave the specified output, but a four-state simulation, which reads such a word as unknown, lost that row and every later row up to the next reset (run 31).
 
@@ -261,7 +263,7 @@ Every output beat leaves exactly D cycles after the input beat that it replaces,
 
 A pixel beat that follows the previous beat of any kind by 7, 8 or 9 cycles is stored with a 2-bit gap code (0, 1 and 2) in the line store. Every other beat is a timestamped event and goes through a 16-entry FIFO: the line-start beat of each row, every configuration beat, and a pixel beat after a longer gap or after a configuration beat (code 3). The output side replays a coded pixel at the time of the previous output beat plus its gap, and an event at its arrival plus D.
 
-The FIFO holds an event for exactly D cycles, so it holds all events when at most 16 arrive within any D cycles. Active 1080p60 lines have one event each, which leaves 12 for configuration beats. An event that arrives while the FIFO is full is discarded. A discarded configuration beat is still taken into the registers but is not forwarded. Once a pixel event of a row is discarded, every later pixel event of that row is discarded too, and the row's output stops before its first discarded pixel. Its other beats leave as usual.
+The FIFO holds an event for D - 2 cycles, from the edge that sampled it to 2 cycles before it leaves, so it holds all events when at most 16 arrive within any D cycles. Active 1080p60 lines have one event each, which leaves 12 for configuration beats. Interface, Output beats, gives what happens to an event that finds the FIFO full.
 
 Latency
 ~~~~~~~
@@ -284,7 +286,7 @@ Cut-off rows
 
 The view side works on row n-3 from the tick of period n to the tick of period n+1, real or internal. Let T be the edge of that second tick (the edge that sampled the line start, or the edge of the internal tick). The view side issues no pixel of the row after edge T+3, and it runs at most 4 pixels ahead of the output port, because its output queue holds 4 pixels. Pixel x of the row has therefore been issued when x < 4, or when the beat of pixel x-4 leaves at edge T+3 or earlier. Every later pixel of the row is a filler. It leaves at its own time with its own sideband bits, and both views carry black, luma 64 and chroma 512 (``vout_data`` = 80040_80040 in hexadecimal). Release 1.2 sent 0 in every component of a filler, a code that the display link reserves, and its value was not specified.
 
-A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
+A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified, and a frame that starts too soon after the previous frame's last row breaks them for both frames. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
 
 Line period setting
 -------------------
@@ -317,7 +319,7 @@ Timing of a setting
 
 Line schedule: a period's passes start at its pass tick, E cycles after the line tick. Schedule cycle c of the passes is input cycle c + E of the tick. The line store and output timing keep the tick's schedule. The passes of period n end by E + S + 8W + 160 = E + 16,280 cycles after the tick at W = 1,920, and the limit E <= L - 16,300 keeps that at least 16 cycles before the next tick, which comes at least L - 4 cycles later in a frame that meets the rules. That is release 1.5's margin at the reset setting (16,280 against 16,296). Every tag that a pass reads has shifted at the tick, before the pass starts.
 
-Video timing and the input window, at a setting: every line period in a frame is L - 4 or L - 3 cycles; each row is on time when the last beat of word j arrives no later than 48j + 640 + E cycles after the line start; the outcomes of a row that is not on time hold when each word ends no later than 48j + 890 cycles after its line start, which leaves a late row 250 - E cycles past its own deadline (26 at E = 224, none from E = 250); at most 16 events arrive within any D cycles, and across a change of D within any window as long as the larger D, because the FIFO holds each event for its own D; and the next frame starts no earlier than 5(L - 4) cycles after the line start of the previous frame's last row, with the L of the previous frame. The other rules stand as written.
+Video timing and the input window, at a setting: every line period in a frame is L - 4 or L - 3 cycles; each row is on time when the last beat of word j arrives no later than 48j + 640 + E cycles after the line start; the outcomes of a row that is not on time hold when each word ends no later than 48j + 890 cycles after its line start, which leaves a late row 250 - E cycles past its own deadline (26 at E = 224, none from E = 250); at most 16 events arrive within any D cycles, and across a change of D within any window as long as the larger D, because the FIFO holds each event for its own D less 2 cycles (Output timing); and the next frame starts no earlier than 5(L - 4) cycles after the line start of the previous frame's last row, with the L of the previous frame. The other rules stand as written.
 
 Latency at a setting. The lower bound: the last row of a frame reaches the view side at the third tick after its own, at most 3L cycles later, and the view side takes up to 300 cycles to its first output pixel, so D >= 3L + 300. The passes of row n-3 end by E + 16,280 cycles after the tick of period n-1, before the tick of period n. The upper bound (the line store overwrite, as in Latency, with a row n-3 whose words end at the latest legal time, E cycles after 48j + 640, and a row n of 7-cycle beats three periods of L - 4 later): word j of row n-3 is first used at 8(6j-2) + 600 + E + D cycles after its line start and overwritten at 3(L - 4) + 7(6j+389), so D + E <= 3(L - 4) + 608 at j = 255, that is 3L + 300 + E <= 3L + 596, or E <= 296. A row whose words end by 48j + 890 is at most 250 cycles past 48j + 640, within the same bound. The margin of Latency against the overwrite is therefore 296 - E cycles for a row that is on time. The reorder memory binds less: for a latest-legal row n-3 the check's writes and the view side's reads both move E cycles later, the reads because the view side runs at most 4 pixels ahead of that row's output, so its margin of 870 cycles stands. D = 3L + 300 is therefore constant for a given setting, and 4(L - 4) - D = L - 316 > 0, so D is below four line periods of any source that meets the period rule.
 
@@ -356,12 +358,12 @@ Frame start with a smaller D       Output cannot go back in time. Every beat tak
                                    leave at least 7 cycles before the frame start's own output, so the frame must
                                    start at least D(before) - D(new) + 7 cycles after the last beat taken before
                                    it, and the events of both frames count against the FIFO's 16 within the
-                                   larger D. The
-                                   sustained frame-to-frame case (blanking of four periods and more after the
-                                   last row, packet sent in the first half of the blanking) meets this for every
-                                   pair of settings in the table above. If a frame starts earlier, its beats
-                                   leave in the order they were taken, each no earlier than D after it arrived,
-                                   and their times and pixel values are not specified.
+                                   larger D. The sustained frame-to-frame case (blanking of four periods and more
+                                   after the last row, packet sent in the first half of the blanking) meets this
+                                   for every pair of settings in the table above. If a frame starts earlier, its
+                                   beats (every beat taken from its frame start to the next frame start, packets
+                                   included) leave in the order they were taken, each no earlier than D after it
+                                   arrived, and their times and pixel values are not specified.
 Frame start with a larger D        No condition. The output has a longer gap once.
 Reset in mid-traffic after a       Both copies return to the reset value, the timer stops until the next taken
 change                             line start, and no port takes a transfer while the logic behind it is in
