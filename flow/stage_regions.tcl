@@ -1,7 +1,9 @@
 # Register stages along the strip
 
-# Put every register stage in the region about one hop from the stage before, so that no hop is
-# longer than about 250 um. Each reset tree leaf goes to the region of the unit that it resets.
+# Put each register stage of the long buses in the region about one hop from the stage before, so
+# that the hops of those buses stay near 250 um. The reset tree's port and branch registers stay in the
+# input region by the reset port, and each leaf goes to the region of the unit that it resets. The east
+# branch therefore runs about 600 um to its leaves in one cycle, which its timing allows.
 set stage_regions {
     u_census_stage.valid_stage[1]        station_1
     u_census_stage.data_stage[1]         station_1

@@ -36,7 +36,8 @@ module output_timing
   localparam logic [STAMP_BITS-1:0] REPLAY_START = STAMP_BITS'((1 << STAMP_BITS) - (LATENCY - 3 - EVENT_STAGES));
 
   // A row's line start replays 296 to 308 cycles after the tick that hands the row to the
-  // view side. A row still unclaimed well after that lost its line start to a full FIFO.
+  // view side, unless it waits behind beats of a larger D. A row whose line start was discarded
+  // is given up this long after its tick.
   localparam logic [8:0] CLAIM_LIMIT = 9'd384;
 
   // Cycle counters
@@ -72,8 +73,8 @@ module output_timing
   logic        push;
   logic        pop;
 
-  // A popped entry still counts as held in the next cycle, so that a slot frees exactly D
-  // cycles after its event arrived
+  // A popped entry still counts as held in the next cycle. An event taken at the input 2 cycles
+  // before the oldest one leaves the port then finds its slot free, and one taken 3 cycles before does not.
   assign stored = write_pointer - read_pointer;
   assign full = (stored == 5'd16) | ((stored == 5'd15) & retired);
 
@@ -115,9 +116,40 @@ module output_timing
     end
   end
 
+  // Line starts discarded by a full FIFO, one bit for each row from its line start to its tick
+  logic [7:0]  start_lost;
+  logic [3:0]  lost_count;
+  logic        handover;
+  logic        arriving_lost;
+
+  assign arriving_lost = (lost_count == 4'd0) | start_lost[0];
+
+  always_ff @(posedge clk) begin
+    logic [7:0] queue;
+    logic [3:0] count;
+    if (!rst_n) begin
+      start_lost <= '0;
+      lost_count <= '0;
+    end else begin
+      queue = start_lost;
+      count = lost_count;
+      if (handover) begin
+        queue = {1'b0, queue[7:1]};
+        count = count - {3'd0, count != 4'd0};
+      end
+      if (event_start) begin
+        queue[count[2:0]] = full;
+        count = count + 4'd1;
+      end
+      start_lost <= queue;
+      lost_count <= count;
+    end
+  end
+
   // Replay the head event when its time comes
   logic [3:0]  head;
   logic        event_due;
+  logic        order_ok;
   logic        head_config;
   logic [2:0]  head_flags;
   logic        head_cut;
@@ -142,15 +174,26 @@ module output_timing
     end else begin
       read_pointer <= read_pointer + {4'd0, pop};
       retired <= pop;
-      event_due <= !event_due & (stored != 5'd0) & !head_wait[STAMP_BITS-1];
+      event_due <= !event_due & (stored != 5'd0) & order_ok & !head_wait[STAMP_BITS-1];
     end
   end
 
   // Synthesized pixel stream: drop_count pixels to discard first, then the pixels of the row
-  // being replayed (bound_left), then the row the view side took at the last tick (pending)
+  // being replayed (bound_left), then the rows the view side took whose line starts have not
+  // replayed yet (pending, then second)
   logic        pending_valid;
   logic [10:0] pending_width;
+  logic        pending_line_end;
+  logic        pending_lost;
   logic [8:0]  pending_age;
+  logic        second_valid;
+  logic [10:0] second_width;
+  logic        second_line_end;
+  logic        second_lost;
+  logic [1:0]  skip_starts;
+  logic        claim_valid;
+  logic        claim;
+  logic        pending_drop;
   logic [10:0] bound_left;
   logic [11:0] drop_count;
   logic        drop_active;
@@ -159,6 +202,7 @@ module output_timing
   // Row being replayed
   logic        row_active;
   logic        row_cut_out;
+  logic        row_line_end;
   logic [10:0] row_left;
   logic [3:0]  beat_age;
 
@@ -168,6 +212,8 @@ module output_timing
   always_ff @(posedge clk) begin
     tick_delayed <= line_tick;
   end
+
+  assign handover = tick_delayed & tag_output.valid;
 
   // Beat decisions of this cycle
   logic        replay_config;
@@ -202,8 +248,8 @@ module output_timing
     take = 1'b0;
     owe = 1'b0;
     if (replay_start) begin
-      take = pending_valid & stream_ok & (bound_left == 11'd0);
-      owe = pending_valid & !take;
+      take = claim_valid & stream_ok & (bound_left == 11'd0);
+      owe = claim_valid & !take;
     end else if (replay_pixel && row_active) begin
       take = stream_ok & (bound_left != 11'd0);
       owe = !take & (bound_left != 11'd0);
@@ -222,14 +268,28 @@ module output_timing
     end
   end
 
-  assign claim_timeout = pending_valid & (pending_age == CLAIM_LIMIT) & (bound_left == 11'd0) & !replay_start;
+  // A line start claims the oldest waiting row, unless that row was given up while its line start
+  // still waited in the FIFO
+  assign claim_valid = pending_valid & (skip_starts == 2'd0);
+  assign claim = replay_start & claim_valid;
+
+  assign claim_timeout = pending_valid & pending_lost & (pending_age == CLAIM_LIMIT) & (bound_left == 11'd0)
+                       & !replay_start & !handover;
+
+  // Give up the oldest waiting row when a third row arrives, or when its line start was discarded
+  assign pending_drop = (handover & pending_valid & !claim & (pending_lost | second_valid)) | claim_timeout;
+
+  // Hold a due event back while a coded pixel of the row being replayed is still to leave before it.
+  // This happens only when the row's line start waited behind beats of a larger D.
+  assign order_ok = !(row_active & stream_ok & (bound_left != 11'd0) & (synth_gap != 2'd3)
+                      & (beat_age <= 4'd7 + {2'd0, synth_gap}));
 
   // Count the pixels that leave the stream without a beat
   always_comb begin
     drop_add = 12'd0;
     if (replay_start) begin
       drop_add = {1'b0, bound_left} + {11'd0, owe};
-      if (last_beat && pending_valid) begin
+      if (last_beat && claim_valid) begin
         drop_add = drop_add + {1'b0, pending_width} - 12'd1;
       end
     end else if (cut_stop) begin
@@ -240,9 +300,7 @@ module output_timing
         drop_add = drop_add + {1'b0, bound_left} - {11'd0, take | owe};
       end
     end
-    if (tick_delayed && tag_output.valid && pending_valid && !replay_start) begin
-      drop_add = drop_add + {1'b0, pending_width};
-    end else if (claim_timeout) begin
+    if (pending_drop) begin
       drop_add = drop_add + {1'b0, pending_width};
     end
   end
@@ -260,18 +318,52 @@ module output_timing
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_width <= '0;
+      pending_line_end <= 1'b0;
+      pending_lost <= 1'b0;
       pending_age <= '0;
-    end else if (tick_delayed && tag_output.valid) begin
-      pending_valid <= 1'b1;
-      pending_width <= tag_output.width;
+      second_valid <= 1'b0;
+      second_width <= '0;
+      second_line_end <= 1'b0;
+      second_lost <= 1'b0;
+    end else if (claim || pending_drop || (handover && !pending_valid)) begin
+      // Move the second row up, or take the arriving one
+      if (second_valid) begin
+        pending_valid <= 1'b1;
+        pending_width <= second_width;
+        pending_line_end <= second_line_end;
+        pending_lost <= second_lost;
+      end else begin
+        pending_valid <= handover;
+        pending_width <= tag_output.width;
+        pending_line_end <= tag_output.line_end;
+        pending_lost <= arriving_lost;
+      end
       pending_age <= '0;
+      second_valid <= second_valid & handover;
+      second_width <= tag_output.width;
+      second_line_end <= tag_output.line_end;
+      second_lost <= arriving_lost;
     end else begin
-      if (replay_start || claim_timeout) begin
-        pending_valid <= 1'b0;
+      if (handover) begin
+        second_valid <= 1'b1;
+        second_width <= tag_output.width;
+        second_line_end <= tag_output.line_end;
+        second_lost <= arriving_lost;
       end
       if (pending_age != 9'h1ff) begin
         pending_age <= pending_age + 9'd1;
       end
+    end
+  end
+
+  // Count the line starts of rows given up while they waited
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_starts <= '0;
+    end else if (replay_start && skip_starts != 2'd0) begin
+      skip_starts <= skip_starts - 2'd1 + {1'b0, pending_drop & !pending_lost};
+    end else if (pending_drop && !pending_lost && skip_starts != 2'd3) begin
+      skip_starts <= skip_starts + 2'd1;
     end
   end
 
@@ -280,13 +372,15 @@ module output_timing
     if (!rst_n) begin
       row_active <= 1'b0;
       row_cut_out <= 1'b0;
+      row_line_end <= 1'b0;
       row_left <= '0;
       bound_left <= '0;
     end else if (replay_start) begin
       row_active <= !last_beat;
       row_cut_out <= head_cut;
+      row_line_end <= pending_line_end;
       row_left <= pending_width - 11'd1;
-      bound_left <= (pending_valid && !last_beat) ? pending_width - 11'd1 : 11'd0;
+      bound_left <= (claim_valid && !last_beat) ? pending_width - 11'd1 : 11'd0;
     end else if (cut_stop) begin
       row_active <= 1'b0;
       bound_left <= '0;
@@ -322,7 +416,7 @@ module output_timing
       vout_config <= replay_config;
       vout_frame_start <= replay_pixel & head_flags[2];
       vout_line_start <= replay_pixel & head_flags[1];
-      vout_line_end <= (event_due & head_flags[0]) | ((replay_start | (replay_pixel & row_active) | coded_due) & last_beat);
+      vout_line_end <= (event_due & head_flags[0]) | (coded_due & last_beat & row_line_end);
       if (replay_config) begin
         vout_data <= fifo_data[head];
       end else if (take) begin

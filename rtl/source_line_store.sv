@@ -47,6 +47,13 @@ module source_line_store
 
   // Write tracking
   logic        write_pending;
+  logic        flush_pending;
+  logic        flush_data;
+  logic [9:0]  flush_word;
+  logic [19:0] flush_left;
+  logic [19:0] flush_right;
+  logic [1:0]  flush_gap;
+  logic        flush_clk;
   logic [4:0]  done_delay;
   logic [3:0]  write_high;
   logic [9:0]  write_word;
@@ -84,7 +91,25 @@ module source_line_store
       slot_count <= 3'd0;
     end else if (pixel_valid) begin
       slot_count <= slot + 3'd1;
+    end else if (line_tick) begin
+      slot_count <= 3'd0;
     end
+  end
+
+  // A row that ends at a tick without a line end still owes its last part word. The line start
+  // that brings the tick overwrites slot 0 in the same edge, so slot 0 is kept aside for that write.
+  clock_gate u_flush_gate (
+    .clk       (clk),
+    .enable    (line_tick | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    flush_left <= field_left[0];
+    flush_right <= field_right[0];
+    flush_gap <= field_gap[0];
+    flush_word <= write_word;
   end
 
   // Gate each slot field on its own beat
@@ -116,12 +141,12 @@ module source_line_store
   end
 
   // Left word carries the gap codes of beats 0-3, right word those of beats 4-5
-  assign write_left = {field_gap[3], field_gap[2], field_gap[1], field_gap[0],
+  assign write_left = {field_gap[3], field_gap[2], field_gap[1], flush_data ? flush_gap : field_gap[0],
                        field_left[5], field_left[4], field_left[3],
-                       field_left[2], field_left[1], field_left[0]};
+                       field_left[2], field_left[1], flush_data ? flush_left : field_left[0]};
   assign write_right = {4'd0, field_gap[5], field_gap[4],
                         field_right[5], field_right[4], field_right[3],
-                        field_right[2], field_right[1], field_right[0]};
+                        field_right[2], field_right[1], flush_data ? flush_right : field_right[0]};
 
   // Rotate the access slots
   always_ff @(posedge clk) begin
@@ -140,13 +165,13 @@ module source_line_store
   assign write_word = {write_high, words_done[5:0]};
 
   // Pick the request of this slot
-  assign write_now = phase[0] & write_pending;
+  assign write_now = phase[0] & (write_pending | flush_pending);
   assign census_now = phase[1] & census_rd_valid;
   assign view_now = phase[2] & view_rd_valid;
   assign access_now = write_now | census_now | view_now;
 
   always_comb begin
-    access_word = write_word;
+    access_word = flush_pending ? flush_word : write_word;
     if (phase[1]) begin
       access_word = census_rd_word;
     end
@@ -155,14 +180,28 @@ module source_line_store
     end
   end
 
-  // Hold a finished word until its slot comes
+  // Hold a finished word until its slot comes, a flushed part word first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
     end else if (word_complete) begin
       write_pending <= 1'b1;
-    end else if (write_now) begin
+    end else if (write_now && !flush_pending) begin
       write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+      flush_data <= 1'b0;
+    end else begin
+      if (line_tick && slot_count != 3'd0) begin
+        flush_pending <= 1'b1;
+      end else if (write_now) begin
+        flush_pending <= 1'b0;
+      end
+      flush_data <= write_now & flush_pending;
     end
   end
 

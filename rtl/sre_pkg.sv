@@ -47,6 +47,7 @@ package sre_pkg;
     logic first;
     logic late;
     logic [10:0] width;
+    logic line_end;
     config_t settings;
   } row_tag_t;
 

@@ -192,6 +192,7 @@ module video_input
     tag_next.number = tag_write.number + 4'd1;
     tag_next.first = frame_taken;
     tag_next.width = {10'd0, tick_real};
+    tag_next.line_end = tick_real & port_line_end;
     tag_next.settings = settings_active;
   end
 
@@ -212,6 +213,7 @@ module video_input
       tag_write.settings <= settings_active;
       if (taken_pixel) begin
         tag_write.width <= tag_write.width + 11'd1;
+        tag_write.line_end <= port_line_end;
       end
       if (census_late) begin
         tag_census.late <= 1'b1;
