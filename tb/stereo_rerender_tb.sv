@@ -14,6 +14,7 @@ module stereo_rerender_tb;
   localparam logic [3:0] KIND_BEAT = 4'd1;
   localparam logic [3:0] KIND_RESET = 4'd2;
   localparam logic [3:0] KIND_UNSPECIFIED = 4'd3;
+  localparam logic [3:0] KIND_FREE = 4'd4;
   localparam logic [3:0] KIND_END = 4'd15;
 
   // Display link video codes
@@ -145,6 +146,11 @@ module stereo_rerender_tb;
   int early_delay = 0;
   int early_ahead = 0;
 
+  // Beats whose pixel values are free (any code). Only their times and sideband bits are judged.
+  int free_beats = 0;
+  int free_seen = 0;
+  int free_wrong = 0;
+
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
   endfunction
@@ -168,6 +174,14 @@ module stereo_rerender_tb;
   function automatic string describe(logic [3:0] flags, logic [39:0] data);
     return $sformatf("config %0b frame_start %0b line_start %0b line_end %0b data %010h",
                      flags[3], flags[0], flags[1], flags[2], data);
+  endfunction
+
+  function automatic string describe_beat(logic [127:0] word);
+    if (field_kind(word) == KIND_FREE) begin
+      return $sformatf("config %0b frame_start %0b line_start %0b line_end %0b data free", word[47], word[44],
+                       word[45], word[46]);
+    end
+    return describe(field_flags(word), field_data(word));
   endfunction
 
   task automatic fail(string message);
@@ -446,6 +460,7 @@ module stereo_rerender_tb;
     in_early = 1'b0;
     early_frames = 0;
     early_beats = 0;
+    free_beats = 0;
     previous_input = -1;
     stimulus_index = 0;
     while (expected_beats < ENTRIES) begin
@@ -453,7 +468,7 @@ module stereo_rerender_tb;
       if (field_kind(word) == KIND_END) begin
         break;
       end
-      if (field_kind(word) != KIND_BEAT && field_kind(word) != KIND_UNSPECIFIED) begin
+      if (field_kind(word) != KIND_BEAT && field_kind(word) != KIND_UNSPECIFIED && field_kind(word) != KIND_FREE) begin
         problem = $sformatf("expected entry %0d has kind %0d", expected_beats, field_kind(word));
         return;
       end
@@ -513,6 +528,13 @@ module stereo_rerender_tb;
       if (flags[3] && field_data(stimulus[stimulus_index]) != field_data(word)) begin
         problem = $sformatf("expected entry %0d changes the data of a configuration beat", expected_beats);
         return;
+      end
+      if (field_kind(word) == KIND_FREE) begin
+        if (flags[3]) begin
+          problem = $sformatf("expected entry %0d is a configuration beat with free data", expected_beats);
+          return;
+        end
+        free_beats++;
       end
 
       // Check the beat's D against 3L + 300 of the decoded setting, and against four shortest line
@@ -754,6 +776,8 @@ module stereo_rerender_tb;
     early_seen = 0;
     early_delay = 0;
     early_ahead = 0;
+    free_seen = 0;
+    free_wrong = 0;
     first_error_cycle = -1;
     load_vectors(load_problem);
     if (load_problem == "") begin
@@ -820,6 +844,9 @@ module stereo_rerender_tb;
         missing_beats++;
         fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early, has not left in order",
                        cycle, field_input_cycle(expected[expected_index])));
+        if (field_kind(expected[expected_index]) == KIND_FREE) begin
+          free_wrong++;
+        end
         expected_index++;
       end
 
@@ -832,6 +859,12 @@ module stereo_rerender_tb;
           beats_seen++;
           early_seen++;
           latency = cycle - field_input_cycle(word);
+          if (field_kind(word) == KIND_FREE) begin
+            free_seen++;
+            if (latency < expected_latency[expected_index] || seen_flags !== field_flags(word)) begin
+              free_wrong++;
+            end
+          end
           if (latency < expected_latency[expected_index]) begin
             early_ahead++;
             fail($sformatf("cycle %0d: early frame's beat of input cycle %0d leaves %0d cycles later, before its D = %0d",
@@ -844,11 +877,9 @@ module stereo_rerender_tb;
               || (field_kind(word) == KIND_UNSPECIFIED && $isunknown(vout_data))) begin
             wrong_beats++;
             fail($sformatf("cycle %0d: early frame's beat of input cycle %0d\n  expected %s\n  seen     %s",
-                           cycle, field_input_cycle(word),
-                           describe(field_flags(word), field_data(word)),
-                           describe(seen_flags, vout_data)));
+                           cycle, field_input_cycle(word), describe_beat(word), describe(seen_flags, vout_data)));
           end
-          if (!flags[3]) begin
+          if (!flags[3] && field_kind(word) != KIND_FREE) begin
             check_range(cycle, word, vout_data);
           end
           expected_index++;
@@ -859,11 +890,20 @@ module stereo_rerender_tb;
         if (expected_index < expected_beats && field_cycle(word) == cycle) begin
           if (vout_valid !== 1'b1) begin
             missing_beats++;
+            if (field_kind(word) == KIND_FREE) begin
+              free_wrong++;
+            end
             fail($sformatf("cycle %0d: missing beat of input cycle %0d, expected %s",
-                           cycle, field_input_cycle(word), describe(field_flags(word), field_data(word))));
+                           cycle, field_input_cycle(word), describe_beat(word)));
           end else begin
             beats_seen++;
             latency = cycle - field_input_cycle(word);
+            if (field_kind(word) == KIND_FREE) begin
+              free_seen++;
+              if (latency != expected_latency[expected_index] || seen_flags !== field_flags(word)) begin
+                free_wrong++;
+              end
+            end
             if (latency_first < 0) begin
               latency_first = latency;
             end else if (latency != latency_first) begin
@@ -878,13 +918,11 @@ module stereo_rerender_tb;
                 || (field_kind(word) == KIND_UNSPECIFIED && $isunknown(vout_data))) begin
               wrong_beats++;
               fail($sformatf("cycle %0d: beat of input cycle %0d\n  expected %s\n  seen     %s",
-                             cycle, field_input_cycle(word),
-                             describe(field_flags(word), field_data(word)),
-                             describe(seen_flags, vout_data)));
+                             cycle, field_input_cycle(word), describe_beat(word), describe(seen_flags, vout_data)));
             end
 
-            // Check the codes of every pixel beat, specified or not
-            if (!flags[3]) begin
+            // Check the codes of every pixel beat, specified or not, but for free beats
+            if (!flags[3] && field_kind(word) != KIND_FREE) begin
               check_range(cycle, word, vout_data);
             end
 
@@ -929,6 +967,11 @@ module stereo_rerender_tb;
       end else if (cycle == end_cycle) begin
         if (expected_index != expected_beats) begin
           fail($sformatf("%0d expected beats were never checked", expected_beats - expected_index));
+          for (int index = expected_index; index < expected_beats; index++) begin
+            if (field_kind(expected[index]) == KIND_FREE) begin
+              free_wrong++;
+            end
+          end
         end
         $display("cycle %0d: end, %0d beats seen of %0d, %0d errors", cycle, beats_seen, expected_beats, errors);
         $write("range: %0d pixel beats checked, %0d of them unspecified, ", range_beats, range_unspecified);
@@ -939,6 +982,10 @@ module stereo_rerender_tb;
         if (early_frames > 0) begin
           $write("early: %0d frames, %0d of %0d beats seen in order, ", early_frames, early_seen, early_beats);
           $display("%0d of them before D, the others at most %0d cycles after D", early_ahead, early_delay);
+        end
+        if (free_beats > 0) begin
+          $write("free: %0d beats with free pixel values, %0d seen, ", free_beats, free_seen);
+          $display("%0d of them missing, off their time or with other sideband bits", free_wrong);
         end
         $display("beats: %0d missing, %0d with other data or sideband bits, %0d unexpected; first error at cycle %0d",
                  missing_beats, wrong_beats, unexpected_beats, first_error_cycle);
