@@ -155,6 +155,7 @@ ci:
 	$(MAKE) --no-print-directory four-state-setting-bad
 	$(MAKE) --no-print-directory bench-setting-bad
 	$(MAKE) --no-print-directory bench-early-bad
+	$(MAKE) --no-print-directory bench-free-bad
 	$(MAKE) --no-print-directory four-state-setting-fifo-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
@@ -539,12 +540,50 @@ bench-early-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_EARLY_BAD_DIR)/ahead.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the early frame on both copies as it should"
 
+# Frames that start 100 to 20,000 cycles earlier than a fall of D allows, at W = 100 and 1,920, and rows
+# that end without vin_line_end. Every beat of an early frame must leave in order and none before its D,
+# and every beat of a row without a line end exactly at D with its own sideband bits. Their pixel values
+# are free. The cases that are not listed misses run in four-state-setting and so in CI.
+EARLY_AND_LINE_END_CASES := setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
+	setting_early_drop_10000 setting_early_full setting_early_wait \
+	line_end_missing line_end_missing_full line_end_missing_last
+
+# The free pixel values of an early frame or of a row without a line end must not hide their times or
+# sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
+# an output side that sends vout_line_end with every coded pixel.
+BENCH_FREE_BAD_DIR := $(VERIFY_DIR)/bench_free_bad
+
+.PHONY: bench-free-bad
+bench-free-bad: | $(VERIFY_DIR)
+	mkdir -p $(BENCH_FREE_BAD_DIR)/line_end
+	python3 model/make_cases.py --case free_early --out $(BENCH_FREE_BAD_DIR)/cases > $(BENCH_FREE_BAD_DIR)/cases.log 2>&1 \
+		|| { tail -20 $(BENCH_FREE_BAD_DIR)/cases.log; exit 1; }
+	sed 's/| coded_due) & last_beat);/| coded_due));/' rtl/output_timing.sv > $(BENCH_FREE_BAD_DIR)/line_end/output_timing.sv
+	! cmp -s rtl/output_timing.sv $(BENCH_FREE_BAD_DIR)/line_end/output_timing.sv
+	@echo "Running free_early on rtl/"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=free_early +cases=$(BENCH_FREE_BAD_DIR)/cases,$(BENCH_FREE_BAD_DIR)/clean.log)
+	grep -E '^(early|free|cycle [0-9]+: end|beats:|BENCH)' $(BENCH_FREE_BAD_DIR)/clean.log
+	grep -qE '^free: 200 beats with free pixel values, 200 seen, 0 of them ' $(BENCH_FREE_BAD_DIR)/clean.log
+	tail -n 1 $(BENCH_FREE_BAD_DIR)/clean.log | grep -qx 'BENCH PASS'
+	@echo "Running free_early with vout_line_end on every coded pixel"
+	$(call run_bench_four_state,$(patsubst rtl/output_timing.sv,$(BENCH_FREE_BAD_DIR)/line_end/output_timing.sv,$(RTL)) $(FOUR_STATE_SOURCES),+test=free_early +cases=$(BENCH_FREE_BAD_DIR)/cases,$(BENCH_FREE_BAD_DIR)/line_end.log)
+	grep -E '^(early|free|cycle [0-9]+: end|beats:|BENCH)' $(BENCH_FREE_BAD_DIR)/line_end.log
+	grep -qE '^free: 200 beats with free pixel values, [0-9]+ seen, [1-9][0-9]* of them ' $(BENCH_FREE_BAD_DIR)/line_end.log
+	tail -n 1 $(BENCH_FREE_BAD_DIR)/line_end.log | grep -qx 'BENCH FAIL'
+	@echo "The bench rejected the free beats' sideband bits as it should"
+
 # Listed misses of release 1.6's RTL. setting_early_far starts a frame 100 cycles earlier than the fall of D
 # allows. Specification, Where the setting meets traffic, still wants its beats in order and none before D,
 # but the output side gives a row up 384 cycles after its tick and the frame's first row never leaves. The
 # target fails until the RTL is mended, so CI does not run it.
 SETTING_MISSES := setting_early_far
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
+
+# Misses of release 1.6's RTL as well (run 64): it loses the first row of each early frame, and the rows
+# without a line end lose their beats in four states and gain vout_line_end in two. Take each case off
+# this list once it passes, and four-state-setting runs it.
+SETTING_MISSES += $(EARLY_AND_LINE_END_CASES)
+SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 
 .PHONY: setting-misses
 setting-misses:
