@@ -26,7 +26,8 @@ Bits       Field
 ========== ==================================================================
 [127:96]   cycle of the input beat that this beat replaces
 [95:64]    output cycle
-[63:60]    kind: 1 beat, 3 beat whose data is not specified, 15 end marker
+[63:60]    kind: 1 beat, 3 beat whose data is not specified, 4 beat whose pixel
+           values are free, 15 end marker
 [47:44]    ``vout_config``, ``vout_line_end``, ``vout_line_start``, ``vout_frame_start``
 [39:0]     ``vout_data``
 ========== ==================================================================
@@ -602,7 +603,7 @@ Checks and results
 =============================================== ======================================================
 Check                                           Succeeds when
 =============================================== ======================================================
-``make cases-check``                            the model writes each of the forty cases exactly
+``make cases-check``                            the model writes each of the fifty-five cases exactly
                                                 as committed in ``tests/cases/``, and no other
 ``make model-test``                             the self-test passes, and fails on each of its ten
                                                 planted faults
@@ -833,6 +834,85 @@ The RTL breaks two promises there: the early frame's beats do not all leave, and
 
 ``longest_period`` and ``setting_early`` run in ``make four-state-setting`` and in CI, each in about 11 s (one four-state and five two-state runs), and ``make bench-early-bad`` takes 5 s. On the shared machine ``make four-state-setting`` took 2 min 19 s with its thirteen cases (run 60).
 
+Early frames and rows without a line end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules of the documents have cases of their own. A frame that starts earlier than a fall of D allows must still send every beat, in the order taken and none before its D (Specification, Where the setting meets traffic). A row whose last beat lacks ``vin_line_end`` is legal input. Every beat of it leaves exactly D after the edge that took it, with its own sideband bits (Interface, Output beats), and only its pixel values depend on the line end (Specification, Video timing and the input window). The input discards beat 1,920 and later of a row, so a row of 1,926 beats leaves 1,920.
+
+The pixel values of these beats are free, which is looser than kind 3. The bench checks a kind 3 beat for unknown bits and its codes against 4 to 1,019, and an early frame's line start with components of 0 fails there. Expected kind 4 marks a beat whose pixel values are free. The bench judges its time (exactly at D, or in order and at or after D in an early frame) and its sideband bits, ``vout_line_end`` among them, and leaves its data alone, unknown bits included. The generator writes kind 4 only in the cases of ``FREE_DATA_CASES``, for every pixel beat of an early frame and of a row without a line end. The other rows of such a frame stay kind 3. At the end of each case with free beats the bench prints their count:
+
+.. code-block:: text
+
+   free: 200 beats with free pixel values, 200 seen, 0 of them missing, off their time or with other sideband bits
+
+The sideband bits of every beat are compared whatever its kind, and an idle port must carry 0 on every ``vout_*`` bit. ``make bench-free-bad`` shows the free beats judged. It writes ``free_early`` (``setting_early_drop`` at 20 cycles early) into the build folder and runs it on ``rtl/``, where it must pass. It then runs it on a copy of ``output_timing`` that sends ``vout_line_end`` with every coded pixel, where the free count must show wrong beats (198 of 200) and the run must fail.
+
+============================= ======= ==========================================================================
+Case                          Beats   What it sends
+============================= ======= ==========================================================================
+``setting_early_drop``        302     a schedule packet for L = 17,000 (D = 51,300) at edge 100, one row of 100
+                                      pixels from edge 110 with beats 7 to 9 cycles apart, a packet for the
+                                      reset setting at edge 83,183 as the last beat, and a frame of two rows at
+                                      edges 85,190 and 101,487, 100 cycles earlier than the 2,107 after the
+                                      packet that the fall of D needs
+``setting_early_drop_N``      302     the same, N = 300, 3,000 and 10,000 cycles early. The first row's L is
+                                      16,300 + ceil((N + 2,000) / 3) (17,067, 17,967 and 20,300), so the packet
+                                      still comes 2,007 or 2,008 cycles before the frame start.
+``setting_early_full``        3,942   one row at L = 19,559 (D = 58,977), then two rows of 1,920 pixels on the
+                                      1080p60 raster at 1.1 GHz, 3,000 cycles early. The first row's last beats
+                                      are due after the second row's line start would leave.
+``setting_early_wait``        402     one row at L = 24,000 (D = 72,300), then three rows of 100 pixels at the
+                                      reset setting, 20,000 cycles early, so that the frame waits longer than a
+                                      line period
+``line_end_missing``          5,340   at the reset setting, beats 7 cycles apart on 16,296-cycle lines, a frame
+                                      of three rows of 500 pixels whose row 1 has no line end, then a frame
+                                      whose row 0 has 1,926 beats without a line end and whose row 1 is normal
+                                      (2,420 free beats)
+``line_end_missing_full``     3,840   the second frame of ``line_end_missing`` alone (1,920 free beats)
+``line_end_missing_last``     2,500   a frame of three rows of 500 pixels whose last row has no line end and
+                                      ends at the line timer's tick, then a frame of two rows that must leave
+                                      rendered (500 free beats)
+============================= ======= ==========================================================================
+
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists the nine cases, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. Release 1.6's RTL fails all nine, so all nine are listed misses for now, and ``make setting-misses`` runs them with ``setting_early_far``. You can run one with ``make four-state-case-NAME``. On ``rtl/`` each early case loses pixels 1 to 99 (1 to 1,919 in ``setting_early_full``) of the early frame's first row, and the bench pairs the second row's line start with pixel 1:
+
+.. code-block:: text
+
+   ERROR: cycle 150687: early frame's beat of input cycle 85199
+     expected config 0 frame_start 0 line_start 0 line_end 0 data free
+     seen     config 0 frame_start 0 line_start 1 line_end 0 data 6da5f73eca
+   ERROR: 99 expected beats were never checked
+   early: 1 frames, 101 of 200 beats seen in order, 0 of them before D, the others at most 16295 cycles after D
+
+In two states the rows without a line end keep their times, but the row's last beat leaves with ``vout_line_end`` high. In four states the row loses its pixels from pixel 1 on and ``output_timing`` reports ``synthesized pixel missing at its output time``. In ``line_end_missing_last`` the next frame is lost as well:
+
+============================= ================================================ ============================================
+Case                          First error on ``rtl/``, four states             Two states from all zeros
+============================= ================================================ ============================================
+``setting_early_drop``        cycle 150687, input cycle 85199; 203 of 302      the same
+                              beats seen
+``setting_early_drop_300``    cycle 151022, input cycle 85534; 203 of 302      the same
+``setting_early_drop_3000``   cycle 155522, input cycle 90032; 203 of 302      the same
+``setting_early_drop_10000``  cycle 167187, input cycle 101699; 203 of 302     the same
+``setting_early_full``        cycle 163481, input cycle 97992; 2,023 of 3,942  the same
+``setting_early_wait``        cycle 189387, input cycle 120198; 204 of 402     the same
+``line_end_missing``          missing beat at cycle 69503 (row 1, pixel 1);    all 5,340 seen, ``vout_line_end`` high on
+                              504 of 5,340 seen                                row 1's beat 499 (cycle 72989) and on beat
+                                                                               1,919 of the long row (cycle 181687)
+``line_end_missing_full``     cycle 67415, beat 1,919 with ``vout_line_end``   the same
+                              high; all 3,840 seen
+``line_end_missing_last``     missing beat at cycle 85799 (last row, pixel 1); all 2,500 seen, ``vout_line_end`` high on
+                              1,003 of 2,500 seen                              the last row's beat 499 (cycle 89285)
+============================= ================================================ ============================================
+
+Each case stopped after about 2 s on ``rtl/``, at its first failing two-state run. A passing case runs six simulations of 84,000 to 226,000 cycles, about 3 to 5 s in all, so the nine will add about 40 s to CI.
+
+Known weaknesses of these cases:
+
+- A free beat's data is not judged at all, so an unknown or reserved code in a row without a line end goes unseen.
+- ``setting_early`` and ``setting_early_far`` keep kind 3 in their early frames, so their range check still counts the components of 0 that ``rtl/`` sends on ``setting_early_far``'s line start.
+- The rows without a line end are all on time, with beats 7 cycles apart. No other spacing was run.
+
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -855,7 +935,7 @@ Target                   Runs
                          ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``,
                          ``four-state-setting``, ``four-state-setting-bad``,
                          ``bench-setting-bad``, ``bench-early-bad``,
-                         ``four-state-setting-fifo-bad``
+                         ``bench-free-bad``, ``four-state-setting-fifo-bad``
 ``make ci-flow``         ``place``, ``equivalence``, ``early`` (both sign-off configurations
                          on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
