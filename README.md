@@ -37,11 +37,12 @@ Closed: the line period setting in the specification, interface and RTL, reviewe
 Open:
 - Scan patterns for the new chains: the project has no pattern generator, and `make check-scan` simulates the shift only.
 - The 74.25 MHz 1080p24, 25 and 30 rasters are outside the setting's range (Specification, Line period setting).
-- A listed miss of release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row, and its line start leaves with components of 0, where Specification, Where the setting meets traffic, wants every beat in order and every component within 4 to 1,019 (`setting_early_far`, `make setting-misses`, not in CI; found in run 60). The traffic breaks the rule on a smaller D, and the fix needs a new RTL release and layout.
+- A listed miss of release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row, and its line start leaves with components of 0, where Specification, Where the setting meets traffic, wants every beat in order and every component within 4 to 1,019 (`setting_early_far`, `make setting-misses`, not in CI; found in run 60). The traffic breaks the rule on a smaller D, and the fix needs a new RTL release and layout. Six more cases show the loss at leads of 100 to 20,000 cycles and at full width (run 64).
 - The 15 accepted mutants of the setting's logic rest on reasons read from the RTL, not on a formal proof, and `make mutants-setting` (5.5 minutes) is not in CI (run 60).
 - The sign-off bench takes short raster cases; the full 60 and 50 Hz raster cases with their vertical blanking run in CI with the simulator (run 52), and the full 59.94 Hz rasters in `make four-state-raster-5994`, outside CI (run 61).
 - The flow times the video outputs 44.0 ps (setup) and 46.1 ps (hold) more strictly than sign-off at SS at 800 ps, on the safe side. Run 62 traced it to the reference register's arrival, which the flow takes from the other side of the derates and shares only 18.3 ps of tree with the output registers; budgets on the ideal edge after the tree, as for the plane bus, would bring the flow within 1.5 ps in a later layout. The timing models carry no power data.
 - **Standard cell power in steady traffic is above the release goals.** Sign-off judges power over the whole five-row workload, whose ramp and drain weigh more than half of it. Within its two steady lines the standard cells draw 41.51 mW at 1.25 GHz (goal 28.0) and 36.58 mW at 1.1 GHz (goal 24.6), and 36.66 and 35.52 mW on steady 1080p60 raster lines; total power stays under 120 mW (113.87 mW at most). The goals are met as the sign-off configuration measures them, so nothing is pending; a steady power window or a longer workload would make release 1.6 miss both (run 63).
+- A listed miss of release 1.6's RTL: a row whose last beat lacks `vin_line_end` is legal input (Interface, Output beats), but its last beat leaves with `vout_line_end` high, and in four states the row loses its pixels (`line_end_missing`, `line_end_missing_full`, `line_end_missing_last`, `make setting-misses`, not in CI; run 64).
 - Known weaknesses of the benches are listed in `doc/verification.rst`; earlier releases' open items are in `doc/releases.rst`.
 
 ## Using the repository
@@ -68,4 +69,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - `doc/integration.rst`: notes for the chip top at both grades
 - `doc/bus_plan.rst`, `doc/bus_tables.rst`, `doc/bus_tables_1250.rst`, `doc/spare_cells.rst`: buses and spare cells (tables generated)
 - `doc/releases.rst`: releases 1.0 to 1.6, their figures, limits, open items and how to rebuild each
-- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 63)
+- `runs/`: the runs table, the sign-off record and a record of each deciding run (release 1.6: runs 50 to 64)
