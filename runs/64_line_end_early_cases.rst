@@ -1,7 +1,7 @@
 Early frames and rows without a line end
 ========================================
 
-Runs: release 1.6's RTL (``rtl/``, unchanged) with the bench of commit 5da3f33, the cases of de857cb and the targets of 76aa8cd, on the shared machine with 4 threads and one simulation at a time. Each case ran with ``make four-state-case-NAME REVIEW_CASES_DIR=build/verify/four_state/new_cases``, then all together with ``make setting-misses``. ``make bench-free-bad``, ``make cases-check``, ``make model-test``, ``make four-state-case-setting_early``, ``make bench-early-bad`` and ``make bench-setting-bad`` passed on the same commits. ``make ci`` was not run as a whole.
+Runs: release 1.6's RTL (``rtl/``, unchanged) with the bench of commit 5da3f33, the cases of de857cb and the targets of 76aa8cd, on the shared machine with 4 threads and one simulation at a time. Each case ran with ``make four-state-case-NAME REVIEW_CASES_DIR=build/verify/four_state/new_cases``, then all together with ``make setting-misses``. ``make bench-free-bad``, ``make cases-check``, ``make model-test``, ``make four-state-case-setting_early``, ``make bench-early-bad`` and ``make bench-setting-bad`` passed on the same commits. ``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4`` passed with the changed bench (bench 15 of 15 items, 24 s). ``make ci`` was not run as a whole.
 
 Two faults of release 1.6's RTL had no case that showed them. A frame that starts 100 cycles or more earlier than a fall of D allows loses its first row's pixel beats, where Specification, Where the setting meets traffic, wants every beat in order and none before its D. A row whose last beat lacks ``vin_line_end`` is legal input, and every beat of it must leave exactly at D with its own sideband bits (Interface, Output beats). ``setting_early_far`` already showed the first fault at one lead, behind a configuration packet.
 
