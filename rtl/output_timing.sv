@@ -156,9 +156,14 @@ module output_timing
   logic [STAMP_BITS-1:0] head_wait;
 
   assign head = read_pointer[3:0];
-  assign head_config = fifo_config[head];
-  assign head_flags = fifo_flags[head];
   assign head_cut = fifo_cut[head];
+
+  // Register the head's kind with the due test. The head cannot move or be written in between,
+  // because a due head is never taken in two cycles running and a full FIFO takes no event.
+  always_ff @(posedge clk) begin
+    head_config <= fifo_config[head];
+    head_flags <= fifo_flags[head];
+  end
   assign pop = event_due;
 
   // The head is due once the replay counter has reached its stamp. A stamp lies at most D ahead,
