@@ -540,12 +540,12 @@ bench-early-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_EARLY_BAD_DIR)/ahead.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the early frame on both copies as it should"
 
-# Frames that start 100 to 20,000 cycles earlier than a fall of D allows, at W = 100 and 1,920, and rows
+# Frames that start 100 to 45,000 cycles earlier than a fall of D allows, at W = 100 and 1,920, and rows
 # that end without vin_line_end. Every beat of an early frame must leave in order and none before its D,
 # and every beat of a row without a line end exactly at D with its own sideband bits. Their pixel values
 # are free. The cases that are not listed misses run in four-state-setting and so in CI.
-EARLY_AND_LINE_END_CASES := setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
-	setting_early_drop_10000 setting_early_full setting_early_wait \
+EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
+	setting_early_drop_10000 setting_early_full setting_early_wait setting_early_wait_two setting_early_wait_three \
 	line_end_missing line_end_missing_full line_end_missing_last
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
@@ -558,7 +558,7 @@ bench-free-bad: | $(VERIFY_DIR)
 	mkdir -p $(BENCH_FREE_BAD_DIR)/line_end
 	python3 model/make_cases.py --case free_early --out $(BENCH_FREE_BAD_DIR)/cases > $(BENCH_FREE_BAD_DIR)/cases.log 2>&1 \
 		|| { tail -20 $(BENCH_FREE_BAD_DIR)/cases.log; exit 1; }
-	sed 's/| coded_due) & last_beat);/| coded_due));/' rtl/output_timing.sv > $(BENCH_FREE_BAD_DIR)/line_end/output_timing.sv
+	sed 's/(coded_due & last_beat & row_line_end);/coded_due;/' rtl/output_timing.sv > $(BENCH_FREE_BAD_DIR)/line_end/output_timing.sv
 	! cmp -s rtl/output_timing.sv $(BENCH_FREE_BAD_DIR)/line_end/output_timing.sv
 	@echo "Running free_early on rtl/"
 	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=free_early +cases=$(BENCH_FREE_BAD_DIR)/cases,$(BENCH_FREE_BAD_DIR)/clean.log)
@@ -572,17 +572,13 @@ bench-free-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_FREE_BAD_DIR)/line_end.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the free beats' sideband bits as it should"
 
-# Listed misses of release 1.6's RTL. setting_early_far starts a frame 100 cycles earlier than the fall of D
-# allows. Specification, Where the setting meets traffic, still wants its beats in order and none before D,
-# but the output side gives a row up 384 cycles after its tick and the frame's first row never leaves. The
-# target fails until the RTL is mended, so CI does not run it.
-SETTING_MISSES := setting_early_far
+# Listed misses of the RTL. setting_early_wait_three starts a frame 45,000 cycles earlier than a fall of D
+# from 98,601 to 49,200 allows, so three of its rows reach the view side before its first line start
+# leaves. Specification, Where the setting meets traffic, still wants every beat in order and none before
+# D, but the output side keeps two waiting rows and the frame loses most of its beats (run 65). The target
+# fails while a miss stands, so CI does not run it. Take a case off this list once it passes.
+SETTING_MISSES := setting_early_wait_three
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
-
-# Misses of release 1.6's RTL as well (run 64): it loses the first row of each early frame, and the rows
-# without a line end lose their beats in four states and gain vout_line_end in two. Take each case off
-# this list once it passes, and four-state-setting runs it.
-SETTING_MISSES += $(EARLY_AND_LINE_END_CASES)
 SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 
 .PHONY: setting-misses
