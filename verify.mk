@@ -546,7 +546,7 @@ bench-early-bad: | $(VERIFY_DIR)
 # are free. The cases that are not listed misses run in four-state-setting and so in CI.
 EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
 	setting_early_drop_10000 setting_early_full setting_early_wait setting_early_wait_two setting_early_wait_three \
-	line_end_missing line_end_missing_full line_end_missing_last
+	setting_early_full_15000 setting_early_full_25000 line_end_missing line_end_missing_full line_end_missing_last
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
 # sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
@@ -572,12 +572,14 @@ bench-free-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_FREE_BAD_DIR)/line_end.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the free beats' sideband bits as it should"
 
-# Listed misses of the RTL. setting_early_wait_three starts a frame 45,000 cycles earlier than a fall of D
-# from 98,601 to 49,200 allows, so three of its rows reach the view side before its first line start
-# leaves. Specification, Where the setting meets traffic, still wants every beat in order and none before
-# D, but the output side keeps two waiting rows and the frame loses most of its beats (run 65). The target
-# fails while a miss stands, so CI does not run it. Take a case off this list once it passes.
-SETTING_MISSES := setting_early_wait_three
+# Listed misses of the RTL, after a fall of D from 98,601 to 49,200. setting_early_wait_three starts a frame
+# 45,000 cycles earlier than the fall allows, so three of its rows reach the view side before its first line
+# start leaves, and the output side keeps two waiting rows. setting_early_full_25000 starts a frame of 1,920
+# pixels 25,000 cycles early, so its first row has not left by the view side's second tick after its own, and
+# the view side keeps the unissued pixels of one cut-off row only. Specification, Where the setting meets
+# traffic, still wants every beat in order and none before D, and both frames lose most of their beats
+# (run 65). The target fails while a miss stands, so CI does not run it. Take a case off once it passes.
+SETTING_MISSES := setting_early_wait_three setting_early_full_25000
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
 SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 

@@ -1367,7 +1367,8 @@ SETTING_EARLY_AHEAD = 20
 # the order and the earliest time of such a frame's beats.
 EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop", "setting_early_drop_300",
                      "setting_early_drop_3000", "setting_early_drop_10000", "setting_early_full",
-                     "setting_early_wait", "setting_early_wait_two", "setting_early_wait_three", "free_early"}
+                     "setting_early_wait", "setting_early_wait_two", "setting_early_wait_three", "setting_early_full_15000",
+                     "setting_early_full_25000", "free_early"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1519,7 +1520,8 @@ def case_line_end_missing_last():
 # The bench judges only their times and sideband bits.
 FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_early_drop_3000",
                    "setting_early_drop_10000", "setting_early_full", "setting_early_wait", "setting_early_wait_two",
-                   "setting_early_wait_three", "line_end_missing",
+                   "setting_early_wait_three", "setting_early_full_15000", "setting_early_full_25000",
+                   "line_end_missing",
                    "line_end_missing_full", "line_end_missing_last", "free_early"}
 
 
@@ -1963,6 +1965,8 @@ CASE_BUILDERS = {
     "setting_early_wait": lambda: case_setting_early_drop(20000, 24000, rows=3),
     "setting_early_wait_two": lambda: case_setting_early_drop(30000, 32767, rows=4),
     "setting_early_wait_three": lambda: case_setting_early_drop(45000, 32767, rows=4),
+    "setting_early_full_15000": lambda: case_setting_early_drop(15000, 32767, model.MAX_WIDTH, rows=3),
+    "setting_early_full_25000": lambda: case_setting_early_drop(25000, 32767, model.MAX_WIDTH, rows=3),
     "line_end_missing": case_line_end_missing,
     "line_end_missing_full": lambda: case_line_end_missing(("full",)),
     "line_end_missing_last": case_line_end_missing_last,
