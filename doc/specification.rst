@@ -263,7 +263,11 @@ Every output beat leaves exactly D cycles after the input beat that it replaces,
 
 A pixel beat that follows the previous beat of any kind by 7, 8 or 9 cycles is stored with a 2-bit gap code (0, 1 and 2) in the line store. Every other beat is a timestamped event and goes through a 16-entry FIFO: the line-start beat of each row, every configuration beat, and a pixel beat after a longer gap or after a configuration beat (code 3). The output side replays a coded pixel at the time of the previous output beat plus its gap, and an event at its arrival plus D.
 
+Each output beat carries the line end of its own input beat. An event keeps its sideband bits in the FIFO, and the row tag records whether the row's last beat had ``vin_line_end``, which a coded last beat takes. A row that ends without a line end, at the next line start or at a timer tick, has its last part word written to the line store at that tick.
+
 The FIFO holds an event for D - 2 cycles, from the edge that sampled it to 2 cycles before it leaves, so it holds all events when at most 16 arrive within any D cycles. Active 1080p60 lines have one event each, which leaves 12 for configuration beats. Interface, Output beats, gives what happens to an event that finds the FIFO full.
+
+A frame that starts earlier than a fall of D allows (Where the setting meets traffic) has its first line start wait in the FIFO behind beats of the larger D, and each row's replay starts late. The output side keeps up to two rows whose line starts wait, and gives a row up at its claim limit (384 cycles after its tick) only when the FIFO discarded its line start. A due event waits until the coded pixels before it have left, so a late row is not cut off by the next line start. The view side keeps the unissued pixels of one row that its next tick cuts off, as fillers. Every beat of such a frame leaves in order and none before its D when the frame's first row has left before the view side's second tick after that row's own. After a fall of D from 98,601 to 49,200, frames that start 30,000 cycles too early with rows of 100 pixels, and 15,000 cycles too early with rows of 1,920 pixels, meet this. Frames that start 45,000 and 25,000 cycles too early do not, and lose most of their beats, which is a listed miss of the RTL (Verification, Early frames and rows without a line end).
 
 Latency
 ~~~~~~~
@@ -635,7 +639,7 @@ At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line
 Sizes
 -----
 
-The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 64,313 standard cells of 10,730 um2 in release 1.6 (run 53), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2 and release 1.5 to 63,709. Release 1.6 adds 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.6's (run 53), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 64,900 standard cells of 10,799 um2 in release 1.7 (run 65), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2, release 1.5 to 63,709 and release 1.6 to 64,313. Release 1.6 added 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Release 1.7 adds 587, of which 153 are in ``u_output`` (the second waiting row and the lost line starts) and 160 in ``u_line_store`` (the part word's write at a tick). ``u_synthesis``, whose RTL did not change, comes out 277 cells larger, because synthesis builds its logic differently within the new netlist. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.7's (run 65), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
 Release 1.2 is an ECO on release 1.1's routed layout (*Release 1.2 ECO*), so its planned size stays release 1.1's. The ECO adds 168 cells to the routed layout and removes none: 108 cells of the sample limit in ``u_synthesis`` (``u_synthesis.sample_limit_*``, 27 for each of the four samples) and 60 input buffers at the pins (``*_pin_buffer``, BUFx4). Its routed count is 82,406 (run 28). The patched RTL synthesized alone gives 63,641 cells (sign-off size, run 28), and that netlist serves only as the reference of the ECO's equivalence check.
 
@@ -648,27 +652,27 @@ Every flip-flop that synthesis may use has only an inverted output (QN), so a re
 Unit                 Cells   Registers Polarity   Clock  Logic   Area (um2)
                                        inverters  gates
 ==================== ======= ========= ========== ====== ======= ==========
-``u_synthesis``      16,734  5,072     4,503      324    6,835   2,644.3
-``u_reverse``        13,254  4,175     2,923      259    5,897   2,134.8
-``u_forward``        7,496   2,651     1,704      24     3,117   1,251.7
-``u_cost_store``     5,360   2,118     1,351      23     1,868   934.7
-``u_check``          5,264   2,143     637        387    2,097   990.9
-``u_view_disparity`` 4,822   1,508     126        35     3,153   769.0
-``u_output``         2,856   1,168     195        155    1,338   550.1
-``u_census``         2,678   1,141     630        26     881     472.9
-``u_line_store``     1,490   548       280        53     609     263.3
-``u_view_read``      1,047   541       409        78     19      198.2
-``u_input``          640     284       21         30     305     120.3
-``u_config``         537     185       21         28     303     91.2
-``u_reorder``        401     140       154        27     80      64.0
-``u_core_schedule``  247     146       88         0      13      47.6
-``u_event_stage``    222     122       62         18     20      45.7
-``u_east_schedule``  204     108       94         0      2       35.8
+``u_synthesis``      17,011  5,072     4,457      324    7,158   2,664.6
+``u_reverse``        13,269  4,175     2,934      259    5,901   2,136.6
+``u_forward``        7,487   2,651     1,703      24     3,109   1,251.5
+``u_cost_store``     5,357   2,118     1,351      23     1,865   934.3
+``u_check``          5,235   2,143     592        387    2,113   990.4
+``u_view_disparity`` 4,849   1,508     131        35     3,175   770.7
+``u_output``         3,009   1,203     208        157    1,441   571.9
+``u_census``         2,692   1,141     633        26     892     473.8
+``u_line_store``     1,650   602       317        54     677     288.0
+``u_view_read``      1,044   541       408        78     17      198.0
+``u_input``          653     288       19         30     316     122.3
+``u_config``         530     185       6          28     311     91.3
+``u_reorder``        401     140       155        27     79      63.9
+``u_core_schedule``  248     146       88         0      14      47.6
+``u_event_stage``    221     122       61         18     20      45.6
+``u_east_schedule``  208     110       96         0      2       36.4
 ``u_census_stage``   192     88        88         14     2       33.4
-``u_pass_schedule``  86      25        4          5      52      14.0
+``u_pass_schedule``  83      25        1          5      52      13.7
 ``u_reset``          19      15        4          0      0       4.6
-top's own cells      764     0         446        0      318     64.0
-Total                64,313  22,178    13,740     1,486  26,909  10,730.3
+top's own cells      742     0         460        0      282     60.7
+Total                64,900  22,273    13,712     1,489  27,426  10,799.2
 ==================== ======= ========= ========== ====== ======= ==========
 
 What placement and routing add

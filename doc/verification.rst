@@ -822,15 +822,7 @@ The last two survivors are caught by two cases of run 60, and the second of them
 
 ``make bench-early-bad`` shows the early-frame judgement failing. It runs ``setting_early`` in four states on two copies of ``output_timing``: one with release 1.5's due test, which fails with ``has not left in order``, and one whose coded pixels leave one cycle ahead of their gap, where 270 of the early frame's 289 beats leave before D.
 
-Note that ``rtl/`` meets this outcome only for a frame that starts a little early. A scan of how early the frame starts, on ``rtl/`` (6, 7, 8, 20, 60, 70, 80 and 85 cycles, one bench run each, with the cases written to the build folder) passed. At 90, 95, 100 and 1,000 cycles the first row's line start left more than 84 cycles after D, after the output side had given up on the row (384 cycles after the tick that hands it over), so the row's 95 coded pixels never left and its line start carried 0 in every component. ``setting_early_far`` keeps this as a listed miss: it is ``setting_early`` with the frame 100 cycles early, and ``make setting-misses`` runs it in four states and fails (not in CI). On ``rtl/`` at commit 22dbd6e:
-
-.. code-block:: text
-
-   early: 1 frames, 194 of 289 beats seen in order, 0 of them before D, the others at most 19992 cycles after D
-   beats: 95 missing, 7 with other data or sideband bits, 0 unexpected; first error at cycle 247772
-   ERROR: cycle 231571: unspecified beat of input cycle 182276, view 0 luma 0 outside 4 to 1019
-
-The RTL breaks two promises there: the early frame's beats do not all leave, and the line start's components are outside the video codes 4 to 1,019, which hold for unspecified beats too. The row's line start leaves after the output side's claim limit (``CLAIM_LIMIT`` in ``output_timing``, 384 cycles after the tick that hands the row over) has passed, so the row is given up. This cause was read from the logs and the RTL, and was not traced signal by signal. Release 1.6 is not changed for it, because the traffic breaks the rule on a smaller D, and the fix belongs in the next RTL release with a new layout.
+``setting_early_far`` is ``setting_early`` with the frame 100 cycles early. Its first line start then leaves after the claim limit of the output side (384 cycles after the tick that hands the row over), and the row must still leave whole. It runs in ``make four-state-setting`` and in CI with the cases of the next section.
 
 ``longest_period`` and ``setting_early`` run in ``make four-state-setting`` and in CI, each in about 11 s (one four-state and five two-state runs), and ``make bench-early-bad`` takes 5 s. On the shared machine ``make four-state-setting`` took 2 min 19 s with its thirteen cases (run 60).
 
@@ -874,43 +866,36 @@ Case                          Beats   What it sends
                                       rendered (500 free beats)
 ============================= ======= ==========================================================================
 
-``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists the nine cases, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. Release 1.6's RTL fails all nine, so all nine are listed misses for now, and ``make setting-misses`` runs them with ``setting_early_far``. You can run one with ``make four-state-case-NAME``. On ``rtl/`` each early case loses pixels 1 to 99 (1 to 1,919 in ``setting_early_full``) of the early frame's first row, and the bench pairs the second row's line start with pixel 1:
+Four more cases start a frame after a fall of D from 98,601 (L = 32,767) to 49,200, and show how early a frame can start before beats are lost (Specification, Output timing):
+
+============================= ======= ==========================================================================
+Case                          Beats   What it sends
+============================= ======= ==========================================================================
+``setting_early_wait_two``    502     one row, then four rows of 100 pixels 30,000 cycles early, so two rows
+                                      reach the view side before the first line start leaves
+``setting_early_wait_three``  502     the same 45,000 cycles early, so three rows reach the view side first
+``setting_early_full_15000``  5,862   one row, then three rows of 1,920 pixels on the 1080p60 raster at
+                                      1.1 GHz, 15,000 cycles early
+``setting_early_full_25000``  5,862   the same 25,000 cycles early, so the first row has not left by the view
+                                      side's second tick after its own
+============================= ======= ==========================================================================
+
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these thirteen cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. You can run one with ``make four-state-case-NAME``. On release 1.7's RTL every case passes in four states and from every two-state start except ``setting_early_wait_three`` and ``setting_early_full_25000``. These two are the listed misses of the RTL, and ``make setting-misses`` runs them and fails (not in CI). The output side keeps two rows whose line starts wait, and the view side keeps the unissued pixels of one cut-off row, so both frames lose most of their beats (run 65):
 
 .. code-block:: text
 
-   ERROR: cycle 150687: early frame's beat of input cycle 85199
-     expected config 0 frame_start 0 line_start 0 line_end 0 data free
-     seen     config 0 frame_start 0 line_start 1 line_end 0 data 6da5f73eca
-   ERROR: 99 expected beats were never checked
-   early: 1 frames, 101 of 200 beats seen in order, 0 of them before D, the others at most 16295 cycles after D
+   setting_early_wait_three:  cycle 312372: end, 109 beats seen of 502, 4 errors
+                              early: 1 frames, 7 of 400 beats seen in order, 0 of them before D, the others at most 48843 cycles after D
+   setting_early_full_25000:  cycle 309497: end, 1150 beats seen of 5862, 3 errors
+                              early: 1 frames, 1048 of 5760 beats seen in order, 0 of them before D, the others at most 24995 cycles after D
 
-In two states the rows without a line end keep their times, but the row's last beat leaves with ``vout_line_end`` high. In four states the row loses its pixels from pixel 1 on and ``output_timing`` reports ``synthesized pixel missing at its output time``. In ``line_end_missing_last`` the next frame is lost as well:
-
-============================= ================================================ ============================================
-Case                          First error on ``rtl/``, four states             Two states from all zeros
-============================= ================================================ ============================================
-``setting_early_drop``        cycle 150687, input cycle 85199; 203 of 302      the same
-                              beats seen
-``setting_early_drop_300``    cycle 151022, input cycle 85534; 203 of 302      the same
-``setting_early_drop_3000``   cycle 155522, input cycle 90032; 203 of 302      the same
-``setting_early_drop_10000``  cycle 167187, input cycle 101699; 203 of 302     the same
-``setting_early_full``        cycle 163481, input cycle 97992; 2,023 of 3,942  the same
-``setting_early_wait``        cycle 189387, input cycle 120198; 204 of 402     the same
-``line_end_missing``          missing beat at cycle 69503 (row 1, pixel 1);    all 5,340 seen, ``vout_line_end`` high on
-                              504 of 5,340 seen                                row 1's beat 499 (cycle 72989) and on beat
-                                                                               1,919 of the long row (cycle 181687)
-``line_end_missing_full``     cycle 67415, beat 1,919 with ``vout_line_end``   the same
-                              high; all 3,840 seen
-``line_end_missing_last``     missing beat at cycle 85799 (last row, pixel 1); all 2,500 seen, ``vout_line_end`` high on
-                              1,003 of 2,500 seen                              the last row's beat 499 (cycle 89285)
-============================= ================================================ ============================================
-
-Each case stopped after about 2 s on ``rtl/``, at its first failing two-state run. A passing case runs six simulations of 84,000 to 226,000 cycles, about 3 to 5 s in all, so the nine will add about 40 s to CI.
+In both the four-state run also stops on ``synthesized pixel missing at its output time`` from ``output_timing``. Release 1.6's RTL failed ``setting_early_far`` and the nine cases of run 64, whose record gives their first errors.
 
 Known weaknesses of these cases:
 
 - A free beat's data is not judged at all, so an unknown or reserved code in a row without a line end goes unseen.
-- ``setting_early`` and ``setting_early_far`` keep kind 3 in their early frames, so their range check still counts the components of 0 that ``rtl/`` sends on ``setting_early_far``'s line start.
+- ``setting_early`` and ``setting_early_far`` keep kind 3 in their early frames, so they also judge the early frame's components against 4 to 1,019, which the specification does not ask of an early frame.
+- The reference model frees a FIFO entry only when its event leaves, while the RTL frees it 2 cycles earlier (Interface, Output beats). No case sends an event in those 2 cycles, so no case shows the difference, and the model would discard such an event that the RTL keeps.
 - The rows without a line end are all on time, with beats 7 cycles apart. No other spacing was run.
 
 Coverage of the new logic
