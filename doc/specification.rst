@@ -527,7 +527,7 @@ M1 and M2 carry the follow-pin rails. M5 vertical and M6 horizontal straps cover
 Power
 -----
 
-Sign-off estimates power on the sustained workload at TT, in mode ``func``, from the activity of a zero-delay run of the final netlist. It averages the whole run, and the workload's five rows spend most of it in ramp and drain, so lines in which a row arrives, one is in its passes and one leaves draw more. On release 1.6 the standard cells draw 41.5 mW at 1.25 GHz and 36.6 mW at 1.1 GHz in the workload's steady lines, against 27.5 and 24.2 mW over the whole run (run 63). ``make workload-power-steady`` and ``make raster-power-steady`` give these figures. Its total is the instances' own power plus the macro power that the limits give for the static drop (3.0, 1.6 and 0.8 mW per 256x256, 256x128 and 256x64 macro, 58.6 mW for the 24), which it adds to each macro. Its macro figure is the SRAM views' own power plus the same 58.6 mW. The standard cells' power is the total less the macro figure. ``make power-table`` prints this split by class and unit from a sign-off run, with the share of flip-flops behind a clock gate and each unit's enable duty.
+Sign-off estimates power on the sustained workload at TT, in mode ``func``, from the activity of a zero-delay run of the final netlist. It averages the whole run, and the workload's five rows spend most of it in ramp and drain, so lines in which a row arrives, one is in its passes and one leaves draw more. On release 1.7 the standard cells draw 40.1 mW at 1.25 GHz and 35.4 mW at 1.1 GHz in the workload's steady lines, against 26.5 and 23.4 mW over the whole run (run 66). ``make workload-power-steady`` and ``make raster-power-steady`` give these figures. Its total is the instances' own power plus the macro power that the limits give for the static drop (3.0, 1.6 and 0.8 mW per 256x256, 256x128 and 256x64 macro, 58.6 mW for the 24), which it adds to each macro. Its macro figure is the SRAM views' own power plus the same 58.6 mW. The standard cells' power is the total less the macro figure. ``make power-table`` prints this split by class and unit from a sign-off run, with the share of flip-flops behind a clock gate and each unit's enable duty.
 
 ================================ =========== ===========
 Part (mW)                        Release 1.0 Release 1.1
@@ -714,6 +714,11 @@ Release 1.5
 ~~~~~~~~~~~
 
 Release 1.5 is a new base-layer layout closed at the 1.25 GHz grade (1.25 GHz grade). Its planned size is the first synthesis at 800 ps: 63,753 standard cells with 21,980 registers, of release 1.4's RTL rolled into ``rtl/`` (run 45). The census change of run 44 takes the synthesized count to 63,709 cells of 10,633 um2 (``make size-breakdown`` on layout B of run 45), 52 more than release 1.3's 63,657, because synthesis at 800 ps maps some logic for speed. ``LANES`` stays 8. The layout adds 20,674 cells, among them 9,325 hold delay cells, 2,194 clock tree buffers, 4,594 buffers of the timing-driven placement and 3,396 of the setup repair, and the spares bring the placed count to 85,195 cells of 14,508.7 um2, against 15,300 um2 (the grade's section).
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is a new base-layer layout closed at 800 ps, of release 1.6's RTL with the output side's waiting rows and the line store's part word (Output timing). Its planned size is its synthesized count, 64,900 cells of 10,799 um2 with 22,273 registers (``make size-breakdown`` on run 65's layout). The layout adds 24,530 cells, among them 12,823 hold delay cells, 2,223 clock tree buffers, 4,405 buffers of the timing-driven placement and 3,947 of the setup repair, and the spares bring the placed count to 90,242 cells of 14,979.5 um2, against 15,300 um2 (1.25 GHz grade).
 
 Units and their interfaces
 --------------------------

@@ -64,3 +64,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 62_video_outputs_trace,2026-12-24,7d5b637,views,46.3,,8.2,,,87754,14860,video outputs of release 1.6 in the flow and in sessions like sign-off's (runs 54 and 55) split into terms: sign-off counts the budgets from the reference register's late arrival for setup and early for hold; the flow's timer the other way with pessimism removal only to clkbuf_3_0_0_clk (18.3 ps SS); flow stricter by 44.0/46.1 ps SS and 28.2/28.6 ps FF at both grades; growth from release 1.5 mostly pessimism removal lost (about 40 to 18 ps; worked out from run 51); no script fault; constraints and layout unchanged
 63_raster_power,2026-12-24,7eff7f2,power,,,,,,,,sign-off power check alone on raster and steady-line windows of release 1.6's layout: standard cells 41.51 mW (1.25 GHz) and 36.58 mW (1.1 GHz) in the workload's steady lines and 36.66 / 35.52 mW on 1080p60 raster lines against goals of 28.0 / 24.6 mW met only as the whole five-row workload's average; total at most 113.87 mW (limit 120); whole raster cases 83.42 / 73.67 mW
 64_line_end_early_cases,2026-12-25,76aa8cd,bench,,,,,,,,nine cases of two faults of release 1.6's RTL with the simulator in four states and two: frames 100 300 3000 10000 and 20000 cycles earlier than a fall of D allows (W = 100 and 1920) lose the first row after its line start; rows without vin_line_end (W = 500 and a 1926-beat row) gain vout_line_end in two states and lose their pixels in four; all nine fail and stand in SETTING_MISSES; bench kind 4 for free pixel values with bench-free-bad; make ci not run as a whole
+65_layout_17,2026-12-25,01cdb00,gds,36.9,0.0,8.7,0,0,90242,14980,release 1.7 RTL: rows whose line start waits behind a larger D keep their pixels (two at most) and a due event waits behind the coded pixels before it; part word written at a tick; each beat's own line end; FIFO head kind registered after the first placement missed by 82.3 ps; 64900 synthesized cells; placed -25.9 ps (plane bus) and registers +68.6 ps; DEF 87c1da8b...; the nine cases of run 64 and setting_early_far pass; setting_early_wait_three and setting_early_full_25000 fail and are listed misses
+66_record_17,2026-12-25,d46942f,signoff,37.0,0.0,8.7,,0,90242,14980,--record with bench size placement routing power slack constrained exceptions goals at both grades: every check passed; 97.63 / 86.31 mW; cells 26.48 / 23.35 mW; setup +36.95 / +57.95 ps (plane bus); hold +8.73 ps; steady lines 40.14 / 35.37 mW cells (goals 28.0 / 24.6) and 112.50 / 99.40 mW total
