@@ -57,6 +57,7 @@ RULES = [
     Rule("units", "Line period setting", "configuration to core schedule", "u_config", "u_core_schedule"),
     Rule("units", "Line period setting", "configuration to events", "u_config", "u_event_stage"),
     Rule("units", "Line period setting", "configuration to census clock gates", "u_config", "u_census", "clockgate"),
+    Rule("units", "Line period setting", "configuration to census counters", "u_config", below("u_census")),
     Rule("units", "Pass schedule", "pass schedule to core schedule", "u_pass_schedule", "u_core_schedule"),
     Rule("units", "Input to census", "input to census", "u_input", below("u_census")),
     Rule("units", "Census to input", "census to input", "u_census", below("u_input")),
