@@ -1,7 +1,7 @@
 Releases
 ========
 
-``stereo_rerender`` has been released seven times, as releases 1.0 to 1.6. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone in the project's folder, with the lock and the record compared, and by a release run with the release bars. Releases 1.5 and 1.6 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5 and 1.6 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
+``stereo_rerender`` has been released eight times, as releases 1.0 to 1.7. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone, with the lock and the record compared, and releases 1.0 to 1.6 also by a release run with the release bars. Releases 1.5 to 1.7 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5, 1.6 and 1.7 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
 
 Release history
 ---------------
@@ -380,3 +380,40 @@ The routed DEF has the SHA-256 e381f9a3b6738ff3..., the same with 4 and 8 thread
 Rebuild release 1.6 from a clean clone of its commit with ``make signoff``, which runs the two configurations one after the other with 12 jobs each by default, and ``make release``. ``SIGNOFF_SIDE_BY_SIDE=1`` runs them side by side, the second 10 minutes after the first. Each call writes one log per configuration, ``build/signoff_GRADE.DATE-TIME.log``, and refuses to start while another call uses the same folders.
 
 Release 1.6 leaves open the scan patterns of its chains (no pattern generator), the 74.25 MHz 1080p24, 25 and 30 rasters, which are outside the setting's range, and the items carried from earlier releases (README, Status). Runs 60 to 62 came after the release and change no file of its layout. They added the cases of review V4, V5 and V7 (run 61), which pass on its RTL, and tests that catch the two mutants of the setting's logic that run 58 left open (run 60). Run 60 also found a miss in release 1.6's RTL: a frame that starts 90 cycles or more earlier than a fall of D allows loses its first row and sends its line start with components of 0, against *Specification*, Where the setting meets traffic. ``setting_early_far`` keeps it as a listed miss, and the next RTL release must mend it. Run 62 traced why the flow times the video outputs more strictly than sign-off. Run 63 measured power on raster traffic and found the standard cell power of steady lines above both grades' goals (41.5 mW at 1.25 GHz, 36.6 mW at 1.1 GHz in the workload's steady lines), which sign-off meets only as an average over the five-row workload with its ramp and drain.
+
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of release 1.6's RTL against the interface's output promises, with no new feature (*Specification*, Output timing). A frame that starts earlier than a fall of D allows has its first line start wait in the FIFO behind beats of the larger D. Release 1.6 gave such a row up 384 cycles after its tick and lost its beats. Release 1.7 keeps up to two rows whose line starts wait, gives a row up only when the FIFO discarded its line start, and holds a due event until the coded pixels before it have left. A row whose last beat lacks ``vin_line_end`` left its last part word unwritten in the line store and gained ``vout_line_end`` on its last beat. Release 1.7 writes the part word at the tick that ends the row, and each beat leaves with its own line end. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 GHz (run 67)
+     - 1.25 GHz (run 67)
+   * - Setup slack at SS in ``func``
+     - +57.9 ps (plane bus)
+     - +37.0 ps (plane bus)
+   * - Hold slack at FF
+     - +8.7 ps
+     - +8.7 ps
+   * - Power on the workload at TT (estimate)
+     - 86.31 mW
+     - 97.63 mW
+   * - Standard cell power
+     - 23.35 mW
+     - 26.48 mW
+   * - Standard cell area with the spares
+     - 14,979.5 um2
+     - 14,979.5 um2
+   * - Cells, synthesized and placed with the spares
+     - 64,900 and 90,242
+     - the same layout
+
+The routed DEF has the SHA-256 87c1da8be5b2d2aa..., built with 4 threads (run 65). Run 66 renewed the record with the figure checks, because the standard cells' power moved by 3.6%. Run 67 ran ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7`` from a clean clone of eae2ee2, which rebuilt the DEF byte for byte. Its sign-off runs passed at both grades with the frozen table and the record compared, and its layout and grade checks passed once commit 76aa8cd gave the bus tables a rule for three paths of the line period setting. The clone lay outside the project's folder, so run 68 repeated both sign-off runs in the project's folder, where they passed with the lock compared as well. ``make release`` was not run on release 1.7.
+
+Rebuild release 1.7 from a clean clone of its commit with ``make signoff``, as for release 1.6. It is a new layout, so main holds no ECO stage. The ECO stages of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646, outside the build and CI.
+
+Release 1.7 leaves open two listed misses of its RTL: a frame that starts so early after a fall of D that three of its rows reach the view side before its first line start leaves, or that its first row has not left by the view side's second tick after its own, loses most of its beats (``setting_early_wait_three`` and ``setting_early_full_25000``, run 65, and a row in ``signoff/pending``). It also leaves open the scan patterns of its chains, the 74.25 MHz rasters, the standard cell power of steady lines above both grades' goals (40.1 mW at 1.25 GHz and 35.4 mW at 1.1 GHz, run 66), and the items carried from earlier releases (README, Status).

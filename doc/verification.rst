@@ -903,6 +903,8 @@ Coverage of the new logic
 
 ``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes``, ``setting_cut``, ``longest_period`` and ``setting_early`` are not among the twelve runs of the design file, so they do not count here. Reaching a line does not catch its mutants, as the survivors above show.
 
+On release 1.7's RTL the sign-off command's coverage check gave 98.8% of lines and 98.8% of branches (run 67). Its ``coverage/uncovered.txt`` lists nine branches, eight of them new: in ``output_timing`` the claim of a row whose line start is also its last beat, the second waiting row and its hand-over, the skipped line starts and the given-up row's empty replay, and in ``source_line_store`` the part word's write address and its flush at a tick. The sign-off bench's runs hold no early frame and no row without a line end. The cases that have them (Early frames and rows without a line end) run in four states in CI, but the simulator counts no coverage, so their reach of these branches was not measured.
+
 Regression and sign-off
 -----------------------
 

@@ -1,9 +1,9 @@
 Early frames and rows without a line end
 ========================================
 
-Runs: release 1.6's RTL (``rtl/``, unchanged) with the bench of commit 5da3f33, the cases of de857cb and the targets of 76aa8cd, on the shared machine with 4 threads and one simulation at a time. Each case ran with ``make four-state-case-NAME REVIEW_CASES_DIR=build/verify/four_state/new_cases``, then all together with ``make setting-misses``. ``make bench-free-bad``, ``make cases-check``, ``make model-test``, ``make four-state-case-setting_early``, ``make bench-early-bad`` and ``make bench-setting-bad`` passed on the same commits. ``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4`` passed with the changed bench (bench 15 of 15 items, 24 s). ``make ci`` was not run as a whole.
+Runs: release 1.6's RTL (``rtl/``, unchanged) with the bench of commit 5da3f33, the cases of de857cb and the targets of 76aa8cd, on the project machine with 4 threads and one simulation at a time. Each case ran with ``make four-state-case-NAME REVIEW_CASES_DIR=build/verify/four_state/new_cases``, then all together with ``make setting-misses``. ``make bench-free-bad``, ``make cases-check``, ``make model-test``, ``make four-state-case-setting_early``, ``make bench-early-bad`` and ``make bench-setting-bad`` passed on the same commits. ``signoff run signoff/stereo_rerender.toml --only lock,design,bench -j 4`` passed with the changed bench (bench 15 of 15 items, 24 s). ``make ci`` was not run as a whole.
 
-Two faults of release 1.6's RTL had no case that showed them. A frame that starts 100 cycles or more earlier than a fall of D allows loses its first row's pixel beats, where Specification, Where the setting meets traffic, wants every beat in order and none before its D. A row whose last beat lacks ``vin_line_end`` is legal input, and every beat of it must leave exactly at D with its own sideband bits (Interface, Output beats). ``setting_early_far`` already showed the first fault at one lead, behind a configuration packet.
+Two faults of release 1.6's RTL had no case that showed them. A frame that starts 100 cycles or more earlier than a fall of D allows loses its first row's pixel beats, where Specification, Where the setting meets traffic, wants every beat in order and none before its D. A row whose last beat lacks ``vin_line_end`` is legal input, and every beat of it must leave exactly at D with its own sideband bits (Interface, Output beats). ``setting_early_far`` already showed the first fault at one start, behind a configuration packet.
 
 The pixel values of both kinds of beat are free, but the bench checked every unspecified beat (kind 3) for unknown bits and for codes within 4 to 1,019. The bench now takes kind 4 for a beat with free pixel values and judges only its time and its sideband bits. The generator writes it for the early frames and the rows without a line end of the nine new cases. ``make bench-free-bad`` shows the judgement failing on a copy of ``output_timing`` that sends ``vout_line_end`` with every coded pixel:
 
@@ -18,7 +18,7 @@ The same case passes on ``rtl/`` with ``free: 200 beats with free pixel values, 
 Results
 -------
 
-All nine cases fail on ``rtl/``, as the faults predict. Every early case loses the early frame's first row after its line start, whatever the lead (100, 300, 3,000, 10,000 and 20,000 cycles, at W = 100 and 1,920). The rows without a line end keep their times in two states but their last beat gains ``vout_line_end``. In four states they lose their pixels from pixel 1 on, with ``ERROR: rtl/output_timing.sv:342: synthesized pixel missing at its output time``, and ``line_end_missing_last`` also loses the frame after it.
+All nine cases fail on ``rtl/``, as the faults predict. Every early case loses the early frame's first row after its line start, however early the frame starts (100, 300, 3,000, 10,000 and 20,000 cycles, at W = 100 and 1,920). The rows without a line end keep their times in two states but their last beat gains ``vout_line_end``. In four states they lose their pixels from pixel 1 on, with ``ERROR: rtl/output_timing.sv:342: synthesized pixel missing at its output time``, and ``line_end_missing_last`` also loses the frame after it.
 
 ============================= ================================================ ============================================
 Case                          First error on ``rtl/``, four states             Two states from all zeros
