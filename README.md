@@ -30,7 +30,7 @@ Figures from the sign-off command on release 1.7's routed layout (DEF SHA-256 87
 
 ## Status
 
-Release 1.7 is commit **@REL@**, and its figures come from commit eae2ee2, whose layout and sign-off inputs it keeps. A clean clone of eae2ee2 rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7` (run 67). Its sign-off runs gave SIGNOFF PASS at 1.25 GHz (29 checks) and at 1.1 GHz (30 checks, the three planted faults caught), with the frozen table and the record compared. The clone lay outside the project's folder, where the lock reads N/A, so both runs were repeated in the project's folder on the same layout (run 68): SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks) with the lock, the frozen table and the record compared, and the same figures. Run 67's layout checks passed. Its grade checks stopped on three paths of the line period setting that the bus tables had no rule for, and passed at both grades once commit 76aa8cd added the rule. The design is **signed off** as release 1.7 at both grades by `make signoff`. `make release` was not run. Commits after eae2ee2 change documents, run records, the bus tables' rule and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
+Release 1.7 is commit **c132f80**, and its figures come from commit eae2ee2, whose layout and sign-off inputs it keeps. A clean clone of eae2ee2 rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7` (run 67). Its sign-off runs gave SIGNOFF PASS at 1.25 GHz (29 checks) and at 1.1 GHz (30 checks, the three planted faults caught), with the frozen table and the record compared. The clone lay outside the project's folder, where the lock reads N/A, so both runs were repeated in the project's folder on the same layout (run 68): SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks) with the lock, the frozen table and the record compared, and the same figures. Run 67's layout checks passed. Its grade checks stopped on three paths of the line period setting that the bus tables had no rule for, and passed at both grades once commit 76aa8cd added the rule. The design is **signed off** as release 1.7 at both grades by `make signoff`. `make release` was not run. Commits after eae2ee2 change documents, run records, the bus tables' rule and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
 
 Closed in release 1.7: a frame that starts earlier than a fall of D allows keeps every beat while at most two of its rows wait for the first line start, where release 1.6 lost its first row (`setting_early_far` and the cases of run 64 pass); a row whose last beat lacks `vin_line_end` leaves every beat at its time with its own line end (run 65); the FIFO's boundary and five outcomes that the specification left open or stated twice are settled in the specification and the interface; the sign-off record renewed (run 66). Earlier releases' closed items are in `doc/releases.rst`.
 
@@ -50,7 +50,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (25 minutes on a clean clone of 8bd9feb with an empty HOME): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
+| `make ci` | everything CI runs (22 minutes on a clean clone of c75f4ab with an empty HOME; 19 minutes on ea335ea): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
 | `make signoff` | layout to GDS, release 1.1's layout for the frozen table, the sign-off command in full on both configurations one after the other (`SIGNOFF_JOBS`, default 12; about 50 to 60 minutes a run and 20 GB), then the views from the runs, `make layout-checks` and `make grade-checks` at each grade. `SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side, 10 minutes apart; it needs about 35 GB free |
 | `make release` | both configurations with the release bars, in the same way |
 | `make views GRADE=1250` (or `1100`) | GDS, LEF, Liberty per corner and mode, netlist, SPEF, hand-off constraints per mode and corner and pin order, after the grade's sign-off run |
