@@ -1368,7 +1368,8 @@ SETTING_EARLY_AHEAD = 20
 EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop", "setting_early_drop_300",
                      "setting_early_drop_3000", "setting_early_drop_10000", "setting_early_full",
                      "setting_early_wait", "setting_early_wait_two", "setting_early_wait_three", "setting_early_full_15000",
-                     "setting_early_full_25000", "free_early"}
+                     "setting_early_full_25000", "setting_early_five_rows", "setting_early_full_21577",
+                     "setting_early_wide_29008", "setting_early_narrow_38610", "setting_early_later", "free_early"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1420,7 +1421,7 @@ SETTING_EARLY_DROP_WIDTH = 100
 
 
 def case_setting_early_drop(ahead=SETTING_EARLY_DROP_AHEAD, line_period=None, width=SETTING_EARLY_DROP_WIDTH,
-                            rows=2):
+                            rows=2, first_tick=110):
     """A one-row frame at a larger L, then a schedule packet back to the reset setting as the last beat before
     a frame that starts `ahead` cycles earlier than the fall of D allows. Without line_period, L is chosen so
     that the packet comes 2,007 or 2,008 cycles before the frame start. A frame of full width takes its rows
@@ -1436,8 +1437,7 @@ def case_setting_early_drop(ahead=SETTING_EARLY_DROP_AHEAD, line_period=None, wi
         return spaced_arrivals([int(gap) for gap in rng.integers(7, 10, size=count - 1)])
 
     # Run one row at the larger D
-    stimulus.schedule(100, line_period, 0)
-    first_tick = 110
+    stimulus.schedule(first_tick - 10, line_period, 0)
     scene = Scene(401, SETTING_EARLY_DROP_WIDTH, 1, background=6.0)
     scene.add(30, 60, 12.0)
     stimulus.row(first_tick, scene.beats(0), spread(scene.width), frame_start=True)
@@ -1457,6 +1457,40 @@ def case_setting_early_drop(ahead=SETTING_EARLY_DROP_AHEAD, line_period=None, wi
         for row in range(rows):
             stimulus.row(tick, scene.beats(row), spread(width), frame_start=row == 0)
             tick += reset_setting.line_periods[(row + 1) % 2]
+    return stimulus
+
+
+# First line start of setting_early_later, the frame starts after its early frame, and how far the
+# configuration packet leads the last frame
+LATER_FIRST_TICK = 281
+LATER_FRAME_STARTS = (311361, 429138)
+LATER_CONFIG_LEAD = 2000
+
+
+def case_setting_early_later():
+    """setting_early_drop's frame of five 100-pixel rows 45,000 cycles early after D falls from 98,601, then a
+    frame of two 100-pixel rows and, behind a configuration packet, one of three 300-pixel rows. Both meet
+    every rule, so only the early frame's times and pixels are open."""
+    stimulus = case_setting_early_drop(45000, 32767, rows=5, first_tick=LATER_FIRST_TICK)
+    reset_setting = model.RESET_LINE_SETTING
+    rng = np.random.default_rng(403)
+    last_tick = max(entry.cycle for entry in stimulus.entries if isinstance(entry, model.Beat) and entry.line_start)
+
+    def frame(seed, rows, width, start):
+        assert start >= blank_start(reset_setting, last_tick), start
+        scene = Scene(seed, width, rows, background=5.0)
+        scene.add(30, 70, 10.5)
+        tick = start
+        for row in range(rows):
+            gaps = [int(gap) for gap in rng.integers(7, 10, size=width - 1)]
+            stimulus.row(tick, scene.beats(row), spaced_arrivals(gaps), frame_start=row == 0)
+            tick += reset_setting.line_periods[(row + 1) % 2]
+        return tick - reset_setting.line_periods[rows % 2]
+
+    # Send two frames at the reset setting, the second behind its own packet
+    last_tick = frame(403, 2, 100, LATER_FRAME_STARTS[0])
+    stimulus.config(LATER_FRAME_STARTS[1] - LATER_CONFIG_LEAD, baseline=56, penalty1=7)
+    frame(404, 3, 300, LATER_FRAME_STARTS[1])
     return stimulus
 
 
@@ -1521,7 +1555,8 @@ def case_line_end_missing_last():
 FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_early_drop_3000",
                    "setting_early_drop_10000", "setting_early_full", "setting_early_wait", "setting_early_wait_two",
                    "setting_early_wait_three", "setting_early_full_15000", "setting_early_full_25000",
-                   "line_end_missing",
+                   "setting_early_five_rows", "setting_early_full_21577", "setting_early_wide_29008",
+                   "setting_early_narrow_38610", "setting_early_later", "line_end_missing",
                    "line_end_missing_full", "line_end_missing_last", "free_early"}
 
 
@@ -1967,6 +2002,11 @@ CASE_BUILDERS = {
     "setting_early_wait_three": lambda: case_setting_early_drop(45000, 32767, rows=4),
     "setting_early_full_15000": lambda: case_setting_early_drop(15000, 32767, model.MAX_WIDTH, rows=3),
     "setting_early_full_25000": lambda: case_setting_early_drop(25000, 32767, model.MAX_WIDTH, rows=3),
+    "setting_early_five_rows": lambda: case_setting_early_drop(45000, 32767, rows=5),
+    "setting_early_full_21577": lambda: case_setting_early_drop(21577, 30685, model.MAX_WIDTH, rows=5),
+    "setting_early_wide_29008": lambda: case_setting_early_drop(29008, 27044, 1592),
+    "setting_early_narrow_38610": lambda: case_setting_early_drop(38610, 29170, 69, rows=3),
+    "setting_early_later": case_setting_early_later,
     "line_end_missing": case_line_end_missing,
     "line_end_missing_full": lambda: case_line_end_missing(("full",)),
     "line_end_missing_last": case_line_end_missing_last,
