@@ -878,18 +878,59 @@ Case                          Beats   What it sends
                                       1.1 GHz, 15,000 cycles early
 ``setting_early_full_25000``  5,862   the same 25,000 cycles early, so the first row has not left by the view
                                       side's second tick after its own
+``setting_early_five_rows``   602     one row, then five rows of 100 pixels 45,000 cycles early
 ============================= ======= ==========================================================================
 
-``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these thirteen cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. You can run one with ``make four-state-case-NAME``. On release 1.7's RTL every case passes in four states and from every two-state start except ``setting_early_wait_three`` and ``setting_early_full_25000``. These two are the listed misses of the RTL, and ``make setting-misses`` runs them and fails (not in CI). The output side keeps two rows whose line starts wait, and the view side keeps the unissued pixels of one cut-off row, so both frames lose most of their beats (run 65):
+Three cases start the early frame after other falls of D, each with the reset setting's packet as the last beat before it:
+
+============================== ======= =========================================================================
+Case                           Beats   What it sends
+============================== ======= =========================================================================
+``setting_early_full_21577``   9,702   one row at L = 30,685 (D = 92,355), then five rows of 1,920 pixels on the
+                                       1080p60 raster at 1.1 GHz, 21,577 cycles early
+``setting_early_wide_29008``   3,286   one row at L = 27,044 (D = 81,432), then two rows of 1,592 pixels with
+                                       beats 7 to 9 cycles apart, 29,008 cycles early
+``setting_early_narrow_38610`` 309     one row at L = 29,170 (D = 87,810), then three rows of 69 pixels, 38,610
+                                       cycles early, so the packet comes only 7 cycles before the frame start
+============================== ======= =========================================================================
+
+``setting_early_later`` checks that an early frame leaves no trace in the frames after it. Those frames meet every rule, so every beat of theirs must leave exactly 49,200 cycles after the edge that took it with the model's pixel values (Interface, Output beats). Its beats are 7 to 9 cycles apart and its rows 16,296 or 16,297 cycles apart:
+
+========= ===========================================================================================
+Edge      Input
+========= ===========================================================================================
+271       schedule packet for L = 32,767 (D = 98,601)
+281       frame of one row of 100 pixels
+159,788   schedule packet for L = 16,300 and E = 0 (D = 49,200)
+164,196   frame of five rows of 100 pixels, 45,000 cycles earlier than the 209,196 that the fall of D
+          needs
+311,361   frame of two rows of 100 pixels
+427,138   configuration packet (B = 56, P1 = 7)
+429,138   frame of three rows of 300 pixels
+========= ===========================================================================================
+
+The early frame's 500 beats are kind 4 and are judged as in the other early cases, so they must leave in order, none before its D and all before edge 360,561, where the next frame's first beat is due. The other 1,203 beats are kind 1 and are judged exactly on time, sideband bits and data. The bench takes a frame as early at its own frame start, so the frames after an early frame are not early unless they start early themselves.
+
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these eighteen cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. You can run one with ``make four-state-case-NAME``. On release 1.7's RTL every case passes in four states and from every two-state start except ``setting_early_wait_three``, ``setting_early_full_25000``, ``setting_early_five_rows``, ``setting_early_full_21577``, ``setting_early_wide_29008``, ``setting_early_narrow_38610`` and ``setting_early_later``. These seven are the listed misses of the RTL, and ``make setting-misses`` runs them and fails in 24 s (not in CI). In ``setting_early_wait_three`` the output side keeps two rows whose line starts wait, and in ``setting_early_full_25000`` the view side keeps the unissued pixels of one cut-off row, so both frames lose most of their beats (run 65). The five other cases lose most of the early frame's beats too (run 69):
 
 .. code-block:: text
 
-   setting_early_wait_three:  cycle 312372: end, 109 beats seen of 502, 4 errors
-                              early: 1 frames, 7 of 400 beats seen in order, 0 of them before D, the others at most 48843 cycles after D
-   setting_early_full_25000:  cycle 309497: end, 1150 beats seen of 5862, 3 errors
-                              early: 1 frames, 1048 of 5760 beats seen in order, 0 of them before D, the others at most 24995 cycles after D
+   setting_early_wait_three:    cycle 312372: end, 109 beats seen of 502, 4 errors
+                                early: 1 frames, 7 of 400 beats seen in order, 0 of them before D, the others at most 48843 cycles after D
+   setting_early_full_25000:    cycle 309497: end, 1150 beats seen of 5862, 3 errors
+                                early: 1 frames, 1048 of 5760 beats seen in order, 0 of them before D, the others at most 24995 cycles after D
+   setting_early_five_rows:     cycle 328675: end, 110 beats seen of 602, 5 errors
+                                early: 1 frames, 8 of 500 beats seen in order, 0 of them before D, the others at most 65130 cycles after D
+   setting_early_full_21577:    cycle 325434: end, 1640 beats seen of 9702, 5 errors
+                                early: 1 frames, 1538 of 9600 beats seen in order, 0 of them before D, the others at most 53800 cycles after D
+   setting_early_wide_29008:    cycle 245851: end, 574 beats seen of 3286, 2 errors
+                                early: 1 frames, 472 of 3184 beats seen in order, 0 of them before D, the others at most 29003 cycles after D
+   setting_early_narrow_38610:  cycle 267049: end, 108 beats seen of 309, 3 errors
+                                early: 1 frames, 6 of 207 beats seen in order, 0 of them before D, the others at most 38605 cycles after D
+   setting_early_later:         cycle 562772: end, 116 beats seen of 1703, 1619 errors
+                                early: 1 frames, 8 of 500 beats seen in order, 0 of them before D, the others at most 65130 cycles after D
 
-In both the four-state run also stops on ``synthesized pixel missing at its output time`` from ``output_timing``. Release 1.6's RTL failed ``setting_early_far`` and the nine cases of run 64, whose record gives their first errors.
+In ``setting_early_later`` every row of the two later frames sends its line start at its time with ``vout_data`` 0, from edges 360,561 and 478,338, and none of its pixels at their times. In every case the four-state run also reports ``synthesized pixel missing at its output time`` from ``output_timing``, runs to its end and fails. Release 1.6's RTL failed ``setting_early_far`` and the nine cases of run 64, whose record gives their first errors.
 
 Known weaknesses of these cases:
 
