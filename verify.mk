@@ -523,7 +523,7 @@ BENCH_EARLY_BAD_DIR := $(VERIFY_DIR)/bench_early_bad
 bench-early-bad: | $(VERIFY_DIR)
 	mkdir -p $(BENCH_EARLY_BAD_DIR)/equal $(BENCH_EARLY_BAD_DIR)/ahead
 	sed 's/& !head_wait\[STAMP_BITS-1\];/\& (head_wait == '"'"'0);/' rtl/output_timing.sv > $(BENCH_EARLY_BAD_DIR)/equal/output_timing.sv
-	sed "s/(beat_age == 4'd7 + {2'd0, synth_gap})/(beat_age == 4'd6 + {2'd0, synth_gap})/" rtl/output_timing.sv \
+	sed "s/(beat_age >= 4'd7 + {2'd0, synth_gap})/(beat_age >= 4'd6 + {2'd0, synth_gap})/" rtl/output_timing.sv \
 		> $(BENCH_EARLY_BAD_DIR)/ahead/output_timing.sv
 	! cmp -s rtl/output_timing.sv $(BENCH_EARLY_BAD_DIR)/equal/output_timing.sv
 	! cmp -s rtl/output_timing.sv $(BENCH_EARLY_BAD_DIR)/ahead/output_timing.sv

@@ -18,6 +18,8 @@ module output_timing
   output logic        synth_ready,
   input  logic [39:0] synth_data,
   input  logic [1:0]  synth_gap,
+  input  logic        synth_timed,
+  input  logic        synth_pending,
 
   output logic        vout_valid,
   output logic [39:0] vout_data,
@@ -28,6 +30,7 @@ module output_timing
 );
 
   localparam int DEPTH = 16;
+  localparam int ROWS = 4;
 
   // An event is loaded into the port registers at the end of the cycle D - 2 cycles after the
   // input unit's event_valid cycle, which reaches this unit EVENT_STAGES cycles later. The due
@@ -36,8 +39,8 @@ module output_timing
   localparam logic [STAMP_BITS-1:0] REPLAY_START = STAMP_BITS'((1 << STAMP_BITS) - (LATENCY - 3 - EVENT_STAGES));
 
   // A row's line start replays 296 to 308 cycles after the tick that hands the row to the
-  // view side, unless it waits behind beats of a larger D. A row whose line start was discarded
-  // is given up this long after its tick.
+  // view side, unless it waits behind beats of a larger D. A row whose line start is no longer
+  // in the FIFO is given up this long after it becomes the oldest waiting row.
   localparam logic [8:0] CLAIM_LIMIT = 9'd384;
 
   // Cycle counters
@@ -116,53 +119,42 @@ module output_timing
     end
   end
 
-  // Line starts discarded by a full FIFO, one bit for each row from its line start to its tick
-  logic [7:0]  start_lost;
-  logic [3:0]  lost_count;
+  // Line starts waiting in the FIFO, one bit for each row number
+  logic [15:0] start_waiting;
   logic        handover;
   logic        arriving_lost;
 
-  assign arriving_lost = (lost_count == 4'd0) | start_lost[0];
-
-  always_ff @(posedge clk) begin
-    logic [7:0] queue;
-    logic [3:0] count;
-    if (!rst_n) begin
-      start_lost <= '0;
-      lost_count <= '0;
-    end else begin
-      queue = start_lost;
-      count = lost_count;
-      if (handover) begin
-        queue = {1'b0, queue[7:1]};
-        count = count - {3'd0, count != 4'd0};
-      end
-      if (event_start) begin
-        queue[count[2:0]] = full;
-        count = count + 4'd1;
-      end
-      start_lost <= queue;
-      lost_count <= count;
-    end
-  end
+  assign arriving_lost = !start_waiting[tag_output.number];
 
   // Replay the head event when its time comes
   logic [3:0]  head;
+  logic [3:0]  head_next;
   logic        event_due;
-  logic        order_ok;
+  logic        due_late;
   logic        head_config;
   logic [2:0]  head_flags;
+  logic [3:0]  head_number;
+  logic [10:0] head_position;
+  logic        next_pixel;
+  logic [10:0] next_position;
   logic        head_cut;
+  logic        hold;
   logic [STAMP_BITS-1:0] head_wait;
 
   assign head = read_pointer[3:0];
+  assign head_next = head + 4'd1;
   assign head_cut = fifo_cut[head];
 
-  // Register the head's kind with the due test. The head cannot move or be written in between,
-  // because a due head is never taken in two cycles running and a full FIFO takes no event.
+  // Register the head's kind, and the row number and position that the input unit gives each
+  // pixel event. The head cannot move or be written in the two cycles after it changes, because
+  // a due test waits a cycle after each replay and a new event is never due within D of its arrival.
   always_ff @(posedge clk) begin
     head_config <= fifo_config[head];
     head_flags <= fifo_flags[head];
+    head_number <= fifo_data[head][14:11];
+    head_position <= fifo_data[head][10:0];
+    next_pixel <= (stored > 5'd1) & !fifo_config[head_next] & !fifo_flags[head_next][1];
+    next_position <= fifo_data[head_next][10:0];
   end
   assign pop = event_due;
 
@@ -176,31 +168,34 @@ module output_timing
       read_pointer <= '0;
       retired <= 1'b0;
       event_due <= 1'b0;
+      due_late <= 1'b0;
     end else begin
       read_pointer <= read_pointer + {4'd0, pop};
       retired <= pop;
-      event_due <= !event_due & (stored != 5'd0) & order_ok & !head_wait[STAMP_BITS-1];
+      event_due <= !event_due & !retired & (stored != 5'd0) & !hold & !head_wait[STAMP_BITS-1];
+      due_late <= head_wait != '0;
     end
   end
 
   // Synthesized pixel stream: drop_count pixels to discard first, then the pixels of the row
-  // being replayed (bound_left), then the rows the view side took whose line starts have not
-  // replayed yet (pending, then second)
-  logic        pending_valid;
-  logic [10:0] pending_width;
-  logic        pending_line_end;
-  logic        pending_lost;
-  logic [8:0]  pending_age;
-  logic        second_valid;
-  logic [10:0] second_width;
-  logic        second_line_end;
-  logic        second_lost;
-  logic [1:0]  skip_starts;
-  logic        claim_valid;
+  // being replayed, then those of the rows waiting for their line starts
+  logic [ROWS-1:0] wait_valid;
+  logic [3:0]  wait_number [ROWS];
+  logic [10:0] wait_width [ROWS];
+  logic        wait_line_end [ROWS];
+  logic        wait_lost [ROWS];
+  logic [2:0]  wait_count;
+  logic [8:0]  wait_age;
+  logic        match_found;
+  logic [1:0]  match_index;
+  logic [10:0] claim_width;
+  logic        claim_line_end;
   logic        claim;
-  logic        pending_drop;
-  logic [10:0] bound_left;
-  logic [11:0] drop_count;
+  logic        claim_timeout;
+  logic        wait_overflow;
+  logic [2:0]  remove;
+  logic [13:0] given_up;
+  logic [13:0] drop_count;
   logic        drop_active;
   logic        stream_ok;
 
@@ -209,7 +204,12 @@ module output_timing
   logic        row_cut_out;
   logic        row_line_end;
   logic [10:0] row_left;
+  logic [10:0] row_index;
   logic [3:0]  beat_age;
+  logic [STAMP_BITS-1:0] bound;
+  logic [STAMP_BITS-1:0] bound_wait;
+  logic        bound_ok;
+  logic        late_mode;
 
   // Take the row's tag one cycle after the tick, once the tags have shifted
   logic tick_delayed;
@@ -224,40 +224,51 @@ module output_timing
   logic        replay_config;
   logic        replay_pixel;
   logic        replay_start;
+  logic        event_here;
+  logic        event_after;
+  logic        row_moving;
+  logic        timed_due;
+  logic        counted_due;
   logic        coded_due;
   logic        cut_stop;
   logic        take;
   logic        owe;
   logic        last_beat;
-  logic        claim_timeout;
   logic        pixel_missing;
-  logic [11:0] drop_add;
+  logic [13:0] drop_add;
 
-  assign drop_active = drop_count != 12'd0;
+  assign drop_active = drop_count != 14'd0;
   assign stream_ok = synth_valid & !drop_active;
 
   assign replay_config = event_due & head_config;
   assign replay_pixel = event_due & !head_config;
   assign replay_start = replay_pixel & head_flags[1];
 
-  // A coded pixel leaves 7, 8 or 9 cycles after the beat before it
-  assign coded_due = !event_due & row_active & stream_ok & (bound_left != 11'd0)
-                   & (synth_gap != 2'd3) & (beat_age == 4'd7 + {2'd0, synth_gap});
+  // The head is the event of the pixel to send next
+  assign event_here = (stored != 5'd0) & !head_config & !head_flags[1] & (head_position == row_index);
 
-  // In a cut row, the first pixel that waits for an event is the first discarded one
-  assign cut_stop = !event_due & row_active & row_cut_out & stream_ok & (bound_left != 11'd0)
-                  & (synth_gap == 2'd3);
+  // A pixel with a gap code leaves 7, 8 or 9 cycles after the beat before it. A pixel of a row cut
+  // off more than once by the view side has lost its code, so it leaves 7 cycles after the beat
+  // before it and no earlier than 9 cycles a pixel after the row's last event's time.
+  assign timed_due = synth_timed & (synth_gap != 2'd3) & (beat_age >= 4'd7 + {2'd0, synth_gap});
+  assign counted_due = !synth_timed & !event_here & !row_cut_out & (beat_age >= 4'd7) & bound_ok;
+  assign coded_due = !event_due & row_active & stream_ok & (timed_due | counted_due);
+
+  // In a cut row, the first pixel that waits for an event is the first discarded one. Without a
+  // code that pixel is unknown, so such a row stops at its last event.
+  assign cut_stop = !event_due & row_active & row_cut_out & stream_ok
+                  & (synth_timed ? (synth_gap == 2'd3) : !event_here);
 
   // Take the pixel at the head of the stream, or owe it when it is not there yet
   always_comb begin
     take = 1'b0;
     owe = 1'b0;
     if (replay_start) begin
-      take = claim_valid & stream_ok & (bound_left == 11'd0);
-      owe = claim_valid & !take;
+      take = claim & stream_ok & !row_active;
+      owe = claim & !take;
     end else if (replay_pixel && row_active) begin
-      take = stream_ok & (bound_left != 11'd0);
-      owe = !take & (bound_left != 11'd0);
+      take = stream_ok;
+      owe = !stream_ok;
     end else if (coded_due) begin
       take = 1'b1;
     end
@@ -267,46 +278,71 @@ module output_timing
 
   always_comb begin
     if (replay_start) begin
-      last_beat = head_flags[0] | (pending_width == 11'd1);
+      last_beat = head_flags[0] | (claim_width == 11'd1);
     end else begin
       last_beat = (replay_pixel & head_flags[0]) | (row_left == 11'd1);
     end
   end
 
-  // A line start claims the oldest waiting row, unless that row was given up while its line start
-  // still waited in the FIFO
-  assign claim_valid = pending_valid & (skip_starts == 2'd0);
-  assign claim = replay_start & claim_valid;
+  // A due event waits while the row being replayed has a pixel to send before it and that pixel
+  // can still leave. A configuration beat inside a row comes just before the pixel event after it.
+  assign event_after = head_config ? (!next_pixel | (row_index < next_position))
+                                   : (head_flags[1] | (row_index < head_position));
+  assign row_moving = row_active & (stream_ok ? !(synth_timed & (synth_gap == 2'd3)) : synth_pending);
+  assign hold = row_moving & event_after;
 
-  assign claim_timeout = pending_valid & pending_lost & (pending_age == CLAIM_LIMIT) & (bound_left == 11'd0)
+  // A line start claims its own waiting row and gives up the older ones, whose line starts
+  // the FIFO no longer holds
+  always_comb begin
+    match_found = 1'b0;
+    match_index = 2'd0;
+    for (int i = ROWS - 1; i >= 0; i--) begin
+      if (wait_valid[i] && wait_number[i] == head_number) begin
+        match_found = 1'b1;
+        match_index = 2'(i);
+      end
+    end
+  end
+
+  assign claim = replay_start & match_found;
+  assign claim_width = wait_width[match_index];
+  assign claim_line_end = wait_line_end[match_index];
+
+  assign claim_timeout = wait_valid[0] & wait_lost[0] & (wait_age >= CLAIM_LIMIT) & !row_active
                        & !replay_start & !handover;
+  assign wait_overflow = handover & (wait_count == 3'(ROWS)) & !claim;
 
-  // Give up the oldest waiting row when a third row arrives, or when its line start was discarded
-  assign pending_drop = (handover & pending_valid & !claim & (pending_lost | second_valid)) | claim_timeout;
-
-  // Hold a due event back while a coded pixel of the row being replayed is still to leave before it.
-  // This happens only when the row's line start waited behind beats of a larger D.
-  assign order_ok = !(row_active & stream_ok & (bound_left != 11'd0) & (synth_gap != 2'd3)
-                      & (beat_age <= 4'd7 + {2'd0, synth_gap}));
+  always_comb begin
+    remove = 3'd0;
+    given_up = 14'd0;
+    if (claim) begin
+      remove = {1'b0, match_index} + 3'd1;
+      for (int i = 0; i < ROWS - 1; i++) begin
+        if (i < int'(match_index)) begin
+          given_up = given_up + {3'd0, wait_width[i]};
+        end
+      end
+    end else if (claim_timeout || wait_overflow) begin
+      remove = 3'd1;
+      given_up = {3'd0, wait_width[0]};
+    end
+  end
 
   // Count the pixels that leave the stream without a beat
   always_comb begin
-    drop_add = 12'd0;
+    drop_add = given_up;
     if (replay_start) begin
-      drop_add = {1'b0, bound_left} + {11'd0, owe};
-      if (last_beat && claim_valid) begin
-        drop_add = drop_add + {1'b0, pending_width} - 12'd1;
+      drop_add = drop_add + {3'd0, row_left} + {13'd0, owe};
+      if (last_beat && claim) begin
+        drop_add = drop_add + {3'd0, claim_width} - 14'd1;
       end
     end else if (cut_stop) begin
-      drop_add = {1'b0, bound_left};
+      drop_add = drop_add + {3'd0, row_left};
     end else if ((replay_pixel && row_active) || coded_due) begin
-      drop_add = {11'd0, owe};
+      drop_add = drop_add + {13'd0, owe};
       if (last_beat) begin
-        drop_add = drop_add + {1'b0, bound_left} - {11'd0, take | owe};
+        drop_add = drop_add + {3'd0, row_left} - {13'd0, take | owe};
       end
-    end
-    if (pending_drop) begin
-      drop_add = drop_add + {1'b0, pending_width};
     end
   end
 
@@ -314,61 +350,57 @@ module output_timing
     if (!rst_n) begin
       drop_count <= '0;
     end else begin
-      drop_count <= drop_count + drop_add - {11'd0, drop_active & synth_valid};
+      drop_count <= drop_count + drop_add - {13'd0, drop_active & synth_valid};
     end
   end
 
-  // Rows handed to the view side
+  // Line starts in the FIFO
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= 1'b0;
-      pending_width <= '0;
-      pending_line_end <= 1'b0;
-      pending_lost <= 1'b0;
-      pending_age <= '0;
-      second_valid <= 1'b0;
-      second_width <= '0;
-      second_line_end <= 1'b0;
-      second_lost <= 1'b0;
-    end else if (claim || pending_drop || (handover && !pending_valid)) begin
-      // Move the second row up, or take the arriving one
-      if (second_valid) begin
-        pending_valid <= 1'b1;
-        pending_width <= second_width;
-        pending_line_end <= second_line_end;
-        pending_lost <= second_lost;
-      end else begin
-        pending_valid <= handover;
-        pending_width <= tag_output.width;
-        pending_line_end <= tag_output.line_end;
-        pending_lost <= arriving_lost;
-      end
-      pending_age <= '0;
-      second_valid <= second_valid & handover;
-      second_width <= tag_output.width;
-      second_line_end <= tag_output.line_end;
-      second_lost <= arriving_lost;
+      start_waiting <= '0;
     end else begin
-      if (handover) begin
-        second_valid <= 1'b1;
-        second_width <= tag_output.width;
-        second_line_end <= tag_output.line_end;
-        second_lost <= arriving_lost;
+      if (event_start && push) begin
+        start_waiting[event_data[14:11]] <= 1'b1;
       end
-      if (pending_age != 9'h1ff) begin
-        pending_age <= pending_age + 9'd1;
+      if (replay_start) begin
+        start_waiting[head_number] <= 1'b0;
       end
     end
   end
 
-  // Count the line starts of rows given up while they waited
+  // Rows handed to the view side, oldest first
   always_ff @(posedge clk) begin
+    logic [ROWS-1:0] valid_next;
+    logic [2:0] count_next;
     if (!rst_n) begin
-      skip_starts <= '0;
-    end else if (replay_start && skip_starts != 2'd0) begin
-      skip_starts <= skip_starts - 2'd1 + {1'b0, pending_drop & !pending_lost};
-    end else if (pending_drop && !pending_lost && skip_starts != 2'd3) begin
-      skip_starts <= skip_starts + 2'd1;
+      wait_valid <= '0;
+      wait_count <= '0;
+      wait_age <= '0;
+    end else begin
+      valid_next = wait_valid >> remove;
+      count_next = wait_count - remove;
+      for (int i = 0; i < ROWS; i++) begin
+        if (i + int'(remove) < ROWS) begin
+          wait_number[i] <= wait_number[i + int'(remove)];
+          wait_width[i] <= wait_width[i + int'(remove)];
+          wait_line_end[i] <= wait_line_end[i + int'(remove)];
+          wait_lost[i] <= wait_lost[i + int'(remove)];
+        end
+        if (handover && i == int'(count_next)) begin
+          valid_next[i] = 1'b1;
+          wait_number[i] <= tag_output.number;
+          wait_width[i] <= tag_output.width;
+          wait_line_end[i] <= tag_output.line_end;
+          wait_lost[i] <= arriving_lost;
+        end
+      end
+      wait_valid <= valid_next;
+      wait_count <= count_next + {2'd0, handover};
+      if (remove != 3'd0 || !wait_valid[0]) begin
+        wait_age <= '0;
+      end else if (wait_age != 9'h1ff) begin
+        wait_age <= wait_age + 9'd1;
+      end
     end
   end
 
@@ -379,21 +411,21 @@ module output_timing
       row_cut_out <= 1'b0;
       row_line_end <= 1'b0;
       row_left <= '0;
-      bound_left <= '0;
+      row_index <= '0;
     end else if (replay_start) begin
-      row_active <= !last_beat;
+      row_active <= claim & !last_beat;
       row_cut_out <= head_cut;
-      row_line_end <= pending_line_end;
-      row_left <= pending_width - 11'd1;
-      bound_left <= (claim_valid && !last_beat) ? pending_width - 11'd1 : 11'd0;
+      row_line_end <= claim_line_end;
+      row_left <= (claim && !last_beat) ? claim_width - 11'd1 : 11'd0;
+      row_index <= 11'd1;
     end else if (cut_stop) begin
       row_active <= 1'b0;
-      bound_left <= '0;
+      row_left <= '0;
     end else if ((replay_pixel && row_active) || coded_due) begin
       row_active <= !last_beat;
       row_cut_out <= row_cut_out | (replay_pixel & head_cut);
-      row_left <= row_left - 11'd1;
-      bound_left <= last_beat ? 11'd0 : bound_left - {10'd0, take | owe};
+      row_left <= last_beat ? 11'd0 : row_left - 11'd1;
+      row_index <= row_index + 11'd1;
     end
   end
 
@@ -404,6 +436,24 @@ module output_timing
       beat_age <= 4'd1;
     end else if (beat_age != 4'd15) begin
       beat_age <= beat_age + 4'd1;
+    end
+  end
+
+  // Earliest time of the next pixel without a gap code: an arrival no later than 9 cycles a pixel
+  // after the last event
+  assign bound_wait = replay_count - bound;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound <= '0;
+      bound_ok <= 1'b0;
+    end else begin
+      if (event_due) begin
+        bound <= fifo_stamp[head] + STAMP_BITS'(10);
+      end else if (coded_due) begin
+        bound <= bound + STAMP_BITS'(9);
+      end
+      bound_ok <= !bound_wait[STAMP_BITS-1];
     end
   end
 
@@ -432,12 +482,24 @@ module output_timing
     end
   end
 
+  // Events leave late only behind beats of a larger D. Times are then free until the output side
+  // and the view side are idle again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_mode <= 1'b0;
+    end else if (event_due && due_late) begin
+      late_mode <= 1'b1;
+    end else if (stored == 5'd0 && !row_active && !synth_valid && !synth_pending && !drop_active) begin
+      late_mode <= 1'b0;
+    end
+  end
+
   // A pixel whose time has come must be waiting in the stream
-  assign pixel_missing = owe | (!event_due & row_active & (bound_left != 11'd0) & !stream_ok & (beat_age == 4'd7));
+  assign pixel_missing = owe | (!event_due & row_active & !stream_ok & (beat_age == 4'd7));
 
   // Check only once reset has acted, which sets the two cycle counters REPLAY_START apart
   always_ff @(posedge clk) begin
-    if (rst_n && replay_count - stamp_count == REPLAY_START) begin
+    if (rst_n && !late_mode && replay_count - stamp_count == REPLAY_START) begin
       assert (!pixel_missing) else $error("synthesized pixel missing at its output time");
     end
   end

@@ -177,6 +177,8 @@ module stereo_rerender
   logic        synth_ready;
   logic [39:0] synth_data;
   logic [1:0]  synth_gap;
+  logic        synth_timed;
+  logic        synth_pending;
 
   reset_tree u_reset (
     .clk              (clk),
@@ -508,7 +510,9 @@ module stereo_rerender
     .synth_valid        (synth_valid),
     .synth_ready        (synth_ready),
     .synth_data         (synth_data),
-    .synth_gap          (synth_gap)
+    .synth_gap          (synth_gap),
+    .synth_timed        (synth_timed),
+    .synth_pending      (synth_pending)
   );
 
   // Carry the events to the east end; output timing counts their stages into D
@@ -539,6 +543,8 @@ module stereo_rerender
     .synth_ready      (synth_ready),
     .synth_data       (synth_data),
     .synth_gap        (synth_gap),
+    .synth_timed      (synth_timed),
+    .synth_pending    (synth_pending),
     .vout_valid       (vout_valid),
     .vout_data        (vout_data),
     .vout_frame_start (vout_frame_start),

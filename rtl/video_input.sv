@@ -118,7 +118,8 @@ module video_input
   assign event_valid = taken_config | (taken_pixel & pixel_event);
   assign event_config = port_config;
   assign event_flags = {port_frame_start, port_line_start, port_line_end};
-  assign event_data = port_data;
+  assign event_data = port_config ? port_data
+                                   : {25'd0, tag_write.number + {3'd0, port_line_start}, pixel_index};
 
   // Configuration packet
   assign config_valid = taken_config;

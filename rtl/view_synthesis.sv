@@ -26,7 +26,9 @@ module view_synthesis
   output logic         synth_valid,
   input  logic         synth_ready,
   output logic [39:0]  synth_data,
-  output logic [1:0]   synth_gap
+  output logic [1:0]   synth_gap,
+  output logic         synth_timed,
+  output logic         synth_pending
 );
 
   localparam int SLOTS = 69;
@@ -43,6 +45,7 @@ module view_synthesis
     logic       late;
     logic       set;
     logic [1:0] kind;
+    logic       timed;
     logic [1:0] gap;
   } stage_t;
 
@@ -108,7 +111,8 @@ module view_synthesis
   logic         issue_filler;
   logic         issue_free;
   logic [2:0]   credits;
-  logic [10:0]  tail_count;
+  logic [13:0]  tail_count;
+  logic [5:0]   tail_timed;
   logic [1:0]   tail_gap [TAIL];
 
   // Pipeline
@@ -117,6 +121,7 @@ module view_synthesis
   logic         entry_filler;
   logic         entry_late;
   logic         entry_set;
+  logic         entry_timed;
   logic [1:0]   entry_gap;
   logic [7:0]   entry_disparity [2];
   logic [1:0]   entry_kind [2];
@@ -125,7 +130,7 @@ module view_synthesis
   stage_t       ctrl_entry;
 
   // Output queue
-  logic [41:0]  output_queue [OUTPUT_DEPTH];
+  logic [42:0]  output_queue [OUTPUT_DEPTH];
   logic [1:0]   output_write;
   logic [1:0]   output_read;
   logic [2:0]   output_count;
@@ -179,19 +184,24 @@ module view_synthesis
 
   // Keep the gap codes of pixels not yet issued when a row is cut off by the next tick.
   // They stand at slot 2 onwards, one slot further when the last issued pixel has not
-  // shifted the window yet.
+  // shifted the window yet. A row cut off while fillers of an earlier row are still due adds
+  // its pixels to the fillers without their codes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_count <= '0;
-    end else if (start) begin
-      tail_count <= row_active ? row_remaining : 11'd0;
-    end else if (issue_filler) begin
-      tail_count <= tail_count - 11'd1;
+      tail_timed <= '0;
+    end else begin
+      tail_count <= tail_count - {13'd0, issue_filler} + ((start && row_active) ? {3'd0, row_remaining} : 14'd0);
+      if (start && row_active && tail_count == 14'd0) begin
+        tail_timed <= (row_remaining > 11'(TAIL)) ? 6'(TAIL) : row_remaining[5:0];
+      end else if (issue_filler && tail_timed != 6'd0) begin
+        tail_timed <= tail_timed - 6'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && tail_count == 14'd0) begin
       for (int k = 0; k < TAIL; k++) begin
         tail_gap[k] <= advance_pending ? left_window[k + 3][21:20] : left_window[k + 2][21:20];
       end
@@ -405,8 +415,8 @@ module view_synthesis
 
   // Issue a pixel once its window is in place, or a black filler for a row cut off by the tick
   assign issue_free = !(entry_valid & !entry_phase) & (credits != 3'd0);
-  assign issue_filler = issue_free & (tail_count != 11'd0);
-  assign issue_pixel = issue_free & (tail_count == 11'd0) & row_active & !switch_pending
+  assign issue_filler = issue_free & (tail_count != 14'd0);
+  assign issue_pixel = issue_free & (tail_count == 14'd0) & row_active & !switch_pending
                      & (prime_left == 7'd0) & !advance_pending & (row_remaining != 11'd0) & map_valid;
   assign map_ready = issue_pixel;
 
@@ -429,6 +439,7 @@ module view_synthesis
       entry_filler <= issue_filler;
       entry_late <= row_late;
       entry_set <= row_set;
+      entry_timed <= !issue_filler | (tail_timed != 6'd0);
       entry_gap <= issue_filler ? tail_gap[0] : left_window[2][21:20];
       entry_disparity[0] <= map_disparity0;
       entry_disparity[1] <= map_disparity1;
@@ -455,7 +466,7 @@ module view_synthesis
   logic [16:0] offset_right_a;
 
   assign ctrl_entry = '{filler: entry_filler, view: entry_phase, late: entry_late, set: entry_set,
-                        kind: entry_kind[entry_phase], gap: entry_gap};
+                        kind: entry_kind[entry_phase], timed: entry_timed, gap: entry_gap};
   assign disparity_a = (entry_late | entry_filler) ? 8'd0 : entry_disparity[entry_phase];
   assign weight_left_a = entry_phase ? weight_far[entry_set] : {1'b0, weight_near[entry_set]};
   assign weight_right_a = entry_phase ? {1'b0, weight_near[entry_set]} : weight_far[entry_set];
@@ -758,7 +769,7 @@ module view_synthesis
       view0_hold <= result_j;
     end
     if (output_push) begin
-      output_queue[output_write] <= {ctrl_j.gap, result_j, view0_hold};
+      output_queue[output_write] <= {ctrl_j.timed, ctrl_j.gap, result_j, view0_hold};
     end
   end
 
@@ -775,7 +786,18 @@ module view_synthesis
   end
 
   assign synth_valid = output_count != 3'd0;
-  assign {synth_gap, synth_data} = output_queue[output_read];
+  assign {synth_timed, synth_gap, synth_data} = output_queue[output_read];
+
+  // Tell the output side that more pixels are on their way
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synth_pending <= 1'b0;
+    end else begin
+      synth_pending <= switch_pending | (tail_count != 14'd0) | (row_active & (row_remaining != 11'd0))
+                     | entry_valid | valid_a | valid_b | valid_c | valid_d | valid_e | valid_f | valid_g
+                     | valid_h | valid_i | valid_j;
+    end
+  end
 
   // The map must arrive in ascending positions
   always_ff @(posedge clk) begin
