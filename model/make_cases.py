@@ -1369,7 +1369,9 @@ EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop",
                      "setting_early_drop_3000", "setting_early_drop_10000", "setting_early_full",
                      "setting_early_wait", "setting_early_wait_two", "setting_early_wait_three", "setting_early_full_15000",
                      "setting_early_full_25000", "setting_early_five_rows", "setting_early_full_21577",
-                     "setting_early_wide_29008", "setting_early_narrow_38610", "setting_early_later", "free_early"}
+                     "setting_early_wide_29008", "setting_early_narrow_38610", "setting_early_later", "free_early",
+                     "setting_early_long", "setting_early_events", "setting_early_events_27044",
+                     "setting_early_twice"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1494,6 +1496,165 @@ def case_setting_early_later():
     return stimulus
 
 
+# Rows of setting_early_long's early frame, enough that its rows' wait behind the larger D must shrink
+EARLY_LONG_ROWS = 22
+
+
+def case_setting_early_long():
+    """setting_early_full_25000's fall from 98,601 with a frame of 22 rows of 1,920 pixels 45,000 cycles early,
+    then two full rows at the reset setting that meet every rule."""
+    stimulus = case_setting_early_drop(45000, 32767, model.MAX_WIDTH, rows=EARLY_LONG_ROWS)
+    raster = Raster(*RASTERS["1080p60_1100"])
+    last_tick = max(entry.cycle for entry in stimulus.entries if isinstance(entry, model.Beat) and entry.line_start)
+
+    scene = Scene(405, model.MAX_WIDTH, 2, background=5.0)
+    scene.add(700, 900, 18.5)
+    raster_rows(stimulus, raster, scene, 0, blank_start(model.RESET_LINE_SETTING, last_tick) + 300)
+    return stimulus
+
+
+def gapped_arrivals(rng, width, places, packet_after=None):
+    """Beats 7 to 9 cycles apart with `places` gaps of 10 to 40 cycles, and 14 to 16 cycles after pixel
+    `packet_after` to make room for a configuration beat. Returns the arrivals and the packet's offset."""
+    gaps = [int(gap) for gap in rng.integers(7, 10, size=width - 1)]
+    choices = [x for x in range(10, width - 10) if x != packet_after]
+    for x in rng.choice(choices, size=places, replace=False):
+        gaps[x] = int(rng.integers(10, 41))
+    if packet_after is not None:
+        gaps[packet_after] = int(rng.integers(14, 17))
+    arrivals = spaced_arrivals(gaps)
+    for word in range((width + 5) // 6):
+        assert arrivals[min(6 * word + 5, width - 1)] <= 48 * word + model.ON_TIME_SLACK, (word, arrivals)
+    packet = arrivals[packet_after] + 7 if packet_after is not None else None
+    return arrivals, packet
+
+
+def most_events_within(stimulus, window):
+    """Most timestamped events (Interface, Output beats) that arrive within any `window` cycles."""
+    events = []
+    previous = None
+    after_config = False
+    for beat in (entry for entry in stimulus.ordered() if isinstance(entry, model.Beat)):
+        if beat.config or beat.line_start or after_config or beat.cycle - previous > 9:
+            events.append(beat.cycle)
+        previous = beat.cycle
+        after_config = beat.config
+    most = 0
+    first = 0
+    for last, cycle in enumerate(events):
+        while cycle - events[first] >= window:
+            first += 1
+        most = max(most, last - first + 1)
+    return most
+
+
+# Early frame of setting_early_events: rows, width, long gaps a row, and the row with a configuration packet
+EVENTS_ROWS = 3
+EVENTS_WIDTH = 200
+EVENTS_GAPS = 3
+EVENTS_PACKET_ROW = 1
+
+
+def early_event_rows(stimulus, rng, scene, frame_start, setting, packet_row=None):
+    """Rows of `scene` from frame_start on `setting`'s line periods, each with EVENTS_GAPS long gaps, and a
+    configuration packet inside row `packet_row`. Returns the last row's line start."""
+    tick = frame_start
+    for row in range(scene.rows):
+        inside = row == packet_row
+        arrivals, packet = gapped_arrivals(rng, scene.width, EVENTS_GAPS, scene.width // 2 if inside else None)
+        stimulus.row(tick, scene.beats(row), arrivals, frame_start=row == 0)
+        if inside:
+            stimulus.config(tick + packet, baseline=48, penalty1=6, penalty2=80, threshold_luma=12,
+                            threshold_chroma=20)
+        last_tick = tick
+        tick += setting.line_periods[(row + 1) % 2]
+    return last_tick
+
+
+def case_setting_early_events(line_period=32767, ahead=40000):
+    """A one-row frame at L = line_period, the reset setting's packet as the last beat before a frame of three
+    200-pixel rows `ahead` cycles early, whose rows carry pixels after long gaps and a configuration packet,
+    a schedule packet in its blanking, and a frame of two rows that meets every rule and takes the packet."""
+    stimulus = Stimulus()
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(line_period, 0)
+    rng = np.random.default_rng(431 + ahead)
+    first_tick = 110
+
+    # Run one row at the larger D
+    stimulus.schedule(first_tick - 10, line_period, 0)
+    scene = Scene(431, 100, 1, background=6.0)
+    scene.add(30, 60, 12.0)
+    stimulus.row(first_tick, scene.beats(0), gapped_arrivals(rng, scene.width, 0)[0], frame_start=True)
+
+    # Fall to the reset setting `ahead` cycles too late, then send the early frame
+    frame_start = blank_start(long_setting, first_tick) + 100
+    gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - ahead
+    assert gap >= model.SETTING_CHANGE_GAP, (ahead, line_period)
+    stimulus.schedule(frame_start - gap, model.RESET_LINE_PERIOD, 0)
+    scene = Scene(432, EVENTS_WIDTH, EVENTS_ROWS, background=4.5)
+    scene.add(40, 90, 11.0)
+    last_tick = early_event_rows(stimulus, rng, scene, frame_start, reset_setting, EVENTS_PACKET_ROW)
+
+    # Send a schedule packet in the blanking and a frame that meets every rule
+    stimulus.schedule(last_tick + 60000, model.RESET_LINE_PERIOD, 0)
+    scene = Scene(433, EVENTS_WIDTH, 2, background=5.0)
+    scene.add(60, 120, 13.5)
+    tick = blank_start(reset_setting, last_tick) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 1)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+
+    # Keep every event within the larger D's FIFO limit
+    most = most_events_within(stimulus, long_setting.latency)
+    assert most <= model.FIFO_DEPTH, most
+    return stimulus
+
+
+def case_setting_early_twice():
+    """A one-row frame at L = 32,767, an early frame of four 100-pixel rows 25,000 cycles early after a fall
+    to L = 24,000, and after its legal blanking a second one 22,000 cycles early after a fall to the reset
+    setting, each packet the last beat before its frame, then a frame of two rows that meets every rule."""
+    stimulus = Stimulus()
+    settings = [model.LineSetting(32767, 0), model.LineSetting(24000, 0), model.RESET_LINE_SETTING]
+    aheads = (25000, 22000)
+    rng = np.random.default_rng(441)
+    tick = 110
+
+    # Run one row at the largest D
+    stimulus.schedule(tick - 10, settings[0].line_period, 0)
+    scene = Scene(441, 100, 1, background=6.0)
+    scene.add(30, 60, 12.0)
+    stimulus.row(tick, scene.beats(0), gapped_arrivals(rng, scene.width, 0)[0], frame_start=True)
+
+    # Send each early frame behind the packet of its fall
+    for step, ahead in enumerate(aheads):
+        before, after = settings[step], settings[step + 1]
+        frame_start = blank_start(before, tick) + 100
+        gap = before.latency - after.latency + model.SETTING_CHANGE_GAP - ahead
+        assert gap >= model.SETTING_CHANGE_GAP, (step, ahead)
+        stimulus.schedule(frame_start - gap, after.line_period, 0)
+        scene = Scene(442 + step, 100, 4, background=4.5 + step)
+        scene.add(20, 40, 9.0)
+        tick = frame_start
+        for row in range(scene.rows):
+            arrivals = gapped_arrivals(rng, scene.width, 0)[0]
+            stimulus.row(tick, scene.beats(row), arrivals, frame_start=row == 0)
+            last_tick = tick
+            tick += after.line_periods[(row + 1) % 2]
+        tick = last_tick
+
+    # Send a frame that meets every rule
+    reset_setting = settings[-1]
+    scene = Scene(444, 200, 2, background=5.0)
+    scene.add(50, 110, 12.5)
+    tick = blank_start(reset_setting, tick) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 0)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+    return stimulus
+
+
 # Frames whose rows end without vin_line_end at W = 500, beats 7 cycles apart on 16,296-cycle lines
 LINE_END_WIDTH = 500
 
@@ -1557,7 +1718,8 @@ FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_earl
                    "setting_early_wait_three", "setting_early_full_15000", "setting_early_full_25000",
                    "setting_early_five_rows", "setting_early_full_21577", "setting_early_wide_29008",
                    "setting_early_narrow_38610", "setting_early_later", "line_end_missing",
-                   "line_end_missing_full", "line_end_missing_last", "free_early"}
+                   "line_end_missing_full", "line_end_missing_last", "free_early", "setting_early_long",
+                   "setting_early_events", "setting_early_events_27044", "setting_early_twice"}
 
 
 def mark_free(stream):
@@ -2007,6 +2169,10 @@ CASE_BUILDERS = {
     "setting_early_wide_29008": lambda: case_setting_early_drop(29008, 27044, 1592),
     "setting_early_narrow_38610": lambda: case_setting_early_drop(38610, 29170, 69, rows=3),
     "setting_early_later": case_setting_early_later,
+    "setting_early_long": case_setting_early_long,
+    "setting_early_events": case_setting_early_events,
+    "setting_early_events_27044": lambda: case_setting_early_events(27044, 30000),
+    "setting_early_twice": case_setting_early_twice,
     "line_end_missing": case_line_end_missing,
     "line_end_missing_full": lambda: case_line_end_missing(("full",)),
     "line_end_missing_last": case_line_end_missing_last,
