@@ -543,13 +543,16 @@ bench-early-bad: | $(VERIFY_DIR)
 # Frames that start 100 to 45,000 cycles earlier than a fall of D allows, at W = 69 to 1,920, and rows
 # that end without vin_line_end. Every beat of an early frame must leave in order and none before its D,
 # and every beat of a row without a line end exactly at D with its own sideband bits. Their pixel values
-# are free. In setting_early_later two frames that meet every rule follow the early frame, and they are
-# judged exactly. The cases that are not listed misses run in four-state-setting and so in CI.
+# are free. setting_early_later, setting_early_long, setting_early_events, setting_early_events_27044 and
+# setting_early_twice end with a frame that meets every rule, judged exactly. setting_early_long has 22
+# early rows of 1,920 pixels, the two events cases have pixels after long gaps and a packet inside a row,
+# and setting_early_twice has two early frames after two falls of D. The cases that are not listed misses
+# run in four-state-setting and so in CI.
 EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
 	setting_early_drop_10000 setting_early_full setting_early_wait setting_early_wait_two setting_early_wait_three \
 	setting_early_full_15000 setting_early_full_25000 setting_early_five_rows setting_early_full_21577 \
 	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later line_end_missing line_end_missing_full \
-	line_end_missing_last
+	line_end_missing_last setting_early_long setting_early_events setting_early_events_27044 setting_early_twice
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
 # sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
@@ -582,11 +585,14 @@ bench-free-bad: | $(VERIFY_DIR)
 # after its own, and the view side keeps the unissued pixels of one cut-off row only. Both lose most of
 # their beats (run 65), and so do setting_early_five_rows, setting_early_full_21577, setting_early_wide_29008
 # and setting_early_narrow_38610, 21,577 to 45,000 cycles early after falls from 81,432 to 98,601 (run 69).
-# In setting_early_later the two frames after the early frame send their line starts alone. Specification,
-# Where the setting meets traffic, wants every beat in order and none before D. The target fails while a
-# miss stands, so CI does not run it. Take a case off once it passes.
+# In setting_early_later the two frames after the early frame send their line starts alone. The early frames
+# of setting_early_long (22 rows of 1,920 pixels, 45,000 cycles early), setting_early_events and
+# setting_early_events_27044 (timestamped pixels and a packet inside a row) lose or reorder beats too
+# (run 70). Specification, Where the setting meets traffic, wants every beat in order and none before D.
+# The target fails while a miss stands, so CI does not run it. Take a case off once it passes.
 SETTING_MISSES := setting_early_wait_three setting_early_full_25000 setting_early_five_rows setting_early_full_21577 \
-	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later
+	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later setting_early_long setting_early_events \
+	setting_early_events_27044
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
 SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 
