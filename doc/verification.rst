@@ -911,7 +911,31 @@ Edge      Input
 
 The early frame's 500 beats are kind 4 and are judged as in the other early cases, so they must leave in order, none before its D and all before edge 360,561, where the next frame's first beat is due. The other 1,203 beats are kind 1 and are judged exactly on time, sideband bits and data. The bench takes a frame as early at its own frame start, so the frames after an early frame are not early unless they start early themselves.
 
-``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these eighteen cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. You can run one with ``make four-state-case-NAME``. On release 1.7's RTL every case passes in four states and from every two-state start except ``setting_early_wait_three``, ``setting_early_full_25000``, ``setting_early_five_rows``, ``setting_early_full_21577``, ``setting_early_wide_29008``, ``setting_early_narrow_38610`` and ``setting_early_later``. These seven are the listed misses of the RTL, and ``make setting-misses`` runs them and fails in 24 s (not in CI). In ``setting_early_wait_three`` the output side keeps two rows whose line starts wait, and in ``setting_early_full_25000`` the view side keeps the unissued pixels of one cut-off row, so both frames lose most of their beats (run 65). The five other cases lose most of the early frame's beats too (run 69):
+Four more cases stress an early frame where the cases above do not reach. In those the beats are 7 to 9 cycles apart, so no pixel after a line start is a timestamped event, and the early frame has at most five rows. Each of the four ends with a frame that meets every rule, whose beats are kind 1 and judged exactly:
+
+============================== ======= =========================================================================
+Case                           Beats   What it sends
+============================== ======= =========================================================================
+``setting_early_long``         46,182  one row at L = 32,767 (D = 98,601), the reset setting's packet as the
+                                       last beat, 22 rows of 1,920 pixels on the 1080p60 raster at 1.1 GHz
+                                       45,000 cycles early, so the rows' wait behind the larger D must shrink
+                                       over the frame, then two rows of 1,920 pixels
+``setting_early_events``       1,104   one row at L = 32,767, the reset setting's packet as the last beat,
+                                       three rows of 200 pixels 40,000 cycles early, each with three gaps of
+                                       10 to 40 cycles, a packet of the five values between two pixels of
+                                       row 1 and a schedule packet in the blanking, then two rows of 200
+                                       pixels with one long gap each
+``setting_early_events_27044`` 1,104   the same after L = 27,044 (D = 81,432), 30,000 cycles early, because
+                                       that fall allows no more than 32,232
+``setting_early_twice``        1,303   one row at L = 32,767, four rows of 100 pixels 25,000 cycles early
+                                       after a fall to L = 24,000 (D = 72,300), and after their legal blanking
+                                       four rows 22,000 cycles early after a fall to the reset setting, then
+                                       two rows of 200 pixels
+============================== ======= =========================================================================
+
+In the two events cases every pixel after a long gap or after the packet is a timestamped event. The generator stops unless at most 16 events arrive within any 98,601 cycles, so that none is discarded however long the early beats wait, and these cases send at most 15. The packet inside the early row sets the values of the last frame, which the model renders with them.
+
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. You can run one with ``make four-state-case-NAME``. On release 1.7's RTL every case passes in four states and from every two-state start except ``setting_early_wait_three``, ``setting_early_full_25000``, ``setting_early_five_rows``, ``setting_early_full_21577``, ``setting_early_wide_29008``, ``setting_early_narrow_38610``, ``setting_early_later``, ``setting_early_long``, ``setting_early_events`` and ``setting_early_events_27044``. These ten are the listed misses of the RTL, and ``make setting-misses`` runs them and fails in 39 s (not in CI). In ``setting_early_wait_three`` the output side keeps two rows whose line starts wait, and in ``setting_early_full_25000`` the view side keeps the unissued pixels of one cut-off row, so both frames lose most of their beats (run 65). The other cases lose most of the early frame's beats too (runs 69 and 70), except ``setting_early_events_27044``, which sees every beat but not in the order taken:
 
 .. code-block:: text
 
@@ -929,8 +953,14 @@ The early frame's 500 beats are kind 4 and are judged as in the other early case
                                 early: 1 frames, 6 of 207 beats seen in order, 0 of them before D, the others at most 38605 cycles after D
    setting_early_later:         cycle 562772: end, 116 beats seen of 1703, 1619 errors
                                 early: 1 frames, 8 of 500 beats seen in order, 0 of them before D, the others at most 65130 cycles after D
+   setting_early_long:          cycle 717203: end, 129 beats seen of 46182, 46084 errors
+                                early: 1 frames, 25 of 42240 beats seen in order, 0 of them before D, the others at most 342045 cycles after D
+   setting_early_events:        cycle 394976: end, 319 beats seen of 1104, 810 errors
+                                early: 1 frames, 213 of 602 beats seen in order, 0 of them before D, the others at most 76199 cycles after D
+   setting_early_events_27044:  cycle 349183: end, 1104 beats seen of 1104, 13 errors
+                                early: 1 frames, 602 of 602 beats seen in order, 1 of them before D, the others at most 29995 cycles after D
 
-In ``setting_early_later`` every row of the two later frames sends its line start at its time with ``vout_data`` 0, from edges 360,561 and 478,338, and none of its pixels at their times. In every case the four-state run also reports ``synthesized pixel missing at its output time`` from ``output_timing``, runs to its end and fails. Release 1.6's RTL failed ``setting_early_far`` and the nine cases of run 64, whose record gives their first errors.
+In ``setting_early_events_27044`` a pixel beat with ``vout_data`` 0 leaves where row 1's line start is due and the line start 4 cycles later. From there the frame's beats leave one place off the order taken, black fillers among them, so the bench judges each against its neighbour. The one beat "before D" is the blanking's schedule packet of edge 228,003, matched to a beat that left at 219,124. In ``setting_early_later`` every row of the two later frames sends its line start at its time with ``vout_data`` 0, from edges 360,561 and 478,338, and none of its pixels at their times. In every case the four-state run also reports ``synthesized pixel missing at its output time`` from ``output_timing``, runs to its end and fails. Release 1.6's RTL failed ``setting_early_far`` and the nine cases of run 64, whose record gives their first errors.
 
 Known weaknesses of these cases:
 
@@ -938,6 +968,8 @@ Known weaknesses of these cases:
 - ``setting_early`` and ``setting_early_far`` keep kind 3 in their early frames, so they also judge the early frame's components against 4 to 1,019, which the specification does not ask of an early frame.
 - The reference model frees a FIFO entry only when its event leaves, while the RTL frees it 2 cycles earlier (Interface, Output beats). No case sends an event in those 2 cycles, so no case shows the difference, and the model would discard such an event that the RTL keeps.
 - The rows without a line end are all on time, with beats 7 cycles apart. No other spacing was run.
+- ``setting_early_twice`` passes on release 1.7's RTL, so it shows no fault of that RTL. Its falls of D are too small for an early frame of the size that fails.
+- The early cases judge the order and the earliest time of the early beats, not how fast their wait shrinks. The ``early:`` line gives only the largest wait.
 
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
