@@ -35,7 +35,7 @@ Release 1.7 is commit **c132f80**, and its figures come from commit eae2ee2, who
 Closed in release 1.7: a frame that starts earlier than a fall of D allows keeps every beat while at most two of its rows wait for the first line start, where release 1.6 lost its first row (`setting_early_far` and the cases of run 64 pass); a row whose last beat lacks `vin_line_end` leaves every beat at its time with its own line end (run 65); the FIFO's boundary and five outcomes that the specification left open or stated twice are settled in the specification and the interface; the sign-off record renewed (run 66). Earlier releases' closed items are in `doc/releases.rst`.
 
 Open:
-- **Listed misses of the RTL.** A frame that starts so early after a fall of D that three of its rows reach the view side before its first line start leaves, or that its first row has not left by the view side's second tick after its own, loses most of its beats, where Specification, Where the setting meets traffic, wants every beat in order and none before its D. After a fall from 98,601 to 49,200 cycles, frames 45,000 cycles early with rows of 100 pixels and 25,000 cycles early with rows of 1,920 pixels fail, while frames 30,000 and 15,000 cycles early pass (run 65). Frames 21,577 to 45,000 cycles early after falls from 81,432 to 98,601, with rows of 69 to 1,920 pixels, fail too, and after such a frame both later frames of `setting_early_later` send their line starts alone (run 69). The seven cases are run by `make setting-misses`, not in CI, and have a row in `signoff/pending`. Mending them needs more waiting rows in the output side and a view side that keeps the unissued pixels of several cut-off rows with their gap codes.
+- **Listed misses of the RTL.** A frame that starts so early after a fall of D that three of its rows reach the view side before its first line start leaves, or that its first row has not left by the view side's second tick after its own, loses most of its beats, where Specification, Where the setting meets traffic, wants every beat in order and none before its D. After a fall from 98,601 to 49,200 cycles, frames 45,000 cycles early with rows of 100 pixels and 25,000 cycles early with rows of 1,920 pixels fail, while frames 30,000 and 15,000 cycles early pass (run 65). Frames 21,577 to 45,000 cycles early after falls from 81,432 to 98,601, with rows of 69 to 1,920 pixels, fail too, and after such a frame both later frames of `setting_early_later` send their line starts alone (run 69). A frame of 22 rows of 1,920 pixels 45,000 cycles early, and frames of 200-pixel rows with timestamped pixels and a packet inside a row 40,000 and 30,000 cycles early after falls from 98,601 and 81,432, fail as well, and all three pass on the output timing under change (run 70). The ten cases are run by `make setting-misses`, not in CI, and have a row in `signoff/pending`. Mending them needs more waiting rows in the output side and a view side that keeps the unissued pixels of several cut-off rows with their gap codes.
 - Scan patterns for the new chains: the project has no pattern generator, and `make check-scan` simulates the shift only.
 - The 74.25 MHz 1080p24, 25 and 30 rasters are outside the setting's range (Specification, Line period setting).
 - The 15 accepted mutants of the setting's logic rest on reasons read from the RTL, not on a formal proof, and `make mutants-setting` (4 minutes) is not in CI. No mutant was planted in release 1.7's new control logic (run 65).
@@ -54,7 +54,7 @@ Open:
 | `make signoff` | layout to GDS, release 1.1's layout for the frozen table, the sign-off command in full on both configurations one after the other (`SIGNOFF_JOBS`, default 12; about 50 to 60 minutes a run and 20 GB), then the views from the runs, `make layout-checks` and `make grade-checks` at each grade. `SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side, 10 minutes apart; it needs about 35 GB free |
 | `make release` | both configurations with the release bars, in the same way |
 | `make views GRADE=1250` (or `1100`) | GDS, LEF, Liberty per corner and mode, netlist, SPEF, hand-off constraints per mode and corner and pin order, after the grade's sign-off run |
-| `make four-state-setting`, `make setting-misses`, `make mutants-setting` | the setting's thirty-one cases in four and two states; the seven listed misses of the RTL; the 52 mutants of the setting's logic |
+| `make four-state-setting`, `make setting-misses`, `make mutants-setting` | the setting's thirty-two cases in four and two states; the ten listed misses of the RTL; the 52 mutants of the setting's logic |
 | `python3 model/make_cases.py` | writes the bench cases in `tests/cases/` from the reference model |
 
 Every project check has a `-bad` target that shows it failing on a bad input. CI runs `.ci/run`, which calls `make ci`. `build/` may be a link to a folder elsewhere. Release 1.7 is a new layout, so main holds no ECO stage. The metal-only ECOs of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646 (`doc/releases.rst`), outside the build and CI.
