@@ -69,3 +69,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 67_clean_signoff_17,2026-12-25,eae2ee2,signoff,37.0,0.0,8.7,,0,90242,14980,make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=7 in a clean clone of eae2ee2 outside the project folder: DEF 87c1da8b... rebuilt byte for byte; SIGNOFF PASS at 1.25 GHz (29) and 1.1 GHz (30; 3 faults) with frozen and record compared and lock N/A; layout-checks pass; grade-checks stopped on 3 unplaced bus groups u_config to u_census; after the rule of 76aa8cd grade-checks pass at both grades (views 198 of 198 within 0.9 ps; SLVT 11.7%; drop 1.19 / 1.04%); 126 min to the stop
 68_signoff_lock_17,2026-12-25,ad78c18,signoff,37.0,0.0,8.7,,0,90242,14980,both sign-off runs again in the project folder on the working build: SIGNOFF PASS at 1.25 GHz (30) and 1.1 GHz (31; 3 faults) with the lock the frozen table and the record compared; figures equal to run 67
 69_early_frame_cases,2026-12-25,06a106f,bench,,,,,,,,five cases of release 1.7's RTL with the simulator in four states and two: frames 21577 to 45000 cycles earlier than falls of D from 81432 to 98601 allow (W = 69 to 1920) lose most beats and in setting_early_later both frames after the early frame send their line starts alone with vout_data 0 (1587 beats missing); all five fail and stand in SETTING_MISSES with setting_early_wait_three and setting_early_full_25000 (make setting-misses 24 s); 2.7 to 4.3 s a case on rtl/; make ci not run
+70_early_frame_stress,2026-12-25,15102e8,bench,,,,,,,,four early-frame stress cases on two RTL copies with the simulator in four states and two: setting_early_long (22 rows of 1920 pixels 45000 cycles early after a fall from 98601) sees 129 of 46182 beats on release 1.7 and setting_early_events (40000 early; timestamped pixels and a packet inside a row) 319 of 1104; setting_early_events_27044 (30000 early after 81432) leaves its beats one place off order; all three pass on the RTL under change and join SETTING_MISSES; setting_early_twice (two early frames after two falls) passes on both and joins CI; 3.4 to 13.5 s a case; four-state-setting passes (4 min 33 s); make ci not run
