@@ -18,7 +18,7 @@ Case                             Early input
                                  72,300, then four rows 22,000 cycles early after a fall to 49,200
 ================================ ===========================================================================
 
-A fall from 81,432 allows a frame at most 32,232 cycles early, so ``setting_early_events_27044`` is 30,000 early and not 40,000. The events cases send at most 15 events within any 98,601 cycles, and the generator stops at more than 16.
+A fall from 81,432 allows a frame at most 32,232 cycles early, so ``setting_early_events_27044`` is 30,000 early and not 40,000. The events cases send at most 15 events within any 98,601 cycles, and the generator stops at more than 16. With five long gaps a row in place of three, ``setting_early_events`` would send 21, and the generator stopped there, as it must.
 
 Commands
 --------
