@@ -578,21 +578,9 @@ bench-free-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_FREE_BAD_DIR)/line_end.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the free beats' sideband bits as it should"
 
-# Listed misses of the RTL, frames that start far earlier than a fall of D to 49,200 allows.
-# setting_early_wait_three starts a frame 45,000 cycles early after a fall from 98,601, so three of its rows
-# reach the view side before its first line start leaves, and the output side keeps two waiting rows. setting_early_full_25000 starts a
-# frame of 1,920 pixels 25,000 cycles early, so its first row has not left by the view side's second tick
-# after its own, and the view side keeps the unissued pixels of one cut-off row only. Both lose most of
-# their beats (run 65), and so do setting_early_five_rows, setting_early_full_21577, setting_early_wide_29008
-# and setting_early_narrow_38610, 21,577 to 45,000 cycles early after falls from 81,432 to 98,601 (run 69).
-# In setting_early_later the two frames after the early frame send their line starts alone. The early frames
-# of setting_early_long (22 rows of 1,920 pixels, 45,000 cycles early), setting_early_events and
-# setting_early_events_27044 (timestamped pixels and a packet inside a row) lose or reorder beats too
-# (run 70). Specification, Where the setting meets traffic, wants every beat in order and none before D.
-# The target fails while a miss stands, so CI does not run it. Take a case off once it passes.
-SETTING_MISSES := setting_early_wait_three setting_early_full_25000 setting_early_five_rows setting_early_full_21577 \
-	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later setting_early_long setting_early_events \
-	setting_early_events_27044
+# Listed misses of the RTL: none stands. A case that fails on the RTL goes here with its reason, and leaves
+# the list, and so joins CI, once it passes. The target fails while a miss stands, so CI does not run it.
+SETTING_MISSES :=
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
 SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 
@@ -605,7 +593,7 @@ setting-misses:
 			|| echo $$case >> $(SETTING_MISSES_DIR)/failed.txt; \
 	done
 	@test ! -e $(SETTING_MISSES_DIR)/failed.txt || { echo "FAIL: $$(xargs < $(SETTING_MISSES_DIR)/failed.txt) failed"; exit 1; }
-	@echo "Every listed miss now passes: take it off the list"
+	@echo "Every listed miss ($(words $(SETTING_MISSES))) now passes: take it off the list"
 
 # Mutants of the line period setting. Each mutant of the list is planted in a copy of its file in the build
 # folder and run in two states from all zeros, one run after another until one fails. Every run of the list
