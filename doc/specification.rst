@@ -267,7 +267,14 @@ Each output beat carries the line end of its own input beat. An event keeps its 
 
 The FIFO holds an event for D - 2 cycles, from the edge that sampled it to 2 cycles before it leaves, so it holds all events when at most 16 arrive within any D cycles. Active 1080p60 lines have one event each, which leaves 12 for configuration beats. Interface, Output beats, gives what happens to an event that finds the FIFO full.
 
-A frame that starts earlier than a fall of D allows (Where the setting meets traffic) has its first line start wait in the FIFO behind beats of the larger D, and each row's replay starts late. The output side keeps up to two rows whose line starts wait, and gives a row up at its claim limit (384 cycles after its tick) only when the FIFO discarded its line start. A due event waits until the coded pixels before it have left, so a late row is not cut off by the next line start. The view side keeps the unissued pixels of one row that its next tick cuts off, as fillers. Every beat of such a frame leaves in order and none before its D when the frame's first row has left before the view side's second tick after that row's own. After a fall of D from 98,601 to 49,200, frames that start 30,000 cycles too early with rows of 100 pixels, and 15,000 cycles too early with rows of 1,920 pixels, meet this. Frames that start 45,000 and 25,000 cycles too early do not, and lose most of their beats, which is a listed miss of the RTL (Verification, Early frames and rows without a line end).
+A frame that starts earlier than a fall of D allows (Where the setting meets traffic) has its first line start wait in the FIFO behind beats of the larger D, for up to D(before) - D(new) cycles (49,401 across the setting's range), and its rows replay late. Every beat of such a frame still leaves, in order and none before its D, and the output side is back in step before the next frame that meets the rules. Four rules of the output side and the view side give this:
+
+* The output side keeps up to four rows whose line starts wait. The input unit gives each pixel event in the FIFO its row's number (the tag's 4-bit running number) and its position in the row, so a line start claims the waiting row of its own number and gives up the older ones, whose line starts the FIFO no longer holds. A row whose line start is not in the FIFO when the row is handed over is given up 384 cycles after it becomes the oldest waiting row.
+* A due event waits while the row being replayed still has a pixel to send before it, so two rows never overlap. A configuration beat inside a row comes just before the pixel event that follows it.
+* The view side fills every row that its next tick cuts off (Cut-off rows). A row cut off while fillers of an earlier row are still due adds its pixels to those fillers without their gap codes, so every row places exactly W pixels in the stream, and the output side takes exactly W for every row that it replays or gives up.
+* A pixel whose gap code is lost leaves 7 cycles after the beat before it, and no earlier than 9 cycles per pixel after the time of its row's last event, which bounds its own time of arrival plus D. A coded pixel whose time has passed leaves at once.
+
+A late row's wait therefore shrinks by up to 2 cycles per pixel until its pixels follow the 9-cycle bound, and its pixel values are those of the fillers (black) where the view side had cut it off. The design's assertion that a synthesized pixel is waiting at its output time is off from the first event that leaves after its time until the output side and the view side are idle again.
 
 Latency
 ~~~~~~~
@@ -290,7 +297,7 @@ Cut-off rows
 
 The view side works on row n-3 from the tick of period n to the tick of period n+1, real or internal. Let T be the edge of that second tick (the edge that sampled the line start, or the edge of the internal tick). The view side issues no pixel of the row after edge T+3, and it runs at most 4 pixels ahead of the output port, because its output queue holds 4 pixels. Pixel x of the row has therefore been issued when x < 4, or when the beat of pixel x-4 leaves at edge T+3 or earlier. Every later pixel of the row is a filler. It leaves at its own time with its own sideband bits, and both views carry black, luma 64 and chroma 512 (``vout_data`` = 80040_80040 in hexadecimal). Release 1.2 sent 0 in every component of a filler, a code that the display link reserves, and its value was not specified.
 
-A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified, and a frame that starts too soon after the previous frame's last row breaks them for both frames. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
+A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. A filler beyond those 32 has no gap code and leaves as Output timing gives for a frame that starts early. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified, and a frame that starts too soon after the previous frame's last row breaks them for both frames. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
 
 Line period setting
 -------------------
@@ -639,7 +646,7 @@ At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line
 Sizes
 -----
 
-The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 64,900 standard cells of 10,799 um2 in release 1.7 (run 65), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2, release 1.5 to 63,709 and release 1.6 to 64,313. Release 1.6 added 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Release 1.7 adds 587, of which 153 are in ``u_output`` (the second waiting row and the lost line starts) and 160 in ``u_line_store`` (the part word's write at a tick). ``u_synthesis``, whose RTL did not change, comes out 277 cells larger, because synthesis builds its logic differently within the new netlist. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.7's (run 65), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 65,994 standard cells of 10,959 um2 in release 1.8 (run 71), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2, release 1.5 to 63,709 and release 1.6 to 64,313. Release 1.6 added 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Release 1.7 adds 587, of which 153 are in ``u_output`` (the second waiting row and the lost line starts) and 160 in ``u_line_store`` (the part word's write at a tick). ``u_synthesis``, whose RTL did not change, comes out 277 cells larger, because synthesis builds its logic differently within the new netlist. Release 1.8 adds 1,094 to release 1.7's 64,900. Of them 1,054 are in ``u_output`` (97 registers): the four waiting rows and their claim by row number, the hold of a due event behind the row before it, the bound of the pixels without a gap code and the look at the FIFO entry behind the head. ``u_event_stage`` gains 46 and ``u_synthesis`` comes out 125 smaller, although its tail count and marks grow. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.8's (run 71), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
 Release 1.2 is an ECO on release 1.1's routed layout (*Release 1.2 ECO*), so its planned size stays release 1.1's. The ECO adds 168 cells to the routed layout and removes none: 108 cells of the sample limit in ``u_synthesis`` (``u_synthesis.sample_limit_*``, 27 for each of the four samples) and 60 input buffers at the pins (``*_pin_buffer``, BUFx4). Its routed count is 82,406 (run 28). The patched RTL synthesized alone gives 63,641 cells (sign-off size, run 28), and that netlist serves only as the reference of the ECO's equivalence check.
 
@@ -652,27 +659,27 @@ Every flip-flop that synthesis may use has only an inverted output (QN), so a re
 Unit                 Cells   Registers Polarity   Clock  Logic   Area (um2)
                                        inverters  gates
 ==================== ======= ========= ========== ====== ======= ==========
-``u_synthesis``      17,011  5,072     4,457      324    7,158   2,664.6
-``u_reverse``        13,269  4,175     2,934      259    5,901   2,136.6
-``u_forward``        7,487   2,651     1,703      24     3,109   1,251.5
-``u_cost_store``     5,357   2,118     1,351      23     1,865   934.3
-``u_check``          5,235   2,143     592        387    2,113   990.4
-``u_view_disparity`` 4,849   1,508     131        35     3,175   770.7
-``u_output``         3,009   1,203     208        157    1,441   571.9
-``u_census``         2,692   1,141     633        26     892     473.8
-``u_line_store``     1,650   602       317        54     677     288.0
-``u_view_read``      1,044   541       408        78     17      198.0
-``u_input``          653     288       19         30     316     122.3
-``u_config``         530     185       6          28     311     91.3
-``u_reorder``        401     140       155        27     79      63.9
+``u_synthesis``      16,886  5,097     4,546      328    6,915   2,669.6
+``u_reverse``        13,286  4,175     2,930      259    5,922   2,141.1
+``u_forward``        7,435   2,651     1,706      24     3,054   1,249.3
+``u_cost_store``     5,359   2,118     1,351      23     1,867   934.1
+``u_check``          5,288   2,143     632        387    2,126   991.1
+``u_view_disparity`` 4,836   1,508     135        35     3,158   770.3
+``u_output``         4,063   1,300     227        168    2,368   708.0
+``u_census``         2,698   1,141     616        26     915     474.7
+``u_line_store``     1,655   602       316        54     683     288.2
+``u_view_read``      1,046   541       410        78     17      198.2
+``u_input``          648     288       17         30     313     122.1
+``u_config``         527     185       17         28     297     90.9
+``u_reorder``        401     140       154        27     80      64.0
+``u_event_stage``    267     122       61         18     66      50.3
 ``u_core_schedule``  248     146       88         0      14      47.6
-``u_event_stage``    221     122       61         18     20      45.6
 ``u_east_schedule``  208     110       96         0      2       36.4
 ``u_census_stage``   192     88        88         14     2       33.4
 ``u_pass_schedule``  83      25        1          5      52      13.7
 ``u_reset``          19      15        4          0      0       4.6
-top's own cells      742     0         460        0      282     60.7
-Total                64,900  22,273    13,712     1,489  27,426  10,799.2
+top's own cells      849     0         505        0      344     71.7
+Total                65,994  22,395    13,900     1,504  28,195  10,959.2
 ==================== ======= ========= ========== ====== ======= ==========
 
 What placement and routing add
@@ -720,6 +727,11 @@ Release 1.7
 
 Release 1.7 is a new base-layer layout closed at 800 ps, of release 1.6's RTL with the output side's waiting rows and the line store's part word (Output timing). Its planned size is its synthesized count, 64,900 cells of 10,799 um2 with 22,273 registers (``make size-breakdown`` on run 65's layout). The layout adds 24,530 cells, among them 12,823 hold delay cells, 2,223 clock tree buffers, 4,405 buffers of the timing-driven placement and 3,947 of the setup repair, and the spares bring the placed count to 90,242 cells of 14,979.5 um2, against 15,300 um2 (1.25 GHz grade).
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 is a new base-layer layout closed at 800 ps, of release 1.7's RTL with the output side and the view side that keep every beat of a frame that starts early (Output timing). Its planned size is its synthesized count, 65,994 cells of 10,959 um2 with 22,395 registers (``make size-breakdown`` on run 71's layout). The layout adds 20,089 cells, among them 8,074 hold delay cells, 2,603 clock tree buffers, 4,976 buffers of the timing-driven placement and 4,478 of the setup repair, and the spares bring the placed count to 86,895 cells of 14,828.6 um2, against 15,300 um2 (1.25 GHz grade).
+
 Units and their interfaces
 --------------------------
 
@@ -745,8 +757,8 @@ Signal (driver)                 Meaning
 ``pixel_last``
 ``event_valid``,                one timestamped event for the output FIFO (1 cycle, the cycle after the edge that
 ``event_config``,               sampled the beat); ``event_flags`` is {frame_start, line_start, line_end};
-``event_flags[2:0]``,
-``event_data[39:0]``
+``event_flags[2:0]``,           ``event_data`` is a configuration beat's packet, and for a pixel event the row's
+``event_data[39:0]``            number in [14:11] and the pixel's position in the row in [10:0]
 ``config_valid``,               a taken configuration packet, same cycle as its event
 ``config_data[39:0]``
 ``frame_taken``                 a frame-start beat was taken (1 cycle): the pending set becomes active
@@ -805,8 +817,10 @@ Signal (driver)                 Meaning
 ``map_kind1[1:0]``
 ``view_synthesis`` outputs:
 ``synth_valid``,                output pixel pair of row n-3 in ascending position, with the beat's gap code;
-``synth_data[39:0]``,           handshake with ``synth_ready``
-``synth_gap[1:0]``
+``synth_data[39:0]``,           handshake with ``synth_ready``; ``synth_timed`` low marks a filler whose gap code
+``synth_gap[1:0]``,             is lost; ``synth_pending`` (registered) tells that more pixels are on their way
+``synth_timed``,
+``synth_pending``
 ``output_timing`` outputs:
 ``vout_*``                      the output port registers
 =============================== ====================================================================================
