@@ -63,4 +63,4 @@ The placed figures are ``scripts/placed_paths.tcl`` at SS with an ideal clock an
 Not run
 -------
 
-No formal check covers the new control. The bound of code-less pixels, the exact time of coded pixels, the claim by row number and the fillers' code marks are not shown to matter by any case yet (run 72 takes the survivors).
+No formal check covers the new control. The bound of code-less pixels, the exact time of coded pixels, the claim by row number and the fillers' code marks are not shown to matter by any case yet (run 74 takes the survivors).

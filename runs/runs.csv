@@ -71,3 +71,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 69_early_frame_cases,2026-12-25,06a106f,bench,,,,,,,,five cases of release 1.7's RTL with the simulator in four states and two: frames 21577 to 45000 cycles earlier than falls of D from 81432 to 98601 allow (W = 69 to 1920) lose most beats and in setting_early_later both frames after the early frame send their line starts alone with vout_data 0 (1587 beats missing); all five fail and stand in SETTING_MISSES with setting_early_wait_three and setting_early_full_25000 (make setting-misses 24 s); 2.7 to 4.3 s a case on rtl/; make ci not run
 70_early_frame_stress,2026-12-25,15102e8,bench,,,,,,,,four early-frame stress cases on two RTL copies with the simulator in four states and two: setting_early_long (22 rows of 1920 pixels 45000 cycles early after a fall from 98601) sees 129 of 46182 beats on release 1.7 and setting_early_events (40000 early; timestamped pixels and a packet inside a row) 319 of 1104; setting_early_events_27044 (30000 early after 81432) leaves its beats one place off order; all three pass on the RTL under change and join SETTING_MISSES; setting_early_twice (two early frames after two falls) passes on both and joins CI; 3.4 to 13.5 s a case; four-state-setting passes (4 min 33 s); make ci not run
 71_layout_18,2026-12-25,8f3de30,gds,39.0,0.0,8.4,0,0,86895,14829,release 1.8 RTL: up to four waiting rows claimed by row number; a due event waits for the pixels of the row before it; fillers of rows cut off while others are due added without codes and marked; code-less pixels 7 cycles apart and no earlier than 9 cycles a pixel after the row's last event; 65994 synthesized cells (u_output 3009 to 4063); placed -25.9 ps (plane bus) and registers +16.3 ps; DEF a1e12ba2...; the ten listed misses and all early-frame cases pass; make ci passed; 8 of 17 new mutants caught
+72_record_18,2026-12-25,8f3de30,signoff,39.0,0.0,8.4,,0,86895,14829,--record with bench size placement routing power slack constrained exceptions goals at both grades: every check passed; 97.45 / 86.15 mW; cells 26.30 / 23.19 mW; setup +39.0 / +60.0 ps; hold +8.4 ps
