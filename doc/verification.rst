@@ -935,32 +935,25 @@ Case                           Beats   What it sends
 
 In the two events cases every pixel after a long gap or after the packet is a timestamped event. The generator stops unless at most 16 events arrive within any 98,601 cycles, so that none is discarded however long the early beats wait, and these cases send at most 15. The packet inside the early row sets the values of the last frame, which the model renders with them.
 
-``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs those that are not in ``SETTING_MISSES``. You can run one with ``make four-state-case-NAME``. On release 1.7's RTL every case passes in four states and from every two-state start except ``setting_early_wait_three``, ``setting_early_full_25000``, ``setting_early_five_rows``, ``setting_early_full_21577``, ``setting_early_wide_29008``, ``setting_early_narrow_38610``, ``setting_early_later``, ``setting_early_long``, ``setting_early_events`` and ``setting_early_events_27044``. These ten are the listed misses of the RTL, and ``make setting-misses`` runs them and fails in 39 s (not in CI). In ``setting_early_wait_three`` the output side keeps two rows whose line starts wait, and in ``setting_early_full_25000`` the view side keeps the unissued pixels of one cut-off row, so both frames lose most of their beats (run 65). The other cases lose most of the early frame's beats too (runs 69 and 70), except ``setting_early_events_27044``, which sees every beat but not in the order taken:
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs them all. You can run one with ``make four-state-case-NAME``. On release 1.8's RTL every case passes in four states and from every two-state start (run 71). The early frames leave in order and none before D, at most this long after it:
 
-.. code-block:: text
+============================== ==============================
+Case                           Largest wait after D (cycles)
+============================== ==============================
+``setting_early_wait_two``     29,996
+``setting_early_wait_three``   44,996
+``setting_early_full_25000``   24,996
+``setting_early_five_rows``    44,996
+``setting_early_full_21577``   21,573
+``setting_early_wide_29008``   29,004
+``setting_early_narrow_38610`` 38,606
+``setting_early_later``        44,996
+``setting_early_long``         44,996
+``setting_early_events``       39,996
+``setting_early_twice``        24,996
+============================== ==============================
 
-   setting_early_wait_three:    cycle 312372: end, 109 beats seen of 502, 4 errors
-                                early: 1 frames, 7 of 400 beats seen in order, 0 of them before D, the others at most 48843 cycles after D
-   setting_early_full_25000:    cycle 309497: end, 1150 beats seen of 5862, 3 errors
-                                early: 1 frames, 1048 of 5760 beats seen in order, 0 of them before D, the others at most 24995 cycles after D
-   setting_early_five_rows:     cycle 328675: end, 110 beats seen of 602, 5 errors
-                                early: 1 frames, 8 of 500 beats seen in order, 0 of them before D, the others at most 65130 cycles after D
-   setting_early_full_21577:    cycle 325434: end, 1640 beats seen of 9702, 5 errors
-                                early: 1 frames, 1538 of 9600 beats seen in order, 0 of them before D, the others at most 53800 cycles after D
-   setting_early_wide_29008:    cycle 245851: end, 574 beats seen of 3286, 2 errors
-                                early: 1 frames, 472 of 3184 beats seen in order, 0 of them before D, the others at most 29003 cycles after D
-   setting_early_narrow_38610:  cycle 267049: end, 108 beats seen of 309, 3 errors
-                                early: 1 frames, 6 of 207 beats seen in order, 0 of them before D, the others at most 38605 cycles after D
-   setting_early_later:         cycle 562772: end, 116 beats seen of 1703, 1619 errors
-                                early: 1 frames, 8 of 500 beats seen in order, 0 of them before D, the others at most 65130 cycles after D
-   setting_early_long:          cycle 717203: end, 129 beats seen of 46182, 46084 errors
-                                early: 1 frames, 25 of 42240 beats seen in order, 0 of them before D, the others at most 342045 cycles after D
-   setting_early_events:        cycle 394976: end, 319 beats seen of 1104, 810 errors
-                                early: 1 frames, 213 of 602 beats seen in order, 0 of them before D, the others at most 76199 cycles after D
-   setting_early_events_27044:  cycle 349183: end, 1104 beats seen of 1104, 13 errors
-                                early: 1 frames, 602 of 602 beats seen in order, 1 of them before D, the others at most 29995 cycles after D
-
-In ``setting_early_events_27044`` a pixel beat with ``vout_data`` 0 leaves where row 1's line start is due and the line start 4 cycles later. From there the frame's beats leave one place off the order taken, black fillers among them, so the bench judges each against its neighbour. The one beat "before D" is the blanking's schedule packet of edge 228,003, matched to a beat that left at 219,124. In ``setting_early_later`` every row of the two later frames sends its line start at its time with ``vout_data`` 0, from edges 360,561 and 478,338, and none of its pixels at their times. In every case the four-state run also reports ``synthesized pixel missing at its output time`` from ``output_timing``, runs to its end and fails. Release 1.6's RTL failed ``setting_early_far`` and the nine cases of run 64, whose record gives their first errors.
+Release 1.7's RTL failed ten of these cases. It lost most of the early frame's beats, and in ``setting_early_later`` the frames after the early one sent their line starts alone (runs 69 and 70 give the first errors). ``SETTING_MISSES`` lists the cases that fail on the RTL, and ``make setting-misses`` runs them outside CI. The list is empty for release 1.8.
 
 Known weaknesses of these cases:
 
@@ -970,13 +963,16 @@ Known weaknesses of these cases:
 - The rows without a line end are all on time, with beats 7 cycles apart. No other spacing was run.
 - ``setting_early_twice`` passes on release 1.7's RTL, so it shows no fault of that RTL. Its falls of D are too small for an early frame of the size that fails.
 - The early cases judge the order and the earliest time of the early beats, not how fast their wait shrinks. The ``early:`` line gives only the largest wait.
+- The design's assertion that a synthesized pixel waits at its output time is off from an event that leaves late until the output side and the view side are idle, so it judges nothing in an early frame.
+- A row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left, so the coded pixels before the discarded event are lost. No case overflows the FIFO in an early frame.
+- In every case the code-less pixels of an early frame leave thousands of cycles after their D, so the bound of 9 cycles per pixel after the row's last event never holds a pixel back (a count in a copy of ``output_timing``, run 71). Run 74 takes the mutants that this leaves alive.
 
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes``, ``setting_cut``, ``longest_period`` and ``setting_early`` are not among the twelve runs of the design file, so they do not count here. Reaching a line does not catch its mutants, as the survivors above show.
 
-On release 1.7's RTL the sign-off command's coverage check gave 98.8% of lines and 98.8% of branches (run 67). Its ``coverage/uncovered.txt`` lists nine branches, eight of them new: in ``output_timing`` the claim of a row whose line start is also its last beat, the second waiting row and its hand-over, the skipped line starts and the given-up row's empty replay, and in ``source_line_store`` the part word's write address and its flush at a tick. The sign-off bench's runs hold no early frame and no row without a line end. The cases that have them (Early frames and rows without a line end) run in four states in CI, but the simulator counts no coverage, so their reach of these branches was not measured.
+On release 1.8's RTL the sign-off command's coverage check gave 99.4% of lines and 98.8% of branches (``make function`` inside ``make ci`` on commit 8f3de30, run 71). Its ``coverage/uncovered.txt`` lists nine branches. Six are in the new logic: in ``output_timing`` the give-up of rows older than the claimed one (line 321), the claim of a row whose line start is also its last beat (336), the oldest waiting row's age at its ceiling (401), a line start that claims no row or is its row's last beat (419) and the start of the late mode (490), and in ``view_synthesis`` the code count of a cut-off row with fewer than 32 unissued pixels (196). The other three are release 1.7's, the part word's write address and its flush at a tick in ``source_line_store`` and one branch of ``view_disparity``. The sign-off bench's runs hold no early frame and no row without a line end. The cases that have them (Early frames and rows without a line end) run in four states in CI, but the simulator counts no coverage, so their reach of these branches was not measured.
 
 Regression and sign-off
 -----------------------
