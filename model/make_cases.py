@@ -1371,7 +1371,8 @@ EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop",
                      "setting_early_full_25000", "setting_early_five_rows", "setting_early_full_21577",
                      "setting_early_wide_29008", "setting_early_narrow_38610", "setting_early_later", "free_early",
                      "setting_early_long", "setting_early_events", "setting_early_events_27044",
-                     "setting_early_twice"}
+                     "setting_early_twice", "setting_early_bound",
+                     "setting_early_codes", "setting_early_pending"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1655,6 +1656,120 @@ def case_setting_early_twice():
     return stimulus
 
 
+# Early frame of setting_early_bound: its lead on the rule, the longer L before it, the row's pixels after its
+# last event, the gap before that event, and its last beat after the line start
+BOUND_AHEAD = 200
+BOUND_LINE_PERIOD = 17000
+BOUND_AFTER = 3
+BOUND_GAP = 215
+BOUND_LAST = 16290
+
+
+def bound_arrivals(rng, width, gap, after, last):
+    """Beats of a row that ends at `last` after the line start: 7 to 9 cycles apart, then 40 beats 7 apart, a
+    gap of `gap` and `after` beats 9 apart."""
+    tail = [7] * 40 + [gap] + [9] * after
+    lead = last - sum(tail)
+    count = width - 1 - len(tail)
+    assert 7 * count <= lead <= 9 * count, (lead, count)
+    gaps = [7 + int(step) for step in np.diff(np.linspace(0, lead - 7 * count, count + 1).round())]
+    return spaced_arrivals(gaps + tail)
+
+
+def case_setting_early_bound(ahead=BOUND_AHEAD, gap=BOUND_GAP):
+    """A one-row frame at L = 17,000, the reset setting's packet as the last beat before a one-row frame of
+    1,920 pixels `ahead` cycles early, whose last beats arrive late enough that the next tick cuts the row more
+    than 32 pixels before a pixel event that leaves at its own D, with 9-cycle beats after it, and a frame of two
+    rows that meets every rule."""
+    stimulus = Stimulus()
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(BOUND_LINE_PERIOD, 0)
+    rng = np.random.default_rng(451)
+    first_tick = 110
+
+    # Run one row at the larger D
+    stimulus.schedule(first_tick - 10, BOUND_LINE_PERIOD, 0)
+    scene = Scene(451, 100, 1, background=6.0)
+    scene.add(30, 60, 12.0)
+    stimulus.row(first_tick, scene.beats(0), gapped_arrivals(rng, scene.width, 0)[0], frame_start=True)
+
+    # Fall to the reset setting `ahead` cycles too late, then send the cut row
+    frame_start = blank_start(long_setting, first_tick) + 100
+    packet_gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - ahead
+    assert packet_gap >= model.SETTING_CHANGE_GAP, ahead
+    stimulus.schedule(frame_start - packet_gap, model.RESET_LINE_PERIOD, 0)
+    scene = Scene(452, model.MAX_WIDTH, 1, background=4.5)
+    scene.add(600, 800, 16.0)
+    arrivals = bound_arrivals(rng, scene.width, gap, BOUND_AFTER, BOUND_LAST)
+    stimulus.row(frame_start, scene.beats(0), arrivals, frame_start=True)
+
+    # Send a frame that meets every rule
+    scene = Scene(453, 200, 2, background=5.0)
+    scene.add(60, 120, 13.5)
+    tick = blank_start(reset_setting, frame_start) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 1)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+    return stimulus
+
+
+# Early frame of setting_early_codes: its lead on the rule, rows and width, and the gap before pixel 1 of row 1
+CODES_AHEAD = 32210
+CODES_ROWS = 4
+CODES_WIDTH = 20
+CODES_GAP = 16100
+
+
+def case_setting_early_codes(ahead=CODES_AHEAD, gap=CODES_GAP, line_period=32767):
+    """A one-row frame at L = 32,767, the reset setting's packet as the last beat before a frame of four 20-pixel
+    rows `ahead` cycles early, so that the next tick cuts row 0 with 16 pixels left and row 1 while those are
+    still due, and a frame of two rows that meets every rule. Row 1 has a pixel event `gap` cycles after its
+    line start and 9-cycle beats after it. At 32,210 cycles early row 1 waits less than that gap, so its
+    pixels after the event, which have no gap codes, leave on the bound."""
+    stimulus = Stimulus()
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(line_period, 0)
+    rng = np.random.default_rng(461)
+    first_tick = 110
+
+    # Run one row at the larger D
+    stimulus.schedule(first_tick - 10, line_period, 0)
+    scene = Scene(461, 100, 1, background=6.0)
+    scene.add(30, 60, 12.0)
+    stimulus.row(first_tick, scene.beats(0), gapped_arrivals(rng, scene.width, 0)[0], frame_start=True)
+
+    # Fall to the reset setting `ahead` cycles too late, then send the narrow rows
+    frame_start = blank_start(long_setting, first_tick) + 100
+    packet_gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - ahead
+    assert packet_gap >= model.SETTING_CHANGE_GAP, ahead
+    stimulus.schedule(frame_start - packet_gap, model.RESET_LINE_PERIOD, 0)
+    scene = Scene(462, CODES_WIDTH, CODES_ROWS, background=4.5)
+    scene.add(5, 12, 6.0)
+    tick = frame_start
+    for row in range(scene.rows):
+        gaps = [int(step) for step in rng.integers(7, 10, size=scene.width - 1)]
+        if row == 1:
+            gaps = [gap] + [9] * (scene.width - 2)
+        stimulus.row(tick, scene.beats(row), spaced_arrivals(gaps), frame_start=row == 0)
+        last_tick = tick
+        tick += reset_setting.line_periods[(row + 1) % 2]
+
+    # Send a frame that meets every rule
+    scene = Scene(463, 200, 2, background=5.0)
+    scene.add(60, 120, 13.5)
+    tick = blank_start(reset_setting, last_tick) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 1)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+    return stimulus
+
+
+def case_setting_early_pending():
+    """setting_early_codes 40,000 cycles early with a gap of 30 cycles in row 1, so that its rows replay long
+    after their D while the view side is still issuing them."""
+    return case_setting_early_codes(40000, 30)
+
+
 # Frames whose rows end without vin_line_end at W = 500, beats 7 cycles apart on 16,296-cycle lines
 LINE_END_WIDTH = 500
 
@@ -1719,7 +1834,8 @@ FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_earl
                    "setting_early_five_rows", "setting_early_full_21577", "setting_early_wide_29008",
                    "setting_early_narrow_38610", "setting_early_later", "line_end_missing",
                    "line_end_missing_full", "line_end_missing_last", "free_early", "setting_early_long",
-                   "setting_early_events", "setting_early_events_27044", "setting_early_twice"}
+                   "setting_early_events", "setting_early_events_27044", "setting_early_twice", "setting_early_bound",
+                   "setting_early_codes", "setting_early_pending"}
 
 
 def mark_free(stream):
@@ -2173,6 +2289,9 @@ CASE_BUILDERS = {
     "setting_early_events": case_setting_early_events,
     "setting_early_events_27044": lambda: case_setting_early_events(27044, 30000),
     "setting_early_twice": case_setting_early_twice,
+    "setting_early_bound": case_setting_early_bound,
+    "setting_early_codes": case_setting_early_codes,
+    "setting_early_pending": case_setting_early_pending,
     "line_end_missing": case_line_end_missing,
     "line_end_missing_full": lambda: case_line_end_missing(("full",)),
     "line_end_missing_last": case_line_end_missing_last,
