@@ -540,19 +540,22 @@ bench-early-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_EARLY_BAD_DIR)/ahead.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the early frame on both copies as it should"
 
-# Frames that start 100 to 45,000 cycles earlier than a fall of D allows, at W = 69 to 1,920, and rows
+# Frames that start 100 to 45,000 cycles earlier than a fall of D allows, at W = 20 to 1,920, and rows
 # that end without vin_line_end. Every beat of an early frame must leave in order and none before its D,
 # and every beat of a row without a line end exactly at D with its own sideband bits. Their pixel values
-# are free. setting_early_later, setting_early_long, setting_early_events, setting_early_events_27044 and
-# setting_early_twice end with a frame that meets every rule, judged exactly. setting_early_long has 22
-# early rows of 1,920 pixels, the two events cases have pixels after long gaps and a packet inside a row,
-# and setting_early_twice has two early frames after two falls of D. The cases that are not listed misses
-# run in four-state-setting and so in CI.
+# are free. setting_early_later and every early case after it in the list end with a frame that meets every
+# rule, judged exactly. setting_early_long has 22 early rows of 1,920 pixels, the two events cases have
+# pixels after long gaps and a packet inside a row, and setting_early_twice has two early frames after two
+# falls of D. setting_early_bound and setting_early_codes give a row without gap codes a wait shorter than
+# the gap before one of its pixel events, so that its later pixels leave on the 9-cycle bound, and
+# setting_early_pending replays rows while the view side is still issuing them. The cases that are not
+# listed misses run in four-state-setting and so in CI.
 EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
 	setting_early_drop_10000 setting_early_full setting_early_wait setting_early_wait_two setting_early_wait_three \
 	setting_early_full_15000 setting_early_full_25000 setting_early_five_rows setting_early_full_21577 \
 	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later line_end_missing line_end_missing_full \
-	line_end_missing_last setting_early_long setting_early_events setting_early_events_27044 setting_early_twice
+	line_end_missing_last setting_early_long setting_early_events setting_early_events_27044 setting_early_twice \
+	setting_early_bound setting_early_codes setting_early_pending
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
 # sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
