@@ -971,6 +971,29 @@ Known weaknesses of these cases:
 - ``setting_early_twice`` passes on release 1.7's RTL, so it shows no fault of that RTL. Its falls of D are too small for an early frame of the size that fails.
 - The early cases judge the order and the earliest time of the early beats, not how fast their wait shrinks. The ``early:`` line gives only the largest wait.
 
+Mutants of the early-frame logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seventeen mutants of ``tests/mutants_setting.txt`` fall on the output side's and the view side's handling of an early frame (the rows that wait behind a larger D, the fillers of cut-off rows and the row number and position of pixel events). Nine of them survived every early case before the three below. In those cases the early rows wait thousands of cycles, so the bound on pixels without a gap code never holds a pixel back. Each new case ends with a frame that meets every rule, judged exactly.
+
+=========================== ============================================================= ==========================
+Case                        Early input                                                   Catches
+=========================== ============================================================= ==========================
+``setting_early_bound``     one row of 1,920 pixels 200 cycles early after a fall from    ``bound_lost``,
+                            L = 17,000, whose last beats arrive up to 16,290 cycles       ``bound_step``,
+                            after its line start, so the next tick cuts it more than 32   ``bound_event``,
+                            pixels before a pixel event after a gap of 215 cycles, with   ``timed_always``
+                            three 9-cycle beats after that event
+``setting_early_codes``     four rows of 20 pixels 32,210 cycles early after a fall from  ``timed_count``
+                            98,601, so the tick cuts row 0 with 16 pixels left and row 1
+                            while those are due, and row 1 has a pixel event 16,100
+                            cycles after its line start, more than its wait
+``setting_early_pending``   the same rows 40,000 cycles early, with a gap of 30 cycles    ``pending_lost``
+                            in row 1
+=========================== ============================================================= ==========================
+
+In each of the first two cases the pixel event leaves at its own D, and the mutant sends a pixel after it 7 cycles later, where its D is 9 cycles later, so the bench reports a beat that leaves before D. ``claim_oldest``, ``coded_exact`` and ``pending_off`` still survive every case, and the list gives no reason for them, so ``make mutants-setting`` fails on them. ``coded_exact`` and ``pending_off`` need a row whose next pixel is not yet in the view side's output queue when its time comes, with no other beat to hide it, and ``claim_oldest`` needs a line start that the FIFO discarded followed within 384 cycles by the next row's line start. No input found here gives either.
+
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
