@@ -992,7 +992,7 @@ Case                        Early input                                         
                             in row 1
 =========================== ============================================================= ==========================
 
-In each of the first two cases the pixel event leaves at its own D, and the mutant sends a pixel after it 7 cycles later, where its D is 9 cycles later, so the bench reports a beat that leaves before D. ``claim_oldest``, ``coded_exact`` and ``pending_off`` still survive every case, and the list gives no reason for them, so ``make mutants-setting`` fails on them. ``coded_exact`` and ``pending_off`` need a row whose next pixel is not yet in the view side's output queue when its time comes, with no other beat to hide it, and ``claim_oldest`` needs a line start that the FIFO discarded followed within 384 cycles by the next row's line start. No input found here gives either.
+In each of the first two cases the pixel event leaves at its own D, and the mutant sends a pixel after it 7 cycles later, where its D is 9 cycles later, so the bench reports a beat that leaves before D. ``claim_oldest``, ``coded_exact`` and ``pending_off`` still survive every case, and the list gives no reason for them, so ``make mutants-setting`` fails on them. On commit 81543da it caught 51 of the 69 mutants, accepted 15 with a reason and left these three open, in 297 s (run 72). ``coded_exact`` and ``pending_off`` need a row whose next pixel is not yet in the view side's output queue when its time comes, with no other beat to hide it, and ``claim_oldest`` needs a line start that the FIFO discarded followed within 384 cycles by the next row's line start. No input found here gives either.
 
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,3 +70,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 68_signoff_lock_17,2026-12-25,ad78c18,signoff,37.0,0.0,8.7,,0,90242,14980,both sign-off runs again in the project folder on the working build: SIGNOFF PASS at 1.25 GHz (30) and 1.1 GHz (31; 3 faults) with the lock the frozen table and the record compared; figures equal to run 67
 69_early_frame_cases,2026-12-25,06a106f,bench,,,,,,,,five cases of release 1.7's RTL with the simulator in four states and two: frames 21577 to 45000 cycles earlier than falls of D from 81432 to 98601 allow (W = 69 to 1920) lose most beats and in setting_early_later both frames after the early frame send their line starts alone with vout_data 0 (1587 beats missing); all five fail and stand in SETTING_MISSES with setting_early_wait_three and setting_early_full_25000 (make setting-misses 24 s); 2.7 to 4.3 s a case on rtl/; make ci not run
 70_early_frame_stress,2026-12-25,15102e8,bench,,,,,,,,four early-frame stress cases on two RTL copies with the simulator in four states and two: setting_early_long (22 rows of 1920 pixels 45000 cycles early after a fall from 98601) sees 129 of 46182 beats on release 1.7 and setting_early_events (40000 early; timestamped pixels and a packet inside a row) 319 of 1104; setting_early_events_27044 (30000 early after 81432) leaves its beats one place off order; all three pass on the RTL under change and join SETTING_MISSES; setting_early_twice (two early frames after two falls) passes on both and joins CI; 3.4 to 13.5 s a case; four-state-setting passes (4 min 33 s); make ci not run
+72_early_frame_mutants,2026-12-25,81543da,bench,,,,,,,,three early-frame cases on rtl/ with the simulator in four states and two: setting_early_bound (one 1920-pixel row 200 cycles early with a pixel event after a 215-cycle gap in its code-less part) catches bound_lost bound_step bound_event and timed_always; setting_early_codes (four 20-pixel rows 32210 early) catches timed_count; setting_early_pending (40000 early) catches pending_lost; claim_oldest coded_exact and pending_off still survive without a reason; all three pass on rtl/ and join CI; make ci not run
