@@ -1372,7 +1372,7 @@ EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop",
                      "setting_early_wide_29008", "setting_early_narrow_38610", "setting_early_later", "free_early",
                      "setting_early_long", "setting_early_events", "setting_early_events_27044",
                      "setting_early_twice", "setting_early_bound",
-                     "setting_early_codes", "setting_early_pending"}
+                     "setting_early_codes", "setting_early_pending", "setting_early_claim"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1770,6 +1770,68 @@ def case_setting_early_pending():
     return case_setting_early_codes(40000, 30)
 
 
+# Early frame of setting_early_claim: its lead on the rule, rows and width, and the packets that fill the FIFO
+CLAIM_AHEAD = 40000
+CLAIM_ROWS = 3
+CLAIM_WIDTH = 20
+CLAIM_PACKETS = model.FIFO_DEPTH - 3
+CLAIM_PACKET_START = 2000
+CLAIM_PACKET_STEP = 500
+
+
+def case_setting_early_claim(packets=CLAIM_PACKETS):
+    """A one-row frame at L = 32,767, a configuration packet in its blanking, the reset setting's packet as the
+    last beat before a frame of three 20-pixel rows 40,000 cycles early, with 13 configuration packets between
+    rows 0 and 1, and a frame of two rows that meets every rule. Row 1's line start finds 16 events waiting and
+    is discarded. The blanking packet leaves before row 2 starts, so row 2's line start is kept, and it replays
+    about 200 cycles after row 1 becomes the oldest waiting row."""
+    stimulus = Stimulus()
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(32767, 0)
+    rng = np.random.default_rng(471)
+    first_tick = 110
+
+    # Run one row at the larger D
+    stimulus.schedule(first_tick - 10, long_setting.line_period, 0)
+    scene = Scene(471, 100, 1, background=6.0)
+    scene.add(30, 60, 12.0)
+    stimulus.row(first_tick, scene.beats(0), gapped_arrivals(rng, scene.width, 0)[0], frame_start=True)
+
+    # Send a packet at the larger D that leaves halfway between the line starts of rows 1 and 2
+    frame_start = blank_start(long_setting, first_tick) + 100
+    row_ticks = [frame_start]
+    for row in range(1, CLAIM_ROWS):
+        row_ticks.append(row_ticks[-1] + reset_setting.line_periods[row % 2])
+    stimulus.config(sum(row_ticks[1:3]) // 2 - long_setting.latency, baseline=60, penalty1=7)
+
+    # Fall to the reset setting 40,000 cycles too late, then send the narrow rows and the packets after row 0
+    packet_gap = long_setting.latency - reset_setting.latency + model.SETTING_CHANGE_GAP - CLAIM_AHEAD
+    stimulus.schedule(frame_start - packet_gap, model.RESET_LINE_PERIOD, 0)
+    scene = Scene(472, CLAIM_WIDTH, CLAIM_ROWS, background=4.5)
+    scene.add(5, 12, 6.0)
+    for row, tick in enumerate(row_ticks):
+        gaps = [int(step) for step in rng.integers(7, 10, size=scene.width - 1)]
+        stimulus.row(tick, scene.beats(row), spaced_arrivals(gaps), frame_start=row == 0)
+    for number in range(packets):
+        stimulus.config(frame_start + CLAIM_PACKET_START + CLAIM_PACKET_STEP * number, baseline=40 + 2 * number,
+                        penalty1=4 + number % 4, penalty2=70 + 3 * number, threshold_luma=12, threshold_chroma=18)
+
+    # Check that the FIFO discards row 1's line start alone
+    line_starts = [entry for entry in stimulus.entries if isinstance(entry, model.Beat) and entry.line_start]
+    discards = model.take_beats(stimulus.ordered()).event_discards
+    assert [beat.cycle for beat in discards] == [row_ticks[1]], [beat.cycle for beat in discards]
+    assert any(beat.cycle == row_ticks[2] for beat in line_starts)
+
+    # Send a frame that meets every rule
+    scene = Scene(473, 200, 2, background=5.0)
+    scene.add(60, 120, 13.5)
+    tick = blank_start(reset_setting, row_ticks[-1]) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 1)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+    return stimulus
+
+
 # Frames whose rows end without vin_line_end at W = 500, beats 7 cycles apart on 16,296-cycle lines
 LINE_END_WIDTH = 500
 
@@ -1835,7 +1897,7 @@ FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_earl
                    "setting_early_narrow_38610", "setting_early_later", "line_end_missing",
                    "line_end_missing_full", "line_end_missing_last", "free_early", "setting_early_long",
                    "setting_early_events", "setting_early_events_27044", "setting_early_twice", "setting_early_bound",
-                   "setting_early_codes", "setting_early_pending"}
+                   "setting_early_codes", "setting_early_pending", "setting_early_claim"}
 
 
 def mark_free(stream):
@@ -2292,6 +2354,7 @@ CASE_BUILDERS = {
     "setting_early_bound": case_setting_early_bound,
     "setting_early_codes": case_setting_early_codes,
     "setting_early_pending": case_setting_early_pending,
+    "setting_early_claim": case_setting_early_claim,
     "line_end_missing": case_line_end_missing,
     "line_end_missing_full": lambda: case_line_end_missing(("full",)),
     "line_end_missing_last": case_line_end_missing_last,
