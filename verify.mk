@@ -548,14 +548,15 @@ bench-early-bad: | $(VERIFY_DIR)
 # pixels after long gaps and a packet inside a row, and setting_early_twice has two early frames after two
 # falls of D. setting_early_bound and setting_early_codes give a row without gap codes a wait shorter than
 # the gap before one of its pixel events, so that its later pixels leave on the 9-cycle bound, and
-# setting_early_pending replays rows while the view side is still issuing them. The cases that are not
-# listed misses run in four-state-setting and so in CI.
+# setting_early_pending replays rows while the view side is still issuing them. In setting_early_claim the
+# FIFO discards the line start of an early row whose next row's line start replays soon after it. The cases
+# that are not listed misses run in four-state-setting and so in CI.
 EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
 	setting_early_drop_10000 setting_early_full setting_early_wait setting_early_wait_two setting_early_wait_three \
 	setting_early_full_15000 setting_early_full_25000 setting_early_five_rows setting_early_full_21577 \
 	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later line_end_missing line_end_missing_full \
 	line_end_missing_last setting_early_long setting_early_events setting_early_events_27044 setting_early_twice \
-	setting_early_bound setting_early_codes setting_early_pending
+	setting_early_bound setting_early_codes setting_early_pending setting_early_claim
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
 # sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
