@@ -970,7 +970,7 @@ Known weaknesses of these cases:
 Mutants of the early-frame logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seventeen mutants of ``tests/mutants_setting.txt`` fall on the output side's and the view side's handling of an early frame (the rows that wait behind a larger D, the fillers of cut-off rows and the row number and position of pixel events). Nine of them survived every early case before the three below. In those cases the early rows wait thousands of cycles, so the bound on pixels without a gap code never holds a pixel back. Each new case ends with a frame that meets every rule, judged exactly.
+Seventeen mutants of ``tests/mutants_setting.txt`` fall on the output side's and the view side's handling of an early frame (the rows that wait behind a larger D, the fillers of cut-off rows and the row number and position of pixel events). Nine of them survived every early case before the four below. In those cases the early rows wait thousands of cycles, so the bound on pixels without a gap code never holds a pixel back, and no line start of an early row is discarded. Each new case ends with a frame that meets every rule, judged exactly.
 
 =========================== ============================================================= ==========================
 Case                        Early input                                                   Catches
@@ -986,9 +986,14 @@ Case                        Early input                                         
                             cycles after its line start, more than its wait
 ``setting_early_pending``   the same rows 40,000 cycles early, with a gap of 30 cycles    ``pending_lost``
                             in row 1
+``setting_early_claim``     three rows of 20 pixels 40,000 cycles early after a fall from ``claim_oldest``
+                            98,601, with 13 configuration packets after row 0 and one
+                            packet of the larger D that leaves between the line starts
+                            of rows 1 and 2, so the FIFO discards row 1's line start and
+                            keeps row 2's
 =========================== ============================================================= ==========================
 
-In each of the first two cases the pixel event leaves at its own D, and the mutant sends a pixel after it 7 cycles later, where its D is 9 cycles later, so the bench reports a beat that leaves before D. ``claim_oldest``, ``coded_exact`` and ``pending_off`` still survive every case, and the list gives no reason for them, so ``make mutants-setting`` fails on them. On commit 81543da it caught 51 of the 69 mutants, accepted 15 with a reason and left these three open, in 297 s (run 74). ``coded_exact`` and ``pending_off`` need a row whose next pixel is not yet in the view side's output queue when its time comes, with no other beat to hide it, and ``claim_oldest`` needs a line start that the FIFO discarded followed within 384 cycles by the next row's line start. No input found here gives either.
+In each of the first two cases the pixel event leaves at its own D, and the mutant sends a pixel after it 7 cycles later, where its D is 9 cycles later, so the bench reports a beat that leaves before D. In ``setting_early_claim`` row 2's line start replays after row 0's 20 pixels and the 13 packets, about 200 cycles after row 1 becomes the oldest waiting row, so it must claim row 2 and give up row 1. Under ``claim_oldest`` it claims row 1, and row 2 waits until the next frame's first line start claims it, so that frame fails from its first beat. ``coded_exact`` and ``pending_off`` still survive every case, and the list gives no reason for them, so ``make mutants-setting`` fails on them. On commit d97ab09 it caught 52 of the 69 mutants, accepted 15 with a reason and left these two open, in 384 s (run 75). They need a row whose next pixel is not yet in the view side's output queue when its time comes, with no other beat to hide it. No input found here gives that.
 
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
