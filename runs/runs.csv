@@ -73,3 +73,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 71_layout_18,2026-12-25,8f3de30,gds,39.0,0.0,8.4,0,0,86895,14829,release 1.8 RTL: up to four waiting rows claimed by row number; a due event waits for the pixels of the row before it; fillers of rows cut off while others are due added without codes and marked; code-less pixels 7 cycles apart and no earlier than 9 cycles a pixel after the row's last event; 65994 synthesized cells (u_output 3009 to 4063); placed -25.9 ps (plane bus) and registers +16.3 ps; DEF a1e12ba2...; the ten listed misses and all early-frame cases pass; make ci passed; 8 of 17 new mutants caught
 72_record_18,2026-12-25,8f3de30,signoff,39.0,0.0,8.4,,0,86895,14829,--record with bench size placement routing power slack constrained exceptions goals at both grades: every check passed; 97.45 / 86.15 mW; cells 26.30 / 23.19 mW; setup +39.0 / +60.0 ps; hold +8.4 ps
 74_early_frame_mutants,2026-12-25,81543da,bench,,,,,,,,three early-frame cases on rtl/ with the simulator in four states and two: setting_early_bound (one 1920-pixel row 200 cycles early with a pixel event after a 215-cycle gap in its code-less part) catches bound_lost bound_step bound_event and timed_always; setting_early_codes (four 20-pixel rows 32210 early) catches timed_count; setting_early_pending (40000 early) catches pending_lost; claim_oldest coded_exact and pending_off still survive without a reason; all three pass on rtl/ and join CI; make ci not run
+75_early_frame_claim,2026-12-25,d97ab09,bench,,,,,,,,setting_early_claim (three 20-pixel rows 40000 cycles early after a fall from 98601; 13 packets after row 0 fill the FIFO so row 1 line start is discarded and row 2 line start is kept) passes on rtl/ in four states and two and catches claim_oldest; make mutants-setting catches 52 of 69 and leaves coded_exact and pending_off open; make ci not run
