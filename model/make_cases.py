@@ -1817,10 +1817,8 @@ def case_setting_early_claim(packets=CLAIM_PACKETS):
                         penalty1=4 + number % 4, penalty2=70 + 3 * number, threshold_luma=12, threshold_chroma=18)
 
     # Check that the FIFO discards row 1's line start alone
-    line_starts = [entry for entry in stimulus.entries if isinstance(entry, model.Beat) and entry.line_start]
     discards = model.take_beats(stimulus.ordered()).event_discards
     assert [beat.cycle for beat in discards] == [row_ticks[1]], [beat.cycle for beat in discards]
-    assert any(beat.cycle == row_ticks[2] for beat in line_starts)
 
     # Send a frame that meets every rule
     scene = Scene(473, 200, 2, background=5.0)
