@@ -935,7 +935,7 @@ Case                           Beats   What it sends
 
 In the two events cases every pixel after a long gap or after the packet is a timestamped event. The generator stops unless at most 16 events arrive within any 98,601 cycles, so that none is discarded however long the early beats wait, and these cases send at most 15. The packet inside the early row sets the values of the last frame, which the model renders with them.
 
-``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far``, and ``make four-state-setting`` (and so CI) runs them all. You can run one with ``make four-state-case-NAME``. On release 1.8's RTL every case passes in four states and from every two-state start (run 71). The early frames leave in order and none before D, at most this long after it:
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far`` and the four cases of the early-frame mutants below, twenty-seven in all, and ``make four-state-setting`` (and so CI) runs them all. You can run one with ``make four-state-case-NAME``. On release 1.8's RTL every case passes in four states and from every two-state start (runs 71, 74 and 75). The early frames leave in order and none before D, at most this long after it:
 
 ============================== ==============================
 Case                           Largest wait after D (cycles)
@@ -965,7 +965,7 @@ Known weaknesses of these cases:
 - The early cases judge the order and the earliest time of the early beats, not how fast their wait shrinks. The ``early:`` line gives only the largest wait.
 - The design's assertion that a synthesized pixel waits at its output time is off from an event that leaves late until the output side and the view side are idle, so it judges nothing in an early frame.
 - A row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left, so the coded pixels before the discarded event are lost. No case overflows the FIFO in an early frame.
-- In every case the code-less pixels of an early frame leave thousands of cycles after their D, so the bound of 9 cycles per pixel after the row's last event never holds a pixel back (a count in a copy of ``output_timing``, run 71). Run 74 takes the mutants that this leaves alive.
+- Only ``setting_early_bound`` brings a code-less pixel within 9 cycles per pixel of its row's last event. In the other cases such pixels leave thousands of cycles after their D (a count in a copy of ``output_timing``, run 71).
 
 Mutants of the early-frame logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
