@@ -168,6 +168,8 @@ The sign-off command measures coverage and draws mutants over all the runs. In r
 
 The sign-off command's own proof did not decide either within its time limit, so they stand as survivors.
 
+On release 1.8 the sign-off command's draw left three of its 30 mutants alive, and the last section of ``tests/mutants_setting.txt`` lists all three, so every run of ``make mutants-setting`` plants them. ``path_minimum_bit6`` and ``input_count_reset`` are the two survivors above and are accepted with the same reasons, and a monitor of ``path_minimum`` on 20 runs (the twelve sign-off runs among them) never saw it above 16. The third, ``flush_data_inverted``, inverts ``write_now`` in the line store's flush flag and is caught by ``line_end_missing``, because the part word of the row without a line end then takes the pixels and gap code of slot 0 from the next row's first beat, and the output side misses pixels at their output time.
+
 On release 1.2's patched RTL, with its twelve runs, sign-off run 28 measured 99.1% of lines and 98.7% of branches and caught 28 of 30 drawn mutants and 20 of 20 in control logic. The same two mutants survive, for the same reasons. On release 1.3's RTL, with its twelve runs and the bench's range and cut-off checks, sign-off run 33 measured 99.6% of lines (1,682 of 1,689) and 99.4% of branches (685 of 689), and caught 28 of 30 drawn mutants and 20 of 20 in control logic, with the same two survivors.
 
 With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,coverage`` passed all eleven runs at the same 99.1% of lines and 98.6% of branches. ``lowbits`` also passed on the synthesized and the final netlist from the four starts of the sign-off command's netlist check (three random and all ones). These eight runs were made by hand with the netlist benches that the full sign-off run in ``build/signoff_full/gatesim/`` had built, as its ``.cmd`` files give them but with ``+test=lowbits``, and took 20 s each on the synthesized and 74 s each on the final netlist. Run 22 drew the mutants again with ``lowbits`` among the runs.
