@@ -74,3 +74,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 72_record_18,2026-12-25,8f3de30,signoff,39.0,0.0,8.4,,0,86895,14829,--record with bench size placement routing power slack constrained exceptions goals at both grades: every check passed; 97.45 / 86.15 mW; cells 26.30 / 23.19 mW; setup +39.0 / +60.0 ps; hold +8.4 ps
 74_early_frame_mutants,2026-12-25,81543da,bench,,,,,,,,three early-frame cases on rtl/ with the simulator in four states and two: setting_early_bound (one 1920-pixel row 200 cycles early with a pixel event after a 215-cycle gap in its code-less part) catches bound_lost bound_step bound_event and timed_always; setting_early_codes (four 20-pixel rows 32210 early) catches timed_count; setting_early_pending (40000 early) catches pending_lost; claim_oldest coded_exact and pending_off still survive without a reason; all three pass on rtl/ and join CI; make ci not run
 75_early_frame_claim,2026-12-25,d97ab09,bench,,,,,,,,setting_early_claim (three 20-pixel rows 40000 cycles early after a fall from 98601; 13 packets after row 0 fill the FIFO so row 1 line start is discarded and row 2 line start is kept) passes on rtl/ in four states and two and catches claim_oldest; make mutants-setting catches 52 of 69 and leaves coded_exact and pending_off open; make ci not run
+76_signoff_survivors,2026-12-25,e0b0033,bench,,,,,,,,three survivors of the sign-off draw on release 1.8 added to the mutant list: flush_data_inverted (write_now inverted in the line store flush flag) caught by line_end_missing; path_minimum_bit6 and input_count_reset accepted as equivalent by reading (M(x) never exceeds 16 and a monitor on 20 runs saw at most 16; the reset count differs for four cycles that no unit reads); no case added; make mutants-setting catches 53 of 72 and accepts 17 and still leaves coded_exact and pending_off open; make ci not run
