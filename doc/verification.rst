@@ -704,7 +704,7 @@ line_setting    2              the schedule packet's limits and the word deadlin
 Mutants of the line period setting
 ----------------------------------
 
-The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 52 mutants of that logic by hand, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
+The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 72 mutants by hand: 52 of that logic, 17 of the early-frame handling and 3 survivors of the sign-off command's draw on release 1.8, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
 
 Each block of the list gives the mutant's name, its file, a text that must occur exactly once in that file, the text that replaces it, its runs and a description. A block may also give a reason under ``equivalent``, and you must write one only where the mutant changes no output. The script fails when a mutant survives without a reason, and also when a mutant with a reason is caught.
 
@@ -718,7 +718,7 @@ Target                       Succeeds when
                              output and has no reason, and reports it as a survivor
 ============================ ==================================================================
 
-``make mutants-setting`` on commit bca66d4 took 4 min 41 s with 4 threads, of which the 17 clean runs took 31 s. It caught 37 of the 52 mutants and accepted 15 with a reason, and none is open, so the target passes (run 60). Run 58 had left ``reset_period`` and ``due_equal`` open. ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
+``make mutants-setting`` on release 1.8 took 4 min 39 s with 4 threads. It caught 53 of the 72 mutants and accepted 17 with a reason, and ``coded_exact`` and ``pending_off`` are open, so the target fails (run 76, and Mutants of the early-frame logic below). ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
 
 ============================= ======================================== ============================
 Mutant                        Change                                   Result
