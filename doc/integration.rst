@@ -1,14 +1,19 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.7's figures come from run 67, ``make signoff`` from a clean clone of commit eae2ee2. It rebuilt the routed layout of run 65 byte for byte (DEF SHA-256 87c1da8be5b2...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 29 checks) and at 1.1 GHz (``build/signoff_1100``, 30 checks, the three planted faults caught), with the frozen table and the record compared. The clone lay outside the project's folder, where the lock is not compared, and run 68 repeated both runs in the project's folder with the lock. The views and the project's checks are those of run 67. Figures that name runs 54, 55, 59 or 62 are release 1.6's and were not measured again on release 1.7's layout: the flow's timing of the video outputs (Port and plane bus margins) and the bad cases of the read-back (Timing model against sign-off).
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. Figures that name runs 54, 55, 59, 62 or 66 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins), the steady-line power (Power) and the bad cases of the read-back (Timing model against sign-off).
 
-Release 1.7 mends two faults of release 1.6's RTL (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 65) and signed off at both grades (run 67). The abstract ``stereo_rerender.lef`` is the same file as in release 1.6's views (SHA-256 9cc0f91d715d...). For the top, release 1.7 changes these things:
+Release 1.8 mends two faults of release 1.7's RTL in the output side and the view side (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 71) and signed off at both grades (run 73). The abstract ``stereo_rerender.lef`` is the same file as in release 1.7's views (SHA-256 9cc0f91d715d...), and both sign-off runs found 0 changes in ports, pin shapes, pin order and outline against release 1.1's routed DEF. For the top, release 1.8 changes these things:
 
-- a frame that starts earlier than a fall of D allows now sends every beat, in order and none before its D, while at most two of its rows wait for its first line start. Frames that start much earlier still lose beats (*Specification*, Output timing). Keep the rule on the frame start after a schedule packet that lowers D, as before
+- every beat of a frame that starts earlier than a fall of D allows now leaves, in order and none before its D, and the frames after it leave exactly on time. The times and pixel values of the early frame itself are not specified (*Specification*, Output timing). Keep the rule on the frame start after a schedule packet that lowers D, as before
+- the block synthesizes to 65,994 cells, 1,094 more than release 1.7 (run 71), and its routed layout, netlist, scan chains and spare cells are new, so scan patterns must be generated again (Scan)
+- the clock tree and the paths behind the port buffers are new, which moves every port slack (Port and plane bus margins), and the block draws 97.45 mW at 1.25 GHz and 86.15 mW at 1.1 GHz (Power), against release 1.7's 97.63 and 86.31 mW (run 67)
+
+Release 1.7 mended two faults of release 1.6's RTL. It was a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 65) and signed off at both grades (run 67). For the top, release 1.7 changed these things:
+
+- a frame that starts earlier than a fall of D allows sends every beat, in order and none before its D, while at most two of its rows wait for its first line start. In release 1.7 frames that start much earlier still lose beats, which release 1.8 mends
 - a row whose last beat lacks ``vin_line_end`` leaves every beat at its time, and each output beat carries its own input beat's line end, where release 1.6 set ``vout_line_end`` on each row's last beat
-- the block synthesizes to 64,900 cells, 587 more than release 1.6 (run 65), and its routed layout, netlist, scan chains and spare cells are new, so scan patterns must be generated again (Scan)
-- the clock tree and the paths behind the port buffers are new, which moves every port slack (Port and plane bus margins), and the block draws 97.63 mW at 1.25 GHz and 86.31 mW at 1.1 GHz (Power)
+- the block synthesized to 64,900 cells, 587 more than release 1.6 (run 65), with a new routed layout, netlist, scan chains and spare cells
 
 Release 1.6 adds the line period setting, so that the block takes 1080p60 and 1080p50 sources at both clocks (*Specification*, Line period setting). It is a new base-layer layout of release 1.6's RTL with release 1.5's pins, pin order and outline. It was closed at 800 ps (run 53), and the same netlist, DEF and GDS were signed off at 1.25 GHz (run 54) and at 1.1 GHz (run 55). For the top, release 1.6 changes these things:
 
@@ -94,34 +99,34 @@ File                                       Content                              
                                            in um
 ========================================== ================================================================ ===============
 
-The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from), in the make stamp ``views.inputs`` and in the sessions' logs, which name their folder. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs checked (SHA-256 fad5b25c77cf...).
+The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from), in the make stamp ``views.inputs`` and in the sessions' logs, which name their folder. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs of run 73 checked (SHA-256 4543118a3d7a...).
 
 The hand-off constraints read in a plain OpenSTA or OpenROAD session, with no file of the sign-off command. The block's own constraints (``constraints/func_1250.sdc``, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``) count the port budgets from the clock arrival at a reference register inside the block, which they find through the sign-off command's own ``sdc.tcl``. ``make views`` therefore writes one file for each model with ``scripts/handoff_sdc.tcl``, from the grade's own constraints and that register's early and late arrival in the grade's sign-off run (``build/signoff_GRADE``), so the views of a grade are written after its sign-off run. Each input delay is the budget plus the arrival and each output delay the budget less it, with the late arrival under ``-max`` and the early one under ``-min`` (Clock). Times are in ps and loads in fF. The first lines of each file name the file it was written from with its SHA-256, and the reference register with its arrivals. The derate on the SRAM cells is left out, because those cells are inside the block and the models' check arcs already carry it. Read each file with the model of the same mode and corner.
 
-The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of run 67 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of run 73 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
 
-The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 746.7 ps at SS, 544.9 ps at TT and 449.3 ps at FF, which your timer checks your clock against. At SS that is 0.3 ps more than 800 ps less the worst register-to-register setup slack of run 67 (+53.6 ps), which errs on the safe side. Where the 0.3 ps come from was not traced.
+The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 742.0 ps at SS, 549.6 ps at TT and 443.8 ps at FF in run 73, which your timer checks your clock against. At SS that is 0.3 ps more than 800 ps less the worst register-to-register setup slack of run 73 (+58.3 ps, ``u_output.drop_count[13]``), which errs on the safe side. Release 1.7's models gave 746.7 ps at SS (run 67). Where the 0.3 ps come from was not traced.
 
 Clock
 -----
 
-``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in both runs of run 67, because the period does not enter them.
+``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in both runs of run 73, because the period does not enter them.
 
 The insertion delay from the ``clk`` pin, with the specification's port driver and the 5% derates:
 
 ====== ================= ===================== ================= ======================= ===================
 Corner Earliest register Mean (budget origin)  Latest register   Origin, early and late  Model, tree paths
 ====== ================= ===================== ================= ======================= ===================
-SS     380.2 ps          395.2 ps              440.8 ps          365.8 and 424.6 ps      363.6 to 443.3 ps
-TT     308.6 ps          320.4 ps              361.5 ps          297.0 and 343.9 ps      296.6 to 362.9 ps
-FF     270.9 ps          281.9 ps              321.0 ps          262.3 and 301.5 ps      261.4 to 322.9 ps
+SS     375.9 ps          392.2 ps              436.6 ps          361.4 and 422.9 ps      349.8 to 435.1 ps
+TT     302.5 ps          312.5 ps              351.2 ps          289.7 and 335.3 ps      280.3 to 350.8 ps
+FF     257.9 ps          270.6 ps              307.0 ps          251.4 and 289.9 ps      243.5 to 307.2 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each of the 22,331 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on run 67). The origin is the register that the port budgets count from (``u_census.word_up[1][0][6]`` at SS, ``u_synthesis.product_outer_first_f[3][3]`` at TT, ``u_forward.window[29][3]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``). The last column is the models' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition. The 123 port registers in ``func`` arrive within 24.8 ps (SS), 23.3 ps (TT) and 23.7 ps (FF) of the mean. Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In release 1.6 that figure was 17.9 ps at SS (run 54). In ``scan_shift`` all 22,273 scan registers arrive within 45.6 ps of the mean, whose window is 500 ps.
+The register columns are sign-off's arrival at each of the 22,453 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on run 73). The origin is the register that the port budgets count from (``u_check.window_cost[7][55]`` at SS, ``u_reverse.forward_12[35]`` at TT, ``u_reorder.memory_write_data[49]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``). The last column is the models' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition (``stereo_rerender_slow.lib``, ``_typical.lib`` and ``_fast.lib`` of run 73). The 122 port registers in ``func`` arrive within 19.9 ps (SS), 17.8 ps (TT) and 19.9 ps (FF) of the mean (sign-off's ``port_skew`` items), against 24.8, 23.3 and 23.7 ps for the 123 port registers of release 1.7 (run 67). Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In ``scan_shift`` all 22,395 scan registers arrive within 44.1 ps of the mean, whose window is 500 ps.
 
-The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 424.6 ps and ``-min`` 0 + 365.8 ps, ``set_output_delay -max`` 360 − 424.6 ps (320 − 424.6 ps on the plane bus) and ``-min`` 0 − 365.8 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 29 ps at SS and 20 ps at FF from sign-off's.
+The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 422.9 ps and ``-min`` 0 + 361.4 ps, ``set_output_delay -max`` 360 − 422.9 ps (320 − 422.9 ps on the plane bus) and ``-min`` 0 − 361.4 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 19 ps at FF from sign-off's.
 
-``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``, from run 67). Every SRAM clock pin lies inside the registers' range at each corner, and the models' tree paths run from the earliest to the latest register:
+``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``). It was not run on the views of run 73, so the table and the paragraph below are release 1.7's (run 67), and the tree builder's figures for release 1.8 come from its models' arcs. On release 1.7's views every SRAM clock pin lies inside the registers' range at each corner, and the models' tree paths run from the earliest to the latest register:
 
 ====== ================= ================= ====================== =================
 Corner Registers         SRAMs             Sign-off's registers   Tree builder
@@ -131,14 +136,14 @@ TT     296.6 to 362.9 ps 303.5 to 354.1 ps 308.6 to 361.5 ps      379.7 ps
 FF     261.3 to 322.8 ps 266.6 to 315.7 ps 270.9 to 321.0 ps      338.6 ps
 ====== ================= ================= ====================== =================
 
-Both register columns count the 22,331 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 2.3 ps (SS), 1.4 ps (TT) and 1.8 ps (FF) before the models' latest register. The latest registers are ``u_view_read.u_return.data_stage[2][224]`` at SS and ``u_east_schedule.output_stage[2][40]`` at TT and FF, and the latest SRAM is line store macro 3 at every corner. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay.
+Both register columns count the 22,331 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 2.3 ps (SS), 1.4 ps (TT) and 1.8 ps (FF) before the models' latest register. The latest registers are ``u_view_read.u_return.data_stage[2][224]`` at SS and ``u_east_schedule.output_stage[2][40]`` at TT and FF, and the latest SRAM is line store macro 3 at every corner. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay. In release 1.8's models that mean is 450.6 ps at SS, 364.4 ps at TT and 319.3 ps at FF (run 73). Their rising ``max_clock_tree_path`` lies 1.5 ps (SS) and 0.4 ps (TT) below sign-off's latest register and 0.2 ps above it at FF (Clock table above), so on release 1.8 the models' tree paths do not quite reach the latest register at SS and TT. Why was not traced.
 
-Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 395.2 ps at SS, 320.4 ps at TT and 281.9 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 57 to 64 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 392.2 ps at SS, 312.5 ps at TT and 270.6 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 49 to 58 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
 
-Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 67 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.7's routed DEF within the specification's 5 um of its pin (run 67).
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 73 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.8's routed DEF within the specification's 5 um of its pin (run 73).
 
 The two grades differ at the ports only in their constraints. At 1.25 GHz, ``constraints/func_1250.sdc`` gives these maximum budgets, and every other setting is that of ``constraints/func.sdc``:
 
@@ -153,51 +158,51 @@ Input and output delay on the plane bus                         364 ps each     
 
 If you integrate the block at 1.25 GHz, take these budgets in place of those in *Interface*, Ports. The uncertainty (30 ps setup, 8 ps hold), the derates, the port driver and load and the minimum budgets of 0 ps are the same in both files.
 
-Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 67), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 67) and the change of setup and hold at SS against release 1.6 at 1.25 GHz (run 54):
+Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 73), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 73) and the change of setup and hold at SS against release 1.7 (run 67) at 1.25 GHz:
 
 ==================== =============== =============== =============== =================== ==================
-Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.6
+Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.7
 ==================== =============== =============== =============== =================== ==================
-``gfx_plane``        36.9 / 53.1     49.9 / 42.9     57.4 / 37.3     58.0                −9.4 / +0.5
-``rst_n``            177.6 / 88.0    264.1 / 54.1    309.0 / 26.8    242.6               +50.3 / −34.5
-``scan_in``          95.7 / 75.0     204.3 / 43.6    264.8 / 20.8    160.7               −41.2 / +22.3
-``scan_out``         213.0 / 101.4   266.4 / 71.6    295.3 / 51.3    273.0               −18.8 / −11.7
-``vin_config``       133.4 / 128.0   230.4 / 82.1    281.8 / 49.4    198.4               −78.5 / +69.6
-``vin_data``         97.4 / 87.0     209.1 / 49.5    267.8 / 23.0    162.4               −28.6 / +20.2
-``vin_frame_start``  116.5 / 139.4   214.6 / 91.1    272.5 / 60.1    181.5               −38.4 / +34.1
-``vin_line_end``     130.8 / 128.2   229.8 / 82.5    282.2 / 49.3    195.8               −10.4 / +17.4
-``vin_line_start``   102.2 / 152.6   203.5 / 100.4   263.1 / 68.2    167.2               −58.3 / +54.6
-``vin_valid``        128.3 / 128.9   224.8 / 81.5    281.8 / 51.1    193.3               −27.7 / +32.4
-``vout_config``      231.1 / 147.4   274.3 / 110.6   297.1 / 88.6    291.1               −12.1 / +6.3
-``vout_data``        212.8 / 90.5    263.7 / 68.0    289.9 / 53.9    272.8               −12.2 / −11.7
-``vout_frame_start`` 202.4 / 175.9   251.2 / 131.7   278.4 / 105.2   262.4               −35.3 / +32.0
-``vout_line_end``    213.0 / 166.7   260.7 / 124.4   287.0 / 98.7    273.0               −40.3 / +35.3
-``vout_line_start``  249.6 / 133.0   287.9 / 97.6    310.2 / 75.9    309.6               +5.2 / −7.5
-``vout_valid``       219.5 / 161.9   265.5 / 122.1   290.3 / 99.0    279.5               −17.9 / +18.4
+``gfx_plane``        39.0 / 53.0     51.9 / 42.8     59.2 / 37.2     60.0                +2.1 / −0.1
+``rst_n``            80.4 / 169.2    197.6 / 114.1   258.6 / 74.2    145.4               −97.2 / +81.2
+``scan_in``          70.9 / 143.8    187.7 / 101.1   252.0 / 66.0    135.9               −24.8 / +68.8
+``scan_out``         199.7 / 106.5   257.2 / 73.5    290.5 / 54.6    259.7               −13.3 / +5.1
+``vin_config``       115.2 / 143.0   213.0 / 97.2    269.4 / 68.5    180.2               −18.2 / +15.0
+``vin_data``         68.6 / 146.2    189.9 / 101.0   253.2 / 68.7    133.6               −28.8 / +59.2
+``vin_frame_start``  105.3 / 150.8   206.6 / 103.7   264.2 / 74.3    170.3               −11.2 / +11.4
+``vin_line_end``     107.5 / 146.0   217.1 / 96.0    274.0 / 59.5    172.5               −23.3 / +17.8
+``vin_line_start``   123.4 / 137.6   217.7 / 94.4    271.6 / 67.5    188.4               +21.2 / −15.0
+``vin_valid``        94.3 / 154.1    202.2 / 105.1   263.1 / 74.5    159.3               −34.0 / +25.2
+``vout_config``      207.0 / 165.4   268.4 / 116.9   302.7 / 87.6    267.0               −24.1 / +18.0
+``vout_data``        186.8 / 99.2    247.3 / 74.8    279.2 / 62.0    246.8               −26.0 / +8.7
+``vout_frame_start`` 197.9 / 175.3   259.7 / 125.1   294.1 / 93.7    257.9               −4.5 / −0.6
+``vout_line_end``    257.3 / 129.9   294.4 / 94.7    316.1 / 74.1    317.3               +44.3 / −36.8
+``vout_line_start``  256.9 / 127.0   292.1 / 93.7    313.3 / 74.4    316.9               +7.3 / −6.0
+``vout_valid``       234.0 / 148.8   277.4 / 109.3   301.3 / 85.8    294.0               +14.5 / −13.1
 ==================== =============== =============== =============== =================== ==================
 
 All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path. At 1.1 GHz every setup slack is larger at every corner, by 65 ps on an input, 60 ps on an output and 21 ps on the plane bus. That is the 109 ps of period less what each budget gains. Every hold slack is the same at both grades.
 
-Against release 1.6 at the same 1.25 GHz, the clock tree and the paths between the pin buffers and the port registers are new. The input groups moved by −78.5 ps (``vin_config``) to +50.3 ps (``rst_n``) of setup at SS, the output groups by −40.3 ps (``vout_line_end``) to +5.2 ps (``vout_line_start``), and in most groups hold moved the other way. Part of each change comes from the reference arrivals, which moved from 396.6 and 459.5 ps at SS in run 54 to 365.8 and 424.6 ps. The plane bus lost 9.4 ps of setup. The least port hold at FF is 20.8 ps on ``scan_in``, against 15.9 ps in release 1.6. Apart from the plane bus, the worst port setup at SS is on ``scan_in`` at 1.25 GHz (95.7 ps) and 1.1 GHz (160.7 ps), and on ``vin_data`` next (97.4 and 162.4 ps).
+Against release 1.7 (run 67) at the same 1.25 GHz, the clock tree and the paths between the pin buffers and the port registers are new. The input groups moved by −97.2 ps (``rst_n``) to +21.2 ps (``vin_line_start``) of setup at SS, the output groups by −26.0 ps (``vout_data``) to +44.3 ps (``vout_line_end``), and in most groups hold moved the other way. Part of each change comes from the reference arrivals, which moved from 365.8 and 424.6 ps at SS in run 67 to 361.4 and 422.9 ps. The plane bus gained 2.1 ps of setup. The least port hold at FF outside the plane bus is 54.6 ps on ``scan_out``, against 20.8 ps on ``scan_in`` in release 1.7. Apart from the plane bus, the worst port setup at SS is on ``vin_data`` at 1.25 GHz (68.6 ps) and 1.1 GHz (133.6 ps), and on ``scan_in`` next (70.9 and 135.9 ps). ``rst_n`` lost the most, from 177.6 to 80.4 ps at SS.
 
-The layout flow's own reports time the video outputs more strictly than the table above, so their ``vout_*`` slacks read lower. This was measured on release 1.6's layout and not again on release 1.7's, which keeps the same constraints and flow. On release 1.6 at 800 ps the flow reads 44.0 ps less setup and 46.1 ps less hold at SS, and 28.2 and 28.6 ps less at FF, than run 54 (run 62). At 1.1 GHz the difference is the same once sign-off's 60 ps of extra setup is set aside. Both timers count the output budgets from a reference register's clock arrival, but from opposite sides of the derates. Sign-off takes the late arrival for setup and the early one for hold (Clock). The flow's timer takes the early arrival for setup and the late one for hold, and removes the pessimism only on the clock path that the reference shares with the output register. The flow's reference, ``u_reverse.new_minimum_4[10]``, sits behind the reverse path's clock gate and shares only the first three buffers of the tree with the output registers, so 45.6 ps of its spread at SS stays in the flow's slack. On release 1.5 the difference was 14.5 ps of setup and 27.5 ps of hold at SS (run 51), and run 62 works out from those figures that the flow's reference then shared about twice as much of the tree. The models and the hand-off constraints follow sign-off, so take the figures above and not the flow's.
+The layout flow's own reports time the video outputs more strictly than the table above, so their ``vout_*`` slacks read lower. This was measured on release 1.6's layout and not again on release 1.7's or 1.8's, which keep the same constraints and flow. On release 1.6 at 800 ps the flow reads 44.0 ps less setup and 46.1 ps less hold at SS, and 28.2 and 28.6 ps less at FF, than run 54 (run 62). At 1.1 GHz the difference is the same once sign-off's 60 ps of extra setup is set aside. Both timers count the output budgets from a reference register's clock arrival, but from opposite sides of the derates. Sign-off takes the late arrival for setup and the early one for hold (Clock). The flow's timer takes the early arrival for setup and the late one for hold, and removes the pessimism only on the clock path that the reference shares with the output register. The flow's reference, ``u_reverse.new_minimum_4[10]``, sits behind the reverse path's clock gate and shares only the first three buffers of the tree with the output registers, so 45.6 ps of its spread at SS stays in the flow's slack. On release 1.5 the difference was 14.5 ps of setup and 27.5 ps of hold at SS (run 51), and run 62 works out from those figures that the flow's reference then shared about twice as much of the tree. The models and the hand-off constraints follow sign-off, so take the figures above and not the flow's.
 
 Plane bus
 ---------
 
 ``gfx_plane_in[i]`` is on the north edge and ``gfx_plane_out[i]`` on the south edge at the same x = 584.508 + 0.768·i um (i = 0 to 63, so 584.508 to 632.892 um), both on M5 (``stereo_rerender_pins.txt``). Route the top's wires to these pins straight from the north and south neighbours. The crossing has no register. Buffers at both ends carry it on M7 through a corridor without supply straps.
 
-The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Both runs of run 67 give the same figures to 0.1 ps, since the period does not enter them:
+The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Both runs of run 73 give the same figures to 0.1 ps, since the period does not enter them:
 
 ====== ================== ==================
 Corner Longest (bit)      Shortest (bit)
 ====== ================== ==================
-SS     93.1 ps (4)        61.1 ps (26)
-TT     80.1 ps (4)        50.9 ps (26)
-FF     72.6 ps (4)        45.3 ps (26)
+SS     91.0 ps (4)        61.0 ps (57)
+TT     78.1 ps (4)        50.8 ps (57)
+FF     70.8 ps (4)        45.2 ps (57)
 ====== ================== ==================
 
-``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +36.9 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +58.0 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). In release 1.6 the longest crossing at SS was 83.7 ps (run 54), and release 1.7's 93.1 ps is within that limit by 17.9 ps.
+``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +39.0 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +60.0 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). Against release 1.7 (run 67), whose longest crossing at SS was 93.1 ps, release 1.8's 91.0 ps is 2.1 ps shorter and within the limit by 20.0 ps. In release 1.6 it was 83.7 ps (run 54).
 
 Abstract and routing over the block
 -----------------------------------
@@ -212,28 +217,28 @@ VDD and VSS are 49 vertical M7 straps each in the abstract, 0.544 um wide and 12
 The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure for the grade that you clock it at. Both runs measure the workload activity in mode ``func`` at TT:
 
 ======================================== ======================== ========================
-Figure                                   1.25 GHz (run 67)        1.1 GHz (run 67)
+Figure                                   1.25 GHz (run 73)        1.1 GHz (run 73)
 ======================================== ======================== ========================
-Power of the block                       97.63 mW                 86.31 mW
+Power of the block                       97.45 mW                 86.15 mW
 SRAMs, with the limits' macro power      71.15 mW                 62.96 mW
 SRAM views alone                         4.53 mW                  4.36 mW
-Standard cells                           26.48 mW (goal 28.0 mW)  23.35 mW (goal 24.6 mW)
-Clock tree buffers and clock gates       10.76 mW                 9.49 mW
-Standard cell leakage                    0.38 mW                  0.38 mW
-Static drop on VSS                       8.30 mV (1.19%)          7.30 mV (1.04%)
-Static drop on VDD                       6.43 mV (0.92%)          5.66 mV (0.81%)
+Standard cells                           26.30 mW (goal 28.0 mW)  23.19 mW (goal 24.6 mW)
+Clock tree buffers and clock gates       10.88 mW                 9.60 mW
+Standard cell leakage                    0.40 mW                  0.40 mW
+Static drop on VSS                       8.62 mV (1.23%)          7.59 mV (1.08%)
+Static drop on VDD                       8.96 mV (1.28%)          7.89 mV (1.13%)
 ======================================== ======================== ========================
 
-The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.48 against 23.35 mW, a ratio of 1.134 against 1.136 for the clocks. ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 90,242 placed cells, 11.7% (10,518) are SLVT (run 67, against a limit of 35%). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, the block draws 112.50 mW at 1.25 GHz and 99.40 mW at 1.1 GHz, 40.14 and 35.37 mW of it in the standard cells (run 66). Plan your supply and thermal budget on the steady figures. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.30 against 23.19 mW, a ratio of 1.134 against 1.136 for the clocks. Against release 1.7 (run 67) the block draws 0.18 and 0.16 mW less, all of it in the standard cells (26.48 and 23.35 mW in run 67). ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 86,895 placed cells, 12.5% (10,893) are SLVT (``make vt-share`` on run 73's routed DEF, against a limit of 35%), where release 1.7 had 11.7% of 90,242 (run 67). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, release 1.7 drew 112.50 mW at 1.25 GHz and 99.40 mW at 1.1 GHz, 40.14 and 35.37 mW of it in the standard cells (run 66). These steady figures were not measured again on release 1.8's layout. Plan your supply and thermal budget on them, with a margin for the change in the standard cells. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
 
-The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop at the same two cells: on VSS at the clock buffer ``clkbuf_7_9__f_clk`` (x = 251.5, y = 121.5 um) and on VDD at ``clkbuf_leaf_6_clk`` (x = 95.8, y = 75.3 um). The block's share is 1.19% at 1.25 GHz and 1.04% at 1.1 GHz against its 1.5% (run 67), which ``make check-targets`` read in run 67. Release 1.6's worst was 7.00 mV (1.00%) on VSS at 1.25 GHz (run 54). The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
+The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop on both nets at the same clock buffer, ``clkbuf_leaf_66_clk`` (x = 554.1, y = 171.5 um), near the north edge just west of the plane bus corridor (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of run 73). The block's share is 1.28% at 1.25 GHz and 1.13% at 1.1 GHz against its 1.5%, both on VDD. In release 1.7 the worst was 8.30 mV (1.19%) on VSS and 6.43 mV (0.92%) on VDD at 1.25 GHz (run 67), at two clock buffers in the west half of the block, so the drop on VDD rose by 2.53 mV with the new layout. The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
 
 Spare cells
 -----------
 
-The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.7's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.7 is a new base-layer layout.
+The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.8's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.8 is a new base-layer layout.
 
-The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of run 67 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.87 mW (8.70 mW at 1.1 GHz). ``make check-spares`` passed on release 1.7's routed DEF in run 67, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of run 73 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz (0.08 mW at 1.1 GHz) in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.93 mW (8.76 mW at 1.1 GHz), against 9.87 and 8.70 mW in release 1.7 (run 67). ``make check-spares`` passed on release 1.7's routed DEF in run 67, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
 
 A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
@@ -251,14 +256,14 @@ Chains                                          Flops        Data
 
 That is 22,273 flops in all, as the stitch step after global placement logged, and no spare flip-flop is among them. The trace follows the inverters that the repair puts on a scan net. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should (run 67).
 
-Generate your scan patterns again for release 1.7 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.7 RTL, and the chains were stitched again in the new placement, so their order is not release 1.6's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
+Generate your scan patterns again for release 1.8 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.8 RTL, and the chains were stitched again in the new placement, so their order is not release 1.7's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 67 every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,877.0 ps of setup slack at SS in run 67.
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 67 every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,879.0 ps of setup slack at SS in run 73 (+1,877.0 ps in run 67).
 
 Hold in a flat top
 ------------------
 
-A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are run 67's hold reports at 1.25 GHz (``timing/func/*/hold.rpt``), and the 1.1 GHz run has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 8.7 ps (an SRAM write data input of the line store, ``u_line_store.g_macro[4].u_sram.u_macro/wd_in[114]``, from ``u_line_store.g_field[5].right[14]``), so at least 2.7 ps remain. That slack rests on the SRAM's typical-only view. The next four endpoints are scan data inputs of 9.8 to 10.5 ps (``u_synthesis.inner_first_e[1][8]$_DFFE_PP_/SI`` first). At SS and TT the worst inner hold slacks are 19.9 and 14.3 ps. The worst port hold at FF is 20.8 ps (``scan_in``), and the plane bus has 37.3 ps. Release 1.6 had 8.2 ps of inner hold at FF (run 54). The specification asks for no less than release 1.1's +7.6 ps at FF, and the 1.1 GHz run checks the 8.7 ps against it as a goal. The counts of endpoints below 10 and 15 ps were not taken for this layout.
+A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are run 73's hold reports at 1.25 GHz (``timing/func/*/hold.rpt``), and the 1.1 GHz run has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 8.4 ps (an SRAM address input of the line store, ``u_line_store.g_macro[3].u_sram.u_macro/addr_in[2]``, from ``u_line_store.mem_address[2]``), so at least 2.4 ps remain. That slack rests on the SRAM's typical-only view. The next four endpoints are scan data inputs of 10.2 to 11.0 ps (``u_synthesis.inner_first_e[1][7]$_DFFE_PP_/SI`` first). At SS and TT the worst inner hold slacks are 16.6 and 14.7 ps. The worst port hold at FF is 54.6 ps (``scan_out``), and the plane bus has 37.2 ps. Against release 1.7 (run 67), the worst inner hold at FF is 0.3 ps less (8.7 ps, on a write data input of line store macro 4), at SS 3.3 ps less and at TT 0.4 ps more, and the worst port hold at FF rose from 20.8 ps on ``scan_in``. The specification asks for no less than release 1.1's +7.6 ps at FF, and the 1.1 GHz run checks the 8.4 ps against it as a goal. The counts of endpoints below 10 and 15 ps were not taken for this layout.
 
 Timing model against sign-off
 -----------------------------
@@ -289,7 +294,7 @@ The views of run 08 failed this check, with every port group but the plane bus 1
 Not run
 -------
 
-These notes rest on run 67, whose sign-off runs were not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.7's layout:
+These notes rest on run 73, whose sign-off runs were not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.8's layout:
 
 - scan patterns, whether generated or simulated (``make check-scan`` only shifts through the chains)
 - flat top-level timing, for which the 6 ps hold allowance above is a planning figure
@@ -297,6 +302,7 @@ These notes rest on run 67, whose sign-off runs were not run with the release ba
 - ``make video-outputs``, the flow's timing of the video outputs against sign-off's
 - ``make views-check-bad`` and ``views-check-sdc-bad``
 - ``make check-targets-bad``
-- ``make views-clock-sinks`` at 1.1 GHz, whose reference arrivals equal those at 1.25 GHz, since the period does not enter them
+- ``make views-clock-sinks`` at either grade
 - a trial metal-only change that uses the spares
+- ``make workload-power-steady`` and ``raster-power-steady``, so the steady-line power above is release 1.7's (run 66)
 - a top-level power or drop analysis, for which the models carry no data
