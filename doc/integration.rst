@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. Figures that name runs 54, 55, 59, 62 or 66 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins), the steady-line power (Power) and the bad cases of the read-back (Timing model against sign-off).
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. The call itself ended with status 2, because ``make bus-figures GRADE=1250`` in the grade checks found three new groups of wires over 150 um that the bus plan does not list (``u_config`` to ``u_pass_schedule``, 151.3 and 152.6 um, and ``u_pass_schedule`` to ``u_census``, 151.9 um). The grade checks stopped there, so the read-back was run on its own afterwards (Timing model against sign-off), and the rest of them are under Not run. Figures that name runs 54, 55, 59, 62 or 66 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins), the steady-line power (Power) and the bad cases of the read-back (Timing model against sign-off).
 
 Release 1.8 mends two faults of release 1.7's RTL in the output side and the view side (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 71) and signed off at both grades (run 73). The abstract ``stereo_rerender.lef`` is the same file as in release 1.7's views (SHA-256 9cc0f91d715d...), and both sign-off runs found 0 changes in ports, pin shapes, pin order and outline against release 1.1's routed DEF. For the top, release 1.8 changes these things:
 
@@ -143,7 +143,7 @@ Balance the block's ``clk`` pin for its registers, not for the tree paths. The p
 Port and plane bus margins
 --------------------------
 
-Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 73 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.8's routed DEF within the specification's 5 um of its pin (run 73).
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 73 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.8's routed DEF within the specification's 5 um of its pin, the farthest at 3.83 um (``vout_data[13]``), and failed a DEF with one buffer moved as it should (run 73).
 
 The two grades differ at the ports only in their constraints. At 1.25 GHz, ``constraints/func_1250.sdc`` gives these maximum budgets, and every other setting is that of ``constraints/func.sdc``:
 
@@ -231,34 +231,34 @@ Static drop on VDD                       8.96 mV (1.28%)          7.89 mV (1.13%
 
 The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.30 against 23.19 mW, a ratio of 1.134 against 1.136 for the clocks. Against release 1.7 (run 67) the block draws 0.18 and 0.16 mW less, all of it in the standard cells (26.48 and 23.35 mW in run 67). ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 86,895 placed cells, 12.5% (10,893) are SLVT (``make vt-share`` on run 73's routed DEF, against a limit of 35%), where release 1.7 had 11.7% of 90,242 (run 67). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, release 1.7 drew 112.50 mW at 1.25 GHz and 99.40 mW at 1.1 GHz, 40.14 and 35.37 mW of it in the standard cells (run 66). These steady figures were not measured again on release 1.8's layout. Plan your supply and thermal budget on them, with a margin for the change in the standard cells. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
 
-The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop on both nets at the same clock buffer, ``clkbuf_leaf_66_clk`` (x = 554.1, y = 171.5 um), near the north edge just west of the plane bus corridor (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of run 73). The block's share is 1.28% at 1.25 GHz and 1.13% at 1.1 GHz against its 1.5%, both on VDD. In release 1.7 the worst was 8.30 mV (1.19%) on VSS and 6.43 mV (0.92%) on VDD at 1.25 GHz (run 67), at two clock buffers in the west half of the block, so the drop on VDD rose by 2.53 mV with the new layout. The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
+The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop on both nets at the same clock buffer, ``clkbuf_leaf_66_clk`` (x = 554.1, y = 171.5 um), near the north edge just west of the plane bus corridor (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of run 73). The block's share is 1.28% at 1.25 GHz and 1.13% at 1.1 GHz against its 1.5%, both on VDD, and ``make check-targets GRADE=1250`` read the 1.28% as met in run 73. In release 1.7 the worst was 8.30 mV (1.19%) on VSS and 6.43 mV (0.92%) on VDD at 1.25 GHz (run 67), at two clock buffers in the west half of the block, so the drop on VDD rose by 2.53 mV with the new layout. The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
 
 Spare cells
 -----------
 
 The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.8's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.8 is a new base-layer layout.
 
-The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of run 73 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz (0.08 mW at 1.1 GHz) in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.93 mW (8.76 mW at 1.1 GHz), against 9.87 and 8.70 mW in release 1.7 (run 67). ``make check-spares`` passed on release 1.7's routed DEF in run 67, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree.
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of run 73 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz (0.08 mW at 1.1 GHz) in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.93 mW (8.76 mW at 1.1 GHz), against 9.87 and 8.70 mW in release 1.7 (run 67). ``make check-spares`` passed on release 1.8's routed DEF in run 73, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree, and ``make check-spares-bad`` failed the three edited spares as it should.
 
 A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
 Scan
 ----
 
-In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.7's routed layout (``build/checks/scan/chains.log``, run 67):
+In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.8's routed layout (``build/checks/scan/chains.log``, run 73):
 
 =============================================== ============ ============
 Chains                                          Flops        Data
 =============================================== ============ ============
-0                                               1393         inverted
-1 to 15                                         1392 each    not inverted
+3, 6, 9, 12 and 15                              1399 each    inverted
+0 to 2, 4, 5, 7, 8, 10, 11, 13 and 14           1400 each    not inverted
 =============================================== ============ ============
 
-That is 22,273 flops in all, as the stitch step after global placement logged, and no spare flip-flop is among them. The trace follows the inverters that the repair puts on a scan net. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should (run 67).
+That is 22,395 flops in all, every register that synthesis gave (run 71), as the stitch step after global placement logged, and no spare flip-flop is among them. Release 1.7 had 22,273 in chains of 1392 and 1393 (run 67). The trace follows the inverters that the repair puts on a scan net. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should (run 73).
 
 Generate your scan patterns again for release 1.8 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.8 RTL, and the chains were stitched again in the new placement, so their order is not release 1.7's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 67 every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,879.0 ps of setup slack at SS in run 73 (+1,877.0 ps in run 67).
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 73's views every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,879.0 ps of setup slack at SS in run 73 (+1,877.0 ps in run 67).
 
 Hold in a flat top
 ------------------
@@ -270,22 +270,22 @@ Timing model against sign-off
 
 ``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and reads the views' hand-off constraints of the model's mode and corner with ``read_sdc``. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS is the one that sign-off checked (by SHA-256 against the run's report) and each hand-off file names the SHA-256 of the constraints that the run read and the run's own reference register and arrivals, and it cannot run with a model or a hand-off file missing. ``make views-check-sdc-bad`` shows it failing on a slow ``func`` file whose output budget on the video and scan outputs was moved by 20 ps. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of run 67 the check passes at both grades. All 198 group slacks of each grade are within 0.9 ps of sign-off's, and every difference is the same at both grades. On release 1.6's views the largest difference was 0.9 ps as well (run 59).
+On the views of run 73 the check passes at both grades. All 198 group slacks of each grade are within 0.8 ps of sign-off's, and every difference is the same at both grades. The grade checks of run 73 stopped before the read-back (Not run), so ``make views-check GRADE=1250`` and ``GRADE=1100`` were run on their own afterwards, on the same views and sign-off runs. On release 1.7's views the largest difference was 0.9 ps (run 67).
 
 ============== ====== ==================== ======================================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
 ============== ====== ==================== ======================================================================
-``func``       SS     32 of 32             −0.9 ps, ``vout_frame_start`` setup
-``func``       TT     32 of 32             −0.7 ps, ``scan_out`` setup
-``func``       FF     32 of 32             −0.5 ps, ``scan_out``, ``vout_config``, ``vout_frame_start`` and ``vout_line_end`` setup
-``scan_shift`` SS     34 of 34             −0.9 ps, ``vout_frame_start`` setup
-``scan_shift`` TT     34 of 34             −0.7 ps, ``scan_out`` setup
-``scan_shift`` FF     34 of 34             −0.6 ps, ``scan_en`` setup
+``func``       SS     32 of 32             −0.8 ps, ``vout_config``, ``vout_data``, ``vout_line_end`` and ``vout_valid`` setup
+``func``       TT     32 of 32             −0.7 ps, ``vout_config``, ``vout_data`` and ``vout_frame_start`` setup
+``func``       FF     32 of 32             −0.6 ps, ``scan_out`` and ``vout_data`` setup
+``scan_shift`` SS     34 of 34             −0.8 ps, ``vout_config``, ``vout_data``, ``vout_line_end`` and ``vout_valid`` setup
+``scan_shift`` TT     34 of 34             −0.7 ps, ``vout_config``, ``vout_data`` and ``vout_frame_start`` setup
+``scan_shift`` FF     34 of 34             −0.7 ps, ``scan_en`` setup
 ============== ====== ==================== ======================================================================
 
-Every input group is within 0.3 ps and the plane bus within 0.2 ps. The output groups read up to 0.9 ps less setup than sign-off, which errs on the safe side, and their hold within 0.3 ps. No group reads more than 0.3 ps more slack than sign-off. ``scan_en``, the group that only scan shift times, reads 0.1 ps more setup at SS, 0.6 ps less at TT and FF, and 0.2 ps less hold than sign-off.
+Every input group is within 0.4 ps and the plane bus within 0.3 ps. The output groups read up to 0.8 ps less setup than sign-off, which errs on the safe side, and their hold within 0.2 ps. No group but ``scan_en`` reads more than 0.2 ps more slack than sign-off. ``scan_en``, the group that only scan shift times, reads 0.7 ps more setup at SS, 0.3 and 0.7 ps less at TT and FF, and 0.2 to 0.4 ps less hold than sign-off.
 
-``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. On release 1.6's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.4 ps, and ``make views-check-sdc-bad`` rejected the moved budget with 7 groups off by 19.1 to 19.4 ps (run 59).
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. They were not run on release 1.7's or 1.8's views. On release 1.6's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.4 ps, and ``make views-check-sdc-bad`` rejected the moved budget with 7 groups off by 19.1 to 19.4 ps (run 59).
 
 The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). From release 1.3 on, every signal pin has a buffer at the pin, inputs and outputs alike.
 
@@ -302,6 +302,8 @@ These notes rest on run 73, whose sign-off runs were not run with the release ba
 - ``make video-outputs``, the flow's timing of the video outputs against sign-off's
 - ``make views-check-bad`` and ``views-check-sdc-bad``
 - ``make check-targets-bad``
+- the grade checks after the failure of ``make bus-figures GRADE=1250``: ``check-targets`` and ``bus-figures`` at 1.1 GHz, and the closing verdict of ``make signoff`` over both reports (the read-back was run on its own)
+- ``make bus-tables``, so the bus tables are still release 1.7's
 - ``make views-clock-sinks`` at either grade
 - a trial metal-only change that uses the spares
 - ``make workload-power-steady`` and ``raster-power-steady``, so the steady-line power above is release 1.7's (run 66)
