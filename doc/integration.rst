@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. The call itself ended with status 2, because ``make bus-figures GRADE=1250`` in the grade checks found three new groups of wires over 150 um that the bus plan does not list (``u_config`` to ``u_pass_schedule``, 151.3 and 152.6 um, and ``u_pass_schedule`` to ``u_census``, 151.9 um). The grade checks stopped there, so the read-back was run on its own afterwards (Timing model against sign-off), and the rest of them are under Not run. Figures that name runs 54, 55, 59, 62 or 66 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins), the steady-line power (Power) and the bad cases of the read-back (Timing model against sign-off).
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. The call itself ended with status 2, because ``make bus-figures GRADE=1250`` in the grade checks found three groups of wires over 150 um that no row of the bus tables takes (``u_config`` to the clock gate and the count of ``u_pass_schedule``, 151.3 and 152.6 um, and ``u_pass_schedule`` to a clock gate of ``u_census``, 151.9 um). The grade checks stopped there, so the read-back was run on its own afterwards (Timing model against sign-off), and the rest of them are under Not run. Figures that name runs 54, 55, 59, 62 or 66 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins), the steady-line power (Power) and the bad cases of the read-back (Timing model against sign-off).
 
 Release 1.8 mends two faults of release 1.7's RTL in the output side and the view side (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 71) and signed off at both grades (run 73). The abstract ``stereo_rerender.lef`` is the same file as in release 1.7's views (SHA-256 9cc0f91d715d...), and both sign-off runs found 0 changes in ports, pin shapes, pin order and outline against release 1.1's routed DEF. For the top, release 1.8 changes these things:
 
@@ -126,17 +126,17 @@ The register columns are sign-off's arrival at each of the 22,453 flip-flops, th
 
 The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 422.9 ps and ``-min`` 0 + 361.4 ps, ``set_output_delay -max`` 360 − 422.9 ps (320 − 422.9 ps on the plane bus) and ``-min`` 0 − 361.4 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 19 ps at FF from sign-off's.
 
-``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``). It was not run on the views of run 73, so the table and the paragraph below are release 1.7's (run 67), and the tree builder's figures for release 1.8 come from its models' arcs. On release 1.7's views every SRAM clock pin lies inside the registers' range at each corner, and the models' tree paths run from the earliest to the latest register:
+``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``, run on the views and the 1.25 GHz sign-off run of run 73 after the sign-off call). The latest SRAM is line store macro 2 at every corner, inside the registers' range. The earliest, the reorder buffer's SRAM (``u_reorder.u_sram``), is clocked 9.2 ps (SS), 10.3 ps (TT) and 5.2 ps (FF) before the earliest register, so the models' shortest tree path is that SRAM's and not a register's. On release 1.7's views every SRAM clock pin lay inside the registers' range (run 67).
 
 ====== ================= ================= ====================== =================
 Corner Registers         SRAMs             Sign-off's registers   Tree builder
 ====== ================= ================= ====================== =================
-SS     363.6 to 443.1 ps 374.2 to 428.5 ps 380.2 to 440.8 ps      459.1 ps
-TT     296.6 to 362.9 ps 303.5 to 354.1 ps 308.6 to 361.5 ps      379.7 ps
-FF     261.3 to 322.8 ps 266.6 to 315.7 ps 270.9 to 321.0 ps      338.6 ps
+SS     358.9 to 435.1 ps 349.7 to 422.8 ps 375.9 to 436.6 ps      450.6 ps
+TT     290.5 to 350.7 ps 280.2 to 341.6 ps 302.5 to 351.2 ps      364.4 ps
+FF     248.6 to 307.2 ps 243.4 to 299.5 ps 257.9 to 307.0 ps      319.3 ps
 ====== ================= ================= ====================== =================
 
-Both register columns count the 22,331 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 2.3 ps (SS), 1.4 ps (TT) and 1.8 ps (FF) before the models' latest register. The latest registers are ``u_view_read.u_return.data_stage[2][224]`` at SS and ``u_east_schedule.output_stage[2][40]`` at TT and FF, and the latest SRAM is line store macro 3 at every corner. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps, which OpenROAD's tree builder takes as a macro's insertion delay. In release 1.8's models that mean is 450.6 ps at SS, 364.4 ps at TT and 319.3 ps at FF (run 73). Their rising ``max_clock_tree_path`` lies 1.5 ps (SS) and 0.4 ps (TT) below sign-off's latest register and 0.2 ps above it at FF (Clock table above), so on release 1.8 the models' tree paths do not quite reach the latest register at SS and TT. Why was not traced.
+Both register columns count the 22,453 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 1.5 ps (SS) and 0.5 ps (TT) after the models' latest register and 0.2 ps before it at FF. In release 1.7 sign-off's latest register lay 1.4 to 2.3 ps before the models' at every corner (run 67). Why the order turned at SS and TT was not traced. The latest register in the models is the spare flip-flop ``spare_station_0_flop`` at SS and TT, and at FF ``u_line_store.view_rd_data_valid`` with that spare at the same 307.2 ps. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps (``stereo_rerender_*.lib`` of run 73), which OpenROAD's tree builder takes as a macro's insertion delay. Release 1.7's models gave 459.1, 379.7 and 338.6 ps (run 67).
 
 Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 392.2 ps at SS, 312.5 ps at TT and 270.6 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 49 to 58 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
@@ -304,7 +304,7 @@ These notes rest on run 73, whose sign-off runs were not run with the release ba
 - ``make check-targets-bad``
 - the grade checks after the failure of ``make bus-figures GRADE=1250``: ``check-targets`` and ``bus-figures`` at 1.1 GHz, and the closing verdict of ``make signoff`` over both reports (the read-back was run on its own)
 - ``make bus-tables``, so the bus tables are still release 1.7's
-- ``make views-clock-sinks`` at either grade
+- ``make views-clock-sinks`` at 1.1 GHz, whose models and reference arrivals equal those at 1.25 GHz
 - a trial metal-only change that uses the spares
 - ``make workload-power-steady`` and ``raster-power-steady``, so the steady-line power above is release 1.7's (run 66)
 - a top-level power or drop analysis, for which the models carry no data
