@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. The call itself ended with status 2, because ``make bus-figures GRADE=1250`` in the grade checks found three groups of wires over 150 um that no row of the bus tables takes (``u_config`` to the clock gate and the count of ``u_pass_schedule``, 151.3 and 152.6 um, and ``u_pass_schedule`` to a clock gate of ``u_census``, 151.9 um). The grade checks stopped there, so the read-back was run on its own afterwards (Timing model against sign-off), and the rest of them are under Not run. Figures that name runs 54, 55, 59, 62 or 66 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins), the steady-line power (Power) and the bad cases of the read-back (Timing model against sign-off).
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. Its grade checks first stopped in ``make bus-figures`` on three groups of wires just over 150 um that no row of the bus tables took (``u_config`` to the clock gate and the count of ``u_pass_schedule``, 151.3 and 152.6 um, and ``u_pass_schedule`` to a clock gate of ``u_census``, 151.9 um). Commit 9975ce2 gave them rows, and ``make grade-checks`` then passed at both grades on the same runs, with ``scripts/signoff_verdict.py`` giving PASS for both reports. Figures that name runs 54, 55, 59 or 62 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins) and the bad cases of the read-back (Timing model against sign-off). The steady-line power is run 77's, on release 1.8's layout in the working build.
 
 Release 1.8 mends two faults of release 1.7's RTL in the output side and the view side (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 71) and signed off at both grades (run 73). The abstract ``stereo_rerender.lef`` is the same file as in release 1.7's views (SHA-256 9cc0f91d715d...), and both sign-off runs found 0 changes in ports, pin shapes, pin order and outline against release 1.1's routed DEF. For the top, release 1.8 changes these things:
 
@@ -229,7 +229,7 @@ Static drop on VSS                       8.62 mV (1.23%)          7.59 mV (1.08%
 Static drop on VDD                       8.96 mV (1.28%)          7.89 mV (1.13%)
 ======================================== ======================== ========================
 
-The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.30 against 23.19 mW, a ratio of 1.134 against 1.136 for the clocks. Against release 1.7 (run 67) the block draws 0.18 and 0.16 mW less, all of it in the standard cells (26.48 and 23.35 mW in run 67). ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 86,895 placed cells, 12.5% (10,893) are SLVT (``make vt-share`` on run 73's routed DEF, against a limit of 35%), where release 1.7 had 11.7% of 90,242 (run 67). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, release 1.7 drew 112.50 mW at 1.25 GHz and 99.40 mW at 1.1 GHz, 40.14 and 35.37 mW of it in the standard cells (run 66). These steady figures were not measured again on release 1.8's layout. Plan your supply and thermal budget on them, with a margin for the change in the standard cells. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.30 against 23.19 mW, a ratio of 1.134 against 1.136 for the clocks. Against release 1.7 (run 67) the block draws 0.18 and 0.16 mW less, all of it in the standard cells (26.48 and 23.35 mW in run 67). ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 86,895 placed cells, 12.5% (10,893) are SLVT (``make vt-share`` on run 73's routed DEF, against a limit of 35%), where release 1.7 had 11.7% of 90,242 (run 67). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, the block draws 112.36 mW at 1.25 GHz and 99.27 mW at 1.1 GHz, 40.00 and 35.25 mW of it in the standard cells (run 77). Plan your supply and thermal budget on the steady figures. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
 
 The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop on both nets at the same clock buffer, ``clkbuf_leaf_66_clk`` (x = 554.1, y = 171.5 um), near the north edge just west of the plane bus corridor (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of run 73). The block's share is 1.28% at 1.25 GHz and 1.13% at 1.1 GHz against its 1.5%, both on VDD, and ``make check-targets GRADE=1250`` read the 1.28% as met in run 73. In release 1.7 the worst was 8.30 mV (1.19%) on VSS and 6.43 mV (0.92%) on VDD at 1.25 GHz (run 67), at two clock buffers in the west half of the block, so the drop on VDD rose by 2.53 mV with the new layout. The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
 
@@ -270,7 +270,7 @@ Timing model against sign-off
 
 ``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and reads the views' hand-off constraints of the model's mode and corner with ``read_sdc``. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS is the one that sign-off checked (by SHA-256 against the run's report) and each hand-off file names the SHA-256 of the constraints that the run read and the run's own reference register and arrivals, and it cannot run with a model or a hand-off file missing. ``make views-check-sdc-bad`` shows it failing on a slow ``func`` file whose output budget on the video and scan outputs was moved by 20 ps. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of run 73 the check passes at both grades. All 198 group slacks of each grade are within 0.8 ps of sign-off's, and every difference is the same at both grades. The grade checks of run 73 stopped before the read-back (Not run), so ``make views-check GRADE=1250`` and ``GRADE=1100`` were run on their own afterwards, on the same views and sign-off runs. On release 1.7's views the largest difference was 0.9 ps (run 67).
+On the views of run 73 the check passes at both grades. All 198 group slacks of each grade are within 0.8 ps of sign-off's, and every difference is the same at both grades. ``make grade-checks`` ran the read-back at both grades once the bus tables had their new rows, on the same views and sign-off runs. On release 1.7's views the largest difference was 0.9 ps (run 67).
 
 ============== ====== ==================== ======================================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
@@ -302,9 +302,7 @@ These notes rest on run 73, whose sign-off runs were not run with the release ba
 - ``make video-outputs``, the flow's timing of the video outputs against sign-off's
 - ``make views-check-bad`` and ``views-check-sdc-bad``
 - ``make check-targets-bad``
-- the grade checks after the failure of ``make bus-figures GRADE=1250``: ``check-targets`` and ``bus-figures`` at 1.1 GHz, and the closing verdict of ``make signoff`` over both reports (the read-back was run on its own)
-- ``make bus-tables``, so the bus tables are still release 1.7's
 - ``make views-clock-sinks`` at 1.1 GHz, whose models and reference arrivals equal those at 1.25 GHz
 - a trial metal-only change that uses the spares
-- ``make workload-power-steady`` and ``raster-power-steady``, so the steady-line power above is release 1.7's (run 66)
+- ``make raster-power-steady``, the steady lines of the rasters
 - a top-level power or drop analysis, for which the models carry no data

@@ -1,7 +1,7 @@
 Releases
 ========
 
-``stereo_rerender`` has been released eight times, as releases 1.0 to 1.7. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone, with the lock and the record compared, and releases 1.0 to 1.6 also by a release run with the release bars. Releases 1.5 to 1.7 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5, 1.6 and 1.7 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
+``stereo_rerender`` has been released nine times, as releases 1.0 to 1.8. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone, with the lock and the record compared, and releases 1.0 to 1.6 also by a release run with the release bars. Releases 1.5 to 1.8 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5, 1.6, 1.7 and 1.8 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
 
 Release history
 ---------------
@@ -417,3 +417,40 @@ The routed DEF has the SHA-256 87c1da8be5b2d2aa..., built with 4 threads (run 65
 Rebuild release 1.7 from a clean clone of its commit with ``make signoff``, as for release 1.6. It is a new layout, so main holds no ECO stage. The ECO stages of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646, outside the build and CI.
 
 Release 1.7 leaves open two listed misses of its RTL: a frame that starts so early after a fall of D that three of its rows reach the view side before its first line start leaves, or that its first row has not left by the view side's second tick after its own, loses most of its beats (``setting_early_wait_three`` and ``setting_early_full_25000``, run 65, and a row in ``signoff/pending``). It also leaves open the scan patterns of its chains, the 74.25 MHz rasters, the standard cell power of steady lines above both grades' goals (40.1 mW at 1.25 GHz and 35.4 mW at 1.1 GHz, run 66), and the items carried from earlier releases (README, Status).
+
+Release 1.8
+-----------
+
+Release 1.8 mends two faults of release 1.7's RTL against the specification's promise for a frame that starts earlier than a fall of D allows, with no new feature (*Specification*, Output timing). Release 1.7 lost most of such a frame's beats when its rows waited longer than two rows and one cut-off row could cover, and after such a frame no later row sent its pixels until reset. Release 1.8 keeps up to four waiting rows and claims each by its line start's row number, holds a due event behind the pixels of the row before it, lets the view side add a second cut-off row's pixels to the fillers still due without their gap codes, and sends those pixels no earlier than their D allows. Every row then places exactly its width in the stream, so the output side stays in step. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 GHz (run 73)
+     - 1.25 GHz (run 73)
+   * - Setup slack at SS in ``func``
+     - +60.0 ps (plane bus)
+     - +39.0 ps (plane bus)
+   * - Hold slack at FF
+     - +8.4 ps
+     - +8.4 ps
+   * - Power on the workload at TT (estimate)
+     - 86.15 mW
+     - 97.45 mW
+   * - Standard cell power
+     - 23.19 mW
+     - 26.30 mW
+   * - Standard cell area with the spares
+     - 14,828.6 um2
+     - 14,828.6 um2
+   * - Cells, synthesized and placed with the spares
+     - 65,994 and 86,895
+     - the same layout
+
+The routed DEF has the SHA-256 a1e12ba2f00facd8..., built in the working build (run 71) and again in the clean clone of run 73. Run 72 renewed the record with the figure checks, because the cell count and the wire length moved. Run 73 ran ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` from a clean clone of 9d590ee in the project's folder, which rebuilt the DEF byte for byte. Its sign-off runs passed at both grades with the lock, the frozen table and the record compared, its layout checks passed, and its grade checks passed once commit 9975ce2 gave the bus tables rules for three paths of the line period setting. Run 77 measured the steady lines' power on the same layout. ``make release`` was not run on release 1.8.
+
+Rebuild release 1.8 from a clean clone of its commit with ``make signoff``, as for release 1.7. It is a new layout, so main holds no ECO stage. The ECO stages of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646, outside the build and CI.
+
+Release 1.8 leaves open two mutants of its early-frame logic that survive every case without a reason (``coded_exact`` and ``pending_off``, runs 74 and 75, and a row in ``signoff/pending``), the weaknesses of the early-frame handling listed in *Verification*, the scan patterns of its chains, the 74.25 MHz rasters, the standard cell power of steady lines above both grades' goals (40.0 mW at 1.25 GHz and 35.3 mW at 1.1 GHz, run 77), and the items carried from earlier releases (README, Status).

@@ -75,3 +75,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 74_early_frame_mutants,2026-12-25,81543da,bench,,,,,,,,three early-frame cases on rtl/ with the simulator in four states and two: setting_early_bound (one 1920-pixel row 200 cycles early with a pixel event after a 215-cycle gap in its code-less part) catches bound_lost bound_step bound_event and timed_always; setting_early_codes (four 20-pixel rows 32210 early) catches timed_count; setting_early_pending (40000 early) catches pending_lost; claim_oldest coded_exact and pending_off still survive without a reason; all three pass on rtl/ and join CI; make ci not run
 75_early_frame_claim,2026-12-25,d97ab09,bench,,,,,,,,setting_early_claim (three 20-pixel rows 40000 cycles early after a fall from 98601; 13 packets after row 0 fill the FIFO so row 1 line start is discarded and row 2 line start is kept) passes on rtl/ in four states and two and catches claim_oldest; make mutants-setting catches 52 of 69 and leaves coded_exact and pending_off open; make ci not run
 76_signoff_survivors,2026-12-25,e0b0033,bench,,,,,,,,three survivors of the sign-off draw on release 1.8 added to the mutant list: flush_data_inverted (write_now inverted in the line store flush flag) caught by line_end_missing; path_minimum_bit6 and input_count_reset accepted as equivalent by reading (M(x) never exceeds 16 and a monitor on 20 runs saw at most 16; the reset count differs for four cycles that no unit reads); no case added; make mutants-setting catches 53 of 72 and accepts 17 and still leaves coded_exact and pending_off open; make ci not run
+73_clean_signoff_18,2026-12-25,9d590ee,signoff,39.0,0.0,8.4,,0,86895,14829,make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6 in a clean clone of 9d590ee in the project folder: DEF a1e12ba2... rebuilt byte for byte; SIGNOFF PASS at 1.25 GHz (30) and 1.1 GHz (31; 3 faults) with the lock the frozen table and the record compared; layout-checks pass; grade-checks stopped on 3 unplaced bus groups u_config to u_pass_schedule and u_pass_schedule to u_census; after the rules of 9975ce2 grade-checks pass at both grades (views 198 of 198 within 0.8 ps; SLVT 12.5%; drop 1.28 / 1.13%); sign-off mutants 27 of 30; CI on a clean clone of 2c6349d passed in 1826 s
+77_steady_power_18,2026-12-25,9d590ee,signoff,,,,,,86895,14829,make workload-power-steady at both grades on release 1.8's layout: 112.36 / 99.27 mW in the steady lines; standard cells 40.00 / 35.25 mW (goals 28.0 / 24.6)
