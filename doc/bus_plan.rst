@@ -37,7 +37,7 @@ Setup SS (ps)   Worst setup slack at SS (0.63 V, 100 C), 909 ps with 30 ps of un
 Hold FF (ps)    Worst hold slack at FF, with 8 ps of uncertainty.
 =============== =====================================================================================================
 
-The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment. On the plane bus the two agree to 0.1 ps, with 59.8 ps of setup slack at SS and 36.8 ps of hold slack at FF in both the tables (run 36) and sign-off run 33. On release 1.7's layout they agree to 0.1 ps as well, with 57.9 ps of setup at 1.1 GHz and 36.9 ps at 1.25 GHz in the tables against sign-off's 57.95 and 36.95 ps (run 67). Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
+The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment. On the plane bus the two agree to 0.1 ps, with 59.8 ps of setup slack at SS and 36.8 ps of hold slack at FF in both the tables (run 36) and sign-off run 33. On release 1.8's layout they agree to 0.1 ps as well, with 60.0 ps of setup at 1.1 GHz and 39.0 ps at 1.25 GHz in the tables against sign-off's 60.02 and 39.02 ps (run 73). Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
 
 .. include:: bus_tables.rst
 
