@@ -421,7 +421,7 @@ Release 1.7 leaves open two listed misses of its RTL: a frame that starts so ear
 Release 1.8
 -----------
 
-Release 1.8 mends two faults of release 1.7's RTL against the specification's promise for a frame that starts earlier than a fall of D allows, with no new feature (*Specification*, Output timing). Release 1.7 lost most of such a frame's beats when its rows waited longer than two rows and one cut-off row could cover, and after such a frame no later row sent its pixels until reset. Release 1.8 keeps up to four waiting rows and claims each by its line start's row number, holds a due event behind the pixels of the row before it, lets the view side add a second cut-off row's pixels to the fillers still due without their gap codes, and sends those pixels no earlier than their D allows. Every row then places exactly its width in the stream, so the output side stays in step. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.7.
+Release 1.8 is commit 193578a. It mends two faults of release 1.7's RTL against the specification's promise for a frame that starts earlier than a fall of D allows, with no new feature (*Specification*, Output timing). Release 1.7 lost most of such a frame's beats when its rows waited longer than two rows and one cut-off row could cover, and after such a frame no later row sent its pixels until reset. Release 1.8 keeps up to four waiting rows and claims each by its line start's row number, holds a due event behind the pixels of the row before it, lets the view side add a second cut-off row's pixels to the fillers still due without their gap codes, and sends those pixels no earlier than their D allows. Every row then places exactly its width in the stream, so the output side stays in step. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.7.
 
 .. list-table::
    :header-rows: 1

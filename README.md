@@ -30,7 +30,7 @@ Figures from the sign-off command on release 1.8's routed layout (DEF SHA-256 a1
 
 ## Status
 
-Release 1.8 is the commit that adds this paragraph (the commit after it names its hash), and its figures come from commit 9d590ee, whose layout and sign-off inputs it keeps. A clean clone of 9d590ee in the project's folder rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6` (run 73). Its sign-off runs gave SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks, the three planted faults caught), with the lock, the frozen table and the record compared. Its layout checks passed. Its grade checks stopped on three paths of the line period setting that the bus tables had no rule for, and passed at both grades on the same runs once commit 9975ce2 added the rules, with the sign-off verdict script giving PASS for both reports. The design is **signed off** as release 1.8 at both grades by `make signoff`. `make release` was not run. Commits after 9d590ee add cases, mutants, the bus tables' rule (9975ce2), documents, run records, pictures and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
+Release 1.8 is commit **193578a**, and its figures come from commit 9d590ee, whose layout and sign-off inputs it keeps. A clean clone of 9d590ee in the project's folder rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6` (run 73). Its sign-off runs gave SIGNOFF PASS at 1.25 GHz (30 checks) and at 1.1 GHz (31 checks, the three planted faults caught), with the lock, the frozen table and the record compared. Its layout checks passed. Its grade checks stopped on three paths of the line period setting that the bus tables had no rule for, and passed at both grades on the same runs once commit 9975ce2 added the rules, with the sign-off verdict script giving PASS for both reports. The design is **signed off** as release 1.8 at both grades by `make signoff`. `make release` was not run. Commits after 9d590ee add cases, mutants, the bus tables' rule (9975ce2), documents, run records, pictures and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
 
 Closed in release 1.8: a frame that starts earlier than a fall of D allows sends every beat, in order and none before its D, however long it waits behind the larger D (up to 49,401 cycles across the setting's range; the cases wait up to 45,000), and the frames after it leave exactly. Release 1.7 lost most of such a frame's beats when three of its rows reached the view side before its first line start left, or when its first row had not left by the view side's second tick after its own, and after such a frame no later row sent its pixels until reset (runs 69 and 70). The output side keeps up to four waiting rows, claimed by row number, holds a due event behind the pixels of the row before it, and sends the pixels whose gap codes the view side dropped no earlier than their D allows (*Specification*, Output timing; run 71). The ten listed misses and eight more early-frame cases pass and run in CI. Earlier releases' closed items are in `doc/releases.rst`.
 
