@@ -50,7 +50,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (30 minutes on a clean clone of 2c6349d with an empty HOME, beside two sign-off runs; 22 minutes on c75f4ab alone): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
+| `make ci` | everything CI runs (26 minutes on a clean clone of 129c0e5 with an empty HOME; 30 minutes on 2c6349d beside two sign-off runs): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
 | `make signoff` | layout to GDS, release 1.1's layout for the frozen table, the sign-off command in full on both configurations one after the other (`SIGNOFF_JOBS`, default 12; about 50 to 60 minutes a run and 20 GB), then the views from the runs, `make layout-checks` and `make grade-checks` at each grade. `SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side, 10 minutes apart; it needs about 35 GB free |
 | `make release` | both configurations with the release bars, in the same way |
 | `make views GRADE=1250` (or `1100`) | GDS, LEF, Liberty per corner and mode, netlist, SPEF, hand-off constraints per mode and corner and pin order, after the grade's sign-off run |
