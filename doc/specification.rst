@@ -272,9 +272,13 @@ A frame that starts earlier than a fall of D allows (Where the setting meets tra
 * The output side keeps up to four rows whose line starts wait. The input unit gives each pixel event in the FIFO its row's number (the tag's 4-bit running number) and its position in the row, so a line start claims the waiting row of its own number and gives up the older ones, whose line starts the FIFO no longer holds. A row whose line start is not in the FIFO when the row is handed over is given up 384 cycles after it becomes the oldest waiting row.
 * A due event waits while the row being replayed still has a pixel to send before it, so two rows never overlap. A configuration beat inside a row comes just before the pixel event that follows it.
 * The view side fills every row that its next tick cuts off (Cut-off rows). A row cut off while fillers of an earlier row are still due adds its pixels to those fillers without their gap codes, so every row places exactly W pixels in the stream, and the output side takes exactly W for every row that it replays or gives up.
-* A pixel whose gap code is lost leaves 7 cycles after the beat before it, and no earlier than 9 cycles per pixel after the time of its row's last event, which bounds its own time of arrival plus D. A coded pixel whose time has passed leaves at once.
+* A pixel whose gap code is lost leaves 7 cycles after the beat before it, and in such a frame no earlier than 9 cycles per pixel after the time of its row's last event, which bounds its own time of arrival plus D. A coded pixel whose time has passed leaves at once.
 
-A late row's wait therefore shrinks by up to 2 cycles per pixel until its pixels follow the 9-cycle bound, and its pixel values are those of the fillers (black) where the view side had cut it off. The design's assertion that a synthesized pixel is waiting at its output time is off from the first event that leaves after its time until the output side and the view side are idle again.
+The output side knows such a frame by its first event that leaves after its time. From that event until the output side and the view side are idle again it is in late mode, in which code-less pixels keep the 9-cycle bound and the design's assertions on output times are off. A late row's wait shrinks by up to 2 cycles per pixel until its pixels follow the bound, and its pixel values are those of the fillers (black) where the view side had cut it off.
+
+Outside late mode every beat leaves no later than its time, so a due event never waits for the row before it. A code-less pixel there belongs to a row later than 48j + 890, whose output is not specified, and it leaves 7 cycles after the beat before it, which is never after its own time. Two assertions of the design check this outside late mode: a synthesized pixel is waiting at its output time, and no due event waits for the row being replayed.
+
+When the FIFO discards the first pixel event of a row, it keeps that event's position in the row in the entry of the row's last kept event. The output side stops the row at that position, so the row ends at the beat before its first discarded event (Interface, Output beats), whether or not its pixels kept their gap codes.
 
 Latency
 ~~~~~~~
@@ -297,7 +301,7 @@ Cut-off rows
 
 The view side works on row n-3 from the tick of period n to the tick of period n+1, real or internal. Let T be the edge of that second tick (the edge that sampled the line start, or the edge of the internal tick). The view side issues no pixel of the row after edge T+3, and it runs at most 4 pixels ahead of the output port, because its output queue holds 4 pixels. Pixel x of the row has therefore been issued when x < 4, or when the beat of pixel x-4 leaves at edge T+3 or earlier. Every later pixel of the row is a filler. It leaves at its own time with its own sideband bits, and both views carry black, luma 64 and chroma 512 (``vout_data`` = 80040_80040 in hexadecimal). Release 1.2 sent 0 in every component of a filler, a code that the display link reserves, and its value was not specified.
 
-A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. A filler beyond those 32 has no gap code and leaves as Output timing gives for a frame that starts early. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified, and a frame that starts too soon after the previous frame's last row breaks them for both frames. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
+A row that is on time is never cut off, because its last beat leaves before the next tick (Output replay). A row late by at most 250 cycles can be. Its last beats leave up to 250 cycles later, and at W = 1,920 with line periods of 16,296 up to 24 pixels become fillers. The view side keeps the gap codes of the first 32 pixels that it has not issued, so each filler leaves on the beat of its own pixel. A filler beyond those 32 has no gap code and leaves 7 cycles after the beat before it, or in a frame that starts early as Output timing gives. More than 32 fillers come only from a row later than 48j + 890, whose output is not specified, or from a frame that starts early. Fillers are specified in every row that is on time or late by at most 250 cycles, in a frame that meets the other rules of Video timing and the input window, and so also in a late row whose other pixels are not specified. In a frame that breaks those rules they are not specified, and a frame that starts too soon after the previous frame's last row breaks them for both frames. These figures are those of the reset setting. At a pass delay E a late row is covered up to 250 - E cycles past its own deadline, so that its words still end by 48j + 890 (Line period setting).
 
 Line period setting
 -------------------

@@ -110,12 +110,17 @@ module output_timing
     end
   end
 
+  // A pixel event's entry has its bits [25:15] free. The row's last kept event keeps there the
+  // position of the row's first discarded event, where the row's output stops.
   always_ff @(posedge clk) begin
     if (push) begin
       fifo_stamp[write_pointer[3:0]] <= stamp_count + STAMP_BITS'(event_extra);
       fifo_config[write_pointer[3:0]] <= event_config;
       fifo_flags[write_pointer[3:0]] <= event_flags;
       fifo_data[write_pointer[3:0]] <= event_data;
+    end
+    if (event_pixel && full && !row_cut_in && !event_start) begin
+      fifo_data[last_pixel_slot][25:15] <= event_data[10:0];
     end
   end
 
@@ -203,6 +208,8 @@ module output_timing
   logic        row_active;
   logic        row_cut_out;
   logic        row_line_end;
+  logic [10:0] row_stop;
+  logic        at_stop;
   logic [10:0] row_left;
   logic [10:0] row_index;
   logic [3:0]  beat_age;
@@ -210,6 +217,7 @@ module output_timing
   logic [STAMP_BITS-1:0] bound_wait;
   logic        bound_ok;
   logic        late_mode;
+  logic        held_on_time;
 
   // Take the row's tag one cycle after the tick, once the tags have shifted
   logic tick_delayed;
@@ -247,17 +255,16 @@ module output_timing
   // The head is the event of the pixel to send next
   assign event_here = (stored != 5'd0) & !head_config & !head_flags[1] & (head_position == row_index);
 
-  // A pixel with a gap code leaves 7, 8 or 9 cycles after the beat before it. A pixel of a row cut
-  // off more than once by the view side has lost its code, so it leaves 7 cycles after the beat
-  // before it and no earlier than 9 cycles a pixel after the row's last event's time.
+  // A pixel with a gap code leaves 7, 8 or 9 cycles after the beat before it. A pixel without one
+  // leaves 7 cycles after the beat before it, which is never after its own time. In late mode it
+  // also waits for the bound, so that it never leaves before its time.
   assign timed_due = synth_timed & (synth_gap != 2'd3) & (beat_age >= 4'd7 + {2'd0, synth_gap});
-  assign counted_due = !synth_timed & !event_here & !row_cut_out & (beat_age >= 4'd7) & bound_ok;
-  assign coded_due = !event_due & row_active & stream_ok & (timed_due | counted_due);
+  assign counted_due = !synth_timed & !event_here & (beat_age >= 4'd7) & (bound_ok | !late_mode);
+  assign coded_due = !event_due & row_active & stream_ok & !at_stop & (timed_due | counted_due);
 
-  // In a cut row, the first pixel that waits for an event is the first discarded one. Without a
-  // code that pixel is unknown, so such a row stops at its last event.
-  assign cut_stop = !event_due & row_active & row_cut_out & stream_ok
-                  & (synth_timed ? (synth_gap == 2'd3) : !event_here);
+  // Stop a row whose events the FIFO discarded at its first discarded event
+  assign at_stop = row_cut_out & (row_index == row_stop);
+  assign cut_stop = !event_due & row_active & at_stop;
 
   // Take the pixel at the head of the stream, or owe it when it is not there yet
   always_comb begin
@@ -410,11 +417,13 @@ module output_timing
       row_active <= 1'b0;
       row_cut_out <= 1'b0;
       row_line_end <= 1'b0;
+      row_stop <= '0;
       row_left <= '0;
       row_index <= '0;
     end else if (replay_start) begin
       row_active <= claim & !last_beat;
       row_cut_out <= head_cut;
+      row_stop <= fifo_data[head][25:15];
       row_line_end <= claim_line_end;
       row_left <= (claim && !last_beat) ? claim_width - 11'd1 : 11'd0;
       row_index <= 11'd1;
@@ -424,6 +433,9 @@ module output_timing
     end else if ((replay_pixel && row_active) || coded_due) begin
       row_active <= !last_beat;
       row_cut_out <= row_cut_out | (replay_pixel & head_cut);
+      if (replay_pixel && head_cut) begin
+        row_stop <= fifo_data[head][25:15];
+      end
       row_left <= last_beat ? 11'd0 : row_left - 11'd1;
       row_index <= row_index + 11'd1;
     end
@@ -439,8 +451,8 @@ module output_timing
     end
   end
 
-  // Earliest time of the next pixel without a gap code: an arrival no later than 9 cycles a pixel
-  // after the last event
+  // Earliest time of the next pixel without a gap code in late mode: an arrival no later than 9
+  // cycles a pixel after the last event
   assign bound_wait = replay_count - bound;
 
   always_ff @(posedge clk) begin
@@ -482,8 +494,8 @@ module output_timing
     end
   end
 
-  // Events leave late only behind beats of a larger D. Times are then free until the output side
-  // and the view side are idle again.
+  // Enter late mode when an event leaves after its time, which happens in a frame that starts
+  // earlier than a fall of D allows. It lasts until the output side and the view side are idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_mode <= 1'b0;
@@ -494,13 +506,16 @@ module output_timing
     end
   end
 
-  // A pixel whose time has come must be waiting in the stream
+  // A pixel whose time has come must be waiting in the stream, and outside late mode the row
+  // being replayed never holds back an event that is due
   assign pixel_missing = owe | (!event_due & row_active & !stream_ok & (beat_age == 4'd7));
+  assign held_on_time = hold & !head_wait[STAMP_BITS-1] & !event_due & !retired & (stored != 5'd0);
 
   // Check only once reset has acted, which sets the two cycle counters REPLAY_START apart
   always_ff @(posedge clk) begin
     if (rst_n && !late_mode && replay_count - stamp_count == REPLAY_START) begin
       assert (!pixel_missing) else $error("synthesized pixel missing at its output time");
+      assert (!held_on_time) else $error("due event held behind the row being replayed");
     end
   end
 
