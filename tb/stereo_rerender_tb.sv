@@ -15,6 +15,7 @@ module stereo_rerender_tb;
   localparam logic [3:0] KIND_RESET = 4'd2;
   localparam logic [3:0] KIND_UNSPECIFIED = 4'd3;
   localparam logic [3:0] KIND_FREE = 4'd4;
+  localparam logic [3:0] KIND_LOOSE = 4'd5;
   localparam logic [3:0] KIND_END = 4'd15;
 
   // Display link video codes
@@ -150,6 +151,13 @@ module stereo_rerender_tb;
   int free_beats = 0;
   int free_seen = 0;
   int free_wrong = 0;
+
+  // Loose beats, of a row later than 48j + 890 and of the row before it (Specification, Video timing and the
+  // input window). Each may leave at any time before the next beat whose time is fixed, or not at all.
+  bit loose [ENTRIES];
+  int loose_beats = 0;
+  int loose_seen = 0;
+  int loose_lost = 0;
 
   function automatic int field_cycle(logic [127:0] word);
     return int'(word[95:64]);
@@ -461,6 +469,7 @@ module stereo_rerender_tb;
     early_frames = 0;
     early_beats = 0;
     free_beats = 0;
+    loose_beats = 0;
     previous_input = -1;
     stimulus_index = 0;
     while (expected_beats < ENTRIES) begin
@@ -468,7 +477,8 @@ module stereo_rerender_tb;
       if (field_kind(word) == KIND_END) begin
         break;
       end
-      if (field_kind(word) != KIND_BEAT && field_kind(word) != KIND_UNSPECIFIED && field_kind(word) != KIND_FREE) begin
+      if (field_kind(word) != KIND_BEAT && field_kind(word) != KIND_UNSPECIFIED && field_kind(word) != KIND_FREE
+          && field_kind(word) != KIND_LOOSE) begin
         problem = $sformatf("expected entry %0d has kind %0d", expected_beats, field_kind(word));
         return;
       end
@@ -490,6 +500,10 @@ module stereo_rerender_tb;
       early[expected_beats] = in_early;
       if (in_early) begin
         early_beats++;
+      end
+      loose[expected_beats] = field_kind(word) == KIND_LOOSE;
+      if (loose[expected_beats]) begin
+        loose_beats++;
       end
       if (field_cycle(word) > latest_output) begin
         latest_output = field_cycle(word);
@@ -562,11 +576,12 @@ module stereo_rerender_tb;
       return;
     end
 
-    // Give each beat of an early frame the time of the next beat with a fixed time, or the end of the run
+    // Give each beat of an early frame and each loose beat the time of the next beat with a fixed time, or the
+    // end of the run
     limit = end_cycle + 1;
     for (int index = expected_beats - 1; index >= 0; index--) begin
       early_limit[index] = limit;
-      if (!early[index]) begin
+      if (!early[index] && !loose[index]) begin
         limit = field_cycle(expected[index]);
       end
     end
@@ -778,6 +793,8 @@ module stereo_rerender_tb;
     early_ahead = 0;
     free_seen = 0;
     free_wrong = 0;
+    loose_seen = 0;
+    loose_lost = 0;
     first_error_cycle = -1;
     load_vectors(load_problem);
     if (load_problem == "") begin
@@ -839,8 +856,15 @@ module stereo_rerender_tb;
                        cycle, gfx_plane_out, gfx_plane_in));
       end
 
-      // Give up on the beats of an early frame that have not left before the next beat with a fixed time
-      while (expected_index < expected_beats && early[expected_index] && cycle >= early_limit[expected_index]) begin
+      // Give up on the loose beats and the beats of an early frame that have not left before the next beat
+      // with a fixed time. Only the early frame's count as missing.
+      while (expected_index < expected_beats && (early[expected_index] || loose[expected_index])
+             && cycle >= early_limit[expected_index]) begin
+        if (loose[expected_index]) begin
+          loose_lost++;
+          expected_index++;
+          continue;
+        end
         missing_beats++;
         fail($sformatf("cycle %0d: beat of input cycle %0d, in a frame that starts early, has not left in order",
                        cycle, field_input_cycle(expected[expected_index])));
@@ -854,7 +878,17 @@ module stereo_rerender_tb;
       seen_flags = {vout_config, vout_line_end, vout_line_start, vout_frame_start};
       word = expected[expected_index];
       flags = field_flags(word);
-      if (cycle >= 4 - RESET_CYCLES && expected_index < expected_beats && early[expected_index]) begin
+      if (cycle >= 4 - RESET_CYCLES && expected_index < expected_beats && loose[expected_index]) begin
+        if (vout_valid === 1'b1) begin
+          beats_seen++;
+          loose_seen++;
+          expected_index++;
+        end else if (vout_valid !== 1'b0) begin
+          fail($sformatf("cycle %0d: vout_valid is %b while loose beats may leave", cycle, vout_valid));
+        end else if (seen_flags !== 4'b0000 || vout_data !== '0) begin
+          fail($sformatf("cycle %0d: idle port not zero, %s", cycle, describe(seen_flags, vout_data)));
+        end
+      end else if (cycle >= 4 - RESET_CYCLES && expected_index < expected_beats && early[expected_index]) begin
         if (vout_valid === 1'b1) begin
           beats_seen++;
           early_seen++;
@@ -965,6 +999,10 @@ module stereo_rerender_tb;
         finished = 1'b1;
         $finish;
       end else if (cycle == end_cycle) begin
+        while (expected_index < expected_beats && loose[expected_index]) begin
+          loose_lost++;
+          expected_index++;
+        end
         if (expected_index != expected_beats) begin
           fail($sformatf("%0d expected beats were never checked", expected_beats - expected_index));
           for (int index = expected_index; index < expected_beats; index++) begin
@@ -987,6 +1025,10 @@ module stereo_rerender_tb;
           $write("free: %0d beats with free pixel values, %0d seen, ", free_beats, free_seen);
           $display("%0d of them missing, off their time or with other sideband bits", free_wrong);
         end
+        if (loose_beats > 0) begin
+          $display("loose: %0d beats of rows whose output is not specified, %0d left before the next fixed beat, %0d did not",
+                   loose_beats, loose_seen, loose_lost);
+        end
         $display("beats: %0d missing, %0d with other data or sideband bits, %0d unexpected; first error at cycle %0d",
                  missing_beats, wrong_beats, unexpected_beats, first_error_cycle);
         if (test_names.size() == 1 && test_name == "workload" && errors == 0) begin
@@ -995,14 +1037,14 @@ module stereo_rerender_tb;
             $display("FIGURE latency_cycles %0d", latency_first);
           end
         end
-        if (test_index + 1 < test_names.size() && !(errors == 0 && beats_seen == expected_beats)) begin
+        if (test_index + 1 < test_names.size() && !(errors == 0 && beats_seen + loose_lost == expected_beats)) begin
           $display("ERROR: test %s failed, %0d errors so far", test_name, errors);
         end
         if (test_index + 1 < test_names.size()) begin
           test_index++;
           start_case();
         end else begin
-          if (errors == 0 && beats_seen == expected_beats) begin
+          if (errors == 0 && beats_seen + loose_lost == expected_beats) begin
             $display("BENCH PASS");
           end else begin
             $display("BENCH FAIL");
