@@ -21,6 +21,7 @@ ENTRY_BEAT = 1
 ENTRY_RESET = 2
 ENTRY_OPEN = 3
 ENTRY_FREE = 4
+ENTRY_LOOSE = 5
 ENTRY_END = 15
 
 # Pixel clocks per 1080p60 line and the 1.1 GHz to 148.5 MHz ratio
@@ -339,7 +340,7 @@ def write_case(cases, name, stimulus, stream):
     with open(os.path.join(folder, "expected.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         for output in stream.outputs:
-            kind = {1: ENTRY_BEAT, 4: ENTRY_FREE}.get(output.kind, ENTRY_OPEN)
+            kind = {1: ENTRY_BEAT, 4: ENTRY_FREE, 5: ENTRY_LOOSE}.get(output.kind, ENTRY_OPEN)
             handle.write("%032x\n" % (output.input_cycle << 96 | output.output_cycle << 64 | kind << 60
                                       | output.beat.flags << 44 | output.data))
         handle.write("%032x\n" % (ENTRY_END << 60 | len(stream.outputs)))
@@ -1372,7 +1373,8 @@ EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop",
                      "setting_early_wide_29008", "setting_early_narrow_38610", "setting_early_later", "free_early",
                      "setting_early_long", "setting_early_events", "setting_early_events_27044",
                      "setting_early_twice", "setting_early_bound",
-                     "setting_early_codes", "setting_early_pending", "setting_early_claim"}
+                     "setting_early_codes", "setting_early_pending", "setting_early_claim",
+                     "setting_early_discard"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1830,6 +1832,111 @@ def case_setting_early_claim(packets=CLAIM_PACKETS):
     return stimulus
 
 
+# Early frame of setting_early_discard: reset, packets, line starts, the gaps of row 1 and the pixel of row 2
+# whose event the full FIFO discards
+DISCARD_FIRST_TICK = 67
+DISCARD_FALL = 163975
+DISCARD_FRAME_START = 163982
+DISCARD_NEXT_FRAME = 278554
+DISCARD_WIDTH = 100
+DISCARD_GAP = 20
+DISCARD_PIXEL = 50
+
+
+def case_setting_early_discard():
+    """rst_n low at edge 2, a one-row frame at L = 32,767, the reset setting's packet 7 cycles before a frame
+    of three 100-pixel rows 49,394 cycles early, whose row 1 has 12 pixel events and whose row 2 has one at
+    pixel 50, then a frame of two 200-pixel rows that meets every rule. Every event of the early frame waits
+    behind the packet, so row 2's pixel 50 finds 16 events waiting and is discarded with the rest of its row."""
+    stimulus = Stimulus()
+    reset_setting = model.RESET_LINE_SETTING
+    long_setting = model.LineSetting(32767, 0)
+    rng = np.random.default_rng(491)
+    stimulus.reset(2, 1)
+
+    # Run one row at the larger D
+    stimulus.schedule(DISCARD_FIRST_TICK - 7, long_setting.line_period, 0)
+    scene = Scene(491, DISCARD_WIDTH, 1, background=6.0)
+    scene.add(30, 60, 12.0)
+    stimulus.row(DISCARD_FIRST_TICK, scene.beats(0), gapped_arrivals(rng, scene.width, 0)[0], frame_start=True)
+
+    # Fall to the reset setting 7 cycles before the early frame, whose rows have 8-cycle beats and 20-cycle gaps
+    stimulus.schedule(DISCARD_FALL, model.RESET_LINE_PERIOD, 0)
+    gap_places = ([], list(range(8, DISCARD_WIDTH, 8)), [DISCARD_PIXEL])
+    scene = Scene(492, DISCARD_WIDTH, len(gap_places), background=4.5)
+    scene.add(20, 40, 9.0)
+    ticks = [DISCARD_FRAME_START + model.SHORTEST_LINE * row for row in range(scene.rows)]
+    for row, (tick, places) in enumerate(zip(ticks, gap_places)):
+        gaps = [DISCARD_GAP if x + 1 in places else 8 for x in range(scene.width - 1)]
+        stimulus.row(tick, scene.beats(row), spaced_arrivals(gaps), frame_start=row == 0)
+
+    # Check that the FIFO discards row 2's pixel 50 alone. Every beat taken before it left before the fall or
+    # is more than 2 cycles from its D, so freeing entries 2 cycles early (Interface, Output beats) and the
+    # early frame's wait behind the packet give the same 16 waiting events.
+    discarded = ticks[2] + 8 * (DISCARD_PIXEL - 1) + DISCARD_GAP
+    taken = model.take_beats(stimulus.ordered())
+    assert [beat.cycle for beat in taken.event_discards] == [discarded], taken.event_discards
+    assert all(output.output_cycle < DISCARD_FALL or output.output_cycle > discarded + 2
+               for output in taken.outputs if output.input_cycle < discarded)
+
+    # Send a frame that meets every rule
+    assert DISCARD_NEXT_FRAME >= blank_start(reset_setting, ticks[-1])
+    scene = Scene(493, 200, 2, background=5.0)
+    scene.add(60, 120, 13.5)
+    tick = DISCARD_NEXT_FRAME
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 1)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+    return stimulus
+
+
+# Far-late row of the late_tail cases: the word whose last pixel comes after 48j + 890, and how many cycles
+# before row 2's line start the row's last beat comes
+LATE_TAIL_WORD = 280
+LATE_TAIL_LEAD = 45
+LATE_TAIL_FIRST_TICK = 19
+
+
+def case_late_tail(word=LATE_TAIL_WORD, lead=LATE_TAIL_LEAD):
+    """rst_n low at edges 2 to 5, a frame of four rows of 1,920 pixels at the reset setting whose row 1 sends
+    7-cycle beats up to the last pixel of word `word`, that pixel after 48j + 890, and its later pixels 7
+    cycles apart up to `lead` cycles before row 2's line start, then a frame of three rows that meets every
+    rule. Rows 0 and 1 are loose, and every later beat must leave exactly."""
+    stimulus = Stimulus()
+    reset_setting = model.RESET_LINE_SETTING
+    rng = np.random.default_rng(481 + word)
+    width = model.MAX_WIDTH
+    stimulus.reset(2, 4)
+
+    # Send rows 0, 2 and 3 on time with beats 7 to 9 cycles apart, and row 1 far late
+    late_pixel = 6 * word + 5
+    last = model.SHORTEST_LINE - lead
+    late_row = [7 * x for x in range(late_pixel)] + [last - 7 * (width - 1 - x) for x in range(late_pixel, width)]
+    assert late_row[late_pixel] > 48 * word + model.ON_TIME_SLACK + model.LATE_LIMIT, (word, lead)
+    scene = Scene(481, width, 4, background=5.0)
+    scene.add(240, 520, 18.5)
+    scene.add(1300, 1460, 31.0)
+    ticks = [LATE_TAIL_FIRST_TICK + model.SHORTEST_LINE * row for row in range(scene.rows)]
+    for row, tick in enumerate(ticks):
+        arrivals = late_row if row == 1 else gapped_arrivals(rng, width, 0)[0]
+        stimulus.row(tick, scene.beats(row), arrivals, frame_start=row == 0)
+
+    # Send a frame that meets every rule
+    scene = Scene(482, width, 3, background=4.5)
+    scene.add(600, 840, 22.5)
+    tick = blank_start(reset_setting, ticks[-1]) + 300
+    for row in range(scene.rows):
+        stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, width, 0)[0], frame_start=row == 0)
+        tick += reset_setting.line_periods[(row + 1) % 2]
+
+    # Check that only rows 0 and 1 are open
+    stream = model.take_beats(stimulus.ordered())
+    model.judge_frames(stream)
+    outcomes = [model.row_outcomes(frame) for frame in stream.frames]
+    assert outcomes == [["open", "open", "render", "render"], ["render"] * 3], outcomes
+    return stimulus
+
+
 # Frames whose rows end without vin_line_end at W = 500, beats 7 cycles apart on 16,296-cycle lines
 LINE_END_WIDTH = 500
 
@@ -1895,7 +2002,8 @@ FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_earl
                    "setting_early_narrow_38610", "setting_early_later", "line_end_missing",
                    "line_end_missing_full", "line_end_missing_last", "free_early", "setting_early_long",
                    "setting_early_events", "setting_early_events_27044", "setting_early_twice", "setting_early_bound",
-                   "setting_early_codes", "setting_early_pending", "setting_early_claim"}
+                   "setting_early_codes", "setting_early_pending", "setting_early_claim",
+                   "setting_early_discard"}
 
 
 def mark_free(stream):
@@ -1904,6 +2012,23 @@ def mark_free(stream):
         row = output.row
         if output.kind == 3 and row is not None and (not row.ended or row.frame in stream.early_frames):
             output.kind = 4
+
+
+# Cases whose rows later than 48j + 890, and the rows before them, are loose: their beats may leave at any
+# time before the next beat whose time is fixed, with any sideband bits and data, or not at all
+LOOSE_ROW_CASES = {"late_tail", "late_tail_300", "late_tail_310", "loose_tail", "loose_tail_dropped"}
+
+
+def mark_loose(stream):
+    """Give every beat of a row later than 48j + 890, and of the row before it, the loose kind."""
+    loose = set()
+    for frame in stream.frames:
+        for index, row in enumerate(frame.rows):
+            if model.beyond_late_limit(row):
+                loose.update(id(other) for other in frame.rows[max(index - 1, 0):index + 1])
+    for output in stream.outputs:
+        if output.row is not None and id(output.row) in loose:
+            output.kind = 5
 
 
 # Rasters of 148.35 MHz pixels (the 1000/1001 rates) at the engine's clock, kept apart from RASTERS so that
@@ -2136,10 +2261,18 @@ def fixed_latency(stream):
         output.latency = model.LATENCY
 
 
+def drop_far_late_rows(stream):
+    """Expected beats without those of rows later than 48j + 890, as if such a row never left."""
+    stream.outputs = [output for output in stream.outputs
+                      if output.row is None or not model.beyond_late_limit(output.row)]
+
+
 BAD_CASES = {
     "long_setting": (case_long_setting, None),
     "fixed_latency": (case_setting_change, fixed_latency),
     "free_early": (lambda: case_setting_early_drop(20), None),
+    "loose_tail": (lambda: case_late_tail(100, 1000), None),
+    "loose_tail_dropped": (lambda: case_late_tail(100, 1000), drop_far_late_rows),
 }
 
 
@@ -2353,6 +2486,10 @@ CASE_BUILDERS = {
     "setting_early_codes": case_setting_early_codes,
     "setting_early_pending": case_setting_early_pending,
     "setting_early_claim": case_setting_early_claim,
+    "setting_early_discard": case_setting_early_discard,
+    "late_tail": case_late_tail,
+    "late_tail_300": lambda: case_late_tail(300, 40),
+    "late_tail_310": lambda: case_late_tail(310, 20),
     "line_end_missing": case_line_end_missing,
     "line_end_missing_full": lambda: case_line_end_missing(("full",)),
     "line_end_missing_last": case_line_end_missing_last,
@@ -2407,17 +2544,22 @@ def build(name, cases=CASES, progress=print, without_first_frame=False, late_lin
         BAD_CASES[name][1](stream)
     if name in FREE_DATA_CASES:
         mark_free(stream)
+    if name in LOOSE_ROW_CASES:
+        mark_loose(stream)
     if stream.early_frames and name not in EARLY_FRAME_CASES:
         raise SystemExit("case %s: a frame starts before the output of a beat taken with a larger D, so its "
                          "times are not specified" % name)
     end_cycle = write_case(cases, name, stimulus, stream)
     kinds = [output.kind for output in stream.outputs]
     progress("case %s: %d output beats (%d unspecified), %d discarded inputs, end cycle %d, %.1f s"
-             % (name, len(kinds), kinds.count(3) + kinds.count(4), len(stream.discarded), end_cycle,
-                time.time() - started))
+             % (name, len(kinds), kinds.count(3) + kinds.count(4) + kinds.count(5), len(stream.discarded),
+                end_cycle, time.time() - started))
     if 4 in kinds:
         progress("case %s: %d beats with free pixel values, judged on time and sideband bits alone"
                  % (name, kinds.count(4)))
+    if 5 in kinds:
+        progress("case %s: %d loose beats, which may leave before the next beat with a fixed time or not at all"
+                 % (name, kinds.count(5)))
     fillers = [output for output in stream.outputs if output.filler]
     if fillers:
         progress("case %s: %d filler beats, black in both views, in %d cut rows"
