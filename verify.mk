@@ -156,6 +156,7 @@ ci:
 	$(MAKE) --no-print-directory bench-setting-bad
 	$(MAKE) --no-print-directory bench-early-bad
 	$(MAKE) --no-print-directory bench-free-bad
+	$(MAKE) --no-print-directory bench-loose-bad
 	$(MAKE) --no-print-directory four-state-setting-fifo-bad
 
 # The limits case without its first frame, in four states and in two. Its census of row 1 reads the
@@ -549,14 +550,18 @@ bench-early-bad: | $(VERIFY_DIR)
 # falls of D. setting_early_bound and setting_early_codes give a row without gap codes a wait shorter than
 # the gap before one of its pixel events, so that its later pixels leave on the 9-cycle bound, and
 # setting_early_pending replays rows while the view side is still issuing them. In setting_early_claim the
-# FIFO discards the line start of an early row whose next row's line start replays soon after it. The cases
+# FIFO discards the line start of an early row whose next row's line start replays soon after it, and in
+# setting_early_discard a pixel event of an early row, so the row must stop at the beat before it. The
+# late_tail cases send a full-width row whose tail comes after 48j + 890 and ends 20 to 60 cycles before the
+# next line start. That row and the row before it are loose, and every later row is judged exactly. The cases
 # that are not listed misses run in four-state-setting and so in CI.
 EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_drop_300 setting_early_drop_3000 \
 	setting_early_drop_10000 setting_early_full setting_early_wait setting_early_wait_two setting_early_wait_three \
 	setting_early_full_15000 setting_early_full_25000 setting_early_five_rows setting_early_full_21577 \
 	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later line_end_missing line_end_missing_full \
 	line_end_missing_last setting_early_long setting_early_events setting_early_events_27044 setting_early_twice \
-	setting_early_bound setting_early_codes setting_early_pending setting_early_claim
+	setting_early_bound setting_early_codes setting_early_pending setting_early_claim setting_early_discard \
+	late_tail late_tail_300 late_tail_310
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
 # sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
@@ -582,9 +587,35 @@ bench-free-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_FREE_BAD_DIR)/line_end.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the free beats' sideband bits as it should"
 
-# Listed misses of the RTL: none stands. A case that fails on the RTL goes here with its reason, and leaves
-# the list, and so joins CI, once it passes. The target fails while a miss stands, so CI does not run it.
-SETTING_MISSES :=
+# Loose rows, a row later than 48j + 890 and the row before it, may leave at any time before the next beat whose
+# time is fixed, or not at all, but no beat beyond them may pass. loose_tail has its row 1 far late early in the
+# row, which rtl/ passes, and loose_tail_dropped expects no beat of that row, so its 1,920 beats must be
+# rejected as unexpected.
+BENCH_LOOSE_BAD_DIR := $(VERIFY_DIR)/bench_loose_bad
+
+.PHONY: bench-loose-bad
+bench-loose-bad: | $(VERIFY_DIR)
+	mkdir -p $(BENCH_LOOSE_BAD_DIR)
+	python3 model/make_cases.py --case loose_tail --case loose_tail_dropped --out $(BENCH_LOOSE_BAD_DIR)/cases \
+		> $(BENCH_LOOSE_BAD_DIR)/cases.log 2>&1 || { tail -20 $(BENCH_LOOSE_BAD_DIR)/cases.log; exit 1; }
+	@echo "Running loose_tail on rtl/"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=loose_tail +cases=$(BENCH_LOOSE_BAD_DIR)/cases,$(BENCH_LOOSE_BAD_DIR)/clean.log)
+	grep -E '^(loose|cycle [0-9]+: end|beats:|BENCH)' $(BENCH_LOOSE_BAD_DIR)/clean.log
+	grep -qE '^loose: 3840 beats of rows whose output is not specified, ' $(BENCH_LOOSE_BAD_DIR)/clean.log
+	tail -n 1 $(BENCH_LOOSE_BAD_DIR)/clean.log | grep -qx 'BENCH PASS'
+	@echo "Running loose_tail with the far-late row left out of the expected beats"
+	$(call run_bench_four_state,$(RTL) $(FOUR_STATE_SOURCES),+test=loose_tail_dropped +cases=$(BENCH_LOOSE_BAD_DIR)/cases,$(BENCH_LOOSE_BAD_DIR)/dropped.log)
+	grep -E '^(loose|cycle [0-9]+: end|beats:|BENCH)' $(BENCH_LOOSE_BAD_DIR)/dropped.log
+	grep -m 1 '^ERROR: cycle [0-9]*: unexpected beat' $(BENCH_LOOSE_BAD_DIR)/dropped.log
+	grep -qE '^beats: 0 missing, 0 with other data or sideband bits, 1920 unexpected; ' $(BENCH_LOOSE_BAD_DIR)/dropped.log
+	tail -n 1 $(BENCH_LOOSE_BAD_DIR)/dropped.log | grep -qx 'BENCH FAIL'
+	@echo "The bench rejected the beats beyond the loose rows as it should"
+
+# Listed misses of the RTL. A case that fails on the RTL goes here with its reason, and leaves the list, and
+# so joins CI, once it passes. The target fails while a miss stands, so CI does not run it. On release 1.8's
+# RTL the late_tail cases send row 2 and every later row of their frame late, after row 1's last pixels, and
+# setting_early_discard loses pixels 1 to 49 of its row 2, which leave before the discarded event.
+SETTING_MISSES := late_tail late_tail_300 late_tail_310 setting_early_discard
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
 SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 
