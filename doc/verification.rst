@@ -27,7 +27,7 @@ Bits       Field
 [127:96]   cycle of the input beat that this beat replaces
 [95:64]    output cycle
 [63:60]    kind: 1 beat, 3 beat whose data is not specified, 4 beat whose pixel
-           values are free, 15 end marker
+           values are free, 5 loose beat, 15 end marker
 [47:44]    ``vout_config``, ``vout_line_end``, ``vout_line_start``, ``vout_frame_start``
 [39:0]     ``vout_data``
 ========== ==================================================================
@@ -955,18 +955,19 @@ Case                           Largest wait after D (cycles)
 ``setting_early_twice``        24,996
 ============================== ==============================
 
-Release 1.7's RTL failed ten of these cases. It lost most of the early frame's beats, and in ``setting_early_later`` the frames after the early one sent their line starts alone (runs 69 and 70 give the first errors). ``SETTING_MISSES`` lists the cases that fail on the RTL, and ``make setting-misses`` runs them outside CI. The list is empty for release 1.8.
+Release 1.7's RTL failed ten of these cases. It lost most of the early frame's beats, and in ``setting_early_later`` the frames after the early one sent their line starts alone (runs 69 and 70 give the first errors). ``SETTING_MISSES`` lists the cases that fail on the RTL, and ``make setting-misses`` runs them outside CI. For release 1.8 it holds the four cases of Far-late rows and discarded events, below.
 
 Known weaknesses of these cases:
 
 - A free beat's data is not judged at all, so an unknown or reserved code in a row without a line end goes unseen.
 - ``setting_early`` and ``setting_early_far`` keep kind 3 in their early frames, so they also judge the early frame's components against 4 to 1,019, which the specification does not ask of an early frame.
 - The reference model frees a FIFO entry only when its event leaves, while the RTL frees it 2 cycles earlier (Interface, Output beats). No case sends an event in those 2 cycles, so no case shows the difference, and the model would discard such an event that the RTL keeps.
+- The model takes every event as waiting until its own D, while an event of an early frame waits longer, behind the beats of the larger D. The model can therefore count fewer waiting events than the RTL and keep an event that the RTL discards. ``setting_early_discard`` checks that no beat taken before its discarded event is due within 2 cycles of it or leaves between the fall of D and it, so the count is the same there, and no other case fills the FIFO in an early frame.
 - The rows without a line end are all on time, with beats 7 cycles apart. No other spacing was run.
 - ``setting_early_twice`` passes on release 1.7's RTL, so it shows no fault of that RTL. Its falls of D are too small for an early frame of the size that fails.
 - The early cases judge the order and the earliest time of the early beats, not how fast their wait shrinks. The ``early:`` line gives only the largest wait.
 - The design's assertion that a synthesized pixel waits at its output time is off from an event that leaves late until the output side and the view side are idle, so it judges nothing in an early frame.
-- A row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left, so the coded pixels before the discarded event are lost. No case overflows the FIFO in an early frame.
+- A row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left, so the coded pixels before the discarded event are lost. ``setting_early_discard`` shows this on release 1.8's RTL (Far-late rows and discarded events, below).
 - Only ``setting_early_bound`` brings a code-less pixel within 9 cycles per pixel of its row's last event. In the other cases such pixels leave thousands of cycles after their D (a count in a copy of ``output_timing``, run 71).
 
 Mutants of the early-frame logic
@@ -997,6 +998,71 @@ Case                        Early input                                         
 
 In each of the first two cases the pixel event leaves at its own D, and the mutant sends a pixel after it 7 cycles later, where its D is 9 cycles later, so the bench reports a beat that leaves before D. In ``setting_early_claim`` row 2's line start replays after row 0's 20 pixels and the 13 packets, about 200 cycles after row 1 becomes the oldest waiting row, so it must claim row 2 and give up row 1. Under ``claim_oldest`` it claims row 1, and row 2 waits until the next frame's first line start claims it, so that frame fails from its first beat. ``coded_exact`` and ``pending_off`` still survive every case, and the list gives no reason for them, so ``make mutants-setting`` fails on them. On commit d97ab09 it caught 52 of the 69 mutants, accepted 15 with a reason and left these two open, in 384 s (run 75). They need a row whose next pixel is not yet in the view side's output queue when its time comes, with no other beat to hide it. No input found here gives that.
 
+Far-late rows and discarded events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more rules have cases of their own. A row later than 48j + 890 leaves its own output and that of the row before it not specified, and every other row must be correct, with every beat D cycles after it arrived (Specification, Video timing and the input window). In an early frame, once one pixel event of a row is discarded, the row's output stops at the beat before that event, and every earlier beat of the row must still leave, in order and none before its D (Interface, Output beats).
+
+The output of a far-late row and of the row before it is not specified in time either, so the model writes their beats as kind 5, loose. A loose beat can leave at any time after the fixed beat before it and before the next beat whose time is fixed, with any sideband bits and data, or not at all. The bench takes each beat that leaves in that window as one loose beat. Once the window closes it drops the loose beats that have not left, and judges every later beat as usual, so a beat of those rows that leaves among or after the next row's beats, or one beat more than the loose rows hold, fails as an unexpected or mismatched beat. The generator writes kind 5 only in the cases of ``LOOSE_ROW_CASES``. At the end of a case with loose beats the bench prints their count:
+
+.. code-block:: text
+
+   loose: 3840 beats of rows whose output is not specified, 3839 left before the next fixed beat, 1 did not
+
+=========================== ======= ==========================================================================
+Case                        Beats   What it sends
+=========================== ======= ==========================================================================
+``late_tail``               13,440  ``rst_n`` low at edges 2 to 5, then at the reset setting a frame of four
+                                    rows of 1,920 pixels with line starts at edges 19, 16,315, 32,611 and
+                                    48,907. Rows 0, 2 and 3 have beats 7 to 9 cycles apart. Row 1 sends
+                                    pixels 0 to 1,684 7 cycles apart, pixel 1,685 (the last of word 280)
+                                    14,613 cycles after its line start, 283 cycles past 48j + 890, and the
+                                    rest 7 cycles apart up to 16,251 cycles, 45 before row 2's line start.
+                                    A frame of three rows that meets every rule follows.
+``late_tail_300``           13,440  the same with word 300 late by 168 cycles and the last beat 40 cycles
+                                    before row 2's line start
+``late_tail_310``           13,440  the same with word 310 late by 128 cycles and the last beat 20 cycles
+                                    before row 2's line start
+``setting_early_discard``   752     ``rst_n`` low at edge 2, a schedule packet for L = 32,767 at edge 60 and
+                                    a row of 100 pixels at edge 67, the reset setting's packet at edge
+                                    163,975, then from edge 163,982 three rows of 100 pixels with 8-cycle
+                                    beats 16,296 cycles apart. Row 1 has a 20-cycle gap before each of pixels
+                                    8, 16, ..., 96 and row 2 one before pixel 50. A frame of two rows of 200
+                                    pixels from edge 278,554 meets every rule.
+=========================== ======= ==========================================================================
+
+In the ``late_tail`` cases rows 0 and 1 are loose (3,840 beats). Rows 2 and 3 and the next frame are kind 1, judged exactly on time, sideband bits and the model's pixel values. ``setting_early_discard`` starts 49,394 cycles earlier than the fall of D allows, so every event of its early frame waits behind the packet, which leaves at edge 262,576. When row 2's pixel 50 arrives, 16 events wait: the packet, three line starts and the 12 pixel events of row 1. The FIFO discards it, and the model leaves pixels 50 to 99 out. The bench expects row 2's line start and pixels 1 to 49 in order and none before D, as for any early frame, and any beat of pixels 50 to 99 fails as unexpected. The frame after it is judged exactly.
+
+``EARLY_AND_LINE_END_CASES`` also lists these four cases, so that ``make four-state-setting`` and CI run them once they pass. Each fails on release 1.8's RTL in four states and in two states from all zeros, and stands in ``SETTING_MISSES`` (run 78):
+
+=========================== ============================================================================
+Case                        First error on release 1.8's RTL
+=========================== ============================================================================
+``late_tail``               ``ERROR: cycle 81811: missing beat of input cycle 32611``, row 2's line
+                            start. 1,689 beats are missing and 1,690 unexpected, every beat of rows 2
+                            and 3 off its time. One loose beat of row 1 did not leave before cycle 81,811.
+``late_tail_300``           the same line. 1,684 missing and 1,686 unexpected, two loose beats late.
+``late_tail_310``           the same line. 1,706 missing and 1,711 unexpected, five loose beats late.
+``setting_early_discard``   ``ERROR: cycle 327754: beat of input cycle 196582, in a frame that starts
+                            early, has not left in order``, row 2's pixel 1. Pixels 1 to 49 of row 2
+                            are missing, and the next frame is exact.
+=========================== ============================================================================
+
+``make setting-misses`` ran the four cases in 15 s. Each failing case stops after its four-state run and its first two-state run. Every simulation of these cases takes 1 to 2 s, so once they pass they will add about 40 s to ``make four-state-setting``.
+
+``make bench-loose-bad`` shows the loose judging failing. It writes ``loose_tail`` (``late_tail`` with word 100 late by 408 cycles and its last beat 1,000 cycles before row 2's line start) into the build folder and runs it on ``rtl/``, where it must pass. It then runs ``loose_tail_dropped``, the same stimulus with the far-late row left out of the expected beats. Row 0's beats fill the loose window, and row 1's 1,920 beats must fail as unexpected:
+
+.. code-block:: text
+
+   cycle 227929: end, 11520 beats seen of 11520, 1920 errors
+   loose: 1920 beats of rows whose output is not specified, 1920 left before the next fixed beat, 0 did not
+   beats: 0 missing, 0 with other data or sideband bits, 1920 unexpected; first error at cycle 65515
+
+Known weaknesses of these cases:
+
+- A loose beat's sideband bits and data are not judged, so a wrong ``vout_line_end`` in a far-late row goes unseen, as the specification allows.
+- Only full-width rows at the reset setting are sent far late. The faulty inputs were taken from a range (late word 280 to 310, last beat 20 to 60 cycles before the next line start), and three points of it are run.
+
 Coverage of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1021,7 +1087,8 @@ Target                   Runs
                          ``four-state-cases``, ``four-state-cases-bad``, ``late-short-bad``,
                          ``four-state-setting``, ``four-state-setting-bad``,
                          ``bench-setting-bad``, ``bench-early-bad``,
-                         ``bench-free-bad``, ``four-state-setting-fifo-bad``
+                         ``bench-free-bad``, ``bench-loose-bad``,
+                         ``four-state-setting-fifo-bad``
 ``make ci-flow``         ``place``, ``equivalence``, ``early`` (both sign-off configurations
                          on the placed DEF), ``check-floorplan``, ``check-floorplan-bad``,
                          ``check-placed-timing``, ``check-placed-timing-bad``, ``picture``
