@@ -35,8 +35,9 @@ Release 1.8 is commit **193578a**, and its figures come from commit 9d590ee, who
 Closed in release 1.8: a frame that starts earlier than a fall of D allows sends every beat, in order and none before its D, however long it waits behind the larger D (up to 49,401 cycles across the setting's range; the cases wait up to 45,000), and the frames after it leave exactly. Release 1.7 lost most of such a frame's beats when three of its rows reached the view side before its first line start left, or when its first row had not left by the view side's second tick after its own, and after such a frame no later row sent its pixels until reset (runs 69 and 70). The output side keeps up to four waiting rows, claimed by row number, holds a due event behind the pixels of the row before it, and sends the pixels whose gap codes the view side dropped no earlier than their D allows (*Specification*, Output timing; run 71). The ten listed misses and eight more early-frame cases pass and run in CI. Earlier releases' closed items are in `doc/releases.rst`.
 
 Open:
+- **Two faults of release 1.8's RTL have failing cases** (run 78), listed in `SETTING_MISSES` and out of CI until the RTL passes them. After a full-width row whose tail comes after 48j + 890 and ends 20 to 60 cycles before the next line start, every later row of the frame leaves late (`late_tail`, `late_tail_300`, `late_tail_310`). An early frame whose FIFO discards a pixel event of a row loses that row's pixels before the event (`setting_early_discard`).
 - **Two mutants of the early-frame logic survive without a reason.** `coded_exact` (a coded pixel whose time has passed never leaves) and `pending_off` (the view side does not count a row switch or fillers still due as pixels on their way) survive every case. They need a row whose next pixel is not yet in the view side's output queue when its time comes, and no input found gives that (runs 74 and 75). `make mutants-setting` therefore fails (53 of 72 caught, 17 accepted, 2 open, run 76); it is not in CI and has a row in `signoff/pending`. The 17 accepted mutants rest on reasons read from the RTL, not on a formal proof, and no formal check covers the new control. Two of them are survivors of the sign-off command's own draw on release 1.8 (a bit of the path minimum, which never exceeds 16, and the schedule count's reset value), and the third, the line store's flush, is caught by `line_end_missing` (run 76).
-- Weaknesses of the early-frame handling found by reasoning and listed in `doc/verification.rst`: a row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left; the design's assertion that a synthesized pixel waits at its output time is off from a late event until both sides are idle; the cases judge order and earliest time, not how fast a wait shrinks.
+- Weaknesses of the early-frame handling found by reasoning and listed in `doc/verification.rst`: a row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left (`setting_early_discard` now shows it); the design's assertion that a synthesized pixel waits at its output time is off from a late event until both sides are idle; the cases judge order and earliest time, not how fast a wait shrinks.
 - Scan patterns for the new chains: the project has no pattern generator, and `make check-scan` simulates the shift only.
 - The 74.25 MHz 1080p24, 25 and 30 rasters are outside the setting's range (Specification, Line period setting).
 - The sign-off bench takes short raster cases; the full 60 and 50 Hz raster cases with their vertical blanking run in CI with the simulator (run 52), and the full 59.94 Hz rasters in `make four-state-raster-5994`, outside CI (run 61).
@@ -54,7 +55,7 @@ Open:
 | `make signoff` | layout to GDS, release 1.1's layout for the frozen table, the sign-off command in full on both configurations one after the other (`SIGNOFF_JOBS`, default 12; about 50 to 60 minutes a run and 20 GB), then the views from the runs, `make layout-checks` and `make grade-checks` at each grade. `SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side, 10 minutes apart; it needs about 35 GB free |
 | `make release` | both configurations with the release bars, in the same way |
 | `make views GRADE=1250` (or `1100`) | GDS, LEF, Liberty per corner and mode, netlist, SPEF, hand-off constraints per mode and corner and pin order, after the grade's sign-off run |
-| `make four-state-setting`, `make setting-misses`, `make mutants-setting` | the setting's forty-six cases in four and two states; the listed misses of the RTL (none for release 1.8); the 72 mutants of the setting's logic, its early-frame handling and the sign-off draw's survivors |
+| `make four-state-setting`, `make setting-misses`, `make mutants-setting` | the setting's forty-six cases in four and two states; the listed misses of the RTL (four cases of two faults of release 1.8, run 78); the 72 mutants of the setting's logic, its early-frame handling and the sign-off draw's survivors |
 | `python3 model/make_cases.py` | writes the bench cases in `tests/cases/` from the reference model |
 
 Every project check has a `-bad` target that shows it failing on a bad input. CI runs `.ci/run`, which calls `make ci`. `build/` may be a link to a folder elsewhere. Release 1.8 is a new layout, so main holds no ECO stage. The metal-only ECOs of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646 (`doc/releases.rst`), outside the build and CI.
