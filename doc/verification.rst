@@ -1048,7 +1048,7 @@ Case                        First error on release 1.8's RTL
                             are missing, and the next frame is exact.
 =========================== ============================================================================
 
-``make setting-misses`` ran the four cases in 15 s. Each failing case stops after its four-state run and its first two-state run. Every simulation of these cases takes 1 to 2 s, so once they pass they will add about 40 s to ``make four-state-setting``.
+``make setting-misses`` ran the four cases in 15 s. Each failing case stops after its four-state run and its first two-state run. Every simulation of these cases takes 1 to 2 s, so once they pass they will add about 50 s to ``make four-state-setting``.
 
 ``make bench-loose-bad`` shows the loose judging failing. It writes ``loose_tail`` (``late_tail`` with word 100 late by 408 cycles and its last beat 1,000 cycles before row 2's line start) into the build folder and runs it on ``rtl/``, where it must pass. It then runs ``loose_tail_dropped``, the same stimulus with the far-late row left out of the expected beats. Row 0's beats fill the loose window, and row 1's 1,920 beats must fail as unexpected:
 

@@ -64,7 +64,7 @@ Time                        Failing on release 1.8       Estimate once the RTL p
 =========================== ============================ ============================
 one simulation              1.1 to 1.5 s                 the same
 ``four-state-case-NAME``    3.5 to 4.3 s (two runs)      about 10 s (six runs)
-``make setting-misses``     15 s                         about 40 s
+``make setting-misses``     15 s                         about 50 s
 =========================== ============================ ============================
 
 ``make four-state-setting`` passed its 46 cases with the new bench in 314 s, beside the other runs of this record, so the loose kind changes no earlier case. The four new cases are not among them while they are listed misses.
