@@ -551,7 +551,8 @@ bench-early-bad: | $(VERIFY_DIR)
 # the gap before one of its pixel events, so that its later pixels leave on the 9-cycle bound, and
 # setting_early_pending replays rows while the view side is still issuing them. In setting_early_claim the
 # FIFO discards the line start of an early row whose next row's line start replays soon after it, and in
-# setting_early_discard a pixel event of an early row, so the row must stop at the beat before it. The
+# setting_early_discard a pixel event of an early row, so the row must stop at the beat before it. In
+# setting_early_discard_kept that row keeps one pixel event before the discarded one. The
 # late_tail cases send a full-width row whose tail comes after 48j + 890 and ends 20 to 60 cycles before the
 # next line start. That row and the row before it are loose, and every later row is judged exactly. The cases
 # that are not listed misses run in four-state-setting and so in CI.
@@ -561,7 +562,7 @@ EARLY_AND_LINE_END_CASES := setting_early_far setting_early_drop setting_early_d
 	setting_early_wide_29008 setting_early_narrow_38610 setting_early_later line_end_missing line_end_missing_full \
 	line_end_missing_last setting_early_long setting_early_events setting_early_events_27044 setting_early_twice \
 	setting_early_bound setting_early_codes setting_early_pending setting_early_claim setting_early_discard \
-	late_tail late_tail_300 late_tail_310
+	setting_early_discard_kept late_tail late_tail_300 late_tail_310
 
 # The free pixel values of an early frame or of a row without a line end must not hide their times or
 # sideband bits. free_early is setting_early_drop at 20 cycles early, which rtl/ passes, and it must fail on
@@ -611,11 +612,9 @@ bench-loose-bad: | $(VERIFY_DIR)
 	tail -n 1 $(BENCH_LOOSE_BAD_DIR)/dropped.log | grep -qx 'BENCH FAIL'
 	@echo "The bench rejected the beats beyond the loose rows as it should"
 
-# Listed misses of the RTL. A case that fails on the RTL goes here with its reason, and leaves the list, and
-# so joins CI, once it passes. The target fails while a miss stands, so CI does not run it. On release 1.8's
-# RTL the late_tail cases send row 2 and every later row of their frame late, after row 1's last pixels, and
-# setting_early_discard loses pixels 1 to 49 of its row 2, which leave before the discarded event.
-SETTING_MISSES := late_tail late_tail_300 late_tail_310 setting_early_discard
+# Listed misses of the RTL: none stands. A case that fails on the RTL goes here with its reason, and leaves
+# the list, and so joins CI, once it passes. The target fails while a miss stands, so CI does not run it.
+SETTING_MISSES :=
 SETTING_MISSES_DIR := $(FOUR_STATE_DIR)/setting_misses
 SETTING_CASES += $(filter-out $(SETTING_MISSES),$(EARLY_AND_LINE_END_CASES))
 

@@ -1374,7 +1374,7 @@ EARLY_FRAME_CASES = {"setting_early", "setting_early_far", "setting_early_drop",
                      "setting_early_long", "setting_early_events", "setting_early_events_27044",
                      "setting_early_twice", "setting_early_bound",
                      "setting_early_codes", "setting_early_pending", "setting_early_claim",
-                     "setting_early_discard"}
+                     "setting_early_discard", "setting_early_discard_kept"}
 
 # Cycles by which setting_early_far's second frame starts ahead of the rule. Release 1.6's RTL loses that
 # frame's first row from about 90 cycles ahead, so the case fails and is listed as a miss.
@@ -1843,11 +1843,13 @@ DISCARD_GAP = 20
 DISCARD_PIXEL = 50
 
 
-def case_setting_early_discard():
+def case_setting_early_discard(row_events=(list(range(8, DISCARD_WIDTH, 8)), [DISCARD_PIXEL]),
+                               pixel=DISCARD_PIXEL):
     """rst_n low at edge 2, a one-row frame at L = 32,767, the reset setting's packet 7 cycles before a frame
     of three 100-pixel rows 49,394 cycles early, whose row 1 has 12 pixel events and whose row 2 has one at
     pixel 50, then a frame of two 200-pixel rows that meets every rule. Every event of the early frame waits
-    behind the packet, so row 2's pixel 50 finds 16 events waiting and is discarded with the rest of its row."""
+    behind the packet, so row 2's pixel 50 finds 16 events waiting and is discarded with the rest of its row.
+    `row_events` gives the pixels of rows 1 and 2 that follow a gap, and `pixel` the one that is discarded."""
     stimulus = Stimulus()
     reset_setting = model.RESET_LINE_SETTING
     long_setting = model.LineSetting(32767, 0)
@@ -1862,18 +1864,20 @@ def case_setting_early_discard():
 
     # Fall to the reset setting 7 cycles before the early frame, whose rows have 8-cycle beats and 20-cycle gaps
     stimulus.schedule(DISCARD_FALL, model.RESET_LINE_PERIOD, 0)
-    gap_places = ([], list(range(8, DISCARD_WIDTH, 8)), [DISCARD_PIXEL])
+    gap_places = ([], *row_events)
     scene = Scene(492, DISCARD_WIDTH, len(gap_places), background=4.5)
     scene.add(20, 40, 9.0)
     ticks = [DISCARD_FRAME_START + model.SHORTEST_LINE * row for row in range(scene.rows)]
+    row_gaps = []
     for row, (tick, places) in enumerate(zip(ticks, gap_places)):
         gaps = [DISCARD_GAP if x + 1 in places else 8 for x in range(scene.width - 1)]
+        row_gaps.append(gaps)
         stimulus.row(tick, scene.beats(row), spaced_arrivals(gaps), frame_start=row == 0)
 
     # Check that the FIFO discards row 2's pixel 50 alone. Every beat taken before it left before the fall or
     # is more than 2 cycles from its D, so freeing entries 2 cycles early (Interface, Output beats) and the
     # early frame's wait behind the packet give the same 16 waiting events.
-    discarded = ticks[2] + 8 * (DISCARD_PIXEL - 1) + DISCARD_GAP
+    discarded = ticks[2] + sum(row_gaps[2][:pixel])
     taken = model.take_beats(stimulus.ordered())
     assert [beat.cycle for beat in taken.event_discards] == [discarded], taken.event_discards
     assert all(output.output_cycle < DISCARD_FALL or output.output_cycle > discarded + 2
@@ -1888,6 +1892,14 @@ def case_setting_early_discard():
         stimulus.row(tick, scene.beats(row), gapped_arrivals(rng, scene.width, 1)[0], frame_start=row == 0)
         tick += reset_setting.line_periods[(row + 1) % 2]
     return stimulus
+
+
+# Row 2 of setting_early_discard_kept has a kept pixel event at pixel 30 before the discarded one at 60, so
+# its row stops at a position that a pixel event carries, not its line start
+def case_setting_early_discard_kept():
+    """setting_early_discard with 11 pixel events in row 1 and events at pixels 30 and 60 in row 2, of which
+    the FIFO keeps the first and discards the second."""
+    return case_setting_early_discard((list(range(8, 96, 8)), [30, 60]), 60)
 
 
 # Far-late row of the late_tail cases: the word whose last pixel comes after 48j + 890, and how many cycles
@@ -2003,7 +2015,7 @@ FREE_DATA_CASES = {"setting_early_drop", "setting_early_drop_300", "setting_earl
                    "line_end_missing_full", "line_end_missing_last", "free_early", "setting_early_long",
                    "setting_early_events", "setting_early_events_27044", "setting_early_twice", "setting_early_bound",
                    "setting_early_codes", "setting_early_pending", "setting_early_claim",
-                   "setting_early_discard"}
+                   "setting_early_discard", "setting_early_discard_kept"}
 
 
 def mark_free(stream):
@@ -2487,6 +2499,7 @@ CASE_BUILDERS = {
     "setting_early_pending": case_setting_early_pending,
     "setting_early_claim": case_setting_early_claim,
     "setting_early_discard": case_setting_early_discard,
+    "setting_early_discard_kept": case_setting_early_discard_kept,
     "late_tail": case_late_tail,
     "late_tail_300": lambda: case_late_tail(300, 40),
     "late_tail_310": lambda: case_late_tail(310, 20),
