@@ -704,7 +704,7 @@ line_setting    2              the schedule packet's limits and the word deadlin
 Mutants of the line period setting
 ----------------------------------
 
-The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 72 mutants by hand: 52 of that logic, 17 of the early-frame handling and 3 survivors of the sign-off command's draw on release 1.8, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
+The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 78 mutants by hand: 52 of that logic, 23 of the early-frame handling and 3 survivors of the sign-off command's draw on release 1.8, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
 
 Each block of the list gives the mutant's name, its file, a text that must occur exactly once in that file, the text that replaces it, its runs and a description. A block may also give a reason under ``equivalent``, and you must write one only where the mutant changes no output. The script fails when a mutant survives without a reason, and also when a mutant with a reason is caught.
 
@@ -718,7 +718,7 @@ Target                       Succeeds when
                              output and has no reason, and reports it as a survivor
 ============================ ==================================================================
 
-``make mutants-setting`` on release 1.8 took 4 min 39 s with 4 threads. It caught 53 of the 72 mutants and accepted 17 with a reason, and ``coded_exact`` and ``pending_off`` are open, so the target fails (run 76, and Mutants of the early-frame logic below). ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
+``make mutants-setting`` on release 1.9 took 6 min 37 s with 4 threads. It caught 59 of the 78 mutants and accepted 17 with a reason, and ``coded_exact`` and ``pending_off`` are open, so the target fails (run 79, and Mutants of the early-frame logic below). ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
 
 ============================= ======================================== ============================
 Mutant                        Change                                   Result
@@ -937,7 +937,7 @@ Case                           Beats   What it sends
 
 In the two events cases every pixel after a long gap or after the packet is a timestamped event. The generator stops unless at most 16 events arrive within any 98,601 cycles, so that none is discarded however long the early beats wait, and these cases send at most 15. The packet inside the early row sets the values of the last frame, which the model renders with them.
 
-``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far`` and the four cases of the early-frame mutants below, twenty-seven in all, and ``make four-state-setting`` (and so CI) runs them all. You can run one with ``make four-state-case-NAME``. On release 1.8's RTL every case passes in four states and from every two-state start (runs 71, 74 and 75). The early frames leave in order and none before D, at most this long after it:
+``EARLY_AND_LINE_END_CASES`` in ``verify.mk`` lists these twenty-two cases with ``setting_early_far`` and the four cases of the early-frame mutants below, twenty-seven in all, and ``make four-state-setting`` (and so CI) runs them all. You can run one with ``make four-state-case-NAME``. On release 1.9's RTL every case passes in four states and from every two-state start (run 79). The early frames leave in order and none before D, at most this long after it:
 
 ============================== ==============================
 Case                           Largest wait after D (cycles)
@@ -955,7 +955,7 @@ Case                           Largest wait after D (cycles)
 ``setting_early_twice``        24,996
 ============================== ==============================
 
-Release 1.7's RTL failed ten of these cases. It lost most of the early frame's beats, and in ``setting_early_later`` the frames after the early one sent their line starts alone (runs 69 and 70 give the first errors). ``SETTING_MISSES`` lists the cases that fail on the RTL, and ``make setting-misses`` runs them outside CI. For release 1.8 it holds the four cases of Far-late rows and discarded events, below.
+Release 1.7's RTL failed ten of these cases. It lost most of the early frame's beats, and in ``setting_early_later`` the frames after the early one sent their line starts alone (runs 69 and 70 give the first errors). ``SETTING_MISSES`` lists the cases that fail on the RTL, and ``make setting-misses`` runs them outside CI. The list is empty for release 1.9. Release 1.8's RTL failed the four cases of Far-late rows and discarded events, below (run 78).
 
 Known weaknesses of these cases:
 
@@ -966,8 +966,7 @@ Known weaknesses of these cases:
 - The rows without a line end are all on time, with beats 7 cycles apart. No other spacing was run.
 - ``setting_early_twice`` passes on release 1.7's RTL, so it shows no fault of that RTL. Its falls of D are too small for an early frame of the size that fails.
 - The early cases judge the order and the earliest time of the early beats, not how fast their wait shrinks. The ``early:`` line gives only the largest wait.
-- The design's assertion that a synthesized pixel waits at its output time is off from an event that leaves late until the output side and the view side are idle, so it judges nothing in an early frame.
-- A row in which the FIFO discarded an event and whose fillers lost their gap codes stops at its last event that left, so the coded pixels before the discarded event are lost. ``setting_early_discard`` shows this on release 1.8's RTL (Far-late rows and discarded events, below).
+- The design's two assertions on output times (a synthesized pixel waits at its output time, and no due event waits for the row being replayed) are off in late mode, from an event that leaves late until the output side and the view side are idle, so they judge nothing in an early frame.
 - Only ``setting_early_bound`` brings a code-less pixel within 9 cycles per pixel of its row's last event. In the other cases such pixels leave thousands of cycles after their D (a count in a copy of ``output_timing``, run 71).
 
 Mutants of the early-frame logic
@@ -1029,11 +1028,15 @@ Case                        Beats   What it sends
                                     beats 16,296 cycles apart. Row 1 has a 20-cycle gap before each of pixels
                                     8, 16, ..., 96 and row 2 one before pixel 50. A frame of two rows of 200
                                     pixels from edge 278,554 meets every rule.
+``setting_early_discard_    762     the same with row 1's gaps before pixels 8, 16, ..., 88 (11 pixel events)
+kept``                              and row 2's before pixels 30 and 60. The FIFO keeps row 2's event at
+                                    pixel 30 and discards the one at pixel 60, so the row stops at a
+                                    position that a pixel event's entry carries.
 =========================== ======= ==========================================================================
 
 In the ``late_tail`` cases rows 0 and 1 are loose (3,840 beats). Rows 2 and 3 and the next frame are kind 1, judged exactly on time, sideband bits and the model's pixel values. ``setting_early_discard`` starts 49,394 cycles earlier than the fall of D allows, so every event of its early frame waits behind the packet, which leaves at edge 262,576. When row 2's pixel 50 arrives, 16 events wait: the packet, three line starts and the 12 pixel events of row 1. The FIFO discards it, and the model leaves pixels 50 to 99 out. The bench expects row 2's line start and pixels 1 to 49 in order and none before D, as for any early frame, and any beat of pixels 50 to 99 fails as unexpected. The frame after it is judged exactly.
 
-``EARLY_AND_LINE_END_CASES`` also lists these four cases, so that ``make four-state-setting`` and CI run them once they pass. Each fails on release 1.8's RTL in four states and in two states from all zeros, and stands in ``SETTING_MISSES`` (run 78):
+``EARLY_AND_LINE_END_CASES`` also lists these five cases, so ``make four-state-setting`` and CI run them. Each fails on release 1.8's RTL in four states and in two states from all zeros (runs 78 and 79), and passes on release 1.9's (run 79):
 
 =========================== ============================================================================
 Case                        First error on release 1.8's RTL
@@ -1046,9 +1049,12 @@ Case                        First error on release 1.8's RTL
 ``setting_early_discard``   ``ERROR: cycle 327754: beat of input cycle 196582, in a frame that starts
                             early, has not left in order``, row 2's pixel 1. Pixels 1 to 49 of row 2
                             are missing, and the next frame is exact.
+``setting_early_discard_    ``ERROR: cycle 327754: beat of input cycle 196834, in a frame that starts
+kept``                      early, has not left in order``, row 2's pixel 31. Pixels 31 to 59 are
+                            missing (733 of 762 beats seen), because the row stopped at its kept event.
 =========================== ============================================================================
 
-``make setting-misses`` ran the four cases in 15 s. Each failing case stops after its four-state run and its first two-state run. Every simulation of these cases takes 1 to 2 s, so once they pass they will add about 50 s to ``make four-state-setting``.
+Each case takes about 6 s in ``make four-state-setting`` with its six simulations (run 79).
 
 ``make bench-loose-bad`` shows the loose judging failing. It writes ``loose_tail`` (``late_tail`` with word 100 late by 408 cycles and its last beat 1,000 cycles before row 2's line start) into the build folder and runs it on ``rtl/``, where it must pass. It then runs ``loose_tail_dropped``, the same stimulus with the far-late row left out of the expected beats. Row 0's beats fill the loose window, and row 1's 1,920 beats must fail as unexpected:
 

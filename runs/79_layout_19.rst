@@ -1,5 +1,5 @@
 Release 1.9: the rows after a far-late row, the stop of a cut row, and the layout
-================================================================================
+=================================================================================
 
 Runs: the RTL of commit da6a49f in four states and from five two-state starts (every early-frame, line-end, late-window, cut-window and FIFO case of ``four-state-setting``, then the five cases of run 78 and ``setting_early_discard_kept``), ``make mutants-setting``, and synthesis and layout through GDS with ``make gds`` at 800 ps with 8 threads in a build folder of its own. ``scripts/placed_paths.tcl`` then ran on the placed database at SS with ``constraints/func_1250.sdc``.
 
@@ -40,18 +40,18 @@ Synthesis gave 66,378 standard cells (66,402 instances with the SRAMs), 384 more
 
   [FLOW-040] 66402 cells, 22408 of them registers, area 63977.7; the clock of 800 ps is met with 20 ps to spare
 
-======================================== ======================= =======================
-Figure                                   Release 1.8 (run 71)    da6a49f
-======================================== ======================= =======================
-Synthesized cells                        65,994                  66,378
-``u_output``                             4,063                   4,199
-Placed, worst (plane bus, pin to pin)    -25.9 ps                -25.9 ps
-Placed, worst register path              +16.3 ps                +6.8 ps (``u_synthesis``)
-Placed, ``u_output``                     +26.7 ps (``event_due``) +8.2 ps (``event_due``)
-Placed cells with spares                 86,895                  88,688
-Standard cell area with spares           14,828.6 um2            14,892.9 um2
-Hold delay cells                         8,074                   8,639
-======================================== ======================= =======================
+======================================== ========================= =========================
+Figure                                   Release 1.8 (run 71)      da6a49f
+======================================== ========================= =========================
+Synthesized cells                        65,994                    66,378
+``u_output``                             4,063                     4,199
+Placed, worst (plane bus, pin to pin)    -25.9 ps                  -25.9 ps
+Placed, worst register path              +16.3 ps                  +6.8 ps (``u_synthesis``)
+Placed, ``u_output``                     +26.7 ps (``event_due``)  +8.2 ps (``event_due``)
+Placed cells with spares                 86,895                    88,688
+Standard cell area with spares           14,828.6 um2              14,892.9 um2
+Hold delay cells                         8,074                     8,639
+======================================== ========================= =========================
 
 The routed DEF has the SHA-256 cc5fa2d17c1a3f2a..., with 0 router violations and 0 antenna violations. Synthesis and layout took about 8 minutes with 8 threads, beside the case runs. A second build with 4 threads was not run here, and the clean sign-off run rebuilds it from the commit.
 
