@@ -650,7 +650,7 @@ At the reset setting a 1080p60 source at 1.25 GHz is outside the rules. Its line
 Sizes
 -----
 
-The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 65,994 standard cells of 10,959 um2 in release 1.8 (run 71), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2, release 1.5 to 63,709 and release 1.6 to 64,313. Release 1.6 added 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Release 1.7 adds 587, of which 153 are in ``u_output`` (the second waiting row and the lost line starts) and 160 in ``u_line_store`` (the part word's write at a tick). ``u_synthesis``, whose RTL did not change, comes out 277 cells larger, because synthesis builds its logic differently within the new netlist. Release 1.8 adds 1,094 to release 1.7's 64,900. Of them 1,054 are in ``u_output`` (97 registers): the four waiting rows and their claim by row number, the hold of a due event behind the row before it, the bound of the pixels without a gap code and the look at the FIFO entry behind the head. ``u_event_stage`` gains 46 and ``u_synthesis`` comes out 125 smaller, although its tail count and marks grow. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.8's (run 71), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
+The requirements' figure of 48,000 standard cells is an estimate, and so is the plan's 57,000 at 8 lanes. The planned size replaces both. It is the synthesized count at ``LANES`` = 8, the lowest accepted value: 66,378 standard cells of 11,004 um2 in release 1.9 (run 79), and 24 SRAM macros of 53,833 um2. Release 1.1 synthesized to 63,659 cells of 10,598 um2, release 1.5 to 63,709 and release 1.6 to 64,313. Release 1.6 added 604 cells for the line period setting, most of them in ``u_config`` and ``u_output`` (run 53). Release 1.7 adds 587, of which 153 are in ``u_output`` (the second waiting row and the lost line starts) and 160 in ``u_line_store`` (the part word's write at a tick). ``u_synthesis``, whose RTL did not change, comes out 277 cells larger, because synthesis builds its logic differently within the new netlist. Release 1.8 adds 1,094 to release 1.7's 64,900. Of them 1,054 are in ``u_output`` (97 registers): the four waiting rows and their claim by row number, the hold of a due event behind the row before it, the bound of the pixels without a gap code and the look at the FIFO entry behind the head. ``u_event_stage`` gains 46 and ``u_synthesis`` comes out 125 smaller, although its tail count and marks grow. Release 1.9 adds 384 to release 1.8's 65,994. ``u_output`` gains 136 (13 registers) for the stop position of a row with a discarded event and the late mode's hold on the bound, and ``u_synthesis``, whose RTL did not change, comes out 121 larger. Nothing was padded or cut to approach the estimate. Release 1.0 synthesized to 63,290 cells of 10,538 um2 (runs 01 and 11). Release 1.1 adds 234 clock gates (the SRAM gates, the synthesis stages and the line store read registers) and their enables. Areas are the LEF sizes of the cells and macros. The table's figures are release 1.9's (run 79), and ``make size-breakdown`` prints them from the netlist and the routed DEF. When later work moves them, this section is updated with the run that made the new figures.
 
 Release 1.2 is an ECO on release 1.1's routed layout (*Release 1.2 ECO*), so its planned size stays release 1.1's. The ECO adds 168 cells to the routed layout and removes none: 108 cells of the sample limit in ``u_synthesis`` (``u_synthesis.sample_limit_*``, 27 for each of the four samples) and 60 input buffers at the pins (``*_pin_buffer``, BUFx4). Its routed count is 82,406 (run 28). The patched RTL synthesized alone gives 63,641 cells (sign-off size, run 28), and that netlist serves only as the reference of the ECO's equivalence check.
 
@@ -663,27 +663,27 @@ Every flip-flop that synthesis may use has only an inverted output (QN), so a re
 Unit                 Cells   Registers Polarity   Clock  Logic   Area (um2)
                                        inverters  gates
 ==================== ======= ========= ========== ====== ======= ==========
-``u_synthesis``      16,886  5,097     4,546      328    6,915   2,669.6
-``u_reverse``        13,286  4,175     2,930      259    5,922   2,141.1
-``u_forward``        7,435   2,651     1,706      24     3,054   1,249.3
-``u_cost_store``     5,359   2,118     1,351      23     1,867   934.1
-``u_check``          5,288   2,143     632        387    2,126   991.1
-``u_view_disparity`` 4,836   1,508     135        35     3,158   770.3
-``u_output``         4,063   1,300     227        168    2,368   708.0
-``u_census``         2,698   1,141     616        26     915     474.7
-``u_line_store``     1,655   602       316        54     683     288.2
-``u_view_read``      1,046   541       410        78     17      198.2
-``u_input``          648     288       17         30     313     122.1
-``u_config``         527     185       17         28     297     90.9
-``u_reorder``        401     140       154        27     80      64.0
-``u_event_stage``    267     122       61         18     66      50.3
-``u_core_schedule``  248     146       88         0      14      47.6
+``u_synthesis``      17,007  5,097     4,476      328    7,106   2,683.2
+``u_reverse``        13,294  4,175     2,901      259    5,959   2,143.2
+``u_forward``        7,477   2,651     1,718      24     3,084   1,253.3
+``u_cost_store``     5,361   2,118     1,351      23     1,869   934.4
+``u_check``          5,296   2,143     633        387    2,133   992.7
+``u_view_disparity`` 4,893   1,508     134        35     3,216   773.9
+``u_output``         4,199   1,313     230        186    2,470   725.2
+``u_census``         2,699   1,141     618        26     914     475.5
+``u_line_store``     1,652   602       315        54     681     288.0
+``u_view_read``      1,046   541       410        78     17      198.1
+``u_input``          646     288       16         30     312     121.8
+``u_config``         524     185       15         28     296     90.8
+``u_reorder``        401     140       155        27     79      64.0
+``u_event_stage``    267     122       61         18     66      50.2
+``u_core_schedule``  248     146       88         0      14      47.7
 ``u_east_schedule``  208     110       96         0      2       36.4
 ``u_census_stage``   192     88        88         14     2       33.4
-``u_pass_schedule``  83      25        1          5      52      13.7
+``u_pass_schedule``  85      25        0          5      55      13.9
 ``u_reset``          19      15        4          0      0       4.6
-top's own cells      849     0         505        0      344     71.7
-Total                65,994  22,395    13,900     1,504  28,195  10,959.2
+top's own cells      864     0         503        0      361     73.6
+Total                66,378  22,408    13,812     1,522  28,636  11,003.9
 ==================== ======= ========= ========== ====== ======= ==========
 
 What placement and routing add
@@ -735,6 +735,11 @@ Release 1.8
 ~~~~~~~~~~~
 
 Release 1.8 is a new base-layer layout closed at 800 ps, of release 1.7's RTL with the output side and the view side that keep every beat of a frame that starts early (Output timing). Its planned size is its synthesized count, 65,994 cells of 10,959 um2 with 22,395 registers (``make size-breakdown`` on run 71's layout). The layout adds 20,089 cells, among them 8,074 hold delay cells, 2,603 clock tree buffers, 4,976 buffers of the timing-driven placement and 4,478 of the setup repair, and the spares bring the placed count to 86,895 cells of 14,828.6 um2, against 15,300 um2 (1.25 GHz grade).
+
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9 is a new base-layer layout closed at 800 ps, of release 1.8's RTL with the output side's late mode holding code-less pixels to the bound and the stop of a row with a discarded event (Output timing). Its planned size is its synthesized count, 66,378 cells of 11,004 um2 with 22,408 registers (``make size-breakdown`` on run 79's layout). The layout adds 21,498 cells, among them 8,639 hold delay cells, 2,393 clock tree buffers, 4,669 buffers of the timing-driven placement and 4,868 of the setup repair, and the spares bring the placed count to 88,688 cells of 14,892.9 um2, against 15,300 um2 (1.25 GHz grade).
 
 Units and their interfaces
 --------------------------
