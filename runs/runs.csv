@@ -80,3 +80,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 78_late_tail_and_discard_cases,2026-12-25,a9c06fd,bench,,,,,,,,four cases of two faults of release 1.8 RTL with the simulator in four states and two: late_tail late_tail_300 late_tail_310 (a full-width row whose word 280 300 or 310 ends after 48j + 890 and whose last beat comes 45 40 or 20 cycles before the next line start) fail from row 2 line start at cycle 81811 with 1684 to 1706 beats missing; setting_early_discard (an early frame whose row 2 pixel 50 finds 16 events waiting) misses pixels 1 to 49 of row 2 from cycle 327754; all four in SETTING_MISSES (make setting-misses 15 s); new loose kind 5 for a far-late row and the row before it with make bench-loose-bad (5.7 s) in CI; four-state-setting passes (314 s); make ci not run
 79_layout_19,2026-12-25,da6a49f,gds,,,,0,0,88688,14893,release 1.9 RTL: code-less pixels keep the 9-cycle bound only in late mode and a row with a discarded event stops at that event's position kept in the last kept event's FIFO entry; new assertion that no due event waits outside late mode; 66378 synthesized cells (u_output 4063 to 4199); placed -25.9 ps (plane bus) and registers +6.8 ps; DEF cc5fa2d1...; the five cases of run 78 and setting_early_discard_kept pass; make mutants-setting 59 of 78 caught 17 accepted 2 open
 80_record_19,2026-12-25,da6a49f,signoff,39.3,0.0,8.6,,0,88688,14893,--record with bench size placement routing power slack constrained exceptions goals at both grades: every check passed; 98.53 / 87.10 mW; cells 27.38 / 24.14 mW (goals 28.0 / 24.6); setup +39.3 / +60.3 ps; hold +8.6 ps
+82_steady_power_19,2026-12-25,da6a49f,signoff,,,,,,88688,14893,make workload-power-steady at both grades on release 1.9's layout: 113.32 / 100.11 mW in the steady lines; standard cells 40.96 / 36.09 mW (goals 28.0 / 24.6)
