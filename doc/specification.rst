@@ -538,7 +538,7 @@ M1 and M2 carry the follow-pin rails. M5 vertical and M6 horizontal straps cover
 Power
 -----
 
-Sign-off estimates power on the sustained workload at TT, in mode ``func``, from the activity of a zero-delay run of the final netlist. It averages the whole run, and the workload's five rows spend most of it in ramp and drain, so lines in which a row arrives, one is in its passes and one leaves draw more. On release 1.8 the standard cells draw 40.0 mW at 1.25 GHz and 35.3 mW at 1.1 GHz in the workload's steady lines, against 26.3 and 23.2 mW over the whole run (runs 77 and 73). ``make workload-power-steady`` and ``make raster-power-steady`` give these figures. Its total is the instances' own power plus the macro power that the limits give for the static drop (3.0, 1.6 and 0.8 mW per 256x256, 256x128 and 256x64 macro, 58.6 mW for the 24), which it adds to each macro. Its macro figure is the SRAM views' own power plus the same 58.6 mW. The standard cells' power is the total less the macro figure. ``make power-table`` prints this split by class and unit from a sign-off run, with the share of flip-flops behind a clock gate and each unit's enable duty.
+Sign-off estimates power on the sustained workload at TT, in mode ``func``, from the activity of a zero-delay run of the final netlist. It averages the whole run, and the workload's five rows spend most of it in ramp and drain, so lines in which a row arrives, one is in its passes and one leaves draw more. On release 1.9 the standard cells draw 41.0 mW at 1.25 GHz and 36.1 mW at 1.1 GHz in the workload's steady lines, against 27.4 and 24.1 mW over the whole run (runs 82 and 80). ``make workload-power-steady`` and ``make raster-power-steady`` give these figures. Its total is the instances' own power plus the macro power that the limits give for the static drop (3.0, 1.6 and 0.8 mW per 256x256, 256x128 and 256x64 macro, 58.6 mW for the 24), which it adds to each macro. Its macro figure is the SRAM views' own power plus the same 58.6 mW. The standard cells' power is the total less the macro figure. ``make power-table`` prints this split by class and unit from a sign-off run, with the share of flip-flops behind a clock gate and each unit's enable duty.
 
 ================================ =========== ===========
 Part (mW)                        Release 1.0 Release 1.1
