@@ -1,7 +1,7 @@
 Releases
 ========
 
-``stereo_rerender`` has been released nine times, as releases 1.0 to 1.8. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone, with the lock and the record compared, and releases 1.0 to 1.6 also by a release run with the release bars. Releases 1.5 to 1.8 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5, 1.6, 1.7 and 1.8 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
+``stereo_rerender`` has been released ten times, as releases 1.0 to 1.9. A release is a commit of this repository. It holds the RTL, constraints, flow, the project's checks and the documents, and the GDS, LEF, Liberty models, netlist, SPEF, constraints and pin order are rebuilt from it. Every release was signed off at 1.1 GHz (909 ps) by a full sign-off from a clean clone, with the lock and the record compared, and releases 1.0 to 1.6 also by a release run with the release bars. Releases 1.5 to 1.9 were signed off in the same way at 1.25 GHz (800 ps) as well, each on its own layout. Releases 1.0, 1.1, 1.3, 1.5, 1.6, 1.7, 1.8 and 1.9 are layouts built from RTL. Releases 1.2 and 1.4 are ECOs on the routed layout of the release before them.
 
 Release history
 ---------------
@@ -454,3 +454,40 @@ The routed DEF has the SHA-256 a1e12ba2f00facd8..., built in the working build (
 Rebuild release 1.8 from a clean clone of its commit with ``make signoff``, as for release 1.7. It is a new layout, so main holds no ECO stage. The ECO stages of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646, outside the build and CI.
 
 Release 1.8 leaves open two mutants of its early-frame logic that survive every case without a reason (``coded_exact`` and ``pending_off``, runs 74 and 75, and a row in ``signoff/pending``), the weaknesses of the early-frame handling listed in *Verification*, the scan patterns of its chains, the 74.25 MHz rasters, the standard cell power of steady lines above both grades' goals (40.0 mW at 1.25 GHz and 35.3 mW at 1.1 GHz, run 77), and the items carried from earlier releases (README, Status).
+
+Release 1.9
+-----------
+
+Release 1.9 is the commit that adds this section. It mends two faults of release 1.8's RTL in the output side, with no new feature (*Specification*, Output timing). After a row later than 48j + 890 whose tail the next tick cut off, a filler without a gap code waited for the 9-cycle bound that serves frames starting early, and every later row of the frame left hundreds of cycles late behind it. In a frame that starts early, a row in which the FIFO discarded a pixel event stopped at its last kept event and lost the code-less pixels before the discarded one. Release 1.9 holds code-less pixels to the bound only in late mode, checks with a second assertion that outside late mode no due event waits for the row before it, and keeps the position of a row's first discarded event in the FIFO entry of its last kept event, where the row stops. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 GHz (run 81)
+     - 1.25 GHz (run 81)
+   * - Setup slack at SS in ``func``
+     - +60.3 ps (plane bus)
+     - +39.3 ps (plane bus)
+   * - Hold slack at FF
+     - +8.6 ps
+     - +8.6 ps
+   * - Power on the workload at TT (estimate)
+     - 87.10 mW
+     - 98.53 mW
+   * - Standard cell power
+     - 24.14 mW
+     - 27.38 mW
+   * - Standard cell area with the spares
+     - 14,892.9 um2
+     - 14,892.9 um2
+   * - Cells, synthesized and placed with the spares
+     - 66,378 and 88,688
+     - the same layout
+
+The routed DEF has the SHA-256 cc5fa2d17c1a3f2a..., built in a build folder of its own (run 79) and again in the clean clone of run 81. Run 80 renewed the record with the figure checks, because the hold slack, the standard cell power and the wire length moved. Run 81 ran ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` from a clean clone of bc201e8 in the project's folder, which rebuilt the DEF byte for byte. @@REL81 Run 82 measured the steady lines' power on the same layout. ``make release`` was not run on release 1.9.
+
+Rebuild release 1.9 from a clean clone of its commit with ``make signoff``, as for release 1.8, with nothing heavy running beside it. It is a new layout, so main holds no ECO stage. The ECO stages of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646, outside the build and CI.
+
+Release 1.9 leaves open the two mutants of release 1.8's early-frame logic that survive every case without a reason (``coded_exact`` and ``pending_off``, run 79, and a row in ``signoff/pending``), the weaknesses of the early-frame handling listed in *Verification*, the scan patterns of its chains, the 74.25 MHz rasters, the standard cell power of steady lines above both grades' goals (41.0 mW at 1.25 GHz and 36.1 mW at 1.1 GHz, run 82), and the items carried from earlier releases (README, Status).

@@ -170,6 +170,8 @@ The sign-off command's own proof did not decide either within its time limit, so
 
 On release 1.8 the sign-off command's draw left three of its 30 mutants alive, and the last section of ``tests/mutants_setting.txt`` lists all three, so every run of ``make mutants-setting`` plants them. ``path_minimum_bit6`` and ``input_count_reset`` are the two survivors above and are accepted with the same reasons, and a monitor of ``path_minimum`` on 20 runs (the twelve sign-off runs among them) never saw it above 16. The third, ``flush_data_inverted``, inverts ``write_now`` in the line store's flush flag and is caught by ``line_end_missing``, because the part word of the row without a line end then takes the pixels and gap code of slot 0 from the next row's first beat, and the output side misses pixels at their output time.
 
+On release 1.9 the draw left four of its 30 mutants alive (run 81, 1.25 GHz run). Three are release 1.8's. The fourth holds bit 3 of ``head_wait`` at 1 where ``output_timing`` sets ``due_late``, so every event that leaves counts as late and late mode follows the first event of any frame. The sign-off bench's runs hold no code-less pixel, so nothing shows it there. ``tests/mutants_setting.txt`` lists it as ``due_late_always``, and ``late_tail`` catches it at row 2's line start, because the far-late row's code-less filler then waits for the 9-cycle bound. The control draw left one of 20 alive, ``rst_n`` of ``u_output`` held high for the waiting rows' numbers, as on release 1.8.
+
 On release 1.2's patched RTL, with its twelve runs, sign-off run 28 measured 99.1% of lines and 98.7% of branches and caught 28 of 30 drawn mutants and 20 of 20 in control logic. The same two mutants survive, for the same reasons. On release 1.3's RTL, with its twelve runs and the bench's range and cut-off checks, sign-off run 33 measured 99.6% of lines (1,682 of 1,689) and 99.4% of branches (685 of 689), and caught 28 of 30 drawn mutants and 20 of 20 in control logic, with the same two survivors.
 
 With ``lowbits`` added, ``signoff run signoff/stereo_rerender.toml --only bench,coverage`` passed all eleven runs at the same 99.1% of lines and 98.6% of branches. ``lowbits`` also passed on the synthesized and the final netlist from the four starts of the sign-off command's netlist check (three random and all ones). These eight runs were made by hand with the netlist benches that the full sign-off run in ``build/signoff_full/gatesim/`` had built, as its ``.cmd`` files give them but with ``+test=lowbits``, and took 20 s each on the synthesized and 74 s each on the final netlist. Run 22 drew the mutants again with ``lowbits`` among the runs.
@@ -487,40 +489,40 @@ Case                     Line periods     Beat gaps  L       E     D        Beat
 
 At 1.25 GHz the worst word of each row ends 202 cycles after 48j + 640, within the 224 of E. The other cases test the setting where it meets traffic:
 
-=========================== ========= ==================================================================
-Case                        Beats     What it checks
-=========================== ========= ==================================================================
-``setting_change``          3,461     a frame at the reset setting with a schedule packet (L = 19,559)
-                                      between two beats of row 1, which ends no row, a later packet
-                                      (L = 22,226, E = 224) one line period after the last row while its
-                                      rows still drain, a frame on 22,222-cycle lines whose rows 1 and 2
-                                      end their worst word 224 and 120 cycles after 48j + 640, and a
-                                      packet back to the reset setting in its blanking with a frame after
-                                      it. D falls by 17,778 cycles there, and the frame starts exactly
-                                      17,785 cycles after the last beat before it, so that beat leaves 7
-                                      cycles before the frame start.
-``setting_reset``           592       a frame at L = 19,559 reset in the middle of row 3, a frame at the
-                                      reset setting whose frame-start beat is the first beat that the
-                                      port can take after reset, a packet at L = 19,559 in its blanking
-                                      and a second reset, then a schedule packet (L = 18,522, E = 224)
-                                      at the first edge after that reset and a frame at that setting
-``setting_limits``          11,523    L = 1,000 and E = 511, taken as 16,300 and 0, then L = 16,400 and
-                                      E = 300 with bit 15 and bits 25 to 39 set, taken as 16,400 and 100,
-                                      each before a frame of 3 full rows. A pass delay above its limit
-                                      would end the passes of a full row after the next tick. Rows 1
-                                      and 2 of the second frame end their worst word exactly at
-                                      48j + 740, late for E = 0 and on time at E = 100.
-``setting_late``            11,522    a frame of 4 full rows on the 1080p60 raster at 1.25 GHz (L =
-                                      18,522, E = 224) whose row 2 ends its worst word at 48j + 890,
-                                      26 cycles after its deadline, the most that the late-row outcomes
-                                      allow at E = 224. Row 1 leaves as its input pair, row 2 is not
-                                      specified, and a frame of 2 rows after the blanking leaves correct.
-``short_internal_later``    2,254     a frame of 16 rows of 96 pixels that writes every ring position,
-                                      then the ``short_internal`` frame, whose internal tick takes a
-                                      position that now holds words of a row of the first frame, then a
-                                      frame of full rows. The second frame is not specified, and every
-                                      other beat is.
-=========================== ========= ==================================================================
+============================== ========= ==================================================================
+Case                           Beats     What it checks
+============================== ========= ==================================================================
+``setting_change``             3,461     a frame at the reset setting with a schedule packet (L = 19,559)
+                                         between two beats of row 1, which ends no row, a later packet
+                                         (L = 22,226, E = 224) one line period after the last row while its
+                                         rows still drain, a frame on 22,222-cycle lines whose rows 1 and 2
+                                         end their worst word 224 and 120 cycles after 48j + 640, and a
+                                         packet back to the reset setting in its blanking with a frame after
+                                         it. D falls by 17,778 cycles there, and the frame starts exactly
+                                         17,785 cycles after the last beat before it, so that beat leaves 7
+                                         cycles before the frame start.
+``setting_reset``              592       a frame at L = 19,559 reset in the middle of row 3, a frame at the
+                                         reset setting whose frame-start beat is the first beat that the
+                                         port can take after reset, a packet at L = 19,559 in its blanking
+                                         and a second reset, then a schedule packet (L = 18,522, E = 224)
+                                         at the first edge after that reset and a frame at that setting
+``setting_limits``             11,523    L = 1,000 and E = 511, taken as 16,300 and 0, then L = 16,400 and
+                                         E = 300 with bit 15 and bits 25 to 39 set, taken as 16,400 and 100,
+                                         each before a frame of 3 full rows. A pass delay above its limit
+                                         would end the passes of a full row after the next tick. Rows 1
+                                         and 2 of the second frame end their worst word exactly at
+                                         48j + 740, late for E = 0 and on time at E = 100.
+``setting_late``               11,522    a frame of 4 full rows on the 1080p60 raster at 1.25 GHz (L =
+                                         18,522, E = 224) whose row 2 ends its worst word at 48j + 890,
+                                         26 cycles after its deadline, the most that the late-row outcomes
+                                         allow at E = 224. Row 1 leaves as its input pair, row 2 is not
+                                         specified, and a frame of 2 rows after the blanking leaves correct.
+``short_internal_later``       2,254     a frame of 16 rows of 96 pixels that writes every ring position,
+                                         then the ``short_internal`` frame, whose internal tick takes a
+                                         position that now holds words of a row of the first frame, then a
+                                         frame of full rows. The second frame is not specified, and every
+                                         other beat is.
+============================== ========= ==================================================================
 
 ``model/make_cases.py --without-schedule --out DIR`` writes the raster cases without the schedule packet, the only form that release 1.5 takes, and expects every row rendered at D = 49,200, which is what a user of release 1.5 expects of the raster. Run 50 ran them on release 1.5's RTL: the 1080p60 raster at 1.1 GHz passed, and the other three failed with 9,252 to 9,405 errors, losing rows 0 and 1 of each frame.
 
@@ -704,7 +706,7 @@ line_setting    2              the schedule packet's limits and the word deadlin
 Mutants of the line period setting
 ----------------------------------
 
-The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 78 mutants by hand: 52 of that logic, 23 of the early-frame handling and 3 survivors of the sign-off command's draw on release 1.8, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
+The sign-off command draws its mutants over all modules, so few of them fall on the logic of the line period setting. ``tests/mutants_setting.txt`` lists 79 mutants by hand: 52 of that logic, 23 of the early-frame handling and 4 survivors of the sign-off command's draws on releases 1.8 and 1.9, and ``tests/mutants_setting.py`` plants each of them in a copy of its file in the build folder and runs the top bench on the copy in two states from all zeros, as ``run_bench_two_state`` in the verification make include does, with ``+period_ns=0.909``. Each mutant names its bench runs, which are tried in order until one fails. A run fails on ``BENCH FAIL``, an error exit of the simulator or a time-out of 300 s. Before any mutant, every run of the list must pass on ``rtl/``, and a mutant whose copy does not build stops the script.
 
 Each block of the list gives the mutant's name, its file, a text that must occur exactly once in that file, the text that replaces it, its runs and a description. A block may also give a reason under ``equivalent``, and you must write one only where the mutant changes no output. The script fails when a mutant survives without a reason, and also when a mutant with a reason is caught.
 
@@ -718,7 +720,7 @@ Target                       Succeeds when
                              output and has no reason, and reports it as a survivor
 ============================ ==================================================================
 
-``make mutants-setting`` on release 1.9 took 6 min 37 s with 4 threads. It caught 59 of the 78 mutants and accepted 17 with a reason, and ``coded_exact`` and ``pending_off`` are open, so the target fails (run 79, and Mutants of the early-frame logic below). ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
+``make mutants-setting`` on release 1.9 took 4 min 58 s with 4 threads. It caught 60 of the 79 mutants and accepted 17 with a reason, and ``coded_exact`` and ``pending_off`` are open, so the target fails (run 81, and Mutants of the early-frame logic below). ``make mutants-setting-bad`` still fails on its list as it should, in 3 s.
 
 ============================= ======================================== ============================
 Mutant                        Change                                   Result
@@ -1008,51 +1010,51 @@ The output of a far-late row and of the row before it is not specified in time e
 
    loose: 3840 beats of rows whose output is not specified, 3839 left before the next fixed beat, 1 did not
 
-=========================== ======= ==========================================================================
-Case                        Beats   What it sends
-=========================== ======= ==========================================================================
-``late_tail``               13,440  ``rst_n`` low at edges 2 to 5, then at the reset setting a frame of four
-                                    rows of 1,920 pixels with line starts at edges 19, 16,315, 32,611 and
-                                    48,907. Rows 0, 2 and 3 have beats 7 to 9 cycles apart. Row 1 sends
-                                    pixels 0 to 1,684 7 cycles apart, pixel 1,685 (the last of word 280)
-                                    14,613 cycles after its line start, 283 cycles past 48j + 890, and the
-                                    rest 7 cycles apart up to 16,251 cycles, 45 before row 2's line start.
-                                    A frame of three rows that meets every rule follows.
-``late_tail_300``           13,440  the same with word 300 late by 168 cycles and the last beat 40 cycles
-                                    before row 2's line start
-``late_tail_310``           13,440  the same with word 310 late by 128 cycles and the last beat 20 cycles
-                                    before row 2's line start
-``setting_early_discard``   752     ``rst_n`` low at edge 2, a schedule packet for L = 32,767 at edge 60 and
-                                    a row of 100 pixels at edge 67, the reset setting's packet at edge
-                                    163,975, then from edge 163,982 three rows of 100 pixels with 8-cycle
-                                    beats 16,296 cycles apart. Row 1 has a 20-cycle gap before each of pixels
-                                    8, 16, ..., 96 and row 2 one before pixel 50. A frame of two rows of 200
-                                    pixels from edge 278,554 meets every rule.
-``setting_early_discard_    762     the same with row 1's gaps before pixels 8, 16, ..., 88 (11 pixel events)
-kept``                              and row 2's before pixels 30 and 60. The FIFO keeps row 2's event at
-                                    pixel 30 and discards the one at pixel 60, so the row stops at a
-                                    position that a pixel event's entry carries.
-=========================== ======= ==========================================================================
+============================== ======= ==========================================================================
+Case                           Beats   What it sends
+============================== ======= ==========================================================================
+``late_tail``                  13,440  ``rst_n`` low at edges 2 to 5, then at the reset setting a frame of four
+                                       rows of 1,920 pixels with line starts at edges 19, 16,315, 32,611 and
+                                       48,907. Rows 0, 2 and 3 have beats 7 to 9 cycles apart. Row 1 sends
+                                       pixels 0 to 1,684 7 cycles apart, pixel 1,685 (the last of word 280)
+                                       14,613 cycles after its line start, 283 cycles past 48j + 890, and the
+                                       rest 7 cycles apart up to 16,251 cycles, 45 before row 2's line start.
+                                       A frame of three rows that meets every rule follows.
+``late_tail_300``              13,440  the same with word 300 late by 168 cycles and the last beat 40 cycles
+                                       before row 2's line start
+``late_tail_310``              13,440  the same with word 310 late by 128 cycles and the last beat 20 cycles
+                                       before row 2's line start
+``setting_early_discard``      752     ``rst_n`` low at edge 2, a schedule packet for L = 32,767 at edge 60 and
+                                       a row of 100 pixels at edge 67, the reset setting's packet at edge
+                                       163,975, then from edge 163,982 three rows of 100 pixels with 8-cycle
+                                       beats 16,296 cycles apart. Row 1 has a 20-cycle gap before each of pixels
+                                       8, 16, ..., 96 and row 2 one before pixel 50. A frame of two rows of 200
+                                       pixels from edge 278,554 meets every rule.
+``setting_early_discard_kept`` 762     the same with row 1's gaps before pixels 8, 16, ..., 88 (11 pixel events)
+                                       and row 2's before pixels 30 and 60. The FIFO keeps row 2's event at
+                                       pixel 30 and discards the one at pixel 60, so the row stops at a
+                                       position that a pixel event's entry carries.
+============================== ======= ==========================================================================
 
 In the ``late_tail`` cases rows 0 and 1 are loose (3,840 beats). Rows 2 and 3 and the next frame are kind 1, judged exactly on time, sideband bits and the model's pixel values. ``setting_early_discard`` starts 49,394 cycles earlier than the fall of D allows, so every event of its early frame waits behind the packet, which leaves at edge 262,576. When row 2's pixel 50 arrives, 16 events wait: the packet, three line starts and the 12 pixel events of row 1. The FIFO discards it, and the model leaves pixels 50 to 99 out. The bench expects row 2's line start and pixels 1 to 49 in order and none before D, as for any early frame, and any beat of pixels 50 to 99 fails as unexpected. The frame after it is judged exactly.
 
 ``EARLY_AND_LINE_END_CASES`` also lists these five cases, so ``make four-state-setting`` and CI run them. Each fails on release 1.8's RTL in four states and in two states from all zeros (runs 78 and 79), and passes on release 1.9's (run 79):
 
-=========================== ============================================================================
-Case                        First error on release 1.8's RTL
-=========================== ============================================================================
-``late_tail``               ``ERROR: cycle 81811: missing beat of input cycle 32611``, row 2's line
-                            start. 1,689 beats are missing and 1,690 unexpected, every beat of rows 2
-                            and 3 off its time. One loose beat of row 1 did not leave before cycle 81,811.
-``late_tail_300``           the same line. 1,684 missing and 1,686 unexpected, two loose beats late.
-``late_tail_310``           the same line. 1,706 missing and 1,711 unexpected, five loose beats late.
-``setting_early_discard``   ``ERROR: cycle 327754: beat of input cycle 196582, in a frame that starts
-                            early, has not left in order``, row 2's pixel 1. Pixels 1 to 49 of row 2
-                            are missing, and the next frame is exact.
-``setting_early_discard_    ``ERROR: cycle 327754: beat of input cycle 196834, in a frame that starts
-kept``                      early, has not left in order``, row 2's pixel 31. Pixels 31 to 59 are
-                            missing (733 of 762 beats seen), because the row stopped at its kept event.
-=========================== ============================================================================
+============================== ============================================================================
+Case                           First error on release 1.8's RTL
+============================== ============================================================================
+``late_tail``                  ``ERROR: cycle 81811: missing beat of input cycle 32611``, row 2's line
+                               start. 1,689 beats are missing and 1,690 unexpected, every beat of rows 2
+                               and 3 off its time. One loose beat of row 1 did not leave before cycle 81,811.
+``late_tail_300``              the same line. 1,684 missing and 1,686 unexpected, two loose beats late.
+``late_tail_310``              the same line. 1,706 missing and 1,711 unexpected, five loose beats late.
+``setting_early_discard``      ``ERROR: cycle 327754: beat of input cycle 196582, in a frame that starts
+                               early, has not left in order``, row 2's pixel 1. Pixels 1 to 49 of row 2
+                               are missing, and the next frame is exact.
+``setting_early_discard_kept`` ``ERROR: cycle 327754: beat of input cycle 196834, in a frame that starts
+                               early, has not left in order``, row 2's pixel 31. Pixels 31 to 59 are
+                               missing (733 of 762 beats seen), because the row stopped at its kept event.
+============================== ============================================================================
 
 Each case takes about 6 s in ``make four-state-setting`` with its six simulations (run 79).
 
@@ -1074,7 +1076,7 @@ Coverage of the new logic
 
 ``signoff run signoff/stereo_rerender.toml -j 4 --only lock,design,bench,coverage --out build/signoff/coverage`` on commit aca4dd0 (run 58) passed, with 99.60% of the RTL's lines and 99.44% of its branches. Its ``coverage/uncovered.txt`` lists four branches, three in ``output_timing.sv`` (lines 232, 243 and 289, the pending row at a line end and at a tick) and one in ``view_disparity.sv``. None of them is on a line that release 1.6 added or changed, so every new or changed line and branch of ``config_registers``, ``pass_schedule``, ``video_input``, ``output_timing`` and ``stereo_rerender`` is reached. ``setting_extremes``, ``setting_cut``, ``longest_period`` and ``setting_early`` are not among the twelve runs of the design file, so they do not count here. Reaching a line does not catch its mutants, as the survivors above show.
 
-On release 1.8's RTL the sign-off command's coverage check gave 99.4% of lines and 98.8% of branches (``make function`` inside ``make ci`` on commit 8f3de30, run 71). Its ``coverage/uncovered.txt`` lists nine branches. Six are in the new logic: in ``output_timing`` the give-up of rows older than the claimed one (line 321), the claim of a row whose line start is also its last beat (336), the oldest waiting row's age at its ceiling (401), a line start that claims no row or is its row's last beat (419) and the start of the late mode (490), and in ``view_synthesis`` the code count of a cut-off row with fewer than 32 unissued pixels (196). The other three are release 1.7's, the part word's write address and its flush at a tick in ``source_line_store`` and one branch of ``view_disparity``. The sign-off bench's runs hold no early frame and no row without a line end. The cases that have them (Early frames and rows without a line end) run in four states in CI, but the simulator counts no coverage, so their reach of these branches was not measured.
+On release 1.9's RTL the sign-off command's coverage check gave 99.4% of lines and 98.8% of branches, 750 of 759 (run 81). Its ``coverage/uncovered.txt`` lists the nine branches that release 1.8 left (run 71), and every branch that release 1.9 added is reached, the stop of a row at a kept pixel event among them. Six of the nine are in release 1.8's logic: in ``output_timing`` the give-up of rows older than the claimed one (line 328), the claim of a row whose line start is also its last beat (343), the oldest waiting row's age at its ceiling (408), a line start that claims no row or is its row's last beat (428) and the start of the late mode (502), and in ``view_synthesis`` the code count of a cut-off row with fewer than 32 unissued pixels (196). The other three are release 1.7's, the part word's write address and its flush at a tick in ``source_line_store`` and one branch of ``view_disparity``. The sign-off bench's runs hold no early frame and no row without a line end. The cases that have them (Early frames and rows without a line end) run in four states in CI, but the simulator counts no coverage, so their reach of these branches was not measured.
 
 Regression and sign-off
 -----------------------
