@@ -14,7 +14,7 @@ The plane bus has no register and no repeater between its two edge buffers, so i
 Figures
 -------
 
-You regenerate the tables with ``make bus-tables``. It runs ``make bus-figures`` on the layout in ``build/``, or on the one that ``CHECK_DB`` and ``CHECK_SPEF`` name, and writes ``doc/bus_tables.rst``, which is included below and names the layout by the SHA-256 of its DEF (``BUS_DEF``, the DEF beside the database unless you name another). The tables below are of release 1.3's routed layout, the one that sign-off runs 33 and 34 signed off, and were written by run 36.
+You regenerate the tables with ``make bus-tables``. It runs ``make bus-figures`` on the layout in ``build/``, or on the one that ``CHECK_DB`` and ``CHECK_SPEF`` name, and writes ``doc/bus_tables.rst``, which is included below and names the layout by the SHA-256 of its DEF (``BUS_DEF``, the DEF beside the database unless you name another). The tables below are of release 1.9's routed layout at 1.1 GHz, the one that run 81 signed off, and ``doc/bus_tables_1250.rst`` holds the same tables at 1.25 GHz. Both were written by ``make bus-tables`` after the make call of run 81.
 
 ``make bus-figures`` finds the buses in the routed database itself, with one layout tool session for each corner (``scripts/bus_slack.tcl``). It traces every register data pin, macro input, clock gate enable and output port back to the registers, macros and ports that launch into it, and groups the connections by driving module and receiving bus (a register name without its bit indices, a macro's pin bus or a port bus). ``scripts/bus_tables.py`` then places each group in a row of the tables by its rules. A group with a bit over 150 um that no rule places is printed as ``UNPLACED`` and fails the target, so a new bus cannot go missing from the tables. Groups that stay inside one unit and match no rule go to Inside units. Every group must find a timed path to each of its endpoints, or the run fails and names the group. ``make bus-groups-bad`` shows the failure on a made-up group, and ``make bus-figures-bad`` shows that the figures refuse an unplaced netlist.
 
@@ -37,14 +37,14 @@ Setup SS (ps)   Worst setup slack at SS (0.63 V, 100 C), 909 ps with 30 ps of un
 Hold FF (ps)    Worst hold slack at FF, with 8 ps of uncertainty.
 =============== =====================================================================================================
 
-The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment. On the plane bus the two agree to 0.1 ps, with 59.8 ps of setup slack at SS and 36.8 ps of hold slack at FF in both the tables (run 36) and sign-off run 33. On release 1.8's layout they agree to 0.1 ps as well, with 60.0 ps of setup at 1.1 GHz and 39.0 ps at 1.25 GHz in the tables against sign-off's 60.02 and 39.02 ps (run 73). Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
+The slack is the project's own timing session (``scripts/timing_setup.tcl``), one corner for each session, on the final extraction of the flow (``flow/extract.tcl``), which equals sign-off's. Sign-off times every path again, and its slack is the one that signs the block off. The tables are not compared with sign-off's slack segment by segment. On the plane bus the two agree to 0.1 ps, with 59.8 ps of setup slack at SS and 36.8 ps of hold slack at FF in both the tables (run 36) and sign-off run 33. On release 1.9's layout they agree to 0.1 ps as well, with 60.3 ps of setup at 1.1 GHz, 39.3 ps at 1.25 GHz and 36.9 ps of hold in the tables against sign-off's 60.34, 39.34 and 36.92 ps (run 81). On release 1.8's layout the setup was 60.0 and 39.0 ps (run 73). Slack on segments that start or end at an SRAM (bank to station, station to bank, the line store's macros) is an estimate, because the SRAMs have a typical view only.
 
 .. include:: bus_tables.rst
 
 Release 1.3 against release 1.1
 -------------------------------
 
-Run 36 measured release 1.3's routed layout and, with the same scripts, release 1.1's, whose figures came out exactly as in release 1.1's tables. Every bus of release 1.1's tables is found on release 1.3's layout, with the same width. Two single-segment buses leave the tables because their longest bit is now under 150 um: Reverse path to check (98 um, setup 203.3 ps, hold 15.8 ps) and Map ready (144 um, 250.0 ps and 89.6 ps). Nine connections inside units join Inside units because a bit of theirs now runs over 150 um: the clock gate enables of cost store banks 0, 2, 6, 8, 10, 12 and 14 and of line store macro 5, and the census clock gate. The repeater counts and layers in the tables are those of release 1.3's routing.
+Run 36 measured release 1.3's routed layout and, with the same scripts, release 1.1's, whose figures came out exactly as in release 1.1's tables. Every bus of release 1.1's tables is found on release 1.3's layout, with the same width. Two single-segment buses leave the tables because their longest bit is now under 150 um: Reverse path to check (98 um, setup 203.3 ps, hold 15.8 ps) and Map ready (144 um, 250.0 ps and 89.6 ps). Nine connections inside units join Inside units because a bit of theirs now runs over 150 um: the clock gate enables of cost store banks 0, 2, 6, 8, 10, 12 and 14 and of line store macro 5, and the census clock gate. The repeater counts and layers of run 36's tables were those of release 1.3's routing.
 
 The table below lists every segment whose setup or hold slack moved by more than 20 ps. The skew is the change of the capture clock's latency less the launch clock's, and the data is the change of the data path's delay, both on the worst path of each release. Setup slack moves by about the skew less the data, and hold slack by about the data less the skew. The remainder is the register's setup or hold time and the common clock path. The path is the worst path's length from pin to pin. In most segments another bit is the worst one in release 1.3, so the two releases' worst paths are different paths.
 
