@@ -1,13 +1,19 @@
 Integration notes
 =================
 
-``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.8's figures come from run 73, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit 9d590ee. It rebuilt the routed layout of run 71 byte for byte (DEF SHA-256 a1e12ba2f00facd8...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 72 compared. The views and the project's checks are those of run 73. Its grade checks first stopped in ``make bus-figures`` on three groups of wires just over 150 um that no row of the bus tables took (``u_config`` to the clock gate and the count of ``u_pass_schedule``, 151.3 and 152.6 um, and ``u_pass_schedule`` to a clock gate of ``u_census``, 151.9 um). Commit 9975ce2 gave them rows, and ``make grade-checks`` then passed at both grades on the same runs, with ``scripts/signoff_verdict.py`` giving PASS for both reports. Figures that name runs 54, 55, 59 or 62 are those of older layouts and were not measured again on release 1.8's layout: the flow's timing of the video outputs (Port and plane bus margins) and the bad cases of the read-back (Timing model against sign-off). The steady-line power is run 77's, on release 1.8's layout in the working build.
+``stereo_rerender`` is delivered as one hardened block for the chip top. It sits between the HDR tone mapper (north) and the graphics blender (south), takes video on its west edge and gives video out on its east edge, and carries the graphics engine's plane bus across from north to south. One layout serves two speed grades, 1.25 GHz and 1.1 GHz. Every figure below names the run or file it comes from. Release 1.9's figures come from run 81, ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` in a clean clone of commit bc201e8. It rebuilt the routed layout of run 79 byte for byte (DEF SHA-256 cc5fa2d17c1a3f2a...), and its two sign-off runs gave SIGNOFF PASS at 1.25 GHz (``build/signoff_1250``, 30 checks) and at 1.1 GHz (``build/signoff_1100``, 31 checks, the three planted faults caught), with the frozen table, the lock and the record of run 80 compared. The 1.1 GHz run of the make call was stopped by the kernel at about 17:16 UTC, when the machine ran out of memory with both runs side by side, after 8 of its checks had passed. The 1.1 GHz run whose figures are given here was started again alone at 18:02 UTC with the same command into the same folder, outside the make call (``build/signoff_1100.20261225-180245.log``). The make call therefore stopped in ``make views GRADE=1100`` for want of that run's report, and the hand-off constraints of the 1.1 GHz views, ``make layout-checks``, ``make grade-checks`` and ``scripts/signoff_verdict.py`` did not run (Not run). The views of the 1.25 GHz grade are run 81's, and the report targets named below ran on the clone after the make call. Figures that name runs 54, 55, 59 or 62 are those of older layouts and were not measured again on release 1.9's layout: the flow's timing of the video outputs (Port and plane bus margins) and the bad cases of the read-back (Timing model against sign-off). The steady-line power is run 82's, on release 1.9's layout in the build folder of run 79.
 
-Release 1.8 mends two faults of release 1.7's RTL in the output side and the view side (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 71) and signed off at both grades (run 73). The abstract ``stereo_rerender.lef`` is the same file as in release 1.7's views (SHA-256 9cc0f91d715d...), and both sign-off runs found 0 changes in ports, pin shapes, pin order and outline against release 1.1's routed DEF. For the top, release 1.8 changes these things:
+Release 1.9 mends two faults of release 1.8's RTL, both in the output side (*Specification*, Output timing). It is a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 79) and signed off at both grades (run 81). The abstract ``stereo_rerender.lef`` is the same file as in release 1.8's views (SHA-256 9cc0f91d715d...), and both sign-off runs found 0 changes in ports, pin shapes, pin order and outline against release 1.1's routed DEF. For the top, release 1.9 changes these things:
 
-- every beat of a frame that starts earlier than a fall of D allows now leaves, in order and none before its D, and the frames after it leave exactly on time. The times and pixel values of the early frame itself are not specified (*Specification*, Output timing). Keep the rule on the frame start after a schedule packet that lowers D, as before
-- the block synthesizes to 65,994 cells, 1,094 more than release 1.7 (run 71), and its routed layout, netlist, scan chains and spare cells are new, so scan patterns must be generated again (Scan)
-- the clock tree and the paths behind the port buffers are new, which moves every port slack (Port and plane bus margins), and the block draws 97.45 mW at 1.25 GHz and 86.15 mW at 1.1 GHz (Power), against release 1.7's 97.63 and 86.31 mW (run 67)
+- after a row later than 48j + 890 whose tail the next tick cut off, the rows after it leave at their time. A pixel without a gap code is held to the bound of early frames only in late mode, from the first late event of a frame that starts earlier than a fall of D allows until the output side and the view side are idle again, and elsewhere leaves 7 cycles after the beat before it. In release 1.8 such a filler waited for that bound and held every later row of the frame late
+- in an early frame, a row in which the FIFO discarded a pixel event stops exactly at the beat before its first discarded event (*Interface*, Output beats), because the FIFO keeps the discarded event's position in the entry of the row's last kept event. Release 1.8 stopped such a row at its last kept event and lost the code-less pixels before the discarded one
+- the block synthesizes to 66,378 cells, 384 more than release 1.8's 65,994, of which 136 are in ``u_output`` (4,199 against 4,063), and the routed layout places 88,688 cells with the 812 spares in 14,892.9 um2 (run 79). Its netlist, scan chains and spare placement are new, so scan patterns must be generated again (Scan)
+- the clock tree and the paths behind the port buffers are new, which moves every port slack (Port and plane bus margins), and the block draws 98.53 mW at 1.25 GHz and 87.10 mW at 1.1 GHz (Power), against release 1.8's 97.45 and 86.15 mW (run 73)
+
+Release 1.8 mended two faults of release 1.7's RTL in the output side and the view side. It was a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 71) and signed off at both grades (run 73). For the top, release 1.8 changed these things:
+
+- every beat of a frame that starts earlier than a fall of D allows leaves, in order and none before its D, and the frames after it leave exactly on time. The times and pixel values of the early frame itself are not specified (*Specification*, Output timing). Keep the rule on the frame start after a schedule packet that lowers D, as before
+- the block synthesized to 65,994 cells, 1,094 more than release 1.7 (run 71), with a new routed layout, netlist, scan chains and spare cells
 
 Release 1.7 mended two faults of release 1.6's RTL. It was a new base-layer layout with release 1.1's pins, pin order and outline, closed at 800 ps (run 65) and signed off at both grades (run 67). For the top, release 1.7 changed these things:
 
@@ -99,51 +105,51 @@ File                                       Content                              
                                            in um
 ========================================== ================================================================ ===============
 
-The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from), in the make stamp ``views.inputs`` and in the sessions' logs, which name their folder. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs of run 73 checked (SHA-256 4543118a3d7a...).
+The two folders differ only in the hand-off constraints, in ``views.sdc`` (the constraints that the models were written from), in the make stamp ``views.inputs`` and in the sessions' logs, which name their folder. The GDS, abstract, netlist, SPEF, pin list and all six timing models are byte for byte the same in both, and the scan shift hand-off constraints differ only in the line that names the sign-off run. A model holds the block's own delays and checks, and neither the clock period nor the port budgets, so the grade is set by the constraints that you apply at the top. The GDS is the one that both sign-off runs of run 81 checked (SHA-256 1a4fd0ff98e8...). In run 81 only the 1.25 GHz folder is complete. The make call stopped before the hand-off constraints of ``build/flow/views_1100/`` were written, because its 1.1 GHz sign-off run had not finished (see the opening), so that folder holds the models, GDS, abstract, netlist, SPEF and pin list, byte for byte those of ``views_1250``, and no hand-off constraints.
 
 The hand-off constraints read in a plain OpenSTA or OpenROAD session, with no file of the sign-off command. The block's own constraints (``constraints/func_1250.sdc``, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``) count the port budgets from the clock arrival at a reference register inside the block, which they find through the sign-off command's own ``sdc.tcl``. ``make views`` therefore writes one file for each model with ``scripts/handoff_sdc.tcl``, from the grade's own constraints and that register's early and late arrival in the grade's sign-off run (``build/signoff_GRADE``), so the views of a grade are written after its sign-off run. Each input delay is the budget plus the arrival and each output delay the budget less it, with the late arrival under ``-max`` and the early one under ``-min`` (Clock). Times are in ps and loads in fF. The first lines of each file name the file it was written from with its SHA-256, and the reference register with its arrivals. The derate on the SRAM cells is left out, because those cells are inside the block and the models' check arcs already carry it. Read each file with the model of the same mode and corner.
 
-The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of run 73 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
+The kit has one set of extraction rules, so one SPEF file serves every corner. Sign-off extracts the layout once and reads the same parasitics at SS, TT and FF. The views' SPEF is OpenROAD's extraction of the routed layout, and it is equal to the extraction of run 81 at every corner except for its date line. The typical model is therefore written from the same file as the slow and fast ones. Each model is written in a session of its own, since a session with both corners loaded would give the fast model the slow clock-to-output. The constraints that the models are written from leave out ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The folder also holds the six sessions' logs and ``views_scan_shift.sdc``, the scan shift constraints that the models were written from.
 
-The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 742.0 ps at SS, 549.6 ps at TT and 443.8 ps at FF in run 73, which your timer checks your clock against. At SS that is 0.3 ps more than 800 ps less the worst register-to-register setup slack of run 73 (+58.3 ps, ``u_output.drop_count[13]``), which errs on the safe side. Release 1.7's models gave 746.7 ps at SS (run 67). Where the 0.3 ps come from was not traced.
+The models' delay arcs (clock to output, plane bus, clock tree) are nominal, and their setup and hold arcs already carry the block's derates (5%, and 10% on the SRAMs). Apply your own cell delay derate to the block instance as you do to your cells, and no derate to its checks. On the run 08 views, writing the slow model without derates changed only its setup, hold, pulse width and period arcs, and the read-back (Timing model against sign-off) derates the block instance in this way. The models also give ``clk`` a minimum period, 741.1 ps at SS, 549.1 ps at TT and 445.4 ps at FF in run 81, which your timer checks your clock against. At SS that is 800 ps less the worst register-to-register setup slack of run 81 (+58.9 ps, ``u_synthesis.product_outer_second_f[0][14]``), to within 0.1 ps. Release 1.8's models gave 742.0 ps at SS, 0.3 ps more than the same difference in run 73.
 
 Clock
 -----
 
-``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in both runs of run 73, because the period does not enter them.
+``clk`` enters at the west edge (M4, y = 92.22 um) and drives every register and all 24 SRAMs. ``rst_n`` is synchronous and registered at the west edge. The block has no other clock or reset. The clock figures below are the same in both sign-off runs of run 81, because the period does not enter them.
 
 The insertion delay from the ``clk`` pin, with the specification's port driver and the 5% derates:
 
 ====== ================= ===================== ================= ======================= ===================
 Corner Earliest register Mean (budget origin)  Latest register   Origin, early and late  Model, tree paths
 ====== ================= ===================== ================= ======================= ===================
-SS     375.9 ps          392.2 ps              436.6 ps          361.4 and 422.9 ps      349.8 to 435.1 ps
-TT     302.5 ps          312.5 ps              351.2 ps          289.7 and 335.3 ps      280.3 to 350.8 ps
-FF     257.9 ps          270.6 ps              307.0 ps          251.4 and 289.9 ps      243.5 to 307.2 ps
+SS     423.2 ps          433.1 ps              461.4 ps          402.0 and 464.1 ps      396.0 to 470.7 ps
+TT     336.8 ps          348.9 ps              374.8 ps          324.5 and 373.3 ps      320.0 to 384.6 ps
+FF     290.3 ps          304.7 ps              330.9 ps          284.1 and 325.4 ps      279.3 to 340.1 ps
 ====== ================= ===================== ================= ======================= ===================
 
-The register columns are sign-off's arrival at each of the 22,453 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on run 73). The origin is the register that the port budgets count from (``u_check.window_cost[7][55]`` at SS, ``u_reverse.forward_12[35]`` at TT, ``u_reorder.memory_write_data[49]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``). The last column is the models' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition (``stereo_rerender_slow.lib``, ``_typical.lib`` and ``_fast.lib`` of run 73). The 122 port registers in ``func`` arrive within 19.9 ps (SS), 17.8 ps (TT) and 19.9 ps (FF) of the mean (sign-off's ``port_skew`` items), against 24.8, 23.3 and 23.7 ps for the 123 port registers of release 1.7 (run 67). Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In ``scan_shift`` all 22,395 scan registers arrive within 44.1 ps of the mean, whose window is 500 ps.
+The register columns are sign-off's arrival at each of the 22,466 flip-flops, the 58 spare flip-flops among them, midway between early and late (``make port-timing`` on run 81). The origin is the register that the port budgets count from (``u_output.wait_width[3][7]`` at SS, ``u_census.window_up[1][5][1]`` at TT, ``u_census.window_mid[0][12][7]`` at FF), timed on sign-off's own files by ``scripts/signoff_reference.tcl`` (``build/views_check_GRADE/reference/``). In run 81 it was timed on the 1.25 GHz run only. The last column is the models' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0 ps clock transition (``stereo_rerender_slow.lib``, ``_typical.lib`` and ``_fast.lib`` of run 81). The 121 port registers in ``func`` arrive within 7.3 ps (SS), 5.3 ps (TT) and 5.8 ps (FF) of the mean (sign-off's ``port_skew`` items), against 19.9, 17.8 and 19.9 ps for the 122 port registers of release 1.8 (run 73). Sign-off's window is 5% of the period, 40 ps at 1.25 GHz and 45.5 ps at 1.1 GHz. In ``scan_shift`` all 22,408 scan registers arrive within 28.4 ps of the mean, whose window is 500 ps. The new clock tree reaches the registers about 41 ps later at SS than release 1.8's (mean 392.2 ps in run 73).
 
-The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 422.9 ps and ``-min`` 0 + 361.4 ps, ``set_output_delay -max`` 360 − 422.9 ps (320 − 422.9 ps on the plane bus) and ``-min`` 0 − 361.4 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 19 ps at FF from sign-off's.
+The port budgets (*Interface*, Ports, and *Specification*, 1.25 GHz grade) count from the mean clock arrival at the block's registers, which the block's constraints take from a reference register. With the block as a model, put the budgets' edge at that register's arrival: input delay = budget + arrival and output delay = budget − arrival. The hand-off constraints are written so (Views). Sign-off times the reference register's clock like any other clock path, so its maximum budgets count from the late arrival and its minimum budgets from the early one. ``mean_clock_arrival`` gives the midpoint. At SS and 1.25 GHz that is ``set_input_delay -max`` 320 + 464.1 ps and ``-min`` 0 + 402.0 ps, ``set_output_delay -max`` 360 − 464.1 ps (320 − 464.1 ps on the plane bus) and ``-min`` 0 − 402.0 ps. At 1.1 GHz the maximum budgets are 364 ps in, 409 ps out and 364 ps each way on the plane bus, counted from the same arrivals. If you count from the mean instead, your port slacks move by up to 31 ps at SS and 21 ps at FF from sign-off's.
 
-``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``, run on the views and the 1.25 GHz sign-off run of run 73 after the sign-off call). The latest SRAM is line store macro 2 at every corner, inside the registers' range. The earliest, the reorder buffer's SRAM (``u_reorder.u_sram``), is clocked 9.2 ps (SS), 10.3 ps (TT) and 5.2 ps (FF) before the earliest register, so the models' shortest tree path is that SRAM's and not a register's. On release 1.7's views every SRAM clock pin lay inside the registers' range (run 67).
+``make views-clock-sinks`` times every clock pin in the models' own terms, with an ideal clock source and nominal delays (``build/views_check_1250/clock_sinks_CORNER.log``, run on the views and the 1.25 GHz sign-off run of run 81 after the make call). In release 1.9 the SRAMs lie at both ends of the tree. The earliest clock pin is that of cost store bank 14, 8.7 ps (SS), 3.7 ps (TT) and 0.8 ps (FF) before the earliest register, and the latest is that of line store macro 6, 9.4 ps (SS), 9.4 ps (TT) and 7.8 ps (FF) after the latest register. The models' tree paths therefore run from SRAM to SRAM. On release 1.8's views only the reorder buffer's SRAM lay outside the registers' range, before the earliest register (run 73).
 
 ====== ================= ================= ====================== =================
 Corner Registers         SRAMs             Sign-off's registers   Tree builder
 ====== ================= ================= ====================== =================
-SS     358.9 to 435.1 ps 349.7 to 422.8 ps 375.9 to 436.6 ps      450.6 ps
-TT     290.5 to 350.7 ps 280.2 to 341.6 ps 302.5 to 351.2 ps      364.4 ps
-FF     248.6 to 307.2 ps 243.4 to 299.5 ps 257.9 to 307.0 ps      319.3 ps
+SS     404.6 to 461.1 ps 395.9 to 470.5 ps 423.2 to 461.4 ps      485.2 ps
+TT     323.6 to 375.2 ps 319.9 to 384.6 ps 336.8 to 374.8 ps      400.9 ps
+FF     280.1 to 332.2 ps 279.3 to 340.0 ps 290.3 to 330.9 ps      356.0 ps
 ====== ================= ================= ====================== =================
 
-Both register columns count the 22,453 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 1.5 ps (SS) and 0.5 ps (TT) after the models' latest register and 0.2 ps before it at FF. In release 1.7 sign-off's latest register lay 1.4 to 2.3 ps before the models' at every corner (run 67). Why the order turned at SS and TT was not traced. The latest register in the models is the spare flip-flop ``spare_station_0_flop`` at SS and TT, and at FF ``u_line_store.view_rd_data_valid`` with that spare at the same 307.2 ps. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps (``stereo_rerender_*.lib`` of run 73), which OpenROAD's tree builder takes as a macro's insertion delay. Release 1.7's models gave 459.1, 379.7 and 338.6 ps (run 67).
+Both register columns count the 22,466 flip-flops. Sign-off's figures take the port driver and the midpoint of the derates, which puts sign-off's latest register 0.3 ps (SS) after the models' latest register and 0.4 ps (TT) and 1.3 ps (FF) before it. The latest register in the models is ``u_core_schedule.census_stage[1][20]`` at SS and TT and ``u_core_schedule.census_stage[1][51]`` at FF, and no spare flip-flop is among the latest. The last column is the mean of the rising and falling ``max_clock_tree_path`` at 0 ps (``stereo_rerender_*.lib`` of run 81), which OpenROAD's tree builder takes as a macro's insertion delay. Release 1.8's models gave 450.6, 364.4 and 319.3 ps (run 73).
 
-Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 392.2 ps at SS, 312.5 ps at TT and 270.6 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 49 to 58 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
+Balance the block's ``clk`` pin for its registers, not for the tree paths. The port budgets count from the origin, so your tree must deliver the clock to the block's pin ahead of your own registers by the origin's mean arrival: 433.1 ps at SS, 348.9 ps at TT and 304.7 ps at FF. A tree builder that takes the block's insertion delay from the models would clock the block's registers 51 to 52 ps earlier than the budgets assume, which your hold on the block's outputs would then have to cover. Build your tree without the block's insertion delay in that case, balance the block's pin to the origin by hand, and then check the block's port slacks with the models, whose arcs carry each port register's own clock arrival.
 
 Port and plane bus margins
 --------------------------
 
-Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin (the timing sessions of run 73 name each port's buffer). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` found every buffer of release 1.8's routed DEF within the specification's 5 um of its pin, the farthest at 3.83 um (``vout_data[13]``), and failed a DEF with one buffer moved as it should (run 73).
+Each of the 63 signal inputs drives one ``BUFx4`` at its pin, and each of the 61 signal outputs is driven by one ``BUFx2`` at its pin ("124 port buffers fixed at their pins" in the placement log of run 81's layout). Both are fixed in place, so that the wire between a pin and the logic lies inside the block (*Specification*, Port buffers). ``clk`` feeds the clock tree's root buffer, and the plane bus has its own edge buffers. ``make check-port-buffers`` and its bad case were not run on release 1.9's routed DEF, because the make call of run 81 stopped before ``make layout-checks``. On release 1.8's DEF the check found every buffer within the specification's 5 um of its pin, the farthest at 3.83 um (``vout_data[13]``), and failed a DEF with one buffer moved as it should (run 73).
 
 The two grades differ at the ports only in their constraints. At 1.25 GHz, ``constraints/func_1250.sdc`` gives these maximum budgets, and every other setting is that of ``constraints/func.sdc``:
 
@@ -158,51 +164,51 @@ Input and output delay on the plane bus                         364 ps each     
 
 If you integrate the block at 1.25 GHz, take these budgets in place of those in *Interface*, Ports. The uncertainty (30 ps setup, 8 ps hold), the derates, the port driver and load and the minimum budgets of 0 ps are the same in both files.
 
-Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 73), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 73) and the change of setup and hold at SS against release 1.7 (run 67) at 1.25 GHz:
+Worst setup and hold slack by port group in mode ``func`` at 1.25 GHz (``make port-timing GRADE=1250`` on run 81), with the setup at SS at 1.1 GHz (``make port-timing GRADE=1100`` on run 81) and the change of setup and hold at SS against release 1.8 (run 73) at 1.25 GHz:
 
 ==================== =============== =============== =============== =================== ==================
-Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.7
+Group                SS setup/hold   TT setup/hold   FF setup/hold   SS setup, 1.1 GHz   SS change from 1.8
 ==================== =============== =============== =============== =================== ==================
-``gfx_plane``        39.0 / 53.0     51.9 / 42.8     59.2 / 37.2     60.0                +2.1 / −0.1
-``rst_n``            80.4 / 169.2    197.6 / 114.1   258.6 / 74.2    145.4               −97.2 / +81.2
-``scan_in``          70.9 / 143.8    187.7 / 101.1   252.0 / 66.0    135.9               −24.8 / +68.8
-``scan_out``         199.7 / 106.5   257.2 / 73.5    290.5 / 54.6    259.7               −13.3 / +5.1
-``vin_config``       115.2 / 143.0   213.0 / 97.2    269.4 / 68.5    180.2               −18.2 / +15.0
-``vin_data``         68.6 / 146.2    189.9 / 101.0   253.2 / 68.7    133.6               −28.8 / +59.2
-``vin_frame_start``  105.3 / 150.8   206.6 / 103.7   264.2 / 74.3    170.3               −11.2 / +11.4
-``vin_line_end``     107.5 / 146.0   217.1 / 96.0    274.0 / 59.5    172.5               −23.3 / +17.8
-``vin_line_start``   123.4 / 137.6   217.7 / 94.4    271.6 / 67.5    188.4               +21.2 / −15.0
-``vin_valid``        94.3 / 154.1    202.2 / 105.1   263.1 / 74.5    159.3               −34.0 / +25.2
-``vout_config``      207.0 / 165.4   268.4 / 116.9   302.7 / 87.6    267.0               −24.1 / +18.0
-``vout_data``        186.8 / 99.2    247.3 / 74.8    279.2 / 62.0    246.8               −26.0 / +8.7
-``vout_frame_start`` 197.9 / 175.3   259.7 / 125.1   294.1 / 93.7    257.9               −4.5 / −0.6
-``vout_line_end``    257.3 / 129.9   294.4 / 94.7    316.1 / 74.1    317.3               +44.3 / −36.8
-``vout_line_start``  256.9 / 127.0   292.1 / 93.7    313.3 / 74.4    316.9               +7.3 / −6.0
-``vout_valid``       234.0 / 148.8   277.4 / 109.3   301.3 / 85.8    294.0               +14.5 / −13.1
+``gfx_plane``        39.3 / 52.8     52.3 / 42.5     59.8 / 36.9     60.3                +0.3 / −0.2
+``rst_n``            139.2 / 123.1   228.2 / 83.8    273.6 / 55.3    204.2               +58.8 / −46.1
+``scan_in``          101.3 / 98.3    199.6 / 65.1    253.1 / 45.7    166.3               +30.4 / −45.5
+``scan_out``         233.8 / 96.5    280.2 / 65.1    305.2 / 46.3    293.8               +34.1 / −10.0
+``vin_config``       155.7 / 113.7   233.1 / 76.2    278.9 / 54.4    220.7               +40.5 / −29.3
+``vin_data``         104.0 / 86.6    210.7 / 54.9    266.0 / 32.8    169.0               +35.4 / −59.6
+``vin_frame_start``  109.9 / 143.9   205.1 / 98.6    260.9 / 71.5    174.9               +4.6 / −6.9
+``vin_line_end``     144.6 / 122.5   230.1 / 83.2    275.1 / 55.6    209.6               +37.1 / −23.5
+``vin_line_start``   171.4 / 101.1   244.1 / 67.1    287.0 / 48.7    236.4               +48.0 / −36.5
+``vin_valid``        153.1 / 111.6   233.1 / 75.4    280.0 / 53.5    218.1               +58.8 / −42.5
+``vout_config``      244.0 / 138.7   288.0 / 99.8    313.7 / 75.6    304.0               +37.0 / −26.7
+``vout_data``        170.1 / 135.9   239.5 / 97.7    277.3 / 74.4    230.1               −16.7 / +36.7
+``vout_frame_start`` 236.9 / 144.6   282.4 / 104.8   308.7 / 80.1    296.9               +39.0 / −30.7
+``vout_line_end``    240.8 / 141.7   284.4 / 102.9   309.9 / 79.1    300.8               −16.5 / +11.8
+``vout_line_start``  234.4 / 147.6   278.3 / 107.4   304.7 / 82.5    294.4               −22.5 / +20.6
+``vout_valid``       209.1 / 168.5   260.7 / 121.4   290.2 / 94.1    269.1               −24.9 / +19.7
 ==================== =============== =============== =============== =================== ==================
 
 All figures are in ps. Input groups count from the port to the first register, output groups from the last register to the port, and ``gfx_plane`` from ``gfx_plane_in`` to ``gfx_plane_out``. ``scan_en`` is held at 0 in ``func`` and has no path. At 1.1 GHz every setup slack is larger at every corner, by 65 ps on an input, 60 ps on an output and 21 ps on the plane bus. That is the 109 ps of period less what each budget gains. Every hold slack is the same at both grades.
 
-Against release 1.7 (run 67) at the same 1.25 GHz, the clock tree and the paths between the pin buffers and the port registers are new. The input groups moved by −97.2 ps (``rst_n``) to +21.2 ps (``vin_line_start``) of setup at SS, the output groups by −26.0 ps (``vout_data``) to +44.3 ps (``vout_line_end``), and in most groups hold moved the other way. Part of each change comes from the reference arrivals, which moved from 365.8 and 424.6 ps at SS in run 67 to 361.4 and 422.9 ps. The plane bus gained 2.1 ps of setup. The least port hold at FF outside the plane bus is 54.6 ps on ``scan_out``, against 20.8 ps on ``scan_in`` in release 1.7. Apart from the plane bus, the worst port setup at SS is on ``vin_data`` at 1.25 GHz (68.6 ps) and 1.1 GHz (133.6 ps), and on ``scan_in`` next (70.9 and 135.9 ps). ``rst_n`` lost the most, from 177.6 to 80.4 ps at SS.
+Against release 1.8 (run 73) at the same 1.25 GHz, the clock tree and the paths between the pin buffers and the port registers are new. The input groups gained +4.6 ps (``vin_frame_start``) to +58.8 ps (``rst_n`` and ``vin_valid``) of setup at SS, the output groups moved by −24.9 ps (``vout_valid``) to +39.0 ps (``vout_frame_start``), and in most groups hold moved the other way. Part of each change comes from the reference arrivals, which moved from 361.4 and 422.9 ps at SS in run 73 to 402.0 and 464.1 ps. The plane bus gained 0.3 ps of setup. The least port hold at FF is now 32.8 ps on ``vin_data``, below the plane bus's 36.9 ps, against 54.6 ps on ``scan_out`` in release 1.8. Apart from the plane bus, the worst port setup at SS is on ``scan_in`` at 1.25 GHz (101.3 ps) and 1.1 GHz (166.3 ps), and on ``vin_data`` next (104.0 and 169.0 ps). ``vout_valid`` lost the most setup, from 234.0 to 209.1 ps at SS, and ``vin_data`` the most hold, from 68.7 to 32.8 ps at FF.
 
-The layout flow's own reports time the video outputs more strictly than the table above, so their ``vout_*`` slacks read lower. This was measured on release 1.6's layout and not again on release 1.7's or 1.8's, which keep the same constraints and flow. On release 1.6 at 800 ps the flow reads 44.0 ps less setup and 46.1 ps less hold at SS, and 28.2 and 28.6 ps less at FF, than run 54 (run 62). At 1.1 GHz the difference is the same once sign-off's 60 ps of extra setup is set aside. Both timers count the output budgets from a reference register's clock arrival, but from opposite sides of the derates. Sign-off takes the late arrival for setup and the early one for hold (Clock). The flow's timer takes the early arrival for setup and the late one for hold, and removes the pessimism only on the clock path that the reference shares with the output register. The flow's reference, ``u_reverse.new_minimum_4[10]``, sits behind the reverse path's clock gate and shares only the first three buffers of the tree with the output registers, so 45.6 ps of its spread at SS stays in the flow's slack. On release 1.5 the difference was 14.5 ps of setup and 27.5 ps of hold at SS (run 51), and run 62 works out from those figures that the flow's reference then shared about twice as much of the tree. The models and the hand-off constraints follow sign-off, so take the figures above and not the flow's.
+The layout flow's own reports time the video outputs more strictly than the table above, so their ``vout_*`` slacks read lower. This was measured on release 1.6's layout and not again on release 1.7's, 1.8's or 1.9's, which keep the same constraints and flow. On release 1.6 at 800 ps the flow reads 44.0 ps less setup and 46.1 ps less hold at SS, and 28.2 and 28.6 ps less at FF, than run 54 (run 62). At 1.1 GHz the difference is the same once sign-off's 60 ps of extra setup is set aside. Both timers count the output budgets from a reference register's clock arrival, but from opposite sides of the derates. Sign-off takes the late arrival for setup and the early one for hold (Clock). The flow's timer takes the early arrival for setup and the late one for hold, and removes the pessimism only on the clock path that the reference shares with the output register. The flow's reference, ``u_reverse.new_minimum_4[10]``, sits behind the reverse path's clock gate and shares only the first three buffers of the tree with the output registers, so 45.6 ps of its spread at SS stays in the flow's slack. On release 1.5 the difference was 14.5 ps of setup and 27.5 ps of hold at SS (run 51), and run 62 works out from those figures that the flow's reference then shared about twice as much of the tree. The models and the hand-off constraints follow sign-off, so take the figures above and not the flow's.
 
 Plane bus
 ---------
 
 ``gfx_plane_in[i]`` is on the north edge and ``gfx_plane_out[i]`` on the south edge at the same x = 584.508 + 0.768·i um (i = 0 to 63, so 584.508 to 632.892 um), both on M5 (``stereo_rerender_pins.txt``). Route the top's wires to these pins straight from the north and south neighbours. The crossing has no register. Buffers at both ends carry it on M7 through a corridor without supply straps.
 
-The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Both runs of run 73 give the same figures to 0.1 ps, since the period does not enter them:
+The crossing delay as sign-off measures it, from the pin of ``gfx_plane_in[i]`` (with the port driver) to ``gfx_plane_out[i]`` (with 5 fF), derated. Both runs of run 81 give the same figures to 0.1 ps, since the period does not enter them:
 
 ====== ================== ==================
 Corner Longest (bit)      Shortest (bit)
 ====== ================== ==================
-SS     91.0 ps (4)        61.0 ps (57)
-TT     78.1 ps (4)        50.8 ps (57)
-FF     70.8 ps (4)        45.2 ps (57)
+SS     90.7 ps (15)       60.8 ps (54)
+TT     77.7 ps (15)       50.5 ps (54)
+FF     70.2 ps (15)       44.9 ps (54)
 ====== ================== ==================
 
-``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +39.0 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +60.0 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). Against release 1.7 (run 67), whose longest crossing at SS was 93.1 ps, release 1.8's 91.0 ps is 2.1 ps shorter and within the limit by 20.0 ps. In release 1.6 it was 83.7 ps (run 54).
+``make port-timing`` (``scripts/port_timing.py``) prints this table from any sign-off run folder. Both ends of the bus count from the same reference arrival, so the longest crossing is the period less 30 ps of uncertainty and both budgets, less the setup slack. That is 800 − 30 − 320 − 320 = 130 ps less +39.3 ps at 1.25 GHz, and 909 − 30 − 364 − 364 = 151 ps less +60.3 ps at 1.1 GHz. The shortest crossing is the hold slack plus 8 ps. The specification allows the crossing 111 ps at most, which keeps +19 ps at 800 ps and +40 ps at 909 ps (*Specification*, Timing budgets). Against release 1.8 (run 73), whose longest crossing at SS was 91.0 ps on bit 4, release 1.9's 90.7 ps is 0.3 ps shorter and within the limit by 20.3 ps. In release 1.6 it was 83.7 ps (run 54).
 
 Abstract and routing over the block
 -----------------------------------
@@ -217,60 +223,60 @@ VDD and VSS are 49 vertical M7 straps each in the abstract, 0.544 um wide and 12
 The timing models carry no power data (no leakage or internal power groups), so a power analysis of the top cannot take the block's power from them. Put the block into your TT power estimate with sign-off's figure for the grade that you clock it at. Both runs measure the workload activity in mode ``func`` at TT:
 
 ======================================== ======================== ========================
-Figure                                   1.25 GHz (run 73)        1.1 GHz (run 73)
+Figure                                   1.25 GHz (run 81)        1.1 GHz (run 81)
 ======================================== ======================== ========================
-Power of the block                       97.45 mW                 86.15 mW
+Power of the block                       98.53 mW                 87.10 mW
 SRAMs, with the limits' macro power      71.15 mW                 62.96 mW
 SRAM views alone                         4.53 mW                  4.36 mW
-Standard cells                           26.30 mW (goal 28.0 mW)  23.19 mW (goal 24.6 mW)
-Clock tree buffers and clock gates       10.88 mW                 9.60 mW
-Standard cell leakage                    0.40 mW                  0.40 mW
-Static drop on VSS                       8.62 mV (1.23%)          7.59 mV (1.08%)
-Static drop on VDD                       8.96 mV (1.28%)          7.89 mV (1.13%)
+Standard cells                           27.38 mW (goal 28.0 mW)  24.14 mW (goal 24.6 mW)
+Clock tree buffers and clock gates       11.94 mW                 10.53 mW
+Standard cell leakage                    0.39 mW                  0.39 mW
+Static drop on VSS                       7.38 mV (1.05%)          6.50 mV (0.93%)
+Static drop on VDD                       5.86 mV (0.84%)          5.16 mV (0.74%)
 ======================================== ======================== ========================
 
-The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 26.30 against 23.19 mW, a ratio of 1.134 against 1.136 for the clocks. Against release 1.7 (run 67) the block draws 0.18 and 0.16 mW less, all of it in the standard cells (26.48 and 23.35 mW in run 67). ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 86,895 placed cells, 12.5% (10,893) are SLVT (``make vt-share`` on run 73's routed DEF, against a limit of 35%), where release 1.7 had 11.7% of 90,242 (run 67). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, the block draws 112.36 mW at 1.25 GHz and 99.27 mW at 1.1 GHz, 40.00 and 35.25 mW of it in the standard cells (run 77). Plan your supply and thermal budget on the steady figures. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
+The SRAMs' figure is their views' own power, of which 3.09 mW is leakage at either grade, plus the macro power of the grade's limits, which sign-off adds whatever the activity: 3.41, 1.82 and 0.91 mW per 256x256, 256x128 and 256x64 macro at 1.25 GHz (66.6 mW for the 24), and 3.0, 1.6 and 0.8 mW at 1.1 GHz (58.6 mW). The SRAMs have typical-only views, so the SRAM power, the block's power and the static drop are estimates. The standard cells' power scales with the clock except for its leakage, 27.38 against 24.14 mW, a ratio of 1.134 against 1.136 for the clocks. Against release 1.8 (run 73) the block draws 1.08 and 0.95 mW more, all of it in the standard cells (26.30 and 23.19 mW in run 73), and its margin to the goal shrinks to 0.62 mW at 1.25 GHz and 0.46 mW at 1.1 GHz. ``make power-table GRADE=1250`` and ``GRADE=1100`` print how the figures compose, and ``make check-targets`` reads the standard cell power against each grade's goal. In release 1.6 the block drew 98.63 mW at 1.25 GHz, 27.48 mW of it in the standard cells (run 54). Of the 88,688 placed cells, 13.1% (11,589) are SLVT (``make vt-share`` on run 81's routed DEF, against a limit of 35%), where release 1.8 had 12.5% of 86,895 (run 73). The power is the average of the whole five-row workload at the reset setting, whose ramp and drain weigh more than half of it. In its two steady lines, where a row arrives, one is in its passes and one leaves, the block draws 113.32 mW at 1.25 GHz and 100.11 mW at 1.1 GHz, 40.96 and 36.09 mW of it in the standard cells (run 82), against 112.36 and 99.27 mW in release 1.8 (run 77). Plan your supply and thermal budget on the steady figures. Use the typical model for the top's timing at TT, for example for the slews and arrival times at the block's pins that your power analysis needs.
 
-The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net and find the worst drop on both nets at the same clock buffer, ``clkbuf_leaf_66_clk`` (x = 554.1, y = 171.5 um), near the north edge just west of the plane bus corridor (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of run 73). The block's share is 1.28% at 1.25 GHz and 1.13% at 1.1 GHz against its 1.5%, both on VDD, and ``make check-targets GRADE=1250`` read the 1.28% as met in run 73. In release 1.7 the worst was 8.30 mV (1.19%) on VSS and 6.43 mV (0.92%) on VDD at 1.25 GHz (run 67), at two clock buffers in the west half of the block, so the drop on VDD rose by 2.53 mV with the new layout. The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
+The block's static drop is designed for 1.5% of the supply at its pins, with the macros at the power of the limits above. Both runs take ideal supplies on all 49 straps of each net. The worst drop on VSS is at the clock buffer ``clkbuf_leaf_213_clk`` (x = 537.6, y = 10.3 um), near the south edge west of the plane bus corridor, and the worst on VDD at ``clkbuf_leaf_103_clk`` (x = 42.0, y = 121.2 um), in the west end of the block (``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv`` of run 81). The block's share is 1.05% at 1.25 GHz and 0.93% at 1.1 GHz against its 1.5%, both on VSS. ``make check-targets`` did not read it in run 81 (Not run). In release 1.8 the worst was 8.96 mV (1.28%) on VDD and 8.62 mV (1.23%) on VSS at 1.25 GHz, both at one clock buffer near the north edge (run 73), so the worst drop fell by 1.58 mV with the new layout. The chip grid's own drop adds to the block's, and the two together must stay within the specification's 2%.
 
 Spare cells
 -----------
 
-The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.8's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.8 is a new base-layer layout.
+The base layers carry 812 spare cells in 58 groups, so that a later fix can be made in the metal layers alone (*Specification*, Spare cells). The list *Spare cells* (``doc/spare_cells.rst``) gives every spare with its cell, its place and the unit beside it, drawn from release 1.9's routed DEF. Each group has two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2xp5``, two ``BUFx2``, a ``DFFHQNx1`` and a ``TIELOx1``. The spares are named ``spare_<region>_<group>_<cell>``. None of them is in use, since release 1.9 is a new base-layer layout.
 
-The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of run 73 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz (0.08 mW at 1.1 GHz) in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 9.93 mW (8.76 mW at 1.1 GHz), against 9.87 and 8.70 mW in release 1.7 (run 67). ``make check-spares`` passed on release 1.8's routed DEF in run 73, with all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree, and ``make check-spares-bad`` failed the three edited spares as it should.
+The spares hold no function. Every input of a group, the flip-flop's D included, is tied low through the group's tie cell, and every output is left open. They are in the netlist view (``stereo_rerender.v``) but drive nothing, so the models have no arc through them. The 58 spare flip-flops are clocked from the register tree, because a metal-only change cannot add clock wiring in the base layers. They therefore count among the tree's sinks and in the clock arrivals above, and they are outside the scan chains (Scan). In the power tables of run 81 (``make power-table``) they are the 58 ungated flip-flops of the row ``(inserted by the flow)``, with 0.09 mW at 1.25 GHz (0.08 mW at 1.1 GHz) in its flops' column, against the specification's estimate of about 0.1 mW. The table does not split the clock tree buffers that reach them from the rest of the tree's 11.04 mW (9.74 mW at 1.1 GHz), against 9.93 and 8.76 mW in release 1.8 (run 73). ``make check-spares`` and ``make check-spares-bad`` were not run on release 1.9's routed DEF, because the make call of run 81 stopped before ``make layout-checks``. On release 1.8's DEF the check found all 812 cells in their 58 groups, every input on its group's tie net, the outputs open and the 58 flip-flops on the tree, and the bad case failed the three edited spares as it should (run 73).
 
 A later metal-only change that uses spares changes the netlist, so it comes with new views, and with new scan patterns if it uses a spare flip-flop.
 
 Scan
 ----
 
-In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.8's routed layout (``build/checks/scan/chains.log``, run 73):
+In ``scan_shift`` mode the clock runs at 100 MHz at either grade, ``scan_en`` is high, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. All their pins are on the west edge (M4), ``scan_in[i]`` at y = 84.540 − 3.840·i um and ``scan_out[i]`` 1.920 um below it. SDFH scan flops have only an inverted output, so a chain can invert its data. In each band the flops behind one clock gate follow each other along the chain. ``make scan-chains`` traced these chains in release 1.9's routed layout (``build/checks/scan/chains.log``, run 81, after the make call):
 
 =============================================== ============ ============
 Chains                                          Flops        Data
 =============================================== ============ ============
-3, 6, 9, 12 and 15                              1399 each    inverted
-0 to 2, 4, 5, 7, 8, 10, 11, 13 and 14           1400 each    not inverted
+0, 2, 4, 6, 8, 10, 12 and 14                    1401 each    inverted
+1, 3, 5, 7, 9, 11, 13 and 15                    1400 each    not inverted
 =============================================== ============ ============
 
-That is 22,395 flops in all, every register that synthesis gave (run 71), as the stitch step after global placement logged, and no spare flip-flop is among them. Release 1.7 had 22,273 in chains of 1392 and 1393 (run 67). The trace follows the inverters that the repair puts on a scan net. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift passed through all 16 chains on the same layout (``make check-scan``, ``build/checks/scan/shift.log``), and a netlist with chain 5 broken failed as it should (run 73).
+That is 22,408 flops in all, every register that synthesis gave (run 79), as the stitch step after global placement logged, and no spare flip-flop is among them. Release 1.8 had 22,395 in chains of 1399 and 1400 (run 73). The trace follows the inverters that the repair puts on a scan net. ``build/checks/scan/chain_order.txt`` lists every chain's flops in shift order. The shift through the chains (``make check-scan``) and its bad case with chain 5 broken were not run on release 1.9's layout, because the make call of run 81 stopped before ``make layout-checks``. On release 1.8's layout the shift passed through all 16 chains and the broken netlist failed as it should (run 73).
 
-Generate your scan patterns again for release 1.8 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.8 RTL, and the chains were stitched again in the new placement, so their order is not release 1.7's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
+Generate your scan patterns again for release 1.9 from its netlist view. The netlist is new, synthesized at 800 ps from the release 1.9 RTL, and the chains were stitched again in the new placement, so their order is not release 1.8's. The 58 spare flip-flops are outside the chains. Each has no scan and no reset, its D is tied low and its output is open, so treat it as a non-scan cell that drives nothing. No patterns were generated or simulated for these notes.
 
-Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of run 73's views every other port group has the same hold slack in both modes at each corner (Timing model against sign-off). Scan shift had +1,879.0 ps of setup slack at SS in run 73 (+1,877.0 ps in run 67).
+Time scan shift at the top with ``stereo_rerender_scan_shift_slow.lib``, ``stereo_rerender_scan_shift_typical.lib`` and ``stereo_rerender_scan_shift_fast.lib``, each with the hand-off constraints of the same name, as you do for ``func``. These models are the same at both grades. The ``func`` models hold ``scan_en`` at 0, so they have no arc on it and leave the enable untimed at the top. The scan shift models add the setup and hold arcs of ``scan_en`` to the ``func`` models' arcs. In the read-back of release 1.8's views every other port group had the same hold slack in both modes at each corner (Timing model against sign-off, run 73). Scan shift had +1,879.3 ps of setup slack at SS in run 81 (+1,879.0 ps in run 73).
 
 Hold in a flat top
 ------------------
 
-A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are run 73's hold reports at 1.25 GHz (``timing/func/*/hold.rpt``), and the 1.1 GHz run has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 8.4 ps (an SRAM address input of the line store, ``u_line_store.g_macro[3].u_sram.u_macro/addr_in[2]``, from ``u_line_store.mem_address[2]``), so at least 2.4 ps remain. That slack rests on the SRAM's typical-only view. The next four endpoints are scan data inputs of 10.2 to 11.0 ps (``u_synthesis.inner_first_e[1][7]$_DFFE_PP_/SI`` first). At SS and TT the worst inner hold slacks are 16.6 and 14.7 ps. The worst port hold at FF is 54.6 ps (``scan_out``), and the plane bus has 37.2 ps. Against release 1.7 (run 67), the worst inner hold at FF is 0.3 ps less (8.7 ps, on a write data input of line store macro 4), at SS 3.3 ps less and at TT 0.4 ps more, and the worst port hold at FF rose from 20.8 ps on ``scan_in``. The specification asks for no less than release 1.1's +7.6 ps at FF, and the 1.1 GHz run checks the 8.4 ps against it as a goal. The counts of endpoints below 10 and 15 ps were not taken for this layout.
+A block's inner hold can read 4 to 6 ps worse in flat top-level timing than in the block alone. Plan on 6 ps. The figures here are run 81's hold reports at 1.25 GHz (``timing/func/*/hold.rpt``), and the 1.1 GHz run has the same, because hold does not depend on the period. At FF the block's worst inner hold slack is 8.6 ps (a write data input of cost store bank 3, ``u_cost_store.g_bank[3].u_sram.u_macro/wd_in[75]``, from ``u_cost_store.g_station[0].u_station.bank_write_data[75]``), so at least 2.6 ps remain. That slack rests on the SRAM's typical-only view. The next endpoint is a scan data input of the same station with 8.9 ps (``u_cost_store.g_station[0].u_station.bank_write_data[132]$_DFF_P_/SI``), and the four after it are scan data inputs of 10.8 to 11.3 ps. At SS and TT the worst inner hold slacks are 24.7 and 16.3 ps. The worst port hold at FF is 32.8 ps (``vin_data``), and the plane bus has 36.9 ps. Against release 1.8 (run 73), the worst inner hold at FF is 0.2 ps more (8.4 ps, on an address input of line store macro 3), at SS 8.1 ps more and at TT 1.6 ps more, and the worst port hold at FF fell from 54.6 ps on ``scan_out``. The specification asks for no less than release 1.1's +7.6 ps at FF, and the 1.1 GHz run checks the 8.6 ps against it as a goal. The counts of endpoints below 10 and 15 ps were not taken for this layout.
 
 Timing model against sign-off
 -----------------------------
 
 ``make views-check GRADE=1250`` and ``GRADE=1100`` read each grade's views back as a top would, one model per session: ``func`` and ``scan_shift`` at SS, TT and FF. The check loads the LEF and one model into ``openroad``, instantiates the block in a top with every port wired to a top port, and reads the views' hand-off constraints of the model's mode and corner with ``read_sdc``. It then compares each port group's worst setup and hold slack with the sign-off session of the same mode and corner in that grade's run, and fails if one differs by more than 5 ps. Sign-off times both modes at all three corners, so every model is read back against sign-off's own figures. The check also fails unless the views' GDS is the one that sign-off checked (by SHA-256 against the run's report) and each hand-off file names the SHA-256 of the constraints that the run read and the run's own reference register and arrivals, and it cannot run with a model or a hand-off file missing. ``make views-check-sdc-bad`` shows it failing on a slow ``func`` file whose output budget on the video and scan outputs was moved by 20 ps. The read-back drives the pins as sign-off does, with the ``BUFx4`` of the views' own constraints.
 
-On the views of run 73 the check passes at both grades. All 198 group slacks of each grade are within 0.8 ps of sign-off's, and every difference is the same at both grades. ``make grade-checks`` ran the read-back at both grades once the bus tables had their new rows, on the same views and sign-off runs. On release 1.7's views the largest difference was 0.9 ps (run 67).
+The read-back was not run on release 1.9's views, because the make call of run 81 stopped before ``make grade-checks``, so the figures below are release 1.8's. On the views of run 73 the check passed at both grades. All 198 group slacks of each grade were within 0.8 ps of sign-off's, and every difference was the same at both grades. On release 1.7's views the largest difference was 0.9 ps (run 67).
 
 ============== ====== ==================== ======================================================================
 Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-off
@@ -283,9 +289,9 @@ Mode           Corner Group slacks in 5 ps Largest difference, views minus sign-
 ``scan_shift`` FF     34 of 34             −0.7 ps, ``scan_en`` setup
 ============== ====== ==================== ======================================================================
 
-Every input group is within 0.4 ps and the plane bus within 0.3 ps. The output groups read up to 0.8 ps less setup than sign-off, which errs on the safe side, and their hold within 0.2 ps. No group but ``scan_en`` reads more than 0.2 ps more slack than sign-off. ``scan_en``, the group that only scan shift times, reads 0.7 ps more setup at SS, 0.3 and 0.7 ps less at TT and FF, and 0.2 to 0.4 ps less hold than sign-off.
+In run 73 every input group was within 0.4 ps and the plane bus within 0.3 ps. The output groups read up to 0.8 ps less setup than sign-off, which errs on the safe side, and their hold within 0.2 ps. No group but ``scan_en`` read more than 0.2 ps more slack than sign-off. ``scan_en``, the group that only scan shift times, read 0.7 ps more setup at SS, 0.3 and 0.7 ps less at TT and FF, and 0.2 to 0.4 ps less hold than sign-off.
 
-``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. They were not run on release 1.7's or 1.8's views. On release 1.6's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.4 ps, and ``make views-check-sdc-bad`` rejected the moved budget with 7 groups off by 19.1 to 19.4 ps (run 59).
+``make views-check-bad`` shows the check failing on four edited models: a slow and a typical model with one plane bus arc 20 ps too fast, and a slow and a typical scan shift model with every scan output 20 ps too fast. They were not run on release 1.7's, 1.8's or 1.9's views. On release 1.6's views it rejected all four at both grades, with 6 of 198 group slacks off by 16.5 to 20.4 ps, and ``make views-check-sdc-bad`` rejected the moved budget with 7 groups off by 19.1 to 19.4 ps (run 59).
 
 The buffers at the pins are what closes the read-back. In release 1.1 the input buffers sat beside the input registers, up to 112 um of wire from their pins. A Liberty pin can carry such a wire only as capacitance at the pin and as delay inside the arcs, so the models read ``vin_line_start`` and ``vin_frame_start`` up to 5.9 ps off sign-off at SS, and 190 of 198 group slacks were within 5 ps (run 25). From release 1.3 on, every signal pin has a buffer at the pin, inputs and outputs alike.
 
@@ -294,15 +300,18 @@ The views of run 08 failed this check, with every port group but the plane bus 1
 Not run
 -------
 
-These notes rest on run 73, whose sign-off runs were not run with the release bars (``--release``), and on the project's checks named above. The following were not run for release 1.8's layout:
+These notes rest on run 81, whose sign-off runs were not run with the release bars (``--release``), and on the report targets named above, which ran after its make call. The following were not run for release 1.9's layout:
 
-- scan patterns, whether generated or simulated (``make check-scan`` only shifts through the chains)
+- ``make layout-checks``: the scan shift and its broken chain, the reset check, the cost store and bank latency benches, the pin contract and port buffer checks with their bad cases, the spares and their bad case, the size breakdown and the four-state cases
+- ``make grade-checks`` at either grade: the target check (SLVT share, drop, standard cell power and the benches' cycle counts) and the read-back of the views, and ``scripts/signoff_verdict.py``. ``make bus-tables`` ran ``make bus-figures`` at each grade after the make call
+- the hand-off constraints of the 1.1 GHz views (``make views GRADE=1100`` stopped before them)
+- scan patterns, whether generated or simulated
 - flat top-level timing, for which the 6 ps hold allowance above is a planning figure
 - ``make views-ports``, the wire behind each input pin
 - ``make video-outputs``, the flow's timing of the video outputs against sign-off's
 - ``make views-check-bad`` and ``views-check-sdc-bad``
 - ``make check-targets-bad``
-- ``make views-clock-sinks`` at 1.1 GHz, whose models and reference arrivals equal those at 1.25 GHz
+- ``make views-clock-sinks`` at 1.1 GHz, whose models equal those at 1.25 GHz
 - a trial metal-only change that uses the spares
 - ``make raster-power-steady``, the steady lines of the rasters
 - a top-level power or drop analysis, for which the models carry no data
