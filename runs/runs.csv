@@ -81,3 +81,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells
 79_layout_19,2026-12-25,da6a49f,gds,,,,0,0,88688,14893,release 1.9 RTL: code-less pixels keep the 9-cycle bound only in late mode and a row with a discarded event stops at that event's position kept in the last kept event's FIFO entry; new assertion that no due event waits outside late mode; 66378 synthesized cells (u_output 4063 to 4199); placed -25.9 ps (plane bus) and registers +6.8 ps; DEF cc5fa2d1...; the five cases of run 78 and setting_early_discard_kept pass; make mutants-setting 59 of 78 caught 17 accepted 2 open
 80_record_19,2026-12-25,da6a49f,signoff,39.3,0.0,8.6,,0,88688,14893,--record with bench size placement routing power slack constrained exceptions goals at both grades: every check passed; 98.53 / 87.10 mW; cells 27.38 / 24.14 mW (goals 28.0 / 24.6); setup +39.3 / +60.3 ps; hold +8.6 ps
 82_steady_power_19,2026-12-25,da6a49f,signoff,,,,,,88688,14893,make workload-power-steady at both grades on release 1.9's layout: 113.32 / 100.11 mW in the steady lines; standard cells 40.96 / 36.09 mW (goals 28.0 / 24.6)
+81_clean_signoff_19,2026-12-25,bc201e8,signoff,39.3,0.0,8.6,,0,88688,14893,make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6 in a clean clone of bc201e8 in the project folder: DEF cc5fa2d1... rebuilt byte for byte; SIGNOFF PASS at 1.25 GHz (30); the 1.1 GHz run was killed by the kernel out of memory with CI and two power runs beside it and passed when run again alone (31; 3 faults); lock frozen and record compared; views then layout-checks and grade-checks at both grades and the verdict script passed (views 198 of 198 within 1.2 ps; SLVT 13.1%; drop 1.05 / 0.93%); sign-off mutants 26 of 30 with the new survivor due_late caught by late_tail; CI on a clean clone of bc201e8 passed in 1664 s

@@ -13,7 +13,7 @@ Figures from the sign-off command on release 1.9's routed layout (DEF SHA-256 cc
 | Clock at SS, 0.63 V, 100 C | 909 ps, setup at least +40 ps | 800 ps, setup met | +60.3 ps (plane bus) | +39.3 ps (plane bus) |
 | Hold | at FF at least +7.565 ps | as at 1.1 GHz | +8.6 ps at FF, +24.7 ps at SS | the same |
 | Placed setup slack, ideal clock | no worse than -45 ps | no worse than -40 ps | | -25.9 ps (plane bus), registers +6.8 ps (run 79) |
-| Port skew in func at SS | 5% of the period | 5% of the period | @@SKEW1100 of 45.5 ps | 7.3 of 40 ps |
+| Port skew in func at SS | 5% of the period | 5% of the period | 7.3 of 45.5 ps | 7.3 of 40 ps |
 | Pins and outline | release 1.1's | release 1.1's | 0 changes (frozen table), die 127,564 um2 | the same |
 | Pixel in to pixel out | constant, at most four line periods (65,184 cycles at the reset setting) | as at 1.1 GHz | 49,200 cycles on every beat of the workload; 3L + 300 on every beat of the setting's runs | the same |
 | Line period of the sustained workload | 16,296 cycles | 16,296 cycles | 16,296, every beat correct | the same |
@@ -23,19 +23,19 @@ Figures from the sign-off command on release 1.9's routed layout (DEF SHA-256 cc
 | Power on the workload at TT | at most 120 mW | at most 120 mW | 87.10 mW; 100.11 mW in its steady lines (run 82) | 98.53 mW; 113.32 mW in its steady lines (run 82) |
 | Standard cell power | at most 24.6 mW | at most 28.0 mW | 24.14 mW over the workload run; 36.09 mW in its steady lines (run 82) | 27.38 mW over the workload run; 40.96 mW in its steady lines (run 82) |
 | SLVT share | at most 35% | at most 35% | 13.1% (11,589 of 88,688 cells) | the same layout |
-| Static IR drop | at most 2% | at most 2% | @@IR1100 | 1.05% |
+| Static IR drop | at most 2% | at most 2% | 0.93% | 1.05% |
 | Router violations, DRC, LVS | none | none | 0, 0, pass | 0, 0, pass |
 | Coverage, mutants | 90%, 85% | as at 1.1 GHz | 99.4% of lines, 98.8% of branches, 26 of 30 and 19 of 20 in control (run 81); the project's own 79 mutants: 60 caught, 17 accepted with reasons read from the RTL, 2 open (run 81) | the same |
-| Timing models against sign-off | within 5 ps | within 5 ps | @@VIEWS1100 | @@VIEWS1250 |
+| Timing models against sign-off | within 5 ps | within 5 ps | 198 of 198 group slacks, largest difference 1.2 ps (run 81) | 198 of 198, largest 1.2 ps (run 81) |
 
 ## Status
 
-Release 1.9 is the commit that adds this paragraph, and its figures come from commit bc201e8, whose layout and sign-off inputs it keeps. A clean clone of bc201e8 in the project's folder rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6` (run 81). @@STATUS The design is **signed off** as release 1.9 at both grades. `make release` was not run. Commits after bc201e8 add documents, run records, pictures, the spare table and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
+Release 1.9 is the commit that adds this paragraph, and its figures come from commit bc201e8, whose layout and sign-off inputs it keeps. A clean clone of bc201e8 in the project's folder rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6` (run 81). Its 1.25 GHz run gave SIGNOFF PASS (30 checks). Its 1.1 GHz run was stopped by the kernel when the machine ran out of memory, because CI and two power runs went on beside the two sign-off runs. It ran again alone in the same clone with the same command and gave SIGNOFF PASS (31 checks, the three planted faults caught). Both compared the lock, the frozen table and the record. The rest of the `signoff` recipe then ran in the same clone and order: the views, `make layout-checks` and `make grade-checks` at both grades passed, and the sign-off verdict script gave PASS for both reports. The design is **signed off** as release 1.9 at both grades. `make release` was not run. Commits after bc201e8 add documents, run records, pictures, the spare table and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
 
 Closed in release 1.9: a row later than 48j + 890 no longer holds back the rows after it. Its fillers without a gap code leave 7 cycles after the beat before them, and every later row of its frame leaves exactly D after it arrived (`late_tail`, `late_tail_300`, `late_tail_310`). In a frame that starts earlier than a fall of D allows, a row in which the FIFO discarded a pixel event sends every beat up to the one before that event, in order and none before its D, and stops there (`setting_early_discard`, `setting_early_discard_kept`). Release 1.8 sent every row after the far-late one hundreds of cycles late, and lost the early row's pixels before the discarded event when they had lost their gap codes (runs 78 and 79). The 9-cycle bound on pixels without a gap code now acts only in late mode, the FIFO keeps the position of a row's first discarded event, and a second assertion of the design checks that outside late mode no due event waits for the row before it (*Specification*, Output timing). The five cases fail on release 1.8's RTL, pass on release 1.9's and run in CI. Earlier releases' closed items are in `doc/releases.rst`.
 
 Open:
-- **Two mutants of the early-frame logic survive without a reason.** `coded_exact` (a coded pixel whose time has passed never leaves) and `pending_off` (the view side does not count a row switch or fillers still due as pixels on their way) survive every case. They need a row whose next pixel is not yet in the view side's output queue when its time comes, and no input found gives that (runs 74 and 75). `make mutants-setting` therefore fails (60 of 79 caught, 17 accepted, 2 open, run 81); it is not in CI and has a row in `signoff/pending`. The 17 accepted mutants rest on reasons read from the RTL, not on a formal proof, and no formal check covers the new control. Two of them are survivors of the sign-off command's own draw on release 1.8 (a bit of the path minimum, which never exceeds 16, and the schedule count's reset value), and the third, the line store's flush, is caught by `line_end_missing` (run 76).
+- **Two mutants of the early-frame logic survive without a reason.** `coded_exact` (a coded pixel whose time has passed never leaves) and `pending_off` (the view side does not count a row switch or fillers still due as pixels on their way) survive every case. They need a row whose next pixel is not yet in the view side's output queue when its time comes, and no input found gives that (runs 74 and 75). `make mutants-setting` therefore fails (60 of 79 caught, 17 accepted, 2 open, run 81); it is not in CI and has a row in `signoff/pending`. The 17 accepted mutants rest on reasons read from the RTL, not on a formal proof, and no formal check covers the new control. Two of them are survivors of the sign-off command's own draw on release 1.8 (a bit of the path minimum, which never exceeds 16, and the schedule count's reset value), and the third, the line store's flush, is caught by `line_end_missing` (run 76). The draw on release 1.9 left one more, `due_late` with a bit held at 1, which `late_tail` catches (run 81).
 - Weaknesses of the early-frame handling found by reasoning and listed in `doc/verification.rst`. The design's two assertions on output times are off in late mode, from a late event until both sides are idle. The early cases judge order and earliest time, not how fast a wait shrinks. Only three points of the far-late row's failing range are run (`late_tail`, `late_tail_300`, `late_tail_310`), all at full width and the reset setting.
 - Scan patterns for the new chains: the project has no pattern generator, and `make check-scan` simulates the shift only.
 - The 74.25 MHz 1080p24, 25 and 30 rasters are outside the setting's range (Specification, Line period setting).
