@@ -458,7 +458,7 @@ Release 1.8 leaves open two mutants of its early-frame logic that survive every 
 Release 1.9
 -----------
 
-Release 1.9 is the commit that adds this section. It mends two faults of release 1.8's RTL in the output side, with no new feature (*Specification*, Output timing). After a row later than 48j + 890 whose tail the next tick cut off, a filler without a gap code waited for the 9-cycle bound that serves frames starting early, and every later row of the frame left hundreds of cycles late behind it. In a frame that starts early, a row in which the FIFO discarded a pixel event stopped at its last kept event and lost the code-less pixels before the discarded one. Release 1.9 holds code-less pixels to the bound only in late mode, checks with a second assertion that outside late mode no due event waits for the row before it, and keeps the position of a row's first discarded event in the FIFO entry of its last kept event, where the row stops. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.8.
+Release 1.9 is commit 2135fec. It mends two faults of release 1.8's RTL in the output side, with no new feature (*Specification*, Output timing). After a row later than 48j + 890 whose tail the next tick cut off, a filler without a gap code waited for the 9-cycle bound that serves frames starting early, and every later row of the frame left hundreds of cycles late behind it. In a frame that starts early, a row in which the FIFO discarded a pixel event stopped at its last kept event and lost the code-less pixels before the discarded one. Release 1.9 holds code-less pixels to the bound only in late mode, checks with a second assertion that outside late mode no due event waits for the row before it, and keeps the position of a row's first discarded event in the FIFO entry of its last kept event, where the row stops. It is a new base-layer layout with release 1.1's pins and outline, closed at 800 ps, and signed off at both grades against the same locked limits and goals as release 1.8.
 
 .. list-table::
    :header-rows: 1

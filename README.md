@@ -30,7 +30,7 @@ Figures from the sign-off command on release 1.9's routed layout (DEF SHA-256 cc
 
 ## Status
 
-Release 1.9 is the commit that adds this paragraph, and its figures come from commit bc201e8, whose layout and sign-off inputs it keeps. A clean clone of bc201e8 in the project's folder rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6` (run 81). Its 1.25 GHz run gave SIGNOFF PASS (30 checks). Its 1.1 GHz run was stopped by the kernel when the machine ran out of memory, because CI and two power runs went on beside the two sign-off runs. It ran again alone in the same clone with the same command and gave SIGNOFF PASS (31 checks, the three planted faults caught). Both compared the lock, the frozen table and the record. The rest of the `signoff` recipe then ran in the same clone and order: the views, `make layout-checks` and `make grade-checks` at both grades passed, and the sign-off verdict script gave PASS for both reports. The design is **signed off** as release 1.9 at both grades. `make release` was not run. Commits after bc201e8 add documents, run records, pictures, the spare table and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
+Release 1.9 is commit **2135fec**, and its figures come from commit bc201e8, whose layout and sign-off inputs it keeps. A clean clone of bc201e8 in the project's folder rebuilt the routed DEF byte for byte and ran `make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6` (run 81). Its 1.25 GHz run gave SIGNOFF PASS (30 checks). Its 1.1 GHz run was stopped by the kernel when the machine ran out of memory, because CI and two power runs went on beside the two sign-off runs. It ran again alone in the same clone with the same command and gave SIGNOFF PASS (31 checks, the three planted faults caught). Both compared the lock, the frozen table and the record. The rest of the `signoff` recipe then ran in the same clone and order: the views, `make layout-checks` and `make grade-checks` at both grades passed, and the sign-off verdict script gave PASS for both reports. The design is **signed off** as release 1.9 at both grades. `make release` was not run. Commits after bc201e8 add documents, run records, pictures, the spare table and `signoff/pending`, whose row is the project's own and which sign-off does not judge. None of them changes an input of the layout.
 
 Closed in release 1.9: a row later than 48j + 890 no longer holds back the rows after it. Its fillers without a gap code leave 7 cycles after the beat before them, and every later row of its frame leaves exactly D after it arrived (`late_tail`, `late_tail_300`, `late_tail_310`). In a frame that starts earlier than a fall of D allows, a row in which the FIFO discarded a pixel event sends every beat up to the one before that event, in order and none before its D, and stops there (`setting_early_discard`, `setting_early_discard_kept`). Release 1.8 sent every row after the far-late one hundreds of cycles late, and lost the early row's pixels before the discarded event when they had lost their gap codes (runs 78 and 79). The 9-cycle bound on pixels without a gap code now acts only in late mode, the FIFO keeps the position of a row's first discarded event, and a second assertion of the design checks that outside late mode no due event waits for the row before it (*Specification*, Output timing). The five cases fail on release 1.8's RTL, pass on release 1.9's and run in CI. Earlier releases' closed items are in `doc/releases.rst`.
 
