@@ -50,7 +50,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (28 minutes on a clean clone of bc201e8 with an empty HOME, beside two sign-off runs): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
+| `make ci` | everything CI runs (21 minutes on a clean clone of 710d6d4 with an empty HOME; 28 minutes on bc201e8 beside two sign-off runs): bench, coverage and mutants through the sign-off command, the model self-test, the committed cases, unit benches, synthesis and placement at 800 ps, equivalence, early sign-off of both grades, the floorplan and placed-slack checks, the reset check, and the four-state and two-state runs with their bad cases |
 | `make signoff` | layout to GDS, release 1.1's layout for the frozen table, the sign-off command in full on both configurations one after the other (`SIGNOFF_JOBS`, default 12; about 50 to 60 minutes a run and 20 GB), then the views from the runs, `make layout-checks` and `make grade-checks` at each grade. `SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side, 10 minutes apart; it needs about 35 GB free, so run nothing heavy beside it (in run 81 a CI run beside the two ran the machine out of memory and the kernel stopped the 1.1 GHz run) |
 | `make release` | both configurations with the release bars, in the same way |
 | `make views GRADE=1250` (or `1100`) | GDS, LEF, Liberty per corner and mode, netlist, SPEF, hand-off constraints per mode and corner and pin order, after the grade's sign-off run |
