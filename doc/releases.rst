@@ -486,7 +486,7 @@ Release 1.9 is commit 2135fec. It mends two faults of release 1.8's RTL in the o
      - 66,378 and 88,688
      - the same layout
 
-The routed DEF has the SHA-256 cc5fa2d17c1a3f2a..., built in a build folder of its own (run 79) and again in the clean clone of run 81. Run 80 renewed the record with the figure checks, because the hold slack, the standard cell power and the wire length moved. Run 81 ran ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` from a clean clone of bc201e8 in the project's folder, which rebuilt the DEF byte for byte. Its 1.25 GHz run passed with the lock, the frozen table and the record compared. Its 1.1 GHz run was stopped by the kernel when the machine ran out of memory with other work beside the two runs, and passed when it ran again alone in the same clone. The rest of the recipe then ran by hand in the same order, and the views, the layout checks, the grade checks and the verdict script passed. Run 82 measured the steady lines' power on the same layout. ``make release`` was not run on release 1.9.
+The routed DEF has the SHA-256 cc5fa2d17c1a3f2a..., built in a build folder of its own (run 79) and again in the clean clone of run 81. Run 80 renewed the record with the figure checks, because the standard cell power moved by 4.1%, beyond the record's 2%. Run 81 ran ``make signoff SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_JOBS=6`` from a clean clone of bc201e8 in the project's folder, which rebuilt the DEF byte for byte. Its 1.25 GHz run passed with the lock, the frozen table and the record compared. Its 1.1 GHz run was stopped by the kernel when the machine ran out of memory with other work beside the two runs, and passed when it ran again alone in the same clone. The rest of the recipe then ran by hand in the same order, and the views, the layout checks, the grade checks and the verdict script passed. Run 82 measured the steady lines' power on the same layout. ``make release`` was not run on release 1.9.
 
 Rebuild release 1.9 from a clean clone of its commit with ``make signoff``, as for release 1.8, with nothing heavy running beside it. It is a new layout, so main holds no ECO stage. The ECO stages of releases 1.2 and 1.4 run at their own commits, cbe3fe9 and b8be646, outside the build and CI.
 
